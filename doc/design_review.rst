@@ -35,7 +35,8 @@ Findings on the plan
      - serious
      - Three-word (48-byte) assembly register and unpacker window, offset modulo 48, and a token accepted while
        the bytes held and the token fit in 48.
-     - packer and unpacker unit tests for every held count 0 to 15 and every token length, ``+test=raw``
+     - packer and unpacker unit tests for every held count 0 to 15 and every token length, ``+test=raw``,
+       ``+test=backpressure +seed=3``
      - planned
    * - R3
      - Partition 0 has 9 nonzero bytes in every word and the others are unchanged (about 11:1). Its 354 words

@@ -153,9 +153,9 @@ target                                          600          2,400
 ==============================================  ===========  ===============
 
 The snapshot header and the 46 header words at 4:1 make 1,087 words with the frame words, or 544 beats with the
-filler. The readback alone ends earlier: the last trailer reaches mem_wr_data at 10 + 512 + 16 + 6 = 544 cycles,
-so it never sets the end. The margins are thin at both points (28 and 51 cycles), which is why the partition and
-spine latencies carry budgets of their own.
+filler. The readback ends earlier. The last trailer reaches mem_wr_data 10 + 512 + 16 + 6 = 544 cycles after the
+accepted trigger, so the readback never sets the end. The margins are thin at both points (28 and 51 cycles),
+which is why the partition and spine latencies carry budgets of their own.
 
 Throughput condition
 ~~~~~~~~~~~~~~~~~~~~
@@ -180,17 +180,17 @@ Path                                                         Cycles  Condition
 trigger accepted to first shift                              10      frz_ack answers 2 cycles after frz_req
 frz_req to frz_ack (environment)                             2       assumed for the estimate, and any delay is
                                                                      legal
-partition: sp_cmd_valid to first rb_shift                    3
-partition: a shift to the word it completes on sp_out_data   12      the partition holds a credit
-partition: last shift to trailer on sp_out_data              16      the partition holds a credit
-top: partition pin to mem_wr_data                            6       mem_wr_ready high
+partition, sp_cmd_valid to first rb_shift                    3
+partition, a shift to the word it completes on sp_out_data   12      the partition holds a credit
+partition, last shift to trailer on sp_out_data              16      the partition holds a credit
+top, partition pin to mem_wr_data                            6       mem_wr_ready high
 ===========================================================  ======  ==============================================
 
 The 10 cycles from the accepted trigger divide into 1 cycle for the frz_req register, 2 cycles for frz_ack, 1
 cycle for the frz_ack input register, 1 cycle for the command register, 1 cycle in the spine stage and 3 cycles in
-the partition, 9 in all with one spare. The budgets add up to the estimates as shown in the table of the previous
-section: 10 + 12 + 6 cycles before the first beat, then one beat a cycle, and 10 + 512 + 16 + 6 cycles for the
-last trailer to reach the port.
+the partition, 9 in all with one spare. The budgets add up to the estimates of the previous section. The first
+beat leaves 10 + 12 + 6 cycles after the accepted trigger and is followed by one beat a cycle, and the last
+trailer reaches the port 10 + 512 + 16 + 6 cycles after it.
 
 Floorplan
 ---------
