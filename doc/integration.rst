@@ -132,8 +132,8 @@ Restore of a saved state:
 2. Write CMD.RESTORE. The memory controller then supplies the stream on mem_rd.
 3. Wait for STATUS.DONE, and check CRC_ERR, FMT_ERR, REFUSED, TIMEOUT and ABORTED. ERR_PART names the partitions
    that failed.
-4. Restore the key frame first and then each delta frame in order. A delta frame is refused while its partition's
-   checkpoint is not valid.
+4. Repeat steps 1 to 3 for each stream of the saved state, the one with the key frames first and then each later
+   one in order. A delta frame is refused while its partition's checkpoint is not valid.
 
 Any restore error clears CKPT_VALID in every partition, so recovery starts again from the key frame. After an
 error the engine discards the rest of the stream (STATUS.DISCARD), and a new restore is rejected until the discard
