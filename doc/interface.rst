@@ -15,7 +15,7 @@ Name                 Value  Meaning
 ===================  =====  ================================================================
 LANES                16     lanes per partition (8 chains each); 8 to 20 are accepted
 PARTITIONS           8      partitions (u_part0 to u_part7)
-CHAIN_LENGTH         512    flops per readback chain, so words per frame
+CHAIN_LENGTH         512    flops per readback chain (8,192 / LANES), so words per frame
 WORD_BITS            128    bits of a partition word (8 x LANES)
 PART_SCAN_CHAINS     6      scan chains inside each partition
 TOP_SCAN_CHAINS      16     scan chains of the top's own logic (15 on clk, 1 on pclk)
@@ -90,8 +90,8 @@ Memory port
 Both directions are valid/ready streams of 256-bit beats. A beat transfers in a cycle with valid and ready both
 high. Once mem_wr_valid is high it stays high, with mem_wr_data unchanged, until the beat transfers. The engine
 may hold mem_rd_ready low for any time, and the memory controller may hold mem_wr_ready low for any time. A beat
-carries two 128-bit words, the earlier one in bits 127:0. rst_n low forces mem_wr_valid and mem_rd_ready low in
-the next cycle. The port has no last or abort signal: the number of beats of a restore is programmed in
+carries two 128-bit words, the earlier one in bits 127:0. rst_n low forces mem_wr_valid, mem_rd_ready and frz_req
+low within 4 clk cycles, because it acts through its synchronizer. The port has no last or abort signal: the number of beats of a restore is programmed in
 RESTORE_BEATS, and a snapshot's beat count is reported in SNAP_BEATS.
 
 Freeze handshake
@@ -273,7 +273,8 @@ REFUSED        a delta frame while the checkpoint is not valid
 TIMEOUT        no beat transfers for TIMEOUT cycles while beats of the restore remain
 =============  ========================================================================================
 
-A restore that ends with any error clears the checkpoint-valid flag of all eight partitions, so recovery starts
+Each flag is judged on its own, so a frame can set both FMT and CRC. A frame cut by a stream error or a time-out
+has no trailer, and its CRC is not judged. A restore that ends with any error clears the checkpoint-valid flag of all eight partitions, so recovery starts
 again from a key frame. After a stream error or a time-out every partition still busy stops decoding and finishes
 its 512 shifts with rb_load low. After any error the engine accepts and discards the remaining beats up to
 RESTORE_BEATS (STATUS.DISCARD is set meanwhile). frz_req is released when the shifts are done, without waiting for
@@ -326,7 +327,11 @@ Address  Name            Access  Fields
 =======  ==============  ======  ===========================================================================
 
 STATUS.DONE is set at the end of every snapshot, restore and rollback, together with any error flag of that
-operation. apb_irq is high while CTRL.IRQ_EN is set and any of STATUS bits 15:8 is set. Registers that the clk
+operation. Every snapshot that sends its snapshot header advances SEQUENCE, an aborted one too. SNAP_CYCLES is the
+number of clk edges from the cycle in which the start is accepted to the cycle in which the last beat transfers.
+STATUS bits 15:8, REJECTED, SNAP_CYCLES, SNAP_BEATS, SEQUENCE, ERR_PART and CKPT_VALID are held in the clk domain,
+read 0 after rst_n, and show the clk domain's values within 16 pclk cycles after prst_n. A write to a read-only
+register or field has no effect and completes without apb_pslverr. apb_irq is high while CTRL.IRQ_EN is set and any of STATUS bits 15:8 is set. Registers that the clk
 domain writes (STATUS, REJECTED, SNAP_CYCLES, SNAP_BEATS, SEQUENCE, ERR_PART, CKPT_VALID) may be read up to 16 pclk
 cycles late. A CMD write completes once the clk domain has taken the command, so each command written is seen by
 the arbiter exactly once. A CMD write while the clk domain is in reset completes with apb_pslverr high and has no
