@@ -1,0 +1,14 @@
+create_clock -name clk -period 666 [get_ports clk]
+set_clock_uncertainty -setup 20 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# functional mode: no scan shift and no test; the layout flow sets flow_test_free to leave both free, so that
+# the flow also repairs the shift paths and buffers scan_en
+if {![info exists ::flow_test_free]} {
+  # scan_en is low outside scan shift
+  set_case_analysis 0 [get_ports scan_en]
+  # test_mode is static and low in functional operation
+  set_case_analysis 0 [get_ports test_mode]
+}
+
+source constraints/sre_part_ports.sdc
