@@ -1,0 +1,57 @@
+set ::platform(dir) $::env(FLOW_HOME)/platforms/asap7
+set ::platform(lef) $::platform(dir)/lef
+set ::platform(lib) $::platform(dir)/lib/NLDM
+set ::platform(tech_lef) $::platform(lef)/asap7_tech_1x_201209.lef
+set ::platform(site) asap7sc7p5t
+set ::platform(tap) TAPCELL_ASAP7_75t_R
+
+# standard cell views of the threshold flavours in use (RVT, LVT, SLVT); the corner is SS, TT or FF
+proc cell_lefs {vts} {
+  set files {}
+  foreach vt $vts {
+    set tag [string range $vt 0 end-2]
+    lappend files $::platform(lef)/asap7sc7p5t_28_${tag}_1x_220121a.lef
+  }
+  return $files
+}
+
+proc cell_libs {vts corner} {
+  set files {}
+  foreach vt $vts {
+    foreach group {AO_211120 INVBUF_220122 OA_211120 SIMPLE_211120} {
+      lassign [split $group _] kind stamp
+      lappend files $::platform(lib)/asap7sc7p5t_${kind}_${vt}_${corner}_nldm_${stamp}.lib.gz
+    }
+    lappend files $::platform(lib)/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+  }
+  return $files
+}
+
+# libraries, views and the design of a block; stage is the one before, or "" for the netlist
+proc open_block {stage} {
+  read_lef $::platform(tech_lef)
+  foreach file [cell_lefs $::flow(vts)] { read_lef $file }
+  foreach file $::flow(macro_lefs) { read_lef $file }
+  foreach file [cell_libs $::flow(vts) SS] { read_liberty $file }
+  foreach file $::flow(macro_libs) { read_liberty $file }
+
+  if {$stage eq ""} {
+    read_verilog $::flow(netlist)
+    link_design $::flow(block)
+  } else {
+    read_db $::flow(build)/$stage.odb
+  }
+
+  set_dont_use $::flow(dont_use)
+
+  set ::flow_test_free 1
+  read_sdc $::flow(sdc)
+  source $::platform(dir)/setRC.tcl
+  set_thread_count $::flow(threads)
+}
+
+# every stage leaves a database for the next one and a DEF for other tools
+proc save_stage {stage} {
+  write_db $::flow(build)/$stage.odb
+  write_def $::flow(build)/$stage.def
+}

@@ -1,0 +1,37 @@
+PART_BUILD := build/sre_part
+PART_CPUS ?= 4-7
+PART_THREADS ?= 4
+PART_VTS ?= RVT LVT
+
+PART_RTL ?= rtl/sre_pkg.sv rtl/sre_sram.sv rtl/sre_ckpt.sv rtl/sre_lane_io.sv rtl/sre_fifo.sv rtl/sre_part_ctrl.sv \
+  rtl/sre_part.sv rtl/sre_encoder.sv rtl/sre_packer.sv rtl/sre_crc32.sv rtl/sre_unpacker.sv rtl/sre_decoder.sv
+PART_SDC := constraints/sre_part_func.sdc constraints/sre_part_ports.sdc
+PART_LIBS := $(call slow_libs,$(PART_VTS))
+PART_NETLIST := $(PART_BUILD)/synth/sre_part.v
+PART_FLOW := $(wildcard flow/lib/*.tcl) $(wildcard flow/sre_part/*.tcl)
+PART_ENV := FLOW_BUILD=$(PART_BUILD) FLOW_NETLIST=$(PART_NETLIST) FLOW_THREADS=$(PART_THREADS) \
+  FLOW_VTS='$(PART_VTS)' FLOW_SETUP=flow/sre_part/setup.tcl
+
+.PHONY: synth-part floorplan-part place-part check-part early-part picture-part
+
+synth-part: $(PART_NETLIST)
+floorplan-part: $(PART_BUILD)/2_floorplan.def
+place-part: $(PART_BUILD)/3_place.def
+
+# synthesis
+$(eval $(call stamp,$(PART_BUILD)/stamps/synth,$(PART_RTL) $(PART_SDC) tools/synth.tcl,$(TOOL_VERSIONS) $(PART_VTS) $(SYNTH_DONT_USE)))
+$(PART_NETLIST): $(PART_BUILD)/stamps/synth
+	@$(call timed,$(PART_BUILD)/logs/1_synth.log,$(call synthesize,sre_part,$(PART_RTL),constraints/sre_part_func.sdc,$(PART_BUILD)/synth,$(PART_LIBS),rst_n,$(PART_CPUS),$(PART_THREADS)))
+	@grep -h 'FLOW-040' $(PART_BUILD)/logs/1_synth.log
+
+# floorplan: macros, pins, taps, power grid and scan flops
+$(eval $(call stamp,$(PART_BUILD)/stamps/floorplan,$(PART_NETLIST) $(PART_SDC) $(PART_FLOW),$(TOOL_VERSIONS) $(PART_VTS)))
+$(PART_BUILD)/2_floorplan.def: $(PART_BUILD)/stamps/floorplan
+	@$(call timed,$(PART_BUILD)/logs/2_floorplan.log,$(PART_ENV) $(call place_and_route,flow/sre_part/floorplan.tcl,$(PART_CPUS)))
+	@head -4 $(PART_BUILD)/reports/2_floorplan.rpt
+
+# placement: global placement, scan chains, repair, legalisation
+$(eval $(call stamp,$(PART_BUILD)/stamps/place,$(PART_BUILD)/2_floorplan.def $(PART_SDC) $(PART_FLOW),$(TOOL_VERSIONS) $(PART_VTS)))
+$(PART_BUILD)/3_place.def: $(PART_BUILD)/stamps/place
+	@$(call timed,$(PART_BUILD)/logs/3_place.log,$(PART_ENV) $(call place_and_route,flow/lib/place.tcl,$(PART_CPUS)))
+	@head -4 $(PART_BUILD)/reports/3_place.rpt
