@@ -1,0 +1,86 @@
+{
+  "top": "sre_part",
+  "files": [
+    "rtl/sre_pkg.sv",
+    "rtl/sre_sram.sv",
+    "rtl/sre_ckpt.sv",
+    "rtl/sre_lane_io.sv",
+    "rtl/sre_fifo.sv",
+    "rtl/sre_part_ctrl.sv",
+    "rtl/sre_part.sv",
+    "rtl/sre_encoder.sv",
+    "rtl/sre_packer.sv",
+    "rtl/sre_crc32.sv",
+    "rtl/sre_unpacker.sv",
+    "rtl/sre_decoder.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.666,
+      "target_ns": 0.666
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "sre_tb",
+    "files": [
+      "rtl/sre_sync.sv",
+      "rtl/sre_clock_gate.sv",
+      "rtl/sre_spine.sv",
+      "rtl/sre_merge.sv",
+      "rtl/sre_split.sv",
+      "rtl/sre_cdc.sv",
+      "rtl/sre_apb_regs.sv",
+      "rtl/sre_freeze.sv",
+      "rtl/sre_power_seq.sv",
+      "rtl/sre_iso.sv",
+      "rtl/sre_lane_finish.sv",
+      "rtl/sre_top.sv",
+      "tb/sre_model_pkg.sv",
+      "tb/fakeram_256x64.sv",
+      "tb/sre_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "instance": "dut.u_part0",
+    "plusargs": [
+      "+test=workload",
+      "+test=raw",
+      "+test=frames",
+      "+test=dense",
+      "+test=corrupt",
+      "+test=power",
+      "+test=resets +seed=1",
+      "+test=resets +seed=2",
+      "+test=backpressure +seed=3",
+      "+test=apb",
+      "+test=errors"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": null,
+  "macros": [
+    "fakeram_256x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/sre_part/block.mk",
+    "sdc": [
+      "constraints/sre_part_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

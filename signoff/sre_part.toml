@@ -1,0 +1,44 @@
+include = "signoff/sre_part.limits.toml"
+design = "designs/sre_part.json"
+
+[files]
+synth = "build/sre_part/synth/sre_part.v"
+def = "build/sre_part/final.def"
+gds = "build/sre_part/final.gds"
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/sre_part_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/sre_part_shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan flops are swapped in after the floorplan and stitched after global placement"
+
+# Port budgets as shares of the period outside the partition. Every port is registered at its pin, so most of
+# the cycle is left to the top: the lane ports carry the fabric's 40% and the top's lane strip, the spine
+# ports a spine hop of up to 250 um.
+[[timing.port]]
+name = "*"
+input_pct = [2, 50]
+output_pct = [0, 50]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "rb_*"
+input_pct = [2, 65]
+output_pct = [0, 65]
+
+[[timing.port]]
+name = "sp_*"
+input_pct = [2, 60]
+output_pct = [0, 60]
