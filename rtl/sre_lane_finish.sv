@@ -1,0 +1,45 @@
+module sre_lane_finish
+  import sre_pkg::*;
+(
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  clear,
+  input  logic                  finish,
+  input  logic [PARTITIONS-1:0] part_shift,
+  output logic [PARTITIONS-1:0] finish_shift,
+  output logic                  complete
+);
+
+  localparam int COUNT_BITS = $clog2(CHAIN_LENGTH) + 1;
+
+  logic [COUNT_BITS-1:0] count_q [PARTITIONS];
+  logic [PARTITIONS-1:0] finish_q;
+  logic [PARTITIONS-1:0] full;
+
+  // lane_shift is what the port shows, so the top's own shifts are counted too
+  for (genvar p = 0; p < PARTITIONS; p++) begin : gen_lane
+    logic                  lane_shift;
+    logic [COUNT_BITS-1:0] count_next;
+
+    assign lane_shift = part_shift[p] | finish_q[p];
+    assign count_next = count_q[p] + COUNT_BITS'(lane_shift);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n || clear) begin
+        count_q[p] <= '0;
+        finish_q[p] <= 1'b0;
+      end else begin
+        if (!count_q[p][COUNT_BITS-1]) begin
+          count_q[p] <= count_next;
+        end
+        finish_q[p] <= finish && !count_next[COUNT_BITS-1];
+      end
+    end
+
+    assign full[p] = count_q[p][COUNT_BITS-1];
+  end
+
+  assign finish_shift = finish_q;
+  assign complete = &full;
+
+endmodule

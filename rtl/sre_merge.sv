@@ -1,0 +1,574 @@
+module sre_merge
+  import sre_pkg::*;
+(
+  input  logic                                  clk,
+  input  logic                                  rst_n,
+
+  // control
+  input  logic                                  start,
+  input  logic [PARTITIONS-1:0]                 start_key,
+  input  logic [15:0]                           start_number,
+  input  logic                                  abort,
+  output logic                                  done,
+  output logic [15:0]                           snap_beats,
+  output logic [15:0]                           snap_cycles,
+
+  // partitions, through the spine
+  input  logic [PARTITIONS-1:0]                 part_out_valid,
+  input  logic [PARTITIONS-1:0][WORD_BITS-1:0]  part_out_data,
+  input  logic [PARTITIONS-1:0]                 part_out_word,
+  input  logic [PARTITIONS-1:0]                 part_out_last,
+  output logic [PARTITIONS-1:0]                 part_out_credit,
+
+  // memory write port
+  output logic                                  mem_wr_valid,
+  output logic [2*WORD_BITS-1:0]                mem_wr_data,
+  input  logic                                  mem_wr_ready
+);
+
+  localparam int DEPTH = OUT_BUFFER_WORDS;
+  localparam int AVAIL_BITS = 10;
+
+  typedef enum logic [1:0] {
+    SLOT_DATA,
+    SLOT_HEADER,
+    SLOT_SNAPSHOT,
+    SLOT_FILL
+  } slot_t;
+
+  function automatic logic [PARTITIONS-1:0] lowest(input logic [PARTITIONS-1:0] bits);
+    return bits & ~(bits - PARTITIONS'(1));
+  endfunction
+
+  function automatic logic [PARTITIONS-1:0] above(input logic [PARTITIONS-1:0] grant);
+    return ~(grant | (grant - PARTITIONS'(1)));
+  endfunction
+
+  // grant within the round, or from partition 0 once the round is used up
+  function automatic logic [PARTITIONS-1:0] next_grant(input logic [PARTITIONS-1:0] remaining,
+                                                       input logic [PARTITIONS-1:0] after);
+    logic [PARTITIONS-1:0] eligible;
+    eligible = remaining & after;
+    if (eligible == '0) begin
+      eligible = remaining;
+    end
+    return lowest(eligible);
+  endfunction
+
+  logic                  running_q;
+  logic [PARTITIONS-1:0] key_q;
+  logic [15:0]           number_q;
+  logic                  abort_q;
+
+  // buffers
+  logic [WORD_BITS-1:0]  entry_q [PARTITIONS][DEPTH];
+  logic [2:0]            write_q [PARTITIONS];
+  logic [2:0]            read_q [PARTITIONS];
+  logic [3:0]            occupancy_q [PARTITIONS];
+  logic [3:0]            credit_q [PARTITIONS];
+  logic [PARTITIONS-1:0] credit_pulse_q;
+  logic [WORD_BITS-1:0]  head_word [PARTITIONS];
+  logic [WORD_BITS-1:0]  second_word [PARTITIONS];
+  logic [PARTITIONS-1:0] has_one;
+  logic [PARTITIONS-1:0] has_two;
+  logic [1:0]            pops [PARTITIONS];
+  logic                  flush;
+
+  // announced words not yet in a header
+  logic [AVAIL_BITS-1:0] avail_q [PARTITIONS];
+  logic [PARTITIONS-1:0] trailer_q;
+  logic [PARTITIONS-1:0] started_q;
+  logic [PARTITIONS-1:0] finished_q;
+
+  // candidate header, one cycle behind the counts
+  logic [7:0]            cand_count_q [PARTITIONS];
+  logic [PARTITIONS-1:0] cand_nonzero_q;
+  logic [PARTITIONS-1:0] cand_two_q;
+  logic [PARTITIONS-1:0] cand_three_q;
+  logic [PARTITIONS-1:0] cand_first_q;
+  logic [PARTITIONS-1:0] cand_last_q;
+  logic                  cand_fresh_q;
+
+  // rotation after the planned beat
+  logic [7:0]            remain_q [PARTITIONS];
+  logic [PARTITIONS-1:0] remaining_q;
+  logic [PARTITIONS-1:0] remaining_two_q;
+  logic [PARTITIONS-1:0] after_q;
+  logic                  snapshot_due_q;
+  logic                  closed_q;
+  logic [15:0]           header_number_q;
+
+  // planned beat
+  logic                  plan_valid_q;
+  slot_t                 slot0_q;
+  slot_t                 slot1_q;
+  logic [PARTITIONS-1:0] grant0_q;
+  logic [PARTITIONS-1:0] grant1_q;
+  logic                  second_q;
+  logic                  plan_last_q;
+  logic [WORD_BITS-1:0]  header_q;
+
+  // output register and skid entry
+  logic                  out_valid_q;
+  logic [2*WORD_BITS-1:0] out_data_q;
+  logic                  out_last_q;
+  logic                  skid_valid_q;
+  logic [2*WORD_BITS-1:0] skid_data_q;
+  logic                  skid_last_q;
+  logic                  transfer;
+  logic                  issue;
+
+  assign flush = start || (abort && running_q);
+
+  // buffer heads, even and odd entries apart so that the head and the word after it need one 4:1 select each
+  for (genvar p = 0; p < PARTITIONS; p++) begin : gen_head
+    logic [1:0]           even_index;
+    logic [1:0]           odd_index;
+    logic [WORD_BITS-1:0] even_word;
+    logic [WORD_BITS-1:0] odd_word;
+
+    assign even_index = read_q[p][2:1] + 2'(read_q[p][0]);
+    assign odd_index = read_q[p][2:1];
+    assign even_word = entry_q[p][{even_index, 1'b0}];
+    assign odd_word = entry_q[p][{odd_index, 1'b1}];
+    assign head_word[p] = read_q[p][0] ? odd_word : even_word;
+    assign second_word[p] = read_q[p][0] ? even_word : odd_word;
+    assign has_one[p] = (occupancy_q[p] != 4'd0);
+    assign has_two[p] = (occupancy_q[p] > 4'd1);
+  end
+
+  // buffer writes, pops and credits
+  for (genvar p = 0; p < PARTITIONS; p++) begin : gen_buffer
+    logic [4:0] credit_sum;
+
+    assign pops[p] = issue && !abort_q
+                     ? 2'(slot0_q == SLOT_DATA && grant0_q[p]) + 2'(slot1_q == SLOT_DATA && grant1_q[p])
+                     : 2'd0;
+    assign credit_sum = 5'(credit_q[p]) + 5'(pops[p]);
+
+    always_ff @(posedge clk) begin
+      if (part_out_valid[p]) begin
+        entry_q[p][write_q[p]] <= part_out_data[p];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n || flush) begin
+        write_q[p] <= '0;
+        read_q[p] <= '0;
+        occupancy_q[p] <= '0;
+        credit_q[p] <= '0;
+        credit_pulse_q[p] <= 1'b0;
+      end else begin
+        write_q[p] <= write_q[p] + 3'(part_out_valid[p]);
+        read_q[p] <= read_q[p] + 3'(pops[p]);
+        occupancy_q[p] <= occupancy_q[p] + 4'(part_out_valid[p]) - 4'(pops[p]);
+        credit_pulse_q[p] <= (credit_sum != '0);
+        credit_q[p] <= 4'(credit_sum - 5'(credit_sum != '0));
+      end
+    end
+  end
+
+  assign part_out_credit = credit_pulse_q;
+
+  // plan of the next beat
+  logic                  can_plan;
+  logic                  load;
+  logic                  commit;
+  slot_t                 next_slot0;
+  slot_t                 next_slot1;
+  logic [PARTITIONS-1:0] next_grant0;
+  logic [PARTITIONS-1:0] next_grant1;
+  logic                  next_second;
+  logic                  next_last;
+  logic                  next_closed;
+  logic                  use_candidate;
+  logic                  header_final;
+  logic [PARTITIONS-1:0] next_after;
+  logic [PARTITIONS-1:0] remaining;
+  logic [PARTITIONS-1:0] remaining_two;
+  logic [PARTITIONS-1:0] remaining_after0;
+  logic                  segment_last;
+  logic [PARTITIONS-1:0] remaining_next;
+  logic [PARTITIONS-1:0] remaining_two_next;
+  logic [PARTITIONS-1:0] grant_first;
+  logic [PARTITIONS-1:0] grant_second;
+  logic [PARTITIONS-1:0] candidate_grant;
+  logic                  header_ready;
+  logic                  final_ready;
+  logic [1:0]            take [PARTITIONS];
+  logic [7:0]            remain_next [PARTITIONS];
+  logic                  all_finished;
+
+  assign all_finished = &finished_q;
+  assign final_ready = all_finished || abort_q;
+  assign header_ready = final_ready || (cand_fresh_q && (cand_nonzero_q != '0));
+
+  assign remaining = remaining_q;
+  assign remaining_two = remaining_two_q;
+  assign grant_first = next_grant(remaining, after_q);
+  assign remaining_after0 = remaining & ~(grant_first & ~remaining_two);
+
+  // one word left in the segment, found beside the grant rather than behind it
+  assign segment_last = (remaining != '0) && ((remaining & (remaining - PARTITIONS'(1))) == '0)
+                        && ((remaining & remaining_two) == '0);
+  assign grant_second = next_grant(remaining_after0, above(grant_first));
+  assign candidate_grant = lowest(cand_nonzero_q);
+
+  always_comb begin
+    can_plan = 1'b0;
+    next_slot0 = SLOT_DATA;
+    next_slot1 = SLOT_DATA;
+    next_grant0 = '0;
+    next_grant1 = '0;
+    next_second = 1'b0;
+    next_last = 1'b0;
+    next_closed = 1'b0;
+    next_after = after_q;
+    use_candidate = 1'b0;
+    header_final = final_ready;
+    commit = 1'b0;
+
+    if (running_q && !closed_q) begin
+      if (snapshot_due_q) begin
+        // snapshot header, then the first frame header
+        next_slot0 = SLOT_SNAPSHOT;
+        next_slot1 = SLOT_HEADER;
+        can_plan = header_ready;
+        use_candidate = !final_ready;
+        next_after = '1;
+        next_closed = final_ready;
+        next_last = final_ready;
+      end else if (remaining == '0) begin
+        // frame header first, then the first word of its segment, or the final header and the filler
+        next_slot0 = SLOT_HEADER;
+        can_plan = header_ready;
+        if (final_ready) begin
+          next_slot1 = SLOT_FILL;
+          next_closed = 1'b1;
+          next_last = 1'b1;
+        end else begin
+          next_slot1 = SLOT_DATA;
+          next_grant1 = candidate_grant;
+          use_candidate = 1'b1;
+          next_after = above(candidate_grant);
+        end
+      end else begin
+        next_slot0 = SLOT_DATA;
+        next_grant0 = grant_first;
+        if (segment_last) begin
+          // the segment ends with slot 0
+          next_slot1 = SLOT_HEADER;
+          can_plan = header_ready;
+          use_candidate = !final_ready;
+          next_after = '1;
+          next_closed = final_ready;
+          next_last = final_ready;
+        end else begin
+          can_plan = 1'b1;
+          next_slot1 = SLOT_DATA;
+          next_grant1 = grant_second;
+          next_second = (grant_second == grant_first);
+          next_after = above(grant_second);
+        end
+      end
+    end
+
+    commit = load && use_candidate;
+  end
+
+  assign load = (issue || !plan_valid_q) && can_plan;
+
+  // counts after the planned beat; each option is formed from registers and only the select waits for the grant
+  for (genvar p = 0; p < PARTITIONS; p++) begin : gen_remain
+    logic [7:0] minus_one;
+    logic [7:0] minus_two;
+    logic [7:0] candidate_minus_one;
+    logic       candidate_taken;
+
+    assign minus_one = remain_q[p] - 8'd1;
+    assign minus_two = remain_q[p] - 8'd2;
+    assign candidate_minus_one = cand_count_q[p] - 8'd1;
+    assign take[p] = 2'(next_grant0[p]) + 2'(next_slot1 == SLOT_DATA && next_grant1[p]);
+
+    assign candidate_taken = (next_slot1 == SLOT_DATA) && next_grant1[p];
+
+    always_comb begin
+      if (use_candidate) begin
+        remain_next[p] = candidate_taken ? candidate_minus_one : cand_count_q[p];
+        remaining_next[p] = candidate_taken ? cand_two_q[p] : cand_nonzero_q[p];
+        remaining_two_next[p] = candidate_taken ? cand_three_q[p] : cand_two_q[p];
+      end else begin
+        case (take[p])
+          2'd0: begin
+            remain_next[p] = remain_q[p];
+            remaining_next[p] = remaining_q[p];
+            remaining_two_next[p] = remaining_two_q[p];
+          end
+          2'd1: begin
+            remain_next[p] = minus_one;
+            remaining_next[p] = remaining_two_q[p];
+            remaining_two_next[p] = (remain_q[p] > 8'd2);
+          end
+          default: begin
+            remain_next[p] = minus_two;
+            remaining_next[p] = (remain_q[p] > 8'd2);
+            remaining_two_next[p] = (remain_q[p] > 8'd3);
+          end
+        endcase
+      end
+    end
+  end
+
+  // header word
+  logic [WORD_BITS-1:0] header_word;
+  logic [63:0]          counts;
+  logic [PARTITIONS-1:0] first_flags;
+  logic [PARTITIONS-1:0] last_flags;
+  logic [15:0]          check;
+
+  always_comb begin
+    for (int p = 0; p < PARTITIONS; p++) begin
+      counts[8*p +: 8] = header_final ? 8'd0 : cand_count_q[p];
+    end
+    first_flags = header_final ? '0 : cand_first_q;
+    last_flags = header_final ? '0 : cand_last_q;
+    header_word = '0;
+    header_word[63:0] = counts;
+    header_word[71:64] = first_flags;
+    header_word[79:72] = last_flags;
+    header_word[87:80] = key_q;
+    header_word[103:88] = header_number_q;
+    header_word[104] = header_final;
+    header_word[105] = header_final && abort_q;
+    check = HEADER_CHECK_BASE;
+    for (int field = 0; field < 7; field++) begin
+      check = check ^ header_word[16*field +: 16];
+    end
+    header_word[127:112] = check;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || start) begin
+      plan_valid_q <= 1'b0;
+      slot0_q <= SLOT_DATA;
+      slot1_q <= SLOT_DATA;
+      grant0_q <= '0;
+      grant1_q <= '0;
+      second_q <= 1'b0;
+      plan_last_q <= 1'b0;
+      snapshot_due_q <= start;
+      closed_q <= 1'b0;
+      after_q <= '1;
+      header_number_q <= '0;
+      remaining_q <= '0;
+      remaining_two_q <= '0;
+      for (int p = 0; p < PARTITIONS; p++) begin
+        remain_q[p] <= '0;
+      end
+    end else begin
+      if (load) begin
+        plan_valid_q <= 1'b1;
+        slot0_q <= next_slot0;
+        slot1_q <= next_slot1;
+        grant0_q <= next_grant0;
+        grant1_q <= next_second ? next_grant0 : next_grant1;
+        second_q <= next_second;
+        plan_last_q <= next_last;
+        snapshot_due_q <= 1'b0;
+        closed_q <= next_closed;
+        after_q <= next_after;
+        remaining_q <= remaining_next;
+        remaining_two_q <= remaining_two_next;
+        for (int p = 0; p < PARTITIONS; p++) begin
+          remain_q[p] <= remain_next[p];
+        end
+        if (next_slot0 == SLOT_HEADER || next_slot1 == SLOT_HEADER) begin
+          header_number_q <= header_number_q + 16'd1;
+        end
+      end else if (issue) begin
+        plan_valid_q <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load) begin
+      header_q <= header_word;
+    end
+  end
+
+  // availability and the candidate header; both sums are formed before the late commit selects one
+  logic [AVAIL_BITS-1:0] avail_kept [PARTITIONS];
+  logic [AVAIL_BITS-1:0] avail_taken [PARTITIONS];
+
+  for (genvar p = 0; p < PARTITIONS; p++) begin : gen_avail
+    assign avail_kept[p] = avail_q[p] + AVAIL_BITS'(part_out_word[p]);
+    assign avail_taken[p] = avail_kept[p] - AVAIL_BITS'(cand_count_q[p]);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || start) begin
+      cand_fresh_q <= 1'b0;
+      trailer_q <= '0;
+      started_q <= '0;
+      finished_q <= '0;
+      cand_nonzero_q <= '0;
+      cand_two_q <= '0;
+      cand_three_q <= '0;
+      cand_first_q <= '0;
+      cand_last_q <= '0;
+      for (int p = 0; p < PARTITIONS; p++) begin
+        avail_q[p] <= '0;
+        cand_count_q[p] <= '0;
+      end
+    end else begin
+      cand_fresh_q <= !commit;
+      for (int p = 0; p < PARTITIONS; p++) begin
+        avail_q[p] <= commit ? avail_taken[p] : avail_kept[p];
+        if (part_out_word[p] && part_out_last[p]) begin
+          trailer_q[p] <= 1'b1;
+        end
+        cand_count_q[p] <= (avail_q[p] > AVAIL_BITS'(255)) ? 8'd255 : avail_q[p][7:0];
+        cand_nonzero_q[p] <= (avail_q[p] != '0);
+        cand_two_q[p] <= (avail_q[p] > AVAIL_BITS'(1));
+        cand_three_q[p] <= (avail_q[p] > AVAIL_BITS'(2));
+        cand_first_q[p] <= !started_q[p] && (avail_q[p] != '0);
+        cand_last_q[p] <= trailer_q[p] && (avail_q[p] != '0) && (avail_q[p] <= AVAIL_BITS'(255));
+      end
+      if (commit) begin
+        started_q <= started_q | cand_nonzero_q;
+        finished_q <= finished_q | cand_last_q;
+      end
+    end
+  end
+
+  // beat issue
+  logic                   data_ready;
+  logic [WORD_BITS-1:0]   word0;
+  logic [WORD_BITS-1:0]   word1;
+  logic [WORD_BITS-1:0]   data0;
+  logic [WORD_BITS-1:0]   data1;
+  logic [WORD_BITS-1:0]   snapshot_word;
+
+  assign data_ready = abort_q
+                      || ((slot0_q != SLOT_DATA || (|(grant0_q & has_one)))
+                          && (slot1_q != SLOT_DATA || (second_q ? (|(grant0_q & has_two)) : (|(grant1_q & has_one)))));
+  assign issue = plan_valid_q && !skid_valid_q && data_ready;
+
+  assign snapshot_word = {64'd0, number_q, key_q, 8'(PARTITIONS), 8'(LANES), SNAP_VERSION, SNAP_MAGIC};
+
+  always_comb begin
+    data0 = '0;
+    data1 = '0;
+    for (int p = 0; p < PARTITIONS; p++) begin
+      data0 = data0 | ({WORD_BITS{grant0_q[p]}} & head_word[p]);
+      data1 = data1 | ({WORD_BITS{grant1_q[p] && !second_q}} & head_word[p])
+                    | ({WORD_BITS{grant1_q[p] && second_q}} & second_word[p]);
+    end
+    if (abort_q) begin
+      data0 = '0;
+      data1 = '0;
+    end
+    case (slot0_q)
+      SLOT_DATA:     word0 = data0;
+      SLOT_HEADER:   word0 = header_q;
+      SLOT_SNAPSHOT: word0 = snapshot_word;
+      default:       word0 = '0;
+    endcase
+    case (slot1_q)
+      SLOT_DATA:     word1 = data1;
+      SLOT_HEADER:   word1 = header_q;
+      SLOT_SNAPSHOT: word1 = snapshot_word;
+      default:       word1 = '0;
+    endcase
+  end
+
+  // output register with a skid entry; only this stage sees mem_wr_ready, and the issue above sees the skid state
+  assign transfer = out_valid_q && mem_wr_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_valid_q <= 1'b0;
+      out_last_q <= 1'b0;
+      skid_valid_q <= 1'b0;
+      skid_last_q <= 1'b0;
+    end else if (transfer || !out_valid_q) begin
+      if (skid_valid_q) begin
+        out_valid_q <= 1'b1;
+        out_last_q <= skid_last_q;
+        skid_valid_q <= 1'b0;
+      end else begin
+        out_valid_q <= issue;
+        out_last_q <= issue && plan_last_q;
+      end
+    end else if (issue) begin
+      skid_valid_q <= 1'b1;
+      skid_last_q <= plan_last_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (transfer || !out_valid_q) begin
+      out_data_q <= skid_valid_q ? skid_data_q : {word1, word0};
+    end
+    if (issue && out_valid_q && !transfer) begin
+      skid_data_q <= {word1, word0};
+    end
+  end
+
+  assign mem_wr_valid = out_valid_q;
+  assign mem_wr_data = out_data_q;
+
+  // snapshot figures
+  logic [15:0] beats_q;
+  logic [15:0] cycles_q;
+  logic [15:0] snap_beats_q;
+  logic [15:0] snap_cycles_q;
+  logic        done_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      running_q <= 1'b0;
+      abort_q <= 1'b0;
+      key_q <= '0;
+      number_q <= '0;
+      beats_q <= '0;
+      cycles_q <= '0;
+      snap_beats_q <= '0;
+      snap_cycles_q <= '0;
+      done_q <= 1'b0;
+    end else begin
+      done_q <= 1'b0;
+      if (start) begin
+        running_q <= 1'b1;
+        abort_q <= 1'b0;
+        key_q <= start_key;
+        number_q <= start_number;
+        beats_q <= '0;
+        cycles_q <= 16'd1;
+      end else if (running_q) begin
+        if (abort) begin
+          abort_q <= 1'b1;
+        end
+        if (cycles_q != 16'hFFFF) begin
+          cycles_q <= cycles_q + 16'd1;
+        end
+        if (transfer && beats_q != 16'hFFFF) begin
+          beats_q <= beats_q + 16'd1;
+        end
+        if (transfer && out_last_q) begin
+          running_q <= 1'b0;
+          done_q <= 1'b1;
+          snap_beats_q <= (beats_q != 16'hFFFF) ? beats_q + 16'd1 : beats_q;
+          snap_cycles_q <= cycles_q;
+        end
+      end
+    end
+  end
+
+  assign done = done_q;
+  assign snap_beats = snap_beats_q;
+  assign snap_cycles = snap_cycles_q;
+
+endmodule

@@ -1,0 +1,175 @@
+module sre_power_seq (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        test_mode,
+  input  logic        pwr_snap_good,
+  input  logic        power_on,
+  input  logic        power_off_grant,
+  input  logic [23:0] ramp_timeout,
+  input  logic [7:0]  reset_cycles,
+  output logic        pwr_snap_en,
+  output logic        clamp_open,
+  output logic        part_rst,
+  output logic        part_clken,
+  output logic        snap_on,
+  output logic [2:0]  power_code,
+  output logic        pgood_err,
+  output logic        ramp_err
+);
+
+  // state codes: pwr_snap_en, clamp_open, part_rst, part_clken, tag
+  localparam logic [4:0] OFF     = 5'b00100;
+  localparam logic [4:0] RAMP    = 5'b10100;
+  localparam logic [4:0] RESET   = 5'b10110;
+  localparam logic [4:0] ON      = 5'b11010;
+  localparam logic [4:0] ISOLATE = 5'b10101;
+
+  logic        pgood;
+  logic [4:0]  state_q;
+  logic [4:0]  state_next;
+  logic [23:0] count_q;
+  logic [23:0] count_next;
+  logic        on_pending_q;
+  logic        on_pending_next;
+  logic        seen_low_q;
+  logic        seen_low_next;
+  logic        pgood_err_next;
+  logic        ramp_err_next;
+  logic        pgood_err_q;
+  logic        ramp_err_q;
+  logic [7:0]  reset_length;
+
+  sre_sync #(
+    .WIDTH     (1),
+    .HAS_RESET (1'b0)
+  ) u_pgood_sync (
+    .clk      (clk),
+    .rst_n    (1'b1),
+    .async_in (pwr_snap_good),
+    .sync_out (pgood)
+  );
+
+  assign reset_length = (reset_cycles < 8'd8) ? 8'd8 : reset_cycles;
+
+  // next state
+  always_comb begin
+    state_next = state_q;
+    count_next = count_q + 24'd1;
+    on_pending_next = on_pending_q;
+    seen_low_next = seen_low_q;
+    pgood_err_next = 1'b0;
+    ramp_err_next = 1'b0;
+
+    case (state_q)
+      OFF: begin
+        if (!pgood) begin
+          seen_low_next = 1'b1;
+        end
+        if (power_on && !on_pending_q) begin
+          on_pending_next = 1'b1;
+          count_next = '0;
+        end
+        if (on_pending_q && (seen_low_q || !pgood)) begin
+          state_next = RAMP;
+          on_pending_next = 1'b0;
+          count_next = '0;
+        end else if (on_pending_q && count_q >= ramp_timeout) begin
+          on_pending_next = 1'b0;
+          ramp_err_next = 1'b1;
+        end
+      end
+
+      RAMP: begin
+        if (pgood) begin
+          state_next = RESET;
+          count_next = '0;
+        end else if (count_q >= ramp_timeout) begin
+          state_next = ISOLATE;
+          count_next = '0;
+          ramp_err_next = 1'b1;
+        end
+      end
+
+      RESET: begin
+        if (!pgood) begin
+          state_next = ISOLATE;
+          count_next = '0;
+          pgood_err_next = 1'b1;
+        end else if (count_q[7:0] == reset_length - 8'd1) begin
+          state_next = ON;
+          count_next = '0;
+        end
+      end
+
+      ON: begin
+        count_next = '0;
+        if (!pgood) begin
+          state_next = ISOLATE;
+          pgood_err_next = 1'b1;
+        end else if (power_off_grant) begin
+          state_next = ISOLATE;
+        end
+      end
+
+      ISOLATE: begin
+        if (count_q[3:0] == 4'd15) begin
+          state_next = OFF;
+          count_next = '0;
+          seen_low_next = 1'b0;
+          on_pending_next = 1'b0;
+        end
+      end
+
+      // illegal codes, "VHDL State Machines", section 5.5
+      default: begin
+        state_next = ISOLATE;
+        count_next = '0;
+      end
+    endcase
+  end
+
+  // the whole sequencer holds in test mode, reset included, so that scan capture never moves the rail
+  always_ff @(posedge clk) begin
+    if (test_mode) begin
+      state_q <= state_q;
+      count_q <= count_q;
+      on_pending_q <= on_pending_q;
+      seen_low_q <= seen_low_q;
+      pgood_err_q <= 1'b0;
+      ramp_err_q <= 1'b0;
+    end else if (!rst_n) begin
+      state_q <= OFF;
+      count_q <= '0;
+      on_pending_q <= 1'b0;
+      seen_low_q <= 1'b0;
+      pgood_err_q <= 1'b0;
+      ramp_err_q <= 1'b0;
+    end else begin
+      state_q <= state_next;
+      count_q <= count_next;
+      on_pending_q <= on_pending_next;
+      seen_low_q <= seen_low_next;
+      pgood_err_q <= pgood_err_next;
+      ramp_err_q <= ramp_err_next;
+    end
+  end
+
+  assign pwr_snap_en = state_q[4];
+  assign clamp_open = state_q[3];
+  assign part_rst = state_q[2];
+  assign part_clken = state_q[1];
+  assign snap_on = (state_q == ON);
+  assign pgood_err = pgood_err_q;
+  assign ramp_err = ramp_err_q;
+
+  always_comb begin
+    case (state_q)
+      OFF:     power_code = 3'd0;
+      RAMP:    power_code = 3'd1;
+      RESET:   power_code = 3'd2;
+      ON:      power_code = 3'd3;
+      default: power_code = 3'd4;
+    endcase
+  end
+
+endmodule
