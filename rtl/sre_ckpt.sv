@@ -4,6 +4,7 @@ module sre_ckpt
   input  logic         clk,
   input  logic         rst_n,
 
+  input  logic         phase_align,
   output logic         read_bank,
 
   input  logic         lock_read,
@@ -33,9 +34,10 @@ module sre_ckpt
   // only in the other phase, so no bank is ever read and written in one cycle
   logic phase;
 
+  // a command aligns the phase so that its first read, of word 0, needs no wait
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      phase <= 1'b0;
+    if (!rst_n || phase_align) begin
+      phase <= 1'b1;
     end else begin
       phase <= ~phase;
     end
@@ -157,7 +159,7 @@ module sre_ckpt
   logic [127:0] b_held;
 
   always_ff @(posedge clk) begin
-    if (!rst_n || stream_start) begin
+    if (!rst_n) begin
       access_read <= 1'b0;
       data_read <= 1'b0;
       held_read <= 1'b0;

@@ -9,7 +9,7 @@ module sre_lane_io
   output logic [LANES-1:0]       rb_shift,
   output logic [LANES-1:0]       rb_load,
 
-  input  logic                   start,
+  input  logic                   clear,
   input  logic                   key,
   input  logic                   run_snapshot,
   input  logic                   run_restore,
@@ -67,7 +67,7 @@ module sre_lane_io
   assign ck_ready = rollback_go;
 
   always_ff @(posedge clk) begin
-    if (!rst_n || start) begin
+    if (!rst_n || clear) begin
       shift_count <= '0;
     end else if (shift_next) begin
       shift_count <= shift_count + 10'd1;
@@ -119,7 +119,7 @@ module sre_lane_io
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n || start) begin
+    if (!rst_n || clear) begin
       shifted <= 1'b0;
       tail_valid <= 1'b0;
       word_valid <= 1'b0;

@@ -48,7 +48,7 @@ module sre_part
   end
 
   // control
-  logic         lane_start;
+  logic         lane_clear;
   logic         lane_key;
   logic         run_snapshot;
   logic         run_restore;
@@ -56,6 +56,7 @@ module sre_part
   logic         run_finish;
   logic         shifts_done;
   logic         lane_idle;
+  logic         phase_align;
   logic         stream_start;
   logic         stream_enable;
   logic         zero_ckpt;
@@ -151,7 +152,7 @@ module sre_part
     .sp_err_refused  (sp_err_refused),
     .sp_out_word     (sp_out_word),
     .sp_out_last     (sp_out_last),
-    .lane_start      (lane_start),
+    .lane_clear      (lane_clear),
     .lane_key        (lane_key),
     .run_snapshot    (run_snapshot),
     .run_restore     (run_restore),
@@ -159,6 +160,7 @@ module sre_part
     .run_finish      (run_finish),
     .shifts_done     (shifts_done),
     .lane_idle       (lane_idle),
+    .phase_align     (phase_align),
     .stream_start    (stream_start),
     .stream_enable   (stream_enable),
     .zero_ckpt       (zero_ckpt),
@@ -210,7 +212,7 @@ module sre_part
     .rb_wdata         (rb_wdata),
     .rb_shift         (rb_shift),
     .rb_load          (rb_load),
-    .start            (lane_start),
+    .clear            (lane_clear),
     .key              (lane_key),
     .run_snapshot     (run_snapshot),
     .run_restore      (run_restore),
@@ -246,6 +248,7 @@ module sre_part
   sre_ckpt u_ckpt (
     .clk           (clk),
     .rst_n         (reset_n),
+    .phase_align   (phase_align),
     .read_bank     (read_bank),
     .lock_read     (lock_read),
     .lock_index    (lock_index),

@@ -15,7 +15,7 @@ module sre_part_ctrl
   output logic         sp_out_word,
   output logic         sp_out_last,
 
-  output logic         lane_start,
+  output logic         lane_clear,
   output logic         lane_key,
   output logic         run_snapshot,
   output logic         run_restore,
@@ -24,6 +24,7 @@ module sre_part_ctrl
   input  logic         shifts_done,
   input  logic         lane_idle,
 
+  output logic         phase_align,
   output logic         stream_start,
   output logic         stream_enable,
   output logic         zero_ckpt,
@@ -103,6 +104,7 @@ module sre_part_ctrl
   logic accept;
 
   assign accept = sp_cmd_valid && !busy_q;
+  assign phase_align = accept;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -134,7 +136,6 @@ module sre_part_ctrl
   assign sp_done = done_q;
   assign abort_command = abort_q && restore_on;
 
-  assign lane_start = command;
   assign fifo_start = command;
   assign stream_start = command;
 
@@ -366,7 +367,7 @@ module sre_part_ctrl
       refused_q <= start_rollback && !ckpt_valid;
       aborting <= 1'b0;
     end else begin
-      if (state == RESTORE && trailer_seen && check_wait == 2'd0 && !trailer_checked && !refused) begin
+      if (state == RESTORE && trailer_seen && check_wait == 2'd0 && !trailer_checked && !refused && !aborting) begin
         crc_err_q <= crc != trailer_crc;
         if (!trailer_fields_ok) begin
           fmt_err_q <= 1'b1;
@@ -424,6 +425,9 @@ module sre_part_ctrl
     end
   end
 
+  // the lane counters are cleared between commands, so the first shift decision already counts from zero
+  assign lane_clear = !(snapshot_on || restore_on || rollback_on || start_snapshot || start_restore
+                        || start_rollback);
   assign lane_key = start_snapshot ? !ckpt_valid : key_q;
   assign run_snapshot = start_snapshot || snapshot_on;
   assign run_restore = restore_shifting;
