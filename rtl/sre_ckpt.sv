@@ -48,22 +48,33 @@ module sre_ckpt
   // stream reads
   logic [9:0] stream_index;
   logic [2:0] stream_slots;
+  logic       stream_more;
+  logic       stream_room;
   logic       stream_issue;
   logic       stream_pop;
 
   assign stream_pop = ck_valid && ck_ready;
-  assign stream_issue = stream_enable && !stream_index[9] && stream_slots != 3'd0
-                        && stream_index[0] == read_bank;
+  assign stream_issue = stream_enable && stream_more && stream_room && stream_index[0] == read_bank;
 
   always_ff @(posedge clk) begin
     if (!rst_n || stream_start) begin
       stream_index <= '0;
       stream_slots <= 3'(STREAM_DEPTH);
+      stream_more <= 1'b1;
+      stream_room <= 1'b1;
     end else begin
       if (stream_issue) begin
         stream_index <= stream_index + 10'd1;
       end
+      if (stream_issue && stream_index == 10'(CHAIN_LENGTH - 1)) begin
+        stream_more <= 1'b0;
+      end
       stream_slots <= stream_slots - 3'(stream_issue) + 3'(stream_pop);
+      if (stream_issue && !stream_pop) begin
+        stream_room <= stream_slots != 3'd1;
+      end else if (stream_pop && !stream_issue) begin
+        stream_room <= 1'b1;
+      end
     end
   end
 

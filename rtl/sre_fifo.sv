@@ -7,7 +7,6 @@ module sre_fifo
   input  logic         start,
   input  logic         run_out,
   input  logic         run_in,
-  input  logic         discard,
 
   input  logic         up_valid,
   input  logic [127:0] up_word,
@@ -127,13 +126,11 @@ module sre_fifo
   logic       buffer_room;
   logic       bypass_now;
   logic       in_store_now;
-  logic       in_drop_now;
 
   assign buffer_room = buffer_reserved != 3'(BUFFER_DEPTH);
-  assign in_drop_now = arrive_valid && discard;
-  assign bypass_now = arrive_valid && !discard && stored_empty && buffer_room
+  assign bypass_now = arrive_valid && stored_empty && buffer_room
                       && !access_read && !data_read && !held_read;
-  assign in_store_now = arrive_valid && !discard && !bypass_now;
+  assign in_store_now = arrive_valid && !bypass_now;
 
   // access choice
   // an arriving word has no stall, so its write always wins the next access
@@ -304,7 +301,7 @@ module sre_fifo
     if (!rst_n) begin
       in_credit_q <= 1'b0;
     end else begin
-      in_credit_q <= buffer_pop || in_drop_now;
+      in_credit_q <= buffer_pop;
     end
   end
 
@@ -312,8 +309,6 @@ module sre_fifo
 
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (!(buffer_pop && in_drop_now))
-        else $error("input credit lost: a pop and a dropped word in one cycle");
       assert (!(held_read && taken_cut))
         else $error("cut-through word met a word from the SRAM");
     end

@@ -38,13 +38,23 @@ module sre_part
   // the flow replaces these ties when it stitches the scan chains
   assign scan_out = '0;
 
-  // reset register
-  // rst_n arrives late in the cycle from the top and reaches every flop, so it is taken into one flop at the
-  // pin and the units see it a cycle later
-  logic reset_n;
+  // reset registers
+  // rst_n arrives late in the cycle from the top and reaches every flop, so each unit takes it from a flop of
+  // its own at the pin and sees it one cycle later
+  logic reset_ctrl;
+  logic reset_lane;
+  logic reset_ckpt;
+  logic reset_fifo;
+  logic reset_snapshot;
+  logic reset_restore;
 
   always_ff @(posedge clk) begin
-    reset_n <= rst_n;
+    reset_ctrl <= rst_n;
+    reset_lane <= rst_n;
+    reset_ckpt <= rst_n;
+    reset_fifo <= rst_n;
+    reset_snapshot <= rst_n;
+    reset_restore <= rst_n;
   end
 
   // control
@@ -67,7 +77,6 @@ module sre_part
   logic         fifo_start;
   logic         run_out;
   logic         run_in;
-  logic         discard;
 
   // checkpoint
   logic         read_bank;
@@ -141,7 +150,7 @@ module sre_part
 
   sre_part_ctrl u_ctrl (
     .clk             (clk),
-    .rst_n           (reset_n),
+    .rst_n           (reset_ctrl),
     .sp_cmd_valid    (sp_cmd_valid),
     .sp_cmd          (sp_cmd),
     .sp_busy         (sp_busy),
@@ -171,7 +180,6 @@ module sre_part
     .fifo_start      (fifo_start),
     .run_out         (run_out),
     .run_in          (run_in),
-    .discard         (discard),
     .up_valid        (up_valid),
     .up_word         (up_word),
     .up_ready        (up_ready),
@@ -207,7 +215,7 @@ module sre_part
 
   sre_lane_io u_lane (
     .clk              (clk),
-    .rst_n            (reset_n),
+    .rst_n            (reset_lane),
     .rb_rdata         (rb_rdata),
     .rb_wdata         (rb_wdata),
     .rb_shift         (rb_shift),
@@ -247,7 +255,7 @@ module sre_part
 
   sre_ckpt u_ckpt (
     .clk           (clk),
-    .rst_n         (reset_n),
+    .rst_n         (reset_ckpt),
     .phase_align   (phase_align),
     .read_bank     (read_bank),
     .lock_read     (lock_read),
@@ -271,7 +279,7 @@ module sre_part
 
   sre_encoder u_encoder (
     .clk         (clk),
-    .rst_n       (reset_n),
+    .rst_n       (reset_snapshot),
     .frame_start (enc_frame_start),
     .frame_key   (enc_frame_key),
     .in_valid    (enc_valid),
@@ -287,7 +295,7 @@ module sre_part
 
   sre_packer u_packer (
     .clk           (clk),
-    .rst_n         (reset_n),
+    .rst_n         (reset_snapshot),
     .grp_valid     (grp_valid),
     .grp_len       (grp_len),
     .grp_bytes     (grp_bytes),
@@ -302,11 +310,10 @@ module sre_part
 
   sre_fifo u_fifo (
     .clk           (clk),
-    .rst_n         (reset_n),
+    .rst_n         (reset_fifo),
     .start         (fifo_start),
     .run_out       (run_out),
     .run_in        (run_in),
-    .discard       (discard),
     .up_valid      (up_valid),
     .up_word       (up_word),
     .up_ready      (up_ready),
@@ -333,7 +340,7 @@ module sre_part
 
   sre_unpacker u_unpacker (
     .clk         (clk),
-    .rst_n       (reset_n),
+    .rst_n       (reset_restore),
     .frame_start (unp_frame_start),
     .in_valid    (unp_valid),
     .in_word     (unp_word),
@@ -350,7 +357,7 @@ module sre_part
 
   sre_decoder u_decoder (
     .clk         (clk),
-    .rst_n       (reset_n),
+    .rst_n       (reset_restore),
     .frame_start (dec_frame_start),
     .frame_key   (dec_frame_key),
     .tok_valid   (tok_valid),

@@ -36,7 +36,6 @@ module sre_part_ctrl
   output logic         fifo_start,
   output logic         run_out,
   output logic         run_in,
-  output logic         discard,
   output logic         up_valid,
   output logic [127:0] up_word,
   input  logic         up_ready,
@@ -241,8 +240,8 @@ module sre_part_ctrl
   logic        decode_start;
   logic        decode_on;
 
+  // a refused frame still passes the FIFO, and the sink below drops it and returns its credits
   assign refuse_now = arrive_valid && arrive_first && !first_seen && !arrive_key && !ckpt_valid;
-  assign discard = refused || refuse_now;
 
   always_ff @(posedge clk) begin
     if (!rst_n || command) begin
