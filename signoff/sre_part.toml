@@ -23,9 +23,10 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan flops are swapped in after the floorplan and stitched after global placement"
 
-# Port budgets as shares of the period outside the partition. Every port is registered at its pin, so most of
-# the cycle is left to the top: the lane ports carry the fabric's 40% and the top's lane strip, the spine
-# ports a spine hop of up to 250 um.
+# Port budgets are shares of the period outside the partition, counted from the mean clock arrival at its
+# registers. Every port is registered at its pin, so most of the cycle is left to the top.
+
+# test ports and scan: the top's scan pins and their routing
 [[timing.port]]
 name = "*"
 input_pct = [2, 50]
@@ -33,12 +34,19 @@ output_pct = [0, 50]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
 
+# lane ports: the fabric's 40% and the top's lane strip
 [[timing.port]]
 name = "rb_*"
 input_pct = [2, 65]
 output_pct = [0, 65]
 
+# spine ports: a spine register and a hop of up to 250 um
 [[timing.port]]
 name = "sp_*"
 input_pct = [2, 60]
 output_pct = [0, 60]
+
+# rst_n: the sequencer at the east end of the spine, and one flop inside
+[[timing.port]]
+name = "rst_n"
+input_pct = [2, 70]
