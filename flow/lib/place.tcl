@@ -16,6 +16,11 @@ estimate_parasitics -placement
 set_max_fanout $::place(max_fanout) [current_design]
 repair_design
 detailed_placement
+
+# setup repair on ideal clocks; hold waits for the tree
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $::place(setup_margin)
+detailed_placement
 check_placement
 
 estimate_parasitics -placement

@@ -35,3 +35,15 @@ $(eval $(call stamp,$(PART_BUILD)/stamps/place,$(PART_BUILD)/2_floorplan.def $(P
 $(PART_BUILD)/3_place.def: $(PART_BUILD)/stamps/place
 	@$(call timed,$(PART_BUILD)/logs/3_place.log,$(PART_ENV) $(call place_and_route,flow/lib/place.tcl,$(PART_CPUS)))
 	@head -4 $(PART_BUILD)/reports/3_place.rpt
+
+# checks and pictures of the placed partition
+check-part: $(PART_BUILD)/3_place.def
+	python3 scripts/check_floorplan.py $(PART_BUILD)/2_floorplan.def flow/sre_part/settings.tcl --stage floorplan
+	python3 scripts/check_floorplan.py $(PART_BUILD)/3_place.def flow/sre_part/settings.tcl --stage place
+
+early-part: $(PART_BUILD)/3_place.def
+	signoff run signoff/sre_part.toml --early $(PART_BUILD)/3_place.def
+
+picture-part: $(PART_BUILD)/3_place.def
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PART_BUILD)/3_place.def PICTURE_PNG=$(PART_BUILD)/3_place.png \
+	  PICTURE_VTS='$(PART_VTS)' openroad -exit scripts/picture.tcl > $(PART_BUILD)/logs/picture.log 2>&1

@@ -36,3 +36,4 @@ set ::scan(first_stage) {*stage1*}
 set ::place(layers) M2-M5
 set ::place(density) 0.60
 set ::place(max_fanout) 24
+set ::place(setup_margin) 0
