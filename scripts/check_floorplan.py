@@ -155,7 +155,9 @@ def check(design, sizes, settings, stage):
 
     # utilization of cells, taps and macros over the core
     components = design["components"]
-    unplaced = [name for name, c in components.items() if c["at"] is None]
+    # before placement only the macros and taps stand
+    unplaced = [name for name, c in components.items()
+                if c["at"] is None and (stage == "place" or c["master"] == SRAM or c["master"].startswith("TAPCELL"))]
     result.expect(not unplaced, "%d instances unplaced, such as %s" % (len(unplaced), unplaced[:3]))
     area = sum(sizes[c["master"]][0] * sizes[c["master"]][1] for c in components.values())
     utilization = area / (core_width * core_height)
