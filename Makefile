@@ -29,3 +29,4 @@ timed = mkdir -p $(dir $(1)) && start=$$(date +%s) && { $(2); } > $(1) 2>&1; sta
 
 include flow/sre_part/block.mk
 -include flow/sre_top/block.mk
+-include $(wildcard mk/*.mk)

@@ -12,7 +12,7 @@ PART_FLOW := $(wildcard flow/lib/*.tcl) $(wildcard flow/sre_part/*.tcl)
 PART_ENV := FLOW_BUILD=$(PART_BUILD) FLOW_NETLIST=$(PART_NETLIST) FLOW_THREADS=$(PART_THREADS) \
   FLOW_VTS='$(PART_VTS)' FLOW_SETUP=flow/sre_part/setup.tcl
 
-.PHONY: synth-part floorplan-part place-part check-part early-part picture-part
+.PHONY: synth-part floorplan-part place-part floorplan-check-part signoff-early-part picture-part
 
 synth-part: $(PART_NETLIST)
 floorplan-part: $(PART_BUILD)/2_floorplan.def
@@ -37,11 +37,11 @@ $(PART_BUILD)/3_place.def: $(PART_BUILD)/stamps/place
 	@head -4 $(PART_BUILD)/reports/3_place.rpt
 
 # checks and pictures of the placed partition
-check-part: $(PART_BUILD)/3_place.def
+floorplan-check-part: $(PART_BUILD)/3_place.def
 	python3 scripts/check_floorplan.py $(PART_BUILD)/2_floorplan.def flow/sre_part/settings.tcl --stage floorplan
 	python3 scripts/check_floorplan.py $(PART_BUILD)/3_place.def flow/sre_part/settings.tcl --stage place
 
-early-part: $(PART_BUILD)/3_place.def
+signoff-early-part: $(PART_BUILD)/3_place.def
 	signoff run signoff/sre_part.toml --early $(PART_BUILD)/3_place.def
 
 picture-part: $(PART_BUILD)/3_place.def
