@@ -27,7 +27,9 @@ module sre_ckpt
   output logic         valid
 );
 
-  localparam int STREAM_DEPTH = 4;
+  // six entries cover the five cycles from a read decision until its entry can be freed, so a rollback
+  // streams one word a cycle
+  localparam int STREAM_DEPTH = 6;
 
   // access phase
   // bank A reads only in cycles with phase low and bank B only with phase high, and each bank is written
@@ -203,8 +205,8 @@ module sre_ckpt
 
   // stream buffer
   logic [127:0] stream_entry [STREAM_DEPTH];
-  logic [1:0]   stream_head;
-  logic [1:0]   stream_tail;
+  logic [2:0]   stream_head;
+  logic [2:0]   stream_tail;
   logic [2:0]   stream_count;
   logic         stream_push;
 
@@ -217,10 +219,10 @@ module sre_ckpt
       stream_count <= '0;
     end else begin
       if (stream_push) begin
-        stream_tail <= stream_tail + 2'd1;
+        stream_tail <= stream_tail == 3'(STREAM_DEPTH - 1) ? 3'd0 : stream_tail + 3'd1;
       end
       if (stream_pop) begin
-        stream_head <= stream_head + 2'd1;
+        stream_head <= stream_head == 3'(STREAM_DEPTH - 1) ? 3'd0 : stream_head + 3'd1;
       end
       stream_count <= stream_count + 3'(stream_push) - 3'(stream_pop);
     end

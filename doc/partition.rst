@@ -1,0 +1,217 @@
+Lane partition
+==============
+
+The lane partition (sre_part) reads and writes the 128 readback chains of 16 lanes, keeps the checkpoint of its
+512 words in four SRAMs, codes each snapshot word against that checkpoint and streams the frame to the top over
+the spine. A restore takes a frame from the spine and drives the decoded words back onto the chains, and a
+rollback drives the checkpoint itself onto them. Its ports are those of the interface specification (Interface,
+section Partition ports). Every output is driven by a flop, and every input goes straight into a flop.
+
+Structure
+---------
+
+==============  ==============  ================================================================================
+Instance        Module          Function
+==============  ==============  ================================================================================
+u_ctrl          sre_part_ctrl   command register, sequencing, status, trailer build and check, CRC (u_crc)
+u_lane          sre_lane_io     lane registers, shift decision and counter, checkpoint requests of the lanes
+u_ckpt          sre_ckpt        checkpoint banks, bank phase, stream buffer, checkpoint-valid flag
+u_fifo          sre_fifo        spine registers, output credits, cut-through, 256-word FIFO, input buffer
+u_encoder       sre_encoder     delta, zero-byte mask, byte compaction, run count
+u_packer        sre_packer      token assembly into 128-bit words
+u_unpacker      sre_unpacker    token extraction from the frame words
+u_decoder       sre_decoder     byte and run expansion, XOR with the checkpoint
+==============  ==============  ================================================================================
+
+The six SRAMs are fakeram_256x64 macros behind sre_sram:
+
+=====================  ===========================  ==========
+Instance               Contents                     Bits
+=====================  ===========================  ==========
+u_ckpt/u_bank_a_lo     checkpoint bank A, even k    63:0
+u_ckpt/u_bank_a_hi     checkpoint bank A, even k    127:64
+u_ckpt/u_bank_b_lo     checkpoint bank B, odd k     63:0
+u_ckpt/u_bank_b_hi     checkpoint bank B, odd k     127:64
+u_fifo/u_ram_lo        FIFO                         63:0
+u_fifo/u_ram_hi        FIFO                         127:64
+=====================  ===========================  ==========
+
+Word k lies in bank A at address k/2 when k is even and in bank B at address (k-1)/2 when it is odd. Every SRAM
+input is driven by a flop, and read data is taken into a flop before any logic uses it. The partition holds no
+synchronizer and no clock gate. scan_out is tied low in the RTL, and the layout flow stitches the six chains.
+
+rst_n is taken into one flop for each unit (reset_ctrl, reset_lane, reset_ckpt, reset_fifo, reset_snapshot and
+reset_restore in sre_part), so every unit is reset one cycle after rst_n. These flops have equal inputs and must be
+kept apart by synthesis, as must the 16 rb_shift flops and the 16 rb_load flops of u_lane.
+
+Snapshot
+--------
+
+A snapshot shifts the chains 512 times with rb_load low. Word k is read from rb_rdata in the cycle of its shift
+(S below), passes the lane registers and meets checkpoint word k at the encoder. The checkpoint is read in the
+shift cycle and the word is written back three cycles later, so the checkpoint becomes the snapshot's state.
+
+=======  ========================================================================================
+Cycle    Event for word k
+=======  ========================================================================================
+S - 1    shift decision (snapshot running, fewer than 512 shifts, in_afull low, phase equal to k mod 2)
+S        rb_shift high, rb_rdata shows word k, checkpoint read access of word k
+S + 1    rb_rdata register holds word k, SRAM read data valid
+S + 2    encoder input (in_valid, in_word, in_ckpt), write request of word k
+S + 3    checkpoint write access of word k
+=======  ========================================================================================
+
+In a key frame the checkpoint is not read and in_ckpt is zero. in_afull stops the shift of the following cycle, so
+the encoder receives every word exactly 2 cycles after its shift.
+
+The packer's words and, after its last word, the trailer enter the output side of u_fifo through one
+valid/ready port. An accepted word is held in a stage register for one cycle, which feeds the CRC, the FIFO write
+data and the cut-through path. The trailer holds the CRC of the earlier words, their number and the key flag. It is
+offered in the fourth cycle after the last packer word was accepted, because sre_crc32 shows a word's effect
+3 cycles after it enters (CRC_LATENCY in sre_part_ctrl, which must not be less than that latency).
+
+Output FIFO and cut-through
+---------------------------
+
+The FIFO is single-port, so each cycle holds at most one access. The access and the source of the next spine word
+are chosen from registered state alone:
+
+======================================  ==========================================================================
+State                                   Choice
+======================================  ==========================================================================
+credit, FIFO holding words              read the oldest word, hold the packer
+credit, FIFO empty                      accept a packer word and send it straight to sp_out_data (cut-through)
+no credit                               accept a packer word into the FIFO while it has room
+======================================  ==========================================================================
+
+A cut-through word waits until no read is in its first two stages, so that it never overtakes a word from the FIFO.
+With credit the partition therefore sends one word a cycle, from either source, and a dense partition holds its
+shifts through in_afull instead. While the top withholds credit the FIFO takes up to 256 words, and each of them
+costs a write and a read.
+
+=============================================  ======  ===================================================
+Path                                           Cycles  Stages
+=============================================  ======  ===================================================
+packer word accepted to sp_out_data            2       stage register, spine register
+FIFO read chosen to sp_out_data                4       access, read data, read register, spine register
+sp_out_credit at the pin to a usable credit    2       input register, credit counter
+=============================================  ======  ===================================================
+
+The output credit counter is set to 8 at each command and is decremented when a cut-through word or a FIFO read is
+chosen, so sp_out_valid is only ever high against a credit that the top has granted. sp_out_word is registered
+from the packer's out_word_done, and for the trailer it rises together with sp_out_last in the cycle the trailer is
+offered, two cycles before the trailer can appear on sp_out_data.
+
+Restore
+-------
+
+Words from the spine are registered at the pin (arrival). While the FIFO and its read stages are empty, an
+arriving word goes straight into the 4-word input buffer that feeds the unpacker. Otherwise it is written to the
+FIFO, and its write always takes the next access because the spine has no stall. Reads fill the input buffer in
+the remaining cycles. Each word that leaves the input buffer returns one sp_in_credit a cycle later.
+
+The first word's key flag decides the frame. A key frame decodes against zeros (ck_valid held high, ck_word zero),
+and a delta frame against the checkpoint, which u_ckpt streams to the decoder in order through a 6-word stream
+buffer. frame_start reaches the unpacker and decoder one cycle after the first word arrives, and the unpacker sees
+its first word one cycle later. The trailer is found by sp_in_last. It is never given to the unpacker, and
+in_end rises once every earlier word has been taken.
+
+The CRC runs over the earlier words as they arrive. Four cycles after the trailer arrives, its fields are judged:
+
+==================  ============================================================================
+Flag                Cause
+==================  ============================================================================
+sp_err_crc          trailer bits 31:0 differ from the CRC of the earlier words
+sp_err_fmt          trailer bits 47:32 differ from the number of earlier words, bit 48 differs
+                    from the first word's key flag, or bits 127:49 are not zero, or the decoder's
+                    fmt_err or the unpacker's pad_err is high in any cycle of decoding
+==================  ============================================================================
+
+Both flags can be set by one frame. Each decoded word accepted in cycle D is on rb_wdata with rb_shift and rb_load
+(out_load) in D + 1 and is written back as checkpoint word k in D + 2. After the 512th shift any words left before
+the trailer are taken from the input buffer and dropped.
+
+Checkpoint bank schedule
+------------------------
+
+A phase bit in u_ckpt alternates every cycle. In a cycle of phase 0 bank A may be read and bank B written, and in
+a cycle of phase 1 bank B may be read and bank A written. Word k is read only in a cycle of phase k mod 2, and is
+written only in the other phase.
+
+==============================  =======================  ======================  ====================
+Operation                       Read of word k           Write of word k         Distance d
+==============================  =======================  ======================  ====================
+snapshot                        shift cycle S            S + 3                   3
+restore                         stream, ahead of use     shift cycle + 1         1
+rollback                        stream, ahead of use     none
+==============================  =======================  ======================  ====================
+
+The shift of word k waits until the phase of its cycle is k mod 2 (in a snapshot and a restore), so a stall lasts
+an even number of cycles, at most one more than the cause needs, and the distance stays odd. Both distances are odd,
+so a write always falls in the other bank's read phase and no bank is read and written in one cycle. The phase is
+set when a command is taken at the pin, so that word 0 can shift in the first cycle of the command. Stream reads
+fill the 6-word stream buffer with at most one read a cycle. Six entries cover the 5 cycles from a read decision
+until the entry it fills can be freed, so the stream delivers one word a cycle. An assertion in u_ckpt reports any
+access out of its phase.
+
+Commands
+--------
+
+A command is taken in the cycle after sp_cmd_valid, and sp_busy is high from that cycle up to the cycle of
+sp_done. The error flags are cleared when a command is taken and then hold until the next one.
+
+=================  ===============================================  ===============================================
+Command            Action                                           Ends (sp_done) when
+=================  ===============================================  ===============================================
+SNAPSHOT           key frame if the checkpoint is not valid, else   the trailer has been sent and the last write
+                   a delta frame (sp_key changes in the cycle       back is done, and checkpoint valid is set
+                   after the command is taken)
+RESTORE            waits for the first word, then decodes and       512 shifts are made and the trailer is judged
+                   shifts                                           and dropped, and valid is set (cleared on any
+                                                                    error)
+RESTORE, refused   a delta frame while not valid, every word is     the trailer has arrived, with sp_err_refused
+                   taken and dropped and nothing shifts
+ROLLBACK           the stream of checkpoint words is shifted onto   512 shifts are made
+                   the lanes with rb_load high
+ROLLBACK, refused  no shift                                         at once, with sp_err_refused
+INVALIDATE         clears checkpoint valid                          at once
+ABORT              during a restore, stops the decoder, drops       512 shifts are made, and checkpoint valid is
+                   later words and shifts with rb_load low          cleared
+=================  ===============================================  ===============================================
+
+A command that ends at once has sp_done 3 cycles after sp_cmd_valid. ABORT is taken while sp_busy is high and only
+acts during a restore. Given while the partition is idle it ends at once and changes nothing. An aborted restore
+judges no trailer. A restore's first word must reach the pin no earlier than the cycle after sp_cmd_valid.
+
+Cycle budgets as built
+----------------------
+
+Cycles are counted from the cycle in which the named signal is high at the pin. The partition's share is fixed by
+its registers, and the coder units add their own latency (Lc, from the encoder input of a word to the acceptance
+of the packer word it completes).
+
+=================================================  ======  =============  ==================================
+Path                                               Budget  As built       Condition
+=================================================  ======  =============  ==================================
+sp_cmd_valid to first rb_shift                     3       2
+a shift to the word it completes on sp_out_data    12      4 + Lc         cut-through with credit
+last shift to trailer on sp_out_data               16      8 + Lc         last packer word accepted at once
+sp_cmd_valid to first rb_shift of a rollback              8
+=================================================  ======  =============  ==================================
+
+Lc must therefore stay at 8 cycles or less. A snapshot whose words all code 4:1 never stops the shifts while the
+top returns credit as fast as it takes words, and an incompressible one sends one word a cycle up to its trailer.
+In the partition's own simulation with behavioural stand-ins for the coder units (Lc about 3 cycles), 512 shifts of
+a 4:1 delta took 512 cycles, the worst shift-to-word latency was 7 cycles and the trailer followed the last shift
+by 11 cycles. The 578 words of an incompressible delta left on 577 consecutive cycles, with a gap of 3 cycles
+before the trailer that the CRC latency sets. These figures do not include the coder units' own RTL.
+
+Timing
+------
+
+The spine and lane ports are timed with most of the cycle outside the partition, so no logic stands between a
+flop and an output pin, and only the 3-bit command decode stands between sp_cmd and its flop. The run levels of
+the shift decision (snapshot, restore, rollback, finish) are registers of their own, so that a shift decision
+starts from flops. The shift decision then drives 34 lane flops and the checkpoint request, which the layout
+buffers. In trial synthesis with the coder units as black boxes, the partition's own units came to about 8,900
+cells, 2,600 of them flops.
