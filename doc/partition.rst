@@ -196,7 +196,7 @@ Path                                               Budget  As built       Condit
 sp_cmd_valid to first rb_shift                     3       2
 a shift to the word it completes on sp_out_data    12      4 + Lc         cut-through with credit
 last shift to trailer on sp_out_data               16      8 + Lc         last packer word accepted at once
-rollback, sp_cmd_valid to first rb_shift          none    8
+rollback, sp_cmd_valid to first rb_shift           none    8
 =================================================  ======  =============  ==================================
 
 Lc must therefore stay at 8 cycles or less. A snapshot whose words all code 4:1 never stops the shifts while the
