@@ -1,0 +1,21 @@
+set clk_period 666
+set pclk_period 5000
+source constraints/sre_top_clocks.sdc
+
+# test pins
+# test_mode is static and low in functional operation
+set_case_analysis 0 [get_ports test_mode]
+# scan_en is low outside scan shift
+set_case_analysis 0 [get_ports scan_en]
+
+# clamps closed
+# With VDD_SNAP off the sequencer holds clamp_open (state bit 3) low, so every AND2 clamp on a
+# partition output gives 0 and the paths through the clamps are constant. The bit's QN pin is held
+# at 1 to time the top as it runs with SNAP off: the finishing shifts, the filler words and the APB side.
+set_case_analysis 1 [get_pins {u_power_seq.state_q\[3\]*/QN}]
+
+source constraints/sre_top_ports.sdc
+
+# scan outputs
+# the chain ends are only observed while scan_en is high, which the shift mode times.
+set_false_path -to [get_ports scan_out*]
