@@ -1,0 +1,127 @@
+source flow/sre_top/setup.tcl
+open_block ""
+
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [$tech getDbUnitsPerMicron]
+proc dbu {microns} { expr {round($microns * $::dbu)} }
+
+# die
+initialize_floorplan -site $::platform(site) \
+  -die_area [list 0 0 $::floorplan(die_width) $::floorplan(die_height)] \
+  -core_area [list $::floorplan(core_inset) $::floorplan(core_inset) \
+    [expr {$::floorplan(die_width) - $::floorplan(core_inset)}] [expr {$::floorplan(die_height) - $::floorplan(core_inset)}]]
+source $::platform(dir)/openRoad/make_tracks.tcl
+
+# partitions
+set partitions [lsort -dictionary [lmap inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sre_part"} continue
+  $inst getName
+}]]
+if {[llength $partitions] != 8} { error "expected eight sre_part instances, found [llength $partitions]" }
+
+set master [[$block findInst [lindex $partitions 0]] getMaster]
+foreach {size planned} [list [$master getWidth] $::floorplan(part_width) [$master getHeight] $::floorplan(part_height)] {
+  if {$size != [dbu $planned]} { error "sre_part is [expr {$size / double($dbu)}] um where the floorplan plans $planned" }
+}
+
+# row N west to east as drawn, row S mirrored about the x axis so that its lane edge faces south
+foreach name $partitions {
+  regexp {(\d+)$} $name -> index
+  set column [expr {$index % 4}]
+  set x [expr {$::floorplan(west_margin) + $column * ($::floorplan(part_width) + $::floorplan(channel))}]
+  if {$index < 4} {
+    place_macro_fixed [$block findInst $name] $x $::floorplan(north_row_y) R0
+  } else {
+    place_macro_fixed [$block findInst $name] $x $::floorplan(south_row_y) MX
+  }
+}
+
+# rows beside the partitions, with taps
+tapcell -distance $::floorplan(tap_distance) -tapcell_master $::platform(tap) -endcap_master $::platform(tap) \
+  -halo_width_x $::floorplan(part_halo) -halo_width_y $::floorplan(part_halo)
+
+# placement regions
+# The spine units and each row's clamps are held to their regions; other cells, buffers among them, may
+# also stand there.
+proc make_region {name llx lly urx ury units} {
+  set region [odb::dbRegion_create $::block $name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [dbu $llx] [dbu $lly] [dbu $urx] [dbu $ury]
+  set group [odb::dbGroup_create $region $name]
+  set members 0
+  foreach inst [$::block getInsts] {
+    set inst_name [$inst getName]
+    foreach unit $units {
+      if {[string match "$unit.*" $inst_name]} { $group addInst $inst; incr members; break }
+    }
+  }
+  puts "region $name: $members cells"
+}
+set north_strip_y [expr {$::floorplan(north_row_y) + $::floorplan(part_height)}]
+make_region lane_north 0 $north_strip_y $::floorplan(die_width) $::floorplan(die_height) $::floorplan(lane_north_units)
+make_region lane_south 0 0 $::floorplan(die_width) $::floorplan(lane_strip) $::floorplan(lane_south_units)
+make_region spine 0 $::floorplan(spine_y) $::floorplan(die_width) $::floorplan(north_row_y) $::floorplan(spine_units)
+
+# lane pins over their partition, in the order of its own pins
+proc lane_bit {port index partition} {
+  set width [dict get {rb_rdata 128 rb_wdata 128 rb_shift 16 rb_load 16} $port]
+  expr {$partition * $width + $index}
+}
+foreach name $partitions {
+  regexp {(\d+)$} $name -> partition
+  set inst [$block findInst $name]
+  foreach iterm [$inst getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    if {![regexp {^(rb_\w+)\[(\d+)\]$} $pin -> port index]} continue
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {$partition < 4 ? $::floorplan(die_height) : 0.0}]
+    place_pin -pin_name "$port\[[lane_bit $port $index $partition]\]" -layer M5 \
+      -location [list $x $y] -pin_size {0.024 0.5}
+  }
+}
+
+# east edge pins: a column of M4 and M6 tracks, filled from a start toward north or south
+set east_x $::floorplan(die_width)
+proc place_east {ports start direction} {
+  set offsets {M4 0.012 M6 0.016}
+  set sizes {M4 {0.5 0.024} M6 {0.5 0.032}}
+  set step [expr {$direction eq "north" ? 1 : -1}]
+  set slot 0
+  foreach port $ports {
+    set layer [expr {$slot % 2 ? "M6" : "M4"}]
+    set row [expr {$slot / 2}]
+    set y [expr {$start + $step * $row * $::floorplan(pin_pitch)}]
+    set pitch [expr {$layer eq "M4" ? 0.048 : 0.064}]
+    set y [expr {round(($y - [dict get $offsets $layer]) / $pitch) * $pitch + [dict get $offsets $layer]}]
+    place_pin -pin_name $port -layer $layer -location [list $::east_x $y] -pin_size [dict get $sizes $layer]
+    incr slot
+  }
+  return [expr {$start + $step * ($row + 1) * $::floorplan(pin_pitch)}]
+}
+proc bus {name width} {
+  set bits {}
+  for {set bit 0} {$bit < $width} {incr bit} { lappend bits "$name\[$bit\]" }
+  return $bits
+}
+
+set middle [expr {$::floorplan(spine_y) + $::floorplan(spine) / 2.0}]
+place_pin -pin_name clk -layer M6 -location [list $east_x [expr {round(($middle - 0.016) / 0.064) * 0.064 + 0.016}]] -pin_size {0.5 0.032}
+
+place_east [list mem_wr_valid mem_wr_ready {*}[bus mem_wr_data 256]] [expr {$middle + 1.0}] north
+place_east [list mem_rd_valid mem_rd_ready {*}[bus mem_rd_data 256]] [expr {$middle - 1.0}] south
+
+set above [expr {$::floorplan(north_row_y) + 2.0}]
+set above [place_east [list pclk prst_n apb_psel apb_penable apb_pwrite {*}[bus apb_paddr 12] {*}[bus apb_pwdata 32] \
+  {*}[bus apb_prdata 32] apb_pready apb_pslverr apb_irq] $above north]
+place_east {frz_trig frz_req frz_ack} [expr {$above + 2.0}] north
+
+set below [expr {$::floorplan(spine_y) - 2.0}]
+set below [place_east {rst_n pwr_snap_en pwr_snap_good test_mode scan_en} $below south]
+place_east [concat [bus scan_in 64] [bus scan_out 64]] [expr {$below - 2.0}] south
+
+source $::flow(dir)/pdn.tcl
+foreach net {VDD VDD_SNAP VSS} { check_power_grid -net $net -error_file $::flow(build)/reports/grid_$net.rpt }
+
+save_stage 2_floorplan

@@ -1,0 +1,78 @@
+# floorplan
+# Two rows of four partitions with the spine between them, lane strips along the north and south edges,
+# and a wider east margin for the pin escape. Sizes are whole sites (0.054) and rows (0.27), and the
+# partitions stand on multiples of 0.432 so that their M5 pins also fall on the top's M5 tracks.
+set ::floorplan(part_width) 104.328
+set ::floorplan(part_height) 134.46
+set ::floorplan(lane_strip) 8.1
+set ::floorplan(spine) 79.92
+set ::floorplan(channel) 10.152
+set ::floorplan(west_margin) 10.368
+set ::floorplan(east_margin) 15.012
+set ::floorplan(part_halo) 1.08
+# rows stop two rows short of the die edge, whose outer rail the straps above cannot reach
+set ::floorplan(core_inset) 0.54
+set ::floorplan(tap_distance) 25
+set ::floorplan(die_width) [expr {$::floorplan(west_margin) + 4 * $::floorplan(part_width) \
+  + 3 * $::floorplan(channel) + $::floorplan(east_margin)}]
+set ::floorplan(die_height) [expr {2 * ($::floorplan(lane_strip) + $::floorplan(part_height)) + $::floorplan(spine)}]
+set ::floorplan(south_row_y) $::floorplan(lane_strip)
+set ::floorplan(spine_y) [expr {$::floorplan(lane_strip) + $::floorplan(part_height)}]
+set ::floorplan(north_row_y) [expr {$::floorplan(spine_y) + $::floorplan(spine)}]
+set ::floorplan(pin_pitch) 0.192
+set ::floorplan(spine_units) {u_spine u_merge u_split u_apb_regs u_cdc u_freeze u_power_seq u_rst_sync u_prst_sync}
+set ::floorplan(lane_north_units) {u_iso0 u_iso1 u_iso2 u_iso3}
+set ::floorplan(lane_south_units) {u_iso4 u_iso5 u_iso6 u_iso7}
+
+# power grid
+# Straps up to M6 follow the partition's own pitch. M7 to M9 carry both rails of each region side by side,
+# and M8 and M9 are wide because the bumps feed them from above.
+set ::pdn(bump_pitch) 50.0
+set ::pdn(bump_pad) 20.0
+set ::pdn(m5_width) 0.12
+set ::pdn(m5_spacing) 0.072
+set ::pdn(m5_pitch) 5.4
+set ::pdn(m5_offset) 1.0
+set ::pdn(m6_width) 0.288
+set ::pdn(m6_spacing) 0.096
+set ::pdn(m6_pitch) 5.4
+set ::pdn(m6_offset) 4.0
+set ::pdn(m7_width) 0.544
+set ::pdn(m7_spacing) 0.576
+set ::pdn(m7_pitch) 5.4
+set ::pdn(m7_offset) 1.0
+set ::pdn(m8_width) 1.6
+set ::pdn(m8_spacing) 1.6
+set ::pdn(m8_pitch) 12.8
+set ::pdn(m8_offset) 9.0
+set ::pdn(m9_width) 1.6
+set ::pdn(m9_spacing) 1.0
+set ::pdn(m9_pitch) 10.4
+set ::pdn(m9_offset) 1.0
+set ::pdn(v6_cut_pitch) 0.078
+set ::pdn(v8_cut_pitch) 0.114
+
+# early drop analysis
+# Powers at 1.25 times a full-rate 4:1 snapshot, in mW: a partition is 27 of logic and clock tree and six
+# SRAMs of 3, and the top's own rows are 24, shared out by where its units sit. The supply is the typical
+# corner's.
+set ::ir(part_mw) 56.0
+set ::ir(top_mw) 30.0
+set ::ir(spine_share) 0.80
+set ::ir(lanes_share) 0.15
+set ::ir(channels_share) 0.05
+set ::ir(volts) 0.7
+set ::ir(m8_resistance) 8.4e-3
+set ::ir(m9_resistance) 8.9e-3
+
+# placement
+set ::place(layers) M2-M7
+set ::place(density) 0.55
+set ::place(max_fanout) 24
+set ::place(setup_margin) 0
+
+# scan
+set ::scan(enable) scan_en
+set ::scan(in) scan_in
+set ::scan(out) scan_out
+set ::scan(first_stage) {*stage1*}

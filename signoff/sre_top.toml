@@ -1,0 +1,75 @@
+include = ["signoff/sre_top.limits.toml", "signoff/sre_top_bumps.toml"]
+design = "designs/sre_top.json"
+patience = 3
+
+[vars]
+part = "build/sre_part"
+top = "build/sre_top"
+
+[files]
+synth = "$top/synth/sre_top.v"
+def = "$top/final.def"
+gds = "$top/final.gds"
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/fakeram_256x64.sv"]
+
+[[macro]]
+name = "sre_part"
+lef = "$part/sre_part.lef"
+gds = "$part/sre_part.gds"
+lib = { slow = "$part/sre_part_ss.lib", typical = "$part/sre_part_tt.lib", fast = "$part/sre_part_ff.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["constraints/sre_top_func.sdc"]
+
+[[mode]]
+name = "snapoff"
+sdc = ["constraints/sre_top_snapoff.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/sre_top_shift.sdc"]
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n"]
+modes = ["func", "snapoff"]
+reason = "clk domain reset from outside, asynchronous to clk, through its two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["prst_n"]
+modes = ["func", "snapoff"]
+reason = "pclk domain reset from outside, asynchronous to pclk, through its two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["pwr_snap_good"]
+reason = "power-good of the VDD_SNAP regulator, asynchronous, through its two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc.req_q", "u_cdc.ack_q", "u_cdc.clk_ready_q", "u_cdc.status_req_q", "u_cdc.status_ack_q"]
+reason = "four-phase handshake flags between pclk and clk, each into its own two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc.cmd_hold_q", "u_cdc.clear_hold_q", "u_cdc.rejected_clear_hold_q", "u_apb_regs.trig_en_q",
+        "u_apb_regs.timeout_q", "u_apb_regs.ramp_timeout_q", "u_apb_regs.reset_cycles_q",
+        "u_apb_regs.restore_beats_q", "u_cdc.status_hold_q"]
+reason = "words held on one side while the handshake is up and taken on the other under its synchronized request"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "prst_n"]
+modes = ["shift"]
+reason = "in shift the synchronizer stages are scan flops and carry chain data, which is not a reset"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after placement; the scan ports stand in the RTL with their outputs tied low"
