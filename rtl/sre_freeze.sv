@@ -91,6 +91,7 @@ module sre_freeze
   logic [7:0]            flags_q;
   logic [7:0]            flags_set;
   logic [15:0]           rejected_q;
+  logic [2:0]            rejects_q;
   logic [15:0]           sequence_q;
   logic [23:0]           err_part_q;
 
@@ -326,14 +327,17 @@ module sre_freeze
     if (!rst_n) begin
       flags_q <= '0;
       rejected_q <= '0;
+      rejects_q <= '0;
     end else begin
       flags_q <= (flags_q & ~status_clear) | flags_set;
+      // counted a cycle after the arbiter decides, to keep the add off the arbiter's path
+      rejects_q <= rejects;
       if (rejected_clear) begin
-        rejected_q <= 16'(rejects);
-      end else if ({1'b0, rejected_q} + 17'(rejects) > 17'hFFFF) begin
+        rejected_q <= 16'(rejects_q);
+      end else if ({1'b0, rejected_q} + 17'(rejects_q) > 17'hFFFF) begin
         rejected_q <= 16'hFFFF;
       end else begin
-        rejected_q <= rejected_q + 16'(rejects);
+        rejected_q <= rejected_q + 16'(rejects_q);
       end
     end
   end

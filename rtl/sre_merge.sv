@@ -3,6 +3,7 @@ module sre_merge
 (
   input  logic                                  clk,
   input  logic                                  rst_n,
+  input  logic                                  scan_en,
 
   // control
   input  logic                                  start,
@@ -61,9 +62,10 @@ module sre_merge
   logic                  abort_q;
 
   // buffers
-  logic [WORD_BITS-1:0]  entry_q [PARTITIONS][DEPTH];
   logic [2:0]            write_q [PARTITIONS];
-  logic [2:0]            read_q [PARTITIONS];
+  logic                  parity_q [PARTITIONS];
+  logic [1:0]            even_read_q [PARTITIONS];
+  logic [1:0]            odd_read_q [PARTITIONS];
   logic [3:0]            occupancy_q [PARTITIONS];
   logic [3:0]            credit_q [PARTITIONS];
   logic [PARTITIONS-1:0] credit_pulse_q;
@@ -108,63 +110,85 @@ module sre_merge
   logic                  plan_last_q;
   logic [WORD_BITS-1:0]  header_q;
 
-  // output register and skid entry
-  logic                  out_valid_q;
-  logic [2*WORD_BITS-1:0] out_data_q;
-  logic                  out_last_q;
-  logic                  skid_valid_q;
-  logic [2*WORD_BITS-1:0] skid_data_q;
-  logic                  skid_last_q;
+  // output entries
+  logic                  out_free;
   logic                  transfer;
   logic                  issue;
 
   assign flush = start || (abort && running_q);
 
-  // buffer heads, even and odd entries apart so that the head and the word after it need one 4:1 select each
-  for (genvar p = 0; p < PARTITIONS; p++) begin : gen_head
-    logic [1:0]           even_index;
-    logic [1:0]           odd_index;
+  // buffer writes, reads, pops and credits
+  for (genvar p = 0; p < PARTITIONS; p++) begin : gen_buffer
+    logic [WORD_BITS-1:0] entry_q [DEPTH];
     logic [WORD_BITS-1:0] even_word;
     logic [WORD_BITS-1:0] odd_word;
 
-    assign even_index = read_q[p][2:1] + 2'(read_q[p][0]);
-    assign odd_index = read_q[p][2:1];
-    assign even_word = entry_q[p][{even_index, 1'b0}];
-    assign odd_word = entry_q[p][{odd_index, 1'b1}];
-    assign head_word[p] = read_q[p][0] ? odd_word : even_word;
-    assign second_word[p] = read_q[p][0] ? even_word : odd_word;
+    // even and odd entries apart, so that the head and the word after it need one 4:1 select each
+    assign even_word = entry_q[{even_read_q[p], 1'b0}];
+    assign odd_word = entry_q[{odd_read_q[p], 1'b1}];
+    assign head_word[p] = parity_q[p] ? odd_word : even_word;
+    assign second_word[p] = parity_q[p] ? even_word : odd_word;
     assign has_one[p] = (occupancy_q[p] != 4'd0);
     assign has_two[p] = (occupancy_q[p] > 4'd1);
-  end
-
-  // buffer writes, pops and credits
-  for (genvar p = 0; p < PARTITIONS; p++) begin : gen_buffer
-    logic [4:0] credit_sum;
 
     assign pops[p] = issue && !abort_q
                      ? 2'(slot0_q == SLOT_DATA && grant0_q[p]) + 2'(slot1_q == SLOT_DATA && grant1_q[p])
                      : 2'd0;
-    assign credit_sum = 5'(credit_q[p]) + 5'(pops[p]);
 
-    always_ff @(posedge clk) begin
-      if (part_out_valid[p]) begin
-        entry_q[p][write_q[p]] <= part_out_data[p];
+    // each entry on a clock gate of its own, which saves the hold select of 8,192 flops
+    for (genvar i = 0; i < DEPTH; i++) begin : gen_entry
+      logic entry_clk;
+
+      sre_clock_gate u_entry_gate (
+        .clk         (clk),
+        .enable      (part_out_valid[p] && write_q[p] == 3'(i)),
+        .test_enable (scan_en),
+        .clk_gated   (entry_clk)
+      );
+
+      logic [WORD_BITS-1:0] word_q;
+
+      always_ff @(posedge entry_clk) begin
+        word_q <= part_out_data[p];
       end
+
+      assign entry_q[i] = word_q;
     end
 
     always_ff @(posedge clk) begin
       if (!rst_n || flush) begin
         write_q[p] <= '0;
-        read_q[p] <= '0;
+        parity_q[p] <= 1'b0;
+        even_read_q[p] <= '0;
+        odd_read_q[p] <= '0;
         occupancy_q[p] <= '0;
         credit_q[p] <= '0;
         credit_pulse_q[p] <= 1'b0;
       end else begin
         write_q[p] <= write_q[p] + 3'(part_out_valid[p]);
-        read_q[p] <= read_q[p] + 3'(pops[p]);
+        parity_q[p] <= parity_q[p] ^ pops[p][0];
+        if (pops[p] == 2'd2 || (pops[p] == 2'd1 && !parity_q[p])) begin
+          even_read_q[p] <= even_read_q[p] + 2'd1;
+        end
+        if (pops[p] == 2'd2 || (pops[p] == 2'd1 && parity_q[p])) begin
+          odd_read_q[p] <= odd_read_q[p] + 2'd1;
+        end
         occupancy_q[p] <= occupancy_q[p] + 4'(part_out_valid[p]) - 4'(pops[p]);
-        credit_pulse_q[p] <= (credit_sum != '0);
-        credit_q[p] <= 4'(credit_sum - 5'(credit_sum != '0));
+        // each option is formed from the register, and only the select waits for the late pop count
+        case (pops[p])
+          2'd0: begin
+            credit_pulse_q[p] <= (credit_q[p] != '0);
+            credit_q[p] <= (credit_q[p] != '0) ? credit_q[p] - 4'd1 : credit_q[p];
+          end
+          2'd1: begin
+            credit_pulse_q[p] <= 1'b1;
+            credit_q[p] <= credit_q[p];
+          end
+          default: begin
+            credit_pulse_q[p] <= 1'b1;
+            credit_q[p] <= credit_q[p] + 4'd1;
+          end
+        endcase
       end
     end
   end
@@ -392,18 +416,39 @@ module sre_merge
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (load) begin
-      header_q <= header_word;
-    end
+  logic header_clk;
+
+  sre_clock_gate u_header_gate (
+    .clk         (clk),
+    .enable      (load),
+    .test_enable (scan_en),
+    .clk_gated   (header_clk)
+  );
+
+  always_ff @(posedge header_clk) begin
+    header_q <= header_word;
   end
 
   // availability and the candidate header; both sums are formed before the late commit selects one
   logic [AVAIL_BITS-1:0] avail_kept [PARTITIONS];
   logic [AVAIL_BITS-1:0] avail_taken [PARTITIONS];
 
+  logic [PARTITIONS-1:0] word_q;
+  logic [PARTITIONS-1:0] word_last_q;
+
+  // announcements are taken a cycle late, which keeps the partition's wire off the count's adder
+  always_ff @(posedge clk) begin
+    if (!rst_n || start) begin
+      word_q <= '0;
+      word_last_q <= '0;
+    end else begin
+      word_q <= part_out_word;
+      word_last_q <= part_out_last;
+    end
+  end
+
   for (genvar p = 0; p < PARTITIONS; p++) begin : gen_avail
-    assign avail_kept[p] = avail_q[p] + AVAIL_BITS'(part_out_word[p]);
+    assign avail_kept[p] = avail_q[p] + AVAIL_BITS'(word_q[p]);
     assign avail_taken[p] = avail_kept[p] - AVAIL_BITS'(cand_count_q[p]);
   end
 
@@ -426,7 +471,7 @@ module sre_merge
       cand_fresh_q <= !commit;
       for (int p = 0; p < PARTITIONS; p++) begin
         avail_q[p] <= commit ? avail_taken[p] : avail_kept[p];
-        if (part_out_word[p] && part_out_last[p]) begin
+        if (word_q[p] && word_last_q[p]) begin
           trailer_q[p] <= 1'b1;
         end
         cand_count_q[p] <= (avail_q[p] > AVAIL_BITS'(255)) ? 8'd255 : avail_q[p][7:0];
@@ -454,7 +499,7 @@ module sre_merge
   assign data_ready = abort_q
                       || ((slot0_q != SLOT_DATA || (|(grant0_q & has_one)))
                           && (slot1_q != SLOT_DATA || (second_q ? (|(grant0_q & has_two)) : (|(grant1_q & has_one)))));
-  assign issue = plan_valid_q && !skid_valid_q && data_ready;
+  assign issue = plan_valid_q && out_free && data_ready;
 
   assign snapshot_word = {64'd0, number_q, key_q, 8'(PARTITIONS), 8'(LANES), SNAP_VERSION, SNAP_MAGIC};
 
@@ -484,8 +529,25 @@ module sre_merge
     endcase
   end
 
-  // output register with a skid entry; only this stage sees mem_wr_ready, and the issue above sees the skid state
+  // output register and skid entry; mem_wr_ready reaches only their clock gates and valid flops, and the
+  // issue above sees registered state alone
+  logic                   out_valid_q;
+  logic                   out_last_q;
+  logic [2*WORD_BITS-1:0] out_data_q;
+  logic                   skid_valid_q;
+  logic                   skid_last_q;
+  logic [2*WORD_BITS-1:0] skid_data_q;
+  logic                   transfer_q;
+  logic                   transfer_last_q;
+  logic                   out_load;
+  logic                   skid_load;
+  logic                   out_clk;
+  logic                   skid_clk;
+
+  assign out_free = !skid_valid_q;
   assign transfer = out_valid_q && mem_wr_ready;
+  assign out_load = (transfer || !out_valid_q) && (skid_valid_q || issue);
+  assign skid_load = issue && out_valid_q && !transfer;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -493,28 +555,42 @@ module sre_merge
       out_last_q <= 1'b0;
       skid_valid_q <= 1'b0;
       skid_last_q <= 1'b0;
-    end else if (transfer || !out_valid_q) begin
-      if (skid_valid_q) begin
-        out_valid_q <= 1'b1;
-        out_last_q <= skid_last_q;
+      transfer_q <= 1'b0;
+      transfer_last_q <= 1'b0;
+    end else begin
+      transfer_q <= transfer;
+      transfer_last_q <= out_last_q;
+      if (transfer || !out_valid_q) begin
+        out_valid_q <= skid_valid_q || issue;
+        out_last_q <= skid_valid_q ? skid_last_q : plan_last_q;
         skid_valid_q <= 1'b0;
-      end else begin
-        out_valid_q <= issue;
-        out_last_q <= issue && plan_last_q;
+      end else if (issue) begin
+        skid_valid_q <= 1'b1;
+        skid_last_q <= plan_last_q;
       end
-    end else if (issue) begin
-      skid_valid_q <= 1'b1;
-      skid_last_q <= plan_last_q;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (transfer || !out_valid_q) begin
-      out_data_q <= skid_valid_q ? skid_data_q : {word1, word0};
-    end
-    if (issue && out_valid_q && !transfer) begin
-      skid_data_q <= {word1, word0};
-    end
+  sre_clock_gate u_out_gate (
+    .clk         (clk),
+    .enable      (out_load),
+    .test_enable (scan_en),
+    .clk_gated   (out_clk)
+  );
+
+  sre_clock_gate u_skid_gate (
+    .clk         (clk),
+    .enable      (skid_load),
+    .test_enable (scan_en),
+    .clk_gated   (skid_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    out_data_q <= skid_valid_q ? skid_data_q : {word1, word0};
+  end
+
+  always_ff @(posedge skid_clk) begin
+    skid_data_q <= {word1, word0};
   end
 
   assign mem_wr_valid = out_valid_q;
@@ -554,14 +630,15 @@ module sre_merge
         if (cycles_q != 16'hFFFF) begin
           cycles_q <= cycles_q + 16'd1;
         end
-        if (transfer && beats_q != 16'hFFFF) begin
+        if (transfer_q && beats_q != 16'hFFFF) begin
           beats_q <= beats_q + 16'd1;
         end
-        if (transfer && out_last_q) begin
+        // the transfer is seen a cycle late, so the cycle count is taken back by one
+        if (transfer_q && transfer_last_q) begin
           running_q <= 1'b0;
           done_q <= 1'b1;
           snap_beats_q <= (beats_q != 16'hFFFF) ? beats_q + 16'd1 : beats_q;
-          snap_cycles_q <= cycles_q;
+          snap_cycles_q <= cycles_q - 16'd1;
         end
       end
     end

@@ -3,6 +3,7 @@ module sre_split
 (
   input  logic                                  clk,
   input  logic                                  rst_n,
+  input  logic                                  scan_en,
 
   // control
   input  logic                                  start,
@@ -66,24 +67,46 @@ module sre_split
   logic                   ready_q;
   logic                   push;
   logic                   pop;
+  logic                   fifo_pop;
   logic [15:0]            to_receive_q;
   logic [15:0]            to_parse_q;
   logic                   accepting;
+  logic                   parse_valid_q;
 
   assign push = mem_rd_valid && ready_q;
   assign accepting = (phase_q != IDLE);
+  assign fifo_pop = (count_q != '0) && (!parse_valid_q || pop);
 
-  always_ff @(posedge clk) begin
-    if (push) begin
-      beat_q[write_q] <= mem_rd_data;
+  // clock gates take the write enables off the pin's fanout
+  for (genvar k = 0; k < 2; k++) begin : gen_beat
+    logic beat_clk;
+
+    sre_clock_gate u_beat_gate (
+      .clk         (clk),
+      .enable      (push && write_q == 1'(k)),
+      .test_enable (scan_en),
+      .clk_gated   (beat_clk)
+    );
+
+    logic [2*WORD_BITS-1:0] data_q;
+
+    always_ff @(posedge beat_clk) begin
+      data_q <= mem_rd_data;
     end
+
+    assign beat_q[k] = data_q;
   end
 
-  logic [1:0] count_next;
+  // the pin's valid only selects among values formed from registers
+  logic [1:0]  count_next;
   logic [15:0] to_receive_next;
+  logic        more_after_push;
+  logic        more_without_push;
 
-  assign count_next = count_q + 2'(push) - 2'(pop);
-  assign to_receive_next = to_receive_q - 16'(push);
+  assign count_next = count_q + 2'(push) - 2'(fifo_pop);
+  assign to_receive_next = push ? to_receive_q - 16'd1 : to_receive_q;
+  assign more_after_push = (to_receive_q > 16'd1);
+  assign more_without_push = (to_receive_q != '0);
 
   always_ff @(posedge clk) begin
     if (!rst_n || !accepting) begin
@@ -93,11 +116,90 @@ module sre_split
       ready_q <= 1'b0;
     end else begin
       write_q <= write_q ^ push;
-      read_q <= read_q ^ pop;
+      read_q <= read_q ^ fifo_pop;
       count_q <= count_next;
       // a beat may still arrive in the cycle after ready falls, so ready asks for a free entry beyond it
-      ready_q <= (count_next <= 2'd1) && (to_receive_next != '0) && !start;
+      ready_q <= (count_next <= 2'd1) && (push ? more_after_push : more_without_push) && !start;
     end
+  end
+
+  // parse register with the header checks of both words formed a cycle ahead
+  logic [2*WORD_BITS-1:0] fifo_head;
+  logic [2*WORD_BITS-1:0] parse_q;
+  logic [1:0]             fields_ok_q;
+  logic [1:0]             snapshot_ok_q;
+  logic [1:0]             zero_q;
+  logic [PARTITIONS-1:0]  nonzero_q [2];
+  logic [PARTITIONS-1:0]  two_q [2];
+  logic [1:0]             fields_ok;
+  logic [1:0]             snapshot_fields;
+  logic [1:0]             zero;
+  logic [PARTITIONS-1:0]  nonzero [2];
+  logic [PARTITIONS-1:0]  two [2];
+
+  assign fifo_head = beat_q[read_q];
+
+  // checks of both entries, so that only the flags wait for the read select
+  logic [1:0]            entry_fields_ok [2];
+  logic [1:0]            entry_snapshot [2];
+  logic [1:0]            entry_zero [2];
+  logic [PARTITIONS-1:0] entry_nonzero [2][2];
+  logic [PARTITIONS-1:0] entry_two [2][2];
+
+  always_comb begin
+    for (int e = 0; e < 2; e++) begin
+      for (int k = 0; k < 2; k++) begin
+        logic [WORD_BITS-1:0] candidate;
+        logic [15:0]          sum;
+        candidate = beat_q[e][WORD_BITS*k +: WORD_BITS];
+        sum = HEADER_CHECK_BASE;
+        for (int field = 0; field < 7; field++) begin
+          sum = sum ^ candidate[16*field +: 16];
+        end
+        entry_fields_ok[e][k] = (candidate[127:112] == sum) && (candidate[111:106] == '0);
+        entry_snapshot[e][k] = (candidate[15:0] == SNAP_MAGIC) && (candidate[23:16] == SNAP_VERSION)
+                               && (candidate[31:24] == 8'(LANES));
+        entry_zero[e][k] = (candidate == '0);
+        for (int p = 0; p < PARTITIONS; p++) begin
+          entry_nonzero[e][k][p] = (candidate[8*p +: 8] != 8'd0);
+          entry_two[e][k][p] = (candidate[8*p +: 8] > 8'd1);
+        end
+      end
+    end
+  end
+
+  assign fields_ok = entry_fields_ok[read_q];
+  assign snapshot_fields = entry_snapshot[read_q];
+  assign zero = entry_zero[read_q];
+  assign nonzero = entry_nonzero[read_q];
+  assign two = entry_two[read_q];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !accepting) begin
+      parse_valid_q <= 1'b0;
+    end else if (fifo_pop) begin
+      parse_valid_q <= 1'b1;
+    end else if (pop) begin
+      parse_valid_q <= 1'b0;
+    end
+  end
+
+  logic parse_clk;
+
+  sre_clock_gate u_parse_gate (
+    .clk         (clk),
+    .enable      (fifo_pop),
+    .test_enable (scan_en),
+    .clk_gated   (parse_clk)
+  );
+
+  always_ff @(posedge parse_clk) begin
+    parse_q <= fifo_head;
+    fields_ok_q <= fields_ok;
+    snapshot_ok_q <= snapshot_fields;
+    zero_q <= zero;
+    nonzero_q <= nonzero;
+    two_q <= two;
   end
 
   // head words
@@ -107,12 +209,11 @@ module sre_split
   logic                 half_q;
   logic [WORD_BITS-1:0] word;
 
-  assign head_valid = (count_q != '0);
-  assign {word1, word0} = beat_q[read_q];
+  assign head_valid = parse_valid_q;
+  assign {word1, word0} = parse_q;
   assign word = half_q ? word1 : word0;
 
   // header checks on the word in turn
-  logic [15:0]           check;
   logic                  check_ok;
   logic                  snapshot_ok;
   logic [7:0]            counts [PARTITIONS];
@@ -131,25 +232,21 @@ module sre_split
   logic [PARTITIONS-1:0] ended_q;
 
   always_comb begin
-    check = HEADER_CHECK_BASE;
-    for (int field = 0; field < 7; field++) begin
-      check = check ^ word[16*field +: 16];
-    end
     for (int p = 0; p < PARTITIONS; p++) begin
       counts[p] = word[8*p +: 8];
-      count_nonzero[p] = (counts[p] != 8'd0);
-      count_two[p] = (counts[p] > 8'd1);
     end
   end
 
+  assign count_nonzero = half_q ? nonzero_q[1] : nonzero_q[0];
+  assign count_two = half_q ? two_q[1] : two_q[0];
   assign first_flags = word[71:64];
   assign last_flags = word[79:72];
   assign key_flags = word[87:80];
   assign header_number = word[103:88];
   assign header_final = word[104];
   assign header_aborted = word[105];
-  assign check_ok = (word[127:112] == check) && (word[111:106] == '0) && (header_number == number_q);
-  assign snapshot_ok = (word[15:0] == SNAP_MAGIC) && (word[23:16] == SNAP_VERSION) && (word[31:24] == 8'(LANES));
+  assign check_ok = (half_q ? fields_ok_q[1] : fields_ok_q[0]) && (header_number == number_q);
+  assign snapshot_ok = snapshot_ok_q[0];
 
   // a segment counts words only for partitions whose frame is open, and its flags must agree with its counts
   assign frame_ok = check_ok && !header_final && !header_aborted && (count_nonzero != '0)
@@ -223,7 +320,10 @@ module sre_split
   logic       timed_out;
   logic       load_counts;
 
+  logic [15:0] to_parse_minus_one;
+
   assign last_beat = (to_parse_q == 16'd1);
+  assign to_parse_minus_one = to_parse_q - 16'd1;
   assign timed_out = (phase_q inside {SNAPSHOT, HEADER, DATA, FILLER}) && (to_receive_q != '0) && (idle_q >= timeout)
                      && !abort;
 
@@ -252,7 +352,7 @@ module sre_split
         end
         FILLER: begin
           consumed = 1'b1;
-          error = (word != '0) || !last_beat;
+          error = !zero_q[1] || !last_beat;
           ending = 1'b1;
         end
         default: begin
@@ -265,7 +365,8 @@ module sre_split
     end
   end
 
-  assign pop = head_valid && (consumed || error || phase_q == DISCARD);
+  // a word in error is dropped by the discard a cycle later, which keeps the error off the parse register's enable
+  assign pop = head_valid && (consumed || phase_q == DISCARD);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -287,7 +388,7 @@ module sre_split
       fmt_err <= 1'b0;
       timeout_err <= 1'b0;
       to_receive_q <= to_receive_next;
-      to_parse_q <= to_parse_q - 16'(pop);
+      to_parse_q <= pop ? to_parse_minus_one : to_parse_q;
       idle_q <= push ? 16'd0 : idle_q + 16'(idle_q != 16'hFFFF);
 
       if (start) begin

@@ -579,6 +579,7 @@ module sre_top
   sre_merge u_merge (
     .clk             (clk),
     .rst_n           (clk_rst_n),
+    .scan_en         (scan_en),
     .start           (snapshot_start),
     .start_key       (snapshot_key),
     .start_number    (snapshot_number),
@@ -599,6 +600,7 @@ module sre_top
   sre_split u_split (
     .clk           (clk),
     .rst_n         (clk_rst_n),
+    .scan_en       (scan_en),
     .start         (restore_start),
     .restore_beats (restore_beats),
     .timeout       (timeout),
