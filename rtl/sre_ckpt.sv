@@ -9,6 +9,7 @@ module sre_ckpt
 
   input  logic         lock_read,
   input  logic [8:0]   lock_index,
+  input  logic         lock_bank,
   output logic [127:0] lock_data,
 
   input  logic         stream_start,
@@ -201,7 +202,8 @@ module sre_ckpt
     end
   end
 
-  assign lock_data = held_bank ? b_held : a_held;
+  // a snapshot reads one word ahead and picks its word by parity, the stream by the bank it read
+  assign lock_data = lock_bank ? b_held : a_held;
 
   // stream buffer
   logic [127:0] stream_entry [STREAM_DEPTH];
@@ -230,7 +232,7 @@ module sre_ckpt
 
   always_ff @(posedge clk) begin
     if (stream_push) begin
-      stream_entry[stream_tail] <= lock_data;
+      stream_entry[stream_tail] <= held_bank ? b_held : a_held;
     end
   end
 

@@ -86,12 +86,11 @@ module sre_fifo
   logic       credit_free;
   logic       cut_now;
   logic       store_now;
-  logic       taken_cut;
 
   assign credit_free = credits != 4'd0;
 
-  // a held word from the SRAM leaves before a cut-through word, so cut-through waits for the two read
-  // stages ahead of it to drain
+  // a cut-through word goes to the spine register in the cycle it is accepted, so it waits until no read is
+  // in flight and can never overtake a word from the SRAM
   always_comb begin
     up_ready = 1'b0;
     cut_now = 1'b0;
@@ -100,7 +99,7 @@ module sre_fifo
       if (credit_free && !stored_empty) begin
         up_ready = 1'b0;
       end else if (credit_free) begin
-        up_ready = !access_read && !data_read;
+        up_ready = !access_read && !data_read && !held_read;
         cut_now = up_valid && up_ready;
       end else begin
         up_ready = !stored_full;
@@ -113,11 +112,9 @@ module sre_fifo
     if (!rst_n || start) begin
       credits <= 4'(OUT_BUFFER_WORDS);
       taken_valid <= 1'b0;
-      taken_cut <= 1'b0;
     end else begin
       credits <= credits - 4'(cut_now || (read_now && run_out)) + 4'(credit_in_q);
       taken_valid <= up_valid && up_ready;
-      taken_cut <= cut_now;
     end
   end
 
@@ -239,13 +236,13 @@ module sre_fifo
     if (!rst_n || start) begin
       out_valid_q <= 1'b0;
     end else begin
-      out_valid_q <= run_out && (held_read || taken_cut);
+      out_valid_q <= run_out && (held_read || cut_now);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (taken_cut) begin
-      out_data_q <= taken_word;
+    if (cut_now) begin
+      out_data_q <= up_word;
     end else if (held_read) begin
       out_data_q <= held_word;
     end
@@ -309,7 +306,7 @@ module sre_fifo
 
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (!(held_read && taken_cut))
+      assert (!(held_read && cut_now))
         else $error("cut-through word met a word from the SRAM");
     end
   end

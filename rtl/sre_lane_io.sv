@@ -21,6 +21,7 @@ module sre_lane_io
   input  logic                   read_bank,
   output logic                   lock_read,
   output logic [8:0]             lock_index,
+  output logic                   lock_bank,
   input  logic [127:0]           lock_data,
   output logic                   ckpt_write,
   output logic [8:0]             ckpt_write_index,
@@ -42,9 +43,15 @@ module sre_lane_io
 );
 
   // shift decision
+  // a snapshot reads checkpoint word k + 1 in the shift cycle of word k, so word k shifts in the read phase of
+  // bank (k + 1) mod 2 and word 0 waits for one read of its own first
   logic [9:0] shift_count;
+  logic [9:0] read_count;
+  logic       primed;
   logic       more;
-  logic       in_phase;
+  logic       snapshot_phase;
+  logic       restore_phase;
+  logic       prime_go;
   logic       snapshot_go;
   logic       restore_go;
   logic       rollback_go;
@@ -53,24 +60,72 @@ module sre_lane_io
   logic       load_next;
 
   assign more = !shift_count[9];
-  assign in_phase = shift_count[0] == read_bank;
+  assign snapshot_phase = shift_count[0] != read_bank;
+  assign restore_phase = shift_count[0] == read_bank;
 
-  assign snapshot_go = run_snapshot && more && !enc_afull && in_phase;
-  assign restore_go = run_restore && more && dec_valid && in_phase;
+  assign prime_go = run_snapshot && !primed && !read_bank;
+  assign snapshot_go = run_snapshot && primed && more && !enc_afull && snapshot_phase;
+  // restore words wait in a two-word buffer, so the decoder's ready comes from a register and not from the
+  // phase and shift decision
+  logic [127:0] queue_word [2];
+  logic [1:0]   queue_load;
+  logic         queue_head;
+  logic         queue_tail;
+  logic [1:0]   queue_count;
+  logic         queue_push;
+  logic         queue_pop;
+
+  assign dec_ready = run_restore && queue_count != 2'd2;
+  assign queue_push = dec_valid && dec_ready;
+  assign queue_pop = restore_go;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      queue_head <= 1'b0;
+      queue_tail <= 1'b0;
+      queue_count <= '0;
+    end else begin
+      if (queue_push) begin
+        queue_tail <= ~queue_tail;
+      end
+      if (queue_pop) begin
+        queue_head <= ~queue_head;
+      end
+      queue_count <= queue_count + 2'(queue_push) - 2'(queue_pop);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (queue_push) begin
+      queue_word[queue_tail] <= dec_word;
+      queue_load[queue_tail] <= dec_load;
+    end
+  end
+
+  assign restore_go = run_restore && more && queue_count != 2'd0 && restore_phase;
   assign rollback_go = run_rollback && more && ck_valid;
   assign finish_go = run_finish && more;
 
   assign shift_next = snapshot_go || restore_go || rollback_go || finish_go;
-  assign load_next = restore_go ? dec_load : rollback_go;
+  assign load_next = restore_go ? queue_load[queue_head] : rollback_go;
 
-  assign dec_ready = restore_go;
   assign ck_ready = rollback_go;
 
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
       shift_count <= '0;
-    end else if (shift_next) begin
-      shift_count <= shift_count + 10'd1;
+      read_count <= '0;
+      primed <= 1'b0;
+    end else begin
+      if (shift_next) begin
+        shift_count <= shift_count + 10'd1;
+      end
+      if (lock_read) begin
+        read_count <= read_count + 10'd1;
+      end
+      if (prime_go) begin
+        primed <= 1'b1;
+      end
     end
   end
 
@@ -89,11 +144,11 @@ module sre_lane_io
     end else begin
       shift_q <= {LANES{shift_next}};
       load_q <= {LANES{shift_next && load_next}};
-      if (restore_go) begin
-        wdata_q <= dec_word;
-      end else if (rollback_go) begin
+      if (run_restore) begin
+        wdata_q <= queue_word[queue_head];
+      end else if (run_rollback) begin
         wdata_q <= ck_word;
-      end else if (shift_next) begin
+      end else begin
         wdata_q <= '0;
       end
     end
@@ -105,34 +160,29 @@ module sre_lane_io
 
   // lane inputs
   logic [WORD_BITS-1:0] rdata_q;
-  logic [WORD_BITS-1:0] word_q;
   logic                 shifted;
   logic                 tail_valid;
-  logic                 word_valid;
   logic                 restore_written;
-  logic [8:0]           word_index;
+  logic [8:0]           tail_index;
   logic [8:0]           load_index;
 
   always_ff @(posedge clk) begin
     rdata_q <= rb_rdata;
-    word_q <= rdata_q;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
       shifted <= 1'b0;
       tail_valid <= 1'b0;
-      word_valid <= 1'b0;
       restore_written <= 1'b0;
-      word_index <= '0;
+      tail_index <= '0;
       load_index <= '0;
     end else begin
       shifted <= snapshot_go;
       tail_valid <= shifted;
-      word_valid <= tail_valid;
       restore_written <= restore_go;
-      if (word_valid) begin
-        word_index <= word_index + 9'd1;
+      if (tail_valid) begin
+        tail_index <= tail_index + 9'd1;
       end
       if (restore_go) begin
         load_index <= shift_count[8:0];
@@ -140,21 +190,22 @@ module sre_lane_io
     end
   end
 
-  assign idle = !shifted && !tail_valid && !word_valid && !restore_written;
+  assign idle = !shifted && !tail_valid && !restore_written;
 
   // encoder
-  assign enc_valid = word_valid;
-  assign enc_word = word_q;
+  assign enc_valid = tail_valid;
+  assign enc_word = rdata_q;
+  assign lock_bank = tail_index[0];
   assign enc_ckpt = key ? '0 : lock_data;
 
   // checkpoint
-  // a snapshot reads word k in the cycle of its shift and writes it three cycles later, a restore writes
-  // word k the cycle after its shift, so both distances are odd and the write falls in the other phase
-  assign lock_read = snapshot_go && !key;
-  assign lock_index = shift_count[8:0];
+  // a snapshot writes word k two cycles after its shift and a restore one cycle after, which puts each write
+  // in the phase where its bank is not read
+  assign lock_read = !key && !read_count[9] && (prime_go || snapshot_go);
+  assign lock_index = read_count[8:0];
 
-  assign ckpt_write = word_valid || restore_written;
-  assign ckpt_write_index = restore_written ? load_index : word_index;
-  assign ckpt_write_data = restore_written ? wdata_q : word_q;
+  assign ckpt_write = tail_valid || restore_written;
+  assign ckpt_write_index = restore_written ? load_index : tail_index;
+  assign ckpt_write_data = restore_written ? wdata_q : rdata_q;
 
 endmodule

@@ -82,6 +82,7 @@ module sre_part
   logic         read_bank;
   logic         lock_read;
   logic [8:0]   lock_index;
+  logic         lock_bank;
   logic [127:0] lock_data;
   logic         ck_valid;
   logic [127:0] ck_word;
@@ -231,6 +232,7 @@ module sre_part
     .read_bank        (read_bank),
     .lock_read        (lock_read),
     .lock_index       (lock_index),
+    .lock_bank        (lock_bank),
     .lock_data        (lock_data),
     .ckpt_write       (ckpt_write),
     .ckpt_write_index (ckpt_write_index),
@@ -260,6 +262,7 @@ module sre_part
     .read_bank     (read_bank),
     .lock_read     (lock_read),
     .lock_index    (lock_index),
+    .lock_bank     (lock_bank),
     .lock_data     (lock_data),
     .stream_start  (stream_start),
     .stream_enable (stream_enable),
