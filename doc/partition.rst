@@ -48,27 +48,32 @@ Snapshot
 --------
 
 A snapshot shifts the chains 512 times with rb_load low. Word k is read from rb_rdata in the cycle of its shift
-(S below), passes the lane registers and meets checkpoint word k at the encoder. The checkpoint is read in the
-shift cycle and the word is written back three cycles later, so the checkpoint becomes the snapshot's state.
+(S below) and meets checkpoint word k at the encoder one cycle later. The checkpoint is read one word ahead, in the
+shift cycle of the word before, and each word is written back two cycles after its shift, so the checkpoint becomes
+the snapshot's state.
 
 =======  ========================================================================================
 Cycle    Event for word k
 =======  ========================================================================================
-S - 1    shift decision (snapshot running, fewer than 512 shifts, in_afull low, phase equal to k mod 2)
-S        rb_shift high, rb_rdata shows word k, checkpoint read access of word k
-S + 1    rb_rdata register holds word k, SRAM read data valid
-S + 2    encoder input (in_valid, in_word, in_ckpt), write request of word k
-S + 3    checkpoint write access of word k
+S - 1    shift decision (snapshot running, fewer than 512 shifts, in_afull low, phase equal to
+         (k + 1) mod 2) and read request of word k + 1
+S        rb_shift high, rb_rdata shows word k, checkpoint read access of word k + 1
+S + 1    encoder input (in_valid, in_word from the rb_rdata register, in_ckpt from the read data
+         register of bank k mod 2), write request of word k
+S + 2    checkpoint write access of word k
 =======  ========================================================================================
 
-In a key frame the checkpoint is not read and in_ckpt is zero. in_afull stops the shift of the following cycle, so
-the encoder receives every word exactly 2 cycles after its shift.
+Word 0 is read on its own in the first cycle of the command, which is why the first shift comes 3 cycles after
+sp_cmd_valid. A read data register keeps word k until its bank reads word k + 2, which happens in the shift cycle
+of word k + 1 and so always after word k has reached the encoder. In a key frame the checkpoint is not read and
+in_ckpt is zero. in_afull stops the shift of the following cycle.
 
 The packer's words and, after its last word, the trailer enter the output side of u_fifo through one
-valid/ready port. An accepted word is held in a stage register for one cycle, which feeds the CRC, the FIFO write
-data and the cut-through path. The trailer holds the CRC of the earlier words, their number and the key flag. It is
-offered in the fourth cycle after the last packer word was accepted, because sre_crc32 shows a word's effect
-3 cycles after it enters (CRC_LATENCY in sre_part_ctrl, which must not be less than that latency).
+valid/ready port. An accepted word goes to the spine register at once when it cuts through, and it is also held in
+a stage register for one cycle, which feeds the CRC and the FIFO write data. The trailer holds the CRC of the
+earlier words, their number and the key flag. It is offered in the fourth cycle after the last packer word was
+accepted, because sre_crc32 shows a word's effect 3 cycles after it enters (CRC_LATENCY in sre_part_ctrl, which
+must not be less than that latency).
 
 Output FIFO and cut-through
 ---------------------------
@@ -80,19 +85,19 @@ are chosen from registered state alone:
 State                                   Choice
 ======================================  ==========================================================================
 credit, FIFO holding words              read the oldest word, hold the packer
-credit, FIFO empty                      accept a packer word and send it straight to sp_out_data (cut-through)
+credit, FIFO empty                      accept a packer word into the spine register (cut-through)
 no credit                               accept a packer word into the FIFO while it has room
 ======================================  ==========================================================================
 
-A cut-through word waits until no read is in its first two stages, so that it never overtakes a word from the FIFO.
-With credit the partition therefore sends one word a cycle, from either source, and a dense partition holds its
-shifts through in_afull instead. While the top withholds credit the FIFO takes up to 256 words, and each of them
+A cut-through word waits until no read is in any of the three read stages, so that it never overtakes a word from
+the FIFO. With credit the partition therefore sends one word a cycle, from either source, and a dense partition
+holds its shifts through in_afull instead. While the top withholds credit the FIFO takes up to 256 words, and each of them
 costs a write and a read.
 
 =============================================  ======  ===================================================
 Path                                           Cycles  Stages
 =============================================  ======  ===================================================
-packer word accepted to sp_out_data            2       stage register, spine register
+packer word accepted to sp_out_data            1       spine register
 FIFO read chosen to sp_out_data                4       access, read data, read register, spine register
 sp_out_credit at the pin to a usable credit    2       input register, credit counter
 =============================================  ======  ===================================================
@@ -100,7 +105,7 @@ sp_out_credit at the pin to a usable credit    2       input register, credit co
 The output credit counter is set to 8 at each command and is decremented when a cut-through word or a FIFO read is
 chosen, so sp_out_valid is only ever high against a credit that the top has granted. sp_out_word is registered
 from the packer's out_word_done, and for the trailer it rises together with sp_out_last in the cycle the trailer is
-offered, two cycles before the trailer can appear on sp_out_data.
+offered, one cycle before the trailer can appear on sp_out_data.
 
 Restore
 -------
@@ -127,28 +132,32 @@ sp_err_fmt          trailer bits 47:32 differ from the number of earlier words, 
                     fmt_err or the unpacker's pad_err is high in any cycle of decoding
 ==================  ============================================================================
 
-Both flags can be set by one frame. Each decoded word accepted in cycle D is on rb_wdata with rb_shift and rb_load
-(out_load) in D + 1 and is written back as checkpoint word k in D + 2. After the 512th shift any words left before
-the trailer are taken from the input buffer and dropped.
+Both flags can be set by one frame. Decoded words enter a two-word queue in u_lane, so the decoder's out_ready is
+a register and does not wait for the bank phase. A word accepted from the decoder in cycle D is on rb_wdata with
+rb_shift and rb_load (out_load) in D + 2 at the earliest and is written back as checkpoint word k one cycle after
+its shift. out_ready is low outside the restore's decoding. After the 512th shift any words left before the
+trailer are taken from the input buffer and dropped.
 
 Checkpoint bank schedule
 ------------------------
 
 A phase bit in u_ckpt alternates every cycle. In a cycle of phase 0 bank A may be read and bank B written, and in
-a cycle of phase 1 bank B may be read and bank A written. Word k is read only in a cycle of phase k mod 2, and is
-written only in the other phase.
+a cycle of phase 1 bank B may be read and bank A written. Word k is therefore read only in a cycle of phase
+k mod 2 and written only in a cycle of phase (k + 1) mod 2.
 
-==============================  =======================  ======================  ====================
-Operation                       Read of word k           Write of word k         Distance d
-==============================  =======================  ======================  ====================
-snapshot                        shift cycle S            S + 3                   3
-restore                         stream, ahead of use     shift cycle + 1         1
-rollback                        stream, ahead of use     none
-==============================  =======================  ======================  ====================
+==============  ===================================  ==============================  ==============================
+Operation       Shift of word k in phase             Read of word k                  Write of word k
+==============  ===================================  ==============================  ==============================
+snapshot        (k + 1) mod 2                        shift cycle of word k - 1       shift cycle + 2
+restore         k mod 2                              stream, ahead of use            shift cycle + 1
+rollback        any                                  stream, ahead of use            none
+==============  ===================================  ==============================  ==============================
 
-The shift of word k waits until the phase of its cycle is k mod 2 (in a snapshot and a restore), so a stall lasts
-an even number of cycles, at most one more than the cause needs, and the distance stays odd. Both distances are odd,
-so a write always falls in the other bank's read phase and no bank is read and written in one cycle. The phase is
+In a snapshot that shifts every cycle, the cycle that reads word k writes word k - 3, and in general the distance
+d between the word read and the word written in one cycle is odd.
+
+A shift waits for its phase, so a stall in a snapshot or a restore lasts an even number of cycles, at most one
+more than its cause needs, and d stays odd. No bank is ever read and written in one cycle. The phase is
 set when a command is taken at the pin, so that word 0 can shift in the first cycle of the command. Stream reads
 fill the 6-word stream buffer with at most one read a cycle. Six entries cover the 5 cycles from a read decision
 until the entry it fills can be freed, so the stream delivers one word a cycle. An assertion in u_ckpt reports any
@@ -193,18 +202,18 @@ of the packer word it completes).
 =================================================  ======  =============  ==================================
 Path                                               Budget  As built       Condition
 =================================================  ======  =============  ==================================
-sp_cmd_valid to first rb_shift                     3       2
-a shift to the word it completes on sp_out_data    12      4 + Lc         cut-through with credit
-last shift to trailer on sp_out_data               16      8 + Lc         last packer word accepted at once
+sp_cmd_valid to first rb_shift                     3       3
+a shift to the word it completes on sp_out_data    12      2 + Lc         cut-through with credit
+last shift to trailer on sp_out_data               16      6 + Lc         last packer word accepted at once
 rollback, sp_cmd_valid to first rb_shift           none    8
 =================================================  ======  =============  ==================================
 
-Lc must therefore stay at 8 cycles or less. A snapshot whose words all code 4:1 never stops the shifts while the
-top returns credit as fast as it takes words, and an incompressible one sends one word a cycle up to its trailer.
-In the partition's own simulation with behavioural stand-ins for the coder units (Lc about 3 cycles), 512 shifts of
-a 4:1 delta took 512 cycles, the worst shift-to-word latency was 7 cycles and the trailer followed the last shift
-by 11 cycles. The 578 words of an incompressible delta left on 577 consecutive cycles, with a gap of 3 cycles
-before the trailer that the CRC latency sets. These figures do not include the coder units' own RTL.
+Lc must therefore stay at 10 cycles or less. The partition's own simulation used the coder's encoder and packer
+and behavioural stand-ins for the CRC, unpacker and decoder. There a 4:1 delta made its 512 shifts in 512 cycles,
+a word reached sp_out_data at most 10 to 11 cycles after the shift that completed it, and the trailer followed the
+last shift by 14 to 15 cycles, depending on the data. The 578 words of an incompressible delta left on 577
+consecutive cycles, with a gap of 3 cycles before the trailer that the CRC latency sets, while the shifts stalled
+under in_afull.
 
 Timing
 ------
@@ -213,5 +222,5 @@ The spine and lane ports are timed with most of the cycle outside the partition,
 flop and an output pin, and only the 3-bit command decode stands between sp_cmd and its flop. The run levels of
 the shift decision (snapshot, restore, rollback, finish) are registers of their own, so that a shift decision
 starts from flops. The shift decision then drives 34 lane flops and the checkpoint request, which the layout
-buffers. In trial synthesis with the coder units as black boxes, the partition's own units came to about 8,900
-cells, 2,600 of them flops.
+buffers. In trial synthesis with the coder units as black boxes and the functional constraints of the partition, its own
+units came to about 10,200 cells, 3,000 of them flops.
