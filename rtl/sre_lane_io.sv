@@ -132,24 +132,44 @@ module sre_lane_io
   assign shifts_done = shift_count[9];
 
   // lane outputs
+  // each group of four lanes takes its rb_wdata source from its own copy of the run levels, a cycle late; the
+  // first word of a restore or rollback is never ready that early
+  localparam int GROUPS = 4;
+  localparam int GROUP_BITS = WORD_BITS / GROUPS;
+
   logic [LANES-1:0]     shift_q;
   logic [LANES-1:0]     load_q;
   logic [WORD_BITS-1:0] wdata_q;
+  logic [GROUPS-1:0]    restore_select;
+  logic [GROUPS-1:0]    rollback_select;
+  logic [127:0]         queue_head_word;
+
+  assign queue_head_word = queue_word[queue_head];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       shift_q <= '0;
       load_q <= '0;
-      wdata_q <= '0;
+      restore_select <= '0;
+      rollback_select <= '0;
     end else begin
       shift_q <= {LANES{shift_next}};
       load_q <= {LANES{shift_next && load_next}};
-      if (run_restore) begin
-        wdata_q <= queue_word[queue_head];
-      end else if (run_rollback) begin
-        wdata_q <= ck_word;
+      restore_select <= {GROUPS{run_restore}};
+      rollback_select <= {GROUPS{run_rollback}};
+    end
+  end
+
+  for (genvar group = 0; group < GROUPS; group++) begin : wdata_groups
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        wdata_q[group*GROUP_BITS +: GROUP_BITS] <= '0;
+      end else if (restore_select[group]) begin
+        wdata_q[group*GROUP_BITS +: GROUP_BITS] <= queue_head_word[group*GROUP_BITS +: GROUP_BITS];
+      end else if (rollback_select[group]) begin
+        wdata_q[group*GROUP_BITS +: GROUP_BITS] <= ck_word[group*GROUP_BITS +: GROUP_BITS];
       end else begin
-        wdata_q <= '0;
+        wdata_q[group*GROUP_BITS +: GROUP_BITS] <= '0;
       end
     end
   end
