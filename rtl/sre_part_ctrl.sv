@@ -86,7 +86,9 @@ module sre_part_ctrl
 
   state_t state;
   logic   done_next;
+  logic   snapshot_on;
   logic   restore_on;
+  logic   rollback_on;
 
   // command register
   // the command is decoded at the pin so that the first shift decision starts from a register
@@ -167,11 +169,11 @@ module sre_part_ctrl
   logic       pk_take;
   logic       trailer_take;
 
-  assign pk_ready = state == SNAPSHOT && !packing_done && up_ready;
+  assign pk_ready = snapshot_on && !packing_done && up_ready;
   assign pk_take = pk_valid && pk_ready;
   assign trailer_take = trailer_ready && up_ready;
 
-  assign up_valid = state == SNAPSHOT && (trailer_ready || (!packing_done && pk_valid));
+  assign up_valid = snapshot_on && (trailer_ready || (!packing_done && pk_valid));
 
   logic [31:0] crc;
 
@@ -220,8 +222,8 @@ module sre_part_ctrl
       out_word_q <= 1'b0;
       out_last_q <= 1'b0;
     end else begin
-      out_word_q <= state == SNAPSHOT && (pk_word_done || (packing_done && settle == 2'd1 && !trailer_taken));
-      out_last_q <= state == SNAPSHOT && packing_done && settle == 2'd1 && !trailer_taken;
+      out_word_q <= snapshot_on && (pk_word_done || (packing_done && settle == 2'd1 && !trailer_taken));
+      out_last_q <= snapshot_on && packing_done && settle == 2'd1 && !trailer_taken;
     end
   end
 
@@ -343,9 +345,9 @@ module sre_part_ctrl
   logic crc_valid;
   logic [127:0] crc_word;
 
-  assign crc_valid = (state == SNAPSHOT && taken_valid && !taken_trailer)
-                     || (state == RESTORE && arrive_valid && !arrive_last);
-  assign crc_word = state == RESTORE ? arrive_word : taken_word;
+  assign crc_valid = (snapshot_on && taken_valid && !taken_trailer)
+                     || (restore_on && arrive_valid && !arrive_last);
+  assign crc_word = restore_on ? arrive_word : taken_word;
 
   sre_crc32 u_crc (
     .clk      (clk),
@@ -366,13 +368,13 @@ module sre_part_ctrl
       refused_q <= start_rollback && !ckpt_valid;
       aborting <= 1'b0;
     end else begin
-      if (state == RESTORE && trailer_seen && check_wait == 2'd0 && !trailer_checked && !refused && !aborting) begin
+      if (restore_on && trailer_seen && check_wait == 2'd0 && !trailer_checked && !refused && !aborting) begin
         crc_err_q <= crc != trailer_crc;
         if (!trailer_fields_ok) begin
           fmt_err_q <= 1'b1;
         end
       end
-      if (state == RESTORE && decode_on && !aborting && (dec_fmt_err || unp_pad_err)) begin
+      if (restore_on && decode_on && !aborting && (dec_fmt_err || unp_pad_err)) begin
         fmt_err_q <= 1'b1;
       end
       if (refuse_now) begin
@@ -391,8 +393,6 @@ module sre_part_ctrl
 
   // lanes and checkpoint
   // the run levels are registers of their own because each fans out to the shift decision of every lane
-  logic snapshot_on;
-  logic rollback_on;
   logic restore_shifting;
   logic finishing;
 
