@@ -1,0 +1,251 @@
+Partition flow
+==============
+
+The lane partition (sre_part) is hardened once and placed eight times in the top. Its flow runs from the RTL
+to a placed database in three stages, each a make target, and each writes its results to ``build/sre_part``.
+The tools that run each stage, and their versions, are listed in ``tools/README.rst``.
+
+Stages
+------
+
+========================  ===================================================  ==============================
+Target                    Work                                                 Result
+========================  ===================================================  ==============================
+``make synth-part``       synthesis at the slow corner                         ``synth/sre_part.v``
+``make floorplan-part``   die, SRAMs, pins, taps, power grid, scan flops       ``2_floorplan.odb``, ``.def``
+``make place-part``       placement, scan chains, repair, legalization         ``3_place.odb``, ``.def``
+========================  ===================================================  ==============================
+
+A stage is redone when the content of its inputs changes, not their dates. Each stage depends on a stamp in
+``build/sre_part/stamps`` that holds the sha256 of its input files (RTL, constraints, flow scripts and the
+previous stage's result) and of its settings (tool versions, threshold flavours, barred cells). The stamp is
+rewritten only when that list differs, so a checkout or a touch redoes nothing. Every stage writes its log to
+``logs/STAGE.log``, its wall time to ``logs/STAGE.log.time`` and its timing summary to
+``reports/STAGE.rpt``, whose first lines give the worst setup slack, the total negative slack and the worst hold
+slack in ps.
+
+Three further targets judge the placed partition: ``floorplan-check-part`` runs ``scripts/check_floorplan.py``
+on both DEF files, ``signoff-early-part`` runs the early sign-off on ``3_place.def``, and ``picture-part``
+draws ``3_place.png`` from the DEF. Runs use 4 threads pinned to CPUs 4 to 7 (``PART_THREADS``,
+``PART_CPUS``).
+
+The flow library in ``flow/lib`` serves both levels. ``setup.tcl`` reads the kit and opens a stage
+(``open_block``, ``save_stage``), ``floorplan.tcl`` finds macros by master name and places pins along an edge,
+``pdn.tcl`` builds a block's grid, ``scan.tcl`` swaps and stitches scan flops, ``report.tcl`` writes the stage
+report, and ``place.tcl`` is the placement stage. The partition's own files are in ``flow/sre_part``:
+``setup.tcl`` (files and libraries), ``settings.tcl`` (every number of the flow, by stage), ``floorplan.tcl``
+(the floorplan stage), ``clock.tcl`` (the clock settings for placement) and ``block.mk`` (the make targets).
+
+Synthesis
+---------
+
+Synthesis reads the slow corner Liberty (SS, 0.63 V, 100 C) of the RVT and LVT cells and the SRAM's typical
+view, and the functional constraints with scan_en and test_mode left free. It maps for the 666 ps clock and
+mixes both flavours where timing needs it. SLVT is not used, so the SLVT share stays far under its limit of 25%
+of the cells.
+
+The platform's weak cells (``*x1p*``, ``*xp*``), the scan flops and clock gates, and DFFHQx4 are barred.
+DFFHQx4 is the only flop with a Q output and has no scan twin, so barring it maps every flop to DFFHQNx1 to
+DFFHQNx3, which the scan swap replaces one for one. Registers keep their names and their stored polarity, and
+registers that are equal or constant are kept too. That costs some cells, but the sign-off rtl check and
+equivalence can then pair every register of the RTL, including the 16 copies each of rb_shift and rb_load that
+drive one pin each.
+
+Floorplan
+---------
+
+The core holds the cells, taps and SRAMs at a starting utilization of 63%, which is the plan's figure.
+
+=====================================  =================================================================
+Item                                   Value
+=====================================  =================================================================
+site                                   0.054 x 0.270 um
+core                                   1,852 sites x 482 rows = 100.008 x 130.140 um = 13,015 um2
+margin, each side                      40 sites = 8 rows = 2.16 um
+die                                    104.328 x 134.460 um
+SRAMs                                  6 x 16.72 x 42.0 um = 4,213 um2
+taps and endcaps                       1,448 x 0.108 x 0.270 um = 42 um2
+standard cells at 63%                  0.63 x 13,015 - 4,213 - 42 = 3,945 um2
+=====================================  =================================================================
+
+The margin and the core are whole numbers of sites and rows, so the rows start at the core's corner and nothing
+is lost to snapping. The 63% counts the synthesized netlist. The scan flops, which replace the plain flops in the
+floorplan stage, add 0.073 um2 each (SDFHx1 against DFFHQNx1), about 4 points at 7,000 flops, and placement
+repair adds a little more, so the check allows up to 70% at the floorplan and 75% when placed.
+
+SRAM columns
+~~~~~~~~~~~~
+
+The six SRAMs stand in two columns of three, flush with the west and east edges of the core. The west column
+holds bits 63:0 and the east column bits 127:64, the halves in which the lane and spine pins of those bits
+lie. In each column the two checkpoint banks sit toward the outer (north) edge, where the lanes enter, and the
+FIFO SRAM toward the inner (south) edge, where the spine leaves. The SRAM pins are all on the macro's west edge
+on M4, so the west column is mirrored about the y axis (``MY``, ``FN`` in DEF) and both columns face their pins
+toward the logic between them.
+
+The floorplan script finds the SRAMs by their master and sorts them by instance name, by the patterns in
+``settings.tcl``: ``ckpt.*_a_`` and ``ckpt.*_b_`` for the two banks, ``fifo`` for the FIFO, and ``lo`` or
+``hi`` for the half. A renamed instance stops the floorplan with an error instead of placing a macro in the
+wrong place.
+
+==================  ======  ===========  =========  ================================
+Instance            Column  Orientation  x (um)     y (um)
+==================  ======  ===========  =========  ================================
+u_ckpt.u_bank_a_lo  west    MY           2.160      90.180
+u_ckpt.u_bank_b_lo  west    MY           2.160      48.060
+u_fifo.u_ram_lo     west    MY           2.160      5.940
+u_ckpt.u_bank_a_hi  east    R0           85.428     90.180
+u_ckpt.u_bank_b_hi  east    R0           85.428     48.060
+u_fifo.u_ram_hi     east    R0           85.428     5.940
+==================  ======  ===========  =========  ================================
+
+Each SRAM takes 156 rows (42.12 um), so every macro's origin lies on the row grid and the three macros of a
+column are 0.12 um apart, too little for a row between them. The top macro ends 0.12 um under the core's top
+edge, and a strip of 3.78 um stays under the FIFO SRAMs. The east column starts 1,542 sites from the core's west
+edge and ends 0.020 um inside its east edge.
+
+Keep-outs
+~~~~~~~~~
+
+Rows are cut 3.024 um (56 sites) around every SRAM. That keep-out leaves the router room to reach the 139
+signal pins of each macro on M4 and leaves hold buffers on the SRAM inputs next to, not inside, the pin edge.
+All 482 rows therefore run from x = 21.924 to 82.404 um (60.48 um), and the strips beside and under the
+columns hold none. No row is shorter than 14 um, so every row gets its taps, placed every 25 um along it.
+
+Pins
+~~~~
+
+Every signal pin is on M5 between the two SRAM columns (x = 18.88 to 85.428 um, 66.5 um). The SRAMs block M1
+to M4, so a pin above a column could not turn toward the logic.
+
+=======  =====================================================================  ====  ========
+Edge     Pins, west to east                                                     Pins  Pitch
+=======  =====================================================================  ====  ========
+north    lanes 0 to 7 in the west half, lanes 8 to 15 in the east half; each    288   0.231 um
+         lane has rb_rdata and rb_wdata of its chains 0 to 7 in pairs, then
+         rb_shift and rb_load
+south    sp_in_data and sp_out_data bits 0 to 63 in pairs, scan_in, scan_en,    292   0.228 um
+         test_mode, the spine inputs, clk, rst_n, the spine outputs, scan_out,
+         then bits 64 to 127 in pairs
+=======  =====================================================================  ====  ========
+
+The pitch is about 4.8 M5 tracks of 0.048 um. A pin goes on the free track nearest its even share of the edge,
+and the tracks under the M5 straps are left out, so every pin wire can run straight into the core. clk lies at
+x = 52.188 um, 0.024 um from the middle of the south edge.
+
+Power grid
+----------
+
+The partition's supplies are VDD_SNAP and VSS. The grid is built by ``block_power_grid`` in
+``flow/lib/pdn.tcl``.
+
+======  ============================  ========  ==================  =========  ===================
+Layer   Use                           Width     Spacing (pair)      Pitch      First (from core)
+======  ============================  ========  ==================  =========  ===================
+M1, M2  rails on the cell rows        0.018 um  none                0.54 um    row edges
+M5      vertical straps, VSS first    0.120 um  0.072 um            5.4 um     1.0 um
+M6      horizontal straps, pins       0.288 um  0.096 um            5.4 um     0.513 um
+======  ============================  ========  ==================  =========  ===================
+
+Vias join M1 to M2, M2 to M5 and M5 to M6. The M6 straps are the block's supply pins, for the top to join
+from M7. The SRAMs' supply pins are horizontal M4 stripes across each macro, and the M5 straps that cross a
+macro (three pairs over each) are joined to them by vias of a macro grid. The first M5 pair lies 1.0 um from the
+core's west edge, so no strap runs along the pin edge of an SRAM.
+
+Scan
+----
+
+Six chains (PART_SCAN_CHAINS) run on clk. The scan flops are put in by a database script, because OpenROAD's
+scan insertion crashes on this kit.
+
+After the floorplan, every DFFHQNx1 to DFFHQNx3 is replaced by SDFHx1 to SDFHx3 of the same flavour, with SE on
+scan_en. Both have only a QN output, so the logic is unchanged, and every chain inverts at each flop. The scan
+shift simulation must expect that inversion.
+
+After a first global placement the flops are stitched by location. They are sorted by x into six columns of
+equal count (lengths differ by at most one), and each chain runs from scan_in at the south edge up the west half
+of its column and back down its east half to scan_out, so both ends lie near the scan pins. A chain that would
+end on the first stage of a synchronizer has that flop moved forward; the partition holds no synchronizer, so
+the rule does not act here. scan_en reaches every scan flop, and the placement's fan-out limit of 24 gives it a
+buffer tree.
+
+Constraints
+-----------
+
+Each mode has its own file, and both source ``constraints/sre_part_ports.sdc`` for the derates, drivers and
+port budgets. Times are in ps and capacitances in fF.
+
+=====  ====================  ========  =====================================================
+Mode   File                  clk       Case analysis
+=====  ====================  ========  =====================================================
+func   sre_part_func.sdc     666 ps    scan_en 0, test_mode 0
+shift  sre_part_shift.sdc    5,000 ps  scan_en 1, test_mode 1
+=====  ====================  ========  =====================================================
+
+The uncertainty is 20 ps for setup and 8 ps for hold. Cells and nets carry derates of 5% early and late, and
+fakeram_256x64, which has a typical view only, carries 10%. Every input is driven by BUFx2_ASAP7_75t_R and
+every output drives 4 fF, as at the top's own ports. The layout flow reads the functional file with the
+variable ``flow_test_free`` set, which leaves scan_en and test_mode free, so that placement and repair also
+time the shift paths and buffer scan_en.
+
+Port budgets
+~~~~~~~~~~~~
+
+Every port is registered at its pin, so most of the cycle is left to the top. The budgets are shares of the
+period outside the partition, counted from the mean clock arrival at the partition's registers.
+
+==============================  ========  ==================================================================
+Ports                           Outside   Derivation
+==============================  ========  ==================================================================
+rb_rdata, rb_wdata, rb_shift,   65%       the fabric takes 40% outside the top; the top's lane strip (a
+rb_load                                   buffer or clamp, about 10 um of wire and the 30 ps between the
+                                          top's registers and the partition pins) takes up to 25% more
+sp_ inputs and outputs          60%       a spine register (clk to Q or setup, about 50 ps), a hop of up to
+                                          250 um with repeaters (about 125 ps), the clamp (25 ps) and the
+                                          30 ps of skew, with margin
+rst_n                           70%       it comes from the sequencer at the east end of the spine, up to
+                                          450 um away, and enters a single flop
+test_mode, scan_en, scan_in,    50%       routed from the top's scan pins
+scan_out
+==============================  ========  ==================================================================
+
+The inside share is therefore 233 ps for the lane ports and 266 ps for the spine ports at 666 ps, enough for a
+flop's clock to output and a buffer to the pin, or a buffer and a setup time. Every input keeps at least 10 ps
+outside for hold (``-min``), one cell of the top, and every output 0 ps. The same shares hold in shift mode.
+
+Placement
+---------
+
+Placement spreads the cells at a density of 0.60, stitches the chains, and places again from there, timing
+driven. Repair then fixes slew, capacitance and a fan-out limit of 24, which gives scan_en and the reset trees
+their buffers, and a setup repair on ideal clocks follows before the last legalization. Hold is repaired after
+the tree. Signals route on M2 to M5, with M1 only inside the cells.
+
+The placed timing report is at the slow corner, with the scan flops, OCV derates and uncertainty in and the
+clock ideal. The clock tree is built at the next stage. The SRAM clock pins will then be taken off the tree
+builder's macro tree and hung on the register tree 30 to 50 ps early, which gives most of the 50 ps of hold at
+the SRAM inputs without rows of delay cells.
+
+Checks
+------
+
+``scripts/check_floorplan.py DEF flow/sre_part/settings.tcl --stage floorplan|place`` holds a DEF and the
+flow's settings to the floorplan and scan targets, and exits 1 on any miss or on an input that it cannot read.
+
+=================  =========================================================================================
+Target             Rule
+=================  =========================================================================================
+size               die about 104 x 134 um, core 100 x 130 um within 0.5 um; rows inside the core
+utilization        cells, taps and SRAMs over the core: 55% to 70% at the floorplan, 55% to 75% when placed
+macros             six fakeram_256x64 inside the core, flush with its west or east edge, west column FN and
+                   east column N, lo instances west, the FIFO south of both checkpoint banks
+keep-outs          no cell within 3.0 um of an SRAM, and a halo setting of at least 3.0 um
+pins               every signal pin placed, on M5, between the SRAM columns; rb_ pins on the north edge in
+                   lane order, lanes 0 to 7 in the west half; every other pin on the south edge, data bits 63:0
+                   west of the middle; clk within 1 um of the middle
+layers             VDD_SNAP and VSS pins on M6 only; supply wires on M1, M2, M5 and M6 only; no signal wire
+                   above M5; the flow's top routing layer is M5
+scan               no DFFHQN left; six chains, each from scan_in[c] to scan_out[c] through buffers and
+                   inverters only; lengths within one flop; every scan flop in a chain; no chain ending on a
+                   synchronizer's first stage
+=================  =========================================================================================

@@ -1,0 +1,21 @@
+Runs
+====
+
+Each row is one run of the partition flow at the slow corner (SS, 0.63 V, 100 C) with 5% OCV, 20 ps setup
+uncertainty and ideal clocks, on the RTL of the commit named. Slacks are in ps and areas are the placed cell
+area with the SRAMs, in um2. Overflow and DRC count stay empty until the partition is routed. The record of
+each run that decided something is in this folder.
+
+======  ========  ================  ========  =========  =======  ========  =====  ======  ===================================
+Run     RTL       Stage reached     WNS       TNS        Hold     Overflow  DRC    Area    Record
+======  ========  ================  ========  =========  =======  ========  =====  ======  ===================================
+01      d6d26a7   synthesis         -45 (1)   none       none     none      none   7,343   part_01_first_synthesis.rst
+02      d6d26a7   placed            -148.9    -55,545    +1.7     none      none   8,011   part_02_placement_repair.rst
+02      d6d26a7   placed, repaired  +26.1     0          +3.6     none      none   8,133   part_02_placement_repair.rst
+03      c1c76cc   placed, repaired  +21.7     0          +2.9     none      none   8,929   part_03_placed.rst
+04      c1c76cc   check script      none      none       none     none      none   none    part_04_check_bad_input.rst
+05      c1c76cc   early sign-off    none      none       none     none      none   none    part_05_early_signoff.rst
+======  ========  ================  ========  =========  =======  ========  =====  ======  ===================================
+
+(1) The synthesis estimate of the layout, not a timing of a placement; the area is synthesis's, with the SRAMs'
+Liberty area.
