@@ -91,8 +91,8 @@ no credit                               accept a packer word into the FIFO while
 
 A cut-through word waits until no read is in any of the three read stages, so that it never overtakes a word from
 the FIFO. With credit the partition therefore sends one word a cycle, from either source, and a dense partition
-holds its shifts through in_afull instead. While the top withholds credit the FIFO takes up to 256 words, and each of them
-costs a write and a read.
+holds its shifts through in_afull instead. While the top withholds credit the FIFO takes up to 256 words, and
+each of them costs a write and a read.
 
 =============================================  ======  ===================================================
 Path                                           Cycles  Stages
@@ -221,6 +221,9 @@ Timing
 The spine and lane ports are timed with most of the cycle outside the partition, so no logic stands between a
 flop and an output pin, and only the 3-bit command decode stands between sp_cmd and its flop. The run levels of
 the shift decision (snapshot, restore, rollback, finish) are registers of their own, so that a shift decision
-starts from flops. The shift decision then drives 34 lane flops and the checkpoint request, which the layout
-buffers. In trial synthesis with the coder units as black boxes and the functional constraints of the partition, its own
-units came to about 10,200 cells, 3,000 of them flops.
+starts from flops. It drives the 16 rb_shift and 16 rb_load flops, the shift counter and the checkpoint read
+request, and the layout buffers that net. rb_wdata loads in every cycle from a source that registered copies of
+the run levels select, one copy for each group of four lanes, so no decision reaches its 128 selects.
+
+In trial synthesis with the functional constraints of the partition, its own units with the coder units as black
+boxes came to about 10,200 cells, 3,000 of them flops.
