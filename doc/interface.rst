@@ -17,7 +17,7 @@ LANES                16     lanes per partition (8 chains each); 8 to 20 are acc
 PARTITIONS           8      partitions (u_part0 to u_part7)
 CHAIN_LENGTH         512    flops per readback chain (8,192 / LANES), so words per frame
 WORD_BITS            128    bits of a partition word (8 x LANES)
-PART_SCAN_CHAINS     6      scan chains inside each partition
+PART_SCAN_CHAINS     8      scan chains inside each partition
 TOP_SCAN_CHAINS      16     scan chains of the top's own logic (15 on clk, 1 on pclk)
 ===================  =====  ================================================================
 
@@ -61,8 +61,8 @@ pwr_snap_en         out    1       enable of the VDD_SNAP regulator
 pwr_snap_good       in     1       power-good of the VDD_SNAP regulator, asynchronous
 test_mode           in     1       test mode, static in every mode
 scan_en             in     1       scan shift enable
-scan_in             in     64      scan chain inputs, bit 6p + c for partition p chain c, bits 63:48 the top's
-scan_out            out    64      scan chain outputs, same numbering
+scan_in             in     80      scan chain inputs, bit 8p + c for partition p chain c, bits 79:64 the top's
+scan_out            out    80      scan chain outputs, same numbering
 ==================  =====  ======  ===========================================================
 
 rb_ ports are timed on clk with 40% of the period outside the block in each direction, mem_ ports with 50%, frz_
@@ -195,7 +195,8 @@ Bits      Field
 ========  ==========================================================
 
 A frame header without the final flag counts at least one word. The final header counts none, and has no first or
-last flag set. The engine puts into a frame header only words that are already complete inside a partition or in
+last flag set. The key flags of every header are the inverted CKPT_VALID flags at the accepted start. The engine puts into a
+frame header only words that are already complete inside a partition or in
 its buffer in the top, so a segment never waits for coding. The order of words follows from the counts alone.
 
 Frame
@@ -270,10 +271,12 @@ FMT (frame)    an end token before word 512 (the rest are shifted with rb_load l
                trailer whose count, key flag or zero field is wrong
 CRC            the trailer's CRC differs from that of the frame's earlier words
 REFUSED        a delta frame while the checkpoint is not valid
-TIMEOUT        no beat transfers for TIMEOUT cycles while beats of the restore remain
+TIMEOUT        mem_rd_ready high for TIMEOUT cycles in a row without a beat, while beats remain
 =============  ========================================================================================
 
-Each flag is judged on its own, so a frame can set both FMT and CRC. A frame cut by a stream error or a time-out
+A final header while a partition's frame has not reached its trailer, first flags that do not mark a partition's
+first counted word, a last flag on a zero count and a count for a partition whose frame has ended are stream
+format errors. Each flag is judged on its own, so a frame can set both FMT and CRC. A frame cut by a stream error or a time-out
 has no trailer, and its CRC is not judged. A restore that ends with any error clears the checkpoint-valid flag of all eight partitions, so recovery starts
 again from a key frame. After a stream error or a time-out every partition still busy stops decoding and finishes
 its 512 shifts with rb_load low. After any error the engine accepts and discards the remaining beats up to
@@ -293,7 +296,8 @@ If power-good falls during a snapshot, restore or rollback, the sequencer goes t
 clamped to 0. The top then finishes each partition's shifts up to 512 with rb_load low, so the chains end in place.
 A snapshot's open segment is completed with filler words in place of every counted word not yet sent, and a final
 header with the aborted flag follows. The top empties its partition buffers and credits, sets STATUS.ABORTED and
-releases frz_req. A restore or rollback so cut ends with STATUS.ABORTED and without a final header check. A
+releases frz_req. A restore or rollback so cut ends with STATUS.ABORTED and without a final header check, and a
+restore so cut discards its remaining beats as after an error. A
 power-off command never cuts an operation, because it is granted only when the engine is idle.
 
 Registers
@@ -335,7 +339,8 @@ register or field has no effect and completes without apb_pslverr. apb_irq is hi
 domain writes (STATUS, REJECTED, SNAP_CYCLES, SNAP_BEATS, SEQUENCE, ERR_PART, CKPT_VALID) may be read up to 16 pclk
 cycles late. A CMD write completes once the clk domain has taken the command, so each command written is seen by
 the arbiter exactly once. A CMD write while the clk domain is in reset completes with apb_pslverr high and has no
-effect. Writes to TIMEOUT, RAMP_TIMEOUT, RESET_CYCLES and RESTORE_BEATS take effect in the clk domain before a later
+effect. A CMD write that crosses while rst_n asserts can complete with apb_pslverr although the clk domain took
+it, and the reset then cuts its effect. Writes to TIMEOUT, RAMP_TIMEOUT, RESET_CYCLES and RESTORE_BEATS take effect in the clk domain before a later
 CMD write completes.
 
 Requests that meet
@@ -394,8 +399,8 @@ clk            in     1       gated engine clock
 rst_n          in     1       synchronous reset, active low
 test_mode      in     1       test mode
 scan_en        in     1       scan shift enable
-scan_in        in     6       scan chain inputs
-scan_out       out    6       scan chain outputs
+scan_in        in     8       scan chain inputs
+scan_out       out    8       scan chain outputs
 rb_rdata       in     128     chain tails, bit 8l + c
 rb_wdata       out    128     chain heads
 rb_shift       out    16      shift enable, all bits alike

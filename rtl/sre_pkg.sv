@@ -5,7 +5,7 @@ package sre_pkg;
   localparam int PARTITIONS = 8;
   localparam int CHAIN_LENGTH = 512;
   localparam int WORD_BITS = 8 * LANES;
-  localparam int PART_SCAN_CHAINS = 6;
+  localparam int PART_SCAN_CHAINS = 8;
   localparam int TOP_SCAN_CHAINS = 16;
   localparam int SCAN_PORTS = PARTITIONS * PART_SCAN_CHAINS + TOP_SCAN_CHAINS;
 
