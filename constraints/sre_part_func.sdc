@@ -9,6 +9,11 @@ if {![info exists ::flow_test_free]} {
   set_case_analysis 0 [get_ports scan_en]
   # test_mode is static and low in functional operation
   set_case_analysis 0 [get_ports test_mode]
+} else {
+  # scan_en only changes while clk runs at the shift rate of 5,000 ps, so the flow gives it seven cycles of
+  # 666 ps rather than buffering its tree for one
+  set_multicycle_path 7 -setup -from [get_ports scan_en]
+  set_multicycle_path 6 -hold -from [get_ports scan_en]
 }
 
 source constraints/sre_part_ports.sdc
