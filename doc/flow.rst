@@ -124,12 +124,12 @@ Edge     Pins, west to east                                                     
 north    lanes 0 to 7 in the west half, lanes 8 to 15 in the east half; each    288   0.231 um
          lane has rb_rdata and rb_wdata of its chains 0 to 7 in pairs, then
          rb_shift and rb_load
-south    sp_in_data and sp_out_data bits 0 to 63 in pairs, scan_in, scan_en,    292   0.228 um
+south    sp_in_data and sp_out_data bits 0 to 63 in pairs, scan_in, scan_en,    296   0.225 um
          test_mode, the spine inputs, clk, rst_n, the spine outputs, scan_out,
          then bits 64 to 127 in pairs
 =======  =====================================================================  ====  ========
 
-The pitch is about 4.8 M5 tracks of 0.048 um. A pin goes on the free track nearest its even share of the edge,
+The pitch is about 4.7 M5 tracks of 0.048 um. A pin goes on the free track nearest its even share of the edge,
 and the tracks under the M5 straps are left out, so every pin wire can run straight into the core. clk lies at
 x = 52.188 um, 0.024 um from the middle of the south edge.
 
@@ -155,19 +155,22 @@ core's west edge, so no strap runs along the pin edge of an SRAM.
 Scan
 ----
 
-Six chains (PART_SCAN_CHAINS) run on clk. The scan flops are put in by a database script, because OpenROAD's
-scan insertion crashes on this kit.
+The partition has PART_SCAN_CHAINS chains (8), all on clk, about 1,000 flops each. The flow counts them by the
+scan_in ports of the netlist, so the RTL's parameter sets them. The scan flops are put in by a database script,
+because OpenROAD's scan insertion crashes on this kit.
 
 After the floorplan, every DFFHQNx1 to DFFHQNx3 is replaced by SDFHx1 to SDFHx3 of the same flavour, with SE on
 scan_en. Both have only a QN output, so the logic is unchanged, and every chain inverts at each flop. The scan
 shift simulation must expect that inversion.
 
-After a first global placement the flops are stitched by location. They are sorted by x into six columns of
-equal count (lengths differ by at most one), and each chain runs from scan_in at the south edge up the west half
+After a first global placement the flops are stitched by location. They are sorted by x into one column of
+equal count for each chain (lengths differ by at most one), and each chain runs from scan_in at the south edge up the west half
 of its column and back down its east half to scan_out, so both ends lie near the scan pins. A chain that would
 end on the first stage of a synchronizer has that flop moved forward; the partition holds no synchronizer, so
 the rule does not act here. scan_en reaches every scan flop, and the placement's fan-out limit of 24 gives it a
-buffer tree.
+buffer tree. scan_en changes only while clk runs at the shift rate, so the layout flow times it over seven
+cycles of 666 ps (4,662 ps, under the 5,000 ps shift period). Timed over one cycle, its tree took 2,175 buffers
+instead of 512 (run 06).
 
 Constraints
 -----------
@@ -245,7 +248,8 @@ pins               every signal pin placed, on M5, between the SRAM columns; rb_
                    west of the middle; clk within 1 um of the middle
 layers             VDD_SNAP and VSS pins on M6 only; supply wires on M1, M2, M5 and M6 only; no signal wire
                    above M5; the flow's top routing layer is M5
-scan               no DFFHQN left; six chains, each from scan_in[c] to scan_out[c] through buffers and
+scan               no DFFHQN left; PART_SCAN_CHAINS scan_in pins and as many chains, each from scan_in[c] to
+                   scan_out[c] through buffers and
                    inverters only; lengths within one flop; every scan flop in a chain; no chain ending on a
                    synchronizer's first stage
 =================  =========================================================================================

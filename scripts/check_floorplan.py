@@ -12,7 +12,7 @@ SIZE_SLACK_UM = 0.5
 UTILIZATION = {"floorplan": (0.55, 0.70), "place": (0.55, 0.75)}
 SRAM = "fakeram_256x64"
 SRAM_HALO_UM = 3.0
-CHAINS = 6
+PACKAGE = "rtl/sre_pkg.sv"
 SIGNAL_PIN_LAYER = "M5"
 SUPPLY_PIN_LAYER = "M6"
 SUPPLY_LAYERS = {"M1", "M2", "M5", "M6"}
@@ -113,11 +113,19 @@ def read_sizes(masters):
     return sizes
 
 
+def read_chain_count():
+    with open(PACKAGE) as handle:
+        match = re.search(r"PART_SCAN_CHAINS\s*=\s*(\d+)", handle.read())
+    if not match:
+        raise Failed("no PART_SCAN_CHAINS in %s" % PACKAGE)
+    return int(match.group(1))
+
+
 def read_settings(path):
     with open(path) as handle:
         text = handle.read()
     settings = dict(re.findall(r"^set ::(\w+\(\w+\)) (.*)$", text, re.M))
-    for key in ("place(layers)", "scan(chains)", "floorplan(sram_halo)", "floorplan(core)"):
+    for key in ("place(layers)", "floorplan(sram_halo)", "floorplan(core)"):
         if key not in settings:
             raise Failed("setting %s missing in %s" % (key, path))
     return settings
@@ -256,7 +264,9 @@ def check(design, sizes, settings, stage):
     result.expect(top_layer == "M%d" % SIGNAL_TOP_LAYER, "the flow routes signals up to %s" % top_layer)
 
     # scan chains
-    result.expect(int(settings["scan(chains)"]) == CHAINS, "the flow stitches %s chains" % settings["scan(chains)"])
+    chains = read_chain_count()
+    ports = len([n for n in pins if n.startswith("scan_in[")])
+    result.expect(ports == chains, "%d scan_in pins for PART_SCAN_CHAINS = %d" % (ports, chains))
     plain = [n for n, c in components.items() if c["master"].startswith("DFFHQN")]
     result.expect(not plain, "%d flops not swapped to scan flops, such as %s" % (len(plain), plain[:3]))
     scan_flops = {n for n, c in components.items() if c["master"].startswith("SDFH")}
@@ -289,7 +299,7 @@ def check(design, sizes, settings, stage):
 
         lengths = []
         seen = set()
-        for chain in range(CHAINS):
+        for chain in range(chains):
             port = "scan_out[%d]" % chain
             net = readers.get(("PIN", "scan_in[%d]" % chain))
             length, last, ended = 0, None, False

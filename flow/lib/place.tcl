@@ -5,8 +5,8 @@ source $::flow(dir)/clock.tcl
 global_placement -density $::place(density)
 
 # chains by location
-if {[info exists ::scan(chains)]} {
-  scan_stitch $::scan(chains) $::scan(in) $::scan(out) $::scan(first_stage)
+if {[info exists ::scan(in)]} {
+  scan_stitch [scan_chain_count $::scan(in)] $::scan(in) $::scan(out) $::scan(first_stage)
 }
 
 global_placement -incremental -timing_driven -density $::place(density)

@@ -42,6 +42,13 @@ proc scan_swap {enable_port} {
   return $swapped
 }
 
+# chains are counted by their input ports, so the RTL's scan port width sets them
+proc scan_chain_count {in_prefix} {
+  set count 0
+  while {[[ord::get_db_block] findBTerm "$in_prefix\[$count\]"] ne "NULL"} { incr count }
+  return $count
+}
+
 proc scan_flops {} {
   set flops {}
   foreach inst [[ord::get_db_block] getInsts] {

@@ -26,7 +26,6 @@ set ::pdn(m6_offset) 0.513
 set ::pdn(macro_halo) {1.0 1.0 1.0 1.0}
 
 # scan
-set ::scan(chains) 6
 set ::scan(enable) scan_en
 set ::scan(in) scan_in
 set ::scan(out) scan_out
