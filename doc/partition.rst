@@ -38,7 +38,7 @@ u_fifo/u_ram_hi        FIFO                         127:64
 
 Word k lies in bank A at address k/2 when k is even and in bank B at address (k-1)/2 when it is odd. Every SRAM
 input is driven by a flop, and read data is taken into a flop before any logic uses it. The partition holds no
-synchronizer and no clock gate. scan_out is tied low in the RTL, and the layout flow stitches the six chains.
+synchronizer and no clock gate. scan_out is tied low in the RTL, and the layout flow stitches the PART_SCAN_CHAINS chains.
 
 rst_n is taken into one flop for each unit (reset_ctrl, reset_lane, reset_ckpt, reset_fifo, reset_snapshot and
 reset_restore in sre_part), so every unit is reset one cycle after rst_n. These flops have equal inputs and must be
