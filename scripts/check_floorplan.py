@@ -6,8 +6,8 @@ import os
 import re
 import sys
 
-DIE_UM = (104.0, 134.0)
-CORE_UM = (100.0, 130.0)
+DIE_UM = (104.0, 154.0)
+CORE_UM = (100.0, 150.0)
 SIZE_SLACK_UM = 0.5
 UTILIZATION = {"floorplan": (0.55, 0.70), "place": (0.55, 0.75)}
 SRAM = "fakeram_256x64"
