@@ -54,24 +54,30 @@ drive one pin each.
 Floorplan
 ---------
 
-The core holds the cells, taps and SRAMs at a starting utilization of 63%, which is the plan's figure.
+The core is sized for a starting utilization of 63%, counting cells, taps and SRAMs, from the measured cell
+area of the partition RTL (runs, run 06). The plan's estimate of 4,000 um2 of cells is replaced by that figure.
+The width stays at 100 um, which the two SRAM columns and the 66.5 um of lane pins between them set, so the
+height follows from the area.
 
 =====================================  =================================================================
 Item                                   Value
 =====================================  =================================================================
-site                                   0.054 x 0.270 um
-core                                   1,852 sites x 482 rows = 100.008 x 130.140 um = 13,015 um2
-margin, each side                      40 sites = 8 rows = 2.16 um
-die                                    104.328 x 134.460 um
+cells from synthesis                   31,817 cells, 4,822 um2
+scan flops in place of plain flops     8,121 x 0.073 um2 (SDFHx1 against DFFHQNx1) = 592 um2
 SRAMs                                  6 x 16.72 x 42.0 um = 4,213 um2
-taps and endcaps                       1,448 x 0.108 x 0.270 um = 42 um2
-standard cells at 63%                  0.63 x 13,015 - 4,213 - 42 = 3,945 um2
+taps and endcaps                       1,749 x 0.108 x 0.270 um = 51 um2
+core area at 63%                       9,678 / 0.63 = 15,362 um2, 153.6 um high at 100 um
+site                                   0.054 x 0.270 um
+core                                   1,852 sites x 556 rows = 100.008 x 150.120 um = 15,013 um2
+utilization at the floorplan           9,678 / 15,013 = 64.5%
+margin, each side                      40 sites = 8 rows = 2.16 um
+die                                    104.328 x 154.440 um
 =====================================  =================================================================
 
-The margin and the core are whole numbers of sites and rows, so the rows start at the core's corner and nothing
-is lost to snapping. The 63% counts the synthesized netlist. The scan flops, which replace the plain flops in the
-floorplan stage, add 0.073 um2 each (SDFHx1 against DFFHQNx1), about 4 points at 7,000 flops, and placement
-repair adds a little more, so the check allows up to 70% at the floorplan and 75% when placed.
+The core height is rounded down to 150 um, which keeps the top's die near 406 um high. The margin and the core
+are whole numbers of sites and rows, so the rows start at the core's corner and nothing is lost to snapping.
+Placement repair adds about one point (65.7% placed in run 07), and the CRC unit, which is still a shell, will
+add more. The floorplan check allows 55% to 70% at the floorplan and 75% when placed.
 
 SRAM columns
 ~~~~~~~~~~~~
@@ -91,17 +97,18 @@ wrong place.
 ==================  ======  ===========  =========  ================================
 Instance            Column  Orientation  x (um)     y (um)
 ==================  ======  ===========  =========  ================================
-u_ckpt.u_bank_a_lo  west    MY           2.160      90.180
-u_ckpt.u_bank_b_lo  west    MY           2.160      48.060
-u_fifo.u_ram_lo     west    MY           2.160      5.940
-u_ckpt.u_bank_a_hi  east    R0           85.428     90.180
-u_ckpt.u_bank_b_hi  east    R0           85.428     48.060
-u_fifo.u_ram_hi     east    R0           85.428     5.940
+u_ckpt.u_bank_a_lo  west    MY           2.160      110.160
+u_ckpt.u_bank_b_lo  west    MY           2.160      68.040
+u_fifo.u_ram_lo     west    MY           2.160      25.920
+u_ckpt.u_bank_a_hi  east    R0           85.428     110.160
+u_ckpt.u_bank_b_hi  east    R0           85.428     68.040
+u_fifo.u_ram_hi     east    R0           85.428     25.920
 ==================  ======  ===========  =========  ================================
 
 Each SRAM takes 156 rows (42.12 um), so every macro's origin lies on the row grid and the three macros of a
 column are 0.12 um apart, too little for a row between them. The top macro ends 0.12 um under the core's top
-edge, and a strip of 3.78 um stays under the FIFO SRAMs. The east column starts 1,542 sites from the core's west
+edge, and a strip of 23.76 um with rows of the full core width lies under the FIFO SRAMs, next to the spine
+pins. The east column starts 1,542 sites from the core's west
 edge and ends 0.020 um inside its east edge.
 
 Keep-outs
@@ -109,8 +116,9 @@ Keep-outs
 
 Rows are cut 3.024 um (56 sites) around every SRAM. That keep-out leaves the router room to reach the 139
 signal pins of each macro on M4 and leaves hold buffers on the SRAM inputs next to, not inside, the pin edge.
-All 482 rows therefore run from x = 21.924 to 82.404 um (60.48 um), and the strips beside and under the
-columns hold none. No row is shorter than 14 um, so every row gets its taps, placed every 25 um along it.
+480 rows therefore run from x = 21.924 to 82.404 um (60.48 um) between the columns, and the 76 rows under
+the FIFO SRAMs run across the whole core. No row is shorter than 14 um, so every row gets its taps, placed
+every 25 um along it.
 
 Pins
 ~~~~
@@ -238,7 +246,7 @@ flow's settings to the floorplan and scan targets, and exits 1 on any miss or on
 =================  =========================================================================================
 Target             Rule
 =================  =========================================================================================
-size               die about 104 x 134 um, core 100 x 130 um within 0.5 um; rows inside the core
+size               die about 104 x 154 um, core 100 x 150 um within 0.5 um; rows inside the core
 utilization        cells, taps and SRAMs over the core: 55% to 70% at the floorplan, 55% to 75% when placed
 macros             six fakeram_256x64 inside the core, flush with its west or east edge, west column FN and
                    east column N, lo instances west, the FIFO south of both checkpoint banks

@@ -10,11 +10,14 @@ each run that decided something is in this folder.
 Run     RTL       Stage reached     WNS       TNS        Hold     Overflow  DRC    Area    Record
 ======  ========  ================  ========  =========  =======  ========  =====  ======  ===================================
 01      d6d26a7   synthesis         -45 (1)   none       none     none      none   7,343   part_01_first_synthesis.rst
-02      d6d26a7   placed            -148.9    -55,545    +1.7     none      none   8,011   part_02_placement_repair.rst
+02      d6d26a7   placed            -148.9    -55,545    +0.3     none      none   8,011   part_02_placement_repair.rst
 02      d6d26a7   placed, repaired  +26.1     0          +3.6     none      none   8,133   part_02_placement_repair.rst
 03      c1c76cc   placed, repaired  +21.7     0          +2.9     none      none   8,929   part_03_placed.rst
 04      c1c76cc   check script      none      none       none     none      none   none    part_04_check_bad_input.rst
 05      c1c76cc   early sign-off    none      none       none     none      none   none    part_05_early_signoff.rst
+06      bc04bce   placed, repaired  +12.1     0          +5.0     none      none   9,989   part_06_core_size.rst
+06      622721f   placed, repaired  +35.7     0          +1.0     none      none   9,860   part_06_core_size.rst
+07      622721f   placed, repaired  +28.4     0          +1.3     none      none   9,865   part_07_placed_150.rst
 ======  ========  ================  ========  =========  =======  ========  =====  ======  ===================================
 
 (1) The synthesis estimate of the layout, not a timing of a placement; the area is synthesis's, with the SRAMs'
