@@ -37,8 +37,9 @@ u_fifo/u_ram_hi        FIFO                         127:64
 =====================  ===========================  ==========
 
 Word k lies in bank A at address k/2 when k is even and in bank B at address (k-1)/2 when it is odd. Every SRAM
-input is driven by a flop, and read data is taken into a flop before any logic uses it. The partition holds no
-synchronizer and no clock gate. scan_out is tied low in the RTL, and the layout flow stitches the PART_SCAN_CHAINS chains.
+input is driven by a flop. Read data passes nothing but the hold enable of its first flop before any logic uses
+it. The partition holds no synchronizer and no clock gate. scan_out is tied low in the RTL, and the layout flow
+stitches the PART_SCAN_CHAINS chains.
 
 rst_n is taken into one flop for each unit (reset_ctrl, reset_lane, reset_ckpt, reset_fifo, reset_snapshot and
 reset_restore in sre_part), so every unit is reset one cycle after rst_n. These flops have equal inputs and must be
@@ -158,7 +159,7 @@ d between the word read and the word written in one cycle is odd.
 
 A shift waits for its phase, so a stall in a snapshot or a restore lasts an even number of cycles, at most one
 more than its cause needs, and d stays odd. No bank is ever read and written in one cycle. The phase is
-set when a command is taken at the pin, so that word 0 can shift in the first cycle of the command. Stream reads
+set when a command is taken at the pin, so that word 0 can be read in the first cycle of the command. Stream reads
 fill the 6-word stream buffer with at most one read a cycle. Six entries cover the 5 cycles from a read decision
 until the entry it fills can be freed, so the stream delivers one word a cycle. An assertion in u_ckpt reports any
 access out of its phase.
