@@ -1,9 +1,13 @@
 include = "signoff/sre_part.limits.toml"
 design = "designs/sre_part.json"
 
+# the layout under judgement; -D layout=3_place judges the placed partition with the checks that need no routing
+[vars]
+layout = "final"
+
 [files]
 synth = "build/sre_part/synth/sre_part.v"
-def = "build/sre_part/final.def"
+def = "build/sre_part/$layout.def"
 gds = "build/sre_part/final.gds"
 
 [[macro]]
@@ -50,3 +54,8 @@ output_pct = [0, 60]
 [[timing.port]]
 name = "rst_n"
 input_pct = [2, 70]
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the partition holds no clock gate, synchronizer or sequencer state for test to hold, so its test_mode port, which the interface keeps for every partition alike, drives nothing"

@@ -42,7 +42,7 @@ floorplan-check-part: $(PART_BUILD)/3_place.def
 	python3 scripts/check_floorplan.py $(PART_BUILD)/3_place.def flow/sre_part/settings.tcl --stage place
 
 signoff-early-part: $(PART_BUILD)/3_place.def
-	signoff run signoff/sre_part.toml --early $(PART_BUILD)/3_place.def
+	signoff run signoff/sre_part.toml -j $(PART_THREADS) --early $(PART_BUILD)/3_place.def
 
 picture-part: $(PART_BUILD)/3_place.def
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PART_BUILD)/3_place.def PICTURE_PNG=$(PART_BUILD)/3_place.png \
