@@ -1,9 +1,14 @@
-# supply nets of a hardened block: rails on M1 and M2, straps on M5 and M6, the M6 straps as block pins,
-# and vias from the M5 straps to the M4 supply pins of every macro that they cross
-proc block_power_grid {power ground} {
+# cells added after the grid (scan flops, buffers) are joined to the supplies by the same rules
+proc connect_supplies {power ground} {
   add_global_connection -net $power -pin_pattern {^VDD$} -power
   add_global_connection -net $ground -pin_pattern {^VSS$} -ground
   global_connect
+}
+
+# supply nets of a hardened block: rails on M1 and M2, straps on M5 and M6, the M6 straps as block pins,
+# and vias from the M5 straps to the M4 supply pins of every macro that they cross
+proc block_power_grid {power ground} {
+  connect_supplies $power $ground
 
   set_voltage_domain -name CORE -power $power -ground $ground
   define_pdn_grid -name core -voltage_domains CORE -pins M6

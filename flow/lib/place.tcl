@@ -22,6 +22,7 @@ estimate_parasitics -placement
 repair_timing -setup -setup_margin $::place(setup_margin)
 detailed_placement
 check_placement
+connect_supplies $::pdn(power) $::pdn(ground)
 
 estimate_parasitics -placement
 report_stage 3_place

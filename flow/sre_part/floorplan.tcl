@@ -78,6 +78,7 @@ block_power_grid $::pdn(power) $::pdn(ground)
 # scan flops
 # scan_replace crashes on this kit, so the flops are swapped by a database script.
 scan_swap $::scan(enable)
+connect_supplies $::pdn(power) $::pdn(ground)
 
 report_stage 2_floorplan
 save_stage 2_floorplan
