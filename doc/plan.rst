@@ -37,7 +37,7 @@ clk          1.5 GHz       every partition (through its own clock gate) and the 
 pclk         200 MHz       the APB registers, asynchronous to clk
 ===========  ============  =====================================================================
 
-Commands and register values cross from pclk to clk by handshake, and counters by Gray code (sre_cdc). The resets
+Commands, register values, flag clears and status cross between pclk and clk by handshakes with held data (sre_cdc). The resets
 rst_n and prst_n, and pwr_snap_good, enter through two-flop synchronizers (sre_sync).
 
 =========  ========================  ==================================================================
@@ -202,21 +202,29 @@ outer edge, and its spine port is on its inner edge. The memory port, APB and cl
 Partition
 ~~~~~~~~~
 
-The partition area follows from 63% starting utilization, counting cells, taps and macros.
+The partition area follows from 63% starting utilization, counting cells, taps and macros. The plan's first
+estimate was 35,000 cells in about 4,000 um2. The first synthesis of the full partition gave 31,468 cells in
+4,816 um2 (runs, part run 06), close to the count but 20% over the area, so the area estimate is corrected and
+the lane count stays at 16.
 
 =====================================  =============================================
 Item                                   Value
 =====================================  =============================================
-standard cells (35,000)                about 4,000 um2
+standard cells (first synthesis)       about 4,820 um2
+scan flops in place of plain flops     about 590 um2
 SRAMs (6 x 16.72 x 42.0 um)            4,213 um2
-core area at 63% (8,213 / 0.63)        about 13,000 um2
-core                                   100 x 130 um
-block with a 2 um margin on each side  about 104 x 134 um
+taps                                   about 50 um2
+core area at 63% (9,680 / 0.63)        about 15,360 um2
+core                                   100 x 150 um
+block, 2.2 um margin on each side      about 104 x 154 um
 =====================================  =============================================
 
+The width stays at 100 um, which the two SRAM columns and the lane pins between them set, so the height follows
+from the area. At 150 um the floorplan starts at 64.5%.
+
 The six SRAMs stand in two columns of three, on the west and east edges of the core. Three macros of 42 um take
-126 um of the 130 um column and leave 4 um for the gaps. The west column serves bits 63:0 and the east column bits
-127:64. In each column the two checkpoint SRAMs sit toward the outer edge and the FIFO SRAM toward the inner edge,
+126 um of the 150 um column, and the rest is full-width rows under the FIFO SRAMs. The west column serves bits
+63:0 and the east column bits 127:64. In each column the two checkpoint SRAMs sit toward the outer edge and the FIFO SRAM toward the inner edge,
 with their pins (all on the macro's west edge, on M4) facing the logic. The west column is therefore flipped about
 the y axis. Between the columns 100 - 2 x 16.72 = 66.6 um remain for logic and pins.
 
