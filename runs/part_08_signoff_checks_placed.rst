@@ -29,9 +29,10 @@ placement       PASS                        PASS
 macros          PASS                        PASS
 grid            FAIL, 6 of 7                PASS
 size            PASS (31,802 of 70,000)     PASS
+equiv           not run                     PASS, 6 of 6 (34 s)
 ==============  ==========================  ==========================
 
-rtl compared every register with scan_en at 0 and left the scan outputs out, as [[inserted]] says. crossings
+rtl and equiv compared with scan_en at 0 and left the scan outputs out, as [[inserted]] says. crossings
 searched the functional mode only, since shift only shifts the chains. The pending rows of placement, macros
 and grid stay while ``final.def`` is not built, and signoff flags them as unused in these trial runs only.
 Routing, parasitics, slack, power, drop, DRC and LVS were not run.
