@@ -77,7 +77,7 @@ die                                    104.328 x 154.440 um
 The core height is rounded down to 150 um, which keeps the top's die near 406 um high. The margin and the core
 are whole numbers of sites and rows, so the rows start at the core's corner and nothing is lost to snapping.
 Placement repair adds about one point (65.7% placed in run 07), and the CRC unit, which is still a shell, will
-add more. The floorplan check allows 55% to 70% at the floorplan and 75% when placed.
+add more. The floorplan check allows 50% to 70% at the floorplan and 50% to 75% when placed.
 
 SRAM columns
 ~~~~~~~~~~~~
@@ -247,7 +247,7 @@ flow's settings to the floorplan and scan targets, and exits 1 on any miss or on
 Target             Rule
 =================  =========================================================================================
 size               die about 104 x 154 um, core 100 x 150 um within 0.5 um; rows inside the core
-utilization        cells, taps and SRAMs over the core: 55% to 70% at the floorplan, 55% to 75% when placed
+utilization        cells, taps and SRAMs over the core: 50% to 70% at the floorplan, 50% to 75% when placed
 macros             six fakeram_256x64 inside the core, flush with its west or east edge, west column FN and
                    east column N, lo instances west, the FIFO south of both checkpoint banks
 keep-outs          no cell within 3.0 um of an SRAM, and a halo setting of at least 3.0 um

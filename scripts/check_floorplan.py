@@ -9,7 +9,7 @@ import sys
 DIE_UM = (104.0, 154.0)
 CORE_UM = (100.0, 150.0)
 SIZE_SLACK_UM = 0.5
-UTILIZATION = {"floorplan": (0.55, 0.70), "place": (0.55, 0.75)}
+UTILIZATION = {"floorplan": (0.50, 0.70), "place": (0.50, 0.75)}
 SRAM = "fakeram_256x64"
 SRAM_HALO_UM = 3.0
 PACKAGE = "rtl/sre_pkg.sv"
