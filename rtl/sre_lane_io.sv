@@ -132,8 +132,8 @@ module sre_lane_io
   assign shifts_done = shift_count[9];
 
   // lane outputs
-  // each group of four lanes takes its rb_wdata source from its own copy of the run levels, a cycle late; the
-  // first word of a restore or rollback is never ready that early
+  // each group of four lanes takes its rb_wdata source from its own copy of the run levels, a cycle late, which
+  // is safe because the first word of a restore or rollback is never ready that early
   localparam int GROUPS = 4;
   localparam int GROUP_BITS = WORD_BITS / GROUPS;
 
