@@ -34,18 +34,19 @@ set_output_delay {*}$pclk_outside -min 0 $apb_outputs
 
 # scan inputs
 # the last chain of the top runs on pclk, every other chain on clk
-set scan_clk_inputs [get_ports {scan_in[*]}]
-set scan_pclk_input [get_ports {scan_in[63]}]
-set scan_clk_inputs [lsearch -all -inline -not -exact $scan_clk_inputs $scan_pclk_input]
+set scan_last [expr {[llength [get_ports {scan_in[*]}]] - 1}]
+set scan_clk_chains {}
+for {set bit 0} {$bit < $scan_last} {incr bit} { lappend scan_clk_chains "\[$bit\]" }
+set scan_clk_inputs [get_ports [lmap bit $scan_clk_chains { string cat scan_in $bit }]]
+set scan_pclk_input [get_ports "scan_in\[$scan_last\]"]
 set_input_delay {*}$clk_outside -max [expr {0.40 * $clk_period}] $scan_clk_inputs
 set_input_delay {*}$clk_outside -min 0 $scan_clk_inputs
 set_input_delay {*}$pclk_outside -max [expr {0.40 * $pclk_period}] $scan_pclk_input
 set_input_delay {*}$pclk_outside -min 0 $scan_pclk_input
 
 # scan outputs
-set scan_clk_outputs [get_ports {scan_out[*]}]
-set scan_pclk_output [get_ports {scan_out[63]}]
-set scan_clk_outputs [lsearch -all -inline -not -exact $scan_clk_outputs $scan_pclk_output]
+set scan_clk_outputs [get_ports [lmap bit $scan_clk_chains { string cat scan_out $bit }]]
+set scan_pclk_output [get_ports "scan_out\[$scan_last\]"]
 set_output_delay {*}$clk_outside -max [expr {0.40 * $clk_period}] $scan_clk_outputs
 set_output_delay {*}$clk_outside -min 0 $scan_clk_outputs
 set_output_delay {*}$pclk_outside -max [expr {0.40 * $pclk_period}] $scan_pclk_output
