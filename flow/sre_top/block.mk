@@ -55,6 +55,8 @@ early-top: $(TOP_BUILD)/3_place.def
 	signoff run signoff/sre_top.toml --early $(TOP_BUILD)/3_place.def
 
 # pictures of the floorplan and the placement
-picture-top: $(TOP_BUILD)/2_floorplan.def
-	$(TOP_ENV) PICTURE_DEF=$(TOP_BUILD)/2_floorplan.def PICTURE_PNG=doc/images/sre_top_floorplan.png \
-	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/sre_top/picture.tcl
+picture-top: $(TOP_BUILD)/2_floorplan.def $(TOP_BUILD)/3_place.def
+	for stage in 2_floorplan 3_place; do \
+	  $(TOP_ENV) PICTURE_DEF=$(TOP_BUILD)/$$stage.def PICTURE_PNG=$(TOP_BUILD)/$$stage.png QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -exit flow/sre_top/picture.tcl > $(TOP_BUILD)/logs/picture_$$stage.log 2>&1 || exit 1; \
+	done

@@ -21,8 +21,9 @@ for {set row -$rows_below} {$row <= $rows_above} {incr row} {
   set y [expr {$centre_y + $row * $pitch}]
   for {set column -$columns} {$column <= $columns} {incr column} {
     set x [expr {$centre_x + $column * $pitch}]
+    # the spine row is mostly VDD, since the VSS bumps over the partitions are 50 um away
     if {$y > $spine_bottom && $y < $spine_top} {
-      set net [expr {($column % 2) == 0 ? "VDD" : "VSS"}]
+      set net [expr {($column % 4) == 2 ? "VSS" : "VDD"}]
     } else {
       set net [expr {(($row + $column) % 2) == 0 ? "VSS" : "VDD_SNAP"}]
     }

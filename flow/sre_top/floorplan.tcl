@@ -41,27 +41,67 @@ foreach name $partitions {
 tapcell -distance $::floorplan(tap_distance) -tapcell_master $::platform(tap) -endcap_master $::platform(tap) \
   -halo_width_x $::floorplan(part_halo) -halo_width_y $::floorplan(part_halo)
 
-# placement regions
-# The spine units and each row's clamps are held to their regions; other cells, buffers among them, may
-# also stand there.
-proc make_region {name llx lly urx ury units} {
-  set region [odb::dbRegion_create $::block $name]
-  $region setRegionType INCLUSIVE
-  odb::dbBox_create $region [dbu $llx] [dbu $lly] [dbu $urx] [dbu $ury]
-  set group [odb::dbGroup_create $region $name]
-  set members 0
-  foreach inst [$::block getInsts] {
-    set inst_name [$inst getName]
-    foreach unit $units {
-      if {[string match "$unit.*" $inst_name]} { $group addInst $inst; incr members; break }
-    }
+# channels and margins beside the partitions
+# Global placement otherwise fills these narrow rows with spine logic, far from its registers. Soft
+# blockages keep it out and still let repair put buffers there.
+set bands [list [list $::floorplan(south_row_y) $::floorplan(spine_y)] \
+  [list $::floorplan(north_row_y) [expr {$::floorplan(north_row_y) + $::floorplan(part_height)}]]]
+set gaps [list [list 0 $::floorplan(west_margin)]]
+for {set column 0} {$column < 4} {incr column} {
+  set left [expr {$::floorplan(west_margin) + $column * ($::floorplan(part_width) + $::floorplan(channel)) + $::floorplan(part_width)}]
+  set right [expr {$column < 3 ? $left + $::floorplan(channel) : $::floorplan(die_width)}]
+  lappend gaps [list $left $right]
+}
+foreach band $bands {
+  foreach gap $gaps {
+    set blockage [odb::dbBlockage_create $block [dbu [lindex $gap 0]] [dbu [lindex $band 0]] \
+      [dbu [lindex $gap 1]] [dbu [lindex $band 1]]]
+    $blockage setSoft
   }
-  puts "region $name: $members cells"
+}
+
+# lane strip regions
+# The clamps of rb_wdata, rb_shift and rb_load and the shift counters are held to their row's lane strip,
+# next to the lane pins; the clamps of the spine and scan outputs stay free to sit at the partition's inner edge. The placer closes a
+# region that holds cells to all others, so the spine stays free for every other cell, and the blockages
+# above keep those out of the channels.
+proc make_region {name llx lly urx ury} {
+  set region [odb::dbRegion_create $::block $name]
+  odb::dbBox_create $region [dbu $llx] [dbu $lly] [dbu $urx] [dbu $ury]
+  return [odb::dbGroup_create $region $name]
 }
 set north_strip_y [expr {$::floorplan(north_row_y) + $::floorplan(part_height)}]
-make_region lane_north 0 $north_strip_y $::floorplan(die_width) $::floorplan(die_height) $::floorplan(lane_north_units)
-make_region lane_south 0 0 $::floorplan(die_width) $::floorplan(lane_strip) $::floorplan(lane_south_units)
-make_region spine 0 $::floorplan(spine_y) $::floorplan(die_width) $::floorplan(north_row_y) $::floorplan(spine_units)
+set lane_groups [list [make_region lane_north 0 $north_strip_y $::floorplan(die_width) $::floorplan(die_height)] \
+  [make_region lane_south 0 0 $::floorplan(die_width) $::floorplan(lane_strip)]]
+
+# a clamp belongs to the lane strip when its output reaches an rb_ port directly or through one gate
+proc drives_lane_port {inst} {
+  set net [[$inst findITerm Y] getNet]
+  if {$net eq "NULL"} { return 0 }
+  foreach bterm [$net getBTerms] { if {[string match rb_* [$bterm getName]]} { return 1 } }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    foreach output [[$iterm getInst] getITerms] {
+      if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+      foreach bterm [[$output getNet] getBTerms] { if {[string match rb_* [$bterm getName]]} { return 1 } }
+    }
+  }
+  return 0
+}
+
+set members {0 0}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[regexp $::floorplan(lane_clamps) $name -> partition]} {
+    if {![drives_lane_port $inst]} continue
+  } elseif {![regexp $::floorplan(lane_counters) $name -> partition]} {
+    continue
+  }
+  set side [expr {$partition < 4 ? 0 : 1}]
+  [lindex $lane_groups $side] addInst $inst
+  lset members $side [expr {[lindex $members $side] + 1}]
+}
+puts "lane strips: [lindex $members 0] cells north, [lindex $members 1] south"
 
 # lane pins over their partition, in the order of its own pins
 proc lane_bit {port index partition} {
@@ -119,7 +159,8 @@ place_east {frz_trig frz_req frz_ack} [expr {$above + 2.0}] north
 
 set below [expr {$::floorplan(spine_y) - 2.0}]
 set below [place_east {rst_n pwr_snap_en pwr_snap_good test_mode scan_en} $below south]
-place_east [concat [bus scan_in 64] [bus scan_out 64]] [expr {$below - 2.0}] south
+set scan_ports [llength [lsearch -all [lmap bterm [$block getBTerms] { $bterm getName }] {scan_in*}]]
+place_east [concat [bus scan_in $scan_ports] [bus scan_out $scan_ports]] [expr {$below - 2.0}] south
 
 source $::flow(dir)/pdn.tcl
 foreach net {VDD VDD_SNAP VSS} { check_power_grid -net $net -error_file $::flow(build)/reports/grid_$net.rpt }

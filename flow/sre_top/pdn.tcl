@@ -41,7 +41,7 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch $::pdn(v8_cut_pitch)
 # partitions: VDD_SNAP and VSS from their M6 pins up to the bumps
 define_pdn_grid -name partitions -voltage_domains CORE -macro -cells sre_part -halo {0 0 0 0}
 add_pdn_stripe -grid partitions -layer M7 -width $::pdn(m7_width) -spacing $::pdn(m7_spacing) \
-  -pitch $::pdn(m7_pitch) -offset $::pdn(m7_offset) -nets {VDD_SNAP VSS}
+  -pitch $::pdn(part_m7_pitch) -offset $::pdn(m7_offset) -nets {VDD_SNAP VSS}
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch $::pdn(v6_cut_pitch)
 add_pdn_connect -grid partitions -layers {M7 M8}
 

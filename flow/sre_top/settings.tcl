@@ -3,7 +3,7 @@
 # and a wider east margin for the pin escape. Sizes are whole sites (0.054) and rows (0.27), and the
 # partitions stand on multiples of 0.432 so that their M5 pins also fall on the top's M5 tracks.
 set ::floorplan(part_width) 104.328
-set ::floorplan(part_height) 134.46
+set ::floorplan(part_height) 154.44
 set ::floorplan(lane_strip) 8.1
 set ::floorplan(spine) 79.92
 set ::floorplan(channel) 10.152
@@ -20,9 +20,9 @@ set ::floorplan(south_row_y) $::floorplan(lane_strip)
 set ::floorplan(spine_y) [expr {$::floorplan(lane_strip) + $::floorplan(part_height)}]
 set ::floorplan(north_row_y) [expr {$::floorplan(spine_y) + $::floorplan(spine)}]
 set ::floorplan(pin_pitch) 0.192
-set ::floorplan(spine_units) {u_spine u_merge u_split u_apb_regs u_cdc u_freeze u_power_seq u_rst_sync u_prst_sync}
-set ::floorplan(lane_north_units) {u_iso0 u_iso1 u_iso2 u_iso3}
-set ::floorplan(lane_south_units) {u_iso4 u_iso5 u_iso6 u_iso7}
+# cells of each partition's lane strip; the database escapes brackets
+set ::floorplan(lane_clamps) {^u_iso(\d)\.}
+set ::floorplan(lane_counters) {^u_lane_finish\.\w+_q\\?\[(\d)\\?\]}
 
 # power grid
 # Straps up to M6 follow the partition's own pitch. M7 to M9 carry both rails of each region side by side,
@@ -41,6 +41,7 @@ set ::pdn(m7_width) 0.544
 set ::pdn(m7_spacing) 0.576
 set ::pdn(m7_pitch) 5.4
 set ::pdn(m7_offset) 1.0
+set ::pdn(part_m7_pitch) 2.7
 set ::pdn(m8_width) 1.6
 set ::pdn(m8_spacing) 1.6
 set ::pdn(m8_pitch) 12.8
@@ -54,10 +55,10 @@ set ::pdn(v8_cut_pitch) 0.114
 
 # early drop analysis
 # Powers at 1.25 times a full-rate 4:1 snapshot, in mW: a partition is 27 of logic and clock tree and six
-# SRAMs of 3, and the top's own rows are 24, shared out by where its units sit. The supply is the typical
+# SRAMs of 3, and the top's own rows are 34.5, shared out by where its units sit. The supply is the typical
 # corner's.
 set ::ir(part_mw) 56.0
-set ::ir(top_mw) 30.0
+set ::ir(top_mw) 43.0
 set ::ir(spine_share) 0.80
 set ::ir(lanes_share) 0.15
 set ::ir(channels_share) 0.05
