@@ -1,0 +1,182 @@
+Top floorplan
+=============
+
+The top level (sre_top) holds the eight hardened partitions in two rows of four, with the spine between the rows
+and a lane strip along the north and south edges. The partitions are on VDD_SNAP, and every top row is on VDD.
+The scripts are in ``flow/sre_top``: ``settings.tcl`` holds every size below, ``floorplan.tcl`` builds the die,
+regions and pins, ``pdn.tcl`` the grid and the bump pins, and ``bumps.tcl`` writes the bump map.
+
+Die
+---
+
+Every size is a whole number of sites (0.054 um) and rows (0.27 um). The partitions also stand on multiples of
+0.432 um, so that their M5 pins fall on the top's M5 tracks.
+
+===========  ========================================================================  ==========
+Direction    Sum                                                                       Size
+===========  ========================================================================  ==========
+x            west margin 10.368 + 4 partitions of 104.328 + 3 channels of 10.152       473.148 um
+             + east margin 15.012
+y            2 lane strips of 8.1 + 2 partitions of 154.44 + spine of 79.92            405.000 um
+===========  ========================================================================  ==========
+
+The rows stop 0.54 um short of every die edge. The outermost rail of a row at the die edge cannot be reached by
+the straps above it, and the first early drop run showed 4% on such a row.
+
+Partitions
+----------
+
+The partitions are found by their master (sre_part) and placed by their instance number. Row N is placed as
+drawn, so its lane pins face north. Row S is mirrored about the x axis (MX), so its lane pins face south and its
+spine pins face the spine, as in row N.
+
+==========  ===========  ===========  ===========
+Instance    x (um)       y (um)       Orientation
+==========  ===========  ===========  ===========
+u_part0     10.368       242.460      R0
+u_part1     124.848      242.460      R0
+u_part2     239.328      242.460      R0
+u_part3     353.808      242.460      R0
+u_part4     10.368       8.100        MX
+u_part5     124.848      8.100        MX
+u_part6     239.328      8.100        MX
+u_part7     353.808      8.100        MX
+==========  ===========  ===========  ===========
+
+The floorplan stops if the partition's LEF differs from the planned 104.328 x 154.44 um.
+
+Regions
+-------
+
+===================  ====================  ==================================================================
+Region               Size                  Contents
+===================  ====================  ==================================================================
+spine                79.92 um high         spine registers, merger, splitter, APB registers, freeze
+                                           controller, sequencer, and every cell without a region
+lane strips          8.1 um high           the clamps of each row (u_iso0 to u_iso3 north, u_iso4 to u_iso7
+                                           south), fenced, and the lane input buffers
+channels             10.152 um wide        top rows and straps; soft blockages keep placement out and let
+                                           repair put buffers there
+west margin          10.368 um wide        as the channels
+east margin          15.012 um wide        as the channels, and the escape of the east edge pins
+===================  ====================  ==================================================================
+
+Taps stand every 25 um in each row, and the rows keep a halo of 1.08 um from each partition. Without the
+blockages, global placement put 63,600 of the top's cells in the channels and margins, away from their registers,
+and the merger's paths reached 2.9 ns.
+
+Pins
+----
+
+=================================  =========  ========  ========================================================
+Ports                              Edge       Layer     Place
+=================================  =========  ========  ========================================================
+rb_rdata, rb_wdata, rb_shift,      north, S   M5        over the partition's own pin, at its x, so lane bit i of
+rb_load of u_part0 to u_part3      south                partition p lies above or below pin i of u_partp
+(north) and u_part4 to u_part7
+(south)
+clk                                east       M6        middle of the spine (y 202.5)
+mem_wr_valid, mem_wr_ready,        east       M4, M6    25 um north of clk, from 1 um above it
+mem_wr_data
+mem_rd_valid, mem_rd_ready,        east       M4, M6    25 um south of clk, from 1 um below it
+mem_rd_data
+pclk, prst_n, apb_*                east       M4, M6    8 um beside u_part3, from 2 um above the spine
+frz_trig, frz_req, frz_ack         east       M4, M6    2 um above the APB pins
+rst_n, pwr_snap_en,                east       M4, M6    beside u_part7, from 2 um below the spine
+pwr_snap_good, test_mode, scan_en
+scan_in, scan_out                  east       M4, M6    2 um below those, 16 um for 80 of each
+=================================  =========  ========  ========================================================
+
+East edge pins alternate between M4 and M6, each on its own tracks, at 0.192 um a pin.
+
+Power grid
+----------
+
+The top's rows carry VDD and VSS from the rails up to M7. Over each partition, M7 straps of VDD_SNAP and VSS meet
+the partition's own M6 straps, which are its supply pins. M8 and M9 run over the whole die and carry all three
+nets side by side. That joins the eight partitions' VDD_SNAP into one net, and brings VDD over the partition rows
+to the lane strips, which no bump reaches directly.
+
+=======  ===================  ========  ========================  ==================================================
+Layer    Nets                 Width     Pitch                     Where
+=======  ===================  ========  ========================  ==================================================
+M1, M2   VDD, VSS             0.018     row                       rails of the top's rows
+M5       VDD, VSS             0.12      5.4, 0.072 apart          top rows
+M6       VDD, VSS             0.288     5.4, 0.096 apart          top rows, first at y 4.0
+M7       VDD, VSS             0.544     5.4, 0.576 apart          top rows
+M7       VDD_SNAP, VSS        0.544     2.7, 0.576 apart          over each partition
+M8       VDD_SNAP, VSS, VDD,  1.6       12.8, 1.6 apart           whole die, first at y 9.0
+         VSS
+M9       VDD_SNAP, VSS, VDD,  1.6       10.4, 1.0 apart           whole die
+         VSS
+=======  ===================  ========  ========================  ==================================================
+
+The M6 offset keeps every strap clear of the partition edges, where a strap would be cut to a sliver. M7 is
+twice as dense over the partitions as over the top's rows, because each partition draws about 1.3 times the
+current of the whole top through its own area. The M8
+offset puts a VDD and a VSS strap inside each lane strip. M9 straps of 1.6 um need 1.0 um of spacing at their
+length. The vias from M6 to M7 use a cut pitch of 0.078 um and those from M8 to M9 one of 0.114 um, because the
+default via arrays there break the cut spacing rules.
+
+Bumps
+-----
+
+The bumps stand on a 50 um pitch, in 9 columns centred on the die and 7 rows centred on the spine, so that one row
+lies on the spine. Each pad is 20 um wide.
+
+===================  =====  =========================================================
+Row                  Bumps  Nets
+===================  =====  =========================================================
+3 rows over row N    27     VDD_SNAP and VSS in a checkerboard
+spine row            9      VDD, except VSS at the third and seventh column
+3 rows over row S    27     VDD_SNAP and VSS in a checkerboard
+===================  =====  =========================================================
+
+That gives 28 VDD_SNAP, 28 VSS and 7 VDD bumps. The spine row is mostly VDD because the VSS bumps over the
+partitions stand only 50 um away. The map is ``flow/sre_top/bump_map.csv`` (bump, net, centre, pad), written by
+``tclsh flow/sre_top/bumps.tcl`` and handed off with the layout. The grid script turns each bump into pins of its
+net on the M9 straps under its pad, and writes three feed points on each such pin (at 10%, 50% and 90% of its
+length) to ``signoff/sre_top_bumps.toml``, which sign-off's drop analysis reads (``make bumps-top``).
+
+Static drop
+-----------
+
+The limit is 3% on each rail at 1.25 times the power of a full-rate 4:1 snapshot, and the top's share of it is 2.0%
+at the workload's power. The early run (``make ir-early-top``) judges the grid alone, before placement, with the
+powers below at 1.25 times the estimate and the bumps as the only sources. It is held to 2.0% at that power, which
+leaves the 1.25 as margin.
+
+The estimates come from a placed partition of 21,061 cells (5,593 registers) at the typical corner with an
+activity of 0.1 and ideal clocks: 2.06 uW for each register and 0.20 uW for each other cell at 1.5 GHz.
+
+==============================================  ===============  ==========
+Item                                            Basis            Power
+==============================================  ===============  ==========
+partition registers                             9,300 x 2.06 uW  19.2 mW
+partition logic                                 25,700 x 0.20    5.2 mW
+partition clock tree                            15% of regs      2.9 mW
+six SRAMs                                       6 x 3 mW         18.0 mW
+partition, full-rate 4:1 snapshot                                45.3 mW
+partition at 1.25 times                                          56 mW
+top registers (synthesized)                     12,635 x 2.06    26.0 mW
+top logic                                       23,154 x 0.20    4.6 mW
+top clock tree                                  15% of regs      3.9 mW
+top at 1.25 times                                                43 mW
+==============================================  ===============  ==========
+
+The partition's 35,000 planned cells are split as in the placed one. Each partition draws its power through its
+VDD_SNAP and VSS pins. The top's power is spread evenly over the taps of each region: 80% in the spine, 15% in
+the lane strips and 5% in the channels and margins. VDD_SNAP then carries 448 mW, or 16 mW a bump.
+
+=========  =========  ===============  =======================  =========
+Net        Power      Drop at 1.25 x   Drop at workload power   Share
+=========  =========  ===============  =======================  =========
+VDD        43 mW      1.82%            1.46%                    2.0%
+VDD_SNAP   448 mW     1.72%            1.37%                    2.0%
+VSS        491 mW     1.75%            1.40%                    2.0%
+=========  =========  ===============  =======================  =========
+
+These figures are from run T01 (``runs/top_01_early_ir.rst``), on a stand-in for the partition abstract with the
+partition's outline, pin edges and supply straps, and on the top synthesized from commit 7b4e5aa. They are estimates: the powers rest on a partial partition, and the SRAM
+power is the specification's figure, not a measurement. The worst VDD drop is in the lane strips beside the
+channel between u_part0 and u_part1, and the worst VDD_SNAP at the centre of u_part2. The partition's own drop of up to 0.4% comes on top of the VDD_SNAP figure.
