@@ -17,9 +17,11 @@ Run     RTL       Stage reached     WNS       TNS        Hold     Overflow  DRC 
 05      c1c76cc   early sign-off    none      none       none     none      none   none    part_05_early_signoff.rst
 06      bc04bce   placed, repaired  +12.1     0          +5.0     none      none   9,989   part_06_core_size.rst
 06      622721f   placed, repaired  +35.7     0          +1.0     none      none   9,860   part_06_core_size.rst
-07      622721f   placed, repaired  +28.4     0          +1.3     none      none   9,865   part_07_placed_150.rst
+07      622721f   placed, repaired  +28.4     0          +1.3     0 (2)     none   9,865   part_07_placed_150.rst
 08      622721f   sign-off checks   none      none       none     none      none   none    part_08_signoff_checks_placed.rst
 ======  ========  ================  ========  =========  =======  ========  =====  ======  ===================================
 
 (1) The synthesis estimate of the layout, not a timing of a placement; the area is synthesis's, with the SRAMs'
 Liberty area.
+
+(2) A trial global route of the placement, outside the flow, with the clock routed as a signal net.

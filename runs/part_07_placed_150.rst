@@ -26,5 +26,21 @@ Core                        WNS (ps)    TNS (ps)   Area (um2)  Placed
 ==========================  ==========  =========  ==========  ==========
 
 The stages took 12, 3 and 32 s on 4 threads. Timing is on ideal clocks at the slow corner, with the scan flops,
-5% OCV and 20 ps of uncertainty. Hold means nothing before the tree, and routing, overflow and DRC were not run.
+5% OCV and 20 ps of uncertainty. Hold means nothing before the tree.
+
+A trial global route of this placement on M2 to M5, outside the flow (``global_route -allow_congestion`` on
+``3_place.odb``), ended with no overflow after seven extra rounds:
+
+::
+
+  [INFO GRT-9038] Overflow of the first routes: 6484 tracks on 1255 gcell edges, 1255 edges short of tracks.
+  [INFO GRT-9038] Overflow: 1 tracks on 1 gcell edges, 1 edges short of tracks.
+  Total          1877602        400799           21.35%             0 /  0 /  0
+  [INFO GRT-9011] Tightest area (83.2, 25.1) (85.5, 27.4) um: 108% of what detailed routing can fill; 0.0% of
+  the die is above 100%.
+  [INFO GRT-0018] Total wirelength: 311864 um
+
+The tightest spot is the lower corner of the east FIFO SRAM's pin edge. With the global routes as parasitics the
+worst setup slack was +23.9 ps. The clock was routed as a signal net of 8,128 pins, since the tree is not built,
+and detailed routing and DRC were not run.
 The picture ``part_07_placed.png`` was drawn from this run's DEF by ``make picture-part``.
