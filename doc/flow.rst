@@ -240,6 +240,12 @@ the SRAM inputs without rows of delay cells.
 Checks
 ------
 
+The sign-off configuration names the layout by the variable ``layout`` (``final`` by default). The checks that
+need no routing can judge the placed partition with ``-D layout=3_place``, for example
+``signoff run signoff/sre_part.toml -j 4 -D layout=3_place --only rtl,equiv,structure,crossings,grid --out
+build/signoff/sre_part.placed``. The pending rows of those checks then show as unused, because they stand for
+the missing final layout.
+
 ``scripts/check_floorplan.py DEF flow/sre_part/settings.tcl --stage floorplan|place`` holds a DEF and the
 flow's settings to the floorplan and scan targets, and exits 1 on any miss or on an input that it cannot read.
 
