@@ -108,8 +108,7 @@ u_fifo.u_ram_hi     east    R0           85.428     25.920
 Each SRAM takes 156 rows (42.12 um), so every macro's origin lies on the row grid and the three macros of a
 column are 0.12 um apart, too little for a row between them. The top macro ends 0.12 um under the core's top
 edge, and a strip of 23.76 um with rows of the full core width lies under the FIFO SRAMs, next to the spine
-pins. The east column starts 1,542 sites from the core's west
-edge and ends 0.020 um inside its east edge.
+pins. The east column starts 1,542 sites from the core's west edge and ends 0.020 um inside its east edge.
 
 Keep-outs
 ~~~~~~~~~
@@ -137,7 +136,7 @@ south    sp_in_data and sp_out_data bits 0 to 63 in pairs, scan_in, scan_en,    
          then bits 64 to 127 in pairs
 =======  =====================================================================  ====  ========
 
-The pitch is about 4.7 M5 tracks of 0.048 um. A pin goes on the free track nearest its even share of the edge,
+The pitch is 4.7 to 4.8 M5 tracks of 0.048 um. A pin goes on the free track nearest its even share of the edge,
 and the tracks under the M5 straps are left out, so every pin wire can run straight into the core. clk lies at
 x = 52.188 um, 0.024 um from the middle of the south edge.
 
@@ -172,8 +171,8 @@ scan_en. Both have only a QN output, so the logic is unchanged, and every chain 
 shift simulation must expect that inversion.
 
 After a first global placement the flops are stitched by location. They are sorted by x into one column of
-equal count for each chain (lengths differ by at most one), and each chain runs from scan_in at the south edge up the west half
-of its column and back down its east half to scan_out, so both ends lie near the scan pins. A chain that would
+equal count for each chain (lengths differ by at most one), and each chain runs from scan_in at the south edge
+up the west half of its column and back down its east half to scan_out, so both ends lie near the scan pins. A chain that would
 end on the first stage of a synchronizer has that flop moved forward; the partition holds no synchronizer, so
 the rule does not act here. scan_en reaches every scan flop, and the placement's fan-out limit of 24 gives it a
 buffer tree. scan_en changes only while clk runs at the shift rate, so the layout flow times it over seven
@@ -263,7 +262,6 @@ pins               every signal pin placed, on M5, between the SRAM columns; rb_
 layers             VDD_SNAP and VSS pins on M6 only; supply wires on M1, M2, M5 and M6 only; no signal wire
                    above M5; the flow's top routing layer is M5
 scan               no DFFHQN left; PART_SCAN_CHAINS scan_in pins and as many chains, each from scan_in[c] to
-                   scan_out[c] through buffers and
-                   inverters only; lengths within one flop; every scan flop in a chain; no chain ending on a
-                   synchronizer's first stage
+                   scan_out[c] through buffers and inverters only; lengths within one flop; every scan flop in
+                   a chain; no chain ending on a synchronizer's first stage
 =================  =========================================================================================
