@@ -210,7 +210,7 @@ Ports                           Outside   Derivation
 rb_rdata, rb_wdata, rb_shift,   65%       the fabric takes 40% outside the top; the top's lane strip (a
 rb_load                                   buffer or clamp, about 10 um of wire and the 30 ps between the
                                           top's registers and the partition pins) takes up to 25% more
-sp_ inputs and outputs          60%       a spine register (clk to Q or setup, about 50 ps), a hop of up to
+``sp_`` inputs and outputs      60%       a spine register (clk to Q or setup, about 50 ps), a hop of up to
                                           250 um with repeaters (about 125 ps), the clamp (25 ps) and the
                                           30 ps of skew, with margin
 rst_n                           70%       it comes from the sequencer at the east end of the spine, up to
@@ -256,7 +256,7 @@ utilization        cells, taps and SRAMs over the core: 50% to 70% at the floorp
 macros             six fakeram_256x64 inside the core, flush with its west or east edge, west column FN and
                    east column N, lo instances west, the FIFO south of both checkpoint banks
 keep-outs          no cell within 3.0 um of an SRAM, and a halo setting of at least 3.0 um
-pins               every signal pin placed, on M5, between the SRAM columns; rb_ pins on the north edge in
+pins               every signal pin placed, on M5, between the SRAM columns; ``rb_`` pins on the north edge in
                    lane order, lanes 0 to 7 in the west half; every other pin on the south edge, data bits 63:0
                    west of the middle; clk within 1 um of the middle
 layers             VDD_SNAP and VSS pins on M6 only; supply wires on M1, M2, M5 and M6 only; no signal wire

@@ -16,8 +16,8 @@ configuration gave no port budgets, drivers or loads:
          [[timing.port]] gives its driver
 
 The partition's limits lock no port budgets, so its own configuration now states them with their reasons: 50%
-outside for every port, tightened to 65% for the rb_ ports, 60% for the sp_ ports and 70% for rst_n, with the
-driver BUFx2_ASAP7_75t_R and 4 fF. The SDC gives the same shares. The run on the placement of run 03
+outside for every port, tightened to 65% for the ``rb_`` ports, 60% for the ``sp_`` ports and 70% for rst_n,
+with the driver BUFx2_ASAP7_75t_R and 4 fF. The SDC gives the same shares. The run on the placement of run 03
 (commit c1c76cc):
 
 ::
