@@ -61,47 +61,64 @@ foreach band $bands {
 }
 
 # lane strip regions
-# The clamps of rb_wdata, rb_shift and rb_load and the shift counters are held to their row's lane strip,
-# next to the lane pins; the clamps of the spine and scan outputs stay free to sit at the partition's inner edge. The placer closes a
-# region that holds cells to all others, so the spine stays free for every other cell, and the blockages
-# above keep those out of the channels.
+# The clamps of rb_wdata, rb_shift and rb_load and the shift counter of each partition are held to the lane
+# strip beside it, next to its lane pins, and so is every cell that drives a lane pin. The clamps of the
+# spine and scan outputs stay free to sit at the partition's inner edge. The placer closes a region that holds
+# cells to all others, so the spine stays free for every other cell, and the blockages above keep those out
+# of the channels.
 proc make_region {name llx lly urx ury} {
   set region [odb::dbRegion_create $::block $name]
   odb::dbBox_create $region [dbu $llx] [dbu $lly] [dbu $urx] [dbu $ury]
   return [odb::dbGroup_create $region $name]
 }
 set north_strip_y [expr {$::floorplan(north_row_y) + $::floorplan(part_height)}]
-set lane_groups [list [make_region lane_north 0 $north_strip_y $::floorplan(die_width) $::floorplan(die_height)] \
-  [make_region lane_south 0 0 $::floorplan(die_width) $::floorplan(lane_strip)]]
+set lane_groups {}
+for {set partition 0} {$partition < 8} {incr partition} {
+  set left [expr {$::floorplan(west_margin) + ($partition % 4) * ($::floorplan(part_width) + $::floorplan(channel))}]
+  set right [expr {$left + $::floorplan(part_width)}]
+  if {$partition < 4} {
+    lappend lane_groups [make_region lane_$partition $left $north_strip_y $right $::floorplan(die_height)]
+  } else {
+    lappend lane_groups [make_region lane_$partition $left 0 $right $::floorplan(lane_strip)]
+  }
+}
 
-# a clamp belongs to the lane strip when its output reaches an rb_ port directly or through one gate
-proc drives_lane_port {inst} {
-  set net [[$inst findITerm Y] getNet]
-  if {$net eq "NULL"} { return 0 }
-  foreach bterm [$net getBTerms] { if {[string match rb_* [$bterm getName]]} { return 1 } }
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    foreach output [[$iterm getInst] getITerms] {
-      if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
-      foreach bterm [[$output getNet] getBTerms] { if {[string match rb_* [$bterm getName]]} { return 1 } }
+# the partition of a lane pin that the cell drives, directly or through one gate, or -1
+proc lane_port_partition {net} {
+  foreach bterm [$net getBTerms] {
+    if {[regexp {^(rb_\w+)\[(\d+)\]$} [$bterm getName] -> port bit]} {
+      return [expr {$bit / [dict get {rb_rdata 128 rb_wdata 128 rb_shift 16 rb_load 16} $port]}]
     }
   }
-  return 0
+  return -1
+}
+proc lane_partition {inst depth} {
+  foreach output [$inst getITerms] {
+    if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+    set net [$output getNet]
+    set partition [lane_port_partition $net]
+    if {$partition >= 0 || $depth == 0} { return $partition }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set partition [lane_partition [$iterm getInst] 0]
+      if {$partition >= 0} { return $partition }
+    }
+  }
+  return -1
 }
 
-set members {0 0}
+set members 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[regexp $::floorplan(lane_clamps) $name -> partition]} {
-    if {![drives_lane_port $inst]} continue
-  } elseif {![regexp $::floorplan(lane_counters) $name -> partition]} {
-    continue
+  if {![regexp $::floorplan(lane_counters) $name -> partition]} {
+    set depth [regexp $::floorplan(lane_clamps) $name]
+    set partition [lane_partition $inst $depth]
   }
-  set side [expr {$partition < 4 ? 0 : 1}]
-  [lindex $lane_groups $side] addInst $inst
-  lset members $side [expr {[lindex $members $side] + 1}]
+  if {$partition < 0} continue
+  [lindex $lane_groups $partition] addInst $inst
+  incr members
 }
-puts "lane strips: [lindex $members 0] cells north, [lindex $members 1] south"
+puts "lane strips: $members cells beside their partitions"
 
 # lane pins over their partition, in the order of its own pins
 proc lane_bit {port index partition} {
