@@ -12,7 +12,11 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
 
 # drivers and loads
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# The partition's timing views are written with flow_views set and no drivers, because a view would
+# otherwise count the driver's delay into every arc that starts at an input.
+if {![info exists ::flow_views]} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 4 [all_outputs]
 
 # Hold counts on at least one cell outside: the top's lane buffer, clamp or spine register (10 ps).

@@ -14,6 +14,7 @@ Target                    Work                                                 R
 ``make synth-part``       synthesis at the slow corner                         ``synth/sre_part.v``
 ``make floorplan-part``   die, SRAMs, pins, taps, power grid, scan flops       ``2_floorplan.odb``, ``.def``
 ``make place-part``       placement, scan chains, repair, legalization         ``3_place.odb``, ``.def``
+``make abstract-part``    LEF abstract and timing models for the top           ``sre_part.lef``, ``*.lib``
 ========================  ===================================================  ==============================
 
 A stage is redone when the content of its inputs changes, not their dates. Each stage depends on a stamp in
@@ -235,6 +236,18 @@ The placed timing report is at the slow corner, with the scan flops, OCV derates
 clock ideal. The clock tree is built at the next stage. The SRAM clock pins will then be taken off the tree
 builder's macro tree and hung on the register tree 30 to 50 ps early, which gives most of the 50 ps of hold at
 the SRAM inputs without rows of delay cells.
+
+Views
+-----
+
+``make abstract-part`` writes the partition's views for the top into ``build/sre_part``: ``sre_part.lef`` and
+one timing model a corner (``sre_part_ss.lib``, ``sre_part_tt.lib``, ``sre_part_ff.lib``). Each model is
+written in a session of its own, with that corner's Liberty alone, and from the constraints with the variable
+``flow_views`` set, which leaves out the input drivers, so that no arc counts a driver's delay. Until the
+partition is routed the views come from the placement. The LEF then blocks M1 to M6 over the whole partition
+and has the M5 signal pins and the M6 supply pins. The clock is ideal there, so the models have no insertion
+delay, and the clk pin carries the load of all its 8,128 clock pins, about 3,800 fF. The views serve the top's
+floorplan and placement only, and every figure that rests on them is an estimate.
 
 Checks
 ------

@@ -28,11 +28,11 @@ proc cell_libs {vts corner} {
 }
 
 # libraries, views and the design of a block; stage is the one before, or "" for the netlist
-proc open_block {stage} {
+proc open_block {stage {corner SS}} {
   read_lef $::platform(tech_lef)
   foreach file [cell_lefs $::flow(vts)] { read_lef $file }
   foreach file $::flow(macro_lefs) { read_lef $file }
-  foreach file [cell_libs $::flow(vts) SS] { read_liberty $file }
+  foreach file [cell_libs $::flow(vts) $corner] { read_liberty $file }
   foreach file $::flow(macro_libs) { read_liberty $file }
 
   if {$stage eq ""} {
