@@ -12,18 +12,20 @@ lassign $::floorplan(core) core_left core_bottom core_right core_top
 # and the FIFO the south one, nearest the spine. The west column is mirrored so that its pins face east.
 set srams [macros_of fakeram_256x64]
 if {[llength $srams] != 6} { error "expected 6 fakeram_256x64, found [llength $srams]" }
-set site_width 0.054
-set width 16.72
+set site [[lindex [[ord::get_db_block] getRows] 0] getSite]
+set site_width [microns [$site getWidth]]
+set row_height [microns [$site getHeight]]
+set width [microns [[[lindex $srams 0] getMaster] getWidth]]
 set east_x [expr {$core_left + floor(($core_right - $core_left - $width) / $site_width) * $site_width}]
-set rows [expr {round(($core_top - $core_bottom) / 0.27)}]
-set pitch_rows [expr {round($::floorplan(sram_pitch) / 0.27)}]
+set rows [expr {round(($core_top - $core_bottom) / $row_height)}]
+set pitch_rows [expr {round($::floorplan(sram_pitch) / $row_height)}]
 foreach column {west east} {
   set half [expr {$column eq "west" ? $::floorplan(sram_lo) : $::floorplan(sram_hi)}]
   set x [expr {$column eq "west" ? $core_left : $east_x}]
   set orientation [expr {$column eq "west" ? "MY" : "R0"}]
   foreach slot {0 1 2} role {ckpt_a ckpt_b fifo} {
     set inst [pick_macro $srams [format $::floorplan(sram_$role) $half]]
-    set y [expr {$core_bottom + 0.27 * ($rows - $pitch_rows * ($slot + 1))}]
+    set y [expr {$core_bottom + $row_height * ($rows - $pitch_rows * ($slot + 1))}]
     place_macro_fixed $inst $x $y $orientation
   }
 }
