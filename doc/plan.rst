@@ -266,15 +266,16 @@ controller and the power sequencer.
 Die
 ~~~
 
-===========  ==============================================================  =======
+===========  ==============================================================  ==========
 Direction    Sum                                                             Size
-===========  ==============================================================  =======
-x            4 partitions of 104 + 3 channels of 10 + east margin of 15       461 um
-y            2 lane strips of 8 + 2 partitions of 134 + spine of 80           364 um
-die                                                                          about 470 x 370 um
-===========  ==============================================================  =======
+===========  ==============================================================  ==========
+x            west margin 10 + 4 partitions of 104 + 3 channels of 10         about 473 um
+             + east margin 15
+y            2 lane strips of 8 + 2 partitions of 154 + spine of 80          about 405 um
+===========  ==============================================================  ==========
 
-The die is rounded up from the sum and leaves about 9 um on the west edge and 3 um beyond each lane strip.
+The die is about 473 x 405 um. The taller partition of the corrected area estimate adds 40 um to the height and
+keeps the spine's length.
 
 ================  =========  ==============================================================================
 Region            Size       Contents
@@ -351,8 +352,8 @@ total                                                         2.4%
 ============================================================  ========
 
 Bumps are on a 50 um pitch, VDD_SNAP and VSS over the partitions and VDD and VSS over the spine. A partition of
-104 x 134 um lies under about 5.6 bump sites, so about 2.8 VDD_SNAP bumps feed it. About 10 mW for each VDD_SNAP
-bump then stands for about 28 mW a partition, 18 mW of it in its six SRAMs. The top's share is the hard one. It
+104 x 154 um lies under about 6.4 bump sites, so about 3.2 VDD_SNAP bumps feed it. About 10 mW for each VDD_SNAP
+bump then stands for about 32 mW a partition, 18 mW of it in its six SRAMs. The top's share is the hard one. It
 needs wide M8 and M9 under every bump and feed points over the whole bump pad. An early IR run on the top's grid
 alone, with the partitions at their estimated power and the SRAMs at 3 mW, checks the grid before placement.
 
