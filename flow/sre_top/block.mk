@@ -54,9 +54,10 @@ $(TOP_BUILD)/3_place.def: $(TOP_BUILD)/stamps/place
 early-top: $(TOP_BUILD)/3_place.def
 	signoff run signoff/sre_top.toml --early $(TOP_BUILD)/3_place.def
 
-# pictures of the floorplan and the placement
+# pictures of the floorplan and the placement, drawn fine enough to show cells and then halved
 picture-top: $(TOP_BUILD)/2_floorplan.def $(TOP_BUILD)/3_place.def
 	for stage in 2_floorplan 3_place; do \
 	  $(TOP_ENV) PICTURE_DEF=$(TOP_BUILD)/$$stage.def PICTURE_PNG=$(TOP_BUILD)/$$stage.png QT_QPA_PLATFORM=offscreen \
 	    openroad -no_init -exit flow/sre_top/picture.tcl > $(TOP_BUILD)/logs/picture_$$stage.log 2>&1 || exit 1; \
+	  convert $(TOP_BUILD)/$$stage.png -resize 50% -colors 64 PNG8:$(TOP_BUILD)/$$stage.png || exit 1; \
 	done
