@@ -50,8 +50,9 @@ proc open_block {stage {corner SS}} {
   set_thread_count $::flow(threads)
 }
 
-# every stage leaves a database for the next one and a DEF for other tools
+# every stage leaves a database for the next one, and a DEF and a netlist for other tools
 proc save_stage {stage} {
   write_db $::flow(build)/$stage.odb
   write_def $::flow(build)/$stage.def
+  write_verilog $::flow(build)/$stage.v
 }
