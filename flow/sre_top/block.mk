@@ -14,7 +14,7 @@ TOP_VIEWS := $(TOP_PART_VIEWS)/sre_part.lef $(TOP_PART_VIEWS)/sre_part_ss.lib
 TOP_ENV := FLOW_BUILD=$(TOP_BUILD) FLOW_NETLIST=$(TOP_NETLIST) FLOW_THREADS=$(TOP_THREADS) \
   FLOW_VTS='$(TOP_VTS)' FLOW_PART_VIEWS=$(TOP_PART_VIEWS) FLOW_SETUP=flow/sre_top/setup.tcl
 
-.PHONY: synth-top floorplan-top ir-early-top place-top early-top picture-top bumps-top
+.PHONY: synth-top floorplan-top ir-early-top place-top floorplan-check-top early-top picture-top bumps-top
 
 synth-top: $(TOP_NETLIST)
 floorplan-top: $(TOP_BUILD)/2_floorplan.def
@@ -49,6 +49,11 @@ $(eval $(call stamp,$(TOP_BUILD)/stamps/place,$(TOP_BUILD)/2_floorplan.def $(TOP
 $(TOP_BUILD)/3_place.def: $(TOP_BUILD)/stamps/place
 	@$(call timed,$(TOP_BUILD)/logs/3_place.log,$(TOP_ENV) $(call place_and_route,flow/sre_top/place.tcl,$(TOP_CPUS)))
 	@head -4 $(TOP_BUILD)/reports/3_place.rpt
+
+# the floorplan and placement held to their targets
+floorplan-check-top: $(TOP_BUILD)/2_floorplan.def $(TOP_BUILD)/3_place.def
+	python3 scripts/check_top_floorplan.py $(TOP_BUILD)/2_floorplan.def --stage floorplan
+	python3 scripts/check_top_floorplan.py $(TOP_BUILD)/3_place.def --stage place
 
 # constraints and taps before routing
 early-top: $(TOP_BUILD)/3_place.def
