@@ -14,6 +14,8 @@ if {![info exists ::flow_test_free]} {
 
 source constraints/sre_top_ports.sdc
 
-# scan outputs
-# the chain ends are only observed while scan_en is high, which the shift mode times.
+# scan ports
+# With scan_en low the scan inputs reach only the unselected side of the scan multiplexers, which the
+# partitions' timing views cannot see, and the chain ends are observed only in shift, which its own mode times.
+set_false_path -from [get_ports scan_in*]
 set_false_path -to [get_ports scan_out*]
