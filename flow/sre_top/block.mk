@@ -10,7 +10,10 @@ TOP_SDC := $(wildcard constraints/sre_top_*.sdc)
 TOP_LIBS := $(call slow_libs,$(TOP_VTS)) $(TOP_PART_VIEWS)/sre_part_ss.lib
 TOP_NETLIST := $(TOP_BUILD)/synth/sre_top.v
 TOP_FLOW := $(wildcard flow/lib/*.tcl) $(wildcard flow/sre_top/*.tcl) flow/sre_top/bump_map.csv
+# The partition's views enter the stamps by content but are no prerequisites, so that a top target never starts
+# a partition stage; the partition's flow writes them first.
 TOP_VIEWS := $(TOP_PART_VIEWS)/sre_part.lef $(TOP_PART_VIEWS)/sre_part_ss.lib
+TOP_VIEWS_HASH = $(shell cat $(TOP_VIEWS) 2>/dev/null | sha256sum)
 TOP_ENV := FLOW_BUILD=$(TOP_BUILD) FLOW_NETLIST=$(TOP_NETLIST) FLOW_THREADS=$(TOP_THREADS) \
   FLOW_VTS='$(TOP_VTS)' FLOW_PART_VIEWS=$(TOP_PART_VIEWS) FLOW_SETUP=flow/sre_top/setup.tcl
 
@@ -29,13 +32,13 @@ bumps-top: $(TOP_BUILD)/2_floorplan.def
 	cp $(TOP_BUILD)/bump_sources.toml signoff/sre_top_bumps.toml
 
 # synthesis
-$(eval $(call stamp,$(TOP_BUILD)/stamps/synth,$(TOP_RTL) $(TOP_SDC) $(TOP_VIEWS) tools/synth.tcl,$(TOOL_VERSIONS) $(TOP_VTS) $(SYNTH_DONT_USE)))
+$(eval $(call stamp,$(TOP_BUILD)/stamps/synth,$(TOP_RTL) $(TOP_SDC) tools/synth.tcl,$(TOOL_VERSIONS) $(TOP_VTS) $(SYNTH_DONT_USE) $(TOP_VIEWS_HASH)))
 $(TOP_NETLIST): $(TOP_BUILD)/stamps/synth
 	@$(call timed,$(TOP_BUILD)/logs/1_synth.log,$(call synthesize,sre_top,$(TOP_RTL),constraints/sre_top_func.sdc,$(TOP_BUILD)/synth,$(TOP_LIBS),rst_n prst_n,$(TOP_CPUS),$(TOP_THREADS)))
 	@grep -h 'FLOW-040' $(TOP_BUILD)/logs/1_synth.log
 
 # floorplan: partitions, regions, taps, pins, power grid and bump pins
-$(eval $(call stamp,$(TOP_BUILD)/stamps/floorplan,$(TOP_NETLIST) $(TOP_SDC) $(TOP_VIEWS) $(TOP_FLOW),$(TOOL_VERSIONS) $(TOP_VTS)))
+$(eval $(call stamp,$(TOP_BUILD)/stamps/floorplan,$(TOP_NETLIST) $(TOP_SDC) $(TOP_FLOW),$(TOOL_VERSIONS) $(TOP_VTS) $(TOP_VIEWS_HASH)))
 $(TOP_BUILD)/2_floorplan.def: $(TOP_BUILD)/stamps/floorplan
 	@$(call timed,$(TOP_BUILD)/logs/2_floorplan.log,$(TOP_ENV) $(call place_and_route,flow/sre_top/floorplan.tcl,$(TOP_CPUS)))
 
