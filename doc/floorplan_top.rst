@@ -53,8 +53,9 @@ Region               Size                  Contents
 ===================  ====================  ==================================================================
 spine                79.92 um high         spine registers, merger, splitter, APB registers, freeze
                                            controller, sequencer, and every cell without a region
-lane strips          8.1 um high           the clamps of each row (u_iso0 to u_iso3 north, u_iso4 to u_iso7
-                                           south), fenced, and the lane input buffers
+lane strips          8.1 um high           beside each partition, its lane clamps (rb_wdata, rb_shift,
+                                           rb_load), the gates that drive its lane pins and its shift
+                                           counter, fenced to the strip segment over that partition
 channels             10.152 um wide        top rows and straps; soft blockages keep placement out and let
                                            repair put buffers there
 west margin          10.368 um wide        as the channels
@@ -176,7 +177,9 @@ VDD_SNAP   448 mW     1.72%            1.37%                    2.0%
 VSS        491 mW     1.75%            1.40%                    2.0%
 =========  =========  ===============  =======================  =========
 
-These figures are from run T01 (``runs/top_01_early_ir.rst``), on a stand-in for the partition abstract with the
-partition's outline, pin edges and supply straps, and on the top synthesized from commit 7b4e5aa. They are estimates: the powers rest on a partial partition, and the SRAM
-power is the specification's figure, not a measurement. The worst VDD drop is in the lane strips beside the
-channel between u_part0 and u_part1, and the worst VDD_SNAP at the centre of u_part2. The partition's own drop of up to 0.4% comes on top of the VDD_SNAP figure.
+These figures are from run T01 (``runs/top_01_early_ir.rst``), on the top synthesized from commit 7b4e5aa and a
+stand-in for the partition with its outline, pin edges and supply straps. The same run on the partition's early
+abstract, written from its placement, gave the same three figures. They are estimates: the powers rest on a
+partial partition, and the SRAM power is the specification's figure, not a measurement. The worst VDD drop is in
+the lane strips beside the channel between u_part0 and u_part1, and the worst VDD_SNAP at the centre of u_part2.
+The partition's own drop of up to 0.4% comes on top of the VDD_SNAP figure.

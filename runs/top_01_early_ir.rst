@@ -51,7 +51,9 @@ All drops are at 1.25 times the estimated power, so the last row meets the top's
 margin (1.46%, 1.37% and 1.40% at the estimate itself). The worst VDD pins are in the lane strips beside the
 channel between u_part0 and u_part1, and the worst VDD_SNAP is at the centre of u_part2.
 
-Not checked: the real partition abstract, whose pins may differ from the stand-in, placed cells in place of taps,
-and the partition's own drop. The analysis reports one voltage for each partition, so the drop across a
+The last grid was run again on the partition's early abstract (written from its placement, with its M6 supply
+pins) and the top synthesized from commit 69ba975, and read the same 1.82%, 1.72% and 1.75%.
+
+Not checked: placed cells in place of taps, and the partition's own drop. The analysis reports one voltage for each partition, so the drop across a
 partition's pins is not seen here. The powers are estimates from a placed partition of 21,061 cells and from the
 specification's 3 mW for each SRAM.
