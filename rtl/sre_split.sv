@@ -389,7 +389,8 @@ module sre_split
       timeout_err <= 1'b0;
       to_receive_q <= to_receive_next;
       to_parse_q <= pop ? to_parse_minus_one : to_parse_q;
-      idle_q <= push ? 16'd0 : idle_q + 16'(idle_q != 16'hFFFF);
+      // the time-out counts cycles in a row in which the port is ready and no beat comes
+      idle_q <= (push || !ready_q) ? 16'd0 : idle_q + 16'(idle_q != 16'hFFFF);
 
       if (start) begin
         phase_q <= SNAPSHOT;
