@@ -13,7 +13,13 @@ set_keep_registers
 set_design_rules -same_polarity
 
 set_reset_inputs {*}$env(SYNTH_RESET)
-read_rtl -top $top {*}$env(SYNTH_FILES)
+
+# modules left as black boxes, such as a hardened block before its views exist
+set boxes {}
+if {[info exists env(SYNTH_BLACKBOX)]} {
+  foreach module $env(SYNTH_BLACKBOX) { lappend boxes -blackbox $module }
+}
+read_rtl -top $top {*}$boxes {*}$env(SYNTH_FILES)
 
 set flow_test_free 1
 read_sdc -read_dir /opt/signoff $env(SYNTH_SDC)
