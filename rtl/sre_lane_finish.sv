@@ -39,7 +39,18 @@ module sre_lane_finish
     assign full[p] = count_q[p][COUNT_BITS-1];
   end
 
+  // the counts lie along the lane strips, so their reduction is registered before it travels to the spine
+  logic complete_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      complete_q <= 1'b0;
+    end else begin
+      complete_q <= &full;
+    end
+  end
+
   assign finish_shift = finish_q;
-  assign complete = &full;
+  assign complete = complete_q;
 
 endmodule

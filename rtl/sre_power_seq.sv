@@ -29,6 +29,9 @@ module sre_power_seq (
   logic [4:0]  state_next;
   logic [23:0] count_q;
   logic [23:0] count_next;
+  logic        expired_q;
+  logic        load;
+  logic [23:0] load_value;
   logic        on_pending_q;
   logic        on_pending_next;
   logic        seen_low_q;
@@ -51,10 +54,11 @@ module sre_power_seq (
 
   assign reset_length = (reset_cycles < 8'd8) ? 8'd8 : reset_cycles;
 
-  // next state
+  // next state; one down-counter times every state, and its expiry is registered a cycle ahead
   always_comb begin
     state_next = state_q;
-    count_next = count_q + 24'd1;
+    load = 1'b0;
+    load_value = '0;
     on_pending_next = on_pending_q;
     seen_low_next = seen_low_q;
     pgood_err_next = 1'b0;
@@ -67,13 +71,15 @@ module sre_power_seq (
         end
         if (power_on && !on_pending_q) begin
           on_pending_next = 1'b1;
-          count_next = '0;
+          load = 1'b1;
+          load_value = ramp_timeout;
         end
         if (on_pending_q && (seen_low_q || !pgood)) begin
           state_next = RAMP;
           on_pending_next = 1'b0;
-          count_next = '0;
-        end else if (on_pending_q && count_q >= ramp_timeout) begin
+          load = 1'b1;
+          load_value = ramp_timeout;
+        end else if (on_pending_q && expired_q) begin
           on_pending_next = 1'b0;
           ramp_err_next = 1'b1;
         end
@@ -82,10 +88,12 @@ module sre_power_seq (
       RAMP: begin
         if (pgood) begin
           state_next = RESET;
-          count_next = '0;
-        end else if (count_q >= ramp_timeout) begin
+          load = 1'b1;
+          load_value = 24'(reset_length - 8'd1);
+        end else if (expired_q) begin
           state_next = ISOLATE;
-          count_next = '0;
+          load = 1'b1;
+          load_value = 24'd15;
           ramp_err_next = 1'b1;
         end
       end
@@ -93,28 +101,30 @@ module sre_power_seq (
       RESET: begin
         if (!pgood) begin
           state_next = ISOLATE;
-          count_next = '0;
+          load = 1'b1;
+          load_value = 24'd15;
           pgood_err_next = 1'b1;
-        end else if (count_q[7:0] == reset_length - 8'd1) begin
+        end else if (expired_q) begin
           state_next = ON;
-          count_next = '0;
         end
       end
 
       ON: begin
-        count_next = '0;
         if (!pgood) begin
           state_next = ISOLATE;
+          load = 1'b1;
+          load_value = 24'd15;
           pgood_err_next = 1'b1;
         end else if (power_off_grant) begin
           state_next = ISOLATE;
+          load = 1'b1;
+          load_value = 24'd15;
         end
       end
 
       ISOLATE: begin
-        if (count_q[3:0] == 4'd15) begin
+        if (expired_q) begin
           state_next = OFF;
-          count_next = '0;
           seen_low_next = 1'b0;
           on_pending_next = 1'b0;
         end
@@ -123,9 +133,12 @@ module sre_power_seq (
       // illegal codes, "VHDL State Machines", section 5.5
       default: begin
         state_next = ISOLATE;
-        count_next = '0;
+        load = 1'b1;
+        load_value = 24'd15;
       end
     endcase
+
+    count_next = load ? load_value : (count_q != '0) ? count_q - 24'd1 : count_q;
   end
 
   // the whole sequencer holds in test mode, reset included, so that scan capture never moves the rail
@@ -133,6 +146,7 @@ module sre_power_seq (
     if (test_mode) begin
       state_q <= state_q;
       count_q <= count_q;
+      expired_q <= expired_q;
       on_pending_q <= on_pending_q;
       seen_low_q <= seen_low_q;
       pgood_err_q <= 1'b0;
@@ -140,6 +154,7 @@ module sre_power_seq (
     end else if (!rst_n) begin
       state_q <= OFF;
       count_q <= '0;
+      expired_q <= 1'b1;
       on_pending_q <= 1'b0;
       seen_low_q <= 1'b0;
       pgood_err_q <= 1'b0;
@@ -147,6 +162,7 @@ module sre_power_seq (
     end else begin
       state_q <= state_next;
       count_q <= count_next;
+      expired_q <= load ? (load_value == '0) : (count_q <= 24'd1);
       on_pending_q <= on_pending_next;
       seen_low_q <= seen_low_next;
       pgood_err_q <= pgood_err_next;
