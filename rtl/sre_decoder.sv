@@ -40,10 +40,14 @@ module sre_decoder
   assign all_pushed = pushed == 10'(CHAIN_LENGTH);
 
   // pipeline handshakes
-  logic expand_valid;
-  logic expand_ready;
-  logic expand_advance;
-  logic output_ready;
+  logic         expand_load;
+  logic         expand_final;
+  logic [15:0]  expand_mask;
+  logic [127:0] expand_bytes;
+  logic         expand_valid;
+  logic         expand_ready;
+  logic         expand_advance;
+  logic         output_ready;
 
   assign output_ready = !out_valid || out_ready;
   assign expand_advance = expand_valid && ck_valid && output_ready;
@@ -160,11 +164,6 @@ module sre_decoder
       end
     end
   end
-
-  logic         expand_load;
-  logic         expand_final;
-  logic [15:0]  expand_mask;
-  logic [127:0] expand_bytes;
 
   always_ff @(posedge clk) begin
     if (!rst_n || frame_start) begin

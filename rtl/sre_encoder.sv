@@ -156,41 +156,53 @@ module sre_encoder
     end
   end
 
-  // word buffer
+  // groups as they will leave, a last data word sends its end token as a group of its own
   typedef struct packed {
-    logic [127:0] bytes;
-    logic [15:0]  mask;
-    logic [4:0]   count;
-    logic [9:0]   run;
-    logic         has_run;
-    logic         data;
-    logic         last;
+    logic [175:0] bytes;
+    logic [4:0]   len;
+    logic         ends;
+    logic         end_follows;
   } entry_t;
 
-  entry_t     entries [DEPTH];
-  entry_t     write_entry;
-  entry_t     head;
-  logic [3:0] write_pointer;
-  logic [3:0] read_pointer;
-  logic [3:0] entry_count;
-  logic [3:0] word_count;
-  logic       pop;
-  logic       tail;
+  localparam int ENTRY_BITS = $bits(entry_t);
+  localparam int COPY_BITS = (ENTRY_BITS + 3) / 4;
+
+  entry_t write_entry;
 
   always_comb begin
-    write_entry.bytes = compact;
-    write_entry.mask = coded_mask;
-    write_entry.count = coded_count;
-    write_entry.data = !coded_zero;
-    write_entry.last = coded_last;
+    logic [31:0]  run_token;
+    logic [143:0] data_token;
+    data_token = {compact, coded_mask};
     if (coded_zero) begin
-      write_entry.run = run_before + 10'd1;
-      write_entry.has_run = 1'b1;
+      run_token = {6'd0, run_before + 10'd1, 16'd0};
+      write_entry.bytes = {144'd0, run_token};
+      write_entry.len = 5'd8;
+      write_entry.ends = 1'b1;
+      write_entry.end_follows = 1'b0;
     end else begin
-      write_entry.run = run_before;
-      write_entry.has_run = run_before != 10'd0;
+      run_token = {6'd0, run_before, 16'd0};
+      if (run_before != 10'd0) begin
+        write_entry.bytes = {data_token, run_token};
+        write_entry.len = 5'd6 + coded_count;
+      end else begin
+        write_entry.bytes = {32'd0, data_token};
+        write_entry.len = 5'd2 + coded_count;
+      end
+      write_entry.ends = 1'b0;
+      write_entry.end_follows = coded_last;
     end
   end
+
+  // group buffer
+  logic [ENTRY_BITS-1:0] entries [DEPTH];
+  logic [ENTRY_BITS-1:0] head_bits;
+  entry_t                head;
+  logic [3:0]            write_pointer;
+  logic [DEPTH-1:0]      read_select [4];
+  logic [3:0]            entry_count;
+  logic [3:0]            word_count;
+  logic                  pop;
+  logic                  tail;
 
   always_ff @(posedge clk) begin
     for (int e = 0; e < DEPTH; e++) begin
@@ -200,10 +212,22 @@ module sre_encoder
     end
   end
 
-  assign head = entries[read_pointer];
+  // each copy of the one-hot read pointer selects a quarter of the entry bits
+  always_comb begin
+    head_bits = '0;
+    for (int i = 0; i < ENTRY_BITS; i++) begin
+      for (int e = 0; e < DEPTH; e++) begin
+        if (read_select[i / COPY_BITS][e]) begin
+          head_bits[i] = head_bits[i] | entries[e][i];
+        end
+      end
+    end
+  end
+
+  assign head = head_bits;
 
   // words held from in_valid until their group leaves
-  logic word_dropped;
+  logic       word_dropped;
   logic [3:0] word_count_next;
 
   assign word_dropped = coded_valid && !entry_write;
@@ -212,7 +236,7 @@ module sre_encoder
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_pointer <= 4'd0;
-      read_pointer <= 4'd0;
+      read_select <= '{default: DEPTH'(1)};
       entry_count <= 4'd0;
       word_count <= 4'd0;
       in_afull <= 1'b0;
@@ -221,7 +245,9 @@ module sre_encoder
         write_pointer <= (write_pointer == 4'(DEPTH - 1)) ? 4'd0 : write_pointer + 4'd1;
       end
       if (pop) begin
-        read_pointer <= (read_pointer == 4'(DEPTH - 1)) ? 4'd0 : read_pointer + 4'd1;
+        for (int c = 0; c < 4; c++) begin
+          read_select[c] <= {read_select[c][DEPTH-2:0], read_select[c][DEPTH-1]};
+        end
       end
       entry_count <= entry_count + {3'd0, entry_write} - {3'd0, pop};
       word_count <= word_count_next;
@@ -232,39 +258,10 @@ module sre_encoder
   // group register
   logic head_valid;
   logic load;
-  logic [4:0]   head_len;
-  logic [175:0] head_bytes;
-  logic         head_end;
 
   assign head_valid = entry_count != 4'd0;
   assign load = head_valid && (!grp_valid || grp_ready);
-
-  // a last data word sends its end token as a group of its own
-  assign pop = load && !(head.data && head.last && !tail);
-
-  always_comb begin
-    logic [31:0]  run_token;
-    logic [143:0] data_token;
-    run_token = {6'd0, head.run, 16'd0};
-    data_token = {head.bytes, head.mask};
-    if (tail) begin
-      head_len = 5'd4;
-      head_bytes = '0;
-      head_end = 1'b1;
-    end else if (!head.data) begin
-      head_len = 5'd8;
-      head_bytes = {144'd0, run_token};
-      head_end = 1'b1;
-    end else if (head.has_run) begin
-      head_len = 5'd6 + head.count;
-      head_bytes = {data_token, run_token};
-      head_end = 1'b0;
-    end else begin
-      head_len = 5'd2 + head.count;
-      head_bytes = {32'd0, data_token};
-      head_end = 1'b0;
-    end
-  end
+  assign pop = load && !(head.end_follows && !tail);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -282,9 +279,9 @@ module sre_encoder
 
   always_ff @(posedge clk) begin
     if (load) begin
-      grp_len <= head_len;
-      grp_bytes <= head_bytes;
-      grp_end <= head_end;
+      grp_bytes <= tail ? 176'd0 : head.bytes;
+      grp_len <= tail ? 5'd4 : head.len;
+      grp_end <= tail || head.ends;
     end
   end
 

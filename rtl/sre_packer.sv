@@ -55,8 +55,8 @@ module sre_packer (
   // group stage
   logic         stage_valid;
   logic [175:0] stage_bytes;
-  logic [2:0]   stage_slot;
-  logic [15:0]  stage_shift;
+  logic [2:0]   stage_slot [4];
+  logic [15:0]  stage_shift [4];
   logic [3:0]   stage_start;
   logic [5:0]   stage_stop;
   logic [5:0]   stage_span;
@@ -75,6 +75,7 @@ module sre_packer (
   logic [383:0] assembly;
   logic [5:0]   held;
   logic [2:0]   read_slot;
+  logic [2:0]   read_copy [4];
   logic [2:0]   last_flags;
 
   logic accept;
@@ -108,8 +109,10 @@ module sre_packer (
   always_ff @(posedge clk) begin
     if (stage_ready && grp_valid) begin
       stage_bytes <= grp_bytes;
-      stage_slot <= 3'b001 << place_slot;
-      stage_shift <= 16'd1 << place_byte;
+      for (int c = 0; c < 4; c++) begin
+        stage_slot[c] <= 3'b001 << place_slot;
+        stage_shift[c] <= 16'd1 << place_byte;
+      end
       stage_start <= place_byte;
       stage_stop <= grp_end ? {group_carry, 4'b0000} : group_top;
       stage_span <= group_span;
@@ -118,7 +121,7 @@ module sre_packer (
     end
   end
 
-  // rotate the group and its write mask into place
+  // rotate the group and its write mask into place, each copy of the selects serving a quarter of the bytes
   logic [303:0] shifted_bytes;
   logic [47:0]  shifted_write;
   logic [383:0] placed_bytes;
@@ -128,7 +131,7 @@ module sre_packer (
     shifted_bytes = '0;
     for (int t = 0; t < 38; t++) begin
       for (int b = 0; b < 16; b++) begin
-        if (t - b >= 0 && t - b < 22 && stage_shift[b]) begin
+        if (t - b >= 0 && t - b < 22 && stage_shift[t / 10][b]) begin
           shifted_bytes[8*t +: 8] = shifted_bytes[8*t +: 8] | stage_bytes[8*(t-b) +: 8];
         end
       end
@@ -143,10 +146,10 @@ module sre_packer (
       placed_bytes[8*q +: 8] = '0;
       placed_write[q] = 1'b0;
       for (int a = 0; a < 3; a++) begin
-        if ((q - 16*a + 48) % 48 < 38 && stage_slot[a]) begin
+        if ((q - 16*a + 48) % 48 < 38 && stage_slot[q / 12][a]) begin
           placed_bytes[8*q +: 8] = placed_bytes[8*q +: 8] | shifted_bytes[8*((q - 16*a + 48) % 48) +: 8];
         end
-        if (stage_slot[a]) begin
+        if (stage_slot[q / 12][a]) begin
           placed_write[q] = placed_write[q] | shifted_write[(q - 16*a + 48) % 48];
         end
       end
@@ -187,11 +190,15 @@ module sre_packer (
     if (!rst_n) begin
       held <= 6'd0;
       read_slot <= 3'b001;
+      read_copy <= '{default: 3'b001};
       last_flags <= 3'b000;
     end else begin
       held <= emit ? held_added - 6'd16 : held_added;
       if (emit) begin
         read_slot <= {read_slot[1:0], read_slot[2]};
+        for (int c = 0; c < 4; c++) begin
+          read_copy[c] <= {read_slot[1:0], read_slot[2]};
+        end
       end
       for (int s = 0; s < 3; s++) begin
         if (accept && rot_end && rot_last_slot == 2'(s)) begin
@@ -206,9 +213,11 @@ module sre_packer (
   // word output
   always_comb begin
     out_word = '0;
-    for (int s = 0; s < 3; s++) begin
-      if (read_slot[s]) begin
-        out_word = out_word | assembly[128*s +: 128];
+    for (int i = 0; i < 128; i++) begin
+      for (int s = 0; s < 3; s++) begin
+        if (read_copy[i / 32][s]) begin
+          out_word[i] = out_word[i] | assembly[128*s + i];
+        end
       end
     end
   end

@@ -91,12 +91,17 @@ module sre_unpacker (
 
   assign write = word_valid && state == PARSE && !(|(present & write_slot));
 
+  // a free slot takes the input register in every cycle, and only a real write marks it present
+  logic [2:0] open_slot;
+
+  assign open_slot = write_slot & ~present;
+
   always_ff @(posedge clk) begin
     if (write) begin
       last_byte <= word[127:120];
     end
     for (int s = 0; s < 3; s++) begin
-      if (write && write_slot[s]) begin
+      if (open_slot[s]) begin
         window[128*s +: 128] <= word;
         window_nonzero[16*s +: 16] <= word_nonzero;
         for (int j = 1; j < 16; j++) begin
@@ -114,6 +119,8 @@ module sre_unpacker (
   // read offset
   logic [2:0] read_slot;
   logic [3:0] read_byte;
+  logic [2:0] rotate_slot [4];
+  logic [3:0] rotate_byte [4];
   logic [5:0] read_index;
   logic [1:0] read_carry;
   logic [3:0] read_next;
@@ -149,22 +156,35 @@ module sre_unpacker (
   end
 
   // token at the read offset
-  logic [271:0] sequence_bytes;
-  logic [33:0]  sequence_nonzero;
   logic [143:0] rotated_bytes;
   logic [17:0]  rotated_nonzero;
 
+  // each copy of the read offset rotates a quarter of the token bytes
   always_comb begin
-    sequence_bytes = '0;
-    sequence_nonzero = '0;
-    for (int s = 0; s < 3; s++) begin
-      if (read_slot[s]) begin
-        sequence_bytes = sequence_bytes | 272'({window[128*((s+2)%3) +: 128], window[128*((s+1)%3) +: 128], window[128*s +: 128]});
-        sequence_nonzero = sequence_nonzero | 34'({window_nonzero[16*((s+2)%3) +: 16], window_nonzero[16*((s+1)%3) +: 16], window_nonzero[16*s +: 16]});
+    rotated_bytes = '0;
+    rotated_nonzero = '0;
+    for (int c = 0; c < 4; c++) begin
+      logic [271:0] copy_bytes;
+      logic [33:0]  copy_nonzero;
+      logic [143:0] copy_rotated;
+      logic [17:0]  copy_rotated_nonzero;
+      copy_bytes = '0;
+      copy_nonzero = '0;
+      for (int s = 0; s < 3; s++) begin
+        if (rotate_slot[c][s]) begin
+          copy_bytes = copy_bytes | 272'({window[128*((s+2)%3) +: 128], window[128*((s+1)%3) +: 128], window[128*s +: 128]});
+          copy_nonzero = copy_nonzero | 34'({window_nonzero[16*((s+2)%3) +: 16], window_nonzero[16*((s+1)%3) +: 16], window_nonzero[16*s +: 16]});
+        end
+      end
+      copy_rotated = 144'(copy_bytes >> {rotate_byte[c], 3'b000});
+      copy_rotated_nonzero = 18'(copy_nonzero >> rotate_byte[c]);
+      for (int i = 0; i < 18; i++) begin
+        if (i * 4 / 18 == c) begin
+          rotated_bytes[8*i +: 8] = copy_rotated[8*i +: 8];
+          rotated_nonzero[i] = copy_rotated_nonzero[i];
+        end
       end
     end
-    rotated_bytes = 144'(sequence_bytes >> {read_byte, 3'b000});
-    rotated_nonzero = 18'(sequence_nonzero >> read_byte);
   end
 
   logic [1:0] rotated_kind;
@@ -259,6 +279,26 @@ module sre_unpacker (
     end
   end
 
+  logic [2:0] next_slot;
+  logic [3:0] next_byte;
+
+  always_comb begin
+    next_slot = read_slot;
+    next_byte = read_byte;
+    if (issue) begin
+      next_byte = read_next;
+      if (read_carry == 2'd1) begin
+        next_slot = ahead_one;
+      end else if (read_carry == 2'd2) begin
+        next_slot = ahead_two;
+      end
+    end
+    if (state == PAD && read_byte != 4'd0) begin
+      next_slot = ahead_one;
+      next_byte = 4'd0;
+    end
+  end
+
   assign word_take = write || (word_valid && (state == TAIL || state == STOP));
 
   always_ff @(posedge clk) begin
@@ -266,12 +306,20 @@ module sre_unpacker (
       state <= PARSE;
       read_slot <= 3'b001;
       read_byte <= 4'd0;
+      rotate_slot <= '{default: 3'b001};
+      rotate_byte <= '{default: 4'd0};
       write_slot <= 3'b001;
       present <= 3'b000;
       queue_count <= 2'd0;
       pad_err <= 1'b0;
     end else begin
       present <= (present & ~consumed) | written;
+      read_slot <= next_slot;
+      read_byte <= next_byte;
+      for (int c = 0; c < 4; c++) begin
+        rotate_slot[c] <= next_slot;
+        rotate_byte[c] <= next_byte;
+      end
       if (write) begin
         write_slot <= {write_slot[1:0], write_slot[2]};
       end
@@ -280,12 +328,6 @@ module sre_unpacker (
       case (state)
         PARSE: begin
           if (issue) begin
-            read_byte <= read_next;
-            case (read_carry)
-              2'd1: read_slot <= ahead_one;
-              2'd2: read_slot <= ahead_two;
-              default: read_slot <= read_slot;
-            endcase
             if (rotated_kind == KIND_END) begin
               state <= PAD;
             end
@@ -296,10 +338,6 @@ module sre_unpacker (
         PAD: begin
           if (pad_nonzero) begin
             pad_err <= 1'b1;
-          end
-          if (read_byte != 4'd0) begin
-            read_byte <= 4'd0;
-            read_slot <= ahead_one;
           end
           state <= TAIL;
         end
