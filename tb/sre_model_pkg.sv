@@ -22,6 +22,7 @@ package sre_model_pkg;
 
   // pseudo-random numbers shared by the bench and the case generator
   function automatic logic [31:0] hash32(logic [31:0] value);
+    /*verilator no_inline_task*/
     logic [31:0] x;
     x = value;
     x = x ^ (x >> 16);
@@ -33,11 +34,13 @@ package sre_model_pkg;
   endfunction
 
   function automatic logic [31:0] hash3(int seed, int a, int b);
+    /*verilator no_inline_task*/
     return hash32(hash32(hash32(seed) ^ a) ^ (b * 32'h9e3779b9));
   endfunction
 
   // a word with the given number of nonzero bytes at hashed positions
   function automatic word_t sparse_word(int seed, int partition, int index, int nonzero);
+    /*verilator no_inline_task*/
     word_t word;
     int start;
     int stride;
@@ -55,6 +58,7 @@ package sre_model_pkg;
   endfunction
 
   function automatic word_t random_word(int seed, int partition, int index);
+    /*verilator no_inline_task*/
     word_t word;
     for (int i = 0; i < WORD_BITS / 32; i++) word[32*i +: 32] = hash3(seed, partition * CHAIN_LENGTH + index, i);
     return word;
@@ -62,6 +66,7 @@ package sre_model_pkg;
 
   // crc-32
   function automatic logic [31:0] crc32_byte(logic [31:0] crc, byte_t data);
+    /*verilator no_inline_task*/
     logic [31:0] value;
     value = crc ^ {24'd0, data};
     for (int bit_index = 0; bit_index < 8; bit_index++) begin
@@ -71,6 +76,7 @@ package sre_model_pkg;
   endfunction
 
   function automatic logic [31:0] crc32_of_bytes(byte_queue_t data);
+    /*verilator no_inline_task*/
     logic [31:0] crc;
     crc = 32'hFFFFFFFF;
     foreach (data[i]) crc = crc32_byte(crc, data[i]);
@@ -78,6 +84,7 @@ package sre_model_pkg;
   endfunction
 
   function automatic logic [31:0] crc32_of_words(word_queue_t words, int count);
+    /*verilator no_inline_task*/
     logic [31:0] crc;
     crc = 32'hFFFFFFFF;
     for (int w = 0; w < count; w++) begin
@@ -87,12 +94,14 @@ package sre_model_pkg;
   endfunction
 
   function automatic logic [15:0] byte_mask(word_t word);
+    /*verilator no_inline_task*/
     logic [15:0] mask;
     for (int i = 0; i < BYTES; i++) mask[i] = (word[8*i +: 8] != 8'h00);
     return mask;
   endfunction
 
   function automatic word_t trailer_word(logic [31:0] crc, int count, bit key);
+    /*verilator no_inline_task*/
     word_t word;
     word = '0;
     word[31:0] = crc;
@@ -103,6 +112,7 @@ package sre_model_pkg;
 
   // token bytes to words, padding and trailer
   function automatic word_queue_t pack_frame(byte_queue_t tokens, bit key);
+    /*verilator no_inline_task*/
     word_queue_t frame;
     word_t word;
     while (tokens.size() % BYTES != 0) tokens.push_back(8'h00);
@@ -115,6 +125,7 @@ package sre_model_pkg;
   endfunction
 
   function automatic void push_run(ref byte_queue_t tokens, input int run);
+    /*verilator no_inline_task*/
     tokens.push_back(8'h00);
     tokens.push_back(8'h00);
     tokens.push_back(run[7:0]);
@@ -124,6 +135,7 @@ package sre_model_pkg;
   // frame encoding
   function automatic byte_queue_t encode_tokens(word_t state[CHAIN_LENGTH], word_t checkpoint[CHAIN_LENGTH], bit key,
                                                 int count = CHAIN_LENGTH);
+    /*verilator no_inline_task*/
     byte_queue_t tokens;
     word_t delta;
     logic [15:0] mask;
@@ -148,11 +160,13 @@ package sre_model_pkg;
   endfunction
 
   function automatic word_queue_t encode_frame(word_t state[CHAIN_LENGTH], word_t checkpoint[CHAIN_LENGTH], bit key);
+    /*verilator no_inline_task*/
     return pack_frame(encode_tokens(state, checkpoint, key), key);
   endfunction
 
   // corruption helpers for restore inputs
   function automatic word_queue_t reseal_frame(word_queue_t frame);
+    /*verilator no_inline_task*/
     bit key;
     key = frame[frame.size() - 1][48];
     frame[frame.size() - 1] = trailer_word(crc32_of_words(frame, frame.size() - 1), frame.size() - 1, key);
@@ -160,15 +174,18 @@ package sre_model_pkg;
   endfunction
 
   function automatic byte_t frame_byte(word_queue_t frame, int offset);
+    /*verilator no_inline_task*/
     return frame[offset / BYTES][8 * (offset % BYTES) +: 8];
   endfunction
 
   function automatic void set_frame_byte(ref word_queue_t frame, input int offset, input byte_t value);
+    /*verilator no_inline_task*/
     frame[offset / BYTES][8 * (offset % BYTES) +: 8] = value;
   endfunction
 
   // byte offsets of the tokens, with the mask of each (zero for runs and the end token)
   function automatic void token_starts(input word_queue_t frame, output int starts[$], output logic [15:0] masks[$]);
+    /*verilator no_inline_task*/
     int position;
     int length;
     logic [15:0] mask;
@@ -193,6 +210,7 @@ package sre_model_pkg;
   function automatic void decode_frame(input word_queue_t frame, input bit key, input bit checkpoint_valid,
                                        input word_t checkpoint[CHAIN_LENGTH], output word_t words[CHAIN_LENGTH],
                                        output bit load[CHAIN_LENGTH], output frame_error_t error);
+    /*verilator no_inline_task*/
     byte_queue_t data;
     word_t trailer;
     word_t delta;
@@ -294,6 +312,7 @@ package sre_model_pkg;
 
   // header words
   function automatic logic [15:0] header_check(word_t header);
+    /*verilator no_inline_task*/
     logic [15:0] check;
     check = HEADER_CHECK_BASE;
     for (int i = 0; i < 7; i++) check ^= header[16*i +: 16];
@@ -301,6 +320,7 @@ package sre_model_pkg;
   endfunction
 
   function automatic word_t snapshot_header(logic [7:0] key_flags, logic [15:0] number);
+    /*verilator no_inline_task*/
     word_t header;
     header = '0;
     header[15:0] = SNAP_MAGIC;
@@ -314,6 +334,7 @@ package sre_model_pkg;
 
   function automatic word_t frame_header(counts_t counts, logic [7:0] first, logic [7:0] last, logic [7:0] key,
                                          logic [15:0] number, bit final_flag, bit aborted);
+    /*verilator no_inline_task*/
     word_t header;
     header = '0;
     header[63:0] = counts;
@@ -328,16 +349,19 @@ package sre_model_pkg;
   endfunction
 
   function automatic bit frame_header_valid(word_t header, logic [15:0] number);
+    /*verilator no_inline_task*/
     return header[127:112] == header_check(header) && header[111:106] == '0 && header[103:88] == number;
   endfunction
 
   function automatic bit snapshot_header_valid(word_t header);
+    /*verilator no_inline_task*/
     return header[15:0] == SNAP_MAGIC && header[23:16] == SNAP_VERSION && header[31:24] == 8'(LANES) &&
            header[39:32] == 8'(PARTITIONS);
   endfunction
 
   // segmentations
   function automatic counts_t counts_pack(int count[PARTITIONS]);
+    /*verilator no_inline_task*/
     counts_t counts;
     for (int p = 0; p < PARTITIONS; p++) counts[8*p +: 8] = count[p][7:0];
     return counts;
@@ -346,6 +370,7 @@ package sre_model_pkg;
   // every segment takes up to chunk words of each partition
   function automatic void segments_even(input word_queue_t frames[PARTITIONS], input int chunk,
                                         output counts_t segments[$]);
+    /*verilator no_inline_task*/
     int remaining[PARTITIONS];
     int count[PARTITIONS];
     bit more;
@@ -364,6 +389,7 @@ package sre_model_pkg;
 
   function automatic void segments_random(input word_queue_t frames[PARTITIONS], input int seed,
                                           output counts_t segments[$]);
+    /*verilator no_inline_task*/
     int remaining[PARTITIONS];
     int count[PARTITIONS];
     int total;
@@ -391,6 +417,7 @@ package sre_model_pkg;
   // stream words from frames and a segmentation, final header and filler included
   function automatic word_queue_t build_stream(word_queue_t frames[PARTITIONS], counts_t segments[$],
                                                logic [7:0] key_flags, logic [15:0] number);
+    /*verilator no_inline_task*/
     word_queue_t stream;
     int sent[PARTITIONS];
     int left[PARTITIONS];
@@ -423,6 +450,7 @@ package sre_model_pkg;
   endfunction
 
   function automatic beat_queue_t words_to_beats(word_queue_t stream);
+    /*verilator no_inline_task*/
     beat_queue_t beats;
     if (stream.size() % 2 != 0) stream.push_back('0);
     for (int i = 0; i < stream.size(); i += 2) beats.push_back({stream[i + 1], stream[i]});
@@ -430,6 +458,7 @@ package sre_model_pkg;
   endfunction
 
   function automatic word_queue_t beats_to_words(beat_queue_t beats);
+    /*verilator no_inline_task*/
     word_queue_t stream;
     foreach (beats[i]) begin
       stream.push_back(beats[i][WORD_BITS-1:0]);
@@ -442,6 +471,7 @@ package sre_model_pkg;
   function automatic string parse_stream(input beat_queue_t beats, input bit aborted_allowed,
                                          output word_queue_t frames[PARTITIONS], output logic [7:0] key_flags,
                                          output logic [15:0] number, output bit aborted);
+    /*verilator no_inline_task*/
     word_queue_t stream;
     word_t header;
     int position;
@@ -519,10 +549,11 @@ package sre_model_pkg;
     return "";
   endfunction
 
-  // restore splitter: the words each partition receives, and stream errors
+  // restore splitter: the words each partition receives, stream errors, and whether the memory ran dry
   function automatic void split_stream(input beat_queue_t beats, input int restore_beats,
                                        output word_queue_t frames[PARTITIONS], output logic [7:0] key_flags,
-                                       output bit stream_error);
+                                       output bit stream_error, output bit starved);
+    /*verilator no_inline_task*/
     word_queue_t stream;
     word_t header;
     int position;
@@ -531,25 +562,33 @@ package sre_model_pkg;
     bit finished[PARTITIONS];
     bit more;
     bit final_seen;
+    bit short_memory;
 
     stream_error = 1'b0;
+    starved = 1'b0;
     key_flags = '0;
     for (int p = 0; p < PARTITIONS; p++) begin
       frames[p] = {};
       finished[p] = 1'b0;
     end
     while (beats.size() > restore_beats) void'(beats.pop_back());
+    short_memory = beats.size() < restore_beats;
     stream = beats_to_words(beats);
-    if (restore_beats > beats.size() || stream.size() == 0 || !snapshot_header_valid(stream[0])) begin
+    if (stream.size() == 0) begin
+      starved = 1'b1;
+      return;
+    end
+    if (!snapshot_header_valid(stream[0])) begin
       stream_error = 1'b1;
       return;
     end
     position = 1;
     segment = 0;
     final_seen = 1'b0;
-    while (!stream_error && !final_seen) begin
+    while (!stream_error && !starved && !final_seen) begin
       if (position >= stream.size()) begin
-        stream_error = 1'b1;
+        if (short_memory) starved = 1'b1;
+        else stream_error = 1'b1;
         break;
       end
       header = stream[position];
@@ -560,16 +599,22 @@ package sre_model_pkg;
       end
       if (header[104]) begin
         final_seen = 1'b1;
-        if (header[105]) stream_error = 1'b1;
+        if (header[105] || header[79:0] != '0) stream_error = 1'b1;
         break;
       end
-      for (int p = 0; p < PARTITIONS; p++) left[p] = header[8*p +: 8];
+      for (int p = 0; p < PARTITIONS; p++) begin
+        left[p] = header[8*p +: 8];
+        if (header[64 + p] != (left[p] > 0 && frames[p].size() == 0)) stream_error = 1'b1;
+        if (header[72 + p] && left[p] == 0) stream_error = 1'b1;
+        if (left[p] > 0 && finished[p]) stream_error = 1'b1;
+      end
       do begin
         more = 1'b0;
         for (int p = 0; p < PARTITIONS; p++) begin
-          if (left[p] > 0 && !stream_error) begin
-            if (position >= stream.size() || finished[p]) begin
-              stream_error = 1'b1;
+          if (left[p] > 0 && !stream_error && !starved) begin
+            if (position >= stream.size()) begin
+              if (short_memory) starved = 1'b1;
+              else stream_error = 1'b1;
             end else begin
               if (frames[p].size() == 0) key_flags[p] = header[80 + p];
               frames[p].push_back(stream[position]);
@@ -580,10 +625,11 @@ package sre_model_pkg;
             end
           end
         end
-      end while (more && !stream_error);
+      end while (more && !stream_error && !starved);
       segment++;
     end
     if (final_seen) begin
+      for (int p = 0; p < PARTITIONS; p++) if (!finished[p]) stream_error = 1'b1;
       if (stream.size() - position > 1) stream_error = 1'b1;
       if (stream.size() - position == 1 && stream[position] != '0) stream_error = 1'b1;
     end

@@ -1,0 +1,1755 @@
+`timescale 1ns / 1ps
+
+module sre_tb;
+
+  import sre_pkg::*;
+  import sre_model_pkg::*;
+
+  localparam int LANE_COUNT = PARTITIONS * LANES;
+
+  // registers
+  localparam logic [11:0] ADDR_ID = 12'h000;
+  localparam logic [11:0] ADDR_CTRL = 12'h004;
+  localparam logic [11:0] ADDR_CMD = 12'h008;
+  localparam logic [11:0] ADDR_STATUS = 12'h00C;
+  localparam logic [11:0] ADDR_TIMEOUT = 12'h010;
+  localparam logic [11:0] ADDR_RAMP_TIMEOUT = 12'h014;
+  localparam logic [11:0] ADDR_RESET_CYCLES = 12'h018;
+  localparam logic [11:0] ADDR_RESTORE_BEATS = 12'h01C;
+  localparam logic [11:0] ADDR_REJECTED = 12'h020;
+  localparam logic [11:0] ADDR_SNAP_CYCLES = 12'h024;
+  localparam logic [11:0] ADDR_SNAP_BEATS = 12'h028;
+  localparam logic [11:0] ADDR_SEQUENCE = 12'h02C;
+  localparam logic [11:0] ADDR_ERR_PART = 12'h030;
+  localparam logic [11:0] ADDR_CKPT_VALID = 12'h034;
+
+  localparam logic [31:0] CMD_BIT_SNAPSHOT = 32'h01;
+  localparam logic [31:0] CMD_BIT_RESTORE = 32'h02;
+  localparam logic [31:0] CMD_BIT_ROLLBACK = 32'h04;
+  localparam logic [31:0] CMD_BIT_POWER_ON = 32'h08;
+  localparam logic [31:0] CMD_BIT_POWER_OFF = 32'h10;
+  localparam logic [31:0] CMD_BIT_CANCEL = 32'h20;
+
+  localparam int STATUS_BUSY = 0;
+  localparam int STATUS_DISCARD = 4;
+  localparam int STATUS_DONE = 8;
+  localparam int STATUS_CRC = 9;
+  localparam int STATUS_FMT = 10;
+  localparam int STATUS_REFUSED = 11;
+  localparam int STATUS_TIMEOUT = 12;
+  localparam int STATUS_ABORTED = 13;
+  localparam int STATUS_PGOOD = 14;
+  localparam int STATUS_RAMP = 15;
+
+  localparam int POWER_OFF = 0;
+  localparam int POWER_RAMP = 1;
+  localparam int POWER_RESET = 2;
+  localparam int POWER_ON = 3;
+  localparam int POWER_ISOLATE = 4;
+
+  // bounds of the checks
+  localparam int START_BOUND = 100;
+  localparam int RELEASE_BOUND = 1000;
+  localparam int APB_BOUND = 16;
+  localparam int REGISTER_LAG = 20;
+
+  logic clk = 1'b0;
+  logic pclk = 1'b0;
+  logic rst_n = 1'b0;
+  logic prst_n = 1'b0;
+  logic [PARTITIONS*WORD_BITS-1:0] rb_rdata;
+  logic [PARTITIONS*WORD_BITS-1:0] rb_wdata;
+  logic [LANE_COUNT-1:0] rb_shift;
+  logic [LANE_COUNT-1:0] rb_load;
+  logic mem_wr_valid;
+  logic [2*WORD_BITS-1:0] mem_wr_data;
+  logic mem_wr_ready = 1'b0;
+  logic mem_rd_valid = 1'b0;
+  logic [2*WORD_BITS-1:0] mem_rd_data = '0;
+  logic mem_rd_ready;
+  logic frz_trig = 1'b0;
+  logic frz_req;
+  logic frz_ack = 1'b0;
+  logic apb_psel = 1'b0;
+  logic apb_penable = 1'b0;
+  logic apb_pwrite = 1'b0;
+  logic [11:0] apb_paddr = '0;
+  logic [31:0] apb_pwdata = '0;
+  logic [31:0] apb_prdata;
+  logic apb_pready;
+  logic apb_pslverr;
+  logic apb_irq;
+  logic pwr_snap_en;
+  logic pwr_snap_good = 1'b0;
+  logic test_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic [SCAN_PORTS-1:0] scan_in = '0;
+  logic [SCAN_PORTS-1:0] scan_out;
+
+  sre_top dut (
+    .clk(clk),
+    .pclk(pclk),
+    .rst_n(rst_n),
+    .prst_n(prst_n),
+    .rb_rdata(rb_rdata),
+    .rb_wdata(rb_wdata),
+    .rb_shift(rb_shift),
+    .rb_load(rb_load),
+    .mem_wr_valid(mem_wr_valid),
+    .mem_wr_data(mem_wr_data),
+    .mem_wr_ready(mem_wr_ready),
+    .mem_rd_valid(mem_rd_valid),
+    .mem_rd_data(mem_rd_data),
+    .mem_rd_ready(mem_rd_ready),
+    .frz_trig(frz_trig),
+    .frz_req(frz_req),
+    .frz_ack(frz_ack),
+    .apb_psel(apb_psel),
+    .apb_penable(apb_penable),
+    .apb_pwrite(apb_pwrite),
+    .apb_paddr(apb_paddr),
+    .apb_pwdata(apb_pwdata),
+    .apb_prdata(apb_prdata),
+    .apb_pready(apb_pready),
+    .apb_pslverr(apb_pslverr),
+    .apb_irq(apb_irq),
+    .pwr_snap_en(pwr_snap_en),
+    .pwr_snap_good(pwr_snap_good),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  string test_name;
+  int seed;
+  longint cycle = 0;
+  longint watchdog_cycles = 200000;
+  bit checks_on = 1'b0;
+  int failures = 0;
+
+  task automatic fail(string reason);
+    $display("BENCH FAIL %s: %s (cycle %0d)", test_name, reason, cycle);
+    $error("%s", reason);
+    $finish;
+  endtask
+
+  task automatic expect_true(bit condition, string what);
+    if (!condition) fail(what);
+  endtask
+
+  function automatic int random_below(int limit);
+    seed = hash32(seed + 32'h3c6ef372);
+    return limit <= 1 ? 0 : (seed & 32'h7fffffff) % limit;
+  endfunction
+
+  // clocks
+  real clk_half_ns;
+  initial begin
+    real period_ns;
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.666;
+    clk_half_ns = period_ns / 2.0;
+    forever #(clk_half_ns) clk = ~clk;
+  end
+
+  initial forever #2.5 pclk = ~pclk;
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+    if (cycle > watchdog_cycles) fail("watchdog");
+  end
+
+  // emulated fabric
+  logic [7:0] chain [LANE_COUNT][CHAIN_LENGTH];
+  int tail [LANE_COUNT];
+  int shift_count [PARTITIONS];
+  int load_count [PARTITIONS];
+  bit load_trace [PARTITIONS][CHAIN_LENGTH];
+
+  for (genvar lane = 0; lane < LANE_COUNT; lane++) begin : g_lane
+    assign rb_rdata[8*lane +: 8] = chain[lane][tail[lane]];
+  end
+
+  always @(posedge clk) begin
+    if (checks_on && rst_n) begin
+      if ($isunknown(rb_shift) || $isunknown(rb_load)) fail("rb_shift or rb_load unknown");
+      for (int p = 0; p < PARTITIONS; p++) begin
+        if (rb_shift[LANES*p +: LANES] != '0 && rb_shift[LANES*p +: LANES] != '1)
+          fail($sformatf("partition %0d lanes shift apart: %h", p, rb_shift[LANES*p +: LANES]));
+        if (rb_load[LANES*p +: LANES] != '0 && rb_load[LANES*p +: LANES] != '1)
+          fail($sformatf("partition %0d lanes load apart: %h", p, rb_load[LANES*p +: LANES]));
+        if (rb_shift[LANES*p] && !frz_ack) fail($sformatf("partition %0d shifts while the fabric runs", p));
+        if (rb_shift[LANES*p] && rb_load[LANES*p] && $isunknown(rb_wdata[WORD_BITS*p +: WORD_BITS]))
+          fail($sformatf("partition %0d loads an unknown word", p));
+      end
+    end
+    for (int lane = 0; lane < LANE_COUNT; lane++) begin
+      if (rb_shift[lane] === 1'b1) begin
+        chain[lane][tail[lane]] <= (rb_load[lane] === 1'b1) ? rb_wdata[8*lane +: 8] : chain[lane][tail[lane]];
+        tail[lane] <= (tail[lane] + 1) % CHAIN_LENGTH;
+      end
+    end
+    for (int p = 0; p < PARTITIONS; p++) begin
+      if (rb_shift[LANES*p] === 1'b1) begin
+        if (shift_count[p] < CHAIN_LENGTH) load_trace[p][shift_count[p]] <= (rb_load[LANES*p] === 1'b1);
+        shift_count[p] <= shift_count[p] + 1;
+        load_count[p] <= load_count[p] + (rb_load[LANES*p] === 1'b1);
+      end
+    end
+  end
+
+  function automatic word_t fabric_word(int p, int k);
+    word_t word;
+    for (int l = 0; l < LANES; l++) word[8*l +: 8] = chain[LANES*p + l][(tail[LANES*p + l] + k) % CHAIN_LENGTH];
+    return word;
+  endfunction
+
+  task automatic set_fabric_word(int p, int k, word_t word);
+    for (int l = 0; l < LANES; l++) chain[LANES*p + l][(tail[LANES*p + l] + k) % CHAIN_LENGTH] = word[8*l +: 8];
+  endtask
+
+  task automatic clear_traces();
+    for (int p = 0; p < PARTITIONS; p++) begin
+      shift_count[p] = 0;
+      load_count[p] = 0;
+      for (int k = 0; k < CHAIN_LENGTH; k++) load_trace[p][k] = 1'b0;
+    end
+  endtask
+
+  // freeze handshake
+  int ack_delay = 2;
+  int ack_delay_max = 2;
+  int ack_wait = 0;
+  int freeze_starts = 0;
+  int freeze_ends = 0;
+  longint freeze_start_cycle = 0;
+  longint freeze_end_cycle = 0;
+  logic frz_req_last = 1'b0;
+
+  always @(posedge clk) begin
+    if (checks_on && rst_n && $isunknown(frz_req)) fail("frz_req unknown");
+    frz_req_last <= frz_req;
+    if (frz_req === 1'b1 && frz_req_last !== 1'b1) begin
+      if (frz_ack) fail("frz_req raised while frz_ack is high");
+      freeze_starts <= freeze_starts + 1;
+      freeze_start_cycle <= cycle;
+    end
+    if (frz_req !== 1'b1 && frz_req_last === 1'b1) begin
+      freeze_ends <= freeze_ends + 1;
+      freeze_end_cycle <= cycle;
+    end
+    if ((frz_req === 1'b1) != frz_ack) begin
+      if (ack_wait + 1 >= ack_delay) begin
+        frz_ack <= (frz_req === 1'b1);
+        ack_wait <= 0;
+        ack_delay <= 1 + random_below(ack_delay_max);
+      end else begin
+        ack_wait <= ack_wait + 1;
+      end
+    end else begin
+      ack_wait <= 0;
+    end
+  end
+
+  // memory controller, snapshot side
+  beat_queue_t captured;
+  longint last_beat_cycle = 0;
+  int wr_ready_percent = 100;
+  logic wr_hold = 1'b0;
+  logic [2*WORD_BITS-1:0] wr_hold_data;
+
+  always @(posedge clk) begin
+    if (checks_on && rst_n && $isunknown(mem_wr_valid)) fail("mem_wr_valid unknown");
+    if (mem_wr_valid === 1'b1 && mem_wr_ready) begin
+      if ($isunknown(mem_wr_data)) fail("snapshot beat unknown");
+      captured.push_back(mem_wr_data);
+      last_beat_cycle <= cycle;
+    end
+    if (checks_on && rst_n && wr_hold && (mem_wr_valid !== 1'b1 || mem_wr_data !== wr_hold_data))
+      fail("snapshot beat withdrawn or changed before it transferred");
+    wr_hold <= mem_wr_valid === 1'b1 && !mem_wr_ready;
+    wr_hold_data <= mem_wr_data;
+    mem_wr_ready <= random_below(100) < wr_ready_percent;
+  end
+
+  // memory controller, restore side
+  beat_queue_t served;
+  int served_count = 0;
+  int rd_valid_percent = 100;
+  int rd_stall_after = -1;
+  longint last_read_cycle = 0;
+
+  always @(posedge clk) begin
+    if (checks_on && rst_n && $isunknown(mem_rd_ready)) fail("mem_rd_ready unknown");
+    if (mem_rd_valid && mem_rd_ready === 1'b1) begin
+      served_count = served_count + 1;
+      last_read_cycle <= cycle;
+    end
+    if (mem_rd_valid && mem_rd_ready !== 1'b1) begin
+      mem_rd_valid <= 1'b1;
+    end else if (served_count < served.size() && (rd_stall_after < 0 || served_count < rd_stall_after) &&
+                 random_below(100) < rd_valid_percent) begin
+      mem_rd_valid <= 1'b1;
+      mem_rd_data <= served[served_count];
+    end else begin
+      mem_rd_valid <= 1'b0;
+      mem_rd_data <= 'x;
+    end
+  end
+
+  // regulator of VDD_SNAP
+  typedef enum {REGULATOR_FOLLOW, REGULATOR_LOW, REGULATOR_STALE, REGULATOR_DEAD} regulator_mode_t;
+  regulator_mode_t regulator_mode = REGULATOR_FOLLOW;
+  int regulator_rise = 20;
+  int regulator_fall = 4;
+  int regulator_wait = 0;
+  bit snap_en_seen_high = 1'b0;
+
+  always @(posedge clk) begin
+    if (checks_on && rst_n && $isunknown(pwr_snap_en)) fail("pwr_snap_en unknown");
+    case (regulator_mode)
+      REGULATOR_FOLLOW: begin
+        if ((pwr_snap_en === 1'b1) != pwr_snap_good) begin
+          regulator_wait <= regulator_wait + 1;
+          if (regulator_wait + 1 >= (pwr_snap_good ? regulator_fall : regulator_rise)) begin
+            pwr_snap_good <= (pwr_snap_en === 1'b1);
+            regulator_wait <= 0;
+          end
+        end else begin
+          regulator_wait <= 0;
+        end
+      end
+      REGULATOR_LOW, REGULATOR_DEAD: pwr_snap_good <= 1'b0;
+      REGULATOR_STALE: pwr_snap_good <= 1'b1;
+    endcase
+    if (pwr_snap_en === 1'b1) snap_en_seen_high <= 1'b1;
+  end
+
+  // outputs known after reset
+  always @(posedge pclk) begin
+    if (checks_on && prst_n && ($isunknown(apb_pready) || $isunknown(apb_irq))) fail("apb_pready or apb_irq unknown");
+  end
+
+  // apb master, one process so that its body is built once
+  bit apb_cut = 1'b0;
+  bit apb_busy = 1'b0;
+  bit apb_now = 1'b0;
+  bit apb_request_write;
+  logic [11:0] apb_request_address;
+  logic [31:0] apb_request_data;
+  logic [31:0] apb_result_data;
+  bit apb_result_error;
+  bit apb_result_cut;
+
+  initial forever begin
+    int waits;
+    wait (apb_busy);
+    apb_result_cut = 1'b0;
+    if (!apb_now) @(posedge pclk);
+    apb_now = 1'b0;
+    apb_psel <= 1'b1;
+    apb_penable <= 1'b0;
+    apb_pwrite <= apb_request_write;
+    apb_paddr <= apb_request_address;
+    apb_pwdata <= apb_request_write ? apb_request_data : 32'h0;
+    @(posedge pclk);
+    apb_penable <= 1'b1;
+    waits = 0;
+    forever begin
+      @(posedge pclk);
+      if (apb_cut || !prst_n) begin
+        apb_result_cut = 1'b1;
+        break;
+      end
+      if (apb_pready === 1'b1) break;
+      waits++;
+      if (waits > APB_BOUND) fail($sformatf("apb access to %h took more than %0d pclk cycles", apb_request_address, APB_BOUND));
+    end
+    apb_result_data = apb_prdata;
+    apb_result_error = apb_pslverr;
+    if (!apb_result_cut && $isunknown(apb_result_error)) fail($sformatf("apb_pslverr unknown at %h", apb_request_address));
+    if (!apb_result_cut && !apb_request_write && !apb_result_error && $isunknown(apb_result_data))
+      fail($sformatf("apb_prdata unknown at %h", apb_request_address));
+    apb_psel <= 1'b0;
+    apb_penable <= 1'b0;
+    apb_busy = 1'b0;
+  end
+
+  task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] data,
+                            output logic [31:0] read_data, output bit error, output bit cut);
+    wait (!apb_busy);
+    apb_request_write = write;
+    apb_request_address = address;
+    apb_request_data = data;
+    apb_busy = 1'b1;
+    wait (!apb_busy);
+    read_data = apb_result_data;
+    error = apb_result_error;
+    cut = apb_result_cut;
+  endtask
+
+  task automatic apb_write(logic [11:0] address, logic [31:0] data, bit expect_error = 1'b0);
+    logic [31:0] unused;
+    bit error;
+    bit cut;
+    apb_access(1'b1, address, data, unused, error, cut);
+    if (!cut && error != expect_error) fail($sformatf("write %h to %h: pslverr %0d", data, address, error));
+  endtask
+
+  task automatic apb_read(input logic [11:0] address, output logic [31:0] data, input bit expect_error = 1'b0);
+    bit error;
+    bit cut;
+    apb_access(1'b0, address, 32'h0, data, error, cut);
+    if (!cut && error != expect_error) fail($sformatf("read of %h: pslverr %0d", address, error));
+  endtask
+
+  task automatic expect_register(logic [11:0] address, logic [31:0] mask, logic [31:0] value, string what);
+    logic [31:0] data;
+    apb_read(address, data);
+    if ((data & mask) !== (value & mask)) fail($sformatf("%s: register %h reads %h, expected %h under %h", what, address, data, value, mask));
+  endtask
+
+  task automatic pclk_cycles(int count);
+    repeat (count) @(posedge pclk);
+  endtask
+
+  task automatic clk_cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  function automatic logic [31:0] status_expected_errors(bit crc, bit fmt, bit refused, bit timeout, bit aborted);
+    return (32'(crc) << STATUS_CRC) | (32'(fmt) << STATUS_FMT) | (32'(refused) << STATUS_REFUSED) |
+           (32'(timeout) << STATUS_TIMEOUT) | (32'(aborted) << STATUS_ABORTED);
+  endfunction
+
+  task automatic read_status(output logic [31:0] status);
+    apb_read(ADDR_STATUS, status);
+  endtask
+
+  task automatic wait_power(int state, int bound_pclk, string what);
+    logic [31:0] status;
+    int waited;
+    waited = 0;
+    forever begin
+      read_status(status);
+      if (status[3:1] == 3'(state)) break;
+      waited += 4;
+      if (waited > bound_pclk) fail($sformatf("%s: power state %0d, expected %0d", what, status[3:1], state));
+    end
+  endtask
+
+  // wait for STATUS.DONE with BUSY low, within a bound of clk cycles
+  task automatic wait_done(longint bound, string what, output logic [31:0] status);
+    longint start;
+    start = cycle;
+    forever begin
+      read_status(status);
+      if (status[STATUS_DONE] && !status[STATUS_BUSY]) break;
+      if (cycle - start > bound) fail($sformatf("%s: not done after %0d cycles (STATUS %h)", what, bound, status));
+    end
+  endtask
+
+  task automatic clear_status();
+    apb_write(ADDR_STATUS, 32'h0000FF00);
+  endtask
+
+  // resets
+  task automatic reset_both(int clk_length = 40, int pclk_length = 6);
+    checks_on = 1'b0;
+    fork
+      begin
+        @(posedge clk);
+        rst_n <= 1'b0;
+        clk_cycles(clk_length);
+        rst_n <= 1'b1;
+      end
+      begin
+        @(posedge pclk);
+        prst_n <= 1'b0;
+        pclk_cycles(pclk_length);
+        prst_n <= 1'b1;
+      end
+    join
+    model_reset_clk();
+    clk_cycles(8);
+    checks_on = 1'b1;
+  endtask
+
+  // model of the engine's own state
+  word_t checkpoint [PARTITIONS][CHAIN_LENGTH];
+  bit checkpoint_valid [PARTITIONS];
+  int sequence_number = 0;
+  word_t prior_state [PARTITIONS][CHAIN_LENGTH];
+  word_t zero_state [CHAIN_LENGTH];
+
+  task automatic model_reset_clk();
+    sequence_number = 0;
+    for (int p = 0; p < PARTITIONS; p++) checkpoint_valid[p] = 1'b0;
+  endtask
+
+  function automatic logic [7:0] valid_mask();
+    logic [7:0] mask;
+    for (int p = 0; p < PARTITIONS; p++) mask[p] = checkpoint_valid[p];
+    return mask;
+  endfunction
+
+  task automatic save_fabric_body();
+    for (int p = 0; p < PARTITIONS; p++)
+      for (int k = 0; k < CHAIN_LENGTH; k++) prior_state[p][k] = fabric_word(p, k);
+  endtask
+
+  task automatic expect_fabric_unchanged_body(string what);
+    for (int p = 0; p < PARTITIONS; p++)
+      for (int k = 0; k < CHAIN_LENGTH; k++)
+        if (fabric_word(p, k) !== prior_state[p][k]) fail($sformatf("%s: partition %0d word %0d changed", what, p, k));
+  endtask
+
+  // fabric patterns
+  typedef enum {
+    PATTERN_ZERO, PATTERN_SPARSE, PATTERN_RAW, PATTERN_MIXED, PATTERN_RANDOM, PATTERN_LATE, PATTERN_PACKER
+  } pattern_t;
+
+  function automatic word_t pattern_word(pattern_t pattern, int pattern_seed, int p, int k, int bytes);
+    case (pattern)
+      PATTERN_ZERO: return '0;
+      PATTERN_SPARSE: return sparse_word(pattern_seed, p, k, bytes);
+      PATTERN_RAW: return sparse_word(pattern_seed, p, k, BYTES);
+      PATTERN_MIXED: return sparse_word(pattern_seed, p, k, hash3(pattern_seed, p + 100, k) % 4 == 0 ? 0 : hash3(pattern_seed, p + 200, k) % 17);
+      PATTERN_RANDOM: return random_word(pattern_seed, p, k);
+      PATTERN_LATE: return k >= CHAIN_LENGTH - 128 ? sparse_word(pattern_seed, p, k, bytes) : '0;
+      PATTERN_PACKER: return k % 6 == 5 ? sparse_word(pattern_seed, p, k, BYTES) : sparse_word(pattern_seed, p, k, 1);
+      default: return '0;
+    endcase
+  endfunction
+
+  // set partition p to its checkpoint XOR the pattern, or to the pattern alone
+  task automatic apply_pattern(int p, pattern_t pattern, int pattern_seed, int bytes, bit relative);
+    word_t word;
+    if (frz_ack || frz_req) fail("fabric written while frozen");
+    for (int k = 0; k < CHAIN_LENGTH; k++) begin
+      word = pattern_word(pattern, pattern_seed, p, k, bytes);
+      if (relative) word ^= checkpoint[p][k];
+      set_fabric_word(p, k, word);
+    end
+  endtask
+
+  task automatic apply_all(pattern_t pattern, int pattern_seed, int bytes, bit relative);
+    for (int p = 0; p < PARTITIONS; p++) apply_pattern(p, pattern, pattern_seed, bytes, relative);
+  endtask
+
+  // power sequence
+  task automatic power_on(string what);
+    apb_write(ADDR_CMD, CMD_BIT_POWER_ON);
+    wait_power(POWER_ON, 400, what);
+  endtask
+
+  task automatic power_off(string what);
+    apb_write(ADDR_CMD, CMD_BIT_POWER_OFF);
+    wait_power(POWER_OFF, 400, what);
+    for (int p = 0; p < PARTITIONS; p++) checkpoint_valid[p] = 1'b0;
+  endtask
+
+  task automatic wait_freeze_over(longint bound, string what);
+    longint start;
+    start = cycle;
+    while (frz_req === 1'b1 || frz_ack) begin
+      @(posedge clk);
+      if (cycle - start > bound) fail($sformatf("%s: freeze not released within %0d cycles", what, bound));
+    end
+  endtask
+
+  // snapshot
+  longint trigger_cycle;
+
+  task automatic pulse_trigger();
+    @(posedge clk);
+    frz_trig <= 1'b1;
+    trigger_cycle = cycle + 1;
+    @(posedge clk);
+    frz_trig <= 1'b0;
+  endtask
+
+  task automatic start_snapshot(bit by_trigger, string what);
+    int starts;
+    longint start;
+    starts = freeze_starts;
+    captured = {};
+    clear_traces();
+    save_fabric();
+    if (by_trigger) pulse_trigger();
+    else apb_write(ADDR_CMD, CMD_BIT_SNAPSHOT);
+    start = cycle;
+    while (freeze_starts == starts) begin
+      @(posedge clk);
+      if (cycle - start > START_BOUND) fail($sformatf("%s: snapshot did not raise frz_req", what));
+    end
+  endtask
+
+  // frames a snapshot must carry, from the state before it and the model checkpoint
+  task automatic expected_frames(output word_queue_t frames[PARTITIONS]);
+    for (int p = 0; p < PARTITIONS; p++) frames[p] = encode_frame(prior_state[p], checkpoint[p], !checkpoint_valid[p]);
+  endtask
+
+  bit power_off_pending = 1'b0;
+
+  task automatic check_snapshot_body(string what, beat_queue_t beats, bit by_trigger, bit aborted_expected, output int cycles);
+    word_queue_t frames[PARTITIONS];
+    word_queue_t expected[PARTITIONS];
+    logic [7:0] key_flags;
+    logic [15:0] number;
+    bit aborted;
+    string message;
+    logic [31:0] data;
+
+    message = parse_stream(beats, aborted_expected, frames, key_flags, number, aborted);
+    if (message != "") fail($sformatf("%s: stream: %s", what, message));
+    if (aborted != aborted_expected) fail($sformatf("%s: aborted flag %0d", what, aborted));
+    expected_frames(expected);
+    if (key_flags !== ~valid_mask()) fail($sformatf("%s: key flags %h, expected %h", what, key_flags, ~valid_mask()));
+    if (number !== 16'(sequence_number)) fail($sformatf("%s: snapshot number %0d, expected %0d", what, number, sequence_number));
+    for (int p = 0; p < PARTITIONS; p++) begin
+      if (!aborted && frames[p].size() != expected[p].size())
+        fail($sformatf("%s: partition %0d frame of %0d words, expected %0d", what, p, frames[p].size(), expected[p].size()));
+      if (frames[p].size() > expected[p].size()) fail($sformatf("%s: partition %0d frame too long", what, p));
+      foreach (frames[p][i]) begin
+        if (frames[p][i] !== expected[p][i] && !(aborted && frames[p][i] == '0))
+          fail($sformatf("%s: partition %0d frame word %0d is %h, expected %h", what, p, i, frames[p][i], expected[p][i]));
+      end
+    end
+    for (int p = 0; p < PARTITIONS; p++) begin
+      if (shift_count[p] != CHAIN_LENGTH) fail($sformatf("%s: partition %0d made %0d shifts", what, p, shift_count[p]));
+      if (load_count[p] != 0) fail($sformatf("%s: partition %0d loaded %0d words", what, p, load_count[p]));
+    end
+    expect_fabric_unchanged_body(what);
+    cycles = int'(last_beat_cycle - trigger_cycle);
+
+    sequence_number++;
+    if (!aborted) begin
+      for (int p = 0; p < PARTITIONS; p++) begin
+        for (int k = 0; k < CHAIN_LENGTH; k++) checkpoint[p][k] = prior_state[p][k];
+        checkpoint_valid[p] = 1'b1;
+      end
+    end
+
+    pclk_cycles(REGISTER_LAG);
+    if (!aborted) begin
+      expect_register(ADDR_STATUS, 32'h0000FF01, 32'h00000100, {what, ": STATUS after snapshot"});
+      if (!power_off_pending) expect_register(ADDR_CKPT_VALID, 32'hFFFFFFFF, 32'h000000FF, {what, ": CKPT_VALID"});
+      expect_register(ADDR_SNAP_BEATS, 32'hFFFFFFFF, 32'(beats.size()), {what, ": SNAP_BEATS"});
+      if (by_trigger) expect_register(ADDR_SNAP_CYCLES, 32'hFFFFFFFF, 32'(cycles), {what, ": SNAP_CYCLES"});
+    end else begin
+      expect_register(ADDR_STATUS, 32'h00002000, 32'h00002000, {what, ": STATUS.ABORTED"});
+    end
+    expect_register(ADDR_SEQUENCE, 32'hFFFFFFFF, 32'(sequence_number), {what, ": SEQUENCE"});
+    clear_status();
+  endtask
+
+  task automatic snapshot(string what, bit by_trigger, output int cycles);
+    start_snapshot(by_trigger, what);
+    wait_freeze_over(20000, what);
+    check_snapshot(what, captured, by_trigger, 1'b0, cycles);
+  endtask
+
+  // restore
+  typedef struct packed {
+    bit crc;
+    bit fmt;
+    bit refused;
+    bit timeout;
+    bit aborted;
+  } outcome_t;
+
+  // the outcome the model gives for a stream, and the chain words it leaves
+  task automatic model_restore(input beat_queue_t beats, input int restore_beats, input bit timeout_expected,
+                               output outcome_t outcome, output logic [7:0] crc_mask, output logic [7:0] fmt_mask,
+                               output logic [7:0] refused_mask, output bit chains_known,
+                               output word_t words[PARTITIONS][CHAIN_LENGTH], output bit loads[PARTITIONS][CHAIN_LENGTH]);
+    word_queue_t frames[PARTITIONS];
+    logic [7:0] key_flags;
+    bit stream_error;
+    bit starved;
+    frame_error_t error;
+    word_t part_words[CHAIN_LENGTH];
+    bit part_load[CHAIN_LENGTH];
+
+    split_stream(beats, restore_beats, frames, key_flags, stream_error, starved);
+    if (timeout_expected) stream_error = 1'b0;
+    outcome = '0;
+    crc_mask = '0;
+    fmt_mask = '0;
+    refused_mask = '0;
+    chains_known = !stream_error && !starved && !timeout_expected;
+    outcome.fmt = stream_error;
+    outcome.timeout = starved || timeout_expected;
+    for (int p = 0; p < PARTITIONS; p++) begin
+      for (int k = 0; k < CHAIN_LENGTH; k++) begin
+        words[p][k] = '0;
+        loads[p][k] = 1'b0;
+      end
+      if (frames[p].size() == 0) continue;
+      if (!key_flags[p] && !checkpoint_valid[p]) begin
+        refused_mask[p] = 1'b1;
+        continue;
+      end
+      if (!chains_known) continue;
+      decode_frame(frames[p], key_flags[p], checkpoint_valid[p], checkpoint[p], part_words, part_load, error);
+      crc_mask[p] = error.crc;
+      fmt_mask[p] = error.fmt;
+      refused_mask[p] = error.refused;
+      for (int k = 0; k < CHAIN_LENGTH; k++) begin
+        words[p][k] = part_words[k];
+        loads[p][k] = part_load[k];
+      end
+    end
+    outcome.crc = |crc_mask;
+    outcome.fmt |= |fmt_mask;
+    outcome.refused = |refused_mask;
+  endtask
+
+  // a new stream withdraws any beat still offered from the last one
+  task automatic serve_beats(beat_queue_t beats);
+    @(posedge clk);
+    served = beats;
+    served_count = 0;
+    mem_rd_valid <= 1'b0;
+    mem_rd_data <= 'x;
+  endtask
+
+  task automatic start_restore(beat_queue_t beats, int restore_beats);
+    serve_beats(beats);
+    clear_traces();
+    save_fabric();
+    apb_write(ADDR_RESTORE_BEATS, 32'(restore_beats));
+    apb_write(ADDR_CMD, CMD_BIT_RESTORE);
+  endtask
+
+  // checks one restore to its end; the discard is judged when the memory holds every beat
+  task automatic finish_restore_body(string what, beat_queue_t beats, int restore_beats, bit timeout_expected,
+                                longint bound);
+    outcome_t outcome;
+    logic [7:0] crc_mask;
+    logic [7:0] fmt_mask;
+    logic [7:0] refused_mask;
+    bit chains_known;
+    word_t words[PARTITIONS][CHAIN_LENGTH];
+    bit loads[PARTITIONS][CHAIN_LENGTH];
+    logic [31:0] status;
+    logic [31:0] error_bits;
+    logic [31:0] data;
+    bit any_error;
+    word_t expected;
+
+    model_restore(beats, restore_beats, timeout_expected, outcome, crc_mask, fmt_mask, refused_mask, chains_known, words, loads);
+    wait_done(bound, what, status);
+    wait_freeze_over(RELEASE_BOUND, what);
+    error_bits = status_expected_errors(outcome.crc, outcome.fmt, outcome.refused, outcome.timeout, 1'b0);
+    if ((status & 32'h0000FE00) !== error_bits) begin
+      apb_read(ADDR_ERR_PART, data);
+      fail($sformatf("%s: STATUS %h, expected error bits %h (ERR_PART %h, %0d beats taken)", what, status, error_bits,
+                     data, served_count));
+    end
+    any_error = error_bits != 0;
+
+    for (int p = 0; p < PARTITIONS; p++) begin
+      if (refused_mask[p]) begin
+        if (shift_count[p] != 0 || load_count[p] != 0)
+          fail($sformatf("%s: refused partition %0d shifted %0d times, loaded %0d", what, p, shift_count[p], load_count[p]));
+      end else if (shift_count[p] != CHAIN_LENGTH && !(shift_count[p] == 0 && !chains_known)) begin
+        fail($sformatf("%s: partition %0d made %0d shifts", what, p, shift_count[p]));
+      end
+      if (chains_known && !refused_mask[p]) begin
+        for (int k = 0; k < CHAIN_LENGTH; k++) begin
+          expected = loads[p][k] ? words[p][k] : prior_state[p][k];
+          if (load_trace[p][k] != loads[p][k])
+            fail($sformatf("%s: partition %0d word %0d rb_load %0d, expected %0d", what, p, k, load_trace[p][k], loads[p][k]));
+          if (fabric_word(p, k) !== expected)
+            fail($sformatf("%s: partition %0d word %0d is %h, expected %h", what, p, k, fabric_word(p, k), expected));
+        end
+      end
+    end
+
+    if (any_error) begin
+      for (int p = 0; p < PARTITIONS; p++) checkpoint_valid[p] = 1'b0;
+    end else begin
+      for (int p = 0; p < PARTITIONS; p++) begin
+        for (int k = 0; k < CHAIN_LENGTH; k++) checkpoint[p][k] = words[p][k];
+        checkpoint_valid[p] = 1'b1;
+      end
+    end
+
+    pclk_cycles(REGISTER_LAG);
+    expect_register(ADDR_ERR_PART, 32'h00FFFFFF, {8'h0, refused_mask, fmt_mask, crc_mask}, {what, ": ERR_PART"});
+    expect_register(ADDR_CKPT_VALID, 32'hFFFFFFFF, 32'(valid_mask()), {what, ": CKPT_VALID"});
+  endtask
+
+  task automatic expect_discard_done(string what, int restore_beats, longint bound);
+    longint start;
+    logic [31:0] status;
+    start = cycle;
+    while (served_count < restore_beats) begin
+      @(posedge clk);
+      if (cycle - start > bound) fail($sformatf("%s: %0d of %0d beats taken", what, served_count, restore_beats));
+    end
+    pclk_cycles(REGISTER_LAG);
+    read_status(status);
+    if (status[STATUS_DISCARD]) fail($sformatf("%s: discard still pending after every beat", what));
+    clk_cycles(20);
+    if (served_count != restore_beats) fail($sformatf("%s: %0d beats taken of %0d", what, served_count, restore_beats));
+  endtask
+
+  task automatic restore(string what, beat_queue_t beats, bit discard_expected = 1'b0);
+    start_restore(beats, beats.size());
+    finish_restore(what, beats, beats.size(), 1'b0, 20000);
+    expect_discard_done(what, beats.size(), 20000);
+    clear_status();
+  endtask
+
+  task automatic rollback_body(string what);
+    logic [31:0] status;
+    logic [7:0] refused;
+    clear_traces();
+    save_fabric_body();
+    apb_write(ADDR_CMD, CMD_BIT_ROLLBACK);
+    wait_done(4000, what, status);
+    wait_freeze_over(RELEASE_BOUND, what);
+    refused = ~valid_mask();
+    if ((status & 32'h0000FE00) !== status_expected_errors(1'b0, 1'b0, refused != 0, 1'b0, 1'b0))
+      fail($sformatf("%s: STATUS %h after rollback", what, status));
+    for (int p = 0; p < PARTITIONS; p++) begin
+      if (!checkpoint_valid[p]) begin
+        if (shift_count[p] != 0 || load_count[p] != 0) fail($sformatf("%s: refused partition %0d shifted", what, p));
+      end else begin
+        if (shift_count[p] != CHAIN_LENGTH || load_count[p] != CHAIN_LENGTH)
+          fail($sformatf("%s: partition %0d shifted %0d and loaded %0d", what, p, shift_count[p], load_count[p]));
+        for (int k = 0; k < CHAIN_LENGTH; k++)
+          if (fabric_word(p, k) !== checkpoint[p][k]) fail($sformatf("%s: partition %0d word %0d not rolled back", what, p, k));
+      end
+    end
+    pclk_cycles(REGISTER_LAG);
+    expect_register(ADDR_ERR_PART, 32'h00FFFFFF, {8'h0, refused, 16'h0}, {what, ": ERR_PART"});
+    expect_register(ADDR_CKPT_VALID, 32'hFFFFFFFF, 32'(valid_mask()), {what, ": CKPT_VALID"});
+    clear_status();
+  endtask
+
+  task automatic scramble_fabric(int scramble_seed);
+    apply_all(PATTERN_RANDOM, scramble_seed, 0, 1'b0);
+  endtask
+
+  task automatic expect_fabric_body(word_t state[PARTITIONS][CHAIN_LENGTH], string what);
+    for (int p = 0; p < PARTITIONS; p++)
+      for (int k = 0; k < CHAIN_LENGTH; k++)
+        if (fabric_word(p, k) !== state[p][k]) fail($sformatf("%s: partition %0d word %0d is %h, expected %h", what, p, k, fabric_word(p, k), state[p][k]));
+  endtask
+
+  task automatic bring_up(string what);
+    reset_both();
+    power_on(what);
+  endtask
+
+  // heavy checks run in one process, so that each body is built once
+  typedef enum {
+    JOB_NONE, JOB_CHECK_SNAPSHOT, JOB_FINISH_RESTORE, JOB_ROLLBACK, JOB_EXPECT_FABRIC, JOB_SAVE_FABRIC, JOB_FABRIC_UNCHANGED
+  } job_t;
+  job_t job = JOB_NONE;
+  string job_what;
+  beat_queue_t job_beats;
+  bit job_first;
+  bit job_second;
+  int job_count;
+  longint job_bound;
+  int job_result;
+  word_t job_state[PARTITIONS][CHAIN_LENGTH];
+
+  initial forever begin
+    wait (job != JOB_NONE);
+    case (job)
+      JOB_CHECK_SNAPSHOT: check_snapshot_body(job_what, job_beats, job_first, job_second, job_result);
+      JOB_FINISH_RESTORE: finish_restore_body(job_what, job_beats, job_count, job_first, job_bound);
+      JOB_ROLLBACK: rollback_body(job_what);
+      JOB_EXPECT_FABRIC: expect_fabric_body(job_state, job_what);
+      JOB_SAVE_FABRIC: save_fabric_body();
+      JOB_FABRIC_UNCHANGED: expect_fabric_unchanged_body(job_what);
+      default: fail("unknown job");
+    endcase
+    job = JOB_NONE;
+  end
+
+  task automatic run_job(job_t kind);
+    job = kind;
+    wait (job == JOB_NONE);
+  endtask
+
+  task automatic check_snapshot(string what, beat_queue_t beats, bit by_trigger, bit aborted_expected, output int cycles);
+    job_what = what;
+    job_beats = beats;
+    job_first = by_trigger;
+    job_second = aborted_expected;
+    run_job(JOB_CHECK_SNAPSHOT);
+    cycles = job_result;
+  endtask
+
+  task automatic finish_restore(string what, beat_queue_t beats, int restore_beats, bit timeout_expected, longint bound);
+    job_what = what;
+    job_beats = beats;
+    job_count = restore_beats;
+    job_first = timeout_expected;
+    job_bound = bound;
+    run_job(JOB_FINISH_RESTORE);
+  endtask
+
+  task automatic rollback(string what);
+    job_what = what;
+    run_job(JOB_ROLLBACK);
+  endtask
+
+  task automatic expect_fabric(word_t state[PARTITIONS][CHAIN_LENGTH], string what);
+    job_state = state;
+    job_what = what;
+    run_job(JOB_EXPECT_FABRIC);
+  endtask
+
+  task automatic save_fabric();
+    run_job(JOB_SAVE_FABRIC);
+  endtask
+
+  task automatic expect_fabric_unchanged(string what);
+    job_what = what;
+    run_job(JOB_FABRIC_UNCHANGED);
+  endtask
+
+  // runs
+  task automatic run_workload();
+    int cycles;
+    int worst;
+    bring_up("workload");
+    apply_all(PATTERN_SPARSE, 11, 2, 1'b0);
+    snapshot("key 4:1", 1'b1, cycles);
+    worst = cycles;
+    for (int i = 0; i < 2; i++) begin
+      apply_all(PATTERN_SPARSE, 12 + i, 2, 1'b1);
+      snapshot($sformatf("delta 4:1 %0d", i), 1'b1, cycles);
+      if (cycles > worst) worst = cycles;
+    end
+    $display("FIGURE snap_cycles_4to1 %0d", worst);
+    if (worst > 600) fail($sformatf("4:1 snapshot took %0d cycles", worst));
+  endtask
+
+  task automatic run_raw();
+    int cycles;
+    bring_up("raw");
+    apply_all(PATTERN_RAW, 15, 0, 1'b0);
+    snapshot("incompressible", 1'b1, cycles);
+    $display("FIGURE snap_cycles_raw %0d", cycles);
+    if (cycles > 2400) fail($sformatf("incompressible snapshot took %0d cycles", cycles));
+  endtask
+
+  task automatic run_frames();
+    int cycles;
+    beat_queue_t key_beats;
+    beat_queue_t delta1_beats;
+    beat_queue_t delta2_beats;
+    word_t state0[PARTITIONS][CHAIN_LENGTH];
+    word_t state1[PARTITIONS][CHAIN_LENGTH];
+    word_t state2[PARTITIONS][CHAIN_LENGTH];
+
+    bring_up("frames");
+    apply_all(PATTERN_MIXED, 21, 0, 1'b0);
+    snapshot("key K", 1'b1, cycles);
+    key_beats = captured;
+    state0 = prior_state;
+    apply_all(PATTERN_SPARSE, 22, 3, 1'b1);
+    snapshot("delta D1", 1'b0, cycles);
+    delta1_beats = captured;
+    state1 = prior_state;
+    apply_all(PATTERN_MIXED, 23, 0, 1'b1);
+    snapshot("delta D2", 1'b1, cycles);
+    delta2_beats = captured;
+    state2 = prior_state;
+
+    scramble_fabric(24);
+    restore("restore K", key_beats);
+    expect_fabric(state0, "K gives S0");
+
+    scramble_fabric(25);
+    restore("restore K again", key_beats);
+    scramble_fabric(26);
+    restore("restore D1", delta1_beats);
+    scramble_fabric(27);
+    restore("restore D2", delta2_beats);
+    expect_fabric(state2, "K, D1, D2 give S2");
+
+    scramble_fabric(28);
+    rollback("rollback to S2");
+    expect_fabric(state2, "rollback gives S2");
+    snapshot("after rollback", 1'b1, cycles);
+
+    power_off("power cycle");
+    power_on("power cycle");
+    expect_register(ADDR_CKPT_VALID, 32'hFF, 32'h00, "checkpoints after power-up");
+    scramble_fabric(29);
+    restore("K after power-up", key_beats);
+    restore("D1 after power-up", delta1_beats);
+    expect_fabric(state1, "K, D1 after power-up give S1");
+
+    power_off("second power cycle");
+    power_on("second power cycle");
+    scramble_fabric(30);
+    restore("delta after power-up", delta1_beats);
+    expect_register(ADDR_ERR_PART, 32'hFF0000, 32'hFF0000, "delta after power-up refused");
+  endtask
+
+  task automatic run_dense();
+    int cycles;
+    bring_up("dense");
+    apply_all(PATTERN_ZERO, 0, 0, 1'b0);
+    snapshot("zero key", 1'b1, cycles);
+
+    apply_pattern(0, PATTERN_SPARSE, 31, 9, 1'b1);
+    snapshot("partition 0 at 9 bytes", 1'b1, cycles);
+    $display("FIGURE snap_cycles_dense_one %0d", cycles);
+    if (cycles > 600) fail($sformatf("one dense partition took %0d cycles", cycles));
+
+    apply_pattern(3, PATTERN_SPARSE, 32, 12, 1'b1);
+    apply_pattern(6, PATTERN_SPARSE, 33, 13, 1'b1);
+    snapshot("two partitions at 12 and 13 bytes", 1'b1, cycles);
+    $display("FIGURE snap_cycles_dense_two %0d", cycles);
+    if (cycles > 600) fail($sformatf("two dense partitions took %0d cycles", cycles));
+
+    apply_all(PATTERN_LATE, 34, 8, 1'b1);
+    snapshot("late words", 1'b1, cycles);
+    $display("FIGURE snap_cycles_late %0d", cycles);
+  endtask
+
+  // restore cases
+  logic [2*WORD_BITS-1:0] case_memory [0:4095];
+
+  task automatic load_case(input string name, output beat_queue_t beats, output int restore_beats,
+                           output logic [7:0] expected_flags);
+    logic [2*WORD_BITS-1:0] meta;
+    for (int i = 0; i < 4096; i++) case_memory[i] = 'x;
+    $readmemh({"tests/cases/", name, ".hex"}, case_memory);
+    meta = case_memory[0];
+    if ($isunknown(meta) || meta[255:240] != 16'hCA5E) fail($sformatf("case %s not readable", name));
+    beats = {};
+    for (int i = 1; i <= int'(meta[15:0]); i++) begin
+      if ($isunknown(case_memory[i])) fail($sformatf("case %s beat %0d missing", name, i - 1));
+      beats.push_back(case_memory[i]);
+    end
+    restore_beats = meta[31:16];
+    expected_flags = meta[39:32];
+  endtask
+
+  task automatic run_corrupt();
+    string names[10] = '{"mask_cleared", "run_flipped", "early_end", "surplus_word", "truncated_frame",
+                         "bad_check", "bad_crc", "beats_short", "truncated_stream", "good_key"};
+    beat_queue_t beats;
+    int restore_beats;
+    logic [7:0] expected_flags;
+    outcome_t outcome;
+    logic [7:0] crc_mask;
+    logic [7:0] fmt_mask;
+    logic [7:0] refused_mask;
+    bit chains_known;
+    word_t words[PARTITIONS][CHAIN_LENGTH];
+    bit loads[PARTITIONS][CHAIN_LENGTH];
+    logic [31:0] status;
+    int timeout_cycles;
+
+    bring_up("corrupt");
+    timeout_cycles = 300;
+    apb_write(ADDR_TIMEOUT, 32'(timeout_cycles));
+    foreach (names[i]) begin
+      load_case(names[i], beats, restore_beats, expected_flags);
+      model_restore(beats, restore_beats, 1'b0, outcome, crc_mask, fmt_mask, refused_mask, chains_known, words, loads);
+      if ({outcome.aborted, outcome.timeout, outcome.refused, outcome.fmt, outcome.crc} != expected_flags[5:1])
+        fail($sformatf("case %s: model gives %b, file states %b", names[i], outcome, expected_flags));
+      scramble_fabric(40 + i);
+      start_restore(beats, restore_beats);
+      finish_restore(names[i], beats, restore_beats, 1'b0, 2 * restore_beats + CHAIN_LENGTH + timeout_cycles + 1500);
+      if (beats.size() >= restore_beats) begin
+        expect_discard_done(names[i], restore_beats, 2 * restore_beats + 1000);
+      end else begin
+        read_status(status);
+        if (!status[STATUS_DISCARD]) fail($sformatf("case %s: no discard pending after the time-out", names[i]));
+        apb_write(ADDR_CMD, CMD_BIT_CANCEL);
+        pclk_cycles(REGISTER_LAG);
+        read_status(status);
+        if (status[STATUS_DISCARD]) fail($sformatf("case %s: discard still pending after CANCEL", names[i]));
+      end
+      if (names[i] != "good_key") expect_register(ADDR_CKPT_VALID, 32'hFF, 32'h00, {names[i], ": checkpoints cleared"});
+      else expect_register(ADDR_CKPT_VALID, 32'hFF, 32'hFF, "good key restore");
+      clear_status();
+    end
+  endtask
+
+  task automatic run_power();
+    int cycles;
+    logic [31:0] status;
+    longint start;
+    bit power_seen_on;
+
+    reset_both();
+    expect_register(ADDR_STATUS, 32'h0000FF1F, 32'h0, "after reset");
+    expect_true(pwr_snap_en === 1'b0, "pwr_snap_en high after reset");
+
+    // off, on, off
+    power_on("off-on-off");
+    expect_true(pwr_snap_en === 1'b1, "pwr_snap_en low in ON");
+    power_off("off-on-off");
+    repeat (50) begin
+      @(posedge clk);
+      if (pwr_snap_en !== 1'b0 || rb_shift !== '0 || rb_load !== '0 || mem_wr_valid !== 1'b0 || frz_req !== 1'b0)
+        fail("outputs not at rest with SNAP off");
+    end
+    expect_register(ADDR_STATUS, 32'h0000FF1F, 32'h0, "after planned power-off");
+
+    // power-good lost at word 200
+    power_on("loss of SNAP");
+    apply_all(PATTERN_MIXED, 51, 0, 1'b0);
+    start_snapshot(1'b1, "loss of SNAP");
+    while (shift_count[0] < 200) @(posedge clk);
+    regulator_mode = REGULATOR_LOW;
+    start = cycle;
+    wait_freeze_over(RELEASE_BOUND, "loss of SNAP");
+    check_snapshot("loss of SNAP", captured, 1'b1, 1'b1, cycles);
+    wait_power(POWER_OFF, 400, "loss of SNAP");
+    for (int p = 0; p < PARTITIONS; p++) checkpoint_valid[p] = 1'b0;
+    regulator_mode = REGULATOR_FOLLOW;
+    clear_status();
+    power_on("after loss of SNAP");
+    snapshot("after loss of SNAP", 1'b1, cycles);
+
+    // power-off command at word 200 waits for the snapshot
+    apply_all(PATTERN_SPARSE, 52, 2, 1'b1);
+    start_snapshot(1'b1, "power-off during snapshot");
+    while (shift_count[0] < 200) @(posedge clk);
+    fork
+      apb_write(ADDR_CMD, CMD_BIT_POWER_OFF);
+      while (frz_req === 1'b1 || frz_ack) begin
+        @(posedge clk);
+        if (pwr_snap_en !== 1'b1) fail("power-off cut the snapshot");
+      end
+    join
+    wait_freeze_over(20000, "power-off during snapshot");
+    power_off_pending = 1'b1;
+    check_snapshot("power-off during snapshot", captured, 1'b1, 1'b0, cycles);
+    power_off_pending = 1'b0;
+    wait_power(POWER_OFF, 400, "power-off after snapshot");
+    for (int p = 0; p < PARTITIONS; p++) checkpoint_valid[p] = 1'b0;
+
+    // stale power-good holds OFF until it has been low
+    power_on("stale power-good");
+    regulator_mode = REGULATOR_STALE;
+    power_off("stale power-good");
+    clk_cycles(150);
+    snap_en_seen_high = 1'b0;
+    apb_write(ADDR_CMD, CMD_BIT_POWER_ON);
+    clk_cycles(300);
+    expect_true(!snap_en_seen_high, "sequencer left OFF on a stale power-good");
+    expect_register(ADDR_STATUS, 32'h0000000E, 32'h0, "OFF while power-good is stale");
+    regulator_mode = REGULATOR_FOLLOW;
+    wait_power(POWER_ON, 400, "power-on after the stale power-good fell");
+
+    // pending power-on dropped after RAMP_TIMEOUT
+    regulator_mode = REGULATOR_STALE;
+    power_off("stale power-good, time-out");
+    apb_write(ADDR_RAMP_TIMEOUT, 32'd100);
+    apb_write(ADDR_CMD, CMD_BIT_POWER_ON);
+    clk_cycles(400);
+    regulator_mode = REGULATOR_FOLLOW;
+    snap_en_seen_high = 1'b0;
+    clk_cycles(200);
+    expect_true(!snap_en_seen_high, "dropped power-on still acted");
+    expect_register(ADDR_STATUS, 32'h0000800E, 32'h00008000, "RAMP_ERR after a dropped power-on");
+    clear_status();
+
+    // RAMP times out when power-good never rises
+    regulator_mode = REGULATOR_DEAD;
+    apb_write(ADDR_CMD, CMD_BIT_POWER_ON);
+    clk_cycles(300);
+    wait_power(POWER_OFF, 400, "RAMP time-out");
+    expect_register(ADDR_STATUS, 32'h00008000, 32'h00008000, "RAMP_ERR after RAMP time-out");
+    regulator_mode = REGULATOR_FOLLOW;
+    apb_write(ADDR_RAMP_TIMEOUT, 32'hFFFFF);
+    clear_status();
+
+    // power-good falls in RESET
+    apb_write(ADDR_RESET_CYCLES, 32'd255);
+    apb_write(ADDR_CMD, CMD_BIT_POWER_ON);
+    while (pwr_snap_good !== 1'b1) @(posedge clk);
+    clk_cycles(60);
+    regulator_mode = REGULATOR_LOW;
+    power_seen_on = 1'b0;
+    start = cycle;
+    forever begin
+      read_status(status);
+      if (status[3:1] == 3'(POWER_ON)) power_seen_on = 1'b1;
+      if (status[3:1] == 3'(POWER_OFF) && status[STATUS_PGOOD]) break;
+      if (cycle - start > 2000) fail($sformatf("power-good low in RESET: STATUS %h", status));
+    end
+    expect_true(!power_seen_on, "sequencer reached ON with power-good low in RESET");
+    regulator_mode = REGULATOR_FOLLOW;
+    apb_write(ADDR_RESET_CYCLES, 32'd32);
+    clear_status();
+
+    power_on("final power-on");
+    snapshot("final snapshot", 1'b1, cycles);
+  endtask
+
+  task automatic wait_shifts(int count);
+    while (shift_count[0] < count) @(posedge clk);
+  endtask
+
+  task automatic run_resets();
+    int cycles;
+    int offset;
+    logic [31:0] data;
+    bit error;
+    bit cut;
+
+    bring_up("resets");
+    apply_all(PATTERN_MIXED, 61 + seed, 0, 1'b0);
+    apb_write(ADDR_CTRL, 32'h3);
+    apb_write(ADDR_TIMEOUT, 32'd1234);
+    apb_write(ADDR_REJECTED, 32'h0);
+
+    // rst_n alone in mid-snapshot, then a trigger in its first cycle
+    start_snapshot(1'b1, "rst_n mid-snapshot");
+    wait_shifts(1 + random_below(CHAIN_LENGTH - 1));
+    checks_on = 1'b0;
+    @(posedge clk);
+    rst_n <= 1'b0;
+    clk_cycles(4);
+    if (frz_req !== 1'b0 || mem_wr_valid !== 1'b0 || mem_rd_ready !== 1'b0) fail("rst_n did not drop frz_req and the memory port within 4 cycles");
+    clk_cycles(28);
+    rst_n <= 1'b1;
+    frz_trig <= 1'b1;
+    @(posedge clk);
+    frz_trig <= 1'b0;
+    model_reset_clk();
+    checks_on = 1'b1;
+    clk_cycles(40);
+    expect_register(ADDR_REJECTED, 32'hFFFF, 32'd1, "trigger in the first cycle after rst_n");
+    expect_register(ADDR_CTRL, 32'h3, 32'h3, "CTRL kept over rst_n");
+    expect_register(ADDR_TIMEOUT, 32'hFFFF, 32'd1234, "TIMEOUT kept over rst_n");
+    expect_register(ADDR_STATUS, 32'h0000FF1F, 32'h0, "STATUS after rst_n");
+    expect_register(ADDR_SEQUENCE, 32'hFFFF, 32'h0, "SEQUENCE after rst_n");
+    expect_true(pwr_snap_en === 1'b0 && frz_req === 1'b0, "outputs after rst_n");
+    power_on("after rst_n");
+    snapshot("after rst_n", 1'b1, cycles);
+
+    // prst_n alone in mid-access during a snapshot, then an access in its first cycle
+    apply_all(PATTERN_SPARSE, 71 + seed, 3, 1'b1);
+    start_snapshot(1'b1, "prst_n mid-access");
+    fork
+      begin
+        apb_access(1'b0, ADDR_STATUS, 32'h0, data, error, cut);
+      end
+      begin
+        pclk_cycles(1 + random_below(3));
+        prst_n <= 1'b0;
+        pclk_cycles(4);
+        prst_n <= 1'b1;
+        apb_psel <= 1'b1;
+        apb_penable <= 1'b0;
+        apb_pwrite <= 1'b0;
+        apb_paddr <= ADDR_ID;
+        @(posedge pclk);
+        apb_penable <= 1'b1;
+        forever begin
+          @(posedge pclk);
+          if (apb_pready === 1'b1) break;
+        end
+        if (apb_prdata !== ENGINE_ID || apb_pslverr !== 1'b0) fail($sformatf("first access after prst_n reads %h", apb_prdata));
+        apb_psel <= 1'b0;
+        apb_penable <= 1'b0;
+      end
+    join
+    wait_freeze_over(20000, "prst_n mid-access");
+    check_snapshot("prst_n mid-access", captured, 1'b1, 1'b0, cycles);
+    expect_register(ADDR_CTRL, 32'h3, 32'h1, "CTRL after prst_n");
+    expect_register(ADDR_TIMEOUT, 32'hFFFF, 32'd4096, "TIMEOUT after prst_n");
+    expect_register(ADDR_RAMP_TIMEOUT, 32'hFFFFFF, 32'hFFFFF, "RAMP_TIMEOUT after prst_n");
+    expect_register(ADDR_RESET_CYCLES, 32'hFF, 32'd32, "RESET_CYCLES after prst_n");
+    expect_register(ADDR_RESTORE_BEATS, 32'hFFFF, 32'd0, "RESTORE_BEATS after prst_n");
+    expect_register(ADDR_STATUS, 32'h0000000E, 32'(POWER_ON) << 1, "SNAP stays on over prst_n");
+
+    // a CMD write while the clk domain is in reset
+    power_off("before reset crossings");
+    checks_on = 1'b0;
+    @(posedge clk);
+    rst_n <= 1'b0;
+    clk_cycles(40);
+    snap_en_seen_high = 1'b0;
+    apb_write(ADDR_CMD, CMD_BIT_POWER_ON, 1'b1);
+    clk_cycles(10);
+    rst_n <= 1'b1;
+    model_reset_clk();
+    clk_cycles(200);
+    checks_on = 1'b1;
+    expect_true(!snap_en_seen_high, "CMD write during rst_n acted");
+
+    // rst_n at its minimum length across a CMD write crossing
+    for (int i = 0; i < 6; i++) begin
+      offset = random_below(24);
+      snap_en_seen_high = 1'b0;
+      fork
+        begin
+          apb_access(1'b1, ADDR_CMD, CMD_BIT_POWER_ON, data, error, cut);
+        end
+        begin
+          @(posedge pclk);
+          clk_cycles(offset);
+          checks_on = 1'b0;
+          rst_n <= 1'b0;
+          clk_cycles(32);
+          rst_n <= 1'b1;
+        end
+      join
+      model_reset_clk();
+      if (error) begin
+        snap_en_seen_high = 1'b0;
+        clk_cycles(300);
+        if (snap_en_seen_high) fail($sformatf("CMD write answered with pslverr acted (offset %0d)", offset));
+      end
+      checks_on = 1'b1;
+      clk_cycles(300);
+      read_status(data);
+      if (data[3:1] != 3'(POWER_OFF)) power_off("after crossing");
+    end
+
+    // both resets at their minimum lengths from a random start, across a CMD write
+    for (int i = 0; i < 3; i++) begin
+      power_on("before both resets");
+      apply_all(PATTERN_MIXED, 81 + i + seed, 0, 1'b0);
+      offset = random_below(40);
+      fork
+        begin
+          apb_access(1'b1, ADDR_CMD, CMD_BIT_SNAPSHOT, data, error, cut);
+        end
+        begin
+          @(posedge pclk);
+          clk_cycles(offset);
+          checks_on = 1'b0;
+          fork
+            begin
+              rst_n <= 1'b0;
+              clk_cycles(32);
+              rst_n <= 1'b1;
+            end
+            begin
+              clk_cycles(random_below(8));
+              @(posedge pclk);
+              prst_n <= 1'b0;
+              pclk_cycles(4);
+              prst_n <= 1'b1;
+            end
+          join
+        end
+      join
+      model_reset_clk();
+      clk_cycles(20);
+      checks_on = 1'b1;
+      wait_freeze_over(100, "both resets");
+      pclk_cycles(REGISTER_LAG);
+      expect_register(ADDR_CTRL, 32'h3, 32'h1, "CTRL after both resets");
+      expect_register(ADDR_STATUS, 32'h0000FF1F, 32'h0, "STATUS after both resets");
+      expect_register(ADDR_SEQUENCE, 32'hFFFF, 32'h0, "SEQUENCE after both resets");
+      expect_register(ADDR_REJECTED, 32'hFFFF, 32'h0, "REJECTED after both resets");
+      expect_true(pwr_snap_en === 1'b0, "pwr_snap_en after both resets");
+    end
+    power_on("after both resets");
+    snapshot("after both resets", 1'b1, cycles);
+  endtask
+
+  task automatic run_backpressure();
+    int cycles;
+    beat_queue_t key_beats;
+    beat_queue_t delta_beats;
+    word_t state_delta[PARTITIONS][CHAIN_LENGTH];
+
+    bring_up("backpressure");
+    wr_ready_percent = 40;
+    rd_valid_percent = 45;
+    ack_delay_max = 12;
+    void'($value$plusargs("wr_ready_percent=%d", wr_ready_percent));
+    void'($value$plusargs("rd_valid_percent=%d", rd_valid_percent));
+    void'($value$plusargs("ack_delay_max=%d", ack_delay_max));
+    apply_all(PATTERN_MIXED, 91, 0, 1'b0);
+    apply_pattern(1, PATTERN_PACKER, 92, 0, 1'b0);
+    snapshot("key under back-pressure", 1'b1, cycles);
+    key_beats = captured;
+    apply_all(PATTERN_MIXED, 93, 0, 1'b1);
+    apply_pattern(2, PATTERN_PACKER, 94, 0, 1'b1);
+    snapshot("delta under back-pressure", 1'b1, cycles);
+    delta_beats = captured;
+    state_delta = prior_state;
+    scramble_fabric(95);
+    restore("key restore with stalls", key_beats);
+    restore("delta restore with stalls", delta_beats);
+    expect_fabric(state_delta, "key and delta restored with stalls");
+    scramble_fabric(96);
+    rollback("rollback with slow acknowledge");
+  endtask
+
+  task automatic run_apb();
+    int cycles;
+    int held;
+    int starts;
+    logic [31:0] data;
+    logic [11:0] unmapped[8] = '{12'h038, 12'h03C, 12'h040, 12'h0FC, 12'h404, 12'h800, 12'hFFC, 12'h006};
+    beat_queue_t first;
+
+    reset_both();
+    expect_register(ADDR_ID, 32'hFFFFFFFF, ENGINE_ID, "ID");
+    expect_register(ADDR_CTRL, 32'hFFFFFFFF, 32'h1, "CTRL reset");
+    expect_register(ADDR_CMD, 32'hFFFFFFFF, 32'h0, "CMD reads 0");
+    expect_register(ADDR_STATUS, 32'hFFFFFFFF, 32'h0, "STATUS reset");
+    expect_register(ADDR_TIMEOUT, 32'hFFFFFFFF, 32'd4096, "TIMEOUT reset");
+    expect_register(ADDR_RAMP_TIMEOUT, 32'hFFFFFFFF, 32'd1048575, "RAMP_TIMEOUT reset");
+    expect_register(ADDR_RESET_CYCLES, 32'hFFFFFFFF, 32'd32, "RESET_CYCLES reset");
+    expect_register(ADDR_RESTORE_BEATS, 32'hFFFFFFFF, 32'd0, "RESTORE_BEATS reset");
+    expect_register(ADDR_REJECTED, 32'hFFFFFFFF, 32'd0, "REJECTED reset");
+    expect_register(ADDR_SNAP_CYCLES, 32'hFFFFFFFF, 32'd0, "SNAP_CYCLES reset");
+    expect_register(ADDR_SNAP_BEATS, 32'hFFFFFFFF, 32'd0, "SNAP_BEATS reset");
+    expect_register(ADDR_SEQUENCE, 32'hFFFFFFFF, 32'd0, "SEQUENCE reset");
+    expect_register(ADDR_ERR_PART, 32'hFFFFFFFF, 32'd0, "ERR_PART reset");
+    expect_register(ADDR_CKPT_VALID, 32'hFFFFFFFF, 32'd0, "CKPT_VALID reset");
+    expect_true(apb_irq === 1'b0, "apb_irq after reset");
+
+    // read-write fields
+    apb_write(ADDR_CTRL, 32'hFFFFFFFF);
+    expect_register(ADDR_CTRL, 32'hFFFFFFFF, 32'h3, "CTRL ones");
+    apb_write(ADDR_CTRL, 32'h0);
+    expect_register(ADDR_CTRL, 32'hFFFFFFFF, 32'h0, "CTRL zeros");
+    apb_write(ADDR_CTRL, 32'h1);
+    apb_write(ADDR_TIMEOUT, 32'hFFFFFFFF);
+    expect_register(ADDR_TIMEOUT, 32'hFFFFFFFF, 32'h0000FFFF, "TIMEOUT ones");
+    apb_write(ADDR_RAMP_TIMEOUT, 32'hFFFFFFFF);
+    expect_register(ADDR_RAMP_TIMEOUT, 32'hFFFFFFFF, 32'h00FFFFFF, "RAMP_TIMEOUT ones");
+    apb_write(ADDR_RESET_CYCLES, 32'hFFFFFFFF);
+    expect_register(ADDR_RESET_CYCLES, 32'hFFFFFFFF, 32'h000000FF, "RESET_CYCLES ones");
+    apb_write(ADDR_RESTORE_BEATS, 32'hFFFFFFFF);
+    expect_register(ADDR_RESTORE_BEATS, 32'hFFFFFFFF, 32'h0000FFFF, "RESTORE_BEATS ones");
+    apb_write(ADDR_TIMEOUT, 32'd4096);
+    apb_write(ADDR_RAMP_TIMEOUT, 32'd1048575);
+    apb_write(ADDR_RESET_CYCLES, 32'd32);
+    apb_write(ADDR_RESTORE_BEATS, 32'd0);
+
+    // read-only registers ignore writes
+    apb_write(ADDR_ID, 32'h0);
+    apb_write(ADDR_STATUS, 32'hFFFF00FF);
+    apb_write(ADDR_SNAP_CYCLES, 32'hFFFFFFFF);
+    apb_write(ADDR_SNAP_BEATS, 32'hFFFFFFFF);
+    apb_write(ADDR_SEQUENCE, 32'hFFFFFFFF);
+    apb_write(ADDR_ERR_PART, 32'hFFFFFFFF);
+    apb_write(ADDR_CKPT_VALID, 32'hFFFFFFFF);
+    apb_write(ADDR_CMD, 32'h0);
+    pclk_cycles(REGISTER_LAG);
+    expect_register(ADDR_ID, 32'hFFFFFFFF, ENGINE_ID, "ID after write");
+    expect_register(ADDR_STATUS, 32'hFFFFFFFF, 32'h0, "STATUS after write");
+    expect_register(ADDR_SNAP_CYCLES, 32'hFFFFFFFF, 32'd0, "SNAP_CYCLES after write");
+    expect_register(ADDR_SNAP_BEATS, 32'hFFFFFFFF, 32'd0, "SNAP_BEATS after write");
+    expect_register(ADDR_SEQUENCE, 32'hFFFFFFFF, 32'd0, "SEQUENCE after write");
+    expect_register(ADDR_ERR_PART, 32'hFFFFFFFF, 32'd0, "ERR_PART after write");
+    expect_register(ADDR_CKPT_VALID, 32'hFFFFFFFF, 32'd0, "CKPT_VALID after write");
+
+    // unmapped addresses
+    foreach (unmapped[i]) begin
+      apb_write(unmapped[i], 32'h0, 1'b1);
+      apb_read(unmapped[i], data, 1'b1);
+    end
+    expect_register(ADDR_CTRL, 32'hFFFFFFFF, 32'h1, "CTRL after unmapped writes");
+
+    // rejected starts: while OFF, with TRIG_EN clear, while busy
+    pulse_trigger();
+    clk_cycles(10);
+    pclk_cycles(REGISTER_LAG);
+    expect_register(ADDR_REJECTED, 32'hFFFF, 32'd1, "trigger while OFF");
+    apb_write(ADDR_REJECTED, 32'h1234);
+    pclk_cycles(REGISTER_LAG);
+    expect_register(ADDR_REJECTED, 32'hFFFF, 32'd0, "REJECTED cleared by a write");
+    power_on("apb");
+    apb_write(ADDR_CTRL, 32'h0);
+    starts = freeze_starts;
+    pulse_trigger();
+    clk_cycles(100);
+    expect_true(freeze_starts == starts, "trigger taken with TRIG_EN clear");
+    pclk_cycles(REGISTER_LAG);
+    expect_register(ADDR_REJECTED, 32'hFFFF, 32'd1, "trigger with TRIG_EN clear");
+    apb_write(ADDR_CTRL, 32'h1);
+    apb_write(ADDR_REJECTED, 32'h0);
+    apb_write(ADDR_CMD, CMD_BIT_RESTORE);
+    pclk_cycles(REGISTER_LAG);
+    expect_register(ADDR_REJECTED, 32'hFFFF, 32'd1, "restore with RESTORE_BEATS 0");
+    apb_write(ADDR_REJECTED, 32'h0);
+
+    apply_all(PATTERN_SPARSE, 101, 2, 1'b0);
+    start_snapshot(1'b1, "triggers while busy");
+    @(posedge clk);
+    frz_trig <= 1'b1;
+    clk_cycles(7);
+    frz_trig <= 1'b0;
+    wait_freeze_over(20000, "triggers while busy");
+    check_snapshot("triggers while busy", captured, 1'b1, 1'b0, cycles);
+    expect_register(ADDR_REJECTED, 32'hFFFF, 32'd7, "triggers while busy");
+    apb_write(ADDR_REJECTED, 32'h0);
+
+    // starts that meet in one cycle
+    apply_all(PATTERN_SPARSE, 102, 2, 1'b1);
+    starts = freeze_starts;
+    captured = {};
+    clear_traces();
+    save_fabric();
+    apb_write(ADDR_CMD, CMD_BIT_SNAPSHOT | CMD_BIT_RESTORE | CMD_BIT_ROLLBACK);
+    wait_freeze_over(20000, "three starts in one command");
+    expect_true(freeze_starts == starts + 1, "three starts in one command give one operation");
+    check_snapshot("three starts in one command", captured, 1'b0, 1'b0, cycles);
+    expect_register(ADDR_REJECTED, 32'hFFFF, 32'd2, "three starts in one command");
+    apb_write(ADDR_REJECTED, 32'h0);
+
+    apply_all(PATTERN_SPARSE, 103, 2, 1'b1);
+    starts = freeze_starts;
+    captured = {};
+    clear_traces();
+    save_fabric();
+    held = 0;
+    fork
+      begin
+        @(posedge clk);
+        frz_trig <= 1'b1;
+        trigger_cycle = cycle + 1;
+        apb_write(ADDR_CMD, CMD_BIT_SNAPSHOT);
+        @(posedge clk);
+        frz_trig <= 1'b0;
+      end
+      begin
+        @(posedge clk);
+        @(posedge clk);
+        while (frz_trig) begin
+          held++;
+          @(posedge clk);
+        end
+      end
+    join
+    wait_freeze_over(20000, "trigger with CMD.SNAPSHOT");
+    expect_true(freeze_starts == starts + 1, "trigger with CMD.SNAPSHOT gives one snapshot");
+    check_snapshot("trigger with CMD.SNAPSHOT", captured, 1'b1, 1'b0, cycles);
+    expect_register(ADDR_REJECTED, 32'hFFFF, 32'(held), "trigger with CMD.SNAPSHOT");
+
+    // STATUS write one to clear and the interrupt
+    apply_all(PATTERN_ZERO, 0, 0, 1'b1);
+    start_snapshot(1'b1, "status flags");
+    wait_freeze_over(20000, "status flags");
+    pclk_cycles(REGISTER_LAG);
+    expect_register(ADDR_STATUS, 32'h0000FF00, 32'h00000100, "DONE after snapshot");
+    expect_true(apb_irq === 1'b0, "apb_irq with IRQ_EN clear");
+    apb_write(ADDR_CTRL, 32'h3);
+    pclk_cycles(REGISTER_LAG);
+    expect_true(apb_irq === 1'b1, "apb_irq with DONE and IRQ_EN");
+    apb_write(ADDR_STATUS, 32'h0000FEFF);
+    expect_register(ADDR_STATUS, 32'h0000FF00, 32'h00000100, "DONE kept by a write of zero to it");
+    apb_write(ADDR_STATUS, 32'h00000100);
+    pclk_cycles(REGISTER_LAG);
+    expect_register(ADDR_STATUS, 32'h0000FF00, 32'h0, "DONE cleared");
+    expect_true(apb_irq === 1'b0, "apb_irq after DONE cleared");
+    sequence_number++;
+    for (int p = 0; p < PARTITIONS; p++) begin
+      for (int k = 0; k < CHAIN_LENGTH; k++) checkpoint[p][k] = prior_state[p][k];
+    end
+    power_off("refusal");
+    power_on("refusal");
+    apb_write(ADDR_CMD, CMD_BIT_ROLLBACK);
+    pclk_cycles(REGISTER_LAG + 20);
+    expect_register(ADDR_STATUS, 32'h0000FF00, 32'h00000900, "DONE and REFUSED after a refused rollback");
+    apb_write(ADDR_STATUS, 32'h00000100);
+    expect_register(ADDR_STATUS, 32'h0000FF00, 32'h00000800, "REFUSED kept");
+    expect_true(apb_irq === 1'b1, "apb_irq with REFUSED");
+    apb_write(ADDR_STATUS, 32'h00000800);
+    pclk_cycles(REGISTER_LAG);
+    expect_true(apb_irq === 1'b0, "apb_irq after REFUSED cleared");
+    apb_write(ADDR_CTRL, 32'h1);
+    apb_write(ADDR_REJECTED, 32'h0);
+
+    // a trigger meets the idle cycle with a power-off pending
+    apply_all(PATTERN_SPARSE, 104, 2, 1'b0);
+    start_snapshot(1'b1, "power-off pending");
+    wait_shifts(100);
+    apb_write(ADDR_CMD, CMD_BIT_POWER_OFF);
+    while (frz_req === 1'b1) @(posedge clk);
+    first = captured;
+    for (int p = 0; p < PARTITIONS; p++)
+      if (shift_count[p] != CHAIN_LENGTH) fail("power-off pending: first snapshot shifts");
+    captured = {};
+    clear_traces();
+    starts = freeze_starts;
+    @(posedge clk);
+    frz_trig <= 1'b1;
+    while (freeze_starts == starts) begin
+      @(posedge clk);
+      trigger_cycle = cycle;
+      if (pwr_snap_en !== 1'b1) fail("power-off granted before the trigger at idle");
+      if (frz_ack === 1'b0 && frz_req !== 1'b1 && cycle - freeze_end_cycle > 200) fail("trigger at idle not served");
+    end
+    frz_trig <= 1'b0;
+    wait_freeze_over(20000, "snapshot after pending power-off");
+    begin
+      word_queue_t frames[PARTITIONS];
+      logic [7:0] key_flags;
+      logic [15:0] number;
+      bit aborted;
+      string message;
+      message = parse_stream(first, 1'b0, frames, key_flags, number, aborted);
+      if (message != "") fail({"power-off pending, first snapshot: ", message});
+      sequence_number++;
+      for (int p = 0; p < PARTITIONS; p++) begin
+        for (int k = 0; k < CHAIN_LENGTH; k++) checkpoint[p][k] = prior_state[p][k];
+        checkpoint_valid[p] = 1'b1;
+      end
+    end
+    power_off_pending = 1'b1;
+    check_snapshot("trigger at idle with power-off pending", captured, 1'b0, 1'b0, cycles);
+    power_off_pending = 1'b0;
+    wait_power(POWER_OFF, 400, "power-off after the served trigger");
+  endtask
+
+  task automatic run_errors();
+    int cycles;
+    beat_queue_t key_beats;
+    beat_queue_t delta_beats;
+    beat_queue_t mixed_beats;
+    word_t state0[PARTITIONS][CHAIN_LENGTH];
+    word_queue_t frames[PARTITIONS];
+    counts_t segments[$];
+    word_t other[CHAIN_LENGTH];
+    word_t base[CHAIN_LENGTH];
+    logic [31:0] status;
+    int restore_beats;
+
+    bring_up("errors");
+    apply_all(PATTERN_MIXED, 111, 0, 1'b0);
+    snapshot("key", 1'b1, cycles);
+    key_beats = captured;
+    state0 = prior_state;
+    apply_all(PATTERN_SPARSE, 112, 2, 1'b1);
+    snapshot("delta", 1'b1, cycles);
+    delta_beats = captured;
+    scramble_fabric(113);
+    restore("key restore", key_beats);
+
+    // delta restore that stalls after beat 100
+    apb_write(ADDR_TIMEOUT, 32'd300);
+    rd_stall_after = 100;
+    start_restore(delta_beats, delta_beats.size());
+    finish_restore("stalled delta", delta_beats, delta_beats.size(), 1'b1, 4000);
+    expect_true(served_count == 100, "stalled delta: beats before the stall");
+    read_status(status);
+    expect_true(status[STATUS_DISCARD], "stalled delta: discard pending");
+    clear_status();
+    rollback("rollback after the time-out");
+    apb_write(ADDR_REJECTED, 32'h0);
+    apb_write(ADDR_CMD, CMD_BIT_RESTORE);
+    pclk_cycles(REGISTER_LAG);
+    expect_register(ADDR_REJECTED, 32'hFFFF, 32'd1, "restore while the discard is pending");
+    rd_stall_after = -1;
+    expect_discard_done("stalled delta", delta_beats.size(), 4 * delta_beats.size() + 1000);
+    clear_status();
+    restore("delta retried", delta_beats);
+
+    // a refused delta frame beside key frames
+    for (int p = 0; p < PARTITIONS; p++) begin
+      for (int k = 0; k < CHAIN_LENGTH; k++) begin
+        other[k] = pattern_word(PATTERN_MIXED, 114, p, k, 0);
+        base[k] = pattern_word(PATTERN_MIXED, 115, p, k, 0);
+      end
+      frames[p] = p < 4 ? encode_frame(other, zero_state, 1'b1) : encode_frame(other, base, 1'b0);
+    end
+    segments_random(frames, 116, segments);
+    mixed_beats = words_to_beats(build_stream(frames, segments, 8'h0F, 16'd0));
+    scramble_fabric(117);
+    restore("key and refused delta frames", mixed_beats);
+    expect_register(ADDR_ERR_PART, 32'hFF0000, 32'hF00000, "refused partitions");
+
+    // CANCEL ends a pending discard
+    restore_beats = key_beats.size();
+    start_restore(key_beats[0:restore_beats / 2], restore_beats);
+    finish_restore("truncated key", key_beats[0:restore_beats / 2], restore_beats, 1'b0, 4000);
+    read_status(status);
+    expect_true(status[STATUS_DISCARD], "truncated key: discard pending");
+    apb_write(ADDR_REJECTED, 32'h0);
+    apb_write(ADDR_CMD, CMD_BIT_RESTORE);
+    pclk_cycles(REGISTER_LAG);
+    expect_register(ADDR_REJECTED, 32'hFFFF, 32'd1, "restore rejected before CANCEL");
+    apb_write(ADDR_CMD, CMD_BIT_CANCEL);
+    pclk_cycles(REGISTER_LAG);
+    read_status(status);
+    expect_true(!status[STATUS_DISCARD], "discard pending after CANCEL");
+    clear_status();
+    scramble_fabric(118);
+    restore("key after CANCEL", key_beats);
+    expect_fabric(state0, "key after CANCEL gives S0");
+  endtask
+
+  task automatic run_test(string name);
+    case (name)
+      "workload": begin
+        watchdog_cycles = 40000;
+        run_workload();
+      end
+      "raw": begin
+        watchdog_cycles = 40000;
+        run_raw();
+      end
+      "frames": begin
+        watchdog_cycles = 200000;
+        run_frames();
+      end
+      "dense": begin
+        watchdog_cycles = 40000;
+        run_dense();
+      end
+      "corrupt": begin
+        watchdog_cycles = 200000;
+        run_corrupt();
+      end
+      "power": begin
+        watchdog_cycles = 200000;
+        run_power();
+      end
+      "resets": begin
+        watchdog_cycles = 200000;
+        run_resets();
+      end
+      "backpressure": begin
+        watchdog_cycles = 200000;
+        run_backpressure();
+      end
+      "apb": begin
+        watchdog_cycles = 200000;
+        run_apb();
+      end
+      "errors": begin
+        watchdog_cycles = 200000;
+        run_errors();
+      end
+      default: fail($sformatf("no run named %s", name));
+    endcase
+  endtask
+
+
+  initial begin
+    int cycles;
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    for (int lane = 0; lane < LANE_COUNT; lane++) begin
+      tail[lane] = 0;
+      for (int k = 0; k < CHAIN_LENGTH; k++) chain[lane][k] = '0;
+    end
+    for (int k = 0; k < CHAIN_LENGTH; k++) zero_state[k] = '0;
+    clear_traces();
+    run_test(test_name);
+    $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
