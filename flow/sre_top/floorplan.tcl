@@ -61,8 +61,8 @@ foreach band $bands {
 }
 
 # lane strip regions
-# The clamps of rb_wdata, rb_shift and rb_load and the shift counter of each partition are held to the lane
-# strip beside it, next to its lane pins, and so is every cell that drives a lane pin. The clamps of the
+# The clamps of rb_wdata, rb_shift and rb_load, their enable register and the shift counter of each partition
+# are held to the lane strip beside it, next to its lane pins, and so is every cell that drives a lane pin. The clamps of the
 # spine and scan outputs stay free to sit at the partition's inner edge. The placer closes a region that holds
 # cells to all others, so the spine stays free for every other cell, and the blockages above keep those out
 # of the channels.
@@ -107,15 +107,54 @@ proc lane_partition {inst depth} {
   return -1
 }
 
-set members 0
+set lane_of {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![regexp $::floorplan(lane_counters) $name -> partition]} {
+  set partition -1
+  foreach pattern $::floorplan(lane_registers) {
+    if {[regexp $pattern $name -> partition]} break
+  }
+  if {$partition < 0} {
     set depth [regexp $::floorplan(lane_clamps) $name]
     set partition [lane_partition $inst $depth]
   }
-  if {$partition < 0} continue
-  [lindex $lane_groups $partition] addInst $inst
+  if {$partition >= 0} { dict set lane_of $name $partition }
+}
+
+# The placer keeps other cells out of a fence, so the logic that feeds only one strip's cells joins that strip
+# too; otherwise the counters' increment logic would sit outside and its wires would run to the fence and back.
+for {set pass 0} {$pass < $::floorplan(lane_cone_depth)} {incr pass} {
+  set added 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $lane_of $name] || [[$inst getMaster] isBlock] || [$inst isFixed]} continue
+    set partition -1
+    set loads 0
+    foreach output [$inst getITerms] {
+      if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+      if {[llength [[$output getNet] getBTerms]]} { set partition -2; break }
+      foreach iterm [[$output getNet] getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set load [[$iterm getInst] getName]
+        if {![dict exists $lane_of $load]} { set partition -2; break }
+        set load_partition [dict get $lane_of $load]
+        if {$partition == -1} { set partition $load_partition }
+        if {$partition != $load_partition} { set partition -2; break }
+        incr loads
+      }
+      if {$partition == -2} break
+    }
+    if {$partition >= 0 && $loads > 0} {
+      dict set lane_of $name $partition
+      incr added
+    }
+  }
+  if {$added == 0} break
+}
+
+set members 0
+dict for {name partition} $lane_of {
+  [lindex $lane_groups $partition] addInst [$block findInst $name]
   incr members
 }
 puts "lane strips: $members cells beside their partitions"

@@ -22,7 +22,8 @@ set ::floorplan(north_row_y) [expr {$::floorplan(spine_y) + $::floorplan(spine)}
 set ::floorplan(pin_pitch) 0.192
 # cells of each partition's lane strip; the database escapes brackets
 set ::floorplan(lane_clamps) {^u_iso(\d)\.}
-set ::floorplan(lane_counters) {^u_lane_finish\.\w+_q\\?\[(\d)\\?\]}
+set ::floorplan(lane_cone_depth) 12
+set ::floorplan(lane_registers) {{^u_lane_finish\.\w+_q\\?\[(\d)\\?\]} {^u_iso(\d)\.open_q}}
 
 # power grid
 # Straps up to M6 follow the partition's own pitch. M7 to M9 carry both rails of each region side by side,
