@@ -161,10 +161,12 @@ module sre_fifo
   end
 
   // stage register
+  // it holds every accepted snapshot word and every arriving restore word for one cycle, as the CRC input
+  // and the SRAM write data
   always_ff @(posedge clk) begin
     if (up_valid && up_ready) begin
       taken_word <= up_word;
-    end else if (in_store_now) begin
+    end else if (arrive_valid) begin
       taken_word <= in_data_q;
     end
   end

@@ -74,7 +74,7 @@ module sre_part_ctrl
 );
 
   // cycles from a word at the CRC input to its effect on crc, at least the latency of sre_crc32
-  localparam int CRC_LATENCY = 3;
+  localparam int CRC_LATENCY = 2;
 
   typedef enum logic [2:0] {
     IDLE,
@@ -342,19 +342,27 @@ module sre_part_ctrl
   end
 
   // crc over the frame words of either direction
+  // the CRC's data term takes most of a cycle, so both directions give it the FIFO stage register, which
+  // holds a restore word the cycle after it arrives
   logic crc_valid;
-  logic [127:0] crc_word;
+  logic arrived_data;
 
-  assign crc_valid = (snapshot_on && taken_valid && !taken_trailer)
-                     || (restore_on && arrive_valid && !arrive_last);
-  assign crc_word = restore_on ? arrive_word : taken_word;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      arrived_data <= 1'b0;
+    end else begin
+      arrived_data <= restore_on && arrive_valid && !arrive_last;
+    end
+  end
+
+  assign crc_valid = (snapshot_on && taken_valid && !taken_trailer) || arrived_data;
 
   sre_crc32 u_crc (
     .clk      (clk),
     .rst_n    (rst_n),
     .clear    (command),
     .in_valid (crc_valid),
-    .in_word  (crc_word),
+    .in_word  (taken_word),
     .crc      (crc)
   );
 
