@@ -276,16 +276,16 @@ at 666 ps in OpenSTA, without wire load.
 ============  =====  =========  ===========================  =====================  ==========================
 Module        Cells  Registers  Estimate at 606 ps           Slack at 666 ps, STA   Worst path by the estimate
 ============  =====  =========  ===========================  =====================  ==========================
-sre_encoder   8649   2747       met, 2 ps to spare           +153 ps                last merge into the buffer
+sre_encoder   8676   2759       met, 2 ps to spare           +148 ps                word counter from in_valid
 sre_packer    5224   1113       met, 1 ps to spare           +178 ps                rotation into rot_write
 sre_unpacker  6481   1323       met, 0 ps to spare           +149 ps                token shape into the window
 sre_decoder   2240   303        met, 0 ps to spare           +114 ps                expansion into out_word
 sre_crc32     1355   65         met, 1 ps to spare           +143 ps                in_word into the data term
 ============  =====  =========  ===========================  =====================  ==========================
 
-Before any repair, with wires counted by fan-out alone, the worst slack at 606 ps was -70 ps (encoder), -20 ps
-(packer), -65 ps (unpacker), -42 ps (decoder) and +23 ps (CRC). Placement and scan flops were not part of these
-runs. The wide selects that fan out to hundreds of multiplexers (packer rotation and output, unpacker read offset,
+The timing that synthesis reports before any repair, with minimum cell sizes and wires counted by fan-out alone,
+was negative at 606 ps by up to about 100 ps, and it is not used as a target. Placement, repair and scan flops were
+not part of these runs. The wide selects that fan out to hundreds of multiplexers (packer rotation and output, unpacker read offset,
 encoder read pointer) are written as four register copies that each serve a quarter of the bits.
 
 Verification

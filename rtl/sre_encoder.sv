@@ -98,7 +98,7 @@ module sre_encoder
   logic         coded_valid;
   logic [127:0] coded_halves;
   logic [15:0]  coded_mask;
-  logic [3:0]   coded_low_count;
+  logic [3:0]   coded_low_count [4];
   logic [3:0]   coded_high_count;
   logic         coded_first;
   logic         coded_last;
@@ -114,7 +114,7 @@ module sre_encoder
   always_ff @(posedge clk) begin
     coded_halves <= merged_oct;
     coded_mask <= delta_mask;
-    coded_low_count <= oct_count[0];
+    coded_low_count <= '{default: oct_count[0]};
     coded_high_count <= oct_count[1];
     coded_first <= delta_first;
     coded_last <= delta_last;
@@ -123,16 +123,19 @@ module sre_encoder
   logic [127:0] compact;
   logic [4:0]   coded_count;
 
+  // each copy of the lower count places a quarter of the upper bytes
   always_comb begin
     compact = {64'd0, coded_halves[63:0]};
-    for (int s = 0; s <= 8; s++) begin
-      if (coded_low_count == 4'(s)) begin
-        compact = compact | ({64'd0, coded_halves[127:64]} << (8*s));
+    for (int j = 0; j < 8; j++) begin
+      for (int s = 0; s <= 8; s++) begin
+        if (coded_low_count[j / 2] == 4'(s)) begin
+          compact[8*(j+s) +: 8] = compact[8*(j+s) +: 8] | coded_halves[64 + 8*j +: 8];
+        end
       end
     end
   end
 
-  assign coded_count = {1'b0, coded_low_count} + {1'b0, coded_high_count};
+  assign coded_count = {1'b0, coded_low_count[0]} + {1'b0, coded_high_count};
 
   // zero-run count
   logic       coded_zero;
