@@ -276,7 +276,7 @@ at 666 ps in OpenSTA, without wire load.
 ============  =====  =========  ===========================  =====================  ==========================
 Module        Cells  Registers  Estimate at 606 ps           Slack at 666 ps, STA   Worst path by the estimate
 ============  =====  =========  ===========================  =====================  ==========================
-sre_encoder   8676   2759       met, 2 ps to spare           +148 ps                word counter from in_valid
+sre_encoder   8676   2759       met, 2 ps to spare           +148 ps                delta into the byte counts
 sre_packer    5224   1113       met, 1 ps to spare           +178 ps                rotation into rot_write
 sre_unpacker  6481   1323       met, 0 ps to spare           +149 ps                token shape into the window
 sre_decoder   2240   303        met, 0 ps to spare           +114 ps                expansion into out_word
