@@ -291,8 +291,8 @@ encoder read pointer) are written as four register copies that each serve a quar
 Verification
 ------------
 
-The unit benches of this datapath ran in the simulator against reference models written in the benches, from
-reset and from random start states:
+The unit benches of this datapath check each module against reference models written in the benches. They ran
+in the simulator (four states, from reset) and in Verilator (from reset and from random start states):
 
 ============================  =================================================================================
 Bench                         Cases
