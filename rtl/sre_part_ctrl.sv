@@ -321,7 +321,7 @@ module sre_part_ctrl
   logic       sink;
 
   assign trailer_head = trailer_seen && popped_words == data_words;
-  assign sink = aborting || shifts_done || refused;
+  assign sink = aborting || refused;
 
   assign unp_valid = dn_valid && decode_on && !trailer_head && !sink;
   assign unp_word = dn_word;
