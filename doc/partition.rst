@@ -72,8 +72,8 @@ in_ckpt is zero. in_afull stops the shift of the following cycle.
 The packer's words and, after its last word, the trailer enter the output side of u_fifo through one
 valid/ready port. An accepted word goes to the spine register at once when it cuts through, and it is also held in
 a stage register for one cycle, which feeds the CRC and the FIFO write data. The trailer holds the CRC of the
-earlier words, their number and the key flag. It is offered in the fourth cycle after the last packer word was
-accepted, because sre_crc32 shows a word's effect 3 cycles after it enters (CRC_LATENCY in sre_part_ctrl, which
+earlier words, their number and the key flag. It is offered in the third cycle after the last packer word was
+accepted, because sre_crc32 shows a word's effect 2 cycles after it enters (CRC_LATENCY in sre_part_ctrl, which
 must not be less than that latency).
 
 Output FIFO and cut-through
@@ -111,8 +111,9 @@ offered, one cycle before the trailer can appear on sp_out_data.
 Restore
 -------
 
-Words from the spine are registered at the pin (arrival). While the FIFO and its read stages are empty, an
-arriving word goes straight into the 4-word input buffer that feeds the unpacker. Otherwise it is written to the
+Words from the spine are registered at the pin (arrival) and held in the FIFO stage register for the next cycle.
+While the FIFO and its read stages are empty, an arriving word goes straight into the 4-word input buffer that
+feeds the unpacker. Otherwise it is written to the
 FIFO, and its write always takes the next access because the spine has no stall. Reads fill the input buffer in
 the remaining cycles. Each word that leaves the input buffer returns one sp_in_credit a cycle later.
 
@@ -122,7 +123,8 @@ buffer. frame_start reaches the unpacker and decoder one cycle after the first w
 its first word one cycle later. The trailer is found by sp_in_last. It is never given to the unpacker, and
 in_end rises once every earlier word has been taken.
 
-The CRC runs over the earlier words as they arrive. Four cycles after the trailer arrives, its fields are judged:
+The CRC runs over the earlier words from the stage register, one cycle after each arrives. Three cycles after
+the trailer arrives, its fields are judged:
 
 ==================  ============================================================================
 Flag                Cause
@@ -136,8 +138,8 @@ sp_err_fmt          trailer bits 47:32 differ from the number of earlier words, 
 Both flags can be set by one frame. Decoded words enter a two-word queue in u_lane, so the decoder's out_ready is
 a register and does not wait for the bank phase. A word accepted from the decoder in cycle D is on rb_wdata with
 rb_shift and rb_load (out_load) in D + 2 at the earliest and is written back as checkpoint word k one cycle after
-its shift. out_ready is low outside the restore's decoding. After the 512th shift any words left before the
-trailer are taken from the input buffer and dropped.
+its shift. out_ready is low outside the restore's decoding. Every word before the trailer goes to the unpacker,
+also after the 512th shift, because the last word can hold the end token.
 
 Checkpoint bank schedule
 ------------------------
@@ -205,16 +207,15 @@ Path                                               Budget  As built       Condit
 =================================================  ======  =============  ==================================
 sp_cmd_valid to first rb_shift                     3       3
 a shift to the word it completes on sp_out_data    12      2 + Lc         cut-through with credit
-last shift to trailer on sp_out_data               16      6 + Lc         last packer word accepted at once
+last shift to trailer on sp_out_data               16      5 + Lc         last packer word accepted at once
 rollback, sp_cmd_valid to first rb_shift           none    8
 =================================================  ======  =============  ==================================
 
-Lc must therefore stay at 10 cycles or less. The partition's own simulation used the coder's encoder and packer
-and behavioural stand-ins for the CRC, unpacker and decoder. There a 4:1 delta made its 512 shifts in 512 cycles,
-a word reached sp_out_data at most 10 to 11 cycles after the shift that completed it, and the trailer followed the
-last shift by 14 to 15 cycles, depending on the data. The 578 words of an incompressible delta left on 577
-consecutive cycles, with a gap of 3 cycles before the trailer that the CRC latency sets, while the shifts stalled
-under in_afull.
+Lc must therefore stay at 10 cycles or less. In the partition's own simulation with the five coder units, a 4:1
+delta made its 512 shifts in 512 cycles, a word reached sp_out_data at most 10 to 11 cycles after the shift that
+completed it, and the trailer followed the last shift by 13 to 14 cycles, depending on the data. The 578 words of
+an incompressible delta left on 577 consecutive cycles, with a gap before the trailer that the CRC latency sets,
+while the shifts stalled under in_afull.
 
 Timing
 ------
