@@ -7,4 +7,4 @@ foreach vt $::env(PICTURE_VTS) {
 read_lef $platform/fakeram_256x64.lef
 read_def $::env(PICTURE_DEF)
 
-save_image -resolution 0.1 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(PICTURE_PNG)
+save_image -resolution 0.2 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(PICTURE_PNG)
