@@ -1,10 +1,11 @@
 Runs
 ====
 
-Each row is one run of the partition flow at the slow corner (SS, 0.63 V, 100 C) with 5% OCV, 20 ps setup
-uncertainty and ideal clocks, on the RTL of the commit named. Slacks are in ps and areas are the placed cell
-area with the SRAMs, in um2. Overflow and DRC count stay empty until the partition is routed. The record of
-each run that decided something is in this folder.
+Each row is one run of a level's flow at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 20 ps setup
+uncertainty, on the RTL of the commit named. Rows 01 to 09 are runs of the partition, on ideal clocks, with the
+placed cell area including the SRAMs; rows T01 and on are runs of the top, whose area is its own cells without
+the partitions. Slacks are in ps and areas in um2. Overflow and DRC count stay empty until a level is routed.
+The record of each run that decided something is in this folder.
 
 ======  ========  ================  ========  =========  =======  ========  =====  ======  ===================================
 Run     RTL       Stage reached     WNS       TNS        Hold     Overflow  DRC    Area    Record
@@ -19,6 +20,7 @@ Run     RTL       Stage reached     WNS       TNS        Hold     Overflow  DRC 
 06      622721f   placed, repaired  +35.7     0          +1.0     none      none   9,860   part_06_core_size.rst
 07      622721f   placed, repaired  +28.4     0          +1.3     0 (2)     none   9,865   part_07_placed_150.rst
 08      622721f   sign-off checks   none      none       none     none      none   none    part_08_signoff_checks_placed.rst
+09      2a51f43   placed, repaired  +30.8     0          +3.1     0 (2)     none   10,113  part_09_full_rtl.rst
 T01     7b4e5aa   top floorplan     none      none       none     none      none   none    top_01_early_ir.rst
 T02     1c000c8   top placed        -2258.0   -2468909   -8.1     none      none   11,370  top_02_placement.rst
 T02     7b4e5aa   top placed        -312.9    -172,460   -15.7    none      none   6,944   top_02_placement.rst

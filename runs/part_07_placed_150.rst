@@ -43,4 +43,3 @@ A trial global route of this placement on M2 to M5, outside the flow (``global_r
 The tightest spot is the lower corner of the east FIFO SRAM's pin edge. With the global routes as parasitics the
 worst setup slack was +23.9 ps. The clock was routed as a signal net of 8,128 pins, since the tree is not built,
 and detailed routing and DRC were not run.
-The picture ``part_07_placed.png`` was drawn from this run's DEF by ``make picture-part``.
