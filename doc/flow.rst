@@ -56,29 +56,30 @@ Floorplan
 ---------
 
 The core is sized for a starting utilization of 63%, counting cells, taps and SRAMs, from the measured cell
-area of the partition RTL (runs, run 06). The plan's estimate of 4,000 um2 of cells is replaced by that figure.
-The width stays at 100 um, which the two SRAM columns and the 66.5 um of lane pins between them set, so the
-height follows from the area.
+area of the partition RTL (runs, runs 06 and 09). The plan's estimate of 4,000 um2 of cells is replaced by that
+figure. The width stays at 100 um, which the two SRAM columns and the 66.5 um of lane pins between them set, so
+the height follows from the area.
 
 =====================================  =================================================================
-Item                                   Value
+Item                                   Value (run 09)
 =====================================  =================================================================
-cells from synthesis                   31,817 cells, 4,822 um2
-scan flops in place of plain flops     8,121 x 0.073 um2 (SDFHx1 against DFFHQNx1) = 592 um2
+cells from synthesis                   33,270 cells, 5,043 um2
+scan flops in place of plain flops     8,188 x 0.073 um2 (SDFHx1 against DFFHQNx1) = 598 um2
 SRAMs                                  6 x 16.72 x 42.0 um = 4,213 um2
 taps and endcaps                       1,749 x 0.108 x 0.270 um = 51 um2
-core area at 63%                       9,678 / 0.63 = 15,362 um2, 153.6 um high at 100 um
+core area at 63%                       9,905 / 0.63 = 15,722 um2, 157.2 um high at 100 um
 site                                   0.054 x 0.270 um
 core                                   1,852 sites x 556 rows = 100.008 x 150.120 um = 15,013 um2
-utilization at the floorplan           9,678 / 15,013 = 64.5%
+utilization at the floorplan           9,905 / 15,013 = 66.0%
 margin, each side                      40 sites = 8 rows = 2.16 um
 die                                    104.328 x 154.440 um
 =====================================  =================================================================
 
-The core height is rounded down to 150 um, which keeps the top's die near 406 um high. The margin and the core
-are whole numbers of sites and rows, so the rows start at the core's corner and nothing is lost to snapping.
-Placement repair adds about one point (65.7% placed in run 07), and the CRC unit, which is still a shell, will
-add more. The floorplan check allows 50% to 70% at the floorplan and 50% to 75% when placed.
+The core height was set at 150 um from the RTL of run 06 (64.5% then), which keeps the top's die near 406 um
+high. The CRC unit, written since, brings the start to 66.0%, three points over the plan's figure. The margin and
+the core are whole numbers of sites and rows, so the rows start at the core's corner and nothing is lost to
+snapping. Placement repair adds about one and a half points (67.4% placed in run 09). The floorplan check allows
+50% to 70% at the floorplan and 50% to 75% when placed.
 
 SRAM columns
 ~~~~~~~~~~~~
