@@ -160,14 +160,18 @@ module sre_fifo
     end
   end
 
-  // stage register
-  // it holds every accepted snapshot word and every arriving restore word for one cycle, as the CRC input
-  // and the SRAM write data
+  // stage registers
+  // both hold every accepted snapshot word and every arriving restore word for one cycle, one copy for the
+  // CRC and one for the SRAM write data, so that the SRAM pins do not load the CRC's input
+  logic [127:0] ram_write_data;
+
   always_ff @(posedge clk) begin
     if (up_valid && up_ready) begin
       taken_word <= up_word;
+      ram_write_data <= up_word;
     end else if (arrive_valid) begin
       taken_word <= in_data_q;
+      ram_write_data <= in_data_q;
     end
   end
 
@@ -196,7 +200,7 @@ module sre_fifo
     .enable     (ram_enable),
     .write      (ram_write),
     .address    (ram_address),
-    .write_data (taken_word[63:0]),
+    .write_data (ram_write_data[63:0]),
     .read_data  (ram_read_data[63:0])
   );
 
@@ -205,7 +209,7 @@ module sre_fifo
     .enable     (ram_enable),
     .write      (ram_write),
     .address    (ram_address),
-    .write_data (taken_word[127:64]),
+    .write_data (ram_write_data[127:64]),
     .read_data  (ram_read_data[127:64])
   );
 

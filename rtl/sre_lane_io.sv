@@ -18,6 +18,7 @@ module sre_lane_io
   output logic                   shifts_done,
   output logic                   idle,
 
+  input  logic                   phase_align,
   input  logic                   read_bank,
   output logic                   lock_read,
   output logic [8:0]             lock_index,
@@ -49,6 +50,8 @@ module sre_lane_io
   logic [9:0] read_count;
   logic       primed;
   logic       more;
+  logic       phase_even;
+  logic       phase_even_next;
   logic       snapshot_phase;
   logic       restore_phase;
   logic       prime_go;
@@ -59,9 +62,12 @@ module sre_lane_io
   logic       shift_next;
   logic       load_next;
 
+  // phase_even (word parity equal to the read bank) is kept in a register of its own, a step ahead of the
+  // counter and the bank phase, to take the compare off the shift decision
   assign more = !shift_count[9];
-  assign snapshot_phase = shift_count[0] != read_bank;
-  assign restore_phase = shift_count[0] == read_bank;
+  assign phase_even_next = (!clear && (shift_count[0] ^ shift_next)) == (!phase_align && !read_bank);
+  assign snapshot_phase = !phase_even;
+  assign restore_phase = phase_even;
 
   assign prime_go = run_snapshot && !primed && !read_bank;
   assign snapshot_go = run_snapshot && primed && more && !enc_afull && snapshot_phase;
@@ -102,7 +108,19 @@ module sre_lane_io
     end
   end
 
-  assign restore_go = run_restore && more && queue_count != 2'd0 && restore_phase;
+  logic queue_filled;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      queue_filled <= 1'b0;
+    end else if (queue_push) begin
+      queue_filled <= 1'b1;
+    end else if (queue_pop) begin
+      queue_filled <= queue_count != 2'd1;
+    end
+  end
+
+  assign restore_go = run_restore && more && queue_filled && restore_phase;
   assign rollback_go = run_rollback && more && ck_valid;
   assign finish_go = run_finish && more;
 
@@ -110,6 +128,14 @@ module sre_lane_io
   assign load_next = restore_go ? queue_load[queue_head] : rollback_go;
 
   assign ck_ready = rollback_go;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      phase_even <= 1'b1;
+    end else begin
+      phase_even <= phase_even_next;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
@@ -225,6 +251,13 @@ module sre_lane_io
   assign lock_index = read_count[8:0];
 
   assign ckpt_write = tail_valid || restore_written;
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (phase_even == (shift_count[0] == read_bank))
+        else $error("lane phase register out of step with the bank phase");
+    end
+  end
   assign ckpt_write_index = restore_written ? load_index : tail_index;
   assign ckpt_write_data = restore_written ? wdata_q : rdata_q;
 

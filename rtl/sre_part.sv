@@ -229,6 +229,7 @@ module sre_part
     .run_finish       (run_finish),
     .shifts_done      (shifts_done),
     .idle             (lane_idle),
+    .phase_align      (phase_align),
     .read_bank        (read_bank),
     .lock_read        (lock_read),
     .lock_index       (lock_index),
