@@ -9,10 +9,13 @@ set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 
 # clamps closed
-# With VDD_SNAP off the sequencer holds clamp_open (state bit 3) low, so every AND2 clamp on a
-# partition output gives 0 and the paths through the clamps are constant. The bit's QN pin is held
-# at 1 to time the top as it runs with SNAP off: the finishing shifts, the filler words and the APB side.
+# With VDD_SNAP off the sequencer holds clamp_open (state bit 3) low, and each partition's copy of it
+# (u_iso<p>.open_q) follows a cycle later, so every AND2 clamp on a partition output gives 0 and the
+# paths through the clamps are constant. The QN pins are held at 1 to time the top as it runs with SNAP
+# off: the finishing shifts, the filler words and the APB side. A register stops a constant, so each
+# copy is held by itself.
 set_case_analysis 1 [get_pins {u_power_seq.state_q[3]*/QN}]
+set_case_analysis 1 [get_pins {u_iso*.open_q*/QN}]
 
 source constraints/sre_top_ports.sdc
 
