@@ -37,6 +37,9 @@ foreach name $partitions {
   }
 }
 
+# scan flops
+top_scan_swap $::scan(enable) $::scan(keep)
+
 # rows beside the partitions, with taps
 tapcell -distance $::floorplan(tap_distance) -tapcell_master $::platform(tap) -endcap_master $::platform(tap) \
   -halo_width_x $::floorplan(part_halo) -halo_width_y $::floorplan(part_halo)
@@ -61,8 +64,9 @@ foreach band $bands {
 }
 
 # lane strip regions
-# The clamps of rb_wdata, rb_shift and rb_load, their enable register and the shift counter of each partition
-# are held to the lane strip beside it, next to its lane pins, and so is every cell that drives a lane pin. The clamps of the
+# The clamps of rb_wdata, rb_shift and rb_load and the shift counter of each partition are held to the lane
+# strip beside it, next to its lane pins, and so is every cell that drives a lane pin. The clamp enable stays
+# free, since it also serves the clamps at the partition's inner edge. The clamps of the
 # spine and scan outputs stay free to sit at the partition's inner edge. The placer closes a region that holds
 # cells to all others, so the spine stays free for every other cell, and the blockages above keep those out
 # of the channels.

@@ -2,7 +2,13 @@ source flow/sre_top/setup.tcl
 open_block 2_floorplan
 set_routing_layers -signal $::place(layers)
 
-global_placement -timing_driven -density $::place(density)
+global_placement -density $::place(density)
+
+# top chains by location
+set scan_ports [llength [lsearch -all [lmap bterm [[ord::get_db_block] getBTerms] { $bterm getName }] "$::scan(in)*"]]
+top_scan_stitch [expr {$scan_ports - $::scan(top_chains)}] [expr {$::scan(top_chains) - 1}] $::scan(first_stage)
+
+global_placement -incremental -timing_driven -density $::place(density)
 estimate_parasitics -placement
 
 # The clamp enable and the resets reach thousands of cells across the die, so fan-out is bounded to give them
@@ -12,6 +18,8 @@ repair_design
 repair_timing -setup -setup_margin $::place(setup_margin)
 detailed_placement
 check_placement
+
+global_connect
 
 estimate_parasitics -placement
 report_stage 3_place

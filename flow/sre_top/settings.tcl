@@ -23,7 +23,7 @@ set ::floorplan(pin_pitch) 0.192
 # cells of each partition's lane strip; the database escapes brackets
 set ::floorplan(lane_clamps) {^u_iso(\d)\.}
 set ::floorplan(lane_cone_depth) 12
-set ::floorplan(lane_registers) {{^u_lane_finish\.\w+_q\\?\[(\d)\\?\]} {^u_iso(\d)\.open_q}}
+set ::floorplan(lane_registers) {{^u_lane_finish\.\w+_q\\?\[(\d)\\?\]}}
 
 # power grid
 # Straps up to M6 follow the partition's own pitch. M7 to M9 carry both rails of each region side by side,
@@ -74,7 +74,10 @@ set ::place(max_fanout) 24
 set ::place(setup_margin) 0
 
 # scan
+# The top's 16 chains take the last scan ports; the sequencer and the clamp enables stay out of them.
 set ::scan(enable) scan_en
 set ::scan(in) scan_in
 set ::scan(out) scan_out
 set ::scan(first_stage) {*stage1*}
+set ::scan(top_chains) 16
+set ::scan(keep) {{^u_power_seq\.} {^u_iso\d\.open_q}}

@@ -14,3 +14,4 @@ set ::flow(macro_lefs) [list $part_views/sre_part.lef]
 set ::flow(macro_libs) [list $part_views/sre_part_ss.lib]
 
 source $::flow(dir)/settings.tcl
+source $::flow(dir)/scan.tcl
