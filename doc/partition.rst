@@ -70,8 +70,8 @@ of word k + 1 and so always after word k has reached the encoder. In a key frame
 in_ckpt is zero. in_afull stops the shift of the following cycle.
 
 The packer's words and, after its last word, the trailer enter the output side of u_fifo through one
-valid/ready port. An accepted word goes to the spine register at once when it cuts through, and it is also held in
-a stage register for one cycle, which feeds the CRC and the FIFO write data. The trailer holds the CRC of the
+valid/ready port. An accepted word goes to the spine register at once when it cuts through, and it is also held
+for one cycle in two stage registers, one for the CRC and one for the FIFO write data. The trailer holds the CRC of the
 earlier words, their number and the key flag. It is offered in the third cycle after the last packer word was
 accepted, because sre_crc32 shows a word's effect 2 cycles after it enters (CRC_LATENCY in sre_part_ctrl, which
 must not be less than that latency).
@@ -123,7 +123,7 @@ buffer. frame_start reaches the unpacker and decoder one cycle after the first w
 its first word one cycle later. The trailer is found by sp_in_last. It is never given to the unpacker, and
 in_end rises once every earlier word has been taken.
 
-The CRC runs over the earlier words from the stage register, one cycle after each arrives. Three cycles after
+The CRC runs over the earlier words from its stage register, one cycle after each arrives. Three cycles after
 the trailer arrives, its fields are judged:
 
 ==================  ============================================================================
@@ -227,5 +227,7 @@ starts from flops. It drives the 16 rb_shift and 16 rb_load flops, the shift cou
 request, and the layout buffers that net. rb_wdata loads in every cycle from a source that registered copies of
 the run levels select, one copy for each group of four lanes, so no decision reaches its 128 selects.
 
-In trial synthesis with the functional constraints of the partition, its own units with the coder units as black
-boxes came to about 10,200 cells, 3,000 of them flops.
+The shift parity (word index against bank phase) is a register of its own, computed a cycle ahead. The CRC's
+input register drives nothing but the CRC, and the FIFO SRAMs have their own copy of it. In trial synthesis with
+the functional constraints of the partition, its own units with the coder units as black boxes came to about
+10,700 cells, 3,100 of them flops.
