@@ -21,6 +21,7 @@ Run     RTL       Stage reached     WNS       TNS        Hold     Overflow  DRC 
 07      622721f   placed, repaired  +28.4     0          +1.3     0 (2)     none   9,865   part_07_placed_150.rst
 08      622721f   sign-off checks   none      none       none     none      none   none    part_08_signoff_checks_placed.rst
 09      2a51f43   placed, repaired  +30.8     0          +3.1     0 (2)     none   10,113  part_09_full_rtl.rst
+10      55fa689   placed, repaired  +35.4     0          +2.7     none      none   10,497  none (68.3% at the floorplan)
 T01     7b4e5aa   top floorplan     none      none       none     none      none   none    top_01_early_ir.rst
 T02     1c000c8   top placed        -2258.0   -2468909   -8.1     none      none   11,370  top_02_placement.rst
 T02     7b4e5aa   top placed        -312.9    -172,460   -15.7    none      none   6,944   top_02_placement.rst
