@@ -6,10 +6,10 @@ import os
 import re
 import sys
 
-DIE_UM = (104.0, 154.0)
-CORE_UM = (100.0, 150.0)
+DIE_UM = (104.3, 167.1)
+CORE_UM = (100.0, 162.8)
 SIZE_SLACK_UM = 0.5
-UTILIZATION = {"floorplan": (0.50, 0.70), "place": (0.50, 0.75)}
+UTILIZATION = {"floorplan": (0.60, 0.66), "place": (0.60, 0.70)}
 SRAM = "fakeram_256x64"
 SRAM_HALO_UM = 3.0
 PACKAGE = "rtl/sre_pkg.sv"

@@ -1,6 +1,6 @@
-# floorplan: 1,852 sites by 556 rows of core, 40 sites and 8 rows of margin
-set ::floorplan(die) {0 0 104.328 154.44}
-set ::floorplan(core) {2.16 2.16 102.168 152.28}
+# floorplan: 1,852 sites by 603 rows of core, 40 sites and 8 rows of margin
+set ::floorplan(die) {0 0 104.328 167.13}
+set ::floorplan(core) {2.16 2.16 102.168 164.97}
 set ::floorplan(sram_pitch) 42.12
 set ::floorplan(sram_halo) 3.024
 set ::floorplan(tap_distance) 25
