@@ -55,31 +55,29 @@ drive one pin each.
 Floorplan
 ---------
 
-The core is sized for a starting utilization of 63%, counting cells, taps and SRAMs, from the measured cell
-area of the partition RTL (runs, runs 06 and 09). The plan's estimate of 4,000 um2 of cells is replaced by that
-figure. The width stays at 100 um, which the two SRAM columns and the 66.5 um of lane pins between them set, so
-the height follows from the area.
+The core is sized for the required starting utilization of 63%, counting cells, taps and SRAMs, from the
+measured cell area of the partition RTL (runs, run 10). The plan's estimate of 4,000 um2 of cells is replaced by
+that figure. The width stays at 100 um, which the two SRAM columns and the 66.5 um of lane pins between them set,
+so the height follows from the area.
 
 =====================================  =================================================================
-Item                                   Value (run 09)
+Item                                   Value (run 10)
 =====================================  =================================================================
-cells from synthesis                   33,270 cells, 5,043 um2
-scan flops in place of plain flops     8,188 x 0.073 um2 (SDFHx1 against DFFHQNx1) = 598 um2
+cells from synthesis                   35,734 cells, 5,357 um2
+scan flops in place of plain flops     8,709 x 0.073 um2 (SDFHx1 against DFFHQNx1) = 635 um2
 SRAMs                                  6 x 16.72 x 42.0 um = 4,213 um2
-taps and endcaps                       1,749 x 0.108 x 0.270 um = 51 um2
-core area at 63%                       9,905 / 0.63 = 15,722 um2, 157.2 um high at 100 um
+taps and endcaps                       1,937 x 0.108 x 0.270 um = 56 um2
+core area at 63%                       10,261 / 0.63 = 16,287 um2, 162.9 um high at 100 um
 site                                   0.054 x 0.270 um
-core                                   1,852 sites x 556 rows = 100.008 x 150.120 um = 15,013 um2
-utilization at the floorplan           9,905 / 15,013 = 66.0%
+core                                   1,852 sites x 603 rows = 100.008 x 162.810 um = 16,282 um2
+utilization at the floorplan           10,261 / 16,282 = 63.0%
 margin, each side                      40 sites = 8 rows = 2.16 um
-die                                    104.328 x 154.440 um
+die                                    104.328 x 167.130 um
 =====================================  =================================================================
 
-The core height was set at 150 um from the RTL of run 06 (64.5% then), which keeps the top's die near 406 um
-high. The CRC unit, written since, brings the start to 66.0%, three points over the plan's figure. The margin and
-the core are whole numbers of sites and rows, so the rows start at the core's corner and nothing is lost to
-snapping. Placement repair adds about one and a half points (67.4% placed in run 09). The floorplan check allows
-50% to 70% at the floorplan and 50% to 75% when placed.
+The margin and the core are whole numbers of sites and rows, so the rows start at the core's corner and nothing
+is lost to snapping. Placement repair adds about one and a half points (64.4% placed). The floorplan check holds
+the start to 60% to 66% and the placed partition to 60% to 70%, so that a later growth of the RTL is seen.
 
 SRAM columns
 ~~~~~~~~~~~~
@@ -99,17 +97,17 @@ wrong place.
 ==================  ======  ===========  =========  ================================
 Instance            Column  Orientation  x (um)     y (um)
 ==================  ======  ===========  =========  ================================
-u_ckpt.u_bank_a_lo  west    MY           2.160      110.160
-u_ckpt.u_bank_b_lo  west    MY           2.160      68.040
-u_fifo.u_ram_lo     west    MY           2.160      25.920
-u_ckpt.u_bank_a_hi  east    R0           85.428     110.160
-u_ckpt.u_bank_b_hi  east    R0           85.428     68.040
-u_fifo.u_ram_hi     east    R0           85.428     25.920
+u_ckpt.u_bank_a_lo  west    MY           2.160      122.850
+u_ckpt.u_bank_b_lo  west    MY           2.160      80.730
+u_fifo.u_ram_lo     west    MY           2.160      38.610
+u_ckpt.u_bank_a_hi  east    R0           85.428     122.850
+u_ckpt.u_bank_b_hi  east    R0           85.428     80.730
+u_fifo.u_ram_hi     east    R0           85.428     38.610
 ==================  ======  ===========  =========  ================================
 
 Each SRAM takes 156 rows (42.12 um), so every macro's origin lies on the row grid and the three macros of a
 column are 0.12 um apart, too little for a row between them. The top macro ends 0.12 um under the core's top
-edge, and a strip of 23.76 um with rows of the full core width lies under the FIFO SRAMs, next to the spine
+edge, and a strip of 36.45 um with rows of the full core width lies under the FIFO SRAMs, next to the spine
 pins. The east column starts 1,542 sites from the core's west edge and ends 0.020 um inside its east edge.
 
 Keep-outs
@@ -117,7 +115,7 @@ Keep-outs
 
 Rows are cut 3.024 um (56 sites) around every SRAM. That keep-out leaves the router room to reach the 139
 signal pins of each macro on M4 and leaves hold buffers on the SRAM inputs next to, not inside, the pin edge.
-480 rows therefore run from x = 21.924 to 82.404 um (60.48 um) between the columns, and the 76 rows under
+480 rows therefore run from x = 21.924 to 82.404 um (60.48 um) between the columns, and the 123 rows under
 the FIFO SRAMs run across the whole core. No row is shorter than 14 um, so every row gets its taps, placed
 every 25 um along it.
 
@@ -247,7 +245,7 @@ written in a session of its own, with that corner's Liberty alone, and from the 
 ``flow_views`` set, which leaves out the input drivers, so that no arc counts a driver's delay. Until the
 partition is routed the views come from the placement. The LEF then blocks M1 to M6 over the whole partition
 and has the M5 signal pins and the M6 supply pins. The clock is ideal there, so the models have no insertion
-delay, and the clk pin carries the load of all its 8,128 clock pins, about 3,800 fF. The views serve the top's
+delay, and the clk pin carries the load of all its clock pins (about 3,800 fF at 8,128 pins). The views serve the top's
 floorplan and placement only, and every figure that rests on them is an estimate.
 
 Checks
@@ -265,8 +263,8 @@ flow's settings to the floorplan and scan targets, and exits 1 on any miss or on
 =================  =========================================================================================
 Target             Rule
 =================  =========================================================================================
-size               die about 104 x 154 um, core 100 x 150 um within 0.5 um; rows inside the core
-utilization        cells, taps and SRAMs over the core: 50% to 70% at the floorplan, 50% to 75% when placed
+size               die about 104.3 x 167.1 um, core 100 x 162.8 um within 0.5 um; rows inside the core
+utilization        cells, taps and SRAMs over the core: 60% to 66% at the floorplan, 60% to 70% when placed
 macros             six fakeram_256x64 inside the core, flush with its west or east edge, west column FN and
                    east column N, lo instances west, the FIFO south of both checkpoint banks
 keep-outs          no cell within 3.0 um of an SRAM, and a halo setting of at least 3.0 um

@@ -2,7 +2,7 @@ Runs
 ====
 
 Each row is one run of a level's flow at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 20 ps setup
-uncertainty, on the RTL of the commit named. Rows 01 to 09 are runs of the partition, on ideal clocks, with the
+uncertainty, on the RTL of the commit named. Rows 01 to 10 are runs of the partition, on ideal clocks, with the
 placed cell area including the SRAMs; rows T01 and on are runs of the top, whose area is its own cells without
 the partitions. Slacks are in ps and areas in um2. Overflow and DRC count stay empty until a level is routed.
 The record of each run that decided something is in this folder.
@@ -21,10 +21,14 @@ Run     RTL       Stage reached     WNS       TNS        Hold     Overflow  DRC 
 07      622721f   placed, repaired  +28.4     0          +1.3     0 (2)     none   9,865   part_07_placed_150.rst
 08      622721f   sign-off checks   none      none       none     none      none   none    part_08_signoff_checks_placed.rst
 09      2a51f43   placed, repaired  +30.8     0          +3.1     0 (2)     none   10,113  part_09_full_rtl.rst
-10      55fa689   placed, repaired  +35.4     0          +2.7     none      none   10,497  none (68.3% at the floorplan)
+10      55fa689   placed, repaired  +35.4     0          +2.7     none      none   10,497  part_10_core_163.rst (100 x 150)
+10      55fa689   placed, repaired  +25.7     0          +1.5     none      none   10,485  part_10_core_163.rst (100 x 163)
 T01     7b4e5aa   top floorplan     none      none       none     none      none   none    top_01_early_ir.rst
 T02     1c000c8   top placed        -2258.0   -2468909   -8.1     none      none   11,370  top_02_placement.rst
 T02     7b4e5aa   top placed        -312.9    -172,460   -15.7    none      none   6,944   top_02_placement.rst
+T02     69ba975   top placed        -295.7    -182,750   -17.7    none      none   7,227   top_02_placement.rst
+T02     85f291d   top placed        -312.2    -121,506   -3.6     none      none   8,197   top_02_placement.rst
+T03     7b4e5aa   top check script  none      none       none     none      none   none    top_03_floorplan_check.rst
 ======  ========  ================  ========  =========  =======  ========  =====  ======  ===================================
 
 (1) The synthesis estimate of the layout, not a timing of a placement; the area is synthesis's, with the SRAMs'
