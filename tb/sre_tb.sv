@@ -138,10 +138,19 @@ module sre_tb;
     if (!condition) fail(what);
   endtask
 
-  function automatic int random_below(int limit);
-    seed = hash32(seed + 32'h3c6ef372);
-    return limit <= 1 ? 0 : (seed & 32'h7fffffff) % limit;
+  // each process draws from its own state, so that both simulators see the same numbers
+  function automatic int random_next(ref int state, input int limit);
+    state = hash32(state + 32'h3c6ef372);
+    return limit <= 1 ? 0 : (state & 32'h7fffffff) % limit;
   endfunction
+
+  function automatic int random_below(int limit);
+    return random_next(seed, limit);
+  endfunction
+
+  int ack_state;
+  int write_state;
+  int read_state;
 
   // clocks
   real clk_half_ns;
@@ -218,6 +227,7 @@ module sre_tb;
 
   // freeze handshake
   int ack_delay = 2;
+  int ack_delay_min = 2;
   int ack_delay_max = 2;
   int ack_wait = 0;
   int freeze_starts = 0;
@@ -242,7 +252,7 @@ module sre_tb;
       if (ack_wait + 1 >= ack_delay) begin
         frz_ack <= (frz_req === 1'b1);
         ack_wait <= 0;
-        ack_delay <= 1 + random_below(ack_delay_max);
+        ack_delay <= ack_delay_min + random_next(ack_state, ack_delay_max - ack_delay_min + 1);
       end else begin
         ack_wait <= ack_wait + 1;
       end
@@ -269,7 +279,7 @@ module sre_tb;
       fail("snapshot beat withdrawn or changed before it transferred");
     wr_hold <= mem_wr_valid === 1'b1 && !mem_wr_ready;
     wr_hold_data <= mem_wr_data;
-    mem_wr_ready <= random_below(100) < wr_ready_percent;
+    mem_wr_ready <= random_next(write_state, 100) < wr_ready_percent;
   end
 
   // memory controller, restore side
@@ -279,21 +289,34 @@ module sre_tb;
   int rd_stall_after = -1;
   longint last_read_cycle = 0;
 
+  beat_queue_t serve_next;
+  bit serve_reload = 1'b0;
+
   always @(posedge clk) begin
+    bit reloaded;
     if (checks_on && rst_n && $isunknown(mem_rd_ready)) fail("mem_rd_ready unknown");
-    if (mem_rd_valid && mem_rd_ready === 1'b1) begin
+    reloaded = serve_reload;
+    if (serve_reload) begin
+      served = serve_next;
+      served_count = 0;
+      serve_reload = 1'b0;
+      mem_rd_valid <= 1'b0;
+      mem_rd_data <= 'x;
+    end else if (mem_rd_valid && mem_rd_ready === 1'b1) begin
       served_count = served_count + 1;
       last_read_cycle <= cycle;
     end
-    if (mem_rd_valid && mem_rd_ready !== 1'b1) begin
-      mem_rd_valid <= 1'b1;
-    end else if (served_count < served.size() && (rd_stall_after < 0 || served_count < rd_stall_after) &&
-                 random_below(100) < rd_valid_percent) begin
-      mem_rd_valid <= 1'b1;
-      mem_rd_data <= served[served_count];
-    end else begin
-      mem_rd_valid <= 1'b0;
-      mem_rd_data <= 'x;
+    if (!reloaded) begin
+      if (mem_rd_valid && mem_rd_ready !== 1'b1) begin
+        mem_rd_valid <= 1'b1;
+      end else if (served_count < served.size() && (rd_stall_after < 0 || served_count < rd_stall_after) &&
+                   random_next(read_state, 100) < rd_valid_percent) begin
+        mem_rd_valid <= 1'b1;
+        mem_rd_data <= served[served_count];
+      end else begin
+        mem_rd_valid <= 1'b0;
+        mem_rd_data <= 'x;
+      end
     end
   end
 
@@ -719,11 +742,9 @@ module sre_tb;
 
   // a new stream withdraws any beat still offered from the last one
   task automatic serve_beats(beat_queue_t beats);
-    @(posedge clk);
-    served = beats;
-    served_count = 0;
-    mem_rd_valid <= 1'b0;
-    mem_rd_data <= 'x;
+    serve_next = beats;
+    serve_reload = 1'b1;
+    wait (!serve_reload);
   endtask
 
   task automatic start_restore(beat_queue_t beats, int restore_beats);
@@ -1203,6 +1224,40 @@ module sre_tb;
     apb_write(ADDR_RESET_CYCLES, 32'd32);
     clear_status();
 
+    // power-good lost at word 200 of a restore
+    power_on("restore cut");
+    apply_all(PATTERN_MIXED, 53, 0, 1'b0);
+    snapshot("key for the cut restore", 1'b1, cycles);
+    begin
+      beat_queue_t key_beats;
+      key_beats = captured;
+      scramble_fabric(54);
+      start_restore(key_beats, key_beats.size());
+      while (shift_count[0] < 200) @(posedge clk);
+      regulator_mode = REGULATOR_LOW;
+      start = cycle;
+      while (!(frz_req === 1'b0 && !frz_ack)) begin
+        @(posedge clk);
+        if (cycle - start > RELEASE_BOUND) fail("restore cut: freeze not released");
+      end
+      for (int p = 0; p < PARTITIONS; p++) begin
+        if (shift_count[p] != CHAIN_LENGTH) fail($sformatf("restore cut: partition %0d made %0d shifts", p, shift_count[p]));
+        for (int k = 1; k < CHAIN_LENGTH; k++) begin
+          if (load_trace[p][k] && !load_trace[p][k - 1])
+            fail($sformatf("restore cut: partition %0d loads word %0d after an unloaded one", p, k));
+          if (!load_trace[p][k] && fabric_word(p, k) !== prior_state[p][k])
+            fail($sformatf("restore cut: partition %0d word %0d changed without a load", p, k));
+        end
+      end
+      pclk_cycles(REGISTER_LAG);
+      expect_register(ADDR_STATUS, 32'h00002000, 32'h00002000, "restore cut: STATUS.ABORTED");
+      expect_discard_done("restore cut", key_beats.size(), 4 * key_beats.size() + 1000);
+      wait_power(POWER_OFF, 400, "restore cut");
+      for (int p = 0; p < PARTITIONS; p++) checkpoint_valid[p] = 1'b0;
+      regulator_mode = REGULATOR_FOLLOW;
+      clear_status();
+    end
+
     power_on("final power-on");
     snapshot("final snapshot", 1'b1, cycles);
   endtask
@@ -1382,6 +1437,7 @@ module sre_tb;
     bring_up("backpressure");
     wr_ready_percent = 40;
     rd_valid_percent = 45;
+    ack_delay_min = 1;
     ack_delay_max = 12;
     void'($value$plusargs("wr_ready_percent=%d", wr_ready_percent));
     void'($value$plusargs("rd_valid_percent=%d", rd_valid_percent));
@@ -1750,6 +1806,9 @@ module sre_tb;
     int cycles;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    ack_state = hash32(seed + 1);
+    write_state = hash32(seed + 2);
+    read_state = hash32(seed + 3);
     for (int lane = 0; lane < LANE_COUNT; lane++) begin
       tail[lane] = 0;
       for (int k = 0; k < CHAIN_LENGTH; k++) chain[lane][k] = '0;

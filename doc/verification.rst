@@ -1,0 +1,201 @@
+Verification
+============
+
+The engine is verified at the top level by a self-checking testbench (sre_tb) that drives every port of sre_top
+and judges what comes out against a reference model. The model and the bench were written from the Interface
+document alone, and neither reads a signal inside the design. The same bench runs in the compiled two-state
+simulator (Verilator, ``--binary --timing``) that sign-off uses and in the four-state event simulator.
+
+Reference model
+---------------
+
+The package sre_model_pkg holds the model. It is plain SystemVerilog with no DPI, so the bench, the case generator
+and the model's own test all call it directly.
+
+========================  ==========================================================================================
+Function                  Use
+========================  ==========================================================================================
+crc32_of_words            CRC-32 of a frame's words, byte 0 of each word first
+encode_frame              a partition's 512 words and checkpoint to its frame: tokens, runs, end token, padding,
+                          trailer
+decode_frame              a frame back to 512 words with a load flag each, applying every frame rule of the Restore
+                          error table (FMT, CRC, REFUSED)
+snapshot_header,          header words built, and their fields and check value tested
+frame_header
+segments_even,            segmentations of eight frames, even or random, for restore inputs
+segments_random
+build_stream              frames and a segmentation laid into a stream with its headers, rotation and filler
+parse_stream              a snapshot stream checked (headers, numbers, check fields, flags, rotation, filler, final
+                          and aborted) and each partition's frame recovered
+split_stream              the restore side: the words each partition receives, the stream errors, and whether the
+                          memory ran out of beats before RESTORE_BEATS
+reseal_frame,             helpers that corrupt a frame and rewrite its trailer so that only the intended rule fails
+token_starts
+========================  ==========================================================================================
+
+sre_model_test checks the model itself: CRC-32 of "123456789" (32'hCBF43926) and of two other strings, the frame
+sizes of 2, 130, 354 and 578 words, key and delta round trips, a refused delta, each corruption kind, header checks
+and stream round trips through both parsers. It prints ``MODEL PASS``.
+
+Testbench
+---------
+
+sre_tb instantiates sre_top as dut with these models around it:
+
+=====================  =========================================================================================
+Model                  Behaviour
+=====================  =========================================================================================
+clocks                 clk from +period_ns (0.666 ns by default), pclk at 5 ns
+fabric                 1,024 chains of 512 flops, one circular buffer per lane. A shift moves each chain one
+                       place toward its tail, the head taking rb_wdata under rb_load or the old tail otherwise
+freeze                 frz_ack follows frz_req after 2 cycles, or 1 to 12 random cycles in the back-pressure run
+memory, snapshot side  captures each beat, with mem_wr_ready high every cycle or at random
+memory, restore side   offers the beats of a stream in order, with random gaps, a stall after a given beat, or a
+                       short stream. A new stream withdraws any beat still offered
+APB master             APB3 transfers with one setup cycle, cut when prst_n falls
+regulator              pwr_snap_good follows pwr_snap_en after 20 cycles (rise) or 4 (fall). It can be held low,
+                       held high after the enable falls (stale), or never rise
+watchdog               ends the run with a failure after a cycle limit set per run
+=====================  =========================================================================================
+
+The bench keeps its own copy of each partition's checkpoint and valid flag and of SEQUENCE. Every snapshot is
+checked by parse_stream, and each frame must equal encode_frame of the chain state before the snapshot against
+that copy, with key flags equal to the inverted valid flags. Every restore is predicted by split_stream and
+decode_frame: the error flags in STATUS and ERR_PART, the partitions that shift, the rb_load of each shift and the
+chain words afterwards. A rollback must drive the checkpoint of every valid partition and leave the others
+untouched.
+
+These checks hold in every cycle of every run, from the end of the first reset:
+
+- rb_shift and rb_load alike in all 16 lanes of a partition, and never high while frz_ack is low
+- rb_wdata known whenever a word is loaded
+- frz_req never raised while frz_ack is high
+- mem_wr_valid held, with mem_wr_data unchanged, until its beat transfers
+- no unknown on frz_req, mem_wr_valid, mem_rd_ready, rb_shift, rb_load, pwr_snap_en, apb_pready, apb_irq, on
+  apb_pslverr at the end of a transfer, or on apb_prdata of a read without error
+- every APB transfer answered within 16 pclk cycles of apb_penable
+
+A run ends with ``BENCH PASS`` as its last line. On the first failed check it prints ``BENCH FAIL`` with the run,
+the reason and the cycle, and calls $error.
+
+Bounds
+------
+
+The Interface document gives no latency, so the bench bounds only what must not hang. All counts are clk cycles
+unless stated.
+
+===========================================  ====================================================================
+Check                                        Bound
+===========================================  ====================================================================
+trigger or command to frz_req                100
+freeze released after DONE or loss of SNAP   1,000
+frz_req, mem_wr_valid, mem_rd_ready after    4 (Memory port section)
+rst_n falls
+restore of a corrupted stream to DONE        2 x RESTORE_BEATS + 512 + TIMEOUT + 1,500, with TIMEOUT = 300
+registers read after an operation            20 pclk cycles later (clk-domain values may lag 16)
+4:1 and dense snapshots                      600 (the requirement)
+incompressible snapshot                      2,400 (the requirement)
+===========================================  ====================================================================
+
+Runs
+----
+
+Each run is one plusargs entry. The seed of a run sets the random gaps and reset points.
+
+==========================  ===========================================================================  ===========
+Run                         Sequence and checks                                                          Findings
+==========================  ===========================================================================  ===========
++test=workload              power-on, a key snapshot with two nonzero bytes in every word, then two      R10
+                            deltas at 4:1, memory always ready. Prints snap_cycles_4to1 (the worst of
+                            the three) and fails above 600. This run is the power workload
++test=raw                   a key snapshot with every byte nonzero. Prints snap_cycles_raw and fails     R2
+                            above 2,400
++test=frames                snapshots K, D1, D2 of changing states. Restore K gives S0, restore K, D1,   R1
+                            D2 gives S2, rollback gives S2, power cycle then K, D1 gives S1, and a
+                            delta after power-up is refused with no shift and no rb_load
++test=dense                 partition 0 at 9 nonzero bytes a word with the rest unchanged, then          R3, R11
+                            partitions 3 and 6 at 12 and 13 bytes, each held to 600; then only the last
+                            128 words of every partition change, reported without a bound
++test=corrupt               the restore cases below, each with the model's flags, CKPT_VALID clear,      R5
+                            frz_req released, the remaining beats taken (or the discard cancelled);
+                            then a good key restore
++test=power                 SNAP off-on-off with the outputs at rest; power-good lost at word 200 of a   R4
+                            snapshot (512 shifts, chains in place, aborted stream, ABORTED); power-off
+                            at word 200 waits for the snapshot; a stale power-good keeps the sequencer
+                            in OFF; a pending power-on dropped after RAMP_TIMEOUT (RAMP_ERR); RAMP
+                            time-out; power-good lost in RESET never reaches ON; power-good lost at
+                            word 200 of a restore (no load after the cut, discard); a final snapshot
++test=resets +seed=1,2      rst_n at 32 cycles at a random word of a snapshot, with frz_trig in the      R7
+                            first cycle after it (REJECTED reads 1) and CTRL and TIMEOUT kept; prst_n
+                            at 4 pclk cycles in mid-access during a snapshot, with an access in its
+                            first cycle and the APB registers back at reset values; a CMD write during
+                            rst_n (pslverr, no effect); rst_n across six CMD write crossings at random
+                            offsets; both resets at minimum length at random points of a CMD write;
+                            a good snapshot after each
++test=backpressure +seed=3  mem_wr_ready 40% and mem_rd_valid 45% at random, frz_ack after 1 to 12       R2, R8
+                            cycles; key and delta snapshots with the five-3-byte-then-18-byte sequence
+                            in partitions 1 and 2 and random token lengths elsewhere, both restored
+                            and compared, and a rollback
++test=apb                   reset value and access of every register, pslverr on eight unmapped          none
+                            addresses, W1C and the interrupt, REJECTED for a trigger while OFF, with
+                            TRIG_EN clear, seven while busy, a restore with RESTORE_BEATS 0, three
+                            starts in one CMD write, frz_trig with CMD.SNAPSHOT; a trigger held into
+                            the idle cycle with a power-off pending is served and the power-off follows
++test=errors                a delta restore stalled after beat 100 times out (CKPT_VALID clear, the      R5
+                            rollback refused, a restore during the discard rejected, the rest
+                            discarded, the delta retried and refused); key frames beside refused delta
+                            frames in one stream; CANCEL of a pending discard, then a key restore
+==========================  ===========================================================================  ===========
+
+Restore cases
+-------------
+
+The cases in tests/cases are written by tests/cases/gen_cases.sv from the model, from one sparse key state in all
+eight partitions. Each file starts with a word that gives its beat count, RESTORE_BEATS and the STATUS flags
+15:8 that the model expects, and the bench checks that its own model agrees before running the case. Format
+corruptions rewrite the trailer, so that the CRC stays consistent and only FMT is expected.
+
+===================  =================================================================  ===============
+Case                 Corruption                                                         Expected
+===================  =================================================================  ===============
+mask_cleared         partition 2, one mask bit of a data token cleared                  FMT (frame)
+run_flipped          partition 5, bit 6 of a run count flipped                          FMT (frame)
+early_end            partition 1, end token after word 299                              FMT (frame)
+surplus_word         partition 6, a word between the padding and the trailer            FMT (frame)
+truncated_frame      partition 3, the last six coded words dropped                      FMT (frame)
+bad_check            second frame header, one check bit flipped                         FMT (stream)
+bad_crc              partition 4, one data byte changed, trailer kept                   CRC
+beats_short          RESTORE_BEATS four beats short of the final header                 FMT (stream)
+truncated_stream     the memory holds half the stream                                   TIMEOUT
+good_key             none                                                               no error
+===================  =================================================================  ===============
+
+Figures
+-------
+
+The bench prints these lines. The cycle count runs from the clk cycle in which frz_trig is high to the cycle in
+which the last beat transfers.
+
+==========================  ===============  ================================================
+Figure                      Run              Condition
+==========================  ===============  ================================================
+snap_cycles_4to1            +test=workload   every word 4:1, the worst of three snapshots
+snap_cycles_raw             +test=raw        every byte nonzero
+snap_cycles_dense_one       +test=dense      partition 0 at 9 bytes a word
+snap_cycles_dense_two       +test=dense      partitions 3 and 6 at 12 and 13 bytes a word
+snap_cycles_late            +test=dense      the last 128 words of each partition change
+==========================  ===============  ================================================
+
+Not checked
+-----------
+
+- Scan shift and test_mode (R6) are not exercised: the bench holds test_mode and scan_en low.
+- Unknown values inside the design are seen only where they reach a port. The bench drives no partition output
+  unknown while SNAP is off, because that needs access inside dut.
+- The order of words inside a segment is checked, but the segmentation itself is free, so the rule that a header
+  counts only words already complete is not checked.
+- The races of the table Requests that meet that depend on one exact cycle (a W1C in the cycle a flag is set, a
+  REJECTED write in the cycle of a rejection, a CTRL write against frz_trig) are not forced.
+- A rollback cut by loss of SNAP is not run, nor a restore in which a refused partition meets a stream error.
+- Latencies inside the engine are bounded only as in the table Bounds.
+- The packer and unpacker unit tests (R2) are not part of this bench.
