@@ -1,5 +1,6 @@
 module sre_iso #(
-  parameter int WIDTH = 1
+  parameter int WIDTH = 1,
+  parameter int LANE_BITS = 0
 ) (
   input  logic             clk,
   input  logic             enable,
@@ -7,19 +8,22 @@ module sre_iso #(
   output logic [WIDTH-1:0] data_out
 );
 
-  // each partition has its own copy of clamp_open, placed beside its clamps, because one register cannot reach
-  // all 2,440 clamps across the die within a cycle; the copy opens and closes one cycle after the sequencer
+  // each partition has its own copies of clamp_open, one beside the lane clamps on its outer edge and one beside
+  // the spine clamps on its inner edge, because one register cannot reach all clamps across the die within a
+  // cycle; the copies open and close one cycle after the sequencer
   logic open_q;
+  logic open_spine_q;
 
   always_ff @(posedge clk) begin
     open_q <= enable;
+    open_spine_q <= enable;
   end
 
   // kit cells so that the clamps survive synthesis as written
   for (genvar i = 0; i < WIDTH; i++) begin : gen_clamp
     AND2x2_ASAP7_75t_R u_and (
       .A (data_in[i]),
-      .B (open_q),
+      .B ((i < LANE_BITS) ? open_q : open_spine_q),
       .Y (data_out[i])
     );
   end

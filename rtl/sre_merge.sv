@@ -120,14 +120,46 @@ module sre_merge
   // buffer writes, reads, pops and credits
   for (genvar p = 0; p < PARTITIONS; p++) begin : gen_buffer
     logic [WORD_BITS-1:0] entry_q [DEPTH];
+    logic                 parity_next;
+    logic [1:0]           even_next;
+    logic [1:0]           odd_next;
     logic [WORD_BITS-1:0] even_word;
     logic [WORD_BITS-1:0] odd_word;
+    logic [WORD_BITS-1:0] head_mirror_q;
+    logic [WORD_BITS-1:0] next_mirror_q;
 
-    // even and odd entries apart, so that the head and the word after it need one 4:1 select each
-    assign even_word = entry_q[{even_read_q[p], 1'b0}];
-    assign odd_word = entry_q[{odd_read_q[p], 1'b1}];
-    assign head_word[p] = parity_q[p] ? odd_word : even_word;
-    assign second_word[p] = parity_q[p] ? even_word : odd_word;
+    // read pointers after this cycle's pops
+    always_comb begin
+      parity_next = parity_q[p] ^ pops[p][0];
+      even_next = even_read_q[p];
+      odd_next = odd_read_q[p];
+      if (pops[p] == 2'd2 || (pops[p] == 2'd1 && !parity_q[p])) begin
+        even_next = even_read_q[p] + 2'd1;
+      end
+      if (pops[p] == 2'd2 || (pops[p] == 2'd1 && parity_q[p])) begin
+        odd_next = odd_read_q[p] + 2'd1;
+      end
+      if (flush) begin
+        parity_next = 1'b0;
+        even_next = '0;
+        odd_next = '0;
+      end
+    end
+
+    // the two mirrors hold the entries at the read pointers, so that the beat select starts from
+    // registers beside each buffer; a word written in the same cycle is taken from the spine directly
+    assign even_word = (part_out_valid[p] && write_q[p] == {even_next, 1'b0}) ? part_out_data[p]
+                                                                              : entry_q[{even_next, 1'b0}];
+    assign odd_word = (part_out_valid[p] && write_q[p] == {odd_next, 1'b1}) ? part_out_data[p]
+                                                                            : entry_q[{odd_next, 1'b1}];
+
+    always_ff @(posedge clk) begin
+      head_mirror_q <= parity_next ? odd_word : even_word;
+      next_mirror_q <= parity_next ? even_word : odd_word;
+    end
+
+    assign head_word[p] = head_mirror_q;
+    assign second_word[p] = next_mirror_q;
     assign has_one[p] = (occupancy_q[p] != 4'd0);
     assign has_two[p] = (occupancy_q[p] > 4'd1);
 
@@ -166,13 +198,9 @@ module sre_merge
         credit_pulse_q[p] <= 1'b0;
       end else begin
         write_q[p] <= write_q[p] + 3'(part_out_valid[p]);
-        parity_q[p] <= parity_q[p] ^ pops[p][0];
-        if (pops[p] == 2'd2 || (pops[p] == 2'd1 && !parity_q[p])) begin
-          even_read_q[p] <= even_read_q[p] + 2'd1;
-        end
-        if (pops[p] == 2'd2 || (pops[p] == 2'd1 && parity_q[p])) begin
-          odd_read_q[p] <= odd_read_q[p] + 2'd1;
-        end
+        parity_q[p] <= parity_next;
+        even_read_q[p] <= even_next;
+        odd_read_q[p] <= odd_next;
         occupancy_q[p] <= occupancy_q[p] + 4'(part_out_valid[p]) - 4'(pops[p]);
         // each option is formed from the register, and only the select waits for the late pop count
         case (pops[p])

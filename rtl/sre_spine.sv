@@ -108,14 +108,28 @@ module sre_spine
       assign top_out_data[p] = part_out_data[p];
       assign top_out_word[p] = part_out_word[p];
       assign top_out_last[p] = part_out_last[p];
-      assign top_in_credit[p] = part_in_credit[p];
-      assign top_busy[p] = part_busy[p];
-      assign top_done[p] = part_done[p];
-      assign top_key[p] = part_key[p];
-      assign top_ckpt_valid[p] = part_ckpt_valid[p];
-      assign top_err_crc[p] = part_err_crc[p];
-      assign top_err_fmt[p] = part_err_fmt[p];
-      assign top_err_refused[p] = part_err_refused[p];
+
+      // status and input credits are registered at the inner edge, because the control that reads them sits
+      // at the east end of the spine
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          top_in_credit[p] <= 1'b0;
+          top_busy[p] <= 1'b0;
+          top_done[p] <= 1'b0;
+        end else begin
+          top_in_credit[p] <= part_in_credit[p];
+          top_busy[p] <= part_busy[p];
+          top_done[p] <= part_done[p];
+        end
+      end
+
+      always_ff @(posedge clk) begin
+        top_key[p] <= part_key[p];
+        top_ckpt_valid[p] <= part_ckpt_valid[p];
+        top_err_crc[p] <= part_err_crc[p];
+        top_err_fmt[p] <= part_err_fmt[p];
+        top_err_refused[p] <= part_err_refused[p];
+      end
     end
   end
 

@@ -49,6 +49,7 @@ module sre_top
 
   localparam int STATUS_BITS = 109;
   localparam int CLAMP_BITS = PART_SCAN_CHAINS + 2 * WORD_BITS + 2 * LANES + 11;
+  localparam int LANE_CLAMP_BITS = PART_SCAN_CHAINS + WORD_BITS + 2 * LANES;
 
   // resets
   logic clk_rst_n;
@@ -493,14 +494,14 @@ module sre_top
   sre_clock_gate u_clock_gate6 (.clk(clk), .enable(part_clken), .test_enable(scan_en), .clk_gated(part_clk[6]));
   sre_clock_gate u_clock_gate7 (.clk(clk), .enable(part_clken), .test_enable(scan_en), .clk_gated(part_clk[7]));
 
-  sre_iso #(.WIDTH(CLAMP_BITS)) u_iso0 (.clk(clk), .enable(clamp_open), .data_in(part_raw[0]), .data_out(part_clamped[0]));
-  sre_iso #(.WIDTH(CLAMP_BITS)) u_iso1 (.clk(clk), .enable(clamp_open), .data_in(part_raw[1]), .data_out(part_clamped[1]));
-  sre_iso #(.WIDTH(CLAMP_BITS)) u_iso2 (.clk(clk), .enable(clamp_open), .data_in(part_raw[2]), .data_out(part_clamped[2]));
-  sre_iso #(.WIDTH(CLAMP_BITS)) u_iso3 (.clk(clk), .enable(clamp_open), .data_in(part_raw[3]), .data_out(part_clamped[3]));
-  sre_iso #(.WIDTH(CLAMP_BITS)) u_iso4 (.clk(clk), .enable(clamp_open), .data_in(part_raw[4]), .data_out(part_clamped[4]));
-  sre_iso #(.WIDTH(CLAMP_BITS)) u_iso5 (.clk(clk), .enable(clamp_open), .data_in(part_raw[5]), .data_out(part_clamped[5]));
-  sre_iso #(.WIDTH(CLAMP_BITS)) u_iso6 (.clk(clk), .enable(clamp_open), .data_in(part_raw[6]), .data_out(part_clamped[6]));
-  sre_iso #(.WIDTH(CLAMP_BITS)) u_iso7 (.clk(clk), .enable(clamp_open), .data_in(part_raw[7]), .data_out(part_clamped[7]));
+  sre_iso #(.WIDTH(CLAMP_BITS), .LANE_BITS(LANE_CLAMP_BITS)) u_iso0 (.clk(clk), .enable(clamp_open), .data_in(part_raw[0]), .data_out(part_clamped[0]));
+  sre_iso #(.WIDTH(CLAMP_BITS), .LANE_BITS(LANE_CLAMP_BITS)) u_iso1 (.clk(clk), .enable(clamp_open), .data_in(part_raw[1]), .data_out(part_clamped[1]));
+  sre_iso #(.WIDTH(CLAMP_BITS), .LANE_BITS(LANE_CLAMP_BITS)) u_iso2 (.clk(clk), .enable(clamp_open), .data_in(part_raw[2]), .data_out(part_clamped[2]));
+  sre_iso #(.WIDTH(CLAMP_BITS), .LANE_BITS(LANE_CLAMP_BITS)) u_iso3 (.clk(clk), .enable(clamp_open), .data_in(part_raw[3]), .data_out(part_clamped[3]));
+  sre_iso #(.WIDTH(CLAMP_BITS), .LANE_BITS(LANE_CLAMP_BITS)) u_iso4 (.clk(clk), .enable(clamp_open), .data_in(part_raw[4]), .data_out(part_clamped[4]));
+  sre_iso #(.WIDTH(CLAMP_BITS), .LANE_BITS(LANE_CLAMP_BITS)) u_iso5 (.clk(clk), .enable(clamp_open), .data_in(part_raw[5]), .data_out(part_clamped[5]));
+  sre_iso #(.WIDTH(CLAMP_BITS), .LANE_BITS(LANE_CLAMP_BITS)) u_iso6 (.clk(clk), .enable(clamp_open), .data_in(part_raw[6]), .data_out(part_clamped[6]));
+  sre_iso #(.WIDTH(CLAMP_BITS), .LANE_BITS(LANE_CLAMP_BITS)) u_iso7 (.clk(clk), .enable(clamp_open), .data_in(part_raw[7]), .data_out(part_clamped[7]));
 
   // the flow stitches the top's own chains
   assign scan_out[SCAN_PORTS-1:PARTITIONS*PART_SCAN_CHAINS] = '0;
