@@ -15,7 +15,7 @@ set_case_analysis 0 [get_ports scan_en]
 # off: the finishing shifts, the filler words and the APB side. A register stops a constant, so each
 # copy is held by itself.
 set_case_analysis 1 [get_pins {u_power_seq.state_q[3]*/QN}]
-set_case_analysis 1 [get_pins {u_iso*.open_q*/QN}]
+set_case_analysis 1 [get_pins {u_iso*.open*_q*/QN}]
 
 source constraints/sre_top_ports.sdc
 

@@ -2,9 +2,10 @@ Top run T02: first placements
 =============================
 
 The top was placed with ``flow/sre_top/place.tcl`` (timing-driven global placement at a density of 0.55,
-repair_design, repair_timing, legalization), at the slow corner with ideal clocks, RVT and LVT cells, and the
-partitions as a stand-in with their outline and pins but no timing arcs. Paths into and out of the partitions are
-therefore not timed. Slacks are in ps and TNS in ns.
+repair_design, repair_timing, legalization), at the slow corner with ideal clocks and RVT and LVT cells. The first
+runs had the partitions as a stand-in with their outline and pins but no timing arcs, so that paths into and out
+of the partitions were not timed; the last two use the partition's early abstract, written from its placement.
+Slacks are in ps and TNS in ns.
 
 The first placement of commit 1c000c8 put 63,609 of the top's cells in the channels and margins beside the
 partitions, far from their registers, and the merger's read path crossed the die:
@@ -28,11 +29,13 @@ Run                                                                 WNS       TN
 1c000c8, lane clamps and counters anywhere along the strip          -330.2    -175.7
 7b4e5aa, 154 um partitions, same fences                             -457.1    -208.6
 7b4e5aa, each partition's lane cells beside it                      -312.9    -172.5
+69ba975, partition abstract                                         -295.7    -182.8
+85f291d, partition abstract, scan chains, fences with feed logic    -312.2    -121.5
 ==================================================================  ========  ==========
 
-The last run has 40,218 cells besides 15,350 taps (38,109 in the spine, 2,030 in the lane strips and 79 repair
-buffers in the channels), from 35,789 after synthesis. Its worst paths are the top's own logic, and each group
-went to the RTL owner:
+The run of 7b4e5aa on the stand-in has 40,218 cells besides 15,350 taps (38,109 in the spine, 2,030 in the lane
+strips and 79 repair buffers in the channels), from 35,789 after synthesis. Its worst paths are the top's own
+logic, and each group went to the RTL owner:
 
 ::
 
@@ -41,10 +44,27 @@ went to the RTL owner:
   u_power_seq.state_q[3] -> clamp enable tree -> u_iso4.gen_clamp[136].u_and -> OR2 -> rb_shift[64]
   -258.96   slack (VIOLATED)
 
-The remaining groups need registers at the long hops: a per-partition done flag in the lane strip for u_freeze, a
-copy of the clamp enable for each partition, and a terminal-count flag ahead of the sequencer's next state
-(u_power_seq.count_q to state_q[3], -191 ps in the run before). The target of WNS -33 ps (5% of 666 ps) is not
-reached.
+Commit 85f291d answers with a registered clamp enable in each partition's clamp block (u_iso<p>.open_q), a
+registered completion of the lane counters and a registered expiry of the sequencer's counter. The fences now also
+take the logic that feeds only one strip's cells, because the placer keeps all other cells out of a fence and the
+counters' increment logic otherwise sat outside it. Fencing open_q in the lane strip as well, on a working tree
+between 7b4e5aa and 85f291d, made the worst slack -328 ps instead of -207 ps, because the same register drives the
+clamps of the spine outputs at the partition's inner edge, so open_q stays free. The run of 85f291d has 43,959
+cells besides the taps (41,867 in the spine, 1,941 in the lane strips and 151 in the channels), with 12,601 flops
+in 16 chains and 44 kept out:
 
-Not checked: paths through the partitions, which the stand-in cannot time, the clock tree, hold (-15.7 ps before
-any hold repair), SLVT cells, scan, and routing. The picture of the last run is ``top_02_placed.png``.
+::
+
+  u_iso6.open_q -> 8 buffers -> u_iso6.gen_clamp[305].u_and -> OR3, OA21, AO21, AND2, 4 buffers -> u_freeze.cmd_valid_q[3]
+  -312.25   slack (VIOLATED)
+  u_merge.out_data_q[199]$_DFF_P_/D (SDFHx1_ASAP7_75t_R)  591.71  854.04 -262.34 (VIOLATED)
+
+Both need registers in the RTL, which the RTL owner has been asked for: the partitions' clamped status registered
+before u_freeze reads it, with a second clamp enable for the inner-edge clamps, and each merger buffer's head word
+registered. The target of WNS -33 ps (5% of 666 ps) is not reached.
+
+A trial with SLVT cells as well, on a working tree of the RTL, read -99 ps where RVT and LVT alone read -59 ps on
+the same netlist inputs, so the flavours are left at RVT and LVT until the RTL paths are cut.
+
+Not checked: the clock tree, hold (-3.6 ps before any hold repair), the abstract's clock insertion (its views have
+ideal clocks), and routing. The picture of the last run is ``top_02_placed.png``.

@@ -80,4 +80,4 @@ set ::scan(in) scan_in
 set ::scan(out) scan_out
 set ::scan(first_stage) {*stage1*}
 set ::scan(top_chains) 16
-set ::scan(keep) {{^u_power_seq\.} {^u_iso\d\.open_q}}
+set ::scan(keep) {{^u_power_seq\.} {^u_iso\d\.open\w*_q}}
