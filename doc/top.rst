@@ -15,7 +15,7 @@ Instance            Module           Function
 ==================  ===============  ============================================================================
 u_part0 to u_part7  sre_part         lane partitions, with no parameter override
 u_clock_gate0 to 7  sre_clock_gate   one clock gate for each partition, enabled by part_clken, test enable scan_en
-u_iso0 to u_iso7    sre_iso          AND2 clamps on every partition output, with a copy of clamp_open each
+u_iso0 to u_iso7    sre_iso          AND2 clamps on every partition output, with two copies of clamp_open each
 u_spine             sre_spine        one register stage each way for u_part0, u_part1, u_part4 and u_part5
 u_merge             sre_merge        partition buffers, word counts, headers, rotation, memory write port
 u_split             sre_split        memory read port, header checks, rotation replay, routing under credit
@@ -40,9 +40,11 @@ Spine
 
 Columns 0 and 1 lie more than 250 um from the east end of the spine, where the merger, splitter and control sit,
 so u_spine registers every spine signal of u_part0, u_part1, u_part4 and u_part5 once in each direction. The
-other four partitions connect straight. The partition reset (the inverted part_rst of the sequencer) takes the
-same path, so the staged partitions leave reset one cycle later. Valid, credit, command and status bits of the
-stage reset with rst_n, and data bits have no reset.
+other four partitions connect straight, except for their status outputs (sp_busy, sp_done, sp_key,
+sp_ckpt_valid, the three error flags) and sp_in_credit, which are registered at their inner edge because the
+control that reads them sits at the east end. The partition reset (the inverted part_rst of the sequencer) takes
+the same path as the commands, so the staged partitions leave reset one cycle later. Valid, credit, command and
+status bits of the stage reset with rst_n, and data bits have no reset.
 
 Merger
 ------
@@ -50,7 +52,10 @@ Merger
 Each partition has an eight-word buffer. A word on sp_out_valid is written into the entry at the write pointer,
 and each entry has its own clock gate in place of a hold select, which saves the select of 8,192 flops. The
 entries are kept as an even and an odd bank with a read pointer each, so that the head word and the word after it
-each come from one 4:1 select.
+each come from one 4:1 select. Two registers beside each buffer mirror its head word and the word after it. They
+are loaded every cycle from the entries at the read pointers that this cycle's pops leave, or from the spine when
+that entry is written in the same cycle, so the beat select into the output register starts from registers and
+only crosses the merger once.
 
 The merger counts the words that each partition has announced on sp_out_word and not yet put into a header. The
 announcements are registered once before they are counted. A candidate header is formed every cycle from these
@@ -217,9 +222,9 @@ ignored, so that scan capture cannot move the rail enable or the clamps. pwr_sna
 Clamps and lane strip
 ---------------------
 
-Each sre_iso holds a copy of clamp_open (u_iso<p>.open_q), loaded every cycle from the sequencer's state
-register, and drives the B input of its partition's 307 AND2x2 clamps. One register could not reach the 2,456
-clamps across the die in a cycle. The copies open and close the clamps one cycle after the sequencer's code
+Each sre_iso holds two copies of clamp_open, loaded every cycle from the sequencer's state register. open_q
+drives the 168 clamps of the lane outputs and scan_out on the outer edge, and open_spine_q the 139 clamps of the
+spine outputs on the inner edge. One register could not reach the 2,456 clamps across the die in a cycle. The copies open and close the clamps one cycle after the sequencer's code
 changes, which the 16 cycles of ISOLATE cover. Like the sequencer's registers they stay out of the scan chains.
 
 u_lane_finish counts rb_shift[16p] of each partition as seen at the port, so the finishing shifts are counted
@@ -280,8 +285,16 @@ Trial synthesis
 
 sre_top was synthesized with sre_part as a black box, the RVT and LVT cells of the slow corner, scan flops and
 the 4x flip-flop excluded, registers kept by name, and clk at 666 ps with 20 ps of uncertainty and the port delays
-of the interface specification. The result is 36,231 cells, of them 12,645 registers, against a plan of 30,000
-and a limit of 60,000. By the synthesis estimate of wires, clock tree and port buffers every path meets the clock
-with 2 ps to spare. The last paths are the output ports behind their flops (mem_rd_ready and mem_wr_valid), the
-clamp enable copies to rb_shift, and the buffer read through the beat select into the merger's output register.
-Placement, the clock tree and the partition's own timing arcs were not part of this run.
+of the interface specification.
+
+=======================================  ============  ==========  ==========================================
+Run                                      Cells         Registers   Worst path by the synthesis estimate
+=======================================  ============  ==========  ==========================================
+every path timed                         38,743        14,729      -33 ps, u_iso2.open_q to rb_shift[32]
+clamp enables held (func mode)           39,164        14,729      0 ps, u_merge.grant0_q to a buffer mirror
+=======================================  ============  ==========  ==========================================
+
+The plan gives 30,000 cells and the limit is 60,000. In the func mode SNAP is on and the clamps are open, so the
+sequencer's state register and the clamp enable copies are held by case analysis, and the second row is the one
+that counts. The paths next to the worst are the output ports behind their flops (mem_wr_valid and mem_rd_ready,
+2 ps to spare). Placement, the clock tree and the partition's own timing arcs were not part of these runs.
