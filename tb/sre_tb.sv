@@ -1030,26 +1030,29 @@ module sre_tb;
     expect_register(ADDR_ERR_PART, 32'hFF0000, 32'hFF0000, "delta after power-up refused");
   endtask
 
+  // every figure is printed before a bound is judged
   task automatic run_dense();
     int cycles;
+    int one;
+    int two;
     bring_up("dense");
     apply_all(PATTERN_ZERO, 0, 0, 1'b0);
     snapshot("zero key", 1'b1, cycles);
 
     apply_pattern(0, PATTERN_SPARSE, 31, 9, 1'b1);
-    snapshot("partition 0 at 9 bytes", 1'b1, cycles);
-    $display("FIGURE snap_cycles_dense_one %0d", cycles);
-    if (cycles > 600) fail($sformatf("one dense partition took %0d cycles", cycles));
+    snapshot("partition 0 at 9 bytes", 1'b1, one);
+    $display("FIGURE snap_cycles_dense_one %0d", one);
 
     apply_pattern(3, PATTERN_SPARSE, 32, 12, 1'b1);
     apply_pattern(6, PATTERN_SPARSE, 33, 13, 1'b1);
-    snapshot("two partitions at 12 and 13 bytes", 1'b1, cycles);
-    $display("FIGURE snap_cycles_dense_two %0d", cycles);
-    if (cycles > 600) fail($sformatf("two dense partitions took %0d cycles", cycles));
+    snapshot("two partitions at 12 and 13 bytes", 1'b1, two);
+    $display("FIGURE snap_cycles_dense_two %0d", two);
 
     apply_all(PATTERN_LATE, 34, 8, 1'b1);
     snapshot("late words", 1'b1, cycles);
     $display("FIGURE snap_cycles_late %0d", cycles);
+
+    if (one > 600 || two > 600) fail($sformatf("dense snapshots took %0d and %0d cycles", one, two));
   endtask
 
   // restore cases
@@ -1385,8 +1388,8 @@ module sre_tb;
     end
 
     // both resets at their minimum lengths from a random start, across a CMD write
+    power_on("before both resets");
     for (int i = 0; i < 3; i++) begin
-      power_on("before both resets");
       apply_all(PATTERN_MIXED, 81 + i + seed, 0, 1'b0);
       offset = random_below(40);
       fork
@@ -1423,9 +1426,9 @@ module sre_tb;
       expect_register(ADDR_SEQUENCE, 32'hFFFF, 32'h0, "SEQUENCE after both resets");
       expect_register(ADDR_REJECTED, 32'hFFFF, 32'h0, "REJECTED after both resets");
       expect_true(pwr_snap_en === 1'b0, "pwr_snap_en after both resets");
+      power_on("after both resets");
+      snapshot($sformatf("after both resets %0d", i), 1'b1, cycles);
     end
-    power_on("after both resets");
-    snapshot("after both resets", 1'b1, cycles);
   endtask
 
   task automatic run_backpressure();
