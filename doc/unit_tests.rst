@@ -126,6 +126,7 @@ fault without waiting for the input register            unpacker  token 3 is fau
 nonzero padding does not set pad_err                    unpacker  pad_err not set (end token)
 a further word does not set pad_err                     unpacker  pad_err not set (further word)
 in_ready high in the frame_start cycle                  unpacker  in_ready high in the frame_start cycle
+in_ready also high whenever in_valid is high            unpacker  in_ready follows in_valid
 run count taken from bytes 2 and 1                      unpacker  token 4 is run 5888, expected run 24599
 token queue allowed a third entry                       unpacker  data token where the end token was expected
 bench takes a run of 1 for the end token                unpacker  token 2 is end, expected run 0
@@ -146,5 +147,7 @@ Not covered
 - The unpacker bench gives nonzero bytes for every bit of a data token's mask. The decoder's errors, and the
   frame errors found from the trailer, belong to the unpacker with decoder and the partition, and are not tested
   here.
-- Both benches start from reset only. Random start states were not run.
+- ``make units`` starts both benches from reset. Random start states were run once by hand with seeds 1 to 3,
+  in the simulator with random two-state values in the module and in Verilator with ``--x-initial unique``,
+  ``--x-assign unique`` and ``+verilator+rand+reset+2``, and all twelve runs passed.
 - The encoder, the CRC unit and the decoder have no bench of their own here.
