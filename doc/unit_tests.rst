@@ -81,7 +81,9 @@ random frames                400 frames of up to 60 random tokens, some with a f
                              some without an end token, with random tok_ready patterns and in_valid gaps
 ===========================  ======================================================================================
 
-The first four tests are run with tok_ready high, toggling, high one cycle in eight, and random. Run counts are 1,
+The first four tests are run with tok_ready high, toggling, high one cycle in eight, and random, and the offsets
+and truncated tests once more with tok_ready random and in_valid low in about half the cycles, so that tokens are
+also cut from a window that is only partly filled. Run counts are 1,
 65535 and random values in 1 to 511 and 1 to 65535.
 
 Running
@@ -99,8 +101,8 @@ Result of ``make units`` with seed 1 on RTL commit b657135 (the last change of s
 Run         Simulator                Verilator   Result      Size (simulator run)
 ==========  =======================  ==========  ==========  ==================================================
 model       0.1 s                    0.1 s       pass        \-
-packer      0.4 s                    0.5 s       pass        49,045 groups in 187,192 cycles
-unpacker    0.3 s                    0.3 s       pass        3,355 frames, 21,994 tokens in 131,172 cycles
+packer      0.3 s                    0.9 s       pass        49,045 groups in 187,192 cycles
+unpacker    0.2 s                    0.6 s       pass        3,862 frames, 23,602 tokens in 141,806 cycles
 ==========  =======================  ==========  ==========  ==================================================
 
 The times are those of the runs alone. Each Verilator build takes about 15 s more. Seeds 2 and 3 also passed in

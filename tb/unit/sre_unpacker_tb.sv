@@ -538,6 +538,15 @@ module sre_unpacker_tb;
       truncated_cases();
     end
 
+    // the window at other fill levels
+    ready_mode = READY_RANDOM;
+    gap_chance = 50;
+    test_name = "offsets, input gaps";
+    offset_cases();
+    test_name = "truncated, input gaps";
+    truncated_cases();
+    gap_chance = 0;
+
     // token rate with every ready high
     test_name = "token rate";
     ready_mode = READY_HIGH;
