@@ -17,7 +17,7 @@ UNIT_LIST_unpacker := tb/unit/unpacker.f
 UNIT_TOP_unpacker := sre_unpacker_tb
 UNIT_PASS_unpacker := BENCH PASS
 
-# the model package has width extensions that are intended
+# the model package widens values on assignment, which Verilator's lint stops on
 UNIT_LINT_model := -Wno-WIDTHEXPAND
 
 # $(call unit_verdict,test,runner,log,start time): exit code in $$code
@@ -32,6 +32,9 @@ unit_verdict = \
 UNIT_STATUS := $(foreach test,$(UNIT_TESTS),$(UNITS_OUT)/$(test)-sim.status $(UNITS_OUT)/$(test)-verilator.status)
 
 .PHONY: units
+
+# each Verilator build takes four jobs, so the runs go one at a time
+.NOTPARALLEL: units
 
 $(UNITS_OUT)/%-sim.status: FORCE
 	@mkdir -p $(UNITS_OUT)
