@@ -174,6 +174,7 @@ module sre_tb;
   int shift_count [PARTITIONS];
   int load_count [PARTITIONS];
   bit load_trace [PARTITIONS][CHAIN_LENGTH];
+  longint first_unloaded_shift = -1;
 
   for (genvar lane = 0; lane < LANE_COUNT; lane++) begin : g_lane
     assign rb_rdata[8*lane +: 8] = chain[lane][tail[lane]];
@@ -198,6 +199,7 @@ module sre_tb;
         tail[lane] <= (tail[lane] + 1) % CHAIN_LENGTH;
       end
     end
+    if (rb_shift[0] === 1'b1 && rb_load[0] !== 1'b1 && first_unloaded_shift < 0) first_unloaded_shift <= cycle;
     for (int p = 0; p < PARTITIONS; p++) begin
       if (rb_shift[LANES*p] === 1'b1) begin
         if (shift_count[p] < CHAIN_LENGTH) load_trace[p][shift_count[p]] <= (rb_load[LANES*p] === 1'b1);
@@ -218,6 +220,7 @@ module sre_tb;
   endtask
 
   task automatic clear_traces();
+    first_unloaded_shift = -1;
     for (int p = 0; p < PARTITIONS; p++) begin
       shift_count[p] = 0;
       load_count[p] = 0;
@@ -287,6 +290,9 @@ module sre_tb;
   int served_count = 0;
   int rd_valid_percent = 100;
   int rd_stall_after = -1;
+  int rd_pause_at = -1;
+  int rd_pause_cycles = 0;
+  int rd_paused = 0;
   longint last_read_cycle = 0;
 
   beat_queue_t serve_next;
@@ -309,6 +315,10 @@ module sre_tb;
     if (!reloaded) begin
       if (mem_rd_valid && mem_rd_ready !== 1'b1) begin
         mem_rd_valid <= 1'b1;
+      end else if (served_count == rd_pause_at && rd_paused < rd_pause_cycles) begin
+        rd_paused++;
+        mem_rd_valid <= 1'b0;
+        mem_rd_data <= 'x;
       end else if (served_count < served.size() && (rd_stall_after < 0 || served_count < rd_stall_after) &&
                    random_next(read_state, 100) < rd_valid_percent) begin
         mem_rd_valid <= 1'b1;
@@ -347,6 +357,28 @@ module sre_tb;
     endcase
     if (pwr_snap_en === 1'b1) snap_en_seen_high <= 1'b1;
   end
+
+  longint enable_rise_cycle = 0;
+  longint enable_fall_cycle = 0;
+  longint good_fall_cycle = 0;
+  logic enable_last = 1'b0;
+  logic good_last = 1'b0;
+
+  always @(posedge clk) begin
+    enable_last <= pwr_snap_en;
+    good_last <= pwr_snap_good;
+    if (pwr_snap_en === 1'b1 && enable_last !== 1'b1) enable_rise_cycle <= cycle;
+    if (pwr_snap_en !== 1'b1 && enable_last === 1'b1) enable_fall_cycle <= cycle;
+    if (!pwr_snap_good && good_last) good_fall_cycle <= cycle;
+  end
+
+  // two synchronizer flops, the state register, then 16 cycles of ISOLATE
+  task automatic expect_isolate_time(string what);
+    longint isolate;
+    isolate = enable_fall_cycle - good_fall_cycle;
+    if (isolate < 17 || isolate > 22)
+      fail($sformatf("%s: pwr_snap_en fell %0d cycles after power-good, expected 17 to 22", what, isolate));
+  endtask
 
   // outputs known after reset
   always @(posedge pclk) begin
@@ -1148,6 +1180,7 @@ module sre_tb;
     wait_freeze_over(RELEASE_BOUND, "loss of SNAP");
     check_snapshot("loss of SNAP", captured, 1'b1, 1'b1, cycles);
     wait_power(POWER_OFF, 400, "loss of SNAP");
+    expect_isolate_time("loss of SNAP");
     for (int p = 0; p < PARTITIONS; p++) checkpoint_valid[p] = 1'b0;
     regulator_mode = REGULATOR_FOLLOW;
     clear_status();
@@ -1203,6 +1236,9 @@ module sre_tb;
     apb_write(ADDR_CMD, CMD_BIT_POWER_ON);
     clk_cycles(300);
     wait_power(POWER_OFF, 400, "RAMP time-out");
+    if (enable_fall_cycle - enable_rise_cycle < 115 || enable_fall_cycle - enable_rise_cycle > 120)
+      fail($sformatf("RAMP time-out of 100: pwr_snap_en high for %0d cycles, expected 115 to 120",
+                     enable_fall_cycle - enable_rise_cycle));
     expect_register(ADDR_STATUS, 32'h00008000, 32'h00008000, "RAMP_ERR after RAMP time-out");
     regulator_mode = REGULATOR_FOLLOW;
     apb_write(ADDR_RAMP_TIMEOUT, 32'hFFFFF);
@@ -1223,6 +1259,7 @@ module sre_tb;
       if (cycle - start > 2000) fail($sformatf("power-good low in RESET: STATUS %h", status));
     end
     expect_true(!power_seen_on, "sequencer reached ON with power-good low in RESET");
+    expect_isolate_time("power-good low in RESET");
     regulator_mode = REGULATOR_FOLLOW;
     apb_write(ADDR_RESET_CYCLES, 32'd32);
     clear_status();
@@ -1256,6 +1293,7 @@ module sre_tb;
       expect_register(ADDR_STATUS, 32'h00002000, 32'h00002000, "restore cut: STATUS.ABORTED");
       expect_discard_done("restore cut", key_beats.size(), 4 * key_beats.size() + 1000);
       wait_power(POWER_OFF, 400, "restore cut");
+      expect_isolate_time("restore cut");
       for (int p = 0; p < PARTITIONS; p++) checkpoint_valid[p] = 1'b0;
       regulator_mode = REGULATOR_FOLLOW;
       clear_status();
@@ -1703,7 +1741,12 @@ module sre_tb;
     snapshot("delta", 1'b1, cycles);
     delta_beats = captured;
     scramble_fabric(113);
-    restore("key restore", key_beats);
+    apb_write(ADDR_TIMEOUT, 32'd300);
+    rd_pause_at = 60;
+    rd_pause_cycles = 297;
+    rd_paused = 0;
+    restore("key restore with a pause just under the time-out", key_beats);
+    rd_pause_at = -1;
 
     // delta restore that stalls after beat 100
     apb_write(ADDR_TIMEOUT, 32'd300);
@@ -1711,6 +1754,9 @@ module sre_tb;
     start_restore(delta_beats, delta_beats.size());
     finish_restore("stalled delta", delta_beats, delta_beats.size(), 1'b1, 4000);
     expect_true(served_count == 100, "stalled delta: beats before the stall");
+    if (first_unloaded_shift - last_read_cycle < 300 || first_unloaded_shift - last_read_cycle > 340)
+      fail($sformatf("stalled delta: shifts resumed %0d cycles after the last beat, TIMEOUT is 300",
+                     first_unloaded_shift - last_read_cycle));
     read_status(status);
     expect_true(status[STATUS_DISCARD], "stalled delta: discard pending");
     clear_status();
