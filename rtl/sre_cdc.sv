@@ -94,7 +94,11 @@ module sre_cdc #(
           sent_q <= 1'b0;
         end
       end else if (!ack_sync) begin
-        if (xfer_start) begin
+        // a transfer that finds the clk domain in reset is refused before it is raised, so that the clk domain
+        // can never take a request that the pclk side has already answered with an error
+        if (xfer_start && !clk_ready_sync) begin
+          xfer_error <= 1'b1;
+        end else if (xfer_start) begin
           req_q <= 1'b1;
           sent_q <= 1'b1;
           cmd_hold_q <= xfer_cmd;
