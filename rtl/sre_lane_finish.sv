@@ -16,23 +16,25 @@ module sre_lane_finish
   logic [PARTITIONS-1:0] finish_q;
   logic [PARTITIONS-1:0] full;
 
-  // lane_shift is what the port shows, so the top's own shifts are counted too
+  // the partition's shift is registered beside its clamp before it is counted, so that the clamp and the
+  // increment are not in one cycle; the top's own finishing shift is counted in the cycle it is made
   for (genvar p = 0; p < PARTITIONS; p++) begin : gen_lane
-    logic                  lane_shift;
+    logic                  shift_q;
     logic [COUNT_BITS-1:0] count_next;
 
-    assign lane_shift = part_shift[p] | finish_q[p];
-    assign count_next = count_q[p] + COUNT_BITS'(lane_shift);
+    assign count_next = count_q[p] + COUNT_BITS'(shift_q | finish_q[p]);
 
     always_ff @(posedge clk) begin
       if (!rst_n || clear) begin
+        shift_q <= 1'b0;
         count_q[p] <= '0;
         finish_q[p] <= 1'b0;
       end else begin
+        shift_q <= part_shift[p];
         if (!count_q[p][COUNT_BITS-1]) begin
           count_q[p] <= count_next;
         end
-        finish_q[p] <= finish && !count_next[COUNT_BITS-1];
+        finish_q[p] <= finish && !part_shift[p] && !count_next[COUNT_BITS-1];
       end
     end
 
