@@ -81,59 +81,70 @@ module sre_fifo
   logic       read_now;
   logic       write_now;
 
+  // word queue
+  // four registers hold the next spine words of a snapshot and the next unpacker words of a restore, and the SRAM
+  // holds only what does not fit, so a short stall of the top or the unpacker costs no SRAM access. A slot is
+  // reserved in word order when a word is accepted or its SRAM read is issued, so a word can enter its slot while
+  // older reads are still in flight
+  logic [2:0] queue_reserved;
+  logic       queue_ready;
+  logic       queue_pop;
+
   // output direction
   logic [3:0] credits;
   logic       credit_free;
+  logic       send_queue;
+  logic       out_room;
+  logic       cut_ok;
+  logic       push_ok;
+  logic       read_first;
+  logic       store_ok;
   logic       cut_now;
+  logic       push_now;
   logic       store_now;
+  logic       out_read;
 
+  // words leave in order, so a packer word enters the queue only while the SRAM is empty, and goes straight to
+  // the spine only while the queue is empty as well
   assign credit_free = credits != 4'd0;
+  assign send_queue = run_out && credit_free && queue_ready;
+  assign out_room = queue_reserved != 3'(BUFFER_DEPTH) || send_queue;
+  assign cut_ok = run_out && credit_free && queue_reserved == 3'd0 && stored_empty;
+  assign push_ok = run_out && stored_empty && out_room;
+  assign read_first = run_out && credit_free && !stored_empty && out_room;
+  assign store_ok = run_out && !(stored_empty && out_room) && !stored_full && !read_first;
 
-  // a cut-through word goes to the spine register in the cycle it is accepted, so it waits until no read is
-  // in flight and can never overtake a word from the SRAM
-  always_comb begin
-    up_ready = 1'b0;
-    cut_now = 1'b0;
-    store_now = 1'b0;
-    if (run_out) begin
-      if (credit_free && !stored_empty) begin
-        up_ready = 1'b0;
-      end else if (credit_free) begin
-        up_ready = !access_read && !data_read && !held_read;
-        cut_now = up_valid && up_ready;
-      end else begin
-        up_ready = !stored_full;
-        store_now = up_valid && up_ready;
-      end
-    end
-  end
+  assign up_ready = cut_ok || push_ok || store_ok;
+  assign cut_now = up_valid && cut_ok;
+  assign push_now = up_valid && push_ok && !cut_ok;
+  assign store_now = up_valid && store_ok;
+  assign out_read = run_out && !stored_empty && out_room && !store_now;
 
   always_ff @(posedge clk) begin
     if (!rst_n || start) begin
       credits <= 4'(OUT_BUFFER_WORDS);
       taken_valid <= 1'b0;
     end else begin
-      credits <= credits - 4'(cut_now || (read_now && run_out)) + 4'(credit_in_q);
+      credits <= credits - 4'(cut_now || send_queue) + 4'(credit_in_q);
       taken_valid <= up_valid && up_ready;
     end
   end
 
   // input direction
-  logic [2:0] buffer_reserved;
-  logic       buffer_room;
-  logic       bypass_now;
-  logic       in_store_now;
+  logic in_room;
+  logic bypass_now;
+  logic in_store_now;
+  logic in_read;
 
-  assign buffer_room = buffer_reserved != 3'(BUFFER_DEPTH);
-  assign bypass_now = arrive_valid && stored_empty && buffer_room
-                      && !access_read && !data_read && !held_read;
+  assign in_room = queue_reserved != 3'(BUFFER_DEPTH);
+  assign bypass_now = arrive_valid && stored_empty && in_room;
   assign in_store_now = arrive_valid && !bypass_now;
+  assign in_read = run_in && !in_store_now && !stored_empty && in_room;
 
   // access choice
   // an arriving word has no stall, so its write always wins the next access
   assign write_now = store_now || in_store_now;
-  assign read_now = !write_now && !stored_empty
-                    && ((run_out && credit_free) || (run_in && buffer_room));
+  assign read_now = out_read || in_read;
 
   always_ff @(posedge clk) begin
     if (!rst_n || start) begin
@@ -215,6 +226,10 @@ module sre_fifo
 
   // read pipeline
   logic [127:0] held_word;
+  logic [1:0]   queue_tail;
+  logic [1:0]   access_slot;
+  logic [1:0]   data_slot;
+  logic [1:0]   held_slot;
 
   always_ff @(posedge clk) begin
     if (!rst_n || start) begin
@@ -229,10 +244,62 @@ module sre_fifo
   end
 
   always_ff @(posedge clk) begin
+    access_slot <= queue_tail;
+    data_slot <= access_slot;
+    held_slot <= data_slot;
     if (data_read) begin
       held_word <= ram_read_data;
     end
   end
+
+  // queue registers
+  logic [127:0]            queue_entry [BUFFER_DEPTH];
+  logic [BUFFER_DEPTH-1:0] queue_valid;
+  logic [1:0]              queue_head;
+  logic                    queue_direct;
+  logic [127:0]            queue_data;
+
+  assign queue_direct = push_now || bypass_now;
+  assign queue_data = push_now ? up_word : in_data_q;
+  assign queue_ready = queue_valid[queue_head];
+  assign queue_pop = send_queue || (dn_valid && dn_ready);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || start) begin
+      queue_head <= '0;
+      queue_tail <= '0;
+      queue_reserved <= '0;
+      queue_valid <= '0;
+    end else begin
+      if (queue_direct || read_now) begin
+        queue_tail <= queue_tail + 2'd1;
+      end
+      if (queue_pop) begin
+        queue_head <= queue_head + 2'd1;
+      end
+      queue_reserved <= queue_reserved + 3'(queue_direct || read_now) - 3'(queue_pop);
+      for (int slot = 0; slot < BUFFER_DEPTH; slot++) begin
+        if ((queue_direct && queue_tail == 2'(slot)) || (held_read && held_slot == 2'(slot))) begin
+          queue_valid[slot] <= 1'b1;
+        end else if (queue_pop && queue_head == 2'(slot)) begin
+          queue_valid[slot] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  for (genvar slot = 0; slot < BUFFER_DEPTH; slot++) begin : queue_slots
+    always_ff @(posedge clk) begin
+      if (queue_direct && queue_tail == 2'(slot)) begin
+        queue_entry[slot] <= queue_data;
+      end else if (held_read && held_slot == 2'(slot)) begin
+        queue_entry[slot] <= held_word;
+      end
+    end
+  end
+
+  assign dn_valid = run_in && queue_ready;
+  assign dn_word = queue_entry[queue_head];
 
   // spine output registers
   logic         out_valid_q;
@@ -242,60 +309,20 @@ module sre_fifo
     if (!rst_n || start) begin
       out_valid_q <= 1'b0;
     end else begin
-      out_valid_q <= run_out && (held_read || cut_now);
+      out_valid_q <= cut_now || send_queue;
     end
   end
 
   always_ff @(posedge clk) begin
     if (cut_now) begin
       out_data_q <= up_word;
-    end else if (held_read) begin
-      out_data_q <= held_word;
+    end else if (send_queue) begin
+      out_data_q <= queue_entry[queue_head];
     end
   end
 
   assign sp_out_valid = out_valid_q;
   assign sp_out_data = out_data_q;
-
-  // input buffer
-  logic [127:0] buffer_entry [BUFFER_DEPTH];
-  logic [1:0]   buffer_head;
-  logic [1:0]   buffer_tail;
-  logic [2:0]   buffer_count;
-  logic         buffer_push;
-  logic         buffer_pop;
-  logic [127:0] buffer_data;
-
-  assign buffer_push = run_in && (bypass_now || held_read);
-  assign buffer_data = bypass_now ? in_data_q : held_word;
-  assign buffer_pop = dn_valid && dn_ready;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n || start) begin
-      buffer_head <= '0;
-      buffer_tail <= '0;
-      buffer_count <= '0;
-      buffer_reserved <= '0;
-    end else begin
-      if (buffer_push) begin
-        buffer_tail <= buffer_tail + 2'd1;
-      end
-      if (buffer_pop) begin
-        buffer_head <= buffer_head + 2'd1;
-      end
-      buffer_count <= buffer_count + 3'(buffer_push) - 3'(buffer_pop);
-      buffer_reserved <= buffer_reserved + 3'(bypass_now || (read_now && run_in)) - 3'(buffer_pop);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (buffer_push) begin
-      buffer_entry[buffer_tail] <= buffer_data;
-    end
-  end
-
-  assign dn_valid = buffer_count != 3'd0;
-  assign dn_word = buffer_entry[buffer_head];
 
   // input credits
   logic in_credit_q;
@@ -304,7 +331,7 @@ module sre_fifo
     if (!rst_n) begin
       in_credit_q <= 1'b0;
     end else begin
-      in_credit_q <= buffer_pop;
+      in_credit_q <= run_in && dn_valid && dn_ready;
     end
   end
 
@@ -312,8 +339,12 @@ module sre_fifo
 
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (!(held_read && cut_now))
-        else $error("cut-through word met a word from the SRAM");
+      assert (!((queue_direct || read_now) && queue_reserved == 3'(BUFFER_DEPTH) && !queue_pop))
+        else $error("word queue overflow");
+      assert (!(queue_direct && read_now))
+        else $error("two queue slots reserved in one cycle");
+      assert (!(queue_direct && held_read && queue_tail == held_slot))
+        else $error("two words for one queue slot");
     end
   end
 
