@@ -227,8 +227,8 @@ drives the 168 clamps of the lane outputs and scan_out on the outer edge, and op
 spine outputs on the inner edge. One register could not reach the 2,456 clamps across the die in a cycle. The copies open and close the clamps one cycle after the sequencer's code
 changes, which the 16 cycles of ISOLATE cover. Like the sequencer's registers they stay out of the scan chains.
 
-u_lane_finish counts rb_shift[16p] of each partition as seen at the port, so the finishing shifts are counted
-too. After loss of SNAP in an operation whose command was sent, every partition below 512 shifts gets one
+u_lane_finish counts the shifts of each partition. The clamped rb_shift[16p] is registered beside the clamp and
+counted a cycle later, and the top's own finishing shift is counted in the cycle it is made. After loss of SNAP in an operation whose command was sent, every partition below 512 shifts gets one
 finishing shift a cycle with rb_load and rb_wdata clamped to 0. The eight counts are reduced to one registered
 flag before it travels to u_freeze.
 
@@ -290,11 +290,11 @@ of the interface specification.
 =======================================  ============  ==========  ==========================================
 Run                                      Cells         Registers   Worst path by the synthesis estimate
 =======================================  ============  ==========  ==========================================
-every path timed                         38,743        14,729      -33 ps, u_iso2.open_q to rb_shift[32]
-clamp enables held (func mode)           39,164        14,729      0 ps, u_merge.grant0_q to a buffer mirror
+every path timed                         39,174        14,737      1 ps, u_split.half_q to the rotation flags
+clamp enables held (func mode)           38,739        14,737      1 ps, u_merge.out_valid_q to mem_wr_valid
 =======================================  ============  ==========  ==========================================
 
 The plan gives 30,000 cells and the limit is 60,000. In the func mode SNAP is on and the clamps are open, so the
 sequencer's state register and the clamp enable copies are held by case analysis, and the second row is the one
-that counts. The paths next to the worst are the output ports behind their flops (mem_wr_valid and mem_rd_ready,
-2 ps to spare). Placement, the clock tree and the partition's own timing arcs were not part of these runs.
+that counts. The other paths within a few picoseconds are the splitter's rotation queue, the buffer mirrors behind
+the merger's pops, and the other output ports behind their flops. Placement, the clock tree and the partition's own timing arcs were not part of these runs.
