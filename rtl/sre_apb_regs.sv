@@ -133,7 +133,7 @@ module sre_apb_regs
     endcase
   end
 
-  // access sequence; the cycle after a response is skipped because the port registers still hold that access
+  // the cycle after a response is skipped, because the port registers still hold that access
   always_ff @(posedge pclk) begin
     if (!prst_n) begin
       phase_q <= IDLE;

@@ -41,7 +41,7 @@ module sre_cdc #(
   logic [7:0] clear_hold_q;
   logic       rejected_clear_hold_q;
 
-  // pclk: transfer request
+  // transfer request on pclk
   sre_sync #(
     .WIDTH     (1),
     .HAS_RESET (1'b1)
@@ -115,7 +115,7 @@ module sre_cdc #(
     end
   end
 
-  // clk: take each request once
+  // each request taken once on clk
   sre_sync #(
     .WIDTH     (1),
     .HAS_RESET (1'b1)
@@ -159,7 +159,7 @@ module sre_cdc #(
     end
   end
 
-  // status: a continuous four-phase loop copies a held snapshot of the clk registers
+  // a continuous four-phase loop copies a held snapshot of the clk registers
   logic                   status_req_q;
   logic                   status_req_sync;
   logic                   status_ack_q;

@@ -10,7 +10,7 @@ module sre_iso #(
 
   // each partition has its own copies of clamp_open, one beside the lane clamps on its outer edge and one beside
   // the spine clamps on its inner edge, because one register cannot reach all clamps across the die within a
-  // cycle; the copies open and close one cycle after the sequencer
+  // cycle. The copies open and close one cycle after the sequencer.
   logic open_q;
   logic open_spine_q;
 

@@ -17,7 +17,7 @@ module sre_lane_finish
   logic [PARTITIONS-1:0] full;
 
   // the partition's shift is registered beside its clamp before it is counted, so that the clamp and the
-  // increment are not in one cycle; the top's own finishing shift is counted in the cycle it is made
+  // increment are not in one cycle. The top's own finishing shift is counted in the cycle it is made.
   for (genvar p = 0; p < PARTITIONS; p++) begin : gen_lane
     logic                  shift_q;
     logic [COUNT_BITS-1:0] count_next;

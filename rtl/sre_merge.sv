@@ -146,8 +146,8 @@ module sre_merge
       end
     end
 
-    // the two mirrors hold the entries at the read pointers, so that the beat select starts from
-    // registers beside each buffer; a word written in the same cycle is taken from the spine directly
+    // the two mirrors hold the entries at the read pointers, so that the beat select starts from registers
+    // beside each buffer. A word written in the same cycle is taken from the spine directly.
     assign even_word = (part_out_valid[p] && write_q[p] == {even_next, 1'b0}) ? part_out_data[p]
                                                                               : entry_q[{even_next, 1'b0}];
     assign odd_word = (part_out_valid[p] && write_q[p] == {odd_next, 1'b1}) ? part_out_data[p]
@@ -331,7 +331,7 @@ module sre_merge
 
   assign load = (issue || !plan_valid_q) && can_plan;
 
-  // counts after the planned beat; each option is formed from registers and only the select waits for the grant
+  // each option of the counts after the planned beat is formed from registers, and only the select waits for the grant
   for (genvar p = 0; p < PARTITIONS; p++) begin : gen_remain
     logic [7:0] minus_one;
     logic [7:0] minus_two;
@@ -457,7 +457,7 @@ module sre_merge
     header_q <= header_word;
   end
 
-  // availability and the candidate header; both sums are formed before the late commit selects one
+  // both sums of each count are formed before the late commit selects one
   logic [AVAIL_BITS-1:0] avail_kept [PARTITIONS];
   logic [AVAIL_BITS-1:0] avail_taken [PARTITIONS];
 
@@ -557,7 +557,7 @@ module sre_merge
     endcase
   end
 
-  // output register and skid entry; mem_wr_ready reaches only their clock gates and valid flops, and the
+  // mem_wr_ready reaches only the clock gates and valid flops of the output register and the skid entry, and the
   // issue above sees registered state alone
   logic                   out_valid_q;
   logic                   out_last_q;

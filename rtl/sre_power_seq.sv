@@ -54,7 +54,7 @@ module sre_power_seq (
 
   assign reset_length = (reset_cycles < 8'd8) ? 8'd8 : reset_cycles;
 
-  // next state; one down-counter times every state, and its expiry is registered a cycle ahead
+  // one down-counter times every state, and its expiry is registered a cycle ahead
   always_comb begin
     state_next = state_q;
     load = 1'b0;

@@ -256,7 +256,7 @@ module sre_split
   assign final_ok = check_ok && header_final && !header_aborted && (count_nonzero == '0)
                     && (first_flags == '0) && (last_flags == '0) && (&ended_q);
 
-  // rotation replay: a queue of the next two grants, refilled from the counts that follow them
+  // the rotation is replayed as a queue of the next two grants, refilled from the counts that follow them
   logic [PARTITIONS-1:0] grant_a_q;
   logic                  grant_a_valid_q;
   logic                  grant_a_last_q;

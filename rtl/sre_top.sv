@@ -478,7 +478,7 @@ module sre_top
     assign part_err_fmt[p] = part_clamped[p][CLAMP_BITS - 2];
     assign part_err_refused[p] = part_clamped[p][CLAMP_BITS - 1];
 
-    // lane ports go straight from the clamp to the pins; only rb_shift adds the top's finishing shift
+    // lane ports go straight from the clamp to the pins, and only rb_shift adds the top's finishing shift
     assign rb_wdata[WORD_BITS*p +: WORD_BITS] = part_wdata[p];
     assign rb_shift[LANES*p +: LANES] = part_shift[p] | {LANES{finish_shift[p]}};
     assign rb_load[LANES*p +: LANES] = part_load[p];
