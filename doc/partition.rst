@@ -16,7 +16,7 @@ Instance        Module          Function
 u_ctrl          sre_part_ctrl   command register, sequencing, status, trailer build and check, CRC (u_crc)
 u_lane          sre_lane_io     lane registers, shift decision and counter, checkpoint requests of the lanes
 u_ckpt          sre_ckpt        checkpoint banks, bank phase, stream buffer, checkpoint-valid flag
-u_fifo          sre_fifo        spine registers, output credits, cut-through, 256-word FIFO, input buffer
+u_fifo          sre_fifo        spine registers, output credits, cut-through, word queue, 256-word SRAM FIFO
 u_encoder       sre_encoder     delta, zero-byte mask, byte compaction, run count
 u_packer        sre_packer      token assembly into 128-bit words
 u_unpacker      sre_unpacker    token extraction from the frame words
@@ -79,32 +79,38 @@ must not be less than that latency).
 Output FIFO and cut-through
 ---------------------------
 
-The FIFO is single-port, so each cycle holds at most one access. The access and the source of the next spine word
-are chosen from registered state alone:
+u_fifo holds words in a queue of four registers and, behind it, in the SRAM FIFO of 256 words. A slot of the
+queue is reserved in word order when a word is accepted or when its SRAM read is issued, so a word can take its
+slot while older reads are still in flight. The SRAM takes a word only when the queue is full or the SRAM already
+holds words. It is single-port, so each cycle holds at most one access, and a word that passes it costs a write
+and a read. The access and the source of the next spine word are chosen from registered state alone:
 
-======================================  ==========================================================================
-State                                   Choice
-======================================  ==========================================================================
-credit, FIFO holding words              read the oldest word, hold the packer
-credit, FIFO empty                      accept a packer word into the spine register (cut-through)
-no credit                               accept a packer word into the FIFO while it has room
-======================================  ==========================================================================
+=====================================  ==========================================================
+State                                  Choice
+=====================================  ==========================================================
+credit, queue and SRAM empty           accept a packer word into the spine register (cut-through)
+credit, queue holding a word           send the oldest queued word
+SRAM empty, queue slot free            accept a packer word into the queue
+SRAM holding words, credit, slot free  read the oldest SRAM word into the queue, hold the packer
+queue full or SRAM holding words       accept a packer word into the SRAM while it has room
+=====================================  ==========================================================
 
-A cut-through word waits until no read is in any of the three read stages, so that it never overtakes a word from
-the FIFO. With credit the partition therefore sends one word a cycle, from either source, and a dense partition
-holds its shifts through in_afull instead. While the top withholds credit the FIFO takes up to 256 words, and
-each of them costs a write and a read.
+A short lack of credit therefore costs no SRAM access, and a partition that codes densely sends at the rate of its
+credits. With credit it sends one word a cycle, and a partition whose words do not compress holds its shifts
+through in_afull instead. Only while the top withholds credit for more than four words does the SRAM fill, by up to
+256 words.
 
 =============================================  ======  ===================================================
 Path                                           Cycles  Stages
 =============================================  ======  ===================================================
 packer word accepted to sp_out_data            1       spine register
-FIFO read chosen to sp_out_data                4       access, read data, read register, spine register
+queued word to sp_out_data                     1       spine register
+SRAM read chosen to its queue slot             3       access, read data, read register
 sp_out_credit at the pin to a usable credit    2       input register, credit counter
 =============================================  ======  ===================================================
 
-The output credit counter is set to 8 at each command and is decremented when a cut-through word or a FIFO read is
-chosen, so sp_out_valid is only ever high against a credit that the top has granted. sp_out_word is registered
+The output credit counter is set to 8 at each command and is decremented when a word is sent, so sp_out_valid is
+only ever high against a credit that the top has granted. sp_out_word is registered
 from the packer's out_word_done, and for the trailer it rises together with sp_out_last in the cycle the trailer is
 offered, one cycle before the trailer can appear on sp_out_data.
 
@@ -112,10 +118,10 @@ Restore
 -------
 
 Words from the spine are registered at the pin (arrival) and held in the FIFO stage register for the next cycle.
-While the FIFO and its read stages are empty, an arriving word goes straight into the 4-word input buffer that
-feeds the unpacker. Otherwise it is written to the
-FIFO, and its write always takes the next access because the spine has no stall. Reads fill the input buffer in
-the remaining cycles. Each word that leaves the input buffer returns one sp_in_credit a cycle later.
+The same queue of four registers feeds the unpacker. While the SRAM is empty and a queue slot is free, an arriving
+word takes the slot. Otherwise it is written to the SRAM, and its write always takes the next access because the
+spine has no stall. Reads fill the queue in the remaining cycles. Each word that leaves the queue returns one
+sp_in_credit a cycle later.
 
 The first word's key flag decides the frame. A key frame decodes against zeros (ck_valid held high, ck_word zero),
 and a delta frame against the checkpoint, which u_ckpt streams to the decoder in order through a 6-word stream
