@@ -167,13 +167,14 @@ module sre_merge
                      ? 2'(slot0_q == SLOT_DATA && grant0_q[p]) + 2'(slot1_q == SLOT_DATA && grant1_q[p])
                      : 2'd0;
 
-    // each entry on a clock gate of its own, which saves the hold select of 8,192 flops
+    // each entry on a clock gate of its own, which saves the hold select of 8,192 flops. The gates stay open in
+    // reset, so that every data register takes the closed clamps' zeros and none stays unknown.
     for (genvar i = 0; i < DEPTH; i++) begin : gen_entry
       logic entry_clk;
 
       sre_clock_gate u_entry_gate (
         .clk         (clk),
-        .enable      (part_out_valid[p] && write_q[p] == 3'(i)),
+        .enable      ((part_out_valid[p] && write_q[p] == 3'(i)) || !rst_n),
         .test_enable (scan_en),
         .clk_gated   (entry_clk)
       );
@@ -448,7 +449,7 @@ module sre_merge
 
   sre_clock_gate u_header_gate (
     .clk         (clk),
-    .enable      (load),
+    .enable      (load || !rst_n),
     .test_enable (scan_en),
     .clk_gated   (header_clk)
   );
@@ -601,14 +602,14 @@ module sre_merge
 
   sre_clock_gate u_out_gate (
     .clk         (clk),
-    .enable      (out_load),
+    .enable      (out_load || !rst_n),
     .test_enable (scan_en),
     .clk_gated   (out_clk)
   );
 
   sre_clock_gate u_skid_gate (
     .clk         (clk),
-    .enable      (skid_load),
+    .enable      (skid_load || !rst_n),
     .test_enable (scan_en),
     .clk_gated   (skid_clk)
   );

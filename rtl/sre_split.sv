@@ -77,13 +77,14 @@ module sre_split
   assign accepting = (phase_q != IDLE);
   assign fifo_pop = (count_q != '0) && (!parse_valid_q || pop);
 
-  // clock gates take the write enables off the pin's fanout
+  // clock gates take the write enables off the pin's fanout, and stay open in reset so that no data register
+  // keeps an unknown value from power-up
   for (genvar k = 0; k < 2; k++) begin : gen_beat
     logic beat_clk;
 
     sre_clock_gate u_beat_gate (
       .clk         (clk),
-      .enable      (push && write_q == 1'(k)),
+      .enable      ((push && write_q == 1'(k)) || !rst_n),
       .test_enable (scan_en),
       .clk_gated   (beat_clk)
     );
@@ -188,7 +189,7 @@ module sre_split
 
   sre_clock_gate u_parse_gate (
     .clk         (clk),
-    .enable      (fifo_pop),
+    .enable      (fifo_pop || !rst_n),
     .test_enable (scan_en),
     .clk_gated   (parse_clk)
   );
