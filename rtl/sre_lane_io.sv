@@ -168,9 +168,16 @@ module sre_lane_io
   logic [WORD_BITS-1:0] wdata_q;
   logic [GROUPS-1:0]    restore_select;
   logic [GROUPS-1:0]    rollback_select;
-  logic [127:0]         queue_head_word;
+  logic [GROUPS-1:0]    group_head;
 
-  assign queue_head_word = queue_word[queue_head];
+  // each group also reads the queue through its own copy of the head pointer
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      group_head <= '0;
+    end else if (queue_pop) begin
+      group_head <= ~group_head;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -191,7 +198,7 @@ module sre_lane_io
       if (!rst_n) begin
         wdata_q[group*GROUP_BITS +: GROUP_BITS] <= '0;
       end else if (restore_select[group]) begin
-        wdata_q[group*GROUP_BITS +: GROUP_BITS] <= queue_head_word[group*GROUP_BITS +: GROUP_BITS];
+        wdata_q[group*GROUP_BITS +: GROUP_BITS] <= queue_word[group_head[group]][group*GROUP_BITS +: GROUP_BITS];
       end else if (rollback_select[group]) begin
         wdata_q[group*GROUP_BITS +: GROUP_BITS] <= ck_word[group*GROUP_BITS +: GROUP_BITS];
       end else begin

@@ -177,12 +177,26 @@ module sre_part_ctrl
 
   logic [31:0] crc;
 
-  assign up_word = trailer_ready ? {79'd0, key_q, 6'd0, frame_words, crc} : pk_word;
+  // the word select has a register copy for each 16 bits, because up_word fans out to about 1,000 flops in
+  // the FIFO
+  localparam int SELECT_GROUPS = 8;
+  localparam int SELECT_BITS = 128 / SELECT_GROUPS;
+
+  logic [SELECT_GROUPS-1:0] trailer_select;
+  logic [127:0]             trailer_word;
+
+  assign trailer_word = {79'd0, key_q, 6'd0, frame_words, crc};
+
+  for (genvar group = 0; group < SELECT_GROUPS; group++) begin : word_select
+    assign up_word[group*SELECT_BITS +: SELECT_BITS] = trailer_select[group]
+      ? trailer_word[group*SELECT_BITS +: SELECT_BITS] : pk_word[group*SELECT_BITS +: SELECT_BITS];
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n || command) begin
       packing_done <= 1'b0;
       trailer_ready <= 1'b0;
+      trailer_select <= '0;
       trailer_taken <= 1'b0;
       taken_trailer <= 1'b0;
       settle <= '0;
@@ -200,8 +214,10 @@ module sre_part_ctrl
       end
       if (packing_done && !trailer_taken && settle == 2'd1) begin
         trailer_ready <= 1'b1;
+        trailer_select <= '1;
       end else if (trailer_take) begin
         trailer_ready <= 1'b0;
+        trailer_select <= '0;
       end
       if (trailer_take) begin
         trailer_taken <= 1'b1;
