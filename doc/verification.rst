@@ -93,6 +93,11 @@ frz_req, mem_wr_valid, mem_rd_ready after    4 (Memory port section)
 rst_n falls
 restore of a corrupted stream to DONE        2 x RESTORE_BEATS + 512 + TIMEOUT + 1,500, with TIMEOUT = 300
 registers read after an operation            20 pclk cycles later (clk-domain values may lag 16)
+pwr_snap_good falls to pwr_snap_en falls     17 to 22 (two synchronizer flops, the state register and 16 cycles
+                                             of ISOLATE)
+pwr_snap_en high in a RAMP time-out of 100   115 to 120
+memory pause under TIMEOUT = 300             297 cycles must not time out
+last beat to the shifts after a time-out     300 to 340, with TIMEOUT = 300
 4:1 and dense snapshots                      600 (the requirement)
 incompressible snapshot                      2,400 (the requirement)
 ===========================================  ====================================================================
