@@ -290,11 +290,12 @@ of the interface specification.
 =======================================  ============  ==========  ==========================================
 Run                                      Cells         Registers   Worst path by the synthesis estimate
 =======================================  ============  ==========  ==========================================
-every path timed                         39,174        14,737      1 ps, u_split.half_q to the rotation flags
-clamp enables held (func mode)           38,739        14,737      1 ps, u_merge.out_valid_q to mem_wr_valid
+every path timed                         39,113        14,737      1 ps, u_iso4.open_q to rb_wdata[552]
+clamp enables held (func mode)           39,241        14,737      1 ps, u_merge.out_data_q to mem_wr_data
 =======================================  ============  ==========  ==========================================
 
 The plan gives 30,000 cells and the limit is 60,000. In the func mode SNAP is on and the clamps are open, so the
 sequencer's state register and the clamp enable copies are held by case analysis, and the second row is the one
 that counts. The other paths within a few picoseconds are the splitter's rotation queue, the buffer mirrors behind
-the merger's pops, and the other output ports behind their flops. Placement, the clock tree and the partition's own timing arcs were not part of these runs.
+the merger's pops, and the other output ports behind their flops. The clock gates of the data registers stay open
+in reset, so that these registers take the closed clamps' zeros and none is unknown after reset. Placement, the clock tree and the partition's own timing arcs were not part of these runs.
