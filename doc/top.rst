@@ -298,4 +298,5 @@ The plan gives 30,000 cells and the limit is 60,000. In the func mode SNAP is on
 sequencer's state register and the clamp enable copies are held by case analysis, and the second row is the one
 that counts. The other paths within a few picoseconds are the splitter's rotation queue, the buffer mirrors behind
 the merger's pops, and the other output ports behind their flops. The clock gates of the data registers stay open
-in reset, so that these registers take the closed clamps' zeros and none is unknown after reset. Placement, the clock tree and the partition's own timing arcs were not part of these runs.
+in reset, so that these registers load the closed clamps' zeros (the splitter's beat entries load mem_rd_data)
+and none keeps its power-up value. Placement, the clock tree and the partition's own timing arcs were not part of these runs.
