@@ -14,7 +14,7 @@ Structure
 Instance        Module          Function
 ==============  ==============  ================================================================================
 u_ctrl          sre_part_ctrl   command register, sequencing, status, trailer build and check, CRC (u_crc)
-u_lane          sre_lane_io     lane registers, shift decision and counter, checkpoint requests of the lanes
+u_lane          sre_lane_io     lane registers, shift decision and counter, restore queue, checkpoint requests
 u_ckpt          sre_ckpt        checkpoint banks, bank phase, stream buffer, checkpoint-valid flag
 u_fifo          sre_fifo        spine registers, output credits, cut-through, word queue, 256-word SRAM FIFO
 u_encoder       sre_encoder     delta, zero-byte mask, byte compaction, run count
@@ -231,9 +231,10 @@ flop and an output pin, and only the 3-bit command decode stands between sp_cmd 
 the shift decision (snapshot, restore, rollback, finish) are registers of their own, so that a shift decision
 starts from flops. It drives the 16 rb_shift and 16 rb_load flops, the shift counter and the checkpoint read
 request, and the layout buffers that net. rb_wdata loads in every cycle from a source that registered copies of
-the run levels select, one copy for each group of four lanes, so no decision reaches its 128 selects.
+the run levels and of the restore queue's head select, one copy for each group of four lanes, so no decision
+reaches its 128 selects. The spine word's trailer select likewise has a register copy for each 16 bits.
 
 The shift parity (word index against bank phase) is a register of its own, computed a cycle ahead. The CRC's
 input register drives nothing but the CRC, and the FIFO SRAMs have their own copy of it. In trial synthesis with
 the functional constraints of the partition, its own units with the coder units as black boxes came to about
-10,700 cells, 3,100 of them flops.
+11,300 cells, 3,200 of them flops.
