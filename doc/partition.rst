@@ -71,8 +71,8 @@ in_ckpt is zero. in_afull stops the shift of the following cycle.
 
 The packer's words and, after its last word, the trailer enter the output side of u_fifo through one
 valid/ready port. An accepted word goes to the spine register at once when it cuts through, and it is also held
-for one cycle in two stage registers, one for the CRC and one for the FIFO write data. The trailer holds the CRC of the
-earlier words, their number and the key flag. It is offered in the third cycle after the last packer word was
+for one cycle in two stage registers, one for the CRC and one for the FIFO write data. The trailer holds the CRC
+of the earlier words, their number and the key flag. It is offered in the third cycle after the last packer word was
 accepted, because sre_crc32 shows a word's effect 2 cycles after it enters (CRC_LATENCY in sre_part_ctrl, which
 must not be less than that latency).
 
