@@ -171,7 +171,9 @@ ignored because the input registers still hold that access. A crossing write tak
 Freeze and arbitration
 ----------------------
 
-frz_trig and frz_ack are registered at the pins. The arbiter decides in each cycle, as the interface
+frz_ack is registered at its pin. frz_trig passes two flops without reset before the arbiter, so that a trigger
+in the first cycle after rst_n rises at the pin is still judged (and rejected, with the sequencer in OFF) once the
+synchronized reset has ended. The arbiter decides in each cycle, as the interface
 specification gives (Interface, sections Start arbitration and Requests that meet). A start needs the sequencer
 in ON, the freeze controller idle, no power-off granted, and for a restore no discard pending and a nonzero
 RESTORE_BEATS. A pending power-off is granted only in an idle cycle that accepts no start. The number of rejected
@@ -252,6 +254,7 @@ arrives. They are estimates until the testbench of the repository measures them 
 ===========================================================  ==================  =================================
 Path                                                         Cycles              Condition
 ===========================================================  ==================  =================================
+frz_trig at the pin to the accepted start                    2
 accepted start to frz_req                                    1
 frz_ack at the pin to sp_cmd_valid at the partition pin      2 (u_part2, 3, 6,   the input register and the
                                                              7) or 3 (others)    command register, plus the spine

@@ -96,12 +96,19 @@ module sre_freeze
   logic [23:0]           err_part_q;
 
   // port registers
+  // frz_trig passes two flops without reset, so that a trigger in the first cycle after rst_n rises at the pin
+  // is still judged once the synchronized reset has ended
+  logic trig_pin_q;
+
+  always_ff @(posedge clk) begin
+    trig_pin_q <= frz_trig;
+    trig_q <= trig_pin_q;
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      trig_q <= 1'b0;
       ack_q <= 1'b0;
     end else begin
-      trig_q <= frz_trig;
       ack_q <= frz_ack;
     end
   end
