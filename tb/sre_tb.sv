@@ -361,6 +361,7 @@ module sre_tb;
   longint enable_rise_cycle = 0;
   longint enable_fall_cycle = 0;
   longint good_fall_cycle = 0;
+  longint good_rise_cycle = 0;
   logic enable_last = 1'b0;
   logic good_last = 1'b0;
 
@@ -370,6 +371,7 @@ module sre_tb;
     if (pwr_snap_en === 1'b1 && enable_last !== 1'b1) enable_rise_cycle <= cycle;
     if (pwr_snap_en !== 1'b1 && enable_last === 1'b1) enable_fall_cycle <= cycle;
     if (!pwr_snap_good && good_last) good_fall_cycle <= cycle;
+    if (pwr_snap_good && !good_last) good_rise_cycle <= cycle;
   end
 
   // two synchronizer flops, the state register, then 16 cycles of ISOLATE
@@ -1233,11 +1235,14 @@ module sre_tb;
 
     // RAMP times out when power-good never rises
     regulator_mode = REGULATOR_DEAD;
+    apb_write(ADDR_RAMP_TIMEOUT, 32'd400);
     apb_write(ADDR_CMD, CMD_BIT_POWER_ON);
-    clk_cycles(300);
+    clk_cycles(100);
+    pclk_cycles(REGISTER_LAG);
+    expect_register(ADDR_STATUS, 32'h0000000E, 32'(POWER_RAMP) << 1, "STATUS.POWER in RAMP");
     wait_power(POWER_OFF, 400, "RAMP time-out");
-    if (enable_fall_cycle - enable_rise_cycle < 115 || enable_fall_cycle - enable_rise_cycle > 120)
-      fail($sformatf("RAMP time-out of 100: pwr_snap_en high for %0d cycles, expected 115 to 120",
+    if (enable_fall_cycle - enable_rise_cycle < 415 || enable_fall_cycle - enable_rise_cycle > 420)
+      fail($sformatf("RAMP time-out of 400: pwr_snap_en high for %0d cycles, expected 415 to 420",
                      enable_fall_cycle - enable_rise_cycle));
     expect_register(ADDR_STATUS, 32'h00008000, 32'h00008000, "RAMP_ERR after RAMP time-out");
     regulator_mode = REGULATOR_FOLLOW;
@@ -1248,7 +1253,8 @@ module sre_tb;
     apb_write(ADDR_RESET_CYCLES, 32'd255);
     apb_write(ADDR_CMD, CMD_BIT_POWER_ON);
     while (pwr_snap_good !== 1'b1) @(posedge clk);
-    clk_cycles(60);
+    pclk_cycles(16);
+    expect_register(ADDR_STATUS, 32'h0000000E, 32'(POWER_RESET) << 1, "STATUS.POWER in RESET");
     regulator_mode = REGULATOR_LOW;
     power_seen_on = 1'b0;
     start = cycle;
@@ -1297,6 +1303,49 @@ module sre_tb;
       for (int p = 0; p < PARTITIONS; p++) checkpoint_valid[p] = 1'b0;
       regulator_mode = REGULATOR_FOLLOW;
       clear_status();
+    end
+
+    // commands dropped outside their state
+    apb_write(ADDR_CMD, CMD_BIT_POWER_OFF);
+    pclk_cycles(REGISTER_LAG);
+    power_on("after a dropped power-off");
+    clk_cycles(200);
+    expect_register(ADDR_STATUS, 32'h0000000E, 32'(POWER_ON) << 1, "a power-off given in OFF was kept");
+    apb_write(ADDR_CMD, CMD_BIT_POWER_ON);
+    power_off("after a dropped power-on");
+    clk_cycles(200);
+    expect_register(ADDR_STATUS, 32'h0000000E, 32'(POWER_OFF) << 1, "a power-on given in ON was kept");
+
+    // RESET_CYCLES seen through the first trigger taken after power-good rises
+    begin
+      int reset_cycles[4] = '{32, 64, 3, 8};
+      longint latency[4];
+      for (int i = 0; i < 4; i++) begin
+        apb_write(ADDR_RESET_CYCLES, 32'(reset_cycles[i]));
+        apply_all(PATTERN_ZERO, 0, 0, 1'b0);
+        captured = {};
+        clear_traces();
+        save_fabric();
+        fork
+          apb_write(ADDR_CMD, CMD_BIT_POWER_ON);
+          begin
+            int starts;
+            starts = freeze_starts;
+            @(posedge clk);
+            frz_trig <= 1'b1;
+            while (freeze_starts == starts) @(posedge clk);
+            frz_trig <= 1'b0;
+          end
+        join
+        latency[i] = freeze_start_cycle - good_rise_cycle;
+        wait_freeze_over(20000, "trigger held through RESET");
+        check_snapshot($sformatf("trigger held through RESET of %0d", reset_cycles[i]), captured, 1'b0, 1'b0, cycles);
+        power_off("after RESET_CYCLES");
+      end
+      if (latency[1] - latency[0] != 32 || latency[2] != latency[3])
+        fail($sformatf("power-good to first snapshot: %0d, %0d, %0d, %0d cycles for RESET_CYCLES 32, 64, 3, 8",
+                       latency[0], latency[1], latency[2], latency[3]));
+      apb_write(ADDR_RESET_CYCLES, 32'd32);
     end
 
     power_on("final power-on");
@@ -1598,6 +1647,7 @@ module sre_tb;
     frz_trig <= 1'b1;
     clk_cycles(7);
     frz_trig <= 1'b0;
+    expect_register(ADDR_STATUS, 32'h00000001, 32'h00000001, "BUSY during a snapshot");
     wait_freeze_over(20000, "triggers while busy");
     check_snapshot("triggers while busy", captured, 1'b1, 1'b0, cycles);
     expect_register(ADDR_REJECTED, 32'hFFFF, 32'd7, "triggers while busy");
