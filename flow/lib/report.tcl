@@ -13,3 +13,31 @@ proc report_stage {stage} {
   report_check_types -max_slew -max_capacitance -max_fanout -violators >> $file
   puts "report_stage: $stage written to $file"
 }
+
+# insertion delay and spread of the register clock pins, and where each macro clock pin stands against them
+proc report_clock_tree {stage macro_pins} {
+  set arrivals {}
+  set block [ord::get_db_block]
+  foreach pin [all_registers -clock_pins] {
+    if {[[[$block findInst [get_full_name [$pin instance]]] getMaster] isBlock]} continue
+    set arrival [clock_arrival $pin]
+    if {$arrival ne ""} { lappend arrivals $arrival }
+  }
+  set sorted [lsort -real $arrivals]
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  set file $::flow(build)/reports/${stage}_clock.rpt
+  set out [open $file w]
+  puts $out [format "registers %d" [llength $arrivals]]
+  puts $out [format "latency_min_ps %.1f" [lindex $sorted 0]]
+  puts $out [format "latency_max_ps %.1f" [lindex $sorted end]]
+  puts $out [format "latency_mean_ps %.1f" $mean]
+  puts $out [format "spread_ps %.1f" [expr {[lindex $sorted end] - [lindex $sorted 0]}]]
+  foreach iterm $macro_pins {
+    set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    set arrival [clock_arrival [get_pins $name]]
+    puts $out [format "early_ps %s %.1f" $name [expr {$mean - $arrival}]]
+  }
+  close $out
+  report_clock_skew >> $file
+  puts "report_clock_tree: $stage written to $file"
+}

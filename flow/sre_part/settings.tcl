@@ -36,3 +36,16 @@ set ::place(layers) M2-M5
 set ::place(density) 0.60
 set ::place(max_fanout) 24
 set ::place(setup_margin) 0
+
+# clock tree: LVT buffers keep the insertion delay inside 240 ps; the SRAM clock pins are taken off the tree and
+# hung, each behind a buffer of its own, on a register tree net that clocks them 30 to 50 ps before the
+# registers' mean arrival
+set ::cts(buffers) {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set ::cts(root) BUFx16f_ASAP7_75t_L
+set ::cts(max_skew) 30
+set ::cts(macro) fakeram_256x64
+set ::cts(macro_pin) clk
+set ::cts(macro_early_min) 30
+set ::cts(macro_early_max) 50
+set ::cts(macro_buffer) BUFx12f_ASAP7_75t_L
+set ::cts(hold_margin) 5

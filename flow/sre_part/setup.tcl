@@ -1,4 +1,4 @@
-foreach file {setup floorplan pdn scan report} { source flow/lib/$file.tcl }
+foreach file {setup floorplan pdn scan clock report} { source flow/lib/$file.tcl }
 
 set ::flow(block) sre_part
 set ::flow(dir) flow/sre_part
