@@ -1647,6 +1647,7 @@ module sre_tb;
     frz_trig <= 1'b1;
     clk_cycles(7);
     frz_trig <= 1'b0;
+    pclk_cycles(REGISTER_LAG);
     expect_register(ADDR_STATUS, 32'h00000001, 32'h00000001, "BUSY during a snapshot");
     wait_freeze_over(20000, "triggers while busy");
     check_snapshot("triggers while busy", captured, 1'b1, 1'b0, cycles);
