@@ -2,7 +2,7 @@ Partition flow
 ==============
 
 The lane partition (sre_part) is hardened once and placed eight times in the top. Its flow runs from the RTL
-to a placed database in three stages, each a make target, and each writes its results to ``build/sre_part``.
+to a globally routed database in five stages, each a make target, and each writes its results to ``build/sre_part``.
 The tools that run each stage, and their versions, are listed in ``tools/README.rst``.
 
 Stages
@@ -15,6 +15,8 @@ Target                    Work                                                 R
 ``make floorplan-part``   die, SRAMs, pins, taps, power grid, scan flops       ``2_floorplan.odb``, ``.def``
 ``make place-part``       placement, scan chains, repair, legalization         ``3_place.odb``, ``.def``
 ``make abstract-part``    LEF abstract and timing models for the top           ``sre_part.lef``, ``*.lib``
+``make cts-part``         clock tree, SRAM clock pins, setup and hold repair   ``4_cts.odb``, ``.def``
+``make grt-part``         global route and its parasitics                      ``5_grt.odb``, ``.def``
 ========================  ===================================================  ==============================
 
 A stage is redone when the content of its inputs changes, not their dates. Each stage depends on a stamp in
@@ -232,9 +234,33 @@ their buffers, and a setup repair on ideal clocks follows before the last legali
 the tree. Signals route on M2 to M5, with M1 only inside the cells.
 
 The placed timing report is at the slow corner, with the scan flops, OCV derates and uncertainty in and the
-clock ideal. The clock tree is built at the next stage. The SRAM clock pins will then be taken off the tree
-builder's macro tree and hung on the register tree 30 to 50 ps early, which gives most of the 50 ps of hold at
-the SRAM inputs without rows of delay cells.
+clock ideal.
+
+Clock tree
+----------
+
+The partition's budget is 240 ps of insertion delay from its clk pin to any flop or SRAM and 40 ps of skew. The
+tree is built of LVT buffers (BUFx4, BUFx8 and BUFx12f, with a BUFx16f root), with clock wires estimated on M5
+and a skew limit of 30 ps for the tree builder. RVT buffers gave 287 to 297 ps of insertion, LVT buffers 208 to
+218 ps (runs, run 11).
+
+The SRAM clock pins are taken off the clock net before the tree is built, so that the tree balances the
+registers alone, and are hung on it afterwards 30 to 50 ps ahead of the registers' mean arrival. That offset
+gives most of the 50 ps of hold at the SRAM inputs without rows of delay cells, and it counts in the top's skew
+budget. Each SRAM gets a BUFx12f of its own, placed next to the nearest load of a tree net, so that its 25 fF
+stays off the registers' nets. The candidate nets are those whose loads arrive 40 to 130 ps ahead of the mean,
+one buffer and one wire at this corner. Up to 16 of them, nearest first, are tried with the buffer and its
+wires in place, and the first that puts the SRAM inside the window is kept, else the nearest miss.
+``report_clock_tree`` writes ``reports/4_cts_clock.rpt`` with the registers' latencies and each SRAM's lead.
+
+After the tree the constraints are read again with ``clock_tree_built`` set, so that the port budgets count
+from the registers' mean arrival, and setup and then hold are repaired, hold with a margin of 5 ps.
+
+Global route
+------------
+
+The global route runs on M2 to M5 and its routes give the parasitics of the stage's timing report. No repair
+follows it yet. The congestion report is ``reports/5_grt_congestion.rpt``.
 
 Views
 -----
