@@ -64,9 +64,9 @@ foreach band $bands {
 }
 
 # lane strip regions
-# The clamps of rb_wdata, rb_shift and rb_load and the shift counter of each partition are held to the lane
-# strip beside it, next to its lane pins, and so is every cell that drives a lane pin. The clamp enable stays
-# free, since it also serves the clamps at the partition's inner edge. The clamps of the
+# The clamps of rb_wdata, rb_shift and rb_load, their enable register and the shift counter of each partition
+# are held to the lane strip beside it, next to its lane pins, and so is every cell that drives a lane pin. The
+# clamps of the spine outputs have an enable of their own at the inner edge, which stays free. The clamps of the
 # spine and scan outputs stay free to sit at the partition's inner edge. The placer closes a region that holds
 # cells to all others, so the spine stays free for every other cell, and the blockages above keep those out
 # of the channels.
@@ -154,6 +154,16 @@ for {set pass 0} {$pass < $::floorplan(lane_cone_depth)} {incr pass} {
     }
   }
   if {$added == 0} break
+}
+
+# the lane counters' completion sits at the spine's centre, halfway to every strip
+set centre_x [expr {$::floorplan(die_width) / 2.0}]
+set centre_y [expr {$::floorplan(spine_y) + $::floorplan(spine) / 2.0}]
+set half [expr {$::floorplan(centre_box) / 2.0}]
+set centre_group [make_region spine_centre [expr {$centre_x - $half}] [expr {$centre_y - $half}] \
+  [expr {$centre_x + $half}] [expr {$centre_y + $half}]]
+foreach inst [$block getInsts] {
+  if {[regexp $::floorplan(centre_registers) [$inst getName]]} { $centre_group addInst $inst }
 }
 
 set members 0

@@ -28,7 +28,7 @@ add_pdn_stripe -grid top -layer M7 -width $::pdn(m7_width) -spacing $::pdn(m7_sp
 add_pdn_stripe -grid top -layer M8 -width $::pdn(m8_width) -spacing $::pdn(m8_spacing) \
   -pitch $::pdn(m8_pitch) -offset $::pdn(m8_offset) -nets {VDD_SNAP VSS VDD VSS}
 add_pdn_stripe -grid top -layer M9 -width $::pdn(m9_width) -spacing $::pdn(m9_spacing) \
-  -pitch $::pdn(m9_pitch) -offset $::pdn(m9_offset) -nets {VDD_SNAP VSS VDD VSS}
+  -pitch $::pdn(m9_pitch) -offset $::pdn(m9_offset) -nets $::pdn(m9_nets)
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}

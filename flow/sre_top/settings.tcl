@@ -3,7 +3,7 @@
 # and a wider east margin for the pin escape. Sizes are whole sites (0.054) and rows (0.27), and the
 # partitions stand on multiples of 0.432 so that their M5 pins also fall on the top's M5 tracks.
 set ::floorplan(part_width) 104.328
-set ::floorplan(part_height) 154.44
+set ::floorplan(part_height) 167.13
 set ::floorplan(lane_strip) 8.1
 set ::floorplan(spine) 79.92
 set ::floorplan(channel) 10.152
@@ -23,7 +23,9 @@ set ::floorplan(pin_pitch) 0.192
 # cells of each partition's lane strip; the database escapes brackets
 set ::floorplan(lane_clamps) {^u_iso(\d)\.}
 set ::floorplan(lane_cone_depth) 12
-set ::floorplan(lane_registers) {{^u_lane_finish\.\w+_q\\?\[(\d)\\?\]}}
+set ::floorplan(centre_registers) {^u_lane_finish\.complete_q}
+set ::floorplan(centre_box) 10.8
+set ::floorplan(lane_registers) {{^u_lane_finish\.\w+_q\\?\[(\d)\\?\]} {^u_iso(\d)\.open_q}}
 
 # power grid
 # Straps up to M6 follow the partition's own pitch. M7 to M9 carry both rails of each region side by side,
@@ -49,17 +51,18 @@ set ::pdn(m8_pitch) 12.8
 set ::pdn(m8_offset) 9.0
 set ::pdn(m9_width) 1.6
 set ::pdn(m9_spacing) 1.0
-set ::pdn(m9_pitch) 10.4
+set ::pdn(m9_pitch) 15.6
+set ::pdn(m9_nets) {VDD_SNAP VSS VDD VSS VDD VSS}
 set ::pdn(m9_offset) 1.0
 set ::pdn(v6_cut_pitch) 0.078
 set ::pdn(v8_cut_pitch) 0.114
 
 # early drop analysis
 # Powers at 1.25 times a full-rate 4:1 snapshot, in mW: a partition is 27 of logic and clock tree and six
-# SRAMs of 3, and the top's own rows are 34.5, shared out by where its units sit. The supply is the typical
+# SRAMs of 3, and the top's own rows are 40, shared out by where its units sit. The supply is the typical
 # corner's.
 set ::ir(part_mw) 56.0
-set ::ir(top_mw) 43.0
+set ::ir(top_mw) 50.0
 set ::ir(spine_share) 0.80
 set ::ir(lanes_share) 0.15
 set ::ir(channels_share) 0.05
