@@ -17,7 +17,7 @@ Direction    Sum                                                                
 ===========  ========================================================================  ==========
 x            west margin 10.368 + 4 partitions of 104.328 + 3 channels of 10.152       473.148 um
              + east margin 15.012
-y            2 lane strips of 8.1 + 2 partitions of 154.44 + spine of 79.92            405.000 um
+y            2 lane strips of 8.1 + 2 partitions of 167.13 + spine of 79.92            430.380 um
 ===========  ========================================================================  ==========
 
 The rows stop 0.54 um short of every die edge. The outermost rail of a row at the die edge cannot be reached by
@@ -33,17 +33,17 @@ spine pins face the spine, as in row N.
 ==========  ===========  ===========  ===========
 Instance    x (um)       y (um)       Orientation
 ==========  ===========  ===========  ===========
-u_part0     10.368       242.460      R0
-u_part1     124.848      242.460      R0
-u_part2     239.328      242.460      R0
-u_part3     353.808      242.460      R0
+u_part0     10.368       255.150      R0
+u_part1     124.848      255.150      R0
+u_part2     239.328      255.150      R0
+u_part3     353.808      255.150      R0
 u_part4     10.368       8.100        MX
 u_part5     124.848      8.100        MX
 u_part6     239.328      8.100        MX
 u_part7     353.808      8.100        MX
 ==========  ===========  ===========  ===========
 
-The floorplan stops if the partition's LEF differs from the planned 104.328 x 154.44 um.
+The floorplan stops if the partition's LEF differs from the planned 104.328 x 167.13 um.
 
 Regions
 -------
@@ -76,7 +76,7 @@ rb_rdata, rb_wdata, rb_shift,      north, S   M5        over the partition's own
 rb_load of u_part0 to u_part3      south                partition p lies above or below pin i of u_partp
 (north) and u_part4 to u_part7
 (south)
-clk                                east       M6        middle of the spine (y 202.5)
+clk                                east       M6        middle of the spine (y 215.19)
 mem_wr_valid, mem_wr_ready,        east       M4, M6    25 um north of clk, from 1 um above it
 mem_wr_data
 mem_rd_valid, mem_rd_ready,        east       M4, M6    25 um south of clk, from 1 um below it
@@ -89,6 +89,24 @@ scan_in, scan_out                  east       M4, M6    2 um below those, 16 um 
 =================================  =========  ========  ========================================================
 
 East edge pins alternate between M4 and M6, each on its own tracks, at 0.192 um a pin.
+
+Scan chains
+-----------
+
+Every flop of the top becomes a scan flop at the floorplan stage, except the sequencer's registers (u_power_seq)
+and the clamp enables (u_iso0 to u_iso7), so that shift never moves the rail enable, the clamps or the partition
+reset. After global placement the flops of each clock are stitched by location into the top's own scan ports,
+which follow the partitions' ports.
+
+===========  =======  =========================================================
+Ports        Clock    Chains
+===========  =======  =========================================================
+64 to 78     clk      15 chains of equal length, each a column of the spine
+79           pclk     one chain of the APB registers and the pclk crossing side
+===========  =======  =========================================================
+
+Each chain runs up the west half of its column and down the east half. A chain never ends on a synchronizer's
+first stage.
 
 Power grid
 ----------
@@ -108,32 +126,32 @@ M7       VDD, VSS             0.544     5.4, 0.576 apart          top rows
 M7       VDD_SNAP, VSS        0.544     2.7, 0.576 apart          over each partition
 M8       VDD_SNAP, VSS, VDD,  1.6       12.8, 1.6 apart           whole die, first at y 9.0
          VSS
-M9       VDD_SNAP, VSS, VDD,  1.6       10.4, 1.0 apart           whole die
-         VSS
+M9       VDD_SNAP, VSS, VDD,  1.6       15.6, 1.0 apart           whole die
+         VSS, VDD, VSS
 =======  ===================  ========  ========================  ==================================================
 
-The M6 offset keeps every strap clear of the partition edges, where a strap would be cut to a sliver. M7 is
-twice as dense over the partitions as over the top's rows, because each partition draws about 1.3 times the
-current of the whole top through its own area. The M8
-offset puts a VDD and a VSS strap inside each lane strip. M9 straps of 1.6 um need 1.0 um of spacing at their
-length. The vias from M6 to M7 use a cut pitch of 0.078 um and those from M8 to M9 one of 0.114 um, because the
-default via arrays there break the cut spacing rules.
+M9 carries two VDD straps in each set of six, since VDD reaches the lane strips only over the partitions from the
+spine's bumps. The M6 offset keeps every strap clear of the partition edges, where a strap would be cut to a sliver.
+M7 is twice as dense over the partitions as over the top's rows, because each partition draws more current than the
+whole top through its own area. The M8 offset puts a VDD and a VSS strap inside each lane strip. M9 straps of
+1.6 um need 1.0 um of spacing at their length. The vias from M6 to M7 use a cut pitch of 0.078 um and those from M8
+to M9 one of 0.114 um, because the default via arrays there break the cut spacing rules.
 
 Bumps
 -----
 
-The bumps stand on a 50 um pitch, in 9 columns centred on the die and 7 rows centred on the spine, so that one row
+The bumps stand on a 50 um pitch, in 9 columns centred on the die and 9 rows centred on the spine, so that one row
 lies on the spine. Each pad is 20 um wide.
 
 ===================  =====  =========================================================
 Row                  Bumps  Nets
 ===================  =====  =========================================================
-3 rows over row N    27     VDD_SNAP and VSS in a checkerboard
+4 rows over row N    36     VDD_SNAP and VSS in a checkerboard
 spine row            9      VDD, except VSS at the third and seventh column
-3 rows over row S    27     VDD_SNAP and VSS in a checkerboard
+4 rows over row S    36     VDD_SNAP and VSS in a checkerboard
 ===================  =====  =========================================================
 
-That gives 28 VDD_SNAP, 28 VSS and 7 VDD bumps. The spine row is mostly VDD because the VSS bumps over the
+That gives 36 VDD_SNAP, 38 VSS and 7 VDD bumps. The spine row is mostly VDD because the VSS bumps over the
 partitions stand only 50 um away. The map is ``flow/sre_top/bump_map.csv`` (bump, net, centre, pad), written by
 ``tclsh flow/sre_top/bumps.tcl`` and handed off with the layout. The grid script turns each bump into pins of its
 net on the M9 straps under its pad, and writes three feed points on each such pin (at 10%, 50% and 90% of its
@@ -159,27 +177,26 @@ partition clock tree                            15% of regs      2.9 mW
 six SRAMs                                       6 x 3 mW         18.0 mW
 partition, full-rate 4:1 snapshot                                45.3 mW
 partition at 1.25 times                                          56 mW
-top registers (synthesized)                     12,635 x 2.06    26.0 mW
-top logic                                       23,154 x 0.20    4.6 mW
-top clock tree                                  15% of regs      3.9 mW
-top at 1.25 times                                                43 mW
+top registers (synthesized)                     14,737 x 2.06    30.4 mW
+top logic                                       24,009 x 0.20    4.8 mW
+top clock tree                                  15% of regs      4.6 mW
+top at 1.25 times                                                50 mW
 ==============================================  ===============  ==========
 
 The partition's 35,000 planned cells are split as in the placed one. Each partition draws its power through its
 VDD_SNAP and VSS pins. The top's power is spread evenly over the taps of each region: 80% in the spine, 15% in
-the lane strips and 5% in the channels and margins. VDD_SNAP then carries 448 mW, or 16 mW a bump.
+the lane strips and 5% in the channels and margins. VDD_SNAP then carries 448 mW, or 12 mW a bump.
 
 =========  =========  ===============  =======================  =========
 Net        Power      Drop at 1.25 x   Drop at workload power   Share
 =========  =========  ===============  =======================  =========
-VDD        43 mW      1.82%            1.46%                    2.0%
-VDD_SNAP   448 mW     1.72%            1.37%                    2.0%
-VSS        491 mW     1.75%            1.40%                    2.0%
+VDD        50 mW      1.92%            1.53%                    2.0%
+VDD_SNAP   448 mW     1.21%            0.97%                    2.0%
+VSS        498 mW     1.46%            1.17%                    2.0%
 =========  =========  ===============  =======================  =========
 
-These figures are from run T01 (``runs/top_01_early_ir.rst``), on the top synthesized from commit 7b4e5aa and a
-stand-in for the partition with its outline, pin edges and supply straps. The same run on the partition's early
-abstract, written from its placement, gave the same three figures. They are estimates: the powers rest on a
+These figures are from run T01 (``runs/top_01_early_ir.rst``), on the top synthesized from commit 39c2750 and the
+partition's early abstract, written from its placement. They are estimates: the powers rest on a
 partial partition, and the SRAM power is the specification's figure, not a measurement. The worst VDD drop is in
-the lane strips beside the channel between u_part0 and u_part1, and the worst VDD_SNAP at the centre of u_part2.
+the lane strips beside the channel between u_part0 and u_part1, and the worst VDD_SNAP at u_part0.
 The partition's own drop of up to 0.4% comes on top of the VDD_SNAP figure.

@@ -45,14 +45,30 @@ Partition height, grid, top power           VDD        VDD_SNAP   VSS
 134.46, 46 mW, 7 VDD bumps                  1.91%      1.51%      1.64%
 154.44, 46 mW, M7 at 5.4 over partitions    1.95%      2.01%      1.92%
 154.44, 43 mW, M7 at 2.7 over partitions    1.82%      1.72%      1.75%
+167.13, 50 mW, 81 bumps                     2.17%      1.00%      1.46%
+167.13, 50 mW, two VDD straps in six on M9  1.92%      1.21%      1.46%
 ==========================================  =========  =========  =========
 
-All drops are at 1.25 times the estimated power, so the last row meets the top's 2.0% share with the 1.25 as
-margin (1.46%, 1.37% and 1.40% at the estimate itself). The worst VDD pins are in the lane strips beside the
-channel between u_part0 and u_part1, and the worst VDD_SNAP is at the centre of u_part2.
+The partition then grew again, to 104.328 x 167.13 um, and the die to 473.148 x 430.38 um, with 81 bumps (36
+VDD_SNAP, 38 VSS, 7 VDD). The top synthesized from commit 39c2750 has 38,746 cells and 14,737 registers, which puts
+its power at 50 mW. VDD then read 2.17%, worst in the south lane strip beside the channel between u_part4 and
+u_part5, while VDD_SNAP had room at 1.00%. M9 now carries two VDD straps in each set of six (pitch 15.6 um) in
+place of one in four:
 
-The last grid was run again on the partition's early abstract (written from its placement, with its M6 supply
-pins) and the top synthesized from commit 69ba975, and read the same 1.82%, 1.72% and 1.75%.
+::
+
+  Net              : VDD
+  Total power      : 5.00e-02 W
+  Worstcase IR drop: 1.34e-02 V
+  Percentage drop  : 1.92 %
+
+All drops are at 1.25 times the estimated power, so the last row meets the top's 2.0% share with the 1.25 as
+margin (1.53%, 0.97% and 1.17% at the estimate itself). The worst VDD pins are in the lane strips beside the
+channels, and the worst VDD_SNAP is at u_part0.
+
+The 154.44 um grid was run again on the partition's early abstract (written from its placement, with its M6 supply
+pins) and the top synthesized from commit 69ba975, and read the same 1.82%, 1.72% and 1.75%. The last two rows
+are on that abstract.
 
 Not checked: placed cells in place of taps, and the partition's own drop. The analysis reports one voltage for each partition, so the drop across a
 partition's pins is not seen here. The powers are estimates from a placed partition of 21,061 cells and from the
