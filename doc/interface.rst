@@ -332,7 +332,8 @@ Address  Name            Access  Fields
 
 STATUS.DONE is set at the end of every snapshot, restore and rollback, together with any error flag of that
 operation. Every snapshot that sends its snapshot header advances SEQUENCE, an aborted one too. SNAP_CYCLES is the
-number of clk edges from the cycle in which the start is accepted to the cycle in which the last beat transfers.
+number of clk edges from the cycle in which frz_trig is high at the pin (for CMD.SNAPSHOT, two cycles before the
+start is accepted) to the cycle in which the last beat transfers, so it equals the time seen at the ports.
 STATUS bits 15:8, REJECTED, SNAP_CYCLES, SNAP_BEATS, SEQUENCE, ERR_PART and CKPT_VALID are held in the clk domain,
 read 0 after rst_n, and show the clk domain's values within 16 pclk cycles after prst_n. A write to a read-only
 register or field has no effect and completes without apb_pslverr. apb_irq is high while CTRL.IRQ_EN is set and any of STATUS bits 15:8 is set. Registers that the clk
