@@ -123,8 +123,11 @@ module sre_merge
     logic                 parity_next;
     logic [1:0]           even_next;
     logic [1:0]           odd_next;
-    logic [WORD_BITS-1:0] even_word;
-    logic [WORD_BITS-1:0] odd_word;
+    logic [2:0]           position [4];
+    logic [3:0]           written;
+    logic [WORD_BITS-1:0] even_ahead;
+    logic [WORD_BITS-1:0] odd_ahead;
+    logic [WORD_BITS-1:0] fresh [4];
     logic [WORD_BITS-1:0] head_mirror_q;
     logic [WORD_BITS-1:0] next_mirror_q;
 
@@ -146,16 +149,41 @@ module sre_merge
       end
     end
 
-    // the two mirrors hold the entries at the read pointers, so that the beat select starts from registers
-    // beside each buffer. A word written in the same cycle is taken from the spine directly.
-    assign even_word = (part_out_valid[p] && write_q[p] == {even_next, 1'b0}) ? part_out_data[p]
-                                                                              : entry_q[{even_next, 1'b0}];
-    assign odd_word = (part_out_valid[p] && write_q[p] == {odd_next, 1'b1}) ? part_out_data[p]
-                                                                            : entry_q[{odd_next, 1'b1}];
+    // the two mirrors hold the head entry and the one after it, so that the beat select starts from registers
+    // beside each buffer. The four words from the head on are formed from registers, a word written in the same
+    // cycle is taken from the spine, and the late pop count only selects among them.
+    assign position[0] = parity_q[p] ? {odd_read_q[p], 1'b1} : {even_read_q[p], 1'b0};
+    assign position[1] = position[0] + 3'd1;
+    assign position[2] = position[0] + 3'd2;
+    assign position[3] = position[0] + 3'd3;
+    assign even_ahead = entry_q[{even_read_q[p] + 2'd1, 1'b0}];
+    assign odd_ahead = entry_q[{odd_read_q[p] + 2'd1, 1'b1}];
 
+    for (genvar k = 0; k < 4; k++) begin : gen_fresh
+      assign written[k] = part_out_valid[p] && (write_q[p] == position[k]);
+    end
+
+    assign fresh[0] = written[0] ? part_out_data[p] : head_mirror_q;
+    assign fresh[1] = written[1] ? part_out_data[p] : next_mirror_q;
+    assign fresh[2] = written[2] ? part_out_data[p] : (parity_q[p] ? odd_ahead : even_ahead);
+    assign fresh[3] = written[3] ? part_out_data[p] : (parity_q[p] ? even_ahead : odd_ahead);
+
+    // in reset the mirrors take entries ahead of the head, which the open entry gates have cleared
     always_ff @(posedge clk) begin
-      head_mirror_q <= parity_next ? odd_word : even_word;
-      next_mirror_q <= parity_next ? even_word : odd_word;
+      case (rst_n ? pops[p] : 2'd2)
+        2'd0: begin
+          head_mirror_q <= fresh[0];
+          next_mirror_q <= fresh[1];
+        end
+        2'd1: begin
+          head_mirror_q <= fresh[1];
+          next_mirror_q <= fresh[2];
+        end
+        default: begin
+          head_mirror_q <= fresh[2];
+          next_mirror_q <= fresh[3];
+        end
+      endcase
     end
 
     assign head_word[p] = head_mirror_q;
