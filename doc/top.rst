@@ -52,10 +52,11 @@ Merger
 Each partition has an eight-word buffer. A word on sp_out_valid is written into the entry at the write pointer,
 and each entry has its own clock gate in place of a hold select, which saves the select of 8,192 flops. The
 entries are kept as an even and an odd bank with a read pointer each, so that the head word and the word after it
-each come from one 4:1 select. Two registers beside each buffer mirror its head word and the word after it. They
-are loaded every cycle from the entries at the read pointers that this cycle's pops leave, or from the spine when
-that entry is written in the same cycle, so the beat select into the output register starts from registers and
-only crosses the merger once.
+each come from one 4:1 select. Two registers beside each buffer mirror its head word and the word after it, so the
+beat select into the output register starts from registers and crosses the merger once. The four words from the
+head on are formed from registers every cycle (the mirrors and the two entries after them, or the spine's word
+where that entry is written in the same cycle), and the late pop count of the beat only selects which two of
+them the mirrors take.
 
 The merger counts the words that each partition has announced on sp_out_word and not yet put into a header. The
 announcements are registered once before they are counted. A candidate header is formed every cycle from these
@@ -293,13 +294,14 @@ of the interface specification.
 =======================================  ============  ==========  ==========================================
 Run                                      Cells         Registers   Worst path by the synthesis estimate
 =======================================  ============  ==========  ==========================================
-every path timed                         39,113        14,737      1 ps, u_iso4.open_q to rb_wdata[552]
-clamp enables held (func mode)           39,241        14,737      1 ps, u_merge.out_data_q to mem_wr_data
+every path timed                         42,128        14,740      5 ps, u_merge.out_data_q to mem_wr_data
+clamp enables held (func mode)           42,130        14,740      5 ps, u_merge.out_data_q to mem_wr_data
 =======================================  ============  ==========  ==========================================
 
 The plan gives 30,000 cells and the limit is 60,000. In the func mode SNAP is on and the clamps are open, so the
 sequencer's state register and the clamp enable copies are held by case analysis, and the second row is the one
-that counts. The other paths within a few picoseconds are the splitter's rotation queue, the buffer mirrors behind
-the merger's pops, and the other output ports behind their flops. The clock gates of the data registers stay open
+that counts. Both meet the clock, and the worst paths are the output ports behind their own flops, which the
+clock tree's insertion delay leaves about 95 ps inside the block. mem_wr_valid and mem_rd_ready have port flops of
+their own for that reason. The next paths are the rotation loops of the splitter and the merger. The clock gates of the data registers stay open
 in reset, so that these registers load the closed clamps' zeros (the splitter's beat entries load mem_rd_data)
 and none keeps its power-up value. Placement, the clock tree and the partition's own timing arcs were not part of these runs.

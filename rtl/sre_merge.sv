@@ -589,6 +589,7 @@ module sre_merge
   // mem_wr_ready reaches only the clock gates and valid flops of the output register and the skid entry, and the
   // issue above sees registered state alone
   logic                   out_valid_q;
+  logic                   port_valid_q;
   logic                   out_last_q;
   logic [2*WORD_BITS-1:0] out_data_q;
   logic                   skid_valid_q;
@@ -609,6 +610,7 @@ module sre_merge
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_valid_q <= 1'b0;
+      port_valid_q <= 1'b0;
       out_last_q <= 1'b0;
       skid_valid_q <= 1'b0;
       skid_last_q <= 1'b0;
@@ -619,6 +621,7 @@ module sre_merge
       transfer_last_q <= out_last_q;
       if (transfer || !out_valid_q) begin
         out_valid_q <= skid_valid_q || issue;
+        port_valid_q <= skid_valid_q || issue;
         out_last_q <= skid_valid_q ? skid_last_q : plan_last_q;
         skid_valid_q <= 1'b0;
       end else if (issue) begin
@@ -650,7 +653,8 @@ module sre_merge
     skid_data_q <= {word1, word0};
   end
 
-  assign mem_wr_valid = out_valid_q;
+  // the port has a valid flop of its own, so that the pin does not share a flop with the logic behind it
+  assign mem_wr_valid = port_valid_q;
   assign mem_wr_data = out_data_q;
 
   // snapshot figures

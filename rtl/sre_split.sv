@@ -65,6 +65,7 @@ module sre_split
   logic                   read_q;
   logic [1:0]             count_q;
   logic                   ready_q;
+  logic                   port_ready_q;
   logic                   push;
   logic                   pop;
   logic                   fifo_pop;
@@ -115,12 +116,14 @@ module sre_split
       read_q <= 1'b0;
       count_q <= '0;
       ready_q <= 1'b0;
+      port_ready_q <= 1'b0;
     end else begin
       write_q <= write_q ^ push;
       read_q <= read_q ^ fifo_pop;
       count_q <= count_next;
       // a beat may still arrive in the cycle after ready falls, so ready asks for a free entry beyond it
       ready_q <= (count_next <= 2'd1) && (push ? more_after_push : more_without_push) && !start;
+      port_ready_q <= (count_next <= 2'd1) && (push ? more_after_push : more_without_push) && !start;
     end
   end
 
@@ -460,7 +463,15 @@ module sre_split
     end
   end
 
-  // queue and counts
+  // the decremented counts are formed beside the grants, which only select them
+  logic [7:0] remain_minus_one [PARTITIONS];
+  logic [7:0] remain_minus_two [PARTITIONS];
+
+  for (genvar p = 0; p < PARTITIONS; p++) begin : gen_remain
+    assign remain_minus_one[p] = remain_q[p] - 8'd1;
+    assign remain_minus_two[p] = remain_q[p] - 8'd2;
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n || start) begin
       grant_a_valid_q <= 1'b0;
@@ -506,7 +517,7 @@ module sre_split
           remaining_q <= remaining3;
           remaining_two_q <= remaining_two3;
           for (int p = 0; p < PARTITIONS; p++) begin
-            remain_q[p] <= remain_q[p] - 8'(fill1[p]);
+            remain_q[p] <= fill1[p] ? remain_minus_one[p] : remain_q[p];
           end
         end
         default: begin
@@ -525,7 +536,8 @@ module sre_split
           for (int p = 0; p < PARTITIONS; p++) begin
             remaining_two_q[p] <= (fill1[p] && fill2[p]) ? (remain_q[p] > 8'd3)
                                   : (fill1[p] || fill2[p]) ? (remain_q[p] > 8'd2) : remaining_two_q[p];
-            remain_q[p] <= remain_q[p] - 8'(fill1[p]) - 8'(fill2[p]);
+            remain_q[p] <= (fill1[p] && fill2[p]) ? remain_minus_two[p]
+                           : (fill1[p] || fill2[p]) ? remain_minus_one[p] : remain_q[p];
           end
         end
       endcase
@@ -583,7 +595,8 @@ module sre_split
   assign part_in_first = first_q & valid_q;
   assign part_in_key = key_q & first_q & valid_q;
   assign part_in_last = last_q & valid_q;
-  assign mem_rd_ready = ready_q;
+  // the port has a ready flop of its own, so that the pin does not share a flop with the logic behind it
+  assign mem_rd_ready = port_ready_q;
   assign discard = (phase_q == DISCARD);
 
 endmodule
