@@ -278,7 +278,10 @@ u_part0 578 words, the others 2            607           415         236
 u_part3 578 words, the others 2            604           441         288
 =========================================  ============  ==========  =============
 
-The header count includes the final header. Against the limits of 600 and 2,400 cycles the margins are 32 and 59
+The header count includes the final header. With the partition's own RTL in place of the stand-in (and a
+behavioural model of fakeram_256x64 that replaces the written word), a snapshot of a 4:1 state took 567 cycles
+from the accept, a delta snapshot of one changed bit in each partition 543, and a restore of the 4:1 key stream
+put every chain back in its saved state. Against the limits of 600 and 2,400 cycles the margins are 32 and 59
 cycles. One partition alone sends about one word a cycle, so the credit loop fits in the eight entries also
 through the spine stage. A dense partition alone makes many short segments, because each header counts only the
 words announced so far, but the port has room for them. A restore of a 772-beat stream with mixed frame sizes
