@@ -96,7 +96,9 @@ takes its eight credits by itself.
 
 On loss of SNAP the merger flushes its buffers and credits, and every data slot of the rest of the open segment
 is sent as a filler word. The next header is the final header with the aborted flag set, and a filler word closes
-an odd stream. The SNAP_BEATS and SNAP_CYCLES figures are taken when the beat of the final header transfers.
+an odd stream. The SNAP_BEATS and SNAP_CYCLES figures are taken when the beat of the final header transfers. SNAP_CYCLES
+counts from the cycle in which frz_trig is high at the pin, two cycles before the arbiter accepts the start (for
+CMD.SNAPSHOT, from two cycles before the accept).
 
 Rotation
 --------
@@ -272,16 +274,16 @@ pop to the next pop of that entry's word, with the stand-in  4 or 6             
 =========================================  ============  ==========  =============
 Snapshot with the stand-in                 SNAP_CYCLES   SNAP_BEATS  Headers
 =========================================  ============  ==========  =============
-every partition 130 words (4:1)            568           541         40
-every partition 578 words                  2,341         2,317       8
-u_part0 578 words, the others 2            607           415         236
-u_part3 578 words, the others 2            604           441         288
+every partition 130 words (4:1)            570           541         40
+every partition 578 words                  2,343         2,317       8
+u_part0 578 words, the others 2            609           415         236
+u_part3 578 words, the others 2            606           441         288
 =========================================  ============  ==========  =============
 
 The header count includes the final header. With the partition's own RTL in place of the stand-in (and a
-behavioural model of fakeram_256x64 that replaces the written word), a snapshot of a 4:1 state took 567 cycles
-from the accept, a delta snapshot of one changed bit in each partition 543, and a restore of the 4:1 key stream
-put every chain back in its saved state. Against the limits of 600 and 2,400 cycles the margins are 32 and 59
+behavioural model of fakeram_256x64 that replaces the written word), a snapshot of a 4:1 state took 569 cycles,
+a delta snapshot of one changed bit in each partition 545, and a restore of the 4:1 key stream
+put every chain back in its saved state. Against the limits of 600 and 2,400 cycles the margins are 30 and 57
 cycles. One partition alone sends about one word a cycle, so the credit loop fits in the eight entries also
 through the spine stage. A dense partition alone makes many short segments, because each header counts only the
 words announced so far, but the port has room for them. A restore of a 772-beat stream with mixed frame sizes

@@ -683,7 +683,8 @@ module sre_merge
         key_q <= start_key;
         number_q <= start_number;
         beats_q <= '0;
-        cycles_q <= 16'd1;
+        // the count starts at the pin, two cycles before the arbiter accepts the start
+        cycles_q <= 16'd3;
       end else if (running_q) begin
         if (abort) begin
           abort_q <= 1'b1;
