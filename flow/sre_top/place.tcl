@@ -17,6 +17,12 @@ set_max_fanout $::place(max_fanout) [current_design]
 repair_design
 repair_timing -setup -setup_margin $::place(setup_margin)
 detailed_placement
+
+# The first repair spends its passes on a few ends that it then sets apart; a second round, on the legal
+# placement, sizes the rest.
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $::place(setup_margin)
+detailed_placement
 check_placement
 
 global_connect
