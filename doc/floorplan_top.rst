@@ -54,8 +54,11 @@ Region               Size                  Contents
 spine                79.92 um high         spine registers, merger, splitter, APB registers, freeze
                                            controller, sequencer, and every cell without a region
 lane strips          8.1 um high           beside each partition, its lane clamps (rb_wdata, rb_shift,
-                                           rb_load), the gates that drive its lane pins and its shift
-                                           counter, fenced to the strip segment over that partition
+                                           rb_load) and their enable copy (u_iso<p>.open_q), the gates that
+                                           drive its lane pins, its shift counter and the logic that feeds
+                                           only these, fenced to the strip segment over that partition
+spine centre         10.8 um square        the lane counters' completion (u_lane_finish.complete_q), fenced
+                                           halfway to every strip
 channels             10.152 um wide        top rows and straps; soft blockages keep placement out and let
                                            repair put buffers there
 west margin          10.368 um wide        as the channels

@@ -26,11 +26,13 @@ Run     RTL       Stage reached     WNS       TNS        Hold     Overflow  DRC 
 10      55fa689   placed, repaired  +25.7     0          +1.5     none      none   10,485  part_10_core_163.rst (100 x 163)
 11      e191afe   clock tree        +19.5     0          +7.3     none      none   10,643  part_11_clock_tree.rst
 11      e191afe   global route      +12.2     0          +0.1     0         none   10,643  part_11_clock_tree.rst
-T01     7b4e5aa   top floorplan     none      none       none     none      none   none    top_01_early_ir.rst
+T01     39c2750   top floorplan     none      none       none     none      none   none    top_01_early_ir.rst
 T02     1c000c8   top placed        -2258.0   -2468909   -8.1     none      none   11,370  top_02_placement.rst
 T02     7b4e5aa   top placed        -312.9    -172,460   -15.7    none      none   6,944   top_02_placement.rst
 T02     69ba975   top placed        -295.7    -182,750   -17.7    none      none   7,227   top_02_placement.rst
 T02     85f291d   top placed        -312.2    -121,506   -3.6     none      none   8,197   top_02_placement.rst
+T02     bec6d33   top placed        -137.6    -12,497    -3.2     none      none   9,823   top_02_placement.rst
+T02     bec6d33   top placed        -30.6     -322       -0.1     none      none   9,878   top_02_placement.rst
 T03     7b4e5aa   top check script  none      none       none     none      none   none    top_03_floorplan_check.rst
 ======  ========  ================  ========  =========  =======  ========  =====  ======  ===================================
 

@@ -31,6 +31,8 @@ Run                                                                 WNS       TN
 7b4e5aa, each partition's lane cells beside it                      -312.9    -172.5
 69ba975, partition abstract                                         -295.7    -182.8
 85f291d, partition abstract, scan chains, fences with feed logic    -312.2    -121.5
+bec6d33, 167 um partition, enable copies and completion fenced      -137.6    -12.5
+bec6d33, the same with a second repair round                        -30.6     -0.3
 ==================================================================  ========  ==========
 
 The run of 7b4e5aa on the stand-in has 40,218 cells besides 15,350 taps (38,109 in the spine, 2,030 in the lane
@@ -59,12 +61,35 @@ in 16 chains and 44 kept out:
   -312.25   slack (VIOLATED)
   u_merge.out_data_q[199]$_DFF_P_/D (SDFHx1_ASAP7_75t_R)  591.71  854.04 -262.34 (VIOLATED)
 
-Both need registers in the RTL, which the RTL owner has been asked for: the partitions' clamped status registered
-before u_freeze reads it, with a second clamp enable for the inner-edge clamps, and each merger buffer's head word
-registered. The target of WNS -33 ps (5% of 666 ps) is not reached.
+Both needed registers in the RTL, which the RTL owner added by commit bec6d33: the partitions' clamped status
+registered before u_freeze reads it, a second clamp enable for the inner-edge clamps, and each merger buffer's
+head and next word mirrored in registers. With the partition grown to 104.328 x 167.13 um, each lane clamp enable
+(u_iso<p>.open_q) fenced in its strip and the lane counters' completion fenced at the spine's centre, the worst
+path was the lane clamp enable through weak cells:
+
+::
+
+  u_iso6.open_q (QN 98.74) -> INVx1 (193.93) -> BUFx3 (277.58) -> BUFx2 (367.77) -> u_iso6.gen_clamp[136].u_and
+  (463.44) -> OR2x2 (515.54) -> rb_shift[96], -137.65 slack (VIOLATED)
+
+The first repair had spent its passes on a few clock gate enables that it then set apart (RSZ-9934), and had not
+sized these cells. A second repair round after legalization now sizes them, and the run reaches the target of
+5% of the period (WNS -33 ps):
+
+::
+
+  stage 3_place
+  wns_ps -30.6
+  tns_ps -322.0
+  hold_wns_ps -0.1
+
+Its 30 worst ends are the merger's and splitter's remaining-word counts (u_merge.remain_q, u_split.remain_q), the
+mirrors, four lane counter bits and two output bits, all within 31 ps. It has 52,804 cells besides the taps, from
+41,748 after synthesis, and passes the floorplan check (spine utilization 0.241, 170 cells in the channels).
 
 A trial with SLVT cells as well, on a working tree of the RTL, read -99 ps where RVT and LVT alone read -59 ps on
-the same netlist inputs, so the flavours are left at RVT and LVT until the RTL paths are cut.
+the same netlist inputs, so the flavours are left at RVT and LVT.
 
-Not checked: the clock tree, hold (-3.6 ps before any hold repair), the abstract's clock insertion (its views have
-ideal clocks), and routing. The picture of the last run is ``top_02_placed.png``.
+Not checked: the clock tree, the abstract's clock insertion (its views have ideal clocks), the fast corner, and
+routing. The picture of the last run is ``top_02_placed.png``. The RTL of each run is the commit named, taken with
+git archive, since the working tree changes during the day.
