@@ -269,10 +269,12 @@ Views
 one timing model a corner (``sre_part_ss.lib``, ``sre_part_tt.lib``, ``sre_part_ff.lib``). Each model is
 written in a session of its own, with that corner's Liberty alone, and from the constraints with the variable
 ``flow_views`` set, which leaves out the input drivers, so that no arc counts a driver's delay. Until the
-partition is routed the views come from the placement. The LEF then blocks M1 to M6 over the whole partition
-and has the M5 signal pins and the M6 supply pins. The clock is ideal there, so the models have no insertion
-delay, and the clk pin carries the load of all its clock pins (about 3,800 fF at 8,128 pins). The views serve the top's
-floorplan and placement only, and every figure that rests on them is an estimate.
+partition is routed the views come from the clock tree stage (``PART_VIEW_STAGE``, default ``4_cts``), on
+placement estimates, so the models carry the tree's insertion delay (about 210 to 265 ps at the slow corner,
+by input slew) and the clk pin presents the root buffer (3.1 fF). The LEF blocks M1 to M6 over the whole
+partition and has the M5 signal pins and the M6 supply pins. The views serve the top's floorplan, placement and
+tree, and every figure that rests on them is an estimate. ``PART_VIEW_STAGE=3_place`` writes views on an
+ideal clock.
 
 Checks
 ------

@@ -48,17 +48,21 @@ picture-part: $(PART_BUILD)/3_place.def
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PART_BUILD)/3_place.def PICTURE_PNG=$(PART_BUILD)/3_place.png \
 	  PICTURE_VTS='$(PART_VTS)' openroad -exit scripts/picture.tcl > $(PART_BUILD)/logs/picture.log 2>&1
 
-# views for the top: a LEF abstract and one timing model a corner, from the placed partition until it is routed
+# views for the top: a LEF abstract and one timing model a corner, from the clock tree stage until the
+# partition is routed (PART_VIEW_STAGE=3_place gives views on an ideal clock)
+PART_VIEW_STAGE ?= 4_cts
+PART_VIEW_TREE := $(if $(filter 3_place,$(PART_VIEW_STAGE)),0,1)
 PART_VIEWS := $(PART_BUILD)/sre_part.lef $(PART_BUILD)/sre_part_ss.lib $(PART_BUILD)/sre_part_tt.lib \
   $(PART_BUILD)/sre_part_ff.lib
 .PHONY: abstract-part
 abstract-part: $(PART_VIEWS)
 
-$(eval $(call stamp,$(PART_BUILD)/stamps/abstract,$(PART_BUILD)/3_place.def $(PART_SDC) $(PART_FLOW),$(TOOL_VERSIONS) $(PART_VTS)))
+$(eval $(call stamp,$(PART_BUILD)/stamps/abstract,$(PART_BUILD)/$(PART_VIEW_STAGE).def $(PART_SDC) $(PART_FLOW),$(TOOL_VERSIONS) $(PART_VTS) $(PART_VIEW_STAGE)))
 $(PART_VIEWS) &: $(PART_BUILD)/stamps/abstract
 	@for corner in SS TT FF; do \
-	  $(call timed,$(PART_BUILD)/logs/4_abstract_$$corner.log,$(PART_ENV) FLOW_STAGE=3_place FLOW_CORNER=$$corner \
-	    $(call place_and_route,flow/lib/abstract.tcl,$(PART_CPUS))) || exit 1; \
+	  $(call timed,$(PART_BUILD)/logs/views_$$corner.log,$(PART_ENV) FLOW_STAGE=$(PART_VIEW_STAGE) \
+	    FLOW_CLOCK_TREE=$(PART_VIEW_TREE) FLOW_CORNER=$$corner $(call place_and_route,flow/lib/abstract.tcl,$(PART_CPUS))) \
+	    || exit 1; \
 	done
 
 # clock tree with hold repair, then global routing
