@@ -15,7 +15,7 @@ Instance            Module           Function
 ==================  ===============  ============================================================================
 u_part0 to u_part7  sre_part         lane partitions, with no parameter override
 u_clock_gate0 to 7  sre_clock_gate   one clock gate for each partition, enabled by part_clken, test enable scan_en
-u_iso0 to u_iso7    sre_iso          AND2 clamps on every partition output, with two copies of clamp_open each
+u_iso0 to u_iso7    sre_iso          AND2 clamps on every partition output, with five copies of clamp_open each
 u_spine             sre_spine        one register stage each way for u_part0, u_part1, u_part4 and u_part5
 u_merge             sre_merge        partition buffers, word counts, headers, rotation, memory write port
 u_split             sre_split        memory read port, header checks, rotation replay, routing under credit
@@ -227,9 +227,10 @@ ignored, so that scan capture cannot move the rail enable or the clamps. pwr_sna
 Clamps and lane strip
 ---------------------
 
-Each sre_iso holds two copies of clamp_open, loaded every cycle from the sequencer's state register. open_q
-drives the 168 clamps of the lane outputs and scan_out on the outer edge, and open_spine_q the 139 clamps of the
-spine outputs on the inner edge. One register could not reach the 2,456 clamps across the die in a cycle. The copies open and close the clamps one cycle after the sequencer's code
+Each sre_iso holds five copies of clamp_open, loaded every cycle from the sequencer's state register. The four
+bits of open_q drive the clamps of four lanes each on the outer edge (rb_wdata, rb_shift and rb_load, and
+scan_out with the first group), 40 or 48 clamps a copy, and open_spine_q drives the 139 clamps of the spine
+outputs on the inner edge. One register could not reach the 2,456 clamps across the die in a cycle. The copies open and close the clamps one cycle after the sequencer's code
 changes, which the 16 cycles of ISOLATE cover. Like the sequencer's registers they stay out of the scan chains.
 
 u_lane_finish counts the shifts of each partition. The clamped rb_shift[16p] is registered beside the clamp and

@@ -1,4 +1,6 @@
-module sre_iso #(
+module sre_iso
+  import sre_pkg::*;
+#(
   parameter int WIDTH = 1,
   parameter int LANE_BITS = 0
 ) (
@@ -8,14 +10,32 @@ module sre_iso #(
   output logic [WIDTH-1:0] data_out
 );
 
-  // each partition has its own copies of clamp_open, one beside the lane clamps on its outer edge and one beside
-  // the spine clamps on its inner edge, because one register cannot reach all clamps across the die within a
+  // the lane clamps are in bit order scan_out, rb_wdata (8 bits a lane), rb_shift, rb_load
+  localparam int GROUPS = 4;
+  localparam int GROUP_LANES = LANES / GROUPS;
+
+  function automatic int group_of(input int bit_index);
+    int lane;
+    if (bit_index < PART_SCAN_CHAINS) begin
+      lane = 0;
+    end else if (bit_index < PART_SCAN_CHAINS + WORD_BITS) begin
+      lane = (bit_index - PART_SCAN_CHAINS) / 8;
+    end else if (bit_index < PART_SCAN_CHAINS + WORD_BITS + LANES) begin
+      lane = bit_index - PART_SCAN_CHAINS - WORD_BITS;
+    end else begin
+      lane = bit_index - PART_SCAN_CHAINS - WORD_BITS - LANES;
+    end
+    return lane / GROUP_LANES;
+  endfunction
+
+  // each partition has its own copies of clamp_open, four along the lane clamps of its outer edge and one beside
+  // the spine clamps of its inner edge, because one register cannot reach all clamps across the die within a
   // cycle. The copies open and close one cycle after the sequencer.
-  logic open_q;
-  logic open_spine_q;
+  logic [GROUPS-1:0] open_q;
+  logic              open_spine_q;
 
   always_ff @(posedge clk) begin
-    open_q <= enable;
+    open_q <= {GROUPS{enable}};
     open_spine_q <= enable;
   end
 
@@ -23,7 +43,7 @@ module sre_iso #(
   for (genvar i = 0; i < WIDTH; i++) begin : gen_clamp
     AND2x2_ASAP7_75t_R u_and (
       .A (data_in[i]),
-      .B ((i < LANE_BITS) ? open_q : open_spine_q),
+      .B ((i < LANE_BITS) ? open_q[group_of(i)] : open_spine_q),
       .Y (data_out[i])
     );
   end
