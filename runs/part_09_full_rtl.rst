@@ -58,5 +58,3 @@ spot, 114% of what detailed routing can fill, lies at the clk pin in the middle 
 clock net of 8,194 pins, without its tree, was routed as a signal, and 0.9% of the die was above 100%. With the global
 routes as parasitics the worst setup slack was -2.9 ps, on ideal clocks. Detailed routing, the tree and hold
 were not run.
-
-``part_09_placed.png`` is the picture of this placement, drawn from its DEF by ``scripts/picture.tcl``.

@@ -58,3 +58,6 @@ gcell edges, the last round reported 3, and its final report shows no overflow:
 With global-route parasitics the worst setup slack is +12.2 ps and the worst hold slack +0.1 ps. The fast
 corner, hold at the fast corner, detailed routing, extraction and DRC were not run, and hold was not repaired
 again after the global route. The floorplan check passed on 3_place.def and 5_grt.def (2,361 items each).
+
+``part_11_placed.png`` is the picture of this run's 5_grt.def (cells, SRAMs and pins), drawn by
+``scripts/picture.tcl``.
