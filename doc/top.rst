@@ -162,8 +162,9 @@ status     clk to pclk  STATUS, REJECTED, SNAP_CYCLES, SNAP_BEATS, SEQUENCE, ERR
 Every APB write of CTRL, CMD, STATUS, TIMEOUT, RAMP_TIMEOUT, RESET_CYCLES, RESTORE_BEATS or REJECTED completes
 when the clk domain has taken its transfer, so a command is seen exactly once and the configuration is in place
 before a later command. The clk domain takes a request only after it has seen the request low once since its
-reset, so no reset creates a command. A transfer that meets the clk domain in reset (the clk domain's ready flag,
-synchronized into pclk, is low) ends at once, a CMD write then completes with apb_pslverr. After prst_n and after
+reset, so no reset creates a command. A transfer that finds the clk domain in reset (its ready flag, synchronized
+into pclk, is low) is refused before its request is raised, and a CMD write then completes with apb_pslverr. A
+request that is raised and then meets a clk reset ends with apb_pslverr as well. After prst_n and after
 the clk domain leaves reset, the pclk side sends one transfer without commands, so the clk copy of the
 configuration always equals the APB registers. The status handshake runs without pause, and a round trip takes
 about six pclk cycles.
@@ -176,8 +177,7 @@ Freeze and arbitration
 
 frz_ack is registered at its pin. frz_trig passes two flops without reset before the arbiter, so that a trigger
 in the first cycle after rst_n rises at the pin is still judged (and rejected, with the sequencer in OFF) once the
-synchronized reset has ended. The arbiter decides in each cycle, as the interface
-specification gives (Interface, sections Start arbitration and Requests that meet). A start needs the sequencer
+synchronized reset has ended. The arbiter decides in each cycle, as the interface specification gives (Interface, sections Start arbitration and Requests that meet). A start needs the sequencer
 in ON, the freeze controller idle, no power-off granted, and for a restore no discard pending and a nonzero
 RESTORE_BEATS. A pending power-off is granted only in an idle cycle that accepts no start. The number of rejected
 requests of a cycle is registered and added to REJECTED in the next cycle.
@@ -230,8 +230,8 @@ Clamps and lane strip
 Each sre_iso holds five copies of clamp_open, loaded every cycle from the sequencer's state register. The four
 bits of open_q drive the clamps of four lanes each on the outer edge (rb_wdata, rb_shift and rb_load, and
 scan_out with the first group), 40 or 48 clamps a copy, and open_spine_q drives the 139 clamps of the spine
-outputs on the inner edge. One register could not reach the 2,456 clamps across the die in a cycle. The copies open and close the clamps one cycle after the sequencer's code
-changes, which the 16 cycles of ISOLATE cover. Like the sequencer's registers they stay out of the scan chains.
+outputs on the inner edge. One register could not reach the 2,456 clamps across the die in a cycle. The copies
+open and close the clamps one cycle after the sequencer's code changes, which the 16 cycles of ISOLATE cover. Like the sequencer's registers they stay out of the scan chains.
 
 u_lane_finish counts the shifts of each partition. The clamped rb_shift[16p] is registered beside the clamp and
 counted a cycle later, and the top's own finishing shift is counted in the cycle it is made. After loss of SNAP in an operation whose command was sent, every partition below 512 shifts gets one
