@@ -1,8 +1,8 @@
 Partition run 11: clock tree and global route
 =============================================
 
-This run took the partition RTL of commit e191afe (36,830 cells, 8,728 registers) through the new stages 4_cts
-and 5_grt, on top of the placement, at the slow corner with 5% OCV and the uncertainties in.
+This run took the partition RTL of commit e191afe (36,830 cells, 8,728 registers, 4,420 of the cells LVT and
+none SLVT, 63.5% at the floorplan) through the new stages 4_cts and 5_grt, on top of the placement, at the slow corner with 5% OCV and the uncertainties in.
 
 The first tree, built with RVT buffers, had 287 to 297 ps of insertion delay against the partition's budget
 of 240 ps. With LVT buffers (BUFx4, BUFx8 and BUFx12f, a BUFx16f root) and clock wires estimated on M5 it came
