@@ -300,8 +300,8 @@ of the interface specification.
 =======================================  ============  ==========  ==========================================
 Run                                      Cells         Registers   Worst path by the synthesis estimate
 =======================================  ============  ==========  ==========================================
-every path timed                         42,232        14,740      -32 ps, u_iso2.open_q to rb_shift[32]
-clamp enables held (func mode)           42,255        14,740      1 ps, u_split.to_parse_q (beat count)
+every path timed                         42,390        14,764      -27 ps, u_iso5.open_q[0] to rb_shift[80]
+clamp enables held (func mode)           42,657        14,764      0 ps, u_split.select_q to sp_in_data of u_part7
 =======================================  ============  ==========  ==========================================
 
 The plan gives 30,000 cells and the limit is 60,000. In the func mode SNAP is on and the clamps are open, so the
@@ -310,6 +310,7 @@ that counts. The path from a lane clamp enable copy through its clamp and the rb
 between -33 and +5 ps in runs of nearly the same RTL, and it depends on placing each copy beside its lane clamps.
 The output ports behind their own flops are within a few picoseconds as well, because the clock tree's insertion
 delay leaves them about 95 ps inside the block, and mem_wr_valid and mem_rd_ready have port flops of their own for
-that reason. The next paths are the rotation loops of the splitter and the merger. The clock gates of the data registers stay open
+that reason. The next paths are the splitter's word select into the partitions without a spine stage, whose 2:1 select
+sits behind the registers, the buffer mirrors, and the rotation loops of the splitter and the merger. The clock gates of the data registers stay open
 in reset, so that these registers load the closed clamps' zeros (the splitter's beat entries load mem_rd_data)
 and none keeps its power-up value. Placement, the clock tree and the partition's own timing arcs were not part of these runs.
