@@ -304,13 +304,15 @@ every path timed                         42,390        14,764      -27 ps, u_iso
 clamp enables held (func mode)           42,657        14,764      0 ps, u_split.select_q to sp_in_data of u_part7
 =======================================  ============  ==========  ==========================================
 
-The plan gives 30,000 cells and the limit is 60,000. In the func mode SNAP is on and the clamps are open, so the
-sequencer's state register and the clamp enable copies are held by case analysis, and the second row is the one
-that counts. The path from a lane clamp enable copy through its clamp and the rb_shift OR to the pin came out
-between -33 and +5 ps in runs of nearly the same RTL, and it depends on placing each copy beside its lane clamps.
+The plan gives 30,000 cells and the limit is 60,000. The second run holds the sequencer's state register and the
+clamp enable copies, as the func mode's open clamps would allow. The clamp enables are still timed in the layout,
+because a clamp that closes late at the change from ON to ISOLATE could let a partition's shift through, so both
+rows count. The path from a lane clamp enable copy through its clamp and the rb_shift OR to the pin came out
+between -33 and +5 ps in runs of nearly the same RTL, and it depends on placing each copy beside its four lanes.
 The output ports behind their own flops are within a few picoseconds as well, because the clock tree's insertion
 delay leaves them about 95 ps inside the block, and mem_wr_valid and mem_rd_ready have port flops of their own for
-that reason. The next paths are the splitter's word select into the partitions without a spine stage, whose 2:1 select
-sits behind the registers, the buffer mirrors, and the rotation loops of the splitter and the merger. The clock gates of the data registers stay open
-in reset, so that these registers load the closed clamps' zeros (the splitter's beat entries load mem_rd_data)
-and none keeps its power-up value. Placement, the clock tree and the partition's own timing arcs were not part of these runs.
+that reason. The next paths are the splitter's word select into the partitions without a spine stage (a 2:1
+select behind the word registers), the buffer mirrors, and the rotation loops of the splitter and the merger.
+
+The clock gates of the data registers stay open in reset, so that these registers load the closed clamps' zeros
+(the splitter's beat entries load mem_rd_data) and none keeps its power-up value. Placement, the clock tree and the partition's own timing arcs were not part of these runs.
