@@ -42,13 +42,13 @@
   "reset": {
     "port": "rst_n",
     "active": "low",
-    "sync": true
+    "sync": false
   },
   "more_resets": [
     {
       "port": "prst_n",
       "active": "low",
-      "sync": true
+      "sync": false
     }
   ],
   "bench": {

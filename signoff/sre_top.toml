@@ -5,10 +5,11 @@ patience = 3
 [vars]
 part = "build/sre_part"
 top = "build/sre_top"
+layout = "final"
 
 [files]
 synth = "$top/synth/sre_top.v"
-def = "$top/final.def"
+def = "$top/$layout.def"
 gds = "$top/final.gds"
 
 [[macro]]
@@ -79,16 +80,16 @@ name = "shift"
 sdc = ["constraints/sre_top_shift.sdc"]
 
 [[crossing]]
-scheme = "synchroniser"
+scheme = "reset"
 from = ["rst_n"]
 modes = ["func", "snapoff"]
-reason = "clk domain reset from outside, asynchronous to clk, through its two-flop synchronizer"
+reason = "clk domain reset from outside, asynchronous to clk; it reaches only its two-flop synchronizer, whose output resets the domain synchronously"
 
 [[crossing]]
-scheme = "synchroniser"
+scheme = "reset"
 from = ["prst_n"]
 modes = ["func", "snapoff"]
-reason = "pclk domain reset from outside, asynchronous to pclk, through its two-flop synchronizer"
+reason = "pclk domain reset from outside, asynchronous to pclk; it reaches only its two-flop synchronizer, whose output resets the domain synchronously"
 
 [[crossing]]
 scheme = "synchroniser"
