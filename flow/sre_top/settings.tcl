@@ -25,7 +25,7 @@ set ::floorplan(lane_clamps) {^u_iso(\d)\.}
 set ::floorplan(lane_cone_depth) 12
 set ::floorplan(centre_registers) {^u_lane_finish\.complete_q}
 set ::floorplan(centre_box) 10.8
-set ::floorplan(lane_registers) {{^u_lane_finish\.\w+_q\\?\[(\d)\\?\]} {^u_iso(\d)\.open_q}}
+set ::floorplan(lane_registers) {{^u_lane_finish\.\w+_q\\?\[(\d)\\?\]} {^u_lane_finish\.gen_lane\\?\[(\d)\\?\]\.} {^u_iso(\d)\.open_q}}
 
 # power grid
 # Straps up to M6 follow the partition's own pitch. M7 to M9 carry both rails of each region side by side,
