@@ -313,6 +313,7 @@ The output ports behind their own flops are within a few picoseconds as well, be
 delay leaves them about 95 ps inside the block, and mem_wr_valid and mem_rd_ready have port flops of their own for
 that reason. The next paths are the splitter's word select into the partitions without a spine stage (a 2:1
 select behind the word registers), the buffer mirrors, and the rotation loops of the splitter and the merger.
+Placement, the clock tree and the partition's own timing arcs were not part of these runs.
 
 The clock gates of the data registers stay open in reset, so that these registers load the closed clamps' zeros
-(the splitter's beat entries load mem_rd_data) and none keeps its power-up value. Placement, the clock tree and the partition's own timing arcs were not part of these runs.
+(the splitter's beat entries load mem_rd_data) and none keeps its power-up value.
