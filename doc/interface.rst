@@ -428,7 +428,7 @@ sp_err_fmt     out    1       format error of the last restore, held until the n
 sp_err_refused out    1       the last restore or rollback was refused, held until the next command
 =============  =====  ======  ==========================================================================
 
-A command is given by one cycle of sp_cmd_valid, only while sp_busy is low, and sp_busy is high from the next
+A command is given by one cycle of sp_cmd_valid, only while sp_busy is low (ABORT only while it is high), and sp_busy is high from the next
 cycle until the cycle of sp_done. INVALIDATE clears the checkpoint-valid flag. ABORT, while a restore is in
 progress, stops decoding, discards every later word and finishes the 512 shifts with rb_load low, and then ends
 the command with sp_done. At the start of each command the top sets its credit for the partition's output to 8
