@@ -65,9 +65,10 @@ $(PART_VIEWS) &: $(PART_BUILD)/stamps/abstract
 	    || exit 1; \
 	done
 
-# clock tree with hold repair, then global routing
-.PHONY: cts-part grt-part
+# clock tree with hold repair at the slow and then the fast corner, then global routing
+.PHONY: cts-part hold-part grt-part
 cts-part: $(PART_BUILD)/4_cts.def
+hold-part: $(PART_BUILD)/4_hold.def
 grt-part: $(PART_BUILD)/5_grt.def
 
 $(eval $(call stamp,$(PART_BUILD)/stamps/cts,$(PART_BUILD)/3_place.def $(PART_SDC) $(PART_FLOW),$(TOOL_VERSIONS) $(PART_VTS)))
@@ -75,7 +76,12 @@ $(PART_BUILD)/4_cts.def: $(PART_BUILD)/stamps/cts
 	@$(call timed,$(PART_BUILD)/logs/4_cts.log,$(PART_ENV) $(call place_and_route,flow/lib/cts.tcl,$(PART_CPUS)))
 	@head -4 $(PART_BUILD)/reports/4_cts.rpt; head -5 $(PART_BUILD)/reports/4_cts_clock.rpt
 
-$(eval $(call stamp,$(PART_BUILD)/stamps/grt,$(PART_BUILD)/4_cts.def $(PART_SDC) $(PART_FLOW),$(TOOL_VERSIONS) $(PART_VTS)))
+$(eval $(call stamp,$(PART_BUILD)/stamps/hold,$(PART_BUILD)/4_cts.def $(PART_SDC) $(PART_FLOW),$(TOOL_VERSIONS) $(PART_VTS)))
+$(PART_BUILD)/4_hold.def: $(PART_BUILD)/stamps/hold
+	@$(call timed,$(PART_BUILD)/logs/4_hold.log,$(PART_ENV) $(call place_and_route,flow/lib/hold.tcl,$(PART_CPUS)))
+	@head -4 $(PART_BUILD)/reports/4_hold.rpt
+
+$(eval $(call stamp,$(PART_BUILD)/stamps/grt,$(PART_BUILD)/4_hold.def $(PART_SDC) $(PART_FLOW),$(TOOL_VERSIONS) $(PART_VTS)))
 $(PART_BUILD)/5_grt.def: $(PART_BUILD)/stamps/grt
 	@$(call timed,$(PART_BUILD)/logs/5_grt.log,$(PART_ENV) $(call place_and_route,flow/lib/grt.tcl,$(PART_CPUS)))
 	@head -4 $(PART_BUILD)/reports/5_grt.rpt
