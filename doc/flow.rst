@@ -2,7 +2,7 @@ Partition flow
 ==============
 
 The lane partition (sre_part) is hardened once and placed eight times in the top. Its flow runs from the RTL
-to a globally routed database in five stages, each a make target, and each writes its results to ``build/sre_part``.
+to a globally routed database in six stages, each a make target, and each writes its results to ``build/sre_part``.
 The tools that run each stage, and their versions, are listed in ``tools/README.rst``.
 
 Stages
@@ -16,7 +16,8 @@ Target                    Work                                                 R
 ``make place-part``       placement, scan chains, repair, legalization         ``3_place.odb``, ``.def``
 ``make abstract-part``    LEF abstract and timing models for the top           ``sre_part.lef``, ``*.lib``
 ``make cts-part``         clock tree, SRAM clock pins, setup and hold repair   ``4_cts.odb``, ``.def``
-``make grt-part``         global route and its parasitics                      ``5_grt.odb``, ``.def``
+``make hold-part``        hold repair at the fast corner                       ``4_hold.odb``, ``.def``
+``make grt-part``         global route, setup repair on the routes             ``5_grt.odb``, ``.def``
 ========================  ===================================================  ==============================
 
 A stage is redone when the content of its inputs changes, not their dates. Each stage depends on a stamp in
@@ -254,13 +255,17 @@ wires in place, and the first that puts the SRAM inside the window is kept, else
 ``report_clock_tree`` writes ``reports/4_cts_clock.rpt`` with the registers' latencies and each SRAM's lead.
 
 After the tree the constraints are read again with ``clock_tree_built`` set, so that the port budgets count
-from the registers' mean arrival, and setup and then hold are repaired, hold with a margin of 5 ps.
+from the registers' mean arrival, and setup and then hold are repaired at the slow corner, hold with a margin
+of 5 ps. The stage 4_hold then repairs hold at the fast corner (FF, 0.77 V, 25 C), with the same margin, in a
+session that reads that corner's Liberty alone.
 
 Global route
 ------------
 
-The global route runs on M2 to M5 and its routes give the parasitics of the stage's timing report. No repair
-follows it yet. The congestion report is ``reports/5_grt_congestion.rpt``.
+The global route runs on M2 to M5 and its routes give the parasitics of the stage's timing. The fast corner's
+hold buffers cost the slow corner some setup (-13.5 ps in run 12), so setup is repaired on the routes at the
+slow corner, and the routes of the cells that moved are redone incrementally. Hold is not repaired again
+after that step. The congestion report is ``reports/5_grt_congestion.rpt``.
 
 Views
 -----
