@@ -2,7 +2,7 @@ Partition run 12: hold at the fast corner
 =========================================
 
 The tree stage of run 11 repairs hold at the slow corner only. Timed at the fast corner (FF, 0.77 V, 25 C) on
-placement estimates, its database missed hold at 0.8 ns of total:
+placement estimates, its database missed hold by 1.6 ns in total:
 
 ::
 
