@@ -151,6 +151,10 @@ Run                         Sequence and checks                                 
                             rollback refused, a restore during the discard rejected, the rest
                             discarded, the delta retried and refused); key frames beside refused delta
                             frames in one stream; CANCEL of a pending discard, then a key restore
++test=random +seed=4        fourteen operations drawn at random (snapshots of changed states by          R1, R2, R5
+                            trigger or command, restores of any earlier stream, rollbacks, power
+                            cycles, restores of a key stream with one bit flipped), with random
+                            memory gaps and frz_ack delays, each judged by the model
 ==========================  ===========================================================================  ===========
 
 Restore cases

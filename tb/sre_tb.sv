@@ -586,6 +586,7 @@ module sre_tb;
     for (int k = 0; k < CHAIN_LENGTH; k++) begin
       word = pattern_word(pattern, pattern_seed, p, k, bytes);
       if (relative) word ^= checkpoint[p][k];
+      if ($isunknown(word)) fail("bench pattern unknown");
       set_fabric_word(p, k, word);
     end
   endtask
@@ -1856,6 +1857,59 @@ module sre_tb;
     expect_fabric(state0, "key after CANCEL gives S0");
   endtask
 
+  // operations drawn at random, every one judged by the model
+  task automatic run_random();
+    int cycles;
+    int choice;
+    int pick;
+    int beat;
+    int bit_index;
+    beat_queue_t pool[$];
+    bit pool_key[$];
+    beat_queue_t stream;
+
+    bring_up("random");
+    wr_ready_percent = 30 + random_below(71);
+    rd_valid_percent = 30 + random_below(71);
+    ack_delay_min = 1;
+    ack_delay_max = 1 + random_below(10);
+    for (int step = 0; step < 14; step++) begin
+      choice = step == 0 ? 0 : random_below(10);
+      if (choice < 4) begin
+        case (random_below(4))
+          0: apply_all(PATTERN_MIXED, seed + step, 0, 1'b0);
+          1: apply_all(PATTERN_SPARSE, seed + step, 1 + random_below(16), 1'b1);
+          2: apply_pattern(random_below(PARTITIONS), PATTERN_MIXED, seed + step, 0, 1'b1);
+          default: apply_all(PATTERN_PACKER, seed + step, 0, 1'b1);
+        endcase
+        pool_key.push_back(valid_mask() == 8'h00);
+        snapshot($sformatf("random step %0d, snapshot", step), random_below(2), cycles);
+        pool.push_back(captured);
+      end else if (choice < 7) begin
+        pick = random_below(pool.size());
+        scramble_fabric(seed + 1000 + step);
+        restore($sformatf("random step %0d, restore of stream %0d", step, pick), pool[pick]);
+      end else if (choice == 7) begin
+        scramble_fabric(seed + 2000 + step);
+        rollback($sformatf("random step %0d, rollback", step));
+      end else if (choice == 8) begin
+        power_off($sformatf("random step %0d, power cycle", step));
+        power_on($sformatf("random step %0d, power cycle", step));
+      end else begin
+        pick = -1;
+        foreach (pool_key[i]) if (pool_key[i]) pick = i;
+        if (pick >= 0) begin
+          stream = pool[pick];
+          beat = random_below(stream.size());
+          bit_index = beat == 0 ? 128 + random_below(128) : random_below(256);
+          stream[beat][bit_index] = ~stream[beat][bit_index];
+          scramble_fabric(seed + 3000 + step);
+          restore($sformatf("random step %0d, stream %0d with beat %0d bit %0d flipped", step, pick, beat, bit_index), stream);
+        end
+      end
+    end
+  endtask
+
   task automatic run_test(string name);
     case (name)
       "workload": begin
@@ -1898,6 +1952,10 @@ module sre_tb;
         watchdog_cycles = 200000;
         run_errors();
       end
+      "random": begin
+        watchdog_cycles = 200000;
+        run_random();
+      end
       default: fail($sformatf("no run named %s", name));
     endcase
   endtask
@@ -1915,6 +1973,8 @@ module sre_tb;
       for (int k = 0; k < CHAIN_LENGTH; k++) chain[lane][k] = '0;
     end
     for (int k = 0; k < CHAIN_LENGTH; k++) zero_state[k] = '0;
+    for (int p = 0; p < PARTITIONS; p++)
+      for (int k = 0; k < CHAIN_LENGTH; k++) checkpoint[p][k] = '0;
     clear_traces();
     run_test(test_name);
     $display("BENCH PASS");
