@@ -110,9 +110,16 @@ reason = "words held on one side while the handshake is up and taken on the othe
 
 [[crossing]]
 scheme = "other"
-from = ["rst_n", "prst_n"]
-modes = ["shift"]
-reason = "in shift the synchronizer stages are scan flops and carry chain data, which is not a reset"
+from = ["scan_in"]
+to = ["u_part*.scan_in"]
+modes = ["func", "snapoff"]
+reason = "outside shift scan_en holds every scan multiplexer in the partitions on its functional input, so the scan inputs, which these modes do not time, are never captured"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]",
+         "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "no register has a writable field above bit 23, so the top byte of an APB write is not stored"
 
 [[inserted]]
 hold = { scan_en = 0 }
