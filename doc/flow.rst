@@ -2,8 +2,8 @@ Partition flow
 ==============
 
 The lane partition (sre_part) is hardened once and placed eight times in the top. Its flow runs from the RTL
-to a globally routed database in six stages, each a make target, and each writes its results to ``build/sre_part``.
-The tools that run each stage, and their versions, are listed in ``tools/README.rst``.
+to a routed database in stages, each a make target, and each writes its results to ``build/sre_part``. The
+tools that run each stage, and their versions, are listed in ``tools/README.rst``.
 
 Stages
 ------
@@ -35,10 +35,12 @@ draws ``3_place.png`` from the DEF. Runs use 4 threads pinned to CPUs 4 to 7 (``
 
 The flow library in ``flow/lib`` serves both levels. ``setup.tcl`` reads the kit and opens a stage
 (``open_block``, ``save_stage``), ``floorplan.tcl`` finds macros by master name and places pins along an edge,
-``pdn.tcl`` builds a block's grid, ``scan.tcl`` swaps and stitches scan flops, ``report.tcl`` writes the stage
-report, and ``place.tcl`` is the placement stage. The partition's own files are in ``flow/sre_part``:
-``setup.tcl`` (files and libraries), ``settings.tcl`` (every number of the flow, by stage), ``floorplan.tcl``
-(the floorplan stage), ``clock.tcl`` (the clock settings for placement) and ``block.mk`` (the make targets).
+``pdn.tcl`` builds a block's grid, ``scan.tcl`` swaps and stitches scan flops, ``clock.tcl`` detaches and
+hangs macro clock pins, and ``report.tcl`` writes the stage reports. ``place.tcl``, ``cts.tcl``, ``hold.tcl``,
+``grt.tcl``, ``route.tcl`` and ``abstract.tcl`` are the stage scripts of a hardened block. The partition's own
+files are in ``flow/sre_part``: ``setup.tcl`` (files and libraries), ``settings.tcl`` (every number of the
+flow, by stage), ``floorplan.tcl`` (the floorplan stage), ``clock.tcl`` (the clock wire estimate) and
+``block.mk`` (the make targets).
 
 Synthesis
 ---------
@@ -100,18 +102,20 @@ wrong place.
 ==================  ======  ===========  =========  ================================
 Instance            Column  Orientation  x (um)     y (um)
 ==================  ======  ===========  =========  ================================
-u_ckpt.u_bank_a_lo  west    MY           2.160      122.850
-u_ckpt.u_bank_b_lo  west    MY           2.160      80.730
-u_fifo.u_ram_lo     west    MY           2.160      38.610
-u_ckpt.u_bank_a_hi  east    R0           85.428     122.850
-u_ckpt.u_bank_b_hi  east    R0           85.428     80.730
-u_fifo.u_ram_hi     east    R0           85.428     38.610
+u_ckpt.u_bank_a_lo  west    MY           2.160      122.832
+u_ckpt.u_bank_b_lo  west    MY           2.160      80.688
+u_fifo.u_ram_lo     west    MY           2.160      38.592
+u_ckpt.u_bank_a_hi  east    R0           85.428     122.832
+u_ckpt.u_bank_b_hi  east    R0           85.428     80.688
+u_fifo.u_ram_hi     east    R0           85.428     38.592
 ==================  ======  ===========  =========  ================================
 
-Each SRAM takes 156 rows (42.12 um), so every macro's origin lies on the row grid and the three macros of a
-column are 0.12 um apart, too little for a row between them. The top macro ends 0.12 um under the core's top
-edge, and a strip of 36.45 um with rows of the full core width lies under the FIFO SRAMs, next to the spine
-pins. The east column starts 1,542 sites from the core's west edge and ends 0.020 um inside its east edge.
+Each SRAM takes 156 rows (42.12 um) of the column. Its y is then lowered, by less than one M4 pitch of
+0.048 um, until its pins lie on M4 tracks, since the router reaches a macro pin only on a track of its layer
+(``track_aligned_y``). The three macros of a column are 0.096 to 0.144 um apart, too little for a row between
+them. The top macro ends 0.138 um under the core's top edge, and a strip of 36.43 um with rows of the full core
+width lies under the FIFO SRAMs, next to the spine pins. The east column starts 1,542 sites from the core's west
+edge and ends 0.020 um inside its east edge.
 
 Keep-outs
 ~~~~~~~~~

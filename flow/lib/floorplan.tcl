@@ -69,3 +69,25 @@ proc strap_spans {x0 x1 offset pitch width spacing} {
   }
   return $spans
 }
+
+# The router reaches a macro pin only on a track of its layer, so a macro's y is lowered until its first
+# signal pin on that layer lies on a horizontal track.
+proc track_aligned_y {master y layer} {
+  set tech_layer [[ord::get_db_tech] findLayer $layer]
+  set grid [[ord::get_db_block] findTrackGrid $tech_layer]
+  set tracks [$grid getGridY]
+  set pitch [expr {[lindex $tracks 1] - [lindex $tracks 0]}]
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ne "SIGNAL"} continue
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[[$box getTechLayer] getName] ne $layer} continue
+        set offset [expr {([$box yMin] + [$box yMax]) / 2}]
+        set origin [ord::microns_to_dbu $y]
+        set lead [expr {($origin + $offset - [lindex $tracks 0]) % $pitch}]
+        return [microns [expr {$origin - $lead}]]
+      }
+    }
+  }
+  error "[$master getName] has no signal pin on $layer"
+}

@@ -26,7 +26,7 @@ foreach column {west east} {
   foreach slot {0 1 2} role {ckpt_a ckpt_b fifo} {
     set inst [pick_macro $srams [format $::floorplan(sram_$role) $half]]
     set y [expr {$core_bottom + $row_height * ($rows - $pitch_rows * ($slot + 1))}]
-    place_macro_fixed $inst $x $y $orientation
+    place_macro_fixed $inst $x [track_aligned_y [$inst getMaster] $y M4] $orientation
   }
 }
 
