@@ -1867,14 +1867,24 @@ module sre_tb;
     beat_queue_t pool[$];
     bit pool_key[$];
     beat_queue_t stream;
+    int kinds[14];
 
     bring_up("random");
     wr_ready_percent = 30 + random_below(71);
     rd_valid_percent = 30 + random_below(71);
     ack_delay_min = 1;
     ack_delay_max = 1 + random_below(10);
+    // every kind appears, in an order drawn from the seed
+    kinds = '{0, 0, 0, 0, 0, 4, 4, 4, 4, 7, 7, 8, 9, 9};
+    for (int i = 13; i > 1; i--) begin
+      pick = 1 + random_below(i);
+      choice = kinds[i];
+      kinds[i] = kinds[pick];
+      kinds[pick] = choice;
+    end
     for (int step = 0; step < 14; step++) begin
-      choice = step == 0 ? 0 : random_below(10);
+      choice = kinds[step];
+      if ($test$plusargs("trace")) $display("trace random step %0d: choice %0d at cycle %0d", step, choice, cycle);
       if (choice < 4) begin
         case (random_below(4))
           0: apply_all(PATTERN_MIXED, seed + step, 0, 1'b0);
