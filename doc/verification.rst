@@ -98,7 +98,8 @@ pwr_snap_good falls to pwr_snap_en falls     17 to 22 (two synchronizer flops, t
 pwr_snap_en high in a RAMP time-out of 100   115 to 120
 memory pause under TIMEOUT = 300             297 cycles must not time out
 last beat to the shifts after a time-out     300 to 340, with TIMEOUT = 300
-SNAP_CYCLES against the port count           equal, or up to two less (frz_trig passes two input flops)
+SNAP_CYCLES after a trigger on frz_trig      equal to the count from the cycle frz_trig is high to the cycle of
+                                             the last beat
 4:1 and dense snapshots                      600 (the requirement)
 incompressible snapshot                      2,400 (the requirement)
 ===========================================  ====================================================================

@@ -700,13 +700,7 @@ module sre_tb;
       expect_register(ADDR_STATUS, 32'h0000FF01, 32'h00000100, {what, ": STATUS after snapshot"});
       if (!power_off_pending) expect_register(ADDR_CKPT_VALID, 32'hFFFFFFFF, 32'h000000FF, {what, ": CKPT_VALID"});
       expect_register(ADDR_SNAP_BEATS, 32'hFFFFFFFF, 32'(beats.size()), {what, ": SNAP_BEATS"});
-      // frz_trig passes two input flops before the arbiter, so the register may count from up to two cycles
-      // after the pin
-      if (by_trigger) begin
-        apb_read(ADDR_SNAP_CYCLES, data);
-        if (data > 32'(cycles) || data + 2 < 32'(cycles))
-          fail($sformatf("%s: SNAP_CYCLES %0d, the port shows %0d", what, data, cycles));
-      end
+      if (by_trigger) expect_register(ADDR_SNAP_CYCLES, 32'hFFFFFFFF, 32'(cycles), {what, ": SNAP_CYCLES"});
     end else begin
       expect_register(ADDR_STATUS, 32'h00002000, 32'h00002000, {what, ": STATUS.ABORTED"});
     end
