@@ -33,6 +33,7 @@ Run                                                                 WNS       TN
 85f291d, partition abstract, scan chains, fences with feed logic    -312.2    -121.5
 bec6d33, 167 um partition, enable copies and completion fenced      -137.6    -12.5
 bec6d33, the same with a second repair round                        -30.6     -0.3
+0ea08c5, registered lane shift copies fenced too                    -14.6     -0.1
 ==================================================================  ========  ==========
 
 The run of 7b4e5aa on the stand-in has 40,218 cells besides 15,350 taps (38,109 in the spine, 2,030 in the lane
@@ -86,6 +87,19 @@ sized these cells. A second repair round after legalization now sizes them, and 
 Its 30 worst ends are the merger's and splitter's remaining-word counts (u_merge.remain_q, u_split.remain_q), the
 mirrors, four lane counter bits and two output bits, all within 31 ps. It has 52,804 cells besides the taps, from
 41,748 after synthesis, and passes the floorplan check (spine utilization 0.241, 170 cells in the channels).
+
+Commit 0ea08c5 registers each partition's clamped rb_shift[16p] in the lane finisher (u_lane_finish.gen_lane[p]),
+which the fences now take with the rest of partition p's lane cells, and reworks the merger's mirrors and port
+flops. Its placement has 52,874 cells from 42,498 after synthesis, 14,688 flops in the 16 chains and 76 kept out,
+and passes the floorplan check:
+
+::
+
+  stage 3_place
+  wns_ps -14.6
+  tns_ps -101.2
+  hold_wns_ps -3.5
+  u_merge.avail_q[4][9]$_SDFF_PP0_/D (SDFHx1_ASAP7_75t_R)  603.78  618.40  -14.61 (VIOLATED)
 
 A trial with SLVT cells as well, on a working tree of the RTL, read -99 ps where RVT and LVT alone read -59 ps on
 the same netlist inputs, so the flavours are left at RVT and LVT.
