@@ -3,10 +3,10 @@ Runs
 
 Each row is one run of a level's flow at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 20 ps setup
 uncertainty, on the RTL of the commit named. Rows 01 to 12 are runs of the partition, on ideal clocks up to
-placement, with the cell area including the SRAMs. Rows T01 and on are runs of the top, whose area is its own
-cells without the partitions. Slacks are in ps and areas in um2. Overflow is that of a global route, and the
-DRC count stays empty until a level is routed in detail. The record of each run that decided something is in
-this folder.
+placement, with the cell area including the SRAMs. Rows T01 and on are runs of the top, whose area is its own cells
+without the partitions. Rows L01 and on are equivalence checks of a level's netlist against its RTL. Slacks are in
+ps and areas in um2. Overflow is that of a global route, and the DRC count stays empty until a level is routed in
+detail. The record of each run that decided something is in this folder.
 
 ======  ========  ================  ========  =========  =======  ========  =====  ======  ===================================
 Run     RTL       Stage reached     WNS       TNS        Hold     Overflow  DRC    Area    Record
@@ -36,6 +36,8 @@ T02     bec6d33   top placed        -137.6    -12,497    -3.2     none      none
 T02     bec6d33   top placed        -30.6     -322       -0.1     none      none   9,878   top_02_placement.rst
 T02     0ea08c5   top placed        -14.6     -101       -3.5     none      none   9,880   top_02_placement.rst
 T03     7b4e5aa   top check script  none      none       none     none      none   none    top_03_floorplan_check.rst
+L01     233a381   part equivalence  none      none       none     none      none   none    lec_01_partition.rst
+L01     0ea08c5   top equivalence   none      none       none     none      none   none    lec_01_partition.rst
 ======  ========  ================  ========  =========  =======  ========  =====  ======  ===================================
 
 (1) The synthesis estimate of the layout, not a timing of a placement; the area is synthesis's, with the SRAMs'
