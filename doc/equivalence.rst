@@ -46,9 +46,9 @@ Not compared
   partition's function rests on the partition's own proof.
 - Values that the RTL leaves unknown may take any value in the netlist. These are reads past the end of an
   array (u_ckpt.ck_word past entry 5 of the stream buffer, u_unpacker.read_span, read_carry and read_next
-  past token 47, u_merge.gen_buffer[0..7].even_ahead in the top) and one unknown case arm in each level. The
-  list is written to ``findings.txt`` next to each reference, and a new entry there must be read before a
-  pass is trusted.
+  past token 47, u_merge.gen_buffer[0..7].even_ahead in the top) and the result of a case statement where
+  no arm matches. The list is written to ``findings.txt`` next to each reference, and a new entry there must
+  be read before a pass is trusted.
 - At the top, with two clocks, glitches on clocks and resets are not looked for, and the clk to pclk crossings
   are not judged. These belong to the sign-off.
 - Tap cells have no function and are dropped from the netlist.
