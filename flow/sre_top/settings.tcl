@@ -77,10 +77,11 @@ set ::place(max_fanout) 24
 set ::place(setup_margin) 0
 
 # scan
-# The top's 16 chains take the last scan ports; the sequencer and the clamp enables stay out of them.
+# The top's 16 chains take the last scan ports. The sequencer, the clamp enables and the spine's staged partition
+# resets stay out of them, so that shift never moves the rail enable, the clamps or a partition's reset.
 set ::scan(enable) scan_en
 set ::scan(in) scan_in
 set ::scan(out) scan_out
 set ::scan(first_stage) {*stage1*}
 set ::scan(top_chains) 16
-set ::scan(keep) {{^u_power_seq\.} {^u_iso\d\.open\w*_q}}
+set ::scan(keep) {{^u_power_seq\.} {^u_iso\d\.open\w*_q} {^u_spine\.part_rst_n}}
