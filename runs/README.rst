@@ -35,6 +35,7 @@ T02     85f291d   top placed        -312.2    -121,506   -3.6     none      none
 T02     bec6d33   top placed        -137.6    -12,497    -3.2     none      none   9,823   top_02_placement.rst
 T02     bec6d33   top placed        -30.6     -322       -0.1     none      none   9,878   top_02_placement.rst
 T02     0ea08c5   top placed        -14.6     -101       -3.5     none      none   9,880   top_02_placement.rst
+T02     0ea08c5   top placed        -21.9     -136       -3.1     none      none   9,871   top_02_placement.rst
 T03     7b4e5aa   top check script  none      none       none     none      none   none    top_03_floorplan_check.rst
 L01     233a381   part equivalence  none      none       none     none      none   none    lec_01_partition.rst
 L01     0ea08c5   top equivalence   none      none       none     none      none   none    lec_01_partition.rst

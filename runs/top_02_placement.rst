@@ -34,6 +34,7 @@ Run                                                                 WNS       TN
 bec6d33, 167 um partition, enable copies and completion fenced      -137.6    -12.5
 bec6d33, the same with a second repair round                        -30.6     -0.3
 0ea08c5, registered lane shift copies fenced too                    -14.6     -0.1
+0ea08c5, staged partition resets kept out of the chains             -21.9     -0.1
 ==================================================================  ========  ==========
 
 The run of 7b4e5aa on the stand-in has 40,218 cells besides 15,350 taps (38,109 in the spine, 2,030 in the lane
@@ -100,6 +101,11 @@ and passes the floorplan check:
   tns_ps -101.2
   hold_wns_ps -3.5
   u_merge.avail_q[4][9]$_SDFF_PP0_/D (SDFHx1_ASAP7_75t_R)  603.78  618.40  -14.61 (VIOLATED)
+
+The scan shift simulation of that layout found the spine's staged partition resets (u_spine.part_rst_n of
+partitions 0, 1, 4 and 5) in the clk chains, so that shift moved those partitions' resets. They are now kept out
+of the chains with the sequencer and the clamp enables (80 flops in all), and the same RTL places at -21.9 ps and
+-0.14 ns, which is within the run-to-run spread of a few ps.
 
 A trial with SLVT cells as well, on a working tree of the RTL, read -99 ps where RVT and LVT alone read -59 ps on
 the same netlist inputs, so the flavours are left at RVT and LVT.
