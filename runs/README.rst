@@ -37,6 +37,7 @@ T02     bec6d33   top placed        -30.6     -322       -0.1     none      none
 T02     0ea08c5   top placed        -14.6     -101       -3.5     none      none   9,880   top_02_placement.rst
 T02     0ea08c5   top placed        -21.9     -136       -3.1     none      none   9,871   top_02_placement.rst
 T03     7b4e5aa   top check script  none      none       none     none      none   none    top_03_floorplan_check.rst
+T04     bec6d33   top early checks  none      none       none     none      none   none    top_04_early_signoff.rst
 L01     233a381   part equivalence  none      none       none     none      none   none    lec_01_partition.rst
 L01     0ea08c5   top equivalence   none      none       none     none      none   none    lec_01_partition.rst
 ======  ========  ================  ========  =========  =======  ========  =====  ======  ===================================
