@@ -96,9 +96,9 @@ East edge pins alternate between M4 and M6, each on its own tracks, at 0.192 um 
 Scan chains
 -----------
 
-Every flop of the top becomes a scan flop at the floorplan stage, except the sequencer's registers (u_power_seq)
-and the clamp enables (u_iso0 to u_iso7), so that shift never moves the rail enable, the clamps or the partition
-reset. After global placement the flops of each clock are stitched by location into the top's own scan ports,
+Every flop of the top becomes a scan flop at the floorplan stage, except the sequencer's registers (u_power_seq),
+the clamp enables (u_iso0 to u_iso7) and the spine's staged partition resets (u_spine.part_rst_n), so that shift
+never moves the rail enable, the clamps or a partition's reset. After global placement the flops of each clock are stitched by location into the top's own scan ports,
 which follow the partitions' ports.
 
 ===========  =======  =========================================================
