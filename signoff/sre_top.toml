@@ -19,7 +19,7 @@ model = ["tb/fakeram_256x64.sv"]
 [[macro]]
 name = "sre_part"
 lef = "$part/sre_part.lef"
-gds = "$part/sre_part.gds"
+gds = "$part/final.gds"
 lib = { slow = "$part/sre_part_ss.lib", typical = "$part/sre_part_tt.lib", fast = "$part/sre_part_ff.lib" }
 
 # ports that the locked budgets leave out, and every port in shift
