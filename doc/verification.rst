@@ -48,10 +48,11 @@ Model                  Behaviour
 clocks                 clk from +period_ns (0.666 ns by default), pclk at 5 ns
 fabric                 1,024 chains of 512 flops, one circular buffer per lane. A shift moves each chain one
                        place toward its tail, the head taking rb_wdata under rb_load or the old tail otherwise
-freeze                 frz_ack follows frz_req after 2 cycles, or 1 to 12 random cycles in the back-pressure run
+freeze                 frz_ack follows frz_req after 2 cycles, or after 1 to 12 random cycles in the back-pressure
+                       and random runs
 memory, snapshot side  captures each beat, with mem_wr_ready high every cycle or at random
-memory, restore side   offers the beats of a stream in order, with random gaps, a stall after a given beat, or a
-                       short stream. A new stream withdraws any beat still offered
+memory, restore side   offers the beats of a stream in order, with random gaps, a pause of given length, a stall
+                       after a given beat, or a short stream. A new stream withdraws any beat still offered
 APB master             APB3 transfers with one setup cycle, cut when prst_n falls
 regulator              pwr_snap_good follows pwr_snap_en after 20 cycles (rise) or 4 (fall). It can be held low,
                        held high after the enable falls (stale), or never rise
@@ -95,7 +96,7 @@ restore of a corrupted stream to DONE        2 x RESTORE_BEATS + 512 + TIMEOUT +
 registers read after an operation            20 pclk cycles later (clk-domain values may lag 16)
 pwr_snap_good falls to pwr_snap_en falls     17 to 22 (two synchronizer flops, the state register and 16 cycles
                                              of ISOLATE)
-pwr_snap_en high in a RAMP time-out of 100   115 to 120
+pwr_snap_en high in a RAMP time-out of 400   415 to 420
 memory pause under TIMEOUT = 300             297 cycles must not time out
 last beat to the shifts after a time-out     300 to 340, with TIMEOUT = 300
 SNAP_CYCLES after a trigger on frz_trig      equal to the count from the cycle frz_trig is high to the cycle of
@@ -131,7 +132,9 @@ Run                         Sequence and checks                                 
                             at word 200 waits for the snapshot; a stale power-good keeps the sequencer
                             in OFF; a pending power-on dropped after RAMP_TIMEOUT (RAMP_ERR); RAMP
                             time-out; power-good lost in RESET never reaches ON; power-good lost at
-                            word 200 of a restore (no load after the cut, discard); a final snapshot
+                            word 200 of a restore (no load after the cut, discard); a power-off in OFF
+                            and a power-on in ON dropped; RESET_CYCLES of 64 taking exactly 32 cycles
+                            longer than 32 to the first accepted trigger, and 3 as long as 8
 +test=resets +seed=1,2      rst_n at 32 cycles at a random word of a snapshot, with frz_trig in the      R7
                             first cycle after it (REJECTED reads 1) and CTRL and TIMEOUT kept; prst_n
                             at 4 pclk cycles in mid-access during a snapshot, with an access in its
@@ -209,4 +212,21 @@ Not checked
   REJECTED write in the cycle of a rejection, a CTRL write against frz_trig) are not forced.
 - A rollback cut by loss of SNAP is not run, nor a restore in which a refused partition meets a stream error.
 - Latencies inside the engine are bounded only as in the table Bounds.
+- REJECTED is never driven to its saturation at 65,535.
 - The packer and unpacker unit tests (R2) are not part of this bench.
+
+Results
+-------
+
+All twelve runs pass on commit 56014f4 in both simulators. The figures below are from the compiled two-state
+simulator and are the same in the four-state one.
+
+=====================  =====  ======
+Figure                 Value  Bound
+=====================  =====  ======
+snap_cycles_4to1       569    600
+snap_cycles_raw        2,340  2,400
+snap_cycles_dense_one  546    600
+snap_cycles_dense_two  552    600
+snap_cycles_late       740    none
+=====================  =====  ======

@@ -126,7 +126,6 @@ module sre_tb;
   longint cycle = 0;
   longint watchdog_cycles = 200000;
   bit checks_on = 1'b0;
-  int failures = 0;
 
   task automatic fail(string reason);
     $display("BENCH FAIL %s: %s (cycle %0d)", test_name, reason, cycle);
@@ -388,9 +387,7 @@ module sre_tb;
   end
 
   // apb master, one process so that its body is built once
-  bit apb_cut = 1'b0;
   bit apb_busy = 1'b0;
-  bit apb_now = 1'b0;
   bit apb_request_write;
   logic [11:0] apb_request_address;
   logic [31:0] apb_request_data;
@@ -402,8 +399,7 @@ module sre_tb;
     int waits;
     wait (apb_busy);
     apb_result_cut = 1'b0;
-    if (!apb_now) @(posedge pclk);
-    apb_now = 1'b0;
+    @(posedge pclk);
     apb_psel <= 1'b1;
     apb_penable <= 1'b0;
     apb_pwrite <= apb_request_write;
@@ -414,7 +410,7 @@ module sre_tb;
     waits = 0;
     forever begin
       @(posedge pclk);
-      if (apb_cut || !prst_n) begin
+      if (!prst_n) begin
         apb_result_cut = 1'b1;
         break;
       end
@@ -859,7 +855,7 @@ module sre_tb;
     if (served_count != restore_beats) fail($sformatf("%s: %0d beats taken of %0d", what, served_count, restore_beats));
   endtask
 
-  task automatic restore(string what, beat_queue_t beats, bit discard_expected = 1'b0);
+  task automatic restore(string what, beat_queue_t beats);
     start_restore(beats, beats.size());
     finish_restore(what, beats, beats.size(), 1'b0, 20000);
     expect_discard_done(what, beats.size(), 20000);
