@@ -21,6 +21,7 @@ package sre_model_pkg;
   } frame_error_t;
 
   // pseudo-random numbers shared by the bench and the case generator
+  // every function stays out of line, since inlined copies at each call in the bench grew its C++ past 80 MB
   function automatic logic [31:0] hash32(logic [31:0] value);
     /*verilator no_inline_task*/
     logic [31:0] x;
