@@ -204,26 +204,26 @@ Partition
 
 The partition area follows from 63% starting utilization, counting cells, taps and macros. The plan's first
 estimate was 35,000 cells in about 4,000 um2. The first synthesis of the full partition gave 31,468 cells in
-4,816 um2 (runs, part run 06), close to the count but 20% over the area, so the area estimate is corrected and
-the lane count stays at 16.
+4,816 um2, close to the count but 20% over the area, so the area estimate is corrected and the lane count stays
+at 16. The figures below are those of the complete RTL (runs, partition run 10).
 
 =====================================  =============================================
 Item                                   Value
 =====================================  =============================================
-standard cells (first synthesis)       about 4,820 um2
-scan flops in place of plain flops     about 590 um2
+standard cells (35,734)                about 5,360 um2
+scan flops in place of plain flops     about 640 um2
 SRAMs (6 x 16.72 x 42.0 um)            4,213 um2
-taps                                   about 50 um2
-core area at 63% (9,680 / 0.63)        about 15,360 um2
-core                                   100 x 150 um
-block, 2.2 um margin on each side      about 104 x 154 um
+taps                                   about 60 um2
+core area at 63% (10,260 / 0.63)       about 16,290 um2
+core                                   100 x 163 um
+block, 2.2 um margin on each side      about 104 x 167 um
 =====================================  =============================================
 
 The width stays at 100 um, which the two SRAM columns and the lane pins between them set, so the height follows
-from the area. At 150 um the floorplan starts at 64.5%.
+from the area. At 163 um the floorplan starts at 63.0%.
 
 The six SRAMs stand in two columns of three, on the west and east edges of the core. Three macros of 42 um take
-126 um of the 150 um column, and the rest is full-width rows under the FIFO SRAMs. The west column serves bits
+126 um of the 163 um column, and the rest is full-width rows under the FIFO SRAMs. The west column serves bits
 63:0 and the east column bits 127:64. In each column the two checkpoint SRAMs sit toward the outer edge and the FIFO SRAM toward the inner edge,
 with their pins (all on the macro's west edge, on M4) facing the logic. The west column is therefore flipped about
 the y axis. Between the columns 100 - 2 x 16.72 = 66.6 um remain for logic and pins.
@@ -271,10 +271,10 @@ Direction    Sum                                                             Siz
 ===========  ==============================================================  ==========
 x            west margin 10 + 4 partitions of 104 + 3 channels of 10         about 473 um
              + east margin 15
-y            2 lane strips of 8 + 2 partitions of 154 + spine of 80          about 405 um
+y            2 lane strips of 8 + 2 partitions of 167 + spine of 80          about 430 um
 ===========  ==============================================================  ==========
 
-The die is about 473 x 405 um. The taller partition of the corrected area estimate adds 40 um to the height and
+The die is about 473 x 430 um. The taller partition of the corrected area estimate adds 66 um to the height and
 keeps the spine's length.
 
 ================  =========  ==============================================================================
@@ -352,8 +352,8 @@ total                                                         2.4%
 ============================================================  ========
 
 Bumps are on a 50 um pitch, VDD_SNAP and VSS over the partitions and VDD and VSS over the spine. A partition of
-104 x 154 um lies under about 6.4 bump sites, so about 3.2 VDD_SNAP bumps feed it. About 10 mW for each VDD_SNAP
-bump then stands for about 32 mW a partition, 18 mW of it in its six SRAMs. The top's share is the hard one. It
+104 x 167 um lies under about 7 bump sites, so about 4.5 VDD_SNAP bumps feed it (36 of the 81 bumps). About
+10 mW for each VDD_SNAP bump then stands for about 45 mW a partition, 18 mW of it in its six SRAMs. The top's share is the hard one. It
 needs wide M8 and M9 under every bump and feed points over the whole bump pad. An early IR run on the top's grid
 alone, with the partitions at their estimated power and the SRAMs at 3 mW, checks the grid before placement.
 
