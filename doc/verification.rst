@@ -139,9 +139,11 @@ Run                         Sequence and checks                                 
                             first cycle after it (REJECTED reads 1) and CTRL and TIMEOUT kept; prst_n
                             at 4 pclk cycles in mid-access during a snapshot, with an access in its
                             first cycle and the APB registers back at reset values; a CMD write during
-                            rst_n (pslverr, no effect); rst_n across six CMD write crossings at random
-                            offsets; both resets at minimum length at random points of a CMD write;
-                            a good snapshot after each
+                            rst_n (pslverr, no effect); rst_n in every clk cycle of a CMD write, even
+                            cycles with seed 2 and odd with seed 1 (a write answered with pslverr
+                            never acts after the reset); prst_n in each of eight pclk cycles of a
+                            CMD.SNAPSHOT write (one snapshot or none); both resets at minimum length
+                            at random points of a CMD write; a good snapshot after each
 +test=backpressure +seed=3  mem_wr_ready 40% and mem_rd_valid 45% at random, frz_ack after 1 to 12       R2, R8
                             cycles; key and delta snapshots with the five-3-byte-then-18-byte sequence
                             in partitions 1 and 2 and random token lengths elsewhere, both restored

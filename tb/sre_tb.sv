@@ -1437,9 +1437,8 @@ module sre_tb;
     checks_on = 1'b1;
     expect_true(!snap_en_seen_high, "CMD write during rst_n acted");
 
-    // rst_n at its minimum length across a CMD write crossing
-    for (int i = 0; i < 6; i++) begin
-      offset = random_below(24);
+    // rst_n at its minimum length in every clk cycle of a CMD write, odd or even by seed
+    for (offset = seed % 2; offset < 56; offset += 2) begin
       snap_en_seen_high = 1'b0;
       fork
         begin
@@ -1452,18 +1451,42 @@ module sre_tb;
           rst_n <= 1'b0;
           clk_cycles(32);
           rst_n <= 1'b1;
+          snap_en_seen_high = 1'b0;
         end
       join
       model_reset_clk();
-      if (error) begin
-        snap_en_seen_high = 1'b0;
-        clk_cycles(300);
-        if (snap_en_seen_high) fail($sformatf("CMD write answered with pslverr acted (offset %0d)", offset));
-      end
       checks_on = 1'b1;
       clk_cycles(300);
+      if (error && snap_en_seen_high) fail($sformatf("CMD write answered with pslverr acted after rst_n (offset %0d)", offset));
       read_status(data);
       if (data[3:1] != 3'(POWER_OFF)) power_off("after crossing");
+    end
+
+    // prst_n at its minimum length in every pclk cycle of a CMD write: the snapshot runs once or not at all
+    power_on("before prst_n crossings");
+    apply_all(PATTERN_ZERO, 0, 0, 1'b0);
+    for (offset = 0; offset < 8; offset++) begin
+      int starts;
+      starts = freeze_starts;
+      captured = {};
+      clear_traces();
+      save_fabric();
+      fork
+        begin
+          apb_access(1'b1, ADDR_CMD, CMD_BIT_SNAPSHOT, data, error, cut);
+        end
+        begin
+          pclk_cycles(1 + offset);
+          prst_n <= 1'b0;
+          pclk_cycles(4);
+          prst_n <= 1'b1;
+        end
+      join
+      clk_cycles(100);
+      wait_freeze_over(20000, "prst_n across CMD.SNAPSHOT");
+      if (freeze_starts > starts + 1) fail($sformatf("prst_n at pclk %0d of a CMD write: %0d snapshots", offset, freeze_starts - starts));
+      if (freeze_starts == starts + 1) check_snapshot($sformatf("prst_n at pclk %0d of a CMD write", offset), captured, 1'b0, 1'b0, cycles);
+      else clear_status();
     end
 
     // both resets at their minimum lengths from a random start, across a CMD write
