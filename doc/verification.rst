@@ -220,7 +220,7 @@ Not checked
 Results
 -------
 
-All twelve runs pass on commit 56014f4 in both simulators. The figures below are from the compiled two-state
+All twelve runs pass on commit 046c2f1 in both simulators. The figures below are from the compiled two-state
 simulator and are the same in the four-state one.
 
 =====================  =====  ======
