@@ -47,7 +47,9 @@
       "tb/sre_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases"
+    ],
     "instance": "dut.u_part0",
     "plusargs": [
       "+test=workload",
@@ -60,7 +62,8 @@
       "+test=resets +seed=2",
       "+test=backpressure +seed=3",
       "+test=apb",
-      "+test=errors"
+      "+test=errors",
+      "+test=random +seed=4"
     ]
   },
   "spec": "doc/interface.rst",

@@ -59,7 +59,9 @@
       "tb/sre_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases"
+    ],
     "plusargs": [
       "+test=workload",
       "+test=raw",
@@ -71,7 +73,8 @@
       "+test=resets +seed=2",
       "+test=backpressure +seed=3",
       "+test=apb",
-      "+test=errors"
+      "+test=errors",
+      "+test=random +seed=4"
     ]
   },
   "spec": "doc/interface.rst",
