@@ -167,7 +167,9 @@ def check(design, sizes, settings, stage):
     unplaced = [name for name, c in components.items()
                 if c["at"] is None and (stage == "place" or c["master"] == SRAM or c["master"].startswith("TAPCELL"))]
     result.expect(not unplaced, "%d instances unplaced, such as %s" % (len(unplaced), unplaced[:3]))
-    area = sum(sizes[c["master"]][0] * sizes[c["master"]][1] for c in components.values())
+    # fill and decap cells are no part of the utilization
+    area = sum(sizes[c["master"]][0] * sizes[c["master"]][1] for c in components.values()
+               if not c["master"].startswith(("FILLER", "DECAP")))
     utilization = area / (core_width * core_height)
     low, high = UTILIZATION[stage]
     result.expect(low <= utilization <= high,

@@ -85,3 +85,12 @@ $(eval $(call stamp,$(PART_BUILD)/stamps/grt,$(PART_BUILD)/4_hold.def $(PART_SDC
 $(PART_BUILD)/5_grt.def: $(PART_BUILD)/stamps/grt
 	@$(call timed,$(PART_BUILD)/logs/5_grt.log,$(PART_ENV) $(call place_and_route,flow/lib/grt.tcl,$(PART_CPUS)))
 	@head -4 $(PART_BUILD)/reports/5_grt.rpt
+
+# detailed routing and fill
+.PHONY: route-part
+route-part: $(PART_BUILD)/6_route.def
+
+$(eval $(call stamp,$(PART_BUILD)/stamps/route,$(PART_BUILD)/5_grt.def $(PART_SDC) $(PART_FLOW),$(TOOL_VERSIONS) $(PART_VTS)))
+$(PART_BUILD)/6_route.def: $(PART_BUILD)/stamps/route
+	@$(call timed,$(PART_BUILD)/logs/6_route.log,$(PART_ENV) $(call place_and_route,flow/lib/route.tcl,$(PART_CPUS)))
+	@head -4 $(PART_BUILD)/reports/6_route.rpt

@@ -49,3 +49,9 @@ set ::cts(macro_early_min) 30
 set ::cts(macro_early_max) 50
 set ::cts(macro_buffer) BUFx12f_ASAP7_75t_L
 set ::cts(hold_margin) 5
+
+# routing
+set ::route(time_limit) 2400
+# fill only, in both flavours: decap cells placed after routing can break spacing to the wires, and each
+# flavour's implant rows need their own filler
+set ::route(fillers) {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L}
