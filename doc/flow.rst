@@ -18,6 +18,7 @@ Target                    Work                                                 R
 ``make cts-part``         clock tree, SRAM clock pins, setup and hold repair   ``4_cts.odb``, ``.def``
 ``make hold-part``        hold repair at the fast corner                       ``4_hold.odb``, ``.def``
 ``make grt-part``         global route, setup repair on the routes             ``5_grt.odb``, ``.def``
+``make route-part``       detailed route and fill                              ``6_route.odb``, ``.def``
 ========================  ===================================================  ==============================
 
 A stage is redone when the content of its inputs changes, not their dates. Each stage depends on a stamp in
@@ -270,6 +271,15 @@ The global route runs on M2 to M5 and its routes give the parasitics of the stag
 hold buffers cost the slow corner some setup (-13.5 ps in run 12), so setup is repaired on the routes at the
 slow corner, and the routes of the cells that moved are redone incrementally. Hold is not repaired again
 after that step. The congestion report is ``reports/5_grt_congestion.rpt``.
+
+Detailed route
+--------------
+
+The detailed route runs on M2 to M5 from a global route made again in the same session, since the guides are
+not kept in the database. Its violations go to ``reports/6_route_drc.rpt``. Fill follows, of filler cells
+alone in both flavours: decap cells placed after routing can break spacing to the wires, and the LVT implant
+rows need LVT fillers. The database and the DEF are written before any extraction. The stage's timing report
+still uses global-route parasitics.
 
 Views
 -----
