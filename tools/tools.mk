@@ -21,5 +21,8 @@ place_and_route = taskset -c $(2) $(LAYPNR) -exit $(1)
 # $(call simulate,file list,top,seed)
 simulate = $(POPPY) sim -f $(1) --top $(2) --seed $(3)
 
+# $(call simulate_netlist,file list,top,seed): gate level with the kit's cell models, specify blocks off
+simulate_netlist = $(POPPY) sim -nospecify --threads 4 -f $(1) --top $(2) --seed $(3)
+
 # $(call prove,job file): run in the job's own folder, with the inputs one folder below
 prove = $(EQCHECK) --config $(1)
