@@ -1,0 +1,287 @@
+#!/usr/bin/env python3
+"""Scan chains of a placed netlist, traced backward from scan_out, as constants for the scan benches."""
+
+import argparse
+import re
+import sys
+
+SCAN_FLOP = re.compile(r'^SDFH')
+PLAIN_FLOP = re.compile(r'^DFFHQN')
+BUFFER = re.compile(r'^(BUF|HB)')
+INVERTER = re.compile(r'^INV')
+PIN = re.compile(r'\.(\w+)\(\s*(\\\S+|[^(){}\s,]+)\s*\)')
+
+
+def fail(message):
+    print(f'scan_chains: {message}', file=sys.stderr)
+    sys.exit(1)
+
+
+def net_name(text):
+    text = text.strip()
+    return text[1:] if text.startswith('\\') else text
+
+
+def read_module(path, module, block_cells=(), blocks=None):
+    try:
+        with open(path) as handle:
+            text = handle.read()
+    except OSError as error:
+        fail(f'cannot read {path}: {error.strerror}')
+    text = re.sub(r'//[^\n]*', '', text)
+    start = re.search(r'^module\s+' + re.escape(module) + r'\b', text, re.M)
+    if not start:
+        fail(f'module {module} not found in {path}')
+    end = text.find('endmodule', start.end())
+    if end < 0:
+        fail(f'module {module} has no end in {path}')
+    body = text[start.end():end]
+
+    statements = body.split(';')
+    if blocks is None:
+        blocks = {}
+
+    instances = {}
+    aliases = {}
+    for statement in statements[1:]:
+        statement = statement.strip()
+        if not statement:
+            continue
+        keyword = statement.split(None, 1)[0]
+        if keyword in ('input', 'output', 'wire', 'inout'):
+            continue
+        if keyword == 'assign':
+            match = re.match(r'assign\s+(\\\S+|\S+)\s*=\s*(\\\S+|\S+)\s*$', statement)
+            if not match:
+                fail(f'unparsed assign: {statement[:80]}')
+            aliases[net_name(match.group(1))] = net_name(match.group(2))
+            continue
+        match = re.match(r'(\S+)\s+(\\\S+|\S+)\s*\((.*)\)\s*$', statement, re.S)
+        if not match:
+            fail(f'unparsed statement: {statement[:80]}')
+        cell, name, pins = match.group(1), net_name(match.group(2)), match.group(3)
+        instances[name] = (cell, {pin: net_name(net) for pin, net in PIN.findall(pins)})
+        if cell in block_cells:
+            blocks[name] = (cell, pins)
+    return instances, aliases
+
+
+def build_drivers(instances, aliases):
+    drivers = {}
+    for name, (cell, pins) in instances.items():
+        if SCAN_FLOP.match(cell) or PLAIN_FLOP.match(cell):
+            output = 'QN'
+        elif BUFFER.match(cell) or INVERTER.match(cell):
+            output = 'Y'
+        else:
+            continue
+        if output not in pins:
+            fail(f'{cell} {name} has no {output}')
+        drivers[pins[output]] = name
+    return drivers
+
+
+def trace(chain, in_prefix, out_prefix, instances, aliases, drivers, limit):
+    net = aliases.get(f'{out_prefix}[{chain}]')
+    if net is None:
+        fail(f'{out_prefix}[{chain}] is not assigned')
+    head = f'{in_prefix}[{chain}]'
+    flops = []
+    inverters = 0
+    steps = 0
+    while net != head:
+        steps += 1
+        if steps > limit:
+            fail(f'chain {chain} does not end within {limit} steps')
+        if net in aliases:
+            net = aliases[net]
+            continue
+        if net not in drivers:
+            fail(f'chain {chain} stops at net {net} after {len(flops)} flops: no flop, buffer or inverter drives it')
+        name = drivers[net]
+        cell, pins = instances[name]
+        if SCAN_FLOP.match(cell):
+            flops.append(name)
+            net = pins.get('SI')
+            if net is None:
+                fail(f'{name} has no SI')
+        elif PLAIN_FLOP.match(cell):
+            fail(f'chain {chain} reaches {name}, a flop without scan')
+        else:
+            if INVERTER.match(cell):
+                inverters += 1
+            net = pins.get('A')
+            if net is None:
+                fail(f'{name} has no A')
+        if re.fullmatch(re.escape(in_prefix) + r'\[\d+\]', net or '') and net != head:
+            fail(f'chain {chain} begins at {net}, not at {head}')
+    flops.reverse()
+    return flops, (len(flops) + inverters) % 2
+
+
+def clock_root(net, instances, drivers_any, aliases):
+    for _ in range(64):
+        if net in aliases:
+            net = aliases[net]
+            continue
+        if net not in drivers_any:
+            return net
+        name, pin = drivers_any[net]
+        cell, pins = instances[name]
+        net = pins.get('CLK') if pin == 'GCLK' else pins.get('A')
+        if net is None:
+            fail(f'clock of {name} cannot be followed')
+    fail(f'clock net {net} does not reach a port')
+
+
+def natural(name):
+    return [int(part) if part.isdigit() else part for part in re.split(r'(\d+)', name)]
+
+
+def reference(net):
+    if net.startswith('\\') or re.search(r'[^\w\[\]]', net):
+        return f'dut.\\{net.lstrip(chr(92))} '
+    return f'dut.{net}'
+
+
+def write_forces(path, spec, blocks, netlist):
+    cell, ports = spec.split(':')
+    ports = ports.split(',')
+    nets = []
+    for name, (block_cell, text) in sorted(blocks.items(), key=lambda item: natural(item[0])):
+        for port in ports:
+            match = re.search(r'\.' + port + r'\(\s*(\{.*?\}|\\\S+|[^(){}\s]*)\s*\)', text, re.S)
+            if not match:
+                fail(f'{name} has no port {port}')
+            connection = match.group(1).strip()
+            if not connection:
+                fail(f'{name}.{port} is not connected')
+            parts = connection[1:-1].split(',') if connection.startswith('{') else [connection]
+            for part in parts:
+                part = part.strip()
+                if re.fullmatch(r"\d+'[bh][0-9a-fA-FxXzZ]+", part):
+                    fail(f'{name}.{port} has a constant bit {part}')
+                nets.append(net_name(part))
+    if not nets:
+        fail(f'no instance of {cell}')
+    with open(path, 'w') as out:
+        print(f'// written by scripts/scan_chains.py from {netlist}', file=out)
+        print(f'localparam int FORCED_NETS = {len(nets)};', file=out)
+        print('task automatic force_unknown(bit unknown);', file=out)
+        print('  if (unknown) begin', file=out)
+        for net in nets:
+            print(f"    force {reference(net).rstrip()} = 1'bx;", file=out)
+        print('  end else begin', file=out)
+        for net in nets:
+            print(f'    release {reference(net).rstrip()} ;', file=out)
+        print('  end', file=out)
+        print('endtask', file=out)
+    print(f'forces: {len(nets)} nets of {len(blocks)} instances of {cell}')
+
+
+def write_probes(path, probes, instances, netlist):
+    with open(path, 'w') as out:
+        print(f'// written by scripts/scan_chains.py from {netlist}', file=out)
+        for probe in probes:
+            label, pattern, pin = probe.split(':')
+            names = sorted((name for name in instances if re.fullmatch(pattern, name)), key=natural,
+                           reverse=True)
+            names = [name for name in names if pin in instances[name][1]]
+            if not names:
+                fail(f'probe {label}: no instance matches {pattern} with pin {pin}')
+            print(f'localparam int {label.upper()}_BITS = {len(names)};', file=out)
+            concatenation = ',\n'.join(f'    dut.\\{name} .{pin}' for name in names)
+            if len(names) <= 64:
+                print(f'wire [{len(names) - 1}:0] {label} = {{\n{concatenation}\n}};', file=out)
+            else:
+                print(f'function automatic logic [{len(names) - 1}:0] {label}_now();', file=out)
+                print(f'  return {{\n{concatenation}\n  }};', file=out)
+                print('endfunction', file=out)
+            print(f'localparam string {label.upper()}_NAMES [{len(names)}] = \'{{', file=out)
+            print(',\n'.join('  "' + name.replace('\\', '\\\\') + '"' for name in names), file=out)
+            print('};', file=out)
+            print(f'probe {label}: {len(names)} pins, from {names[0]} to {names[-1]}')
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument('netlist')
+    parser.add_argument('--module', required=True)
+    parser.add_argument('--chains', help='first:last scan port index')
+    parser.add_argument('--in-prefix', default='scan_in')
+    parser.add_argument('--out-prefix', default='scan_out')
+    parser.add_argument('--clocks', default='clk', help='clock ports in the order of the CLOCK numbers')
+    parser.add_argument('--svh')
+    parser.add_argument('--list', help='flop names of every chain, head first')
+    parser.add_argument('--probe', action='append', default=[], help='label:instance regexp:pin')
+    parser.add_argument('--probe-svh')
+    parser.add_argument('--force', help='cell:output port,output port,... of every instance of the cell')
+    parser.add_argument('--force-svh')
+    args = parser.parse_args()
+
+    blocks = {}
+    block_cells = (args.force.split(':')[0],) if args.force else ()
+    instances, aliases = read_module(args.netlist, args.module, block_cells, blocks)
+    if args.probe:
+        write_probes(args.probe_svh, args.probe, instances, args.netlist)
+    if args.force:
+        write_forces(args.force_svh, args.force, blocks, args.netlist)
+    if not args.chains:
+        return
+
+    first, last = (int(value) for value in args.chains.split(':'))
+    drivers = build_drivers(instances, aliases)
+    drivers_any = {}
+    for name, (cell, pins) in instances.items():
+        for pin in ('Y', 'GCLK'):
+            if pin in pins and (pin == 'GCLK' or BUFFER.match(cell) or INVERTER.match(cell)):
+                drivers_any[pins[pin]] = (name, pin)
+    clocks = args.clocks.split(',')
+    scan_flops = {name for name, (cell, _) in instances.items() if SCAN_FLOP.match(cell)}
+    if not scan_flops:
+        fail(f'no scan flops in {args.module}')
+
+    chains = []
+    owner = {}
+    for chain in range(first, last + 1):
+        flops, invert = trace(chain, args.in_prefix, args.out_prefix, instances, aliases, drivers,
+                              4 * len(instances))
+        for name in flops:
+            if name in owner:
+                fail(f'{name} is on chains {owner[name]} and {chain}')
+            owner[name] = chain
+        roots = {clock_root(instances[name][1]['CLK'], instances, drivers_any, aliases) for name in flops}
+        if len(roots) != 1 or not roots <= set(clocks):
+            fail(f'chain {chain} is clocked from {sorted(roots)}')
+        chains.append((chain, flops, invert, clocks.index(roots.pop())))
+
+    orphans = sorted(scan_flops - set(owner))
+    if orphans:
+        fail(f'{len(orphans)} scan flops on no chain, first {orphans[0]}')
+
+    def row(values):
+        return "'{" + ', '.join(str(value) for value in values) + '}'
+
+    with open(args.svh, 'w') as out:
+        print(f'// written by scripts/scan_chains.py from {args.netlist}', file=out)
+        print(f'localparam int CHAINS = {len(chains)};', file=out)
+        print(f'localparam int FIRST_PORT = {first};', file=out)
+        print(f'localparam int LONGEST = {max(len(flops) for _, flops, _, _ in chains)};', file=out)
+        print(f'localparam int LENGTH [CHAINS] = {row(len(flops) for _, flops, _, _ in chains)};', file=out)
+        print(f'localparam bit INVERT [CHAINS] = {row(invert for _, _, invert, _ in chains)};', file=out)
+        print(f'localparam int CLOCK [CHAINS] = {row(clock for _, _, _, clock in chains)};', file=out)
+    if args.list:
+        with open(args.list, 'w') as out:
+            for chain, flops, invert, clock in chains:
+                print(f'chain {chain} length {len(flops)} invert {invert} clock {clocks[clock]}', file=out)
+                for name in flops:
+                    print(f'  {name}', file=out)
+
+    for chain, flops, invert, clock in chains:
+        print(f'chain {chain}: {len(flops)} flops on {clocks[clock]}, '
+              f'{"inverting" if invert else "not inverting"}')
+    print(f'{len(owner)} of {len(scan_flops)} scan flops on {len(chains)} chains')
+
+
+if __name__ == '__main__':
+    main()

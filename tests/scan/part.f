@@ -1,0 +1,3 @@
+tests/scan/scan_part_tb.sv
+tb/fakeram_256x64.sv
+-v build/scan/cells.v
