@@ -1,0 +1,94 @@
+Run S01: scan shift and four-state runs of the placed netlists
+==============================================================
+
+The four gate-level runs of mk/gatetests.mk (commit 1227bea, seed 1) were made on the placed partition netlist
+of 11:31 and on two placed top netlists, both of the RTL of 0ea08c5. The first top netlist (11:41) had
+u_spine.part_rst_n in its chains, and the second (12:13) keeps them out.
+
+Scan shift
+----------
+
+Every chain of both levels flushes with its traced length and inversion, in every window:
+
+::
+
+  8728 of 8728 scan flops on 8 chains
+  scan-part: 8 passed, 0 failed
+  14684 of 14684 scan flops on 16 chains
+  window 0 chain 64 (clk): 1024 bits after 960 cycles, not inverted, pass
+  window 0 chain 70 (clk): 1025 bits after 959 cycles, inverted, pass
+  window 0 chain 79 (pclk): 1686 bits after 298 cycles, not inverted, pass
+  scan-top: 16 passed, 0 failed
+
+Power controls in test mode
+---------------------------
+
+With the sequencer in ON and test_mode high, pwr_snap_en, state_q[4:1], the clamp enable copies and the eight
+clock gate enables did not move on either top netlist. The partition resets did. On the first netlist the
+staging registers u_spine.part_rst_n[0], [1], [4] and [5] were scan flops, so shift data went straight to the
+rst_n pins of those four partitions (0, 1 and X). Those registers were then kept out of the chains. On the second
+netlist they still reset on the synchronized rst_n, and its synchronizer u_rst_sync is in the top's chains, so
+every 0 shifted through its second stage resets the four partitions:
+
+::
+
+  ERROR: tests/scan/scan_top_tb.sv:29: partition resets moved from 00000000000000ff to 00000000000000cc at   638.0 ns
+  held in test: partition resets, 1921 moves, FAIL
+
+===================================  ==================  ==================
+Partition resets in test mode        Netlist of 11:41    Netlist of 12:13
+===================================  ==================  ==================
+u_spine.part_rst_n in the chains     yes                 no
+moves of u_part0, 1, 4, 5 rst_n      5,294 (0, 1, X)     1,921 (to 0)
+moves of the other controls          0                   0
+===================================  ==================  ==================
+
+Keeping u_rst_sync out of the chains too, or holding u_spine.part_rst_n while test_mode is high, would remove the
+last moves. Neither is in the netlists yet, so scan-top fails.
+
+Off-on-off with unknown SNAP outputs
+------------------------------------
+
+xoff-top fails for two causes. When the sequencer leaves ON, the clamp enable copies close one cycle later, so the
+forced unknowns pass the clamps for that cycle:
+
+::
+
+  ERROR: tests/scan/xoff_top_tb.sv:44: outputs unknown at  8041.000 ns (clk, state 10101): rb_wdata 1024,
+    rb_shift 128, rb_load 128, mem 000, frz_req 0, apb 000, pwr_snap_en 1, scan_out 64
+  xoff-top: unknown flops in u_lane_finish: 8, first at  8041.950 ns
+  xoff-top: unknown flops in u_merge: 2136, first at  8041.950 ns
+  xoff-top: unknown flops in u_split: 8, first at  8042.616 ns
+
+The other cause is in the partition's RTL. sre_fifo's out_data_q (sp_out_data) has no reset, so after power-up the
+spine's staging registers u_spine.top_out_data of partitions 0, 1, 4 and 5 (512 of the 580 u_spine flops) are
+unknown from 4,906.4 ns, the second edge in ON, until the first word. Both causes went to the top's owners with
+their possible fixes. A first attempt gave the partitions the simulator's two-state random start to keep their
+own unknowns out. It did not finish within 600 s (the four-state run takes 12 s), so the run stays in four
+states.
+
+Control outputs after reset
+---------------------------
+
+xreset-top passes on both netlists. From an all-unknown start with both resets at their minimum lengths, every
+control output is known long before the reset ends:
+
+::
+
+  known: mem_wr_valid from clk edge 3 (rst_n rises after edge 32)
+  known: rb_shift and rb_load from clk edge 4
+  known: apb_pready from pclk edge 3 (prst_n rises after edge 4)
+  xreset-top: 0 unknown samples after reset, sequence completed
+
+Bad inputs
+----------
+
+``make gate-demos`` made all ten of its bad inputs fail, among them a cut chain in each level, a skipped flop
+seen by the trace and by the simulation, the sequencer's test_mode hold removed (pwr_snap_en moved 352 times and
+the state bits 742 times) and the reset of the mem_wr_valid flop removed (4,955 unknown samples).
+
+Not checked
+-----------
+
+The routed netlists, shift timing, the partitions' chains inside the top, captured values, a loss of power-good
+and a reset in the middle of an operation. The top's runs use the partitions' RTL.
