@@ -48,5 +48,11 @@ high, bank B high and low, FIFO high and low). Three of the six miss the window 
 the SRAM clocks is still open: hanging them after the repair, or repairing around them, is the next step.
 Hold at the SRAM inputs is met at both corners all the same, with the hold buffers.
 
-Not run: extraction, timing on extracted parasitics, the fast corner after the route, antenna repair and the
-GDS.
+The sign-off checks that read a layout were run on 6_route.def with ``-D layout=6_route --only
+routing,placement,macros,grid,antenna``. Every item passed but the pending rows, which stand for the missing
+final layout: routing (the router's checker afresh, opens, shorts, wires inside the die) in 278 s, placement,
+macros, grid, and antenna, for which the kit has no rules. signoff noted that nets with a non-default rule were
+held to the LEF's spacing.
+
+Not run: extraction, timing on extracted parasitics, the fast corner after the route, power, drop, the GDS,
+DRC and LVS.
