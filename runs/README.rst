@@ -41,6 +41,7 @@ T03     7b4e5aa   top check script  none      none       none     none      none
 T04     bec6d33   top early checks  none      none       none     none      none   none    top_04_early_signoff.rst
 L01     233a381   part equivalence  none      none       none     none      none   none    lec_01_partition.rst
 L01     0ea08c5   top equivalence   none      none       none     none      none   none    lec_01_partition.rst
+S01     0ea08c5   gate-level sim    none      none       none     none      none   none    scan_01_gate_tests.rst
 ======  ========  ================  ========  =========  =======  ========  =====  ======  ===================================
 
 (1) The synthesis estimate of the layout, not a timing of a placement; the area is synthesis's, with the SRAMs'

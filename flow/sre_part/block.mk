@@ -94,3 +94,6 @@ $(eval $(call stamp,$(PART_BUILD)/stamps/route,$(PART_BUILD)/5_grt.def $(PART_SD
 $(PART_BUILD)/6_route.def: $(PART_BUILD)/stamps/route
 	@$(call timed,$(PART_BUILD)/logs/6_route.log,$(PART_ENV) $(call place_and_route,flow/lib/route.tcl,$(PART_CPUS)))
 	@head -4 $(PART_BUILD)/reports/6_route.rpt
+
+# the netlist that equivalence proves: the last stage before fill, whose cells all have connections
+LEC_PART_STAGE := 5_grt
