@@ -3,11 +3,11 @@ Runs
 
 Each row is one run of a level's flow at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 20 ps setup
 uncertainty, on the RTL of the commit named. Rows 01 to 13 are runs of the partition, on ideal clocks up to
-placement, with the cell area including the SRAMs. Rows T01 and on are runs of the top, whose area is its own cells
-without the partitions. Rows L01 and on are equivalence checks of a level's netlist against its RTL, and rows S01 and on
-gate-level simulations of the placed netlists. Slacks are in
-ps and areas in um2. Overflow is that of a global route, and the DRC count is the router's own count of violations
-after detailed routing. The record of each run that decided something is in this folder.
+placement, with the cell area including the SRAMs. Rows T01 and on are runs of the top, whose area is its own
+cells without the partitions. Rows L01 and on are equivalence checks of a level's netlist against its RTL, and
+rows S01 and on gate-level simulations of the placed netlists. Slacks are in ps and areas in um2. Overflow is that
+of a global route, and the DRC count is the router's own count of violations after detailed routing. The record of
+each run that decided something is in this folder.
 
 ======  ========  ================  ========  =========  =======  ========  =====  ======  ===================================
 Run     RTL       Stage reached     WNS       TNS        Hold     Overflow  DRC    Area    Record
