@@ -38,7 +38,9 @@ Stage                   Setup (ps)  TNS (ps)    Hold (ps)  Notes
   [INFO DPL-0001] Placed 167307 filler instances.
 
 The slack of 6_route is still on global-route parasitics, since extraction was not run. No signal wire lies
-above M5. The floorplan check passed on 6_route.def once fill was left out of its utilization (65.6%; with
+above M5. Timed again at the fast corner on placement estimates, 6_route misses hold at five lane input
+registers (u_lane.rdata_q) by up to 9.0 ps, 224 ps in total: the setup repair on the global routes undoes part
+of what 4_hold did at those inputs, whose budget keeps only 10 ps outside. FF setup is +102.6 ps. The floorplan check passed on 6_route.def once fill was left out of its utilization (65.6%; with
 fill it read 94.4% and failed).
 
 The tree in this placement put the registers at 197.8 to 220.5 ps (mean 207.8 ps, spread 22.7 ps), inside
