@@ -46,7 +46,7 @@ lec_run = $(call timed,$(1)/run.log,cd $(1) && timeout --kill-after=60 $$(( $(LE
 
 # partition against its own RTL
 LEC_PART_WORK ?= build/lec/part
-LEC_PART_STAGE ?= 3_place
+LEC_PART_STAGE ?= 6_route
 LEC_PART_NETLIST ?= $(PART_BUILD)/$(LEC_PART_STAGE).v
 LEC_PART_DIR := $(call lec_folder,$(LEC_PART_WORK))
 LEC_PART_RTL := $(call design_files,designs/sre_part.json)
@@ -56,7 +56,7 @@ $(PART_BUILD)/$(LEC_PART_STAGE).v: $(PART_BUILD)/$(LEC_PART_STAGE).def ;
 $(LEC_PART_DIR)/in/ref.v: $(LEC_PART_RTL) designs/sre_part.json tools/equiv.mk
 	@$(call lec_reference,sre_part,$(PART_LIBS),$(LEC_PART_RTL))
 
-$(LEC_PART_DIR)/in/net.v: $(LEC_PART_NETLIST) scripts/remove_ports.py
+$(LEC_PART_DIR)/in/net.v: $(LEC_PART_NETLIST) scripts/remove_ports.py FORCE
 	mkdir -p $(@D)
 	python3 scripts/remove_ports.py $< $@ --top sre_part --port scan_out
 	rm -rf $(@D)/stages
@@ -79,7 +79,7 @@ $(TOP_BUILD)/$(LEC_TOP_STAGE).v: $(TOP_BUILD)/$(LEC_TOP_STAGE).def ;
 $(LEC_TOP_DIR)/in/ref.v: $(LEC_TOP_RTL) designs/sre_top.json tools/equiv.mk
 	@$(call lec_reference,sre_top,$(LEC_TOP_LIBS),$(LEC_TOP_RTL),--blackbox sre_part)
 
-$(LEC_TOP_DIR)/in/net.v: $(LEC_TOP_NETLIST) scripts/remove_ports.py
+$(LEC_TOP_DIR)/in/net.v: $(LEC_TOP_NETLIST) scripts/remove_ports.py FORCE
 	mkdir -p $(@D)
 	python3 scripts/remove_ports.py $< $@ --top sre_top --port scan_out
 
