@@ -60,6 +60,12 @@ forced unknowns pass the clamps for that cycle:
   xoff-top: unknown flops in u_merge: 2136, first at  8041.950 ns
   xoff-top: unknown flops in u_split: 8, first at  8042.616 ns
 
+A copy of the 12:13 netlist in build/scan/exp, with the enable of each of the 2,414 AND2 clamp cells taken from
+state_q[3] through one inverter instead of from the copies, was run the same way. The unknown flops of u_merge,
+u_split, u_lane_finish and the spine's status registers were gone, and 33 bits of rb_shift were still unknown for
+one cycle, presumably through the clamps that placement did not leave as AND2 cells, which the copy did not
+change. So the lag of the copies is the cause, and a fix must reach every clamp.
+
 The other cause is in the partition's RTL. sre_fifo's out_data_q (sp_out_data) has no reset, so after power-up the
 spine's staging registers u_spine.top_out_data of partitions 0, 1, 4 and 5 (512 of the 580 u_spine flops) are
 unknown from 4,906.4 ns, the second edge in ON, until the first word. Both causes went to the top's owners with
