@@ -12,15 +12,16 @@ Levels
 ========  =====================================  ============================  ===================  ==========
 Level     Reference                              Netlist                       Black boxes          Clocks
 ========  =====================================  ============================  ===================  ==========
-sre_part  files of ``designs/sre_part.json``     ``build/sre_part/3_place.v``  6 fakeram_256x64     clk
+sre_part  files of ``designs/sre_part.json``     ``build/sre_part/6_route.v``  6 fakeram_256x64     clk
 sre_top   files of ``designs/sre_top.json``,     ``build/sre_top/3_place.v``   8 sre_part           clk, pclk
           with sre_part as a black box
 ========  =====================================  ============================  ===================  ==========
 
-The reference is written from the RTL without optimization. The netlist is the placed one, after the scan
-flops are swapped in, the chains are stitched and the placement repair has resized and buffered cells. Both
-levels are run with ``make lec-part`` and ``make lec-top``, which redo the placement first when it is older
-than its inputs. A check passes only when the proof is complete. A difference, a proof left open, a time-out
+The reference is written from the RTL without optimization. The netlist is that of the last stage of the
+level's flow, after the scan flops are swapped in, the chains are stitched and the repair has resized and
+buffered cells. ``LEC_PART_STAGE`` and ``LEC_TOP_STAGE`` name that stage and must follow the flow as it grows.
+Both levels are run with ``make lec-part`` and ``make lec-top``, which redo the flow up to that stage first
+when it is older than its inputs. A check passes only when the proof is complete. A difference, a proof left open, a time-out
 or a file that cannot be read fails the target.
 
 What is compared
@@ -51,7 +52,7 @@ Not compared
   be read before a pass is trusted.
 - At the top, with two clocks, glitches on clocks and resets are not looked for, and the clk to pclk crossings
   are not judged. These belong to the sign-off.
-- Tap cells have no function and are dropped from the netlist.
+- Tap and fill cells have no function and are dropped from the netlist.
 - Power intent is not read. The isolation logic of the RTL (sre_iso) is compared as logic, but the rails and
   the SNAP domain are not.
 
@@ -63,6 +64,7 @@ Level      RTL       Netlist                         Result          Wall time  
 =========  ========  ==============================  ==============  ==========  =========================
 sre_part   233a381   placed                          equal           14 s        L01
 sre_part   233a381   global route                    equal           13 s        L01
+sre_part   233a381   detailed route and fill         equal           12 s        L01
 sre_part   233a381   placed, one AND2 made an OR2    not equal       73 s        L01
 sre_top    0ea08c5   placed                          equal           38 s        L01
 =========  ========  ==============================  ==============  ==========  =========================

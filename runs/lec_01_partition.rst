@@ -5,7 +5,8 @@ The placed partition netlist (``build/sre_part/3_place.v``, placed at 11:41 from
 was proven equal to the partition RTL with ``make lec-part``. The proof compared 299 outputs and 450 input pins
 of the six SRAMs, over 8,743 registers in the reference and 8,728 in the netlist, and dropped the 1,937 tap
 cells. It took 14 s. The netlist after the clock tree and global route (``5_grt.v``) passed in 13 s with the
-same figures, so the clock buffers and the repair on the routes changed no function.
+same figures, so the clock buffers and the repair on the routes changed no function. The detailed route of
+12:07 (``6_route.v``) passed in 12 s, with 167,307 fill cells dropped besides the taps.
 
 The top's placed netlist (``build/sre_top/3_place.v``, placed at 11:41 from RTL 0ea08c5) was proven equal to
 the top RTL with the eight partitions as black boxes, in 38 s. That proof compared 1,575 outputs and 2,216
@@ -31,6 +32,7 @@ Netlist                                    Result      Wall time      make exit
 =========================================  ==========  =============  ==========
 sre_part, placed                           equal       14 s           0
 sre_part, global route                     equal       13 s           0
+sre_part, detailed route and fill          equal       12 s           0
 sre_part, placed, one AND2 made an OR2     not equal   73 s           2
 sre_top, placed                            equal       38 s           0
 sre_top, placed at 11:17, RTL of 11:25     no answer   about 18 min   2
