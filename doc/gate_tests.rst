@@ -66,9 +66,9 @@ sre_top    78:69     10                clk     959            all
 sre_top    79        1                 pclk    298            no
 =========  ========  ================  ======  =============  ===========
 
-These are the chains of the netlists of the Results section: 8,728 scan flops in the partition and 14,684 in the
-top. The top's count leaves out the 80 flops that are kept out of its chains (u_power_seq, the clamp enable copies
-u_iso*.open*_q and u_spine.part_rst_n).
+These are the chains of the netlists of the Results section: 8,728 scan flops in the partition and 14,682 in the
+top. The top's count leaves out the 82 flops that are kept out of its chains (u_power_seq, the clamp enable copies
+u_iso*.open*_q, u_spine.part_rst_n and u_rst_sync).
 
 Scan shift
 ----------
@@ -149,8 +149,7 @@ part_skip_sim    the same, against the good netlist's chains             scan-pa
 top_missing      no netlist                                              scan-top     trace cannot read the file
 top_skip         SI of flop 400 of chain 70 taken from flop 398          scan-top     trace finds a flop on no chain
 top_skip_sim     the same, against the good netlist's chains             scan-top     chain 70 out after 958 cycles
-top_no_hold      test_mode tied low at its 5 cell inputs in the top       scan-top     pwr_snap_en, state, clamp
-                                                                                      copies and clock enables move
+top_no_hold      test_mode tied low at its 5 cell inputs in the top       scan-top     every power control moves
 top_no_reset     D of the mem_wr_valid flop taken from its own QN        xreset-top   4,955 unknown samples
 ===============  ======================================================  ===========  ===============================
 
@@ -160,32 +159,34 @@ Results
 -------
 
 Tests of commit 1227bea, seed 1, on netlists of the RTL of 0ea08c5 (rtl/ is the same at f1777c7): the partition
-netlist of 11:31 and the top netlist of 12:13, which keeps u_spine.part_rst_n out of the chains. The record is
-runs/scan_01_gate_tests.rst.
+netlist of 11:31 and the top netlist of 12:20, which keeps u_spine.part_rst_n and u_rst_sync out of the chains.
+The record, with the runs on two earlier top netlists, is runs/scan_01_gate_tests.rst.
 
 ============  ======  ==========================================================================================
 Target        Result  Figures
 ============  ======  ==========================================================================================
 scan-part     pass    8 of 8 chains, 1,091 flops each, inverting, in both windows
-scan-top      fail    16 of 16 chains pass in all three windows. pwr_snap_en, state bits 4:1, the 40 clamp
-                      copies and the 8 clock gate enables have no move. The partition resets move 1,921 times.
-xoff-top      fail    u_merge 2,136, u_spine 580, u_lane_finish 8 and u_split 8 flops unknown, and rb_wdata,
-                      rb_shift, rb_load and scan_out 63:0 unknown for one cycle
+scan-top      pass    16 of 16 chains pass in all three windows. pwr_snap_en, state bits 4:1, the 40 clamp
+                      copies, the 8 clock gate enables and the 8 partition resets have no move.
+xoff-top      fail    u_merge 2,136, u_spine 580, u_lane_finish 8 and u_split 8 flops unknown. rb_wdata,
+                      rb_shift, rb_load and scan_out 63:0 unknown for one cycle when ON ends, and one bit of
+                      scan_out 78:64 for 32 samples after ON begins
 xreset-top    pass    clk controls known from clk edge 3 and rb_shift, rb_load from edge 4 (rst_n rises after
                       edge 32), APB outputs known from pclk edge 3 (prst_n rises after edge 4)
 gate-demos    pass    all ten bad inputs fail
 ============  ======  ==========================================================================================
 
-The partition resets of u_part0, u_part1, u_part4 and u_part5 move in scan-top because their staging registers
-u_spine.part_rst_n reset on the synchronized rst_n, and the synchronizer u_rst_sync is in the top's chains, so
-shift data pulls them low. Partitions 2, 3, 6 and 7 take the sequencer's part_rst directly and do not move.
+The partition resets of u_part0, u_part1, u_part4 and u_part5 pass through staging registers (u_spine.part_rst_n)
+that reset on the synchronized rst_n. Both the staging registers and the synchronizer u_rst_sync must stay out of
+the chains, or shift data reaches those four rst_n pins. The earlier netlists of the record show both cases.
 
 xoff-top fails for two causes. The clamp enable copies follow state_q[3] one cycle late, so in the cycle in which
 the sequencer leaves ON the clamps are still open and the partitions' unknown outputs reach the pins and, at the
-next edge, the merger, splitter, lane strip and spine status registers (first at 8,041.95 ns). Separately, the
+next edge, the merger, splitter, lane strip and spine status registers. Separately, the
 partition's sp_out_data register (sre_fifo out_data_q) has no reset, so after power-up the spine's staging
-registers u_spine.top_out_data of partitions 0, 1, 4 and 5 (512 flops) are unknown until the first word. That
-second cause comes from the partition's own RTL, not from the forcing.
+registers u_spine.top_out_data of partitions 0, 1, 4 and 5 (512 flops) are unknown until the first word, and
+scan_out shows one of them because it ends a chain. That second cause comes from the partition's own RTL, not
+from the forcing.
 
 Limits
 ------

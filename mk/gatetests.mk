@@ -80,7 +80,7 @@ GATE_DEMOS := $(GATE_OUT)/demos
 mutant = python3 scripts/gate_mutants.py $(1) --out $(GATE_DEMOS)/$(2).v $(3) >> $(GATE_DEMOS)/mutants.log
 expect_fail = if $(MAKE) --no-print-directory $(1) GATE_OUT=$(GATE_DEMOS)/$(2) $(3) > $(GATE_DEMOS)/$(2).log 2>&1; \
   then echo "demo $(2): PASSED, the check does not see its fault"; failed=1; \
-  else echo "demo $(2): fails as it must ($$(grep -m1 -E '^(scan_chains|scan-part|scan-top|xreset-top|xoff-top):' $(GATE_DEMOS)/$(2).log))"; fi
+  else echo "demo $(2): fails as it must ($$(grep -m1 -E '^scan_chains:|^held in test: .*FAIL|^scan-(part|top): [0-9]+ passed, [1-9]|^x(reset|off)-top: [1-9]' $(GATE_DEMOS)/$(2).log))"; fi
 
 gate-demos:
 	@mkdir -p $(GATE_DEMOS)

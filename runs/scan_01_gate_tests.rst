@@ -2,8 +2,10 @@ Run S01: scan shift and four-state runs of the placed netlists
 ==============================================================
 
 The four gate-level runs of mk/gatetests.mk (commit 1227bea, seed 1) were made on the placed partition netlist
-of 11:31 and on two placed top netlists, both of the RTL of 0ea08c5. The first top netlist (11:41) had
-u_spine.part_rst_n in its chains, and the second (12:13) keeps them out.
+of 11:31 and on three placed top netlists, all of the RTL of 0ea08c5. The first top netlist (11:41) had
+u_spine.part_rst_n and u_rst_sync in its chains, the second (12:13) keeps u_spine.part_rst_n out, and the third
+(12:20) keeps u_rst_sync out as well. The third was placed with flow settings not yet committed at the time of
+the run.
 
 Scan shift
 ----------
@@ -14,7 +16,7 @@ Every chain of both levels flushes with its traced length and inversion, in ever
 
   8728 of 8728 scan flops on 8 chains
   scan-part: 8 passed, 0 failed
-  14684 of 14684 scan flops on 16 chains
+  14682 of 14682 scan flops on 16 chains
   window 0 chain 64 (clk): 1024 bits after 960 cycles, not inverted, pass
   window 0 chain 70 (clk): 1025 bits after 959 cycles, inverted, pass
   window 0 chain 79 (pclk): 1686 bits after 298 cycles, not inverted, pass
@@ -24,32 +26,37 @@ Power controls in test mode
 ---------------------------
 
 With the sequencer in ON and test_mode high, pwr_snap_en, state_q[4:1], the clamp enable copies and the eight
-clock gate enables did not move on either top netlist. The partition resets did. On the first netlist the
-staging registers u_spine.part_rst_n[0], [1], [4] and [5] were scan flops, so shift data went straight to the
-rst_n pins of those four partitions (0, 1 and X). Those registers were then kept out of the chains. On the second
-netlist they still reset on the synchronized rst_n, and its synchronizer u_rst_sync is in the top's chains, so
-every 0 shifted through its second stage resets the four partitions:
+clock gate enables did not move on any top netlist. The partition resets did, until the third netlist. On the
+first, the staging registers u_spine.part_rst_n[0], [1], [4] and [5] were scan flops, so shift data went straight
+to the rst_n pins of those four partitions (0, 1 and X). Those registers were then kept out of the chains. On the
+second they still reset on the synchronized rst_n, and its synchronizer u_rst_sync was in the top's chains, so
+every 0 shifted through its second stage reset the four partitions:
 
 ::
 
   ERROR: tests/scan/scan_top_tb.sv:29: partition resets moved from 00000000000000ff to 00000000000000cc at   638.0 ns
   held in test: partition resets, 1921 moves, FAIL
 
-===================================  ==================  ==================
-Partition resets in test mode        Netlist of 11:41    Netlist of 12:13
-===================================  ==================  ==================
-u_spine.part_rst_n in the chains     yes                 no
-moves of u_part0, 1, 4, 5 rst_n      5,294 (0, 1, X)     1,921 (to 0)
-moves of the other controls          0                   0
-===================================  ==================  ==================
+With u_rst_sync kept out of the chains as well, nothing moves and scan-top passes:
 
-Keeping u_rst_sync out of the chains too, or holding u_spine.part_rst_n while test_mode is high, would remove the
-last moves. Neither is in the netlists yet, so scan-top fails.
+::
+
+  held in test: partition resets, 0 moves, pass
+  scan-top: pass (5 s, build/sre_top/3_place.v)
+
+===================================  ================  ================  ================
+Partition resets in test mode        Netlist of 11:41  Netlist of 12:13  Netlist of 12:20
+===================================  ================  ================  ================
+u_spine.part_rst_n in the chains     yes               no                no
+u_rst_sync in the chains             yes               yes               no
+moves of u_part0, 1, 4, 5 rst_n      5,294 (0, 1, X)   1,921 (to 0)      0
+moves of the other controls          0                 0                 0
+===================================  ================  ================  ================
 
 Off-on-off with unknown SNAP outputs
 ------------------------------------
 
-xoff-top fails for two causes. When the sequencer leaves ON, the clamp enable copies close one cycle later, so the
+xoff-top fails on all three netlists for two causes. When the sequencer leaves ON, the clamp enable copies close one cycle later, so the
 forced unknowns pass the clamps for that cycle:
 
 ::
@@ -60,15 +67,20 @@ forced unknowns pass the clamps for that cycle:
   xoff-top: unknown flops in u_merge: 2136, first at  8041.950 ns
   xoff-top: unknown flops in u_split: 8, first at  8042.616 ns
 
-A copy of the 12:13 netlist in build/scan/exp, with the enable of each of the 2,414 AND2 clamp cells taken from
-state_q[3] through one inverter instead of from the copies, was run the same way. The unknown flops of u_merge,
-u_split, u_lane_finish and the spine's status registers were gone, and 33 bits of rb_shift were still unknown for
-one cycle, presumably through the clamps that placement did not leave as AND2 cells, which the copy did not
-change. So the lag of the copies is the cause, and a fix must reach every clamp.
+(lines of the 12:13 netlist; the 12:20 netlist gives the same counts 5 ns earlier).
+
+A copy of the 12:20 netlist with every one of its 2,437 AND2 clamp cells enabled from state_q[3] through one
+inverter, instead of from the copies (``scripts/gate_mutants.py --fault clamp-direct``), was run the same way. No
+output was unknown at the ON to ISOLATE edge any more, and the unknown flops of u_lane_finish, u_split and the
+spine's status registers were gone. 129 flops of u_merge (124 of them in partition 7's buffer, plus occupancy_q and
+write_q) still went unknown at that edge. The 19 clamps that placement merged into other cells, among them the
+sp_out_valid clamp of partition 7 (gen_clamp[168] of u_iso7), were not rewired by the copy and still take the
+lagging enable. So the lag of the copies is the cause, and a fix must reach every clamp, merged or not.
 
 The other cause is in the partition's RTL. sre_fifo's out_data_q (sp_out_data) has no reset, so after power-up the
 spine's staging registers u_spine.top_out_data of partitions 0, 1, 4 and 5 (512 of the 580 u_spine flops) are
-unknown from 4,906.4 ns, the second edge in ON, until the first word. Both causes went to the top's owners with
+unknown from the second edge in ON until the first word. On the 12:20 netlist one of them ends a chain, so
+scan_out shows the same unknown for 32 samples. Both causes went to the top's owners with
 their possible fixes. A first attempt gave the partitions the simulator's two-state random start to keep their
 own unknowns out. It did not finish within 600 s (the four-state run takes 12 s), so the run stays in four
 states.
@@ -76,7 +88,7 @@ states.
 Control outputs after reset
 ---------------------------
 
-xreset-top passes on both netlists. From an all-unknown start with both resets at their minimum lengths, every
+xreset-top passes on all three netlists. From an all-unknown start with both resets at their minimum lengths, every
 control output is known long before the reset ends:
 
 ::
@@ -90,8 +102,9 @@ Bad inputs
 ----------
 
 ``make gate-demos`` made all ten of its bad inputs fail, among them a cut chain in each level, a skipped flop
-seen by the trace and by the simulation, the sequencer's test_mode hold removed (pwr_snap_en moved 352 times and
-the state bits 742 times) and the reset of the mem_wr_valid flop removed (4,955 unknown samples).
+seen by the trace and by the simulation, the sequencer's test_mode hold removed (on the 12:20 netlist pwr_snap_en
+moved 9 times, the state bits 36 times and the partition resets 27 times) and the reset of the mem_wr_valid flop
+removed (4,955 unknown samples).
 
 Not checked
 -----------

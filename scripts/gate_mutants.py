@@ -43,7 +43,7 @@ def main():
     parser.add_argument('--module', required=True)
     parser.add_argument('--out', required=True)
     parser.add_argument('--fault', required=True,
-                        choices=['cut', 'skip', 'no-hold', 'no-reset'])
+                        choices=['cut', 'skip', 'no-hold', 'no-reset', 'clamp-direct'])
     parser.add_argument('--chain', type=int, default=0)
     parser.add_argument('--position', type=int, default=100)
     parser.add_argument('--port', default='mem_wr_valid')
@@ -85,6 +85,19 @@ def main():
         for name, pin in tied:
             text = set_pin(text, name, pin, "1'b0")
         note = f'test_mode tied low at {len(tied)} cell inputs of the top'
+
+    elif args.fault == 'clamp-direct':
+        # not a fault: every clamp takes its enable from the sequencer's clamp_open bit, as a copy without the lag
+        clamps = [name for name in instances if re.fullmatch(r'u_iso\d+\.gen_clamp\[\d+\]\.u_and', name)]
+        if not clamps:
+            scan_chains.fail('no clamp cells')
+        for name in clamps:
+            text = set_pin(text, name, 'B', 'clamp_direct')
+        state = instances['u_power_seq.state_q[3]$_DFFE_PP_'][1]['QN']
+        first_wire = text.index('\n wire ')
+        text = (text[:first_wire] + '\n wire clamp_direct;\n INVx1_ASAP7_75t_R clamp_direct_inv (.A('
+                + reference(state) + '), .Y(clamp_direct));' + text[first_wire:])
+        note = f'{len(clamps)} clamp cells enabled from u_power_seq.state_q[3] through one inverter'
 
     else:
         drivers = scan_chains.build_drivers(instances, aliases)
