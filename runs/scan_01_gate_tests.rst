@@ -1,7 +1,7 @@
 Run S01: scan shift and four-state runs of the placed netlists
 ==============================================================
 
-The four gate-level runs of mk/gatetests.mk (commit 1227bea, seed 1) were made on the placed partition netlist
+The four gate-level runs of mk/gatetests.mk (commit 1227bea, seed 1, and again at 60151b0 on the last netlist) were made on the placed partition netlist
 of 11:31 and on three placed top netlists, all of the RTL of 0ea08c5. The first top netlist (11:41) had
 u_spine.part_rst_n and u_rst_sync in its chains, the second (12:13) keeps u_spine.part_rst_n out, and the third
 (12:20) keeps u_rst_sync out as well. The third was placed with flow settings not yet committed at the time of
@@ -101,8 +101,8 @@ control output is known long before the reset ends:
 Bad inputs
 ----------
 
-``make gate-demos`` made all ten of its bad inputs fail, among them a cut chain in each level, a skipped flop
-seen by the trace and by the simulation, the sequencer's test_mode hold removed (on the 12:20 netlist pwr_snap_en
+``make gate-demos`` made all ten of its bad inputs fail, among them a cut chain in the partition, a skipped flop
+in each level seen by the trace and by the simulation, the sequencer's test_mode hold removed (on the 12:20 netlist pwr_snap_en
 moved 9 times, the state bits 36 times and the partition resets 27 times) and the reset of the mem_wr_valid flop
 removed (4,955 unknown samples).
 
