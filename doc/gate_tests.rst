@@ -114,8 +114,11 @@ xoff-top models a SNAP domain that is unknown while it is not on. Every net that
 top netlist (2,456 nets, 307 for each partition) is forced to X whenever the sequencer's state register is not ON,
 and released when it is. The bench first shifts random data into every top chain, which makes every scan flop of
 the top known, then applies both resets at their minimum lengths (32 clk and 4 pclk cycles). From the end of the
-resets it runs POWER_ON, one snapshot started by frz_trig (random rb_rdata, mem_wr_ready high at random, frz_ack
-three cycles behind frz_req), POWER_OFF, and 64 cycles in OFF. clk runs at 1.5 GHz and pclk at 200 MHz.
+resets it runs two power cycles. The first is POWER_ON, one snapshot started by frz_trig, POWER_OFF and 64 cycles
+in OFF. The second is POWER_ON and a snapshot in which power-good falls 300 cycles after frz_ack rises, so that the
+sequencer goes through ISOLATE to OFF while the top finishes the shifts and the stream, and 64 cycles in OFF. The
+run drives rb_rdata at random, mem_wr_ready high at random and frz_ack three cycles behind frz_req. clk runs at
+1.5 GHz and pclk at 200 MHz.
 
 At every falling edge of clk and of pclk from the end of the resets, every flop of the top (14,764, scan and
 non-scan) and every output port must be known. The log lists each flop that was ever unknown with the time it
@@ -127,8 +130,8 @@ Control outputs after reset
 xreset-top starts every register of the top and the partitions unknown, with both resets low from time zero for
 exactly their minimum lengths. The control outputs mem_wr_valid, mem_rd_ready, frz_req, pwr_snap_en, rb_shift and
 rb_load must be known at every falling edge of clk from the release of rst_n, and apb_pready, apb_pslverr and
-apb_irq at every falling edge of pclk from the release of prst_n. The run continues with the same POWER_ON,
-snapshot and POWER_OFF sequence as xoff-top, with the same check. The log gives the first edge from which each
+apb_irq at every falling edge of pclk from the release of prst_n. The run continues with the same two power cycles
+as xoff-top, with the same check, and fails if a snapshot does not end within 6,000 cycles. The log gives the first edge from which each
 output stayed known, counted from time zero.
 
 Bad inputs
@@ -168,10 +171,12 @@ Target        Result  Figures
 scan-part     pass    8 of 8 chains, 1,091 flops each, inverting, in both windows
 scan-top      pass    16 of 16 chains pass in all three windows. pwr_snap_en, state bits 4:1, the 40 clamp
                       copies, the 8 clock gate enables and the 8 partition resets have no move.
-xoff-top      fail    u_merge 2,136, u_spine 580, u_lane_finish 8 and u_split 8 flops unknown. rb_wdata,
-                      rb_shift, rb_load and scan_out 63:0 unknown for one cycle when ON ends, and one bit of
-                      scan_out 78:64 for 32 samples after ON begins
-xreset-top    pass    clk controls known from clk edge 3 and rb_shift, rb_load from edge 4 (rst_n rises after
+xoff-top      fail    rb_wdata, rb_shift, rb_load and scan_out 63:0 unknown for one cycle when the first ON
+                      ends, and 2,136 flops of u_merge, 8 of u_lane_finish and 8 of u_split at the next edge.
+                      u_spine.top_out_data (512 flops) and one bit of scan_out 78:64 unknown after each
+                      power-up. The unknowns then spread, and the cut snapshot of the second cycle does not end
+xreset-top    pass    both power cycles end, the cut snapshot 194 ns after power-good falls. Clk controls known
+                      from clk edge 3 and rb_shift, rb_load from edge 4 (rst_n rises after
                       edge 32), APB outputs known from pclk edge 3 (prst_n rises after edge 4)
 gate-demos    pass    all ten bad inputs fail
 ============  ======  ==========================================================================================
@@ -200,8 +205,9 @@ Limits
   and no ATPG patterns are run.
 - In xoff-top the partitions are their RTL and start unknown, and the forced nets are the top's side of the
   partition ports. The simulator's two-state random start for the partitions did not finish within 600 s, so
-  the partitions' own unreset registers also count (the second cause in Results). One off-on-off cycle with one
-  snapshot is run, with no restore, no loss of power-good and no reset in the middle of an operation.
+  the partitions' own unreset registers also count (the second cause in Results). Two power cycles with one
+  snapshot each are run, with no restore, rollback or reset in the middle of an operation. While the first
+  cause stands, the second cycle runs on a top already made unknown by the first.
 - The checks of xoff-top and xreset-top sample at the falling edges of both clocks. An unknown that appears and
   goes within half a cycle is not seen.
 - xreset-top starts from all-unknown once, with one seed and one alignment of the two clocks.

@@ -85,10 +85,31 @@ their possible fixes. A first attempt gave the partitions the simulator's two-st
 own unknowns out. It did not finish within 600 s (the four-state run takes 12 s), so the run stays in four
 states.
 
+The sequence was then extended by a second power cycle in which power-good falls 300 cycles into a snapshot.
+On the 12:20 netlist the unknowns from the first cycle spread through the lane strip (97 flops), the splitter
+(72), the merger (2,678) and the freeze controller (13), and the cut snapshot never ends:
+
+::
+
+  ERROR: tests/scan/top_harness.svh:158: snapshot not finished after 6000 cycles
+  xoff-top: unknown flops in u_freeze: 13, first at  8372.286 ns
+
+On the copy with the clamps enabled straight from the sequencer, the cut snapshot ends 194 ns after power-good
+falls, and the unknown flops are those of u_spine.top_out_data (512) and 195 of u_merge behind the merged clamps.
+
+=================================  =================  ==================================
+xoff-top on the 12:20 netlist      As placed          Clamps straight from the sequencer
+=================================  =================  ==================================
+outputs unknown when ON ends       yes (one cycle)    no
+unknown flops                      3,444              707
+cut snapshot ends                  no                 yes
+=================================  =================  ==================================
+
 Control outputs after reset
 ---------------------------
 
-xreset-top passes on all three netlists. From an all-unknown start with both resets at their minimum lengths, every
+xreset-top passes on all three netlists, and with the second power cycle on the 12:20 netlist, where the cut
+snapshot ends 194 ns after power-good falls. From an all-unknown start with both resets at their minimum lengths, every
 control output is known long before the reset ends:
 
 ::
@@ -110,4 +131,4 @@ Not checked
 -----------
 
 The routed netlists, shift timing, the partitions' chains inside the top, captured values, a loss of power-good
-and a reset in the middle of an operation. The top's runs use the partitions' RTL.
+in a restore or rollback, and a reset in the middle of an operation. The top's runs use the partitions' RTL.

@@ -32,7 +32,8 @@ wire apb_pslverr;
 wire apb_irq;
 wire pwr_snap_en;
 logic [15:0] regulator = '0;
-wire pwr_snap_good = regulator[15];
+bit brownout;
+wire pwr_snap_good = regulator[15] && !brownout;
 
 localparam logic [4:0] OFF = 5'b00100;
 localparam logic [4:0] ON = 5'b11010;
@@ -127,39 +128,65 @@ always @(posedge clk) begin
   end
 end
 
-// power on, one snapshot from frz_trig, power off
-task automatic off_on_off(output bit ok);
-  bit reached;
+task automatic power_on(output bit reached);
+  apb_write(CMD, 32'h8);
+  wait_state(ON, 4000, reached);
+  if (reached) $display("sequencer in ON at %t", $time);
+  repeat (8) @(negedge clk);
+endtask
+
+// a snapshot from frz_trig, cut by a loss of power-good after the given number of cycles of frz_ack, if any
+task automatic snapshot(int cut_after, output bit ok);
   int cycles;
 
   ok = 1'b0;
-  stimulus = 1'b1;
-  apb_write(CMD, 32'h8);
-  wait_state(ON, 4000, reached);
-  if (!reached) return;
-  $display("sequencer in ON at %t", $time);
-  repeat (8) @(negedge clk);
-
   frz_trig = 1'b1;
   @(negedge clk);
   frz_trig = 1'b0;
-  for (cycles = 0; cycles < 200 && frz_req !== 1'b1; cycles++) @(negedge clk);
-  if (frz_req !== 1'b1) begin
-    $error("frz_req not raised after the trigger");
+  for (cycles = 0; cycles < 200 && frz_ack !== 1'b1; cycles++) @(negedge clk);
+  if (frz_ack !== 1'b1) begin
+    $error("no freeze after the trigger");
     return;
   end
-  for (cycles = 0; cycles < 5000 && frz_req !== 1'b0; cycles++) @(negedge clk);
+  if (cut_after > 0) begin
+    repeat (cut_after) @(negedge clk);
+    brownout = 1'b1;
+    $display("power-good lost at %t", $time);
+  end
+  for (cycles = 0; cycles < 6000 && frz_req !== 1'b0; cycles++) @(negedge clk);
   if (frz_req !== 1'b0) begin
     $error("snapshot not finished after %0d cycles", cycles);
     return;
   end
   $display("snapshot done at %t", $time);
   repeat (16) @(negedge clk);
+  ok = 1'b1;
+endtask
 
+// power on, a whole snapshot, power off, then power on again and lose power-good in the middle of a snapshot
+task automatic off_on_off(output bit ok);
+  bit reached;
+
+  ok = 1'b0;
+  stimulus = 1'b1;
+  power_on(reached);
+  if (!reached) return;
+  snapshot(0, reached);
+  if (!reached) return;
   apb_write(CMD, 32'h10);
   wait_state(OFF, 4000, reached);
   if (!reached) return;
   $display("sequencer in OFF at %t", $time);
+  repeat (64) @(negedge clk);
+
+  power_on(reached);
+  if (!reached) return;
+  snapshot(300, reached);
+  if (!reached) return;
+  wait_state(OFF, 4000, reached);
+  if (!reached) return;
+  $display("sequencer in OFF at %t", $time);
+  brownout = 1'b0;
   repeat (64) @(negedge clk);
   ok = 1'b1;
 endtask

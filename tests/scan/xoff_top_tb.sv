@@ -107,8 +107,9 @@ module xoff_top_tb;
     begin
       int units [string];
       realtime units_first [string];
+      string unit;
       foreach (first_unknown[name]) begin
-        string unit = name;
+        unit = name;
         for (int k = 0; k < name.len(); k++) begin
           if (name[k] == "." || name[k] == "[" || name[k] == "$") begin
             unit = name.substr(0, k - 1);
