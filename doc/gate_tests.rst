@@ -161,7 +161,7 @@ xoff-top has no demo of its own because it fails on the current netlist (see Res
 Results
 -------
 
-Tests of commit 60151b0, seed 1, on netlists of the RTL of 0ea08c5 (rtl/ is the same at f1777c7): the partition
+Tests of commit 972ee36, seed 1, on netlists of the RTL of 0ea08c5 (rtl/ is the same at f1777c7): the partition
 netlist of 11:31 and the top netlist of 12:20, which keeps u_spine.part_rst_n and u_rst_sync out of the chains.
 The record, with the runs on two earlier top netlists, is runs/scan_01_gate_tests.rst.
 

@@ -1,7 +1,7 @@
 Run S01: scan shift and four-state runs of the placed netlists
 ==============================================================
 
-The four gate-level runs of mk/gatetests.mk (commit 1227bea, seed 1, and again at 60151b0 on the last netlist) were made on the placed partition netlist
+The four gate-level runs of mk/gatetests.mk (commit 1227bea, seed 1, and again at 60151b0 and 972ee36 on the last netlist) were made on the placed partition netlist
 of 11:31 and on three placed top netlists, all of the RTL of 0ea08c5. The first top netlist (11:41) had
 u_spine.part_rst_n and u_rst_sync in its chains, the second (12:13) keeps u_spine.part_rst_n out, and the third
 (12:20) keeps u_rst_sync out as well. The third was placed with flow settings not yet committed at the time of
