@@ -26,7 +26,7 @@ $(GATE_OUT)/cells.v: $(CELL_MODELS)
 
 # $(call gate_run,name,file list,bench top,netlist,generated include folder)
 gate_run = \
-  { echo '+incdir+$(5)'; cat $(2); echo $(4); } > $(GATE_OUT)/$(1).f; \
+  { echo '+incdir+$(5)'; cat $(2); echo '-v $(GATE_OUT)/cells.v'; echo $(4); } > $(GATE_OUT)/$(1).f; \
   start=$$(date +%s); \
   timeout $(GATE_TIMEOUT) $(call simulate_netlist,$(GATE_OUT)/$(1).f,$(3),$(GATE_SEED)) > $(GATE_OUT)/$(1).log 2>&1; \
   code=$$?; seconds=$$(( $$(date +%s) - start )); \
@@ -37,31 +37,37 @@ gate_run = \
     echo "$(1): FAIL (exit $$code, $$seconds s, see $(GATE_OUT)/$(1).log)"; exit 1; \
   fi
 
-scan-part: $(GATE_OUT)/cells.v
-	@mkdir -p $(GATE_OUT)/part
+# The netlists are read, never made here: their own targets run the layout flow.
+$(GATE_OUT)/part/trace.log: FORCE
+	@mkdir -p $(@D)
 	@python3 scripts/scan_chains.py $(SCAN_PART_TRACE) --module sre_part --chains 0:7 \
-	  --svh $(GATE_OUT)/part/part_chains.svh --list $(GATE_OUT)/part/chains.txt > $(GATE_OUT)/part/trace.log 2>&1 \
-	  || { cat $(GATE_OUT)/part/trace.log; echo "scan-part: FAIL (chains not traced)"; exit 1; }
+	  --svh $(GATE_OUT)/part/part_chains.svh --list $(GATE_OUT)/part/chains.txt > $@.new 2>&1 \
+	  || { cat $@.new; echo "scan-part: FAIL (chains not traced)"; exit 1; }
+	@mv $@.new $@
+
+scan-part: $(GATE_OUT)/cells.v $(GATE_OUT)/part/trace.log
 	@tail -1 $(GATE_OUT)/part/trace.log
 	@$(call gate_run,scan-part,tests/scan/part.f,scan_part_tb,$(SCAN_PART_NETLIST),$(GATE_OUT)/part)
 
-top_trace = python3 scripts/scan_chains.py $(1) --module sre_top --chains 64:79 --clocks clk,pclk \
+# The top's scan_out bits 63:0 pass the clamps (u_iso*.gen_clamp) from the partitions' own chains.
+top_trace = python3 scripts/scan_chains.py $(1) --module sre_top --chains 0:79 --clocks clk,pclk \
+  --block sre_part:$(GATE_OUT)/part/chains.txt --pass 'u_iso\d+\.gen_clamp\[\d+\]\.u_and' \
   --svh $(GATE_OUT)/top/top_chains.svh --list $(GATE_OUT)/top/chains.txt \
   --probe 'seq_state:u_power_seq\.state_q\[\d\].*:QN' --probe 'clock_enable:u_clock_gate\d\.u_icg:ENA' \
   --probe 'clamp_copy:u_iso\d\.open.*:QN' --probe-svh $(GATE_OUT)/top/top_probes.svh \
   --force 'sre_part:$(SNAP_OUTPUTS)' --force-svh $(GATE_OUT)/top/top_forces.svh
 
-# The netlists are read, never made here: their own targets run the layout flow.
-$(GATE_OUT)/top/trace.log: FORCE
+$(GATE_OUT)/top/trace.log: $(GATE_OUT)/part/trace.log
 	@mkdir -p $(@D)
 	@$(call top_trace,$(SCAN_TOP_TRACE)) > $@.new 2>&1 || { cat $@.new; echo "top: chains not traced"; exit 1; }
 	@python3 scripts/scan_chains.py $(SCAN_TOP_TRACE) --module sre_top --probe 'flops:.*:QN' \
 	  --probe-svh $(GATE_OUT)/top/top_flops.svh >> $@.new 2>&1 || { cat $@.new; exit 1; }
 	@mv $@.new $@
 
+# the scan run takes the placed partition, the four-state runs its RTL
 scan-top: $(GATE_OUT)/cells.v $(GATE_OUT)/top/trace.log
 	@grep 'scan flops on' $(GATE_OUT)/top/trace.log
-	@$(call gate_run,scan-top,tests/scan/top.f,scan_top_tb,$(SCAN_TOP_NETLIST),$(GATE_OUT)/top)
+	@$(call gate_run,scan-top,tests/scan/top.f,scan_top_tb,$(SCAN_TOP_NETLIST) $(SCAN_PART_NETLIST),$(GATE_OUT)/top)
 
 xoff-top: $(GATE_OUT)/cells.v $(GATE_OUT)/top/trace.log
 	@$(call gate_run,xoff-top,tests/scan/xoff.f,xoff_top_tb,$(SCAN_TOP_NETLIST),$(GATE_OUT)/top)

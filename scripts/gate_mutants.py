@@ -33,7 +33,7 @@ def reference(net):
 
 def chain_flops(instances, aliases, chain):
     drivers = scan_chains.build_drivers(instances, aliases)
-    flops, _ = scan_chains.trace(chain, 'scan_in', 'scan_out', instances, aliases, drivers, 4 * len(instances))
+    flops, _, _ = scan_chains.trace(chain, 'scan_in', 'scan_out', instances, aliases, drivers, 4 * len(instances))
     return flops
 
 

@@ -66,12 +66,12 @@ def read_module(path, module, block_cells=(), blocks=None):
     return instances, aliases
 
 
-def build_drivers(instances, aliases):
+def build_drivers(instances, aliases, passing=None):
     drivers = {}
     for name, (cell, pins) in instances.items():
         if SCAN_FLOP.match(cell) or PLAIN_FLOP.match(cell):
             output = 'QN'
-        elif BUFFER.match(cell) or INVERTER.match(cell):
+        elif BUFFER.match(cell) or INVERTER.match(cell) or (passing and re.fullmatch(passing, name)):
             output = 'Y'
         else:
             continue
@@ -81,10 +81,8 @@ def build_drivers(instances, aliases):
     return drivers
 
 
-def trace(chain, in_prefix, out_prefix, instances, aliases, drivers, limit):
-    net = aliases.get(f'{out_prefix}[{chain}]')
-    if net is None:
-        fail(f'{out_prefix}[{chain}] is not assigned')
+def trace(chain, in_prefix, out_prefix, instances, aliases, drivers, limit, inner=None):
+    net = f'{out_prefix}[{chain}]'
     head = f'{in_prefix}[{chain}]'
     flops = []
     inverters = 0
@@ -95,6 +93,15 @@ def trace(chain, in_prefix, out_prefix, instances, aliases, drivers, limit):
             fail(f'chain {chain} does not end within {limit} steps')
         if net in aliases:
             net = aliases[net]
+            continue
+        if inner and net in inner:
+            block = inner[net]
+            if block['used'] is not None:
+                fail(f'{block["name"]} reached twice')
+            block['used'] = chain
+            flops.append(block)
+            inverters += block['invert']
+            net = block['in']
             continue
         if net not in drivers:
             fail(f'chain {chain} stops at net {net} after {len(flops)} flops: no flop, buffer or inverter drives it')
@@ -116,7 +123,9 @@ def trace(chain, in_prefix, out_prefix, instances, aliases, drivers, limit):
         if re.fullmatch(re.escape(in_prefix) + r'\[\d+\]', net or '') and net != head:
             fail(f'chain {chain} begins at {net}, not at {head}')
     flops.reverse()
-    return flops, (len(flops) + inverters) % 2
+    length = sum(block['length'] if isinstance(block, dict) else 1 for block in flops)
+    inverters += sum(1 for block in flops if not isinstance(block, dict))
+    return [block for block in flops if not isinstance(block, dict)], length, inverters % 2
 
 
 def clock_root(net, instances, drivers_any, aliases):
@@ -144,24 +153,57 @@ def reference(net):
     return f'dut.{net}'
 
 
+def port_nets(name, text, port):
+    match = re.search(r'\.' + port + r'\(\s*(\{.*?\}|\\\S+|[^(){}\s]*)\s*\)', text, re.S)
+    if not match or not match.group(1).strip():
+        fail(f'{name}.{port} is not connected')
+    connection = match.group(1).strip()
+    parts = connection[1:-1].split(',') if connection.startswith('{') else [connection]
+    return [net_name(part.strip()) for part in parts]
+
+
+def read_block_chains(path):
+    chains = {}
+    try:
+        with open(path) as handle:
+            for line in handle:
+                match = re.match(r'chain (\d+) length (\d+) invert (\d)', line)
+                if match:
+                    chains[int(match.group(1))] = (int(match.group(2)), int(match.group(3)))
+    except OSError as error:
+        fail(f'cannot read {path}: {error.strerror}')
+    if not chains:
+        fail(f'no chains in {path}')
+    return chains
+
+
+def inner_chains(blocks, chains, in_prefix, out_prefix):
+    inner = {}
+    for name, (_, text) in blocks.items():
+        outputs = port_nets(name, text, out_prefix)
+        inputs = port_nets(name, text, in_prefix)
+        if len(outputs) != len(chains) or len(inputs) != len(chains):
+            fail(f'{name} has {len(outputs)} scan outputs and {len(inputs)} inputs for {len(chains)} chains')
+        for position, net in enumerate(outputs):
+            bit = len(outputs) - 1 - position
+            length, invert = chains[bit]
+            inner[net] = {'name': f'{name} chain {bit}', 'length': length, 'invert': invert,
+                          'in': inputs[position], 'used': None}
+    return inner
+
+
 def write_forces(path, spec, blocks, netlist):
     cell, ports = spec.split(':')
     ports = ports.split(',')
     nets = []
     for name, (block_cell, text) in sorted(blocks.items(), key=lambda item: natural(item[0])):
+        if block_cell != cell:
+            continue
         for port in ports:
-            match = re.search(r'\.' + port + r'\(\s*(\{.*?\}|\\\S+|[^(){}\s]*)\s*\)', text, re.S)
-            if not match:
-                fail(f'{name} has no port {port}')
-            connection = match.group(1).strip()
-            if not connection:
-                fail(f'{name}.{port} is not connected')
-            parts = connection[1:-1].split(',') if connection.startswith('{') else [connection]
-            for part in parts:
-                part = part.strip()
-                if re.fullmatch(r"\d+'[bh][0-9a-fA-FxXzZ]+", part):
-                    fail(f'{name}.{port} has a constant bit {part}')
-                nets.append(net_name(part))
+            for net in port_nets(name, text, port):
+                if re.fullmatch(r"\d+'[bh][0-9a-fA-FxXzZ]+", net):
+                    fail(f'{name}.{port} has a constant bit {net}')
+                nets.append(net)
     if not nets:
         fail(f'no instance of {cell}')
     with open(path, 'w') as out:
@@ -176,7 +218,7 @@ def write_forces(path, spec, blocks, netlist):
             print(f'    release {reference(net).rstrip()} ;', file=out)
         print('  end', file=out)
         print('endtask', file=out)
-    print(f'forces: {len(nets)} nets of {len(blocks)} instances of {cell}')
+    print(f'forces: {len(nets)} nets of the instances of {cell}')
 
 
 def write_probes(path, probes, instances, netlist):
@@ -217,10 +259,12 @@ def main():
     parser.add_argument('--probe-svh')
     parser.add_argument('--force', help='cell:output port,output port,... of every instance of the cell')
     parser.add_argument('--force-svh')
+    parser.add_argument('--block', help='cell:chain list of its own netlist, for chains that pass through it')
+    parser.add_argument('--pass', dest='passing', help='instance regexp of cells that pass a chain from A to Y')
     args = parser.parse_args()
 
     blocks = {}
-    block_cells = (args.force.split(':')[0],) if args.force else ()
+    block_cells = tuple(spec.split(':')[0] for spec in (args.force, args.block) if spec)
     instances, aliases = read_module(args.netlist, args.module, block_cells, blocks)
     if args.probe:
         write_probes(args.probe_svh, args.probe, instances, args.netlist)
@@ -230,7 +274,12 @@ def main():
         return
 
     first, last = (int(value) for value in args.chains.split(':'))
-    drivers = build_drivers(instances, aliases)
+    drivers = build_drivers(instances, aliases, args.passing)
+    inner = None
+    if args.block:
+        block_cell, block_list = args.block.split(':')
+        inner = inner_chains({name: block for name, block in blocks.items() if block[0] == block_cell},
+                             read_block_chains(block_list), args.in_prefix, args.out_prefix)
     drivers_any = {}
     for name, (cell, pins) in instances.items():
         for pin in ('Y', 'GCLK'):
@@ -244,20 +293,26 @@ def main():
     chains = []
     owner = {}
     for chain in range(first, last + 1):
-        flops, invert = trace(chain, args.in_prefix, args.out_prefix, instances, aliases, drivers,
-                              4 * len(instances))
+        flops, length, invert = trace(chain, args.in_prefix, args.out_prefix, instances, aliases, drivers,
+                                      4 * len(instances), inner)
         for name in flops:
             if name in owner:
                 fail(f'{name} is on chains {owner[name]} and {chain}')
             owner[name] = chain
         roots = {clock_root(instances[name][1]['CLK'], instances, drivers_any, aliases) for name in flops}
+        if not flops and length:
+            roots = {clocks[0]}
         if len(roots) != 1 or not roots <= set(clocks):
             fail(f'chain {chain} is clocked from {sorted(roots)}')
-        chains.append((chain, flops, invert, clocks.index(roots.pop())))
+        chains.append((chain, flops, length, invert, clocks.index(roots.pop())))
 
     orphans = sorted(scan_flops - set(owner))
     if orphans:
         fail(f'{len(orphans)} scan flops on no chain, first {orphans[0]}')
+    if inner:
+        unused = sorted(block['name'] for block in inner.values() if block['used'] is None)
+        if unused:
+            fail(f'{len(unused)} chains of {args.block.split(":")[0]} reached from no port, first {unused[0]}')
 
     def row(values):
         return "'{" + ', '.join(str(value) for value in values) + '}'
@@ -266,19 +321,20 @@ def main():
         print(f'// written by scripts/scan_chains.py from {args.netlist}', file=out)
         print(f'localparam int CHAINS = {len(chains)};', file=out)
         print(f'localparam int FIRST_PORT = {first};', file=out)
-        print(f'localparam int LONGEST = {max(len(flops) for _, flops, _, _ in chains)};', file=out)
-        print(f'localparam int LENGTH [CHAINS] = {row(len(flops) for _, flops, _, _ in chains)};', file=out)
-        print(f'localparam bit INVERT [CHAINS] = {row(invert for _, _, invert, _ in chains)};', file=out)
-        print(f'localparam int CLOCK [CHAINS] = {row(clock for _, _, _, clock in chains)};', file=out)
+        print(f'localparam int LONGEST = {max(length for _, _, length, _, _ in chains)};', file=out)
+        print(f'localparam int LENGTH [CHAINS] = {row(length for _, _, length, _, _ in chains)};', file=out)
+        print(f'localparam bit INVERT [CHAINS] = {row(invert for _, _, _, invert, _ in chains)};', file=out)
+        print(f'localparam int CLOCK [CHAINS] = {row(clock for _, _, _, _, clock in chains)};', file=out)
     if args.list:
         with open(args.list, 'w') as out:
-            for chain, flops, invert, clock in chains:
-                print(f'chain {chain} length {len(flops)} invert {invert} clock {clocks[clock]}', file=out)
+            for chain, flops, length, invert, clock in chains:
+                print(f'chain {chain} length {length} invert {invert} clock {clocks[clock]}', file=out)
                 for name in flops:
                     print(f'  {name}', file=out)
 
-    for chain, flops, invert, clock in chains:
-        print(f'chain {chain}: {len(flops)} flops on {clocks[clock]}, '
+    for chain, flops, length, invert, clock in chains:
+        through = f', {length - len(flops)} of them in a block' if length != len(flops) else ''
+        print(f'chain {chain}: {length} flops{through} on {clocks[clock]}, '
               f'{"inverting" if invert else "not inverting"}')
     print(f'{len(owner)} of {len(scan_flops)} scan flops on {len(chains)} chains')
 

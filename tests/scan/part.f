@@ -1,3 +1,2 @@
 tests/scan/scan_part_tb.sv
 tb/fakeram_256x64.sv
--v build/scan/cells.v

@@ -12,4 +12,3 @@ rtl/sre_crc32.sv
 rtl/sre_unpacker.sv
 rtl/sre_decoder.sv
 tb/fakeram_256x64.sv
--v build/scan/cells.v
