@@ -4,14 +4,15 @@ Gate-level tests
 The placed netlists of the partition (sre_part) and the top (sre_top) are simulated with the kit's cell models in
 four states, with specify blocks off and no delays. Four runs use them. Two shift random data through every scan
 chain, and the top's run also watches the power controls while test mode is on. The other two start the top from
-unknown values and check that no unknown reaches its always-on logic or its control outputs. In the top's runs
-the eight partitions are their RTL, so the top netlist is judged alone.
+unknown values and check that no unknown reaches its always-on logic or its control outputs. The top's scan run
+places the partition's netlist in all eight partition instances, so it shifts through all 80 chains. The
+four-state runs use the partition's RTL, so that the top netlist is judged alone.
 
 =============  ====================================  ==========================  ======================
 Target         Netlist                               Bench                       File list
 =============  ====================================  ==========================  ======================
 scan-part      build/sre_part/3_place.v              tests/scan/scan_part_tb.sv  tests/scan/part.f
-scan-top       build/sre_top/3_place.v, part RTL     tests/scan/scan_top_tb.sv   tests/scan/top.f
+scan-top       both placed netlists                  tests/scan/scan_top_tb.sv   tests/scan/top.f
 xoff-top       build/sre_top/3_place.v, part RTL     tests/scan/xoff_top_tb.sv   tests/scan/xoff.f
 xreset-top     build/sre_top/3_place.v, part RTL     tests/scan/xreset_top_tb.sv tests/scan/xreset.f
 =============  ====================================  ==========================  ======================
@@ -19,7 +20,8 @@ xreset-top     build/sre_top/3_place.v, part RTL     tests/scan/xreset_top_tb.sv
 ``make gate-tests`` runs all four and fails if any of them fails. ``make gate-demos`` runs the checks on netlist
 copies with known faults (see Bad inputs). Each run ends with ``GATE PASS`` or ``GATE FAIL``, and the target
 passes only on exit code 0, ``GATE PASS`` and no ``FAIL`` line in the log. A run that does not end within
-GATE_TIMEOUT seconds (600) fails. The top's runs take 5 to 30 s and the partition's 2 s.
+GATE_TIMEOUT seconds (600) fails. scan-top takes about two minutes, the four-state runs 5 to 45 s and the
+partition's run 2 s. The simulator runs with four threads.
 
 The make include mk/gatetests.mk only reads the netlists. It never runs the layout flow, and a missing netlist
 fails the run. Its variables are:
@@ -50,21 +52,25 @@ scripts/scan_chains.py traces every chain backward from its scan_out bit through
 the scan flop that drives it, then from each flop's SI to the previous flop, until it reaches the scan_in bit of
 the same index. It fails on a net that it cannot follow, on a chain that begins at another scan_in bit, on a
 chain whose flops are clocked from more than one clock port, on a flop that is on two chains and on a scan flop
-that is on no chain. It writes the length, the inversion and the clock of every chain as constants for the bench
+that is on no chain. At the top, a chain that reaches a partition's scan_out pin through its clamp (an AND2 cell
+u_iso*.gen_clamp, open in test) continues as that partition chain, with the length and inversion traced in the
+partition's netlist, from the partition's scan_in pin of the same chain. Every partition chain must be reached
+from exactly one top port. It writes the length, the inversion and the clock of every chain as constants for the bench
 (part_chains.svh or top_chains.svh under GATE_OUT), and the flop names of every chain, head first, to
 chains.txt.
 
 Every scan flop (SDFHx1 to SDFHx3) has only QN, so a chain inverts once for each flop and once for each inverter
 on its scan path. The placed netlists have no inverter on a scan path, so a chain inverts when its length is odd.
 
-=========  ========  ================  ======  =============  ===========
-Level      Ports     Chains            Clock   Flops a chain  Inverting
-=========  ========  ================  ======  =============  ===========
-sre_part   7:0       8                 clk     1,091          all
-sre_top    68:64     5                 clk     960            none
-sre_top    78:69     10                clk     959            all
-sre_top    79        1                 pclk    298            no
-=========  ========  ================  ======  =============  ===========
+=========  ========  ================  ===========  =============  ===========
+Level      Ports     Chains            Clock        Flops a chain  Inverting
+=========  ========  ================  ===========  =============  ===========
+sre_part   7:0       8                 clk          1,091          all
+sre_top    63:0      64 (partitions)   gated clk    1,091          all
+sre_top    77:64     14                clk          959            all
+sre_top    78        1                 clk          958            no
+sre_top    79        1                 pclk         298            no
+=========  ========  ================  ===========  =============  ===========
 
 These are the chains of the netlists of the Results section: 8,728 scan flops in the partition and 14,682 in the
 top. The top's count leaves out the 82 flops that are kept out of its chains (u_power_seq, the clamp enable copies
@@ -169,7 +175,7 @@ The record, with the runs on two earlier top netlists, is runs/scan_01_gate_test
 Target        Result  Figures
 ============  ======  ==========================================================================================
 scan-part     pass    8 of 8 chains, 1,091 flops each, inverting, in both windows
-scan-top      pass    16 of 16 chains pass in all three windows. pwr_snap_en, state bits 4:1, the 40 clamp
+scan-top      pass    80 of 80 chains pass in all three windows. pwr_snap_en, state bits 4:1, the 40 clamp
                       copies, the 8 clock gate enables and the 8 partition resets have no move.
 xoff-top      fail    rb_wdata, rb_shift, rb_load and scan_out 63:0 unknown for one cycle when the first ON
                       ends, and 2,136 flops of u_merge, 8 of u_lane_finish and 8 of u_split at the next edge.
@@ -199,10 +205,10 @@ Limits
 - The runs are functional and have no delays, so they say nothing of shift timing or hold. The netlists are
   placed, before the clock tree, so hold buffers added later are not in them, and the runs must be repeated on
   the routed netlists.
-- The partition's chains are checked in the partition's netlist alone. In the top's runs the partitions are RTL,
-  so scan bits 63:0 of the top are not shifted through.
 - Capture cycles are checked only for the power controls. Captured values are not compared with a fault model,
   and no ATPG patterns are run.
+- The partition's netlist in the top's scan run is the placed one of the partition's own flow, not a view of
+  the routed partition.
 - In xoff-top the partitions are their RTL and start unknown, and the forced nets are the top's side of the
   partition ports. The simulator's two-state random start for the partitions did not finish within 600 s, so
   the partitions' own unreset registers also count (the second cause in Results). Two power cycles with one

@@ -16,11 +16,15 @@ Every chain of both levels flushes with its traced length and inversion, in ever
 
   8728 of 8728 scan flops on 8 chains
   scan-part: 8 passed, 0 failed
-  14682 of 14682 scan flops on 16 chains
-  window 0 chain 64 (clk): 1024 bits after 960 cycles, not inverted, pass
-  window 0 chain 70 (clk): 1025 bits after 959 cycles, inverted, pass
-  window 0 chain 79 (pclk): 1686 bits after 298 cycles, not inverted, pass
-  scan-top: 16 passed, 0 failed
+  14682 of 14682 scan flops on 80 chains
+  window 0 chain 0 (clk): 1155 bits after 1091 cycles, inverted, pass
+  window 0 chain 78 (clk): 1288 bits after 958 cycles, not inverted, pass
+  window 0 chain 79 (pclk): 1948 bits after 298 cycles, not inverted, pass
+  scan-top: 80 passed, 0 failed
+
+The first two top netlists were run with the partitions as RTL and their 16 own chains. From d0450d8 on, the
+top's scan run takes the placed partition in all eight instances and shifts through all 80 chains, the 64
+partition chains through the clamps. That run takes about two minutes.
 
 Power controls in test mode
 ---------------------------
@@ -130,5 +134,5 @@ removed (4,955 unknown samples).
 Not checked
 -----------
 
-The routed netlists, shift timing, the partitions' chains inside the top, captured values, a loss of power-good
+The routed netlists, shift timing, captured values, a loss of power-good
 in a restore or rollback, and a reset in the middle of an operation. The top's runs use the partitions' RTL.
