@@ -158,8 +158,9 @@ part_skip_sim    the same, against the good netlist's chains             scan-pa
 top_missing      no netlist                                              scan-top     trace cannot read the file
 top_skip         SI of flop 400 of chain 70 taken from flop 398          scan-top     trace finds a flop on no chain
 top_skip_sim     the same, against the good netlist's chains             scan-top     chain 70 out after 958 cycles
-top_no_hold      test_mode tied low at its 5 cell inputs in the top       scan-top     every power control moves
-top_no_reset     D of the mem_wr_valid flop taken from its own QN        xreset-top   4,955 unknown samples
+top_no_hold      test_mode tied low at its 5 cell inputs in the top       scan-top     every power control moves,
+                                                                                      64 partition chains fail
+top_no_reset     D of the mem_wr_valid flop taken from its own QN        xreset-top   5,727 unknown samples
 ===============  ======================================================  ===========  ===============================
 
 xoff-top has no demo of its own because it fails on the current netlist (see Results).
@@ -167,7 +168,7 @@ xoff-top has no demo of its own because it fails on the current netlist (see Res
 Results
 -------
 
-Tests of commit 972ee36, seed 1, on netlists of the RTL of 0ea08c5 (rtl/ is the same at f1777c7): the partition
+Tests of commit c5245e6, seed 1, on netlists of the RTL of 0ea08c5 (rtl/ is the same at f1777c7): the partition
 netlist of 11:31 and the top netlist of 12:20, which keeps u_spine.part_rst_n and u_rst_sync out of the chains.
 The record, with the runs on two earlier top netlists, is runs/scan_01_gate_tests.rst.
 
@@ -178,9 +179,9 @@ scan-part     pass    8 of 8 chains, 1,091 flops each, inverting, in both window
 scan-top      pass    80 of 80 chains pass in all three windows. pwr_snap_en, state bits 4:1, the 40 clamp
                       copies, the 8 clock gate enables and the 8 partition resets have no move.
 xoff-top      fail    rb_wdata, rb_shift, rb_load and scan_out 63:0 unknown for one cycle when the first ON
-                      ends, and 2,136 flops of u_merge, 8 of u_lane_finish and 8 of u_split at the next edge.
-                      u_spine.top_out_data (512 flops) and one bit of scan_out 78:64 unknown after each
-                      power-up. The unknowns then spread, and the cut snapshot of the second cycle does not end
+                      ends. u_spine.top_out_data (512 flops) and one bit of scan_out 78:64 unknown after each
+                      power-up. Flops ever unknown: u_merge 2,674, u_spine 580, u_lane_finish 97, u_split 72,
+                      u_freeze 13, u_cdc 4. The cut snapshot of the second cycle does not end
 xreset-top    pass    both power cycles end, the cut snapshot 194 ns after power-good falls. Clk controls known
                       from clk edge 3 and rb_shift, rb_load from edge 4 (rst_n rises after
                       edge 32), APB outputs known from pclk edge 3 (prst_n rises after edge 4)

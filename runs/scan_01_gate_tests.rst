@@ -1,11 +1,11 @@
 Run S01: scan shift and four-state runs of the placed netlists
 ==============================================================
 
-The four gate-level runs of mk/gatetests.mk (commit 1227bea, seed 1, and again at 60151b0 and 972ee36 on the last netlist) were made on the placed partition netlist
-of 11:31 and on three placed top netlists, all of the RTL of 0ea08c5. The first top netlist (11:41) had
-u_spine.part_rst_n and u_rst_sync in its chains, the second (12:13) keeps u_spine.part_rst_n out, and the third
-(12:20) keeps u_rst_sync out as well. The third was placed with flow settings not yet committed at the time of
-the run.
+The four gate-level runs of mk/gatetests.mk (seed 1) were made on the placed partition netlist of 11:31 and on
+three placed top netlists, all of the RTL of 0ea08c5. The first top netlist (11:41) had u_spine.part_rst_n and
+u_rst_sync in its chains, the second (12:13) keeps u_spine.part_rst_n out, and the third (12:20) keeps u_rst_sync
+out as well. The third was placed with flow settings not yet committed at the time of the run. The tests were
+those of commit 1227bea on the first two, and of 60151b0, 972ee36 and c5245e6 on the third.
 
 Scan shift
 ----------
@@ -22,7 +22,7 @@ Every chain of both levels flushes with its traced length and inversion, in ever
   window 0 chain 79 (pclk): 1948 bits after 298 cycles, not inverted, pass
   scan-top: 80 passed, 0 failed
 
-The first two top netlists were run with the partitions as RTL and their 16 own chains. From d0450d8 on, the
+The first two top netlists were run with the partitions as RTL and their 16 own chains. From c5245e6 on, the
 top's scan run takes the placed partition in all eight instances and shifts through all 80 chains, the 64
 partition chains through the clamps. That run takes about two minutes.
 
@@ -127,9 +127,10 @@ Bad inputs
 ----------
 
 ``make gate-demos`` made all ten of its bad inputs fail, among them a cut chain in the partition, a skipped flop
-in each level seen by the trace and by the simulation, the sequencer's test_mode hold removed (on the 12:20 netlist pwr_snap_en
-moved 9 times, the state bits 36 times and the partition resets 27 times) and the reset of the mem_wr_valid flop
-removed (4,955 unknown samples).
+in each level seen by the trace and by the simulation, the sequencer's test_mode hold removed and the reset of the mem_wr_valid
+flop removed. At c5245e6 on the 12:20 netlist, without the hold pwr_snap_en moved 12 times, the state bits 48
+times and the partition resets 36 times, and 64 partition chains failed because their clamps closed. Without
+the reset, xreset-top counted 5,727 unknown samples.
 
 Not checked
 -----------
