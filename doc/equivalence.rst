@@ -67,6 +67,7 @@ sre_part   233a381   global route                    equal           13 s       
 sre_part   233a381   detailed route and fill         equal           12 s        L01
 sre_part   233a381   placed, one AND2 made an OR2    not equal       73 s        L01
 sre_top    0ea08c5   placed                          equal           38 s        L01
+sre_top    0ea08c5   detailed route and fill         equal           45 s        L01
 =========  ========  ==============================  ==============  ==========  =========================
 
 Run L01 is recorded in ``runs/lec_01_partition.rst``. Each proof ran with 8 threads and a budget of 1,800 s

@@ -10,7 +10,8 @@ same figures, so the clock buffers and the repair on the routes changed no funct
 
 The top's placed netlist (``build/sre_top/3_place.v``, placed at 11:41 from RTL 0ea08c5) was proven equal to
 the top RTL with the eight partitions as black boxes, in 38 s. That proof compared 1,575 outputs and 2,216
-black-box input pins over 14,852 and 14,842 registers.
+black-box input pins over 14,852 and 14,842 registers. The top's detailed route of 12:34 (``6_route.v``)
+passed in 45 s with 1,639,711 tap and fill instances dropped.
 
 Bad input
 ---------
@@ -35,6 +36,7 @@ sre_part, global route                     equal       13 s           0
 sre_part, detailed route and fill          equal       12 s           0
 sre_part, placed, one AND2 made an OR2     not equal   73 s           2
 sre_top, placed                            equal       38 s           0
+sre_top, detailed route and fill           equal       45 s           0
 sre_top, placed at 11:17, RTL of 11:25     no answer   about 18 min   2
 =========================================  ==========  =============  ==========
 
