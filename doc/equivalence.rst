@@ -21,8 +21,8 @@ The reference is written from the RTL without optimization. The netlist is that 
 level's flow, after the scan flops are swapped in, the chains are stitched and the repair has resized and
 buffered cells. ``LEC_PART_STAGE`` and ``LEC_TOP_STAGE`` name that stage and must follow the flow as it grows.
 Both levels are run with ``make lec-part`` and ``make lec-top``, which redo the flow up to that stage first
-when it is older than its inputs. A check passes only when the proof is complete. A difference, a proof left open, a time-out
-or a file that cannot be read fails the target.
+when it is older than its inputs. A check passes only when the proof is complete. A difference, a proof left
+open, a time-out or a file that cannot be read fails the target.
 
 What is compared
 ----------------
