@@ -50,14 +50,13 @@ Scan chains
 
 scripts/scan_chains.py traces every chain backward from its scan_out bit through assigns, buffers and inverters to
 the scan flop that drives it, then from each flop's SI to the previous flop, until it reaches the scan_in bit of
-the same index. It fails on a net that it cannot follow, on a chain that begins at another scan_in bit, on a
-chain whose flops are clocked from more than one clock port, on a flop that is on two chains and on a scan flop
-that is on no chain. At the top, a chain that reaches a partition's scan_out pin through its clamp (an AND2 cell
+the same index. It fails on a net that it cannot follow, on a chain that begins at another scan_in bit, on a chain
+whose flops are clocked from more than one clock port, on a flop that is on two chains and on a scan flop that is
+on no chain. At the top, a chain that reaches a partition's scan_out pin through its clamp (an AND2 cell
 u_iso*.gen_clamp, open in test) continues as that partition chain, with the length and inversion traced in the
-partition's netlist, from the partition's scan_in pin of the same chain. Every partition chain must be reached
-from exactly one top port. It writes the length, the inversion and the clock of every chain as constants for the bench
-(part_chains.svh or top_chains.svh under GATE_OUT), and the flop names of every chain, head first, to
-chains.txt.
+partition's netlist, from the partition's scan_in pin of the same chain. Every partition chain must be reached from
+exactly one top port. It writes the length, the inversion and the clock of every chain as constants for the bench
+(part_chains.svh or top_chains.svh under GATE_OUT), and the flop names of every chain, head first, to chains.txt.
 
 Every scan flop (SDFHx1 to SDFHx3) has only QN, so a chain inverts once for each flop and once for each inverter
 on its scan path. The placed netlists have no inverter on a scan path, so a chain inverts when its length is odd.
@@ -110,7 +109,7 @@ partition clock gate enables    ENA of u_clock_gate0.u_icg to u_clock_gate7.u_ic
 partition resets                rst_n of u_part0 to u_part7
 ==============================  ==========================================================================
 
-Every signal must have no move. The partitions' own RTL assertions are switched off once test mode is entered,
+Every signal must have no move. Assertions inside the design are switched off once test mode is entered,
 because they describe functional operation and capture data is random.
 
 Off-on-off with unknown SNAP outputs
@@ -137,8 +136,8 @@ xreset-top starts every register of the top and the partitions unknown, with bot
 exactly their minimum lengths. The control outputs mem_wr_valid, mem_rd_ready, frz_req, pwr_snap_en, rb_shift and
 rb_load must be known at every falling edge of clk from the release of rst_n, and apb_pready, apb_pslverr and
 apb_irq at every falling edge of pclk from the release of prst_n. The run continues with the same two power cycles
-as xoff-top, with the same check, and fails if a snapshot does not end within 6,000 cycles. The log gives the first edge from which each
-output stayed known, counted from time zero.
+as xoff-top, with the same check, and fails if a snapshot does not end within 6,000 cycles. The log gives the first
+edge from which each output stayed known, counted from time zero.
 
 Bad inputs
 ----------
@@ -183,8 +182,8 @@ xoff-top      fail    rb_wdata, rb_shift, rb_load and scan_out 63:0 unknown for 
                       power-up. Flops ever unknown: u_merge 2,674, u_spine 580, u_lane_finish 97, u_split 72,
                       u_freeze 13, u_cdc 4. The cut snapshot of the second cycle does not end
 xreset-top    pass    both power cycles end, the cut snapshot 194 ns after power-good falls. Clk controls known
-                      from clk edge 3 and rb_shift, rb_load from edge 4 (rst_n rises after
-                      edge 32), APB outputs known from pclk edge 3 (prst_n rises after edge 4)
+                      from clk edge 3 and rb_shift, rb_load from edge 4 (rst_n rises after edge 32), APB
+                      outputs known from pclk edge 3 (prst_n rises after edge 4)
 gate-demos    pass    all ten bad inputs fail
 ============  ======  ==========================================================================================
 
@@ -194,11 +193,10 @@ the chains, or shift data reaches those four rst_n pins. The earlier netlists of
 
 xoff-top fails for two causes. The clamp enable copies follow state_q[3] one cycle late, so in the cycle in which
 the sequencer leaves ON the clamps are still open and the partitions' unknown outputs reach the pins and, at the
-next edge, the merger, splitter, lane strip and spine status registers. Separately, the
-partition's sp_out_data register (sre_fifo out_data_q) has no reset, so after power-up the spine's staging
-registers u_spine.top_out_data of partitions 0, 1, 4 and 5 (512 flops) are unknown until the first word, and
-scan_out shows one of them because it ends a chain. That second cause comes from the partition's own RTL, not
-from the forcing.
+next edge, the merger, splitter, lane strip and spine status registers. Separately, the partition's sp_out_data
+register (sre_fifo out_data_q) has no reset, so after power-up the spine's staging registers u_spine.top_out_data
+of partitions 0, 1, 4 and 5 (512 flops) are unknown until the first word, and scan_out shows one of them because it
+ends a chain. That second cause comes from the partition's own RTL, not from the forcing.
 
 Limits
 ------
