@@ -60,8 +60,8 @@ moves of the other controls          0                 0                 0
 Off-on-off with unknown SNAP outputs
 ------------------------------------
 
-xoff-top fails on all three netlists for two causes. When the sequencer leaves ON, the clamp enable copies close one cycle later, so the
-forced unknowns pass the clamps for that cycle:
+xoff-top fails on all three netlists for two causes. When the sequencer leaves ON, the clamp enable copies close
+one cycle later, so the forced unknowns pass the clamps for that cycle:
 
 ::
 
@@ -83,11 +83,10 @@ lagging enable. So the lag of the copies is the cause, and a fix must reach ever
 
 The other cause is in the partition's RTL. sre_fifo's out_data_q (sp_out_data) has no reset, so after power-up the
 spine's staging registers u_spine.top_out_data of partitions 0, 1, 4 and 5 (512 of the 580 u_spine flops) are
-unknown from the second edge in ON until the first word. On the 12:20 netlist one of them ends a chain, so
-scan_out shows the same unknown for 32 samples. Both causes went to the top's owners with
-their possible fixes. A first attempt gave the partitions the simulator's two-state random start to keep their
-own unknowns out. It did not finish within 600 s (the four-state run takes 12 s), so the run stays in four
-states.
+unknown from the second edge in ON until the first word. On the 12:20 netlist one of them ends a chain, so scan_out
+shows the same unknown for 32 samples. A first attempt gave the partitions the simulator's two-state random start
+to keep their own unknowns out. It did not finish within 600 s (the four-state run takes 12 s), so the run stays in
+four states.
 
 The sequence was then extended by a second power cycle in which power-good falls 300 cycles into a snapshot.
 On the 12:20 netlist the unknowns from the first cycle spread through the lane strip (97 flops), the splitter
@@ -113,8 +112,8 @@ Control outputs after reset
 ---------------------------
 
 xreset-top passes on all three netlists, and with the second power cycle on the 12:20 netlist, where the cut
-snapshot ends 194 ns after power-good falls. From an all-unknown start with both resets at their minimum lengths, every
-control output is known long before the reset ends:
+snapshot ends 194 ns after power-good falls. From an all-unknown start with both resets at their minimum lengths,
+every control output is known long before the reset ends:
 
 ::
 
@@ -126,14 +125,14 @@ control output is known long before the reset ends:
 Bad inputs
 ----------
 
-``make gate-demos`` made all ten of its bad inputs fail, among them a cut chain in the partition, a skipped flop
-in each level seen by the trace and by the simulation, the sequencer's test_mode hold removed and the reset of the mem_wr_valid
-flop removed. At c5245e6 on the 12:20 netlist, without the hold pwr_snap_en moved 12 times, the state bits 48
-times and the partition resets 36 times, and 64 partition chains failed because their clamps closed. Without
-the reset, xreset-top counted 5,727 unknown samples.
+``make gate-demos`` made all ten of its bad inputs fail, among them a cut chain in the partition, a skipped flop in
+each level seen by the trace and by the simulation, the sequencer's test_mode hold removed and the reset of the
+mem_wr_valid flop removed. At c5245e6 on the 12:20 netlist, without the hold pwr_snap_en moved 12 times, the state
+bits 48 times and the partition resets 36 times, and 64 partition chains failed because their clamps closed.
+Without the reset, xreset-top counted 5,727 unknown samples.
 
 Not checked
 -----------
 
-The routed netlists, shift timing, captured values, a loss of power-good
-in a restore or rollback, and a reset in the middle of an operation. The top's runs use the partitions' RTL.
+The routed netlists, shift timing, captured values, a loss of power-good in a restore or rollback, and a reset in
+the middle of an operation. The four-state runs use the partitions' RTL.
