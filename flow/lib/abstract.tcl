@@ -9,7 +9,11 @@ if {$::env(FLOW_CLOCK_TREE)} { set ::clock_tree_built 1 }
 open_block $::env(FLOW_STAGE) $corner
 source $::flow(dir)/clock.tcl
 if {$::env(FLOW_CLOCK_TREE)} { set_propagated_clock [all_clocks] }
-estimate_parasitics -placement
+if {$::env(FLOW_ROUTED)} {
+  extract_parasitics -for_timing -ext_model_file $::platform(dir)/rcx_patterns.rules
+} else {
+  estimate_parasitics -placement
+}
 
 set name "$::flow(block)_[string tolower $corner]"
 write_timing_model -library_name $name $::flow(build)/$name.lib

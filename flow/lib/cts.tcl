@@ -16,7 +16,7 @@ read_sdc $::flow(sdc)
 estimate_parasitics -placement
 
 repair_timing -setup -setup_margin $::place(setup_margin)
-repair_timing -hold -hold_margin $::cts(hold_margin)
+repair_timing -hold -hold_margin $::hold(margin)
 detailed_placement
 check_placement
 connect_supplies $::pdn(power) $::pdn(ground)

@@ -1,14 +1,14 @@
 source $::env(FLOW_SETUP)
 
-# Hold at the fast corner is repaired in a session of its own, with that corner's Liberty alone, because the
-# repair after the tree sees the slow corner only.
+# The repair after the tree sees the slow corner only. Here hold is repaired with the slow and the fast
+# corner loaded together, so that no buffer mends one corner at the cost of the other.
 set ::clock_tree_built 1
-open_block 4_cts FF
+open_block 4_cts $::hold(corners)
 source $::flow(dir)/clock.tcl
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-repair_timing -hold -hold_margin $::cts(hold_margin)
+repair_timing -hold -hold_margin $::hold(margin)
 detailed_placement
 check_placement
 connect_supplies $::pdn(power) $::pdn(ground)

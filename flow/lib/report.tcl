@@ -1,3 +1,14 @@
+# worst slack of one corner in a session that has several
+proc corner_slack {corner delay} {
+  with_output_to_variable text {report_checks -corner $corner -path_delay $delay -format end -group_path_count 1}
+  set worst ""
+  foreach {match slack} [regexp -all -inline {\s([-0-9.]+) \((?:MET|VIOLATED)\)} $text] {
+    if {$worst eq "" || $slack < $worst} { set worst $slack }
+  }
+  if {$worst eq ""} { error "no $delay path at corner $corner" }
+  return $worst
+}
+
 proc report_stage {stage} {
   set file $::flow(build)/reports/$stage.rpt
   file mkdir [file dirname $file]
@@ -6,6 +17,10 @@ proc report_stage {stage} {
   puts $out "wns_ps [format %.1f [sta::worst_slack -max]]"
   puts $out "tns_ps [format %.1f [sta::total_negative_slack -max]]"
   puts $out "hold_wns_ps [format %.1f [sta::worst_slack -min]]"
+  foreach corner [expr {[info exists ::flow(corners)] ? $::flow(corners) : {}}] {
+    puts $out "wns_ps_$corner [format %.1f [corner_slack $corner max]]"
+    puts $out "hold_wns_ps_$corner [format %.1f [corner_slack $corner min]]"
+  }
   close $out
   report_design_area >> $file
   report_checks -path_delay max -group_path_count 10 -fields {slew capacitance fanout} -digits 1 >> $file

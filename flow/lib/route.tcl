@@ -1,7 +1,7 @@
 source $::env(FLOW_SETUP)
 
 set ::clock_tree_built 1
-open_block 5_grt
+open_block 5_grt $::hold(corners)
 source $::flow(dir)/clock.tcl
 set_propagated_clock [all_clocks]
 
@@ -9,12 +9,11 @@ set_propagated_clock [all_clocks]
 set_routing_layers -signal $::place(layers)
 global_route -allow_congestion
 detailed_route -output_drc $::flow(build)/reports/6_route_drc.rpt -droute_time_limit $::route(time_limit)
-
-filler_placement $::route(fillers)
-connect_supplies $::pdn(power) $::pdn(ground)
 check_placement
+connect_supplies $::pdn(power) $::pdn(ground)
 
 # the database and the DEF are written before extraction, which drops the router's patches
 save_stage 6_route
-estimate_parasitics -global_routing
+extract_parasitics -for_timing -ext_model_file $::platform(dir)/rcx_patterns.rules
 report_stage 6_route
+report_clock_tree 6_route [hung_clock_pins $::cts(macro) $::cts(macro_pin)]

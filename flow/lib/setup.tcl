@@ -28,12 +28,23 @@ proc cell_libs {vts corner} {
 }
 
 # libraries, views and the design of a block; stage is the one before, or "" for the netlist
-proc open_block {stage {corner SS}} {
+# With several corners each gets its own scene (ss, ff), and the first one is the corner of the clock reports.
+proc open_block {stage {corners SS}} {
+  set ::flow(scene) ""
+  set ::flow(corners) {}
+  if {[llength $corners] > 1} {
+    set ::flow(corners) [string tolower $corners]
+    define_corners {*}$::flow(corners)
+    set ::flow(scene) [lindex $::flow(corners) 0]
+  }
   read_lef $::platform(tech_lef)
   foreach file [cell_lefs $::flow(vts)] { read_lef $file }
   foreach file $::flow(macro_lefs) { read_lef $file }
-  foreach file [cell_libs $::flow(vts) $corner] { read_liberty $file }
-  foreach file $::flow(macro_libs) { read_liberty $file }
+  foreach corner $corners {
+    set option {}
+    if {$::flow(scene) ne ""} { set option [list -corner [string tolower $corner]] }
+    foreach file [concat [cell_libs $::flow(vts) $corner] $::flow(macro_libs)] { read_liberty {*}$option $file }
+  }
 
   if {$stage eq ""} {
     read_verilog $::flow(netlist)

@@ -36,7 +36,7 @@ $(PART_BUILD)/3_place.def: $(PART_BUILD)/stamps/place
 	@$(call timed,$(PART_BUILD)/logs/3_place.log,$(PART_ENV) $(call place_and_route,flow/lib/place.tcl,$(PART_CPUS)))
 	@head -4 $(PART_BUILD)/reports/3_place.rpt
 
-# checks and pictures of the placed partition
+# checks of the placed partition
 floorplan-check-part: $(PART_BUILD)/3_place.def
 	python3 scripts/check_floorplan.py $(PART_BUILD)/2_floorplan.def flow/sre_part/settings.tcl --stage floorplan
 	python3 scripts/check_floorplan.py $(PART_BUILD)/3_place.def flow/sre_part/settings.tcl --stage place
@@ -44,14 +44,11 @@ floorplan-check-part: $(PART_BUILD)/3_place.def
 signoff-early-part: $(PART_BUILD)/3_place.def
 	signoff run signoff/sre_part.toml -j $(PART_THREADS) --early $(PART_BUILD)/3_place.def
 
-picture-part: $(PART_BUILD)/3_place.def
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PART_BUILD)/3_place.def PICTURE_PNG=$(PART_BUILD)/3_place.png \
-	  PICTURE_VTS='$(PART_VTS)' openroad -exit scripts/picture.tcl > $(PART_BUILD)/logs/picture.log 2>&1
-
-# views for the top: a LEF abstract and one timing model a corner, from the clock tree stage until the
-# partition is routed (PART_VIEW_STAGE=3_place gives views on an ideal clock)
-PART_VIEW_STAGE ?= 4_cts
+# views for the top: a LEF abstract and one timing model a corner, from the routed partition with extracted
+# parasitics (PART_VIEW_STAGE=4_cts gives views on placement estimates, 3_place on an ideal clock)
+PART_VIEW_STAGE ?= final
 PART_VIEW_TREE := $(if $(filter 3_place,$(PART_VIEW_STAGE)),0,1)
+PART_VIEW_ROUTED := $(if $(filter 6_route final,$(PART_VIEW_STAGE)),1,0)
 PART_VIEWS := $(PART_BUILD)/sre_part.lef $(PART_BUILD)/sre_part_ss.lib $(PART_BUILD)/sre_part_tt.lib \
   $(PART_BUILD)/sre_part_ff.lib
 .PHONY: abstract-part
@@ -61,7 +58,7 @@ $(eval $(call stamp,$(PART_BUILD)/stamps/abstract,$(PART_BUILD)/$(PART_VIEW_STAG
 $(PART_VIEWS) &: $(PART_BUILD)/stamps/abstract
 	@for corner in SS TT FF; do \
 	  $(call timed,$(PART_BUILD)/logs/views_$$corner.log,$(PART_ENV) FLOW_STAGE=$(PART_VIEW_STAGE) \
-	    FLOW_CLOCK_TREE=$(PART_VIEW_TREE) FLOW_CORNER=$$corner $(call place_and_route,flow/lib/abstract.tcl,$(PART_CPUS))) \
+	    FLOW_CLOCK_TREE=$(PART_VIEW_TREE) FLOW_ROUTED=$(PART_VIEW_ROUTED) FLOW_CORNER=$$corner $(call place_and_route,flow/lib/abstract.tcl,$(PART_CPUS))) \
 	    || exit 1; \
 	done
 
@@ -83,17 +80,45 @@ $(PART_BUILD)/4_hold.def: $(PART_BUILD)/stamps/hold
 
 $(eval $(call stamp,$(PART_BUILD)/stamps/grt,$(PART_BUILD)/4_hold.def $(PART_SDC) $(PART_FLOW),$(TOOL_VERSIONS) $(PART_VTS)))
 $(PART_BUILD)/5_grt.def: $(PART_BUILD)/stamps/grt
-	@$(call timed,$(PART_BUILD)/logs/5_grt.log,$(PART_ENV) $(call place_and_route,flow/lib/grt.tcl,$(PART_CPUS)))
+	@$(call timed,$(PART_BUILD)/logs/5_grt.log,$(PART_ENV) $(call place_and_route,flow/sre_part/grt.tcl,$(PART_CPUS)))
 	@head -4 $(PART_BUILD)/reports/5_grt.rpt
 
-# detailed routing and fill
+# detailed routing
 .PHONY: route-part
 route-part: $(PART_BUILD)/6_route.def
 
 $(eval $(call stamp,$(PART_BUILD)/stamps/route,$(PART_BUILD)/5_grt.def $(PART_SDC) $(PART_FLOW),$(TOOL_VERSIONS) $(PART_VTS)))
 $(PART_BUILD)/6_route.def: $(PART_BUILD)/stamps/route
 	@$(call timed,$(PART_BUILD)/logs/6_route.log,$(PART_ENV) $(call place_and_route,flow/lib/route.tcl,$(PART_CPUS)))
-	@head -4 $(PART_BUILD)/reports/6_route.rpt
+	@head -8 $(PART_BUILD)/reports/6_route.rpt
+
+# fill, the final database and netlist, and the GDS
+.PHONY: final-part gds-part
+final-part: $(PART_BUILD)/final.def
+gds-part: $(PART_BUILD)/final.gds
+
+$(eval $(call stamp,$(PART_BUILD)/stamps/final,$(PART_BUILD)/6_route.def $(PART_SDC) $(PART_FLOW),$(TOOL_VERSIONS) $(PART_VTS)))
+$(PART_BUILD)/final.def: $(PART_BUILD)/stamps/final
+	@$(call timed,$(PART_BUILD)/logs/7_final.log,$(PART_ENV) $(call place_and_route,flow/lib/final.tcl,$(PART_CPUS)))
+	@head -4 $(PART_BUILD)/reports/final.rpt
+
+# The technology file is a run-time copy of the platform's with the LEF paths counted from the DEF's folder,
+# else the GDS loses its vias with a warning only. The SRAM has no layout and stays an empty cell.
+PART_GDS_LEFS := $(ASAP7)/lef/asap7_tech_1x_201209.lef $(foreach vt,$(PART_VTS),$(ASAP7)/lef/asap7sc7p5t_28_$(firstword $(subst VT, ,$(vt)))_1x_220121a.lef) \
+  $(ASAP7)/lef/fakeram_256x64.lef
+PART_GDS_CELLS := $(foreach vt,$(PART_VTS),$(ASAP7)/gds/asap7sc7p5t_28_$(firstword $(subst VT, ,$(vt)))_220121a.gds)
+$(PART_BUILD)/final.gds: $(PART_BUILD)/final.def
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(ASAP7)/KLayout/asap7.lyt \
+	  --output $(PART_BUILD)/klayout.lyt --lef-files $(PART_GDS_LEFS) --reference-dir $(PART_BUILD)
+	@$(call timed,$(PART_BUILD)/logs/8_gds.log,GDS_ALLOW_EMPTY='fakeram.*' taskset -c $(PART_CPUS) klayout -zz \
+	  -rd design_name=sre_part -rd in_def=$(PART_BUILD)/final.def -rd in_files='$(PART_GDS_CELLS)' -rd seal_file= \
+	  -rd out_file=$@ -rd tech_file=$(PART_BUILD)/klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py)
+	@grep -h 'ERROR\|WARN' $(PART_BUILD)/logs/8_gds.log | head -20 || true
+
+# picture of the routed partition
+picture-part: $(PART_BUILD)/final.def
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PART_BUILD)/final.def PICTURE_PNG=$(PART_BUILD)/final.png \
+	  PICTURE_VTS='$(PART_VTS)' PICTURE_RESOLUTION=0.4 openroad -exit scripts/picture.tcl > $(PART_BUILD)/logs/picture.log 2>&1
 
 # the netlist that equivalence proves: the last stage before fill, whose cells all have connections
-LEC_PART_STAGE := 5_grt
+LEC_PART_STAGE := 6_route

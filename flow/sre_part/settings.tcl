@@ -48,7 +48,15 @@ set ::cts(macro_pin) clk
 set ::cts(macro_early_min) 30
 set ::cts(macro_early_max) 50
 set ::cts(macro_buffer) BUFx12f_ASAP7_75t_L
-set ::cts(hold_margin) 5
+# After the repairs each pin is fitted again on route estimates, to 35 to 45 ps, because extraction after the
+# detailed route moved the pins by up to 3 ps against those estimates (run 14).
+set ::cts(macro_buffers) {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set ::cts(macro_fit_min) 35
+set ::cts(macro_fit_max) 45
+
+# hold: both corners, with room for the 4 to 6 ps that the partition loses in the top's flat timing
+set ::hold(corners) {SS FF}
+set ::hold(margin) 10
 
 # routing
 set ::route(time_limit) 2400
