@@ -49,9 +49,9 @@ scan-part: $(GATE_OUT)/cells.v $(GATE_OUT)/part/trace.log
 	@tail -1 $(GATE_OUT)/part/trace.log
 	@$(call gate_run,scan-part,tests/scan/part.f,scan_part_tb,$(SCAN_PART_NETLIST),$(GATE_OUT)/part)
 
-# The top's scan_out bits 63:0 pass the clamps (u_iso*.gen_clamp) from the partitions' own chains.
+# The top's scan_out bits 63:0 pass the clamps from the partitions' own chains.
 top_trace = python3 scripts/scan_chains.py $(1) --module sre_top --chains 0:79 --clocks clk,pclk \
-  --block sre_part:$(GATE_OUT)/part/chains.txt --pass 'u_iso\d+\.gen_clamp\[\d+\]\.u_and' \
+  --block sre_part:$(GATE_OUT)/part/chains.txt --pass 'u_iso\d+\.open.*' \
   --svh $(GATE_OUT)/top/top_chains.svh --list $(GATE_OUT)/top/chains.txt \
   --probe 'seq_state:u_power_seq\.state_q\[\d\].*:QN' --probe 'clock_enable:u_clock_gate\d\.u_icg:ENA' \
   --probe 'clamp_copy:u_iso\d\.open.*:QN' --probe-svh $(GATE_OUT)/top/top_probes.svh \

@@ -88,16 +88,24 @@ def main():
 
     elif args.fault == 'clamp-direct':
         # not a fault: every clamp takes its enable from the sequencer's clamp_open bit, as a copy without the lag
-        clamps = [name for name in instances if re.fullmatch(r'u_iso\d+\.gen_clamp\[\d+\]\.u_and', name)]
+        drivers = scan_chains.build_drivers(instances, aliases)
+        clamps = 0
+        for name, (cell, pins) in instances.items():
+            if not scan_chains.CLAMP.match(cell):
+                continue
+            for pin in ('A', 'B'):
+                root = scan_chains.root_flop(pins.get(pin), instances, aliases, drivers) or ''
+                if re.fullmatch(r'u_iso\d+\.open.*', root):
+                    text = set_pin(text, name, pin, 'clamp_direct')
+                    clamps += 1
+                    break
         if not clamps:
             scan_chains.fail('no clamp cells')
-        for name in clamps:
-            text = set_pin(text, name, 'B', 'clamp_direct')
         state = instances['u_power_seq.state_q[3]$_DFFE_PP_'][1]['QN']
         first_wire = text.index('\n wire ')
         text = (text[:first_wire] + '\n wire clamp_direct;\n INVx1_ASAP7_75t_R clamp_direct_inv (.A('
                 + reference(state) + '), .Y(clamp_direct));' + text[first_wire:])
-        note = f'{len(clamps)} clamp cells enabled from u_power_seq.state_q[3] through one inverter'
+        note = f'{clamps} clamp cells enabled from u_power_seq.state_q[3] through one inverter'
 
     else:
         drivers = scan_chains.build_drivers(instances, aliases)

@@ -9,6 +9,7 @@ SCAN_FLOP = re.compile(r'^SDFH')
 PLAIN_FLOP = re.compile(r'^DFFHQN')
 BUFFER = re.compile(r'^(BUF|HB)')
 INVERTER = re.compile(r'^INV')
+CLAMP = re.compile(r'^AND2x')
 PIN = re.compile(r'\.(\w+)\(\s*(\\\S+|[^(){}\s,]+)\s*\)')
 
 
@@ -71,7 +72,7 @@ def build_drivers(instances, aliases, passing=None):
     for name, (cell, pins) in instances.items():
         if SCAN_FLOP.match(cell) or PLAIN_FLOP.match(cell):
             output = 'QN'
-        elif BUFFER.match(cell) or INVERTER.match(cell) or (passing and re.fullmatch(passing, name)):
+        elif BUFFER.match(cell) or INVERTER.match(cell) or (passing and CLAMP.match(cell)):
             output = 'Y'
         else:
             continue
@@ -81,7 +82,33 @@ def build_drivers(instances, aliases, passing=None):
     return drivers
 
 
-def trace(chain, in_prefix, out_prefix, instances, aliases, drivers, limit, inner=None):
+def root_flop(net, instances, aliases, drivers):
+    for _ in range(32):
+        net = aliases.get(net, net)
+        if net not in drivers:
+            return None
+        name = drivers[net]
+        cell, pins = instances[name]
+        if SCAN_FLOP.match(cell) or PLAIN_FLOP.match(cell):
+            return name
+        if not (BUFFER.match(cell) or INVERTER.match(cell)):
+            return None
+        net = pins.get('A')
+    return None
+
+
+# A clamp is an AND2 cell with one input from a clamp enable flop, through buffers and inverters only. The
+# chain goes on through its other input, whichever pin placement gave it.
+def clamp_data(name, instances, aliases, drivers, enable):
+    pins = instances[name][1]
+    enabled = [pin for pin in ('A', 'B')
+               if re.fullmatch(enable, root_flop(pins.get(pin), instances, aliases, drivers) or '')]
+    if len(enabled) != 1:
+        return None
+    return pins.get('B' if enabled == ['A'] else 'A')
+
+
+def trace(chain, in_prefix, out_prefix, instances, aliases, drivers, limit, inner=None, enable=None):
     net = f'{out_prefix}[{chain}]'
     head = f'{in_prefix}[{chain}]'
     flops = []
@@ -114,6 +141,10 @@ def trace(chain, in_prefix, out_prefix, instances, aliases, drivers, limit, inne
                 fail(f'{name} has no SI')
         elif PLAIN_FLOP.match(cell):
             fail(f'chain {chain} reaches {name}, a flop without scan')
+        elif CLAMP.match(cell):
+            net = clamp_data(name, instances, aliases, drivers, enable) if enable else None
+            if net is None:
+                fail(f'chain {chain} reaches {name}, an AND2 cell that is not a clamp')
         else:
             if INVERTER.match(cell):
                 inverters += 1
@@ -260,7 +291,8 @@ def main():
     parser.add_argument('--force', help='cell:output port,output port,... of every instance of the cell')
     parser.add_argument('--force-svh')
     parser.add_argument('--block', help='cell:chain list of its own netlist, for chains that pass through it')
-    parser.add_argument('--pass', dest='passing', help='instance regexp of cells that pass a chain from A to Y')
+    parser.add_argument('--pass', dest='passing',
+                        help='instance regexp of the clamp enable flops, whose AND2 clamps pass a chain')
     args = parser.parse_args()
 
     blocks = {}
@@ -294,7 +326,7 @@ def main():
     owner = {}
     for chain in range(first, last + 1):
         flops, length, invert = trace(chain, args.in_prefix, args.out_prefix, instances, aliases, drivers,
-                                      4 * len(instances), inner)
+                                      4 * len(instances), inner, args.passing)
         for name in flops:
             if name in owner:
                 fail(f'{name} is on chains {owner[name]} and {chain}')

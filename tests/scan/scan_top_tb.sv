@@ -108,7 +108,7 @@ module scan_top_tb;
 
     $timeformat(-9, 1, " ns", 10);
 
-    // functional start: both resets, then POWER_ON until the sequencer is in ON
+    // both resets, then POWER_ON until the sequencer is in ON
     repeat (8) @(negedge pclk);
     prst_n = 1'b1;
     repeat (40) @(negedge clk);
@@ -138,7 +138,7 @@ module scan_top_tb;
     watching = 1'b1;
     test_mode = 1'b1;
 
-    // the partitions' own assertions describe functional operation, which random capture data is not
+    // the design's assertions do not hold while capture data is random
     $assertoff(0, dut);
     repeat (2) @(negedge clk);
     scan_en = 1'b1;

@@ -47,7 +47,7 @@ initial begin
   forever #(PCLK_PERIOD / 2) pclk = ~pclk;
 end
 
-// board regulator, power-good 16 clk cycles behind its enable
+// board regulator with power-good 16 clk cycles behind its enable
 always @(posedge clk) regulator <= {regulator[14:0], pwr_snap_en === 1'b1};
 
 sre_top dut (
@@ -114,7 +114,7 @@ task automatic wait_state(logic [4:0] wanted, int limit, output bit reached);
   if (!reached) $error("sequencer not in state %b after %0d cycles (state %b)", wanted, limit, state);
 endtask
 
-// memory controller and freeze partner: ready at random, acknowledge three cycles behind the request
+// memory controller and freeze partner
 bit stimulus;
 logic [2:0] freeze_delay = '0;
 

@@ -52,7 +52,7 @@ module xoff_top_tb;
   always @(negedge clk) check("clk");
   always @(negedge pclk) check("pclk");
 
-  // scan shift makes every scan flop of the top known; the sequencer holds meanwhile
+  // scan preload of every top chain
   task automatic preload(int clock);
     for (int t = 0; t < LONGEST + 4; t++) begin
       if (clock == 0) @(negedge clk);
@@ -68,7 +68,7 @@ module xoff_top_tb;
 
     $timeformat(-9, 3, " ns", 12);
 
-    // the partitions' own assertions describe functional operation, which shift data is not
+    // the design's assertions do not hold while shift data is random
     $assertoff(0, dut);
     test_mode = 1'b1;
     scan_en = 1'b1;
