@@ -52,11 +52,12 @@ scripts/scan_chains.py traces every chain backward from its scan_out bit through
 the scan flop that drives it, then from each flop's SI to the previous flop, until it reaches the scan_in bit of
 the same index. It fails on a net that it cannot follow, on a chain that begins at another scan_in bit, on a chain
 whose flops are clocked from more than one clock port, on a flop that is on two chains and on a scan flop that is
-on no chain. At the top, a chain that reaches a partition's scan_out pin through its clamp (an AND2 cell
-u_iso*.gen_clamp, open in test) continues as that partition chain, with the length and inversion traced in the
-partition's netlist, from the partition's scan_in pin of the same chain. Every partition chain must be reached from
-exactly one top port. It writes the length, the inversion and the clock of every chain as constants for the bench
-(part_chains.svh or top_chains.svh under GATE_OUT), and the flop names of every chain, head first, to chains.txt.
+on no chain. At the top, a chain that reaches a partition's scan_out pin through its clamp (an AND2 cell whose
+other input comes from a clamp enable copy u_iso*.open*_q through buffers and inverters only, open in test)
+continues as that partition chain, with the length and inversion traced in the partition's netlist, from the
+partition's scan_in pin of the same chain. Every partition chain must be reached from exactly one top port. It
+writes the length, the inversion and the clock of every chain as constants for the bench (part_chains.svh or
+top_chains.svh under GATE_OUT), and the flop names of every chain, head first, to chains.txt.
 
 Every scan flop (SDFHx1 to SDFHx3) has only QN, so a chain inverts once for each flop and once for each inverter
 on its scan path. The placed netlists have no inverter on a scan path, so a chain inverts when its length is odd.
@@ -169,7 +170,8 @@ Results
 
 Tests of commit c5245e6, seed 1, on netlists of the RTL of 0ea08c5 (rtl/ is the same at f1777c7): the partition
 netlist of 11:31 and the top netlist of 12:20, which keeps u_spine.part_rst_n and u_rst_sync out of the chains.
-The record, with the runs on two earlier top netlists, is runs/scan_01_gate_tests.rst.
+The tests of f8f1ca9 give the same results on the top netlist of 12:42. The record, with the runs on earlier top
+netlists, is runs/scan_01_gate_tests.rst.
 
 ============  ======  ==========================================================================================
 Target        Result  Figures

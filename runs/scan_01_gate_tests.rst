@@ -5,7 +5,8 @@ The four gate-level runs of mk/gatetests.mk (seed 1) were made on the placed par
 three placed top netlists, all of the RTL of 0ea08c5. The first top netlist (11:41) had u_spine.part_rst_n and
 u_rst_sync in its chains, the second (12:13) keeps u_spine.part_rst_n out, and the third (12:20) keeps u_rst_sync
 out as well. The third was placed with flow settings not yet committed at the time of the run. The tests were
-those of commit 1227bea on the first two, and of 60151b0, 972ee36 and c5245e6 on the third.
+those of commit 1227bea on the first two, and of 60151b0, 972ee36 and c5245e6 on the third. A fourth netlist
+(12:42) was tested at f8f1ca9.
 
 Scan shift
 ----------
@@ -25,6 +26,18 @@ Every chain of both levels flushes with its traced length and inversion, in ever
 The first two top netlists were run with the partitions as RTL and their 16 own chains. From c5245e6 on, the
 top's scan run takes the placed partition in all eight instances and shifts through all 80 chains, the 64
 partition chains through the clamps. That run takes about two minutes.
+
+A fourth top netlist (12:42) renamed some clamp cells (remap13348, for example) and gave them the partition's
+scan_out on pin B. The trace then stopped, as a check that cannot follow a chain must:
+
+::
+
+  scan_chains: chain 34 stops at net net7064 after 0 flops: no flop, buffer or inverter drives it
+  top: chains not traced
+
+From f8f1ca9 on, the trace recognizes a clamp as an AND2 cell with one input from a clamp enable flop
+(u_iso*.open*_q) through buffers and inverters, and follows the other input. On the 12:42 netlist all 80 chains
+pass, the other three runs give the results of the 12:20 netlist, and all ten bad inputs of gate-demos fail.
 
 Power controls in test mode
 ---------------------------
