@@ -1101,8 +1101,9 @@ module sre_tb;
   endtask
 
   task automatic run_corrupt();
-    string names[10] = '{"mask_cleared", "run_flipped", "early_end", "surplus_word", "truncated_frame",
-                         "bad_check", "bad_crc", "beats_short", "truncated_stream", "good_key"};
+    string names[12] = '{"mask_cleared", "run_flipped", "early_end", "surplus_word", "truncated_frame",
+                         "bad_check", "bad_crc", "beats_short", "truncated_stream", "frame_tails", "cut_in_run",
+                         "good_key"};
     beat_queue_t beats;
     int restore_beats;
     logic [7:0] expected_flags;

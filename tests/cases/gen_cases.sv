@@ -63,10 +63,17 @@ module gen_cases;
     return words_to_beats(build_stream(parts, layout, 8'hFF, 16'd0));
   endfunction
 
+  function automatic void sparse_state(input int seed, input int p, output word_t words[CHAIN_LENGTH]);
+    foreach (words[k]) words[k] = (hash3(seed, p, k) % 8 == 0) ? sparse_word(seed + 1, p, k, 1 + hash3(seed + 2, p, k) % 16) : '0;
+  endfunction
+
   initial begin
     beat_queue_t beats;
     word_queue_t stream;
+    byte_queue_t tokens;
+    string cause;
     int victim;
+    int attempt;
 
     foreach (zero[k]) zero[k] = '0;
     for (int p = 0; p < PARTITIONS; p++) begin
@@ -148,6 +155,54 @@ module gen_cases;
     victim = beats.size();
     beats = beats[0:victim / 2];
     write_case("truncated_stream", "stream cut after half of its beats, RESTORE_BEATS for the whole", beats, victim, 8'h11);
+
+    // the end of a frame: a token after word 511, no end token, a trailer key flag, nonzero padding
+    frames = good;
+    sparse_state(501, 0, state);
+    tokens = encode_tokens(state, zero, 1'b1);
+    repeat (4) void'(tokens.pop_back());
+    tokens.push_back(8'h01);
+    tokens.push_back(8'h00);
+    tokens.push_back(8'h5a);
+    push_run(tokens, 0);
+    frames[0] = pack_frame(tokens, 1'b1);
+    // the frame must stop within three bytes of a word end, so that its padding cannot read as an end token
+    attempt = 0;
+    do begin
+      sparse_state(530 + 3 * attempt, 1, state);
+      tokens = encode_tokens(state, zero, 1'b1);
+      repeat (4) void'(tokens.pop_back());
+      attempt++;
+    end while (tokens.size() % BYTES != 0 && tokens.size() % BYTES < BYTES - 3);
+    frames[1] = pack_frame(tokens, 1'b1);
+    frames[2][frames[2].size() - 1][48] = 1'b0;
+    victim = 3;
+    forever begin
+      sparse_state(501, victim, state);
+      tokens = encode_tokens(state, zero, 1'b1);
+      if (tokens.size() % BYTES != 0) break;
+      victim++;
+    end
+    set_frame_byte(frames[victim], tokens.size(), 8'h01);
+    frames[victim] = reseal_frame(frames[victim]);
+    beats = stream_of(frames, 520);
+    cause = "partition 0: a data token after word 511; partition 1: no end token after word 511; ";
+    cause = {cause, $sformatf("partition 2: trailer key flag clear; partition %0d: first padding byte nonzero, trailer resealed", victim)};
+    write_case("frame_tails", cause, beats, beats.size(), 8'h05);
+
+    // words 0, 510 and 511 give 18-byte tokens around a run of 509, and the cut inside the last one is found
+    // while partition 0 still expands the run
+    frames = good;
+    foreach (state[k]) state[k] = '0;
+    state[0] = sparse_word(540, 0, 0, BYTES);
+    state[510] = sparse_word(540, 0, 510, BYTES);
+    state[511] = sparse_word(540, 0, 511, BYTES);
+    frames[0] = encode_frame(state, zero, 1'b1);
+    frames[0].delete(frames[0].size() - 2);
+    frames[0] = reseal_frame(frames[0]);
+    beats = stream_of(frames, 521);
+    write_case("cut_in_run", "partition 0: last coded word dropped inside the token of word 511, after a run of 509, trailer resealed",
+               beats, beats.size(), 8'h05);
 
     $display("cases written");
     $finish;
