@@ -1642,6 +1642,19 @@ module sre_tb;
     apb_write(ADDR_REJECTED, 32'h1234);
     pclk_cycles(REGISTER_LAG);
     expect_register(ADDR_REJECTED, 32'hFFFF, 32'd0, "REJECTED cleared by a write");
+
+    // REJECTED saturates
+    @(posedge clk);
+    frz_trig <= 1'b1;
+    clk_cycles(65540);
+    frz_trig <= 1'b0;
+    clk_cycles(10);
+    pclk_cycles(REGISTER_LAG);
+    expect_register(ADDR_REJECTED, 32'hFFFF, 32'hFFFF, "REJECTED after 65,540 triggers while OFF");
+    apb_write(ADDR_REJECTED, 32'h0);
+    pclk_cycles(REGISTER_LAG);
+    expect_register(ADDR_REJECTED, 32'hFFFF, 32'd0, "REJECTED cleared from saturation");
+
     power_on("apb");
     apb_write(ADDR_CTRL, 32'h0);
     starts = freeze_starts;
