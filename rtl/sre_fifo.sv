@@ -313,8 +313,11 @@ module sre_fifo
     end
   end
 
+  // the word register resets too, so the top's spine stages never take an unknown word after power-up
   always_ff @(posedge clk) begin
-    if (cut_now) begin
+    if (!rst_n) begin
+      out_data_q <= '0;
+    end else if (cut_now) begin
       out_data_q <= up_word;
     end else if (send_queue) begin
       out_data_q <= queue_entry[queue_head];

@@ -5,7 +5,7 @@ module sre_iso
   parameter int LANE_BITS = 0
 ) (
   input  logic             clk,
-  input  logic             enable,
+  input  logic             enable_next,
   input  logic [WIDTH-1:0] data_in,
   output logic [WIDTH-1:0] data_out
 );
@@ -30,13 +30,14 @@ module sre_iso
 
   // each partition has its own copies of clamp_open, four along the lane clamps of its outer edge and one beside
   // the spine clamps of its inner edge, because one register cannot reach all clamps across the die within a
-  // cycle. The copies open and close one cycle after the sequencer.
+  // cycle. The copies load the sequencer's next clamp bit, so they switch at the same edge as its state register
+  // and no partition output passes in the cycle after SNAP leaves ON.
   logic [GROUPS-1:0] open_q;
   logic              open_spine_q;
 
   always_ff @(posedge clk) begin
-    open_q <= {GROUPS{enable}};
-    open_spine_q <= enable;
+    open_q <= {GROUPS{enable_next}};
+    open_spine_q <= enable_next;
   end
 
   // kit cells so that the clamps survive synthesis as written

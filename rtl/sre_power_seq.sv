@@ -9,6 +9,7 @@ module sre_power_seq (
   input  logic [7:0]  reset_cycles,
   output logic        pwr_snap_en,
   output logic        clamp_open,
+  output logic        clamp_open_next,
   output logic        part_rst,
   output logic        part_clken,
   output logic        snap_on,
@@ -172,6 +173,9 @@ module sre_power_seq (
 
   assign pwr_snap_en = state_q[4];
   assign clamp_open = state_q[3];
+
+  // the clamp bit that state_q takes at the next edge, for the clamp enable copies beside the partitions
+  assign clamp_open_next = test_mode ? state_q[3] : !rst_n ? OFF[3] : state_next[3];
   assign part_rst = state_q[2];
   assign part_clken = state_q[1];
   assign snap_on = (state_q == ON);

@@ -132,6 +132,7 @@ module sre_top
   // sequencer
   logic        seq_snap_en;
   logic        clamp_open;
+  logic        clamp_open_next;
   logic        part_rst;
   logic        part_clken;
   logic        snap_on;
@@ -494,14 +495,14 @@ module sre_top
   sre_clock_gate u_clock_gate6 (.clk(clk), .enable(part_clken), .test_enable(scan_en), .clk_gated(part_clk[6]));
   sre_clock_gate u_clock_gate7 (.clk(clk), .enable(part_clken), .test_enable(scan_en), .clk_gated(part_clk[7]));
 
-  sre_iso #(.WIDTH(CLAMP_BITS), .LANE_BITS(LANE_CLAMP_BITS)) u_iso0 (.clk(clk), .enable(clamp_open), .data_in(part_raw[0]), .data_out(part_clamped[0]));
-  sre_iso #(.WIDTH(CLAMP_BITS), .LANE_BITS(LANE_CLAMP_BITS)) u_iso1 (.clk(clk), .enable(clamp_open), .data_in(part_raw[1]), .data_out(part_clamped[1]));
-  sre_iso #(.WIDTH(CLAMP_BITS), .LANE_BITS(LANE_CLAMP_BITS)) u_iso2 (.clk(clk), .enable(clamp_open), .data_in(part_raw[2]), .data_out(part_clamped[2]));
-  sre_iso #(.WIDTH(CLAMP_BITS), .LANE_BITS(LANE_CLAMP_BITS)) u_iso3 (.clk(clk), .enable(clamp_open), .data_in(part_raw[3]), .data_out(part_clamped[3]));
-  sre_iso #(.WIDTH(CLAMP_BITS), .LANE_BITS(LANE_CLAMP_BITS)) u_iso4 (.clk(clk), .enable(clamp_open), .data_in(part_raw[4]), .data_out(part_clamped[4]));
-  sre_iso #(.WIDTH(CLAMP_BITS), .LANE_BITS(LANE_CLAMP_BITS)) u_iso5 (.clk(clk), .enable(clamp_open), .data_in(part_raw[5]), .data_out(part_clamped[5]));
-  sre_iso #(.WIDTH(CLAMP_BITS), .LANE_BITS(LANE_CLAMP_BITS)) u_iso6 (.clk(clk), .enable(clamp_open), .data_in(part_raw[6]), .data_out(part_clamped[6]));
-  sre_iso #(.WIDTH(CLAMP_BITS), .LANE_BITS(LANE_CLAMP_BITS)) u_iso7 (.clk(clk), .enable(clamp_open), .data_in(part_raw[7]), .data_out(part_clamped[7]));
+  sre_iso #(.WIDTH(CLAMP_BITS), .LANE_BITS(LANE_CLAMP_BITS)) u_iso0 (.clk(clk), .enable_next(clamp_open_next), .data_in(part_raw[0]), .data_out(part_clamped[0]));
+  sre_iso #(.WIDTH(CLAMP_BITS), .LANE_BITS(LANE_CLAMP_BITS)) u_iso1 (.clk(clk), .enable_next(clamp_open_next), .data_in(part_raw[1]), .data_out(part_clamped[1]));
+  sre_iso #(.WIDTH(CLAMP_BITS), .LANE_BITS(LANE_CLAMP_BITS)) u_iso2 (.clk(clk), .enable_next(clamp_open_next), .data_in(part_raw[2]), .data_out(part_clamped[2]));
+  sre_iso #(.WIDTH(CLAMP_BITS), .LANE_BITS(LANE_CLAMP_BITS)) u_iso3 (.clk(clk), .enable_next(clamp_open_next), .data_in(part_raw[3]), .data_out(part_clamped[3]));
+  sre_iso #(.WIDTH(CLAMP_BITS), .LANE_BITS(LANE_CLAMP_BITS)) u_iso4 (.clk(clk), .enable_next(clamp_open_next), .data_in(part_raw[4]), .data_out(part_clamped[4]));
+  sre_iso #(.WIDTH(CLAMP_BITS), .LANE_BITS(LANE_CLAMP_BITS)) u_iso5 (.clk(clk), .enable_next(clamp_open_next), .data_in(part_raw[5]), .data_out(part_clamped[5]));
+  sre_iso #(.WIDTH(CLAMP_BITS), .LANE_BITS(LANE_CLAMP_BITS)) u_iso6 (.clk(clk), .enable_next(clamp_open_next), .data_in(part_raw[6]), .data_out(part_clamped[6]));
+  sre_iso #(.WIDTH(CLAMP_BITS), .LANE_BITS(LANE_CLAMP_BITS)) u_iso7 (.clk(clk), .enable_next(clamp_open_next), .data_in(part_raw[7]), .data_out(part_clamped[7]));
 
   // the flow stitches the top's own chains
   assign scan_out[SCAN_PORTS-1:PARTITIONS*PART_SCAN_CHAINS] = '0;
@@ -685,6 +686,7 @@ module sre_top
     .reset_cycles    (reset_cycles),
     .pwr_snap_en     (seq_snap_en),
     .clamp_open      (clamp_open),
+    .clamp_open_next (clamp_open_next),
     .part_rst        (part_rst),
     .part_clken      (part_clken),
     .snap_on         (snap_on),
