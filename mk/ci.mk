@@ -1,0 +1,54 @@
+CI_OUT := build/ci
+CI_LEVELS := sre_part sre_top
+
+# bench checks of each level, then mutants once the bench passes
+CI_BENCH_CHECKS ?= lock,design,bench,mutants
+
+.PHONY: ci ci-bench ci-units ci-flow-part ci-flow-top ci-summary
+
+$(CI_OUT)/bench-%.status: FORCE
+	@mkdir -p $(CI_OUT)
+	@if signoff run signoff/$*.toml --only $(CI_BENCH_CHECKS) --out $(CI_OUT)/bench-$* > $(CI_OUT)/bench-$*.log 2>&1; \
+	then echo pass > $@; else echo fail > $@; fi
+	@tail -3 $(CI_OUT)/bench-$*.log
+
+ci-bench: $(addprefix $(CI_OUT)/bench-,$(addsuffix .status,$(CI_LEVELS)))
+
+$(CI_OUT)/units.status: FORCE
+	@mkdir -p $(CI_OUT)
+	@if $(MAKE) --no-print-directory units > $(CI_OUT)/units.log 2>&1; then echo pass > $@; else echo fail > $@; fi
+	@tail -3 $(CI_OUT)/units.log
+
+ci-units: $(CI_OUT)/units.status
+
+# each level's flow as far as it goes, its floorplan check, its early sign-off and the equivalence of its last
+# netlist with the RTL
+CI_PART_TARGETS ?= route-part floorplan-check-part signoff-early-part lec-part
+CI_TOP_TARGETS ?= place-top floorplan-check-top early-top lec-top
+
+$(CI_OUT)/flow-part.status: FORCE
+	@mkdir -p $(CI_OUT)
+	@if $(MAKE) --no-print-directory $(CI_PART_TARGETS) > $(CI_OUT)/flow-part.log 2>&1; \
+	then echo pass > $@; else echo fail > $@; fi
+	@tail -3 $(CI_OUT)/flow-part.log
+
+# the top needs the partition's views, so it follows the partition
+$(CI_OUT)/flow-top.status: $(CI_OUT)/flow-part.status
+	@if $(MAKE) --no-print-directory $(CI_TOP_TARGETS) > $(CI_OUT)/flow-top.log 2>&1; \
+	then echo pass > $@; else echo fail > $@; fi
+	@tail -3 $(CI_OUT)/flow-top.log
+
+ci-flow-part: $(CI_OUT)/flow-part.status
+ci-flow-top: $(CI_OUT)/flow-top.status
+
+CI_STEPS := $(addprefix bench-,$(CI_LEVELS)) units flow-part flow-top
+
+ci: ci-bench ci-units ci-flow-part ci-flow-top
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  result=$$(cat $(CI_OUT)/$$step.status 2>/dev/null || echo fail); \
+	  echo "$$step: $$result"; \
+	  if [ "$$result" = pass ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
