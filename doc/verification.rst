@@ -152,7 +152,8 @@ Run                         Sequence and checks                                 
                             addresses, W1C and the interrupt, REJECTED for a trigger while OFF, with
                             TRIG_EN clear, seven while busy, a restore with RESTORE_BEATS 0, three
                             starts in one CMD write, frz_trig with CMD.SNAPSHOT; a trigger held into
-                            the idle cycle with a power-off pending is served and the power-off follows
+                            the idle cycle with a power-off pending is served and the power-off follows;
+                            65,540 triggers while OFF leave REJECTED at 65,535
 +test=errors                a delta restore stalled after beat 100 times out (CKPT_VALID clear, the      R5
                             rollback refused, a restore during the discard rejected, the rest
                             discarded, the delta retried and refused); key frames beside refused delta
@@ -167,9 +168,11 @@ Restore cases
 -------------
 
 The cases in tests/cases are written by tests/cases/gen_cases.sv from the model, from one sparse key state in all
-eight partitions. Each file starts with a word that gives its beat count, RESTORE_BEATS and the STATUS flags
-15:8 that the model expects, and the bench checks that its own model agrees before running the case. Format
-corruptions rewrite the trailer, so that the CRC stays consistent and only FMT is expected.
+eight partitions unless a case needs another. Each file starts with a word that gives its beat count,
+RESTORE_BEATS and the STATUS flags 15:8 that the model expects, and the bench checks that its own model agrees
+before running the case. Format corruptions rewrite the trailer, so that the CRC stays consistent and only FMT is
+expected. The partition's mutation check changes u_part0 alone, so frame_tails and cut_in_run, which were added
+for it, corrupt partition 0.
 
 ===================  =================================================================  ===============
 Case                 Corruption                                                         Expected
@@ -183,8 +186,17 @@ bad_check            second frame header, one check bit flipped                 
 bad_crc              partition 4, one data byte changed, trailer kept                   CRC
 beats_short          RESTORE_BEATS four beats short of the final header                 FMT (stream)
 truncated_stream     the memory holds half the stream                                   TIMEOUT
+frame_tails          the end of four frames (see below)                                 FMT (frame)
+cut_in_run           partition 0, a run of 509 between the 18-byte tokens of words 0    FMT (frame)
+                     and 510, the last coded word dropped inside the token of word 511
 good_key             none                                                               no error
 ===================  =================================================================  ===============
+
+In frame_tails ERR_PART must name four partitions. Partition 0 has a data token after word 511. Partition 1 stops
+after the token of word 511 with no end token, within three bytes of a word end, so that its padding cannot read as
+an end token. The trailer of partition 2 has its key flag clear, and partition 3 has a nonzero first padding byte.
+In cut_in_run the cut is found while partition 0 is still expanding the run, so the unpacker queues it behind the
+token of word 510, and word 511 must be shifted with rb_load low.
 
 Figures
 -------
@@ -214,14 +226,41 @@ Not checked
   REJECTED write in the cycle of a rejection, a CTRL write against frz_trig) are not forced.
 - A rollback cut by loss of SNAP is not run, nor a restore in which a refused partition meets a stream error.
 - Latencies inside the engine are bounded only as in the table Bounds.
-- REJECTED is never driven to its saturation at 65,535.
 - The packer and unpacker unit tests (R2) are not part of this bench.
+
+Weaknesses
+----------
+
+The partition's mutation check (signoff/sre_part.toml) left five survivors on the bench of commit 046c2f1. Each was
+applied to u_part0 in a copy of the RTL and run through the twelve runs. The token after word 511
+(rtl/sre_decoder.sv:128, ``!ended`` stuck at 0 for fmt_err) now fails in frame_tails, and the cut token queued
+as a run (rtl/sre_unpacker.sv:254, bit 1 of KIND_FAULT inverted for spare_kind) now fails in cut_in_run. The other
+three change nothing that the Interface document defines, and pass every run:
+
+- rtl/sre_encoder.sv:132, bit 7 of the OR input at byte 6 stuck at 0 where upper byte 4 is placed after two lower
+  bytes. Upper byte j is ORed into byte j + s, where s is the number of nonzero lower bytes. Before the OR, that
+  byte holds only lower bytes at or above s, which are zero after compaction, and upper bytes placed under another
+  count, which the four equal copies of the count rule out. A k-induction proof of these two facts on a copy of
+  the encoder passed at depth 3 from any state after the first clock edge, and failed when the second was moved
+  down by one byte.
+- rtl/sre_fifo.sv:59, in_first_q stuck at 1. The flag is read only for the first word of a command that reaches the
+  partition, and the top marks exactly that word with sp_in_first (the first word it routes to each partition in
+  a restore, after the header's first flags are checked). No input at the top's ports gives a partition a first
+  word without the flag, so that rule of the partition can only be tested at its own ports.
+- rtl/sre_fifo.sv:140, bypass_now stuck at 0. Every restore word then passes through the FIFO's SRAM instead of
+  going straight to the word queue. Words, flags and errors are unchanged, and only the timing of the shifts and
+  of mem_rd_ready can move. In a restore of an incompressible partition 0 beside seven unchanged partitions, its
+  last shift came 14 cycles later and frz_req fell at the same cycle, and in the restores of +test=frames the
+  last shift and the fall of frz_req came up to 4 cycles later. The Interface document sets no restore time, so
+  the bench has no bound to judge it by.
+
+The saturation of REJECTED was checked to fail on a copy of the RTL whose counter wraps (it read 4).
 
 Results
 -------
 
-All twelve runs pass on commit 046c2f1 in both simulators. The figures below are from the compiled two-state
-simulator and are the same in the four-state one.
+All twelve runs pass on commit 0fbeb93 in both simulators. Together they took 17.8 s in the compiled two-state
+simulator on a loaded machine. The figures below are from that simulator and are the same in the four-state one.
 
 =====================  =====  ======
 Figure                 Value  Bound
