@@ -126,3 +126,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement; the scan ports stand in the RTL with their outputs tied low"
+
+# the partition's mutants are drawn and judged by its own configuration; with them inside, the proofs of the whole
+# top grew past 40 GB and did not fit the machine
+[[mutants.keep]]
+module = "sre_part"
+reason = "the partition is mutated and judged at its own level"
