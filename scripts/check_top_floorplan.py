@@ -61,10 +61,13 @@ def read_def(path):
             design["cells"][name.replace("\\", "")] = (master, int(x) / units, int(y) / units, orient)
     for item in parts.get("PINS", []):
         name = re.match(r"- (\S+)", item).group(1).replace("\\", "")
-        layer = re.search(r"LAYER (\S+)", item)
+        layer = re.search(r"LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", item)
         place = re.search(r"(PLACED|FIXED) \( (-?\d+) (-?\d+) \)", item)
         if layer and place:
-            design["pins"][name] = (layer.group(1), int(place.group(2)) / units, int(place.group(3)) / units)
+            x, y = int(place.group(2)), int(place.group(3))
+            x0, y0, x1, y1 = (int(value) for value in layer.groups()[1:])
+            box = ((x + x0) / units, (y + y0) / units, (x + x1) / units, (y + y1) / units)
+            design["pins"][name] = (layer.group(1), x / units, y / units, box)
     for item in parts.get("REGIONS", []):
         match = re.match(r"- (\S+) \( (\d+) (\d+) \) \( (\d+) (\d+) \)", item)
         if match:
@@ -131,8 +134,10 @@ def check(design, values, stage):
 
     # pins by interface
     spine = (number(values, "spine_y"), number(values, "north_row_y"))
-    for name, (layer, x, y) in design["pins"].items():
+    for name, (layer, x, y, box) in design["pins"].items():
         base = re.sub(r"\[\d+\]$", "", name)
+        report.expect(box[0] >= 0 and box[1] >= 0 and box[2] <= die_width + 0.001 and box[3] <= die_height + 0.001,
+                      "pin %s reaches outside the die (%.3f %.3f %.3f %.3f)" % ((name,) + box))
         if name in SUPPLIES:
             report.expect(layer == "M9", "supply pin %s on %s, not M9" % (name, layer))
             continue
@@ -142,13 +147,13 @@ def check(design, values, stage):
             cell = partitions.get("u_part%d" % partition)
             edge = die_height if partition < 4 else 0.0
             inside = cell is not None and cell[1] <= x <= cell[1] + width
-            report.expect(layer in LANE_LAYERS and near(y, edge) and inside,
+            report.expect(layer in LANE_LAYERS and near(box[3] if edge else box[1], edge) and inside,
                           "lane pin %s at (%.3f, %.3f) on %s, not over u_part%d's outer edge" % (name, x, y, layer, partition))
         elif SPINE_PORTS.match(base):
-            report.expect(layer in EAST_LAYERS and near(x, die_width) and spine[0] <= y <= spine[1],
+            report.expect(layer in EAST_LAYERS and near(box[2], die_width) and spine[0] <= y <= spine[1],
                           "pin %s at (%.3f, %.3f) on %s, not on the east edge within the spine" % (name, x, y, layer))
         elif EAST_PORTS.match(base):
-            report.expect(layer in EAST_LAYERS and near(x, die_width) and not spine[0] <= y <= spine[1],
+            report.expect(layer in EAST_LAYERS and near(box[2], die_width) and not spine[0] <= y <= spine[1],
                           "pin %s at (%.3f, %.3f) on %s, not on the east edge beside the spine" % (name, x, y, layer))
         else:
             report.failures.append("pin %s belongs to no interface" % name)

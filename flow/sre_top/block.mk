@@ -9,11 +9,16 @@ TOP_RTL ?= rtl/sre_pkg.sv $(filter-out $(PART_RTL) rtl/sre_pkg.sv,$(wildcard rtl
 TOP_SDC := $(wildcard constraints/sre_top_*.sdc)
 TOP_LIBS := $(call slow_libs,$(TOP_VTS)) $(TOP_PART_VIEWS)/sre_part_ss.lib
 TOP_NETLIST := $(TOP_BUILD)/synth/sre_top.v
-TOP_FLOW := $(wildcard flow/lib/*.tcl) $(wildcard flow/sre_top/*.tcl) flow/sre_top/bump_map.csv
+# Each stage's stamp takes the scripts that it reads, so that a change to a later stage leaves the earlier ones be.
+TOP_LIB_FLOW := $(addprefix flow/lib/,setup.tcl floorplan.tcl pdn.tcl scan.tcl report.tcl)
+TOP_BASE_FLOW := $(TOP_LIB_FLOW) $(addprefix flow/sre_top/,setup.tcl settings.tcl scan.tcl)
+TOP_PLACE_FLOW := $(TOP_BASE_FLOW) $(addprefix flow/sre_top/,floorplan.tcl pdn.tcl place.tcl bump_map.csv)
+TOP_TREE_FLOW := $(TOP_BASE_FLOW) flow/sre_top/clock.tcl
 # The partition's views enter the stamps by content but are no prerequisites, so that a top target never starts
 # a partition stage; the partition's flow writes them first.
 TOP_VIEWS := $(TOP_PART_VIEWS)/sre_part.lef $(TOP_PART_VIEWS)/sre_part_ss.lib
 TOP_VIEWS_HASH = $(shell cat $(TOP_VIEWS) 2>/dev/null | sha256sum)
+TOP_FAST_VIEWS_HASH = $(shell cat $(TOP_PART_VIEWS)/sre_part_ff.lib 2>/dev/null | sha256sum)
 TOP_ENV := FLOW_BUILD=$(TOP_BUILD) FLOW_NETLIST=$(TOP_NETLIST) FLOW_THREADS=$(TOP_THREADS) \
   FLOW_VTS='$(TOP_VTS)' FLOW_PART_VIEWS=$(TOP_PART_VIEWS) FLOW_SETUP=flow/sre_top/setup.tcl
 
@@ -38,7 +43,7 @@ $(TOP_NETLIST): $(TOP_BUILD)/stamps/synth
 	@grep -h 'FLOW-040' $(TOP_BUILD)/logs/1_synth.log
 
 # floorplan: partitions, regions, taps, pins, power grid and bump pins
-$(eval $(call stamp,$(TOP_BUILD)/stamps/floorplan,$(TOP_NETLIST) $(TOP_SDC) $(TOP_FLOW),$(TOOL_VERSIONS) $(TOP_VTS) $(TOP_VIEWS_HASH)))
+$(eval $(call stamp,$(TOP_BUILD)/stamps/floorplan,$(TOP_NETLIST) $(TOP_SDC) $(TOP_PLACE_FLOW),$(TOOL_VERSIONS) $(TOP_VTS) $(TOP_VIEWS_HASH)))
 $(TOP_BUILD)/2_floorplan.def: $(TOP_BUILD)/stamps/floorplan
 	@$(call timed,$(TOP_BUILD)/logs/2_floorplan.log,$(TOP_ENV) $(call place_and_route,flow/sre_top/floorplan.tcl,$(TOP_CPUS)))
 
@@ -48,7 +53,7 @@ ir-early-top: $(TOP_BUILD)/2_floorplan.def
 	@grep -h -A0 'Net  \|Percentage drop' $(TOP_BUILD)/logs/ir.log
 
 # placement
-$(eval $(call stamp,$(TOP_BUILD)/stamps/place,$(TOP_BUILD)/2_floorplan.def $(TOP_SDC) $(TOP_FLOW),$(TOOL_VERSIONS) $(TOP_VTS)))
+$(eval $(call stamp,$(TOP_BUILD)/stamps/place,$(TOP_BUILD)/2_floorplan.def $(TOP_SDC) $(TOP_PLACE_FLOW),$(TOOL_VERSIONS) $(TOP_VTS)))
 $(TOP_BUILD)/3_place.def: $(TOP_BUILD)/stamps/place
 	@$(call timed,$(TOP_BUILD)/logs/3_place.log,$(TOP_ENV) $(call place_and_route,flow/sre_top/place.tcl,$(TOP_CPUS)))
 	@head -4 $(TOP_BUILD)/reports/3_place.rpt
@@ -62,10 +67,41 @@ floorplan-check-top: $(TOP_BUILD)/2_floorplan.def $(TOP_BUILD)/3_place.def
 early-top: $(TOP_BUILD)/3_place.def
 	signoff run signoff/sre_top.toml --early $(TOP_BUILD)/3_place.def
 
-# pictures of the floorplan and the placement, drawn fine enough to show cells and then halved
-picture-top: $(TOP_BUILD)/2_floorplan.def $(TOP_BUILD)/3_place.def
-	for stage in 2_floorplan 3_place; do \
+# pictures of the floorplan, the placement and the routed top, drawn fine enough to show cells and then halved
+picture-top: $(TOP_BUILD)/2_floorplan.def $(TOP_BUILD)/3_place.def $(TOP_BUILD)/6_route.def
+	for stage in 2_floorplan 3_place 6_route; do \
 	  $(TOP_ENV) PICTURE_DEF=$(TOP_BUILD)/$$stage.def PICTURE_PNG=$(TOP_BUILD)/$$stage.png QT_QPA_PLATFORM=offscreen \
 	    openroad -no_init -exit flow/sre_top/picture.tcl > $(TOP_BUILD)/logs/picture_$$stage.log 2>&1 || exit 1; \
 	  convert $(TOP_BUILD)/$$stage.png -resize 50% -colors 64 PNG8:$(TOP_BUILD)/$$stage.png || exit 1; \
 	done
+
+# clock tree, then hold at the fast corner, global and detailed routing
+.PHONY: cts-top hold-top grt-top route-top
+cts-top: $(TOP_BUILD)/4_cts.def
+hold-top: $(TOP_BUILD)/4_hold.def
+grt-top: $(TOP_BUILD)/5_grt.def
+route-top: $(TOP_BUILD)/6_route.def
+
+$(eval $(call stamp,$(TOP_BUILD)/stamps/cts,$(TOP_BUILD)/3_place.def $(TOP_SDC) $(TOP_TREE_FLOW) flow/sre_top/cts.tcl,$(TOOL_VERSIONS) $(TOP_VTS) $(TOP_VIEWS_HASH)))
+$(TOP_BUILD)/4_cts.def: $(TOP_BUILD)/stamps/cts
+	@$(call timed,$(TOP_BUILD)/logs/4_cts.log,$(TOP_ENV) $(call place_and_route,flow/sre_top/cts.tcl,$(TOP_CPUS)))
+	@head -4 $(TOP_BUILD)/reports/4_cts.rpt; grep -h 'latency_mean\|spread' $(TOP_BUILD)/reports/4_cts_clock.rpt
+
+$(eval $(call stamp,$(TOP_BUILD)/stamps/hold,$(TOP_BUILD)/4_cts.def $(TOP_SDC) $(TOP_TREE_FLOW) flow/sre_top/hold.tcl,$(TOOL_VERSIONS) $(TOP_VTS) $(TOP_FAST_VIEWS_HASH)))
+$(TOP_BUILD)/4_hold.def: $(TOP_BUILD)/stamps/hold
+	@$(call timed,$(TOP_BUILD)/logs/4_hold.log,$(TOP_ENV) $(call place_and_route,flow/sre_top/hold.tcl,$(TOP_CPUS)))
+	@head -4 $(TOP_BUILD)/reports/4_hold.rpt; grep -h 'latency_mean\|spread' $(TOP_BUILD)/reports/4_hold_clock.rpt
+
+$(eval $(call stamp,$(TOP_BUILD)/stamps/grt,$(TOP_BUILD)/4_hold.def $(TOP_SDC) $(TOP_TREE_FLOW) flow/lib/grt.tcl,$(TOOL_VERSIONS) $(TOP_VTS)))
+$(TOP_BUILD)/5_grt.def: $(TOP_BUILD)/stamps/grt
+	@$(call timed,$(TOP_BUILD)/logs/5_grt.log,$(TOP_ENV) $(call place_and_route,flow/lib/grt.tcl,$(TOP_CPUS)))
+	@head -4 $(TOP_BUILD)/reports/5_grt.rpt
+
+$(eval $(call stamp,$(TOP_BUILD)/stamps/route,$(TOP_BUILD)/5_grt.def $(TOP_SDC) $(TOP_TREE_FLOW) flow/sre_top/route.tcl flow/sre_top/route_fast.tcl,$(TOOL_VERSIONS) $(TOP_VTS)))
+$(TOP_BUILD)/6_route.def: $(TOP_BUILD)/stamps/route
+	@$(call timed,$(TOP_BUILD)/logs/6_route.log,$(TOP_ENV) $(call place_and_route,flow/sre_top/route.tcl,$(TOP_CPUS)))
+	@$(call timed,$(TOP_BUILD)/logs/6_route_fast.log,$(TOP_ENV) $(call place_and_route,flow/sre_top/route_fast.tcl,$(TOP_CPUS)))
+	@head -4 $(TOP_BUILD)/reports/6_route.rpt $(TOP_BUILD)/reports/6_route_fast.rpt
+
+# the equivalence check reads the last netlist of the flow
+LEC_TOP_STAGE := 6_route

@@ -188,7 +188,7 @@ foreach name $partitions {
     set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
     set y [expr {$partition < 4 ? $::floorplan(die_height) : 0.0}]
     place_pin -pin_name "$port\[[lane_bit $port $index $partition]\]" -layer M5 \
-      -location [list $x $y] -pin_size {0.024 0.5}
+      -location [list $x $y] -pin_size {0.024 0.5} -force_to_die_boundary
   }
 }
 
@@ -205,7 +205,8 @@ proc place_east {ports start direction} {
     set y [expr {$start + $step * $row * $::floorplan(pin_pitch)}]
     set pitch [expr {$layer eq "M4" ? 0.048 : 0.064}]
     set y [expr {round(($y - [dict get $offsets $layer]) / $pitch) * $pitch + [dict get $offsets $layer]}]
-    place_pin -pin_name $port -layer $layer -location [list $::east_x $y] -pin_size [dict get $sizes $layer]
+    place_pin -pin_name $port -layer $layer -location [list $::east_x $y] -pin_size [dict get $sizes $layer] \
+      -force_to_die_boundary
     incr slot
   }
   return [expr {$start + $step * ($row + 1) * $::floorplan(pin_pitch)}]
@@ -217,7 +218,8 @@ proc bus {name width} {
 }
 
 set middle [expr {$::floorplan(spine_y) + $::floorplan(spine) / 2.0}]
-place_pin -pin_name clk -layer M6 -location [list $east_x [expr {round(($middle - 0.016) / 0.064) * 0.064 + 0.016}]] -pin_size {0.5 0.032}
+place_pin -pin_name clk -layer M6 -location [list $east_x [expr {round(($middle - 0.016) / 0.064) * 0.064 + 0.016}]] -pin_size {0.5 0.032} \
+  -force_to_die_boundary
 
 place_east [list mem_wr_valid mem_wr_ready {*}[bus mem_wr_data 256]] [expr {$middle + 1.0}] north
 place_east [list mem_rd_valid mem_rd_ready {*}[bus mem_rd_data 256]] [expr {$middle - 1.0}] south

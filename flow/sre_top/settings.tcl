@@ -77,11 +77,52 @@ set ::place(max_fanout) 24
 set ::place(setup_margin) 0
 
 # scan
-# The top's 16 chains take the last scan ports. The sequencer, the clamp enables and the spine's staged partition
-# resets stay out of them, so that shift never moves the rail enable, the clamps or a partition's reset.
+# The top's 16 chains take the last scan ports. The sequencer, the clamp enables, the spine's staged partition
+# resets and the clk reset synchronizer that resets those stages stay out of them, so that shift never moves the
+# rail enable, the clamps or a partition's reset.
 set ::scan(enable) scan_en
 set ::scan(in) scan_in
 set ::scan(out) scan_out
 set ::scan(first_stage) {*stage1*}
 set ::scan(top_chains) 16
-set ::scan(keep) {{^u_power_seq\.} {^u_iso\d\.open\w*_q} {^u_spine\.part_rst_n}}
+set ::scan(keep) {{^u_power_seq\.} {^u_iso\d\.open\w*_q} {^u_spine\.part_rst_n} {^u_rst_sync\.}}
+
+# clock tree
+# The trunk and the H-tree are built by the stage script from the east pin along the spine's middle, in buffers
+# no more than trunk_step apart. Their nets get double spacing on M6 and M7 at the layers' own width: the router
+# draws a wider clock wire there at the least width anyway (the cuts below it would have to be as wide), and a
+# tree balanced on the wider wire came out up to 60 ps late in the lane strips once routed.
+set ::cts(partition) sre_part
+set ::cts(trunk_buffer) BUFx16f_ASAP7_75t_L
+set ::cts(trunk_step) 240
+set ::cts(trunk_layers) M6-M7
+set ::cts(trunk_spacing) {M6 *2 M7 *2}
+set ::cts(edge_gap) 3.0
+set ::cts(gate_gap) 3.0
+set ::cts(tap_prefix) clock_tap_
+set ::cts(tap_buffer) BUFx16f_ASAP7_75t_L
+set ::cts(buffers) {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set ::cts(root) BUFx16f_ASAP7_75t_L
+set ::cts(max_skew) 30
+# the top's registers are brought to the partitions' mean arrival by delay buffers in front of each tap
+set ::cts(delay_buffer) BUFx4_ASAP7_75t_L
+set ::cts(max_delay_buffers) 10
+set ::cts(balance_tolerance) 10
+set ::cts(balance_sample) 4
+set ::cts(hold_margin) 5
+# Routing took up to 15 ps of hold at FF from the input ports (mem_rd_data, mem_rd_valid) that had met it on
+# placement estimates, so the fast corner's repair keeps more in hand.
+set ::cts(fast_hold_margin) 20
+set ::cts(tree_nets) {}
+# clocked from the partitions' gate branch: the sequencer's partition clock enable
+set ::cts(early_registers) {{^u_power_seq\.state_q\\?\[1\\?\]}}
+
+# supplies of the cells added after the grid
+set ::pdn(power) VDD
+set ::pdn(ground) VSS
+
+# routing
+# Signals stay on M7 and below, because M8 and M9 carry only the grid.
+set ::route(top_layer) M7
+set ::route(time_limit) 3600
+set ::route(fillers) {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L}

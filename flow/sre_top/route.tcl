@@ -1,0 +1,26 @@
+source $::env(FLOW_SETUP)
+
+set ::clock_tree_built 1
+open_block 5_grt
+source $::flow(dir)/clock.tcl
+set_propagated_clock [all_clocks]
+
+# the guides are not kept in the database, so the global route is made again from the same placement
+set_routing_layers -signal $::place(layers)
+global_route -allow_congestion -congestion_report_file $::flow(build)/reports/6_route_congestion.rpt
+detailed_route -output_drc $::flow(build)/reports/6_route_drc.rpt -bottom_routing_layer M1 \
+  -top_routing_layer $::route(top_layer) -droute_time_limit $::route(time_limit)
+check_antennas -report_file $::flow(build)/reports/6_route_antenna.rpt
+
+filler_placement $::route(fillers)
+global_connect
+check_placement
+
+# the database and the DEF are written before extraction, which drops the router's patches
+save_stage 6_route
+extract_parasitics -ext_model_file $::platform(dir)/rcx_patterns.rules
+write_spef $::flow(build)/6_route.spef
+read_spef $::flow(build)/6_route.spef
+read_sdc $::flow(sdc)
+report_stage 6_route
+report_top_clock 6_route SS [lindex $::flow(macro_libs) 0]
