@@ -4,7 +4,9 @@ Top floorplan
 The top level (sre_top) holds the eight hardened partitions in two rows of four, with the spine between the rows
 and a lane strip along the north and south edges. The partitions are on VDD_SNAP, and every top row is on VDD.
 The scripts are in ``flow/sre_top``: ``settings.tcl`` holds every size below, ``floorplan.tcl`` builds the die,
-regions and pins, ``pdn.tcl`` the grid and the bump pins, and ``bumps.tcl`` writes the bump map.
+regions and pins, ``pdn.tcl`` the grid and the bump pins, and ``bumps.tcl`` writes the bump map. ``cts.tcl``
+builds the clock tree, ``hold.tcl`` repairs hold at the fast corner, the library's ``grt.tcl`` routes globally
+and ``route.tcl`` routes in detail (``make cts-top``, ``hold-top``, ``grt-top``, ``route-top``).
 
 Die
 ---
@@ -97,8 +99,9 @@ Scan chains
 -----------
 
 Every flop of the top becomes a scan flop at the floorplan stage, except the sequencer's registers (u_power_seq),
-the clamp enables (u_iso0 to u_iso7) and the spine's staged partition resets (u_spine.part_rst_n), so that shift
-never moves the rail enable, the clamps or a partition's reset. After global placement the flops of each clock are stitched by location into the top's own scan ports,
+the clamp enables (u_iso0 to u_iso7), the spine's staged partition resets (u_spine.part_rst_n) and the clk reset
+synchronizer (u_rst_sync), whose output resets those stages, so that shift never moves the rail enable, the clamps
+or a partition's reset. After global placement the flops of each clock are stitched by location into the top's own scan ports,
 which follow the partitions' ports.
 
 ===========  =======  =========================================================
@@ -203,3 +206,107 @@ partition's early abstract, written from its placement. They are estimates: the 
 partial partition, and the SRAM power is the specification's figure, not a measurement. The worst VDD drop is in
 the lane strips beside the channel between u_part0 and u_part1, and the worst VDD_SNAP at u_part0.
 The partition's own drop of up to 0.4% comes on top of the VDD_SNAP figure.
+
+Clock tree
+----------
+
+clk enters on M6 at the middle of the east edge. A root buffer beside the pin drives the trunk along the middle
+of the spine to its centre, which lies halfway between the outermost partition clock pins (x 234.276). An H-tree
+then halves the four columns twice and ends at the x of each column's two partition clock pins (62.556, 177.036,
+291.516 and 405.996 um). The trunk and the H-tree are BUFx16f cells of the LVT flavour, no more than 240 um apart,
+and their nets carry a rule of double spacing on M6 and M7 at the layers' own width. The router draws wider clock
+wires on those layers at the least width, because the cuts below them would have to be as wide. It keeps every
+clock net that reaches no register or macro clock pin on M6 and M7. The stage script (``flow/sre_top/cts.tcl``)
+builds the trunk and the H-tree and finds every sink by query: the clock gates whose output drives a partition clk
+pin, and the rest of the clk net.
+
+At each column the H-tree ends in these branches:
+
+=========================  ==================================================================================
+Branch                     Sinks
+=========================  ==================================================================================
+clock_gates_<c>            the clock gates of the column's two partitions (u_clock_gate<p>.u_icg), moved
+                           3 um into the spine from their partition's clk pin, and the sequencer's partition
+                           clock enable (u_power_seq.state_q[1])
+clock_tap_registers_<c>    the top's registers in the spine nearest to the column
+clock_tap_gates_<c>        the top's own clock gates nearest to the column (u_merge, u_split)
+clock_tap_north_<c>,       the registers in the north and south lane strips nearest to the column
+clock_tap_south_<c>
+=========================  ==================================================================================
+
+The tree builder then builds the trees below each tap, below each of the top's own clock gates and on pclk, whose
+small tree starts at its east pin. It leaves the trunk and the H-tree as they are, and gives its own nets no rule.
+
+The partitions' registers are counted at their clk pin plus the latency that the partition's view gives for the
+slew at that pin (max_clock_tree_path, rise). Every branch is then delayed to the latest one, by BUFx4 cells
+in front of its first buffer, until its mean arrival lies within 10 ps of that branch's. The branches are timed on
+global routes for this, because the lane strips' trees cross 170 um of partition on M7. The partitions' branch
+at column 2 is the latest, so the top's registers are balanced to the partitions' mean. The top's own clock gates have taps
+of their own because the trees behind them are 80 to 125 ps deep, so that their gates must be clocked earlier
+than the registers.
+
+The sequencer's partition clock enable is clocked from the partitions' gate branch, about 260 ps before the other
+registers. Its gates are clocked that early, and the path to them crosses the die: from a register at the mean
+it missed by 57 ps. Its paths into the sequencer's other registers are padded for hold instead.
+
+The budgets are 640 ps from the clk pin to any register or SRAM inside a partition, about 320 ps of it in the
+top, and a skew of 120 ps over all registers of the top and the partitions. The partition's routed view gives
+198 ps at SS and 131 ps at FF inside the partition, at 20 ps of input slew. The figures below are rising-edge
+arrivals midway between early and late, in ps, from runs T05 and T06 (RTL cb756fe). The spread is over the top's
+registers and the partitions' registers through their view, without the sequencer's enable.
+
+=======================================  ==========  ==============  ==============  ==============
+Figure                                   Budget      SS, placement   SS, routed      FF, routed
+                                                     estimates
+=======================================  ==========  ==============  ==============  ==============
+partition clk pins                       about 320   283 to 308      275 to 299      182 to 196
+partition registers, through the view    640         483 to 508      475 to 499      312 to 326
+partitions' mean                                            498             487             319
+top registers                                        444 to 526      440 to 529      277 to 352
+top registers' mean                                         494             493             309
+spread of all registers                  120                 83              89              75
+sequencer's partition clock enable                          261             246             167
+pclk registers                                       141 to 143      140 to 143      85 to 88
+=======================================  ==========  ==============  ==============  ==============
+
+The SRAMs inside a partition are clocked 30 to 50 ps before its registers, so that they stay within the budget
+whenever the registers do.
+
+Routing
+-------
+
+Signals are routed on M2 to M7 and never above M7, because M8 and M9 carry only the grid. The partitions' views
+block M1 to M6 over their whole area, so the top's signals cross a partition on M7 alone and otherwise run in the
+spine, the lane strips, the channels and the margins. The spine's estimate was about 1,750 horizontal signals
+west of the last column on M4 and M6 at 60% use, and the global route confirms that it has room:
+
+=======  =========  ======================
+Layer    Use        Direction
+=======  =========  ======================
+M2       10.7%      horizontal
+M3       8.3%       vertical
+M4       21.7%      horizontal
+M5       6.1%       vertical
+M6       23.0%      horizontal
+M7       2.7%       vertical
+=======  =========  ======================
+
+The global route ends without overflow. Its tightest area, at the spine's south edge above u_part4, is 118% of
+what detailed routing can fill, and 0.4% of the die lies above 100%. The router then routes in detail within the
+guides, the antenna check follows, and the database and DEF (``6_route``) are written before extraction. ASAP7's
+LEF has no antenna rules, so the antenna check cannot find anything there.
+
+The routed top is timed on its own extraction at SS and, in a session with the fast Liberty and the partition's
+fast view alone, at FF. The figures of run T06 are:
+
+=======================================  ==============
+Figure                                   Routed top
+=======================================  ==============
+router violations                        0
+antenna violations                       0
+signal wire                              885,771 um
+setup WNS, TNS at SS                     -62.2 ps, -0.29 ns
+hold at SS                               +24.9 ps
+hold at FF                               -1.1 ps
+spread of all registers, SS and FF       89 ps, 75 ps
+=======================================  ==============

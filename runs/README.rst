@@ -40,6 +40,9 @@ T02     0ea08c5   top placed        -14.6     -101       -3.5     none      none
 T02     0ea08c5   top placed        -21.9     -136       -3.1     none      none   9,871   top_02_placement.rst
 T03     7b4e5aa   top check script  none      none       none     none      none   none    top_03_floorplan_check.rst
 T04     bec6d33   top early checks  none      none       none     none      none   none    top_04_early_signoff.rst
+T05     cb756fe   top clock tree    -102.2    -4,771     +8.0     none      none   10,315  top_05_clock_tree.rst
+T06     cb756fe   top global route  -65.1     -692       +19.0    0         none   11,913  top_06_routed.rst
+T06     cb756fe   top routed        -62.2     -294       +24.9    0         0      11,913  top_06_routed.rst
 L01     233a381   part equivalence  none      none       none     none      none   none    lec_01_partition.rst
 L01     0ea08c5   top equivalence   none      none       none     none      none   none    lec_01_partition.rst
 S01     0ea08c5   gate-level sim    none      none       none     none      none   none    scan_01_gate_tests.rst
