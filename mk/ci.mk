@@ -23,8 +23,8 @@ ci-units: $(CI_OUT)/units.status
 
 # each level's flow as far as it goes, its floorplan check, its early sign-off and the equivalence of its last
 # netlist with the RTL
-CI_PART_TARGETS ?= route-part floorplan-check-part signoff-early-part lec-part
-CI_TOP_TARGETS ?= place-top floorplan-check-top early-top lec-top
+CI_PART_TARGETS ?= route-part final-part gds-part abstract-part floorplan-check-part signoff-early-part lec-part
+CI_TOP_TARGETS ?= route-top floorplan-check-top early-top lec-top
 
 $(CI_OUT)/flow-part.status: FORCE
 	@mkdir -p $(CI_OUT)
