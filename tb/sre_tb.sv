@@ -267,10 +267,12 @@ module sre_tb;
   beat_queue_t captured;
   longint last_beat_cycle = 0;
   int wr_ready_percent = 100;
+  longint wr_stall_until = 0;
   logic wr_hold = 1'b0;
   logic [2*WORD_BITS-1:0] wr_hold_data;
 
   always @(posedge clk) begin
+    bit ready_draw;
     if (checks_on && rst_n && $isunknown(mem_wr_valid)) fail("mem_wr_valid unknown");
     if (mem_wr_valid === 1'b1 && mem_wr_ready) begin
       if ($isunknown(mem_wr_data)) fail("snapshot beat unknown");
@@ -281,7 +283,8 @@ module sre_tb;
       fail("snapshot beat withdrawn or changed before it transferred");
     wr_hold <= mem_wr_valid === 1'b1 && !mem_wr_ready;
     wr_hold_data <= mem_wr_data;
-    mem_wr_ready <= random_next(write_state, 100) < wr_ready_percent;
+    ready_draw = random_next(write_state, 100) < wr_ready_percent;
+    mem_wr_ready <= ready_draw && cycle >= wr_stall_until;
   end
 
   // memory controller, restore side
@@ -1078,6 +1081,13 @@ module sre_tb;
     snapshot("late words", 1'b1, cycles);
     $display("FIGURE snap_cycles_late %0d", cycles);
 
+    // the memory stalls while every partition fills its FIFO
+    apply_all(PATTERN_RAW, 35, 0, 1'b1);
+    start_snapshot(1'b1, "stalled memory");
+    wr_stall_until = cycle + 800;
+    wait_freeze_over(20000, "stalled memory");
+    check_snapshot("stalled memory", captured, 1'b1, 1'b0, cycles);
+
     if (one > 600 || two > 600) fail($sformatf("dense snapshots took %0d and %0d cycles", one, two));
   endtask
 
@@ -1571,6 +1581,8 @@ module sre_tb;
     int starts;
     logic [31:0] data;
     logic [11:0] unmapped[8] = '{12'h038, 12'h03C, 12'h040, 12'h0FC, 12'h404, 12'h800, 12'hFFC, 12'h006};
+    logic [11:0] read_only[6] = '{ADDR_ID, ADDR_SNAP_CYCLES, ADDR_SNAP_BEATS, ADDR_SEQUENCE, ADDR_ERR_PART,
+                                  ADDR_CKPT_VALID};
     beat_queue_t first;
 
     reset_both();
@@ -1639,6 +1651,9 @@ module sre_tb;
     clk_cycles(10);
     pclk_cycles(REGISTER_LAG);
     expect_register(ADDR_REJECTED, 32'hFFFF, 32'd1, "trigger while OFF");
+    foreach (read_only[i]) apb_write(read_only[i], 32'hFFFFFFFF);
+    pclk_cycles(REGISTER_LAG);
+    expect_register(ADDR_REJECTED, 32'hFFFF, 32'd1, "REJECTED after writes to read-only registers");
     apb_write(ADDR_REJECTED, 32'h1234);
     pclk_cycles(REGISTER_LAG);
     expect_register(ADDR_REJECTED, 32'hFFFF, 32'd0, "REJECTED cleared by a write");
@@ -1806,7 +1821,9 @@ module sre_tb;
     beat_queue_t mixed_beats;
     word_t state0[PARTITIONS][CHAIN_LENGTH];
     word_queue_t frames[PARTITIONS];
+    word_queue_t rest[PARTITIONS];
     counts_t segments[$];
+    counts_t rest_segments[$];
     word_t other[CHAIN_LENGTH];
     word_t base[CHAIN_LENGTH];
     logic [31:0] status;
@@ -1863,6 +1880,21 @@ module sre_tb;
     scramble_fabric(117);
     restore("key and refused delta frames", mixed_beats);
     expect_register(ADDR_ERR_PART, 32'hFF0000, 32'hF00000, "refused partitions");
+
+    // partition 6 alone in four segments of 64, so that one of their headers is the upper word of an odd beat
+    for (int p = 0; p < PARTITIONS; p++) begin
+      for (int k = 0; k < CHAIN_LENGTH; k++) other[k] = pattern_word(p == 6 ? PATTERN_RAW : PATTERN_MIXED, 119, p, k, 0);
+      frames[p] = encode_frame(other, zero_state, 1'b1);
+      rest[p] = frames[p];
+    end
+    segments = {};
+    repeat (4) segments.push_back(counts_t'(64) << 48);
+    rest[6] = rest[6][256:$];
+    segments_even(rest, 40, rest_segments);
+    segments = {segments, rest_segments};
+    mixed_beats = words_to_beats(build_stream(frames, segments, 8'hFF, 16'd0));
+    scramble_fabric(120);
+    restore("partition 6 in segments of 64", mixed_beats);
 
     // CANCEL ends a pending discard
     restore_beats = key_beats.size();
