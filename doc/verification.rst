@@ -123,7 +123,9 @@ Run                         Sequence and checks                                 
                             delta after power-up is refused with no shift and no rb_load
 +test=dense                 partition 0 at 9 nonzero bytes a word with the rest unchanged, then          R3, R11
                             partitions 3 and 6 at 12 and 13 bytes, each held to 600; then only the last
-                            128 words of every partition change, reported without a bound
+                            128 words of every partition change, reported without a bound; then every
+                            partition incompressible behind a memory that stalls for 800 cycles while
+                            the partitions fill their FIFOs
 +test=corrupt               the restore cases below, each with the model's flags, CKPT_VALID clear,      R5
                             frz_req released, the remaining beats taken (or the discard cancelled);
                             then a good key restore
@@ -149,7 +151,8 @@ Run                         Sequence and checks                                 
                             in partitions 1 and 2 and random token lengths elsewhere, both restored
                             and compared, and a rollback
 +test=apb                   reset value and access of every register, pslverr on eight unmapped          none
-                            addresses, W1C and the interrupt, REJECTED for a trigger while OFF, with
+                            addresses, W1C and the interrupt, REJECTED for a trigger while OFF (kept
+                            over a write to every read-only register), with
                             TRIG_EN clear, seven while busy, a restore with RESTORE_BEATS 0, three
                             starts in one CMD write, frz_trig with CMD.SNAPSHOT; a trigger held into
                             the idle cycle with a power-off pending is served and the power-off follows;
@@ -157,7 +160,9 @@ Run                         Sequence and checks                                 
 +test=errors                a delta restore stalled after beat 100 times out (CKPT_VALID clear, the      R5
                             rollback refused, a restore during the discard rejected, the rest
                             discarded, the delta retried and refused); key frames beside refused delta
-                            frames in one stream; CANCEL of a pending discard, then a key restore
+                            frames in one stream; key frames with partition 6 alone in the first four
+                            segments, 64 words each, so that one of their headers is the upper word of
+                            an odd beat; CANCEL of a pending discard, then a key restore
 +test=random +seed=4        fourteen operations drawn at random (snapshots of changed states by          R1, R2, R5
                             trigger or command, restores of any earlier stream, rollbacks, power
                             cycles, restores of a key stream with one bit flipped), with random
@@ -254,13 +259,38 @@ three change nothing that the Interface document defines, and pass every run:
   last shift and the fall of frz_req came up to 4 cycles later. The Interface document sets no restore time, so
   the bench has no bound to judge it by.
 
+The top's mutation check (signoff/sre_top.toml, with sre_part kept whole) left seven survivors on the bench of
+commit 0fbeb93, and each was applied in a copy of the RTL in the same way. Two fail now. A write to a read-only
+register must leave REJECTED as it was (rtl/sre_apb_regs.sv:113, every write taken as a crossing, fails in
++test=apb). A header that counts 64 words for partition 6 in the upper word of an odd beat must be read in full
+(rtl/sre_split.sv:169, bit 6 of that count lost where counts above one are found, fails in +test=errors). Five
+pass every run:
+
+- rtl/sre_merge.sv:509, bit 7 of a partition's count of waiting words stuck at 0 where a header takes its share.
+  The header takes the count of the cycle before, up to 255, so what is left is a word or two plus the excess over
+  255. A bit of weight 128 needs more than 380 complete words waiting, and a partition holds at most about 270
+  (its FIFO of 256, its queue of four, the top's buffer of eight and the spine stages). The stalled memory of
+  +test=dense, where every partition fills its FIFO, passes with it.
+
+- rtl/sre_merge.sv:230, parity_q not cleared by rst_n or a flush. Every snapshot starts with a flush, whose next
+  parity is zero whatever the register holds, so a parity left by a reset never reaches a read.
+- rtl/sre_merge.sv:433, second_q not cleared by rst_n or the start. It is read only with grants that the start
+  clears, and only under plan_valid_q, which the first plan of a snapshot sets together with a new second_q.
+- rtl/sre_freeze.sv:237, bit 11 of the incremented SEQUENCE stuck at 0. It shows only from the 2,048th snapshot
+  after rst_n. The shortest snapshot takes about 520 cycles, so reaching it needs over a million cycles, far
+  beyond the time of the twelve runs.
+- rtl/sre_spine.sv:60, part_cmd_valid of the staged partitions not reset by rst_n. A command held in that register
+  when rst_n arrives reaches its partition in the cycle in which the partition's own reset arrives, and the reset
+  takes precedence.
+
 The saturation of REJECTED was checked to fail on a copy of the RTL whose counter wraps (it read 4).
 
 Results
 -------
 
-All twelve runs pass on commit 0fbeb93 in both simulators. Together they took 17.8 s in the compiled two-state
-simulator on a loaded machine. The figures below are from that simulator and are the same in the four-state one.
+All twelve runs of the bench of commit 59e7756 pass on the RTL of that commit in both simulators. Together they
+took 21.6 s in the compiled two-state simulator on a loaded machine. The figures below are from that simulator
+and are the same in the four-state one.
 
 =====================  =====  ======
 Figure                 Value  Bound
