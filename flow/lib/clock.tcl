@@ -53,8 +53,9 @@ proc clock_taps {mean early_min early_max} {
 
 # The buffer in front of a macro clock pin is tried on the tree nets nearest the pin, with each master given,
 # and kept at the first place that clocks the pin inside the window, else where it comes closest to the
-# middle. measure is the command that brings the parasitics up to date after each try.
-proc fit_clock_buffer {cell iterm clock taps masters early_min early_max measure} {
+# middle. shares are the places tried between the tree net's load (0) and the pin (1). measure is the command
+# that brings the parasitics up to date after each try.
+proc fit_clock_buffer {cell iterm clock taps masters early_min early_max measure {shares 0}} {
   lassign [iterm_centre $iterm] x y
   set pin_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
   set input [$cell findITerm A]
@@ -73,15 +74,20 @@ proc fit_clock_buffer {cell iterm clock taps masters early_min early_max measure
       if {[lsearch -exact $tried [$net getName]] >= 0} continue
       lappend tried [$net getName]
       if {[llength $tried] > 16} break
-      $input disconnect
-      $cell setLocation {*}$place
-      $cell setPlacementStatus PLACED
-      $input connect $net
-      {*}$measure
-      set early [expr {[register_mean_arrival $clock] - [clock_arrival [get_pins $pin_name]]}]
-      set miss [expr {abs($early - $target)}]
-      if {$best eq "" || $miss < [lindex $best 1]} { set best [list $net $miss $early $place $master] }
-      if {$early >= $early_min && $early <= $early_max} break
+      foreach share $shares {
+        set spot [list [expr {round([lindex $place 0] + $share * ($x - [lindex $place 0]))}] \
+          [expr {round([lindex $place 1] + $share * ($y - [lindex $place 1]))}]]
+        $input disconnect
+        $cell setLocation {*}$spot
+        $cell setPlacementStatus PLACED
+        $input connect $net
+        {*}$measure
+        set early [expr {[register_mean_arrival $clock] - [clock_arrival [get_pins $pin_name]]}]
+        set miss [expr {abs($early - $target)}]
+        if {$best eq "" || $miss < [lindex $best 1]} { set best [list $net $miss $early $spot $master] }
+        if {$early >= $early_min && $early <= $early_max} break
+      }
+      if {[lindex $best 2] >= $early_min && [lindex $best 2] <= $early_max} break
     }
     if {[lindex $best 2] >= $early_min && [lindex $best 2] <= $early_max} break
   }
@@ -136,7 +142,7 @@ proc hung_clock_pins {master pin} {
 
 # Repair resizes flops and tree buffers, which moves the registers' mean and the macro pins apart again, so
 # every pin outside the window has its buffer fitted once more, also with other sizes.
-proc tune_clock_pins {iterms clock masters early_min early_max measure} {
+proc tune_clock_pins {iterms clock masters early_min early_max measure {shares 0}} {
   set taps ""
   set tuned 0
   foreach iterm $iterms {
@@ -150,7 +156,7 @@ proc tune_clock_pins {iterms clock masters early_min early_max measure} {
       if {$master ni $order} { lappend order $master }
     }
     puts [format "tune_clock_pins: %s at %.1f ps" $pin_name $early]
-    fit_clock_buffer $cell $iterm $clock $taps $order $early_min $early_max $measure
+    fit_clock_buffer $cell $iterm $clock $taps $order $early_min $early_max $measure $shares
     incr tuned
   }
   return $tuned

@@ -91,3 +91,42 @@ proc track_aligned_y {master y layer} {
   }
   error "[$master getName] has no signal pin on $layer"
 }
+
+# A port that meets logic (a gate or a flop, not a buffer or inverter) gets a buffer of its own, placed inside
+# the core next to its pin and kept from repair, so that every port that switches sees exactly one buffer.
+proc buffer_logic_ports {master} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set count 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    set input [expr {[$bterm getIoType] eq "INPUT"}]
+    set logic 0
+    foreach iterm [$net getITerms] {
+      if {$input ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} continue
+      if {![regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} { set logic 1 }
+    }
+    if {!$logic} continue
+
+    set base [string trimright [regsub -all {[][]+} [$bterm getName] _] _]
+    set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] "${base}_port_buffer"]
+    set inner [odb::dbNet_create $block "${base}_port_net"]
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $inner
+    }
+    [$cell findITerm A] connect [expr {$input ? $net : $inner}]
+    [$cell findITerm Y] connect [expr {$input ? $inner : $net}]
+
+    set box [$bterm getBBox]
+    set x [expr {max([$core xMin], min([$core xMax], ([$box xMin] + [$box xMax]) / 2))}]
+    set y [expr {max([$core yMin], min([$core yMax], ([$box yMin] + [$box yMax]) / 2))}]
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
+    set_dont_touch [get_cells [$cell getName]]
+    incr count
+  }
+  puts "buffer_logic_ports: $count ports buffered"
+  return $count
+}

@@ -29,6 +29,7 @@ proc cell_libs {vts corner} {
 
 # libraries, views and the design of a block; stage is the one before, or "" for the netlist
 # With several corners each gets its own scene (ss, ff), and the first one is the corner of the clock reports.
+# The word CORNER in a macro's Liberty path stands for the corner loaded (ss, tt or ff).
 proc open_block {stage {corners SS}} {
   set ::flow(scene) ""
   set ::flow(corners) {}
@@ -43,7 +44,8 @@ proc open_block {stage {corners SS}} {
   foreach corner $corners {
     set option {}
     if {$::flow(scene) ne ""} { set option [list -corner [string tolower $corner]] }
-    foreach file [concat [cell_libs $::flow(vts) $corner] $::flow(macro_libs)] { read_liberty {*}$option $file }
+    set macro_libs [string map [list CORNER [string tolower $corner]] $::flow(macro_libs)]
+    foreach file [concat [cell_libs $::flow(vts) $corner] $macro_libs] { read_liberty {*}$option $file }
   }
 
   if {$stage eq ""} {

@@ -36,6 +36,7 @@ set ::place(layers) M2-M5
 set ::place(density) 0.60
 set ::place(max_fanout) 24
 set ::place(setup_margin) 0
+set ::place(port_buffer) BUFx4_ASAP7_75t_L
 
 # clock tree: LVT buffers keep the insertion delay inside 240 ps; the SRAM clock pins are taken off the tree and
 # hung, each behind a buffer of its own, on a register tree net that clocks them 30 to 50 ps before the
@@ -49,14 +50,17 @@ set ::cts(macro_early_min) 30
 set ::cts(macro_early_max) 50
 set ::cts(macro_buffer) BUFx12f_ASAP7_75t_L
 # After the repairs each pin is fitted again on route estimates, to 35 to 45 ps, because extraction after the
-# detailed route moved the pins by up to 3 ps against those estimates (run 14).
+# detailed route moved the pins by up to 4 ps against those estimates (run 14). The buffer is tried at the
+# tree net's load and halfway from there to the pin.
 set ::cts(macro_buffers) {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set ::cts(macro_fit_min) 35
 set ::cts(macro_fit_max) 45
+set ::cts(macro_shares) {0 0.5}
 
-# hold: both corners, with room for the 4 to 6 ps that the partition loses in the top's flat timing
+# hold: both corners. Sign-off read hold 6 ps below the flow's extracted figure at FF and the detailed route
+# takes up to 3 ps more (run 14), and the top's flat timing another 4 to 6 ps, so the margin is 16 ps.
 set ::hold(corners) {SS FF}
-set ::hold(margin) 10
+set ::hold(margin) 16
 
 # routing
 set ::route(time_limit) 2400
