@@ -255,12 +255,12 @@ three change nothing that the Interface document defines, and pass every run:
 - rtl/sre_fifo.sv:140, bypass_now stuck at 0. Every restore word then passes through the FIFO's SRAM instead of
   going straight to the word queue. Words, flags and errors are unchanged, and only the timing of the shifts and
   of mem_rd_ready can move. In a restore of an incompressible partition 0 beside seven unchanged partitions, its
-  last shift came 14 cycles later and frz_req fell at the same cycle, and in the restores of +test=frames the
-  last shift and the fall of frz_req came up to 4 cycles later. The Interface document sets no restore time, so
-  the bench has no bound to judge it by.
+  last shift came 14 cycles later while frz_req fell in the same cycle as without the change. In the restores of
+  +test=frames the last shift and the fall of frz_req came up to 4 cycles later. The Interface document sets no
+  restore time, so the bench has no bound to judge it by.
 
 The top's mutation check (signoff/sre_top.toml, with sre_part kept whole) left seven survivors on the bench of
-commit 0fbeb93, and each was applied in a copy of the RTL in the same way. Two fail now. A write to a read-only
+commit 35a1875, and each was applied in a copy of the RTL in the same way. Two fail now. A write to a read-only
 register must leave REJECTED as it was (rtl/sre_apb_regs.sv:113, every write taken as a crossing, fails in
 +test=apb). A header that counts 64 words for partition 6 in the upper word of an odd beat must be read in full
 (rtl/sre_split.sv:169, bit 6 of that count lost where counts above one are found, fails in +test=errors). Five
@@ -271,7 +271,6 @@ pass every run:
   255. A bit of weight 128 needs more than 380 complete words waiting, and a partition holds at most about 270
   (its FIFO of 256, its queue of four, the top's buffer of eight and the spine stages). The stalled memory of
   +test=dense, where every partition fills its FIFO, passes with it.
-
 - rtl/sre_merge.sv:230, parity_q not cleared by rst_n or a flush. Every snapshot starts with a flush, whose next
   parity is zero whatever the register holds, so a parity left by a reset never reaches a read.
 - rtl/sre_merge.sv:433, second_q not cleared by rst_n or the start. It is read only with grants that the start
