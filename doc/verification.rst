@@ -152,11 +152,11 @@ Run                         Sequence and checks                                 
                             and compared, and a rollback
 +test=apb                   reset value and access of every register, pslverr on eight unmapped          none
                             addresses, W1C and the interrupt, REJECTED for a trigger while OFF (kept
-                            over a write to every read-only register), with
-                            TRIG_EN clear, seven while busy, a restore with RESTORE_BEATS 0, three
-                            starts in one CMD write, frz_trig with CMD.SNAPSHOT; a trigger held into
-                            the idle cycle with a power-off pending is served and the power-off follows;
-                            65,540 triggers while OFF leave REJECTED at 65,535
+                            over a write to every read-only register), with TRIG_EN clear, seven while
+                            busy, a restore with RESTORE_BEATS 0, three starts in one CMD write,
+                            frz_trig with CMD.SNAPSHOT; a trigger held into the idle cycle with a
+                            power-off pending is served and the power-off follows; 65,540 triggers
+                            while OFF leave REJECTED at 65,535
 +test=errors                a delta restore stalled after beat 100 times out (CKPT_VALID clear, the      R5
                             rollback refused, a restore during the discard rejected, the rest
                             discarded, the delta retried and refused); key frames beside refused delta
