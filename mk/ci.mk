@@ -1,8 +1,8 @@
 CI_OUT := build/ci
 CI_LEVELS := sre_part sre_top
 
-# bench checks of each level, then mutants once the bench passes
-CI_BENCH_CHECKS ?= lock,design,bench,mutants
+# bench checks of each level, with coverage and mutants
+CI_BENCH_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: ci ci-bench ci-units ci-flow-part ci-flow-top ci-summary
 
