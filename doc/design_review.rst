@@ -3,8 +3,7 @@ Design review
 
 The plan was reviewed before design work, against the requirements, by readers who had no part in writing it.
 Each finding was shown with a concrete case worked through the plan step by step, and the plan and the interface
-specification were changed as each row states. A test marked planned has not been run yet, and its result will be
-entered here when it has.
+specification were changed as each row states. The status names the commit or run of each result.
 
 Findings on the plan
 --------------------
@@ -28,7 +27,7 @@ Findings on the plan
        checkpoint and is refused, loading nothing, while the checkpoint is not valid. A rollback command drives
        the checkpoint back onto the lanes.
      - ``+test=frames``
-     - planned
+     - passes (59e7756)
    * - R2
      - With 15 bytes held, an 18-byte token needs byte 32 of a two-word register and overwrites a word not yet
        sent, or with a stall no word is ever sent. In the unpacker the same token spans three words.
@@ -37,7 +36,7 @@ Findings on the plan
        the bytes held and the token fit in 48.
      - packer and unpacker unit tests for every held count 0 to 15 and every token length, ``+test=raw``,
        ``+test=backpressure +seed=3``
-     - planned
+     - passes (unit tests at b657135; raw and backpressure runs at 59e7756)
    * - R3
      - Partition 0 has 9 nonzero bytes in every word and the others are unchanged (about 11:1). Its 354 words
        cost 708 single-port FIFO accesses, so the snapshot takes about 725 cycles. Two partitions at 12 to 13
@@ -45,7 +44,7 @@ Findings on the plan
      - serious
      - Cut-through path from the packer to the spine while the FIFO is empty and the top has credit.
      - ``+test=dense``, held to 600 cycles
-     - planned
+     - passes: 546 and 552 cycles (59e7756); 653 and 750 before the FIFO's register queue
    * - R4
      - pwr_snap_good falls at word 200. The clamps hold rb_shift low, the chains stop 200 positions round, the
        open segment counts words that never come, and frz_req stays high until rst_n. A power-off from APB in
@@ -55,7 +54,7 @@ Findings on the plan
        with filler and an aborted final header, buffers and credits are emptied, and frz_req is released. A
        power-off waits for idle. The effect of rst_n in mid-snapshot is specified.
      - ``+test=power`` (four-state, each event at word 200)
-     - planned
+     - bench passes (59e7756); the off-on-off simulation failed at 0ea08c5, fixed at cb756fe, not yet rerun
    * - R5
      - One flipped bit turns a 1-byte data token into a run of 858 words, or an early zero count ends the frame.
        The chains stay rotated, later words fill the input FIFO and hold mem_rd_ready low, the CRC is never
@@ -64,7 +63,7 @@ Findings on the plan
      - The frame ends where the frame headers end it. Runs are clamped, surplus bytes dropped, and exactly 512
        shifts are made. A format error or a time-out ends the restore.
      - ``+test=corrupt`` (streams in tests/cases, each followed by a good restore)
-     - planned
+     - passes (59e7756)
    * - R6
      - In shift, the pwr_snap_good synchronizer and the APB power-request crossing are scan flops, so shifted
        data moves the sequencer from ON to ISOLATE and OFF, closing the clamps and dropping pwr_snap_en.
@@ -72,7 +71,7 @@ Findings on the plan
      - The sequencer's state and counters hold while test_mode is high, they are left out of the chains, and
        test is entered with SNAP on.
      - scan shift simulation with random chain data (not yet written), ``+test=power``
-     - planned
+     - passes: no power control moves in the shift simulation of the placed top (gate-level run S01)
    * - R7
      - Asynchronous reset assertion breaks the rule of synchronous resets, and the ASAP7 scan flops have no
        asynchronous reset, so such flops would fall out of the chains.
@@ -81,7 +80,7 @@ Findings on the plan
        the interface specification.
      - netlist query for asynchronous-reset flops and scan shift simulation (both not yet written),
        ``+test=resets +seed=1`` and ``+seed=2``
-     - planned
+     - bench runs pass (59e7756); scan shift passes (S01); the netlist query is not written
    * - R8
      - The unpacker's next offset needs the mask at the current offset, a 16-bit popcount and the add, about
        830 ps at the slow corner against 666 ps.
@@ -89,7 +88,7 @@ Findings on the plan
      - The token length at every byte position of the window is computed a stage ahead, so the loop is a
        select of those lengths and the add.
      - trial synthesis and placed timing of the unpacker loop at the slow corner
-     - planned
+     - unpacker meets 606 ps in synthesis; the partition routes with +8.4 ps at SS (run 13)
    * - R9
      - At about 10 mW for each VDD_SNAP bump the top's grid drops 1.8% to 3.3% against a planned 1.6%, while a
        block's own drop is near 0.2%.
@@ -97,14 +96,14 @@ Findings on the plan
      - The split is 0.4% in sre_part and 2.0% in sre_top at the workload's power, with wide M8 and M9 under
        every bump and feed points over the whole bump pad.
      - early top-level IR run on the grid alone
-     - planned
+     - 1.92%, 1.21% and 1.46% on VDD, VDD_SNAP and VSS at 1.25 times the estimate (run T01), an estimate
    * - R10
      - With a beat-sized header for every segment, a 4:1 snapshot takes 581 to 595 cycles against 600.
      - minor
      - The stream is a word stream with one-word frame headers, which halves the header cost (about 570
        cycles).
      - figure snap_cycles_4to1 of ``+test=workload``
-     - planned
+     - passes: 569 cycles (59e7756)
    * - R11
      - When only the last 128 words change (about 6.2:1), the port ends near 740 cycles. One incompressible
        partition alone needs 578 cycles on its spine bus.
@@ -112,7 +111,7 @@ Findings on the plan
      - None, because the requirements fix the port and partition widths. The plan states the throughput
        condition and both limits.
      - ``+test=dense`` (late pattern, cycle count reported as a figure outside the condition)
-     - planned
+     - reported: 740 cycles (59e7756)
    * - R12
      - The partition skew, the top skew and a 50 ps early SRAM clock add up to about 100 to 110 ps against
        120 ps.
@@ -120,7 +119,7 @@ Findings on the plan
      - The SRAM clock is 30 to 50 ps early, hold buffers take the rest of the SRAM hold, and the offset is
        counted in the skew budget.
      - flat insertion and skew script (not yet written)
-     - planned
+     - 89 ps of spread at SS on the routed top (run T06); the flat script is not written
 
 The same reading checked the following and found them sound: the frame sizes (130 words at 4:1, 578
 incompressible), the 8-bit segment counts and the 16-bit run count, the even and odd checkpoint banks with an odd
@@ -152,7 +151,7 @@ specification, in the sections named in each row.
      - Any restore error clears checkpoint valid in all eight partitions, a rollback is refused while it is
        clear, and recovery restarts from the key frame (Restore, Checkpoint and frame kinds).
      - ``+test=errors``
-     - planned
+     - passes (59e7756)
    * - S2
      - After a power-off the regulator's power-good can still read high when the next power-on arrives. The
        sequencer takes it for a new power-good and opens the clamps on a rail that is not up.
@@ -160,7 +159,7 @@ specification, in the sections named in each row.
      - OFF is left only after power-good has been seen low, with a time-out that sets RAMP_ERR. RESET and ON go
        to ISOLATE in any cycle with power-good low (Power control).
      - ``+test=power``
-     - planned
+     - passes (59e7756)
    * - S3
      - After a restore error the rest of its stream stays at the memory port, so the next restore starts on
        old beats. A partition that refuses its frame could stop taking words and block the splitter.
@@ -169,7 +168,7 @@ specification, in the sections named in each row.
        discarded (STATUS.DISCARD). A refusing partition still accepts and discards every word of its frame.
        CMD.CANCEL ends a pending discard (Restore, Registers).
      - ``+test=errors``, ``+test=corrupt``
-     - planned
+     - passes (59e7756)
    * - S4
      - A snapshot trigger and a pending power-off can both be accepted in one cycle, and the power-off then cuts
        the snapshot.
@@ -177,4 +176,4 @@ specification, in the sections named in each row.
      - One arbiter decides every start and the power-off. A start in the same cycle is accepted and holds off the
        power-off, and every start after the grant is rejected and counted in REJECTED (Start arbitration).
      - ``+test=apb``
-     - planned
+     - passes (59e7756)
