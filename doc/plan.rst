@@ -394,12 +394,17 @@ the kit's scan flops have no asynchronous reset.
 Sizes
 -----
 
-==========  =============  ============
-Level       Planned cells  Cells limit
-==========  =============  ============
-sre_part    35,000         70,000
-sre_top     30,000         60,000
-==========  =============  ============
+==========  =============  ============  ========================================
+Level       Planned cells  Cells limit   First synthesis, latest synthesis
+==========  =============  ============  ========================================
+sre_part    35,000         70,000        31,468 (bc04bce), 36,251 (cb756fe)
+sre_top     30,000         60,000        48,900 (1c000c8), 42,377 (ac6539e)
+==========  =============  ============  ========================================
+
+The partition came out near its estimate. The top came out about 40% over it, because of the merger's registered
+copies of each buffer's head and next word and the per-partition copies of the clamp enable, which its timing
+closure added. The estimate is therefore corrected to about 42,000 cells for the top, within its limit, and the
+lane count stays at 16.
 
 The lane count is the RTL parameter LANES, 16 planned and 8 to 20 accepted. The quadrant's 512 Kbit is fixed, so a
 partition's chain length is 8,192 / LANES, each checkpoint bank holds 4,096 / LANES words, and the SRAM is 4 x
