@@ -71,7 +71,7 @@ word of a named partition, the frame or final header, the snapshot header or the
 rotation state that follows the beat. A new plan is formed when the planned beat is issued or when no beat is
 planned. A header can be planned only once the candidate counts at least one word, or once every partition's
 trailer is in a header, which makes it the final header. A beat is issued when its data words are in their
-buffers and the output buffer holds fewer than two beats.
+buffers and the skid entry is empty.
 
 ==============================  ==========================================================================
 Beat                            When
@@ -84,18 +84,11 @@ final header, filler            the segment ended and every trailer is in a head
 word, final header              one word remains and every trailer is in a header
 ==============================  ==========================================================================
 
-The issued beat is written into the output buffer, which has two entries, each behind its own clock gate. The entry
-is chosen by a write pointer, and the issue and the gate enables are decided from the buffer's occupancy at the
-start of the cycle. mem_wr_data is a 2:1 select of the two entries by the registered read pointer, which is kept in
-32 copies that each select 8 bits, because that select is the only cell between the entries and the pins.
-mem_wr_valid comes from a flop of its own that is set while the buffer holds a beat. A transfer advances the read
-pointer and lowers the occupancy.
-
-mem_wr_ready therefore reaches only the read pointer, the occupancy, the valid flop and the flops that count
-transfers, and never a clock gate enable or the select of a wide register. With mem_wr_ready held high, one beat is
-written and one transfers in every cycle. An entry is written only while it does not hold a waiting beat, so
-mem_wr_valid never falls and mem_wr_data never changes before the transfer. A full buffer takes its next beat one
-cycle after a transfer, because the occupancy is registered.
+The beat goes into the output register, or into the skid entry when the output register holds a beat that does
+not transfer in that cycle. mem_wr_data comes straight from the output register. mem_wr_ready reaches only the
+clock gates of the output register and the skid entry and their valid flops, and the issue logic sees the
+registered state of the skid entry alone. This is the registered ready of the port, and the skid entry keeps the
+valid/ready rule with it.
 
 A popped entry returns a credit pulse on sp_out_credit one cycle later. Two pops of one partition in a beat send
 their credits in two cycles. At every start the buffers are emptied and no credit is held, because the partition
@@ -119,28 +112,17 @@ the state that the first grant leaves, so the same partition is granted twice wh
 
 This is the top's one-cycle loop. Every value that the loop needs is a register, the flags of the next state are
 chosen among values formed from the counts in parallel with the grant, and the plan is one beat ahead of the
-issue, so the occupancies of the partition buffers and of the output buffer decide only the issue and never the
-grant. One word left in the segment is found beside the grant (remaining has one member, which has one word), not
-behind it.
+issue, so the buffer occupancy and the skid state decide only the issue and never the grant. One word left in the
+segment is found beside the grant (remaining has one member, which has one word), not behind it.
 
 Splitter
 --------
 
-mem_rd_data is taken into a plain input stage in every cycle, and a valid flop marks a beat that transferred
-(mem_rd_valid and mem_rd_ready). The header checks of both words of the staged beat are formed behind the stage and
-travel with the beat. The beat goes into the parse register when the two-entry beat buffer is empty and the parse
-register is free, and stays in the buffer otherwise. The parse register takes the buffer's head beat first while
-the buffer holds one, which keeps the order. A beat reaches the parse register two cycles after it transfers, and
-the port takes one beat in every cycle while the parser keeps up. The parser takes one word in a cycle, or two data
-words that go to different partitions.
-
-mem_rd_ready is registered and asks for room for the staged beat and for one more that may still arrive in the
-cycle after it falls, and for at least one beat of RESTORE_BEATS still to be received. Every staged beat is written
-into the entry at the write pointer through that entry's clock gate. The entry is free whenever the stage holds a
-beat, and the pointer advances only when the beat stays in the buffer, so the gate enables come from the stage's
-valid flop and the write pointer alone. The count of beats still to be received follows the stage's valid flop as
-well. mem_rd_valid therefore reaches only the stage's valid flop, the ready flops and the idle count, and no clock
-gate enable.
+A beat that transfers on the read port is written into one of two beat entries through a clock gate. mem_rd_ready
+is registered and asks for a free entry beyond any beat that may still arrive, and for at least one beat of
+RESTORE_BEATS still to be received. The header checks of all four words held are formed in that stage, and the
+head beat is then moved into a parse register together with its check results. The parser takes one word in a
+cycle, or two data words that go to different partitions.
 
 =============  ================================================================================================
 Phase          Work
@@ -334,4 +316,4 @@ select behind the word registers), the buffer mirrors, and the rotation loops of
 Placement, the clock tree and the partition's own timing arcs were not part of these runs.
 
 The clock gates of the data registers stay open in reset, so that these registers load the closed clamps' zeros
-(the splitter's beat entries load its input stage) and none keeps its power-up value.
+(the splitter's beat entries load mem_rd_data) and none keeps its power-up value.

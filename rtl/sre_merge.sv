@@ -586,68 +586,76 @@ module sre_merge
     endcase
   end
 
-  // output buffer of two beats
-  logic [1:0]             out_count_q;
-  logic                   out_write_q;
-  logic [31:0]            out_read_q;
-  logic [1:0]             out_last_q;
-  logic [2*WORD_BITS-1:0] out_data_q [2];
+  // mem_wr_ready reaches only the clock gates and valid flops of the output register and the skid entry, and the
+  // issue above sees registered state alone
+  logic                   out_valid_q;
   logic                   port_valid_q;
+  logic                   out_last_q;
+  logic [2*WORD_BITS-1:0] out_data_q;
+  logic                   skid_valid_q;
+  logic                   skid_last_q;
+  logic [2*WORD_BITS-1:0] skid_data_q;
   logic                   transfer_q;
   logic                   transfer_last_q;
+  logic                   out_load;
+  logic                   skid_load;
+  logic                   out_clk;
+  logic                   skid_clk;
 
-  // mem_wr_ready moves only the read pointer, the count, the valid flop and the transfer flops. The issue and the
-  // entry gates see the count at the start of the cycle, so a full buffer takes a beat one cycle after a transfer.
-  assign out_free = (out_count_q != 2'd2);
-  assign transfer = port_valid_q && mem_wr_ready;
+  assign out_free = !skid_valid_q;
+  assign transfer = out_valid_q && mem_wr_ready;
+  assign out_load = (transfer || !out_valid_q) && (skid_valid_q || issue);
+  assign skid_load = issue && out_valid_q && !transfer;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      out_count_q <= '0;
-      out_write_q <= 1'b0;
-      out_read_q <= '0;
-      out_last_q <= '0;
+      out_valid_q <= 1'b0;
       port_valid_q <= 1'b0;
+      out_last_q <= 1'b0;
+      skid_valid_q <= 1'b0;
+      skid_last_q <= 1'b0;
       transfer_q <= 1'b0;
       transfer_last_q <= 1'b0;
     end else begin
-      out_count_q <= out_count_q + 2'(issue) - 2'(transfer);
-      out_write_q <= out_write_q ^ issue;
-      out_read_q <= out_read_q ^ {32{transfer}};
-      port_valid_q <= issue || (out_count_q == 2'd2) || (out_count_q == 2'd1 && !transfer);
       transfer_q <= transfer;
-      transfer_last_q <= out_last_q[out_read_q[0]];
-      if (issue) begin
-        out_last_q[out_write_q] <= plan_last_q;
+      transfer_last_q <= out_last_q;
+      if (transfer || !out_valid_q) begin
+        out_valid_q <= skid_valid_q || issue;
+        port_valid_q <= skid_valid_q || issue;
+        out_last_q <= skid_valid_q ? skid_last_q : plan_last_q;
+        skid_valid_q <= 1'b0;
+      end else if (issue) begin
+        skid_valid_q <= 1'b1;
+        skid_last_q <= plan_last_q;
       end
     end
   end
 
-  for (genvar k = 0; k < 2; k++) begin : gen_out
-    logic                   out_clk;
-    logic [2*WORD_BITS-1:0] data_q;
+  sre_clock_gate u_out_gate (
+    .clk         (clk),
+    .enable      (out_load || !rst_n),
+    .test_enable (scan_en),
+    .clk_gated   (out_clk)
+  );
 
-    sre_clock_gate u_out_gate (
-      .clk         (clk),
-      .enable      ((issue && out_write_q == 1'(k)) || !rst_n),
-      .test_enable (scan_en),
-      .clk_gated   (out_clk)
-    );
+  sre_clock_gate u_skid_gate (
+    .clk         (clk),
+    .enable      (skid_load || !rst_n),
+    .test_enable (scan_en),
+    .clk_gated   (skid_clk)
+  );
 
-    always_ff @(posedge out_clk) begin
-      data_q <= {word1, word0};
-    end
-
-    assign out_data_q[k] = data_q;
+  always_ff @(posedge out_clk) begin
+    out_data_q <= skid_valid_q ? skid_data_q : {word1, word0};
   end
 
-  // the read pointer is kept in 32 copies that select 8 bits of mem_wr_data each, because the select is the one
-  // cell between the entries and the pins
-  for (genvar g = 0; g < 32; g++) begin : gen_port
-    assign mem_wr_data[8*g +: 8] = out_read_q[g] ? out_data_q[1][8*g +: 8] : out_data_q[0][8*g +: 8];
+  always_ff @(posedge skid_clk) begin
+    skid_data_q <= {word1, word0};
   end
 
+  // the port has a valid flop of its own, so that the pin does not share a flop with the logic behind it
   assign mem_wr_valid = port_valid_q;
+  assign mem_wr_data = out_data_q;
 
   // snapshot figures
   logic [15:0] beats_q;

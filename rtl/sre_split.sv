@@ -59,9 +59,7 @@ module sre_split
 
   phase_t phase_q;
 
-  // input stage and a beat buffer of two entries behind it
-  logic [2*WORD_BITS-1:0] stage_q;
-  logic                   stage_valid_q;
+  // beat buffer of two entries behind the pin
   logic [2*WORD_BITS-1:0] beat_q [2];
   logic                   write_q;
   logic                   read_q;
@@ -70,11 +68,7 @@ module sre_split
   logic                   port_ready_q;
   logic                   push;
   logic                   pop;
-  logic                   parse_free;
-  logic                   take;
-  logic                   bypass;
-  logic                   buffer_keep;
-  logic                   buffer_read;
+  logic                   fifo_pop;
   logic [15:0]            to_receive_q;
   logic [15:0]            to_parse_q;
   logic                   accepting;
@@ -82,135 +76,112 @@ module sre_split
 
   assign push = mem_rd_valid && ready_q;
   assign accepting = (phase_q != IDLE);
+  assign fifo_pop = (count_q != '0) && (!parse_valid_q || pop);
 
-  // mem_rd_data is taken every cycle, so the pin's valid reaches only the stage's valid flop, the ready flops and
-  // the idle count. The parse register takes the stage directly when the buffer is empty, which keeps the rate at
-  // one beat a cycle.
-  always_ff @(posedge clk) begin
-    stage_q <= mem_rd_data;
-  end
-
-  assign parse_free = !parse_valid_q || pop;
-  assign bypass = (count_q == '0);
-  assign take = (stage_valid_q || !bypass) && parse_free;
-  assign buffer_read = !bypass && parse_free;
-  assign buffer_keep = stage_valid_q && !(bypass && parse_free);
-
-  // header checks of the stage, kept with each entry
-  logic [1:0]            stage_fields_ok;
-  logic [1:0]            stage_snapshot;
-  logic [1:0]            stage_zero;
-  logic [PARTITIONS-1:0] stage_nonzero [2];
-  logic [PARTITIONS-1:0] stage_two [2];
-
-  always_comb begin
-    for (int k = 0; k < 2; k++) begin
-      logic [WORD_BITS-1:0] candidate;
-      logic [15:0]          sum;
-      candidate = stage_q[WORD_BITS*k +: WORD_BITS];
-      sum = HEADER_CHECK_BASE;
-      for (int field = 0; field < 7; field++) begin
-        sum = sum ^ candidate[16*field +: 16];
-      end
-      stage_fields_ok[k] = (candidate[127:112] == sum) && (candidate[111:106] == '0);
-      stage_snapshot[k] = (candidate[15:0] == SNAP_MAGIC) && (candidate[23:16] == SNAP_VERSION)
-                          && (candidate[31:24] == 8'(LANES));
-      stage_zero[k] = (candidate == '0);
-      for (int p = 0; p < PARTITIONS; p++) begin
-        stage_nonzero[k][p] = (candidate[8*p +: 8] != 8'd0);
-        stage_two[k][p] = (candidate[8*p +: 8] > 8'd1);
-      end
-    end
-  end
-
-  logic [1:0]            entry_fields_ok [2];
-  logic [1:0]            entry_snapshot [2];
-  logic [1:0]            entry_zero [2];
-  logic [PARTITIONS-1:0] entry_nonzero [2][2];
-  logic [PARTITIONS-1:0] entry_two [2][2];
-
-  // Every staged beat is written at the write pointer, which is free whenever the stage holds a beat, and the
-  // pointer advances only when the beat stays. This keeps the parser's pop off the gate enables. The gates stay
-  // open in reset so that no data register keeps an unknown value from power-up.
-  for (genvar e = 0; e < 2; e++) begin : gen_beat
-    logic                   beat_clk;
-    logic [2*WORD_BITS-1:0] data_q;
-    logic [1:0]             fields_ok_q;
-    logic [1:0]             snapshot_q;
-    logic [1:0]             zero_q;
-    logic [PARTITIONS-1:0]  nonzero_q [2];
-    logic [PARTITIONS-1:0]  two_q [2];
+  // clock gates take the write enables off the pin's fanout, and stay open in reset so that no data register
+  // keeps an unknown value from power-up
+  for (genvar k = 0; k < 2; k++) begin : gen_beat
+    logic beat_clk;
 
     sre_clock_gate u_beat_gate (
       .clk         (clk),
-      .enable      ((stage_valid_q && write_q == 1'(e)) || !rst_n),
+      .enable      ((push && write_q == 1'(k)) || !rst_n),
       .test_enable (scan_en),
       .clk_gated   (beat_clk)
     );
 
+    logic [2*WORD_BITS-1:0] data_q;
+
     always_ff @(posedge beat_clk) begin
-      data_q <= stage_q;
-      fields_ok_q <= stage_fields_ok;
-      snapshot_q <= stage_snapshot;
-      zero_q <= stage_zero;
-      nonzero_q <= stage_nonzero;
-      two_q <= stage_two;
+      data_q <= mem_rd_data;
     end
 
-    assign beat_q[e] = data_q;
-    assign entry_fields_ok[e] = fields_ok_q;
-    assign entry_snapshot[e] = snapshot_q;
-    assign entry_zero[e] = zero_q;
-    assign entry_nonzero[e] = nonzero_q;
-    assign entry_two[e] = two_q;
+    assign beat_q[k] = data_q;
   end
 
-  // ready allows for the beat in the stage and for one more that may arrive in the cycle after ready falls
+  // the pin's valid only selects among values formed from registers
   logic [1:0]  count_next;
   logic [15:0] to_receive_next;
   logic        more_after_push;
   logic        more_without_push;
-  logic        room_after_push;
-  logic        room_without_push;
 
-  assign count_next = count_q + 2'(buffer_keep) - 2'(buffer_read);
-  // the receive count follows the stage's valid flop, so it is one beat high while the stage holds a beat
-  assign to_receive_next = stage_valid_q ? to_receive_q - 16'd1 : to_receive_q;
-  assign more_after_push = stage_valid_q ? (to_receive_q > 16'd2) : (to_receive_q > 16'd1);
-  assign more_without_push = stage_valid_q ? (to_receive_q > 16'd1) : (to_receive_q != '0);
-  assign room_after_push = (count_next == '0);
-  assign room_without_push = (count_next <= 2'd1);
+  assign count_next = count_q + 2'(push) - 2'(fifo_pop);
+  assign to_receive_next = push ? to_receive_q - 16'd1 : to_receive_q;
+  assign more_after_push = (to_receive_q > 16'd1);
+  assign more_without_push = (to_receive_q != '0);
 
   always_ff @(posedge clk) begin
     if (!rst_n || !accepting) begin
-      stage_valid_q <= 1'b0;
       write_q <= 1'b0;
       read_q <= 1'b0;
       count_q <= '0;
       ready_q <= 1'b0;
       port_ready_q <= 1'b0;
     end else begin
-      stage_valid_q <= push;
-      write_q <= write_q ^ buffer_keep;
-      read_q <= read_q ^ buffer_read;
+      write_q <= write_q ^ push;
+      read_q <= read_q ^ fifo_pop;
       count_q <= count_next;
-      ready_q <= (push ? room_after_push && more_after_push : room_without_push && more_without_push) && !start;
-      port_ready_q <= (push ? room_after_push && more_after_push : room_without_push && more_without_push) && !start;
+      // a beat may still arrive in the cycle after ready falls, so ready asks for a free entry beyond it
+      ready_q <= (count_next <= 2'd1) && (push ? more_after_push : more_without_push) && !start;
+      port_ready_q <= (count_next <= 2'd1) && (push ? more_after_push : more_without_push) && !start;
     end
   end
 
   // parse register with the header checks of both words formed a cycle ahead
+  logic [2*WORD_BITS-1:0] fifo_head;
   logic [2*WORD_BITS-1:0] parse_q;
   logic [1:0]             fields_ok_q;
   logic [1:0]             snapshot_ok_q;
   logic [1:0]             zero_q;
   logic [PARTITIONS-1:0]  nonzero_q [2];
   logic [PARTITIONS-1:0]  two_q [2];
+  logic [1:0]             fields_ok;
+  logic [1:0]             snapshot_fields;
+  logic [1:0]             zero;
+  logic [PARTITIONS-1:0]  nonzero [2];
+  logic [PARTITIONS-1:0]  two [2];
+
+  assign fifo_head = beat_q[read_q];
+
+  // checks of both entries, so that only the flags wait for the read select
+  logic [1:0]            entry_fields_ok [2];
+  logic [1:0]            entry_snapshot [2];
+  logic [1:0]            entry_zero [2];
+  logic [PARTITIONS-1:0] entry_nonzero [2][2];
+  logic [PARTITIONS-1:0] entry_two [2][2];
+
+  always_comb begin
+    for (int e = 0; e < 2; e++) begin
+      for (int k = 0; k < 2; k++) begin
+        logic [WORD_BITS-1:0] candidate;
+        logic [15:0]          sum;
+        candidate = beat_q[e][WORD_BITS*k +: WORD_BITS];
+        sum = HEADER_CHECK_BASE;
+        for (int field = 0; field < 7; field++) begin
+          sum = sum ^ candidate[16*field +: 16];
+        end
+        entry_fields_ok[e][k] = (candidate[127:112] == sum) && (candidate[111:106] == '0);
+        entry_snapshot[e][k] = (candidate[15:0] == SNAP_MAGIC) && (candidate[23:16] == SNAP_VERSION)
+                               && (candidate[31:24] == 8'(LANES));
+        entry_zero[e][k] = (candidate == '0);
+        for (int p = 0; p < PARTITIONS; p++) begin
+          entry_nonzero[e][k][p] = (candidate[8*p +: 8] != 8'd0);
+          entry_two[e][k][p] = (candidate[8*p +: 8] > 8'd1);
+        end
+      end
+    end
+  end
+
+  assign fields_ok = entry_fields_ok[read_q];
+  assign snapshot_fields = entry_snapshot[read_q];
+  assign zero = entry_zero[read_q];
+  assign nonzero = entry_nonzero[read_q];
+  assign two = entry_two[read_q];
 
   always_ff @(posedge clk) begin
     if (!rst_n || !accepting) begin
       parse_valid_q <= 1'b0;
-    end else if (take) begin
+    end else if (fifo_pop) begin
       parse_valid_q <= 1'b1;
     end else if (pop) begin
       parse_valid_q <= 1'b0;
@@ -221,27 +192,18 @@ module sre_split
 
   sre_clock_gate u_parse_gate (
     .clk         (clk),
-    .enable      (take || !rst_n),
+    .enable      (fifo_pop || !rst_n),
     .test_enable (scan_en),
     .clk_gated   (parse_clk)
   );
 
   always_ff @(posedge parse_clk) begin
-    if (bypass) begin
-      parse_q <= stage_q;
-      fields_ok_q <= stage_fields_ok;
-      snapshot_ok_q <= stage_snapshot;
-      zero_q <= stage_zero;
-      nonzero_q <= stage_nonzero;
-      two_q <= stage_two;
-    end else begin
-      parse_q <= beat_q[read_q];
-      fields_ok_q <= entry_fields_ok[read_q];
-      snapshot_ok_q <= entry_snapshot[read_q];
-      zero_q <= entry_zero[read_q];
-      nonzero_q <= entry_nonzero[read_q];
-      two_q <= entry_two[read_q];
-    end
+    parse_q <= fifo_head;
+    fields_ok_q <= fields_ok;
+    snapshot_ok_q <= snapshot_fields;
+    zero_q <= zero;
+    nonzero_q <= nonzero;
+    two_q <= two;
   end
 
   // head words
@@ -366,7 +328,7 @@ module sre_split
 
   assign last_beat = (to_parse_q == 16'd1);
   assign to_parse_minus_one = to_parse_q - 16'd1;
-  assign timed_out = (phase_q inside {SNAPSHOT, HEADER, DATA, FILLER}) && more_without_push && (idle_q >= timeout)
+  assign timed_out = (phase_q inside {SNAPSHOT, HEADER, DATA, FILLER}) && (to_receive_q != '0) && (idle_q >= timeout)
                      && !abort;
 
   always_comb begin
