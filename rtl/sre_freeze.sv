@@ -349,6 +349,18 @@ module sre_freeze
     end
   end
 
+  // the lane strips clear their shift counters a cycle after the accept, long before the first shift, so that
+  // the accept does not have to cross the die in its own cycle
+  logic lane_clear_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lane_clear_q <= 1'b0;
+    end else begin
+      lane_clear_q <= accept;
+    end
+  end
+
   // outputs
   assign frz_req = req_q;
   assign part_cmd_valid = cmd_valid_q;
@@ -358,7 +370,7 @@ module sre_freeze
   assign snapshot_number = sequence_q;
   assign restore_start = (phase_q == REQUEST) && ack_q && !abort_q && snap_on && (op_q == OP_RESTORE);
   assign abort = abort_q;
-  assign lane_clear = accept;
+  assign lane_clear = lane_clear_q;
   assign lane_finish = abort_q && issued_q;
   assign busy = !idle;
   assign status_flags = flags_q;
