@@ -398,7 +398,7 @@ Sizes
 Level       Planned cells  Cells limit   First synthesis, latest synthesis
 ==========  =============  ============  ========================================
 sre_part    35,000         70,000        31,468 (bc04bce), 36,251 (cb756fe)
-sre_top     30,000         60,000        48,900 (1c000c8), 42,377 (ac6539e)
+sre_top     30,000         60,000        48,900 (1c000c8), 42,285 (23016e1)
 ==========  =============  ============  ========================================
 
 The partition came out near its estimate. The top came out about 40% over it, because of the merger's registered
