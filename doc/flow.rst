@@ -2,8 +2,8 @@ Partition flow
 ==============
 
 The lane partition (sre_part) is hardened once and placed eight times in the top. Its flow runs from the RTL
-to a routed database in stages, each a make target, and each writes its results to ``build/sre_part``. The
-tools that run each stage, and their versions, are listed in ``tools/README.rst``.
+to a routed database and a GDS in stages, each a make target, and each writes its results to
+``build/sre_part``. The tools that run each stage, and their versions, are listed in ``tools/README.rst``.
 
 Stages
 ------
@@ -14,11 +14,13 @@ Target                    Work                                                 R
 ``make synth-part``       synthesis at the slow corner                         ``synth/sre_part.v``
 ``make floorplan-part``   die, SRAMs, pins, taps, power grid, scan flops       ``2_floorplan.odb``, ``.def``
 ``make place-part``       placement, scan chains, repair, legalization         ``3_place.odb``, ``.def``
-``make abstract-part``    LEF abstract and timing models for the top           ``sre_part.lef``, ``*.lib``
 ``make cts-part``         clock tree, SRAM clock pins, setup and hold repair   ``4_cts.odb``, ``.def``
-``make hold-part``        hold repair at the fast corner                       ``4_hold.odb``, ``.def``
-``make grt-part``         global route, setup repair on the routes             ``5_grt.odb``, ``.def``
-``make route-part``       detailed route and fill                              ``6_route.odb``, ``.def``
+``make hold-part``        hold repair at the slow and fast corners             ``4_hold.odb``, ``.def``
+``make grt-part``         global route, setup, SRAM clocks, hold               ``5_grt.odb``, ``.def``
+``make route-part``       detailed route                                       ``6_route.odb``, ``.def``
+``make final-part``       fill and supply connections                          ``final.odb``, ``.def``, ``.v``
+``make gds-part``         GDS merge                                            ``final.gds``
+``make abstract-part``    LEF abstract and timing models for the top           ``sre_part.lef``, ``*.lib``
 ========================  ===================================================  ==============================
 
 A stage is redone when the content of its inputs changes, not their dates. Each stage depends on a stamp in
@@ -29,19 +31,19 @@ rewritten only when that list differs, so a checkout or a touch redoes nothing. 
 ``reports/STAGE.rpt``, whose first lines give the worst setup slack, the total negative slack and the worst hold
 slack in ps.
 
-Three further targets judge the placed partition: ``floorplan-check-part`` runs ``scripts/check_floorplan.py``
-on both DEF files, ``signoff-early-part`` runs the early sign-off on ``3_place.def``, and ``picture-part``
-draws ``3_place.png`` from the DEF. Runs use 4 threads pinned to CPUs 4 to 7 (``PART_THREADS``,
-``PART_CPUS``).
+Two further targets judge the placed partition: ``floorplan-check-part`` runs ``scripts/check_floorplan.py``
+on both DEF files, and ``signoff-early-part`` runs the early sign-off on ``3_place.def``. Runs use 4 threads
+pinned to CPUs 4 to 7 (``PART_THREADS``, ``PART_CPUS``).
 
 The flow library in ``flow/lib`` serves both levels. ``setup.tcl`` reads the kit and opens a stage
 (``open_block``, ``save_stage``), ``floorplan.tcl`` finds macros by master name and places pins along an edge,
-``pdn.tcl`` builds a block's grid, ``scan.tcl`` swaps and stitches scan flops, ``clock.tcl`` detaches and
-hangs macro clock pins, and ``report.tcl`` writes the stage reports. ``place.tcl``, ``cts.tcl``, ``hold.tcl``,
-``grt.tcl``, ``route.tcl`` and ``abstract.tcl`` are the stage scripts of a hardened block. The partition's own
-files are in ``flow/sre_part``: ``setup.tcl`` (files and libraries), ``settings.tcl`` (every number of the
-flow, by stage), ``floorplan.tcl`` (the floorplan stage), ``clock.tcl`` (the clock wire estimate) and
-``block.mk`` (the make targets).
+``pdn.tcl`` builds a block's grid, ``scan.tcl`` swaps and stitches scan flops, ``clock.tcl`` detaches, hangs
+and fits macro clock pins, and ``report.tcl`` writes the stage reports. ``place.tcl``, ``cts.tcl``,
+``hold.tcl``, ``route.tcl``, ``final.tcl`` and ``abstract.tcl`` are the stage scripts of a hardened block, and
+``grt.tcl`` is the top's global route stage. The partition's own files are in ``flow/sre_part``: ``setup.tcl``
+(files and libraries), ``settings.tcl`` (every number of the flow, by stage), ``floorplan.tcl`` (the floorplan
+stage), ``grt.tcl`` (the global route stage), ``clock.tcl`` (the clock wire estimate) and ``block.mk`` (the
+make targets).
 
 Synthesis
 ---------
@@ -253,56 +255,106 @@ and a skew limit of 30 ps for the tree builder. RVT buffers gave 287 to 297 ps o
 The SRAM clock pins are taken off the clock net before the tree is built, so that the tree balances the
 registers alone, and are hung on it afterwards 30 to 50 ps ahead of the registers' mean arrival. That offset
 gives most of the 50 ps of hold at the SRAM inputs without rows of delay cells, and it counts in the top's skew
-budget. Each SRAM gets a BUFx12f of its own, placed next to the nearest load of a tree net, so that its 25 fF
-stays off the registers' nets. The candidate nets are those whose loads arrive 40 to 130 ps ahead of the mean,
-one buffer and one wire at this corner. Up to 16 of them, nearest first, are tried with the buffer and its
+budget. Each SRAM gets a buffer of its own, placed next to the nearest load of a tree net, so that its 25 fF
+stays off the registers' nets. The candidate nets are those whose loads arrive 40 to 250 ps ahead of the mean,
+up to two buffers and their wires at this corner. The clk port's own net is never a candidate, because a buffer
+there would load the partition's clock pin. Up to 16 of them, nearest first, are tried with the buffer and its
 wires in place, and the first that puts the SRAM inside the window is kept, else the nearest miss.
-``report_clock_tree`` writes ``reports/4_cts_clock.rpt`` with the registers' latencies and each SRAM's lead.
+
+The repairs that follow resize flops and tree buffers, which moves the registers' mean and the SRAM pins apart
+by up to 15 ps, and the placement estimate differs from the routes by as much again. The global route stage
+therefore fits every SRAM clock once more on route estimates, after the setup repair. A pin outside 35 to 45 ps
+is tried on each candidate net with BUFx4, BUFx8, BUFx12f and BUFx16f, with the buffer at the net's load and
+halfway from there to the pin, and the routes of the edited nets are redone before each reading. After the hold
+repair and the legalization that follows it, the pins that left 35 to 45 ps are fitted once more. The narrower
+aim leaves room for the change from route estimates to extraction, which was up to 5 ps (runs, run 14).
+``report_clock_tree`` writes ``reports/STAGE_clock.rpt`` with the registers' latencies and each SRAM's lead, at
+4_cts, 5_grt and 6_route.
 
 After the tree the constraints are read again with ``clock_tree_built`` set, so that the port budgets count
-from the registers' mean arrival, and setup and then hold are repaired at the slow corner, hold with a margin
-of 5 ps. The stage 4_hold then repairs hold at the fast corner (FF, 0.77 V, 25 C), with the same margin, in a
-session that reads that corner's Liberty alone.
+from the registers' mean arrival, and setup and then hold are repaired at the slow corner.
+
+Hold
+----
+
+Hold is repaired with a margin of 16 ps at the slow (SS, 0.63 V, 100 C) and the fast corner (FF, 0.77 V, 25 C)
+together. Both corners are loaded in one session (``open_block STAGE {SS FF}``), so that no buffer mends one
+corner at the cost of the other. The margin is meant to cover what the detailed route and the sign-off's
+extraction take from the global route figure, and the 4 to 6 ps by which hold inside a partition is worse in
+the top's flat timing than in the partition alone. It does not yet do so at the input ports: in run 14 the
+detailed route took 7.6 ps of FF hold and the sign-off read another 8.3 ps less, so the worst hold at sign-off
+was +0.1 ps, from scan_in[7] to the first flop of its chain. Hold is not yet repaired on extracted parasitics. The stage 4_hold repairs hold after the tree, and the global route stage repairs it again
+after its setup repair and after each SRAM clock fit, all of which move it. A fast-corner repair alone,
+followed by a setup repair on the routes, left five lane input registers 9.0 ps short at FF (runs, run 13).
+
+Port buffers
+------------
+
+Every port that switches must reach exactly one buffer or inverter. After the repairs of the earlier stages
+ten ports still met logic (the scan outputs of four chains, which also feed the logic, and the decoded spine
+inputs sp_cmd, sp_cmd_valid, sp_in_valid and sp_out_credit). The global route stage gives each such port a
+BUFx4 of its own next to its pin, with dont_touch set so that repair keeps it, before the setup repair
+(``buffer_logic_ports``).
 
 Global route
 ------------
 
-The global route runs on M2 to M5 and its routes give the parasitics of the stage's timing. The fast corner's
-hold buffers cost the slow corner some setup (-13.5 ps in run 12), so setup is repaired on the routes at the
-slow corner, and the routes of the cells that moved are redone incrementally. Hold is not repaired again
-after that step. The congestion report is ``reports/5_grt_congestion.rpt``.
+The global route runs on M2 to M5 and its routes give the parasitics of the stage's timing. The hold buffers
+cost the slow corner some setup (-13.5 ps in run 12), so the port buffers are put in, setup is repaired on the
+routes, the SRAM clocks are fitted and hold is repaired at both corners, all inside one incremental session
+whose end redoes the routes of every cell that moved. The stage script is ``flow/sre_part/grt.tcl``. The congestion report is
+``reports/5_grt_congestion.rpt``.
 
 Detailed route
 --------------
 
 The detailed route runs on M2 to M5 from a global route made again in the same session, since the guides are
-not kept in the database. Its violations go to ``reports/6_route_drc.rpt``. Fill follows, of filler cells
-alone in both flavours: decap cells placed after routing can break spacing to the wires, and the LVT implant
-rows need LVT fillers. The database and the DEF are written before any extraction. The stage's timing report
-still uses global-route parasitics.
+not kept in the database. Its violations go to ``reports/6_route_drc.rpt``. The database and the DEF are
+written before the parasitics are extracted, because extraction drops the router's patches. The stage's timing
+report then uses extracted parasitics, with the platform's extraction rules, at both corners.
+
+Final stage
+-----------
+
+``make final-part`` fills every row with filler cells alone, in both flavours, and joins every supply pin to
+VDD_SNAP or VSS again. Decap cells placed after routing can break spacing to the wires, and the LVT implant rows
+need LVT fillers. The taps stay where the floorplan put them. The stage writes ``final.odb``, ``final.def`` and
+``final.v``, and its report uses extracted parasitics at both corners. The netlist that equivalence proves is
+``6_route.v``, which has no fill cells.
+
+``make gds-part`` merges the layout into ``final.gds`` with KLayout, from ``final.def`` and the cell layouts
+of both flavours, by the platform's layer map and with the cells kept as instances. The technology file is a
+run-time copy of the platform's, ``build/sre_part/klayout.lyt``, whose LEF paths count from the DEF's folder,
+since a GDS streamed with paths from elsewhere loses its vias with a warning only. The SRAM has no layout, so
+it stays an empty cell and is a black box at sign-off.
+
+``make picture-part`` draws ``final.png`` from ``final.def``.
 
 Views
 -----
 
 ``make abstract-part`` writes the partition's views for the top into ``build/sre_part``: ``sre_part.lef`` and
-one timing model a corner (``sre_part_ss.lib``, ``sre_part_tt.lib``, ``sre_part_ff.lib``). Each model is
-written in a session of its own, with that corner's Liberty alone, and from the constraints with the variable
-``flow_views`` set, which leaves out the input drivers, so that no arc counts a driver's delay. Until the
-partition is routed the views come from the clock tree stage (``PART_VIEW_STAGE``, default ``4_cts``), on
-placement estimates, so the models carry the tree's insertion delay (about 210 to 265 ps at the slow corner,
-by input slew) and the clk pin presents the root buffer (3.1 fF). The LEF blocks M1 to M6 over the whole
-partition and has the M5 signal pins and the M6 supply pins. The views serve the top's floorplan, placement and
-tree, and every figure that rests on them is an estimate. ``PART_VIEW_STAGE=3_place`` writes views on an
-ideal clock.
+one timing model a corner (``sre_part_ss.lib``, ``sre_part_tt.lib``, ``sre_part_ff.lib``). They come from
+``final.odb`` with extracted parasitics. Each model is written in a session of its own, with that corner's
+Liberty alone, because with several corners loaded every view gets the slow clock-to-output. The constraints
+are read with the variable ``flow_views`` set, which leaves out the input drivers, so that no arc counts a
+driver's delay. The models carry the tree's insertion delay, and the clk pin presents the root buffer. The LEF
+blocks M1 to M6 over the whole partition and has the M5 signal pins and the M6 supply pins.
+``PART_VIEW_STAGE=4_cts`` writes views on placement estimates, and ``PART_VIEW_STAGE=3_place`` on an ideal
+clock.
 
 Checks
 ------
 
-The sign-off configuration names the layout by the variable ``layout`` (``final`` by default). The checks that
-need no routing can judge the placed partition with ``-D layout=3_place``, for example
+The sign-off configuration names the layout by the variable ``layout`` (``final`` by default), and judges
+``final.def``, ``final.gds`` and the synthesized netlist. A whole run, ``signoff run signoff/sre_part.toml
+--out build/signoff/sre_part -j 8``, takes about 45 minutes and up to 9 GB in its own process, with its tools'
+processes beside it (runs, run 14). It must not start while another job holds more than 15 GB. With
+``--record`` it adds the partition's row to ``runs/signoff.csv``, which is committed.
+
+The checks that need no routing can judge the placed partition with ``-D layout=3_place``, for example
 ``signoff run signoff/sre_part.toml -j 4 -D layout=3_place --only rtl,equiv,structure,crossings,grid --out
-build/signoff/sre_part.placed``. The pending rows of those checks then show as unused, because they stand for
-the missing final layout.
+build/signoff/sre_part.placed``. Their results then stand for the placed netlist only.
 
 ``scripts/check_floorplan.py DEF flow/sre_part/settings.tcl --stage floorplan|place`` holds a DEF and the
 flow's settings to the floorplan and scan targets, and exits 1 on any miss or on an input that it cannot read.

@@ -1,13 +1,15 @@
 Runs
 ====
 
-Each row is one run of a level's flow at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 20 ps setup
-uncertainty, on the RTL of the commit named. Rows 01 to 13 are runs of the partition, on ideal clocks up to
-placement, with the cell area including the SRAMs. Rows T01 and on are runs of the top, whose area is its own
-cells without the partitions. Rows L01 and on are equivalence checks of a level's netlist against its RTL, and
-rows S01 and on gate-level simulations of the placed netlists. Slacks are in ps and areas in um2. Overflow is that
-of a global route, and the DRC count is the router's own count of violations after detailed routing. The record of
-each run that decided something is in this folder.
+Each row is one run of a flow or a check, on the RTL of the commit named. Flow runs are timed at the slow
+corner (SS, 0.63 V, 100 C) with 5% OCV and 20 ps setup uncertainty, and their hold figure is the worst of the
+corners that the stage loads. Rows 01 and on are runs of the partition, on ideal clocks up to placement, with the
+cell area including the SRAMs. Rows of a sign-off run give the sign-off's own worst setup and hold over all
+modes and corners. Rows T01 and on are runs of the top, whose area is its own cells without the partitions.
+Rows L01 and on are equivalence checks of a level's netlist against its RTL, and rows S01 and on gate-level
+simulations of the placed netlists. Slacks are in ps and areas in um2. Overflow is that of a global route, and
+the DRC count is the router's own count of violations after detailed routing. The record of each run that
+decided something is in this folder.
 
 ======  ========  ================  ========  =========  =======  ========  =====  ======  ===================================
 Run     RTL       Stage reached     WNS       TNS        Hold     Overflow  DRC    Area    Record
@@ -29,6 +31,8 @@ Run     RTL       Stage reached     WNS       TNS        Hold     Overflow  DRC 
 11      e191afe   global route      +12.2     0          +0.1     0         none   10,643  part_11_clock_tree.rst
 12      e191afe   global route      +8.7      0          +11.9    0         none   10,684  part_12_fast_hold.rst
 13      e191afe   detailed route    +8.4      0          +11.3    0         0      10,686  part_13_routed.rst
+14      e191afe   whole sign-off    +24.0     0          +3.7     0         0      10,704  part_14_signoff.rst
+14      cb756fe   whole sign-off    +25.5     0          +0.1     0         0      10,721  part_14_signoff.rst
 T01     39c2750   top floorplan     none      none       none     none      none   none    top_01_early_ir.rst
 T02     1c000c8   top placed        -2258.0   -2468909   -8.1     none      none   11,370  top_02_placement.rst
 T02     7b4e5aa   top placed        -312.9    -172,460   -15.7    none      none   6,944   top_02_placement.rst

@@ -50,15 +50,15 @@ set ::cts(macro_early_min) 30
 set ::cts(macro_early_max) 50
 set ::cts(macro_buffer) BUFx12f_ASAP7_75t_L
 # After the repairs each pin is fitted again on route estimates, to 35 to 45 ps, because extraction after the
-# detailed route moved the pins by up to 4 ps against those estimates (run 14). The buffer is tried at the
+# detailed route moved the pins by up to 5 ps against those estimates (run 14). The buffer is tried at the
 # tree net's load and halfway from there to the pin.
 set ::cts(macro_buffers) {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set ::cts(macro_fit_min) 35
 set ::cts(macro_fit_max) 45
 set ::cts(macro_shares) {0 0.5}
 
-# hold: both corners. Sign-off read hold 6 ps below the flow's extracted figure at FF and the detailed route
-# takes up to 3 ps more (run 14), and the top's flat timing another 4 to 6 ps, so the margin is 16 ps.
+# hold: both corners. The margin of 16 ps is for what the detailed route and the sign-off's extraction take at
+# FF, 3 to 8 ps each (run 14), and for the 4 to 6 ps that the top's flat timing loses.
 set ::hold(corners) {SS FF}
 set ::hold(margin) 16
 
