@@ -283,9 +283,12 @@ corner at the cost of the other. The margin is meant to cover what the detailed 
 extraction take from the global route figure, and the 4 to 6 ps by which hold inside a partition is worse in
 the top's flat timing than in the partition alone. It does not yet do so at the input ports: in run 14 the
 detailed route took 7.6 ps of FF hold and the sign-off read another 8.3 ps less, so the worst hold at sign-off
-was +0.1 ps, from scan_in[7] to the first flop of its chain. Hold is not yet repaired on extracted parasitics. The stage 4_hold repairs hold after the tree, and the global route stage repairs it again
-after its setup repair and after each SRAM clock fit, all of which move it. A fast-corner repair alone,
-followed by a setup repair on the routes, left five lane input registers 9.0 ps short at FF (runs, run 13).
+was +0.1 ps, from scan_in[7] to the first flop of its chain. Hold is not yet repaired on extracted
+parasitics.
+
+The stage 4_hold repairs hold after the tree, and the global route stage repairs it again after its setup
+repair and after each SRAM clock fit, all of which move it. A fast-corner repair alone, followed by a setup
+repair on the routes, left five lane input registers 9.0 ps short at FF (runs, run 13).
 
 Port buffers
 ------------
