@@ -47,6 +47,9 @@ T04     bec6d33   top early checks  none      none       none     none      none
 T05     cb756fe   top clock tree    -102.2    -4,771     +8.0     none      none   10,315  top_05_clock_tree.rst
 T06     cb756fe   top global route  -65.1     -692       +19.0    0         none   11,913  top_06_routed.rst
 T06     cb756fe   top routed        -62.2     -294       +24.9    0         0      11,913  top_06_routed.rst
+T07     ac6539e   top clock tree    -99.1     none       none     none      none   none    top_07_lane_clear.rst
+T07     23016e1   top placed        -16.9     -151       -3.1     none      none   none    top_07_lane_clear.rst
+T07     23016e1   top routed        -48.3     -197       +1.0     0         0      none    top_07_lane_clear.rst
 L01     233a381   part equivalence  none      none       none     none      none   none    lec_01_partition.rst
 L01     0ea08c5   top equivalence   none      none       none     none      none   none    lec_01_partition.rst
 S01     0ea08c5   gate-level sim    none      none       none     none      none   none    scan_01_gate_tests.rst
