@@ -38,10 +38,10 @@ gate_run = \
   fi
 
 # The netlists are read, never made here: their own targets run the layout flow.
-$(GATE_OUT)/part/trace.log: FORCE
+$(GATE_OUT)/part/trace.log: $(GATE_OUT)/cells.v FORCE
 	@mkdir -p $(@D)
-	@python3 scripts/scan_chains.py $(SCAN_PART_TRACE) --module sre_part --chains 0:7 \
-	  --svh $(GATE_OUT)/part/part_chains.svh --list $(GATE_OUT)/part/chains.txt > $@.new 2>&1 \
+	@python3 scripts/scan_chains.py $(SCAN_PART_TRACE) --cells $(GATE_OUT)/cells.v --module sre_part \
+	  --chains 0:7 --svh $(GATE_OUT)/part/part_chains.svh --list $(GATE_OUT)/part/chains.txt > $@.new 2>&1 \
 	  || { cat $@.new; echo "scan-part: FAIL (chains not traced)"; exit 1; }
 	@mv $@.new $@
 
@@ -50,8 +50,8 @@ scan-part: $(GATE_OUT)/cells.v $(GATE_OUT)/part/trace.log
 	@$(call gate_run,scan-part,tests/scan/part.f,scan_part_tb,$(SCAN_PART_NETLIST),$(GATE_OUT)/part)
 
 # The top's scan_out bits 63:0 pass the clamps from the partitions' own chains.
-top_trace = python3 scripts/scan_chains.py $(1) --module sre_top --chains 0:79 --clocks clk,pclk \
-  --block sre_part:$(GATE_OUT)/part/chains.txt --pass 'u_iso\d+\.open.*' \
+top_trace = python3 scripts/scan_chains.py $(1) --cells $(GATE_OUT)/cells.v --module sre_top --chains 0:79 \
+  --clocks clk,pclk --block sre_part:$(GATE_OUT)/part/chains.txt --pass 'u_iso\d+\.open.*' \
   --svh $(GATE_OUT)/top/top_chains.svh --list $(GATE_OUT)/top/chains.txt \
   --probe 'seq_state:u_power_seq\.state_q\[\d\].*:QN' --probe 'clock_enable:u_clock_gate\d\.u_icg:ENA' \
   --probe 'clamp_copy:u_iso\d\.open.*:QN' --probe-svh $(GATE_OUT)/top/top_probes.svh \
@@ -60,8 +60,8 @@ top_trace = python3 scripts/scan_chains.py $(1) --module sre_top --chains 0:79 -
 $(GATE_OUT)/top/trace.log: $(GATE_OUT)/part/trace.log
 	@mkdir -p $(@D)
 	@$(call top_trace,$(SCAN_TOP_TRACE)) > $@.new 2>&1 || { cat $@.new; echo "top: chains not traced"; exit 1; }
-	@python3 scripts/scan_chains.py $(SCAN_TOP_TRACE) --module sre_top --probe 'flops:.*:QN' \
-	  --probe-svh $(GATE_OUT)/top/top_flops.svh >> $@.new 2>&1 || { cat $@.new; exit 1; }
+	@python3 scripts/scan_chains.py $(SCAN_TOP_TRACE) --cells $(GATE_OUT)/cells.v --module sre_top \
+	  --probe 'flops:.*:QN' --probe-svh $(GATE_OUT)/top/top_flops.svh >> $@.new 2>&1 || { cat $@.new; exit 1; }
 	@mv $@.new $@
 
 # the scan run takes the placed partition, the four-state runs its RTL
@@ -83,12 +83,13 @@ gate-tests:
 # Each check run once on a netlist copy with a known fault, or on no netlist at all. The target fails if any
 # of these runs passes.
 GATE_DEMOS := $(GATE_OUT)/demos
-mutant = python3 scripts/gate_mutants.py $(1) --out $(GATE_DEMOS)/$(2).v $(3) >> $(GATE_DEMOS)/mutants.log
+mutant = python3 scripts/gate_mutants.py $(1) --cells $(GATE_OUT)/cells.v --out $(GATE_DEMOS)/$(2).v $(3) \
+  >> $(GATE_DEMOS)/mutants.log
 expect_fail = if $(MAKE) --no-print-directory $(1) GATE_OUT=$(GATE_DEMOS)/$(2) $(3) > $(GATE_DEMOS)/$(2).log 2>&1; \
   then echo "demo $(2): PASSED, the check does not see its fault"; failed=1; \
-  else echo "demo $(2): fails as it must ($$(grep -m1 -E '^scan_chains:|^held in test: .*FAIL|^scan-(part|top): [0-9]+ passed, [1-9]|^x(reset|off)-top: [1-9]' $(GATE_DEMOS)/$(2).log))"; fi
+  else echo "demo $(2): fails as it must ($$(grep -m1 -E '^scan_chains:|^held in test: .*FAIL|^scan-(part|top): [0-9]+ passed, [1-9]|^xreset-top: [1-9]|^xoff-top: [0-9]+ unknown flop' $(GATE_DEMOS)/$(2).log))"; fi
 
-gate-demos:
+gate-demos: $(GATE_OUT)/cells.v
 	@mkdir -p $(GATE_DEMOS)
 	@rm -f $(GATE_DEMOS)/mutants.log
 	@$(call mutant,$(SCAN_PART_NETLIST),part_cut,--module sre_part --fault cut --chain 3 --position 500)
@@ -96,6 +97,9 @@ gate-demos:
 	@$(call mutant,$(SCAN_TOP_NETLIST),top_skip,--module sre_top --fault skip --chain 70 --position 400)
 	@$(call mutant,$(SCAN_TOP_NETLIST),top_no_hold,--module sre_top --fault no-hold)
 	@$(call mutant,$(SCAN_TOP_NETLIST),top_no_reset,--module sre_top --fault no-reset --port mem_wr_valid)
+	@$(call mutant,$(SCAN_TOP_NETLIST),top_clamp_inverted,--module sre_top --fault clamp-inverted --chain 32)
+	@$(call mutant,$(SCAN_TOP_NETLIST),top_clamp_gated,--module sre_top --fault clamp-gated --chain 45)
+	@$(call mutant,$(SCAN_TOP_NETLIST),top_clamp_lag,--module sre_top --fault clamp-lag)
 	@cat $(GATE_DEMOS)/mutants.log
 	@failed=0; \
 	$(call expect_fail,scan-part,part_missing,SCAN_PART_NETLIST=$(GATE_DEMOS)/missing.v); \
@@ -107,5 +111,9 @@ gate-demos:
 	$(call expect_fail,scan-top,top_skip,SCAN_TOP_NETLIST=$(GATE_DEMOS)/top_skip.v); \
 	$(call expect_fail,scan-top,top_skip_sim,SCAN_TOP_NETLIST=$(GATE_DEMOS)/top_skip.v SCAN_TOP_TRACE=$(SCAN_TOP_NETLIST)); \
 	$(call expect_fail,scan-top,top_no_hold,SCAN_TOP_NETLIST=$(GATE_DEMOS)/top_no_hold.v); \
+	$(call expect_fail,scan-top,top_clamp_inverted,SCAN_TOP_NETLIST=$(GATE_DEMOS)/top_clamp_inverted.v); \
+	$(call expect_fail,scan-top,top_clamp_inverted_sim,SCAN_TOP_NETLIST=$(GATE_DEMOS)/top_clamp_inverted.v SCAN_TOP_TRACE=$(SCAN_TOP_NETLIST)); \
+	$(call expect_fail,scan-top,top_clamp_gated,SCAN_TOP_NETLIST=$(GATE_DEMOS)/top_clamp_gated.v); \
 	$(call expect_fail,xreset-top,top_no_reset,SCAN_TOP_NETLIST=$(GATE_DEMOS)/top_no_reset.v); \
+	$(call expect_fail,xoff-top,top_clamp_lag,SCAN_TOP_NETLIST=$(GATE_DEMOS)/top_clamp_lag.v); \
 	exit $$failed

@@ -7,15 +7,47 @@ import sys
 
 SCAN_FLOP = re.compile(r'^SDFH')
 PLAIN_FLOP = re.compile(r'^DFFHQN')
-BUFFER = re.compile(r'^(BUF|HB)')
-INVERTER = re.compile(r'^INV')
 CLAMP = re.compile(r'^AND2x')
 PIN = re.compile(r'\.(\w+)\(\s*(\\\S+|[^(){}\s,]+)\s*\)')
+
+# buffers and inverters by their function in the simulation models: cell name to (inverts, input, output)
+PASSING_CELLS = {}
 
 
 def fail(message):
     print(f'scan_chains: {message}', file=sys.stderr)
     sys.exit(1)
+
+
+# A buffer or inverter is a model with one input, one output and one buf or not primitive between them. Placement
+# sizes cells across families (INVx3 to CKINVDCx20, for example), so names alone miss some of them.
+def read_cells(path):
+    try:
+        with open(path) as handle:
+            text = handle.read()
+    except OSError as error:
+        fail(f'cannot read {path}: {error.strerror}')
+    text = re.sub(r'//[^\n]*', '', text)
+    text = re.sub(r'/\*.*?\*/', '', text, flags=re.S)
+    text = re.sub(r'\bspecify\b.*?\bendspecify\b', '', text, flags=re.S)
+    for match in re.finditer(r'^\s*module\s+(\w+)\s*\([^)]*\)\s*;(.*?)\bendmodule\b', text, re.S | re.M):
+        name, body = match.groups()
+        inputs = re.findall(r'^\s*input\s+(\w+)\s*;', body, re.M)
+        outputs = re.findall(r'^\s*output\s+(\w+)\s*;', body, re.M)
+        statements = [line.strip() for line in body.split(';') if line.strip()]
+        logic = [line for line in statements if not re.match(r'(input|output|wire|reg)\b', line)]
+        if len(inputs) != 1 or len(outputs) != 1 or len(logic) != 1:
+            continue
+        gate = re.fullmatch(r'(buf|not)\s*\w*\s*\(\s*(\w+)\s*,\s*(\w+)\s*\)', logic[0])
+        if gate and gate.group(2) == outputs[0] and gate.group(3) == inputs[0]:
+            PASSING_CELLS[name] = (gate.group(1) == 'not', inputs[0], outputs[0])
+    if not any(inverts for inverts, _, _ in PASSING_CELLS.values()) or \
+            not any(not inverts for inverts, _, _ in PASSING_CELLS.values()):
+        fail(f'no buffer or no inverter among the models of {path}')
+
+
+def passing(cell):
+    return PASSING_CELLS.get(cell)
 
 
 def net_name(text):
@@ -67,12 +99,16 @@ def read_module(path, module, block_cells=(), blocks=None):
     return instances, aliases
 
 
-def build_drivers(instances, aliases, passing=None):
+def build_drivers(instances, aliases, clamps=None):
+    if not PASSING_CELLS:
+        fail('no cell models read')
     drivers = {}
     for name, (cell, pins) in instances.items():
         if SCAN_FLOP.match(cell) or PLAIN_FLOP.match(cell):
             output = 'QN'
-        elif BUFFER.match(cell) or INVERTER.match(cell) or (passing and CLAMP.match(cell)):
+        elif passing(cell):
+            output = passing(cell)[2]
+        elif clamps and CLAMP.match(cell):
             output = 'Y'
         else:
             continue
@@ -82,30 +118,37 @@ def build_drivers(instances, aliases, passing=None):
     return drivers
 
 
+# the flop whose QN reaches the net through buffers and inverters only, and the number of inverters passed
 def root_flop(net, instances, aliases, drivers):
+    inverters = 0
     for _ in range(32):
         net = aliases.get(net, net)
         if net not in drivers:
-            return None
+            return None, 0
         name = drivers[net]
         cell, pins = instances[name]
         if SCAN_FLOP.match(cell) or PLAIN_FLOP.match(cell):
-            return name
-        if not (BUFFER.match(cell) or INVERTER.match(cell)):
-            return None
-        net = pins.get('A')
-    return None
+            return name, inverters
+        if not passing(cell):
+            return None, 0
+        inverters += passing(cell)[0]
+        net = pins.get(passing(cell)[1])
+    return None, 0
 
 
-# A clamp is an AND2 cell with one input from a clamp enable flop, through buffers and inverters only. The
-# chain goes on through its other input, whichever pin placement gave it.
+# A clamp is an AND2 cell with one input from a clamp enable flop, through buffers and inverters only, and that
+# input must be the flop's Q (an odd number of inverters after QN), or the clamp would be open while SNAP is off.
+# The chain goes on through the other input, whichever pin placement gave it.
 def clamp_data(name, instances, aliases, drivers, enable):
     pins = instances[name][1]
-    enabled = [pin for pin in ('A', 'B')
-               if re.fullmatch(enable, root_flop(pins.get(pin), instances, aliases, drivers) or '')]
+    roots = {pin: root_flop(pins.get(pin), instances, aliases, drivers) for pin in ('A', 'B')}
+    enabled = [pin for pin, (flop, _) in roots.items() if re.fullmatch(enable, flop or '')]
     if len(enabled) != 1:
-        return None
-    return pins.get('B' if enabled == ['A'] else 'A')
+        return None, 'an AND2 cell that is not a clamp'
+    flop, inverters = roots[enabled[0]]
+    if inverters % 2 == 0:
+        return None, f'a clamp enabled by the inverse of {flop}'
+    return pins.get('B' if enabled == ['A'] else 'A'), None
 
 
 def trace(chain, in_prefix, out_prefix, instances, aliases, drivers, limit, inner=None, enable=None):
@@ -141,16 +184,18 @@ def trace(chain, in_prefix, out_prefix, instances, aliases, drivers, limit, inne
                 fail(f'{name} has no SI')
         elif PLAIN_FLOP.match(cell):
             fail(f'chain {chain} reaches {name}, a flop without scan')
+        elif CLAMP.match(cell) and enable:
+            net, problem = clamp_data(name, instances, aliases, drivers, enable)
+            if net is None:
+                fail(f'chain {chain} reaches {name}, {problem}')
         elif CLAMP.match(cell):
-            net = clamp_data(name, instances, aliases, drivers, enable) if enable else None
-            if net is None:
-                fail(f'chain {chain} reaches {name}, an AND2 cell that is not a clamp')
+            fail(f'chain {chain} reaches {name}, an AND2 cell that is not a clamp')
         else:
-            if INVERTER.match(cell):
-                inverters += 1
-            net = pins.get('A')
+            inverts, input_pin, _ = passing(cell)
+            inverters += inverts
+            net = pins.get(input_pin)
             if net is None:
-                fail(f'{name} has no A')
+                fail(f'{name} has no {input_pin}')
         if re.fullmatch(re.escape(in_prefix) + r'\[\d+\]', net or '') and net != head:
             fail(f'chain {chain} begins at {net}, not at {head}')
     flops.reverse()
@@ -168,7 +213,7 @@ def clock_root(net, instances, drivers_any, aliases):
             return net
         name, pin = drivers_any[net]
         cell, pins = instances[name]
-        net = pins.get('CLK') if pin == 'GCLK' else pins.get('A')
+        net = pins.get('CLK') if pin == 'GCLK' else pins.get(passing(cell)[1])
         if net is None:
             fail(f'clock of {name} cannot be followed')
     fail(f'clock net {net} does not reach a port')
@@ -280,6 +325,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument('netlist')
     parser.add_argument('--module', required=True)
+    parser.add_argument('--cells', required=True, help='cell models, for the buffers and inverters')
     parser.add_argument('--chains', help='first:last scan port index')
     parser.add_argument('--in-prefix', default='scan_in')
     parser.add_argument('--out-prefix', default='scan_out')
@@ -295,6 +341,7 @@ def main():
                         help='instance regexp of the clamp enable flops, whose AND2 clamps pass a chain')
     args = parser.parse_args()
 
+    read_cells(args.cells)
     blocks = {}
     block_cells = tuple(spec.split(':')[0] for spec in (args.force, args.block) if spec)
     instances, aliases = read_module(args.netlist, args.module, block_cells, blocks)
@@ -314,9 +361,10 @@ def main():
                              read_block_chains(block_list), args.in_prefix, args.out_prefix)
     drivers_any = {}
     for name, (cell, pins) in instances.items():
-        for pin in ('Y', 'GCLK'):
-            if pin in pins and (pin == 'GCLK' or BUFFER.match(cell) or INVERTER.match(cell)):
-                drivers_any[pins[pin]] = (name, pin)
+        if 'GCLK' in pins:
+            drivers_any[pins['GCLK']] = (name, 'GCLK')
+        elif passing(cell) and passing(cell)[2] in pins:
+            drivers_any[pins[passing(cell)[2]]] = (name, passing(cell)[2])
     clocks = args.clocks.split(',')
     scan_flops = {name for name, (cell, _) in instances.items() if SCAN_FLOP.match(cell)}
     if not scan_flops:
