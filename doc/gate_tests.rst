@@ -8,20 +8,20 @@ unknown values and check that no unknown reaches its always-on logic or its cont
 places the partition's netlist in all eight partition instances, so it shifts through all 80 chains. The
 four-state runs use the partition's RTL, so that the top netlist is judged alone.
 
-=============  ====================================  ==========================  ======================
-Target         Netlist                               Bench                       File list
-=============  ====================================  ==========================  ======================
-scan-part      build/sre_part/3_place.v              tests/scan/scan_part_tb.sv  tests/scan/part.f
-scan-top       both placed netlists                  tests/scan/scan_top_tb.sv   tests/scan/top.f
-xoff-top       build/sre_top/3_place.v, part RTL     tests/scan/xoff_top_tb.sv   tests/scan/xoff.f
-xreset-top     build/sre_top/3_place.v, part RTL     tests/scan/xreset_top_tb.sv tests/scan/xreset.f
-=============  ====================================  ==========================  ======================
+=============  ====================================  ===========================  ======================
+Target         Netlist                               Bench                        File list
+=============  ====================================  ===========================  ======================
+scan-part      build/sre_part/3_place.v              tests/scan/scan_part_tb.sv   tests/scan/part.f
+scan-top       both placed netlists                  tests/scan/scan_top_tb.sv    tests/scan/top.f
+xoff-top       build/sre_top/3_place.v, part RTL     tests/scan/xoff_top_tb.sv    tests/scan/xoff.f
+xreset-top     build/sre_top/3_place.v, part RTL     tests/scan/xreset_top_tb.sv  tests/scan/xreset.f
+=============  ====================================  ===========================  ======================
 
 ``make gate-tests`` runs all four and fails if any of them fails. ``make gate-demos`` runs the checks on netlist
 copies with known faults (see Bad inputs). Each run ends with ``GATE PASS`` or ``GATE FAIL``, and the target
 passes only on exit code 0, ``GATE PASS`` and no ``FAIL`` line in the log. A run that does not end within
-GATE_TIMEOUT seconds (600) fails. scan-top takes about two minutes, the four-state runs 5 to 45 s and the
-partition's run 2 s. The simulator runs with four threads.
+GATE_TIMEOUT seconds (600) fails. With four threads scan-top takes about two minutes, the four-state runs 5 to
+45 s and the partition's run 2 s. With two threads (run S02) scan-top took 121 s, xoff-top 45 s and xreset-top 7 s.
 
 The make include mk/gatetests.mk only reads the netlists. It never runs the layout flow, and a missing netlist
 fails the run. Its variables are:
@@ -52,12 +52,21 @@ scripts/scan_chains.py traces every chain backward from its scan_out bit through
 the scan flop that drives it, then from each flop's SI to the previous flop, until it reaches the scan_in bit of
 the same index. It fails on a net that it cannot follow, on a chain that begins at another scan_in bit, on a chain
 whose flops are clocked from more than one clock port, on a flop that is on two chains and on a scan flop that is
-on no chain. At the top, a chain that reaches a partition's scan_out pin through its clamp (an AND2 cell whose
-other input comes from a clamp enable copy u_iso*.open*_q through buffers and inverters only, open in test)
-continues as that partition chain, with the length and inversion traced in the partition's netlist, from the
-partition's scan_in pin of the same chain. Every partition chain must be reached from exactly one top port. It
-writes the length, the inversion and the clock of every chain as constants for the bench (part_chains.svh or
-top_chains.svh under GATE_OUT), and the flop names of every chain, head first, to chains.txt.
+on no chain. It writes the length, the inversion and the clock of every chain as constants for the bench
+(part_chains.svh or top_chains.svh under GATE_OUT), and the flop names of every chain, head first, to chains.txt.
+
+Buffers and inverters are known by their function in the cell models that the simulation runs (build/scan/cells.v),
+not by their names: a cell with one input, one output and a single buf or not primitive between them. This takes
+in the clock inverters and buffers (CKINVDC, HB) that placement picks when it sizes a cell, and nothing with a
+second input.
+
+At the top, a chain that reaches a partition's scan_out pin through its clamp continues as that partition chain,
+with the length and inversion traced in the partition's netlist, from the partition's scan_in pin of the same
+chain. Every partition chain must be reached from exactly one top port. A clamp is an AND2 cell with exactly one
+input that comes from a clamp enable copy (u_iso*.open*_q) through buffers and inverters only, and that input must
+carry the copy's Q, which is an odd number of inverters after its QN. The chain goes on through the other input.
+An AND2 cell whose enable passes any other cell, or is the inverse of the copy, stops the trace, because such a
+cell is either not a clamp or a clamp that is open while SNAP is off.
 
 Every scan flop (SDFHx1 to SDFHx3) has only QN, so a chain inverts once for each flop and once for each inverter
 on its scan path. The placed netlists have no inverter on a scan path, so a chain inverts when its length is odd.
@@ -67,12 +76,11 @@ Level      Ports     Chains            Clock        Flops a chain  Inverting
 =========  ========  ================  ===========  =============  ===========
 sre_part   7:0       8                 clk          1,091          all
 sre_top    63:0      64 (partitions)   gated clk    1,091          all
-sre_top    77:64     14                clk          959            all
-sre_top    78        1                 clk          958            no
+sre_top    78:64     15                clk          959            all
 sre_top    79        1                 pclk         298            no
 =========  ========  ================  ===========  =============  ===========
 
-These are the chains of the netlists of the Results section: 8,728 scan flops in the partition and 14,682 in the
+These are the chains of the netlists of the Results section: 8,728 scan flops in the partition and 14,683 in the
 top. The top's count leaves out the 82 flops that are kept out of its chains (u_power_seq, the clamp enable copies
 u_iso*.open*_q, u_spine.part_rst_n and u_rst_sync).
 
@@ -126,7 +134,7 @@ sequencer goes through ISOLATE to OFF while the top finishes the shifts and the 
 run drives rb_rdata at random, mem_wr_ready high at random and frz_ack three cycles behind frz_req. clk runs at
 1.5 GHz and pclk at 200 MHz.
 
-At every falling edge of clk and of pclk from the end of the resets, every flop of the top (14,764, scan and
+At every falling edge of clk and of pclk from the end of the resets, every flop of the top (14,765, scan and
 non-scan) and every output port must be known. The log lists each flop that was ever unknown with the time it
 first was, and a count for each unit.
 
@@ -144,34 +152,47 @@ Bad inputs
 ----------
 
 ``make gate-demos`` writes netlist copies with scripts/gate_mutants.py into build/scan/demos and runs the checks on
-them. Each run must fail, and the target fails if one passes.
+them. Each run must fail, and the target fails if one passes. A run named _sim simulates the faulty copy against
+the chains traced in the good netlist, so that the bench itself is seen to catch the fault.
 
-===============  ======================================================  ===========  ===============================
-Demo             Input                                                   Target       Failure seen
-===============  ======================================================  ===========  ===============================
-part_missing     no netlist                                              scan-part    trace cannot read the file
-part_cut         SI of flop 500 of chain 3 tied low                      scan-part    trace stops at 1'b0
-part_cut_sim     the same, against the good netlist's chains             scan-part    chain 3 wrong, no delay fits
-part_skip        SI of flop 700 of chain 5 taken from flop 698           scan-part    trace finds a flop on no chain
-part_skip_sim    the same, against the good netlist's chains             scan-part    chain 5 out after 1,090 cycles,
-                                                                                      not inverted
-top_missing      no netlist                                              scan-top     trace cannot read the file
-top_skip         SI of flop 400 of chain 70 taken from flop 398          scan-top     trace finds a flop on no chain
-top_skip_sim     the same, against the good netlist's chains             scan-top     chain 70 out after 958 cycles
-top_no_hold      test_mode tied low at its 5 cell inputs in the top       scan-top     every power control moves,
-                                                                                      64 partition chains fail
-top_no_reset     D of the mem_wr_valid flop taken from its own QN        xreset-top   5,727 unknown samples
-===============  ======================================================  ===========  ===============================
+=======================  ================================================  ==========  ============================
+Demo                     Input                                             Target      Failure seen
+=======================  ================================================  ==========  ============================
+part_missing             no netlist                                        scan-part   trace cannot read the file
+part_cut                 SI of flop 500 of chain 3 tied low                scan-part   trace stops at 1'b0
+part_cut_sim             the same                                          scan-part   chain 3 wrong, no delay fits
+part_skip                SI of flop 700 of chain 5 taken from flop 698     scan-part   trace finds a flop on no
+                                                                                       chain
+part_skip_sim            the same                                          scan-part   chain 5 out after 1,090
+                                                                                       cycles, not inverted
+top_missing              no netlist                                        scan-top    trace cannot read the file
+top_skip                 SI of flop 400 of chain 70 taken from flop 398    scan-top    trace finds a flop on no
+                                                                                       chain
+top_skip_sim             the same                                          scan-top    chain 70 out after 958
+                                                                                       cycles, not inverted
+top_no_hold              test_mode tied low at its 9 cell inputs in the    scan-top    every power control moves,
+                         top                                                           64 partition chains fail
+top_clamp_inverted       enable of the clamp on scan_out[32] inverted      scan-top    trace finds a clamp enabled
+                         once more                                                     by the inverse of its copy
+top_clamp_inverted_sim   the same                                          scan-top    chain 32 wrong, no delay
+                                                                                       fits
+top_clamp_gated          enable of the clamp on scan_out[45] passed        scan-top    trace finds an AND2 cell
+                         through an OR2 cell with test_mode                            that is not a clamp
+top_no_reset             D of the mem_wr_valid flop taken from its own QN  xreset-top  unknown samples after reset
+top_clamp_lag            the 40 clamp enable copies loaded from            xoff-top    outputs and flops unknown
+                         u_power_seq.state_q[3] instead of the next                    from the edge at which the
+                         clamp bit                                                     sequencer leaves ON
+=======================  ================================================  ==========  ============================
 
-xoff-top has no demo of its own because it fails on the current netlist (see Results).
+top_clamp_lag puts back the one-cycle lag of the clamp enable copies that xoff-top found before the copies were
+given the sequencer's next clamp bit, and gives the same unknown flops as that netlist did.
 
 Results
 -------
 
-Tests of commit c5245e6, seed 1, on netlists of the RTL of 0ea08c5 (rtl/ is the same at f1777c7): the partition
-netlist of 11:31 and the top netlist of 12:20, which keeps u_spine.part_rst_n and u_rst_sync out of the chains.
-The tests of f8f1ca9 give the same results on the top netlist of 12:42. The record, with the runs on earlier top
-netlists, is runs/scan_01_gate_tests.rst.
+Tests of commit ad8a6ff, seed 1, on the placed top netlist of the RTL of 23016e1 and the placed partition
+netlist of the RTL of cb756fe (the partition's RTL is the same at 23016e1). The record is
+runs/scan_02_clamp_trace.rst, and runs/scan_01_gate_tests.rst holds the runs on earlier netlists.
 
 ============  ======  ==========================================================================================
 Target        Result  Figures
@@ -179,26 +200,25 @@ Target        Result  Figures
 scan-part     pass    8 of 8 chains, 1,091 flops each, inverting, in both windows
 scan-top      pass    80 of 80 chains pass in all three windows. pwr_snap_en, state bits 4:1, the 40 clamp
                       copies, the 8 clock gate enables and the 8 partition resets have no move.
-xoff-top      fail    rb_wdata, rb_shift, rb_load and scan_out 63:0 unknown for one cycle when the first ON
-                      ends. u_spine.top_out_data (512 flops) and one bit of scan_out 78:64 unknown after each
-                      power-up. Flops ever unknown: u_merge 2,674, u_spine 580, u_lane_finish 97, u_split 72,
-                      u_freeze 13, u_cdc 4. The cut snapshot of the second cycle does not end
-xreset-top    pass    both power cycles end, the cut snapshot 194 ns after power-good falls. Clk controls known
-                      from clk edge 3 and rb_shift, rb_load from edge 4 (rst_n rises after edge 32), APB
-                      outputs known from pclk edge 3 (prst_n rises after edge 4)
-gate-demos    pass    all ten bad inputs fail
+xoff-top      pass    no flop and no output unknown at any edge of either clock through both power cycles. The
+                      cut snapshot of the second cycle ends 196 ns after power-good falls.
+xreset-top    pass    both power cycles end, the cut snapshot 195 ns after power-good falls. Clk controls,
+                      rb_shift and rb_load known from clk edge 3 (rst_n rises after edge 32), APB outputs known
+                      from pclk edge 3 (prst_n rises after edge 4)
+gate-demos    pass    all 14 bad inputs fail
 ============  ======  ==========================================================================================
 
 The partition resets of u_part0, u_part1, u_part4 and u_part5 pass through staging registers (u_spine.part_rst_n)
 that reset on the synchronized rst_n. Both the staging registers and the synchronizer u_rst_sync must stay out of
-the chains, or shift data reaches those four rst_n pins. The earlier netlists of the record show both cases.
+the chains, or shift data reaches those four rst_n pins. The earlier netlists of runs/scan_01_gate_tests.rst show
+both cases.
 
-xoff-top fails for two causes. The clamp enable copies follow state_q[3] one cycle late, so in the cycle in which
-the sequencer leaves ON the clamps are still open and the partitions' unknown outputs reach the pins and, at the
-next edge, the merger, splitter, lane strip and spine status registers. Separately, the partition's sp_out_data
-register (sre_fifo out_data_q) has no reset, so after power-up the spine's staging registers u_spine.top_out_data
-of partitions 0, 1, 4 and 5 (512 flops) are unknown until the first word, and scan_out shows one of them because it
-ends a chain. That second cause comes from the partition's own RTL, not from the forcing.
+xoff-top failed on the netlists of 0ea08c5 for two causes, both removed in the RTL since. The clamp enable copies
+followed state_q[3] one cycle late, so in the cycle in which the sequencer left ON the partitions' unknown outputs
+passed the clamps. The copies now load the sequencer's next clamp bit (clamp_open_next) and switch at the same edge
+as its state register. The partition's sp_out_data register (sre_fifo out_data_q) had no reset, so the spine's
+staging registers u_spine.top_out_data were unknown after each power-up until the first word. That register now
+resets.
 
 Limits
 ------
@@ -212,9 +232,8 @@ Limits
   the routed partition.
 - In xoff-top the partitions are their RTL and start unknown, and the forced nets are the top's side of the
   partition ports. The simulator's two-state random start for the partitions did not finish within 600 s, so
-  the partitions' own unreset registers also count (the second cause in Results). Two power cycles with one
-  snapshot each are run, with no restore, rollback or reset in the middle of an operation. While the first
-  cause stands, the second cycle runs on a top already made unknown by the first.
+  an unreset register of a partition that reaches a partition output while SNAP is on also counts. Two power
+  cycles with one snapshot each are run, with no restore, rollback or reset in the middle of an operation.
 - The checks of xoff-top and xreset-top sample at the falling edges of both clocks. An unknown that appears and
   goes within half a cycle is not seen.
 - xreset-top starts from all-unknown once, with one seed and one alignment of the two clocks.

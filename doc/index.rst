@@ -14,6 +14,7 @@ Document                                       Contents
 `Verification <verification.rst>`_             reference model, testbench runs and what they cover
 `Unit tests <unit_tests.rst>`_                 packer and unpacker unit tests
 `Gate-level tests <gate_tests.rst>`_           scan shift and four-state simulations of the netlists
+`Flow checks <flow_checks.rst>`_               the gate on each level's routed reports and logs in CI
 `Equivalence <equivalence.rst>`_               equivalence of the netlists with the RTL
 `Partition flow <flow.rst>`_                   flow library, partition floorplan, grid, scan and placement
 `Top floorplan <floorplan_top.rst>`_           top floorplan, bump map, grid and drop estimate

@@ -7,9 +7,9 @@ corners that the stage loads. Rows 01 and on are runs of the partition, on ideal
 cell area including the SRAMs. Rows of a sign-off run give the sign-off's own worst setup and hold over all
 modes and corners. Rows T01 and on are runs of the top, whose area is its own cells without the partitions.
 Rows L01 and on are equivalence checks of a level's netlist against its RTL, and rows S01 and on gate-level
-simulations of the placed netlists. Slacks are in ps and areas in um2. Overflow is that of a global route, and
-the DRC count is the router's own count of violations after detailed routing. The record of each run that
-decided something is in this folder.
+simulations of the placed netlists or runs of the flow gate. Slacks are in ps and areas in um2. Overflow is
+that of a global route, and the DRC count is the router's own count of violations after detailed routing. The
+record of each run that decided something is in this folder.
 
 ======  ========  ================  ========  =========  =======  ========  =====  ======  ===================================
 Run     RTL       Stage reached     WNS       TNS        Hold     Overflow  DRC    Area    Record
@@ -53,6 +53,8 @@ T07     23016e1   top routed        -48.3     -197       +1.0     0         0   
 L01     233a381   part equivalence  none      none       none     none      none   none    lec_01_partition.rst
 L01     0ea08c5   top equivalence   none      none       none     none      none   none    lec_01_partition.rst
 S01     0ea08c5   gate-level sim    none      none       none     none      none   none    scan_01_gate_tests.rst
+S02     23016e1   gate-level sim    none      none       none     none      none   none    scan_02_clamp_trace.rst
+S03     23016e1   flow gate         none      none       none     none      0      none    scan_03_flow_gate.rst
 ======  ========  ================  ========  =========  =======  ========  =====  ======  ===================================
 
 (1) The synthesis estimate of the layout, not a timing of a placement; the area is synthesis's, with the SRAMs'
