@@ -10,7 +10,7 @@ open_block $::env(FLOW_STAGE) $corner
 source $::flow(dir)/clock.tcl
 if {$::env(FLOW_CLOCK_TREE)} { set_propagated_clock [all_clocks] }
 if {$::env(FLOW_ROUTED)} {
-  extract_parasitics -for_timing -ext_model_file $::platform(dir)/rcx_patterns.rules
+  read_extracted views_[string tolower $corner]
 } else {
   estimate_parasitics -placement
 }

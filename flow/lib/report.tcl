@@ -56,3 +56,18 @@ proc report_clock_tree {stage macro_pins} {
   report_clock_skew >> $file
   puts "report_clock_tree: $stage written to $file"
 }
+
+# Extracted parasitics are read into every corner of the session by name, since the kit has one set of rules.
+# The constraints are then read again, so that the port budgets count from the register nearest the mean
+# arrival on the extracted wires, as at sign-off, and not on the estimates of the session's start.
+proc read_extracted {stage} {
+  extract_parasitics -ext_model_file $::platform(dir)/rcx_patterns.rules
+  set spef $::flow(build)/$stage.spef
+  write_spef $spef
+  if {[llength $::flow(corners)]} {
+    foreach corner $::flow(corners) { read_spef -corner $corner $spef }
+  } else {
+    read_spef $spef
+  }
+  read_sdc $::flow(sdc)
+}

@@ -14,6 +14,6 @@ connect_supplies $::pdn(power) $::pdn(ground)
 
 # the database and the DEF are written before extraction, which drops the router's patches
 save_stage 6_route
-extract_parasitics -for_timing -ext_model_file $::platform(dir)/rcx_patterns.rules
+read_extracted 6_route
 report_stage 6_route
 report_clock_tree 6_route [hung_clock_pins $::cts(macro) $::cts(macro_pin)]

@@ -92,28 +92,44 @@ $(PART_BUILD)/6_route.def: $(PART_BUILD)/stamps/route
 	@$(call timed,$(PART_BUILD)/logs/6_route.log,$(PART_ENV) $(call place_and_route,flow/lib/route.tcl,$(PART_CPUS)))
 	@head -8 $(PART_BUILD)/reports/6_route.rpt
 
+# setup and hold repair on the extracted routes, and the nets that it touched routed again
+.PHONY: eco-part
+eco-part: $(PART_BUILD)/6_eco.def
+
+$(eval $(call stamp,$(PART_BUILD)/stamps/eco,$(PART_BUILD)/6_route.def $(PART_SDC) $(PART_FLOW),$(TOOL_VERSIONS) $(PART_VTS)))
+$(PART_BUILD)/6_eco.def: $(PART_BUILD)/stamps/eco
+	@$(call timed,$(PART_BUILD)/logs/6_eco.log,$(PART_ENV) $(call place_and_route,flow/lib/eco.tcl,$(PART_CPUS)))
+	@head -8 $(PART_BUILD)/reports/6_eco_before.rpt $(PART_BUILD)/reports/6_eco.rpt
+
 # fill, the final database and netlist, and the GDS
 .PHONY: final-part gds-part
 final-part: $(PART_BUILD)/final.def
 gds-part: $(PART_BUILD)/final.gds
 
-$(eval $(call stamp,$(PART_BUILD)/stamps/final,$(PART_BUILD)/6_route.def $(PART_SDC) $(PART_FLOW),$(TOOL_VERSIONS) $(PART_VTS)))
+$(eval $(call stamp,$(PART_BUILD)/stamps/final,$(PART_BUILD)/6_eco.def $(PART_SDC) $(PART_FLOW),$(TOOL_VERSIONS) $(PART_VTS)))
 $(PART_BUILD)/final.def: $(PART_BUILD)/stamps/final
 	@$(call timed,$(PART_BUILD)/logs/7_final.log,$(PART_ENV) $(call place_and_route,flow/lib/final.tcl,$(PART_CPUS)))
 	@head -4 $(PART_BUILD)/reports/final.rpt
 
 # The technology file is a run-time copy of the platform's with the LEF paths counted from the DEF's folder,
-# else the GDS loses its vias with a warning only. The SRAM has no layout and stays an empty cell.
+# else the GDS loses its vias with a warning only. The SRAM has no layout and stays an empty cell. The merged
+# GDS carries the date of the merge, so it is written once more without dates, and the same final.def always
+# gives the same final.gds.
 PART_GDS_LEFS := $(ASAP7)/lef/asap7_tech_1x_201209.lef $(foreach vt,$(PART_VTS),$(ASAP7)/lef/asap7sc7p5t_28_$(firstword $(subst VT, ,$(vt)))_1x_220121a.lef) \
   $(ASAP7)/lef/fakeram_256x64.lef
 PART_GDS_CELLS := $(foreach vt,$(PART_VTS),$(ASAP7)/gds/asap7sc7p5t_28_$(firstword $(subst VT, ,$(vt)))_220121a.gds)
-$(PART_BUILD)/final.gds: $(PART_BUILD)/final.def
+$(PART_BUILD)/final.gds: $(PART_BUILD)/final.def scripts/gds_without_dates.py
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(ASAP7)/KLayout/asap7.lyt \
 	  --output $(PART_BUILD)/klayout.lyt --lef-files $(PART_GDS_LEFS) --reference-dir $(PART_BUILD)
 	@$(call timed,$(PART_BUILD)/logs/8_gds.log,GDS_ALLOW_EMPTY='fakeram.*' taskset -c $(PART_CPUS) klayout -zz \
 	  -rd design_name=sre_part -rd in_def=$(PART_BUILD)/final.def -rd in_files='$(PART_GDS_CELLS)' -rd seal_file= \
-	  -rd out_file=$@ -rd tech_file=$(PART_BUILD)/klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py)
+	  -rd out_file=$(PART_BUILD)/final_merged.gds -rd tech_file=$(PART_BUILD)/klayout.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py)
 	@grep -h 'ERROR\|WARN' $(PART_BUILD)/logs/8_gds.log | head -20 || true
+	taskset -c $(PART_CPUS) klayout -zz -r scripts/gds_without_dates.py -rd in_file=$(PART_BUILD)/final_merged.gds \
+	  -rd out_file=$@
+	rm $(PART_BUILD)/final_merged.gds
+	@sha256sum $@
 
 # picture of the routed partition
 picture-part: $(PART_BUILD)/final.def
@@ -121,4 +137,4 @@ picture-part: $(PART_BUILD)/final.def
 	  PICTURE_VTS='$(PART_VTS)' PICTURE_RESOLUTION=0.4 openroad -exit scripts/picture.tcl > $(PART_BUILD)/logs/picture.log 2>&1
 
 # the netlist that equivalence proves: the last stage before fill, whose cells all have connections
-LEC_PART_STAGE := 6_route
+LEC_PART_STAGE := 6_eco

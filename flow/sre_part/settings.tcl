@@ -13,15 +13,19 @@ set ::floorplan(sram_ckpt_b) {ckpt.*_b_%s\.}
 set ::floorplan(sram_fifo) {fifo.*_%s\.}
 
 # power grid
+# The 0.018 um rails on M1 and M2 carry most of the drop, so the M5 straps stand 2.16 um apart (45 tracks)
+# rather than the platform's 5.4 um, and M6 2.7 um. With the platform's pitch the SRAM clock buffers, which
+# stand together on one rail, drew 0.63% of static drop (run 14). The offset keeps every pair 0.65 um or more
+# clear of both SRAM pin edges.
 set ::pdn(power) VDD_SNAP
 set ::pdn(ground) VSS
 set ::pdn(m5_width) 0.12
 set ::pdn(m5_spacing) 0.072
-set ::pdn(m5_pitch) 5.4
-set ::pdn(m5_offset) 1.0
+set ::pdn(m5_pitch) 2.16
+set ::pdn(m5_offset) 2.318
 set ::pdn(m6_width) 0.288
 set ::pdn(m6_spacing) 0.096
-set ::pdn(m6_pitch) 5.4
+set ::pdn(m6_pitch) 2.7
 set ::pdn(m6_offset) 0.513
 set ::pdn(macro_halo) {1.0 1.0 1.0 1.0}
 
@@ -37,6 +41,8 @@ set ::place(density) 0.60
 set ::place(max_fanout) 24
 set ::place(setup_margin) 0
 set ::place(port_buffer) BUFx4_ASAP7_75t_L
+# on the extracted routes, where the lane inputs carry hold buffers for the fast corner
+set ::place(eco_setup_margin) 5
 
 # clock tree: LVT buffers keep the insertion delay inside 240 ps; the SRAM clock pins are taken off the tree and
 # hung, each behind a buffer of its own, on a register tree net that clocks them 30 to 50 ps before the
@@ -57,10 +63,12 @@ set ::cts(macro_fit_min) 35
 set ::cts(macro_fit_max) 45
 set ::cts(macro_shares) {0 0.5}
 
-# hold: both corners. The margin of 16 ps is for what the detailed route and the sign-off's extraction take at
-# FF, 3 to 8 ps each (run 14), and for the 4 to 6 ps that the top's flat timing loses.
+# hold: both corners, 10 ps for the 4 to 6 ps that the top's flat timing loses. Every hold buffer on a lane
+# input costs the slow corner about twice its fast-corner delay, so the margin is no larger: a margin of 16 ps
+# left 15 ps at FF and -1.0 ps of setup at SS on those inputs after the detailed route (run 15).
 set ::hold(corners) {SS FF}
-set ::hold(margin) 16
+set ::hold(margin) 10
+set ::hold(eco_margin) 10
 
 # routing
 set ::route(time_limit) 2400
