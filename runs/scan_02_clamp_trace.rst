@@ -70,6 +70,9 @@ xreset-top passes as before. Every clk control output, rb_shift and rb_load incl
 (rst_n rises after edge 32), and the APB outputs from pclk edge 3 (prst_n rises after edge 4). The cut snapshot
 ends 195 ns after power-good falls.
 
+The partition was placed again at 15:30 from the same RTL. With that netlist scan-part passed in 2 s and scan-top
+in 138 s, with the same chains and no move of a power control.
+
 The top's chains changed since S01: chains 64 to 78 hold 959 flops each and all invert, where chain 78 held 958
 and did not, so the top has 14,683 scan flops.
 
