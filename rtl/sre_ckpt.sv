@@ -250,9 +250,18 @@ module sre_ckpt
     end
   end
 
+  // the checks wait for a first reset, because gate-level runs start every register at a random value
+  bit reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // bank schedule
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert (!(read_request && read_index[0] != read_bank))
         else $error("checkpoint read of word parity %0d outside its phase", read_index[0]);
       assert (!(write && write_index[0] == read_bank))

@@ -340,8 +340,17 @@ module sre_fifo
 
   assign sp_in_credit = in_credit_q;
 
+  // the checks wait for a first reset, because gate-level runs start every register at a random value
+  bit reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       assert (!((queue_direct || read_now) && queue_reserved == 3'(BUFFER_DEPTH) && !queue_pop))
         else $error("word queue overflow");
       assert (!(queue_direct && read_now))

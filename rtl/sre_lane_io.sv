@@ -259,8 +259,17 @@ module sre_lane_io
 
   assign ckpt_write = tail_valid || restore_written;
 
+  // the checks wait for a first reset, because gate-level runs start every register at a random value
+  bit reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       assert (phase_even == (shift_count[0] == read_bank))
         else $error("lane phase register out of step with the bank phase");
     end
