@@ -4,9 +4,9 @@ FLOW_CHECK_THREADS ?= 2
 
 # the stage read for slack and figures, and the last stage that ran the detailed router
 FLOW_CHECK_PART_STAGE ?= final
-FLOW_CHECK_PART_ROUTE ?= 6_route
+FLOW_CHECK_PART_ROUTE ?= 6_eco
 FLOW_CHECK_PART_TIMING ?= $(PART_BUILD)/reports/$(FLOW_CHECK_PART_STAGE).rpt
-FLOW_CHECK_PART_LOGS ?= $(PART_BUILD)/logs/7_final.log
+FLOW_CHECK_PART_LOGS ?= $(PART_BUILD)/logs/7_final.log $(PART_BUILD)/logs/6_route.log
 FLOW_CHECK_TOP_STAGE ?= 6_route
 FLOW_CHECK_TOP_ROUTE ?= 6_route
 FLOW_CHECK_TOP_TIMING ?= $(TOP_BUILD)/reports/6_route.rpt $(TOP_BUILD)/reports/6_route_fast.rpt
