@@ -67,9 +67,10 @@ floorplan-check-top: $(TOP_BUILD)/2_floorplan.def $(TOP_BUILD)/3_place.def
 early-top: $(TOP_BUILD)/3_place.def
 	signoff run signoff/sre_top.toml --early $(TOP_BUILD)/3_place.def
 
-# pictures of the floorplan, the placement and the routed top, drawn fine enough to show cells and then halved
-picture-top: $(TOP_BUILD)/2_floorplan.def $(TOP_BUILD)/3_place.def $(TOP_BUILD)/6_route.def
-	for stage in 2_floorplan 3_place 6_route; do \
+# pictures of the floorplan, the placement, the routed and the final top, drawn fine enough to show cells and
+# then halved
+picture-top: $(TOP_BUILD)/2_floorplan.def $(TOP_BUILD)/3_place.def $(TOP_BUILD)/6_route.def $(TOP_BUILD)/final.def
+	for stage in 2_floorplan 3_place 6_route final; do \
 	  $(TOP_ENV) PICTURE_DEF=$(TOP_BUILD)/$$stage.def PICTURE_PNG=$(TOP_BUILD)/$$stage.png QT_QPA_PLATFORM=offscreen \
 	    openroad -no_init -exit flow/sre_top/picture.tcl > $(TOP_BUILD)/logs/picture_$$stage.log 2>&1 || exit 1; \
 	  convert $(TOP_BUILD)/$$stage.png -resize 50% -colors 64 PNG8:$(TOP_BUILD)/$$stage.png || exit 1; \
@@ -97,11 +98,48 @@ $(TOP_BUILD)/5_grt.def: $(TOP_BUILD)/stamps/grt
 	@$(call timed,$(TOP_BUILD)/logs/5_grt.log,$(TOP_ENV) $(call place_and_route,flow/lib/grt.tcl,$(TOP_CPUS)))
 	@head -4 $(TOP_BUILD)/reports/5_grt.rpt
 
-$(eval $(call stamp,$(TOP_BUILD)/stamps/route,$(TOP_BUILD)/5_grt.def $(TOP_SDC) $(TOP_TREE_FLOW) flow/sre_top/route.tcl flow/sre_top/route_fast.tcl,$(TOOL_VERSIONS) $(TOP_VTS)))
+$(eval $(call stamp,$(TOP_BUILD)/stamps/route,$(TOP_BUILD)/5_grt.def $(TOP_SDC) $(TOP_TREE_FLOW) flow/sre_top/route.tcl flow/sre_top/fast.tcl,$(TOOL_VERSIONS) $(TOP_VTS)))
 $(TOP_BUILD)/6_route.def: $(TOP_BUILD)/stamps/route
 	@$(call timed,$(TOP_BUILD)/logs/6_route.log,$(TOP_ENV) $(call place_and_route,flow/sre_top/route.tcl,$(TOP_CPUS)))
-	@$(call timed,$(TOP_BUILD)/logs/6_route_fast.log,$(TOP_ENV) $(call place_and_route,flow/sre_top/route_fast.tcl,$(TOP_CPUS)))
+	@$(call timed,$(TOP_BUILD)/logs/6_route_fast.log,$(TOP_ENV) FLOW_STAGE=6_route $(call place_and_route,flow/sre_top/fast.tcl,$(TOP_CPUS)))
 	@head -4 $(TOP_BUILD)/reports/6_route.rpt $(TOP_BUILD)/reports/6_route_fast.rpt
 
-# the equivalence check reads the last netlist of the flow
-LEC_TOP_STAGE := 6_route
+# hold repair on the extracted routes, then fill, supplies and the final database
+.PHONY: eco-top final-top gds-top
+eco-top: $(TOP_BUILD)/6_eco.def
+final-top: $(TOP_BUILD)/final.def
+gds-top: $(TOP_BUILD)/final.gds
+
+$(eval $(call stamp,$(TOP_BUILD)/stamps/eco,$(TOP_BUILD)/6_route.def $(TOP_SDC) $(TOP_TREE_FLOW) flow/sre_top/eco.tcl,$(TOOL_VERSIONS) $(TOP_VTS) $(TOP_FAST_VIEWS_HASH)))
+$(TOP_BUILD)/6_eco.def: $(TOP_BUILD)/stamps/eco
+	@$(call timed,$(TOP_BUILD)/logs/6_eco.log,$(TOP_ENV) $(call place_and_route,flow/sre_top/eco.tcl,$(TOP_CPUS)))
+	@grep -h '^eco:' $(TOP_BUILD)/logs/6_eco.log; head -8 $(TOP_BUILD)/reports/6_eco.rpt
+
+$(eval $(call stamp,$(TOP_BUILD)/stamps/final,$(TOP_BUILD)/6_eco.def $(TOP_SDC) $(TOP_TREE_FLOW) flow/sre_top/final.tcl flow/sre_top/fast.tcl,$(TOOL_VERSIONS) $(TOP_VTS)))
+$(TOP_BUILD)/final.def: $(TOP_BUILD)/stamps/final
+	@$(call timed,$(TOP_BUILD)/logs/7_final.log,$(TOP_ENV) $(call place_and_route,flow/sre_top/final.tcl,$(TOP_CPUS)))
+	@$(call timed,$(TOP_BUILD)/logs/7_final_fast.log,$(TOP_ENV) FLOW_STAGE=final $(call place_and_route,flow/sre_top/fast.tcl,$(TOP_CPUS)))
+	@head -4 $(TOP_BUILD)/reports/final.rpt $(TOP_BUILD)/reports/final_fast.rpt
+
+# The technology file is a run-time copy of the platform's with the LEF paths counted from the DEF's folder,
+# else the GDS loses its vias with a warning only. The partition enters as its own GDS, and its SRAMs, which
+# have no layout, stay empty cells. The partition's GDS enters the stamp by content only, as its views do.
+TOP_GDS_LEFS := $(ASAP7)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,$(TOP_VTS),$(ASAP7)/lef/asap7sc7p5t_28_$(firstword $(subst VT, ,$(vt)))_1x_220121a.lef) $(TOP_PART_VIEWS)/sre_part.lef
+TOP_GDS_CELLS := $(foreach vt,$(TOP_VTS),$(ASAP7)/gds/asap7sc7p5t_28_$(firstword $(subst VT, ,$(vt)))_220121a.gds) \
+  $(TOP_PART_VIEWS)/final.gds
+TOP_PART_GDS_HASH = $(shell cat $(TOP_PART_VIEWS)/final.gds 2>/dev/null | sha256sum)
+$(eval $(call stamp,$(TOP_BUILD)/stamps/gds,$(TOP_BUILD)/final.def,$(TOP_VTS) $(TOP_VIEWS_HASH) $(TOP_PART_GDS_HASH)))
+$(TOP_BUILD)/final.gds: $(TOP_BUILD)/stamps/gds
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(ASAP7)/KLayout/asap7.lyt \
+	  --output $(TOP_BUILD)/klayout.lyt --lef-files $(TOP_GDS_LEFS) --reference-dir $(TOP_BUILD)
+	@$(call timed,$(TOP_BUILD)/logs/8_gds.log,GDS_ALLOW_EMPTY='fakeram.*' taskset -c $(TOP_CPUS) klayout -zz \
+	  -rd design_name=sre_top -rd in_def=$(TOP_BUILD)/final.def -rd in_files='$(TOP_GDS_CELLS)' -rd seal_file= \
+	  -rd out_file=$(TOP_BUILD)/merged.gds -rd tech_file=$(TOP_BUILD)/klayout.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py && taskset -c $(TOP_CPUS) klayout -zz -r scripts/gds_without_dates.py \
+	  -rd in_file=$(TOP_BUILD)/merged.gds -rd out_file=$@)
+	@rm -f $(TOP_BUILD)/merged.gds
+	@grep -h 'ERROR\|WARN' $(TOP_BUILD)/logs/8_gds.log | head -20 || true
+
+# the equivalence check reads the last netlist of the flow before fill
+LEC_TOP_STAGE := 6_eco

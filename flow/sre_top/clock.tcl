@@ -12,10 +12,11 @@ proc iterm_point {iterm} {
   list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# a buffer of the trunk or the H-tree, its output on a net of the same name
+# A buffer of the trunk or the H-tree, its output on the net of the name given. The cell's name has a suffix,
+# because a netlist cannot hold a net and a cell of the same name.
 proc tree_buffer {name master x y input} {
   set block [ord::get_db_block]
-  set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${name}_buffer]
   $cell setLocation [um_to_dbu $x] [um_to_dbu $y]
   $cell setPlacementStatus PLACED
   [$cell findITerm A] connect $input

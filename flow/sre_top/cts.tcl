@@ -134,7 +134,7 @@ foreach branch $branches {
 }
 set target [tcl::mathfunc::max {*}[lmap {name entry} $measured { branch_mean {*}$entry $view }]]
 dict for {name entry} $measured {
-  set driver [[$block findInst $name] findITerm A]
+  set driver [[$block findInst ${name}_buffer] findITerm A]
   for {set added 0} {$added <= $::cts(max_delay_buffers)} {incr added} {
     set early [expr {$target - [branch_mean {*}$entry $view]}]
     puts [format "branch %s: %.1f ps before the latest mean of %.1f ps with %d delay buffers" $name $early $target $added]

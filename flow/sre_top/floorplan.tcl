@@ -40,6 +40,24 @@ foreach name $partitions {
 # scan flops
 top_scan_swap $::scan(enable) $::scan(keep)
 
+# Every partition output must reach its clamp and nothing else, since the partition's rail can be off. Its net
+# and the clamp are kept from repair, which would otherwise buffer the net or merge the clamp into the gate
+# that follows it.
+set kept_nets 0
+foreach name $partitions {
+  set partition [$block findInst $name]
+  foreach iterm [$partition getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    set net [$iterm getNet]
+    $net setDoNotTouch 1
+    incr kept_nets
+    foreach load [$net getITerms] {
+      if {[$load getInst] ne $partition} { [$load getInst] setDoNotTouch 1 }
+    }
+  }
+}
+puts "partition outputs: $kept_nets nets and their clamps kept from repair"
+
 # rows beside the partitions, with taps
 tapcell -distance $::floorplan(tap_distance) -tapcell_master $::platform(tap) -endcap_master $::platform(tap) \
   -halo_width_x $::floorplan(part_halo) -halo_width_y $::floorplan(part_halo)

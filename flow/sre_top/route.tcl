@@ -11,8 +11,6 @@ global_route -allow_congestion -congestion_report_file $::flow(build)/reports/6_
 detailed_route -output_drc $::flow(build)/reports/6_route_drc.rpt -bottom_routing_layer M1 \
   -top_routing_layer $::route(top_layer) -droute_time_limit $::route(time_limit)
 check_antennas -report_file $::flow(build)/reports/6_route_antenna.rpt
-
-filler_placement $::route(fillers)
 global_connect
 check_placement
 

@@ -126,3 +126,6 @@ set ::pdn(ground) VSS
 set ::route(top_layer) M7
 set ::route(time_limit) 3600
 set ::route(fillers) {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L}
+
+# hold repair on the extracted routes
+set ::eco(hold_margin) 12
