@@ -40,6 +40,18 @@ foreach name $partitions {
 # scan flops
 top_scan_swap $::scan(enable) $::scan(keep)
 
+# Synthesis maps every clock gate to the RVT ICGx2, whose enable setup is 63 ps at SS. The gates are clocked a
+# gated tree ahead of their registers, which leaves the enables from the memory port short, so every gate
+# takes the LVT twin, which asks 47 ps.
+set swapped_gates 0
+foreach inst [$block getInsts] {
+  if {[regexp {^(ICG\w+)_ASAP7_75t_R$} [[$inst getMaster] getName] -> cell]} {
+    $inst swapMaster [[ord::get_db] findMaster ${cell}_ASAP7_75t_L]
+    incr swapped_gates
+  }
+}
+puts "clock gates: $swapped_gates swapped to LVT"
+
 # Every partition output must reach its clamp and nothing else, since the partition's rail can be off. Its net
 # and the clamp are kept from repair, which would otherwise buffer the net or merge the clamp into the gate
 # that follows it.

@@ -2,6 +2,14 @@ source flow/sre_top/setup.tcl
 open_block 2_floorplan
 set_routing_layers -signal $::place(layers)
 
+# The merger's and the splitter's clock gates are clocked a gated tree and the gate's own delay ahead of their
+# registers once the tree is built. Placement and its repair see them that early, so that the enables from the
+# memory port are placed and sized for the time they will have.
+set early_gates [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ ICG*"] -filter "name == CLK"]
+set early_gates [lsearch -all -inline -regexp [lmap pin $early_gates { get_full_name $pin }] $::place(early_gates)]
+set_clock_latency [expr {-$::place(gate_lead)}] [get_pins $early_gates]
+puts "placement: [llength $early_gates] clock gates clocked $::place(gate_lead) ps early"
+
 global_placement -density $::place(density)
 
 # top chains by location

@@ -75,6 +75,9 @@ set ::place(layers) M2-M7
 set ::place(density) 0.55
 set ::place(max_fanout) 24
 set ::place(setup_margin) 0
+# the top's own clock gates and their lead over the registers after the tree (run T07, SS)
+set ::place(early_gates) {^u_(merge|split)\.}
+set ::place(gate_lead) 170
 
 # scan
 # The top's 16 chains take the last scan ports. The sequencer, the clamp enables, the spine's staged partition
