@@ -6,7 +6,10 @@ and a lane strip along the north and south edges. The partitions are on VDD_SNAP
 The scripts are in ``flow/sre_top``: ``settings.tcl`` holds every size below, ``floorplan.tcl`` builds the die,
 regions and pins, ``pdn.tcl`` the grid and the bump pins, and ``bumps.tcl`` writes the bump map. ``cts.tcl``
 builds the clock tree, ``hold.tcl`` repairs hold at the fast corner, the library's ``grt.tcl`` routes globally
-and ``route.tcl`` routes in detail (``make cts-top``, ``hold-top``, ``grt-top``, ``route-top``).
+and ``route.tcl`` routes in detail (``make cts-top``, ``hold-top``, ``grt-top``, ``route-top``). ``eco.tcl``
+repairs setup and hold on the extracted routes, ``final.tcl`` fills and writes the final database, and
+``fast.tcl`` times a routed stage at the fast corner (``make eco-top``, ``final-top``, ``gds-top``). These last
+stages are described in the flow reference.
 
 Die
 ---
@@ -66,6 +69,11 @@ channels             10.152 um wide        top rows and straps; soft blockages k
 west margin          10.368 um wide        as the channels
 east margin          15.012 um wide        as the channels, and the escape of the east edge pins
 ===================  ====================  ==================================================================
+
+Every output of a partition must reach its clamp and nothing else, because the partition's rail can be off while
+the top runs. The floorplan stage marks each net that a partition output drives (307 a partition, 2,456 in all)
+and each cell on it as dont_touch, so that no later repair buffers the net or resizes or merges the clamp. In the
+routed top of run T07, before the mark, 196 outputs reached a buffer or a merged gate first.
 
 Taps stand every 25 um in each row, and the rows keep a halo of 1.08 um from each partition. Without the
 blockages, global placement put 63,600 of the top's cells in the channels and margins, away from their registers,
@@ -245,29 +253,36 @@ at column 2 is the latest, so the top's registers are balanced to the partitions
 of their own because the trees behind them are 80 to 125 ps deep, so that their gates must be clocked earlier
 than the registers.
 
+That lead leaves the enables of those gates short, and the memory port's handshakes reach some of them in the
+same cycle (mem_wr_ready into u_merge.u_out_gate and u_skid_gate, mem_rd_valid into the splitter's beat gates).
+Every clock gate of the top is therefore the LVT ICGx2, which asks 47 ps of enable setup at SS against 63 ps for
+the RVT cell that synthesis maps, and placement sees the 70 gates of u_merge and u_split clocked 170 ps before
+their registers (``set_clock_latency`` on their CLK pins, at placement only), so that it places and sizes the
+enable logic for the time that it has once the tree is built. In run T07 the mem_wr_ready end missed by 48.3 ps
+in the routed top, in run T08 it met with 4.1 ps to spare.
+
 The sequencer's partition clock enable is clocked from the partitions' gate branch, about 260 ps before the other
 registers. Its gates are clocked that early, and the path to them crosses the die: from a register at the mean
 it missed by 57 ps. Its paths into the sequencer's other registers are padded for hold instead.
 
-The budgets are 640 ps from the clk pin to any register or SRAM inside a partition, about 320 ps of it in the
-top, and a skew of 120 ps over all registers of the top and the partitions. The partition's routed view gives
-198 ps at SS and 131 ps at FF inside the partition, at 20 ps of input slew. The figures below are rising-edge
-arrivals midway between early and late, in ps, from runs T05 and T06 (RTL cb756fe). The spread is over the top's
-registers and the partitions' registers through their view, without the sequencer's enable.
+The budgets are 640 ps from the clk pin to any register or SRAM inside a partition, about 320 ps of it in the top,
+and a skew of 120 ps over all registers of the top and the partitions. The partition's routed view gives 209 ps at
+SS and 134 ps at FF inside the partition, at the slew of the top's clock at its pin. The figures below are rising-
+edge arrivals midway between early and late, in ps, on the extracted final layout of run T08. The spread is over
+the top's registers and the partitions' registers through their view, without the sequencer's enable.
 
-=======================================  ==========  ==============  ==============  ==============
-Figure                                   Budget      SS, placement   SS, routed      FF, routed
-                                                     estimates
-=======================================  ==========  ==============  ==============  ==============
-partition clk pins                       about 320   283 to 308      275 to 299      182 to 196
-partition registers, through the view    640         483 to 508      475 to 499      312 to 326
-partitions' mean                                            498             487             319
-top registers                                        444 to 526      440 to 529      277 to 352
-top registers' mean                                         494             493             309
-spread of all registers                  120                 83              89              75
-sequencer's partition clock enable                          261             246             167
-pclk registers                                       141 to 143      140 to 143      85 to 88
-=======================================  ==========  ==============  ==============  ==============
+=======================================  ==========  ==============  ==============
+Figure                                   Budget      SS, final       FF, final
+=======================================  ==========  ==============  ==============
+partition clk pins                       about 320   262 to 275      176 to 186
+partition registers, through the view    640         471 to 484      309 to 319
+partitions' mean                                            477             314
+top registers                                        456 to 510      289 to 332
+top registers' mean                                         482             307
+spread of all registers                  120                 54              43
+sequencer's partition clock enable                          251             172
+pclk registers                                       116 to 122      71 to 79
+=======================================  ==========  ==============  ==============
 
 The SRAMs inside a partition are clocked 30 to 50 ps before its registers, so that they stay within the budget
 whenever the registers do.
@@ -297,16 +312,16 @@ guides, the antenna check follows, and the database and DEF (``6_route``) are wr
 LEF has no antenna rules, so the antenna check cannot find anything there.
 
 The routed top is timed on its own extraction at SS and, in a session with the fast Liberty and the partition's
-fast view alone, at FF. The figures of run T06 are:
+fast view alone, at FF. After the hold repair on the extracted routes and the fill, the figures of run T08 are:
 
 =======================================  ==============
-Figure                                   Routed top
+Figure                                   Final top
 =======================================  ==============
 router violations                        0
 antenna violations                       0
-signal wire                              885,771 um
-setup WNS, TNS at SS                     -62.2 ps, -0.29 ns
-hold at SS                               +24.9 ps
-hold at FF                               -1.1 ps
-spread of all registers, SS and FF       89 ps, 75 ps
+signal wire                              875,724 um
+setup WNS, TNS at SS                     -1.4 ps, -3.1 ps
+hold at SS                               +34.3 ps
+hold at FF                               +11.7 ps
+spread of all registers, SS and FF       54 ps, 43 ps
 =======================================  ==============

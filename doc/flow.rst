@@ -379,3 +379,61 @@ scan               no DFFHQN left; PART_SCAN_CHAINS scan_in pins and as many cha
                    scan_out[c] through buffers and inverters only; lengths within one flop; every scan flop in
                    a chain; no chain ending on a synchronizer's first stage
 =================  =========================================================================================
+
+Top stages
+----------
+
+The top (sre_top) has its own stage scripts in ``flow/sre_top`` and writes to ``build/sre_top``. Its floorplan,
+grid, clock tree and routing are described in the top floorplan reference. The partition enters the top as its
+LEF abstract, its three timing views and its GDS, all read from ``build/sre_part`` (``TOP_PART_VIEWS``). They
+enter the top's stamps by content, so a new partition view redoes the top's stages, but no top target starts a
+partition stage. Runs use 4 threads pinned to CPUs 8 to 11 (``TOP_THREADS``, ``TOP_CPUS``).
+
+========================  ===================================================  ==============================
+Target                    Work                                                 Result
+========================  ===================================================  ==============================
+``make synth-top``        synthesis at the slow corner, partitions as cells    ``synth/sre_top.v``
+``make floorplan-top``    die, partitions, regions, pins, taps, grid, bumps    ``2_floorplan.odb``, ``.def``
+``make place-top``        placement, scan chains, repair, legalization         ``3_place.odb``, ``.def``
+``make cts-top``          trunk, H-tree, taps, branch balance, repair          ``4_cts.odb``, ``.def``
+``make hold-top``         hold repair at the fast corner                       ``4_hold.odb``, ``.def``
+``make grt-top``          global route and setup repair                        ``5_grt.odb``, ``.def``
+``make route-top``        detailed route, extraction, timing at SS and FF      ``6_route.odb``, ``.def``
+``make eco-top``          setup and hold repair on the extracted routes        ``6_eco.odb``, ``.def``, ``.v``
+``make final-top``        fill and supply connections, timing at SS and FF     ``final.odb``, ``.def``, ``.v``
+``make gds-top``          GDS merge with the cells and the partition's GDS     ``final.gds``
+========================  ===================================================  ==============================
+
+ECO stage
+~~~~~~~~~
+
+``make eco-top`` repairs setup and then hold once more on the extracted routes of ``6_route``. The slow and the
+fast corner are loaded together, with the partition's view of each corner and the same extraction read into
+both, because the kit has one set of extraction rules. The constraints are read again after the parasitics, so
+that the port budgets count from the same register as at sign-off. Hold is repaired to a margin of 12 ps
+(``::eco(hold_margin)``), since sign-off read FF hold 2.5 ps better than the flow on the same layout (runs, T08).
+
+The repair runs inside an incremental global route. Every cell that kept its master is locked during the
+legalization that follows, so that only new and resized cells move, and only the nets of those cells lose their
+wires and are routed again. If the router stops on a pin without an access point (DRT-1231), every signal wire
+is taken up and the whole top is routed again on the same guides. The stage writes ``6_eco.spef`` and its
+report at both corners. ``6_eco.v`` is the last netlist without fill, which the equivalence check reads.
+
+Final stage and GDS
+~~~~~~~~~~~~~~~~~~~
+
+``make final-top`` fills every row with filler cells of both flavours, with no decap, and joins the supply pins
+again: the top's cells to VDD and VSS, and the partitions' VDD_SNAP and VSS pins to VDD_SNAP and VSS. The stage
+stops if any supply pin is left on no net. It writes ``final.odb``, ``final.def`` and ``final.v`` before the
+extraction, and reports the extracted timing at SS and, in a session with the fast Liberty and the partition's
+fast view alone, at FF.
+
+``make gds-top`` merges ``final.def`` with the cell layouts of both flavours and the partition's ``final.gds``,
+with KLayout. The technology file is a run-time copy of the platform's, ``build/sre_top/klayout.lyt``, whose LEF
+paths count from the DEF's folder. The SRAMs inside the partition have no layout and stay empty cells. The
+merged layout is written again without dates (``scripts/gds_without_dates.py``), so the same ``final.def`` and
+partition GDS always give the same bytes. The partition's GDS carries its own copies of the cells and vias that
+it uses, and the merge adds their shapes to the cells of the same name, so those cells hold every shape twice.
+The shapes are equal, so the layout does not change.
+
+``make picture-top`` draws the floorplan, the placement, the routed and the final top from their DEF files.
