@@ -7,10 +7,10 @@ FLOW_CHECK_PART_STAGE ?= final
 FLOW_CHECK_PART_ROUTE ?= 6_eco
 FLOW_CHECK_PART_TIMING ?= $(PART_BUILD)/reports/$(FLOW_CHECK_PART_STAGE).rpt
 FLOW_CHECK_PART_LOGS ?= $(PART_BUILD)/logs/7_final.log $(PART_BUILD)/logs/6_route.log
-FLOW_CHECK_TOP_STAGE ?= 6_route
-FLOW_CHECK_TOP_ROUTE ?= 6_route
-FLOW_CHECK_TOP_TIMING ?= $(TOP_BUILD)/reports/6_route.rpt $(TOP_BUILD)/reports/6_route_fast.rpt
-FLOW_CHECK_TOP_LOGS ?= $(TOP_BUILD)/logs/6_route_fast.log
+FLOW_CHECK_TOP_STAGE ?= final
+FLOW_CHECK_TOP_ROUTE ?= 6_eco
+FLOW_CHECK_TOP_TIMING ?= $(TOP_BUILD)/reports/final.rpt $(TOP_BUILD)/reports/final_fast.rpt
+FLOW_CHECK_TOP_LOGS ?= $(TOP_BUILD)/logs/7_final.log $(TOP_BUILD)/logs/7_final_fast.log $(TOP_BUILD)/logs/6_route.log
 
 # The stage reports lack the untimed endpoints, unrouted nets, open supplies and macro faults. Until the flow's
 # last stage writes them with scripts/report_flow_checks.tcl, they are written here from its saved database.
