@@ -54,7 +54,8 @@ Findings on the plan
        with filler and an aborted final header, buffers and credits are emptied, and frz_req is released. A
        power-off waits for idle. The effect of rst_n in mid-snapshot is specified.
      - ``+test=power`` (four-state, each event at word 200)
-     - bench passes (59e7756); the off-on-off simulation failed at 0ea08c5, fixed at cb756fe, not yet rerun
+     - bench passes (59e7756); the off-on-off simulation failed at 0ea08c5 and passes on the placed top of
+       23016e1 (gate-level run S02)
    * - R5
      - One flipped bit turns a 1-byte data token into a run of 858 words, or an early zero count ends the frame.
        The chains stay rotated, later words fill the input FIFO and hold mem_rd_ready low, the CRC is never
@@ -78,9 +79,10 @@ Findings on the plan
      - serious
      - Every flop resets synchronously, rst_n and prst_n pass sre_sync, and each reset has a minimum length in
        the interface specification.
-     - netlist query for asynchronous-reset flops and scan shift simulation (both not yet written),
+     - netlist query for asynchronous-reset flops (make async-reset-query), scan shift simulation,
        ``+test=resets +seed=1`` and ``+seed=2``
-     - bench runs pass (59e7756); scan shift passes (S01); the netlist query is not written
+     - bench runs pass (59e7756); scan shift passes (S01, S02); the query finds no flop with a clear or
+       preset among 8,728 and 14,843 sequential cells of the final netlists (fc4e7e8)
    * - R8
      - The unpacker's next offset needs the mask at the current offset, a 16-bit popcount and the add, about
        830 ps at the slow corner against 666 ps.
