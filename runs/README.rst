@@ -50,6 +50,9 @@ T06     cb756fe   top routed        -62.2     -294       +24.9    0         0   
 T07     ac6539e   top clock tree    -99.1     none       none     none      none   none    top_07_lane_clear.rst
 T07     23016e1   top placed        -16.9     -151       -3.1     none      none   none    top_07_lane_clear.rst
 T07     23016e1   top routed        -48.3     -197       +1.0     0         0      none    top_07_lane_clear.rst
+T08     23016e1   top routed        -2.3      -2.6       +7.0     0         0      11,642  top_08_final.rst
+T08     23016e1   top ECO           -3.5      -14.0      +10.9    0         0      11,977  top_08_final.rst
+T08     23016e1   top final         -1.4      -3.1       +34.3    0         0      11,977  top_08_final.rst
 L01     233a381   part equivalence  none      none       none     none      none   none    lec_01_partition.rst
 L01     0ea08c5   top equivalence   none      none       none     none      none   none    lec_01_partition.rst
 S01     0ea08c5   gate-level sim    none      none       none     none      none   none    scan_01_gate_tests.rst
