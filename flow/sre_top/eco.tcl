@@ -24,6 +24,49 @@ foreach inst [$block getInsts] {
 set_routing_layers -signal $::place(layers)
 global_route -allow_congestion
 global_route -start_incremental -allow_congestion
+
+# Outputs that a clamp drives, and the asynchronous inputs, which meet only their synchronizer's first flop, get
+# a port buffer of their own next to the pin, in the clamp's lane strip where there is one. Repair adds none,
+# since the clamps are kept from it and these inputs need no repair. They go in here, on the routed layout,
+# because a buffer put in at the floorplan moved the placement and cost the memory port 25 ps.
+set port_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set async_inputs {rst_n prst_n pwr_snap_good}
+set buffered 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL"} continue
+  set name [$bterm getName]
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+  }
+  set clamped [expr {$driver ne "" && [$driver isDoNotTouch] && [string match u_iso* [$driver getName]]}]
+  if {!$clamped && $name ni $async_inputs} continue
+  if {[llength [$net getITerms]] != 1} continue
+
+  set iterm [lindex [$net getITerms] 0]
+  set load [$iterm getInst]
+  set base [string trimright [regsub -all {[][]+} $name _] _]
+  set cell [odb::dbInst_create $block $port_buffer "${base}_port_buffer"]
+  set inner [odb::dbNet_create $block "${base}_port_net"]
+  set kept [$load isDoNotTouch]
+  $load setDoNotTouch 0
+  $iterm disconnect
+  $iterm connect $inner
+  $load setDoNotTouch $kept
+  set input [expr {[$bterm getIoType] eq "INPUT"}]
+  [$cell findITerm A] connect [expr {$input ? $net : $inner}]
+  [$cell findITerm Y] connect [expr {$input ? $inner : $net}]
+  if {[$load getGroup] ne "NULL"} { [$load getGroup] addInst $cell }
+  set box [$bterm getBBox]
+  set core [$block getCoreArea]
+  $cell setLocation [expr {max([$core xMin], min([$core xMax] - [$port_buffer getWidth], ([$box xMin] + [$box xMax]) / 2))}] \
+    [expr {max([$core yMin], min([$core yMax] - [$port_buffer getHeight], ([$box yMin] + [$box yMax]) / 2))}]
+  $cell setPlacementStatus PLACED
+  $cell setDoNotTouch 1
+  incr buffered
+}
+puts "eco: $buffered port buffers"
 repair_timing -setup -setup_margin $::place(setup_margin)
 repair_timing -hold -hold_margin $::eco(hold_margin)
 
