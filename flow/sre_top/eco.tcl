@@ -25,10 +25,11 @@ set_routing_layers -signal $::place(layers)
 global_route -allow_congestion
 global_route -start_incremental -allow_congestion
 
-# Outputs that a clamp drives, and the asynchronous inputs, which meet only their synchronizer's first flop, get
-# a port buffer of their own next to the pin, in the clamp's lane strip where there is one. Repair adds none,
-# since the clamps are kept from it and these inputs need no repair. They go in here, on the routed layout,
-# because a buffer put in at the floorplan moved the placement and cost the memory port 25 ps.
+# Outputs that a gate drives (the lane strips' clamps and shift gates), and the asynchronous inputs, which meet
+# only their synchronizer's first flop, get a port buffer of their own next to the pin, in the driver's lane
+# strip where it has one. Repair adds none, since the clamps are kept from it and these nets need no repair. They
+# go in here, on the routed layout, because a buffer put in at the floorplan moved the placement and cost the
+# memory port 25 ps.
 set port_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 set async_inputs {rst_n prst_n pwr_snap_good}
 set buffered 0
@@ -36,13 +37,14 @@ foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if {$net eq "NULL"} continue
   set name [$bterm getName]
-  set driver ""
+  set output [expr {[$bterm getIoType] eq "OUTPUT"}]
+  set logic 0
   foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    if {$output ? ![$iterm isOutputSignal] : ![$iterm isInputSignal]} continue
+    if {![regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} { set logic 1 }
   }
-  set clamped [expr {$driver ne "" && [$driver isDoNotTouch] && [string match u_iso* [$driver getName]]}]
-  if {!$clamped && $name ni $async_inputs} continue
-  if {[llength [$net getITerms]] != 1} continue
+  if {!$logic || [llength [$net getITerms]] != 1} continue
+  if {!$output && $name ni $async_inputs} continue
 
   set iterm [lindex [$net getITerms] 0]
   set load [$iterm getInst]
