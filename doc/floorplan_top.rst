@@ -73,7 +73,8 @@ east margin          15.012 um wide        as the channels, and the escape of th
 Every output of a partition must reach its clamp and nothing else, because the partition's rail can be off while
 the top runs. The floorplan stage marks each net that a partition output drives (307 a partition, 2,456 in all)
 and each cell on it as dont_touch, so that no later repair buffers the net or resizes or merges the clamp. In the
-routed top of run T07, before the mark, 196 outputs reached a buffer or a merged gate first.
+routed top of run T07, before the mark, 196 outputs reached a buffer or a merged gate first. The top's outputs
+that a clamp or a lane's shift gate drives get their port buffer in the ECO stage, in the driver's lane strip.
 
 Taps stand every 25 um in each row, and the rows keep a halo of 1.08 um from each partition. Without the
 blockages, global placement put 63,600 of the top's cells in the channels and margins, away from their registers,
@@ -268,7 +269,7 @@ it missed by 57 ps. Its paths into the sequencer's other registers are padded fo
 The budgets are 640 ps from the clk pin to any register or SRAM inside a partition, about 320 ps of it in the top,
 and a skew of 120 ps over all registers of the top and the partitions. The partition's routed view gives 209 ps at
 SS and 134 ps at FF inside the partition, at the slew of the top's clock at its pin. The figures below are rising-
-edge arrivals midway between early and late, in ps, on the extracted final layout of run T08. The spread is over
+edge arrivals midway between early and late, in ps, on the extracted final layout of run T09. The spread is over
 the top's registers and the partitions' registers through their view, without the sequencer's enable.
 
 =======================================  ==========  ==============  ==============
@@ -312,16 +313,17 @@ guides, the antenna check follows, and the database and DEF (``6_route``) are wr
 LEF has no antenna rules, so the antenna check cannot find anything there.
 
 The routed top is timed on its own extraction at SS and, in a session with the fast Liberty and the partition's
-fast view alone, at FF. After the hold repair on the extracted routes and the fill, the figures of run T08 are:
+fast view alone, at FF. After the repair on the extracted routes, the port buffers and the fill, the figures of
+run T09 are:
 
 =======================================  ==============
 Figure                                   Final top
 =======================================  ==============
 router violations                        0
 antenna violations                       0
-signal wire                              875,724 um
-setup WNS, TNS at SS                     -1.4 ps, -3.1 ps
-hold at SS                               +34.3 ps
-hold at FF                               +11.7 ps
+signal wire                              875,831 um
+setup WNS, TNS at SS                     -4.4 ps, -27.4 ps
+hold at SS                               +38.4 ps
+hold at FF                               +13.9 ps
 spread of all registers, SS and FF       54 ps, 43 ps
 =======================================  ==============

@@ -399,7 +399,7 @@ Target                    Work                                                 R
 ``make hold-top``         hold repair at the fast corner                       ``4_hold.odb``, ``.def``
 ``make grt-top``          global route and setup repair                        ``5_grt.odb``, ``.def``
 ``make route-top``        detailed route, extraction, timing at SS and FF      ``6_route.odb``, ``.def``
-``make eco-top``          setup and hold repair on the extracted routes        ``6_eco.odb``, ``.def``, ``.v``
+``make eco-top``          port buffers, setup and hold repair on the routes    ``6_eco.odb``, ``.def``, ``.v``
 ``make final-top``        fill and supply connections, timing at SS and FF     ``final.odb``, ``.def``, ``.v``
 ``make gds-top``          GDS merge with the cells and the partition's GDS     ``final.gds``
 ========================  ===================================================  ==============================
@@ -412,6 +412,12 @@ fast corner are loaded together, with the partition's view of each corner and th
 both, because the kit has one set of extraction rules. The constraints are read again after the parasitics, so
 that the port budgets count from the same register as at sign-off. Hold is repaired to a margin of 12 ps
 (``::eco(hold_margin)``), since sign-off read FF hold 2.5 ps better than the flow on the same layout (runs, T08).
+
+Before the repair, every output port that a gate drives (the lane strips' clamps and shift gates, and the
+clamped scan outputs) and the asynchronous inputs rst_n, prst_n and pwr_snap_good get a BUFx4 of their own next
+to the pin, in the driver's lane strip where it has one, so that every port that switches sees exactly one
+buffer. Repair adds none there, since the clamps are dont_touch and those nets need no repair. Put in at the
+floorplan, the same buffers moved the whole placement and cost the memory port 25 ps (runs, T08).
 
 The repair runs inside an incremental global route. Every cell that kept its master is locked during the
 legalization that follows, so that only new and resized cells move, and only the nets of those cells lose their
