@@ -18,8 +18,9 @@ Target                    Work                                                 R
 ``make hold-part``        hold repair at the slow and fast corners             ``4_hold.odb``, ``.def``
 ``make grt-part``         global route, setup, SRAM clocks, hold               ``5_grt.odb``, ``.def``
 ``make route-part``       detailed route                                       ``6_route.odb``, ``.def``
+``make eco-part``         setup and hold repair on the extracted routes        ``6_eco.odb``, ``.def``
 ``make final-part``       fill and supply connections                          ``final.odb``, ``.def``, ``.v``
-``make gds-part``         GDS merge                                            ``final.gds``
+``make gds-part``         GDS merge, written again without dates               ``final.gds``
 ``make abstract-part``    LEF abstract and timing models for the top           ``sre_part.lef``, ``*.lib``
 ========================  ===================================================  ==============================
 
@@ -38,9 +39,10 @@ pinned to CPUs 4 to 7 (``PART_THREADS``, ``PART_CPUS``).
 The flow library in ``flow/lib`` serves both levels. ``setup.tcl`` reads the kit and opens a stage
 (``open_block``, ``save_stage``), ``floorplan.tcl`` finds macros by master name and places pins along an edge,
 ``pdn.tcl`` builds a block's grid, ``scan.tcl`` swaps and stitches scan flops, ``clock.tcl`` detaches, hangs
-and fits macro clock pins, and ``report.tcl`` writes the stage reports. ``place.tcl``, ``cts.tcl``,
-``hold.tcl``, ``route.tcl``, ``final.tcl`` and ``abstract.tcl`` are the stage scripts of a hardened block, and
-``grt.tcl`` is the top's global route stage. The partition's own files are in ``flow/sre_part``: ``setup.tcl``
+and fits macro clock pins, and ``report.tcl`` writes the stage reports and reads extracted parasitics.
+``place.tcl``, ``cts.tcl``, ``hold.tcl``, ``route.tcl``, ``eco.tcl``, ``final.tcl`` and ``abstract.tcl`` are the
+stage scripts of a hardened block, and ``grt.tcl`` is the top's global route stage. ``scripts/gds_without_dates.py``
+writes a GDS again without dates. The partition's own files are in ``flow/sre_part``: ``setup.tcl``
 (files and libraries), ``settings.tcl`` (every number of the flow, by stage), ``floorplan.tcl`` (the floorplan
 stage), ``grt.tcl`` (the global route stage), ``clock.tcl`` (the clock wire estimate) and ``block.mk`` (the
 make targets).
@@ -154,20 +156,52 @@ Power grid
 ----------
 
 The partition's supplies are VDD_SNAP and VSS. The grid is built by ``block_power_grid`` in
-``flow/lib/pdn.tcl``.
+``flow/lib/pdn.tcl`` from the settings in ``flow/sre_part/settings.tcl``.
 
 ======  ============================  ========  ==================  =========  ===================
 Layer   Use                           Width     Spacing (pair)      Pitch      First (from core)
 ======  ============================  ========  ==================  =========  ===================
 M1, M2  rails on the cell rows        0.018 um  none                0.54 um    row edges
-M5      vertical straps, VSS first    0.120 um  0.072 um            5.4 um     1.0 um
-M6      horizontal straps, pins       0.288 um  0.096 um            5.4 um     0.513 um
+M5      vertical straps, VSS first    0.120 um  0.072 um            2.16 um    2.318 um
+M6      horizontal straps, pins       0.288 um  0.096 um            2.7 um     0.513 um
 ======  ============================  ========  ==================  =========  ===================
 
 Vias join M1 to M2, M2 to M5 and M5 to M6. The M6 straps are the block's supply pins, for the top to join
 from M7. The SRAMs' supply pins are horizontal M4 stripes across each macro, and the M5 straps that cross a
-macro (three pairs over each) are joined to them by vias of a macro grid. The first M5 pair lies 1.0 um from the
-core's west edge, so no strap runs along the pin edge of an SRAM.
+macro (seven pairs over each west SRAM, eight over each east one) are joined to them by vias of a macro grid.
+The M5 pitch is 45 tracks, and the offset keeps the nearest pair 0.66 um (west) and 0.78 um (east) clear of
+the SRAM pin edges, so no strap runs along them.
+
+Static drop
+~~~~~~~~~~~
+
+The limit is 0.4% of the supply on each net, and the partition should leave most of it to the top, whose own
+drop adds to it. Sign-off feeds the grid over the M6 pins. With the platform's pitch of 5.4 um on both strap
+layers the drop was 0.63% on VDD_SNAP and 0.62% on VSS (runs, run 14). The drop map put it at one rail, where
+two SRAM clock buffers and the tree buffer clkbuf_2_1_0_clk stand within 2 um of each other and draw 89 uW
+together. Current reaches a cell only along its 0.018 um rails, whose M1 and M2 together have about 28 ohm per
+um, from the M2 to M5 via stacks under the nearest M5 straps (about 20 ohm a stack). Two thirds of the drop were
+in the rails and one third in the stacks. The M5 and M6 straps themselves carried little of it.
+
+Denser M5 straps shorten the rails and give each stack less current. On the routed layout of run 14, with that
+run's instance powers, OpenROAD's own analysis (analyze_power_grid with the kit's sheet and via resistances)
+read 0.63% with the old grid, the same as sign-off, and with the grid rebuilt:
+
+======================  ================  ================
+M5 pitch, M6 pitch      VDD_SNAP          VSS
+======================  ================  ================
+5.4 um, 5.4 um          0.63%             0.62%
+2.7 um, 5.4 um          0.35%             0.35%
+2.7 um, 2.7 um          0.30%             0.30%
+2.16 um, 5.4 um         0.28%             0.29%
+2.16 um, 2.7 um         0.24%             0.25%
+1.8 um, 2.7 um          0.21%             0.21%
+======================  ================  ================
+
+The pitch of 2.16 um on M5 and 2.7 um on M6 was taken. It blocks 14% of the M5 tracks over the logic (6% with
+the old grid), and a pitch of 1.8 um would block 17% for 0.03 points less. On the partition built with it,
+sign-off read 0.27% on VDD_SNAP and 0.17% on VSS (runs, run 15), again worst at an SRAM clock buffer beside a
+tree buffer.
 
 Scan
 ----
@@ -277,18 +311,24 @@ from the registers' mean arrival, and setup and then hold are repaired at the sl
 Hold
 ----
 
-Hold is repaired with a margin of 16 ps at the slow (SS, 0.63 V, 100 C) and the fast corner (FF, 0.77 V, 25 C)
+Hold is repaired with a margin of 10 ps at the slow (SS, 0.63 V, 100 C) and the fast corner (FF, 0.77 V, 25 C)
 together. Both corners are loaded in one session (``open_block STAGE {SS FF}``), so that no buffer mends one
-corner at the cost of the other. The margin is meant to cover what the detailed route and the sign-off's
-extraction take from the global route figure, and the 4 to 6 ps by which hold inside a partition is worse in
-the top's flat timing than in the partition alone. It does not yet do so at the input ports: in run 14 the
-detailed route took 7.6 ps of FF hold and the sign-off read another 8.3 ps less, so the worst hold at sign-off
-was +0.1 ps, from scan_in[7] to the first flop of its chain. Hold is not yet repaired on extracted
-parasitics.
+corner at the cost of the other. The margin is for the 4 to 6 ps by which hold inside a partition is worse in
+the top's flat timing than in the partition alone. It is not larger, because the lane inputs meet both checks
+narrowly: each hold buffer there costs the slow corner about twice its fast-corner delay. With a margin of
+16 ps those inputs kept 15 ps at FF after the detailed route and missed setup at SS by 1.0 ps (runs, run 15).
 
 The stage 4_hold repairs hold after the tree, and the global route stage repairs it again after its setup
 repair and after each SRAM clock fit, all of which move it. A fast-corner repair alone, followed by a setup
-repair on the routes, left five lane input registers 9.0 ps short at FF (runs, run 13).
+repair on the routes, left five lane input registers 9.0 ps short at FF (runs, run 13). The last repair is made
+on the extracted routes (`Timing repair on the routes`_).
+
+The port budgets count from the register whose clock arrives nearest the registers' mean (``at_mean_arrival``),
+and that register is chosen when the constraints are read. Every stage reads them when it opens its database,
+before any parasitics, so on the extracted routes a different register served, and the flow read FF hold 8 ps
+better than sign-off on the same layout (+8.4 ps against +0.1 ps, runs, run 14). After each extraction the
+constraints are therefore read again (``read_extracted`` in ``flow/lib/report.tcl``). The flow then read
++0.2 ps on that layout.
 
 Port buffers
 ------------
@@ -314,22 +354,49 @@ Detailed route
 The detailed route runs on M2 to M5 from a global route made again in the same session, since the guides are
 not kept in the database. Its violations go to ``reports/6_route_drc.rpt``. The database and the DEF are
 written before the parasitics are extracted, because extraction drops the router's patches. The stage's timing
-report then uses extracted parasitics, with the platform's extraction rules, at both corners.
+report then uses extracted parasitics, with the platform's extraction rules. The kit has one set of rules, so
+one SPEF is written and read into each corner by name (``read_spef -corner``), and the constraints are read
+again after it.
+
+Timing repair on the routes
+---------------------------
+
+``make eco-part`` runs ``flow/lib/eco.tcl`` on ``6_route.odb`` and writes ``6_eco.odb``. It reads the
+extracted parasitics into both corners, reports the timing as ``reports/6_eco_before.rpt``, and repairs setup
+with a margin of 5 ps and then hold with a margin of 10 ps, both corners loaded. The guides are made again from
+the routed database first, and the repair runs inside an incremental global route. Every cell that kept its
+master is locked while the new and resized cells are legalized, so that no routed neighbour moves. Only the
+nets of new, resized or moved cells lose their wires and are routed again, and the router's violations go to
+``reports/6_eco_drc.rpt``. If the router stops on a pin without an access point (DRT-1231), which can happen on
+a net that the repair did not touch, every signal wire is taken up and the block is routed again on the same
+guides. The stage then extracts the routes once more for ``reports/6_eco.rpt`` and the SRAM clock report. The
+script uses only the ``::flow``, ``::hold``, ``::place``, ``::route`` and ``::pdn`` settings, so another block can
+run it with its own.
+
+In run 15 the repair found 4 ends under 10 ps at FF, inserted 308 hold buffers and resized 43 cells, and routed
+700 nets again, in 25 s. FF hold went from +8.7 ps to +10.9 ps, and SS setup from +9.7 ps to +9.5 ps, with no
+router violation.
 
 Final stage
 -----------
 
-``make final-part`` fills every row with filler cells alone, in both flavours, and joins every supply pin to
-VDD_SNAP or VSS again. Decap cells placed after routing can break spacing to the wires, and the LVT implant rows
-need LVT fillers. The taps stay where the floorplan put them. The stage writes ``final.odb``, ``final.def`` and
-``final.v``, and its report uses extracted parasitics at both corners. The netlist that equivalence proves is
-``6_route.v``, which has no fill cells.
+``make final-part`` fills every row of ``6_eco.odb`` with filler cells alone, in both flavours, and joins every
+supply pin to VDD_SNAP or VSS again. Decap cells placed after routing can break spacing to the wires, and the
+LVT implant rows need LVT fillers. The taps stay where the floorplan put them. The stage writes ``final.odb``,
+``final.def`` and ``final.v``, and its report uses extracted parasitics at both corners. The netlist that
+equivalence proves is ``6_eco.v``, which has no fill cells.
 
 ``make gds-part`` merges the layout into ``final.gds`` with KLayout, from ``final.def`` and the cell layouts
 of both flavours, by the platform's layer map and with the cells kept as instances. The technology file is a
 run-time copy of the platform's, ``build/sre_part/klayout.lyt``, whose LEF paths count from the DEF's folder,
 since a GDS streamed with paths from elsewhere loses its vias with a warning only. The SRAM has no layout, so
 it stays an empty cell and is a black box at sign-off.
+
+The merge writes the date of the run into the library and every cell of the GDS, so two merges of one layout
+differ, and the top's ``levels`` check compares the partition's GDS with the one that its own sign-off read.
+``scripts/gds_without_dates.py`` therefore reads the merged GDS and writes ``final.gds`` again with zero dates
+(KLayout's ``gds2_write_timestamps`` off). Two merges of the same ``final.def`` then gave the same sha256, and
+KLayout's layout comparison found the rewritten GDS equal to the merged one (runs, run 15).
 
 ``make picture-part`` draws ``final.png`` from ``final.def``.
 
@@ -338,11 +405,14 @@ Views
 
 ``make abstract-part`` writes the partition's views for the top into ``build/sre_part``: ``sre_part.lef`` and
 one timing model a corner (``sre_part_ss.lib``, ``sre_part_tt.lib``, ``sre_part_ff.lib``). They come from
-``final.odb`` with extracted parasitics. Each model is written in a session of its own, with that corner's
-Liberty alone, because with several corners loaded every view gets the slow clock-to-output. The constraints
-are read with the variable ``flow_views`` set, which leaves out the input drivers, so that no arc counts a
-driver's delay. The models carry the tree's insertion delay, and the clk pin presents the root buffer. The LEF
-blocks M1 to M6 over the whole partition and has the M5 signal pins and the M6 supply pins.
+``final.odb`` with extracted parasitics, and the constraints are read again after the SPEF as in the other
+stages. Each model is written in a session of its own, with that corner's Liberty alone, because with several
+corners loaded every view gets the slow clock-to-output. The constraints are read with the variable
+``flow_views`` set, which leaves out the input drivers (``set_driving_cell``), so that no arc counts a driver's
+delay. In run 15 the clock-to-output of sp_out_data[0] at the smallest load was 279 ps in the SS view, 203 ps
+in the TT view and 160 ps in the FF view. The models carry the tree's insertion delay, and the clk pin presents
+the root buffer. The LEF blocks M1 to M6 over the whole partition and has the M5 signal pins and the M6 supply
+pins.
 ``PART_VIEW_STAGE=4_cts`` writes views on placement estimates, and ``PART_VIEW_STAGE=3_place`` on an ideal
 clock.
 
@@ -351,9 +421,16 @@ Checks
 
 The sign-off configuration names the layout by the variable ``layout`` (``final`` by default), and judges
 ``final.def``, ``final.gds`` and the synthesized netlist. A whole run, ``signoff run signoff/sre_part.toml
---out build/signoff/sre_part -j 8``, takes about 45 minutes and up to 9 GB in its own process, with its tools'
-processes beside it (runs, run 14). It must not start while another job holds more than 15 GB. With
-``--record`` it adds the partition's row to ``runs/signoff.csv``, which is committed.
+--record -j 4``, takes about 55 minutes and up to 9 GB in its own process, with its tools' processes beside it
+(runs, run 15). It must not start while another job holds more than 15 GB. It writes to
+``build/signoff/sre_part``, where the top's ``levels`` check looks for it, and ``--record`` adds the
+partition's row to ``runs/signoff.csv``, which is committed.
+
+The rtl check pairs the registers of the final netlist with those of the RTL. After the setup repair of the
+clock tree stage it no longer pairs the four equal copies of bit 3 of the encoder's coded_low_count, although
+their names and pins are those of synthesis, so the configuration lists them under ``[[retimed]]`` and what they
+feed rests on the check's random runs. The equivalence of the final netlist with the synthesized one and of
+``6_eco.v`` with the RTL is proved (runs, runs 15 and 16).
 
 The checks that need no routing can judge the placed partition with ``-D layout=3_place``, for example
 ``signoff run signoff/sre_part.toml -j 4 -D layout=3_place --only rtl,equiv,structure,crossings,grid --out

@@ -33,6 +33,9 @@ Run     RTL       Stage reached     WNS       TNS        Hold     Overflow  DRC 
 13      e191afe   detailed route    +8.4      0          +11.3    0         0      10,686  part_13_routed.rst
 14      e191afe   whole sign-off    +24.0     0          +3.7     0         0      10,704  part_14_signoff.rst
 14      cb756fe   whole sign-off    +25.5     0          +0.1     0         0      10,721  part_14_signoff.rst
+15      cb756fe   route repair (3)  0.0       0          +15.2    0         0      none    part_15_signoff.rst
+15      cb756fe   route repair      +9.5      0          +10.9    0         0      10,730  part_15_signoff.rst
+15      f723cdc   whole sign-off    +10.1     0          +10.3    0         0      10,730  part_15_signoff.rst
 T01     39c2750   top floorplan     none      none       none     none      none   none    top_01_early_ir.rst
 T02     1c000c8   top placed        -2258.0   -2468909   -8.1     none      none   11,370  top_02_placement.rst
 T02     7b4e5aa   top placed        -312.9    -172,460   -15.7    none      none   6,944   top_02_placement.rst
@@ -64,3 +67,6 @@ S03     23016e1   flow gate         none      none       none     none      0   
 Liberty area.
 
 (2) A trial global route of the placement, outside the flow, with the clock routed as a signal net.
+
+(3) A trial with the hold margin of 16 ps at every stage, in a scratch copy of the routed database; the
+partition was then built again with 10 ps.
