@@ -15,6 +15,7 @@ Document                                       Contents
 `Unit tests <unit_tests.rst>`_                 packer and unpacker unit tests
 `Gate-level tests <gate_tests.rst>`_           scan shift and four-state simulations of the netlists
 `Flow checks <flow_checks.rst>`_               the gate on each level's routed reports and logs in CI
+`Own checks <own_checks.rst>`_                 flat timing, clock tree, SLVT share, utilization and clamps
 `Equivalence <equivalence.rst>`_               equivalence of the netlists with the RTL
 `Partition flow <flow.rst>`_                   flow library, partition floorplan, grid, scan and placement
 `Top floorplan <floorplan_top.rst>`_           top floorplan, bump map, grid and drop estimate

@@ -136,6 +136,7 @@ own-checks:
 CHECKS_DEMOS := $(CHECKS_OUT)/demos
 CHECKS_DEMO_CLAMP := u_iso6.gen_clamp[0].u_and
 CHECKS_DEMO_TREE := clock_h_w_w_1_buffer
+CHECKS_DEMO_ROOT := clock_root_buffer
 
 # $(call checks_expect_fail,name,target and variables,pattern that the failure must show[,output folder])
 checks_expect_fail = if $(MAKE) --no-print-directory $(2) CHECKS_OUT=$(CHECKS_DEMOS)/$(or $(4),$(1)) \
@@ -146,7 +147,7 @@ checks_expect_fail = if $(MAKE) --no-print-directory $(2) CHECKS_OUT=$(CHECKS_DE
   else echo "demo $(1): fails as it must ($$(grep -m1 -E '$(3)' $(CHECKS_DEMOS)/$(1).log))"; fi
 
 # the faults: a tighter period, an output without its delay and a constraint that matches nothing; a weak
-# buffer in one branch of the H-tree; SLVT for every RVT cell; rows cut to two thirds of the core; one clamp out
+# buffer in one branch of the H-tree, or at the root; SLVT for every RVT cell; rows cut to two thirds of the core; one clamp out
 $(CHECKS_DEMOS)/tight.sdc: $(CHECKS_SDC_func) constraints/sre_top_ports.sdc
 	@mkdir -p $(@D)
 	@grep -v '^set_output_delay .*$$frz_outputs$$' constraints/sre_top_ports.sdc > $(CHECKS_DEMOS)/ports.sdc
@@ -160,6 +161,11 @@ $(CHECKS_DEMOS)/weak_tree.v: $(CHECKS_PREP)/sre_top.v
 	@mkdir -p $(@D)
 	@sed -E 's/^ BUFx[0-9a-z]+_ASAP7_75t_(R|L) $(CHECKS_DEMO_TREE) \(/ HB4xp67_ASAP7_75t_\1 $(CHECKS_DEMO_TREE) (/' $< > $@
 	@grep -q '^ HB4xp67_ASAP7_75t_. $(CHECKS_DEMO_TREE) (' $@
+
+$(CHECKS_DEMOS)/slow_root.v: $(CHECKS_PREP)/sre_top.v
+	@mkdir -p $(@D)
+	@sed -E 's/^ BUFx[0-9a-z]+_ASAP7_75t_(R|L) $(CHECKS_DEMO_ROOT) \(/ HB1xp67_ASAP7_75t_\1 $(CHECKS_DEMO_ROOT) (/' $< > $@
+	@grep -q '^ HB1xp67_ASAP7_75t_. $(CHECKS_DEMO_ROOT) (' $@
 
 $(CHECKS_DEMOS)/slvt.v: FORCE
 	@mkdir -p $(@D)
@@ -178,7 +184,7 @@ $(CHECKS_DEMOS)/unclamped.v: FORCE
 CHECKS_DEMO_FLAT := CHECKS_MODES=func CHECKS_CORNERS=SS CHECKS_SDC_func=$(CHECKS_DEMOS)/tight.sdc \
   CHECKS_FLAT_TOP_NETLIST=$(CHECKS_DEMOS)/weak_tree.v
 
-own-checks-demos: $(addprefix $(CHECKS_DEMOS)/,tight.sdc weak_tree.v slvt.v short_rows.def unclamped.v)
+own-checks-demos: $(addprefix $(CHECKS_DEMOS)/,tight.sdc weak_tree.v slow_root.v slvt.v short_rows.def unclamped.v)
 	@: > $(CHECKS_DEMOS)/pending
 	@failed=0; \
 	$(call checks_expect_fail,flat_missing,flat-timing-top CHECKS_TOP_DEF=$(CHECKS_DEMOS)/missing.def,missing.def is missing); \
@@ -186,6 +192,8 @@ own-checks-demos: $(addprefix $(CHECKS_DEMOS)/,tight.sdc weak_tree.v slvt.v shor
 	$(call checks_expect_fail,flat_unconstrained,flat-timing-top $(CHECKS_DEMO_FLAT),FAIL +flat-timing/func/SS/unconstrained,flat); \
 	$(call checks_expect_fail,flat_unmatched,flat-timing-top $(CHECKS_DEMO_FLAT),FAIL +flat-timing/func/SS/constraints.*frz_none,flat); \
 	$(call checks_expect_fail,clock_weak_tree,clock-tree-check $(CHECKS_DEMO_FLAT),FAIL +clock-tree/SS/skew,flat); \
+	$(call checks_expect_fail,clock_slow_root,clock-tree-check CHECKS_CORNERS=SS \
+	  CHECKS_FLAT_TOP_NETLIST=$(CHECKS_DEMOS)/slow_root.v,FAIL +clock-tree/SS/insertion); \
 	$(call checks_expect_fail,vt_slvt,vt-share CHECKS_PART_VERILOG=$(CHECKS_DEMOS)/slvt.v,FAIL +vt-share/sre_part); \
 	$(call checks_expect_fail,vt_missing,vt-share CHECKS_PART_VERILOG=$(CHECKS_DEMOS)/missing.v,missing); \
 	$(call checks_expect_fail,utilization_rows,utilization CHECKS_PART_DEF=$(CHECKS_DEMOS)/short_rows.def,FAIL +utilization/sre_part/short_rows); \
