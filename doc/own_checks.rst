@@ -194,14 +194,13 @@ Mode     Corner  Setup      Hold   Port setup  Port hold  Unconstrained         
 =======  ======  =========  =====  ==========  =========  =====================  ===========
 func     SS      +8.1       +37.1  +22.0       +8.5       0 (80 false only)      none
 func     FF      +292.4     +12.6  +151.3      -0.4       0 (80 false only)      none
-snapoff  SS      not ended
+snapoff  SS      +8.1       +37.1  +22.0       +8.5       0 (80 false only)      none
 snapoff  FF      not ended
 shift    SS      +315.3     +50.8  +277.7      -19.9      151052 (0 false only)  none
 shift    FF      +463.5     +19.8  +440.3      -25.7      151052 (0 false only)  none
 =======  ======  =========  =====  ==========  =========  =====================  ===========
 
-The snapoff sessions of this layout had not ended when these figures were written. On the final layout of run
-T08 (16:34) snapoff at SS gave +8.5, +37.1, +24.0 and +8.0 ps, with no unconstrained endpoint.
+The snapoff session at FF of this layout had not ended when these figures were written.
 
 In shift, test_mode holds the SE pin of every clock gate at 1, and OpenSTA then passes no clock edge through the
 gate. The 151,052 endpoints behind the gates of the partitions, the merger and the splitter are therefore

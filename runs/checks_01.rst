@@ -60,39 +60,12 @@ Flat timing
 
 Slacks in ps, between registers and on paths from or to a port, on T07 and on the final layout of run T08 (16:34):
 
-===========  =======  ======  ======  =====  ==========  =========
-Layout       Mode     Corner  Setup   Hold   Port setup  Port hold
-===========  =======  ======  ======  =====  ==========  =========
-T07 6_route  func     SS      -6.7    +15.3  -31.2       -11.8
-T07 6_route  func     FF      +290.2  -2.4   +111.1      -10.9
-T08 final    func     SS      +8.5    +37.1  +24.0       +8.0
-T08 final    func     FF      +293.1  +12.6  +151.6      -0.4
-T08 final    snapoff  SS      +8.5    +37.1  +24.0       +8.0
-===========  =======  ======  ======  =====  ==========  =========
-
-On T07 the flat setup miss was inside the merger (u_power_seq.state_q[4] through the arbiter to
-u_merge.odd_read_q[4][1], -6.7 ps), the port setup miss was mem_wr_ready into the enable of u_merge.u_out_gate
-(-31.2 ps), and the FF hold misses were mem_rd_data into u_split.gen_beat[1].data_q and an SI pin in the
-splitter. The hold ECO and the LVT clock gates of run T08 closed all of them but one, which the rebuild of
-17:28 keeps: at FF mem_rd_valid reaches u_split.to_receive_q[1] 0.4 ps short of hold.
-
-::
-
-  u_split.to_receive_q[1]$_SDFFE_PP0P_/D (SDFHx1_ASAP7_75t_L)  336.1  335.8   -0.4 (VIOLATED)
-
-Its input delay counts from the flat mean of all registers, which at FF lies 2 ps before the top's own mean, so
-sign-off, which times the top alone, may find it met. The 80 endpoints counted as false only are the SI pins of
-the first flop of each scan chain (64 in the partitions, 16 in the top), which only scan_in reaches outside
-shift.
-
-On the final layout of 17:28:
-
 =======  ======  =========  =====  ==========  =========  =====================  ===========
 Mode     Corner  Setup      Hold   Port setup  Port hold  Unconstrained          check_setup
 =======  ======  =========  =====  ==========  =========  =====================  ===========
 func     SS      +8.1       +37.1  +22.0       +8.5       0 (80 false only)      none
 func     FF      +292.4     +12.6  +151.3      -0.4       0 (80 false only)      none
-snapoff  SS      not ended
+snapoff  SS      +8.1       +37.1  +22.0       +8.5       0 (80 false only)      none
 snapoff  FF      not ended
 shift    SS      +315.3     +50.8  +277.7      -19.9      151052 (0 false only)  none
 shift    FF      +463.5     +19.8  +440.3      -25.7      151052 (0 false only)  none
@@ -159,13 +132,31 @@ sre_top, final     74.8%          20.8%
 The partition grows from its 63.4% start to 65.9% in the final layout, inside the 70% that the flow reference
 gives for the placed partition. The top has no stated limit and is reported only.
 
+Bad inputs
+----------
+
+Every demo of ``make own-checks-demos`` failed on its own fault, on the final layout of 17:28:
+
+::
+
+  demo flat_missing: fails as it must (build/checks/demos/missing.def is missing)
+  demo flat_period: fails as it must (FAIL  flat-timing/func/SS/setup: setup WNS -208.6 ps between registers)
+  demo flat_unconstrained: fails as it must (FAIL  flat-timing/func/SS/unconstrained: 1 unconstrained endpoints ...)
+  demo flat_unmatched: fails as it must (FAIL  flat-timing/func/SS/constraints: 2 warnings while reading the
+    constraints, first: ["Warning 366: mode.sdc line 35, port 'frz_none' not found."])
+  demo clock_weak_tree: fails as it must (FAIL  clock-tree/SS/skew: skew 306.7 ps over 120 ps)
+  demo clock_slow_root: fails as it must (FAIL  clock-tree/SS/insertion: insertion 798.5 ps over 640 ps at ...)
+  demo vt_slvt: fails as it must (FAIL  vt-share/sre_part: SLVT 82.80% of 40745 cells, over 25%)
+  demo vt_missing: fails as it must (vt: FAIL (build/checks/demos/missing.v is missing))
+  demo utilization_rows: fails as it must (FAIL  utilization/sre_part/short_rows: 99.6% of the core, over 70%)
+  demo clamp_removed: fails as it must (  u_part6/scan_out[0] reaches BUFx4_ASAP7_75t_L scan_out_48_port_buffer/A)
+
 Not run or not checked
 ----------------------
 
-- The flat sessions of snapoff on the final layout of 17:28 were still running when this record was written; the
-  snapoff row above is that of T08. The typical corner was not run.
+- The flat session of snapoff at FF on the final layout of 17:28 was still running when this record was
+  written. The typical corner was not run.
 - Shift is not timed behind the clock gates (see Flat timing).
-- Every demo of ``make own-checks-demos`` failed as it must on its fault (see the own checks reference); the
-  skew demo shows the figure move, since the design itself fails the skew limit.
+- The skew demo shows the figure move, since the design itself fails the skew limit.
 - The flat timing reads its own extraction, whose via resistances may differ from sign-off's, and judges the
   port paths against the flat mean of all registers.
