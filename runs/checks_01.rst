@@ -60,6 +60,33 @@ Flat timing
 
 Slacks in ps, between registers and on paths from or to a port, on T07 and on the final layout of run T08 (16:34):
 
+===========  =======  ======  ======  =====  ==========  =========
+Layout       Mode     Corner  Setup   Hold   Port setup  Port hold
+===========  =======  ======  ======  =====  ==========  =========
+T07 6_route  func     SS      -6.7    +15.3  -31.2       -11.8
+T07 6_route  func     FF      +290.2  -2.4   +111.1      -10.9
+T08 final    func     SS      +8.5    +37.1  +24.0       +8.0
+T08 final    func     FF      +293.1  +12.6  +151.6      -0.4
+T08 final    snapoff  SS      +8.5    +37.1  +24.0       +8.0
+===========  =======  ======  ======  =====  ==========  =========
+
+On T07 the flat setup miss was inside the merger (u_power_seq.state_q[4] through the arbiter to
+u_merge.odd_read_q[4][1], -6.7 ps), the port setup miss was mem_wr_ready into the enable of u_merge.u_out_gate
+(-31.2 ps), and the FF hold misses were mem_rd_data into u_split.gen_beat[1].data_q and an SI pin in the
+splitter. The hold ECO and the LVT clock gates of run T08 closed all of them but one, which the rebuild of
+17:28 keeps: at FF mem_rd_valid reaches u_split.to_receive_q[1] 0.4 ps short of hold.
+
+::
+
+  u_split.to_receive_q[1]$_SDFFE_PP0P_/D (SDFHx1_ASAP7_75t_L)  336.1  335.8   -0.4 (VIOLATED)
+
+Its input delay counts from the flat mean of all registers, which at FF lies 2 ps before the top's own mean, so
+sign-off, which times the top alone, may find it met. The 80 endpoints counted as false only are the SI pins of
+the first flop of each scan chain (64 in the partitions, 16 in the top), which only scan_in reaches outside
+shift.
+
+On the final layout of 17:28:
+
 =======  ======  =========  =====  ==========  =========  =====================  ===========
 Mode     Corner  Setup      Hold   Port setup  Port hold  Unconstrained          check_setup
 =======  ======  =========  =====  ==========  =========  =====================  ===========
