@@ -250,18 +250,19 @@ module sre_ckpt
     end
   end
 
-  // the checks wait for a first reset, because gate-level runs start every register at a random value
-  bit reset_seen = 1'b0;
+  // The checks wait for three clock edges in reset, because gate-level runs start every register at a random
+  // value and the first random clock edge can come before the partition's reset stages agree.
+  bit [1:0] reset_edges = 2'd0;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      reset_seen <= 1'b1;
+    if (!rst_n && reset_edges != 2'd3) begin
+      reset_edges <= reset_edges + 2'd1;
     end
   end
 
   // bank schedule
   always_ff @(posedge clk) begin
-    if (rst_n && reset_seen) begin
+    if (rst_n && reset_edges == 2'd3) begin
       assert (!(read_request && read_index[0] != read_bank))
         else $error("checkpoint read of word parity %0d outside its phase", read_index[0]);
       assert (!(write && write_index[0] == read_bank))

@@ -259,17 +259,18 @@ module sre_lane_io
 
   assign ckpt_write = tail_valid || restore_written;
 
-  // the checks wait for a first reset, because gate-level runs start every register at a random value
-  bit reset_seen = 1'b0;
+  // The checks wait for three clock edges in reset, because gate-level runs start every register at a random
+  // value and the first random clock edge can come before the partition's reset stages agree.
+  bit [1:0] reset_edges = 2'd0;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      reset_seen <= 1'b1;
+    if (!rst_n && reset_edges != 2'd3) begin
+      reset_edges <= reset_edges + 2'd1;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (rst_n && reset_seen) begin
+    if (rst_n && reset_edges == 2'd3) begin
       assert (phase_even == (shift_count[0] == read_bank))
         else $error("lane phase register out of step with the bank phase");
     end
