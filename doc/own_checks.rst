@@ -5,7 +5,7 @@ The engine is signed off one level at a time. The sign-off command times the top
 timing model, counts the top's own registers in its clock figures and does not look at threshold flavours,
 utilization or the clamps in the final netlist. Five checks of the project cover these targets. Each is a make
 target in ``mk/checks.mk`` and reads the final layout of both levels. Each writes its table to
-``build/checks/NAME.txt`` and fails on a miss that ``signoff/pending`` does not list.
+``build/checks/NAME.txt`` and fails on a miss that ``signoff/own_pending`` does not list.
 
 ==================  ==========================================================  =============================
 Target              Measures                                                    Limit
@@ -44,7 +44,7 @@ CHECKS_MODES           func snapoff shift                  modes of the flat tim
 CHECKS_CORNERS         SS FF                               corners of the flat timing and the clock check
 CHECKS_CPUS            12-14                               CPUs of the extraction and the timer
 CHECKS_THREADS         3                                   threads of each run
-CHECKS_PENDING         signoff/pending                     list of open misses
+CHECKS_PENDING         signoff/own_pending                 list of open misses
 CHECKS_OUT             build/checks                        results
 =====================  ==================================  ===================================================
 
@@ -152,8 +152,8 @@ read, and the function of the clamps is left to the equivalence check.
 Pending misses
 --------------
 
-A miss is listed in ``signoff/pending`` under a key without a colon, ``CHECK/ITEM``, with ``*`` allowed, and its
-figure and reason after it, for example ``flat-timing/func/SS/setup``. The checks are ``flat-timing``,
+A miss is listed in ``signoff/own_pending``, apart from the sign-off command's list, under a key ``CHECK/ITEM``
+with ``*`` allowed, and its figure and reason after it, for example ``flat-timing/func/SS/setup``. The checks are ``flat-timing``,
 ``clock-tree``, ``vt-share``, ``utilization`` and ``clamps``. A listed miss leaves its check OPEN. A row of one of
 these checks under which nothing fails fails that check, so that a row is removed once its miss is gone.
 

@@ -2,7 +2,7 @@ CHECKS_OUT ?= build/checks
 CHECKS_PREP ?= build/checks/prep
 CHECKS_CPUS ?= 12-14
 CHECKS_THREADS ?= 3
-CHECKS_PENDING ?= signoff/pending
+CHECKS_PENDING ?= signoff/own_pending
 
 # the layouts under judgement, and the partition's abstract that the top was routed with
 CHECKS_TOP_STAGE ?= final
