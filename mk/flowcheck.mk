@@ -21,11 +21,11 @@ FLOW_CHECK_TOP_FIGURES ?= $(FLOW_CHECK_OUT)/sre_top/$(FLOW_CHECK_TOP_STAGE)_chec
 
 FLOW_CHECK_SCRIPTS := scripts/report_flow_checks.tcl scripts/flow_checks_stage.tcl
 
-$(FLOW_CHECK_OUT)/sre_part/%_checks.rpt: $(PART_BUILD)/%.odb $(FLOW_CHECK_SCRIPTS)
+$(FLOW_CHECK_OUT)/sre_part/%_checks.rpt: $(PART_BUILD)/%.def $(FLOW_CHECK_SCRIPTS)
 	@$(call timed,$(@D)/$*_checks.log,$(PART_ENV) FLOW_THREADS=$(FLOW_CHECK_THREADS) FLOW_STAGE=$* \
 	  FLOW_CHECK_OUT=$(@D) $(call place_and_route,scripts/flow_checks_stage.tcl,$(FLOW_CHECK_CPUS)))
 
-$(FLOW_CHECK_OUT)/sre_top/%_checks.rpt: $(TOP_BUILD)/%.odb $(FLOW_CHECK_SCRIPTS)
+$(FLOW_CHECK_OUT)/sre_top/%_checks.rpt: $(TOP_BUILD)/%.def $(FLOW_CHECK_SCRIPTS)
 	@$(call timed,$(@D)/$*_checks.log,$(TOP_ENV) FLOW_THREADS=$(FLOW_CHECK_THREADS) FLOW_STAGE=$* \
 	  FLOW_CHECK_OUT=$(@D) $(call place_and_route,scripts/flow_checks_stage.tcl,$(FLOW_CHECK_CPUS)))
 
