@@ -36,6 +36,7 @@ Run     RTL       Stage reached     WNS       TNS        Hold     Overflow  DRC 
 15      cb756fe   route repair (3)  0.0       0          +15.2    0         0      none    part_15_signoff.rst
 15      cb756fe   route repair      +9.5      0          +10.9    0         0      10,730  part_15_signoff.rst
 15      f723cdc   whole sign-off    +10.1     0          +10.3    0         0      10,730  part_15_signoff.rst
+16      f723cdc   whole sign-off    +10.1     0          +10.3    0         0      10,730  part_16_signoff.rst
 T01     39c2750   top floorplan     none      none       none     none      none   none    top_01_early_ir.rst
 T02     1c000c8   top placed        -2258.0   -2468909   -8.1     none      none   11,370  top_02_placement.rst
 T02     7b4e5aa   top placed        -312.9    -172,460   -15.7    none      none   6,944   top_02_placement.rst

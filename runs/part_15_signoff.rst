@@ -113,7 +113,7 @@ Sign-off
 --------
 
 Before the whole run, ``--only ir`` and ``--only slack,electrical,clocks,routing`` judged the layout (build
-folders of their own). The whole run, recorded, then ran alone on the layout in 53 min 38 s, with at most
+folders of their own). The whole run, recorded, then took 53 min 38 s on 4 CPUs, with at most
 8.7 GB in its own process:
 
 ::
