@@ -7,7 +7,8 @@ corners that the stage loads. Rows 01 and on are runs of the partition, on ideal
 cell area including the SRAMs. Rows of a sign-off run give the sign-off's own worst setup and hold over all
 modes and corners. Rows T01 and on are runs of the top, whose area is its own cells without the partitions.
 Rows L01 and on are equivalence checks of a level's netlist against its RTL, and rows S01 and on gate-level
-simulations of the placed netlists or runs of the flow gate. Slacks are in ps and areas in um2. Overflow is
+simulations of the placed netlists or runs of the flow gate. Rows C01 and on are runs of the project's own
+checks on the final layouts. Slacks are in ps and areas in um2. Overflow is
 that of a global route, and the DRC count is the router's own count of violations after detailed routing. The
 record of each run that decided something is in this folder.
 
@@ -54,6 +55,8 @@ T06     cb756fe   top routed        -62.2     -294       +24.9    0         0   
 T07     ac6539e   top clock tree    -99.1     none       none     none      none   none    top_07_lane_clear.rst
 T07     23016e1   top placed        -16.9     -151       -3.1     none      none   none    top_07_lane_clear.rst
 T07     23016e1   top routed        -48.3     -197       +1.0     0         0      none    top_07_lane_clear.rst
+T07     trial     top grt (4)       -103.0    -49,288    none     none      none   none    top_07_port_trials.rst
+T07     trial     top grt (4)       -43.8     -2,618     none     none      none   none    top_07_port_trials.rst
 T08     23016e1   top routed        -2.3      -2.6       +7.0     0         0      11,642  top_08_final.rst
 T08     23016e1   top ECO           -3.5      -14.0      +10.9    0         0      11,977  top_08_final.rst
 T08     23016e1   top final         -1.4      -3.1       +34.3    0         0      11,977  top_08_final.rst
@@ -64,6 +67,7 @@ L01     0ea08c5   top equivalence   none      none       none     none      none
 S01     0ea08c5   gate-level sim    none      none       none     none      none   none    scan_01_gate_tests.rst
 S02     23016e1   gate-level sim    none      none       none     none      none   none    scan_02_clamp_trace.rst
 S03     23016e1   flow gate         none      none       none     none      0      none    scan_03_flow_gate.rst
+C01     23016e1   own checks        +8.1      0          -0.4     none      none   none    checks_01.rst
 ======  ========  ================  ========  =========  =======  ========  =====  ======  ===================================
 
 (1) The synthesis estimate of the layout, not a timing of a placement; the area is synthesis's, with the SRAMs'
@@ -73,3 +77,6 @@ Liberty area.
 
 (3) A trial with the hold margin of 16 ps at every stage, in a scratch copy of the routed database; the
 partition was then built again with 10 ps.
+
+(4) Memory-port RTL candidates that were not committed, a hold select (fix2b) and split clock gates on a tree tap
+of their own (gates2), against -39.8 ps and -1,382 ps for the committed RTL in the same flow.
