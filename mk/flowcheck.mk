@@ -69,7 +69,7 @@ flow-check-demos: $(FLOW_CHECK_OUT)/sre_part/$(FLOW_DEMO_STAGE)_checks.rpt
 	  cp $(PART_BUILD)/reports/$(FLOW_DEMO_STAGE).rpt $(PART_BUILD)/reports/$(FLOW_CHECK_PART_ROUTE)_drc.rpt \
 	    $(PART_BUILD)/logs/$(FLOW_CHECK_PART_ROUTE).log $(FLOW_DEMOS)/$$name/; \
 	  cp $(FLOW_CHECK_OUT)/sre_part/$(FLOW_DEMO_STAGE)_checks.rpt $(FLOW_DEMOS)/$$name/; \
-	  cp $(FLOW_CHECK_PART_LOGS) $(FLOW_DEMOS)/$$name/faults.log; \
+	  cat $(FLOW_CHECK_PART_LOGS) > $(FLOW_DEMOS)/$$name/faults.log; \
 	done
 	@for fault in $(FLOW_DEMO_FAULTS); do \
 	  $(PART_ENV) FLOW_THREADS=$(FLOW_CHECK_THREADS) FLOW_STAGE=$(FLOW_DEMO_STAGE) FLOW_FAULT=$$fault \
