@@ -98,7 +98,8 @@ Findings on the plan
      - The split is 0.4% in sre_part and 2.0% in sre_top at the workload's power, with wide M8 and M9 under
        every bump and feed points over the whole bump pad.
      - early top-level IR run on the grid alone
-     - 1.92%, 1.21% and 1.46% on VDD, VDD_SNAP and VSS at 1.25 times the estimate (run T01), an estimate
+     - sre_part signs off at 0.27% on VDD_SNAP and 0.17% on VSS (run 16); the top's grid alone read 1.92%,
+       1.21% and 1.46% on VDD, VDD_SNAP and VSS at 1.25 times the estimate (run T01), an estimate
    * - R10
      - With a beat-sized header for every segment, a 4:1 snapshot takes 581 to 595 cycles against 600.
      - minor
@@ -120,8 +121,9 @@ Findings on the plan
      - minor
      - The SRAM clock is 30 to 50 ps early, hold buffers take the rest of the SRAM hold, and the offset is
        counted in the skew budget.
-     - flat insertion and skew script (not yet written)
-     - 89 ps of spread at SS on the routed top (run T06); the flat script is not written
+     - flat insertion and skew script (make clock-tree-check)
+     - open: over every flop and SRAM of the flat final design 260.1 ps at SS, set by the sequencer's clock
+       enable register, which the tree clocks about 250 ps early; 109.5 ps without it (run C01)
 
 The same reading checked the following and found them sound: the frame sizes (130 words at 4:1, 578
 incompressible), the 8-bit segment counts and the 16-bit run count, the even and odd checkpoint banks with an odd
