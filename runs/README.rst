@@ -62,6 +62,7 @@ T08     23016e1   top ECO           -3.5      -14.0      +10.9    0         0   
 T08     23016e1   top final         -1.4      -3.1       +34.3    0         0      11,977  top_08_final.rst
 T09     23016e1   top ECO, ports    -6.6      -84.4      +12.7    0         0      12,133  top_09_signoff.rst
 T09     23016e1   top final         -4.4      -27.4      +38.4    0         0      12,133  top_09_signoff.rst
+T09     23016e1   partial sign-off  -5.1      none       -25.1    0         0      12,133  top_09_signoff.rst
 L01     233a381   part equivalence  none      none       none     none      none   none    lec_01_partition.rst
 L01     0ea08c5   top equivalence   none      none       none     none      none   none    lec_01_partition.rst
 S01     0ea08c5   gate-level sim    none      none       none     none      none   none    scan_01_gate_tests.rst

@@ -104,3 +104,42 @@ scan_out bit stands at its partition's inner edge and drives up to 400 um to its
 edge (1.155 ns against 0.32 ns at func SS, scan_out_5_port_buffer/A). Repair never buffered those nets, because
 their driver is a dont_touch clamp, and before this run the clamp drove the same wire to the pin itself. The
 port buffer of a clamped scan output must stand next to its clamp, with its own net to the pin repaired.
+
+End of the run
+--------------
+
+The run of 18:31 was stopped at 20:38, before it had reported the checks that read every timing run, and
+before power, ir and routing. By then it had also passed:
+
+::
+
+  PASS  lvs          7 of 7 items passed, 4584 s
+  PASS  macros       7 of 7 items passed, 6341 s
+
+Eight of the nine timing runs had ended (shift at TT had not). Shift mode misses hold at two scan inputs:
+
+::
+
+  -0.0201 scan_in[78] -> u_spine.top_ckpt_valid[7] (shift, SS)
+  -0.0136 scan_in[75] -> u_split.first_q[6] (shift, SS)
+  -0.0251 scan_in[78] -> u_spine.top_ckpt_valid[7] (shift, FF)
+
+The flow reads the functional constraints, which cut every path from scan_in, so no stage repairs hold there.
+The flow's branch of those constraints must time scan_in as it times scan_en.
+
+gatesim was run once more on its own (``--only gatesim``, 736 s) after the partition's assertions were changed
+to arm after three clock edges in reset (793af8b, partition RTL only): it passes from every start on both
+netlists. The partition's whole run 16 on the same GDS passed at 19:51, so levels could pass, but the run did not
+reach it. No row was written to runs/signoff.csv, since a recorded run writes it at its end.
+
+=================  ==================================================================
+Check              Result on the final top of run T09
+=================  ==================================================================
+passed             lock, design, bench, coverage, mutants, size, equiv, rtl,
+                   structure, crossings, placement, macros, grid, lvs, gatesim
+N/A                antenna, frozen, rebuilt
+misses seen        slack (setup -5.1 ps at SS, shift hold -25.1 ps at FF),
+                   electrical (32 scan output slews up to 1.155 ns)
+not judged         drc (40 of 423 windows), routing, power, ir, parasitics, corners,
+                   clocks, sdc, constrained, exceptions, levels, goals, record
+=================  ==================================================================
