@@ -30,5 +30,21 @@ if {[info exists ::flow_test_free]} {
 # scan ports
 # With scan_en low the scan inputs reach only the unselected side of the scan multiplexers, which the
 # partitions' timing views cannot see, and the chain ends are observed only in shift, which its own mode times.
-set_false_path -from [get_ports scan_in*]
-set_false_path -to [get_ports scan_out*]
+# The layout's repair on the extracted routes sets flow_scan_timed and keeps them timed, so that it repairs hold
+# from scan_in into the first flops of the top's own chains and buffers each chain end to its pin. Like scan_en
+# they change only at the shift rate, so that stage gives their setup the same seven cycles of 666 ps (4,662 ps,
+# under the shift mode's period of 5,000 ps, which times the same paths in one cycle), and their hold stays at
+# the launch edge. The pclk chain keeps its one pclk cycle. The stages before it leave them out: timed from
+# placement on, they moved the whole placement, and the routed top then had a short on M6 and missed by 61 ps at
+# the memory port (run T10).
+if {[info exists ::flow_scan_timed]} {
+  set scan_ports_in [get_ports scan_in*]
+  set scan_ports_out [get_ports scan_out*]
+  set_multicycle_path 7 -setup -from $scan_ports_in -to [get_clocks clk]
+  set_multicycle_path 6 -hold -from $scan_ports_in -to [get_clocks clk]
+  set_multicycle_path 7 -setup -from [get_clocks clk] -to $scan_ports_out
+  set_multicycle_path 6 -hold -from [get_clocks clk] -to $scan_ports_out
+} else {
+  set_false_path -from [get_ports scan_in*]
+  set_false_path -to [get_ports scan_out*]
+}

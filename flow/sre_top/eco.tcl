@@ -5,6 +5,8 @@ source $::env(FLOW_SETUP)
 # extraction serves both.
 set ::flow(macro_libs) [list $::env(FLOW_PART_VIEWS)/sre_part_CORNER.lib]
 set ::clock_tree_built 1
+# the scan ports are timed in this stage alone (sre_top_func.sdc)
+set ::flow_scan_timed 1
 open_block 6_route {SS FF}
 source $::flow(dir)/clock.tcl
 set_propagated_clock [all_clocks]
@@ -12,6 +14,51 @@ read_spef -corner ss $::flow(build)/6_route.spef
 read_spef -corner ff $::flow(build)/6_route.spef
 read_sdc $::flow(sdc)
 report_stage 6_eco_before
+
+# Hold buffers that the fast corner no longer needs
+# The hold repair on placement estimates left register inputs with more hold slack at FF than the margin, and
+# their buffers' delay at SS then misses setup: mem_rd_data into the splitter's beat registers missed by 5.1 ps
+# at SS with 33 ps of hold at FF (run T09). On every end that misses the given setup slack, one hold buffer of
+# its path comes out, the slowest at SS whose delay at FF (from its pins' earliest arrivals) leaves every path
+# through its output above the hold margin and a guard. A path that shares a buffer already taken out counts its
+# delay, and loses no second one. The nets that the buffers joined are routed again.
+set ::eco_trimmed_nets {}
+proc trim_hold_buffers {setup_margin hold_margin guard} {
+  set taken [dict create]
+  set ends [find_timing_paths -path_delay max -corner ss -group_path_count 100000 -endpoint_path_count 1 \
+    -slack_max $setup_margin]
+  foreach end $ends {
+    set slack [expr {[$end slack] * 1e12}]
+    set shared 0
+    set choices {}
+    foreach pin [[$end path] pins] {
+      set inst [$pin instance]
+      if {$inst eq "NULL"} continue
+      set name [get_full_name $inst]
+      if {![regexp {^hold\d+$} $name]} continue
+      if {[dict exists $taken $name]} {
+        set slack [expr {$slack + [dict get $taken $name]}]
+        set shared 1
+        continue
+      }
+      set in [get_pins $name/A]
+      set out [get_pins $name/Y]
+      set slow [expr {[get_property $out arrival_max] - [get_property $in arrival_max]}]
+      set fast [expr {[get_property $out arrival_min] - [get_property $in arrival_min]}]
+      set hold [get_property $out slack_min]
+      if {![string is double -strict $hold] || $fast > $hold - $hold_margin - $guard} continue
+      lappend choices [list $name $slow]
+    }
+    if {$shared || $slack >= $setup_margin || ![llength $choices]} continue
+    lassign [lindex [lsort -real -decreasing -index 1 $choices] 0] name slow
+    dict set taken $name $slow
+    foreach pin [list $name/A $name/Y] {
+      lappend ::eco_trimmed_nets [get_full_name [get_nets -of_objects [get_pins $pin]]]
+    }
+  }
+  puts "eco: [dict size $taken] hold buffers taken out on [llength $ends] ends under $setup_margin ps of setup slack"
+  if {[dict size $taken]} { remove_buffers {*}[dict keys $taken] }
+}
 
 set block [ord::get_db_block]
 remove_fillers
@@ -33,6 +80,9 @@ global_route -start_incremental -allow_congestion
 set port_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 set async_inputs {rst_n prst_n pwr_snap_good}
 set buffered 0
+set moved 0
+set port_cells {}
+set far_nets {}
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if {$net eq "NULL"} continue
@@ -61,16 +111,45 @@ foreach bterm [$block getBTerms] {
   [$cell findITerm Y] connect [expr {$input ? $inner : $net}]
   if {[$load getGroup] ne "NULL"} { [$load getGroup] addInst $cell }
   set box [$bterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  # An output whose gate stands far from its pin gets the buffer beside the gate, so that the buffer drives the
+  # long wire and repair can chain it: the clamps of scan_out[63:0] stand at their partitions' inner edges, and
+  # drove up to 400 um to buffers at the pins with 1.155 ns of slew (run T09).
+  set far 0
+  if {$output} {
+    lassign [$load getLocation] gate_x gate_y
+    if {abs($gate_x - $x) + abs($gate_y - $y) > $::eco(port_buffer_reach) * [$block getDbUnitsPerMicron]} {
+      set x $gate_x
+      set y $gate_y
+      set far 1
+      lappend far_nets $net
+    }
+  }
   set core [$block getCoreArea]
-  $cell setLocation [expr {max([$core xMin], min([$core xMax] - [$port_buffer getWidth], ([$box xMin] + [$box xMax]) / 2))}] \
-    [expr {max([$core yMin], min([$core yMax] - [$port_buffer getHeight], ([$box yMin] + [$box yMax]) / 2))}]
+  $cell setLocation [expr {max([$core xMin], min([$core xMax] - [$port_buffer getWidth], $x))}] \
+    [expr {max([$core yMin], min([$core yMax] - [$port_buffer getHeight], $y))}]
   $cell setPlacementStatus PLACED
-  $cell setDoNotTouch 1
+  lappend port_cells $cell
   incr buffered
+  incr moved $far
 }
-puts "eco: $buffered port buffers"
+puts "eco: $buffered port buffers, $moved of them beside their gates"
+# The long wires from the buffers beside their gates to the pins are buffered for slew and load before the port
+# buffers are kept from the timing repair. Every other net is kept from that repair, which on the whole top also
+# buffered 613 routed nets and cost a merger path 12 ps (run T10).
+set held {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net isDoNotTouch] || $net in $far_nets} continue
+  $net setDoNotTouch 1
+  lappend held $net
+}
+repair_design
+foreach net $held { $net setDoNotTouch 0 }
+foreach cell $port_cells { $cell setDoNotTouch 1 }
 repair_timing -setup -setup_margin $::place(setup_margin)
 repair_timing -hold -hold_margin $::eco(hold_margin)
+trim_hold_buffers $::eco(trim_setup_margin) $::eco(hold_margin) $::eco(trim_guard)
 
 # Cells that kept their master are locked while the new and resized ones are legalized, so that no routed
 # neighbour moves.
@@ -97,6 +176,10 @@ foreach inst [$block getInsts] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
   }
+}
+foreach name $::eco_trimmed_nets {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} { dict set touched $name $net }
 }
 dict for {name net} $touched {
   set wire [$net getWire]

@@ -132,3 +132,9 @@ set ::route(fillers) {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_7
 
 # hold repair on the extracted routes
 set ::eco(hold_margin) 12
+# an output's port buffer stands beside its gate when that is farther than this from the pin, in um
+set ::eco(port_buffer_reach) 50
+# Hold buffers come out of the ends that miss this setup slack at SS, in ps, while their hold at FF keeps the
+# margin and this guard.
+set ::eco(trim_setup_margin) 5
+set ::eco(trim_guard) 3
