@@ -70,6 +70,9 @@ $(eval $(call checks_level,sre_top,$(CHECKS_TOP_DEF),$(CHECKS_TOP_VERILOG),$(CHE
 
 checks-spef: $(CHECKS_PREP)/sre_part.spef $(CHECKS_PREP)/sre_top.spef
 
+# the timer script and the top's constraints of every mode
+$(eval $(call checks_stamp,$(CHECKS_PREP)/stamps/flat,scripts/flat_timing.tcl $(sort $(wildcard constraints/sre_top_*.sdc)),$(CHECKS_VERSIONS)))
+
 CHECKS_FLAT_TOP_NETLIST ?= $(CHECKS_PREP)/sre_top.v
 CHECKS_FLAT_INPUTS := $(CHECKS_FLAT_TOP_NETLIST) $(addprefix $(CHECKS_PREP)/,sre_part.v sre_top.spef sre_part.spef) \
   $(CHECKS_PREP)/stamps/flat
