@@ -75,6 +75,9 @@ the top runs. The floorplan stage marks each net that a partition output drives 
 and each cell on it as dont_touch, so that no later repair buffers the net or resizes or merges the clamp. In the
 routed top of run T07, before the mark, 196 outputs reached a buffer or a merged gate first. The top's outputs
 that a clamp or a lane's shift gate drives get their port buffer in the ECO stage, in the driver's lane strip.
+Where the gate stands more than 50 um from its pin, as the clamps of scan_out[63:0] do at the partitions' inner
+edges, the buffer is placed beside the gate and only its wire to the pin is buffered for slew and load. In run
+T09 those clamps drove up to 400 um to buffers at the pins, with 1.155 ns of slew against 0.32 ns.
 
 Taps stand every 25 um in each row, and the rows keep a halo of 1.08 um from each partition. Without the
 blockages, global placement put 63,600 of the top's cells in the channels and margins, away from their registers,
@@ -123,6 +126,12 @@ Ports        Clock    Chains
 Each chain runs up the west half of its column and down the east half. A chain never ends on a synchronizer's
 first stage.
 
+The layout stages before routing leave the scan ports untimed, as the functional constraints do. The repair on
+the extracted routes times them over seven cycles of 666 ps for setup, because they change only at the shift
+rate, and at the launch edge for hold, so that it pads the paths from scan_in to the first flops of the top's
+chains. The shift mode times the same paths in one cycle of 5,000 ps. Timed from placement on, they moved the
+whole placement and cost the memory port 32 ps at global route (run T10).
+
 Power grid
 ----------
 
@@ -141,16 +150,19 @@ M7       VDD, VSS             0.544     5.4, 0.576 apart          top rows
 M7       VDD_SNAP, VSS        0.544     2.7, 0.576 apart          over each partition
 M8       VDD_SNAP, VSS, VDD,  1.6       12.8, 1.6 apart           whole die, first at y 9.0
          VSS
-M9       VDD_SNAP, VSS, VDD,  1.6       15.6, 1.0 apart           whole die
-         VSS, VDD, VSS
+M9       VDD_SNAP, VSS,       1.6       15.6, 1.0 apart           whole die
+         VDD_SNAP, VSS, VDD,
+         VSS
 =======  ===================  ========  ========================  ==================================================
 
-M9 carries two VDD straps in each set of six, since VDD reaches the lane strips only over the partitions from the
-spine's bumps. The M6 offset keeps every strap clear of the partition edges, where a strap would be cut to a sliver.
-M7 is twice as dense over the partitions as over the top's rows, because each partition draws more current than the
-whole top through its own area. The M8 offset puts a VDD and a VSS strap inside each lane strip. M9 straps of
-1.6 um need 1.0 um of spacing at their length. The vias from M6 to M7 use a cut pitch of 0.078 um and those from M8
-to M9 one of 0.114 um, because the default via arrays there break the cut spacing rules.
+M9 carries two VDD_SNAP straps in each set of six, so that every VDD_SNAP bump pad covers two of them, and one VDD
+strap, which brings VDD over the partitions from the spine's bumps to the lane strips. With two VDD straps and one
+VDD_SNAP strap a set, the top dropped 2.02% on VDD_SNAP and 0.63% on VDD at sign-off (run T10). With this order it
+drops 1.64% and 0.85% (run T11). The M6 offset keeps every strap clear of the partition edges, where a strap would
+be cut to a sliver. M7 is twice as dense over the partitions as over the top's rows, because each partition draws
+more current than the whole top through its own area. The M8 offset puts a VDD and a VSS strap inside each lane
+strip. M9 straps of 1.6 um need 1.0 um of spacing at their length. The vias from M6 to M7 use a cut pitch of 0.078
+um and those from M8 to M9 one of 0.114 um, because the default via arrays there break the cut spacing rules.
 
 Bumps
 -----

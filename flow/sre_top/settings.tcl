@@ -52,7 +52,7 @@ set ::pdn(m8_offset) 9.0
 set ::pdn(m9_width) 1.6
 set ::pdn(m9_spacing) 1.0
 set ::pdn(m9_pitch) 15.6
-set ::pdn(m9_nets) {VDD_SNAP VSS VDD VSS VDD VSS}
+set ::pdn(m9_nets) {VDD_SNAP VSS VDD_SNAP VSS VDD VSS}
 set ::pdn(m9_offset) 1.0
 set ::pdn(v6_cut_pitch) 0.078
 set ::pdn(v8_cut_pitch) 0.114
