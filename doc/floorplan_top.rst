@@ -158,7 +158,7 @@ M9       VDD_SNAP, VSS,       1.6       15.6, 1.0 apart           whole die
 M9 carries two VDD_SNAP straps in each set of six, so that every VDD_SNAP bump pad covers two of them, and one VDD
 strap, which brings VDD over the partitions from the spine's bumps to the lane strips. With two VDD straps and one
 VDD_SNAP strap a set, the top dropped 2.02% on VDD_SNAP and 0.63% on VDD at sign-off (run T10). With this order it
-drops 1.64% and 0.85% (run T11). The M6 offset keeps every strap clear of the partition edges, where a strap would
+drops 1.64% and 0.85% (run T12). The M6 offset keeps every strap clear of the partition edges, where a strap would
 be cut to a sliver. M7 is twice as dense over the partitions as over the top's rows, because each partition draws
 more current than the whole top through its own area. The M8 offset puts a VDD and a VSS strap inside each lane
 strip. M9 straps of 1.6 um need 1.0 um of spacing at their length. The vias from M6 to M7 use a cut pitch of 0.078
@@ -325,17 +325,18 @@ guides, the antenna check follows, and the database and DEF (``6_route``) are wr
 LEF has no antenna rules, so the antenna check cannot find anything there.
 
 The routed top is timed on its own extraction at SS and, in a session with the fast Liberty and the partition's
-fast view alone, at FF. After the repair on the extracted routes, the port buffers and the fill, the figures of
-run T09 are:
+fast view alone, at FF. The repair on the extracted routes also takes one hold buffer out of each path that
+misses 5 ps of setup at SS, where the path keeps the hold margin of 12 ps and 3 ps more at FF (117 buffers on 195
+ends in run T10). After that repair, the port buffers and the fill, the figures are:
 
-=======================================  ==============
-Figure                                   Final top
-=======================================  ==============
-router violations                        0
-antenna violations                       0
-signal wire                              875,831 um
-setup WNS, TNS at SS                     -4.4 ps, -27.4 ps
-hold at SS                               +38.4 ps
-hold at FF                               +13.9 ps
-spread of all registers, SS and FF       54 ps, 43 ps
-=======================================  ==============
+=======================================  ==============  ==============
+Figure                                   Run T09         Run T12
+=======================================  ==============  ==============
+router violations                        0               0
+antenna violations                       0               0
+signal wire                              875,831 um      not measured
+setup WNS, TNS at SS                     -4.4 ps, -27.4  +0.9 ps, 0
+hold at SS                               +38.4 ps        +39.1 ps
+hold at FF                               +13.9 ps        +9.1 ps
+spread of all registers, SS and FF       54 ps, 43 ps    54 ps, 43 ps
+=======================================  ==============  ==============

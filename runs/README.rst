@@ -63,12 +63,19 @@ T08     23016e1   top final         -1.4      -3.1       +34.3    0         0   
 T09     23016e1   top ECO, ports    -6.6      -84.4      +12.7    0         0      12,133  top_09_signoff.rst
 T09     23016e1   top final         -4.4      -27.4      +38.4    0         0      12,133  top_09_signoff.rst
 T09     23016e1   partial sign-off  -5.1      none       -25.1    0         0      12,133  top_09_signoff.rst
+T10     793af8b   top grt (5)       -61.0     -3,368     +22.9    0         none   none    top_10_signoff.rst
+T10     793af8b   top routed        -2.3      -2.6       +7.0     0         0      11,642  top_10_signoff.rst
+T10     793af8b   top ECO, ports    -1.3      -1.5       +8.7     0         0      12,138  top_10_signoff.rst
+T10     793af8b   top final         +0.9      0          +39.1    0         0      12,138  top_10_signoff.rst
+T10     793af8b   whole sign-off    +1.6      none       +6.0     0         0      12,138  top_10_signoff.rst
+T12     793af8b   top final, grid   +0.9      0          +39.1    0         0      12,137  top_10_signoff.rst
 L01     233a381   part equivalence  none      none       none     none      none   none    lec_01_partition.rst
 L01     0ea08c5   top equivalence   none      none       none     none      none   none    lec_01_partition.rst
 S01     0ea08c5   gate-level sim    none      none       none     none      none   none    scan_01_gate_tests.rst
 S02     23016e1   gate-level sim    none      none       none     none      none   none    scan_02_clamp_trace.rst
 S03     23016e1   flow gate         none      none       none     none      0      none    scan_03_flow_gate.rst
 C01     23016e1   own checks        +8.1      0          -0.4     none      none   none    checks_01.rst
+C02     793af8b   own checks        +8.7      0          -4.0     none      none   none    checks_02.rst
 ======  ========  ================  ========  =========  =======  ========  =====  ======  ===================================
 
 (1) The synthesis estimate of the layout, not a timing of a placement; the area is synthesis's, with the SRAMs'
@@ -81,3 +88,6 @@ partition was then built again with 10 ps.
 
 (4) Memory-port RTL candidates that were not committed, a hold select (fix2b) and split clock gates on a tree tap
 of their own (gates2), against -39.8 ps and -1,382 ps for the committed RTL in the same flow.
+
+(5) A trial that timed the scan ports from placement on, not kept: the placement moved, and detailed routing
+left one short on M6, which stopped the extraction.
