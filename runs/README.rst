@@ -76,6 +76,7 @@ S02     23016e1   gate-level sim    none      none       none     none      none
 S03     23016e1   flow gate         none      none       none     none      0      none    scan_03_flow_gate.rst
 C01     23016e1   own checks        +8.1      0          -0.4     none      none   none    checks_01.rst
 C02     793af8b   own checks        +8.7      0          -4.0     none      none   none    checks_02.rst
+C03     793af8b   own checks, T12   +8.7      0          -4.0     none      none   none    checks_02.rst
 ======  ========  ================  ========  =========  =======  ========  =====  ======  ===================================
 
 (1) The synthesis estimate of the layout, not a timing of a placement; the area is synthesis's, with the SRAMs'

@@ -51,3 +51,19 @@ The skew stays open for the same register as in run C01. A branch that gives eac
 copy of the enable, loaded from the sequencer's next state like the clamp enables, brought the flat skew to
 104.0 ps at SS and 84.4 ps at FF, but synthesis then mapped the top differently and its final layout missed setup
 by 53.4 ps at the memory port's clock gates (run T11 of that branch, not merged).
+
+Run C03: the same checks on the final top of run T12
+----------------------------------------------------
+
+The checks ran again on the final top of run T12 (flow 1df16a8), on CPUs 0 to 5 with two threads a session and
+three sessions at a time, from 01:47 to 02:19. Every figure is that of run C02 within 0.3 ps: flat setup +8.7 ps
+at SS, flat hold +12.6 ps at FF, port hold -4.0 ps at FF (open) and +30.3 ps at SS in shift, insertion 513.8 ps at
+SS and 330.7 ps at FF, skew 260.0 ps and 157.2 ps (open), SLVT 0%, and every SNAP output clamped.
+
+::
+
+  flat-timing: OPEN (every miss is pending)
+  clock-tree: OPEN (every miss is pending)
+  vt-share: PASS
+  utilization: PASS
+  clamps: PASS
