@@ -505,11 +505,15 @@ report at both corners. ``6_eco.v`` is the last netlist without fill, which the 
 Final stage and GDS
 ~~~~~~~~~~~~~~~~~~~
 
-``make final-top`` fills every row with filler cells of both flavours, with no decap, and joins the supply pins
-again: the top's cells to VDD and VSS, and the partitions' VDD_SNAP and VSS pins to VDD_SNAP and VSS. The stage
-stops if any supply pin is left on no net. It writes ``final.odb``, ``final.def`` and ``final.v`` before the
-extraction, and reports the extracted timing at SS and, in a session with the fast Liberty and the partition's
-fast view alone, at FF.
+``make final-top`` fills the empty rows with decap cells of both flavours and the rest with filler cells, and joins
+the supply pins again: the top's cells to VDD and VSS, and the partitions' VDD_SNAP and VSS pins to VDD_SNAP and
+VSS. A decap is taken out again, and fillers take its place, where its M1 comes within 0.031 um of a routed M1 or
+V1 shape, which is the end-of-line keep-out of M1 in the technology LEF, or of a clock wire on any layer. Decap M1
+under the clock tree loads it in the extraction, and it raised the mean clock arrival at SS by 2.5 ps in run T15.
+In that run 142,637 decaps (40,645 um2) stayed, and the top held 435,963 instances against 1,687,170 with fillers
+alone. The stage stops if any supply pin is left on no net. It writes ``final.odb``, ``final.def`` and ``final.v``
+before the extraction, and reports the extracted timing at SS and, in a session with the fast Liberty and the
+partition's fast view alone, at FF.
 
 ``make gds-top`` merges ``final.def`` with the cell layouts of both flavours and the partition's ``final.gds``,
 with KLayout. The technology file is a run-time copy of the platform's, ``build/sre_top/klayout.lyt``, whose LEF
