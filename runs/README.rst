@@ -69,6 +69,7 @@ T10     793af8b   top ECO, ports    -1.3      -1.5       +8.7     0         0   
 T10     793af8b   top final         +0.9      0          +39.1    0         0      12,138  top_10_signoff.rst
 T10     793af8b   whole sign-off    +1.6      none       +6.0     0         0      12,138  top_10_signoff.rst
 T12     793af8b   top final, grid   +0.9      0          +39.1    0         0      12,137  top_10_signoff.rst
+T13     793af8b   sign-off stopped  +1.6      none       +6.1     0         none   12,137  top_13_signoff.rst
 L01     233a381   part equivalence  none      none       none     none      none   none    lec_01_partition.rst
 L01     0ea08c5   top equivalence   none      none       none     none      none   none    lec_01_partition.rst
 S01     0ea08c5   gate-level sim    none      none       none     none      none   none    scan_01_gate_tests.rst
