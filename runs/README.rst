@@ -70,6 +70,9 @@ T10     793af8b   top final         +0.9      0          +39.1    0         0   
 T10     793af8b   whole sign-off    +1.6      none       +6.0     0         0      12,138  top_10_signoff.rst
 T12     793af8b   top final, grid   +0.9      0          +39.1    0         0      12,137  top_10_signoff.rst
 T13     793af8b   sign-off stopped  +1.6      none       +6.1     0         none   12,137  top_13_signoff.rst
+T15     trial     top final (6)     -1.5      -1.7       +36.8    0         0      12,137  top_15_decap_fill.rst
+T15     793af8b   top final, decap  +0.9      0          +39.1    0         0      12,137  top_15_decap_fill.rst
+T15     793af8b   sign-off stopped  none      none       none     0         none   12,137  top_15_decap_fill.rst
 L01     233a381   part equivalence  none      none       none     none      none   none    lec_01_partition.rst
 L01     0ea08c5   top equivalence   none      none       none     none      none   none    lec_01_partition.rst
 S01     0ea08c5   gate-level sim    none      none       none     none      none   none    scan_01_gate_tests.rst
@@ -93,3 +96,5 @@ of their own (gates2), against -39.8 ps and -1,382 ps for the committed RTL in t
 
 (5) A trial that timed the scan ports from placement on, not kept: the placement moved, and detailed routing
 left one short on M6, which stopped the extraction.
+
+(6) Decap cells under the clock wires left in, not kept: their M1 made the mean clock arrival at SS 2.5 ps later.
