@@ -91,3 +91,7 @@ spacing, 1 end-of-line spacing) on M2 and M3. They lie along four straight lines
 um, y at 205.94 um), as markers at tile edges do, and none of them has a fill or decap cell among its sources. Run
 T13 saw markers at tile edges as well, and its record gives no count for each strip to compare with. routing, grid,
 lvs and drc were not judged on this layout by this run. drc and lvs had not started.
+
+.. image:: top_15_final.png
+   :width: 480
+   :alt: final top of run T15, with decap cells in the empty rows
