@@ -68,8 +68,15 @@ T10     793af8b   top routed        -2.3      -2.6       +7.0     0         0   
 T10     793af8b   top ECO, ports    -1.3      -1.5       +8.7     0         0      12,138  top_10_signoff.rst
 T10     793af8b   top final         +0.9      0          +39.1    0         0      12,138  top_10_signoff.rst
 T10     793af8b   whole sign-off    +1.6      none       +6.0     0         0      12,138  top_10_signoff.rst
+T11     ef659cd   top final (8)     -53.4     -5,415     +38.1    0         8      12,714  top_11_enable_copies.rst
+T11     ef659cd   top final (7)     -42.6     -11,015    +35.5    0         0      12,583  top_11_enable_copies.rst
 T12     793af8b   top final, grid   +0.9      0          +39.1    0         0      12,137  top_10_signoff.rst
 T13     793af8b   sign-off stopped  +1.6      none       +6.1     0         none   12,137  top_13_signoff.rst
+T14     ef659cd   top grt (8)       -34.7     -977       +20.1    0         none   11,949  top_14_skew_closure.rst
+T14     ef659cd   top routed (8)    -20.8     -35.7      +18.8    0         0      11,949  top_14_skew_closure.rst
+T14     ef659cd   top ECO (8)       -21.0     -102.6     +12.3    0         0      12,552  top_14_skew_closure.rst
+T14     ef659cd   top final (8)     -20.8     -100.7     +36.3    0         0      12,552  top_14_skew_closure.rst
+T14     ef659cd   own checks (8)    -2.1      -2.1       +7.8     none      none   none    top_14_skew_closure.rst
 T15     trial     top final (6)     -1.5      -1.7       +36.8    0         0      12,137  top_15_decap_fill.rst
 T15     793af8b   top final, decap  +0.9      0          +39.1    0         0      12,137  top_15_decap_fill.rst
 T15     793af8b   sign-off stopped  none      none       none     0         none   12,137  top_15_decap_fill.rst
@@ -98,3 +105,8 @@ of their own (gates2), against -39.8 ps and -1,382 ps for the committed RTL in t
 left one short on M6, which stopped the extraction.
 
 (6) Decap cells under the clock wires left in, not kept: their M1 made the mean clock arrival at SS 2.5 ps later.
+
+(7) A trial flow that held each partition clock gate and its enable copy to a box at the floorplan, not committed.
+
+(8) Runs on the branch skew-enable-copies, whose RTL (ef659cd) gives each partition clock gate an enable copy
+register of its own; the branch is not merged.
