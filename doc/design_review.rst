@@ -99,8 +99,8 @@ Findings on the plan
        every bump and feed points over the whole bump pad.
      - early top-level IR run on the grid alone
      - sre_part signs off at 0.27% on VDD_SNAP and 0.17% on VSS (run 16); at sign-off the top read 2.02% on
-       VDD_SNAP with one VDD_SNAP strap under each bump pad (run T10), and 1.64%, 0.85% and 0.98% on VDD_SNAP,
-       VDD and VSS with two (run T12, ir alone)
+       VDD_SNAP with one VDD_SNAP strap under each bump pad (run T10), and 1.64%, 0.83% and 0.98% on VDD_SNAP,
+       VDD and VSS with two (whole sign-off run T16, ir passing)
    * - R10
      - With a beat-sized header for every segment, a 4:1 snapshot takes 581 to 595 cycles against 600.
      - minor
@@ -124,7 +124,9 @@ Findings on the plan
        counted in the skew budget.
      - flat insertion and skew script (make clock-tree-check)
      - open: over every flop and SRAM of the flat final design 260.0 ps at SS, set by the sequencer's clock
-       enable register, which the tree clocks about 250 ps early; 109.5 ps without it (runs C01, C02)
+       enable register, which the tree clocks about 250 ps early; 109.5 ps without it (runs C01, C04). An
+       enable copy for each partition clock gate gives 93.5 ps on the unmerged branch skew-enable-copies,
+       whose top still misses setup by 20.8 ps (run T14)
 
 The same reading checked the following and found them sound: the frame sizes (130 words at 4:1, 578
 incompressible), the 8-bit segment counts and the 16-bit run count, the even and odd checkpoint banks with an odd

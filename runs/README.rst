@@ -80,6 +80,7 @@ T14     ef659cd   own checks (8)    -2.1      -2.1       +7.8     none      none
 T15     trial     top final (6)     -1.5      -1.7       +36.8    0         0      12,137  top_15_decap_fill.rst
 T15     793af8b   top final, decap  +0.9      0          +39.1    0         0      12,137  top_15_decap_fill.rst
 T15     793af8b   sign-off stopped  none      none       none     0         none   12,137  top_15_decap_fill.rst
+T16     793af8b   sign-off (9)      +1.6      none       +6.1     0         0      12,137  top_16_signoff.rst
 L01     233a381   part equivalence  none      none       none     none      none   none    lec_01_partition.rst
 L01     0ea08c5   top equivalence   none      none       none     none      none   none    lec_01_partition.rst
 S01     0ea08c5   gate-level sim    none      none       none     none      none   none    scan_01_gate_tests.rst
@@ -88,6 +89,7 @@ S03     23016e1   flow gate         none      none       none     none      0   
 C01     23016e1   own checks        +8.1      0          -0.4     none      none   none    checks_01.rst
 C02     793af8b   own checks        +8.7      0          -4.0     none      none   none    checks_02.rst
 C03     793af8b   own checks, T12   +8.7      0          -4.0     none      none   none    checks_02.rst
+C04     793af8b   own checks, T15   +8.7      0          -4.0     none      none   none    checks_02.rst
 ======  ========  ================  ========  =========  =======  ========  =====  ======  ===================================
 
 (1) The synthesis estimate of the layout, not a timing of a placement; the area is synthesis's, with the SRAMs'
@@ -110,3 +112,6 @@ left one short on M6, which stopped the extraction.
 
 (8) Runs on the branch skew-enable-copies, whose RTL (ef659cd) gives each partition clock gate an enable copy
 register of its own; the branch is not merged.
+
+(9) The whole sign-off of run T16, with the figures of the checks that had reported when the row was written;
+the constraint audit of snapoff was still running.

@@ -67,3 +67,23 @@ SS and 330.7 ps at FF, skew 260.0 ps and 157.2 ps (open), SLVT 0%, and every SNA
   vt-share: PASS
   utilization: PASS
   clamps: PASS
+
+Run C04: the same checks on the final top of run T15
+----------------------------------------------------
+
+The checks ran again on the final top of run T15 (commit 5c48757, decap cells in the empty rows), on CPUs 11 to
+14 with two threads a session and two sessions at a time, from 07:30 to 08:32. The flat netlist leaves out
+364,222 fill, decap and tap cells, and the extraction of the top found the same 75,823 nets. Every figure is that
+of run C03: flat setup +8.7 ps at SS, flat hold +12.6 ps at FF, port hold -4.0 ps at FF (open) and +30.3 ps at SS
+in shift, insertion 513.8 ps at SS and 330.7 ps at FF, skew 260.0 ps and 157.2 ps (open), SLVT 0%, and every SNAP
+output clamped.
+
+::
+
+  prepare: build/checks/prep/sre_top.v, 364222 fill and tap cells left out, 0 nets renamed
+  func     FF         293.1      12.6        0.0      150.1       -4.0             0          80         0  open
+  flat-timing: OPEN (every miss is pending)
+  clock-tree: OPEN (every miss is pending)
+  vt-share: PASS
+  utilization: PASS
+  clamps: PASS
