@@ -10,7 +10,9 @@ Rows L01 and on are equivalence checks of a level's netlist against its RTL, and
 simulations of the placed netlists or runs of the flow gate. Rows C01 and on are runs of the project's own
 checks on the final layouts. Slacks are in ps and areas in um2. Overflow is
 that of a global route, and the DRC count is the router's own count of violations after detailed routing. The
-record of each run that decided something is in this folder.
+record of each run that decided something is in this folder. signoff.csv holds the figures of the last recorded whole
+sign-off of each level; the sign-off command writes it (``signoff run ... --record``) and later runs compare
+their figures with it.
 
 ======  ========  ================  ========  =========  =======  ========  =====  ======  ===================================
 Run     RTL       Stage reached     WNS       TNS        Hold     Overflow  DRC    Area    Record
@@ -80,7 +82,7 @@ T14     ef659cd   own checks (8)    -2.1      -2.1       +7.8     none      none
 T15     trial     top final (6)     -1.5      -1.7       +36.8    0         0      12,137  top_15_decap_fill.rst
 T15     793af8b   top final, decap  +0.9      0          +39.1    0         0      12,137  top_15_decap_fill.rst
 T15     793af8b   sign-off stopped  none      none       none     0         none   12,137  top_15_decap_fill.rst
-T16     793af8b   sign-off (9)      +1.6      none       +6.1     0         0      12,137  top_16_signoff.rst
+T16     793af8b   whole sign-off    +1.6      none       +6.1     0         0      12,137  top_16_signoff.rst
 L01     233a381   part equivalence  none      none       none     none      none   none    lec_01_partition.rst
 L01     0ea08c5   top equivalence   none      none       none     none      none   none    lec_01_partition.rst
 S01     0ea08c5   gate-level sim    none      none       none     none      none   none    scan_01_gate_tests.rst
@@ -112,6 +114,3 @@ left one short on M6, which stopped the extraction.
 
 (8) Runs on the branch skew-enable-copies, whose RTL (ef659cd) gives each partition clock gate an enable copy
 register of its own; the branch is not merged.
-
-(9) The whole sign-off of run T16, with the figures of the checks that had reported when the row was written;
-the constraint audit of snapoff was still running.

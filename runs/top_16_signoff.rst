@@ -44,12 +44,38 @@ points of signoff/sre_top_bumps.toml as the sources. The router's rule check fir
 edges in three of its seven strips, and none of them stood again at the other two tile sizes, so routing passed
 with 0 violations.
 
-Constraint audits
------------------
+Constraint audits and the end of the run
+----------------------------------------
 
 The audits of the three modes, which the sdc, constrained, exceptions and clocks checks read, began at 06:10 and
 06:13 and ran side by side, each in one OpenROAD session on one core. Each traces the paths from or to every one
 of the 3,061 ports, once with the path exceptions held back and once with them. The audits of func and shift
-ended at 07:59, after 1 h 49 min and 1 h 46 min. The audit of snapoff, whose second pass went more slowly (the reason
-was not looked into), had traced 1,052 of its 1,845 port paths of the second pass at 08:34,
-about 17 a minute, so those four checks had not reported when this record was written.
+ended at 07:59, after 1 h 49 min and 1 h 46 min, and that of snapoff, whose second pass went more slowly (the
+reason was not looked into), at 09:05. The run ended at 09:15, after 3 h 25 min:
+
+::
+
+  PASS  exceptions   3 of 3 items passed, 11710 s
+  PASS  clocks       24 of 24 items passed, 11711 s
+  PASS  constrained  26 of 26 items passed, 11712 s
+          note: timed by set_max_delay alone, with no port budget: prst_n, pwr_snap_en, pwr_snap_good, rst_n
+  PASS  sdc          30 of 30 items passed, 11723 s
+  PASS  levels       1 of 1 items passed, 0 s
+  PASS  goals        2 of 2 items passed, 0 s
+  N/A   faults       no [[fault]] is listed for this run
+  N/A   record       18 figures were written to runs/signoff.csv, not compared
+  figures: ... synth_cells=43201 die_area_um2=2.0363e+05 cell_area_um2=11663 wire_length_um=8.7605e+05
+    power_mw=399.63 period_ns=0.666 setup_slack_ns=0.001607 hold_slack_ns=0.006115 timed_endpoints=93932
+    exceptions=24 excepted_endpoints=1444 max_delays_ns=2.6
+  SIGNOFF PASS sre_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+All 24 exceptions have a written reason and match paths. The registers at the clk ports lie within 28.1 ps of the
+mean arrival at every corner (limit 33.3 ps, 854 port registers in func), and the worst clock slew at TT is
+45.8 ps (limit 60 ps). The sign-off's own clock skew figure over the top's registers and the partition pins is
+257.4 ps, which it reports and does not judge; the project's flat check holds the skew over every flop and SRAM
+to 120 ps and leaves it open (run C04).
+
+The 39 inputs that report.json lists (the partition's GDS, LEF and timing views, the top's final DEF, GDS and
+synthesized netlist, the three constraint files, the design file, the RTL and the testbench) have the same
+content in the commit that adds the run's figures to runs/signoff.csv. signoff/pending is empty there again, as
+at the start of the run.
