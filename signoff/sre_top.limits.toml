@@ -66,3 +66,8 @@ max = 600
 [[goal]]
 figure = "bench_snap_cycles_raw"
 max = 2400
+
+# outline from the partitions at 63% starting utilization: 473.148 x 430.38 um
+[[goal]]
+figure = "die_area_um2"
+max = 203700
