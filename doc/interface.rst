@@ -60,7 +60,7 @@ apb_irq             out    1       interrupt, a level
 pwr_snap_en         out    1       enable of the VDD_SNAP regulator
 pwr_snap_good       in     1       power-good of the VDD_SNAP regulator, asynchronous
 test_mode           in     1       test mode, static in every mode
-scan_en             in     1       scan shift enable
+scan_en             in     1       scan shift enable, low whenever test_mode is low
 scan_in             in     80      scan chain inputs, bit 8p + c for partition p chain c, bits 79:64 the top's
 scan_out            out    80      scan chain outputs, same numbering
 ==================  =====  ======  ===========================================================
@@ -125,7 +125,7 @@ ON         1            1           0         1           0     power-off grante
 ISOLATE    1            0           1         0           1     16 cycles done
 =========  ===========  ==========  ========  ==========  ====  ==========================================
 
-The codes of the five bits are exactly those of the table (bit order as listed). Every other code goes to ISOLATE
+The codes of the five bits are exactly those of the table, pwr_snap_en being bit 4 and the tag bit 0. Every other code goes to ISOLATE
 in the next cycle. The transitions are:
 
 - OFF to RAMP: a power-on command is pending and the synchronized power-good has been low in some cycle since OFF
@@ -421,7 +421,6 @@ sp_in_last     in     1       with sp_in_valid, the trailer
 sp_in_credit   out    1       one input entry freed
 sp_busy        out    1       a command is in progress
 sp_done        out    1       one-cycle pulse at the end of a command
-sp_key         out    1       the last snapshot coded a key frame
 sp_ckpt_valid  out    1       checkpoint-valid flag
 sp_err_crc     out    1       CRC error of the last restore, held until the next command
 sp_err_fmt     out    1       format error of the last restore, held until the next command

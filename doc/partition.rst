@@ -182,8 +182,7 @@ sp_done. The error flags are cleared when a command is taken and then hold until
 Command            Action                                           Ends (sp_done) when
 =================  ===============================================  ===============================================
 SNAPSHOT           key frame if the checkpoint is not valid, else   the trailer has been sent and the last write
-                   a delta frame (sp_key changes in the cycle       back is done, and checkpoint valid is set
-                   after the command is taken)
+                   a delta frame                                    back is done, and checkpoint valid is set
 RESTORE            waits for the first word, then decodes and       512 shifts are made and the trailer is judged
                    shifts                                           and dropped, and valid is set (cleared on any
                                                                     error)

@@ -235,7 +235,7 @@ along the 66 um between the columns.
 Edge    Signals                                                       Pins  Length  Pitch     M5 tracks
 ======  ============================================================  ====  ======  ========  =========
 outer   rb_rdata, rb_wdata, rb_shift, rb_load                         288   66 um   0.229 um  4.8
-inner   ``sp_`` ports (276), clk, rst_n, test_mode, scan_en,          292   66 um   0.226 um  4.7
+inner   ``sp_`` ports (274), clk, rst_n, test_mode, scan_en,          294   66 um   0.224 um  4.7
         scan_in, scan_out
 ======  ============================================================  ====  ======  ========  =========
 
@@ -333,8 +333,44 @@ gives most of the 50 ps SRAM hold time at the macro inputs without rows of delay
 rest. The offset counts in the skew, and with it at 50 ps every term is at its limit, so none can grow.
 
 Registers on port paths must lie within 30 ps of their level's mean arrival. pclk has its own small tree at the
-east end of the spine. The top gates each partition's clock with its own clock gate (sre_clock_gate), enabled by
-the sequencer's part_clken.
+east end of the spine.
+
+Clock gates
+~~~~~~~~~~~
+
+Every clock gate (sre_clock_gate, an ICG with its test enable on scan_en) takes its enable from registers of its
+own clock and is placed at the middle of the registers that it drives, so that no register of the design needs
+an early clock and the skew budget above holds for every flop and SRAM. The tree behind a gate is 80 to 125 ps
+deep, so the gate itself is clocked that much ahead of its registers, and its enable path is that much shorter
+than a register's. No input port reaches a gate enable in the same cycle, because an input's budget counts from
+the registers' mean arrival and not from the early gate.
+
+The top gates each partition's clock with its own clock gate beside the partition's clock pin. Each gate has its
+own enable register (part_clken_q[p]) beside it. The copies load the sequencer's next part_clken bit, which is
+the bit that the sequencer's state register takes at the same edge (part_clken, bit 1 of the state code), so
+every copy equals the state's part_clken from the first clock edge on. As in the state register, test mode comes
+first: with test_mode high a copy loads the state's held bit, and otherwise the reset's 0 while the synchronized
+rst_n is low. Like the clamp enable copies they stay out of the scan chains, so scan capture never changes them.
+The partition gates are the exception to the rule above: each stands beside its partition's clock pin with the
+partition's whole tree behind it, and its copy hangs on the top's balanced tree, not on the gate's branch. The
+copy's path from the sequencer's next-state logic at the east end of the spine runs up to about 400 um to the
+gates of column 0 in one cycle, which the layout's timing closes (it is not pipelined, because a late copy would
+open the partition clock a cycle after the state).
+
+Every gate of the top is open while the synchronized rst_n is low, so that no data register behind a gate keeps
+an unknown value after reset. scan_en reaches the test enable of every gate. It is held low in the func and
+snapoff modes and timed in the shift mode.
+
+The memory port's output register has no clock gate. Its load select takes mem_wr_ready, so mem_wr_data comes
+straight from a flop and the ready reaches only that select and the valid flops. The skid entry's gate opens in
+every cycle in which the output register is full and the skid empty, from those two valid flops alone, so neither
+the port nor the one-cycle issue loop reaches it. The skid's data is read only while its valid flop is set, and
+only a beat that issues into the full output register and does not transfer sets it, in a cycle in which the
+skid is written. The splitter's two beat
+registers are gated on its registered ready and write pointer alone. The registered ready is set only when the
+entry count after the cycle's transfer and pop is at most one, so while it is set the entry at the write pointer
+holds no beat, a cycle without mem_rd_valid only writes it again, and an entry is read only after the write
+pointer has passed it with a beat.
 
 Power
 -----
@@ -379,14 +415,15 @@ Test
 ===================  ======  =====  ====================================
 Level                Chains  Clock  Flops per chain
 ===================  ======  =====  ====================================
-sre_part             6       clk    about 1,000
+sre_part             8       clk    about 1,100
 sre_top              15      clk    about 1,000
 sre_top              1       pclk   the pclk flops   
 ===================  ======  =====  ====================================
 
 Every chain stays inside one domain and one clock, so no chain crosses the SNAP boundary. No chain begins or ends
-at the first stage of a synchronizer. The sequencer's state and counter registers and the clamp enable are left
-out of the chains, so that shift never moves the rail enable or the clamps. The sequencer also holds while
+at the first stage of a synchronizer. The sequencer's state and counter registers, the reset synchronizer, the
+clamp enable copies and the partition clock enable copies are left out of the chains, so that shift never moves
+the rail enable, the clamps or the partition clocks. The sequencer also holds while
 test_mode is high, and test is entered with SNAP on. The ASAP7 scan flop has only a QN output, so the chains
 invert, and the scan shift simulation expects the inversion of each chain. Every flop resets synchronously because
 the kit's scan flops have no asynchronous reset.

@@ -28,8 +28,8 @@ u_rst_sync          sre_sync         rst_n into clk
 u_prst_sync         sre_sync         prst_n into pclk
 ==================  ===============  ============================================================================
 
-Every input port goes into a flop or, for mem_wr_ready and mem_rd_valid, into the enable of a clock gate and a
-few valid flops. Every output port comes from a flop, except the lane ports. rb_wdata, rb_load and the
+Every input port goes into a flop, and mem_wr_ready into the load select of the memory port's output register
+and a few valid flops. No input port reaches a clock gate enable. Every output port comes from a flop, except the lane ports. rb_wdata, rb_load and the
 partitions' scan_out pass only the clamp from the partition's output flop to the pin, and rb_shift passes the
 clamp and an OR with the top's finishing shift. rb_rdata goes through buffers alone to the partition's input
 flops. Bits 79:64 of scan_out are tied to 0 in the RTL and are driven once the flow stitches the top's own
@@ -40,7 +40,7 @@ Spine
 
 Columns 0 and 1 lie more than 250 um from the east end of the spine, where the merger, splitter and control sit,
 so u_spine registers every spine signal of u_part0, u_part1, u_part4 and u_part5 once in each direction. The
-other four partitions connect straight, except for their status outputs (sp_busy, sp_done, sp_key,
+other four partitions connect straight, except for their status outputs (sp_busy, sp_done,
 sp_ckpt_valid, the three error flags) and sp_in_credit, which are registered at their inner edge because the
 control that reads them sits at the east end. The partition reset (the inverted part_rst of the sequencer) takes
 the same path as the commands, so the staged partitions leave reset one cycle later. Valid, credit, command and
@@ -85,9 +85,10 @@ word, final header              one word remains and every trailer is in a heade
 ==============================  ==========================================================================
 
 The beat goes into the output register, or into the skid entry when the output register holds a beat that does
-not transfer in that cycle. mem_wr_data comes straight from the output register. mem_wr_ready reaches only the
-clock gates of the output register and the skid entry and their valid flops, and the issue logic sees the
-registered state of the skid entry alone. This is the registered ready of the port, and the skid entry keeps the
+not transfer in that cycle. mem_wr_data comes straight from the output register, which has no clock gate.
+mem_wr_ready reaches only its load select and the valid flops, and the issue logic sees the registered state of
+the skid entry alone. The skid entry's data is written whenever a beat issues into a full output register and is
+read only while its valid flop is set. This is the registered ready of the port, and the skid entry keeps the
 valid/ready rule with it.
 
 A popped entry returns a credit pulse on sp_out_credit one cycle later. Two pops of one partition in a beat send

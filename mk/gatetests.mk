@@ -10,7 +10,7 @@ SCAN_PART_TRACE ?= $(SCAN_PART_NETLIST)
 SCAN_TOP_TRACE ?= $(SCAN_TOP_NETLIST)
 
 SNAP_OUTPUTS := rb_wdata,rb_shift,rb_load,scan_out,sp_out_valid,sp_out_data,sp_out_word,sp_out_last
-SNAP_OUTPUTS := $(SNAP_OUTPUTS),sp_in_credit,sp_busy,sp_done,sp_key,sp_ckpt_valid,sp_err_crc,sp_err_fmt,sp_err_refused
+SNAP_OUTPUTS := $(SNAP_OUTPUTS),sp_in_credit,sp_busy,sp_done,sp_ckpt_valid,sp_err_crc,sp_err_fmt,sp_err_refused
 
 CELL_LIBRARY := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 CELL_MODELS := $(addprefix $(CELL_LIBRARY)/asap7sc7p5t_,AO_RVT_TT_201020.v INVBUF_RVT_TT_201020.v \

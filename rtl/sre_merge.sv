@@ -586,8 +586,8 @@ module sre_merge
     endcase
   end
 
-  // mem_wr_ready reaches only the clock gates and valid flops of the output register and the skid entry, and the
-  // issue above sees registered state alone
+  // mem_wr_ready reaches only the load select of the output register and the valid flops, and the issue above sees
+  // registered state alone. The output register has no clock gate, so that no port input reaches a gate enable.
   logic                   out_valid_q;
   logic                   port_valid_q;
   logic                   out_last_q;
@@ -599,13 +599,18 @@ module sre_merge
   logic                   transfer_last_q;
   logic                   out_load;
   logic                   skid_load;
-  logic                   out_clk;
+  logic                   skid_write;
   logic                   skid_clk;
 
   assign out_free = !skid_valid_q;
   assign transfer = out_valid_q && mem_wr_ready;
   assign out_load = (transfer || !out_valid_q) && (skid_valid_q || issue);
   assign skid_load = issue && out_valid_q && !transfer;
+
+  // The skid entry is written in every cycle in which the output register is full and the skid empty, from
+  // registers alone, so that neither the port nor the issue loop reaches its gate. Its data is read only while
+  // skid_valid_q is set, and only skid_load sets it, in a cycle in which the skid is written.
+  assign skid_write = out_valid_q && !skid_valid_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -631,22 +636,17 @@ module sre_merge
     end
   end
 
-  sre_clock_gate u_out_gate (
-    .clk         (clk),
-    .enable      (out_load || !rst_n),
-    .test_enable (scan_en),
-    .clk_gated   (out_clk)
-  );
-
   sre_clock_gate u_skid_gate (
     .clk         (clk),
-    .enable      (skid_load || !rst_n),
+    .enable      (skid_write || !rst_n),
     .test_enable (scan_en),
     .clk_gated   (skid_clk)
   );
 
-  always_ff @(posedge out_clk) begin
-    out_data_q <= skid_valid_q ? skid_data_q : {word1, word0};
+  always_ff @(posedge clk) begin
+    if (out_load || !rst_n) begin
+      out_data_q <= skid_valid_q ? skid_data_q : {word1, word0};
+    end
   end
 
   always_ff @(posedge skid_clk) begin

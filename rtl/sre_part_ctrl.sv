@@ -8,7 +8,6 @@ module sre_part_ctrl
   input  logic [2:0]   sp_cmd,
   output logic         sp_busy,
   output logic         sp_done,
-  output logic         sp_key,
   output logic         sp_err_crc,
   output logic         sp_err_fmt,
   output logic         sp_err_refused,
@@ -142,21 +141,10 @@ module sre_part_ctrl
 
   // frame flags
   logic key_q;
-  logic key_out_q;
   logic aborting;
   logic refused;
   logic crc_err_q;
   logic fmt_err_q;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      key_out_q <= 1'b0;
-    end else if (start_snapshot) begin
-      key_out_q <= !ckpt_valid;
-    end
-  end
-
-  assign sp_key = key_out_q;
 
   // snapshot words
   logic       packing_done;

@@ -11,7 +11,7 @@ module sre_power_seq (
   output logic        clamp_open,
   output logic        clamp_open_next,
   output logic        part_rst,
-  output logic        part_clken,
+  output logic        part_clken_next,
   output logic        snap_on,
   output logic [2:0]  power_code,
   output logic        pgood_err,
@@ -174,10 +174,10 @@ module sre_power_seq (
   assign pwr_snap_en = state_q[4];
   assign clamp_open = state_q[3];
 
-  // the clamp bit that state_q takes at the next edge, for the clamp enable copies beside the partitions
+  // the bits that state_q takes at the next edge, for the enable copies beside the clamps and clock gates
   assign clamp_open_next = test_mode ? state_q[3] : !rst_n ? OFF[3] : state_next[3];
   assign part_rst = state_q[2];
-  assign part_clken = state_q[1];
+  assign part_clken_next = test_mode ? state_q[1] : !rst_n ? OFF[1] : state_next[1];
   assign snap_on = (state_q == ON);
   assign pgood_err = pgood_err_q;
   assign ramp_err = ramp_err_q;

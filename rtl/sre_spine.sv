@@ -21,7 +21,6 @@ module sre_spine
   output logic [PARTITIONS-1:0]                 top_in_credit,
   output logic [PARTITIONS-1:0]                 top_busy,
   output logic [PARTITIONS-1:0]                 top_done,
-  output logic [PARTITIONS-1:0]                 top_key,
   output logic [PARTITIONS-1:0]                 top_ckpt_valid,
   output logic [PARTITIONS-1:0]                 top_err_crc,
   output logic [PARTITIONS-1:0]                 top_err_fmt,
@@ -44,7 +43,6 @@ module sre_spine
   input  logic [PARTITIONS-1:0]                 part_in_credit,
   input  logic [PARTITIONS-1:0]                 part_busy,
   input  logic [PARTITIONS-1:0]                 part_done,
-  input  logic [PARTITIONS-1:0]                 part_key,
   input  logic [PARTITIONS-1:0]                 part_ckpt_valid,
   input  logic [PARTITIONS-1:0]                 part_err_crc,
   input  logic [PARTITIONS-1:0]                 part_err_fmt,
@@ -88,7 +86,6 @@ module sre_spine
         part_in_last[p] <= top_in_last[p];
         top_out_data[p] <= part_out_data[p];
         top_out_last[p] <= part_out_last[p];
-        top_key[p] <= part_key[p];
         top_ckpt_valid[p] <= part_ckpt_valid[p];
         top_err_crc[p] <= part_err_crc[p];
         top_err_fmt[p] <= part_err_fmt[p];
@@ -124,7 +121,6 @@ module sre_spine
       end
 
       always_ff @(posedge clk) begin
-        top_key[p] <= part_key[p];
         top_ckpt_valid[p] <= part_ckpt_valid[p];
         top_err_crc[p] <= part_err_crc[p];
         top_err_fmt[p] <= part_err_fmt[p];

@@ -78,14 +78,15 @@ module sre_split
   assign accepting = (phase_q != IDLE);
   assign fifo_pop = (count_q != '0) && (!parse_valid_q || pop);
 
-  // clock gates take the write enables off the pin's fanout, and stay open in reset so that no data register
-  // keeps an unknown value from power-up
+  // The beat gates open on the registered ready alone, so that mem_rd_valid reaches no gate enable. While ready_q
+  // is set the entry at write_q holds no beat, so a cycle without a beat only writes it again. The gates stay open
+  // in reset so that no data register keeps an unknown value from power-up.
   for (genvar k = 0; k < 2; k++) begin : gen_beat
     logic beat_clk;
 
     sre_clock_gate u_beat_gate (
       .clk         (clk),
-      .enable      ((push && write_q == 1'(k)) || !rst_n),
+      .enable      ((ready_q && write_q == 1'(k)) || !rst_n),
       .test_enable (scan_en),
       .clk_gated   (beat_clk)
     );

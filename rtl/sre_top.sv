@@ -48,7 +48,7 @@ module sre_top
 );
 
   localparam int STATUS_BITS = 109;
-  localparam int CLAMP_BITS = PART_SCAN_CHAINS + 2 * WORD_BITS + 2 * LANES + 11;
+  localparam int CLAMP_BITS = PART_SCAN_CHAINS + 2 * WORD_BITS + 2 * LANES + 10;
   localparam int LANE_CLAMP_BITS = PART_SCAN_CHAINS + WORD_BITS + 2 * LANES;
 
   // resets
@@ -97,7 +97,6 @@ module sre_top
   logic [PARTITIONS-1:0]                part_in_credit;
   logic [PARTITIONS-1:0]                part_busy;
   logic [PARTITIONS-1:0]                part_done;
-  logic [PARTITIONS-1:0]                part_key;
   logic [PARTITIONS-1:0]                part_ckpt_valid;
   logic [PARTITIONS-1:0]                part_err_crc;
   logic [PARTITIONS-1:0]                part_err_fmt;
@@ -121,7 +120,6 @@ module sre_top
   logic [PARTITIONS-1:0]                top_in_credit;
   logic [PARTITIONS-1:0]                top_busy;
   logic [PARTITIONS-1:0]                top_done;
-  logic [PARTITIONS-1:0]                top_key;
   logic [PARTITIONS-1:0]                top_ckpt_valid;
   logic [PARTITIONS-1:0]                top_err_crc;
   logic [PARTITIONS-1:0]                top_err_fmt;
@@ -134,7 +132,7 @@ module sre_top
   logic        clamp_open;
   logic        clamp_open_next;
   logic        part_rst;
-  logic        part_clken;
+  logic        part_clken_next;
   logic        snap_on;
   logic [2:0]  power_code;
   logic        pgood_err;
@@ -208,17 +206,16 @@ module sre_top
     .sp_out_valid   (part_raw[0][PART_SCAN_CHAINS + WORD_BITS + 2 * LANES]),
     .sp_out_data    (part_raw[0][PART_SCAN_CHAINS + WORD_BITS + 2 * LANES + 1 +: WORD_BITS]),
     .sp_out_credit  (part_out_credit[0]),
-    .sp_out_word    (part_raw[0][CLAMP_BITS - 10]),
-    .sp_out_last    (part_raw[0][CLAMP_BITS - 9]),
+    .sp_out_word    (part_raw[0][CLAMP_BITS - 9]),
+    .sp_out_last    (part_raw[0][CLAMP_BITS - 8]),
     .sp_in_valid    (part_in_valid[0]),
     .sp_in_data     (part_in_data[0]),
     .sp_in_first    (part_in_first[0]),
     .sp_in_key      (part_in_key[0]),
     .sp_in_last     (part_in_last[0]),
-    .sp_in_credit   (part_raw[0][CLAMP_BITS - 8]),
-    .sp_busy        (part_raw[0][CLAMP_BITS - 7]),
-    .sp_done        (part_raw[0][CLAMP_BITS - 6]),
-    .sp_key         (part_raw[0][CLAMP_BITS - 5]),
+    .sp_in_credit   (part_raw[0][CLAMP_BITS - 7]),
+    .sp_busy        (part_raw[0][CLAMP_BITS - 6]),
+    .sp_done        (part_raw[0][CLAMP_BITS - 5]),
     .sp_ckpt_valid  (part_raw[0][CLAMP_BITS - 4]),
     .sp_err_crc     (part_raw[0][CLAMP_BITS - 3]),
     .sp_err_fmt     (part_raw[0][CLAMP_BITS - 2]),
@@ -241,17 +238,16 @@ module sre_top
     .sp_out_valid   (part_raw[1][PART_SCAN_CHAINS + WORD_BITS + 2 * LANES]),
     .sp_out_data    (part_raw[1][PART_SCAN_CHAINS + WORD_BITS + 2 * LANES + 1 +: WORD_BITS]),
     .sp_out_credit  (part_out_credit[1]),
-    .sp_out_word    (part_raw[1][CLAMP_BITS - 10]),
-    .sp_out_last    (part_raw[1][CLAMP_BITS - 9]),
+    .sp_out_word    (part_raw[1][CLAMP_BITS - 9]),
+    .sp_out_last    (part_raw[1][CLAMP_BITS - 8]),
     .sp_in_valid    (part_in_valid[1]),
     .sp_in_data     (part_in_data[1]),
     .sp_in_first    (part_in_first[1]),
     .sp_in_key      (part_in_key[1]),
     .sp_in_last     (part_in_last[1]),
-    .sp_in_credit   (part_raw[1][CLAMP_BITS - 8]),
-    .sp_busy        (part_raw[1][CLAMP_BITS - 7]),
-    .sp_done        (part_raw[1][CLAMP_BITS - 6]),
-    .sp_key         (part_raw[1][CLAMP_BITS - 5]),
+    .sp_in_credit   (part_raw[1][CLAMP_BITS - 7]),
+    .sp_busy        (part_raw[1][CLAMP_BITS - 6]),
+    .sp_done        (part_raw[1][CLAMP_BITS - 5]),
     .sp_ckpt_valid  (part_raw[1][CLAMP_BITS - 4]),
     .sp_err_crc     (part_raw[1][CLAMP_BITS - 3]),
     .sp_err_fmt     (part_raw[1][CLAMP_BITS - 2]),
@@ -274,17 +270,16 @@ module sre_top
     .sp_out_valid   (part_raw[2][PART_SCAN_CHAINS + WORD_BITS + 2 * LANES]),
     .sp_out_data    (part_raw[2][PART_SCAN_CHAINS + WORD_BITS + 2 * LANES + 1 +: WORD_BITS]),
     .sp_out_credit  (part_out_credit[2]),
-    .sp_out_word    (part_raw[2][CLAMP_BITS - 10]),
-    .sp_out_last    (part_raw[2][CLAMP_BITS - 9]),
+    .sp_out_word    (part_raw[2][CLAMP_BITS - 9]),
+    .sp_out_last    (part_raw[2][CLAMP_BITS - 8]),
     .sp_in_valid    (part_in_valid[2]),
     .sp_in_data     (part_in_data[2]),
     .sp_in_first    (part_in_first[2]),
     .sp_in_key      (part_in_key[2]),
     .sp_in_last     (part_in_last[2]),
-    .sp_in_credit   (part_raw[2][CLAMP_BITS - 8]),
-    .sp_busy        (part_raw[2][CLAMP_BITS - 7]),
-    .sp_done        (part_raw[2][CLAMP_BITS - 6]),
-    .sp_key         (part_raw[2][CLAMP_BITS - 5]),
+    .sp_in_credit   (part_raw[2][CLAMP_BITS - 7]),
+    .sp_busy        (part_raw[2][CLAMP_BITS - 6]),
+    .sp_done        (part_raw[2][CLAMP_BITS - 5]),
     .sp_ckpt_valid  (part_raw[2][CLAMP_BITS - 4]),
     .sp_err_crc     (part_raw[2][CLAMP_BITS - 3]),
     .sp_err_fmt     (part_raw[2][CLAMP_BITS - 2]),
@@ -307,17 +302,16 @@ module sre_top
     .sp_out_valid   (part_raw[3][PART_SCAN_CHAINS + WORD_BITS + 2 * LANES]),
     .sp_out_data    (part_raw[3][PART_SCAN_CHAINS + WORD_BITS + 2 * LANES + 1 +: WORD_BITS]),
     .sp_out_credit  (part_out_credit[3]),
-    .sp_out_word    (part_raw[3][CLAMP_BITS - 10]),
-    .sp_out_last    (part_raw[3][CLAMP_BITS - 9]),
+    .sp_out_word    (part_raw[3][CLAMP_BITS - 9]),
+    .sp_out_last    (part_raw[3][CLAMP_BITS - 8]),
     .sp_in_valid    (part_in_valid[3]),
     .sp_in_data     (part_in_data[3]),
     .sp_in_first    (part_in_first[3]),
     .sp_in_key      (part_in_key[3]),
     .sp_in_last     (part_in_last[3]),
-    .sp_in_credit   (part_raw[3][CLAMP_BITS - 8]),
-    .sp_busy        (part_raw[3][CLAMP_BITS - 7]),
-    .sp_done        (part_raw[3][CLAMP_BITS - 6]),
-    .sp_key         (part_raw[3][CLAMP_BITS - 5]),
+    .sp_in_credit   (part_raw[3][CLAMP_BITS - 7]),
+    .sp_busy        (part_raw[3][CLAMP_BITS - 6]),
+    .sp_done        (part_raw[3][CLAMP_BITS - 5]),
     .sp_ckpt_valid  (part_raw[3][CLAMP_BITS - 4]),
     .sp_err_crc     (part_raw[3][CLAMP_BITS - 3]),
     .sp_err_fmt     (part_raw[3][CLAMP_BITS - 2]),
@@ -340,17 +334,16 @@ module sre_top
     .sp_out_valid   (part_raw[4][PART_SCAN_CHAINS + WORD_BITS + 2 * LANES]),
     .sp_out_data    (part_raw[4][PART_SCAN_CHAINS + WORD_BITS + 2 * LANES + 1 +: WORD_BITS]),
     .sp_out_credit  (part_out_credit[4]),
-    .sp_out_word    (part_raw[4][CLAMP_BITS - 10]),
-    .sp_out_last    (part_raw[4][CLAMP_BITS - 9]),
+    .sp_out_word    (part_raw[4][CLAMP_BITS - 9]),
+    .sp_out_last    (part_raw[4][CLAMP_BITS - 8]),
     .sp_in_valid    (part_in_valid[4]),
     .sp_in_data     (part_in_data[4]),
     .sp_in_first    (part_in_first[4]),
     .sp_in_key      (part_in_key[4]),
     .sp_in_last     (part_in_last[4]),
-    .sp_in_credit   (part_raw[4][CLAMP_BITS - 8]),
-    .sp_busy        (part_raw[4][CLAMP_BITS - 7]),
-    .sp_done        (part_raw[4][CLAMP_BITS - 6]),
-    .sp_key         (part_raw[4][CLAMP_BITS - 5]),
+    .sp_in_credit   (part_raw[4][CLAMP_BITS - 7]),
+    .sp_busy        (part_raw[4][CLAMP_BITS - 6]),
+    .sp_done        (part_raw[4][CLAMP_BITS - 5]),
     .sp_ckpt_valid  (part_raw[4][CLAMP_BITS - 4]),
     .sp_err_crc     (part_raw[4][CLAMP_BITS - 3]),
     .sp_err_fmt     (part_raw[4][CLAMP_BITS - 2]),
@@ -373,17 +366,16 @@ module sre_top
     .sp_out_valid   (part_raw[5][PART_SCAN_CHAINS + WORD_BITS + 2 * LANES]),
     .sp_out_data    (part_raw[5][PART_SCAN_CHAINS + WORD_BITS + 2 * LANES + 1 +: WORD_BITS]),
     .sp_out_credit  (part_out_credit[5]),
-    .sp_out_word    (part_raw[5][CLAMP_BITS - 10]),
-    .sp_out_last    (part_raw[5][CLAMP_BITS - 9]),
+    .sp_out_word    (part_raw[5][CLAMP_BITS - 9]),
+    .sp_out_last    (part_raw[5][CLAMP_BITS - 8]),
     .sp_in_valid    (part_in_valid[5]),
     .sp_in_data     (part_in_data[5]),
     .sp_in_first    (part_in_first[5]),
     .sp_in_key      (part_in_key[5]),
     .sp_in_last     (part_in_last[5]),
-    .sp_in_credit   (part_raw[5][CLAMP_BITS - 8]),
-    .sp_busy        (part_raw[5][CLAMP_BITS - 7]),
-    .sp_done        (part_raw[5][CLAMP_BITS - 6]),
-    .sp_key         (part_raw[5][CLAMP_BITS - 5]),
+    .sp_in_credit   (part_raw[5][CLAMP_BITS - 7]),
+    .sp_busy        (part_raw[5][CLAMP_BITS - 6]),
+    .sp_done        (part_raw[5][CLAMP_BITS - 5]),
     .sp_ckpt_valid  (part_raw[5][CLAMP_BITS - 4]),
     .sp_err_crc     (part_raw[5][CLAMP_BITS - 3]),
     .sp_err_fmt     (part_raw[5][CLAMP_BITS - 2]),
@@ -406,17 +398,16 @@ module sre_top
     .sp_out_valid   (part_raw[6][PART_SCAN_CHAINS + WORD_BITS + 2 * LANES]),
     .sp_out_data    (part_raw[6][PART_SCAN_CHAINS + WORD_BITS + 2 * LANES + 1 +: WORD_BITS]),
     .sp_out_credit  (part_out_credit[6]),
-    .sp_out_word    (part_raw[6][CLAMP_BITS - 10]),
-    .sp_out_last    (part_raw[6][CLAMP_BITS - 9]),
+    .sp_out_word    (part_raw[6][CLAMP_BITS - 9]),
+    .sp_out_last    (part_raw[6][CLAMP_BITS - 8]),
     .sp_in_valid    (part_in_valid[6]),
     .sp_in_data     (part_in_data[6]),
     .sp_in_first    (part_in_first[6]),
     .sp_in_key      (part_in_key[6]),
     .sp_in_last     (part_in_last[6]),
-    .sp_in_credit   (part_raw[6][CLAMP_BITS - 8]),
-    .sp_busy        (part_raw[6][CLAMP_BITS - 7]),
-    .sp_done        (part_raw[6][CLAMP_BITS - 6]),
-    .sp_key         (part_raw[6][CLAMP_BITS - 5]),
+    .sp_in_credit   (part_raw[6][CLAMP_BITS - 7]),
+    .sp_busy        (part_raw[6][CLAMP_BITS - 6]),
+    .sp_done        (part_raw[6][CLAMP_BITS - 5]),
     .sp_ckpt_valid  (part_raw[6][CLAMP_BITS - 4]),
     .sp_err_crc     (part_raw[6][CLAMP_BITS - 3]),
     .sp_err_fmt     (part_raw[6][CLAMP_BITS - 2]),
@@ -439,17 +430,16 @@ module sre_top
     .sp_out_valid   (part_raw[7][PART_SCAN_CHAINS + WORD_BITS + 2 * LANES]),
     .sp_out_data    (part_raw[7][PART_SCAN_CHAINS + WORD_BITS + 2 * LANES + 1 +: WORD_BITS]),
     .sp_out_credit  (part_out_credit[7]),
-    .sp_out_word    (part_raw[7][CLAMP_BITS - 10]),
-    .sp_out_last    (part_raw[7][CLAMP_BITS - 9]),
+    .sp_out_word    (part_raw[7][CLAMP_BITS - 9]),
+    .sp_out_last    (part_raw[7][CLAMP_BITS - 8]),
     .sp_in_valid    (part_in_valid[7]),
     .sp_in_data     (part_in_data[7]),
     .sp_in_first    (part_in_first[7]),
     .sp_in_key      (part_in_key[7]),
     .sp_in_last     (part_in_last[7]),
-    .sp_in_credit   (part_raw[7][CLAMP_BITS - 8]),
-    .sp_busy        (part_raw[7][CLAMP_BITS - 7]),
-    .sp_done        (part_raw[7][CLAMP_BITS - 6]),
-    .sp_key         (part_raw[7][CLAMP_BITS - 5]),
+    .sp_in_credit   (part_raw[7][CLAMP_BITS - 7]),
+    .sp_busy        (part_raw[7][CLAMP_BITS - 6]),
+    .sp_done        (part_raw[7][CLAMP_BITS - 5]),
     .sp_ckpt_valid  (part_raw[7][CLAMP_BITS - 4]),
     .sp_err_crc     (part_raw[7][CLAMP_BITS - 3]),
     .sp_err_fmt     (part_raw[7][CLAMP_BITS - 2]),
@@ -468,12 +458,11 @@ module sre_top
     assign part_load[p] = part_clamped[p][LOAD_AT +: LANES];
     assign part_out_valid[p] = part_clamped[p][OUT_AT];
     assign part_out_data[p] = part_clamped[p][OUT_AT + 1 +: WORD_BITS];
-    assign part_out_word[p] = part_clamped[p][CLAMP_BITS - 10];
-    assign part_out_last[p] = part_clamped[p][CLAMP_BITS - 9];
-    assign part_in_credit[p] = part_clamped[p][CLAMP_BITS - 8];
-    assign part_busy[p] = part_clamped[p][CLAMP_BITS - 7];
-    assign part_done[p] = part_clamped[p][CLAMP_BITS - 6];
-    assign part_key[p] = part_clamped[p][CLAMP_BITS - 5];
+    assign part_out_word[p] = part_clamped[p][CLAMP_BITS - 9];
+    assign part_out_last[p] = part_clamped[p][CLAMP_BITS - 8];
+    assign part_in_credit[p] = part_clamped[p][CLAMP_BITS - 7];
+    assign part_busy[p] = part_clamped[p][CLAMP_BITS - 6];
+    assign part_done[p] = part_clamped[p][CLAMP_BITS - 5];
     assign part_ckpt_valid[p] = part_clamped[p][CLAMP_BITS - 4];
     assign part_err_crc[p] = part_clamped[p][CLAMP_BITS - 3];
     assign part_err_fmt[p] = part_clamped[p][CLAMP_BITS - 2];
@@ -486,14 +475,23 @@ module sre_top
     assign scan_out[PART_SCAN_CHAINS*p +: PART_SCAN_CHAINS] = part_scan_out[p];
   end
 
-  sre_clock_gate u_clock_gate0 (.clk(clk), .enable(part_clken), .test_enable(scan_en), .clk_gated(part_clk[0]));
-  sre_clock_gate u_clock_gate1 (.clk(clk), .enable(part_clken), .test_enable(scan_en), .clk_gated(part_clk[1]));
-  sre_clock_gate u_clock_gate2 (.clk(clk), .enable(part_clken), .test_enable(scan_en), .clk_gated(part_clk[2]));
-  sre_clock_gate u_clock_gate3 (.clk(clk), .enable(part_clken), .test_enable(scan_en), .clk_gated(part_clk[3]));
-  sre_clock_gate u_clock_gate4 (.clk(clk), .enable(part_clken), .test_enable(scan_en), .clk_gated(part_clk[4]));
-  sre_clock_gate u_clock_gate5 (.clk(clk), .enable(part_clken), .test_enable(scan_en), .clk_gated(part_clk[5]));
-  sre_clock_gate u_clock_gate6 (.clk(clk), .enable(part_clken), .test_enable(scan_en), .clk_gated(part_clk[6]));
-  sre_clock_gate u_clock_gate7 (.clk(clk), .enable(part_clken), .test_enable(scan_en), .clk_gated(part_clk[7]));
+  // Each partition clock gate has its own enable copy beside it, so that no enable register must be clocked early
+  // to reach the gates across the die. The copies load the sequencer's next part_clken bit and stay out of the
+  // scan chains, so each equals u_power_seq.state_q[1] from the first edge on.
+  logic [PARTITIONS-1:0] part_clken_q;
+
+  always_ff @(posedge clk) begin
+    part_clken_q <= {PARTITIONS{part_clken_next}};
+  end
+
+  sre_clock_gate u_clock_gate0 (.clk(clk), .enable(part_clken_q[0]), .test_enable(scan_en), .clk_gated(part_clk[0]));
+  sre_clock_gate u_clock_gate1 (.clk(clk), .enable(part_clken_q[1]), .test_enable(scan_en), .clk_gated(part_clk[1]));
+  sre_clock_gate u_clock_gate2 (.clk(clk), .enable(part_clken_q[2]), .test_enable(scan_en), .clk_gated(part_clk[2]));
+  sre_clock_gate u_clock_gate3 (.clk(clk), .enable(part_clken_q[3]), .test_enable(scan_en), .clk_gated(part_clk[3]));
+  sre_clock_gate u_clock_gate4 (.clk(clk), .enable(part_clken_q[4]), .test_enable(scan_en), .clk_gated(part_clk[4]));
+  sre_clock_gate u_clock_gate5 (.clk(clk), .enable(part_clken_q[5]), .test_enable(scan_en), .clk_gated(part_clk[5]));
+  sre_clock_gate u_clock_gate6 (.clk(clk), .enable(part_clken_q[6]), .test_enable(scan_en), .clk_gated(part_clk[6]));
+  sre_clock_gate u_clock_gate7 (.clk(clk), .enable(part_clken_q[7]), .test_enable(scan_en), .clk_gated(part_clk[7]));
 
   sre_iso #(.WIDTH(CLAMP_BITS), .LANE_BITS(LANE_CLAMP_BITS)) u_iso0 (.clk(clk), .enable_next(clamp_open_next), .data_in(part_raw[0]), .data_out(part_clamped[0]));
   sre_iso #(.WIDTH(CLAMP_BITS), .LANE_BITS(LANE_CLAMP_BITS)) u_iso1 (.clk(clk), .enable_next(clamp_open_next), .data_in(part_raw[1]), .data_out(part_clamped[1]));
@@ -549,7 +547,6 @@ module sre_top
     .top_in_credit   (top_in_credit),
     .top_busy        (top_busy),
     .top_done        (top_done),
-    .top_key         (top_key),
     .top_ckpt_valid  (top_ckpt_valid),
     .top_err_crc     (top_err_crc),
     .top_err_fmt     (top_err_fmt),
@@ -570,7 +567,6 @@ module sre_top
     .part_in_credit  (part_in_credit),
     .part_busy       (part_busy),
     .part_done       (part_done),
-    .part_key        (part_key),
     .part_ckpt_valid (part_ckpt_valid),
     .part_err_crc    (part_err_crc),
     .part_err_fmt    (part_err_fmt),
@@ -688,7 +684,7 @@ module sre_top
     .clamp_open      (clamp_open),
     .clamp_open_next (clamp_open_next),
     .part_rst        (part_rst),
-    .part_clken      (part_clken),
+    .part_clken_next (part_clken_next),
     .snap_on         (snap_on),
     .power_code      (power_code),
     .pgood_err       (pgood_err),

@@ -61,7 +61,7 @@ for {set chain 0} {$chain < [scan_chain_count $::scan(in)]} {incr chain} {
 }
 lappend inner scan_en test_mode sp_cmd_valid sp_cmd\[0\] sp_cmd\[1\] sp_cmd\[2\] sp_in_valid sp_in_first \
   sp_in_key sp_in_last sp_out_credit clk rst_n sp_out_valid sp_out_word sp_out_last sp_in_credit sp_busy sp_done \
-  sp_key sp_ckpt_valid sp_err_crc sp_err_fmt sp_err_refused
+  sp_ckpt_valid sp_err_crc sp_err_fmt sp_err_refused
 for {set chain 0} {$chain < [scan_chain_count $::scan(in)]} {incr chain} {
   lappend inner "$::scan(out)\[$chain\]"
 }

@@ -46,7 +46,6 @@ module scan_part_tb;
     .sp_in_credit   (),
     .sp_busy        (),
     .sp_done        (),
-    .sp_key         (),
     .sp_ckpt_valid  (),
     .sp_err_crc     (),
     .sp_err_fmt     (),
