@@ -247,8 +247,7 @@ At each column the H-tree ends in these branches:
 Branch                     Sinks
 =========================  ==================================================================================
 clock_gates_<c>            the clock gates of the column's two partitions (u_clock_gate<p>.u_icg), moved
-                           3 um into the spine from their partition's clk pin, and the sequencer's partition
-                           clock enable (u_power_seq.state_q[1])
+                           3 um into the spine from their partition's clk pin
 clock_tap_registers_<c>    the top's registers in the spine nearest to the column
 clock_tap_gates_<c>        the top's own clock gates nearest to the column (u_merge, u_split)
 clock_tap_north_<c>,       the registers in the north and south lane strips nearest to the column
@@ -266,23 +265,25 @@ at column 2 is the latest, so the top's registers are balanced to the partitions
 of their own because the trees behind them are 80 to 125 ps deep, so that their gates must be clocked earlier
 than the registers.
 
-That lead leaves the enables of those gates short, and the memory port's handshakes reach some of them in the
-same cycle (mem_wr_ready into u_merge.u_out_gate and u_skid_gate, mem_rd_valid into the splitter's beat gates).
-Every clock gate of the top is therefore the LVT ICGx2, which asks 47 ps of enable setup at SS against 63 ps for
-the RVT cell that synthesis maps, and placement sees the 70 gates of u_merge and u_split clocked 170 ps before
-their registers (``set_clock_latency`` on their CLK pins, at placement only), so that it places and sizes the
-enable logic for the time that it has once the tree is built. In run T07 the mem_wr_ready end missed by 48.3 ps
-in the routed top, in run T08 it met with 4.1 ps to spare.
+That lead leaves the enables of those gates short. No input port reaches a gate enable (the plan, section Clock
+gates), but the enables still come from deep logic in the merger. Every clock gate of the top is therefore the
+LVT ICGx2, which asks 47 ps of enable setup at SS against 63 ps for the RVT cell that synthesis maps, and
+placement sees the gates of u_merge and u_split clocked 170 ps before their registers (``set_clock_latency`` on
+their CLK pins, at placement only), so that it places and sizes the enable logic for the time that it has once
+the tree is built. Placement then draws the gates toward their enables, up to 90 um from the middle of their
+registers (run T11), so the tree stage moves each of the top's own gates to the middle of the registers that it
+drives before the tree is built.
 
-The sequencer's partition clock enable is clocked from the partitions' gate branch, about 260 ps before the other
-registers. Its gates are clocked that early, and the path to them crosses the die: from a register at the mean
-it missed by 57 ps. Its paths into the sequencer's other registers are padded for hold instead.
+Each partition gate's enable copy (part_clken_q[p]) and the inverter between it and ENA are moved 1 um beyond
+the gate into the spine, and the copy hangs on the registers' tap of its column like any other register. No
+register is clocked early.
 
 The budgets are 640 ps from the clk pin to any register or SRAM inside a partition, about 320 ps of it in the top,
 and a skew of 120 ps over all registers of the top and the partitions. The partition's routed view gives 209 ps at
 SS and 134 ps at FF inside the partition, at the slew of the top's clock at its pin. The figures below are rising-
 edge arrivals midway between early and late, in ps, on the extracted final layout of run T09. The spread is over
-the top's registers and the partitions' registers through their view, without the sequencer's enable.
+the top's registers and the partitions' registers through their view, without the sequencer's enable, which the
+RTL of that run still clocked early.
 
 =======================================  ==========  ==============  ==============
 Figure                                   Budget      SS, final       FF, final

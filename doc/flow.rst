@@ -361,7 +361,7 @@ again after it.
 Timing repair on the routes
 ---------------------------
 
-``make eco-part`` runs ``flow/lib/eco.tcl`` on ``6_route.odb`` and writes ``6_eco.odb``. It reads the
+``make eco-part`` runs ``flow/sre_part/eco.tcl`` on ``6_route.odb`` and writes ``6_eco.odb``. It reads the
 extracted parasitics into both corners, reports the timing as ``reports/6_eco_before.rpt``, and repairs setup
 with a margin of 5 ps and then hold with a margin of 10 ps, both corners loaded. The guides are made again from
 the routed database first, and the repair runs inside an incremental global route. Every cell that kept its

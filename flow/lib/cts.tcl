@@ -15,6 +15,20 @@ connect_supplies $::pdn(power) $::pdn(ground)
 read_sdc $::flow(sdc)
 estimate_parasitics -placement
 
+# The cones of the registers named in ::cts(kept_cones) keep their synthesized logic, because the repair's
+# remapping there leaves the sign-off's register pairing without a match (runs 15 and 16). Their cells may still
+# be buffered around, and the flag stays on for the later repairs.
+if {[info exists ::cts(kept_cones)]} {
+  set kept 0
+  foreach cell [get_fanin -flat -only_cells -to [get_pins -of_objects [get_cells $::cts(kept_cones)] -filter "direction == input"]] {
+    set inst [sta::sta_to_db_inst $cell]
+    if {$inst eq "NULL"} continue
+    $inst setDoNotTouch 1
+    incr kept
+  }
+  puts "cts: $kept cells in the cones of $::cts(kept_cones) kept from the repair"
+}
+
 repair_timing -setup -setup_margin $::place(setup_margin)
 repair_timing -hold -hold_margin $::hold(margin)
 detailed_placement

@@ -98,7 +98,7 @@ eco-part: $(PART_BUILD)/6_eco.def
 
 $(eval $(call stamp,$(PART_BUILD)/stamps/eco,$(PART_BUILD)/6_route.def $(PART_SDC) $(PART_FLOW),$(TOOL_VERSIONS) $(PART_VTS)))
 $(PART_BUILD)/6_eco.def: $(PART_BUILD)/stamps/eco
-	@$(call timed,$(PART_BUILD)/logs/6_eco.log,$(PART_ENV) $(call place_and_route,flow/lib/eco.tcl,$(PART_CPUS)))
+	@$(call timed,$(PART_BUILD)/logs/6_eco.log,$(PART_ENV) $(call place_and_route,flow/sre_part/eco.tcl,$(PART_CPUS)))
 	@head -8 $(PART_BUILD)/reports/6_eco_before.rpt $(PART_BUILD)/reports/6_eco.rpt
 
 # fill, the final database and netlist, and the GDS

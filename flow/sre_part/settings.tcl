@@ -62,6 +62,8 @@ set ::cts(macro_buffers) {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_
 set ::cts(macro_fit_min) 35
 set ::cts(macro_fit_max) 45
 set ::cts(macro_shares) {0 0.5}
+# the encoder's four equal count copies
+set ::cts(kept_cones) {u_encoder.coded_low_count*}
 
 # hold: both corners, 10 ps for the 4 to 6 ps that the top's flat timing loses. Every hold buffer on a lane
 # input costs the slow corner about twice its fast-corner delay, so the margin is no larger: a margin of 16 ps

@@ -56,22 +56,62 @@ foreach {x net} [tree_split clock_h $trunk $centre_x $spine_y $column_xs] {
   dict set gate_nets $x $gate_net
 }
 
+# Each partition gate's enable copy, with the inverter or buffer between it and ENA, stands just beyond its gate
+# toward the spine, so that the copy is clocked at the registers' mean arrival and its path stays short.
+set copies 0
+foreach gate $partition_gates {
+  lassign [$gate getLocation] gate_x gate_y
+  lassign [iterm_point [[gated_partition $gate] findITerm clk]] pin_x pin_y
+  set toward [expr {$pin_y > $spine_y ? -1 : 1}]
+  set copy_y [expr {$gate_y + $toward * [um_to_dbu $::cts(copy_gap)]}]
+  set iterm [$gate findITerm ENA]
+  while {1} {
+    set driver ""
+    foreach pin [[$iterm getNet] getITerms] {
+      if {[$pin isOutputSignal]} { set driver [$pin getInst] }
+    }
+    if {$driver eq "" || [$driver isFixed]} break
+    $driver setLocation $gate_x $copy_y
+    set master [[$driver getMaster] getName]
+    if {[string match *DFF* $master]} {
+      incr copies
+      break
+    }
+    if {![regexp {^(BUF|INV)} $master]} break
+    set iterm [$driver findITerm A]
+  }
+}
+puts "clock enable copies beside the partition gates: $copies"
+
+# The top's own gates stand at the middle of the registers that they drive, so that the trees behind them are
+# short and even. Placement draws them toward their enables instead, up to 90 um off the middle (run T11).
+set moved 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]] || [gated_partition $inst] ne ""} continue
+  set net [[$inst findITerm GCLK] getNet]
+  if {$net eq "NULL"} continue
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  if {![llength $xs]} continue
+  set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+  set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+  $inst setLocation $x $y
+  incr moved
+}
+puts "top clock gates moved to the middle of their registers: $moved"
+
 # Each top pin hangs from a tap at the nearest column. The top's own clock gates and the lane strips' registers
 # have taps of their own, so that the longer trees behind them can start earlier than the spine's registers.
-# The partitions' clock enable is launched from the gates' own branch instead, because its gates are clocked
-# about 250 ps before the registers and its path crosses the die.
 set hung {}
 foreach iterm $top_sinks {
   lassign [iterm_point $iterm] x y
   set nearest [lindex [lsort -real -index 0 [lmap column $column_xs { list [expr {abs($column - $x)}] $column }]] 0 1]
-  set early_register 0
-  foreach pattern $::cts(early_registers) {
-    if {[regexp $pattern [[$iterm getInst] getName]]} { set early_register 1 }
-  }
-  if {$early_register} {
-    $iterm connect [dict get $gate_nets $nearest]
-    continue
-  }
   if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
     set kind gates
   } elseif {abs($y - $spine_y) > $::floorplan(spine) / 2} {

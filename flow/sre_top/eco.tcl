@@ -149,6 +149,12 @@ foreach net $held { $net setDoNotTouch 0 }
 foreach cell $port_cells { $cell setDoNotTouch 1 }
 repair_timing -setup -setup_margin $::place(setup_margin)
 repair_timing -hold -hold_margin $::eco(hold_margin)
+
+# The flat timing of both levels counts the port budgets from a register of either level, which at FF was
+# clocked 17 ps before the top's own reference (run C03), so mem_rd_data keeps more hold than the other ends.
+set_input_delay {*}[at_mean_arrival clk] -min [expr {-$::eco(port_hold_margin)}] [get_ports mem_rd_data*]
+repair_timing -hold -hold_margin $::eco(hold_margin)
+read_sdc $::flow(sdc)
 trim_hold_buffers $::eco(trim_setup_margin) $::eco(hold_margin) $::eco(trim_guard)
 
 # Cells that kept their master are locked while the new and resized ones are legalized, so that no routed

@@ -88,7 +88,7 @@ set ::scan(in) scan_in
 set ::scan(out) scan_out
 set ::scan(first_stage) {*stage1*}
 set ::scan(top_chains) 16
-set ::scan(keep) {{^u_power_seq\.} {^u_iso\d\.open\w*_q} {^u_spine\.part_rst_n} {^u_rst_sync\.}}
+set ::scan(keep) {{^u_power_seq\.} {^u_iso\d\.open\w*_q} {^part_clken_q} {^u_spine\.part_rst_n} {^u_rst_sync\.}}
 
 # clock tree
 # The trunk and the H-tree are built by the stage script from the east pin along the spine's middle, in buffers
@@ -117,8 +117,8 @@ set ::cts(hold_margin) 5
 # placement estimates, so the fast corner's repair keeps more in hand.
 set ::cts(fast_hold_margin) 20
 set ::cts(tree_nets) {}
-# clocked from the partitions' gate branch: the sequencer's partition clock enable
-set ::cts(early_registers) {{^u_power_seq\.state_q\\?\[1\\?\]}}
+# the enable copies of the partition gates stand this far beyond their gate, in um
+set ::cts(copy_gap) 1.0
 
 # supplies of the cells added after the grid
 set ::pdn(power) VDD
@@ -132,6 +132,8 @@ set ::route(fillers) {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_7
 
 # hold repair on the extracted routes
 set ::eco(hold_margin) 12
+# extra hold at FF on mem_rd_data, in ps
+set ::eco(port_hold_margin) 10
 # an output's port buffer stands beside its gate when that is farther than this from the pin, in um
 set ::eco(port_buffer_reach) 50
 # Hold buffers come out of the ends that miss this setup slack at SS, in ps, while their hold at FF keeps the

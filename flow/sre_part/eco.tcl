@@ -1,8 +1,10 @@
 source $::env(FLOW_SETUP)
 
 # Setup and then hold are repaired once more on the extracted routes, at the slow and the fast corner together.
-# Unchanged cells keep their place and their wires, and only the nets of new, resized or moved cells are routed
-# again.
+# Setup is repaired to a margin of ::place(eco_setup_margin) by sizing and buffering, and hold to
+# ::hold(eco_margin) by delay buffers on the lane inputs and the SRAM inputs, the ends whose hold the route
+# moved. Unchanged cells keep their place and their wires, and only the nets of new, resized or moved cells are
+# routed again.
 set ::clock_tree_built 1
 open_block 6_route $::hold(corners)
 source $::flow(dir)/clock.tcl
