@@ -398,7 +398,15 @@ differ, and the top's ``levels`` check compares the partition's GDS with the one
 (KLayout's ``gds2_write_timestamps`` off). Two merges of the same ``final.def`` then gave the same sha256, and
 KLayout's layout comparison found the rewritten GDS equal to the merged one (runs, run 15).
 
-``make picture-part`` draws ``final.png`` from ``final.def``.
+``make picture-part`` draws ``final.png`` from ``final.def``. ``make unit-picture-part`` draws ``final_units.png``
+from the same DEF with KLayout (scripts/unit_picture.py), with each cell in the colour of its unit, the SRAMs as
+outlines with their names, the lane and spine pins, and a legend. Synthesis keeps a unit's instance name
+(u_encoder, for example) on registers and SRAMs only. Every other cell, and every buffer that the layout adds,
+takes the unit that is most common among the nearest named cells that it drives over signal nets. A cell that
+drives only ports or partition pins takes the unit of its drivers instead, and one that reaches no unit either
+way is drawn dark grey. The drivers of clock nets are drawn light grey as the clock tree. The script prints how
+many cells each unit got by each of these rules, and ``PART_UNITS_DEF`` selects another DEF, for example
+``3_place.def``.
 
 Views
 -----
@@ -524,3 +532,5 @@ it uses, and the merge adds their shapes to the cells of the same name, so those
 The shapes are equal, so the layout does not change.
 
 ``make picture-top`` draws the floorplan, the placement, the routed and the final top from their DEF files.
+``make unit-picture-top`` colours the final top's cells by unit in the same way, with the partitions as outlines
+and the memory port and APB pins on the east edge, and ``make unit-pictures`` draws both levels.

@@ -12,7 +12,7 @@ PART_FLOW := $(wildcard flow/lib/*.tcl) $(wildcard flow/sre_part/*.tcl)
 PART_ENV := FLOW_BUILD=$(PART_BUILD) FLOW_NETLIST=$(PART_NETLIST) FLOW_THREADS=$(PART_THREADS) \
   FLOW_VTS='$(PART_VTS)' FLOW_SETUP=flow/sre_part/setup.tcl
 
-.PHONY: synth-part floorplan-part place-part floorplan-check-part signoff-early-part picture-part
+.PHONY: synth-part floorplan-part place-part floorplan-check-part signoff-early-part picture-part unit-picture-part
 
 synth-part: $(PART_NETLIST)
 floorplan-part: $(PART_BUILD)/2_floorplan.def
@@ -135,6 +135,12 @@ $(PART_BUILD)/final.gds: $(PART_BUILD)/final.def scripts/gds_without_dates.py
 picture-part: $(PART_BUILD)/final.def
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PART_BUILD)/final.def PICTURE_PNG=$(PART_BUILD)/final.png \
 	  PICTURE_VTS='$(PART_VTS)' PICTURE_RESOLUTION=0.4 openroad -exit scripts/picture.tcl > $(PART_BUILD)/logs/picture.log 2>&1
+
+# the routed partition's cells coloured by unit
+PART_UNITS_DEF ?= $(PART_BUILD)/final.def
+unit-picture-part: $(PART_UNITS_DEF)
+	mkdir -p $(PART_BUILD)
+	$(PYTHON_EXE) scripts/unit_picture.py $(PART_UNITS_DEF) $(PART_BUILD)/final_units.png $(PART_GDS_LEFS) --resolution 0.125
 
 # the netlist that equivalence proves: the last stage before fill, whose cells all have connections
 LEC_PART_STAGE := 6_eco

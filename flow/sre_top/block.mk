@@ -23,6 +23,7 @@ TOP_ENV := FLOW_BUILD=$(TOP_BUILD) FLOW_NETLIST=$(TOP_NETLIST) FLOW_THREADS=$(TO
   FLOW_VTS='$(TOP_VTS)' FLOW_PART_VIEWS=$(TOP_PART_VIEWS) FLOW_SETUP=flow/sre_top/setup.tcl
 
 .PHONY: synth-top floorplan-top ir-early-top place-top floorplan-check-top early-top picture-top bumps-top
+.PHONY: unit-picture-top unit-pictures
 
 synth-top: $(TOP_NETLIST)
 floorplan-top: $(TOP_BUILD)/2_floorplan.def
@@ -75,6 +76,14 @@ picture-top: $(TOP_BUILD)/2_floorplan.def $(TOP_BUILD)/3_place.def $(TOP_BUILD)/
 	    openroad -no_init -exit flow/sre_top/picture.tcl > $(TOP_BUILD)/logs/picture_$$stage.log 2>&1 || exit 1; \
 	  convert $(TOP_BUILD)/$$stage.png -resize 50% -colors 64 PNG8:$(TOP_BUILD)/$$stage.png || exit 1; \
 	done
+
+# the final top's cells coloured by unit, then the same picture of both levels
+TOP_UNITS_DEF ?= $(TOP_BUILD)/final.def
+unit-picture-top: $(TOP_UNITS_DEF)
+	mkdir -p $(TOP_BUILD)
+	$(PYTHON_EXE) scripts/unit_picture.py $(TOP_UNITS_DEF) $(TOP_BUILD)/final_units.png $(TOP_GDS_LEFS) --resolution 0.35
+
+unit-pictures: unit-picture-part unit-picture-top
 
 # clock tree, then hold at the fast corner, global and detailed routing
 .PHONY: cts-top hold-top grt-top route-top
