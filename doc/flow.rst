@@ -524,3 +524,39 @@ it uses, and the merge adds their shapes to the cells of the same name, so those
 The shapes are equal, so the layout does not change.
 
 ``make picture-top`` draws the floorplan, the placement, the routed and the final top from their DEF files.
+
+Hand-off
+--------
+
+``make handoff`` fills ``build/handoff/sre_part`` and then ``build/handoff/sre_top`` with the views that the
+integration notes list. Its rules (mk/handoff.mk) depend on the flow's final targets, ``final.def``,
+``final.gds`` and the partition's views, and read ``final.odb``, ``final.spef`` and ``final.v`` beside them, so a
+layout is never made in any other way than by its own stages. Their work goes to ``build/handoff/work``.
+
+==================================  ==========================================================================
+Script                              Work
+==================================  ==========================================================================
+``flow/lib/abstract.tcl``           the partition's LEF and Liberty (``make abstract-part``), copied as they are
+``flow/sre_top/views.tcl``          the top's LEF and one Liberty a corner, each corner in its own session
+``scripts/handoff_timing.tcl``      one session for each level, mode and corner: summary and worst paths, the
+                                    SDC as the timer holds it (SS), the clock report (func)
+``scripts/handoff_ir.tcl``          the netlist with supply pins and the static drop of every rail at TT
+``scripts/scan_chains.py``          the scan chains of each final netlist, as the gate-level runs trace them
+==================================  ==========================================================================
+
+``scripts/handoff_open.tcl`` opens the final database at one corner for the last two, with the partitions as their
+views of that corner and the mode's constraints read without ``flow_test_free``. The clock reports are those of
+the flow's own procedures, ``report_clock_tree`` and ``report_top_clock``. The top's views read the functional
+constraints through a copy of sre_top_clocks.sdc without its ``set_driving_cell`` line, which make writes to
+``build/handoff/work/sre_top/views``, and that rule stops if any file that the views read still drives an input.
+
+The drop analysis gives each cell the share of its level's power that the timer computes at TT and scales the
+shares to the workload of mk/handoff.mk (``HANDOFF_PART_OWN_MW``, ``HANDOFF_SRAM_MW``, ``HANDOFF_TOP_OWN_MW``,
+``HANDOFF_PART_MW``). It then runs again at 1.25 times every power. The top's sources are its bumps from
+``flow/sre_top/bump_map.csv``, each over its whole pad, and M8 and M9 get the resistance of the top's early
+analysis. The worst drop of each rail is read from the voltage of every instance pin on it.
+
+Each level's folder is filled only after every file of it is there and is not empty, and it then gets its
+``SHA256SUMS``. ``make handoff-demos`` runs the partition's folder once with a missing and once with an empty SPEF,
+each into a folder of its own, and both runs failed as they must, naming the file. On the layouts of runs T15 and
+16, already built, the partition's hand-off took 40 s and the top's 3 min on four cores.
