@@ -6,7 +6,6 @@ set corner $::env(FLOW_CORNER)
 set out $::env(FLOW_VIEWS_OUT)
 set ::flow(sdc) $::env(FLOW_VIEWS_SDC)
 set ::flow(macro_libs) [list $::env(FLOW_PART_VIEWS)/sre_part_CORNER.lib]
-set ::flow_views 1
 set ::clock_tree_built 1
 open_block final $corner
 source $::flow(dir)/clock.tcl
