@@ -37,7 +37,6 @@ set macros [lmap inst [macros_of $macro_master] { $inst getName }]
 if {$timer_w <= 0 || ![llength $macros]} { error "handoff_ir: no power in $level ($timer_w W, [llength $macros] macros)" }
 
 # sources: the top's bumps, each over its whole pad as in the early analysis, and the partition's own M6 pins
-set vsrc {}
 if {$level eq "sre_top"} {
   set bumps {}
   set map [open $::flow(dir)/bump_map.csv]
@@ -47,6 +46,7 @@ if {$level eq "sre_top"} {
   }
   close $map
 }
+
 # the typical corner's supply
 set volts 0.7
 set nets [expr {$level eq "sre_top" ? {VDD VDD_SNAP VSS} : {VDD_SNAP VSS}}]
