@@ -170,6 +170,12 @@ pwr_snap_en                  at most 600 ps from the sequencer's state register 
 clk to pclk and back         at most 600 ps on every crossing path, no hold check
 ===========================  ==============================================================================
 
+Because the budgets count from the clock at the engine's registers, the chip's clock tree must bring clk to the
+registers outside that talk to the engine at the same time as to the engine's own, about 482 ps after the clk
+pin at SS. The Liberty views count from the clk pin, so their arcs carry that insertion. At SS, for example,
+mem_rd_data[0] has a setup arc of -266 ps and a hold arc of +375 ps with no slew on either pin, and
+mem_wr_data[0] a clock-to-output of 639 ps at the smallest slew and load of its table.
+
 test_mode is static in every mode. The partition's own budgets (constraints/sre_part_ports.sdc) hold between the
 partitions and the top and concern the chip only through the top's figures above.
 
