@@ -361,13 +361,15 @@ Every gate of the top is open while the synchronized rst_n is low, so that no da
 an unknown value after reset. scan_en reaches the test enable of every gate. It is held low in the func and
 snapoff modes and timed in the shift mode.
 
-The memory port's output register has no clock gate. Its load select takes mem_wr_ready, so mem_wr_data comes
-straight from a flop and the ready reaches only that select and the valid flops. The skid entry's gate opens in
-every cycle in which the output register is full and the skid empty, from those two valid flops alone, so neither
-the port nor the one-cycle issue loop reaches it. The skid's data is read only while its valid flop is set, and
-only a beat that issues into the full output register and does not transfer sets it, in a cycle in which the
-skid is written. The splitter's two beat
-registers are gated on its registered ready and write pointer alone. The registered ready is set only when the
+The memory port's write side ends in a buffer of two entries. mem_wr_ready reaches only the read pointer and
+the valid flops, and mem_wr_data is the entry at the registered read pointer, so no gate enable and no data
+select sees the port, and the one-cycle issue loop reaches only the valid flops and the write pointer. Each
+entry's gate opens in every cycle in which the entry is free, from its valid flop alone. A value written without
+a beat is never read, because only a beat issued into the entry sets its valid flop, in a cycle in which the
+entry is written. A beat is issued only while an entry is free, and never into the entry that transfers in that
+cycle. The engine sees each transfer one edge late, so the snapshot's cycle count is taken back by one at the last
+transfer. The splitter's two beat
+registers are gated on its registered ready and write pointer alone, besides the reset that opens every gate. The registered ready is set only when the
 entry count after the cycle's transfer and pop is at most one, so while it is set the entry at the write pointer
 holds no beat, a cycle without mem_rd_valid only writes it again, and an entry is read only after the write
 pointer has passed it with a beat.

@@ -28,8 +28,9 @@ u_rst_sync          sre_sync         rst_n into clk
 u_prst_sync         sre_sync         prst_n into pclk
 ==================  ===============  ============================================================================
 
-Every input port goes into a flop, and mem_wr_ready into the load select of the memory port's output register
-and a few valid flops. No input port reaches a clock gate enable. Every output port comes from a flop, except the lane ports. rb_wdata, rb_load and the
+Every input port goes into a flop, and mem_wr_ready into the read pointer and the valid flops of the memory
+port's output buffer. No input port reaches a clock gate enable. Every output port comes from a flop, except the
+lane ports and mem_wr_data, which is the output buffer's entry at its registered read pointer. rb_wdata, rb_load and the
 partitions' scan_out pass only the clamp from the partition's output flop to the pin, and rb_shift passes the
 clamp and an OR with the top's finishing shift. rb_rdata goes through buffers alone to the partition's input
 flops. Bits 79:64 of scan_out are tied to 0 in the RTL and are driven once the flow stitches the top's own
@@ -84,12 +85,12 @@ final header, filler            the segment ended and every trailer is in a head
 word, final header              one word remains and every trailer is in a header
 ==============================  ==========================================================================
 
-The beat goes into the output register, or into the skid entry when the output register holds a beat that does
-not transfer in that cycle. mem_wr_data comes straight from the output register, which has no clock gate.
-mem_wr_ready reaches only its load select and the valid flops, and the issue logic sees the registered state of
-the skid entry alone. The skid entry's data is written whenever a beat issues into a full output register and is
-read only while its valid flop is set. This is the registered ready of the port, and the skid entry keeps the
-valid/ready rule with it.
+The beat goes into the free entry of a two-entry output buffer at its write pointer. mem_wr_data is the entry at
+the registered read pointer, which moves on each transfer, and mem_wr_valid is a flop of its own. mem_wr_ready
+reaches only the read pointer and the valid flops, and the issue logic sees the registered state of the buffer
+alone, so a beat issues only while an entry is free. Each entry is written in every cycle in which it is free,
+and is read only while its valid flop is set. This is the registered ready of the port, and the second entry
+keeps the valid/ready rule with it.
 
 A popped entry returns a credit pulse on sp_out_credit one cycle later. Two pops of one partition in a beat send
 their credits in two cycles. At every start the buffers are emptied and no credit is held, because the partition

@@ -586,76 +586,87 @@ module sre_merge
     endcase
   end
 
-  // mem_wr_ready reaches only the load select of the output register and the valid flops, and the issue above sees
-  // registered state alone. The output register has no clock gate, so that no port input reaches a gate enable.
+  // Output buffer of two entries. mem_wr_ready reaches only the read pointer and the valid flops, and the pin's
+  // data is the entry at the registered read pointer, so no gate enable and no data select sees the port. The
+  // issue above sees registered state alone, which makes this the registered ready of the port.
+  logic [1:0]             entry_valid_q;
+  logic [1:0]             entry_last_q;
+  logic [2*WORD_BITS-1:0] entry_data_q [2];
+  logic                   out_write_q;
+  logic                   out_read_q;
   logic                   out_valid_q;
   logic                   port_valid_q;
-  logic                   out_last_q;
-  logic [2*WORD_BITS-1:0] out_data_q;
-  logic                   skid_valid_q;
-  logic                   skid_last_q;
-  logic [2*WORD_BITS-1:0] skid_data_q;
   logic                   transfer_q;
   logic                   transfer_last_q;
-  logic                   out_load;
-  logic                   skid_load;
-  logic                   skid_write;
-  logic                   skid_clk;
+  logic [1:0]             entry_valid_next;
+  logic                   out_read_next;
+  logic                   head_if_transfer;
+  logic                   head_if_held;
 
-  assign out_free = !skid_valid_q;
+  assign out_free = !(entry_valid_q[0] && entry_valid_q[1]);
   assign transfer = out_valid_q && mem_wr_ready;
-  assign out_load = (transfer || !out_valid_q) && (skid_valid_q || issue);
-  assign skid_load = issue && out_valid_q && !transfer;
 
-  // The skid entry is written in every cycle in which the output register is full and the skid empty, from
-  // registers alone, so that neither the port nor the issue loop reaches its gate. Its data is read only while
-  // skid_valid_q is set, and only skid_load sets it, in a cycle in which the skid is written.
-  assign skid_write = out_valid_q && !skid_valid_q;
+  // An issued beat goes into the free entry at out_write_q, which is never the entry that transfers in that cycle.
+  always_comb begin
+    entry_valid_next = entry_valid_q;
+    if (transfer) begin
+      entry_valid_next[out_read_q] = 1'b0;
+    end
+    if (issue) begin
+      entry_valid_next[out_write_q] = 1'b1;
+    end
+  end
+
+  assign out_read_next = out_read_q ^ transfer;
+
+  // the head's next valid with the port's ready as the last select, since the ready arrives late in the cycle
+  assign head_if_transfer = entry_valid_q[!out_read_q] || (issue && out_write_q == !out_read_q);
+  assign head_if_held = out_valid_q || issue;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      entry_valid_q <= '0;
+      entry_last_q <= '0;
+      out_write_q <= 1'b0;
+      out_read_q <= 1'b0;
       out_valid_q <= 1'b0;
       port_valid_q <= 1'b0;
-      out_last_q <= 1'b0;
-      skid_valid_q <= 1'b0;
-      skid_last_q <= 1'b0;
       transfer_q <= 1'b0;
       transfer_last_q <= 1'b0;
     end else begin
-      transfer_q <= transfer;
-      transfer_last_q <= out_last_q;
-      if (transfer || !out_valid_q) begin
-        out_valid_q <= skid_valid_q || issue;
-        port_valid_q <= skid_valid_q || issue;
-        out_last_q <= skid_valid_q ? skid_last_q : plan_last_q;
-        skid_valid_q <= 1'b0;
-      end else if (issue) begin
-        skid_valid_q <= 1'b1;
-        skid_last_q <= plan_last_q;
+      entry_valid_q <= entry_valid_next;
+      if (issue) begin
+        entry_last_q[out_write_q] <= plan_last_q;
       end
+      out_write_q <= out_write_q ^ issue;
+      out_read_q <= out_read_next;
+      out_valid_q <= transfer ? head_if_transfer : head_if_held;
+      port_valid_q <= transfer ? head_if_transfer : head_if_held;
+      transfer_q <= transfer;
+      transfer_last_q <= entry_last_q[out_read_q];
     end
   end
 
-  sre_clock_gate u_skid_gate (
-    .clk         (clk),
-    .enable      (skid_write || !rst_n),
-    .test_enable (scan_en),
-    .clk_gated   (skid_clk)
-  );
+  // Each entry is written in every cycle in which it is free, from its valid flop alone. A value written without
+  // a beat is never read, because only an issue into the entry sets its valid flop, in a cycle in which the entry
+  // is written.
+  for (genvar e = 0; e < 2; e++) begin : gen_out
+    logic out_clk;
 
-  always_ff @(posedge clk) begin
-    if (out_load || !rst_n) begin
-      out_data_q <= skid_valid_q ? skid_data_q : {word1, word0};
+    sre_clock_gate u_out_gate (
+      .clk         (clk),
+      .enable      (!entry_valid_q[e] || !rst_n),
+      .test_enable (scan_en),
+      .clk_gated   (out_clk)
+    );
+
+    always_ff @(posedge out_clk) begin
+      entry_data_q[e] <= {word1, word0};
     end
   end
 
-  always_ff @(posedge skid_clk) begin
-    skid_data_q <= {word1, word0};
-  end
-
-  // the port has a valid flop of its own, so that the pin does not share a flop with the logic behind it
   assign mem_wr_valid = port_valid_q;
-  assign mem_wr_data = out_data_q;
+  assign mem_wr_data = out_read_q ? entry_data_q[1] : entry_data_q[0];
 
   // snapshot figures
   logic [15:0] beats_q;
