@@ -107,13 +107,18 @@ foreach inst [$block getInsts] {
 puts "top clock gates moved to the middle of their registers: $moved"
 
 # Each top pin hangs from a tap at the nearest column. The top's own clock gates and the lane strips' registers
-# have taps of their own, so that the longer trees behind them can start earlier than the spine's registers.
+# have taps of their own, so that the longer trees behind them can start earlier than the spine's registers. The
+# gates of the memory port's registers have one more, so that those port registers are balanced to the mean
+# arrival by themselves and not among the merger's deeper entry trees.
 set hung {}
 foreach iterm $top_sinks {
   lassign [iterm_point $iterm] x y
   set nearest [lindex [lsort -real -index 0 [lmap column $column_xs { list [expr {abs($column - $x)}] $column }]] 0 1]
   if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
     set kind gates
+    foreach pattern $::cts(port_gates) {
+      if {[regexp $pattern [[$iterm getInst] getName]]} { set kind port }
+    }
   } elseif {abs($y - $spine_y) > $::floorplan(spine) / 2} {
     set kind [expr {$y > $spine_y ? "north" : "south"}]
   } else {
@@ -125,7 +130,7 @@ dict for {key iterms} $hung {
   lassign $key x kind
   set column [lsearch -exact -real $column_xs $x]
   set name $::cts(tap_prefix)${kind}_$column
-  set offset [dict get {registers 1.0 gates 2.0 north 3.0 south 4.0} $kind]
+  set offset [dict get {registers 1.0 gates 2.0 north 3.0 south 4.0 port 5.0} $kind]
   set tap [tree_buffer $name $::cts(tap_buffer) [expr {$x + $offset}] $spine_y [dict get $reached $x]]
   foreach iterm $iterms { $iterm connect $tap }
   lappend branches [list $name registers $name]

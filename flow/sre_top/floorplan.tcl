@@ -196,6 +196,23 @@ foreach inst [$block getInsts] {
   if {[regexp $::floorplan(centre_registers) [$inst getName]]} { $centre_group addInst $inst }
 }
 
+# memory write port
+# The output buffer's registers, gates and read pointer stand at the east end beside the mem_wr pins, because
+# their data reaches the pins in the half cycle that the port leaves inside, while the words reach them in a
+# whole cycle.
+lassign $::floorplan(write_port_box) port_width port_height port_gap
+set port_y [expr {$::floorplan(spine_y) + $::floorplan(spine) / 2.0 + 1.0}]
+set port_x [expr {$::floorplan(die_width) - $port_gap - $port_width}]
+set port_group [make_region write_port $port_x $port_y [expr {$port_x + $port_width}] [expr {$port_y + $port_height}]]
+set port_members 0
+foreach inst [$block getInsts] {
+  if {[regexp $::floorplan(write_port_registers) [$inst getName]]} {
+    $port_group addInst $inst
+    incr port_members
+  }
+}
+puts "write port: $port_members cells beside the mem_wr pins"
+
 set members 0
 dict for {name partition} $lane_of {
   [lindex $lane_groups $partition] addInst [$block findInst $name]

@@ -25,6 +25,9 @@ set ::floorplan(lane_clamps) {^u_iso(\d)\.}
 set ::floorplan(lane_cone_depth) 12
 set ::floorplan(centre_registers) {^u_lane_finish\.complete_q}
 set ::floorplan(centre_box) 10.8
+# the memory write port's output buffer: width, height and gap to the east edge of its region, in um
+set ::floorplan(write_port_registers) {^u_merge\.(entry_data_q|entry_valid_q|gen_out|out_read_q|out_write_q|out_valid_q|port_valid_q)}
+set ::floorplan(write_port_box) {20.0 26.0 6.0}
 set ::floorplan(lane_registers) {{^u_lane_finish\.\w+_q\\?\[(\d)\\?\]} {^u_lane_finish\.gen_lane\\?\[(\d)\\?\]\.} {^u_iso(\d)\.open_q}}
 
 # power grid
@@ -110,13 +113,17 @@ set ::cts(max_skew) 30
 # the top's registers are brought to the partitions' mean arrival by delay buffers in front of each tap
 set ::cts(delay_buffer) BUFx4_ASAP7_75t_L
 set ::cts(max_delay_buffers) 10
-set ::cts(balance_tolerance) 10
+# half the delay of one delay buffer on a tap, so that a branch is never pushed further past the target than it
+# stood before it (column 0's partitions went 16 ps late with a tolerance of 10)
+set ::cts(balance_tolerance) 13
 set ::cts(balance_sample) 4
 set ::cts(hold_margin) 5
 # Routing took up to 15 ps of hold at FF from the input ports (mem_rd_data, mem_rd_valid) that had met it on
 # placement estimates, so the fast corner's repair keeps more in hand.
 set ::cts(fast_hold_margin) 20
 set ::cts(tree_nets) {}
+# gates of the memory port's registers, on a tap of their own
+set ::cts(port_gates) {{^u_merge\.gen_out\\?\[} {^u_split\.gen_beat\\?\[}}
 # the enable copies of the partition gates stand this far beyond their gate, in um
 set ::cts(copy_gap) 1.0
 
