@@ -20,6 +20,8 @@ CHECKS_CLOCK_MODE := func
 CHECKS_SDC_func ?= constraints/sre_top_func.sdc
 CHECKS_SDC_snapoff ?= constraints/sre_top_snapoff.sdc
 CHECKS_SDC_shift ?= constraints/sre_top_shift.sdc
+# 0 leaves every clock gate as the mode holds it, for the demo that shows the unclocked registers
+CHECKS_OPEN_GATES ?= 1
 
 # limits of the requirements and of the flow reference
 CHECKS_MAX_INSERTION_PS := 640
@@ -91,7 +93,7 @@ $(CHECKS_OUT)/flat/$(1)_$(2)/summary.txt: $(CHECKS_FLAT_INPUTS) $(CHECKS_SDC_$(1
 	  CHECKS_OUT=. CHECKS_TOP_NETLIST=$(abspath $(CHECKS_FLAT_TOP_NETLIST)) \
 	  CHECKS_PART_NETLIST=$(abspath $(CHECKS_PREP)/sre_part.v) CHECKS_TOP_SPEF=$(abspath $(CHECKS_PREP)/sre_top.spef) \
 	  CHECKS_PART_SPEF=$(abspath $(CHECKS_PREP)/sre_part.spef) CHECKS_THREADS=$(CHECKS_THREADS) \
-	  CHECKS_CLOCK=$(if $(filter $(1),$(CHECKS_CLOCK_MODE)),1,0) \
+	  CHECKS_CLOCK=$(if $(filter $(1),$(CHECKS_CLOCK_MODE)),1,0) CHECKS_OPEN_GATES=$(CHECKS_OPEN_GATES) \
 	  taskset -c $(CHECKS_CPUS) sta -no_init -no_splash -exit $(abspath scripts/flat_timing.tcl)))
 endef
 $(foreach mode,$(CHECKS_MODES),$(foreach corner,$(CHECKS_CORNERS),$(eval $(call flat_session,$(mode),$(corner)))))
@@ -194,6 +196,8 @@ own-checks-demos: $(addprefix $(CHECKS_DEMOS)/,tight.sdc weak_tree.v slow_root.v
 	$(call checks_expect_fail,flat_period,flat-timing-top $(CHECKS_DEMO_FLAT),FAIL +flat-timing/func/SS/setup,flat); \
 	$(call checks_expect_fail,flat_unconstrained,flat-timing-top $(CHECKS_DEMO_FLAT),FAIL +flat-timing/func/SS/unconstrained,flat); \
 	$(call checks_expect_fail,flat_unmatched,flat-timing-top $(CHECKS_DEMO_FLAT),FAIL +flat-timing/func/SS/constraints.*frz_none,flat); \
+	$(call checks_expect_fail,flat_gates_held,flat-timing-top CHECKS_MODES=shift CHECKS_CORNERS=SS \
+	  CHECKS_OPEN_GATES=0,FAIL +flat-timing/shift/SS/unclocked); \
 	$(call checks_expect_fail,clock_weak_tree,clock-tree-check $(CHECKS_DEMO_FLAT),FAIL +clock-tree/SS/skew,flat); \
 	$(call checks_expect_fail,clock_slow_root,clock-tree-check CHECKS_CORNERS=SS \
 	  CHECKS_FLAT_TOP_NETLIST=$(CHECKS_DEMOS)/slow_root.v,FAIL +clock-tree/SS/insertion); \

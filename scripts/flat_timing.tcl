@@ -77,6 +77,22 @@ set_timing_derate -late 1.05 -net_delay
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
 
+# clock gates held open by the mode
+# The kit's gate has only a falling table for its clock arc under ENA or SE, and the timer drops the other arc
+# once that condition is known, so a gate held open (SE at 1 in shift) passes no rising edge. Such a pin is
+# left free after the constraints are read, and the gate's other arc then carries the clock as in func.
+set held_gate_pins {}
+foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*" *] {
+  foreach name {SE ENA} {
+    set pin [get_pins -of_objects $gate -filter "name == $name"]
+    if {[sta::pin_sim_logic_value $pin] eq "1"} { lappend held_gate_pins $pin }
+  }
+}
+if {$::env(CHECKS_OPEN_GATES) && [llength $held_gate_pins]} {
+  puts "flat_timing: [llength $held_gate_pins] clock gate pins held at 1 left free"
+  set_logic_dc $held_gate_pins
+}
+
 # Paths from and to the ports form groups of their own. Their budgets count from the mean clock arrival over
 # every register of the flat netlist, the partitions' included, and not from the top's own registers as at
 # sign-off, so their slack is judged apart from that of the paths between registers.
@@ -101,6 +117,34 @@ report_checks -path_delay max -group_path_count 20 -format end -digits 1 > $out/
 report_checks -path_delay min -group_path_count 20 -format end -digits 1 >> $out/ends.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1 > $out/electrical.rpt
 
+# registers without the active edge of any clock at their clock pin
+set active_edges {}
+set registers 0
+set unclocked {}
+foreach pin [all_registers -clock_pins] {
+  set cell [get_property [get_cells -of_objects $pin] ref_name]
+  if {![dict exists $active_edges $cell]} {
+    set edge ""
+    foreach arc_set [get_timing_edges -from $pin] {
+      if {[$arc_set role] in {"Reg Clk to Q" "Latch En to Q"}} {
+        set edge [[lindex [$arc_set timing_arcs] 0] from_edge_name]
+      }
+    }
+    if {$edge eq ""} { error "flat_timing: no clock to output arc at [get_full_name $pin]" }
+    dict set active_edges $cell $edge
+  }
+  set edge [dict get $active_edges $cell]
+  incr registers
+  set late [get_property $pin arrival_max_$edge]
+  set early [get_property $pin arrival_min_$edge]
+  if {![string is double -strict $late] || ![string is double -strict $early] || abs($late) > 1e9} {
+    lappend unclocked [get_full_name $pin]
+  }
+}
+puts $summary "registers $registers"
+puts $summary "unclocked_registers [llength $unclocked] [lrange $unclocked 0 2]"
+puts $summary "open_gate_pins [expr {$::env(CHECKS_OPEN_GATES) ? [llength $held_gate_pins] : 0}]"
+
 # unconstrained endpoints and the rest of the constraint checks
 # An endpoint that only input ports with an input delay reach is unconstrained because the mode declares every
 # path from them false (the scan inputs outside shift), so it is counted apart.
@@ -121,7 +165,10 @@ close $check
 
 set unconstrained {}
 set excepted {}
+set held {}
 set undelayed {}
+set freed_names {}
+if {$::env(CHECKS_OPEN_GATES)} { set freed_names [lmap pin $held_gate_pins { get_full_name $pin }] }
 dict for {category items} $findings {
   if {[string match {*input*set_input_delay*} $category]} { set undelayed $items }
 }
@@ -131,6 +178,10 @@ dict for {category items} $findings {
     continue
   }
   foreach name $items {
+    if {$name in $freed_names} {
+      lappend held $name
+      continue
+    }
     set end [expr {[string first / $name] < 0 ? [get_ports $name] : [get_pins $name]}]
     set starts [lmap start [get_fanin -to $end -startpoints_only -flat] { get_full_name $start }]
     set from_ports 1
@@ -146,9 +197,20 @@ dict for {category items} $findings {
 }
 puts $summary "unconstrained_endpoints [llength $unconstrained] [lrange $unconstrained 0 2]"
 puts $summary "false_path_endpoints [llength $excepted]"
+puts $summary "open_gate_endpoints [llength $held]"
+set register_names {}
+foreach cell [all_registers -cells] { dict set register_names [get_full_name $cell] 1 }
+set unconstrained_registers {}
+foreach name $unconstrained {
+  set instance [string range $name 0 [expr {[string last / $name] - 1}]]
+  if {[dict exists $register_names $instance]} { dict set unconstrained_registers $instance 1 }
+}
+puts $summary "unconstrained_registers [dict size $unconstrained_registers]"
 set list [open $out/unconstrained.txt w]
 foreach name $unconstrained { puts $list "unconstrained $name" }
 foreach name $excepted { puts $list "false_path_only $name" }
+foreach name $held { puts $list "open_gate_pin $name" }
+foreach name $unclocked { puts $list "unclocked $name" }
 close $list
 
 # insertion delay of clk at every flop and SRAM clock pin

@@ -266,7 +266,8 @@ def command_timing(args):
         log = os.path.join(folder, "sta.log")
         values = read_summary(folder)
         for key in ("mode", "corner", "setup_wns_ps", "setup_tns_ps", "hold_wns_ps", "hold_tns_ps", "unconstrained_endpoints",
-                    "false_path_endpoints", "unannotated_drivers", "partly_annotated_drivers"):
+                    "false_path_endpoints", "unannotated_drivers", "partly_annotated_drivers", "registers",
+                    "unclocked_registers", "unconstrained_registers", "open_gate_pins", "open_gate_endpoints"):
             if key not in values:
                 raise Failed("%s: no %s in summary.txt" % (folder, key))
         mode, corner = values["mode"], values["corner"]
@@ -283,6 +284,9 @@ def command_timing(args):
         setup, hold = worst("max", True), worst("min", True)
         port_setup, port_hold = worst("max", False), worst("min", False)
         unconstrained = int(values["unconstrained_endpoints"].split()[0])
+        registers = int(values["registers"])
+        unclocked = int(values["unclocked_registers"].split()[0])
+        unconstrained_registers = int(values["unconstrained_registers"])
         unannotated = int(values["unannotated_drivers"].split()[0]) + int(values["partly_annotated_drivers"])
         findings = [line.strip().split(None, 1)[1] for line in open(os.path.join(folder, "summary.txt"))
                     if line.startswith("check_setup ")]
@@ -297,20 +301,25 @@ def command_timing(args):
             verdict.judge(item + "/port-setup", not port_setup < 0, "setup WNS %.1f ps from or to a port" % port_setup),
             verdict.judge(item + "/port-hold", not port_hold < 0, "hold WNS %.1f ps from or to a port" % port_hold),
             verdict.judge(item + "/unconstrained", unconstrained == 0,
-                          "%d unconstrained endpoints (%s)" % (unconstrained, os.path.join(folder, "check_setup.rpt"))),
+                          "%d unconstrained endpoints, %d of them registers (%s)"
+                          % (unconstrained, unconstrained_registers, os.path.join(folder, "unconstrained.txt"))),
+            verdict.judge(item + "/unclocked", registers > 0 and unclocked == 0,
+                          "%d of %d registers without an active clock edge, first: %s"
+                          % (unclocked, registers, values["unclocked_registers"].split()[1:2])),
             verdict.judge(item + "/constraints", not unmatched,
                           "%d warnings while reading the constraints, first: %s" % (len(unmatched), unmatched[:1])),
             verdict.judge(item + "/errors", not errors, "%d errors in %s, first: %s" % (len(errors), log, errors[:1])),
         ]
         result = "FAIL" if "FAIL" in results else "open" if "open" in results else "pass"
-        rows.append((mode, corner, setup, hold, float(values["setup_tns_ps"]), port_setup, port_hold,
-                     unconstrained, int(values["false_path_endpoints"]), len(unmatched), result))
+        rows.append((mode, corner, setup, hold, float(values["setup_tns_ps"]), port_setup, port_hold, registers,
+                     unclocked, unconstrained, int(values["false_path_endpoints"]), int(values["open_gate_pins"]),
+                     len(unmatched), result))
     print("Slack in ps between registers and on paths from or to a port; TNS over all paths.")
-    print("%-8s %-6s %9s %9s %10s %10s %10s %13s %11s %9s  %s" % (
-        "mode", "corner", "setup", "hold", "setup TNS", "port setup", "port hold", "unconstrained", "false only",
-        "unmatched", "result"))
+    print("%-8s %-6s %9s %9s %10s %10s %10s %9s %9s %13s %11s %10s %9s  %s" % (
+        "mode", "corner", "setup", "hold", "setup TNS", "port setup", "port hold", "registers", "unclocked",
+        "unconstrained", "false only", "open gates", "unmatched", "result"))
     for row in rows:
-        print("%-8s %-6s %9.1f %9.1f %10.1f %10.1f %10.1f %13d %11d %9d  %s" % row)
+        print("%-8s %-6s %9.1f %9.1f %10.1f %10.1f %10.1f %9d %9d %13d %11d %10d %9d  %s" % row)
     return verdict.finish()
 
 
