@@ -46,30 +46,40 @@ flow-check-top: $(FLOW_CHECK_TOP_FIGURES)
 FLOW_DEMOS := $(FLOW_CHECK_OUT)/demos
 FLOW_DEMO_STAGE := $(FLOW_CHECK_PART_STAGE)
 FLOW_DEMO_FAULTS := unconstrained unmatched unrouted supply macros
-FLOW_DEMO_EDITS := drc route_unfinished setup_slack hold_slack grid_open figures_missing report_garbled
+FLOW_DEMO_EDITS := drc route_unfinished setup_slack hold_slack slack_over_row slack_row_unread grid_open \
+  figures_missing report_garbled
+# a layout within the figure of its pending row, on which the gate must pass
+FLOW_DEMO_PASSES := slack_within_row
 
 demo_figures = $(FLOW_DEMOS)/$(1)/$(FLOW_DEMO_STAGE)_checks.rpt
 demo_timing = $(FLOW_DEMOS)/$(1)/$(FLOW_DEMO_STAGE).rpt
 demo_drc = $(FLOW_DEMOS)/$(1)/$(FLOW_CHECK_PART_ROUTE)_drc.rpt
 demo_route_log = $(FLOW_DEMOS)/$(1)/$(FLOW_CHECK_PART_ROUTE).log
 
+demo_gate = python3 scripts/check_flow.py --level sre_part --build $(PART_BUILD) --stage $(FLOW_DEMO_STAGE) \
+  --timing $(call demo_timing,$(1)) --figures $(call demo_figures,$(1)) --drc $(call demo_drc,$(1)) \
+  --route-log $(call demo_route_log,$(1)) --log $(FLOW_DEMOS)/$(1)/faults.log --pending $(FLOW_DEMOS)/$(1)/pending \
+  > $(FLOW_DEMOS)/$(1).log 2>&1
+
 # $(call flow_demo,name,class expected)
-flow_demo = if python3 scripts/check_flow.py --level sre_part --build $(PART_BUILD) --stage $(FLOW_DEMO_STAGE) \
-    --timing $(call demo_timing,$(1)) --figures $(call demo_figures,$(1)) --drc $(call demo_drc,$(1)) \
-    --route-log $(call demo_route_log,$(1)) --log $(FLOW_DEMOS)/$(1)/faults.log > $(FLOW_DEMOS)/$(1).log 2>&1; \
-  then echo "demo $(1): PASSED, the gate does not see its fault"; failed=1; \
+flow_demo = if $(call demo_gate,$(1)); then echo "demo $(1): PASSED, the gate does not see its fault"; failed=1; \
   elif ! grep -q '^sre_part:$(2) ' $(FLOW_DEMOS)/$(1).log; then \
     echo "demo $(1): fails, but not on $(2) (see $(FLOW_DEMOS)/$(1).log)"; failed=1; \
   else echo "demo $(1): fails as it must ($$(grep -m1 '^sre_part:$(2) ' $(FLOW_DEMOS)/$(1).log))"; fi
 
+# $(call flow_demo_pass,name,class whose note it must print)
+flow_demo_pass = if ! $(call demo_gate,$(1)); then echo "demo $(1): FAILED, see $(FLOW_DEMOS)/$(1).log"; failed=1; \
+  else echo "demo $(1): passes as it must ($$(grep -m1 '^\# sre_part:$(2) ' $(FLOW_DEMOS)/$(1).log))"; fi
+
 flow-check-demos: $(FLOW_CHECK_OUT)/sre_part/$(FLOW_DEMO_STAGE)_checks.rpt
 	@rm -rf $(FLOW_DEMOS)
-	@for name in $(FLOW_DEMO_FAULTS) $(FLOW_DEMO_EDITS); do \
+	@for name in $(FLOW_DEMO_FAULTS) $(FLOW_DEMO_EDITS) $(FLOW_DEMO_PASSES); do \
 	  mkdir -p $(FLOW_DEMOS)/$$name; \
 	  cp $(PART_BUILD)/reports/$(FLOW_DEMO_STAGE).rpt $(PART_BUILD)/reports/$(FLOW_CHECK_PART_ROUTE)_drc.rpt \
 	    $(PART_BUILD)/logs/$(FLOW_CHECK_PART_ROUTE).log $(FLOW_DEMOS)/$$name/; \
 	  cp $(FLOW_CHECK_OUT)/sre_part/$(FLOW_DEMO_STAGE)_checks.rpt $(FLOW_DEMOS)/$$name/; \
 	  cat $(FLOW_CHECK_PART_LOGS) > $(FLOW_DEMOS)/$$name/faults.log; \
+	  : > $(FLOW_DEMOS)/$$name/pending; \
 	done
 	@for fault in $(FLOW_DEMO_FAULTS); do \
 	  $(PART_ENV) FLOW_THREADS=$(FLOW_CHECK_THREADS) FLOW_STAGE=$(FLOW_DEMO_STAGE) FLOW_FAULT=$$fault \
@@ -82,6 +92,11 @@ flow-check-demos: $(FLOW_CHECK_OUT)/sre_part/$(FLOW_DEMO_STAGE)_checks.rpt
 	@sed -i '/Complete detail routing/,$$d' $(call demo_route_log,route_unfinished)
 	@sed -i 's/^wns_ps .*/wns_ps -5.0/' $(call demo_timing,setup_slack)
 	@sed -i 's/^hold_wns_ps_ff .*/hold_wns_ps_ff -2.0/' $(call demo_timing,hold_slack)
+	@for name in slack_over_row slack_row_unread slack_within_row; do \
+	  sed -i 's/^wns_ps .*/wns_ps -20.0/' $(call demo_timing,$$name); done
+	@echo 'sre_part:slack           setup -5.0 ps at the lane inputs' > $(FLOW_DEMOS)/slack_over_row/pending
+	@echo 'sre_part:slack           setup misses at the lane inputs' > $(FLOW_DEMOS)/slack_row_unread/pending
+	@echo 'sre_part:slack           setup -25.0 ps at the lane inputs' > $(FLOW_DEMOS)/slack_within_row/pending
 	@sed -i 's/^supply_grid VSS joined/supply_grid VSS open/' $(call demo_figures,grid_open)
 	@rm $(call demo_figures,figures_missing)
 	@sed -i 's/^hold_wns_ps .*/hold_wns_ps n\/a/' $(call demo_timing,report_garbled)
@@ -95,6 +110,9 @@ flow-check-demos: $(FLOW_CHECK_OUT)/sre_part/$(FLOW_DEMO_STAGE)_checks.rpt
 	$(call flow_demo,route_unfinished,drc); \
 	$(call flow_demo,setup_slack,slack); \
 	$(call flow_demo,hold_slack,slack); \
+	$(call flow_demo,slack_over_row,slack); \
+	$(call flow_demo,slack_row_unread,report); \
+	$(call flow_demo_pass,slack_within_row,slack); \
 	$(call flow_demo,grid_open,supplies); \
 	$(call flow_demo,figures_missing,report); \
 	$(call flow_demo,report_garbled,report); \

@@ -10,6 +10,8 @@ FIGURE = re.compile(r'^(\w+) (-?\d+(?:\.\d+)?)$')
 UNMATCHED = re.compile(r'\[WARNING (STA-\d+)\] (.*(?:not found|does nothing).*)$')
 VIOLATIONS = re.compile(r'\[INFO DRT-0199\]\s+Number of violations = (\d+)\.')
 ROUTE_DONE = re.compile(r'\[INFO DRT-0198\] Complete detail routing\.')
+# a figure of a pending slack row: 'setup -5.1 ps', 'hold WNS -2.0 ps', 'TNS -0.14 ns'
+ROW_FIGURE = re.compile(r'\b(setup|hold|wns|tns)(?:\s+(wns|tns|slack))?\s+([+-]?\d+(?:\.\d+)?)\s*(ps|ns)\b', re.I)
 
 
 class Gate:
@@ -62,7 +64,24 @@ def head_figures(gate, path, stage):
     return figures
 
 
-def check_slack(gate, paths, stage, pending):
+# the figures that a pending slack row lists, by kind, the lowest of each kind
+def row_figures(reason):
+    figures = {}
+    for match in ROW_FIGURE.finditer(reason):
+        words = {match.group(1).lower(), (match.group(2) or '').lower()}
+        kind = 'tns' if 'tns' in words else 'hold' if 'hold' in words else 'setup'
+        value = float(match.group(3)) * (1000 if match.group(4).lower() == 'ns' else 1)
+        figures[kind] = min(value, figures.get(kind, value))
+    return figures
+
+
+def figure_kind(name):
+    if name == 'tns_ps':
+        return 'tns'
+    return 'hold' if name.startswith('hold_wns_ps') else 'setup'
+
+
+def check_slack(gate, paths, stage, pending, source):
     negative = []
     for path in paths:
         stage_name = os.path.basename(path).removesuffix('.rpt')
@@ -78,14 +97,34 @@ def check_slack(gate, paths, stage, pending):
             continue
         for name, value in figures.items():
             if (name.startswith('wns_ps') or name.startswith('hold_wns_ps') or name == 'tns_ps') and value < 0:
-                negative.append(f'{name} {value:g} ({os.path.basename(path)})')
+                negative.append((name, value, os.path.basename(path)))
     names = ', '.join(os.path.basename(path) for path in paths)
+
+    # A row waives a negative figure only down to the row's own figure of that kind.
+    listed = None
+    if 'slack' in pending:
+        listed = row_figures(pending['slack'])
+        if not listed:
+            gate.finding('report', f'the row {gate.level}:slack of {source} gives no figure in ps or ns '
+                                   f'after setup, hold, WNS or TNS, so it waives nothing')
+            listed = {}
+    waived = []
+    for name, value, report in negative:
+        text = f'{name} {value:g} ({report})'
+        kind = figure_kind(name)
+        if listed is None:
+            gate.finding('slack', f'{text}, not listed in {source}')
+        elif kind not in listed:
+            gate.finding('slack', f'{text}, and {source} lists no {kind} figure')
+        elif round(value, 1) < round(listed[kind], 1):
+            gate.finding('slack', f'{text}, below the {listed[kind]:g} ps that {source} lists for {kind}')
+        else:
+            waived.append(text)
     if not negative:
         gate.note('slack', f'no negative slack in {names}')
-    elif 'slack' in pending:
-        gate.note('slack', f'{", ".join(negative)}, listed in signoff/pending')
-    else:
-        gate.finding('slack', f'{", ".join(negative)}, not listed in signoff/pending')
+    elif len(waived) == len(negative):
+        figures = ', '.join(f'{kind} {value:g} ps' for kind, value in sorted(listed.items()))
+        gate.note('slack', f'{", ".join(waived)}, within the figures of {source} ({figures})')
 
 
 def read_checks(gate, path, stage):
@@ -254,7 +293,7 @@ def main():
     database = os.path.join(args.build, f'{args.stage}.odb')
 
     check_dates(gate, args.timing + [args.figures], database)
-    check_slack(gate, args.timing, args.stage, pending)
+    check_slack(gate, args.timing, args.stage, pending, args.pending)
     figures = read_checks(gate, args.figures, args.stage)
     if figures:
         check_figures(gate, figures, args.figures)
