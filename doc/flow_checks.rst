@@ -4,15 +4,16 @@ Flow checks
 Each level's layout flow leaves reports and logs of its last routed stage. The flow gate,
 scripts/check_flow.py, reads them after the flow and fails on seven classes of finding: an untimed endpoint, a
 constraint that matches nothing, an illegal macro placement, an open supply, an unrouted net, a router
-violation and a negative slack that signoff/pending does not list. It reads what the flow wrote and runs no
-timing or layout tool of its own. A report that is missing, older than the stage's database or not understood
-is a finding too, so a gate that cannot read its inputs fails.
+violation and a negative slack beyond the figure that signoff/pending lists. It reads what the flow wrote and
+runs no timing or layout tool of its own. A report that is missing, older than the stage's database or not
+understood is a finding too, so a gate that cannot read its inputs fails.
 
 ===============  ===========================================================  ====================================
 Class            Finding                                                      Read from
 ===============  ===========================================================  ====================================
-slack            setup WNS, TNS or hold WNS below zero, at any corner,        STAGE.rpt, and 6_route_fast.rpt at
-                 and no row LEVEL:slack in signoff/pending                    the top
+slack            setup WNS, TNS or hold WNS below zero at any corner and      STAGE.rpt, and 6_route_fast.rpt at
+                 below the figure of its kind in the row LEVEL:slack of       the top
+                 signoff/pending
 unconstrained    an endpoint without a timing check, or no clock at all       STAGE_checks.rpt
 unmatched        an object of the constraints not found, or an exception      logs of the routed stages
                  left with an empty list
@@ -67,25 +68,41 @@ Slack and pending
 -----------------
 
 Every figure at the head of each timing report is read: wns_ps, tns_ps and hold_wns_ps, and the per-corner
-figures where the session has several corners. A negative one is a finding unless signoff/pending has a row for
-the level's slack check (``sre_top:slack``, for example), in which case the gate prints the figures as listed.
-The gate does not compare the figures with those that the row gives. Flat timing across the hierarchy, clock
-insertion and skew, and the share of SLVT cells are judged by other checks.
+figures where the session has several corners. A negative one is a finding unless the level's slack row in
+signoff/pending (``sre_top:slack``, for example) lists a figure of the same kind that is no better than it. A
+row waives a miss down to its own figure and no further.
+
+The row's reason is free text in the form of the sign-off command's pending list. The gate reads every figure
+in it that follows one of the words setup, hold, WNS or TNS and is given in ps or ns, for example ``setup -5.1
+ps``, ``hold WNS -2.0 ps`` or ``TNS -0.14 ns``:
+
+==============  ===============================  ===========================================================
+Kind            Words before the figure          Report figures it covers
+==============  ===============================  ===========================================================
+setup           setup, WNS or setup WNS          wns_ps and wns_ps_CORNER
+hold            hold or hold WNS                 hold_wns_ps and hold_wns_ps_CORNER
+TNS             TNS or setup TNS                 tns_ps
+==============  ===============================  ===========================================================
+
+Where a row gives several figures of one kind, the lowest is used. A negative report figure of a kind that the
+row does not give is a finding, and so is one below the row's figure. A row from which no figure can be read
+is a finding of class report, because it can waive nothing. Flat timing across the hierarchy, clock insertion
+and skew, and the share of SLVT cells are judged by other checks.
 
 Output
 ------
 
 Every finding is one line in the form of signoff/pending, level and class, then the reason. Classes without a
 finding get a comment line that starts with ``#``. The last line counts the findings, and the exit code is 1 if
-there is any. An example from the top's routed stage, with long lines wrapped:
+there is any. An example from the bad input slack_over_row (run S04), with long lines wrapped:
 
 ::
 
-  # sre_top:slack            wns_ps -48.3 (6_route.rpt), tns_ps -197.3 (6_route.rpt), hold_wns_ps -9.3
-                             (6_route_fast.rpt), listed in signoff/pending
-  sre_top:unconstrained    14769 untimed endpoints reached from scan_en, which has no input delay, first
-                           u_apb_regs.irq_en_q$_SDFFE_PP0P_/SE (6_route_checks.rpt)
-  flow-check sre_top: 1 findings, FAIL
+  sre_part:slack           wns_ps -20 (final.rpt), below the -5 ps that
+                           build/scan/flow/demos/slack_over_row/pending lists for setup
+  # sre_part:unrouted        41491 signal nets routed
+  ...
+  flow-check sre_part: 1 findings, FAIL
 
 Targets
 -------
@@ -95,7 +112,8 @@ Target             Work
 =================  ==========================================================================================
 flow-check-part    figures of the partition's final stage, then the gate on its reports and logs
 flow-check-top     figures of the top's 6_route stage, then the gate on its reports and logs
-flow-check-demos   the gate on twelve bad inputs made from the partition's final stage, each of which must fail
+flow-check-demos   the gate on fourteen bad inputs made from the partition's final stage, each of which must
+                   fail, and on one input within its pending row, which must pass
 =================  ==========================================================================================
 
 The targets are in mk/flowcheck.mk. They never run a flow stage, and a missing database or report fails them.
@@ -125,7 +143,8 @@ Bad inputs
 ``make flow-check-demos`` copies the partition's final reports and logs into build/scan/flow/demos, one folder
 for each demo, and makes one fault in each. Five faults are made on the saved database in memory by
 scripts/flow_check_faults.tcl before the figures are written, and the others are edits of the copies. Each demo
-must fail on its own class, and the target fails otherwise.
+reads a pending list of its own, empty unless the table gives a row. Each demo must fail on its own class, and
+slack_within_row must pass. The target fails otherwise.
 
 =================  ======================================================  ===============
 Demo               Fault                                                   Class
@@ -139,6 +158,9 @@ drc                one short added to the router's report                  drc
 route_unfinished   route log cut before the end of the detailed route      drc
 setup_slack        wns_ps -5.0                                             slack
 hold_slack         hold_wns_ps_ff -2.0                                     slack
+slack_over_row     wns_ps -20.0, row ``setup -5.0 ps``                     slack
+slack_row_unread   wns_ps -20.0, row ``setup misses at the lane inputs``   report
+slack_within_row   wns_ps -20.0, row ``setup -25.0 ps``                    none, must pass
 grid_open          VSS reported open                                       supplies
 figures_missing    no figures report                                       report
 report_garbled     hold_wns_ps not a number                                report
@@ -153,6 +175,23 @@ FLOW_CHECK_PART_ROUTE=6_eco. On the top's 6_route stage (RTL of 23016e1) it find
 are untimed, because the top's constraints give scan_en no input delay in the mode that the flow times. The
 top's negative slack is listed in signoff/pending. All twelve bad inputs fail on their class.
 
+Run S04 ran the gate of e125b56, which reads the figures of a pending row, on the partition's final stage of
+15:36, the layout that run 16 signed off, and on the bad inputs made from it. The stage passes with nothing
+found (setup +9.5 ps, hold +10.9 ps, 41,491 nets routed, no router violation). Every one of the fourteen bad
+inputs fails on its class, and slack_within_row passes:
+
+::
+
+  demo slack_over_row: fails as it must (sre_part:slack           wns_ps -20 (final.rpt), below the -5 ps
+    that build/scan/flow/demos/slack_over_row/pending lists for setup)
+  demo slack_row_unread: fails as it must (sre_part:report          the row sre_part:slack of
+    build/scan/flow/demos/slack_row_unread/pending gives no figure in ps or ns after setup, hold, WNS or TNS,
+    so it waives nothing)
+  demo slack_within_row: passes as it must (# sre_part:slack           wns_ps -20 (final.rpt), within the
+    figures of build/scan/flow/demos/slack_within_row/pending (setup -25 ps))
+
+The top was not read by run S04.
+
 Limits
 ------
 
@@ -160,6 +199,9 @@ Limits
 - Router violations are those of the router's own report after detailed routing. Antenna, density and the
   sign-off's design rule checks are not read.
 - Limit violators (slew, capacitance, fanout) in the stage reports are not read.
-- A row in signoff/pending waives all negative slack of its level, whatever figures the row gives.
+- A row's figure of a kind holds for every corner and mode of its level, so a row that names a setup miss at
+  SS also waives one as large at FF.
+- A figure written before its word (``+8.4 ps setup``) is not read.
+- The slack bad inputs edit wns_ps alone and leave tns_ps at 0.0, so they do not show a TNS figure judged.
 - Endpoints counted as excepted are not checked further. A false path written from an input port hides every
   endpoint behind it.
