@@ -147,7 +147,8 @@ foreach net [$block getNets] {
 repair_design
 foreach net $held { $net setDoNotTouch 0 }
 foreach cell $port_cells { $cell setDoNotTouch 1 }
-repair_timing -setup -setup_margin $::place(setup_margin)
+if {[info exists ::env(FLOW_REPAIR_SETTINGS)]} { source $::env(FLOW_REPAIR_SETTINGS) }
+repair_timing -setup -setup_margin $::eco(setup_margin)
 repair_timing -hold -hold_margin $::eco(hold_margin)
 
 # The flat timing of both levels counts the port budgets from a register of either level, which at FF was

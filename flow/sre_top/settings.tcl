@@ -137,7 +137,9 @@ set ::route(top_layer) M7
 set ::route(time_limit) 3600
 set ::route(fillers) {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L}
 
-# hold repair on the extracted routes
+# repair on the extracted routes
+# The setup margin reaches the ends that the sign-off's own extraction reads a few ps worse than the flow's.
+set ::eco(setup_margin) 5
 set ::eco(hold_margin) 12
 # extra hold at FF on mem_rd_data, in ps
 set ::eco(port_hold_margin) 10
