@@ -283,6 +283,27 @@ its 512 shifts with rb_load low. After any error the engine accepts and discards
 RESTORE_BEATS (STATUS.DISCARD is set meanwhile). frz_req is released when the shifts are done, without waiting for
 the discard. A restore requested while the discard is pending is rejected. CMD.CANCEL ends a pending discard.
 
+A restore has one time bound. When the engine restores a stream that it wrote itself, without errors, a partition
+whose frame is incompressible (578 words) makes its last shift at most 20 clk cycles after the cycle in which the
+memory port accepts the beat that carries its trailer. The bound is the path of the partition's last data word,
+which reaches the port no later than the trailer:
+
+=======================================================================  ======
+Stage                                                                    Cycles
+=======================================================================  ======
+beat entry, parse register and word register of the splitter             3
+upper word of a beat, routed a cycle after the lower                     1
+spine stage of u_part0, u_part1, u_part4 and u_part5                     1
+arrival register and FIFO stage register of the partition                2
+unpacker input register, window slot and token queue                     3
+decoder expansion and output register                                    2
+lane queue to rb_shift                                                   2
+wait for the bank phase of the shift                                     1
+four words queued ahead of the last one, one a cycle into the unpacker   4
+18-byte token, taken a cycle late at 16 bytes a cycle                    1
+total                                                                    20
+=======================================================================  ======
+
 Rollback
 --------
 

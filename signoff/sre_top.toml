@@ -127,6 +127,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement; the scan ports stand in the RTL with their outputs tied low"
 
+# 2,049 snapshots after rst_n, so that SEQUENCE counts past bit 11; its 1.1 million cycles stay out of the
+# design's twelve runs, which gatesim repeats on both netlists
+[[extra_bench]]
+top = "sre_tb"
+files = ["tb/sre_model_pkg.sv", "tb/fakeram_256x64.sv", "tb/sre_tb.sv"]
+plusargs = ["+test=sequence"]
+
 # the partition's mutants are drawn and judged by its own configuration; with them inside, the proofs of the whole
 # top grew past 40 GB and did not fit the machine
 [[mutants.keep]]

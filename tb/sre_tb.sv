@@ -173,6 +173,7 @@ module sre_tb;
   int shift_count [PARTITIONS];
   int load_count [PARTITIONS];
   bit load_trace [PARTITIONS][CHAIN_LENGTH];
+  longint shift_cycle [PARTITIONS][CHAIN_LENGTH];
   longint first_unloaded_shift = -1;
 
   for (genvar lane = 0; lane < LANE_COUNT; lane++) begin : g_lane
@@ -201,7 +202,10 @@ module sre_tb;
     if (rb_shift[0] === 1'b1 && rb_load[0] !== 1'b1 && first_unloaded_shift < 0) first_unloaded_shift <= cycle;
     for (int p = 0; p < PARTITIONS; p++) begin
       if (rb_shift[LANES*p] === 1'b1) begin
-        if (shift_count[p] < CHAIN_LENGTH) load_trace[p][shift_count[p]] <= (rb_load[LANES*p] === 1'b1);
+        if (shift_count[p] < CHAIN_LENGTH) begin
+          load_trace[p][shift_count[p]] <= (rb_load[LANES*p] === 1'b1);
+          shift_cycle[p][shift_count[p]] <= cycle;
+        end
         shift_count[p] <= shift_count[p] + 1;
         load_count[p] <= load_count[p] + (rb_load[LANES*p] === 1'b1);
       end
@@ -296,6 +300,7 @@ module sre_tb;
   int rd_pause_cycles = 0;
   int rd_paused = 0;
   longint last_read_cycle = 0;
+  longint accept_cycle [$];
 
   beat_queue_t serve_next;
   bit serve_reload = 1'b0;
@@ -307,11 +312,13 @@ module sre_tb;
     if (serve_reload) begin
       served = serve_next;
       served_count = 0;
+      accept_cycle = {};
       serve_reload = 1'b0;
       mem_rd_valid <= 1'b0;
       mem_rd_data <= 'x;
     end else if (mem_rd_valid && mem_rd_ready === 1'b1) begin
       served_count = served_count + 1;
+      accept_cycle.push_back(cycle);
       last_read_cycle <= cycle;
     end
     if (!reloaded) begin
@@ -784,6 +791,59 @@ module sre_tb;
     apb_write(ADDR_CMD, CMD_BIT_RESTORE);
   endtask
 
+  // restore bound of an incompressible frame, from the beat of its trailer to its last shift, for the streams
+  // that the engine wrote
+  localparam int INCOMPRESSIBLE_WORDS = (CHAIN_LENGTH * (BYTES + 2) + 4 + BYTES - 1) / BYTES + 1;
+  localparam int RESTORE_DRAIN = 20;
+  bit engine_stream = 1'b1;
+
+  // stream word of every frame word of one partition, in the order the splitter routes them, for a stream
+  // without errors
+  function automatic void frame_word_positions(input beat_queue_t beats, input int partition, output int positions[$]);
+    word_queue_t stream;
+    word_t header;
+    int position;
+    int left[PARTITIONS];
+    bit more;
+    stream = beats_to_words(beats);
+    positions = {};
+    position = 1;
+    while (position < stream.size()) begin
+      header = stream[position];
+      position++;
+      if (header[104]) break;
+      for (int p = 0; p < PARTITIONS; p++) left[p] = header[8*p +: 8];
+      do begin
+        more = 1'b0;
+        for (int p = 0; p < PARTITIONS; p++) begin
+          if (left[p] > 0 && position < stream.size()) begin
+            if (p == partition) positions.push_back(position);
+            position++;
+            left[p]--;
+            more = 1'b1;
+          end
+        end
+      end while (more);
+    end
+  endfunction
+
+  task automatic expect_restore_drain(string what, beat_queue_t beats);
+    int positions[$];
+    int beat;
+    longint drain;
+    for (int p = 0; p < PARTITIONS; p++) begin
+      frame_word_positions(beats, p, positions);
+      if (positions.size() != INCOMPRESSIBLE_WORDS) continue;
+      beat = positions[INCOMPRESSIBLE_WORDS - 1] / 2;
+      if (beat >= accept_cycle.size()) fail($sformatf("%s: beat %0d of partition %0d not taken", what, beat, p));
+      drain = shift_cycle[p][CHAIN_LENGTH - 1] - accept_cycle[beat];
+      if ($test$plusargs("trace"))
+        $display("trace %s: partition %0d last shift %0d cycles after its trailer's beat", what, p, drain);
+      if (drain > RESTORE_DRAIN)
+        fail($sformatf("%s: partition %0d made its last shift %0d cycles after the beat of its trailer", what, p, drain));
+    end
+  endtask
+
   // checks one restore to its end; the discard is judged when the memory holds every beat
   task automatic finish_restore_body(string what, beat_queue_t beats, int restore_beats, bit timeout_expected,
                                 longint bound);
@@ -828,6 +888,8 @@ module sre_tb;
         end
       end
     end
+
+    if (!any_error && engine_stream) expect_restore_drain(what, beats);
 
     if (any_error) begin
       for (int p = 0; p < PARTITIONS; p++) checkpoint_valid[p] = 1'b0;
@@ -997,11 +1059,32 @@ module sre_tb;
 
   task automatic run_raw();
     int cycles;
+    beat_queue_t key_beats;
+    word_t state[PARTITIONS][CHAIN_LENGTH];
+
     bring_up("raw");
     apply_all(PATTERN_RAW, 15, 0, 1'b0);
     snapshot("incompressible", 1'b1, cycles);
     $display("FIGURE snap_cycles_raw %0d", cycles);
     if (cycles > 2400) fail($sformatf("incompressible snapshot took %0d cycles", cycles));
+
+    // incompressible restores: every partition, then partition 0 alone beside seven zero partitions
+    key_beats = captured;
+    state = prior_state;
+    scramble_fabric(16);
+    restore("incompressible restore", key_beats);
+    expect_fabric(state, "incompressible restore");
+
+    power_off("raw");
+    power_on("raw");
+    apply_all(PATTERN_ZERO, 0, 0, 1'b0);
+    apply_pattern(0, PATTERN_RAW, 17, 0, 1'b0);
+    snapshot("partition 0 incompressible", 1'b1, cycles);
+    key_beats = captured;
+    state = prior_state;
+    scramble_fabric(18);
+    restore("partition 0 incompressible restore", key_beats);
+    expect_fabric(state, "partition 0 incompressible restore");
   endtask
 
   task automatic run_frames();
@@ -1128,6 +1211,7 @@ module sre_tb;
     int timeout_cycles;
 
     bring_up("corrupt");
+    engine_stream = 1'b0;
     timeout_cycles = 300;
     apb_write(ADDR_TIMEOUT, 32'(timeout_cycles));
     foreach (names[i]) begin
@@ -1868,6 +1952,7 @@ module sre_tb;
     restore("delta retried", delta_beats);
 
     // a refused delta frame beside key frames
+    engine_stream = 1'b0;
     for (int p = 0; p < PARTITIONS; p++) begin
       for (int k = 0; k < CHAIN_LENGTH; k++) begin
         other[k] = pattern_word(PATTERN_MIXED, 114, p, k, 0);
@@ -1897,6 +1982,7 @@ module sre_tb;
     restore("partition 6 in segments of 64", mixed_beats);
 
     // CANCEL ends a pending discard
+    engine_stream = 1'b1;
     restore_beats = key_beats.size();
     start_restore(key_beats[0:restore_beats / 2], restore_beats);
     finish_restore("truncated key", key_beats[0:restore_beats / 2], restore_beats, 1'b0, 4000);
@@ -1979,6 +2065,59 @@ module sre_tb;
     end
   endtask
 
+  // SEQUENCE past bit 11: unchanged partitions code two-word frames, so each snapshot is its 512 shifts and a
+  // few beats, and only the first and the last are read back over APB
+  task automatic run_sequence();
+    int cycles;
+    int starts;
+    longint start;
+    word_queue_t frames[PARTITIONS];
+    word_queue_t expected[PARTITIONS];
+    logic [7:0] key_flags;
+    logic [15:0] number;
+    bit aborted;
+    string message;
+    string what;
+
+    bring_up("sequence");
+    apply_all(PATTERN_ZERO, 0, 0, 1'b0);
+    snapshot("key", 1'b1, cycles);
+    expected_frames(expected);
+    start = cycle;
+
+    while (sequence_number < 2048) begin
+      what = $sformatf("snapshot %0d", sequence_number);
+      captured = {};
+      clear_traces();
+      starts = freeze_starts;
+      pulse_trigger();
+      while (freeze_starts == starts) begin
+        @(posedge clk);
+        if (cycle - start > 600 * 2048) fail($sformatf("%s: no freeze", what));
+      end
+      wait_freeze_over(20000, what);
+      message = parse_stream(captured, 1'b0, frames, key_flags, number, aborted);
+      if (message != "") fail($sformatf("%s: stream: %s", what, message));
+      if (number !== 16'(sequence_number)) fail($sformatf("%s: snapshot number %0d", what, number));
+      if (key_flags !== 8'h00) fail($sformatf("%s: key flags %h", what, key_flags));
+      for (int p = 0; p < PARTITIONS; p++) begin
+        if (frames[p].size() != expected[p].size())
+          fail($sformatf("%s: partition %0d frame of %0d words", what, p, frames[p].size()));
+        foreach (frames[p][i])
+          if (frames[p][i] !== expected[p][i])
+            fail($sformatf("%s: partition %0d frame word %0d is %h, expected %h", what, p, i, frames[p][i], expected[p][i]));
+        if (shift_count[p] != CHAIN_LENGTH || load_count[p] != 0)
+          fail($sformatf("%s: partition %0d shifted %0d and loaded %0d", what, p, shift_count[p], load_count[p]));
+      end
+      sequence_number++;
+    end
+    $display("sequence: snapshots 1 to 2,047 took %0d cycles", cycle - start);
+
+    pclk_cycles(REGISTER_LAG);
+    expect_register(ADDR_SEQUENCE, 32'hFFFFFFFF, 32'd2048, "SEQUENCE after 2,048 snapshots");
+    snapshot("snapshot 2,048", 1'b1, cycles);
+  endtask
+
   task automatic run_test(string name);
     case (name)
       "workload": begin
@@ -2024,6 +2163,10 @@ module sre_tb;
       "random": begin
         watchdog_cycles = 200000;
         run_random();
+      end
+      "sequence": begin
+        watchdog_cycles = 1400000;
+        run_sequence();
       end
       default: fail($sformatf("no run named %s", name));
     endcase
