@@ -412,7 +412,8 @@ Partition ports
 
 The partition (sre_part) is hardened once and placed eight times. Every output is active high with a safe value of
 0, which the top's clamps force while SNAP is not on. rst_n of the partition is a synchronous reset from the top's
-sequencer.
+sequencer. Each unit of the partition takes it through a register of its own, so the outputs reach their reset
+values two clock edges after rst_n falls, and a command is taken from the second cycle after rst_n rises.
 
 =============  =====  ======  ==========================================================================
 Port           Dir    Width   Description
@@ -456,4 +457,5 @@ the command with sp_done. At the start of each command the top sets its credit f
 (its buffer depth) and for the partition's input to 256 (its FIFO depth), and the partition's FIFO is empty.
 sp_out_valid is high only while the partition holds a credit, and sp_in_valid only while the top holds one. Every
 complete word is announced once by sp_out_word before or in the cycle it is sent, and is then sent. The top's
-lane strip counts rb_shift[0] of each partition.
+lane strip counts rb_shift[0] of each partition. A restore decodes from the word with sp_in_first, whose sp_in_key
+gives the kind of the frame, and a word that arrives before it starts no decoding and no shift.

@@ -3,7 +3,7 @@ UNITS_SEED ?= 1
 UNITS_TIMEOUT ?= 300
 VERILATOR ?= verilator
 
-UNIT_TESTS := model packer unpacker
+UNIT_TESTS := model packer unpacker part
 
 UNIT_LIST_model := tb/model_test.f
 UNIT_TOP_model := sre_model_test
@@ -17,8 +17,14 @@ UNIT_LIST_unpacker := tb/unit/unpacker.f
 UNIT_TOP_unpacker := sre_unpacker_tb
 UNIT_PASS_unpacker := BENCH PASS
 
+UNIT_LIST_part := tb/unit/part.f
+UNIT_TOP_part := sre_part_tb
+UNIT_PASS_part := BENCH PASS
+
 # the model package widens values on assignment, which Verilator's lint stops on
 UNIT_LINT_model := -Wno-WIDTHEXPAND
+# the partition bench leaves sp_key open and takes its clock period from a plusarg
+UNIT_LINT_part := -Wno-WIDTHEXPAND -Wno-PINMISSING -Wno-ZERODLY
 
 # $(call unit_verdict,test,runner,log,start time): exit code in $$code
 unit_verdict = \
