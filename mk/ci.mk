@@ -43,7 +43,8 @@ ci-flow-part: $(CI_OUT)/flow-part.status
 ci-flow-top: $(CI_OUT)/flow-top.status
 
 # own checks on the layouts that the flows left, and each check's bad inputs
-CI_CHECK_TARGETS ?= gate-tests async-reset-query async-reset-demo flow-check-demos vt-share utilization clamp-check
+CI_CHECK_TARGETS ?= gate-tests reset-gate-final async-reset-query async-reset-demo flow-check-demos vt-share utilization \
+  clamp-check
 
 $(CI_OUT)/checks.status: $(CI_OUT)/flow-top.status
 	@if $(MAKE) --no-print-directory -k $(CI_CHECK_TARGETS) > $(CI_OUT)/checks.log 2>&1; \

@@ -14,3 +14,13 @@ async-reset-demo:
 	@if python3 scripts/async_flops.py $(RESET_QUERY_LIBS) build/demos/async_reset.v; then \
 	  echo "async-reset-demo: the query passed a flop with an asynchronous reset"; exit 1; \
 	else echo "async-reset-demo: fails as expected"; fi
+
+# the four-state reset runs again on the final netlists, which gate-tests takes from placement
+RESET_FINAL_OUT ?= build/scan/final
+
+.PHONY: reset-gate-final
+
+reset-gate-final:
+	@failed=0; for target in xreset-top xoff-top; do \
+	  $(MAKE) --no-print-directory $$target GATE_OUT=$(RESET_FINAL_OUT) SCAN_TOP_NETLIST=build/sre_top/final.v \
+	    SCAN_PART_NETLIST=build/sre_part/final.v || failed=1; done; exit $$failed

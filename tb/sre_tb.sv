@@ -1450,7 +1450,26 @@ module sre_tb;
     bit error;
     bit cut;
 
-    bring_up("resets");
+    // both resets at their minimum lengths from the simulator's start state, which is random
+    checks_on = 1'b0;
+    fork
+      begin
+        clk_cycles(32);
+        rst_n <= 1'b1;
+      end
+      begin
+        pclk_cycles(4);
+        prst_n <= 1'b1;
+      end
+    join
+    model_reset_clk();
+    clk_cycles(8);
+    checks_on = 1'b1;
+    expect_register(ADDR_STATUS, 32'h0000FF1F, 32'h0, "STATUS after the first resets");
+    expect_register(ADDR_REJECTED, 32'hFFFF, 32'h0, "REJECTED after the first resets");
+    expect_register(ADDR_SEQUENCE, 32'hFFFF, 32'h0, "SEQUENCE after the first resets");
+    expect_register(ADDR_CTRL, 32'h3, 32'h1, "CTRL after the first resets");
+    power_on("resets");
     apply_all(PATTERN_MIXED, 61 + seed, 0, 1'b0);
     apb_write(ADDR_CTRL, 32'h3);
     apb_write(ADDR_TIMEOUT, 32'd1234);
