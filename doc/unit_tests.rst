@@ -13,7 +13,12 @@ Bench             File                        Top              File list
 packer            tb/unit/sre_packer_tb.sv    sre_packer_tb    tb/unit/packer.f
 unpacker          tb/unit/sre_unpacker_tb.sv  sre_unpacker_tb  tb/unit/unpacker.f
 frame model test  tb/sre_model_test.sv        sre_model_test   tb/model_test.f
+partition         tb/sre_part_tb.sv           sre_part_tb      tb/unit/part.f
 ================  ==========================  ===============  ==================
+
+The partition bench belongs to the verification of sre_part and is described in the Verification document
+(section Testbench). It runs here without a plusarg, which gives its runs first_flag and reset one after the
+other.
 
 Packer bench
 ------------
@@ -89,7 +94,7 @@ also cut from a window that is only partly filled. Run counts are 1,
 Running
 -------
 
-``make units`` runs the frame model test and both benches in the simulator and in Verilator (built with four
+``make units`` runs the frame model test and the three benches in the simulator and in Verilator (built with four
 jobs) and prints one line for each run. A run passes only when it exits with 0 and prints its pass line and no
 failure line. A run that does not build, times out (``UNITS_TIMEOUT``, 300 s) or prints no verdict fails, and the
 target then fails. ``UNITS_SEED`` (default 1) sets the seed of both simulators. Logs and builds are written to

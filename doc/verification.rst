@@ -79,11 +79,18 @@ These checks hold in every cycle of every run, from the end of the first reset:
 A run ends with ``BENCH PASS`` as its last line. On the first failed check it prints ``BENCH FAIL`` with the run,
 the reason and the cycle, and calls $error.
 
+A second bench, sre_part_tb, drives one sre_part at its own ports for what the top never gives a partition: a
+restore whose first word comes without sp_in_first, and rst_n alone in mid-restore with the clock running. It
+models the fabric of one partition as sre_tb does, plays the top's side of the command, input credit and done
+ports, changes every input at the falling edge of clk, and leaves sp_key open. The same checks of rb_shift,
+rb_load and rb_wdata hold in every cycle, and every word sent must have its credit back by the end of its command.
+
 Bounds
 ------
 
-The Interface document gives no latency, so the bench bounds only what must not hang. All counts are clk cycles
-unless stated.
+The Interface document gives one latency, the restore bound of its section Restore, which the bench judges for
+every partition with an incompressible frame in a restore without errors of a stream that the engine wrote. The
+other bounds catch only what must not hang. All counts are clk cycles unless stated.
 
 ===========================================  ====================================================================
 Check                                        Bound
@@ -103,6 +110,7 @@ SNAP_CYCLES after a trigger on frz_trig      equal to the count from the cycle f
                                              the last beat
 4:1 and dense snapshots                      600 (the requirement)
 incompressible snapshot                      2,400 (the requirement)
+last shift after the beat of the trailer     the restore bound (Interface, section Restore)
 ===========================================  ====================================================================
 
 Runs
@@ -117,7 +125,9 @@ Run                         Sequence and checks                                 
                             deltas at 4:1, memory always ready. Prints snap_cycles_4to1 (the worst of
                             the three) and fails above 600. This run is the power workload
 +test=raw                   a key snapshot with every byte nonzero. Prints snap_cycles_raw and fails     R2
-                            above 2,400
+                            above 2,400. Then its restore, and after a power cycle the restore of a key
+                            snapshot with partition 0 alone incompressible beside seven zero
+                            partitions, both held to the restore bound
 +test=frames                snapshots K, D1, D2 of changing states. Restore K gives S0, restore K, D1,   R1
                             D2 gives S2, rollback gives S2, power cycle then K, D1 gives S1, and a
                             delta after power-up is refused with no shift and no rb_load
@@ -137,15 +147,17 @@ Run                         Sequence and checks                                 
                             word 200 of a restore (no load after the cut, discard); a power-off in OFF
                             and a power-on in ON dropped; RESET_CYCLES of 64 taking exactly 32 cycles
                             longer than 32 to the first accepted trigger, and 3 as long as 8
-+test=resets +seed=1,2      rst_n at 32 cycles at a random word of a snapshot, with frz_trig in the      R7
-                            first cycle after it (REJECTED reads 1) and CTRL and TIMEOUT kept; prst_n
-                            at 4 pclk cycles in mid-access during a snapshot, with an access in its
-                            first cycle and the APB registers back at reset values; a CMD write during
-                            rst_n (pslverr, no effect); rst_n in every clk cycle of a CMD write, even
-                            cycles with seed 2 and odd with seed 1 (a write answered with pslverr
-                            never acts after the reset); prst_n in each of eight pclk cycles of a
-                            CMD.SNAPSHOT write (one snapshot or none); both resets at minimum length
-                            at random points of a CMD write; a good snapshot after each
++test=resets +seed=1,2      both resets at their minimum lengths from the start of the run, whose        R7
+                            register values are random; rst_n at 32 cycles at a random word of a
+                            snapshot, with frz_trig in the first cycle after it (REJECTED reads 1) and
+                            CTRL and TIMEOUT kept; prst_n at 4 pclk cycles in mid-access during a
+                            snapshot, with an access in its first cycle and the APB registers back at
+                            reset values; a CMD write during rst_n (pslverr, no effect); rst_n in every
+                            clk cycle of a CMD write, even cycles with seed 2 and odd with seed 1 (a
+                            write answered with pslverr never acts after the reset); prst_n in each of
+                            eight pclk cycles of a CMD.SNAPSHOT write (one snapshot or none); both
+                            resets at minimum length at random points of a CMD write; a good snapshot
+                            after each
 +test=backpressure +seed=3  mem_wr_ready 40% and mem_rd_valid 45% at random, frz_ack after 1 to 12       R2, R8
                             cycles; key and delta snapshots with the five-3-byte-then-18-byte sequence
                             in partitions 1 and 2 and random token lengths elsewhere, both restored
@@ -168,6 +180,29 @@ Run                         Sequence and checks                                 
                             cycles, restores of a key stream with one bit flipped), with random
                             memory gaps and frz_ack delays, each judged by the model
 ==========================  ===========================================================================  ===========
+
+The sign-off command takes at most twelve runs for a design's bench and repeats them on both netlists in
+gatesim, so three more runs stand as extra benches in the levels' configurations, one in sre_top's and two in
+sre_part's. Its coverage and mutants checks run them, but not those of a release run. The partition's two also
+run in the unit tests.
+
+=====================  ============  =============================================================================
+Run                    Level         Sequence and checks
+=====================  ============  =============================================================================
+sre_tb +test=sequence  sre_top       2,049 snapshots after rst_n of unchanged partitions, so that every frame is
+                                     two words. The first and the last are judged in full, each of the others by
+                                     parse_stream (snapshot number, key flags, frames, 512 shifts without a
+                                     load). SEQUENCE must read 2,048 before the last one
+sre_part_tb            sre_part      after the partition's reset, a RESTORE and one word without sp_in_first and
++test=first_flag                     with sp_in_key low: no shift and no error flag for 40 cycles, then ABORT
+                                     gives 512 shifts with rb_load low, the chains in place, no error flag and
+                                     every credit back. Then a key restore, and the unflagged word once more with
+                                     the checkpoint valid
+sre_part_tb            sre_part      a key restore, then rst_n for 8 cycles after shift 100 of a second one: no
++test=reset                          shift from the third edge of the reset, sp_busy, sp_ckpt_valid,
+                                     sp_out_valid, sp_in_credit and the error flags low. The restore again, its
+                                     command in the second cycle after rst_n rises, must restore every word
+=====================  ============  =============================================================================
 
 Restore cases
 -------------
@@ -239,8 +274,8 @@ Weaknesses
 The partition's mutation check (signoff/sre_part.toml) left five survivors on the bench of commit 046c2f1. Each was
 applied to u_part0 in a copy of the RTL and run through the twelve runs. The token after word 511
 (rtl/sre_decoder.sv:128, ``!ended`` stuck at 0 for fmt_err) now fails in frame_tails, and the cut token queued
-as a run (rtl/sre_unpacker.sv:254, bit 1 of KIND_FAULT inverted for spare_kind) now fails in cut_in_run. The other
-three change nothing that the Interface document defines, and pass every run:
+as a run (rtl/sre_unpacker.sv:254, bit 1 of KIND_FAULT inverted for spare_kind) now fails in cut_in_run. The
+encoder's survivor changes nothing that the Interface document defines:
 
 - rtl/sre_encoder.sv:132, bit 7 of the OR input at byte 6 stuck at 0 where upper byte 4 is placed after two lower
   bytes. Upper byte j is ORed into byte j + s, where s is the number of nonzero lower bytes. Before the OR, that
@@ -248,23 +283,30 @@ three change nothing that the Interface document defines, and pass every run:
   count, which the four equal copies of the count rule out. A k-induction proof of these two facts on a copy of
   the encoder passed at depth 3 from any state after the first clock edge, and failed when the second was moved
   down by one byte.
-- rtl/sre_fifo.sv:59, in_first_q stuck at 1. The flag is read only for the first word of a command that reaches the
-  partition, and the top marks exactly that word with sp_in_first (the first word it routes to each partition in
-  a restore, after the header's first flags are checked). No input at the top's ports gives a partition a first
-  word without the flag, so that rule of the partition can only be tested at its own ports.
-- rtl/sre_fifo.sv:140, bypass_now stuck at 0. Every restore word then passes through the FIFO's SRAM instead of
-  going straight to the word queue. Words, flags and errors are unchanged, and only the timing of the shifts and
-  of mem_rd_ready can move. In a restore of an incompressible partition 0 beside seven unchanged partitions, its
-  last shift came 14 cycles later while frz_req fell in the same cycle as without the change. In the restores of
-  +test=frames the last shift and the fall of frz_req came up to 4 cycles later. The Interface document sets no
-  restore time, so the bench has no bound to judge it by.
+
+The other two have tests of their own now. Each was applied in a scratch copy of the RTL and the benches were
+built with the options of the sign-off command, and the RTL without the change passed the same runs:
+
+- rtl/sre_fifo.sv:59, in_first_q stuck at 1. The top marks exactly the first word that it routes to each
+  partition with sp_in_first, so only the partition's own bench gives a first word without the flag. With the
+  change the partition takes the unflagged word as the first word of a delta frame while its checkpoint is not
+  valid, and sre_part_tb +test=first_flag fails before its ABORT because sp_err_refused is high.
+- rtl/sre_fifo.sv:140, bypass_now stuck at 0. Every restore word then passes through the FIFO's SRAM, whose reads
+  wait for cycles without an arrival, so the shifts fall behind while a partition receives a word in every
+  cycle. Words, flags and errors are unchanged. The restore bound of the Interface document catches it in
+  +test=raw, where partition 0, incompressible beside seven zero partitions, made its last shift 26 cycles after
+  the beat of its trailer, against 20 allowed and 12 without the change. The restore of eight incompressible
+  partitions moved from 4 to 8 cycles to 8 to 12. Partition 6 of +test=errors, alone in four segments of 64
+  words, ended 75 cycles after its trailer's beat against 21 without the change, but that stream is the bench's
+  own and is not judged.
 
 The top's mutation check (signoff/sre_top.toml, with sre_part kept whole) left seven survivors on the bench of
-commit 35a1875, and each was applied in a copy of the RTL in the same way. Two fail now. A write to a read-only
+commit 35a1875, and each was applied in a copy of the RTL in the same way. Three fail now. A write to a read-only
 register must leave REJECTED as it was (rtl/sre_apb_regs.sv:113, every write taken as a crossing, fails in
 +test=apb). A header that counts 64 words for partition 6 in the upper word of an odd beat must be read in full
-(rtl/sre_split.sv:169, bit 6 of that count lost where counts above one are found, fails in +test=errors). Five
-pass every run:
+(rtl/sre_split.sv:169, bit 6 of that count lost where counts above one are found, fails in +test=errors). Bit 11
+of the incremented SEQUENCE stuck at 0 (rtl/sre_freeze.sv:237) fails in sre_tb +test=sequence, where SEQUENCE
+read 0 instead of 2,048 after 2,048 snapshots, at cycle 1,131,295. Four pass every run:
 
 - rtl/sre_merge.sv:509, bit 7 of a partition's count of waiting words stuck at 0 where a header takes its share.
   The header takes the count of the cycle before, up to 255, so what is left is a word or two plus the excess over
@@ -275,21 +317,41 @@ pass every run:
   parity is zero whatever the register holds, so a parity left by a reset never reaches a read.
 - rtl/sre_merge.sv:433, second_q not cleared by rst_n or the start. It is read only with grants that the start
   clears, and only under plan_valid_q, which the first plan of a snapshot sets together with a new second_q.
-- rtl/sre_freeze.sv:237, bit 11 of the incremented SEQUENCE stuck at 0. It shows only from the 2,048th snapshot
-  after rst_n. The shortest snapshot takes about 520 cycles, so reaching it needs over a million cycles, far
-  beyond the time of the twelve runs.
 - rtl/sre_spine.sv:60, part_cmd_valid of the staged partitions not reset by rst_n. A command held in that register
   when rst_n arrives reaches its partition in the cycle in which the partition's own reset arrives, and the reset
   takes precedence.
+
+The restore bound is judged only where the Interface document gives it. A partition that receives a word in
+every cycle while its queue is full writes every arrival to its FIFO's SRAM, whose reads wait for a cycle without
+an arrival, so its shifts can stop for a whole segment. In +test=errors partition 6, incompressible and alone in
+four segments of 64 words, made no shift for 65 cycles three times after word 28, and its last shift came 21
+cycles after its trailer's beat. That stream is built by the bench, and no restore time is required for it.
 
 The saturation of REJECTED was checked to fail on a copy of the RTL whose counter wraps (it read 4).
 
 Results
 -------
 
-All twelve runs of the bench of commit 59e7756 pass on the RTL of that commit in both simulators. Together they
-took 21.6 s in the compiled two-state simulator on a loaded machine. The figures below are from that simulator
-and are the same in the four-state one.
+All twelve runs of the bench of commit 3e161df pass on the RTL of 793af8b in the compiled two-state simulator, in
+the sign-off command's bench check of each level. At the top they took 24.2 s together on two shared cores, of
+which the raw run took 1.7 s of processor time with its two restores and the reset runs 2.2 and 3.0 s. The
+figures below come from the same check and equal those of the bench of commit 59e7756 in both simulators. The
+twelve runs were not repeated in the four-state simulator on this commit.
+
+The extra benches passed in runs of their own, built with the options of that check. The sequence run took
+1,129,943 cycles for snapshots 1 to 2,047 (552 cycles a snapshot) and 90.6 s of processor time, which was 96 s of
+wall time alone on one core and 169 s beside a build. That is far above the 40 s that the sign-off command asks of
+all runs together, so the run stands outside the design's runs. Both runs of sre_part_tb passed in 0.1 s each,
+and in the four-state simulator through ``make units``.
+
+The restore bound held with these margins, the last shift counted from the beat of the trailer:
+
+====================================================  ==========  =====
+Restore                                               Last shift  Bound
+====================================================  ==========  =====
++test=raw, every partition incompressible             4 to 8      20
++test=raw, partition 0 beside seven zero partitions   12          20
+====================================================  ==========  =====
 
 =====================  =====  ======
 Figure                 Value  Bound
