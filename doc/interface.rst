@@ -283,6 +283,27 @@ its 512 shifts with rb_load low. After any error the engine accepts and discards
 RESTORE_BEATS (STATUS.DISCARD is set meanwhile). frz_req is released when the shifts are done, without waiting for
 the discard. A restore requested while the discard is pending is rejected. CMD.CANCEL ends a pending discard.
 
+A restore has one time bound. When the engine restores a stream that it wrote itself, without errors, a partition
+whose frame is incompressible (578 words) makes its last shift at most 20 clk cycles after the cycle in which the
+memory port accepts the beat that carries its trailer. The bound is the path of the partition's last data word,
+which reaches the port no later than the trailer:
+
+=======================================================================  ======
+Stage                                                                    Cycles
+=======================================================================  ======
+beat entry, parse register and word register of the splitter             3
+upper word of a beat, routed a cycle after the lower                     1
+spine stage of u_part0, u_part1, u_part4 and u_part5                     1
+arrival register and FIFO stage register of the partition                2
+unpacker input register, window slot and token queue                     3
+decoder expansion and output register                                    2
+lane queue to rb_shift                                                   2
+wait for the bank phase of the shift                                     1
+four words queued ahead of the last one, one a cycle into the unpacker   4
+18-byte token, taken a cycle late at 16 bytes a cycle                    1
+total                                                                    20
+=======================================================================  ======
+
 Rollback
 --------
 
@@ -391,7 +412,8 @@ Partition ports
 
 The partition (sre_part) is hardened once and placed eight times. Every output is active high with a safe value of
 0, which the top's clamps force while SNAP is not on. rst_n of the partition is a synchronous reset from the top's
-sequencer.
+sequencer. Each unit of the partition takes it through a register of its own, so the outputs reach their reset
+values two clock edges after rst_n falls, and a command is taken from the second cycle after rst_n rises.
 
 =============  =====  ======  ==========================================================================
 Port           Dir    Width   Description
@@ -434,4 +456,5 @@ the command with sp_done. At the start of each command the top sets its credit f
 (its buffer depth) and for the partition's input to 256 (its FIFO depth), and the partition's FIFO is empty.
 sp_out_valid is high only while the partition holds a credit, and sp_in_valid only while the top holds one. Every
 complete word is announced once by sp_out_word before or in the cycle it is sent, and is then sent. The top's
-lane strip counts rb_shift[0] of each partition.
+lane strip counts rb_shift[0] of each partition. A restore decodes from the word with sp_in_first, whose sp_in_key
+gives the kind of the frame, and a word that arrives before it starts no decoding and no shift.
