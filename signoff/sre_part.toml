@@ -66,6 +66,3 @@ what = "unread_input"
 names = ["test_mode"]
 reason = "the partition holds no clock gate, synchronizer or sequencer state for test to hold, so its test_mode port, which the interface keeps for every partition alike, drives nothing"
 
-[[retimed]]
-registers = ["u_encoder.coded_low_count"]
-reason = "the registers are not moved: they keep their names and pins from synthesis to the final netlist, but the setup repair after the clock tree rebuilds logic in their cones (483 remap cells, among them remap5386, a NAND2 in place of an inverter and an AND2 before u_encoder.coded_low_count[0][3]/D, and remap5337 and remap5338), and the check then pairs none of the four equal copies of bit 3 while it pairs the placed netlist's in full (runs, runs 15 and 16); sign-off's equiv proves the final netlist equal to the synthesized one, and the equivalence run on 6_eco.v proves it equal to the RTL (runs, run 16)"
