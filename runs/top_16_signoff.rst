@@ -50,8 +50,8 @@ Constraint audits and the end of the run
 The audits of the three modes, which the sdc, constrained, exceptions and clocks checks read, began at 06:10 and
 06:13 and ran side by side, each in one OpenROAD session on one core. Each traces the paths from or to every one
 of the 3,061 ports, once with the path exceptions held back and once with them. The audits of func and shift
-ended at 07:59, after 1 h 49 min and 1 h 46 min, and that of snapoff, whose second pass went more slowly (the
-reason was not looked into), at 09:05. The run ended at 09:15, after 3 h 25 min:
+ended at 07:59, after 1 h 49 min and 1 h 46 min, and that of snapoff at 09:05 (its length is explained below).
+The run ended at 09:15, after 3 h 25 min:
 
 ::
 
@@ -79,3 +79,54 @@ The 39 inputs that report.json lists (the partition's GDS, LEF and timing views,
 synthesized netlist, the three constraint files, the design file, the RTL and the testbench) have the same
 content in the commit that adds the run's figures to runs/signoff.csv. signoff/pending is empty there again, as
 at the start of the run.
+
+Length of the snapoff audit
+---------------------------
+
+The audit's log gives no time for either pass, so its searches were timed afterwards in OpenROAD sessions of one
+thread on this run's SS inputs: the sign-off's exported database, SS.spef, the SS Liberty and the partition's SS
+view. A session reads a mode's constraints with the path exceptions held back, times ``find_timing_paths
+-path_delay min_max`` from every tenth input and to every tenth output (308 ports), then applies the exceptions and
+times the same searches again. The two modes ran side by side, as the audits did:
+
+=========================================  ==========  ==========
+Searches                                   func        snapoff
+=========================================  ==========  ==========
+308 ports, path exceptions held back       291 s       593 s
+308 ports, with the path exceptions        280 s       597 s
+one of the 142 inputs, mean of each pass   2.1, 2.0 s  4.2, 4.2 s
+one output, longest                        20 ms       22 ms
+=========================================  ==========  ==========
+
+snapoff is slower in both passes, and the difference lies in the 1,406 searches from inputs. Such a search spends
+nearly all of its time in the timer's visit of every endpoint and every path stored there, and in snapoff about
+half of it in the test of whether an endpoint pin enables a clock gate, which walks the pin's arcs. The endpoints
+after a whole timing at SS:
+
+=========================================  ======================  ======================
+Endpoints                                  func                    snapoff
+=========================================  ======================  ======================
+register and clock gate pins               29,520 (545,489 paths)  24,866 (492,171 paths)
+partition pins                             2,200 (11,590)          2,200 (11,590)
+ports                                      1,655 (8,912)           439 (1,756)
+inputs of combinational cells              12 (374)                4,331 (334,584)
+=========================================  ======================  ======================
+
+With the clamps closed, the clamps' own data inputs reach nothing, and the AND terms that the clamped words feed in
+the merger's multiplexers (AO332, AO221, OA332 and AO222 cells) are 0 as well, so that their other inputs, mostly
+word selects, reach no register. The timer counts each such input as an endpoint of its own: the 2,448 clamp inputs
+with 9,792 paths, and 1,883 inputs behind them with 324,792, about 200 at each select. Every search from an input
+visits them. The case analysis is right, since those selects cannot reach a register while the data is clamped.
+
+set_disable_timing on the 4,328 of them whose every arc the constants hold off left every endpoint slack, the
+endpoint count and the path count as they were, because it turns off the pin's cell arcs and not the net arc into
+it. The clamps' A to Y arcs disabled in place of the case analysis change what snapoff times (998 endpoint setup
+slacks and 267 hold slacks differ, the worst ones do not) and the meaning of the clamp constraint. Neither is
+committed, and no change of the constraints is known that removes these endpoints and keeps snapoff's timing.
+
+Times on this machine vary with its load by up to 40%, so the figures above come from sessions side by side. In one
+session that switched between the modes, the same 41 input searches took 80.6 s, 111.0 s and 78.2 s in func and
+167.5 s in snapoff. Not checked: the time of each pass of the audit itself, whether the clamp arcs' variant
+shortens the searches (its one session was within that spread), and any corner but SS, the only one that the audits
+run.
+
