@@ -15,9 +15,6 @@ synthesize = SYNTH_TOP='$(1)' SYNTH_FILES='$(2)' SYNTH_SDC='$(3)' SYNTH_OUT='$(4
   SYNTH_RESET='$(6)' SYNTH_DONT_USE='$(SYNTH_DONT_USE)' SYNTH_THREADS='$(8)' SYNTH_BLACKBOX='$(9)' \
   taskset -c $(7) $(GATESYN) tools/synth.tcl
 
-# the layout tool's own settings for the top's repair on the extracted routes
-TOP_REPAIR_SETTINGS := tools/repair_top.tcl
-
 # $(call place_and_route,script,cpus): the script reads its settings from FLOW_* in the environment
 place_and_route = taskset -c $(2) $(LAYPNR) -exit $(1)
 
