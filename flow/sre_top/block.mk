@@ -119,9 +119,9 @@ eco-top: $(TOP_BUILD)/6_eco.def
 final-top: $(TOP_BUILD)/final.def
 gds-top: $(TOP_BUILD)/final.gds
 
-$(eval $(call stamp,$(TOP_BUILD)/stamps/eco,$(TOP_BUILD)/6_route.def $(TOP_SDC) $(TOP_TREE_FLOW) flow/sre_top/eco.tcl $(TOP_REPAIR_SETTINGS),$(TOOL_VERSIONS) $(TOP_VTS) $(TOP_FAST_VIEWS_HASH)))
+$(eval $(call stamp,$(TOP_BUILD)/stamps/eco,$(TOP_BUILD)/6_route.def $(TOP_SDC) $(TOP_TREE_FLOW) flow/sre_top/eco.tcl,$(TOOL_VERSIONS) $(TOP_VTS) $(TOP_FAST_VIEWS_HASH)))
 $(TOP_BUILD)/6_eco.def: $(TOP_BUILD)/stamps/eco
-	@$(call timed,$(TOP_BUILD)/logs/6_eco.log,$(TOP_ENV) FLOW_REPAIR_SETTINGS=$(TOP_REPAIR_SETTINGS) $(call place_and_route,flow/sre_top/eco.tcl,$(TOP_CPUS)))
+	@$(call timed,$(TOP_BUILD)/logs/6_eco.log,$(TOP_ENV) $(call place_and_route,flow/sre_top/eco.tcl,$(TOP_CPUS)))
 	@grep -h '^eco:' $(TOP_BUILD)/logs/6_eco.log; head -8 $(TOP_BUILD)/reports/6_eco.rpt
 
 $(eval $(call stamp,$(TOP_BUILD)/stamps/final,$(TOP_BUILD)/6_eco.def $(TOP_SDC) $(TOP_TREE_FLOW) flow/sre_top/final.tcl flow/sre_top/fast.tcl,$(TOOL_VERSIONS) $(TOP_VTS)))

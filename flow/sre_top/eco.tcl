@@ -147,7 +147,6 @@ foreach net [$block getNets] {
 repair_design
 foreach net $held { $net setDoNotTouch 0 }
 foreach cell $port_cells { $cell setDoNotTouch 1 }
-if {[info exists ::env(FLOW_REPAIR_SETTINGS)]} { source $::env(FLOW_REPAIR_SETTINGS) }
 repair_timing -setup -setup_margin $::eco(setup_margin)
 repair_timing -hold -hold_margin $::eco(hold_margin)
 
