@@ -66,3 +66,24 @@ what = "unread_input"
 names = ["test_mode"]
 reason = "the partition holds no clock gate, synchronizer or sequencer state for test to hold, so its test_mode port, which the interface keeps for every partition alike, drives nothing"
 
+# the partition's own hazards, each planted in a copy of the project
+[[fault]]
+patch = "tests/faults/checkpoint_write_phase.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/crc_latency_short.patch"
+fails = "bench"
+
+# the top never sends a first word without sp_in_first, so only the partition's own bench sees this one
+[[fault]]
+patch = "tests/faults/first_flag_ignored.patch"
+command = "make units"
+says = "FAIL (exit"
+
+[[fault]]
+patch = "tests/faults/sram_clock_on_macro_tree.patch"
+build = "make final-part"
+command = "make flow-check-part"
+says = "sre_part:macro_clocks"
+release = true
