@@ -11,8 +11,9 @@ target in ``mk/checks.mk`` and reads the final layout of both levels. Each write
 Target              Measures                                                    Limit
 ==================  ==========================================================  =============================
 flat-timing-top     setup and hold of both levels timed flat, every top mode    no negative slack, no
-                    at SS and FF, unconstrained endpoints, constraints that     unconstrained endpoint or
-                    match nothing                                               unmatched object
+                    at SS and FF, unconstrained endpoints, registers without    unconstrained endpoint,
+                    a clock, constraints that match nothing                     unclocked register or
+                                                                                unmatched object
 clock-tree-check    insertion delay and skew from the clk pin to every flop     640 ps, 120 ps
                     and SRAM clock pin of the flat design, at SS and FF
 vt-share            SLVT cells in each level's final netlist and in the design  25% of the cells
@@ -28,7 +29,7 @@ never run the layout flow, and a missing layout, netlist or report fails them.
 A flat timer session takes 15 to 16 minutes and 7.1 GB with three threads (run C01), so flat-timing-top takes
 about 95 minutes one session at a time, and clock-tree-check, which needs the two functional sessions, about 32.
 The extraction of both levels takes about 2 minutes, and vt-share, utilization and clamp-check under a minute
-each. The demos take one flat session and a clock session, about 35 minutes.
+each. The demos take two flat sessions and a clock session, about 50 minutes.
 
 Inputs
 ------
@@ -44,6 +45,8 @@ CHECKS_MODES           func snapoff shift                  modes of the flat tim
 CHECKS_CORNERS         SS FF                               corners of the flat timing and the clock check
 CHECKS_CPUS            12-14                               CPUs of the extraction and the timer
 CHECKS_THREADS         3                                   threads of each run
+CHECKS_OPEN_GATES      1                                   1 leaves free the clock gate pins that the mode
+                                                           holds at 1, 0 keeps them (demo flat_gates_held)
 CHECKS_PENDING         signoff/own_pending                 list of open misses
 CHECKS_OUT             build/checks                        results
 =====================  ==================================  ===================================================
@@ -68,13 +71,29 @@ and links sre_top with the eight partitions as modules. The top's SPEF is read, 
 the clocks propagated. The derates are then set again as sign-off applies them: 5% early and late on cells and
 nets, and 10% on the SRAM, which has a typical view only.
 
+In shift, scan_en holds the SE pin of every clock gate at 1. The kit's clock gate gives a rising table only for
+its clock arc without a condition, and the timer turns that arc off once the condition ENA or SE is known to be
+1, so a gate held open passes no rising edge and every register behind it is unclocked. After the constraints
+are read, the session therefore leaves free (``set_logic_dc``) each gate pin that the mode holds at 1. These are
+the 78 SE pins in shift and none in func or snapoff. The clock then passes each gate by that arc after the tree
+before it, as in func, and scan_en keeps its case analysis for the scan multiplexers. A generated clock on each
+GCLK pin was not taken, because the timer finds no rising path through the gate to it and starts it at zero
+latency, which leaves out the tree up to the gate and the gate itself.
+
+With SE free, the enable check of each gate is timed in shift as in func, although ENA does not matter while SE
+is 1, and the freed SE pins are unconstrained endpoints. They are counted apart (open gates) and listed in
+``unconstrained.txt``. The register that the port budgets count from is chosen while the constraints are read,
+before the gates are freed, so the port budgets of shift still count from the mean of the ungated registers.
+
 ==============  ==============================================================================================
 Item            Fails when
 ==============  ==============================================================================================
 setup, hold     the worst slack of a path between registers or SRAMs is negative
 port-setup,     the worst slack of a path from an input or to an output is negative
 port-hold
-unconstrained   ``check_setup -verbose`` lists an endpoint that a register or an undelayed port reaches
+unconstrained   ``check_setup -verbose`` lists an endpoint that a register or an undelayed port reaches, other
+                than a freed gate pin (the registers among the endpoints are counted as well)
+unclocked       a register's clock pin has no arrival of its active edge, early or late, from any clock
 check_setup     ``check_setup`` finds anything else (clocks missing, loops, ports without delays)
 constraints     the timer warns while it reads the mode's constraints, for example on an object that matches
                 nothing
@@ -91,8 +110,9 @@ the SI pin of the first flop of each scan chain, which only scan_in reaches outs
 counted apart (false only) and listed in ``unconstrained.txt``.
 
 Each session writes ``summary.txt``, the five worst paths of each group (``paths.rpt``), the 20 worst ends
-(``ends.rpt``), slew, capacitance and fanout violators (``electrical.rpt``, reported only) and
-``check_setup.rpt`` to ``build/checks/flat/MODE_CORNER``.
+(``ends.rpt``), slew, capacitance and fanout violators (``electrical.rpt``, reported only),
+``check_setup.rpt`` and ``unconstrained.txt``, which lists the unconstrained, false only, freed and unclocked
+pins, to ``build/checks/flat/MODE_CORNER``.
 
 Not checked: the typical corner, the partition's own modes (the partition is timed under the top's constraints),
 crosstalk, minimum pulse width, and the port budgets themselves, which sign-off judges at each level. The via
@@ -170,6 +190,8 @@ flat_missing        the top's DEF does not exist                                
 flat_period         clk at 450 ps in a copy of the functional constraints                setup
 flat_unconstrained  the same copy without the output delays of frz_req                   unconstrained
 flat_unmatched      the same copy names a port frz_none                                  constraints
+flat_gates_held     shift at SS with every clock gate as the mode holds it               unclocked
+                    (CHECKS_OPEN_GATES=0)
 clock_weak_tree     the H-tree buffer clock_h_w_w_1_buffer made an HB4xp67               skew
 clock_slow_root     the clock root buffer made an HB1xp67                                insertion
 vt_slvt             every RVT cell of the partition replaced by its SLVT twin            vt-share/sre_part
@@ -178,35 +200,42 @@ utilization_rows    the partition's rows cut to the lower two thirds of the core
 clamp_removed       u_iso6.gen_clamp[0].u_and taken out, its input joined to its output  clamps/u_part6
 ==================  ===================================================================  ====================
 
-The four flat demos share one session, on a copy of the top's netlist with the weak H-tree buffer. The design
-itself misses the skew limit (see Results), so clock_weak_tree shows the figure move (260.1 to 306.7 ps at SS,
-with partitions 0 and 4 about 83 ps later) rather than a pass turning into a failure. clock_slow_root fails an
-item that the design passes.
+The first four flat demos share one session, on a copy of the top's netlist with the weak H-tree buffer.
+flat_gates_held runs a shift session of its own and shows the miss that the flat shift sessions had before the
+gates were freed, with 79,508 of the 84,637 registers unclocked and 151,052 endpoints unconstrained, 79,597 of
+them on registers (run C05). It fails on unconstrained as well.
+
+The design itself misses the skew limit (see Results), so clock_weak_tree shows the figure move (260.1 to 306.7
+ps at SS, with partitions 0 and 4 about 83 ps later) rather than a pass turning into a failure. clock_slow_root
+fails an item that the design passes.
 
 Results
 -------
 
-The figures are those of run C01 (runs, checks 01), on the top's final layout of 17:28 (flow of 7d69922, top RTL
-of 23016e1) and the partition's final layout of 15:36 (run 15, RTL of cb756fe). Slacks are in ps.
+The flat timing figures are those of run C05 (runs, checks 05), made by the flat session of b464b9b on the
+signed-off layouts, the top's final layout of run T15 (commit 5c48757, RTL 793af8b) and the partition's final
+layout of 15:36, which run 16 signed off. The other figures are those of run C01 (runs, checks 01), on the top's
+final layout of 17:28 (flow of 7d69922, top RTL of 23016e1) and the partition's final layout of 15:36 (run 15, RTL
+of cb756fe). Slacks are in ps.
 
-=======  ======  =========  =====  ==========  =========  =====================  ===========
-Mode     Corner  Setup      Hold   Port setup  Port hold  Unconstrained          check_setup
-=======  ======  =========  =====  ==========  =========  =====================  ===========
-func     SS      +8.1       +37.1  +22.0       +8.5       0 (80 false only)      none
-func     FF      +292.4     +12.6  +151.3      -0.4       0 (80 false only)      none
-snapoff  SS      +8.1       +37.1  +22.0       +8.5       0 (80 false only)      none
-snapoff  FF      not ended
-shift    SS      +315.3     +50.8  +277.7      -19.9      151052 (0 false only)  none
-shift    FF      +463.5     +19.8  +440.3      -25.7      151052 (0 false only)  none
-=======  ======  =========  =====  ==========  =========  =====================  ===========
+=======  ======  ======  =====  ==========  =========  ==========================  =============  ==========
+Mode     Corner  Setup   Hold   Port setup  Port hold  Registers (unclocked)       Unconstrained  Open gates
+=======  ======  ======  =====  ==========  =========  ==========================  =============  ==========
+func     SS      +8.7    +37.1  +31.5       +9.1       84,637 (0)                  0 (80 false)   0
+func     FF      +293.1  +12.6  +150.1      -4.0       84,637 (0)                  0 (80 false)   0
+shift    SS      +315.4  +37.1  +278.2      +30.3      84,637 (0)                  0              78
+shift    FF      +463.6  +12.6  +440.6      +5.4       84,637 (0)                  0              78
+=======  ======  ======  =====  ==========  =========  ==========================  =============  ==========
 
-The snapoff session at FF of this layout had not ended when these figures were written.
+check_setup found nothing else in any of these sessions. The func figures are those of run C04 exactly, and the
+snapoff sessions were not run on the flat session of b464b9b (run C05 was stopped for memory). In run C04 they
+gave the func figures.
 
-In shift, test_mode holds the SE pin of every clock gate at 1, and OpenSTA then passes no clock edge through the
-gate. The 151,052 endpoints behind the gates of the partitions, the merger and the splitter are therefore
-unconstrained in the flat shift sessions, and shift is not timed flat behind the clock gates. Sign-off times
-them at each level. The port budgets of shift then count from the mean of the ungated registers alone, which
-lies earlier, and the worst port hold in shift is scan_in[78] into the SI pin of u_spine.top_ckpt_valid[7].
+Every register of both levels is clocked in shift now, the partitions' registers behind their gates included.
+The worst hold in shift, +12.6 ps at FF, is u_part0/u_fifo.queue_entry[1][34] on its SI pin, and the worst setup,
++315.4 ps at SS, is the crossing bound into u_cdc.status_pclk[53]. With the gates held, as in runs C01 to C04,
+the shift sessions had 151,052 unconstrained endpoints and a hold of +50.8 ps at SS and +19.7 ps at FF over the
+ungated registers alone.
 
 Insertion delay and skew of clk at the 84,339 flop and SRAM clock pins, in ps:
 

@@ -93,6 +93,7 @@ C01     23016e1   own checks        +8.1      0          -0.4     none      none
 C02     793af8b   own checks        +8.7      0          -4.0     none      none   none    checks_02.rst
 C03     793af8b   own checks, T12   +8.7      0          -4.0     none      none   none    checks_02.rst
 C04     793af8b   own checks, T15   +8.7      0          -4.0     none      none   none    checks_02.rst
+C05     793af8b   own checks, T15   +8.7      0          -4.0     none      none   none    checks_05.rst
 ======  ========  ================  ========  =========  =======  ========  =====  ======  ===================================
 
 (1) The synthesis estimate of the layout, not a timing of a placement; the area is synthesis's, with the SRAMs'
