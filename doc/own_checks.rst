@@ -72,13 +72,13 @@ the clocks propagated. The derates are then set again as sign-off applies them: 
 nets, and 10% on the SRAM, which has a typical view only.
 
 In shift, scan_en holds the SE pin of every clock gate at 1. The kit's clock gate gives a rising table only for
-its clock arc without a condition, and the timer turns that arc off once the condition ENA or SE is known to be
-1, so a gate held open passes no rising edge and every register behind it is unclocked. After the constraints
-are read, the session therefore leaves free (``set_logic_dc``) each gate pin that the mode holds at 1. These are
-the 78 SE pins in shift and none in func or snapoff. The clock then passes each gate by that arc after the tree
-before it, as in func, and scan_en keeps its case analysis for the scan multiplexers. A generated clock on each
-GCLK pin was not taken, because the timer finds no rising path through the gate to it and starts it at zero
-latency, which leaves out the tree up to the gate and the gate itself.
+its clock arc without a condition, and the timer turns that arc off once the condition ENA or SE is known to be 1,
+so a gate held open passes no rising edge and every register behind it is unclocked. After the constraints are
+read, the session therefore leaves free (``set_logic_dc``) each gate pin that the mode holds at 1. These are the
+78 SE pins in shift and none in func, where scan_en is 0 (run C05). The clock then passes each gate by that arc
+after the tree before it, as in func, and scan_en keeps its case analysis for the scan multiplexers. A generated
+clock on each GCLK pin was not taken, because the timer finds no rising path through the gate to it and starts it
+at zero latency, which leaves out the tree up to the gate and the gate itself.
 
 With SE free, the enable check of each gate is timed in shift as in func, although ENA does not matter while SE
 is 1, and the freed SE pins are unconstrained endpoints. They are counted apart (open gates) and listed in
