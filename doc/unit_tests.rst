@@ -111,7 +111,9 @@ unpacker    0.2 s                    0.6 s       pass        3,862 frames, 23,60
 ==========  =======================  ==========  ==========  ==================================================
 
 The times are those of the runs alone. Each Verilator build takes about 15 s more. Seeds 2 and 3 also passed in
-both simulators.
+both simulators. The partition bench of commit 3e161df passed on the RTL of 793af8b with seed 1 in 0.6 s in the
+simulator and 0.1 s in Verilator, with both of its runs, and the other six runs of that ``make units`` passed as
+well.
 
 Checks seen to fail
 -------------------

@@ -329,6 +329,45 @@ cycles after its trailer's beat. That stream is built by the bench, and no resto
 
 The saturation of REJECTED was checked to fail on a copy of the RTL whose counter wraps (it read 4).
 
+Planted faults
+--------------
+
+Each level's configuration lists the project's own hazards as [[fault]] entries, and the sign-off command's faults
+check plants each patch of tests/faults in a copy of the project and its build. It runs the entry's build command,
+if there is one, and then either the named check must fail or the entry's command must fail and print the given
+text. The entries marked release need a layout and are planted only in a release run.
+
+========================  ========  ===============================================  ============================
+Patch                     Level     Hazard                                           Caught by
+========================  ========  ===============================================  ============================
+checkpoint_write_phase    sre_part  a snapshot writes checkpoint word k in the       bench (the phase assertion
+                                    phase in which its bank is read                  of u_ckpt)
+crc_latency_short         sre_part  CRC_LATENCY below the latency of sre_crc32, so   bench
+                                    the trailer carries an unfinished CRC
+first_flag_ignored        sre_part  in_first_q stuck at 1, every restore word        ``make units`` (sre_part_tb)
+                                    taken as flagged
+sram_clock_on_macro_tree  sre_part  the SRAM clock pins left on the clock net, so    ``make flow-check-part``
+                                    that they join the macro tree (release)          (slack), after final-part
+clamp_bypass              sre_top   rb_shift of every partition past its clamp       bench
+clamp_enable_decoded      sre_top   the spine clamps enabled from the sequencer's    ``make clamp-check`` on the
+                                    decoded next clamp state, not a register copy    synthesized top
+sequence_no_reset         sre_top   SEQUENCE, always on, kept over rst_n             bench
+frz_req_no_reset          sre_top   the always-on freeze request register without    ``make xreset-top``, after
+                                    a reset (release)                                place-top
+scan_chain_across_clocks  sre_top   the first pclk flop at the end of the last clk   ``make scan-top``, after
+                                    chain (release)                                  place-top
+========================  ========  ===============================================  ============================
+
+The six entries without a layout were run with ``signoff run --only faults`` on the files of commit 3e161df, with a
+build that held the placed and final netlists and the partition's views of the last layouts and a fresh synthesis of
+the top, and each was caught. At the partition, checkpoint_write_phase stopped +test=workload at the assertion (a
+write of word parity 0 in its read phase), crc_latency_short stopped it at partition 0's trailer (frame word 129),
+and ``make units`` exited with 2 for first_flag_ignored, 18 min for the three on two cores. At the top, clamp_bypass
+stopped +test=power when partition 0 kept shifting with the fabric running after the loss of SNAP, the clamp check
+found 138 of the 307 outputs of each partition enabled from no clamp register with clamp_enable_decoded, and
+sequence_no_reset stopped +test=resets (seed 1) with SEQUENCE reading 1 after rst_n, 12 min for the three. The three
+release entries were not planted by the faults check.
+
 Results
 -------
 

@@ -69,3 +69,25 @@ reason = "the partition holds no clock gate, synchronizer or sequencer state for
 [[retimed]]
 registers = ["u_encoder.coded_low_count"]
 reason = "the registers are not moved: they keep their names and pins from synthesis to the final netlist, but the setup repair after the clock tree rebuilds logic in their cones (483 remap cells, among them remap5386, a NAND2 in place of an inverter and an AND2 before u_encoder.coded_low_count[0][3]/D, and remap5337 and remap5338), and the check then pairs none of the four equal copies of bit 3 while it pairs the placed netlist's in full (runs, runs 15 and 16); sign-off's equiv proves the final netlist equal to the synthesized one, and the equivalence run on 6_eco.v proves it equal to the RTL (runs, run 16)"
+
+# the partition's own hazards, each planted in a copy of the project
+[[fault]]
+patch = "tests/faults/checkpoint_write_phase.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/crc_latency_short.patch"
+fails = "bench"
+
+# the top never sends a first word without sp_in_first, so only the partition's own bench sees this one
+[[fault]]
+patch = "tests/faults/first_flag_ignored.patch"
+command = "make units"
+says = "FAIL (exit"
+
+[[fault]]
+patch = "tests/faults/sram_clock_on_macro_tree.patch"
+build = "make final-part"
+command = "make flow-check-part"
+says = "sre_part:slack"
+release = true

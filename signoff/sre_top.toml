@@ -139,3 +139,32 @@ plusargs = ["+test=sequence"]
 [[mutants.keep]]
 module = "sre_part"
 reason = "the partition is mutated and judged at its own level"
+
+# the top's own hazards, each planted in a copy of the project
+[[fault]]
+patch = "tests/faults/clamp_bypass.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/clamp_enable_decoded.patch"
+build = "make synth-top"
+command = "make clamp-check CHECKS_TOP_VERILOG=build/sre_top/synth/sre_top.v"
+says = "is enabled from"
+
+[[fault]]
+patch = "tests/faults/sequence_no_reset.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/frz_req_no_reset.patch"
+build = "make place-top"
+command = "make xreset-top"
+says = "xreset-top: FAIL"
+release = true
+
+[[fault]]
+patch = "tests/faults/scan_chain_across_clocks.patch"
+build = "make place-top"
+command = "make scan-top"
+says = "is clocked from"
+release = true
