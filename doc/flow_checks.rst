@@ -2,9 +2,10 @@ Flow checks
 ===========
 
 Each level's layout flow leaves reports and logs of its last routed stage. The flow gate,
-scripts/check_flow.py, reads them after the flow and fails on seven classes of finding: an untimed endpoint, a
+scripts/check_flow.py, reads them after the flow and fails on eight classes of finding: an untimed endpoint, a
 constraint that matches nothing, an illegal macro placement, an open supply, an unrouted net, a router
-violation and a negative slack that signoff/pending does not list. It reads what the flow wrote and runs no
+violation, a negative slack that signoff/pending does not list and, in the partition, an SRAM clock pin that is
+not hung off the tree. It reads what the flow wrote and runs no
 timing or layout tool of its own. A report that is missing, older than the stage's database or not understood
 is a finding too, so a gate that cannot read its inputs fails.
 
@@ -23,8 +24,16 @@ supplies         a supply pin on no net, or a supply net whose shapes are     ST
 unrouted         a signal net with two or more pins and no wire               STAGE_checks.rpt
 drc              a violation in the router's report, or a detailed route      ROUTE_drc.rpt, logs/ROUTE.log
                  that does not end with zero violations or does not end
+macro_clocks     in the partition, fewer SRAM clock pins than six with an      ROUTE_clock.rpt
+                 early_ps line, or one outside 30 to 50 ps
 report           a file that is missing, stale, cut short or not understood   every file read
 ===============  ===========================================================  ====================================
+
+The partition's flow takes the SRAM clock pins off the net before the tree is built and hangs each behind a
+buffer of its own on a register tree net, 35 to 45 ps before the registers' mean arrival, and the clock report of
+each later stage lists them as early_ps lines. With the pins left on the net the tree builder balances them with
+the registers instead. The window of the check is wider than the fit by the 5 ps that extraction moved the pins
+(run 14).
 
 STAGE is the last routed stage: final for the partition and 6_route for the top, whose final stage is not in
 the flow yet. ROUTE is the last stage that ran the detailed router, 6_route at both levels until the partition's 6_eco stage
@@ -95,7 +104,7 @@ Target             Work
 =================  ==========================================================================================
 flow-check-part    figures of the partition's final stage, then the gate on its reports and logs
 flow-check-top     figures of the top's 6_route stage, then the gate on its reports and logs
-flow-check-demos   the gate on twelve bad inputs made from the partition's final stage, each of which must fail
+flow-check-demos   the gate on thirteen bad inputs made from the partition's final stage, each of which must fail
 =================  ==========================================================================================
 
 The targets are in mk/flowcheck.mk. They never run a flow stage, and a missing database or report fails them.
@@ -142,6 +151,7 @@ hold_slack         hold_wns_ps_ff -2.0                                     slack
 grid_open          VSS reported open                                       supplies
 figures_missing    no figures report                                       report
 report_garbled     hold_wns_ps not a number                                report
+macro_clocks       the early_ps line of u_fifo.u_ram_lo removed            macro_clocks
 =================  ======================================================  ===============
 
 Results
@@ -152,6 +162,13 @@ nothing, both on the stage of 14:20 and on that of 15:36, which follows the new 
 FLOW_CHECK_PART_ROUTE=6_eco. On the top's 6_route stage (RTL of 23016e1) it finds one class: 14,769 endpoints that scan_en reaches
 are untimed, because the top's constraints give scan_en no input delay in the mode that the flow times. The
 top's negative slack is listed in signoff/pending. All twelve bad inputs fail on their class.
+
+The class macro_clocks was added later and run by hand on a copy of the partition's build with the layout of run 15,
+which run 16 signed off (GDS sha256 834c37e1...): six SRAM clock pins 34.8 to 42.7 ps early in 6_eco_clock.rpt, no
+finding, and all thirteen bad inputs failed on their class. With the pins left on the net (the planted fault
+sram_clock_on_macro_tree, the flow run again from the floorplan) the gate found "0 of 6 SRAM clock pins hung off the
+tree", and nothing else, since the final timing stayed at +17.0 ps of setup and +11.2 ps of hold and the pins
+arrived 1.5 to 5.8 ps after the registers' mean.
 
 Limits
 ------

@@ -347,7 +347,8 @@ crc_latency_short         sre_part  CRC_LATENCY below the latency of sre_crc32, 
 first_flag_ignored        sre_part  in_first_q stuck at 1, every restore word        ``make units`` (sre_part_tb)
                                     taken as flagged
 sram_clock_on_macro_tree  sre_part  the SRAM clock pins left on the clock net, so    ``make flow-check-part``
-                                    that they join the macro tree (release)          (slack), after final-part
+                                    that they join the macro tree (release)          (macro_clocks), after
+                                                                                     final-part
 clamp_bypass              sre_top   rb_shift of every partition past its clamp       bench
 clamp_enable_decoded      sre_top   the spine clamps enabled from the sequencer's    ``make clamp-check`` on the
                                     decoded next clamp state, not a register copy    synthesized top
@@ -366,7 +367,13 @@ and ``make units`` exited with 2 for first_flag_ignored, 18 min for the three on
 stopped +test=power when partition 0 kept shifting with the fabric running after the loss of SNAP, the clamp check
 found 138 of the 307 outputs of each partition enabled from no clamp register with clamp_enable_decoded, and
 sequence_no_reset stopped +test=resets (seed 1) with SEQUENCE reading 1 after rst_n, 12 min for the three. The three
-release entries were not planted by the faults check.
+release entries were not planted by the faults check. Each was planted by hand in a scratch copy of the project
+instead, with its build command and then its command. frz_req_no_reset gave 159 unknown samples in xreset-top
+(frz_req known only from clk edge 191) after a placement of 9 min 48 s on two cores, and scan_chain_across_clocks
+stopped scan-top at the trace ("chain 78 is clocked from ['clk', 'pclk']"). sram_clock_on_macro_tree ran the
+partition's flow from the floorplan to the final stage in 5 min, and the flow gate found nothing until it had the
+class macro_clocks (Flow checks), because the partition still met timing. It then failed with "0 of 6 SRAM clock
+pins hung off the tree".
 
 Results
 -------
@@ -382,6 +389,11 @@ The extra benches passed in runs of their own, built with the options of that ch
 wall time alone on one core and 169 s beside a build. That is far above the 40 s that the sign-off command asks of
 all runs together, so the run stands outside the design's runs. Both runs of sre_part_tb passed in 0.1 s each,
 and in the four-state simulator through ``make units``.
+
+The same bench passed on the RTL of commit 0529def of the branch that gives each partition clock gate its own
+enable copy register, puts a two-entry write buffer at the memory port and drops sp_key: all twelve runs, the
+sequence run (86.9 s of processor time) and both runs of sre_part_tb, in scratch builds with the options of the
+sign-off command, and with the same margins of the restore bound.
 
 The restore bound held with these margins, the last shift counted from the beat of the trailer:
 

@@ -7,6 +7,9 @@ FLOW_CHECK_PART_STAGE ?= final
 FLOW_CHECK_PART_ROUTE ?= 6_eco
 FLOW_CHECK_PART_TIMING ?= $(PART_BUILD)/reports/$(FLOW_CHECK_PART_STAGE).rpt
 FLOW_CHECK_PART_LOGS ?= $(PART_BUILD)/logs/7_final.log $(PART_BUILD)/logs/6_route.log
+# the six SRAM clock pins, hung off the tree 35 to 45 ps early and moved by up to 5 ps in extraction
+FLOW_CHECK_PART_CLOCKS ?= --clock-report $(PART_BUILD)/reports/$(FLOW_CHECK_PART_ROUTE)_clock.rpt --macro-clocks 6 \
+  --macro-early 30 50
 FLOW_CHECK_TOP_STAGE ?= final
 FLOW_CHECK_TOP_ROUTE ?= 6_eco
 FLOW_CHECK_TOP_TIMING ?= $(TOP_BUILD)/reports/final.rpt $(TOP_BUILD)/reports/final_fast.rpt
@@ -29,13 +32,13 @@ $(FLOW_CHECK_OUT)/sre_top/%_checks.rpt: $(TOP_BUILD)/%.def $(FLOW_CHECK_SCRIPTS)
 	@$(call timed,$(@D)/$*_checks.log,$(TOP_ENV) FLOW_THREADS=$(FLOW_CHECK_THREADS) FLOW_STAGE=$* \
 	  FLOW_CHECK_OUT=$(@D) $(call place_and_route,scripts/flow_checks_stage.tcl,$(FLOW_CHECK_CPUS)))
 
-# $(call flow_check,level,build,stage,timing reports,figures,logs,route stage)
+# $(call flow_check,level,build,stage,timing reports,figures,logs,route stage[,more options])
 flow_check = python3 scripts/check_flow.py --level $(1) --build $(2) --stage $(3) $(addprefix --timing ,$(4)) \
-  --figures $(5) --drc $(2)/reports/$(7)_drc.rpt --route-log $(2)/logs/$(7).log $(addprefix --log ,$(6))
+  --figures $(5) --drc $(2)/reports/$(7)_drc.rpt --route-log $(2)/logs/$(7).log $(addprefix --log ,$(6)) $(8)
 
 flow-check-part: $(FLOW_CHECK_PART_FIGURES)
 	@$(call flow_check,sre_part,$(PART_BUILD),$(FLOW_CHECK_PART_STAGE),$(FLOW_CHECK_PART_TIMING),$\
-	  $(FLOW_CHECK_PART_FIGURES),$(FLOW_CHECK_PART_LOGS),$(FLOW_CHECK_PART_ROUTE))
+	  $(FLOW_CHECK_PART_FIGURES),$(FLOW_CHECK_PART_LOGS),$(FLOW_CHECK_PART_ROUTE),$(FLOW_CHECK_PART_CLOCKS))
 
 flow-check-top: $(FLOW_CHECK_TOP_FIGURES)
 	@$(call flow_check,sre_top,$(TOP_BUILD),$(FLOW_CHECK_TOP_STAGE),$(FLOW_CHECK_TOP_TIMING),$\
@@ -46,17 +49,19 @@ flow-check-top: $(FLOW_CHECK_TOP_FIGURES)
 FLOW_DEMOS := $(FLOW_CHECK_OUT)/demos
 FLOW_DEMO_STAGE := $(FLOW_CHECK_PART_STAGE)
 FLOW_DEMO_FAULTS := unconstrained unmatched unrouted supply macros
-FLOW_DEMO_EDITS := drc route_unfinished setup_slack hold_slack grid_open figures_missing report_garbled
+FLOW_DEMO_EDITS := drc route_unfinished setup_slack hold_slack grid_open figures_missing report_garbled macro_clocks
 
 demo_figures = $(FLOW_DEMOS)/$(1)/$(FLOW_DEMO_STAGE)_checks.rpt
 demo_timing = $(FLOW_DEMOS)/$(1)/$(FLOW_DEMO_STAGE).rpt
 demo_drc = $(FLOW_DEMOS)/$(1)/$(FLOW_CHECK_PART_ROUTE)_drc.rpt
 demo_route_log = $(FLOW_DEMOS)/$(1)/$(FLOW_CHECK_PART_ROUTE).log
+demo_clock = $(FLOW_DEMOS)/$(1)/$(FLOW_CHECK_PART_ROUTE)_clock.rpt
 
 # $(call flow_demo,name,class expected)
 flow_demo = if python3 scripts/check_flow.py --level sre_part --build $(PART_BUILD) --stage $(FLOW_DEMO_STAGE) \
     --timing $(call demo_timing,$(1)) --figures $(call demo_figures,$(1)) --drc $(call demo_drc,$(1)) \
-    --route-log $(call demo_route_log,$(1)) --log $(FLOW_DEMOS)/$(1)/faults.log > $(FLOW_DEMOS)/$(1).log 2>&1; \
+    --route-log $(call demo_route_log,$(1)) --log $(FLOW_DEMOS)/$(1)/faults.log --clock-report $(call demo_clock,$(1)) \
+    --macro-clocks 6 --macro-early 30 50 > $(FLOW_DEMOS)/$(1).log 2>&1; \
   then echo "demo $(1): PASSED, the gate does not see its fault"; failed=1; \
   elif ! grep -q '^sre_part:$(2) ' $(FLOW_DEMOS)/$(1).log; then \
     echo "demo $(1): fails, but not on $(2) (see $(FLOW_DEMOS)/$(1).log)"; failed=1; \
@@ -67,7 +72,8 @@ flow-check-demos: $(FLOW_CHECK_OUT)/sre_part/$(FLOW_DEMO_STAGE)_checks.rpt
 	@for name in $(FLOW_DEMO_FAULTS) $(FLOW_DEMO_EDITS); do \
 	  mkdir -p $(FLOW_DEMOS)/$$name; \
 	  cp $(PART_BUILD)/reports/$(FLOW_DEMO_STAGE).rpt $(PART_BUILD)/reports/$(FLOW_CHECK_PART_ROUTE)_drc.rpt \
-	    $(PART_BUILD)/logs/$(FLOW_CHECK_PART_ROUTE).log $(FLOW_DEMOS)/$$name/; \
+	    $(PART_BUILD)/reports/$(FLOW_CHECK_PART_ROUTE)_clock.rpt $(PART_BUILD)/logs/$(FLOW_CHECK_PART_ROUTE).log \
+	    $(FLOW_DEMOS)/$$name/; \
 	  cp $(FLOW_CHECK_OUT)/sre_part/$(FLOW_DEMO_STAGE)_checks.rpt $(FLOW_DEMOS)/$$name/; \
 	  cat $(FLOW_CHECK_PART_LOGS) > $(FLOW_DEMOS)/$$name/faults.log; \
 	done
@@ -85,6 +91,7 @@ flow-check-demos: $(FLOW_CHECK_OUT)/sre_part/$(FLOW_DEMO_STAGE)_checks.rpt
 	@sed -i 's/^supply_grid VSS joined/supply_grid VSS open/' $(call demo_figures,grid_open)
 	@rm $(call demo_figures,figures_missing)
 	@sed -i 's/^hold_wns_ps .*/hold_wns_ps n\/a/' $(call demo_timing,report_garbled)
+	@sed -i '/^early_ps .*u_fifo\.u_ram_lo/d' $(call demo_clock,macro_clocks)
 	@failed=0; \
 	$(call flow_demo,unconstrained,unconstrained); \
 	$(call flow_demo,unmatched,unmatched); \
@@ -98,4 +105,5 @@ flow-check-demos: $(FLOW_CHECK_OUT)/sre_part/$(FLOW_DEMO_STAGE)_checks.rpt
 	$(call flow_demo,grid_open,supplies); \
 	$(call flow_demo,figures_missing,report); \
 	$(call flow_demo,report_garbled,report); \
+	$(call flow_demo,macro_clocks,macro_clocks); \
 	exit $$failed

@@ -201,6 +201,27 @@ def check_drc(gate, report, log):
         gate.note('drc', f'no router violation ({os.path.basename(report)} and {os.path.basename(log)})')
 
 
+# every SRAM clock pin hung off the tree behind its own buffer, early by the flow's fitted window
+def check_macro_clocks(gate, path, count, low, high):
+    lines = read_lines(gate, path)
+    if lines is None:
+        return
+    early = {}
+    for line in lines:
+        match = re.match(r'^early_ps (\S+) (-?\d+(?:\.\d+)?)$', line)
+        if match:
+            early[match.group(1)] = float(match.group(2))
+    outside = [f'{pin} {value:.1f}' for pin, value in sorted(early.items()) if not low <= value <= high]
+    if len(early) != count:
+        gate.finding('macro_clocks', f'{len(early)} of {count} SRAM clock pins hung off the tree in {path}')
+    elif outside:
+        gate.finding('macro_clocks', f'{len(outside)} SRAM clock pins outside {low:g} to {high:g} ps early, '
+                     f'such as {outside[0]}')
+    else:
+        gate.note('macro_clocks', f'{count} SRAM clock pins {min(early.values()):.1f} to {max(early.values()):.1f} ps '
+                  'before the registers\' mean arrival')
+
+
 def check_logs(gate, logs):
     unmatched = []
     for log in logs:
@@ -247,6 +268,10 @@ def main():
     parser.add_argument('--route-log', required=True)
     parser.add_argument('--log', action='append', default=[], help='stage logs that read the constraints')
     parser.add_argument('--pending', default='signoff/pending')
+    parser.add_argument('--clock-report', help='clock report of the last routed stage, with the SRAM clock pins')
+    parser.add_argument('--macro-clocks', type=int, default=0, help='SRAM clock pins that must be hung off the tree')
+    parser.add_argument('--macro-early', type=float, nargs=2, default=[0.0, 0.0], metavar=('MIN', 'MAX'),
+                        help='ps before the registers\' mean arrival')
     args = parser.parse_args()
 
     gate = Gate(args.level)
@@ -260,6 +285,11 @@ def main():
         check_figures(gate, figures, args.figures)
     check_drc(gate, args.drc, args.route_log)
     check_logs(gate, [args.route_log] + args.log)
+    if args.macro_clocks:
+        if not args.clock_report:
+            gate.finding('report', '--macro-clocks needs --clock-report')
+        else:
+            check_macro_clocks(gate, args.clock_report, args.macro_clocks, *args.macro_early)
 
     print(f'flow-check {args.level}: {gate.findings} findings' + (', FAIL' if gate.findings else ', pass'))
     sys.exit(1 if gate.findings else 0)

@@ -89,5 +89,5 @@ says = "FAIL (exit"
 patch = "tests/faults/sram_clock_on_macro_tree.patch"
 build = "make final-part"
 command = "make flow-check-part"
-says = "sre_part:slack"
+says = "sre_part:macro_clocks"
 release = true
