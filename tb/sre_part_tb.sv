@@ -101,7 +101,6 @@ module sre_part_tb;
   int tail [LANES];
   int shift_count;
   int load_count;
-  bit load_trace [CHAIN_LENGTH];
   word_t prior_state [CHAIN_LENGTH];
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
@@ -125,7 +124,6 @@ module sre_part_tb;
       end
     end
     if (rb_shift[0] === 1'b1) begin
-      if (shift_count < CHAIN_LENGTH) load_trace[shift_count] <= (rb_load[0] === 1'b1);
       shift_count <= shift_count + 1;
       load_count <= load_count + (rb_load[0] === 1'b1);
     end
@@ -152,7 +150,6 @@ module sre_part_tb;
   endtask
 
   // top side: commands, input credits and done pulses
-  int credits = CREDITS;
   int words_sent = 0;
   int credits_back = 0;
   int done_count = 0;
@@ -191,16 +188,14 @@ module sre_part_tb;
     if (sp_busy !== 1'b0) fail($sformatf("%s: partition busy before its command", what));
     shift_count = 0;
     load_count = 0;
-    for (int k = 0; k < CHAIN_LENGTH; k++) load_trace[k] = 1'b0;
     save_fabric();
-    credits = CREDITS;
     words_sent = 0;
     credits_back = 0;
     command(code);
   endtask
 
   task automatic send_word(word_t word, bit first, bit key, bit last);
-    while (credits - words_sent + credits_back <= 0) @(posedge clk);
+    while (CREDITS - words_sent + credits_back <= 0) @(posedge clk);
     @(negedge clk);
     sp_in_valid = 1'b1;
     sp_in_data = word;
