@@ -397,8 +397,8 @@ sign-off command, and with the same margins of the restore bound.
 
 The coverage check of each level, which runs the extra benches too, passed on commit 5166eab with the figures of
 the design's own bench alone: 99.6% of lines and 99.2% of branches in sre_part, 99.2% and 98.7% in sre_top. The
-sequence run took 162 s of wall time there. The mutants checks were not run on these commits, because a
-partition run takes about two hours on many cores, so the survivors above were caught only in the runs by hand.
+sequence run took 162 s of wall time there. The mutants checks were not run on these commits (the partition's
+took 6,759 s in its last sign-off run), so the three survivors above were caught only in the runs by hand.
 
 The restore bound held with these margins, the last shift counted from the beat of the trailer:
 
