@@ -17,11 +17,14 @@ xoff-top       build/sre_top/3_place.v, part RTL     tests/scan/xoff_top_tb.sv  
 xreset-top     build/sre_top/3_place.v, part RTL     tests/scan/xreset_top_tb.sv  tests/scan/xreset.f
 =============  ====================================  ===========================  ======================
 
-``make gate-tests`` runs all four and fails if any of them fails. ``make gate-demos`` runs the checks on netlist
-copies with known faults (see Bad inputs). Each run ends with ``GATE PASS`` or ``GATE FAIL``, and the target
-passes only on exit code 0, ``GATE PASS`` and no ``FAIL`` line in the log. A run that does not end within
-GATE_TIMEOUT seconds (600) fails. With four threads scan-top takes about two minutes, the four-state runs 5 to
-45 s and the partition's run 2 s. With two threads (run S02) scan-top took 121 s, xoff-top 45 s and xreset-top 7 s.
+``make gate-tests`` runs all four and fails if any of them fails. ``make reset-gate-final`` (mk/resets.mk) runs
+xreset-top and xoff-top once more on the final netlists, with build/scan/final as GATE_OUT, and CI runs it after
+gate-tests. On the final top netlist of run T15, with the partition's of run 15 for the trace, both passed with
+nothing unknown (xreset-top 40 s and xoff-top 115 s on two shared cores, seed 1). ``make gate-demos`` runs the
+checks on netlist copies with known faults (see Bad inputs). Each run ends with ``GATE PASS`` or ``GATE FAIL``, and
+the target passes only on exit code 0, ``GATE PASS`` and no ``FAIL`` line in the log. A run that does not end within
+GATE_TIMEOUT seconds (600) fails. With four threads scan-top takes about two minutes, the four-state runs 5 to 45 s
+and the partition's run 2 s. With two threads (run S02) scan-top took 121 s, xoff-top 45 s and xreset-top 7 s.
 
 The make include mk/gatetests.mk only reads the netlists. It never runs the layout flow, and a missing netlist
 fails the run. Its variables are:
