@@ -7,9 +7,17 @@ edges, where the readback lanes cross, and meets the memory controller, APB and 
 from above through 81 bumps. Ports and registers are specified in the interface specification, and the
 floorplan, clocking and power in the plan.
 
-Every measured figure in this document comes from the hand-off build of the layouts of runs T15 (top) and 16
-(partition), unless it names another run, and stays so until the next layout. The judged figures of those
-layouts are those of their sign-off runs (T16 and 16), which the README gives.
+Every measured figure in this document comes from the hand-off build of the layouts of runs T17 (top) and 17
+(partition), unless it names another run, and stays so until the next layout. The sign-off of these layouts had
+not ended when the build was read, so no sign-off figure of theirs is given here, and the judged figures are
+those of that sign-off once it ends.
+
+Since the layouts of runs T15 and 16 the design has changed in three ways that matter here. Each partition clock
+gate takes its enable from a copy register of its own, so no register is clocked early (see Clock). The memory
+port's write side ends in a two-entry output buffer, and mem_wr_data is the entry at its registered read pointer
+(see Port timing). sp_key, a partition output that nothing in the top read, is no longer a partition output. It
+went with its register and the spine register that carried it, so the partition's views have no sp_key pin and
+each partition holds 8,727 registers.
 
 Hand-off views
 --------------
@@ -62,7 +70,7 @@ The SDC files are written by the timer from the mode files in constraints/, in t
 value resolved. The mode files compute the port budgets with procedures of the sign-off command, so the written
 files are the ones to use outside this project. Each port budget counts from the clock arrival at one register
 that lies nearest the level's mean arrival, which the files name with ``-reference_pin``
-(u_split.idle_q[14] and u_apb_regs.ramp_timeout_q[1] in the top, u_encoder.entries[11][63] in the partition).
+(u_merge.entry_data_q[1][72] and u_apb_regs.paddr_q[9] in the top, u_unpacker.window[19] in the partition).
 
 The top's UPF loads the partition's by the path ``upf/sre_part.upf``, once for each partition. The netlists with
 supplies connect the top's cells to VDD and VSS and each partition's VDD_SNAP and VSS pins, and inside the
@@ -90,18 +98,17 @@ each path group.
 =========  =======  ===========  ===========  ===========  ===========  ===========  ===========  =========
 Level      Mode     Setup SS     Setup TT     Setup FF     Hold SS      Hold TT      Hold FF      Endpoints
 =========  =======  ===========  ===========  ===========  ===========  ===========  ===========  =========
-sre_part   func     +9.7         +74.8        +97.8        +21.6        +16.0        +11.0        18,281
-sre_part   shift    +1,326.1     +1,375.0     +1,398.0     +21.6        +16.0        +11.0        18,281
-sre_top    func     +0.9         +88.0        +131.9       +39.1        +21.8        +9.2         33,549
-sre_top    snapoff  -1.7         +88.0        +131.9       +39.1        +21.8        +9.2         31,957
-sre_top    shift    +267.9       +375.9       +436.5       +39.1        +21.8        +9.2         33,595
+sre_part   func     +9.6         +64.1        +87.6        +34.7        +22.8        +12.6        18,288
+sre_part   shift    +1,315.7     +1,364.3     +1,387.8     +34.7        +22.8        +12.6        18,288
+sre_top    func     -0.4         +95.4        +140.4       +36.3        +22.0        +13.7        33,538
+sre_top    snapoff  -0.5         +95.4        +140.4       +36.3        +22.0        +13.7        31,844
+sre_top    shift    +248.3       +360.0       +422.6       +36.3        +22.0        +13.7        33,592
 =========  =======  ===========  ===========  ===========  ===========  ===========  ===========  =========
 
-Slacks are in ps. The sign-off runs time the same layouts at +10.1 ps setup at SS and +10.3 ps hold at FF
-(partition, run 16), and the top in func at +1.6, +90.8 and +134.4 ps setup and +32.1, +17.7 and +6.1 ps hold at
-SS, TT and FF (T16). The hand-off sessions of the top therefore read 0.7 to 2.8 ps less setup slack and 3.1 to
-7.0 ps more hold slack than sign-off, and the sign-off's figures are the judged ones. One endpoint misses in
-snapoff at SS (see Open items).
+Slacks are in ps. The flow's own timing of the final stages reads the same setup at SS and hold at FF, that is
++9.6 and +12.6 ps in the partition (run 17) and -0.4 and +13.7 ps in the top (run T17). The top misses setup at
+SS by 0.4 ps at three endpoints in func and by 0.5 ps at two in snapoff (see Open items). TNS is -1.3 ps in func
+and -0.6 ps in snapoff at SS, and zero everywhere else.
 
 Clock
 -----
@@ -118,31 +125,35 @@ early and late, without CRPR, in ps.
 ==================================================  ===============  ===============  ===============
 Segment                                             SS               TT               FF
 ==================================================  ===============  ===============  ===============
-clk pin to the partition clock pins                 261.7 to 275.0   206.9 to 218.1   175.6 to 185.5
-partition clock pin to its 8,728 registers          187.3 to 210.0   139.1 to 160.5   112.8 to 133.8
-SRAM clock pins ahead of the partition's mean       34.8 to 42.7     23.2 to 30.5     13.3 to 27.4
+clk pin to the partition clock pins                 265.9 to 270.7   209.9 to 213.7   178.0 to 181.2
+partition clock pin to its 8,727 registers          191.7 to 215.5   143.4 to 165.9   115.7 to 138.8
+SRAM clock pins ahead of the partition's mean       32.2 to 41.1     20.6 to 30.6     9.5 to 24.5
 register arrival
-clk pin to the top's 14,466 registers               456.0 to 509.5   350.0 to 392.7   289.2 to 332.3
-clk pin to u_power_seq.state_q[1]                   250.4            200.6            172.1
-pclk pin to the 298 pclk registers                  116.5 to 122.4   88.2 to 94.2     70.9 to 78.9
+clk pin to the top's 14,478 registers               449.4 to 517.2   353.7 to 405.4   295.6 to 345.6
+pclk pin to the 298 pclk registers                  140.6 to 144.0   104.6 to 107.6   84.2 to 87.0
 ==================================================  ===============  ===============  ===============
 
-The largest insertion from the clk pin is that of the top's latest register, 509.5 ps at SS, 392.7 ps at TT and
-332.3 ps at FF. Combining the extremes of the segments, the registers of both levels span 60.5 ps at SS (449.0 to
-509.5 ps), 46.7 ps at TT and 43.9 ps at FF, and with the SRAM clock pins, which the partition clocks early on
-purpose (see the plan, section Clocking), 93.0 ps, 67.9 ps and 62.4 ps. The sequencer's partition clock enable
-register u_power_seq.state_q[1] is clocked about 250 ps early so that the partitions' clock gates meet their
-setup, and with it the skew over every flop and SRAM is 259.1 ps at SS, 192.1 ps at TT and 160.2 ps at FF. The
-project's flat timing of the same layouts measured 513.8 ps of insertion at SS and 330.7 ps at FF, and 260.0 ps
-and 157.2 ps of skew (run C04). The skew is an open item.
+The largest insertion from the clk pin is that of the top's latest register, 517.2 ps at SS, 405.4 ps at TT and
+345.6 ps at FF. Combining the extremes of the segments, the registers of both levels span 67.8 ps at SS (449.4 to
+517.2 ps), 52.1 ps at TT and 51.9 ps at FF, and with the SRAM clock pins, which the partition clocks early on
+purpose (see the plan, section Clocking), 87.4 ps, 71.6 ps and 65.4 ps.
+
+No register is clocked early in these layouts, and the top's clock report lists none off the tree's taps. Each
+partition clock gate takes its enable from its own copy register (part_clken_q[p]) on the top's balanced tree,
+where the earlier layouts clocked the sequencer's state register about 250 ps early. The spans with the SRAM
+clock pins are therefore the skew over every flop and SRAM, within the 120 ps limit at every corner. The gates
+themselves stand at the partitions' clock pins, ahead of each partition's whole tree (plan, section Clock
+gates), so the timer's skew report pairs part_clken_q[4] with the clock pin of u_clock_gate4 and gives 288.8 ps
+at SS, 219.5 ps at TT and 178.8 ps at FF. That pair is the gate's enable check and no pair of registers. The
+flat timing of these layouts was not read for this document. The skew stays an open item until it is.
 
 Port timing
 -----------
 
 The budgets, drivers and loads below are those of constraints/sre_top_ports.sdc and sre_top_clocks.sdc. Each
 input is driven by a BUFx2_ASAP7_75t_R. Every budget counts from the arrival of its clock at the top's register
-nearest the mean arrival (for clk about 481.7 ps after the pin at SS, 370.9 ps at TT and 307.4 ps at FF, for pclk
-about 120 ps at SS), and every minimum delay outside is 0, so the hold margin lies inside the block.
+nearest the mean arrival (for clk about 483.8 ps after the pin at SS, 371.8 ps at TT and 307.4 ps at FF, for pclk
+about 142 ps at SS), and every minimum delay outside is 0, so the hold margin lies inside the block.
 
 =========================  =====  =============  ========  ========  ===========
 Interface                  Clock  Outside share  Outside   Inside    Output load
@@ -170,11 +181,16 @@ pwr_snap_en                  at most 600 ps from the sequencer's state register 
 clk to pclk and back         at most 600 ps on every crossing path, no hold check
 ===========================  ==============================================================================
 
+The memory port's write side ends in a buffer of two entries (top level, section Merger). mem_wr_data is the
+entry at the buffer's registered read pointer, so it passes a 2:1 select behind the entry and pointer flops, and
+mem_wr_ready reaches only the read pointer and the valid flops. mem_wr_valid has a flop of its own.
+
 Because the budgets count from the clock at the engine's registers, the chip's clock tree must bring clk to the
-registers outside that talk to the engine at the same time as to the engine's own, about 482 ps after the clk
+registers outside that talk to the engine at the same time as to the engine's own, about 484 ps after the clk
 pin at SS. The Liberty views count from the clk pin, so their arcs carry that insertion. At SS, for example,
-mem_rd_data[0] has a setup arc of -266 ps and a hold arc of +375 ps with no slew on either pin, and
-mem_wr_data[0] a clock-to-output of 639 ps at the smallest slew and load of its table.
+mem_rd_data[0] has a setup arc of -232 ps and a hold arc of +335 ps for a rising input with no slew on either
+pin, and mem_wr_data[0] a clock-to-output of 582 ps early and 691 ps late at the smallest slew and load of its
+tables.
 
 test_mode is static in every mode. The partition's own budgets (constraints/sre_part_ports.sdc) hold between the
 partitions and the top and concern the chip only through the top's figures above.
@@ -281,16 +297,19 @@ netlists by the hand-off build (``sre_top_scan.rpt``, with every chain's flops h
 =========  =========================================  =====  ==============  =========
 Ports      Chains                                     Clock  Flops a chain   Inverting
 =========  =========================================  =====  ==============  =========
-63:0       chain c of partition p on bit 8p + c       clk    1,091           yes
-78:64      the top's own, one a column of the spine   clk    959             yes
+63:0       chains 0 to 6 of partition p, bit 8p + c   clk    1,091           yes
+63:0       chain 7 of partition p, bit 8p + 7         clk    1,090           no
+66:64      the top's own, one a column of the spine   clk    960             no
+78:67      the top's own, one a column of the spine   clk    959             yes
 79         the top's APB side and pclk crossing       pclk   298             no
 =========  =========================================  =====  ==============  =========
 
-That is 8,728 scan flops in each partition and 14,683 in the top. Every chain inverts once for each flop, because
-the ASAP7 scan flop has only a QN output, so a chain of odd length inverts its data. The sequencer's registers, the
-clamp enables, the spine's staged partition resets and the clk reset synchronizer are on no chain, so that shift
-never moves the rail enable, the clamps or a partition's reset. A partition chain reaches its top port through the
-partition's clamp, which passes it only while SNAP is on.
+That is 8,727 scan flops in each partition and 14,686 in the top. Without the sp_key register the partition's last
+chain holds one flop fewer than the others. Every chain inverts once for each flop, because the ASAP7 scan flop
+has only a QN output, so a chain of odd length inverts its data. The sequencer's registers, the clamp enables, the
+partition clock enable copies, the spine's staged partition resets and the clk reset synchronizer are on no chain,
+so that shift never moves the rail enable, the clamps, a partition's clock gate or its reset. A partition chain
+reaches its top port through the partition's clamp, which passes it only while SNAP is on.
 
 1. Bring SNAP up as above, and wait until STATUS.BUSY reads 0.
 2. Raise test_mode and keep it high for the whole test. The power sequencer then holds its state.
@@ -314,22 +333,23 @@ straps cross every 2.7 um, and the top over the whole 20 um pad of each bump. Th
 each partition's supply pin, so the top's VDD_SNAP figure ends at the partition's pins. The partition has no VDD,
 because all its cells and SRAMs are on VDD_SNAP.
 
-=========  ========  ==============  ==============  =====================  ===============
-Level      Rail      Workload        1.25 times      Share at the workload  Sign-off, same
-                                                                            layout
-=========  ========  ==============  ==============  =====================  ===============
-sre_part   VDD_SNAP  0.27%           0.33%           0.4%                   0.27% (run 16)
-sre_part   VSS       0.25%           0.31%           0.4%                   0.17% (run 16)
-sre_top    VDD       0.96%           1.20%           2.0%                   0.83% (T16)
-sre_top    VDD_SNAP  0.71%           0.88%           2.0%                   1.64% (T16)
-sre_top    VSS       0.80%           1.00%           2.0%                   0.98% (T16)
-=========  ========  ==============  ==============  =====================  ===============
+=========  ========  ==============  ==============  =====================
+Level      Rail      Workload        1.25 times      Share at the workload
+=========  ========  ==============  ==============  =====================
+sre_part   VDD_SNAP  0.22%           0.28%           0.4%
+sre_part   VSS       0.23%           0.28%           0.4%
+sre_top    VDD       0.95%           1.19%           2.0%
+sre_top    VDD_SNAP  0.71%           0.88%           2.0%
+sre_top    VSS       0.84%           1.06%           2.0%
+=========  ========  ==============  ==============  =====================
 
-The drops of the two levels add on VDD_SNAP and VSS. The limit is 3% on each rail at 1.25 times the workload, or
-2.4% at the workload itself. The sign-off feeds each bump at three points on each strap under its pad, where the
-hand-off build feeds the whole pad, and its power was not compared cell by cell, so the cause of the difference on
-VDD_SNAP was not looked into. With the sign-off's figures VDD_SNAP drops 1.91% at the workload and 2.39% at 1.25
-times it.
+The drops of the two levels add on VDD_SNAP and VSS, to 0.93% and 1.07% at the workload and 1.16% and 1.34% at
+1.25 times it. The limit is 3% on each rail at 1.25 times the workload, or 2.4% at the workload itself. The
+sign-off feeds each bump at three points on each strap under its pad, where the hand-off build feeds the whole
+pad. On the layouts of runs T15 and 16 the sign-off read 1.64% on the top's VDD_SNAP (T16) against 0.71% in
+their hand-off build, which put the sum on VDD_SNAP at 1.91% at the workload, and the cause of that difference
+was not looked into. The hand-off figure of the top's VDD_SNAP can therefore be low. The sign-off's IR check of
+these layouts had not ended when this build was read.
 
 The 81 bumps stand on a 50 um pitch in 9 columns and 9 rows, the middle row on the spine, each with a 20 um pad.
 ``sre_top_bumps.csv`` gives each bump's name, net and centre, and the top's LEF has each as pins of its net on
@@ -369,17 +389,20 @@ Open items
 ===========================================  ======================================================================
 Item                                         State
 ===========================================  ======================================================================
-clock skew over every flop and SRAM          260.0 ps at SS and 157.2 ps at FF flat (run C04) against 120 ps, set
-                                             by u_power_seq.state_q[1], and 109.5 ps at SS without it (run C01)
-flat port hold                               -4.0 ps at FF at mem_rd_data[85] in the flat timing (run C04), which
-                                             the top's sign-off times at +6.0 ps (T10)
+clock skew over every flop and SRAM          87.4 ps at SS and 65.4 ps at FF against 120 ps, combined from the
+                                             two levels' hand-off reports. The flat timing of these layouts was
+                                             not read. On the earlier layouts it measured 260.0 ps at SS, set by
+                                             the early state register that the enable copies remove (run C04)
+flat port hold                               -4.0 ps at FF at mem_rd_data[85] in the flat timing of the earlier
+                                             layouts (run C04), which the top's sign-off timed at +6.0 ps (T10),
+                                             not read on these layouts
 flat shift timing                            the registers behind the partition clock gates are not timed by the
                                              flat session in shift (run C01), and sign-off times them at each
                                              level
-snapoff setup at SS                          -1.7 ps at u_merge.gen_buffer[0].next_mirror_q[121] in the hand-off
-                                             build, where the AO332x1 _061031_ takes 35.8 ps from C2 against
-                                             32.4 ps in func, and +1.6 ps at sign-off (T16)
-enable copies                                the unmerged branch skew-enable-copies brings the flat skew to
-                                             93.5 ps at SS, but its final top misses setup by 20.8 ps at SS (T14)
+top setup at SS                              -0.4 ps in func at u_merge.gen_buffer[3].next_mirror_q[91] and
+                                             [110] from u_merge.occupancy_q[5][1], and at rb_load[17] from
+                                             u_iso1.open_q[0], and in snapoff -0.5 ps at next_mirror_q[110] and
+                                             -0.1 ps at [91], as in the flow's own timing (T17)
+sign-off of runs T17 and 17                  not ended when this build was read
 SRAM model                                   typical view only and no layout (see SRAM model)
 ===========================================  ======================================================================
