@@ -2,11 +2,12 @@ Flow checks
 ===========
 
 Each level's layout flow leaves reports and logs of its last routed stage. The flow gate,
-scripts/check_flow.py, reads them after the flow and fails on seven classes of finding: an untimed endpoint, a
+scripts/check_flow.py, reads them after the flow and fails on eight classes of finding: an untimed endpoint, a
 constraint that matches nothing, an illegal macro placement, an open supply, an unrouted net, a router
-violation and a negative slack beyond the figure that signoff/pending lists. It reads what the flow wrote and
-runs no timing or layout tool of its own. A report that is missing, older than the stage's database or not
-understood is a finding too, so a gate that cannot read its inputs fails.
+violation, a negative slack beyond the figure that signoff/pending lists and, in the partition, an SRAM clock
+pin that is not hung off the tree. It reads what the flow wrote and runs no timing or layout tool of its own. A
+report that is missing, older than the stage's database or not understood is a finding too, so a gate that
+cannot read its inputs fails.
 
 ===============  ===========================================================  ====================================
 Class            Finding                                                      Read from
@@ -24,8 +25,16 @@ supplies         a supply pin on no net, or a supply net whose shapes are     ST
 unrouted         a signal net with two or more pins and no wire               STAGE_checks.rpt
 drc              a violation in the router's report, or a detailed route      ROUTE_drc.rpt, logs/ROUTE.log
                  that does not end with zero violations or does not end
+macro_clocks     in the partition, fewer SRAM clock pins than six with an     ROUTE_clock.rpt
+                 early_ps line, or one outside 30 to 50 ps
 report           a file that is missing, stale, cut short or not understood   every file read
 ===============  ===========================================================  ====================================
+
+The partition's flow takes the SRAM clock pins off the net before the tree is built and hangs each behind a
+buffer of its own on a register tree net, 35 to 45 ps before the registers' mean arrival, and the clock report of
+each later stage lists them as early_ps lines. With the pins left on the net the tree builder balances them with
+the registers instead. The window of the check is wider than the fit by the 5 ps that extraction moved the pins
+(run 14).
 
 STAGE is the last routed stage: final for the partition and 6_route for the top, whose final stage is not in
 the flow yet. ROUTE is the last stage that ran the detailed router, 6_route at both levels until the partition's 6_eco stage
@@ -112,7 +121,7 @@ Target             Work
 =================  ==========================================================================================
 flow-check-part    figures of the partition's final stage, then the gate on its reports and logs
 flow-check-top     figures of the top's 6_route stage, then the gate on its reports and logs
-flow-check-demos   the gate on fourteen bad inputs made from the partition's final stage, each of which must
+flow-check-demos   the gate on fifteen bad inputs made from the partition's final stage, each of which must
                    fail, and on one input within its pending row, which must pass
 =================  ==========================================================================================
 
@@ -128,6 +137,8 @@ FLOW_CHECK_TOP_ROUTE       6_route                                 top stage of 
 FLOW_CHECK_PART_TIMING     reports/final.rpt                       timing reports of the partition
 FLOW_CHECK_TOP_TIMING      reports/6_route.rpt, 6_route_fast.rpt   timing reports of the top
 FLOW_CHECK_PART_LOGS       logs/7_final.log                        logs read besides logs/6_route.log
+FLOW_CHECK_PART_CLOCKS     reports/ROUTE_clock.rpt, 6 pins, 30     the clock report, pin count and window of
+                           to 50 ps early                          macro_clocks
 FLOW_CHECK_TOP_LOGS        logs/6_route_fast.log                   logs read besides logs/6_route.log
 FLOW_CHECK_PART_FIGURES    build/scan/flow/sre_part/final_checks   figures report, reports/final_checks.rpt once
                            .rpt                                    the flow writes it
@@ -164,6 +175,7 @@ slack_within_row   wns_ps -20.0, row ``setup -25.0 ps``                    none,
 grid_open          VSS reported open                                       supplies
 figures_missing    no figures report                                       report
 report_garbled     hold_wns_ps not a number                                report
+macro_clocks       the early_ps line of u_fifo.u_ram_lo removed            macro_clocks
 =================  ======================================================  ===============
 
 Results
@@ -191,6 +203,76 @@ inputs fails on its class, and slack_within_row passes:
     figures of build/scan/flow/demos/slack_within_row/pending (setup -25 ps))
 
 The top was not read by run S04.
+
+The class macro_clocks was first run by hand, on a gate without the figures of a pending row, on a copy of the
+partition's build with the layout of run 15, which run 16 signed off (GDS sha256 834c37e1...). It found six
+SRAM clock pins 34.8 to 42.7 ps early in 6_eco_clock.rpt and nothing else, and the twelve bad inputs of that
+gate and macro_clocks all failed on their class. With the pins left on the net (the planted fault
+sram_clock_on_macro_tree, the flow run again from the floorplan) the gate found "0 of 6 SRAM clock pins hung
+off the tree", and nothing else, since the final timing stayed at +17.0 ps of setup and +11.2 ps of hold and
+the pins arrived 1.5 to 5.8 ps after the registers' mean.
+
+Run S05 ran the gate with both the figures of a pending row and the class macro_clocks on the partition's final
+stage of run 17 (final.gds sha256 5978cc0e...), whose database and reports were written at 10:33. Make checks the
+stages behind final.def through stamp files that it writes in the build folder. To leave that build as it was,
+final.odb, final.def, the reports final.rpt, 6_eco_drc.rpt and 6_eco_clock.rpt and the logs of 6_route, 6_eco and
+7_final were copied with their dates into a scratch folder, which was passed as PART_BUILD. Make was run with
+``-o`` on that copy of final.def and with FLOW_CHECK_OUT in scratch as well. The figures run took 4 s on one
+thread. The stage passes with nothing found:
+
+::
+
+  # sre_part:slack           no negative slack in final.rpt
+  # sre_part:unconstrained   0 untimed endpoints, of which 0 behind false paths from input ports and 0 unused
+                             inputs
+  # sre_part:unrouted        42073 signal nets routed
+  # sre_part:supplies        VDD_SNAP, VSS joined, every supply pin on a net
+  # sre_part:macros          6 macros placed legally
+  # sre_part:drc             no router violation (6_eco_drc.rpt and 6_eco.log)
+  # sre_part:unmatched       every constraint matches, in 6_eco.log, 7_final.log, 6_route.log
+  # sre_part:macro_clocks    6 SRAM clock pins 32.2 to 41.1 ps before the registers' mean arrival
+  flow-check sre_part: 0 findings, pass
+
+The timing report gives setup +9.6 ps (SS) and hold +12.6 ps (FF). Every one of the fifteen bad inputs fails on
+its class, and slack_within_row passes. The demo folder is written as demos/ below, and long lines are wrapped:
+
+::
+
+  demo unconstrained: fails as it must (sre_part:unconstrained   8727 untimed endpoints reached from scan_en,
+    which has no input delay, first reset_ckpt$_DFF_P_/SE (final_checks.rpt))
+  demo unmatched: fails as it must (sre_part:unmatched       port 'no_such_port' not found. (faults.log))
+  demo unrouted: fails as it must (sre_part:unrouted        1 nets without a wire, first _00001_
+    (final_checks.rpt))
+  demo supply: fails as it must (sre_part:supplies        1 supply pins on no net, first _36832_/VDD
+    (final_checks.rpt))
+  demo macros: fails as it must (sre_part:macros          u_ckpt.u_bank_a_lo.u_ram outside the core
+    (final_checks.rpt))
+  demo drc: fails as it must (sre_part:drc             1 router violations in 6_eco_drc.rpt: 1 Short)
+  demo route_unfinished: fails as it must (sre_part:drc             demos/route_unfinished/6_eco.log does not
+    show a finished detailed route)
+  demo setup_slack: fails as it must (sre_part:slack           wns_ps -5 (final.rpt), not listed in
+    demos/setup_slack/pending)
+  demo hold_slack: fails as it must (sre_part:slack           hold_wns_ps_ff -2 (final.rpt), not listed in
+    demos/hold_slack/pending)
+  demo slack_over_row: fails as it must (sre_part:slack           wns_ps -20 (final.rpt), below the -5 ps that
+    demos/slack_over_row/pending lists for setup)
+  demo slack_row_unread: fails as it must (sre_part:report          the row sre_part:slack of
+    demos/slack_row_unread/pending gives no figure in ps or ns after setup, hold, WNS or TNS, so it waives
+    nothing)
+  demo slack_within_row: passes as it must (# sre_part:slack           wns_ps -20 (final.rpt), within the
+    figures of demos/slack_within_row/pending (setup -25 ps))
+  demo grid_open: fails as it must (sre_part:supplies        the shapes of VSS are not all joined
+    (final_checks.rpt))
+  demo figures_missing: fails as it must (sre_part:report          demos/figures_missing/final_checks.rpt
+    cannot be read (No such file or directory))
+  demo report_garbled: fails as it must (sre_part:report          demos/report_garbled/final.rpt has no
+    hold_wns_ps)
+  demo macro_clocks: fails as it must (sre_part:macro_clocks    5 of 6 SRAM clock pins hung off the tree in
+    demos/macro_clocks/6_eco_clock.rpt)
+
+Twelve demos give exactly one finding. Three give two: macros and unmatched give two of their own class, and
+slack_row_unread gives a slack finding besides the report finding, because the row it cannot read waives
+nothing. The top was not read by run S05.
 
 Limits
 ------
