@@ -123,10 +123,9 @@ Findings on the plan
      - The SRAM clock is 30 to 50 ps early, hold buffers take the rest of the SRAM hold, and the offset is
        counted in the skew budget.
      - flat insertion and skew script (make clock-tree-check)
-     - open: over every flop and SRAM of the flat final design 260.0 ps at SS, set by the sequencer's clock
-       enable register, which the tree clocks about 250 ps early; 109.5 ps without it (runs C01, C04). An
-       enable copy for each partition clock gate gives 93.5 ps on the unmerged branch skew-enable-copies,
-       whose top still misses setup by 20.8 ps (run T14)
+     - passes (C06: 103.3 ps at SS and 72.4 ps at FF over every flop and SRAM of the flat final design, limit
+       120 ps). Each partition clock gate now has its own enable copy beside it, so no register is clocked early
+       (the clock gate change below); before it the sequencer's enable register set 260.0 ps (run C04)
 
 The same reading checked the following and found them sound: the frame sizes (130 words at 4:1, 578
 incompressible), the 8-bit segment counts and the 16-bit run count, the even and odd checkpoint banks with an odd
@@ -184,3 +183,125 @@ specification, in the sections named in each row.
        power-off, and every start after the grant is rejected and counted in REJECTED (Start arbitration).
      - ``+test=apb``
      - passes (59e7756)
+
+Findings on the clock gate change
+---------------------------------
+
+The change that gives each partition clock gate its own enable copy and keeps every input port off the gate
+enables (the plan, section Clock gates) was read against the requirements by a reader who had no part in it. The
+reader worked the power sequence, scan shift and capture, each reset, a memory write port whose ready toggles
+every cycle under full back-pressure and the read port's valid patterns through the plan cycle by cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 18 7
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - G1
+     - In capture with test_mode high, a scan load leaves the synchronized reset asserted. If the reset came before
+       the test-mode hold, every enable copy would load 0 while the sequencer's bit holds 1, and no partition would
+       capture.
+     - medium
+     - Test mode comes first for the copies as for the state register, and the reset synchronizer is outside the
+       chains. The plan now says so.
+     - gate-level scan runs of the placed netlists (make gate-tests)
+     - passes (S05: the partition clock gate enables, the clamp copies and the state bits held through capture with
+       0 moves)
+   * - G2
+     - The skid entry's gate enable took the issue decision, the end of the top's one-cycle grant loop, at a gate
+       clocked 80 to 125 ps early.
+     - medium
+     - The skid gate opens on the output register's valid and the inverted skid valid alone.
+     - sign-off slack of the top
+     - passes (T18)
+   * - G3
+     - The plan did not say that the gates are open in reset, so the skid and beat registers looked unknown after an
+       off-on-off sequence without traffic.
+     - medium
+     - No fault in the design: every gate's enable includes the synchronized reset. The plan now states it.
+     - four-state off-on-off and reset runs of the final top
+     - passes (S05, xoff-top and xreset-top on the final netlists)
+   * - G4
+     - The partition gates do not follow the rule of a gate at the middle of its registers, and a copy clocked at
+       its gate would be 240 ps early.
+     - low
+     - The plan names the partition gates as the exception, and the copies hang on the top's balanced tree.
+     - flat clock skew of the final design
+     - passes (C06: 103.3 ps at SS, 72.4 ps at FF)
+   * - G5
+     - scan_en reaches every gate's test enable, and nothing required it low in functional operation, so a
+       partition could be clocked in OFF.
+     - low
+     - The interface requires scan_en low whenever test_mode is low, and the func and snapoff constraints hold it.
+     - constraints of func and snapoff (case analysis)
+     - by rule
+   * - G6
+     - The copy's path from the sequencer's next-state logic to the gates of column 0 is about 400 um in one cycle.
+     - low
+     - Budgeted in the plan and closed by the layout. Pipelining would open the partition clock a cycle after the
+       state.
+     - sign-off slack of the top
+     - passes (T18)
+   * - G7
+     - The interface gave the state code's bit order as listed, so a check could take bit 1 from the wrong end.
+     - low
+     - The interface names pwr_snap_en as bit 4 and the tag as bit 0.
+     - gate-level probes of the state bits
+     - passes (S05)
+   * - G8
+     - The plan's test table gave 6 partition chains and 292 inner pins, the interface 8 chains. The list of flops
+       outside the chains left out the new copies.
+     - low
+     - The plan gives 8 chains, 274 sp\_ ports and 294 inner pins, and lists the copies outside the chains.
+     - scan shift through every chain
+     - passes (S05: 8 partition chains, 80 top chains)
+   * - G9
+     - In place, a partition's reset rises only at the edge that closes its gate or while there is no traffic, so
+       the test of that reset alone in mid-traffic cannot happen in the top's testbench without a force.
+     - low
+     - A partition bench at the partition's own ports asserts rst_n alone for 8 cycles in mid-restore and then
+       restores again.
+     - sre_part_tb ``+test=reset``
+     - passes (run 17, as an extra bench of coverage and mutants)
+
+A second reading of the memory port's output buffer of two entries, which replaced the output register and skid
+entry while the layout was closed, worked ready toggling every cycle, long stalls, one beat a cycle, rst_n in
+mid-stream, the last beat of a snapshot and scan through the plan and the interface.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 18 7
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - G10
+     - The splitter's beat gates read as gated on the registered ready and write pointer alone, so after reset
+       without a restore its 512 beat flops would stay unknown.
+     - medium
+     - No fault in the design: the reset opens every gate of the top. The plan now says so for these gates too.
+     - four-state off-on-off and reset runs of the final top
+     - passes (S05)
+   * - G11
+     - In the first cycle of the synchronized reset, mem_rd_ready and mem_wr_valid still show their flops' old
+       values, so a beat can transfer in the cycle whose edge resets the logic behind the port, and is dropped.
+     - low
+     - Not fixed. The port flops would need the reset a cycle ahead of the logic behind them (a third
+       synchronizer stage for the logic), which changes every reset path of the top.
+     - none
+     - open
+   * - G12
+     - The engine sees each transfer one edge late, and the plan did not say how the snapshot's cycle count is
+       ended.
+     - low
+     - The plan states that the count is taken back by one at the last transfer, as the merger does.
+     - ``+test=backpressure +seed=3``, whose SNAP_CYCLES check compares the register with the bench's own count
+     - passes (benches of runs 17 and T18)

@@ -205,77 +205,70 @@ flat_gates_held runs a shift session of its own and shows the miss that the flat
 gates were freed, with 79,508 of the 84,637 registers unclocked and 151,052 endpoints unconstrained, 79,597 of
 them on registers (run C05). It fails on unconstrained as well.
 
-The design itself misses the skew limit (see Results), so clock_weak_tree shows the figure move (260.1 to 306.7
-ps at SS, with partitions 0 and 4 about 83 ps later) rather than a pass turning into a failure. clock_slow_root
-fails an item that the design passes.
+The demo clock_weak_tree ran when the design still missed the skew limit (runs C01 to C04), so it shows the
+figure move (260.1 to 306.7 ps at SS, with partitions 0 and 4 about 83 ps later) rather than a pass turning into
+a failure. It has not run on the layouts of run C06, whose skew passes. clock_slow_root fails an item that the
+design passes.
 
 Results
 -------
 
-The flat timing figures are those of run C05 (runs, checks 05), made by the flat session of b464b9b on the
-signed-off layouts, the top's final layout of run T15 (commit 5c48757, RTL 793af8b) and the partition's final
-layout of 15:36, which run 16 signed off. The other figures are those of run C01 (runs, checks 01), on the top's
-final layout of 17:28 (flow of 7d69922, top RTL of 23016e1) and the partition's final layout of 15:36 (run 15, RTL
-of cb756fe). Slacks are in ps.
+The figures are those of run C06 (runs, checks 06), on the final top of run T17 (flow of d7f8c36, RTL 6b24a9d)
+and the partition's final layout of run 17, the layouts of the sign-off runs 17 and T18. Slacks are in ps.
 
 =======  ======  ======  =====  ==========  =========  ==========================  =============  ==========
 Mode     Corner  Setup   Hold   Port setup  Port hold  Registers (unclocked)       Unconstrained  Open gates
 =======  ======  ======  =====  ==========  =========  ==========================  =============  ==========
-func     SS      +8.7    +37.1  +31.5       +9.1       84,637 (0)                  0 (80 false)   0
-func     FF      +293.1  +12.6  +150.1      -4.0       84,637 (0)                  0 (80 false)   0
-shift    SS      +315.4  +37.1  +278.2      +30.3      84,637 (0)                  0              78
-shift    FF      +463.6  +12.6  +440.6      +5.4       84,637 (0)                  0              78
+func     SS      +14.1   +37.0  +23.2       +12.1      84,640 (0)                  0 (80 false)   0
+func     FF      +298.6  +12.9  +153.1      +4.3       84,640 (0)                  0 (80 false)   0
+snapoff  SS      +14.1   +37.0  +23.2       +12.1      84,640 (0)                  0 (80 false)   0
+snapoff  FF      +298.6  +12.9  +153.1      +4.3       84,640 (0)                  0 (80 false)   0
+shift    SS      +354.0  +37.0  +270.9      +32.2      84,640 (0)                  0              78
+shift    FF      +485.2  +12.9  +435.1      +12.4      84,640 (0)                  0              78
 =======  ======  ======  =====  ==========  =========  ==========================  =============  ==========
 
-check_setup found nothing else in any of these sessions. The func figures are those of run C04 exactly, and the
-snapoff sessions were not run on the flat session of b464b9b (run C05 was stopped for memory). In run C04 they
-gave the func figures.
+check_setup found nothing else in any of these sessions. Every register of both levels is clocked in shift, the
+partitions' registers behind their gates included. The worst setup in func, +14.1 ps at SS, is a buffer pop of the
+merger (u_merge.gen_buffer[3].next_mirror_q[91]), the worst port hold, +4.3 ps at FF, mem_rd_valid into the
+splitter's receive count, and the worst hold between registers, +12.9 ps at FF, a scan input of a partition's
+FIFO (u_part1/u_fifo.in_data_q[29]).
 
-Every register of both levels is clocked in shift now, the partitions' registers behind their gates included.
-The worst hold in shift, +12.6 ps at FF, is u_part0/u_fifo.queue_entry[1][34] on its SI pin, and the worst setup,
-+315.4 ps at SS, is the crossing bound into u_cdc.status_pclk[53]. With the gates held, as in runs C01 to C04,
-the shift sessions had 151,052 unconstrained endpoints and a hold of +50.8 ps at SS and +19.7 ps at FF over the
-ungated registers alone.
+Insertion delay and skew of clk at the 84,342 flop and SRAM clock pins, in ps:
 
-Insertion delay and skew of clk at the 84,339 flop and SRAM clock pins, in ps:
+======  =========  =====  ============================================
+Corner  Insertion  Skew   Earliest sink
+======  =========  =====  ============================================
+SS      517.8      103.3  u_part0/u_ckpt.u_bank_a_hi.u_ram/clk, 414.5
+FF      341.5      72.4   u_part0/u_fifo.u_ram_lo.u_ram/clk, 269.1
+======  =========  =====  ============================================
 
-======  =========  =====  =============================  ===============
-Corner  Insertion  Skew   Earliest sink                  Skew without it
-======  =========  =====  =============================  ===============
-SS      513.9      260.1  u_power_seq.state_q[1], 253.8  109.5
-FF      330.7      157.1  u_power_seq.state_q[1], 173.6  71.5
-======  =========  =====  =============================  ===============
-
-The skew misses its limit through one register. The sequencer's partition clock enable
-(u_power_seq.state_q[1]) is clocked from the partitions' gate branch on purpose, about 250 ps before the other
-registers, as the top floorplan reference gives. Without it the skew is 109.5 ps at SS and 71.5 ps at FF. The
-arrivals by level:
+No register is clocked early. The SRAMs are clocked 30 to 50 ps before their partition's registers on purpose,
+and they and the merger's latest entry registers set the skew. The arrivals by level:
 
 ==================================  ==============  ==============  ==============  ==============
 Level                               Registers (SS)  SRAMs (SS)      Registers (FF)  SRAMs (FF)
 ==================================  ==============  ==============  ==============  ==============
-top                                 253.8 to 513.9  none            173.6 to 330.7  none
-u_part0, u_part1, u_part4, u_part5  438.7 to 462.9  404.4 to 412.7  278.6 to 300.8  259.2 to 275.3
-u_part2, u_part3, u_part6, u_part7  454.8 to 480.1  420.5 to 429.9  291.5 to 314.3  272.1 to 288.7
+top                                 450.3 to 517.8  none            292.0 to 341.5  none
+u_part0, u_part1, u_part4, u_part5  443.7 to 469.4  414.5 to 424.9  283.5 to 307.4  269.1 to 284.9
+u_part2, u_part3, u_part6, u_part7  447.6 to 472.4  418.4 to 428.0  285.8 to 309.5  271.3 to 287.0
 ==================================  ==============  ==============  ==============  ==============
 
 =============================  =======  ====  =====  =====
 Level                          Cells    SLVT  Share  Limit
 =============================  =======  ====  =====  =====
-sre_part                       40,745   0     0.00%  25%
-sre_top                        71,684   0     0.00%  25%
-design (top and 8 partitions)  397,644  0     0.00%  25%
+sre_part                       41,307   0     0.00%  25%
+sre_top                        75,108   0     0.00%  25%
+design (top and 8 partitions)  405,564  0     0.00%  25%
 =============================  =======  ====  =====  =====
 
 ========  =========  ===========  ==========  ===========
 Level     Stage      With macros  Cells/rows  Limit
 ========  =========  ===========  ==========  ===========
-sre_part  floorplan  63.4%        54.7%       70%
-sre_part  placed     64.9%        56.9%       70%
-sre_part  final      65.9%        58.4%       70%
-sre_top   placed     73.7%        17.0%       none stated
-sre_top   final      74.8%        20.8%       none stated
+sre_part  floorplan  63.5%        54.9%       70%
+sre_part  placed     64.8%        56.8%       70%
+sre_part  final      66.1%        58.7%       70%
+sre_top   placed     73.8%        17.1%       none stated
+sre_top   final      75.0%        21.3%       none stated
 ========  =========  ===========  ==========  ===========
 
-The clamp check passes on the top's final netlist: in each partition 306 of the 307 outputs reach their clamp
-alone, and sp_key has no load.
+The clamp check passes on the top's final netlist: in each partition all 306 outputs reach their clamp alone.

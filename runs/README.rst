@@ -40,6 +40,9 @@ Run     RTL       Stage reached     WNS       TNS        Hold     Overflow  DRC 
 15      cb756fe   route repair      +9.5      0          +10.9    0         0      10,730  part_15_signoff.rst
 15      f723cdc   whole sign-off    +10.1     0          +10.3    0         0      10,730  part_15_signoff.rst
 16      f723cdc   whole sign-off    +10.1     0          +10.3    0         0      10,730  part_16_signoff.rst
+17      b8d7b7d   placed, repaired  +27.5     0          +1.8     none      none   10,550  part_17_signoff.rst
+17      b8d7b7d   route repair      +9.6      0          +12.6    0         0      10,759  part_17_signoff.rst
+17      b8d7b7d   whole sign-off    +9.9      0          +12.5    0         0      10,759  part_17_signoff.rst
 T01     39c2750   top floorplan     none      none       none     none      none   none    top_01_early_ir.rst
 T02     1c000c8   top placed        -2258.0   -2468909   -8.1     none      none   11,370  top_02_placement.rst
 T02     7b4e5aa   top placed        -312.9    -172,460   -15.7    none      none   6,944   top_02_placement.rst
@@ -83,17 +86,27 @@ T15     trial     top final (6)     -1.5      -1.7       +36.8    0         0   
 T15     793af8b   top final, decap  +0.9      0          +39.1    0         0      12,137  top_15_decap_fill.rst
 T15     793af8b   sign-off stopped  none      none       none     0         none   12,137  top_15_decap_fill.rst
 T16     793af8b   whole sign-off    +1.6      none       +6.1     0         0      12,137  top_16_signoff.rst
+T17     b8d7b7d   top grt (9)       -96.3     -72,131    -0.7     none      none   none    top_17_closure.rst
+T17     b8d7b7d   top routed (9)    -60.4     -13,781    +22.2    none      none   none    top_17_closure.rst
+T17     6b24a9d   top grt (10)      -112.2    -22,031    +23.4    none      none   none    top_17_closure.rst
+T17     6b24a9d   top grt           -9.2      -250.5     +19.9    2         none   none    top_17_closure.rst
+T17     6b24a9d   top routed        -4.7      -15.3      +25.5    none      0      none    top_17_closure.rst
+T17     6b24a9d   top final, decap  -0.4      -1.3       +13.7    none      0      12,439  top_17_closure.rst
+T17     6b24a9d   sign-off slack    +1.7      none       +13.4    none      0      12,439  top_17_closure.rst
 L01     233a381   part equivalence  none      none       none     none      none   none    lec_01_partition.rst
 L01     0ea08c5   top equivalence   none      none       none     none      none   none    lec_01_partition.rst
 S01     0ea08c5   gate-level sim    none      none       none     none      none   none    scan_01_gate_tests.rst
 S02     23016e1   gate-level sim    none      none       none     none      none   none    scan_02_clamp_trace.rst
 S03     23016e1   flow gate         none      none       none     none      0      none    scan_03_flow_gate.rst
 S04     f723cdc   flow gate         none      none       none     none      0      none    scan_04_flow_gate_rows.rst
+S05     b8d7b7d   flow gate         none      none       none     none      0      none    doc flow_checks.rst
+S06     6b24a9d   gate-level sim    none      none       none     none      none   none    checks_06.rst
 C01     23016e1   own checks        +8.1      0          -0.4     none      none   none    checks_01.rst
 C02     793af8b   own checks        +8.7      0          -4.0     none      none   none    checks_02.rst
 C03     793af8b   own checks, T12   +8.7      0          -4.0     none      none   none    checks_02.rst
 C04     793af8b   own checks, T15   +8.7      0          -4.0     none      none   none    checks_02.rst
 C05     793af8b   own checks, T15   +8.7      0          -4.0     none      none   none    checks_05.rst
+C06     6b24a9d   own checks, T17   +14.1     0          +4.3     none      none   none    checks_06.rst
 ======  ========  ================  ========  =========  =======  ========  =====  ======  ===================================
 
 (1) The synthesis estimate of the layout, not a timing of a placement; the area is synthesis's, with the SRAMs'
@@ -116,3 +129,9 @@ left one short on M6, which stopped the extraction.
 
 (8) Runs on the branch skew-enable-copies, whose RTL (ef659cd) gives each partition clock gate an enable copy
 register of its own; the branch is not merged.
+
+(9) Trial 1 of run T17, with the memory port's output register ungated and the issue loop in its load select; its
+overflow and router count were not read.
+
+(10) Trial 3 of run T17, with the output buffer where placement put it, 140 um from its pins; its overflow was not
+read.

@@ -19,7 +19,7 @@ Stage          WNS, SS   TNS     Hold      Area, utilization
 4_hold         +4.9      0       +10.0     (SS and FF)
 5_grt          +7.4      0       +10.0
 6_route        +9.6      0       -1.6      (FF before the ECO)
-final          +9.6      0       +12.6     router violations 0
+final          +9.6      0       +12.6     10,759 um2, 66%, router violations 0
 =============  ========  ======  ========  =======================================
 
 ::

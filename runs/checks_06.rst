@@ -1,0 +1,90 @@
+Run C06: the own checks on the layouts of runs T17 and 17
+=========================================================
+
+The project's own checks ran on the final top of run T17 (flow of d7f8c36, RTL 6b24a9d, GDS sha256 45f08a91...)
+and the partition's final layout of run 17 (GDS 5978cc0e...), in the build that the sign-off runs of both levels
+read: ``make -j 2 CHECKS_CPUS=4-9 CHECKS_THREADS=3 flat-timing-top clock-tree-check``, then ``make vt-share
+utilization clamp-check``, from 12:08 to 12:55, with signoff/own_pending empty. The flat sessions took 12 to 14
+minutes each, two at a time, beside the partition's sign-off and the top's slack check. Every check passed.
+
+Flat timing
+-----------
+
+==========  ======  =======  ======  ==========  =========  ==========  =============
+Mode        Corner  Setup    Hold    Port setup  Port hold  Unclocked   Unconstrained
+==========  ======  =======  ======  ==========  =========  ==========  =============
+func        SS      +14.1    +37.0   +23.2       +12.1      0           0
+func        FF      +298.6   +12.9   +153.1      +4.3       0           0
+snapoff     SS      +14.1    +37.0   +23.2       +12.1      0           0
+snapoff     FF      +298.6   +12.9   +153.1      +4.3       0           0
+shift       SS      +354.0   +37.0   +270.9      +32.2      0           0
+shift       FF      +485.2   +12.9   +435.1      +12.4      0           0
+==========  ======  =======  ======  ==========  =========  ==========  =============
+
+All 84,640 registers have a clock in every session, and in shift the 78 freed SE pins are the only pins left
+without a constraint, counted apart. The worst ends:
+
+::
+
+  max_delay/setup group clk (func SS)
+  u_merge.gen_buffer[3].next_mirror_q[91]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_R) 1066.3 1052.1   14.2 (MET)
+  min_delay/hold group input_ports (func FF)
+  u_split.to_receive_q[4]$_SDFFE_PP0P_/D (SDFHx1_ASAP7_75t_R)  333.1  337.5    4.3 (MET)
+  min_delay/hold group clk (func FF)
+  u_part1/u_fifo.in_data_q[29]$_DFF_P_/SI (SDFHx1_ASAP7_75t_R)  281.0  293.9   12.9 (MET)
+
+The flat port hold that stood at -4.0 ps at FF (mem_rd_data[85] into u_split.gen_beat[0].data_q[85], run C04) is
+met: the top's ECO repairs mem_rd_data to 10 ps more hold than the other ends, and the worst port end is now
+mem_rd_valid into the splitter's receive count at +4.3 ps.
+
+Clock tree
+----------
+
+::
+
+  insertion 517.8 ps at u_merge.gen_buffer[0].gen_entry[4].word_q[120]$_DFF_P_/CLK, skew 103.3 ps
+    (earliest 414.5 ps at u_part0/u_ckpt.u_bank_a_hi.u_ram/clk)                                     (SS)
+  insertion 341.5 ps at u_lane_finish.count_q[1][9]$_SDFFE_PP0P_/CLK, skew 72.4 ps
+    (earliest 269.1 ps at u_part0/u_fifo.u_ram_lo.u_ram/clk)                                         (FF)
+  clock-tree: PASS
+
+No register is clocked early any more. The skew over every flop and SRAM clock pin of the flat design is set by
+the SRAMs, which are clocked 30 to 50 ps before their partition's registers on purpose, against the latest of the
+merger's entry registers.
+
+=============================  =========  =============  =============
+Figure                         Limit      C04 (T15, 16)  C06 (T17, 17)
+=============================  =========  =============  =============
+flat setup, SS (ps)            0          +8.7           +14.1
+flat hold, FF (ps)             0          +12.6          +12.9
+flat port hold, FF (ps)        0          -4.0           +4.3
+shift, unconstrained ends      0          151,052        0
+insertion, SS, FF (ps)         640        513.8, 330.7   517.8, 341.5
+skew, SS, FF (ps)              120        260.0, 157.2   103.3, 72.4
+SLVT share                     25%        0%             0%
+partition utilization          70%        63.4%, 65.9%   63.5%, 66.1%
+unclamped SNAP outputs         0          0              0
+=============================  =========  =============  =============
+
+The clamp check found 306 clamps on the 306 outputs of each partition, and none unclamped. Utilization is that of
+the partition's floorplan and final stage. Not run in this record: the checks' bad inputs, which ran on the
+older layouts (runs C01 to C05) and read no figure of a layout.
+
+Gate-level runs (S06)
+---------------------
+
+``make gate-tests`` on the placed netlists of the same layouts, and ``make reset-gate-final`` on their final
+netlists, with the simulator's four-state models:
+
+::
+
+  scan-part: 8 passed, 0 failed                 (8,727 of 8,727 scan flops on 8 chains)
+  scan-top: 80 passed, 0 failed                 (14,686 of 14,686 scan flops on 80 chains)
+  held in test: sequencer state bits 4:1, 0 moves, pass
+  held in test: clamp enable copies, 0 moves, pass
+  held in test: partition clock gate enables, 0 moves, pass
+  xoff-top: 0 unknown flop samples, 0 unknown output samples, sequence completed   (placed and final)
+  xreset-top: 0 unknown samples after reset, sequence completed                    (placed and final)
+
+The partition clock gate enables are now the eight copies (part_clken_q), which the gate-level run reads at each
+gate's ENA pin.
