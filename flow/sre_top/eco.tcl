@@ -72,13 +72,12 @@ set_routing_layers -signal $::place(layers)
 global_route -allow_congestion
 global_route -start_incremental -allow_congestion
 
-# Outputs that a gate drives (the lane strips' clamps and shift gates), and the asynchronous inputs, which meet
-# only their synchronizer's first flop, get a port buffer of their own next to the pin, in the driver's lane
-# strip where it has one. Repair adds none, since the clamps are kept from it and these nets need no repair. They
-# go in here, on the routed layout, because a buffer put in at the floorplan moved the placement and cost the
-# memory port 25 ps.
+# Outputs that a gate drives (the lane strips' clamps and shift gates), and inputs whose one load is logic (the
+# asynchronous inputs, which meet only their synchronizer's first flop, and mem_wr_ready, which the repair gave
+# one AND2 in run T17), get a port buffer of their own next to the pin, in the driver's lane strip where it has
+# one. Repair adds none, since the clamps are kept from it and these nets need no repair. They go in here, on the
+# routed layout, because a buffer put in at the floorplan moved the placement and cost the memory port 25 ps.
 set port_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
-set async_inputs {rst_n prst_n pwr_snap_good}
 set buffered 0
 set moved 0
 set port_cells {}
@@ -94,7 +93,6 @@ foreach bterm [$block getBTerms] {
     if {![regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} { set logic 1 }
   }
   if {!$logic || [llength [$net getITerms]] != 1} continue
-  if {!$output && $name ni $async_inputs} continue
 
   set iterm [lindex [$net getITerms] 0]
   set load [$iterm getInst]
@@ -135,9 +133,11 @@ foreach bterm [$block getBTerms] {
   incr moved $far
 }
 puts "eco: $buffered port buffers, $moved of them beside their gates"
-# The long wires from the buffers beside their gates to the pins are buffered for slew and load before the port
-# buffers are kept from the timing repair. Every other net is kept from that repair, which on the whole top also
-# buffered 613 routed nets and cost a merger path 12 ps (run T10).
+# The long wires from the buffers beside their gates to the pins are buffered for slew and load, with the port
+# buffers kept at their size: resized down during that repair, one drove 77 um at 0.326 ns of slew at SS (run T17).
+# Every other net is kept from that repair, which on the whole top also buffered 613 routed nets and cost a
+# merger path 12 ps (run T10).
+foreach cell $port_cells { $cell setDoNotTouch 1 }
 set held {}
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net isDoNotTouch] || $net in $far_nets} continue
@@ -146,7 +146,6 @@ foreach net [$block getNets] {
 }
 repair_design
 foreach net $held { $net setDoNotTouch 0 }
-foreach cell $port_cells { $cell setDoNotTouch 1 }
 repair_timing -setup -setup_margin $::eco(setup_margin)
 repair_timing -hold -hold_margin $::eco(hold_margin)
 
