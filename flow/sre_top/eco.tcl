@@ -133,11 +133,9 @@ foreach bterm [$block getBTerms] {
   incr moved $far
 }
 puts "eco: $buffered port buffers, $moved of them beside their gates"
-# The long wires from the buffers beside their gates to the pins are buffered for slew and load, with the port
-# buffers kept at their size: resized down during that repair, one drove 77 um at 0.326 ns of slew at SS (run T17).
-# Every other net is kept from that repair, which on the whole top also buffered 613 routed nets and cost a
-# merger path 12 ps (run T10).
-foreach cell $port_cells { $cell setDoNotTouch 1 }
+# The long wires from the buffers beside their gates to the pins are buffered for slew and load before the port
+# buffers are kept from the timing repair. Every other net is kept from that repair, which on the whole top also
+# buffered 613 routed nets and cost a merger path 12 ps (run T10).
 set held {}
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net isDoNotTouch] || $net in $far_nets} continue
@@ -146,6 +144,12 @@ foreach net [$block getNets] {
 }
 repair_design
 foreach net $held { $net setDoNotTouch 0 }
+
+# A port buffer that the repair sized down gets its size back: one drove 77 um at 0.326 ns of slew at SS (run T17).
+foreach cell $port_cells {
+  if {[$cell getMaster] ne $port_buffer} { $cell swapMaster $port_buffer }
+  $cell setDoNotTouch 1
+}
 repair_timing -setup -setup_margin $::eco(setup_margin)
 repair_timing -hold -hold_margin $::eco(hold_margin)
 
