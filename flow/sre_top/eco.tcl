@@ -82,6 +82,7 @@ set buffered 0
 set moved 0
 set port_cells {}
 set far_nets {}
+set far_cells {}
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if {$net eq "NULL"} continue
@@ -122,6 +123,7 @@ foreach bterm [$block getBTerms] {
       set y $gate_y
       set far 1
       lappend far_nets $net
+      lappend far_cells $cell
     }
   }
   set core [$block getCoreArea]
@@ -145,9 +147,12 @@ foreach net [$block getNets] {
 repair_design
 foreach net $held { $net setDoNotTouch 0 }
 
-# A port buffer that the repair sized down gets its size back: one drove 77 um at 0.326 ns of slew at SS (run T17).
+# A port buffer beside its gate drives the long wire toward its pin with a BUFx8, whatever size the repair gave
+# it: one sized down to a BUFx2 drove a wire that the router took 217 um round for 77 um, and its load saw 0.326 ns
+# of slew at SS in the sign-off's reading (run T17).
+set far_buffer [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
 foreach cell $port_cells {
-  if {[$cell getMaster] ne $port_buffer} { $cell swapMaster $port_buffer }
+  if {$cell in $far_cells} { $cell swapMaster $far_buffer }
   $cell setDoNotTouch 1
 }
 repair_timing -setup -setup_margin $::eco(setup_margin)
