@@ -54,7 +54,16 @@ $(HANDOFF_WORK)/$(1)/ir/ir.rpt $(HANDOFF_WORK)/$(1)/ir/$(1)_pg.v &: $(2) scripts
 	@grep -h 'drop_pct' $(HANDOFF_WORK)/$(1)/ir/ir.rpt | sed 's/^/$(1) /'
 endef
 $(eval $(call handoff_ir,sre_part,$(HANDOFF_PART_INPUTS),$(PART_ENV),$(PART_CPUS),$(HANDOFF_SRAM_MW),$(HANDOFF_PART_OWN_MW)))
-$(eval $(call handoff_ir,sre_top,$(HANDOFF_TOP_INPUTS) flow/sre_top/bump_map.csv,$(TOP_ENV),$(TOP_CPUS),$(HANDOFF_PART_MW),$(HANDOFF_TOP_OWN_MW)))
+
+# The top is fed at the sign-off's points, which must be those that the grid of this layout gave.
+HANDOFF_TOP_SOURCES := $(HANDOFF_WORK)/sre_top/sources.toml
+$(TOP_BUILD)/bump_sources.toml: $(TOP_BUILD)/2_floorplan.def ;
+$(HANDOFF_TOP_SOURCES): signoff/sre_top_bumps.toml $(TOP_BUILD)/bump_sources.toml
+	@mkdir -p $(@D)
+	@cmp -s $^ || { echo "$<: not the feed points of the grid in $(TOP_BUILD)/bump_sources.toml (make bumps-top)"; exit 1; }
+	@cp $< $@
+$(eval $(call handoff_ir,sre_top,$(HANDOFF_TOP_INPUTS) $(HANDOFF_TOP_SOURCES),$(TOP_ENV) \
+  HANDOFF_SOURCES=$(HANDOFF_TOP_SOURCES),$(TOP_CPUS),$(HANDOFF_PART_MW),$(HANDOFF_TOP_OWN_MW)))
 
 # the top's LEF and timing views, each corner in its own session
 # The views are written from the functional constraints without the driving cells of sre_top_clocks.sdc, as the

@@ -36,26 +36,82 @@ foreach cell [get_cells *] {
 set macros [lmap inst [macros_of $macro_master] { $inst getName }]
 if {$timer_w <= 0 || ![llength $macros]} { error "handoff_ir: no power in $level ($timer_w W, [llength $macros] macros)" }
 
-# sources: the top's bumps, each over its whole pad as in the early analysis, and the partition's own M6 pins
+# sources: the top's feed points as the sign-off reads them, and the partition's own M6 pins
+# The file holds three points on every M9 strap under each bump, as the grid's script wrote them. Any other line
+# would be a setting of the sign-off that this analysis does not follow, so it stops the run.
 if {$level eq "sre_top"} {
-  set bumps {}
-  set map [open $::flow(dir)/bump_map.csv]
-  foreach line [split [read $map] "\n"] {
-    if {$line eq "" || [string match "#*" $line] || [string match "bump,*" $line]} continue
-    lappend bumps [split $line ","]
+  set points {}
+  set net ""
+  set number 0
+  set file [open $::env(HANDOFF_SOURCES)]
+  foreach line [split [read $file] "\n"] {
+    incr number
+    if {[regexp {^\s*(#.*)?$} $line] || $line eq {[power]} || $line eq "\]"} continue
+    if {[regexp {^sources\.(\w+) = \[$} $line -> net]} continue
+    if {$net ne "" && [regexp {^\s*\["(\w+)", (-?[0-9.]+), (-?[0-9.]+)\],?$} $line -> layer x y]} {
+      dict lappend points $net [list $layer $x $y]
+      continue
+    }
+    error "handoff_ir: line $number of $::env(HANDOFF_SOURCES) not read: $line"
   }
-  close $map
+  close $file
 }
 
 # the typical corner's supply
 set volts 0.7
 set nets [expr {$level eq "sre_top" ? {VDD VDD_SNAP VSS} : {VDD_SNAP VSS}}]
 
+# every point on a wire of its net, on the net's highest layer, where the analyzer puts its sources
+# A point is fed as a square of one database unit. Squares up to 0.1 um read the same drop.
+if {$level eq "sre_top"} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set point_size [expr {1.0 / $dbu}]
+  foreach net $nets {
+    if {![dict exists $points $net]} { error "handoff_ir: no feed points for $net in $::env(HANDOFF_SOURCES)" }
+    set boxes {}
+    set top_level 0
+    foreach swire [[[ord::get_db_block] findNet $net] getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia]} continue
+        set layer [$box getTechLayer]
+        lappend boxes [list [$layer getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        if {[$layer getRoutingLevel] > $top_level} {
+          set top_level [$layer getRoutingLevel]
+          set top_layer [$layer getName]
+        }
+      }
+    }
+    set feeds($net) {}
+    foreach point [dict get $points $net] {
+      lassign $point layer x y
+      if {$layer ne $top_layer} { error "handoff_ir: $net point ($x, $y) on $layer, not on the net's top layer $top_layer" }
+      set px [expr {round($x * $dbu)}]
+      set py [expr {round($y * $dbu)}]
+      set on_wire 0
+      foreach box $boxes {
+        lassign $box box_layer left bottom right top
+        if {$box_layer eq $layer && $px >= $left && $px <= $right && $py >= $bottom && $py <= $top} {
+          set on_wire 1
+          break
+        }
+      }
+      if {!$on_wire} { error "handoff_ir: $net point ($x, $y) is on no $layer wire of the net" }
+      lappend feeds($net) [list $x $y]
+    }
+    set feed_layer($net) $top_layer
+  }
+}
+
 set report [open $out/ir.rpt w]
 puts $report "level $level"
 puts $report "corner TT"
 puts $report [format "timer_own_mw %.2f" [expr {$timer_w * 1e3}]]
 puts $report "macros [llength $macros] $macro_master"
+if {$level eq "sre_top"} {
+  foreach net $nets {
+    puts $report "sources $net [llength $feeds($net)] points on $feed_layer($net) from $::env(HANDOFF_SOURCES)"
+  }
+}
 foreach {load factor} {workload 1.0 workload_x1.25 1.25} {
   set scale [expr {$factor * $own_mw * 1e-3 / $timer_w}]
   foreach {name power} $shares { set_pdnsim_inst_power -inst $name -power [expr {$power * $scale}] }
@@ -70,9 +126,9 @@ foreach {load factor} {workload 1.0 workload_x1.25 1.25} {
     if {$level eq "sre_top"} {
       set file $out/$net.vsrc
       set sources [open $file w]
-      foreach bump $bumps {
-        lassign $bump name bump_net x y pad
-        if {$bump_net eq $net} { puts $sources "$x, $y, $pad, $supply" }
+      foreach point $feeds($net) {
+        lassign $point x y
+        puts $sources "$x, $y, $point_size, $supply"
       }
       close $sources
       set options [list -vsrc $file]
