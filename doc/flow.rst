@@ -562,9 +562,19 @@ constraints through a copy of sre_top_clocks.sdc without its ``set_driving_cell`
 
 The drop analysis gives each cell the share of its level's power that the timer computes at TT and scales the
 shares to the workload of mk/handoff.mk (``HANDOFF_PART_OWN_MW``, ``HANDOFF_SRAM_MW``, ``HANDOFF_TOP_OWN_MW``,
-``HANDOFF_PART_MW``). It then runs again at 1.25 times every power. The top's sources are its bumps from
-``flow/sre_top/bump_map.csv``, each over its whole pad, and M8 and M9 get the resistance of the top's early
-analysis. The worst drop of each rail is read from the voltage of every instance pin on it.
+``HANDOFF_PART_MW``). It then runs again at 1.25 times every power. The top is fed where the sign-off feeds it, at
+the points of ``signoff/sre_top_bumps.toml``, three on each M9 strap under each bump's pad. The floorplan's grid
+script writes these points for the layout into ``build/sre_top/bump_sources.toml``, and ``make bumps-top`` copies
+them to the sign-off's file. The hand-off copies the sign-off's file to ``build/handoff/work/sre_top/sources.toml``
+only if it equals the layout's own, and stops otherwise. The script stops on a line of that file that it does not
+read, on a rail without points and on a point that does not lie on a wire of its rail on the rail's highest layer.
+Each point is fed as a square of one database unit, and squares of 0.01 and 0.1 um read the same drop on the layout
+of run T15. M8 and M9 get the resistance of the top's early analysis. The worst drop of each rail is read from the
+voltage of every instance pin on it.
+
+Each of these stops was seen once on a copy of the layouts: the copy rule with one point moved in the layout's
+file (T17), and the script with an unknown setting, a point moved off its strap, a point on M8 and a file without
+VSS (T15). Each failed and named its fault.
 
 Each level's folder is filled only after every file of it is there and is not empty, and it then gets its
 ``SHA256SUMS``. ``make handoff-demos`` runs the partition's folder once with a missing and once with an empty SPEF,

@@ -329,27 +329,52 @@ full-rate snapshot that codes 4:1, with the plan's estimates of its power (top f
 drop). Each partition draws 45 mW, six SRAMs of 3 mW each as if accessed every cycle and 27 mW of logic and clock
 tree, and the top's own cells 40 mW, 400 mW in all. The timer's power at TT with its default activity gives each
 cell its share of its level's own power. The partition is fed over the whole of its M6 pins, which the top's M7
-straps cross every 2.7 um, and the top over the whole 20 um pad of each bump. The analysis gives one voltage for
-each partition's supply pin, so the top's VDD_SNAP figure ends at the partition's pins. The partition has no VDD,
-because all its cells and SRAMs are on VDD_SNAP.
+straps cross every 2.7 um. The top is fed at the sign-off's own feed points, three on each M9 strap under each
+bump's pad, which the grid's script writes when the floorplan is built: 24 on VDD, 264 on VDD_SNAP and 405 on
+VSS. The analysis gives one voltage for each partition's supply pin, so the top's VDD_SNAP figure ends at the
+partition's pins. The partition has no VDD, because all its cells and SRAMs are on VDD_SNAP.
+
+The top's figures below were read by the hand-off's drop script, fed at these points, on a copy of the layout of
+run T17. The hand-off build of that layout had fed each bump over its whole pad and read 0.95%, 0.71% and 0.84%
+on VDD, VDD_SNAP and VSS at the workload. The partition's figures are those of the hand-off build.
 
 =========  ========  ==============  ==============  =====================
 Level      Rail      Workload        1.25 times      Share at the workload
 =========  ========  ==============  ==============  =====================
 sre_part   VDD_SNAP  0.22%           0.28%           0.4%
 sre_part   VSS       0.23%           0.28%           0.4%
-sre_top    VDD       0.95%           1.19%           2.0%
-sre_top    VDD_SNAP  0.71%           0.88%           2.0%
-sre_top    VSS       0.84%           1.06%           2.0%
+sre_top    VDD       1.07%           1.33%           2.0%
+sre_top    VDD_SNAP  0.82%           1.03%           2.0%
+sre_top    VSS       0.93%           1.16%           2.0%
 =========  ========  ==============  ==============  =====================
 
-The drops of the two levels add on VDD_SNAP and VSS, to 0.93% and 1.07% at the workload and 1.16% and 1.34% at
-1.25 times it. The limit is 3% on each rail at 1.25 times the workload, or 2.4% at the workload itself. The
-sign-off feeds each bump at three points on each strap under its pad, where the hand-off build feeds the whole
-pad. On the layouts of runs T15 and 16 the sign-off read 1.64% on the top's VDD_SNAP (T16) against 0.71% in
-their hand-off build, which put the sum on VDD_SNAP at 1.91% at the workload, and the cause of that difference
-was not looked into. The hand-off figure of the top's VDD_SNAP can therefore be low. The sign-off's IR check of
-these layouts had not ended when this build was read.
+The drops of the two levels add on VDD_SNAP and VSS, to 1.04% and 1.16% at the workload and 1.31% and 1.44% at
+1.25 times it. The limit is 3% on each rail at 1.25 times the workload, or 2.4% at the workload itself.
+
+The sign-off's drop is the one that is judged, and on VDD_SNAP it is about twice the hand-off's. The table gives
+both at the workload's power on the layouts of runs T15 and T17, the hand-off's from its script on copies of
+these layouts. The sign-off run T18 on the layout of run T17 was stopped before it wrote its report. Its drop
+analysis had then written VDD and VDD_SNAP to its logs, at 25 mW and 377 mW, and had not finished VSS.
+
+=======================================  ======  =====  ========  ===========
+Analysis                                 Layout  VDD    VDD_SNAP  VSS
+=======================================  ======  =====  ========  ===========
+sign-off, run T16                        T15     0.83%  1.64%     0.98%
+sign-off, run T18, stopped               T17     0.94%  1.64%     not reached
+hand-off, at the sign-off's points       T15     1.07%  0.82%     0.90%
+hand-off, at the sign-off's points       T17     1.07%  0.82%     0.93%
+hand-off, each bump over its whole pad   T15     0.96%  0.71%     0.80%
+hand-off, each bump over its whole pad   T17     0.95%  0.71%     0.84%
+=======================================  ======  =====  ========  ===========
+
+The feed points close 0.11 of the 0.93 points between the two on VDD_SNAP. The power does not account for the
+rest, because the sign-off gave each partition 47.1 mW and the top's own cells 23.1 mW (run T16), against 45 and
+40 mW in the hand-off. The sign-off takes the kit's layer resistances and ignores any set for the analysis, while
+the hand-off takes the platform's wire resistances and, for M8 and M9, which the platform leaves without one, the
+figures of the extraction rules. M8 and M9 carry about half of the hand-off's VDD_SNAP drop on the layout of run
+T15: doubling the resistance of M9 raised the worst drop from 5.75 mV to 7.44 mV, and doubling that of M8 raised
+it to 6.75 mV. The resistances are therefore a likely cause of the remaining gap, which was not checked against
+the sign-off. The hand-off's VDD_SNAP figure is low by that much, and the sign-off's is the one to budget against.
 
 The 81 bumps stand on a 50 um pitch in 9 columns and 9 rows, the middle row on the spine, each with a 20 um pad.
 ``sre_top_bumps.csv`` gives each bump's name, net and centre, and the top's LEF has each as pins of its net on
