@@ -79,7 +79,10 @@ Slack and pending
 Every figure at the head of each timing report is read: wns_ps, tns_ps and hold_wns_ps, and the per-corner
 figures where the session has several corners. A negative one is a finding unless the level's slack row in
 signoff/pending (``sre_top:slack``, for example) lists a figure of the same kind that is no better than it. A
-row waives a miss down to its own figure and no further.
+row waives a miss down to its own figure and no further. A miss that the layout tool's own timing reports where
+the sign-off's slack check passes on the same layout stands under ``flow-check/LEVEL/slack`` instead, a key
+without a colon, which the sign-off command leaves to the project, so that the sign-off does not find a row of
+its own with nothing failing under it.
 
 The row's reason is free text in the form of the sign-off command's pending list. The gate reads every figure
 in it that follows one of the words setup, hold, WNS or TNS and is given in ps or ns, for example ``setup -5.1
@@ -273,6 +276,16 @@ its class, and slack_within_row passes. The demo folder is written as demos/ bel
 Twelve demos give exactly one finding. Three give two: macros and unmatched give two of their own class, and
 slack_row_unread gives a slack finding besides the report finding, because the row it cannot read waives
 nothing. The top was not read by run S05.
+
+Run S07 ran the gate by hand on the top's final stage of run T17 (flow of 4a077e0, GDS sha256 f6c87ba1...),
+whose own timing ends at setup -1.4 ps and TNS -2.4 ps at SS, with two pending lists of one row each under the
+key flow-check/sre_top/slack. A row at setup -1.0 ps fails and one at -1.4 ps passes:
+
+::
+
+  sre_top:slack            wns_ps -1.4 (final.rpt), below the -1 ps that /tmp/pend_bad lists for setup
+  flow-check sre_top: 1 findings, FAIL
+  flow-check sre_top: 0 findings, pass
 
 Limits
 ------

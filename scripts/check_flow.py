@@ -287,9 +287,12 @@ def read_pending(gate, path, level):
     for number, line in enumerate(lines, 1):
         if not line.strip() or line.startswith('#'):
             continue
-        match = re.match(r'(\w+):(\w+)\s+(\S.*)$', line)
+        # The sign-off's own rows are level:check. A miss that only this gate sees, such as the layout tool's own
+        # slack where the sign-off's passes, stands under flow-check/level/check, which the sign-off leaves alone.
+        match = re.match(r'(\w+):(\w+)\s+(\S.*)$', line) or re.match(r'flow-check/(\w+)/(\w+)\s+(\S.*)$', line)
         if not match:
-            gate.finding('report', f'{path} line {number} is not "level:check   reason"')
+            gate.finding('report', f'{path} line {number} is not "level:check   reason" or '
+                                   f'"flow-check/level/check   reason"')
             continue
         if match.group(1) == level:
             pending[match.group(2)] = match.group(3)
