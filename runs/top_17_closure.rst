@@ -83,7 +83,7 @@ router violations after ECO  0                   0
   eco: 91 hold buffers taken out on 202 ends under 5 ps of setup slack
   eco: 7857 cells new, resized or moved, 13783 nets routed again
   final: 165750 decaps placed, 311 taken out beside routed M1 or V1 and 24017 more under clock wires, 141422 left
-  final.gds sha256 45f08a91088ff8da...
+  final.gds sha256 45f08a91088ff8da...   (before the last ECO)
 
 The write port's region and the partition enable copies, from the routed clock report (SS, 6_route):
 
@@ -123,9 +123,42 @@ The sign-off's slack check on this layout (``signoff run signoff/sre_top.toml --
   output_setup/func/SS 0.053338 ns, u_iso5.open_q[0]$_DFF_P_/QN to rb_load[82]
   output_hold/func/FF  0.049729 ns, u_merge.entry_data_q[1][124]$_DFF_P_/QN to mem_wr_data[124]
 
-The whole recorded sign-off of this layout is run T18 (runs/top_18_signoff.rst). The own checks on it are run
-C06: flat setup +14.1 ps at SS, flat hold +12.9 ps and port hold +4.3 ps at FF, skew 103.3 ps at SS and 72.4 ps at
-FF, insertion 517.8 ps.
+The own checks on this layout are run C06: flat setup +14.1 ps at SS, flat hold +12.9 ps and port hold +4.3 ps
+at FF, skew 103.3 ps at SS and 72.4 ps at FF, insertion 517.8 ps.
+
+Last ECO
+--------
+
+A first whole sign-off of this layout (started 12:42, stopped at 13:00) failed the electrical check on two items,
+which the slack check alone had not shown:
+
+::
+
+  fail slew/func/SS: 1 pins over; worst load_slew76184/A 0.3264 ns (at most 0.32)
+  fail port_buffers: 1 ports meet logic with no buffer or pad between: mem_wr_ready
+
+The ECO gave port buffers to outputs that a gate drives and to the asynchronous inputs only, and the repair had put
+one AND2 straight behind mem_wr_ready. The slew was at the end of the wire from scan_out[20]'s port buffer, which
+stands beside its clamp 77 um away: the slew repair had sized that buffer down to a BUFx2, and the router then
+took the wire 217 um round (30.7 fF). The ECO now gives every input whose one load is logic a port buffer, and
+after the slew repair each port buffer beside its gate becomes a BUFx8. Two other ways were tried on the way and
+not kept: holding the port buffers at their size through the slew repair made the repair take other paths, and
+the router then left 3 violations at the pins of an OA331 (_051116_); taking the nets at those violations up and
+routing them again on the same guides left 9. A slew target of 300 ps for the repair (set_max_transition in the
+ECO's session) left the wire at 0.359 ns in the flow's own timing.
+
+::
+
+  eco: 1348 port buffers, 64 of them beside their gates
+  Number of violations = 0                                     (detailed route of the ECO)
+  worst slew 256.5 ps at load_slew76182/A (SS, the flow's own timing)
+  final: wns_ps -1.4  tns_ps -2.4  hold_wns_ps 35.5            (rb_load[17], the buffer pops at -0.5)
+  final.gds sha256 f6c87ba1df...
+
+The layout tool's own timing of the final top now ends at -1.4 ps at SS, at the lane output rb_load[17], where the
+sign-off's slack check found no output end below +53 ps on the layout before (output_setup/func/SS),
+so the flow gate's row in signoff/pending carries that figure under the gate's own key. The whole recorded sign-off
+of this layout is run T18 (commit 4a077e0).
 
 Not run in this record: trials 2 to 4 past the global route, the layout tool's repair settings beyond the ECO,
 and the flow's placement with the output buffer's gates taken out of the early latency.
