@@ -108,6 +108,7 @@ C03     793af8b   own checks, T12   +8.7      0          -4.0     none      none
 C04     793af8b   own checks, T15   +8.7      0          -4.0     none      none   none    checks_02.rst
 C05     793af8b   own checks, T15   +8.7      0          -4.0     none      none   none    checks_05.rst
 C06     6b24a9d   own checks, T17   +14.1     0          +4.3     none      none   none    checks_06.rst
+C07     6b24a9d   own checks, T17   +14.0     0          +4.8     none      none   none    checks_06.rst
 ======  ========  ================  ========  =========  =======  ========  =====  ======  ===================================
 
 (1) The synthesis estimate of the layout, not a timing of a placement; the area is synthesis's, with the SRAMs'

@@ -88,3 +88,23 @@ netlists, with the simulator's four-state models:
 
 The partition clock gate enables are now the eight copies (part_clken_q), which the gate-level run reads at each
 gate's ENA pin.
+
+Run C07: the same checks on the final top after its last ECO
+------------------------------------------------------------
+
+The top's last ECO (flow of 4a077e0, GDS sha256 f6c87ba1...) added the port buffer of mem_wr_ready and made the
+port buffers beside their gates BUFx8 cells (runs, top 17). The same checks ran again on that layout from 14:10 to
+15:25, beside the top's whole sign-off T18, and every one passed:
+
+::
+
+  func     SS          14.0      37.0        0.0       23.2       12.2     84640         0             0          80          0         0  pass
+  func     FF         298.4      12.9        0.0      153.6        4.8     84640         0             0          80          0         0  pass
+  shift    SS         354.0      37.0        0.0      269.9       32.3     84640         0             0           0         78         0  pass
+  shift    FF         485.2      12.9        0.0      434.6       12.4     84640         0             0           0         78         0  pass
+  insertion 517.9 ps at u_merge.gen_buffer[0].gen_entry[4].word_q[120]$_DFF_P_/CLK, skew 103.3 ps       (SS)
+  insertion 341.5 ps at u_lane_finish.count_q[1][9]$_SDFFE_PP0P_/CLK, skew 72.4 ps                     (FF)
+  vt-share: PASS   utilization: PASS   clamps: PASS
+
+snapoff gave the func figures. The gate-level runs of S06 read the placed netlists and the final netlists before
+this ECO, and were not run again.
