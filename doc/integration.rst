@@ -423,7 +423,8 @@ flat shift timing                            met: every register constrained in 
 top setup at SS                              met at sign-off (+1.6 ps, run T18); the layout tool's own timing
                                              reads -1.4 ps at rb_load[17] and -0.5 ps at two buffer pops of the
                                              merger, which signoff/pending lists for the flow gate alone
-sign-off of the top, run T18                 running when this build was read (started 14:07); slack,
-                                             electrical, lvs, ir and routing had passed
+sign-off of the top, run T18                 fails drc on one marker of V0.M1.AUX.3 at a pin of an OR2x4 in the
+                                             merger (259.10, 223.43); slack, electrical, lvs, ir and routing
+                                             passed, so the delivered top is not signed off
 SRAM model                                   typical view only and no layout (see SRAM model)
 ===========================================  ======================================================================
