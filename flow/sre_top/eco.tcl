@@ -60,11 +60,69 @@ proc trim_hold_buffers {setup_margin hold_margin guard} {
   if {[dict size $taken]} { remove_buffers {*}[dict keys $taken] }
 }
 
+# Cells on ends under the given setup slack at SS take the LVT twin of their master, where each of their pins
+# keeps the hold margin and a guard at FF. A twin has the same footprint and pins, so no wire changes. Rounds
+# go on while a round swaps a cell.
+proc swap_to_lvt {setup_margin hold_margin guard} {
+  set block [ord::get_db_block]
+  set swapped 0
+  for {set round 0} {$round < 4} {incr round} {
+    set ends [find_timing_paths -path_delay max -corner ss -group_path_count 100000 -endpoint_path_count 1 \
+      -slack_max $setup_margin]
+    set names [dict create]
+    foreach end $ends {
+      foreach pin [[$end path] pins] {
+        set inst [$pin instance]
+        if {$inst ne "NULL"} { dict set names [get_full_name $inst] 1 }
+      }
+    }
+    set count 0
+    foreach name [dict keys $names] {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL" || [$inst isDoNotTouch]} continue
+      set master [[$inst getMaster] getName]
+      if {![regsub {_ASAP7_75t_R$} $master {_ASAP7_75t_L} twin_name]} continue
+      set twin [[ord::get_db] findMaster $twin_name]
+      if {$twin eq "NULL"} continue
+      set worst ""
+      foreach pin [get_pins -of_objects [get_cells $name]] {
+        set slack [get_property $pin slack_min]
+        if {![string is double -strict $slack]} continue
+        if {$worst eq "" || $slack < $worst} { set worst $slack }
+      }
+      if {$worst eq "" || $worst < $hold_margin + $guard} continue
+      $inst swapMaster $twin
+      incr count
+    }
+    puts "eco: round $round, [llength $ends] ends under $setup_margin ps of setup slack, $count cells to LVT"
+    incr swapped $count
+    if {!$count} break
+  }
+  return $swapped
+}
+
+# a master's footprint, the same in each threshold flavour
+proc footprint {master} {
+  regsub {_ASAP7_75t_(R|L|SL)$} $master {} name
+  return $name
+}
+
 set block [ord::get_db_block]
 remove_fillers
 set before [dict create]
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+
+# cells mirrored about their vertical axis, in the same place
+foreach name $::eco(mirrored_cells) {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} { error "eco: no cell $name to mirror" }
+  set location [$inst getLocation]
+  set orient [dict get {R0 MY MY R0 MX R180 R180 MX} [$inst getOrient]]
+  $inst setOrient $orient
+  $inst setLocation {*}$location
+  puts "eco: $name mirrored to $orient at $location"
 }
 
 # the guides are not kept in the database, so they are made again before the incremental session
@@ -164,6 +222,7 @@ set_input_delay {*}[at_mean_arrival clk] -min [expr {-$::eco(port_hold_margin)}]
 repair_timing -hold -hold_margin $::eco(hold_margin)
 read_sdc $::flow(sdc)
 trim_hold_buffers $::eco(trim_setup_margin) $::eco(hold_margin) $::eco(trim_guard)
+set vt_swaps [swap_to_lvt $::eco(vt_setup_margin) $::eco(hold_margin) $::eco(vt_hold_guard)]
 
 # Cells that kept their master are locked while the new and resized ones are legalized, so that no routed
 # neighbour moves.
@@ -179,12 +238,17 @@ detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement
 
-# every net of a new, resized or moved cell is routed again
+# Every net of a new, resized, moved or mirrored cell is routed again. A cell that changed only its threshold
+# flavour keeps its wires.
 set touched [dict create]
 set changed 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+  if {[dict exists $before $name]} {
+    lassign [dict get $before $name] master location orient
+    if {[footprint $master] eq [footprint [[$inst getMaster] getName]] && $location eq [$inst getLocation] &&
+      $orient eq [$inst getOrient]} continue
+  }
   incr changed
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
@@ -199,7 +263,8 @@ dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
-puts "eco: $changed cells new, resized or moved, [dict size $touched] nets routed again"
+puts "eco: $changed cells new, resized, moved or mirrored, $vt_swaps to LVT in place, [dict size $touched] nets routed\
+  again"
 global_route -end_incremental -allow_congestion
 
 # The router can stop on a pin without an access point (DRT-1231) on a net that the repair did not touch. Every

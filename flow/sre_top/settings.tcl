@@ -149,3 +149,12 @@ set ::eco(port_buffer_reach) 50
 # margin and this guard.
 set ::eco(trim_setup_margin) 5
 set ::eco(trim_guard) 3
+# Cells on ends that still miss this setup slack at SS after the repair take the LVT twin of their flavour (the
+# same footprint and pins, so their wires stay), where every pin of the cell keeps this much more hold slack at
+# FF than the hold margin, in ps.
+set ::eco(vt_setup_margin) 5
+set ::eco(vt_hold_guard) 8
+# Cells mirrored in their row, so that the router reaches their pins on other tracks. The router crossed the B
+# pin of the OR2x4 _066368_ with an M1 jumper laid over the pin's V0, which broke V0.M1.AUX.3 in the sign-off's
+# drc (run T18): its V0 stood on an M1 track, and mirrored it stands between two.
+set ::eco(mirrored_cells) {_066368_}
