@@ -591,7 +591,8 @@ module sre_merge
   // issue above sees registered state alone, which makes this the registered ready of the port.
   logic [1:0]             entry_valid_q;
   logic [1:0]             entry_last_q;
-  logic [2*WORD_BITS-1:0] entry_data_q [2];
+  logic [2*WORD_BITS-1:0] \entry_data_q[0] ;
+  logic [2*WORD_BITS-1:0] \entry_data_q[1] ;
   logic                   out_write_q;
   logic                   out_read_q;
   logic                   out_valid_q;
@@ -649,7 +650,10 @@ module sre_merge
 
   // Each entry is written in every cycle in which it is free, from its valid flop alone. A value written without
   // a beat is never read, because only an issue into the entry sets its valid flop, in a cycle in which the entry
-  // is written.
+  // is written. The two entries are two registers, not an array: they are written on two gated clocks, and an
+  // array written on two clocks reads as a memory with two write clocks, which a reading that maps memories to
+  // registers cannot map. Their escaped names are those of the array's elements, so that the netlist and the
+  // register names of the constraints and reports stay as they were.
   for (genvar e = 0; e < 2; e++) begin : gen_out
     logic out_clk;
 
@@ -660,13 +664,15 @@ module sre_merge
       .clk_gated   (out_clk)
     );
 
-    always_ff @(posedge out_clk) begin
-      entry_data_q[e] <= {word1, word0};
+    if (e == 0) begin : gen_entry0
+      always_ff @(posedge out_clk) \entry_data_q[0]  <= {word1, word0};
+    end else begin : gen_entry1
+      always_ff @(posedge out_clk) \entry_data_q[1]  <= {word1, word0};
     end
   end
 
   assign mem_wr_valid = port_valid_q;
-  assign mem_wr_data = out_read_q ? entry_data_q[1] : entry_data_q[0];
+  assign mem_wr_data = out_read_q ? \entry_data_q[1]  : \entry_data_q[0] ;
 
   // snapshot figures
   logic [15:0] beats_q;
