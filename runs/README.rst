@@ -95,6 +95,8 @@ T17     6b24a9d   top final, decap  -0.4      -1.3       +13.7    none      0   
 T17     6b24a9d   sign-off slack    +1.7      none       +13.4    none      0      12,439  top_17_closure.rst
 T17     6b24a9d   top final, ECO 2  -1.4      -2.4       +12.4    none      0      12,445  top_17_closure.rst
 T18     6b24a9d   whole sign-off    +1.6      none       +12.6    none      0      12,445  top_18_signoff.rst
+T19     6b24a9d   top final, ECO 3  +1.9      0          +12.8    none      0      12,448  top_19_eco.rst
+T19     6b24a9d   sign-off stopped  none      none       none     none      none   12,448  top_19_eco.rst
 L01     233a381   part equivalence  none      none       none     none      none   none    lec_01_partition.rst
 L01     0ea08c5   top equivalence   none      none       none     none      none   none    lec_01_partition.rst
 S01     0ea08c5   gate-level sim    none      none       none     none      none   none    scan_01_gate_tests.rst

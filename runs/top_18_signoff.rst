@@ -7,7 +7,10 @@ Two earlier starts on this layout family were stopped: the first (12:42) on a fa
 met an AND2 without a port buffer, and one slew of 0.326 ns against 0.32 ns), the second (13:11) because that ECO's
 detailed route had left 3 router violations (runs, top 17).
 
-Every check that reported up to the drc passed, and drc failed on one marker:
+Every check in the table below passed, and drc failed on one marker. The rtl check is not in the table: its
+result was not read before the folder was emptied, and on this RTL it cannot have passed, since the next start on
+the same RTL and sign-off ended it in ERROR (a memory with two write clocks in the merger's output buffer; runs,
+top 19):
 
 ::
 
