@@ -108,3 +108,29 @@ port buffers beside their gates BUFx8 cells (runs, top 17). The same checks ran 
 
 snapoff gave the func figures. The gate-level runs of S06 read the placed netlists and the final netlists before
 this ECO, and were not run again.
+
+Run C08 and S07: the same checks on the final top of run T19
+------------------------------------------------------------
+
+The top's ECO of run T19 (flow of 799d72b, GDS sha256 85af8ffd...; the netlist of 8f4f12d is the same) mirrored
+one cell and gave 26 cells on ends under 5 ps their LVT twins (runs, top 19). The same checks ran again on that
+layout and the partition's of run 17, from 17:31 to 19:04, on three CPUs beside the top's whole sign-off T20
+(``make -j 1 CHECKS_CPUS=12-14 CHECKS_THREADS=3 flat-timing-top clock-tree-check``, then ``make vt-share
+utilization clamp-check``), and every one passed:
+
+::
+
+  func     SS          15.8      37.0        0.0       23.3       12.5     84640         0             0          80          0         0  pass
+  func     FF         298.8      12.9        0.0      152.9        4.4     84640         0             0          80          0         0  pass
+  snapoff  SS          15.8      37.0        0.0       23.3       12.5     84640         0             0          80          0         0  pass
+  snapoff  FF         298.8      12.9        0.0      152.9        4.4     84640         0             0          80          0         0  pass
+  shift    SS         354.0      37.0        0.0      267.3       32.4     84640         0             0           0         78         0  pass
+  shift    FF         485.2      12.9        0.0      433.1       12.5     84640         0             0           0         78         0  pass
+  insertion 517.8 ps at u_merge.gen_buffer[0].gen_entry[4].word_q[120]$_DFF_P_/CLK, skew 103.3 ps       (SS)
+  insertion 341.5 ps at u_lane_finish.count_q[1][9]$_SDFFE_PP0P_/CLK, skew 72.5 ps                     (FF)
+  vt-share: PASS (top 25,046 LVT of 75,108 cells, no SLVT)   utilization: PASS   clamps: PASS (306 of 306 each)
+
+S07: ``make reset-gate-final`` on the final netlists of runs T19 and 17 passed (xreset-top: 0 unknown samples
+after reset, sequence completed; xoff-top: 0 unknown flop and output samples, sequence completed). ``make
+gate-tests`` reads the placed netlists, which run T19 left as run T17 had them (its stages up to the route repeat
+T17's figures and the netlist is the same), and was not run again.
