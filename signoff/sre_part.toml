@@ -87,3 +87,6 @@ build = "make final-part"
 command = "make flow-check-part"
 says = "sre_part:macro_clocks"
 release = true
+# the project's copy leaves out large built files that the run does not read: the placement that the changed
+# tree starts from, and the final database that the flow gate reads in the copy without the fault
+needs = ["build/sre_part/3_place.def", "build/sre_part/3_place.odb", "build/sre_part/final.def", "build/sre_part/final.odb"]

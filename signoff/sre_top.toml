@@ -150,6 +150,9 @@ patch = "tests/faults/clamp_enable_decoded.patch"
 build = "make synth-top"
 command = "make clamp-check CHECKS_TOP_VERILOG=build/sre_top/synth/sre_top.v"
 says = "is enabled from"
+# the project's copy leaves out large built files that the run does not read, and the check reads the
+# partition's netlist
+needs = ["build/sre_part/final.v"]
 
 [[fault]]
 patch = "tests/faults/sequence_no_reset.patch"
@@ -161,6 +164,7 @@ build = "make place-top"
 command = "make xreset-top"
 says = "xreset-top: FAIL"
 release = true
+needs = ["build/sre_top/synth/sre_top.v", "build/sre_top/2_floorplan.odb", "build/sre_top/2_floorplan.def", "build/sre_top/3_place.odb", "build/sre_top/3_place.def", "build/sre_top/3_place.v"]
 
 [[fault]]
 patch = "tests/faults/scan_chain_across_clocks.patch"
@@ -168,3 +172,4 @@ build = "make place-top"
 command = "make scan-top"
 says = "is clocked from"
 release = true
+needs = ["build/sre_top/synth/sre_top.v", "build/sre_top/2_floorplan.odb", "build/sre_top/2_floorplan.def", "build/sre_top/3_place.odb", "build/sre_top/3_place.def", "build/sre_top/3_place.v"]
