@@ -114,6 +114,30 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
 
+# Delay buffers come out of the chains ahead of the clock taps named, the last of each chain first. Each buffer's
+# loads move to the net that drives it, and that net is routed again.
+foreach {tap count} $::eco(tap_delay_cuts) {
+  for {set cut 0} {$cut < $count} {incr cut} {
+    set last ""
+    for {set index 0} {[$block findInst "${tap}_delay_${index}_buffer"] ne "NULL"} {incr index} {
+      set last [$block findInst "${tap}_delay_${index}_buffer"]
+    }
+    if {$last eq ""} { error "eco: no delay buffer left ahead of $tap" }
+    set in [[$last findITerm A] getNet]
+    set out [[$last findITerm Y] getNet]
+    foreach iterm [$out getITerms] {
+      if {[$iterm getInst] eq $last} continue
+      $iterm disconnect
+      $iterm connect $in
+    }
+    set name [$last getName]
+    odb::dbInst_destroy $last
+    odb::dbNet_destroy $out
+    lappend ::eco_trimmed_nets [$in getName]
+    puts "eco: $name taken out ahead of $tap"
+  }
+}
+
 # cells mirrored about their vertical axis, in the same place
 foreach name $::eco(mirrored_cells) {
   set inst [$block findInst $name]

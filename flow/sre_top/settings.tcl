@@ -158,3 +158,8 @@ set ::eco(vt_hold_guard) 8
 # pin of the OR2x4 _066368_ with an M1 jumper laid over the pin's V0, which broke V0.M1.AUX.3 in the sign-off's
 # drc (run T18): its V0 stood on an M1 track, and mirrored it stands between two.
 set ::eco(mirrored_cells) {_066368_}
+# Delay buffers taken out ahead of clock taps, by tap: the lane finish registers of lanes 1 and 2 stand on the
+# north taps 1 and 2, whose trees came out 30 to 40 ps later than the other port registers' after routing, and
+# the sign-off's port skew read finish_q[1] at 39.7 ps (TT) and 43.8 ps (FF) from the port registers' mean
+# against 33.3 ps (run T20). One buffer of such a chain is about 15 ps at FF.
+set ::eco(tap_delay_cuts) {clock_tap_north_1 2 clock_tap_north_2 1}
