@@ -43,6 +43,7 @@ Run     RTL       Stage reached     WNS       TNS        Hold     Overflow  DRC 
 17      b8d7b7d   placed, repaired  +27.5     0          +1.8     none      none   10,550  part_17_signoff.rst
 17      b8d7b7d   route repair      +9.6      0          +12.6    0         0      10,759  part_17_signoff.rst
 17      b8d7b7d   whole sign-off    +9.9      0          +12.5    0         0      10,759  part_17_signoff.rst
+18      8f4f12d   whole sign-off    +9.9      0          +12.5    0         0      10,759  part_18_signoff.rst
 T01     39c2750   top floorplan     none      none       none     none      none   none    top_01_early_ir.rst
 T02     1c000c8   top placed        -2258.0   -2468909   -8.1     none      none   11,370  top_02_placement.rst
 T02     7b4e5aa   top placed        -312.9    -172,460   -15.7    none      none   6,944   top_02_placement.rst
@@ -97,6 +98,8 @@ T17     6b24a9d   top final, ECO 2  -1.4      -2.4       +12.4    none      0   
 T18     6b24a9d   whole sign-off    +1.6      none       +12.6    none      0      12,445  top_18_signoff.rst
 T19     6b24a9d   top final, ECO 3  +1.9      0          +12.8    none      0      12,448  top_19_eco.rst
 T19     6b24a9d   sign-off stopped  none      none       none     none      none   12,448  top_19_eco.rst
+T20     8f4f12d   whole sign-off    +2.9      none       +12.6    none      0      12,448  top_20_signoff.rst
+T21     8f4f12d   top final, ECO 4  -0.6      -1.1       +12.6    none      0      12,466  top_21_taps.rst
 L01     233a381   part equivalence  none      none       none     none      none   none    lec_01_partition.rst
 L01     0ea08c5   top equivalence   none      none       none     none      none   none    lec_01_partition.rst
 S01     0ea08c5   gate-level sim    none      none       none     none      none   none    scan_01_gate_tests.rst
