@@ -7,10 +7,11 @@ edges, where the readback lanes cross, and meets the memory controller, APB and 
 from above through 81 bumps. Ports and registers are specified in the interface specification, and the
 floorplan, clocking and power in the plan.
 
-Every measured figure in this document comes from the hand-off build of the layouts of runs T17 (top) and 17
-(partition), unless it names another run, and stays so until the next layout. The sign-off of these layouts had
-not ended when the build was read, so no sign-off figure of theirs is given here, and the judged figures are
-those of that sign-off once it ends.
+Every measured figure in this document comes from the hand-off build of the layouts of runs T21 (top, GDS sha256
+666c7157...) and 17 (partition), unless it names another run, and stays so until the next layout. The top's
+whole sign-off of this layout (run T21) had not ended when the build was read, so the sign-off figures given
+here are those of run T20 on the layout of run T19, which differs from T21 only at two clock taps of the lane
+finish registers (see Clock), and the judged figures are those of the sign-off of T21 once it ends.
 
 Since the layouts of runs T15 and 16 the design has changed in three ways that matter here. Each partition clock
 gate takes its enable from a copy register of its own, so no register is clocked early (see Clock). The memory
@@ -100,17 +101,18 @@ Level      Mode     Setup SS     Setup TT     Setup FF     Hold SS      Hold TT 
 =========  =======  ===========  ===========  ===========  ===========  ===========  ===========  =========
 sre_part   func     +9.6         +64.1        +87.6        +34.7        +22.8        +12.6        18,288
 sre_part   shift    +1,315.7     +1,364.3     +1,387.8     +34.7        +22.8        +12.6        18,288
-sre_top    func     -1.4         +92.4        +139.1       +35.5        +20.9        +12.4        33,538
-sre_top    snapoff  -0.6         +92.4        +139.1       +35.5        +20.9        +12.4        31,844
-sre_top    shift    +248.4       +360.1       +422.7       +35.5        +20.9        +12.4        33,592
+sre_top    func     -0.6         +95.3        +139.6       +35.5        +21.5        +12.6        33,538
+sre_top    snapoff  -0.6         +95.3        +139.6       +35.5        +21.5        +12.6        31,844
+sre_top    shift    +234.5       +351.2       +415.2       +35.5        +21.5        +12.6        33,592
 =========  =======  ===========  ===========  ===========  ===========  ===========  ===========  =========
 
-Slacks are in ps; the top's rows are those of its final layout after its last ECO (flow of 4a077e0). The flow's
+Slacks are in ps; the top's rows are those of its final layout after its last ECO (flow of 1937091). The flow's
 own timing of the final stages reads the same setup at SS and hold at FF, that is +9.6 and +12.6 ps in the
-partition (run 17) and -1.4 and +12.4 ps in the top (run T17). That timer misses setup at SS by up to 1.4 ps
-(rb_load[17] and two buffer pops of the merger), where the sign-off's slack check of the same layout reads
-+1.6 ps setup at SS and +12.6 ps hold at FF in every mode (run T18) and the flat timing of both levels +14.0 ps
-(run C07). The sign-off's figures are the judged ones.
+partition (run 17) and -0.6 and +12.6 ps in the top (run T21). That timer misses setup at SS by up to 0.6 ps
+(mem_rd_data[111] into a beat register of the splitter, through the hold buffers of the flat port hold), where
+the sign-off's slack check read the same class at +2.9 ps setup at SS and +12.6 ps hold at FF in every mode on the
+layout of run T19 (run T20), and the flat timing of both levels +15.8 ps on that layout (run C08). The sign-off's
+figures are the judged ones.
 
 Clock
 -----
@@ -127,18 +129,22 @@ early and late, without CRPR, in ps.
 ==================================================  ===============  ===============  ===============
 Segment                                             SS               TT               FF
 ==================================================  ===============  ===============  ===============
-clk pin to the partition clock pins                 265.9 to 270.7   209.9 to 213.7   178.0 to 181.2
+clk pin to the partition clock pins                 265.7 to 270.5   209.8 to 213.6   177.9 to 181.2
 partition clock pin to its 8,727 registers          191.7 to 215.5   143.4 to 165.9   115.7 to 138.8
 SRAM clock pins ahead of the partition's mean       32.2 to 41.1     20.6 to 30.6     9.5 to 24.5
 register arrival
-clk pin to the top's 14,478 registers               449.4 to 517.2   353.7 to 405.4   295.6 to 345.6
-pclk pin to the 298 pclk registers                  140.6 to 144.0   104.6 to 107.6   84.2 to 87.0
+clk pin to the top's 14,478 registers               449.3 to 517.1   353.6 to 396.5   295.5 to 327.4
+pclk pin to the 298 pclk registers                  141.0 to 144.1   104.9 to 107.6   84.3 to 87.0
 ==================================================  ===============  ===============  ===============
 
-The largest insertion from the clk pin is that of the top's latest register, 517.2 ps at SS, 405.4 ps at TT and
-345.6 ps at FF. Combining the extremes of the segments, the registers of both levels span 67.8 ps at SS (449.4 to
-517.2 ps), 52.1 ps at TT and 51.9 ps at FF, and with the SRAM clock pins, which the partition clocks early on
-purpose (see the plan, section Clocking), 87.4 ps, 71.6 ps and 65.4 ps.
+The largest insertion from the clk pin is that of the top's latest register, 517.1 ps at SS, 396.5 ps at TT and
+327.4 ps at FF. Combining the extremes of the segments, the registers of both levels span 67.8 ps at SS (449.3 to
+517.1 ps), 43.3 ps at TT and 33.8 ps at FF, and with the SRAM clock pins, which the partition clocks early on
+purpose (see the plan, section Clocking), 87.5 ps, 62.8 ps and 47.3 ps. The latest registers at TT and FF were
+the lane finish registers of lanes 1 and 2 on run T19 (405.4 and 345.6 ps), which the sign-off's port skew read
+39.7 and 43.8 ps after the port registers' mean against 33.3 ps (run T20); the ECO of run T21 takes two delay
+buffers out ahead of their clock tap north_1 and one ahead of north_2, and these taps' registers now arrive at
+450.1 to 459.3 and 453.0 to 464.8 ps at SS, 304.1 to 317.1 and 308.7 to 322.5 ps at FF.
 
 No register is clocked early in these layouts, and the top's clock report lists none off the tree's taps. Each
 partition clock gate takes its enable from its own copy register (part_clken_q[p]) on the top's balanced tree,
@@ -147,14 +153,15 @@ clock pins are therefore the skew over every flop and SRAM, within the 120 ps li
 themselves stand at the partitions' clock pins, ahead of each partition's whole tree (plan, section Clock
 gates), so the timer's skew report pairs part_clken_q[4] with the clock pin of u_clock_gate4 and gives 288.8 ps
 at SS, 219.5 ps at TT and 178.8 ps at FF. That pair is the gate's enable check and no pair of registers. The
-flat timing of these layouts was not read for this document. The skew stays an open item until it is.
+flat check of both levels on the layout of run T19 reads 103.3 ps at SS and 72.5 ps at FF over every flop and
+SRAM (run C08); the flat timing of the layout of run T21 was not read.
 
 Port timing
 -----------
 
 The budgets, drivers and loads below are those of constraints/sre_top_ports.sdc and sre_top_clocks.sdc. Each
 input is driven by a BUFx2_ASAP7_75t_R. Every budget counts from the arrival of its clock at the top's register
-nearest the mean arrival (for clk about 483.8 ps after the pin at SS, 371.8 ps at TT and 307.4 ps at FF, for pclk
+nearest the mean arrival (for clk about 483.6 ps after the pin at SS, 371.6 ps at TT and 307.3 ps at FF, for pclk
 about 142 ps at SS), and every minimum delay outside is 0, so the hold margin lies inside the block.
 
 =========================  =====  =============  ========  ========  ===========
@@ -336,9 +343,9 @@ bump's pad, which the grid's script writes when the floorplan is built: 24 on VD
 VSS. The analysis gives one voltage for each partition's supply pin, so the top's VDD_SNAP figure ends at the
 partition's pins. The partition has no VDD, because all its cells and SRAMs are on VDD_SNAP.
 
-The top's figures below were read by the hand-off's drop script, fed at these points, on a copy of the layout of
-run T17. The hand-off build of that layout had fed each bump over its whole pad and read 0.95%, 0.71% and 0.84%
-on VDD, VDD_SNAP and VSS at the workload. The partition's figures are those of the hand-off build.
+The figures below are those of the hand-off build of the layouts of runs T21 and 17, the top fed at these
+points. An earlier hand-off build of the layout of run T17 fed each bump over its whole pad and read 0.95%,
+0.71% and 0.84% on VDD, VDD_SNAP and VSS at the workload.
 
 =========  ========  ==============  ==============  =====================
 Level      Rail      Workload        1.25 times      Share at the workload
@@ -363,6 +370,7 @@ Analysis                                 Layout  VDD    VDD_SNAP  VSS
 =======================================  ======  =====  ========  ===========
 sign-off, run T16                        T15     0.83%  1.64%     0.98%
 sign-off, run T18                        T17     0.94%  1.64%     0.98%
+hand-off, at the sign-off's points       T21     1.07%  0.82%     0.93%
 hand-off, at the sign-off's points       T15     1.07%  0.82%     0.90%
 hand-off, at the sign-off's points       T17     1.07%  0.82%     0.93%
 hand-off, each bump over its whole pad   T15     0.96%  0.71%     0.80%
@@ -416,15 +424,17 @@ Open items
 ===========================================  ======================================================================
 Item                                         State
 ===========================================  ======================================================================
-clock skew over every flop and SRAM          met: 103.3 ps at SS and 72.4 ps at FF against 120 ps in the flat
-                                             check of both levels (run C07)
-flat port hold                               met: +4.8 ps at FF, mem_rd_valid into the splitter (run C07)
-flat shift timing                            met: every register constrained in shift (run C07)
-top setup at SS                              met at sign-off (+1.6 ps, run T18); the layout tool's own timing
-                                             reads -1.4 ps at rb_load[17] and -0.5 ps at two buffer pops of the
-                                             merger, which signoff/pending lists for the flow gate alone
-sign-off of the top, run T18                 fails drc on one marker of V0.M1.AUX.3 at a pin of an OR2x4 in the
-                                             merger (259.10, 223.43); slack, electrical, lvs, ir and routing
-                                             passed, so the delivered top is not signed off
+clock skew over every flop and SRAM          met: 103.3 ps at SS and 72.5 ps at FF against 120 ps in the flat
+                                             check of both levels on the layout of run T19 (run C08)
+flat port hold                               met: +4.4 ps at FF, mem_rd_valid into the splitter (run C08)
+flat shift timing                            met: every register constrained in shift (run C08)
+top setup at SS                              met at sign-off (+2.9 ps, run T20, layout T19); the layout tool's own
+                                             timing of run T21 reads -0.6 ps at mem_rd_data[111] into a beat
+                                             register, which signoff/pending lists for the flow gate alone
+sign-off of the top                          run T20 (layout T19) failed the port skew of the lane finish
+                                             registers of lanes 1 and 2, the levels check (the partition's run
+                                             predated an RTL change) and one fault's copy; each cause is mended,
+                                             and the whole sign-off of the layout of run T21 had not ended when
+                                             this was written, so the delivered top is not signed off yet
 SRAM model                                   typical view only and no layout (see SRAM model)
 ===========================================  ======================================================================
