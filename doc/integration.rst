@@ -428,13 +428,14 @@ clock skew over every flop and SRAM          met: 103.3 ps at SS and 72.5 ps at 
                                              check of both levels on the layout of run T19 (run C08)
 flat port hold                               met: +4.4 ps at FF, mem_rd_valid into the splitter (run C08)
 flat shift timing                            met: every register constrained in shift (run C08)
-top setup at SS                              met at sign-off (+2.9 ps, run T20, layout T19); the layout tool's own
-                                             timing of run T21 reads -0.6 ps at mem_rd_data[111] into a beat
-                                             register, which signoff/pending lists for the flow gate alone
+top setup at SS                              met at sign-off on the layout of run T19 (+2.9 ps, run T20), missed on
+                                             that of run T21 (-4.4 ps at mem_rd_data[111] into a beat register,
+                                             run T21); the layout tool's own timing of T21 reads -0.6 ps there
 sign-off of the top                          run T20 (layout T19) failed the port skew of the lane finish
                                              registers of lanes 1 and 2, the levels check (the partition's run
                                              predated an RTL change) and one fault's copy; each cause is mended,
-                                             and the whole sign-off of the layout of run T21 had not ended when
-                                             this was written, so the delivered top is not signed off yet
+                                             and the whole sign-off of the layout of run T21 fails setup at SS
+                                             by 4.4 ps on mem_rd_data[111] into a beat register, so the
+                                             delivered top is not signed off
 SRAM model                                   typical view only and no layout (see SRAM model)
 ===========================================  ======================================================================

@@ -100,6 +100,9 @@ T19     6b24a9d   top final, ECO 3  +1.9      0          +12.8    none      0   
 T19     6b24a9d   sign-off stopped  none      none       none     none      none   12,448  top_19_eco.rst
 T20     8f4f12d   whole sign-off    +2.9      none       +12.6    none      0      12,448  top_20_signoff.rst
 T21     8f4f12d   top final, ECO 4  -0.6      -1.1       +12.6    none      0      12,466  top_21_taps.rst
+T21     8f4f12d   sign-off slack    -4.4      -9.5       none     none      none   12,466  top_21_taps.rst
+T21     trial     top final (11)    +0.1      0          +13.0    none      0      none    top_21_taps.rst
+T21     trial     top final (11)    -4.7      -59.9      none     none      0      none    top_21_taps.rst
 L01     233a381   part equivalence  none      none       none     none      none   none    lec_01_partition.rst
 L01     0ea08c5   top equivalence   none      none       none     none      none   none    lec_01_partition.rst
 S01     0ea08c5   gate-level sim    none      none       none     none      none   none    scan_01_gate_tests.rst
@@ -145,3 +148,6 @@ overflow and router count were not read.
 
 (10) Trial 3 of run T17, with the output buffer where placement put it, 140 um from its pins; its overflow was not
 read.
+
+(11) A trial of the top's ECO on run T21's routes in a scratch copy of the build, with LVT hold buffers on
+input paths, not kept.

@@ -36,3 +36,35 @@ took out 90 on run T19, as fewer ends stood under 5 ps before the trim. The sign
 on run T19 (T20). signoff/pending holds the flow gate's row for it.
 
 The whole sign-off of this layout is run T21, started at 20:38 on commit 1937091.
+
+Whole sign-off T21 and two trials
+---------------------------------
+
+The whole recorded sign-off of this layout, ``signoff run signoff/sre_top.toml --record -j 12`` on 1937091,
+started at 20:38. Its slack check failed after 1,712 s:
+
+::
+
+  FAIL  slack        52 of 54 items passed, 1712 s
+          fail setup/func/SS: -0.004351 ns (at least 0), mem_rd_data[111] to u_split.gen_beat[1].data_q[111]$_DFF_P_/D;
+          6 of 31646 endpoints miss, by 0.009526 ns in all
+          (the same in snapoff)
+
+The path is the flow's worst, through the same six hold buffers (222 ps at SS). The sign-off counts the port's
+budget from u_merge.gen_buffer[1].gen_entry[4].word_q[2] at 522.7 ps at SS, where the flow's own session counted
+from a register at 518.8 ps, so the sign-off reads this class about 4 ps worse than the flow; on run T19 it read
+it 1 ps better (+2.9 against +1.9). At FF the same budget counts from a register at 289.8 ps and the beat
+registers are clocked at 332.5 ps, so their inputs need about 80 ps of hold buffers at FF, which cost 222 ps at
+SS. The class has no margin for the difference between the two readings.
+
+Two trials of the ECO in a scratch copy of the build, judged by the flow's own final timing at SS and not kept:
+
+- Hold buffers on input paths still under 15 ps at SS in the ECO's session to LVT, with the hold they give up
+  repaired again by LVT buffers alone: the ECO's session saw two such buffers (its estimate before the routes is
+  optimistic), and the final timing read +0.1 ps, with mem_rd_data paths of the same class at +1.2 to +2.3 ps.
+- Every hold buffer behind mem_rd_data (1,091 of 1,186) to LVT, and the hold repaired again with LVT buffers
+  alone: -4.7 ps, TNS -59.9 ps. An LVT chain that gives the same hold at FF is not faster at SS here.
+
+The rest of run T21 (lvs, ir, routing, drc and the audits, among them the clocks check that judges the port skew)
+was still running when this was written; its verdict can only be SIGNOFF FAIL. signoff/pending now lists the
+slack miss (sre_top:slack).
