@@ -57,13 +57,17 @@ it 1 ps better (+2.9 against +1.9). At FF the same budget counts from a register
 registers are clocked at 332.5 ps, so their inputs need about 80 ps of hold buffers at FF, which cost 222 ps at
 SS. The class has no margin for the difference between the two readings.
 
-Two trials of the ECO in a scratch copy of the build, judged by the flow's own final timing at SS and not kept:
+Three trials of the ECO in a scratch copy of the build, judged by the flow's own final timing at SS and not kept:
 
 - Hold buffers on input paths still under 15 ps at SS in the ECO's session to LVT, with the hold they give up
   repaired again by LVT buffers alone: the ECO's session saw two such buffers (its estimate before the routes is
   optimistic), and the final timing read +0.1 ps, with mem_rd_data paths of the same class at +1.2 to +2.3 ps.
 - Every hold buffer behind mem_rd_data (1,091 of 1,186) to LVT, and the hold repaired again with LVT buffers
   alone: -4.7 ps, TNS -59.9 ps. An LVT chain that gives the same hold at FF is not faster at SS here.
+- One delay buffer out ahead of clock_tap_port_3, the tap of the beat and output entry registers, whose chain of
+  buffers makes it early at SS and late at FF against the budget's reference, so that the inputs would need fewer
+  hold buffers: -17.1 ps, TNS -351.0 ps, on other inputs (frz_ack into its synchronizer, rb_rdata into the
+  partitions), because the tap's 1,024 registers moved the mean arrival from which every budget counts.
 
 The rest of run T21 (lvs, ir, routing, drc and the audits, among them the clocks check that judges the port skew)
 was still running when this was written; its verdict can only be SIGNOFF FAIL. signoff/pending now lists the
