@@ -104,6 +104,7 @@ T21     8f4f12d   sign-off slack    -4.4      -9.5       none     none      none
 T21     trial     top final (11)    +0.1      0          +13.0    none      0      none    top_21_taps.rst
 T21     trial     top final (11)    -4.7      -59.9      none     none      0      none    top_21_taps.rst
 T21     trial     top final (11)    -17.1     -351.0     +27.3    none      0      none    top_21_taps.rst
+T21     trial     top final (11)    -8.6      -17.5      +35.3    none      0      none    top_21_taps.rst
 L01     233a381   part equivalence  none      none       none     none      none   none    lec_01_partition.rst
 L01     0ea08c5   top equivalence   none      none       none     none      none   none    lec_01_partition.rst
 S01     0ea08c5   gate-level sim    none      none       none     none      none   none    scan_01_gate_tests.rst
@@ -151,4 +152,5 @@ overflow and router count were not read.
 read.
 
 (11) A trial of the top's ECO on run T21's routes in a scratch copy of the build, with LVT hold buffers on
-input paths or one delay buffer less ahead of the memory port's clock tap, not kept.
+input paths, one delay buffer less ahead of the memory port's clock tap or less extra hold on mem_rd_data, not
+kept.

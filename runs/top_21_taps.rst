@@ -57,7 +57,7 @@ it 1 ps better (+2.9 against +1.9). At FF the same budget counts from a register
 registers are clocked at 332.5 ps, so their inputs need about 80 ps of hold buffers at FF, which cost 222 ps at
 SS. The class has no margin for the difference between the two readings.
 
-Three trials of the ECO in a scratch copy of the build, judged by the flow's own final timing at SS and not kept:
+Four trials of the ECO in a scratch copy of the build, judged by the flow's own final timing at SS and not kept:
 
 - Hold buffers on input paths still under 15 ps at SS in the ECO's session to LVT, with the hold they give up
   repaired again by LVT buffers alone: the ECO's session saw two such buffers (its estimate before the routes is
@@ -68,6 +68,13 @@ Three trials of the ECO in a scratch copy of the build, judged by the flow's own
   buffers makes it early at SS and late at FF against the budget's reference, so that the inputs would need fewer
   hold buffers: -17.1 ps, TNS -351.0 ps, on other inputs (frz_ack into its synchronizer, rb_rdata into the
   partitions), because the tap's 1,024 registers moved the mean arrival from which every budget counts.
+- The extra hold at FF on mem_rd_data (``::eco(port_hold_margin)``) at 7 ps instead of 10: -8.6 ps, TNS -17.5 ps.
+  The ECO's session found fewer ends under 5 ps before its routes (59 against 106) and took out fewer hold buffers
+  (15 against 42).
+
+The ECO decides on its session's timing before it routes the changed nets again, and on this class that timing
+reads several ps better than the extraction after the routes; its result moves by several ps, either way, with any
+change of its inputs. A repair of this class needs its margin, or a second pass on the extracted routes.
 
 The rest of run T21 (lvs, ir, routing, drc and the audits, among them the clocks check that judges the port skew)
 was still running when this was written; its verdict can only be SIGNOFF FAIL. signoff/pending now lists the
