@@ -114,6 +114,7 @@ S04     f723cdc   flow gate         none      none       none     none      0   
 S05     b8d7b7d   flow gate         none      none       none     none      0      none    doc flow_checks.rst
 S06     6b24a9d   gate-level sim    none      none       none     none      none   none    checks_06.rst
 S07     8f4f12d   gate-level sim    none      none       none     none      none   none    checks_06.rst
+S08     8f4f12d   gate-level sim    none      none       none     none      none   none    checks_06.rst
 C01     23016e1   own checks        +8.1      0          -0.4     none      none   none    checks_01.rst
 C02     793af8b   own checks        +8.7      0          -4.0     none      none   none    checks_02.rst
 C03     793af8b   own checks, T12   +8.7      0          -4.0     none      none   none    checks_02.rst
@@ -122,6 +123,7 @@ C05     793af8b   own checks, T15   +8.7      0          -4.0     none      none
 C06     6b24a9d   own checks, T17   +14.1     0          +4.3     none      none   none    checks_06.rst
 C07     6b24a9d   own checks, T17   +14.0     0          +4.8     none      none   none    checks_06.rst
 C08     8f4f12d   own checks, T19   +15.8     0          +4.4     none      none   none    checks_06.rst
+C09     8f4f12d   own checks, T21   +15.8     0          +4.5     none      none   none    checks_06.rst
 ======  ========  ================  ========  =========  =======  ========  =====  ======  ===================================
 
 (1) The synthesis estimate of the layout, not a timing of a placement; the area is synthesis's, with the SRAMs'

@@ -134,3 +134,29 @@ S07: ``make reset-gate-final`` on the final netlists of runs T19 and 17 passed (
 after reset, sequence completed; xoff-top: 0 unknown flop and output samples, sequence completed). ``make
 gate-tests`` reads the placed netlists, which run T19 left as run T17 had them (its stages up to the route repeat
 T17's figures and the netlist is the same), and was not run again.
+
+Run C09: the same checks on the final top of run T21
+----------------------------------------------------
+
+The ECO of run T21 (flow of 1937091, GDS sha256 666c7157...) took three delay buffers out ahead of the clock taps
+of lanes 1 and 2 (runs, top 21). The same checks ran on that layout and the partition's of run 17, from 21:37 to
+23:20, on three CPUs beside the top's whole sign-off T21 and the ECO trials (the same commands as C08), and every
+one passed:
+
+::
+
+  func     SS          15.8      37.0        0.0       20.0       12.6     84640         0             0          80          0         0  pass
+  func     FF         298.4      12.9        0.0      153.2        4.5     84640         0             0          80          0         0  pass
+  snapoff  SS          15.8      37.0        0.0       20.0       12.6     84640         0             0          80          0         0  pass
+  snapoff  FF         298.4      12.9        0.0      153.2        4.5     84640         0             0          80          0         0  pass
+  shift    SS         354.0      37.0        0.0      258.9       32.6     84640         0             0           0         78         0  pass
+  shift    FF         485.2      12.9        0.0      428.0       12.3     84640         0             0           0         78         0  pass
+  insertion 517.7 ps at u_merge.gen_buffer[0].gen_entry[4].word_q[37]$_DFF_P_/CLK, skew 103.2 ps        (SS)
+  insertion 327.9 ps at u_iso6.open_q[1]$_DFF_P_/CLK, skew 58.8 ps                                     (FF)
+  vt-share: PASS (top 25,123 LVT of 75,510 cells, no SLVT)   utilization: PASS   clamps: PASS (306 of 306 each)
+
+The skew at FF fell from 72.5 to 58.8 ps, since the lane finish registers were the latest at FF. The flat port
+setup at SS is +20.0 ps, where the top's own sign-off reads -4.4 ps on mem_rd_data into the beat registers (run
+T21): the flat timing counts the port budgets from its own mean arrival over both levels, and the level's
+sign-off from the top's. S08: ``make reset-gate-final`` passed on the final netlist of run T21 (xreset-top and
+xoff-top).
