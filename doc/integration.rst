@@ -435,7 +435,8 @@ sign-off of the top                          run T20 (layout T19) failed the por
                                              registers of lanes 1 and 2, the levels check (the partition's run
                                              predated an RTL change) and one fault's copy; each cause is mended,
                                              and the whole sign-off of the layout of run T21 fails setup at SS
-                                             by 4.4 ps on mem_rd_data[111] into a beat register, so the
-                                             delivered top is not signed off
+                                             by 4.4 ps on mem_rd_data[111] into a beat register and the port
+                                             skew at SS by 0.5 ps on the lane 1 tap, so the delivered top is not
+                                             signed off
 SRAM model                                   typical view only and no layout (see SRAM model)
 ===========================================  ======================================================================

@@ -100,7 +100,7 @@ T19     6b24a9d   top final, ECO 3  +1.9      0          +12.8    none      0   
 T19     6b24a9d   sign-off stopped  none      none       none     none      none   12,448  top_19_eco.rst
 T20     8f4f12d   whole sign-off    +2.9      none       +12.6    none      0      12,448  top_20_signoff.rst
 T21     8f4f12d   top final, ECO 4  -0.6      -1.1       +12.6    none      0      12,466  top_21_taps.rst
-T21     8f4f12d   sign-off slack    -4.4      -9.5       none     none      none   12,466  top_21_taps.rst
+T21     8f4f12d   whole sign-off    -4.4      -9.5       +12.3    none      0      12,466  top_21_taps.rst
 T21     trial     top final (11)    +0.1      0          +13.0    none      0      none    top_21_taps.rst
 T21     trial     top final (11)    -4.7      -59.9      none     none      0      none    top_21_taps.rst
 T21     trial     top final (11)    -17.1     -351.0     +27.3    none      0      none    top_21_taps.rst

@@ -76,6 +76,18 @@ The ECO decides on its session's timing before it routes the changed nets again,
 reads several ps better than the extraction after the routes; its result moves by several ps, either way, with any
 change of its inputs. A repair of this class needs its margin, or a second pass on the extracted routes.
 
-The rest of run T21 (lvs, ir, routing, drc and the audits, among them the clocks check that judges the port skew)
-was still running when this was written; its verdict can only be SIGNOFF FAIL. signoff/pending now lists the
-slack miss (sre_top:slack).
+Run T21 ended at 23:39 (3 h 1 min, beside the trials and the own checks C09) with SIGNOFF FAIL: 28 checks passed,
+among them drc (no marker beyond the stock rules), lvs, ir, routing, levels (the partition's run 18) and faults
+(3 of 3); slack and clocks failed:
+
+::
+
+  FAIL  clocks       23 of 24 items passed, 10521 s
+          fail port_skew/func/SS/clk: 0.033785 ns (at most 0.0333), u_iso1.open_q[0]$_DFF_P_/CLK at 0.4531, mean
+          0.4869; 2 of 1110 port registers over
+
+The port skew at TT and FF passes now, but two cuts ahead of clock_tap_north_1 were one too many at SS: its
+registers (u_iso1.open_q[0] among them) now stand 33.8 ps before the port registers' mean at SS, 0.5 ps over. One
+buffer of that chain is about 20 ps at SS and 15 ps at FF, so one cut ahead of north_1 leaves about 14 ps at SS
+and 29 ps at FF against the 43.8 ps that T20 read there; that is the next layout's setting. signoff/pending lists
+both misses (sre_top:slack, sre_top:clocks).
