@@ -113,18 +113,26 @@ $(TOP_BUILD)/6_route.def: $(TOP_BUILD)/stamps/route
 	@$(call timed,$(TOP_BUILD)/logs/6_route_fast.log,$(TOP_ENV) FLOW_STAGE=6_route $(call place_and_route,flow/sre_top/fast.tcl,$(TOP_CPUS)))
 	@head -4 $(TOP_BUILD)/reports/6_route.rpt $(TOP_BUILD)/reports/6_route_fast.rpt
 
-# hold repair on the extracted routes, then fill, supplies and the final database
-.PHONY: eco-top final-top gds-top
+# hold repair on the extracted routes, threshold flavours on the ECO's extraction, then fill, supplies and the
+# final database
+.PHONY: eco-top vt-top final-top gds-top
 eco-top: $(TOP_BUILD)/6_eco.def
+vt-top: $(TOP_BUILD)/6_vt.def
 final-top: $(TOP_BUILD)/final.def
 gds-top: $(TOP_BUILD)/final.gds
 
-$(eval $(call stamp,$(TOP_BUILD)/stamps/eco,$(TOP_BUILD)/6_route.def $(TOP_SDC) $(TOP_TREE_FLOW) flow/sre_top/eco.tcl,$(TOOL_VERSIONS) $(TOP_VTS) $(TOP_FAST_VIEWS_HASH)))
+$(eval $(call stamp,$(TOP_BUILD)/stamps/eco,$(TOP_BUILD)/6_route.def $(TOP_SDC) $(TOP_TREE_FLOW) flow/sre_top/eco.tcl flow/sre_top/swap.tcl,$(TOOL_VERSIONS) $(TOP_VTS) $(TOP_FAST_VIEWS_HASH)))
 $(TOP_BUILD)/6_eco.def: $(TOP_BUILD)/stamps/eco
 	@$(call timed,$(TOP_BUILD)/logs/6_eco.log,$(TOP_ENV) $(call place_and_route,flow/sre_top/eco.tcl,$(TOP_CPUS)))
 	@grep -h '^eco:' $(TOP_BUILD)/logs/6_eco.log; head -8 $(TOP_BUILD)/reports/6_eco.rpt
 
-$(eval $(call stamp,$(TOP_BUILD)/stamps/final,$(TOP_BUILD)/6_eco.def $(TOP_SDC) $(TOP_TREE_FLOW) flow/sre_top/final.tcl flow/sre_top/fast.tcl,$(TOOL_VERSIONS) $(TOP_VTS)))
+# threshold flavour on the ECO's extracted routes, in place
+$(eval $(call stamp,$(TOP_BUILD)/stamps/vt,$(TOP_BUILD)/6_eco.def $(TOP_SDC) $(TOP_TREE_FLOW) flow/sre_top/vt.tcl flow/sre_top/swap.tcl,$(TOOL_VERSIONS) $(TOP_VTS) $(TOP_FAST_VIEWS_HASH)))
+$(TOP_BUILD)/6_vt.def: $(TOP_BUILD)/stamps/vt
+	@$(call timed,$(TOP_BUILD)/logs/6_vt.log,$(TOP_ENV) $(call place_and_route,flow/sre_top/vt.tcl,$(TOP_CPUS)))
+	@grep -h '^vt:' $(TOP_BUILD)/logs/6_vt.log; head -8 $(TOP_BUILD)/reports/6_vt.rpt
+
+$(eval $(call stamp,$(TOP_BUILD)/stamps/final,$(TOP_BUILD)/6_vt.def $(TOP_SDC) $(TOP_TREE_FLOW) flow/sre_top/final.tcl flow/sre_top/fast.tcl,$(TOOL_VERSIONS) $(TOP_VTS)))
 $(TOP_BUILD)/final.def: $(TOP_BUILD)/stamps/final
 	@$(call timed,$(TOP_BUILD)/logs/7_final.log,$(TOP_ENV) $(call place_and_route,flow/sre_top/final.tcl,$(TOP_CPUS)))
 	@$(call timed,$(TOP_BUILD)/logs/7_final_fast.log,$(TOP_ENV) FLOW_STAGE=final $(call place_and_route,flow/sre_top/fast.tcl,$(TOP_CPUS)))

@@ -14,6 +14,7 @@ read_spef -corner ss $::flow(build)/6_route.spef
 read_spef -corner ff $::flow(build)/6_route.spef
 read_sdc $::flow(sdc)
 report_stage 6_eco_before
+source $::flow(dir)/swap.tcl
 
 # Hold buffers that the fast corner no longer needs
 # The hold repair on placement estimates left register inputs with more hold slack at FF than the margin, and
@@ -58,53 +59,6 @@ proc trim_hold_buffers {setup_margin hold_margin guard} {
   }
   puts "eco: [dict size $taken] hold buffers taken out on [llength $ends] ends under $setup_margin ps of setup slack"
   if {[dict size $taken]} { remove_buffers {*}[dict keys $taken] }
-}
-
-# Cells on ends under the given setup slack at SS take the LVT twin of their master, where each of their pins
-# keeps the hold margin and a guard at FF. A twin has the same footprint and pins, so no wire changes. Rounds
-# go on while a round swaps a cell.
-proc swap_to_lvt {setup_margin hold_margin guard} {
-  set block [ord::get_db_block]
-  set swapped 0
-  for {set round 0} {$round < 4} {incr round} {
-    set ends [find_timing_paths -path_delay max -corner ss -group_path_count 100000 -endpoint_path_count 1 \
-      -slack_max $setup_margin]
-    set names [dict create]
-    foreach end $ends {
-      foreach pin [[$end path] pins] {
-        set inst [$pin instance]
-        if {$inst ne "NULL"} { dict set names [get_full_name $inst] 1 }
-      }
-    }
-    set count 0
-    foreach name [dict keys $names] {
-      set inst [$block findInst $name]
-      if {$inst eq "NULL" || [$inst isDoNotTouch]} continue
-      set master [[$inst getMaster] getName]
-      if {![regsub {_ASAP7_75t_R$} $master {_ASAP7_75t_L} twin_name]} continue
-      set twin [[ord::get_db] findMaster $twin_name]
-      if {$twin eq "NULL"} continue
-      set worst ""
-      foreach pin [get_pins -of_objects [get_cells $name]] {
-        set slack [get_property $pin slack_min]
-        if {![string is double -strict $slack]} continue
-        if {$worst eq "" || $slack < $worst} { set worst $slack }
-      }
-      if {$worst eq "" || $worst < $hold_margin + $guard} continue
-      $inst swapMaster $twin
-      incr count
-    }
-    puts "eco: round $round, [llength $ends] ends under $setup_margin ps of setup slack, $count cells to LVT"
-    incr swapped $count
-    if {!$count} break
-  }
-  return $swapped
-}
-
-# a master's footprint, the same in each threshold flavour
-proc footprint {master} {
-  regsub {_ASAP7_75t_(R|L|SL)$} $master {} name
-  return $name
 }
 
 set block [ord::get_db_block]
@@ -246,7 +200,7 @@ set_input_delay {*}[at_mean_arrival clk] -min [expr {-$::eco(port_hold_margin)}]
 repair_timing -hold -hold_margin $::eco(hold_margin)
 read_sdc $::flow(sdc)
 trim_hold_buffers $::eco(trim_setup_margin) $::eco(hold_margin) $::eco(trim_guard)
-set vt_swaps [swap_to_lvt $::eco(vt_setup_margin) $::eco(hold_margin) $::eco(vt_hold_guard)]
+set vt_swaps [llength [swap_to_lvt $::eco(vt_setup_margin) $::eco(hold_margin) $::eco(vt_hold_guard)]]
 
 # Cells that kept their master are locked while the new and resized ones are legalized, so that no routed
 # neighbour moves.

@@ -1,7 +1,7 @@
 source $::env(FLOW_SETUP)
 
 set ::clock_tree_built 1
-open_block 6_eco
+open_block 6_vt
 source $::flow(dir)/clock.tcl
 set_propagated_clock [all_clocks]
 
