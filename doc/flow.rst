@@ -485,6 +485,7 @@ Target                    Work                                                 R
 ``make grt-top``          global route and setup repair                        ``5_grt.odb``, ``.def``
 ``make route-top``        detailed route, extraction, timing at SS and FF      ``6_route.odb``, ``.def``
 ``make eco-top``          port buffers, setup and hold repair on the routes    ``6_eco.odb``, ``.def``, ``.v``
+``make vt-top``           LVT twins in place on the ECO's extraction           ``6_vt.odb``, ``.def``, ``.v``
 ``make final-top``        fill and supply connections, timing at SS and FF     ``final.odb``, ``.def``, ``.v``
 ``make gds-top``          GDS merge with the cells and the partition's GDS     ``final.gds``
 ========================  ===================================================  ==============================
@@ -508,20 +509,37 @@ The repair runs inside an incremental global route. Every cell that kept its mas
 legalization that follows, so that only new and resized cells move, and only the nets of those cells lose their
 wires and are routed again. If the router stops on a pin without an access point (DRT-1231), every signal wire
 is taken up and the whole top is routed again on the same guides. The stage writes ``6_eco.spef`` and its
-report at both corners. ``6_eco.v`` is the last netlist without fill, which the equivalence check reads.
+report at both corners.
+
+Threshold stage
+~~~~~~~~~~~~~~~
+
+The ECO decides its repairs on its session's timing before it routes the changed nets again, and on the memory
+port's read data into the splitter's beat registers that timing read several ps better than the extraction
+after the routes (runs, T21). The sign-off also counts the port budgets at SS from a register about 4 ps later
+than the flow's, because its mean arrival takes in the partitions' own registers, which the partition's timing
+view does not show. ``make vt-top`` (``flow/sre_top/vt.tcl``) therefore reads the ECO's own extraction into the
+slow and the fast corner, with the ECO's extra hold on mem_rd_data (``::eco(port_hold_margin)``), and gives every
+cell on an end under 10 ps of setup slack at SS (``::vt(setup_margin)``) its LVT twin, where each pin of the cell
+keeps the hold margin and a guard of 4 ps at FF (``::vt(hold_guard)``). A twin has the same footprint and pins, so
+no wire changes and the extraction stays valid; each swap is judged on the timing after the swaps before it, and
+a last pass puts back to RVT any swapped cell whose pins ended under the hold margin. The procedures are shared
+with the ECO's own swap (``flow/sre_top/swap.tcl``). In run T22 the stage swapped 704 cells, put none back, and
+took the flow's worst setup at SS from +1.0 to +5.0 ps, and mem_rd_data from +0.6 ps to +10.0 ps (runs, T22).
+``6_vt.v`` is the last netlist without fill.
 
 Final stage and GDS
 ~~~~~~~~~~~~~~~~~~~
 
-``make final-top`` fills the empty rows with decap cells of both flavours and the rest with filler cells, and joins
-the supply pins again: the top's cells to VDD and VSS, and the partitions' VDD_SNAP and VSS pins to VDD_SNAP and
-VSS. A decap is taken out again, and fillers take its place, where its M1 comes within 0.031 um of a routed M1 or
-V1 shape, which is the end-of-line keep-out of M1 in the technology LEF, or of a clock wire on any layer. Decap M1
-under the clock tree loads it in the extraction, and it raised the mean clock arrival at SS by 2.5 ps in run T15.
-In that run 142,637 decaps (40,645 um2) stayed, and the top held 435,963 instances against 1,687,170 with fillers
-alone. The stage stops if any supply pin is left on no net. It writes ``final.odb``, ``final.def`` and ``final.v``
-before the extraction, and reports the extracted timing at SS and, in a session with the fast Liberty and the
-partition's fast view alone, at FF.
+``make final-top`` fills the empty rows of ``6_vt.odb`` with decap cells of both flavours and the rest with filler
+cells, and joins the supply pins again: the top's cells to VDD and VSS, and the partitions' VDD_SNAP and VSS pins
+to VDD_SNAP and VSS. A decap is taken out again, and fillers take its place, where its M1 comes within 0.031 um of
+a routed M1 or V1 shape, which is the end-of-line keep-out of M1 in the technology LEF, or of a clock wire on any
+layer. Decap M1 under the clock tree loads it in the extraction, and it raised the mean clock arrival at SS by 2.5
+ps in run T15. In that run 142,637 decaps (40,645 um2) stayed, and the top held 435,963 instances against 1,687,170
+with fillers alone. The stage stops if any supply pin is left on no net. It writes ``final.odb``, ``final.def`` and
+``final.v`` before the extraction, and reports the extracted timing at SS and, in a session with the fast Liberty
+and the partition's fast view alone, at FF.
 
 ``make gds-top`` merges ``final.def`` with the cell layouts of both flavours and the partition's ``final.gds``,
 with KLayout. The technology file is a run-time copy of the platform's, ``build/sre_top/klayout.lyt``, whose LEF

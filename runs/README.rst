@@ -8,7 +8,8 @@ cell area including the SRAMs. Rows of a sign-off run give the sign-off's own wo
 modes and corners. Rows T01 and on are runs of the top, whose area is its own cells without the partitions.
 Rows L01 and on are equivalence checks of a level's netlist against its RTL, and rows S01 and on gate-level
 simulations of the placed netlists or runs of the flow gate. Rows C01 and on are runs of the project's own
-checks on the final layouts. Slacks are in ps and areas in um2. Overflow is
+checks on the final layouts, and rows R01 and on trials of the release from a clean checkout (the partition's
+figures). Slacks are in ps and areas in um2. Overflow is
 that of a global route, and the DRC count is the router's own count of violations after detailed routing. The
 record of each run that decided something is in this folder. signoff.csv holds the figures of the last recorded whole
 sign-off of each level; the sign-off command writes it (``signoff run ... --record``) and later runs compare
@@ -105,6 +106,9 @@ T21     trial     top final (11)    +0.1      0          +13.0    none      0   
 T21     trial     top final (11)    -4.7      -59.9      none     none      0      none    top_21_taps.rst
 T21     trial     top final (11)    -17.1     -351.0     +27.3    none      0      none    top_21_taps.rst
 T21     trial     top final (11)    -8.6      -17.5      +35.3    none      0      none    top_21_taps.rst
+T22     8f4f12d   top final, VT     +4.9      0          +12.4    none      0      12,463  top_22_vt.rst
+T22     8f4f12d   whole sign-off    +3.2      none       +11.5    none      0      12,463  top_22_vt.rst
+R01     8f4f12d   release trial     +9.9      none       +12.5    none      0      10,759  release_01_trial.rst
 L01     233a381   part equivalence  none      none       none     none      none   none    lec_01_partition.rst
 L01     0ea08c5   top equivalence   none      none       none     none      none   none    lec_01_partition.rst
 S01     0ea08c5   gate-level sim    none      none       none     none      none   none    scan_01_gate_tests.rst
@@ -115,6 +119,7 @@ S05     b8d7b7d   flow gate         none      none       none     none      0   
 S06     6b24a9d   gate-level sim    none      none       none     none      none   none    checks_06.rst
 S07     8f4f12d   gate-level sim    none      none       none     none      none   none    checks_06.rst
 S08     8f4f12d   gate-level sim    none      none       none     none      none   none    checks_06.rst
+S09     8f4f12d   gate-level sim    none      none       none     none      none   none    top_22_vt.rst
 C01     23016e1   own checks        +8.1      0          -0.4     none      none   none    checks_01.rst
 C02     793af8b   own checks        +8.7      0          -4.0     none      none   none    checks_02.rst
 C03     793af8b   own checks, T12   +8.7      0          -4.0     none      none   none    checks_02.rst
@@ -124,6 +129,7 @@ C06     6b24a9d   own checks, T17   +14.1     0          +4.3     none      none
 C07     6b24a9d   own checks, T17   +14.0     0          +4.8     none      none   none    checks_06.rst
 C08     8f4f12d   own checks, T19   +15.8     0          +4.4     none      none   none    checks_06.rst
 C09     8f4f12d   own checks, T21   +15.8     0          +4.5     none      none   none    checks_06.rst
+C10     8f4f12d   own checks, T22   +15.8     0          +4.5     none      none   none    top_22_vt.rst
 ======  ========  ================  ========  =========  =======  ========  =====  ======  ===================================
 
 (1) The synthesis estimate of the layout, not a timing of a placement; the area is synthesis's, with the SRAMs'

@@ -26,11 +26,11 @@ sre_top,core_area_um2,202659
 sre_top,die_area_um2,203633
 sre_top,excepted_endpoints,1444
 sre_top,exceptions,24
-sre_top,hold_slack_ns,0.012338
+sre_top,hold_slack_ns,0.011539
 sre_top,max_delays_ns,2.6
 sre_top,period_ns,0.666
-sre_top,power_mw,401.911
-sre_top,setup_slack_ns,-0.004351
+sre_top,power_mw,401.926
+sre_top,setup_slack_ns,0.003237
 sre_top,synth_cells,41857
 sre_top,timed_endpoints,93974
-sre_top,wire_length_um,896679
+sre_top,wire_length_um,896440
