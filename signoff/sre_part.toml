@@ -85,7 +85,8 @@ says = "FAIL (exit"
 patch = "tests/faults/sram_clock_on_macro_tree.patch"
 build = "make final-part"
 command = "make flow-check-part"
-says = "sre_part:macro_clocks"
+# the flow gate prints the check's name in its passing note too, so the fault looks for the finding
+says = "of 6 SRAM clock pins hung off the tree"
 release = true
 # the project's copy leaves out large built files that the run does not read: the placement that the changed
 # tree starts from, and the final database that the flow gate reads in the copy without the fault

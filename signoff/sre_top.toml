@@ -164,7 +164,9 @@ build = "make place-top"
 command = "make xreset-top"
 says = "xreset-top: FAIL"
 release = true
-needs = ["build/sre_top/synth/sre_top.v", "build/sre_top/2_floorplan.odb", "build/sre_top/2_floorplan.def", "build/sre_top/3_place.odb", "build/sre_top/3_place.def", "build/sre_top/3_place.v"]
+# the copy leaves out large built files: the placement that the build starts from, and the placed partition
+# netlist that the scan tracer reads
+needs = ["build/sre_top/synth/sre_top.v", "build/sre_top/2_floorplan.odb", "build/sre_top/2_floorplan.def", "build/sre_top/3_place.odb", "build/sre_top/3_place.def", "build/sre_top/3_place.v", "build/sre_part/3_place.v"]
 
 [[fault]]
 patch = "tests/faults/scan_chain_across_clocks.patch"
@@ -172,4 +174,6 @@ build = "make place-top"
 command = "make scan-top"
 says = "is clocked from"
 release = true
-needs = ["build/sre_top/synth/sre_top.v", "build/sre_top/2_floorplan.odb", "build/sre_top/2_floorplan.def", "build/sre_top/3_place.odb", "build/sre_top/3_place.def", "build/sre_top/3_place.v"]
+# the copy leaves out large built files: the placement that the build starts from, and the placed partition
+# netlist that the scan tracer reads
+needs = ["build/sre_top/synth/sre_top.v", "build/sre_top/2_floorplan.odb", "build/sre_top/2_floorplan.def", "build/sre_top/3_place.odb", "build/sre_top/3_place.def", "build/sre_top/3_place.v", "build/sre_part/3_place.v"]
