@@ -15,7 +15,9 @@ TOP_BASE_FLOW := $(TOP_LIB_FLOW) $(addprefix flow/sre_top/,setup.tcl settings.tc
 TOP_PLACE_FLOW := $(TOP_BASE_FLOW) $(addprefix flow/sre_top/,floorplan.tcl pdn.tcl place.tcl bump_map.csv)
 TOP_TREE_FLOW := $(TOP_BASE_FLOW) flow/sre_top/clock.tcl
 # The partition's views enter the stamps by content but are no prerequisites, so that a top target never starts
-# a partition stage; the partition's flow writes them first.
+# a partition stage; the partition's flow writes them first. Their content is read when a stamp's recipe runs,
+# not when make reads this file, so that one make call that builds the partition first and then the top stamps
+# the views that it built (the release trial R01 stamped the hash of no file and laid the top out twice).
 TOP_VIEWS := $(TOP_PART_VIEWS)/sre_part.lef $(TOP_PART_VIEWS)/sre_part_ss.lib
 TOP_VIEWS_HASH = $(shell cat $(TOP_VIEWS) 2>/dev/null | sha256sum)
 TOP_FAST_VIEWS_HASH = $(shell cat $(TOP_PART_VIEWS)/sre_part_ff.lib 2>/dev/null | sha256sum)
@@ -38,13 +40,13 @@ bumps-top: $(TOP_BUILD)/2_floorplan.def
 	cp $(TOP_BUILD)/bump_sources.toml signoff/sre_top_bumps.toml
 
 # synthesis
-$(eval $(call stamp,$(TOP_BUILD)/stamps/synth,$(TOP_RTL) $(TOP_SDC) tools/synth.tcl,$(TOOL_VERSIONS) $(TOP_VTS) $(SYNTH_DONT_USE) $(TOP_VIEWS_HASH)))
+$(eval $(call stamp,$(TOP_BUILD)/stamps/synth,$(TOP_RTL) $(TOP_SDC) tools/synth.tcl,$(TOOL_VERSIONS) $(TOP_VTS) $(SYNTH_DONT_USE) $$(TOP_VIEWS_HASH)))
 $(TOP_NETLIST): $(TOP_BUILD)/stamps/synth
 	@$(call timed,$(TOP_BUILD)/logs/1_synth.log,$(call synthesize,sre_top,$(TOP_RTL),constraints/sre_top_func.sdc,$(TOP_BUILD)/synth,$(TOP_LIBS),rst_n prst_n,$(TOP_CPUS),$(TOP_THREADS)))
 	@grep -h 'FLOW-040' $(TOP_BUILD)/logs/1_synth.log
 
 # floorplan: partitions, regions, taps, pins, power grid and bump pins
-$(eval $(call stamp,$(TOP_BUILD)/stamps/floorplan,$(TOP_NETLIST) $(TOP_SDC) $(TOP_PLACE_FLOW),$(TOOL_VERSIONS) $(TOP_VTS) $(TOP_VIEWS_HASH)))
+$(eval $(call stamp,$(TOP_BUILD)/stamps/floorplan,$(TOP_NETLIST) $(TOP_SDC) $(TOP_PLACE_FLOW),$(TOOL_VERSIONS) $(TOP_VTS) $$(TOP_VIEWS_HASH)))
 $(TOP_BUILD)/2_floorplan.def: $(TOP_BUILD)/stamps/floorplan
 	@$(call timed,$(TOP_BUILD)/logs/2_floorplan.log,$(TOP_ENV) $(call place_and_route,flow/sre_top/floorplan.tcl,$(TOP_CPUS)))
 
@@ -92,12 +94,12 @@ hold-top: $(TOP_BUILD)/4_hold.def
 grt-top: $(TOP_BUILD)/5_grt.def
 route-top: $(TOP_BUILD)/6_route.def
 
-$(eval $(call stamp,$(TOP_BUILD)/stamps/cts,$(TOP_BUILD)/3_place.def $(TOP_SDC) $(TOP_TREE_FLOW) flow/sre_top/cts.tcl,$(TOOL_VERSIONS) $(TOP_VTS) $(TOP_VIEWS_HASH)))
+$(eval $(call stamp,$(TOP_BUILD)/stamps/cts,$(TOP_BUILD)/3_place.def $(TOP_SDC) $(TOP_TREE_FLOW) flow/sre_top/cts.tcl,$(TOOL_VERSIONS) $(TOP_VTS) $$(TOP_VIEWS_HASH)))
 $(TOP_BUILD)/4_cts.def: $(TOP_BUILD)/stamps/cts
 	@$(call timed,$(TOP_BUILD)/logs/4_cts.log,$(TOP_ENV) $(call place_and_route,flow/sre_top/cts.tcl,$(TOP_CPUS)))
 	@head -4 $(TOP_BUILD)/reports/4_cts.rpt; grep -h 'latency_mean\|spread' $(TOP_BUILD)/reports/4_cts_clock.rpt
 
-$(eval $(call stamp,$(TOP_BUILD)/stamps/hold,$(TOP_BUILD)/4_cts.def $(TOP_SDC) $(TOP_TREE_FLOW) flow/sre_top/hold.tcl,$(TOOL_VERSIONS) $(TOP_VTS) $(TOP_FAST_VIEWS_HASH)))
+$(eval $(call stamp,$(TOP_BUILD)/stamps/hold,$(TOP_BUILD)/4_cts.def $(TOP_SDC) $(TOP_TREE_FLOW) flow/sre_top/hold.tcl,$(TOOL_VERSIONS) $(TOP_VTS) $$(TOP_FAST_VIEWS_HASH)))
 $(TOP_BUILD)/4_hold.def: $(TOP_BUILD)/stamps/hold
 	@$(call timed,$(TOP_BUILD)/logs/4_hold.log,$(TOP_ENV) $(call place_and_route,flow/sre_top/hold.tcl,$(TOP_CPUS)))
 	@head -4 $(TOP_BUILD)/reports/4_hold.rpt; grep -h 'latency_mean\|spread' $(TOP_BUILD)/reports/4_hold_clock.rpt
@@ -121,13 +123,13 @@ vt-top: $(TOP_BUILD)/6_vt.def
 final-top: $(TOP_BUILD)/final.def
 gds-top: $(TOP_BUILD)/final.gds
 
-$(eval $(call stamp,$(TOP_BUILD)/stamps/eco,$(TOP_BUILD)/6_route.def $(TOP_SDC) $(TOP_TREE_FLOW) flow/sre_top/eco.tcl flow/sre_top/swap.tcl,$(TOOL_VERSIONS) $(TOP_VTS) $(TOP_FAST_VIEWS_HASH)))
+$(eval $(call stamp,$(TOP_BUILD)/stamps/eco,$(TOP_BUILD)/6_route.def $(TOP_SDC) $(TOP_TREE_FLOW) flow/sre_top/eco.tcl flow/sre_top/swap.tcl,$(TOOL_VERSIONS) $(TOP_VTS) $$(TOP_FAST_VIEWS_HASH)))
 $(TOP_BUILD)/6_eco.def: $(TOP_BUILD)/stamps/eco
 	@$(call timed,$(TOP_BUILD)/logs/6_eco.log,$(TOP_ENV) $(call place_and_route,flow/sre_top/eco.tcl,$(TOP_CPUS)))
 	@grep -h '^eco:' $(TOP_BUILD)/logs/6_eco.log; head -8 $(TOP_BUILD)/reports/6_eco.rpt
 
 # threshold flavour on the ECO's extracted routes, in place
-$(eval $(call stamp,$(TOP_BUILD)/stamps/vt,$(TOP_BUILD)/6_eco.def $(TOP_SDC) $(TOP_TREE_FLOW) flow/sre_top/vt.tcl flow/sre_top/swap.tcl,$(TOOL_VERSIONS) $(TOP_VTS) $(TOP_FAST_VIEWS_HASH)))
+$(eval $(call stamp,$(TOP_BUILD)/stamps/vt,$(TOP_BUILD)/6_eco.def $(TOP_SDC) $(TOP_TREE_FLOW) flow/sre_top/vt.tcl flow/sre_top/swap.tcl,$(TOOL_VERSIONS) $(TOP_VTS) $$(TOP_FAST_VIEWS_HASH)))
 $(TOP_BUILD)/6_vt.def: $(TOP_BUILD)/stamps/vt
 	@$(call timed,$(TOP_BUILD)/logs/6_vt.log,$(TOP_ENV) $(call place_and_route,flow/sre_top/vt.tcl,$(TOP_CPUS)))
 	@grep -h '^vt:' $(TOP_BUILD)/logs/6_vt.log; head -8 $(TOP_BUILD)/reports/6_vt.rpt
@@ -146,7 +148,7 @@ TOP_GDS_LEFS := $(ASAP7)/lef/asap7_tech_1x_201209.lef \
 TOP_GDS_CELLS := $(foreach vt,$(TOP_VTS),$(ASAP7)/gds/asap7sc7p5t_28_$(firstword $(subst VT, ,$(vt)))_220121a.gds) \
   $(TOP_PART_VIEWS)/final.gds
 TOP_PART_GDS_HASH = $(shell cat $(TOP_PART_VIEWS)/final.gds 2>/dev/null | sha256sum)
-$(eval $(call stamp,$(TOP_BUILD)/stamps/gds,$(TOP_BUILD)/final.def,$(TOP_VTS) $(TOP_VIEWS_HASH) $(TOP_PART_GDS_HASH)))
+$(eval $(call stamp,$(TOP_BUILD)/stamps/gds,$(TOP_BUILD)/final.def,$(TOP_VTS) $$(TOP_VIEWS_HASH) $$(TOP_PART_GDS_HASH)))
 $(TOP_BUILD)/final.gds: $(TOP_BUILD)/stamps/gds
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(ASAP7)/KLayout/asap7.lyt \
 	  --output $(TOP_BUILD)/klayout.lyt --lef-files $(TOP_GDS_LEFS) --reference-dir $(TOP_BUILD)
