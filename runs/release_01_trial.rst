@@ -51,5 +51,9 @@ stamps now read the views' content when their recipe runs, after the partition's
 Not run
 -------
 
-The top's release run did not start. Its release-only faults were run alone in the same way as the partition's
-(see the top's record of run T22).
+The top's release run did not start. Its five faults were run alone in the same way as the partition's, from a
+copy of the configuration in which none is release-only, on the same build: the two release-only faults
+(frz_req_no_reset and scan_chain_across_clocks) failed on the copy without the fault, because the scan tracer
+found no placed partition netlist (build/sre_part/3_place.v) in it. Both now name that file under needs, and
+the next run of all five passed 5 of 5 in 360 s. The release-only faults of both levels have not yet run in a
+release run.
