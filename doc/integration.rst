@@ -7,11 +7,10 @@ edges, where the readback lanes cross, and meets the memory controller, APB and 
 from above through 81 bumps. Ports and registers are specified in the interface specification, and the
 floorplan, clocking and power in the plan.
 
-Every measured figure in this document comes from the hand-off build of the layouts of runs T21 (top, GDS sha256
-666c7157...) and 17 (partition), unless it names another run, and stays so until the next layout. The top's
-whole sign-off of this layout (run T21) had not ended when the build was read, so the sign-off figures given
-here are those of run T20 on the layout of run T19, which differs from T21 only at two clock taps of the lane
-finish registers (see Clock), and the judged figures are those of the sign-off of T21 once it ends.
+Every measured figure in this document comes from the hand-off build of the layouts of runs T22 (top, GDS sha256
+5996d3a6...) and 17 (partition), unless it names another run, and stays so until the next layout. The sign-off
+figures are those of the whole sign-off T22 of the same top layout (SIGNOFF PASS) and of the partition's run 18
+(SIGNOFF PASS), and they are the judged ones.
 
 Since the layouts of runs T15 and 16 the design has changed in three ways that matter here. Each partition clock
 gate takes its enable from a copy register of its own, so no register is clocked early (see Clock). The memory
@@ -101,18 +100,17 @@ Level      Mode     Setup SS     Setup TT     Setup FF     Hold SS      Hold TT 
 =========  =======  ===========  ===========  ===========  ===========  ===========  ===========  =========
 sre_part   func     +9.6         +64.1        +87.6        +34.7        +22.8        +12.6        18,288
 sre_part   shift    +1,315.7     +1,364.3     +1,387.8     +34.7        +22.8        +12.6        18,288
-sre_top    func     -0.6         +95.3        +139.6       +35.5        +21.5        +12.6        33,538
-sre_top    snapoff  -0.6         +95.3        +139.6       +35.5        +21.5        +12.6        31,844
-sre_top    shift    +234.5       +351.2       +415.2       +35.5        +21.5        +12.6        33,592
+sre_top    func     +4.9         +93.4        +138.8       +36.7        +21.7        +12.4        33,538
+sre_top    snapoff  +4.9         +93.4        +138.8       +36.7        +21.7        +12.4        31,844
+sre_top    shift    +234.5       +351.2       +415.2       +36.7        +21.7        +12.4        33,592
 =========  =======  ===========  ===========  ===========  ===========  ===========  ===========  =========
 
-Slacks are in ps; the top's rows are those of its final layout after its last ECO (flow of 1937091). The flow's
-own timing of the final stages reads the same setup at SS and hold at FF, that is +9.6 and +12.6 ps in the
-partition (run 17) and -0.6 and +12.6 ps in the top (run T21). That timer misses setup at SS by up to 0.6 ps
-(mem_rd_data[111] into a beat register of the splitter, through the hold buffers of the flat port hold), where
-the sign-off's slack check read the same class at +2.9 ps setup at SS and +12.6 ps hold at FF in every mode on the
-layout of run T19 (run T20), and the flat timing of both levels +15.8 ps on that layout (run C08). The sign-off's
-figures are the judged ones.
+Slacks are in ps; the top's rows are those of its final layout (flow of 629524e). The flow's own timing of the
+final stages reads the same setup at SS and hold at FF, that is +9.6 and +12.6 ps in the partition (run 17) and
++4.9 and +12.4 ps in the top (run T22). The sign-off's slack check of the same top reads +3.2 ps setup at SS
+(rb_rdata[952] into u_part7) and +11.5 ps hold at FF in every mode (run T22), because it counts the port budgets
+from a register of the flat layout about 4 ps later at SS than the flow's; the flat timing of both levels reads
++15.8 ps at SS (run C10). The sign-off's figures are the judged ones.
 
 Clock
 -----
@@ -129,22 +127,22 @@ early and late, without CRPR, in ps.
 ==================================================  ===============  ===============  ===============
 Segment                                             SS               TT               FF
 ==================================================  ===============  ===============  ===============
-clk pin to the partition clock pins                 265.7 to 270.5   209.8 to 213.6   177.9 to 181.2
+clk pin to the partition clock pins                 265.7 to 270.4   209.8 to 213.6   177.8 to 181.1
 partition clock pin to its 8,727 registers          191.7 to 215.5   143.4 to 165.9   115.7 to 138.8
 SRAM clock pins ahead of the partition's mean       32.2 to 41.1     20.6 to 30.6     9.5 to 24.5
 register arrival
-clk pin to the top's 14,478 registers               449.3 to 517.1   353.6 to 396.5   295.5 to 327.4
-pclk pin to the 298 pclk registers                  141.0 to 144.1   104.9 to 107.6   84.3 to 87.0
+clk pin to the top's 14,478 registers               449.2 to 517.2   353.6 to 396.7   295.5 to 331.2
+pclk pin to the 298 pclk registers                  140.7 to 144.1   104.7 to 107.7   84.3 to 87.1
 ==================================================  ===============  ===============  ===============
 
-The largest insertion from the clk pin is that of the top's latest register, 517.1 ps at SS, 396.5 ps at TT and
-327.4 ps at FF. Combining the extremes of the segments, the registers of both levels span 67.8 ps at SS (449.3 to
-517.1 ps), 43.3 ps at TT and 33.8 ps at FF, and with the SRAM clock pins, which the partition clocks early on
-purpose (see the plan, section Clocking), 87.5 ps, 62.8 ps and 47.3 ps. The latest registers at TT and FF were
-the lane finish registers of lanes 1 and 2 on run T19 (405.4 and 345.6 ps), which the sign-off's port skew read
-39.7 and 43.8 ps after the port registers' mean against 33.3 ps (run T20); the ECO of run T21 takes two delay
-buffers out ahead of their clock tap north_1 and one ahead of north_2, and these taps' registers now arrive at
-450.1 to 459.3 and 453.0 to 464.8 ps at SS, 304.1 to 317.1 and 308.7 to 322.5 ps at FF.
+The largest insertion from the clk pin is that of the top's latest register, 517.2 ps at SS, 396.7 ps at TT and
+331.2 ps at FF. The registers of both levels span 68.0 ps at SS, 43.1 ps at TT and 35.8 ps at FF in this reading;
+the SRAM clock pins, which the partition clocks early on purpose (see the plan, section Clocking), widen that
+span. The latest registers at FF are the lane finish registers of lane 1 on clock tap north_1 (318.2 to 331.2
+ps), whose chain of delay buffers the ECO shortens by one buffer, as it does that of north_2; on the layout of run
+T19, with no cut, the sign-off's port skew read them 43.8 ps after the port registers' mean at FF against 33.3 ps
+(run T20). In the sign-off T22 the port skew is 31.8 ps at SS (the lane 3 finish registers on north_3, before
+the mean), 21.8 ps at TT and 29.7 ps at FF (lane 1's, after it), within 33.3 ps at every corner.
 
 No register is clocked early in these layouts, and the top's clock report lists none off the tree's taps. Each
 partition clock gate takes its enable from its own copy register (part_clken_q[p]) on the top's balanced tree,
@@ -153,8 +151,8 @@ clock pins are therefore the skew over every flop and SRAM, within the 120 ps li
 themselves stand at the partitions' clock pins, ahead of each partition's whole tree (plan, section Clock
 gates), so the timer's skew report pairs part_clken_q[4] with the clock pin of u_clock_gate4 and gives 288.8 ps
 at SS, 219.5 ps at TT and 178.8 ps at FF. That pair is the gate's enable check and no pair of registers. The
-flat check of both levels on the layout of run T19 reads 103.3 ps at SS and 72.5 ps at FF over every flop and
-SRAM (run C08); the flat timing of the layout of run T21 was not read.
+flat check of both levels on the layouts of runs T22 and 17 reads 103.5 ps at SS and 58.7 ps at FF over every flop
+and SRAM, and an insertion of 517.7 ps at SS (run C10).
 
 Port timing
 -----------
@@ -343,7 +341,7 @@ bump's pad, which the grid's script writes when the floorplan is built: 24 on VD
 VSS. The analysis gives one voltage for each partition's supply pin, so the top's VDD_SNAP figure ends at the
 partition's pins. The partition has no VDD, because all its cells and SRAMs are on VDD_SNAP.
 
-The figures below are those of the hand-off build of the layouts of runs T21 and 17, the top fed at these
+The figures below are those of the hand-off build of the layouts of runs T22 and 17, the top fed at these
 points. An earlier hand-off build of the layout of run T17 fed each bump over its whole pad and read 0.95%,
 0.71% and 0.84% on VDD, VDD_SNAP and VSS at the workload.
 
@@ -361,7 +359,7 @@ The drops of the two levels add on VDD_SNAP and VSS, to 1.04% and 1.16% at the w
 1.25 times it. The limit is 3% on each rail at 1.25 times the workload, or 2.4% at the workload itself.
 
 The sign-off's drop is the one that is judged, and on VDD_SNAP it is about twice the hand-off's. The table gives
-both at the workload's power on the layouts of runs T15 and T17, the hand-off's from its script on copies of
+both at the workload's power on the layouts of runs T15, T17 and T22, the hand-off's from its script on copies of
 these layouts. The sign-off's figures on the final layout of run T17 are those of its whole run T18, whose ir
 check passed.
 
@@ -370,6 +368,8 @@ Analysis                                 Layout  VDD    VDD_SNAP  VSS
 =======================================  ======  =====  ========  ===========
 sign-off, run T16                        T15     0.83%  1.64%     0.98%
 sign-off, run T18                        T17     0.94%  1.64%     0.98%
+sign-off, run T22                        T22     0.93%  1.64%     0.98%
+hand-off, at the sign-off's points       T22     1.07%  0.82%     0.93%
 hand-off, at the sign-off's points       T21     1.07%  0.82%     0.93%
 hand-off, at the sign-off's points       T15     1.07%  0.82%     0.90%
 hand-off, at the sign-off's points       T17     1.07%  0.82%     0.93%
@@ -424,19 +424,15 @@ Open items
 ===========================================  ======================================================================
 Item                                         State
 ===========================================  ======================================================================
-clock skew over every flop and SRAM          met: 103.3 ps at SS and 72.5 ps at FF against 120 ps in the flat
-                                             check of both levels on the layout of run T19 (run C08)
-flat port hold                               met: +4.4 ps at FF, mem_rd_valid into the splitter (run C08)
-flat shift timing                            met: every register constrained in shift (run C08)
-top setup at SS                              met at sign-off on the layout of run T19 (+2.9 ps, run T20), missed on
-                                             that of run T21 (-4.4 ps at mem_rd_data[111] into a beat register,
-                                             run T21); the layout tool's own timing of T21 reads -0.6 ps there
-sign-off of the top                          run T20 (layout T19) failed the port skew of the lane finish
-                                             registers of lanes 1 and 2, the levels check (the partition's run
-                                             predated an RTL change) and one fault's copy; each cause is mended,
-                                             and the whole sign-off of the layout of run T21 fails setup at SS
-                                             by 4.4 ps on mem_rd_data[111] into a beat register and the port
-                                             skew at SS by 0.5 ps on the lane 1 tap, so the delivered top is not
-                                             signed off
+clock skew over every flop and SRAM          met: 103.5 ps at SS and 58.7 ps at FF against 120 ps in the flat
+                                             check of both levels on the layouts of runs T22 and 17 (run C10)
+flat port hold                               met: +4.5 ps at FF (run C10)
+flat shift timing                            met: every register constrained in shift (run C10)
+top setup at SS                              met at sign-off: +3.2 ps at SS in every mode (run T22)
+sign-off of the top                          SIGNOFF PASS, 30 checks, on the layout of run T22 (run T22)
+port skew at the top                         met with little margin: 31.8 ps at SS and 29.7 ps at FF against
+                                             33.3 ps (run T22)
+release 1.0                                  not made; the release-only faults of both levels have not passed in
+                                             a release run yet (release trial R01)
 SRAM model                                   typical view only and no layout (see SRAM model)
 ===========================================  ======================================================================
