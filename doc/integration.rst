@@ -9,8 +9,8 @@ floorplan, clocking and power in the plan.
 
 Every measured figure in this document comes from the hand-off build of the layouts of runs T22 (top, GDS sha256
 5996d3a6...) and 17 (partition), unless it names another run, and stays so until the next layout. The sign-off
-figures are those of the whole sign-off T22 of the same top layout (SIGNOFF PASS) and of the partition's run 18
-(SIGNOFF PASS), and they are the judged ones.
+figures are those of the whole sign-off T22 of the same top layout (SIGNOFF PASS) and of the partition's runs 18
+and 19 (SIGNOFF PASS, run 19 on the same commit as T22), and they are the judged ones.
 
 Since the layouts of runs T15 and 16 the design has changed in three ways that matter here. Each partition clock
 gate takes its enable from a copy register of its own, so no register is clocked early (see Clock). The memory

@@ -45,6 +45,7 @@ Run     RTL       Stage reached     WNS       TNS        Hold     Overflow  DRC 
 17      b8d7b7d   route repair      +9.6      0          +12.6    0         0      10,759  part_17_signoff.rst
 17      b8d7b7d   whole sign-off    +9.9      0          +12.5    0         0      10,759  part_17_signoff.rst
 18      8f4f12d   whole sign-off    +9.9      0          +12.5    0         0      10,759  part_18_signoff.rst
+19      8f4f12d   whole sign-off    +9.9      0          +12.5    0         0      10,759  part_19_signoff.rst
 T01     39c2750   top floorplan     none      none       none     none      none   none    top_01_early_ir.rst
 T02     1c000c8   top placed        -2258.0   -2468909   -8.1     none      none   11,370  top_02_placement.rst
 T02     7b4e5aa   top placed        -312.9    -172,460   -15.7    none      none   6,944   top_02_placement.rst
