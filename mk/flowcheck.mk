@@ -13,7 +13,8 @@ FLOW_CHECK_PART_CLOCKS ?= --clock-report $(PART_BUILD)/reports/$(FLOW_CHECK_PART
 FLOW_CHECK_TOP_STAGE ?= final
 FLOW_CHECK_TOP_ROUTE ?= 6_eco
 FLOW_CHECK_TOP_TIMING ?= $(TOP_BUILD)/reports/final.rpt $(TOP_BUILD)/reports/final_fast.rpt
-FLOW_CHECK_TOP_LOGS ?= $(TOP_BUILD)/logs/7_final.log $(TOP_BUILD)/logs/7_final_fast.log $(TOP_BUILD)/logs/6_route.log
+FLOW_CHECK_TOP_LOGS ?= $(TOP_BUILD)/logs/7_final.log $(TOP_BUILD)/logs/7_final_fast.log $(TOP_BUILD)/logs/6_vt.log \
+  $(TOP_BUILD)/logs/6_route.log
 
 # The stage reports lack the untimed endpoints, unrouted nets, open supplies and macro faults. Until the flow's
 # last stage writes them with scripts/report_flow_checks.tcl, they are written here from its saved database.
