@@ -110,6 +110,7 @@ T21     trial     top final (11)    -8.6      -17.5      +35.3    none      0   
 T22     8f4f12d   top final, VT     +4.9      0          +12.4    none      0      12,463  top_22_vt.rst
 T22     8f4f12d   whole sign-off    +3.2      none       +11.5    none      0      12,463  top_22_vt.rst
 R01     8f4f12d   release trial     +9.9      none       +12.5    none      0      10,759  release_01_trial.rst
+R02     8f4f12d   release, part     +9.9      none       +12.5    none      0      10,759  release_01_trial.rst
 L01     233a381   part equivalence  none      none       none     none      none   none    lec_01_partition.rst
 L01     0ea08c5   top equivalence   none      none       none     none      none   none    lec_01_partition.rst
 S01     0ea08c5   gate-level sim    none      none       none     none      none   none    scan_01_gate_tests.rst

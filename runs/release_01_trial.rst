@@ -57,3 +57,19 @@ copy of the configuration in which none is release-only, on the same build: the 
 found no placed partition netlist (build/sre_part/3_place.v) in it. Both now name that file under needs, and
 the next run of all five passed 5 of 5 in 360 s. The release-only faults of both levels have not yet run in a
 release run.
+
+R02: the partition's release run on dbfad92
+-------------------------------------------
+
+The same worktree, checked out at dbfad92 (the mended faults and stamps; no input of the partition's layout
+changed, so make found nothing to do), ran ``taskset -c 8-14 signoff run signoff/sre_part.toml --release -j 6
+--out build/release_part`` from 04:22 to 05:06 (44 min):
+
+::
+
+  PASS  faults       4 of 4 items passed, 571 s
+  PASS  record       19 of 19 items passed, 0 s
+  SIGNOFF PASS sre_part: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+The partition passes its release bars on that commit, its release-only fault included. The top's release run has
+not run; release 1.0 is not made.
