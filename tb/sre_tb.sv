@@ -175,6 +175,7 @@ module sre_tb;
   bit load_trace [PARTITIONS][CHAIN_LENGTH];
   longint shift_cycle [PARTITIONS][CHAIN_LENGTH];
   longint first_unloaded_shift = -1;
+  bit handshake_monitor = 1'b0;
 
   for (genvar lane = 0; lane < LANE_COUNT; lane++) begin : g_lane
     assign rb_rdata[8*lane +: 8] = chain[lane][tail[lane]];
@@ -189,6 +190,8 @@ module sre_tb;
         if (rb_load[LANES*p +: LANES] != '0 && rb_load[LANES*p +: LANES] != '1)
           fail($sformatf("partition %0d lanes load apart: %h", p, rb_load[LANES*p +: LANES]));
         if (rb_shift[LANES*p] && !frz_ack) fail($sformatf("partition %0d shifts while the fabric runs", p));
+        if (handshake_monitor && rb_shift[LANES*p] && frz_req !== 1'b1)
+          fail($sformatf("partition %0d shifts outside the freeze handshake (frz_req low, frz_ack %0d)", p, frz_ack));
         if (rb_shift[LANES*p] && rb_load[LANES*p] && $isunknown(rb_wdata[WORD_BITS*p +: WORD_BITS]))
           fail($sformatf("partition %0d loads an unknown word", p));
       end
@@ -241,6 +244,8 @@ module sre_tb;
   longint freeze_start_cycle = 0;
   longint freeze_end_cycle = 0;
   logic frz_req_last = 1'b0;
+  // while set, the fabric raises frz_ack as usual but does not lower it
+  bit ack_hold = 1'b0;
 
   always @(posedge clk) begin
     if (checks_on && rst_n && $isunknown(frz_req)) fail("frz_req unknown");
@@ -254,7 +259,7 @@ module sre_tb;
       freeze_ends <= freeze_ends + 1;
       freeze_end_cycle <= cycle;
     end
-    if ((frz_req === 1'b1) != frz_ack) begin
+    if ((frz_req === 1'b1) != frz_ack && !(ack_hold && frz_ack)) begin
       if (ack_wait + 1 >= ack_delay) begin
         frz_ack <= (frz_req === 1'b1);
         ack_wait <= 0;
@@ -1238,6 +1243,149 @@ module sre_tb;
     end
   endtask
 
+  // about 30% of the words differ from the checkpoint, in 1 to 3 bytes
+  task automatic apply_short_delta(int pattern_seed);
+    word_t word;
+    if (frz_ack || frz_req) fail("fabric written while frozen");
+    for (int p = 0; p < PARTITIONS; p++) begin
+      for (int k = 0; k < CHAIN_LENGTH; k++) begin
+        word = '0;
+        if (hash3(pattern_seed, p, k) % 10 < 3) word = sparse_word(pattern_seed, p, k, 1 + hash3(pattern_seed + 1, p, k) % 3);
+        set_fabric_word(p, k, word ^ checkpoint[p][k]);
+      end
+    end
+  endtask
+
+  // power-up timed at the pins instead of polling STATUS, for RESET_CYCLES of 8. ON follows power-good after its
+  // synchronizer, the RAMP exit and 8 cycles of RESET, which 16 cycles cover with a margin.
+  task automatic power_up_fast(string what);
+    longint start;
+    apb_write(ADDR_CMD, CMD_BIT_POWER_ON);
+    start = cycle;
+    while (pwr_snap_good !== 1'b1) begin
+      @(posedge clk);
+      if (cycle - start > 400) fail($sformatf("%s: power-good did not rise", what));
+    end
+    clk_cycles(16);
+  endtask
+
+  // a refused rollback or restore, with power-good falling while the fabric still holds frz_ack
+  task automatic loss_after_refusal(string what, bit by_restore, beat_queue_t beats, int delay);
+    logic [31:0] status;
+    int ends;
+    longint start;
+    power_up_fast(what);
+    clear_traces();
+    if (by_restore) serve_beats(beats);
+    ends = freeze_ends;
+    ack_hold = 1'b1;
+    fork
+      apb_write(ADDR_CMD, by_restore ? CMD_BIT_RESTORE : CMD_BIT_ROLLBACK);
+      begin
+        start = cycle;
+        while (freeze_ends == ends) begin
+          @(posedge clk);
+          if (cycle - start > 400) fail($sformatf("%s: frz_req did not rise and fall", what));
+        end
+        clk_cycles(delay);
+        @(negedge clk);
+        regulator_mode = REGULATOR_LOW;
+        clk_cycles(8);
+        ack_hold = 1'b0;
+      end
+    join
+    wait_freeze_over(RELEASE_BOUND, what);
+    wait_power(POWER_OFF, 400, what);
+    regulator_mode = REGULATOR_FOLLOW;
+    for (int p = 0; p < PARTITIONS; p++)
+      if (shift_count[p] != 0) fail($sformatf("%s: partition %0d made %0d shifts", what, p, shift_count[p]));
+    if (by_restore && served_count != beats.size())
+      fail($sformatf("%s: %0d of %0d beats taken", what, served_count, beats.size()));
+    wait_done(200, what, status);
+    if ((status & 32'h0000FF1F) !== 32'h00004900)
+      fail($sformatf("%s: STATUS %h, expected DONE, REFUSED and PGOOD_ERR without ABORTED", what, status));
+    for (int p = 0; p < PARTITIONS; p++) checkpoint_valid[p] = 1'b0;
+    clear_status();
+  endtask
+
+  // a snapshot, possibly cut by loss of SNAP: every counted word is the model's word or, once the loss has
+  // reached the stream, a filler, and the header after a segment with fillers is the aborted final header
+  task automatic check_cut_snapshot(string what, output bit aborted);
+    word_queue_t frames[PARTITIONS];
+    word_queue_t expected[PARTITIONS];
+    word_queue_t stream;
+    logic [7:0] key_flags;
+    logic [15:0] number;
+    string message;
+    word_t header;
+    int position;
+    int sent[PARTITIONS];
+    int left[PARTITIONS];
+    int first_filler;
+    bit more;
+
+    message = parse_stream(captured, 1'b1, frames, key_flags, number, aborted);
+    if (message != "") fail($sformatf("%s: stream: %s", what, message));
+    expected_frames(expected);
+    if (key_flags !== ~valid_mask()) fail($sformatf("%s: key flags %h, expected %h", what, key_flags, ~valid_mask()));
+    if (number !== 16'(sequence_number)) fail($sformatf("%s: snapshot number %0d, expected %0d", what, number, sequence_number));
+
+    stream = beats_to_words(captured);
+    for (int p = 0; p < PARTITIONS; p++) sent[p] = 0;
+    first_filler = -1;
+    position = 1;
+    forever begin
+      header = stream[position];
+      if (header[104]) begin
+        if (first_filler >= 0 && !header[105])
+          fail($sformatf("%s: final header at word %0d after fillers from word %0d is not aborted", what, position, first_filler));
+        break;
+      end
+      if (first_filler >= 0)
+        fail($sformatf("%s: frame header at word %0d is not final, after fillers from word %0d", what, position, first_filler));
+      position++;
+      for (int p = 0; p < PARTITIONS; p++) left[p] = header[8*p +: 8];
+      do begin
+        more = 1'b0;
+        for (int p = 0; p < PARTITIONS; p++) begin
+          if (left[p] > 0) begin
+            if (first_filler < 0 && sent[p] < expected[p].size() && stream[position] === expected[p][sent[p]]) begin
+              sent[p]++;
+            end else if (stream[position] == '0) begin
+              if (first_filler < 0) first_filler = position;
+            end else begin
+              fail($sformatf("%s: word %0d (partition %0d frame word %0d) is %h, neither the frame's word nor a filler",
+                             what, position, p, sent[p], stream[position]));
+            end
+            position++;
+            left[p]--;
+            more = 1'b1;
+          end
+        end
+      end while (more);
+    end
+    if ($test$plusargs("trace"))
+      $display("trace %s: %0d words, final header at word %0d, fillers from word %0d, aborted %0d", what, stream.size(),
+               position, first_filler, aborted);
+    if (!aborted) begin
+      for (int p = 0; p < PARTITIONS; p++)
+        if (sent[p] != expected[p].size())
+          fail($sformatf("%s: partition %0d sent %0d of %0d words under a normal final header", what, p, sent[p], expected[p].size()));
+    end
+    for (int p = 0; p < PARTITIONS; p++) begin
+      if (shift_count[p] != CHAIN_LENGTH) fail($sformatf("%s: partition %0d made %0d shifts", what, p, shift_count[p]));
+      if (load_count[p] != 0) fail($sformatf("%s: partition %0d loaded %0d words", what, p, load_count[p]));
+    end
+    expect_fabric_unchanged(what);
+    sequence_number++;
+    if (!aborted) begin
+      for (int p = 0; p < PARTITIONS; p++) begin
+        for (int k = 0; k < CHAIN_LENGTH; k++) checkpoint[p][k] = prior_state[p][k];
+        checkpoint_valid[p] = 1'b1;
+      end
+    end
+  endtask
+
   task automatic run_power();
     int cycles;
     logic [31:0] status;
@@ -1437,10 +1585,96 @@ module sre_tb;
 
     power_on("final power-on");
     snapshot("final snapshot", 1'b1, cycles);
+
+    // power-good falls around the beat of the final header
+    // The final snapshot above is of the zero state right after power-up, so it times the final header from frz_req.
+    begin
+      longint final_beat;
+      bit aborted;
+      string what;
+      expect_true(captured.size() == 11, "final header timing: the final snapshot is not of an unchanged state");
+      final_beat = last_beat_cycle - freeze_start_cycle;
+      power_off("final header timing");
+      handshake_monitor = 1'b1;
+      apb_write(ADDR_RESET_CYCLES, 32'd8);
+      regulator_rise = 4;
+      for (int lead = 10; lead >= -2; lead--) begin
+        what = $sformatf("power-good low %0d cycles before the final header's beat", lead);
+        power_up_fast(what);
+        start_snapshot(1'b1, what);
+        while (cycle < freeze_start_cycle + final_beat - lead - 1) @(posedge clk);
+        @(negedge clk);
+        regulator_mode = REGULATOR_LOW;
+        wait_freeze_over(RELEASE_BOUND, what);
+        wait_power(POWER_OFF, 400, what);
+        regulator_mode = REGULATOR_FOLLOW;
+        if ($test$plusargs("trace"))
+          $display("trace %s: power-good fell %0d cycles before the last beat", what, last_beat_cycle - good_fall_cycle + 1);
+        check_cut_snapshot(what, aborted);
+        wait_done(200, what, status);
+        if ((status & 32'h0000FF1F) !== (32'h00004100 | (32'(aborted) << STATUS_ABORTED)))
+          fail($sformatf("%s: STATUS %h after a stream with %s final header", what, status, aborted ? "an aborted" : "a normal"));
+        for (int p = 0; p < PARTITIONS; p++) checkpoint_valid[p] = 1'b0;
+        clear_status();
+      end
+    end
+
+    // power-good falls while a refused rollback or restore waits for frz_ack low, the two taking turns
+    begin
+      word_queue_t frames[PARTITIONS];
+      counts_t segments[$];
+      beat_queue_t refused_beats;
+      for (int p = 0; p < PARTITIONS; p++) frames[p] = encode_frame(zero_state, zero_state, 1'b0);
+      segments_even(frames, 40, segments);
+      refused_beats = words_to_beats(build_stream(frames, segments, 8'h00, 16'd0));
+      apb_write(ADDR_RESTORE_BEATS, 32'(refused_beats.size()));
+      for (int delay = 0; delay < 30; delay++)
+        loss_after_refusal($sformatf("refused %s, power-good low %0d cycles after frz_req fell", delay % 2 ? "restore" : "rollback",
+                                     delay), delay % 2, refused_beats, delay);
+    end
+
+    // power-good falls in a delta snapshot of short segments
+    begin
+      bit aborted;
+      string what;
+      for (int shifts = 154; shifts <= 320; shifts += 38) begin
+        what = $sformatf("power-good low after %0d shifts of a delta snapshot", shifts);
+        power_up_fast(what);
+        apply_all(PATTERN_ZERO, 0, 0, 1'b0);
+        start_snapshot(1'b1, {what, ", key"});
+        wait_freeze_over(20000, {what, ", key"});
+        check_cut_snapshot({what, ", key"}, aborted);
+        expect_true(!aborted, {what, ", key: aborted final header"});
+        apply_short_delta(131);
+        start_snapshot(1'b1, what);
+        wait_shifts(shifts);
+        regulator_mode = REGULATOR_LOW;
+        wait_freeze_over(RELEASE_BOUND, what);
+        wait_power(POWER_OFF, 400, what);
+        regulator_mode = REGULATOR_FOLLOW;
+        check_cut_snapshot(what, aborted);
+        if (!aborted) fail($sformatf("%s: the stream ends with a normal final header", what));
+        wait_done(200, what, status);
+        if ((status & 32'h0000FF1F) !== 32'h00006100) fail($sformatf("%s: STATUS %h, expected %h", what, status, 32'h6100));
+        for (int p = 0; p < PARTITIONS; p++) checkpoint_valid[p] = 1'b0;
+        clear_status();
+      end
+    end
+    handshake_monitor = 1'b0;
+    apb_write(ADDR_RESET_CYCLES, 32'd32);
+    regulator_rise = 20;
   endtask
 
   task automatic wait_shifts(int count);
     while (shift_count[0] < count) @(posedge clk);
+  endtask
+
+  // a register read during or after rst_n gives the word held before it or the reset word, never a mixture
+  task automatic expect_held_or_reset(logic [11:0] address, logic [31:0] held, string what);
+    logic [31:0] data;
+    apb_read(address, data);
+    if (data !== held && data !== 32'h0)
+      fail($sformatf("%s: register %h reads %h, neither the word held before rst_n (%h) nor 0", what, address, data, held));
   endtask
 
   task automatic run_resets();
@@ -1645,6 +1879,125 @@ module sre_tb;
       power_on("after both resets");
       snapshot($sformatf("after both resets %0d", i), 1'b1, cycles);
     end
+
+    // rst_n cuts a snapshot while the fabric keeps frz_ack high, and the triggers after it wait for frz_ack low
+    handshake_monitor = 1'b1;
+    begin
+      longint trigger_start;
+      int held_cycles;
+      int starts;
+      apply_all(PATTERN_MIXED, 91 + seed, 0, 1'b0);
+      start_snapshot(1'b1, "frz_ack held over rst_n");
+      wait_shifts(1 + random_below(CHAIN_LENGTH - 1));
+      ack_hold = 1'b1;
+      checks_on = 1'b0;
+      @(posedge clk);
+      rst_n <= 1'b0;
+      clk_cycles(32);
+      rst_n <= 1'b1;
+      model_reset_clk();
+      clk_cycles(8);
+      checks_on = 1'b1;
+      expect_true(frz_req === 1'b0 && frz_ack === 1'b1, "frz_ack held over rst_n: frz_req low and frz_ack high");
+      apb_write(ADDR_REJECTED, 32'h0);
+      starts = freeze_starts;
+      fork
+        power_on("frz_ack held over rst_n");
+        begin
+          @(posedge clk);
+          frz_trig <= 1'b1;
+          trigger_start = cycle;
+        end
+      join
+      clk_cycles(32);
+      frz_trig <= 1'b0;
+      held_cycles = int'(cycle - trigger_start);
+      clk_cycles(8);
+      if (freeze_starts != starts || frz_req !== 1'b0)
+        fail("frz_ack held over rst_n: a trigger raised frz_req before frz_ack fell");
+      pclk_cycles(REGISTER_LAG);
+      expect_register(ADDR_REJECTED, 32'hFFFF, 32'(held_cycles), "triggers while frz_ack is held over rst_n");
+      ack_hold = 1'b0;
+      wait_freeze_over(20, "frz_ack held over rst_n");
+      snapshot("first snapshot after frz_ack fell", 1'b1, cycles);
+    end
+
+    // the clk registers read as reset inside a long rst_n
+    begin
+      logic [11:0] held_registers[7] = '{ADDR_STATUS, ADDR_REJECTED, ADDR_SNAP_CYCLES, ADDR_SNAP_BEATS, ADDR_SEQUENCE,
+                                          ADDR_ERR_PART, ADDR_CKPT_VALID};
+      logic [31:0] status;
+      realtime reset_time;
+      apb_write(ADDR_REJECTED, 32'h0);
+      apb_write(ADDR_CMD, CMD_BIT_ROLLBACK);
+      pulse_trigger();
+      wait_done(4000, "rollback before a long rst_n", status);
+      wait_freeze_over(RELEASE_BOUND, "rollback before a long rst_n");
+      pclk_cycles(REGISTER_LAG);
+      expect_register(ADDR_STATUS, 32'h0000FF1F, 32'h00000106, "STATUS before a long rst_n");
+      expect_register(ADDR_REJECTED, 32'hFFFF, 32'd1, "REJECTED before a long rst_n");
+      expect_register(ADDR_SEQUENCE, 32'hFFFF, 32'(sequence_number), "SEQUENCE before a long rst_n");
+      expect_register(ADDR_CKPT_VALID, 32'hFF, 32'hFF, "CKPT_VALID before a long rst_n");
+      apb_read(ADDR_SNAP_CYCLES, data);
+      expect_true(data != 0, "SNAP_CYCLES before a long rst_n");
+      apb_read(ADDR_SNAP_BEATS, data);
+      expect_true(data != 0, "SNAP_BEATS before a long rst_n");
+      checks_on = 1'b0;
+      @(posedge clk);
+      rst_n <= 1'b0;
+      reset_time = $realtime;
+      clk_cycles(3);
+      pclk_cycles(20);
+      foreach (held_registers[i])
+        expect_register(held_registers[i], held_registers[i] == ADDR_STATUS ? 32'h0000FF0F : 32'hFFFFFFFF, 32'h0,
+                        $sformatf("read %0d ns into a long rst_n", int'($realtime - reset_time)));
+      @(posedge clk);
+      rst_n <= 1'b1;
+      model_reset_clk();
+      clk_cycles(8);
+      checks_on = 1'b1;
+    end
+
+    // rst_n at its minimum length in every clk cycle of a status transfer, odd or even by seed
+    apply_all(PATTERN_ZERO, 0, 0, 1'b0);
+    apb_write(ADDR_RESET_CYCLES, 32'd8);
+    regulator_rise = 4;
+    for (offset = seed % 2; offset < 48; offset += 2) begin
+      logic [31:0] held_status;
+      logic [31:0] held_valid;
+      bit aborted;
+      string what;
+      what = $sformatf("rst_n %0d clk cycles after a pclk edge", offset);
+      power_up_fast(what);
+      start_snapshot(1'b1, what);
+      wait_freeze_over(20000, what);
+      check_cut_snapshot(what, aborted);
+      wait_done(2000, what, held_status);
+      apb_read(ADDR_CKPT_VALID, held_valid);
+      expect_true(!aborted && held_valid === 32'hFF && held_status[3:1] == 3'(POWER_ON), {what, ": SNAP on with valid checkpoints"});
+      fork
+        begin
+          @(posedge pclk);
+          clk_cycles(offset);
+          checks_on = 1'b0;
+          rst_n <= 1'b0;
+          clk_cycles(32);
+          rst_n <= 1'b1;
+        end
+        begin
+          @(negedge rst_n);
+          repeat (2) begin
+            expect_held_or_reset(ADDR_STATUS, held_status, what);
+            expect_held_or_reset(ADDR_CKPT_VALID, held_valid, what);
+          end
+        end
+      join
+      model_reset_clk();
+      checks_on = 1'b1;
+    end
+    handshake_monitor = 1'b0;
+    apb_write(ADDR_RESET_CYCLES, 32'd32);
+    regulator_rise = 20;
   endtask
 
   task automatic run_backpressure();
