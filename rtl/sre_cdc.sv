@@ -166,12 +166,15 @@ module sre_cdc #(
   logic                   status_ack_sync;
   logic [STATUS_BITS-1:0] status_hold_q;
 
+  // The clk side of the loop has no reset. rst_n would drop the acknowledge and clear the held word while the
+  // pclk side may still take it, and the loop must go on copying while rst_n holds the clk registers at their
+  // reset values. The loop starts from the pclk side's reset.
   sre_sync #(
     .WIDTH     (1),
-    .HAS_RESET (1'b1)
+    .HAS_RESET (1'b0)
   ) u_status_req_sync (
     .clk      (clk),
-    .rst_n    (rst_n),
+    .rst_n    (1'b1),
     .async_in (status_req_q),
     .sync_out (status_req_sync)
   );
@@ -187,14 +190,24 @@ module sre_cdc #(
   );
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      status_ack_q <= 1'b0;
-      status_hold_q <= '0;
-    end else if (status_req_sync && !status_ack_q) begin
+    if (status_req_sync && !status_ack_q) begin
       status_ack_q <= 1'b1;
       status_hold_q <= status_clk;
     end else if (!status_req_sync) begin
       status_ack_q <= 1'b0;
+    end
+  end
+
+  // held word
+  logic [STATUS_BITS-1:0] hold_before;
+  bit                     ack_before = 1'b0;
+
+  always_ff @(posedge clk) begin
+    hold_before <= status_hold_q;
+    ack_before <= status_ack_q;
+    if (ack_before) begin
+      assert (status_hold_q === hold_before)
+        else $error("status word changed while its acknowledge was high");
     end
   end
 

@@ -23,7 +23,6 @@ module sre_freeze
   // partitions
   output logic [PARTITIONS-1:0] part_cmd_valid,
   output logic [2:0]            part_cmd,
-  input  logic [PARTITIONS-1:0] part_busy,
   input  logic [PARTITIONS-1:0] part_done,
   input  logic [PARTITIONS-1:0] part_ckpt_valid,
   input  logic [PARTITIONS-1:0] part_err_crc,
@@ -37,6 +36,7 @@ module sre_freeze
   output logic                  restore_start,
   output logic                  abort,
   input  logic                  merge_done,
+  input  logic                  merge_aborted,
   input  logic                  split_end,
   input  logic                  split_fmt_err,
   input  logic                  split_timeout,
@@ -126,7 +126,9 @@ module sre_freeze
   logic       grant_off;
 
   assign idle = (phase_q == IDLE);
-  assign start_ok = snap_on && idle && !off_granted_q;
+  // frz_ack must be low before a start, so that an acknowledge left high by a handshake that rst_n cut is never
+  // taken as the answer to a new request
+  assign start_ok = snap_on && idle && !ack_q && !off_granted_q;
   assign snap_request = (trig_q && trig_en) || cmd_snapshot;
   assign accept_snapshot = start_ok && snap_request;
   assign accept_restore = start_ok && !accept_snapshot && cmd_restore && !discard && (restore_beats != '0);
@@ -218,7 +220,8 @@ module sre_freeze
       if (split_timeout) begin
         timeout_q <= 1'b1;
       end
-      if (!idle && !snap_on) begin
+      // in RELEASE the operation has ended and nothing is left to cut
+      if (!idle && phase_q != RELEASE && !snap_on) begin
         abort_q <= 1'b1;
       end
 
@@ -262,10 +265,11 @@ module sre_freeze
         end
 
         RUN: begin
-          // a stream error or time-out stops every partition that is still busy
+          // a stream error or time-out stops every partition that has not ended its restore. The view of sp_done
+          // is a cycle or two old, so a partition that has just ended gets the ABORT too and ignores it.
           if (op_q == OP_RESTORE && !abort_q && !abort_sent_q && (stream_fmt_q || timeout_q)) begin
             abort_sent_q <= 1'b1;
-            cmd_valid_q <= part_busy & ~done_seen;
+            cmd_valid_q <= ~done_seen;
             cmd_q <= CMD_ABORT;
           end else if (run_complete) begin
             if (op_q != OP_SNAPSHOT && !abort_q) begin
@@ -317,7 +321,8 @@ module sre_freeze
     flags_set[7] = ramp_err;
     if (finish_op) begin
       flags_set[0] = 1'b1;
-      flags_set[5] = abort_q;
+      // a snapshot is aborted when its stream ends with the aborted final header
+      flags_set[5] = (op_q == OP_SNAPSHOT) ? merge_aborted : abort_q;
       if (op_q == OP_RESTORE && phase_q == INVALIDATE) begin
         flags_set[1] = op_crc;
         flags_set[2] = op_fmt;

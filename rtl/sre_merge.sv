@@ -11,6 +11,7 @@ module sre_merge
   input  logic [15:0]                           start_number,
   input  logic                                  abort,
   output logic                                  done,
+  output logic                                  aborted,
   output logic [15:0]                           snap_beats,
   output logic [15:0]                           snap_cycles,
 
@@ -109,6 +110,8 @@ module sre_merge
   logic                  second_q;
   logic                  plan_last_q;
   logic [WORD_BITS-1:0]  header_q;
+  logic                  header_planned;
+  logic                  cut;
 
   // output entries
   logic                  out_free;
@@ -358,7 +361,7 @@ module sre_merge
     commit = load && use_candidate;
   end
 
-  assign load = (issue || !plan_valid_q) && can_plan;
+  assign load = (issue || !plan_valid_q) && can_plan && !(issue && cut);
 
   // each option of the counts after the planned beat is formed from registers, and only the select waits for the grant
   for (genvar p = 0; p < PARTITIONS; p++) begin : gen_remain
@@ -429,6 +432,25 @@ module sre_merge
     header_word[127:112] = check;
   end
 
+  // A beat is planned a cycle or more before it issues, so a planned header can meet the abort. Such a header
+  // issues as the final header with the aborted flag, with its number, and ends the stream.
+  logic [WORD_BITS-1:0] cut_header;
+  logic [WORD_BITS-1:0] header_slot;
+
+  assign header_planned = (slot0_q == SLOT_HEADER) || (slot1_q == SLOT_HEADER);
+  assign cut = abort_q && header_planned;
+
+  always_comb begin
+    cut_header = '0;
+    cut_header[87:80] = key_q;
+    cut_header[103:88] = header_q[103:88];
+    cut_header[104] = 1'b1;
+    cut_header[105] = 1'b1;
+    cut_header[127:112] = HEADER_CHECK_BASE ^ cut_header[95:80] ^ cut_header[111:96];
+  end
+
+  assign header_slot = abort_q ? cut_header : header_q;
+
   always_ff @(posedge clk) begin
     if (!rst_n || start) begin
       plan_valid_q <= 1'b0;
@@ -469,6 +491,9 @@ module sre_merge
         end
       end else if (issue) begin
         plan_valid_q <= 1'b0;
+        if (cut) begin
+          closed_q <= 1'b1;
+        end
       end
     end
   end
@@ -574,13 +599,13 @@ module sre_merge
     end
     case (slot0_q)
       SLOT_DATA:     word0 = data0;
-      SLOT_HEADER:   word0 = header_q;
+      SLOT_HEADER:   word0 = header_slot;
       SLOT_SNAPSHOT: word0 = snapshot_word;
       default:       word0 = '0;
     endcase
     case (slot1_q)
       SLOT_DATA:     word1 = data1;
-      SLOT_HEADER:   word1 = header_q;
+      SLOT_HEADER:   word1 = header_slot;
       SLOT_SNAPSHOT: word1 = snapshot_word;
       default:       word1 = '0;
     endcase
@@ -637,7 +662,7 @@ module sre_merge
     end else begin
       entry_valid_q <= entry_valid_next;
       if (issue) begin
-        entry_last_q[out_write_q] <= plan_last_q;
+        entry_last_q[out_write_q] <= plan_last_q || cut;
       end
       out_write_q <= out_write_q ^ issue;
       out_read_q <= out_read_next;
@@ -680,6 +705,16 @@ module sre_merge
   logic [15:0] snap_beats_q;
   logic [15:0] snap_cycles_q;
   logic        done_q;
+  logic        aborted_q;
+
+  // the last beat always holds the final header, so its issue fixes the aborted flag of the stream
+  always_ff @(posedge clk) begin
+    if (!rst_n || start) begin
+      aborted_q <= 1'b0;
+    end else if (issue && (plan_last_q || cut)) begin
+      aborted_q <= abort_q;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -724,6 +759,7 @@ module sre_merge
   end
 
   assign done = done_q;
+  assign aborted = aborted_q;
   assign snap_beats = snap_beats_q;
   assign snap_cycles = snap_cycles_q;
 

@@ -103,7 +103,9 @@ module sre_part_ctrl
   logic done_q;
   logic accept;
 
-  assign accept = sp_cmd_valid && !busy_q;
+  // ABORT never starts a command, because the top sends it on a view of sp_done that is a cycle or two old and
+  // it can meet a partition that has just ended
+  assign accept = sp_cmd_valid && !busy_q && sp_cmd != CMD_ABORT;
   assign phase_align = accept;
 
   always_ff @(posedge clk) begin
@@ -122,8 +124,8 @@ module sre_part_ctrl
       start_restore <= accept && sp_cmd == CMD_RESTORE;
       start_rollback <= accept && sp_cmd == CMD_ROLLBACK;
       start_other <= accept && sp_cmd != CMD_SNAPSHOT && sp_cmd != CMD_RESTORE && sp_cmd != CMD_ROLLBACK;
-      abort_q <= sp_cmd_valid && busy_q && sp_cmd == CMD_ABORT;
-      busy_q <= sp_cmd_valid || (busy_q && !done_q);
+      abort_q <= sp_cmd_valid && busy_q && !done_q && sp_cmd == CMD_ABORT;
+      busy_q <= accept || (busy_q && !done_q);
       done_q <= done_next;
     end
   end

@@ -19,7 +19,6 @@ module sre_spine
   output logic [PARTITIONS-1:0]                 top_out_word,
   output logic [PARTITIONS-1:0]                 top_out_last,
   output logic [PARTITIONS-1:0]                 top_in_credit,
-  output logic [PARTITIONS-1:0]                 top_busy,
   output logic [PARTITIONS-1:0]                 top_done,
   output logic [PARTITIONS-1:0]                 top_ckpt_valid,
   output logic [PARTITIONS-1:0]                 top_err_crc,
@@ -41,7 +40,6 @@ module sre_spine
   input  logic [PARTITIONS-1:0]                 part_out_word,
   input  logic [PARTITIONS-1:0]                 part_out_last,
   input  logic [PARTITIONS-1:0]                 part_in_credit,
-  input  logic [PARTITIONS-1:0]                 part_busy,
   input  logic [PARTITIONS-1:0]                 part_done,
   input  logic [PARTITIONS-1:0]                 part_ckpt_valid,
   input  logic [PARTITIONS-1:0]                 part_err_crc,
@@ -63,7 +61,6 @@ module sre_spine
           top_out_valid[p] <= 1'b0;
           top_out_word[p] <= 1'b0;
           top_in_credit[p] <= 1'b0;
-          top_busy[p] <= 1'b0;
           top_done[p] <= 1'b0;
         end else begin
           part_rst_n[p] <= top_part_rst_n[p];
@@ -73,7 +70,6 @@ module sre_spine
           top_out_valid[p] <= part_out_valid[p];
           top_out_word[p] <= part_out_word[p];
           top_in_credit[p] <= part_in_credit[p];
-          top_busy[p] <= part_busy[p];
           top_done[p] <= part_done[p];
         end
       end
@@ -111,11 +107,9 @@ module sre_spine
       always_ff @(posedge clk) begin
         if (!rst_n) begin
           top_in_credit[p] <= 1'b0;
-          top_busy[p] <= 1'b0;
           top_done[p] <= 1'b0;
         end else begin
           top_in_credit[p] <= part_in_credit[p];
-          top_busy[p] <= part_busy[p];
           top_done[p] <= part_done[p];
         end
       end

@@ -95,7 +95,6 @@ module sre_top
   logic [PARTITIONS-1:0]                part_out_word;
   logic [PARTITIONS-1:0]                part_out_last;
   logic [PARTITIONS-1:0]                part_in_credit;
-  logic [PARTITIONS-1:0]                part_busy;
   logic [PARTITIONS-1:0]                part_done;
   logic [PARTITIONS-1:0]                part_ckpt_valid;
   logic [PARTITIONS-1:0]                part_err_crc;
@@ -118,7 +117,6 @@ module sre_top
   logic [PARTITIONS-1:0]                top_in_key;
   logic [PARTITIONS-1:0]                top_in_last;
   logic [PARTITIONS-1:0]                top_in_credit;
-  logic [PARTITIONS-1:0]                top_busy;
   logic [PARTITIONS-1:0]                top_done;
   logic [PARTITIONS-1:0]                top_ckpt_valid;
   logic [PARTITIONS-1:0]                top_err_crc;
@@ -169,6 +167,7 @@ module sre_top
   logic                  restore_start;
   logic                  abort;
   logic                  merge_done;
+  logic                  merge_aborted;
   logic                  split_end;
   logic                  split_fmt_err;
   logic                  split_timeout;
@@ -461,7 +460,6 @@ module sre_top
     assign part_out_word[p] = part_clamped[p][CLAMP_BITS - 9];
     assign part_out_last[p] = part_clamped[p][CLAMP_BITS - 8];
     assign part_in_credit[p] = part_clamped[p][CLAMP_BITS - 7];
-    assign part_busy[p] = part_clamped[p][CLAMP_BITS - 6];
     assign part_done[p] = part_clamped[p][CLAMP_BITS - 5];
     assign part_ckpt_valid[p] = part_clamped[p][CLAMP_BITS - 4];
     assign part_err_crc[p] = part_clamped[p][CLAMP_BITS - 3];
@@ -545,7 +543,6 @@ module sre_top
     .top_out_word    (top_out_word),
     .top_out_last    (top_out_last),
     .top_in_credit   (top_in_credit),
-    .top_busy        (top_busy),
     .top_done        (top_done),
     .top_ckpt_valid  (top_ckpt_valid),
     .top_err_crc     (top_err_crc),
@@ -565,7 +562,6 @@ module sre_top
     .part_out_word   (part_out_word),
     .part_out_last   (part_out_last),
     .part_in_credit  (part_in_credit),
-    .part_busy       (part_busy),
     .part_done       (part_done),
     .part_ckpt_valid (part_ckpt_valid),
     .part_err_crc    (part_err_crc),
@@ -583,6 +579,7 @@ module sre_top
     .start_number    (snapshot_number),
     .abort           (abort),
     .done            (merge_done),
+    .aborted         (merge_aborted),
     .snap_beats      (snap_beats),
     .snap_cycles     (snap_cycles),
     .part_out_valid  (top_out_valid),
@@ -640,7 +637,6 @@ module sre_top
     .power_off_grant  (power_off_grant),
     .part_cmd_valid   (top_cmd_valid),
     .part_cmd         (top_cmd),
-    .part_busy        (top_busy),
     .part_done        (top_done),
     .part_ckpt_valid  (top_ckpt_valid),
     .part_err_crc     (top_err_crc),
@@ -652,6 +648,7 @@ module sre_top
     .restore_start    (restore_start),
     .abort            (abort),
     .merge_done       (merge_done),
+    .merge_aborted    (merge_aborted),
     .split_end        (split_end),
     .split_fmt_err    (split_fmt_err),
     .split_timeout    (split_timeout),
