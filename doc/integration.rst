@@ -72,7 +72,10 @@ files are the ones to use outside this project. Each port budget counts from the
 that lies nearest the level's mean arrival, which the files name with ``-reference_pin``
 (u_merge.entry_data_q[1][72] and u_apb_regs.paddr_q[9] in the top, u_unpacker.window[19] in the partition).
 
-The top's UPF loads the partition's by the path ``upf/sre_part.upf``, once for each partition. The netlists with
+The top's UPF loads the partition's by the path ``upf/sre_part.upf``, once for each partition. Its clamp
+strategies name, for each partition, the five enable copies of its sre_iso as isolation signals (open_q[0] to
+open_q[3] for four lanes each, open_spine_q for the spine outputs). The clamps are the AND2 cells that the RTL
+instantiates, so a flow that reads the UPF must insert no isolation cell. The netlists with
 supplies connect the top's cells to VDD and VSS and each partition's VDD_SNAP and VSS pins, and inside the
 partition every cell and SRAM to VDD_SNAP and VSS.
 

@@ -100,10 +100,13 @@ Freeze handshake
 frz_req and frz_ack form a four-phase handshake. The engine raises frz_req, waits for frz_ack high, shifts the
 chains, waits for its last snapshot beat to transfer (or, for a restore or rollback, for the last shift), lowers
 frz_req and waits for frz_ack low before it starts anything else. frz_ack may answer after any number of cycles.
-The emulated clocks are stopped while frz_ack is high.
+The emulated clocks are stopped while frz_ack is high. A start is accepted only if frz_ack was low in the cycle
+before, so after rst_n the engine raises no frz_req while frz_ack is still high from a handshake that the reset
+cut. Starts in those cycles are rejected and counted in REJECTED.
 
 frz_trig requests a snapshot in each cycle that it is high. A request is accepted only when SNAP is on (power state
-ON), the engine is idle, no power-off has been granted and CTRL.TRIG_EN is set. Every request that is not
+ON), the engine is idle, frz_ack was low in the cycle before, no power-off has been granted and CTRL.TRIG_EN is
+set. Every request that is not
 accepted increments REJECTED.
 
 Power control
@@ -146,8 +149,8 @@ Start arbitration
 -----------------
 
 Snapshot triggers (frz_trig or CMD.SNAPSHOT), CMD.RESTORE, CMD.ROLLBACK and CMD.POWER_OFF are decided by one
-arbiter in each cycle. A start is accepted only in power state ON with the engine idle, no power-off granted, and
-for a restore no discard pending. When a start and a pending power-off meet in one cycle, the start is accepted
+arbiter in each cycle. A start is accepted only in power state ON with the engine idle, frz_ack low in the cycle
+before, no power-off granted, and for a restore no discard pending. When a start and a pending power-off meet in one cycle, the start is accepted
 and the power-off keeps waiting. A power-off is granted in a cycle in which the engine is idle and no start is
 accepted. From the cycle in which it is granted, every start is rejected and counted in REJECTED. A power-off
 command while the sequencer is not in ON is dropped. A power-on command while the sequencer is not in OFF is
@@ -316,7 +319,11 @@ Loss of SNAP
 If power-good falls during a snapshot, restore or rollback, the sequencer goes to ISOLATE and every SNAP output is
 clamped to 0. The top then finishes each partition's shifts up to 512 with rb_load low, so the chains end in place.
 A snapshot's open segment is completed with filler words in place of every counted word not yet sent, and a final
-header with the aborted flag follows. The top empties its partition buffers and credits, sets STATUS.ABORTED and
+header with the aborted flag follows. A frame header that is planned but not yet sent when the loss reaches the
+stream is sent as that final header, with its header number. STATUS.ABORTED of a snapshot is set exactly when its
+stream ends with the aborted final header, so a loss after the final header has been queued for the memory port
+leaves a complete stream, and the snapshot ends with DONE and PGOOD_ERR. An operation has ended once STATUS.DONE
+is set, and a loss while the engine then waits for frz_ack low makes no shift and sets PGOOD_ERR alone. The top empties its partition buffers and credits, sets STATUS.ABORTED and
 releases frz_req. A restore or rollback so cut ends with STATUS.ABORTED and without a final header check, and a
 restore so cut discards its remaining beats as after an error. A
 power-off command never cuts an operation, because it is granted only when the engine is idle.
@@ -356,7 +363,7 @@ operation. Every snapshot that sends its snapshot header advances SEQUENCE, an a
 number of clk edges from the cycle in which frz_trig is high at the pin (for CMD.SNAPSHOT, two cycles before the
 start is accepted) to the cycle in which the last beat transfers, so it equals the time seen at the ports.
 STATUS bits 15:8, REJECTED, SNAP_CYCLES, SNAP_BEATS, SEQUENCE, ERR_PART and CKPT_VALID are held in the clk domain,
-read 0 after rst_n, and show the clk domain's values within 16 pclk cycles after prst_n. A write to a read-only
+read 0 after rst_n and while it is held, and show the clk domain's values within 16 pclk cycles after prst_n. A write to a read-only
 register or field has no effect and completes without apb_pslverr. apb_irq is high while CTRL.IRQ_EN is set and any of STATUS bits 15:8 is set. Registers that the clk
 domain writes (STATUS, REJECTED, SNAP_CYCLES, SNAP_BEATS, SEQUENCE, ERR_PART, CKPT_VALID) may be read up to 16 pclk
 cycles late. A CMD write completes once the clk domain has taken the command, so each command written is seen by
@@ -393,7 +400,8 @@ Reset              Effect                                                       
 rst_n alone        the clk domain returns to idle and the sequencer to OFF (pwr_snap_en low,    32 clk cycles
                    clamps closed, partitions reset in the following RESET state); an operation
                    in progress ends where it is, the stream is cut without a final header and
-                   the chains are left rotated; frz_req, mem_wr_valid and mem_rd_ready fall;
+                   the chains are left rotated; frz_req, mem_wr_valid and mem_rd_ready fall,
+                   and the next start waits for frz_ack low;
                    APB registers keep their values; a CMD write pending in the crossing
                    completes with apb_pslverr high
 prst_n alone       APB registers return to their reset values and apb_pready stays low; the     4 pclk cycles
@@ -449,10 +457,11 @@ sp_err_fmt     out    1       format error of the last restore, held until the n
 sp_err_refused out    1       the last restore or rollback was refused, held until the next command
 =============  =====  ======  ==========================================================================
 
-A command is given by one cycle of sp_cmd_valid, only while sp_busy is low (ABORT only while it is high), and sp_busy is high from the next
-cycle until the cycle of sp_done. INVALIDATE clears the checkpoint-valid flag. ABORT, while a restore is in
-progress, stops decoding, discards every later word and finishes the 512 shifts with rb_load low, and then ends
-the command with sp_done. At the start of each command the top sets its credit for the partition's output to 8
+SNAPSHOT, RESTORE, ROLLBACK and INVALIDATE are each given by one cycle of sp_cmd_valid, only while sp_busy is low,
+and sp_busy is high from the next cycle until the cycle of sp_done. INVALIDATE clears the checkpoint-valid flag.
+ABORT may be given in any cycle and never starts a command. From the cycle after RESTORE up to the cycle before
+its sp_done, ABORT stops decoding, discards every later word and finishes the 512 shifts with rb_load low, and the
+restore then ends with sp_done. At any other time ABORT has no effect. At the start of each command the top sets its credit for the partition's output to 8
 (its buffer depth) and for the partition's input to 256 (its FIFO depth), and the partition's FIFO is empty.
 sp_out_valid is high only while the partition holds a credit, and sp_in_valid only while the top holds one. Every
 complete word is announced once by sp_out_word before or in the cycle it is sent, and is then sent. The top's

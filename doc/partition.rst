@@ -192,12 +192,13 @@ ROLLBACK           the stream of checkpoint words is shifted onto   512 shifts a
                    the lanes with rb_load high
 ROLLBACK, refused  no shift                                         at once, with sp_err_refused
 INVALIDATE         clears checkpoint valid                          at once
-ABORT              during a restore, stops the decoder, drops       512 shifts are made, and checkpoint valid is
-                   later words and shifts with rb_load low          cleared
+ABORT              during a restore, stops the decoder, drops       the restore ends when 512 shifts are made, and
+                   later words and shifts with rb_load low          checkpoint valid is cleared
 =================  ===============================================  ===============================================
 
-A command that ends at once has sp_done 3 cycles after sp_cmd_valid. ABORT is taken while sp_busy is high and only
-acts during a restore. Given while the partition is idle it ends at once and changes nothing. An aborted restore
+A command that ends at once has sp_done 3 cycles after sp_cmd_valid. ABORT never starts a command and raises
+neither sp_busy nor sp_done of its own. It acts only during a restore, up to the cycle before its sp_done, and is
+ignored at any other time, because the top sends it on a view of sp_done that is one or two cycles old. An aborted restore
 judges no trailer. A restore's first word must reach the pin no earlier than the cycle after sp_cmd_valid.
 
 Cycle budgets as built

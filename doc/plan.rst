@@ -399,8 +399,8 @@ Power intent
 ------------
 
 The UPF names the domains TOP (VDD) and SNAP (VDD_SNAP), the supplies and the clamp strategy. Every signal that
-leaves SNAP passes a clamp in the top (sre_iso), an AND2 of ordinary kit cells, enabled by clamp_open, which is a
-bit of the sequencer's state register. A closed clamp drives 0, the safe value of every partition output. The
+leaves SNAP passes a clamp in the top (sre_iso), an AND2 of ordinary kit cells, enabled by one of the registered copies
+of clamp_open in that partition's sre_iso, which load the next value of the sequencer's clamp_open bit. A closed clamp drives 0, the safe value of every partition output. The
 clamps are instantiated in the RTL, so no isolation cell is inserted by the flow. Each rb_shift port is the
 clamped partition output ORed with the lane strip's finishing shift.
 

@@ -41,7 +41,7 @@ Spine
 
 Columns 0 and 1 lie more than 250 um from the east end of the spine, where the merger, splitter and control sit,
 so u_spine registers every spine signal of u_part0, u_part1, u_part4 and u_part5 once in each direction. The
-other four partitions connect straight, except for their status outputs (sp_busy, sp_done,
+other four partitions connect straight, except for their status outputs (sp_done,
 sp_ckpt_valid, the three error flags) and sp_in_credit, which are registered at their inner edge because the
 control that reads them sits at the east end. The partition reset (the inverted part_rst of the sequencer) takes
 the same path as the commands, so the staged partitions leave reset one cycle later. Valid, credit, command and
@@ -98,7 +98,9 @@ takes its eight credits by itself.
 
 On loss of SNAP the merger flushes its buffers and credits, and every data slot of the rest of the open segment
 is sent as a filler word. The next header is the final header with the aborted flag set, and a filler word closes
-an odd stream. The SNAP_BEATS and SNAP_CYCLES figures are taken when the beat of the final header transfers. SNAP_CYCLES
+an odd stream. The merger plans each beat a cycle or more ahead, so a planned header can meet the abort. Such a
+header is sent as the aborted final header, with its number, and ends the stream. The merger reports the aborted
+flag of the final header that it sent, and STATUS.ABORTED of a snapshot follows that flag. The SNAP_BEATS and SNAP_CYCLES figures are taken when the beat of the final header transfers. SNAP_CYCLES
 counts from the cycle in which frz_trig is high at the pin, two cycles before the arbiter accepts the start (for
 CMD.SNAPSHOT, from two cycles before the accept).
 
@@ -169,7 +171,9 @@ into pclk, is low) is refused before its request is raised, and a CMD write then
 request that is raised and then meets a clk reset ends with apb_pslverr as well. After prst_n and after
 the clk domain leaves reset, the pclk side sends one transfer without commands, so the clk copy of the
 configuration always equals the APB registers. The status handshake runs without pause, and a round trip takes
-about six pclk cycles.
+about six pclk cycles. Its clk side has no reset, so it goes on copying while rst_n holds the clk registers at
+their reset values, and rst_n never changes the held word while the pclk side may take it. The loop starts from
+the pclk side's reset. An assertion in the RTL reports a held word that changes while its acknowledge is high.
 
 APB accesses are registered at the pins, so every access has one wait state, and the cycle after each response is
 ignored because the input registers still hold that access. A crossing write takes about five pclk cycles.
@@ -180,8 +184,9 @@ Freeze and arbitration
 frz_ack is registered at its pin. frz_trig passes two flops without reset before the arbiter, so that a trigger
 in the first cycle after rst_n rises at the pin is still judged (and rejected, with the sequencer in OFF) once the
 synchronized reset has ended. The arbiter decides in each cycle, as the interface specification gives (Interface, sections Start arbitration and Requests that meet). A start needs the sequencer
-in ON, the freeze controller idle, no power-off granted, and for a restore no discard pending and a nonzero
-RESTORE_BEATS. A pending power-off is granted only in an idle cycle that accepts no start. The number of rejected
+in ON, the freeze controller idle, the registered frz_ack low, no power-off granted, and for a restore no discard
+pending and a nonzero RESTORE_BEATS. The frz_ack term matters only after rst_n, which can cut a handshake whose
+acknowledge is still high. A pending power-off is granted only in an idle cycle that accepts no start. The number of rejected
 requests of a cycle is registered and added to REJECTED in the next cycle.
 
 ==========  =======================================================================================
@@ -189,8 +194,8 @@ Phase       Work
 ==========  =======================================================================================
 IDLE        accepts a start, raises frz_req, starts the merger for a snapshot
 REQUEST     waits for frz_ack, then sends the command to all eight partitions and starts the splitter
-RUN         waits for the end (see below), sends ABORT to the busy partitions after a stream error or
-            a time-out, and captures ERR_PART
+RUN         waits for the end (see below), sends ABORT to every partition whose sp_done it has not seen
+            after a stream error or a time-out, and captures ERR_PART
 INVALIDATE  after a restore with any error, sends INVALIDATE to all eight partitions and waits for them
 RELEASE     lowers frz_req, sets STATUS.DONE and the error flags, and waits for frz_ack low
 ==========  =======================================================================================
@@ -198,7 +203,9 @@ RELEASE     lowers frz_req, sets STATUS.DONE and the error flags, and waits for 
 A snapshot ends when the beat of the final header has transferred and every partition has pulsed sp_done. A
 restore ends when every partition has pulsed sp_done and the splitter has ended its parse. A rollback ends when
 every partition has pulsed sp_done. After loss of SNAP the operation ends when every lane has made its 512 shifts
-and, for a snapshot, the final header has transferred. SEQUENCE counts up at each accepted snapshot, and the
+and, for a snapshot, the final header has transferred. A loss in RELEASE aborts nothing, because the operation has
+ended there. The view of sp_done is one or two cycles old, so an ABORT can reach a partition that has just ended,
+which ignores it. sp_busy is not read in the top. SEQUENCE counts up at each accepted snapshot, and the
 snapshot header carries the value before the count.
 
 Power sequencer
@@ -229,11 +236,13 @@ ignored, so that scan capture cannot move the rail enable or the clamps. pwr_sna
 Clamps and lane strip
 ---------------------
 
-Each sre_iso holds five copies of clamp_open, loaded every cycle from the sequencer's state register. The four
+Each sre_iso holds five copies of clamp_open, loaded every cycle from the sequencer's next clamp bit
+(clamp_open_next), so they switch at the same edge as its state register. The four
 bits of open_q drive the clamps of four lanes each on the outer edge (rb_wdata, rb_shift and rb_load, and
 scan_out with the first group), 40 or 48 clamps a copy, and open_spine_q drives the 139 clamps of the spine
-outputs on the inner edge. One register could not reach the 2,456 clamps across the die in a cycle. The copies
-open and close the clamps one cycle after the sequencer's code changes, which the 16 cycles of ISOLATE cover. Like the sequencer's registers they stay out of the scan chains.
+outputs on the inner edge. One register could not reach the 2,456 clamps across the die in a cycle. No partition
+output passes in the cycle after SNAP leaves ON. The top's UPF names these copies as the isolation signals of its
+clamp strategies, five for each partition. Like the sequencer's registers they stay out of the scan chains.
 
 u_lane_finish counts the shifts of each partition. The clamped rb_shift[16p] is registered beside the clamp and
 counted a cycle later, and the top's own finishing shift is counted in the cycle it is made. After loss of SNAP in an operation whose command was sent, every partition below 512 shifts gets one

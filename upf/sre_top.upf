@@ -46,8 +46,34 @@ add_power_state SNAP \
   -state OFF {-logic_expr {ss_snap == OFF}}
 
 # clamps
-# Every SNAP output is clamped to 0 in the top by the AND2 cells of u_iso0 to u_iso7, which the RTL
-# instantiates, so implementation adds no isolation cells. Their enable clamp_open is bit 3 of the power
-# sequencer's state register (u_power_seq.state_q), low in every state but ON.
-set_isolation snap_clamps -domain SNAP -applies_to outputs -clamp_value 0 \
-  -isolation_supply ss_top -isolation_signal clamp_open -isolation_sense low -location parent
+# Every SNAP output is clamped to 0 in the top by the AND2 cells gen_clamp[i].u_and of u_iso0 to u_iso7, which
+# the RTL instantiates, so implementation adds no isolation cells. Each u_iso holds five copies of the clamp
+# enable, loaded from the sequencer's next clamp_open bit and low in every state but ON: open_q[g] for the lane
+# outputs of lanes 4g to 4g+3 (with the scan outputs in group 0) and open_spine_q for the outputs toward the
+# spine. The strategies below name those copies as the isolation signals.
+set spine_outputs {sp_out_valid sp_out_data sp_out_word sp_out_last sp_in_credit sp_busy sp_done sp_ckpt_valid
+  sp_err_crc sp_err_fmt sp_err_refused}
+for {set partition 0} {$partition < 8} {incr partition} {
+  for {set group 0} {$group < 4} {incr group} {
+    set elements {}
+    if {$group == 0} {
+      lappend elements u_part$partition/scan_out
+    }
+    for {set lane [expr {4 * $group}]} {$lane < 4 * $group + 4} {incr lane} {
+      for {set chain 0} {$chain < 8} {incr chain} {
+        lappend elements u_part$partition/rb_wdata\[[expr {8 * $lane + $chain}]\]
+      }
+      lappend elements u_part$partition/rb_shift\[$lane\] u_part$partition/rb_load\[$lane\]
+    }
+    set_isolation snap_clamps_${partition}_lanes_$group -domain SNAP -elements $elements -applies_to outputs \
+      -clamp_value 0 -isolation_supply ss_top -isolation_signal u_iso$partition/open_q\[$group\] \
+      -isolation_sense low -location parent
+  }
+  set elements {}
+  foreach port $spine_outputs {
+    lappend elements u_part$partition/$port
+  }
+  set_isolation snap_clamps_${partition}_spine -domain SNAP -elements $elements -applies_to outputs \
+    -clamp_value 0 -isolation_supply ss_top -isolation_signal u_iso$partition/open_spine_q \
+    -isolation_sense low -location parent
+}
