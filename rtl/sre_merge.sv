@@ -361,7 +361,7 @@ module sre_merge
     commit = load && use_candidate;
   end
 
-  assign load = (issue || !plan_valid_q) && can_plan && !(issue && cut);
+  assign load = (issue || !plan_valid_q) && can_plan && !cut;
 
   // each option of the counts after the planned beat is formed from registers, and only the select waits for the grant
   for (genvar p = 0; p < PARTITIONS; p++) begin : gen_remain
@@ -438,7 +438,7 @@ module sre_merge
   logic [WORD_BITS-1:0] header_slot;
 
   assign header_planned = (slot0_q == SLOT_HEADER) || (slot1_q == SLOT_HEADER);
-  assign cut = abort_q && header_planned;
+  assign cut = abort_q && plan_valid_q && header_planned;
 
   always_comb begin
     cut_header = '0;
