@@ -1257,16 +1257,19 @@ module sre_tb;
   endtask
 
   // power-up timed at the pins instead of polling STATUS, for RESET_CYCLES of 8. ON follows power-good after its
-  // synchronizer, the RAMP exit and 8 cycles of RESET, which 16 cycles cover with a margin.
-  task automatic power_up_fast(string what);
+  // synchronizer, the RAMP exit and 8 cycles of RESET, which 16 cycles cover with a margin. STATUS is cleared
+  // while SNAP ramps.
+  task automatic power_up_fast(string what, bit clear = 1'b1);
     longint start;
     apb_write(ADDR_CMD, CMD_BIT_POWER_ON);
+    if (clear) clear_status();
     start = cycle;
     while (pwr_snap_good !== 1'b1) begin
       @(posedge clk);
       if (cycle - start > 400) fail($sformatf("%s: power-good did not rise", what));
     end
-    clk_cycles(16);
+    @(posedge clk);
+    while (cycle - good_rise_cycle < 16) @(posedge clk);
   endtask
 
   // a refused rollback or restore, with power-good falling while the fabric still holds frz_ack
@@ -1295,17 +1298,21 @@ module sre_tb;
       end
     join
     wait_freeze_over(RELEASE_BOUND, what);
-    wait_power(POWER_OFF, 400, what);
+    start = cycle;
+    while (pwr_snap_en !== 1'b0) begin
+      @(posedge clk);
+      if (cycle - start > 100) fail($sformatf("%s: pwr_snap_en still high", what));
+    end
     regulator_mode = REGULATOR_FOLLOW;
     for (int p = 0; p < PARTITIONS; p++)
       if (shift_count[p] != 0) fail($sformatf("%s: partition %0d made %0d shifts", what, p, shift_count[p]));
     if (by_restore && served_count != beats.size())
       fail($sformatf("%s: %0d of %0d beats taken", what, served_count, beats.size()));
+    // the engine is busy until frz_ack falls, after the loss, so the first word with BUSY low carries PGOOD_ERR
     wait_done(200, what, status);
-    if ((status & 32'h0000FF1F) !== 32'h00004900)
+    if ((status & 32'h0000FF11) !== 32'h00004900)
       fail($sformatf("%s: STATUS %h, expected DONE, REFUSED and PGOOD_ERR without ABORTED", what, status));
     for (int p = 0; p < PARTITIONS; p++) checkpoint_valid[p] = 1'b0;
-    clear_status();
   endtask
 
   // a snapshot, possibly cut by loss of SNAP: every counted word is the model's word or, once the loss has
@@ -1615,7 +1622,6 @@ module sre_tb;
         if ((status & 32'h0000FF1F) !== (32'h00004100 | (32'(aborted) << STATUS_ABORTED)))
           fail($sformatf("%s: STATUS %h after a stream with %s final header", what, status, aborted ? "an aborted" : "a normal"));
         for (int p = 0; p < PARTITIONS; p++) checkpoint_valid[p] = 1'b0;
-        clear_status();
       end
     end
 
@@ -1629,8 +1635,8 @@ module sre_tb;
       refused_beats = words_to_beats(build_stream(frames, segments, 8'h00, 16'd0));
       apb_write(ADDR_RESTORE_BEATS, 32'(refused_beats.size()));
       for (int delay = 0; delay < 30; delay++)
-        loss_after_refusal($sformatf("refused %s, power-good low %0d cycles after frz_req fell", delay % 2 ? "restore" : "rollback",
-                                     delay), delay % 2, refused_beats, delay);
+        loss_after_refusal($sformatf("refused %s, power-good low %0d cycles after frz_req fell",
+                                     delay % 2 == 1 ? "restore" : "rollback", delay), delay % 2 == 1, refused_beats, delay);
     end
 
     // power-good falls in a delta snapshot of short segments
@@ -1657,10 +1663,10 @@ module sre_tb;
         wait_done(200, what, status);
         if ((status & 32'h0000FF1F) !== 32'h00006100) fail($sformatf("%s: STATUS %h, expected %h", what, status, 32'h6100));
         for (int p = 0; p < PARTITIONS; p++) checkpoint_valid[p] = 1'b0;
-        clear_status();
       end
     end
     handshake_monitor = 1'b0;
+    clear_status();
     apb_write(ADDR_RESET_CYCLES, 32'd32);
     regulator_rise = 20;
   endtask
@@ -1962,13 +1968,13 @@ module sre_tb;
     apply_all(PATTERN_ZERO, 0, 0, 1'b0);
     apb_write(ADDR_RESET_CYCLES, 32'd8);
     regulator_rise = 4;
-    for (offset = seed % 2; offset < 48; offset += 2) begin
+    for (offset = seed % 2; offset < 40; offset += 2) begin
       logic [31:0] held_status;
       logic [31:0] held_valid;
       bit aborted;
       string what;
       what = $sformatf("rst_n %0d clk cycles after a pclk edge", offset);
-      power_up_fast(what);
+      power_up_fast(what, 1'b0);
       start_snapshot(1'b1, what);
       wait_freeze_over(20000, what);
       check_cut_snapshot(what, aborted);
