@@ -1731,6 +1731,7 @@ module sre_tb;
     model_reset_clk();
     checks_on = 1'b1;
     clk_cycles(40);
+    pclk_cycles(REGISTER_LAG);
     expect_register(ADDR_REJECTED, 32'hFFFF, 32'd1, "trigger in the first cycle after rst_n");
     expect_register(ADDR_CTRL, 32'h3, 32'h3, "CTRL kept over rst_n");
     expect_register(ADDR_TIMEOUT, 32'hFFFF, 32'd1234, "TIMEOUT kept over rst_n");
