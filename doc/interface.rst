@@ -134,11 +134,13 @@ in the next cycle. The transitions are:
 - OFF to RAMP: a power-on command is pending and the synchronized power-good has been low in some cycle since OFF
   was entered. A pending power-on that waits for power-good low longer than RAMP_TIMEOUT cycles is dropped, sets
   STATUS.RAMP_ERR, and the sequencer stays in OFF.
-- RAMP to RESET when power-good is high. RAMP to ISOLATE when RAMP_TIMEOUT cycles pass first, which sets
-  STATUS.RAMP_ERR.
+- RAMP to RESET when power-good is high. RAMP lasts at most RAMP_TIMEOUT + 1 cycles, and goes to ISOLATE if
+  power-good is still low in the last of them, which sets STATUS.RAMP_ERR. At the pin, power-good must therefore
+  rise at most RAMP_TIMEOUT - 2 cycles after pwr_snap_en.
 - RESET to ON after RESET_CYCLES cycles with power-good high. RESET to ISOLATE in any cycle with power-good low,
   which sets STATUS.PGOOD_ERR.
-- ON to ISOLATE in any cycle with power-good low, which sets STATUS.PGOOD_ERR, or when a power-off is granted.
+- ON to ISOLATE in any cycle with power-good low, which sets STATUS.PGOOD_ERR, or in the cycle after a power-off is
+  granted.
 - ISOLATE to OFF after 16 cycles.
 
 clamp_open enables the clamps of every SNAP output. part_rst holds the partitions' reset, and part_clken enables

@@ -223,14 +223,18 @@ State      Code    Counter loaded on entry     Leaves when
 OFF        00100   RAMP_TIMEOUT (on POWER_ON)  power-on pending and power-good seen low
 RAMP       10100   RAMP_TIMEOUT                power-good high, or the counter expires
 RESET      10110   RESET_CYCLES - 1            power-good low, or the counter expires
-ON         11010   none                        power-good low, or a power-off granted
+ON         11010   none                        power-good low, or a power-off granted in the
+                                                       cycle before
 ISOLATE    10101   15                          the counter expires
 =========  ======  ==========================  ==============================================
 
 The code bits are, from bit 4 down, pwr_snap_en, clamp_open, part_rst, part_clken and tag. Every other code goes
 to ISOLATE in the next cycle. One down-counter times every state, and its expiry flag is registered a cycle
-ahead, so the next-state logic sees a flag and never a wide compare. RESET_CYCLES below 8 counts as 8. While
-test_mode is high the state, the counter, the expiry flag and the pending and seen-low flags hold, and rst_n is
+ahead, so the next-state logic sees a flag and never a wide compare. The power-off grant is registered too, so
+that the arbiter's decision stays off the paths of the enable copies across the die (run T23). RESET_CYCLES below
+8 counts as 8. While
+test_mode is high the state, the counter, the expiry flag, the registered grant and the pending and seen-low
+flags hold, and rst_n is
 ignored, so that scan capture cannot move the rail enable or the clamps. pwr_snap_good passes u_pgood_sync.
 
 Clamps and lane strip

@@ -491,9 +491,10 @@ module sre_merge
         end
       end else if (issue) begin
         plan_valid_q <= 1'b0;
-        if (cut) begin
-          closed_q <= 1'b1;
-        end
+      end
+      // under the abort every planned beat issues as soon as an entry is free
+      if (cut && out_free) begin
+        closed_q <= 1'b1;
       end
     end
   end
@@ -707,12 +708,13 @@ module sre_merge
   logic        done_q;
   logic        aborted_q;
 
-  // the last beat always holds the final header, so its issue fixes the aborted flag of the stream
+  // A header beat that issues under the abort is the last beat, and its header is the aborted final header. A
+  // final header that issued before the abort leaves the flag clear.
   always_ff @(posedge clk) begin
     if (!rst_n || start) begin
       aborted_q <= 1'b0;
-    end else if (issue && (plan_last_q || cut)) begin
-      aborted_q <= abort_q;
+    end else if (cut && out_free) begin
+      aborted_q <= 1'b1;
     end
   end
 

@@ -42,6 +42,9 @@ module sre_power_seq (
   logic        pgood_err_q;
   logic        ramp_err_q;
   logic [7:0]  reset_length;
+  // The power-off grant is registered, so that the arbiter's decision stays off the paths of the enable copies
+  // across the die. SNAP leaves ON in the cycle after the grant, in which every start is already rejected.
+  logic        off_grant_q;
 
   sre_sync #(
     .WIDTH     (1),
@@ -116,7 +119,7 @@ module sre_power_seq (
           load = 1'b1;
           load_value = 24'd15;
           pgood_err_next = 1'b1;
-        end else if (power_off_grant) begin
+        end else if (off_grant_q) begin
           state_next = ISOLATE;
           load = 1'b1;
           load_value = 24'd15;
@@ -152,6 +155,7 @@ module sre_power_seq (
       seen_low_q <= seen_low_q;
       pgood_err_q <= 1'b0;
       ramp_err_q <= 1'b0;
+      off_grant_q <= off_grant_q;
     end else if (!rst_n) begin
       state_q <= OFF;
       count_q <= '0;
@@ -160,6 +164,7 @@ module sre_power_seq (
       seen_low_q <= 1'b0;
       pgood_err_q <= 1'b0;
       ramp_err_q <= 1'b0;
+      off_grant_q <= 1'b0;
     end else begin
       state_q <= state_next;
       count_q <= count_next;
@@ -168,6 +173,7 @@ module sre_power_seq (
       seen_low_q <= seen_low_next;
       pgood_err_q <= pgood_err_next;
       ramp_err_q <= ramp_err_next;
+      off_grant_q <= power_off_grant;
     end
   end
 
