@@ -74,6 +74,8 @@ module sre_merge
   logic [WORD_BITS-1:0]  second_word [PARTITIONS];
   logic [PARTITIONS-1:0] has_one;
   logic [PARTITIONS-1:0] has_two;
+  logic [PARTITIONS-1:0] has_one_q;
+  logic [PARTITIONS-1:0] has_two_q;
   logic [1:0]            pops [PARTITIONS];
   logic                  flush;
 
@@ -191,8 +193,20 @@ module sre_merge
 
     assign head_word[p] = head_mirror_q;
     assign second_word[p] = next_mirror_q;
-    assign has_one[p] = (occupancy_q[p] != 4'd0);
-    assign has_two[p] = (occupancy_q[p] > 4'd1);
+
+    // The occupancy flags are registers of their own, so that the beat issue starts from them and not from a
+    // compare of the count. Each option is formed from the count and this cycle's write, and the late pop count
+    // only selects among them.
+    logic [3:0] filled;
+    logic [3:0] above_pops;
+
+    assign filled = occupancy_q[p] + 4'(part_out_valid[p]);
+    for (genvar k = 0; k < 4; k++) begin : gen_above
+      assign above_pops[k] = (filled > 4'(k));
+    end
+
+    assign has_one[p] = has_one_q[p];
+    assign has_two[p] = has_two_q[p];
 
     assign pops[p] = issue && !abort_q
                      ? 2'(slot0_q == SLOT_DATA && grant0_q[p]) + 2'(slot1_q == SLOT_DATA && grant1_q[p])
@@ -226,6 +240,8 @@ module sre_merge
         even_read_q[p] <= '0;
         odd_read_q[p] <= '0;
         occupancy_q[p] <= '0;
+        has_one_q[p] <= 1'b0;
+        has_two_q[p] <= 1'b0;
         credit_q[p] <= '0;
         credit_pulse_q[p] <= 1'b0;
       end else begin
@@ -233,7 +249,9 @@ module sre_merge
         parity_q[p] <= parity_next;
         even_read_q[p] <= even_next;
         odd_read_q[p] <= odd_next;
-        occupancy_q[p] <= occupancy_q[p] + 4'(part_out_valid[p]) - 4'(pops[p]);
+        occupancy_q[p] <= filled - 4'(pops[p]);
+        has_one_q[p] <= above_pops[pops[p]];
+        has_two_q[p] <= above_pops[pops[p] + 2'd1];
         // each option is formed from the register, and only the select waits for the late pop count
         case (pops[p])
           2'd0: begin
@@ -249,6 +267,19 @@ module sre_merge
             credit_q[p] <= credit_q[p] + 4'd1;
           end
         endcase
+      end
+    end
+
+    // occupancy flags against the count, once a reset has acted
+    bit [1:0] reset_edges = 2'd0;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n && reset_edges != 2'd3) begin
+        reset_edges <= reset_edges + 2'd1;
+      end
+      if (rst_n && reset_edges == 2'd3) begin
+        assert (has_one_q[p] == (occupancy_q[p] != 4'd0) && has_two_q[p] == (occupancy_q[p] > 4'd1))
+          else $error("occupancy flags of partition %0d differ from its count", p);
       end
     end
   end

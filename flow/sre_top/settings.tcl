@@ -154,10 +154,9 @@ set ::eco(trim_guard) 3
 # FF than the hold margin, in ps.
 set ::eco(vt_setup_margin) 5
 set ::eco(vt_hold_guard) 8
-# Cells mirrored in their row, so that the router reaches their pins on other tracks. The router crossed the B
-# pin of the OR2x4 _066368_ with an M1 jumper laid over the pin's V0, which broke V0.M1.AUX.3 in the sign-off's
-# drc (run T18): its V0 stood on an M1 track, and mirrored it stands between two.
-set ::eco(mirrored_cells) {_066368_}
+# Cells mirrored in their row, so that the router reaches their pins on other tracks. None is needed on the
+# current netlist.
+set ::eco(mirrored_cells) {}
 # Delay buffers taken out ahead of clock taps, by tap: the lane finish registers of lanes 1 and 2 stand on the
 # north taps 1 and 2, whose trees came out 30 to 40 ps later than the other port registers' after routing, and
 # the sign-off's port skew read finish_q[1] at 39.7 ps (TT) and 43.8 ps (FF) from the port registers' mean
