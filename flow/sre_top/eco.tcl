@@ -247,24 +247,57 @@ global_route -end_incremental -allow_congestion
 
 # The router can stop on a pin without an access point (DRT-1231) on a net that the repair did not touch. Every
 # signal wire is then taken up and the whole top routed again on the same guides.
-set route_options [list -output_drc $::flow(build)/reports/6_eco_drc.rpt -bottom_routing_layer M1 \
+source $::flow(dir)/droute.tcl
+set route_options [list $::flow(build)/reports/6_eco_drc.rpt -bottom_routing_layer M1 \
   -top_routing_layer $::route(top_layer) -droute_time_limit $::route(time_limit)]
-if {[catch {detailed_route {*}$route_options} message]} {
+if {[catch {detailed_route_closed {*}$route_options} message]} {
   puts "eco: detailed route stopped ($message), every signal net is routed again"
   foreach net [$block getNets] {
     if {[$net isSpecial]} continue
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
   }
-  detailed_route {*}$route_options
+  detailed_route_closed {*}$route_options
 }
 check_placement
 global_connect
 
+proc extract_eco {} {
+  extract_parasitics -ext_model_file $::platform(dir)/rcx_patterns.rules
+  write_spef $::flow(build)/6_eco.spef
+  read_spef -corner ss $::flow(build)/6_eco.spef
+  read_spef -corner ff $::flow(build)/6_eco.spef
+  read_sdc $::flow(sdc)
+}
 save_stage 6_eco
-extract_parasitics -ext_model_file $::platform(dir)/rcx_patterns.rules
-write_spef $::flow(build)/6_eco.spef
-read_spef -corner ss $::flow(build)/6_eco.spef
-read_spef -corner ff $::flow(build)/6_eco.spef
-read_sdc $::flow(sdc)
+extract_eco
+
+# Hold buffers once more, on the extraction of the routed ECO
+# The trim above judges the new and moved cells before they are legalized and routed. In the channel between
+# u_part2 and the north edge the legalizer moved rb_rdata[322]'s new buffer 53 um from the pin, and the router
+# took the net 210 um round through two hold buffers that FF no longer needed: -45.3 ps at SS, with 86 ps of hold
+# left at FF (run T23). The trim is repeated on the extraction, with the extra hold of mem_rd_data, and the nets
+# that its buffers joined are routed again.
+for {set round 0} {$round < $::eco(routed_trims)} {incr round} {
+  set ::eco_trimmed_nets {}
+  global_route -start_incremental -allow_congestion
+  set_input_delay {*}[at_mean_arrival clk] -min [expr {-$::eco(port_hold_margin)}] [get_ports mem_rd_data*]
+  trim_hold_buffers $::eco(trim_setup_margin) $::eco(hold_margin) $::eco(trim_guard)
+  read_sdc $::flow(sdc)
+  if {![llength $::eco_trimmed_nets]} {
+    global_route -end_incremental -allow_congestion
+    break
+  }
+  foreach name $::eco_trimmed_nets {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+  global_route -end_incremental -allow_congestion
+  detailed_route_closed {*}$route_options
+  check_placement
+  save_stage 6_eco
+  extract_eco
+}
 report_stage 6_eco

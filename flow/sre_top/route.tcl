@@ -8,7 +8,8 @@ set_propagated_clock [all_clocks]
 # the guides are not kept in the database, so the global route is made again from the same placement
 set_routing_layers -signal $::place(layers)
 global_route -allow_congestion -congestion_report_file $::flow(build)/reports/6_route_congestion.rpt
-detailed_route -output_drc $::flow(build)/reports/6_route_drc.rpt -bottom_routing_layer M1 \
+source $::flow(dir)/droute.tcl
+detailed_route_closed $::flow(build)/reports/6_route_drc.rpt -bottom_routing_layer M1 \
   -top_routing_layer $::route(top_layer) -droute_time_limit $::route(time_limit)
 check_antennas -report_file $::flow(build)/reports/6_route_antenna.rpt
 global_connect

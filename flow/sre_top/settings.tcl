@@ -135,6 +135,8 @@ set ::pdn(ground) VSS
 # Signals stay on M7 and below, because M8 and M9 carry only the grid.
 set ::route(top_layer) M7
 set ::route(time_limit) 3600
+# further calls of the detailed router while violations are left
+set ::route(extra_calls) 2
 set ::route(fillers) {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L}
 
 # repair on the extracted routes
@@ -149,6 +151,8 @@ set ::eco(port_buffer_reach) 50
 # margin and this guard.
 set ::eco(trim_setup_margin) 5
 set ::eco(trim_guard) 3
+# rounds of that trim on the extraction of the routed ECO
+set ::eco(routed_trims) 2
 # Cells on ends that still miss this setup slack at SS after the repair take the LVT twin of their flavour (the
 # same footprint and pins, so their wires stay), where every pin of the cell keeps this much more hold slack at
 # FF than the hold margin, in ps.
