@@ -311,7 +311,7 @@ from the registers' mean arrival, and setup and then hold are repaired at the sl
 Hold
 ----
 
-Hold is repaired with a margin of 10 ps at the slow (SS, 0.63 V, 100 C) and the fast corner (FF, 0.77 V, 25 C)
+Hold is repaired with a margin of 10 ps at the slow (SS, 0.63 V, 100 C) and the fast corner (FF, 0.77 V, 0 C)
 together. Both corners are loaded in one session (``open_block STAGE {SS FF}``), so that no buffer mends one
 corner at the cost of the other. The margin is for the 4 to 6 ps by which hold inside a partition is worse in
 the top's flat timing than in the partition alone. It is not larger, because the lane inputs meet both checks

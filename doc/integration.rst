@@ -232,14 +232,15 @@ a two-flop synchronizer, so the sequencer sees it two or three clk cycles after 
 State      pwr_snap_en  Leaves when
 =========  ===========  =================================================================================
 OFF        0            a power-on is pending and power-good has been seen low since OFF was entered
-RAMP       1            power-good is high (to RESET), or RAMP_TIMEOUT cycles pass (to ISOLATE, RAMP_ERR)
+RAMP       1            power-good is high (to RESET), or RAMP_TIMEOUT + 1 cycles pass (to ISOLATE, RAMP_ERR)
 RESET      1            RESET_CYCLES cycles with power-good high (to ON), or power-good low (to ISOLATE)
 ON         1            power-good low (PGOOD_ERR) or a granted power-off, both to ISOLATE
 ISOLATE    1            16 cycles, with every SNAP output clamped, to OFF
 =========  ===========  =================================================================================
 
-The regulator must therefore raise power-good within RAMP_TIMEOUT clk cycles of the rise of pwr_snap_en (reset
-value 1,048,575 cycles, about 0.70 ms at 1.5 GHz) and keep it high while pwr_snap_en is high. After pwr_snap_en
+RAMP lasts at most RAMP_TIMEOUT + 1 clk cycles, and the synchronizer takes two of them. The regulator must
+therefore raise power-good at most RAMP_TIMEOUT - 2 clk cycles after the rise of pwr_snap_en (RAMP_TIMEOUT resets
+to 1,048,575 cycles, about 0.70 ms at 1.5 GHz) and keep it high while pwr_snap_en is high. After pwr_snap_en
 falls, power-good must fall within RAMP_TIMEOUT cycles of the next power-on command, or that power-on is dropped
 with RAMP_ERR. The partitions stay in reset for RESET_CYCLES clk cycles after power-good rises (reset value 32,
 at least 8 are used), with their clocks running. The clamps close in ISOLATE 16 cycles before pwr_snap_en falls.
@@ -254,9 +255,11 @@ SNAP up as follows:
 
 Software brings SNAP down as follows:
 
-1. Write CMD.POWER_OFF. The power-off is granted when the engine is idle, and every start after the grant is
+1. Clear CTRL.TRIG_EN. A start accepted in an idle cycle holds off a pending power-off, so with frz_trig high in
+   every idle cycle the power-off would wait for ever.
+2. Write CMD.POWER_OFF. The power-off is granted when the engine is idle, and every start after the grant is
    rejected and counted in REJECTED.
-2. Poll STATUS.POWER until it reads OFF (0).
+3. Poll STATUS.POWER until it reads OFF (0).
 
 A fall of power-good while SNAP is on sets STATUS.PGOOD_ERR, aborts any operation and powers SNAP down (interface
 specification, sections Power control and Loss of SNAP).

@@ -65,8 +65,8 @@ scan_in             in     80      scan chain inputs, bit 8p + c for partition p
 scan_out            out    80      scan chain outputs, same numbering
 ==================  =====  ======  ===========================================================
 
-rb_ ports are timed on clk with 40% of the period outside the block in each direction, mem_ ports with 50%, frz_
-ports with 45%, and apb_ ports on pclk with 40%. pwr_snap_good, rst_n and prst_n are asynchronous.
+The ``rb_`` ports are timed on clk with 40% of the period outside the block in each direction, the ``mem_`` ports
+with 50%, the ``frz_`` ports with 45%, and the ``apb_`` ports on pclk with 40%. pwr_snap_good, rst_n and prst_n are asynchronous.
 
 Readback lanes
 --------------
@@ -157,7 +157,8 @@ and the power-off keeps waiting. A power-off is granted in a cycle in which the 
 accepted. From the cycle in which it is granted, every start is rejected and counted in REJECTED. A power-off
 command while the sequencer is not in ON is dropped. A power-on command while the sequencer is not in OFF is
 dropped. Only one start is accepted in a cycle, in the order snapshot, restore, rollback; the others in that cycle
-are rejected and counted.
+are rejected and counted. A start that cannot be accepted (a restore with RESTORE_BEATS 0 or with a discard
+pending) does not hold off the next one in that order.
 
 Snapshot stream
 ---------------
@@ -254,8 +255,10 @@ rollback                   drives the checkpoint onto the chains; refused if not
 =========================  ====================================================================================
 
 A saved state is rebuilt by restoring its key frame and then its delta frames in order. A refused restore or
-rollback makes no shift and loads nothing, and sets ERR_PART.REFUSED for that partition. A refused restore still
-accepts and discards every word of its frame. The key flag of a frame reaches the partition with its first word.
+rollback makes no shift and loads nothing, and sets ERR_PART.REFUSED for that partition, also when a stream error
+or a time-out ends the restore. Only a loss of SNAP during the operation makes the top shift such a partition 512
+times with rb_load low. A refused restore still accepts and discards every word of its frame. The key flag of a
+frame reaches the partition with its first word, and the key flags of later frame headers are not checked.
 
 Restore
 -------
@@ -268,8 +271,10 @@ marks, whatever the tokens say. The errors are:
 Error          Cause
 =============  ========================================================================================
 FMT (stream)   snapshot header fields 31:0 wrong; frame header check, header number, or zero fields
-               wrong; a count beyond the frame; a nonzero filler word; an aborted final header; the
-               final header not in the last beat; RESTORE_BEATS used up before the final header
+               wrong; a count beyond the frame; a frame header without the final flag that counts no
+               word; the aborted flag on a frame header that is not final; a nonzero filler word; an
+               aborted final header; the final header not in the last beat; RESTORE_BEATS used up before
+               the final header
 FMT (frame)    an end token before word 512 (the rest are shifted with rb_load low); a run beyond word
                512 (clamped); a token after word 512; nonzero padding or a word between the padding and the
                trailer; the trailer before the end token (the rest are shifted with rb_load low); a
@@ -283,8 +288,8 @@ A final header while a partition's frame has not reached its trailer, first flag
 first counted word, a last flag on a zero count and a count for a partition whose frame has ended are stream
 format errors. Each flag is judged on its own, so a frame can set both FMT and CRC. A frame cut by a stream error or a time-out
 has no trailer, and its CRC is not judged. A restore that ends with any error clears the checkpoint-valid flag of all eight partitions, so recovery starts
-again from a key frame. After a stream error or a time-out every partition still busy stops decoding and finishes
-its 512 shifts with rb_load low. After any error the engine accepts and discards the remaining beats up to
+again from a key frame. After a stream error or a time-out every partition still busy stops decoding and, unless it
+has refused its frame, finishes its 512 shifts with rb_load low. After any error the engine accepts and discards the remaining beats up to
 RESTORE_BEATS (STATUS.DISCARD is set meanwhile). frz_req is released when the shifts are done, without waiting for
 the discard. A restore requested while the discard is pending is rejected. CMD.CANCEL ends a pending discard.
 
@@ -313,7 +318,7 @@ Rollback
 --------
 
 CMD.ROLLBACK makes every partition with a valid checkpoint drive its checkpoint onto the lanes with rb_load high,
-512 shifts, with no stream.
+512 shifts, with no stream. A rollback that any partition refuses ends with STATUS.REFUSED.
 
 Loss of SNAP
 ------------
@@ -347,16 +352,18 @@ Address  Name            Access  Fields
 0x00C    STATUS          RO/W1C  bit 0 BUSY, bits 3:1 POWER (0 OFF, 1 RAMP, 2 RESET, 3 ON, 4 ISOLATE),
                                  bit 4 DISCARD, bit 8 DONE, 9 CRC_ERR, 10 FMT_ERR, 11 REFUSED, 12 TIMEOUT,
                                  13 ABORTED, 14 PGOOD_ERR, 15 RAMP_ERR (bits 15:8 write 1 to clear)
-0x010    TIMEOUT         RW      bits 15:0 restore time-out in clk cycles (reset 16'd4096)
+0x010    TIMEOUT         RW      bits 15:0 restore time-out in clk cycles (reset 16'd4096); 0 times out in
+                                 the restore's first cycle, and the restore then ends with TIMEOUT
 0x014    RAMP_TIMEOUT    RW      bits 23:0 power-good wait in clk cycles (reset 24'd1048575)
 0x018    RESET_CYCLES    RW      bits 7:0 cycles of the RESET state (reset 8'd32), at least 8 are used
 0x01C    RESTORE_BEATS   RW      bits 15:0 beats of the next restore (reset 0); a restore with 0 is rejected
 0x020    REJECTED        RO/WC   bits 15:0 rejected starts, saturating; any write clears it
-0x024    SNAP_CYCLES     RO      bits 15:0 cycles from the accepted start to the last beat of the last snapshot
+0x024    SNAP_CYCLES     RO      bits 15:0 cycles from the accepted start to the last beat of the last snapshot,
+                                 16'hFFFE for 65,534 cycles or more
 0x028    SNAP_BEATS      RO      bits 15:0 beats of the last snapshot
 0x02C    SEQUENCE        RO      bits 15:0 number of the next snapshot (0 after rst_n)
 0x030    ERR_PART        RO      bits 7:0 CRC, 15:8 FMT (frame), 23:16 REFUSED, one bit a partition, of the
-                                 last restore or rollback
+                                 last restore or rollback; one cut by loss of SNAP leaves it unchanged
 0x034    CKPT_VALID      RO      bits 7:0 checkpoint-valid flag of each partition
 =======  ==============  ======  ===========================================================================
 
@@ -384,6 +391,7 @@ frz_trig and CMD.SNAPSHOT in one cycle                      one snapshot; the ot
 a start and a pending power-off in one cycle                the start is accepted, the power-off waits for idle
 a start after the power-off was granted                     rejected and counted
 CMD.RESTORE while a discard is pending                      rejected and counted
+CMD.RESTORE and CMD.CANCEL in one write, discard pending    the discard ends, and the restore is rejected and counted
 power-good low in RESET or ON                               ISOLATE, PGOOD_ERR, any operation aborted
 STATUS write 1 to clear in the cycle a flag is set          the flag stays set
 REJECTED write in the cycle a start is rejected             the register reads 0 or 1 afterwards; the order is free
@@ -400,10 +408,10 @@ Every flop resets synchronously. rst_n and prst_n each pass a two-flop synchroni
 Reset              Effect                                                                      Minimum length
 =================  ==========================================================================  ===============
 rst_n alone        the clk domain returns to idle and the sequencer to OFF (pwr_snap_en low,    32 clk cycles
-                   clamps closed, partitions reset in the following RESET state); an operation
-                   in progress ends where it is, the stream is cut without a final header and
-                   the chains are left rotated; frz_req, mem_wr_valid and mem_rd_ready fall,
-                   and the next start waits for frz_ack low;
+                   clamps closed, partitions reset in the following RESET state); an
+                   operation in progress ends where it is, the stream is cut without a final
+                   header and the chains are left rotated; frz_req, mem_wr_valid and
+                   mem_rd_ready fall, and the next start waits for frz_ack low;
                    APB registers keep their values; a CMD write pending in the crossing
                    completes with apb_pslverr high
 prst_n alone       APB registers return to their reset values and apb_pready stays low; the     4 pclk cycles
@@ -425,39 +433,39 @@ The partition (sre_part) is hardened once and placed eight times. Every output i
 sequencer. Each unit of the partition takes it through a register of its own, so the outputs reach their reset
 values two clock edges after rst_n falls, and a command is taken from the second cycle after rst_n rises.
 
-=============  =====  ======  ==========================================================================
-Port           Dir    Width   Description
-=============  =====  ======  ==========================================================================
-clk            in     1       gated engine clock
-rst_n          in     1       synchronous reset, active low
-test_mode      in     1       test mode
-scan_en        in     1       scan shift enable
-scan_in        in     8       scan chain inputs
-scan_out       out    8       scan chain outputs
-rb_rdata       in     128     chain tails, bit 8l + c
-rb_wdata       out    128     chain heads
-rb_shift       out    16      shift enable, all bits alike
-rb_load        out    16      head load select, all bits alike
-sp_cmd_valid   in     1       command strobe
-sp_cmd         in     3       1 SNAPSHOT, 2 RESTORE, 3 ROLLBACK, 4 INVALIDATE, 5 ABORT
-sp_out_valid   out    1       snapshot word to the top's buffer
-sp_out_data    out    128     snapshot word
-sp_out_credit  in     1       one buffer entry freed in the top
-sp_out_word    out    1       one more word of the frame is complete inside the partition
-sp_out_last    out    1       with sp_out_word, the word is the trailer
-sp_in_valid    in     1       restore word
-sp_in_data     in     128     restore word
-sp_in_first    in     1       with sp_in_valid, the first word of the frame
-sp_in_key      in     1       with sp_in_first, the frame is a key frame
-sp_in_last     in     1       with sp_in_valid, the trailer
-sp_in_credit   out    1       one input entry freed
-sp_busy        out    1       a command is in progress
-sp_done        out    1       one-cycle pulse at the end of a command
-sp_ckpt_valid  out    1       checkpoint-valid flag
-sp_err_crc     out    1       CRC error of the last restore, held until the next command
-sp_err_fmt     out    1       format error of the last restore, held until the next command
-sp_err_refused out    1       the last restore or rollback was refused, held until the next command
-=============  =====  ======  ==========================================================================
+==============  =====  ======  ==========================================================================
+Port            Dir    Width   Description
+==============  =====  ======  ==========================================================================
+clk             in     1       gated engine clock
+rst_n           in     1       synchronous reset, active low
+test_mode       in     1       test mode
+scan_en         in     1       scan shift enable
+scan_in         in     8       scan chain inputs
+scan_out        out    8       scan chain outputs
+rb_rdata        in     128     chain tails, bit 8l + c
+rb_wdata        out    128     chain heads
+rb_shift        out    16      shift enable, all bits alike
+rb_load         out    16      head load select, all bits alike
+sp_cmd_valid    in     1       command strobe
+sp_cmd          in     3       1 SNAPSHOT, 2 RESTORE, 3 ROLLBACK, 4 INVALIDATE, 5 ABORT
+sp_out_valid    out    1       snapshot word to the top's buffer
+sp_out_data     out    128     snapshot word
+sp_out_credit   in     1       one buffer entry freed in the top
+sp_out_word     out    1       one more word of the frame is complete inside the partition
+sp_out_last     out    1       with sp_out_word, the word is the trailer
+sp_in_valid     in     1       restore word
+sp_in_data      in     128     restore word
+sp_in_first     in     1       with sp_in_valid, the first word of the frame
+sp_in_key       in     1       with sp_in_first, the frame is a key frame
+sp_in_last      in     1       with sp_in_valid, the trailer
+sp_in_credit    out    1       one input entry freed
+sp_busy         out    1       a command is in progress
+sp_done         out    1       one-cycle pulse at the end of a command
+sp_ckpt_valid   out    1       checkpoint-valid flag
+sp_err_crc      out    1       CRC error of the last restore, held until the next command
+sp_err_fmt      out    1       format error of the last restore, held until the next command
+sp_err_refused  out    1       the last restore or rollback was refused, held until the next command
+==============  =====  ======  ==========================================================================
 
 SNAPSHOT, RESTORE, ROLLBACK and INVALIDATE are each given by one cycle of sp_cmd_valid, only while sp_busy is low,
 and sp_busy is high from the next cycle until the cycle of sp_done. INVALIDATE clears the checkpoint-valid flag.

@@ -481,7 +481,7 @@ sre_top     func, snapoff,      the partition's LEF, GDS and Liberty for each co
             shift               from an SDC without driving cells
 ==========  ==================  ==========================================================================
 
-Timing is closed at the slow corner (SS, 0.63 V, 100 C) and the fast corner (FF, 0.77 V, 25 C), with 5% OCV, 20 ps
+Timing is closed at the slow corner (SS, 0.63 V, 100 C) and the fast corner (FF, 0.77 V, 0 C), with 5% OCV, 20 ps
 setup and 8 ps hold uncertainty. The project's own scripts measure what the command does not: flat timing across
 the hierarchy, insertion delay and skew, the SLVT share, utilization, clamps in the final netlist, the four-state
 off-on-off simulation, control outputs after reset, and a scan shift through every chain.
