@@ -135,7 +135,7 @@ set ::pdn(ground) VSS
 # Signals stay on M7 and below, because M8 and M9 carry only the grid.
 set ::route(top_layer) M7
 set ::route(time_limit) 3600
-# further calls of the detailed router while violations are left
+# further calls of the detailed router while violations are left, each after the nets of those are taken up
 set ::route(extra_calls) 2
 set ::route(fillers) {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L}
 
