@@ -5,6 +5,18 @@ open_block 5_grt
 source $::flow(dir)/clock.tcl
 set_propagated_clock [all_clocks]
 
+# cells mirrored about their vertical axis, in the same place, so that the router reaches their pins on other
+# tracks
+set block [ord::get_db_block]
+foreach name $::route(mirrored_cells) {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} { error "route: no cell $name to mirror" }
+  set location [$inst getLocation]
+  $inst setOrient [dict get {R0 MY MY R0 MX R180 R180 MX} [$inst getOrient]]
+  $inst setLocation {*}$location
+  puts "route: $name mirrored to [$inst getOrient]"
+}
+
 # the guides are not kept in the database, so the global route is made again from the same placement
 set_routing_layers -signal $::place(layers)
 global_route -allow_congestion -congestion_report_file $::flow(build)/reports/6_route_congestion.rpt
