@@ -342,6 +342,126 @@ module sre_part_tb;
     if (sp_ckpt_valid !== 1'b1) fail("restore after rst_n: checkpoint not valid");
   endtask
 
+  // one cycle of ABORT from this falling edge, so that it can meet a cycle already under way
+  task automatic abort_now();
+    sp_cmd_valid = 1'b1;
+    sp_cmd = CMD_ABORT;
+    @(negedge clk);
+    sp_cmd_valid = 1'b0;
+    sp_cmd = CMD_NONE;
+  endtask
+
+  task automatic expect_idle(int count, string what);
+    repeat (count) begin
+      if (sp_busy !== 1'b0 || sp_done !== 1'b0)
+        fail($sformatf("%s: sp_busy %b and sp_done %b with no command in progress", what, sp_busy, sp_done));
+      @(negedge clk);
+    end
+  endtask
+
+  task automatic invalidate(string what);
+    start(CMD_INVALIDATE, what);
+    wait_done(what);
+    if (sp_ckpt_valid !== 1'b0) fail($sformatf("%s: checkpoint still valid", what));
+  endtask
+
+  // a key restore with ABORT given some cycles after its sp_done cycle, then INVALIDATE. The latency to sp_done
+  // is counted from the falling edge that ends the command.
+  task automatic abort_after_done(word_t state[CHAIN_LENGTH], int delay, string what, output int latency);
+    word_queue_t frame;
+    word_t zero[CHAIN_LENGTH];
+    longint begun;
+    for (int k = 0; k < CHAIN_LENGTH; k++) zero[k] = '0;
+    frame = encode_frame(state, zero, 1'b1);
+    start(CMD_RESTORE, what);
+    begun = cycle;
+    foreach (frame[i]) send_word(frame[i], i == 0, i == 0, i == frame.size() - 1);
+    while (sp_done !== 1'b1) begin
+      @(negedge clk);
+      if (cycle - begun > COMMAND_BOUND) fail($sformatf("%s: no sp_done within %0d cycles", what, COMMAND_BOUND));
+    end
+    latency = int'(cycle - begun);
+    repeat (delay) @(negedge clk);
+    abort_now();
+    expect_idle(16, {what, ", after ABORT"});
+    if (shift_count != CHAIN_LENGTH || load_count != CHAIN_LENGTH)
+      fail($sformatf("%s: %0d shifts and %0d loads", what, shift_count, load_count));
+    expect_fabric(state, what);
+    expect_flags(1'b0, 1'b0, 1'b0, what);
+    if (sp_ckpt_valid !== 1'b1) fail($sformatf("%s: checkpoint not valid", what));
+    invalidate({what, ", then INVALIDATE"});
+  endtask
+
+  task automatic run_abort();
+    word_t state[CHAIN_LENGTH];
+    word_t scrambled[CHAIN_LENGTH];
+    word_queue_t frame;
+    word_t zero[CHAIN_LENGTH];
+    int latency;
+    int unused;
+
+    for (int k = 0; k < CHAIN_LENGTH; k++) begin
+      state[k] = sparse_word(11, 0, k, k % 5);
+      scrambled[k] = random_word(12, 0, k);
+      zero[k] = '0;
+    end
+    frame = encode_frame(state, zero, 1'b1);
+
+    // ABORT while idle, with the checkpoint valid and then with an error flag held
+    reset();
+    key_restore(state, "key restore before an idle ABORT");
+    command(CMD_ABORT);
+    expect_idle(16, "ABORT while idle");
+    if (shift_count != CHAIN_LENGTH || sp_ckpt_valid !== 1'b1) fail("ABORT while idle changed the partition");
+    invalidate("INVALIDATE after an idle ABORT");
+
+    frame[frame.size() - 1][0] = ~frame[frame.size() - 1][0];
+    set_fabric(scrambled);
+    start(CMD_RESTORE, "restore with a CRC error");
+    foreach (frame[i]) send_word(frame[i], i == 0, i == 0, i == frame.size() - 1);
+    wait_done("restore with a CRC error");
+    expect_flags(1'b1, 1'b0, 1'b0, "restore with a CRC error");
+    command(CMD_ABORT);
+    expect_idle(16, "ABORT while idle after a CRC error");
+    expect_flags(1'b1, 1'b0, 1'b0, "ABORT while idle after a CRC error");
+    set_fabric(scrambled);
+    key_restore(state, "key restore after an idle ABORT");
+
+    // ABORT in the first busy cycle, so that the words that follow are discarded and no shift loads
+    frame[frame.size() - 1][0] = ~frame[frame.size() - 1][0];
+    set_fabric(scrambled);
+    start(CMD_RESTORE, "ABORT right after RESTORE");
+    abort_now();
+    for (int i = 0; i < 8; i++) send_word(frame[i], i == 0, i == 0, 1'b0);
+    wait_done("ABORT right after RESTORE");
+    expect_idle(16, "ABORT right after RESTORE, after sp_done");
+    if (shift_count != CHAIN_LENGTH || load_count != 0)
+      fail($sformatf("ABORT right after RESTORE: %0d shifts and %0d loads", shift_count, load_count));
+    expect_fabric(prior_state, "ABORT right after RESTORE");
+    expect_flags(1'b0, 1'b0, 1'b0, "ABORT right after RESTORE");
+
+    // ABORT at the end of a restore has no effect
+    set_fabric(scrambled);
+    abort_after_done(state, 0, "ABORT in the cycle of sp_done", latency);
+    set_fabric(scrambled);
+    abort_after_done(state, 1, "ABORT a cycle after sp_done", unused);
+
+    // ABORT in the cycle before sp_done, timed by the restores above
+    set_fabric(scrambled);
+    start(CMD_RESTORE, "ABORT a cycle before sp_done");
+    fork
+      foreach (frame[i]) send_word(frame[i], i == 0, i == 0, i == frame.size() - 1);
+      begin
+        repeat (latency - 1) @(negedge clk);
+        abort_now();
+      end
+    join
+    wait_done("ABORT a cycle before sp_done");
+    expect_idle(16, "ABORT a cycle before sp_done, after sp_done");
+    if (shift_count != CHAIN_LENGTH) fail($sformatf("ABORT a cycle before sp_done: %0d shifts", shift_count));
+    invalidate("INVALIDATE after an ABORT a cycle before sp_done");
+  endtask
+
   initial begin
     if (!$value$plusargs("test=%s", test_name)) test_name = "all";
     for (int lane = 0; lane < LANES; lane++) begin
@@ -353,9 +473,11 @@ module sre_part_tb;
     case (test_name)
       "first_flag": run_first_flag();
       "reset": run_reset();
+      "abort": run_abort();
       "all": begin
         run_first_flag();
         run_reset();
+        run_abort();
       end
       default: fail($sformatf("no run named %s", test_name));
     endcase

@@ -1917,6 +1917,35 @@ module sre_tb;
     wait_power(POWER_OFF, 400, "power-off after the served trigger");
   endtask
 
+  // key words of up to the given number of nonzero bytes, drawn for each word
+  task automatic apply_sparse_key(int pattern_seed, int bytes);
+    for (int p = 0; p < PARTITIONS; p++)
+      for (int k = 0; k < CHAIN_LENGTH; k++)
+        set_fabric_word(p, k, sparse_word(pattern_seed, p, k, hash3(pattern_seed, p + 300, k) % (bytes + 1)));
+  endtask
+
+  // a restore that ends with a stream error or a time-out, which must still shift every partition 512 times,
+  // discard the rest of RESTORE_BEATS and leave no checkpoint valid
+  task automatic error_restore(string what, beat_queue_t beats, int restore_beats, bit timeout_expected);
+    logic [31:0] status;
+    logic [31:0] error_bits;
+    start_restore(beats, restore_beats);
+    wait_done(3000, what, status);
+    wait_freeze_over(RELEASE_BOUND, what);
+    error_bits = status_expected_errors(1'b0, !timeout_expected, 1'b0, timeout_expected, 1'b0);
+    if ((status & 32'h0000FE00) !== error_bits)
+      fail($sformatf("%s: STATUS %h, expected error bits %h", what, status, error_bits));
+    for (int p = 0; p < PARTITIONS; p++) begin
+      if (shift_count[p] != CHAIN_LENGTH) fail($sformatf("%s: partition %0d made %0d shifts", what, p, shift_count[p]));
+      checkpoint_valid[p] = 1'b0;
+    end
+    rd_stall_after = -1;
+    rd_pause_at = -1;
+    expect_discard_done(what, restore_beats, 2 * restore_beats + 1000);
+    expect_register(ADDR_CKPT_VALID, 32'hFF, 32'h00, {what, ": CKPT_VALID"});
+    clear_status();
+  endtask
+
   task automatic run_errors();
     int cycles;
     beat_queue_t key_beats;
@@ -1931,6 +1960,12 @@ module sre_tb;
     word_t base[CHAIN_LENGTH];
     logic [31:0] status;
     int restore_beats;
+    beat_queue_t end_beats;
+    beat_queue_t stream;
+    word_t final_header;
+    int last;
+    int hold_delays[11] = '{0, 2, 4, 6, 8, 9, 10, 12, 24, 60, 120};
+    string end_names[3] = '{"aborted final header", "final header with a count", "final header check wrong"};
 
     bring_up("errors");
     apply_all(PATTERN_MIXED, 111, 0, 1'b0);
@@ -2019,6 +2054,67 @@ module sre_tb;
     scramble_fabric(118);
     restore("key after CANCEL", key_beats);
     expect_fabric(state0, "key after CANCEL gives S0");
+
+    // errors in the last beat of a key stream, found while partitions end their frames
+    power_off("errors at the end of a stream");
+    power_on("errors at the end of a stream");
+    apb_write(ADDR_TIMEOUT, 32'd300);
+    apply_sparse_key(606, 5);
+    snapshot("key of up to 5 bytes a word", 1'b1, cycles);
+    end_beats = captured;
+    last = end_beats.size() - 1;
+    expect_true(end_beats[last][255:128] == '0, "key of up to 5 bytes a word: no filler word");
+
+    // a nonzero filler, its beat held back by 0 to 120 cycles
+    stream = end_beats;
+    stream[last][255:128] = 128'h1;
+    foreach (hold_delays[i]) begin
+      rd_pause_at = last;
+      rd_pause_cycles = hold_delays[i];
+      rd_paused = 0;
+      error_restore($sformatf("nonzero filler, its beat held back %0d cycles", hold_delays[i]), stream, stream.size(),
+                    1'b0);
+    end
+
+    error_restore("RESTORE_BEATS a beat short", end_beats[0:last - 1], last, 1'b0);
+    stream = end_beats;
+    stream.push_back('0);
+    error_restore("final header before the last beat", stream, stream.size(), 1'b0);
+    for (int timeout = 5; timeout <= 13; timeout += 8) begin
+      apb_write(ADDR_TIMEOUT, 32'(timeout));
+      rd_stall_after = last;
+      error_restore($sformatf("memory stops before the final header, TIMEOUT %0d", timeout), end_beats,
+                    end_beats.size(), 1'b1);
+    end
+
+    // final header errors in a second key stream, whose snapshot follows the errors above
+    apb_write(ADDR_TIMEOUT, 32'd300);
+    apply_sparse_key(516, 4);
+    snapshot("key of up to 4 bytes a word", 1'b1, cycles);
+    end_beats = captured;
+    last = end_beats.size() - 1;
+    expect_true(end_beats[last][255:128] == '0, "key of up to 4 bytes a word: no filler word");
+    foreach (end_names[variant]) begin
+      final_header = end_beats[last][127:0];
+      if (variant == 0) final_header[105] = 1'b1;
+      if (variant == 1) final_header[7:0] = 8'd1;
+      final_header[127:112] = header_check(final_header) ^ (variant == 2 ? 16'h0100 : 16'h0000);
+      stream = end_beats;
+      stream[last][127:0] = final_header;
+      error_restore(end_names[variant], stream, stream.size(), 1'b0);
+    end
+    apb_write(ADDR_TIMEOUT, 32'd2);
+    rd_stall_after = last;
+    error_restore("memory stops before the final header, TIMEOUT 2", end_beats, end_beats.size(), 1'b1);
+
+    // TIMEOUT 0 times out in the first cycle of the restore, before any word is loaded
+    apb_write(ADDR_TIMEOUT, 32'd0);
+    error_restore("TIMEOUT 0", end_beats, end_beats.size(), 1'b1);
+    for (int p = 0; p < PARTITIONS; p++)
+      if (load_count[p] != 0) fail($sformatf("TIMEOUT 0: partition %0d loaded %0d words", p, load_count[p]));
+    apb_write(ADDR_TIMEOUT, 32'd300);
+    apply_all(PATTERN_ZERO, 0, 0, 1'b0);
+    snapshot("key after TIMEOUT 0", 1'b1, cycles);
   endtask
 
   // operations drawn at random, every one judged by the model
