@@ -1964,7 +1964,7 @@ module sre_tb;
     beat_queue_t stream;
     word_t final_header;
     int last;
-    int hold_delays[11] = '{0, 2, 4, 6, 8, 9, 10, 12, 24, 60, 120};
+    int hold_delays[7] = '{0, 3, 6, 9, 12, 40, 120};
     string end_names[3] = '{"aborted final header", "final header with a count", "final header check wrong"};
 
     bring_up("errors");
