@@ -55,11 +55,12 @@ output_pct = [0, 60]
 name = "rst_n"
 input_pct = [2, 70]
 
-# the partition at its own ports, for what the top never sends it: a restore's first word without sp_in_first
+# the partition at its own ports, for what the top never sends it: a restore's first word without sp_in_first, a
+# reset in mid-traffic, and ABORT outside a restore or in the cycle of its sp_done
 [[extra_bench]]
 top = "sre_part_tb"
 files = ["tb/sre_model_pkg.sv", "tb/fakeram_256x64.sv", "tb/sre_part_tb.sv"]
-plusargs = ["+test=first_flag", "+test=reset"]
+plusargs = ["+test=first_flag", "+test=reset", "+test=abort"]
 
 [[allow]]
 what = "unread_input"
