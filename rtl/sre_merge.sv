@@ -77,6 +77,8 @@ module sre_merge
   logic [PARTITIONS-1:0] has_one_q;
   logic [PARTITIONS-1:0] has_two_q;
   logic [1:0]            pops [PARTITIONS];
+  logic [1:0]            planned_pops [PARTITIONS];
+  logic                  popping;
   logic                  flush;
 
   // announced words not yet in a header
@@ -136,17 +138,25 @@ module sre_merge
     logic [WORD_BITS-1:0] head_mirror_q;
     logic [WORD_BITS-1:0] next_mirror_q;
 
-    // read pointers after this cycle's pops
+    // Read pointers after this cycle's pops. Each value after the planned pops is formed from registers, and the
+    // late issue only selects it.
+    logic       parity_popped;
+    logic [1:0] even_popped;
+    logic [1:0] odd_popped;
+
     always_comb begin
-      parity_next = parity_q[p] ^ pops[p][0];
-      even_next = even_read_q[p];
-      odd_next = odd_read_q[p];
-      if (pops[p] == 2'd2 || (pops[p] == 2'd1 && !parity_q[p])) begin
-        even_next = even_read_q[p] + 2'd1;
+      parity_popped = parity_q[p] ^ planned_pops[p][0];
+      even_popped = even_read_q[p];
+      odd_popped = odd_read_q[p];
+      if (planned_pops[p] == 2'd2 || (planned_pops[p] == 2'd1 && !parity_q[p])) begin
+        even_popped = even_read_q[p] + 2'd1;
       end
-      if (pops[p] == 2'd2 || (pops[p] == 2'd1 && parity_q[p])) begin
-        odd_next = odd_read_q[p] + 2'd1;
+      if (planned_pops[p] == 2'd2 || (planned_pops[p] == 2'd1 && parity_q[p])) begin
+        odd_popped = odd_read_q[p] + 2'd1;
       end
+      parity_next = popping ? parity_popped : parity_q[p];
+      even_next = popping ? even_popped : even_read_q[p];
+      odd_next = popping ? odd_popped : odd_read_q[p];
       if (flush) begin
         parity_next = 1'b0;
         even_next = '0;
@@ -156,7 +166,7 @@ module sre_merge
 
     // the two mirrors hold the head entry and the one after it, so that the beat select starts from registers
     // beside each buffer. The four words from the head on are formed from registers, a word written in the same
-    // cycle is taken from the spine, and the late pop count only selects among them.
+    // cycle is taken from the spine, and the late issue only selects among the options.
     assign position[0] = parity_q[p] ? {odd_read_q[p], 1'b1} : {even_read_q[p], 1'b0};
     assign position[1] = position[0] + 3'd1;
     assign position[2] = position[0] + 3'd2;
@@ -173,30 +183,47 @@ module sre_merge
     assign fresh[2] = written[2] ? part_out_data[p] : (parity_q[p] ? odd_ahead : even_ahead);
     assign fresh[3] = written[3] ? part_out_data[p] : (parity_q[p] ? even_ahead : odd_ahead);
 
-    // in reset the mirrors take entries ahead of the head, which the open entry gates have cleared
-    always_ff @(posedge clk) begin
-      case (rst_n ? pops[p] : 2'd2)
+    // the mirrors after the planned pops, which the late issue selects
+    logic [WORD_BITS-1:0] head_popped;
+    logic [WORD_BITS-1:0] next_popped;
+
+    always_comb begin
+      case (planned_pops[p])
         2'd0: begin
-          head_mirror_q <= fresh[0];
-          next_mirror_q <= fresh[1];
+          head_popped = fresh[0];
+          next_popped = fresh[1];
         end
         2'd1: begin
-          head_mirror_q <= fresh[1];
-          next_mirror_q <= fresh[2];
+          head_popped = fresh[1];
+          next_popped = fresh[2];
         end
         default: begin
-          head_mirror_q <= fresh[2];
-          next_mirror_q <= fresh[3];
+          head_popped = fresh[2];
+          next_popped = fresh[3];
         end
       endcase
+    end
+
+    // in reset the mirrors take entries ahead of the head, which the open entry gates have cleared
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        head_mirror_q <= fresh[2];
+        next_mirror_q <= fresh[3];
+      end else if (popping) begin
+        head_mirror_q <= head_popped;
+        next_mirror_q <= next_popped;
+      end else begin
+        head_mirror_q <= fresh[0];
+        next_mirror_q <= fresh[1];
+      end
     end
 
     assign head_word[p] = head_mirror_q;
     assign second_word[p] = next_mirror_q;
 
     // The occupancy flags are registers of their own, so that the beat issue starts from them and not from a
-    // compare of the count. Each option is formed from the count and this cycle's write, and the late pop count
-    // only selects among them.
+    // compare of the count. Each option is formed from the count and this cycle's write, and the late issue only
+    // selects among them.
     logic [3:0] filled;
     logic [3:0] above_pops;
 
@@ -208,9 +235,8 @@ module sre_merge
     assign has_one[p] = has_one_q[p];
     assign has_two[p] = has_two_q[p];
 
-    assign pops[p] = issue && !abort_q
-                     ? 2'(slot0_q == SLOT_DATA && grant0_q[p]) + 2'(slot1_q == SLOT_DATA && grant1_q[p])
-                     : 2'd0;
+    assign planned_pops[p] = 2'(slot0_q == SLOT_DATA && grant0_q[p]) + 2'(slot1_q == SLOT_DATA && grant1_q[p]);
+    assign pops[p] = popping ? planned_pops[p] : 2'd0;
 
     // each entry on a clock gate of its own, which saves the hold select of 8,192 flops. The gates stay open in
     // reset, so that every data register takes the closed clamps' zeros and none stays unknown.
@@ -249,9 +275,9 @@ module sre_merge
         parity_q[p] <= parity_next;
         even_read_q[p] <= even_next;
         odd_read_q[p] <= odd_next;
-        occupancy_q[p] <= filled - 4'(pops[p]);
-        has_one_q[p] <= above_pops[pops[p]];
-        has_two_q[p] <= above_pops[pops[p] + 2'd1];
+        occupancy_q[p] <= popping ? filled - 4'(planned_pops[p]) : filled;
+        has_one_q[p] <= popping ? above_pops[planned_pops[p]] : above_pops[0];
+        has_two_q[p] <= popping ? above_pops[planned_pops[p] + 2'd1] : above_pops[1];
         // each option is formed from the register, and only the select waits for the late pop count
         case (pops[p])
           2'd0: begin
@@ -614,6 +640,7 @@ module sre_merge
                       || ((slot0_q != SLOT_DATA || (|(grant0_q & has_one)))
                           && (slot1_q != SLOT_DATA || (second_q ? (|(grant0_q & has_two)) : (|(grant1_q & has_one)))));
   assign issue = plan_valid_q && out_free && data_ready;
+  assign popping = issue && !abort_q;
 
   assign snapshot_word = {64'd0, number_q, key_q, 8'(PARTITIONS), 8'(LANES), SNAP_VERSION, SNAP_MAGIC};
 
@@ -658,6 +685,7 @@ module sre_merge
   logic                   transfer_last_q;
   logic [1:0]             entry_valid_next;
   logic                   out_read_next;
+  logic [7:0]             out_read_select_q;
   logic                   head_if_transfer;
   logic                   head_if_held;
 
@@ -687,6 +715,7 @@ module sre_merge
       entry_last_q <= '0;
       out_write_q <= 1'b0;
       out_read_q <= 1'b0;
+      out_read_select_q <= '0;
       out_valid_q <= 1'b0;
       port_valid_q <= 1'b0;
       transfer_q <= 1'b0;
@@ -698,6 +727,7 @@ module sre_merge
       end
       out_write_q <= out_write_q ^ issue;
       out_read_q <= out_read_next;
+      out_read_select_q <= {8{out_read_next}};
       out_valid_q <= transfer ? head_if_transfer : head_if_held;
       port_valid_q <= transfer ? head_if_transfer : head_if_held;
       transfer_q <= transfer;
@@ -729,7 +759,13 @@ module sre_merge
   end
 
   assign mem_wr_valid = port_valid_q;
-  assign mem_wr_data = out_read_q ? \entry_data_q[1]  : \entry_data_q[0] ;
+
+  // The pin's data select has a copy of the read pointer for each 32 bits: one register drove the 256 selects
+  // through four levels of buffers and missed the port budget by 20 ps at SS (run T25).
+  for (genvar g = 0; g < 8; g++) begin : gen_port_select
+    assign mem_wr_data[32*g +: 32] = out_read_select_q[g] ? \entry_data_q[1] [32*g +: 32]
+                                                          : \entry_data_q[0] [32*g +: 32];
+  end
 
   // snapshot figures
   logic [15:0] beats_q;

@@ -26,7 +26,7 @@ set ::floorplan(lane_cone_depth) 12
 set ::floorplan(centre_registers) {^u_lane_finish\.complete_q}
 set ::floorplan(centre_box) 10.8
 # the memory write port's output buffer: width, height and gap to the east edge of its region, in um
-set ::floorplan(write_port_registers) {^u_merge\.(entry_data_q|entry_valid_q|gen_out|out_read_q|out_write_q|out_valid_q|port_valid_q)}
+set ::floorplan(write_port_registers) {^u_merge\.(entry_data_q|entry_valid_q|gen_out|out_read_q|out_read_select_q|out_write_q|out_valid_q|port_valid_q)}
 set ::floorplan(write_port_box) {20.0 26.0 6.0}
 set ::floorplan(lane_registers) {{^u_lane_finish\.\w+_q\\?\[(\d)\\?\]} {^u_lane_finish\.gen_lane\\?\[(\d)\\?\]\.} {^u_iso(\d)\.open_q}}
 
