@@ -135,10 +135,11 @@ set ::pdn(ground) VSS
 # Signals stay on M7 and below, because M8 and M9 carry only the grid.
 set ::route(top_layer) M7
 set ::route(time_limit) 3600
-# Cells mirrored in their row before the detailed route. The router left a short on M6 between the nets into
-# the B pin of the OR2x2 _047293_ and the A2 pin of the OA211x2 _047991_ through three calls, and with the two nets
-# taken up it could not reach those pins again (run T25).
-set ::route(mirrored_cells) {_047293_ _047991_}
+# Cells mirrored in their row before the detailed route, by their names in the synthesized netlist. On the
+# netlist of run T25 the router left a short on M6 between the nets into the B pin of the OR2x2 _047293_ and the A2
+# pin of the OA211x2 _047991_ through three calls, and with the two nets taken up it could not reach those pins
+# again; mirrored, they routed. None is needed on the current netlist.
+set ::route(mirrored_cells) {}
 # further calls of the detailed router while violations are left, each after the nets of those are taken up
 set ::route(extra_calls) 2
 set ::route(fillers) {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L}
