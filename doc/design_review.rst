@@ -155,9 +155,11 @@ specification, in the sections named in each row.
        same frame then decodes against the mixed checkpoint and loads wrong state without any error.
      - serious
      - Any restore error clears checkpoint valid in all eight partitions, a rollback is refused while it is
-       clear, and recovery restarts from the key frame (Restore, Checkpoint and frame kinds).
-     - ``+test=errors``
-     - passes (59e7756)
+       clear, and recovery restarts from the key frame (Restore, Checkpoint and frame kinds). The top sends
+       ABORT to every partition that has not ended its restore, and ABORT never starts a command (Partition
+       ports).
+     - ``+test=errors``, ``sre_part_tb +test=abort``
+     - passes (532a71b); an error found at the end of a stream had left one partition's flag set
    * - S2
      - After a power-off the regulator's power-good can still read high when the next power-on arrives. The
        sequencer takes it for a new power-good and opens the clamps on a rail that is not up.

@@ -146,18 +146,34 @@ Run                         Sequence and checks                                 
                             time-out; power-good lost in RESET never reaches ON; power-good lost at
                             word 200 of a restore (no load after the cut, discard); a power-off in OFF
                             and a power-on in ON dropped; RESET_CYCLES of 64 taking exactly 32 cycles
-                            longer than 32 to the first accepted trigger, and 3 as long as 8
+                            longer than 32 to the first accepted trigger, and 3 as long as 8. Then
+                            power-good lost from 10 cycles before to 2 after the final header's beat of
+                            an unchanged snapshot (ABORTED exactly when the stream ends with the
+                            aborted final header); power-good lost 0 to 29 cycles after a refused
+                            rollback (even delays) or a refused delta restore (odd) lowered frz_req,
+                            with frz_ack held a few cycles longer (no shift at all, DONE, REFUSED and
+                            PGOOD_ERR without ABORTED); power-good lost after 154 to 306 shifts of a
+                            delta snapshot with 30% of the words changed in 1 to 3 bytes (fillers, then
+                            the aborted final header next). While these steps run, rb_shift must be low
+                            whenever frz_req is low
 +test=resets +seed=1,2      both resets at their minimum lengths from the start of the run, whose        R7
                             register values are random; rst_n at 32 cycles at a random word of a
-                            snapshot, with frz_trig in the first cycle after it (REJECTED reads 1) and
-                            CTRL and TIMEOUT kept; prst_n at 4 pclk cycles in mid-access during a
-                            snapshot, with an access in its first cycle and the APB registers back at
-                            reset values; a CMD write during rst_n (pslverr, no effect); rst_n in every
-                            clk cycle of a CMD write, even cycles with seed 2 and odd with seed 1 (a
-                            write answered with pslverr never acts after the reset); prst_n in each of
-                            eight pclk cycles of a CMD.SNAPSHOT write (one snapshot or none); both
-                            resets at minimum length at random points of a CMD write; a good snapshot
-                            after each
+                            snapshot, with frz_trig in the first cycle after it (REJECTED reads 1, read
+                            16 pclk cycles later) and CTRL and TIMEOUT kept; prst_n at 4 pclk cycles in
+                            mid-access during a snapshot, with an access in its first cycle and the APB
+                            registers back at reset values; a CMD write during rst_n (pslverr, no
+                            effect); rst_n in every clk cycle of a CMD write, even cycles with seed 2
+                            and odd with seed 1 (a write answered with pslverr never acts after the
+                            reset); prst_n in each of eight pclk cycles of a CMD.SNAPSHOT write (one
+                            snapshot or none); both resets at minimum length at random points of a CMD
+                            write; a good snapshot after each. Then rst_n in a shifting snapshot with
+                            frz_ack held high after it, and a power-on with frz_trig high in every
+                            cycle (no frz_req until frz_ack falls, REJECTED equal to the trigger
+                            cycles, then a normal snapshot); the seven registers held in the clk domain
+                            read 20 to 50 pclk cycles into a long rst_n (their reset values); rst_n at
+                            40 clk offsets across a status transfer, odd offsets with seed 1 and even
+                            with seed 2 (STATUS and CKPT_VALID read as the old value or the reset
+                            value, whole)
 +test=backpressure +seed=3  mem_wr_ready 40% and mem_rd_valid 45% at random, frz_ack after 1 to 12       R2, R8
                             cycles; key and delta snapshots with the five-3-byte-then-18-byte sequence
                             in partitions 1 and 2 and random token lengths elsewhere, both restored
@@ -169,12 +185,20 @@ Run                         Sequence and checks                                 
                             frz_trig with CMD.SNAPSHOT; a trigger held into the idle cycle with a
                             power-off pending is served and the power-off follows; 65,540 triggers
                             while OFF leave REJECTED at 65,535
-+test=errors                a delta restore stalled after beat 100 times out (CKPT_VALID clear, the      R5
++test=errors                a delta restore stalled after beat 100 times out (CKPT_VALID clear, the      R5, S1
                             rollback refused, a restore during the discard rejected, the rest
                             discarded, the delta retried and refused); key frames beside refused delta
                             frames in one stream; key frames with partition 6 alone in the first four
                             segments, 64 words each, so that one of their headers is the upper word of
-                            an odd beat; CANCEL of a pending discard, then a key restore
+                            an odd beat; CANCEL of a pending discard, then a key restore. Then errors
+                            at the end of key streams, found while partitions end their frames: a
+                            nonzero filler with its beat held back 0, 3, 6, 9, 12, 40 and 120 cycles,
+                            RESTORE_BEATS a beat short, the final header before the last beat, the
+                            memory stopping before the final header's beat with TIMEOUT 5, 13 and 2, an
+                            aborted final header, a final header with a count, a wrong final header
+                            check, and TIMEOUT 0. Each must end with DONE and FMT_ERR or TIMEOUT within
+                            3,000 cycles, 512 shifts in every partition (no load with TIMEOUT 0), the
+                            rest discarded and CKPT_VALID 0, and the next snapshot codes key frames
 +test=random +seed=4        fourteen operations drawn at random (snapshots of changed states by          R1, R2, R5
                             trigger or command, restores of any earlier stream, rollbacks, power
                             cycles, restores of a key stream with one bit flipped), with random
@@ -182,8 +206,8 @@ Run                         Sequence and checks                                 
 ==========================  ===========================================================================  ===========
 
 The sign-off command takes at most twelve runs for a design's bench and repeats them on both netlists in
-gatesim, so three more runs stand as extra benches in the levels' configurations, one in sre_top's and two in
-sre_part's. Its coverage and mutants checks run them, but not those of a release run. The partition's two also
+gatesim, so four more runs stand as extra benches in the levels' configurations, one in sre_top's and three in
+sre_part's. Its coverage and mutants checks run them, but not those of a release run. The partition's three also
 run in the unit tests.
 
 =====================  ============  =============================================================================
@@ -202,6 +226,12 @@ sre_part_tb            sre_part      a key restore, then rst_n for 8 cycles afte
 +test=reset                          shift from the third edge of the reset, sp_busy, sp_ckpt_valid,
                                      sp_out_valid, sp_in_credit and the error flags low. The restore again, its
                                      command in the second cycle after rst_n rises, must restore every word
+sre_part_tb            sre_part      ABORT while idle (with the checkpoint valid, and with a CRC flag held): no
++test=abort                          sp_busy, no sp_done, flags kept, then INVALIDATE and a restore taken as usual;
+                                     ABORT in the cycle after RESTORE (later words dropped, 512 shifts with rb_load
+                                     low, one sp_done); ABORT one cycle before sp_done, in its cycle and one cycle
+                                     after it, each followed by INVALIDATE, which must be taken and clear
+                                     sp_ckpt_valid
 =====================  ============  =============================================================================
 
 Restore cases
@@ -267,6 +297,15 @@ Not checked
 - A rollback cut by loss of SNAP is not run, nor a restore in which a refused partition meets a stream error.
 - Latencies inside the engine are bounded only as in the table Bounds.
 - The packer and unpacker unit tests (R2) are not part of this bench.
+- Of the delays of a nonzero filler's beat, +test=errors runs 0, 3, 6, 9, 12, 40 and 120. On the RTL before
+  532a71b the delays 2, 4 and 8 also hung and 10 left a checkpoint valid, and those are not run. A wrong header
+  number in the final header is not run, since it is found in the same cycle as a wrong check.
+- The rst_n sweep across a status transfer cannot see a held word change while the pclk side takes it, because
+  RTL simulation takes the word whole. The assertion in the crossing reports such a change. With the reset of the
+  held word put back in a copy of the RTL it fired in the resets runs, and Verilator stopped at the first.
+- Each delay of the loss of SNAP after a refusal runs one operation, a rollback on even delays and a restore on
+  odd ones. Of the five loss points in the delta snapshot, two showed the stray frame header on the RTL before
+  532a71b.
 
 Weaknesses
 ----------
