@@ -71,7 +71,7 @@ east margin          15.012 um wide        as the channels, and the escape of th
 ===================  ====================  ==================================================================
 
 Every output of a partition must reach its clamp and nothing else, because the partition's rail can be off while
-the top runs. The floorplan stage marks each net that a partition output drives (307 a partition, 2,456 in all)
+the top runs. The floorplan stage marks each net that a partition output drives (306 a partition, 2,448 in all)
 and each cell on it as dont_touch, so that no later repair buffers the net or resizes or merges the clamp. In the
 routed top of run T07, before the mark, 196 outputs reached a buffer or a merged gate first. The top's outputs
 that a clamp or a lane's shift gate drives get their port buffer in the ECO stage, in the driver's lane strip.

@@ -128,7 +128,7 @@ Off-on-off with unknown SNAP outputs
 ------------------------------------
 
 xoff-top models a SNAP domain that is unknown while it is not on. Every net that a partition output drives in the
-top netlist (2,456 nets, 307 for each partition) is forced to X whenever the sequencer's state register is not ON,
+top netlist (2,448 nets, 306 for each partition) is forced to X whenever the sequencer's state register is not ON,
 and released when it is. The bench first shifts random data into every top chain, which makes every scan flop of
 the top known, then applies both resets at their minimum lengths (32 clk and 4 pclk cycles). From the end of the
 resets it runs two power cycles. The first is POWER_ON, one snapshot started by frz_trig, POWER_OFF and 64 cycles

@@ -164,8 +164,8 @@ requires of each net that a u_partN output drives:
 - pin B of that clamp is driven from ``u_isoN.open_q`` or ``u_isoN.open_spine_q`` through buffers and
   inverters only.
 
-An output with no load, or with no net, is listed and passes, because no cell on VDD reads it. sp_key is such an
-output: the top does not use it, and synthesis removed its clamp. Every cell of the top is taken to be on VDD,
+An output with no load, or with no net, is listed and passes, because no cell on VDD reads it. sp_busy is such an
+output: the top sends its commands from its own sequence and does not read it, and synthesis removed its clamp. Every cell of the top is taken to be on VDD,
 since the top's standard cells form one domain. The supply of each cell and the polarity of the enable are not
 read, and the function of the clamps is left to the equivalence check.
 

@@ -100,8 +100,8 @@ On loss of SNAP the merger flushes its buffers and credits, and every data slot 
 is sent as a filler word. The next header is the final header with the aborted flag set, and a filler word closes
 an odd stream. The merger plans each beat a cycle or more ahead, so a planned header can meet the abort. Such a
 header is sent as the aborted final header, with its number, and ends the stream. The merger reports the aborted
-flag of the final header that it sent, and STATUS.ABORTED of a snapshot follows that flag. The SNAP_BEATS and SNAP_CYCLES figures are taken when the beat of the final header transfers. SNAP_CYCLES
-counts from the cycle in which frz_trig is high at the pin, two cycles before the arbiter accepts the start (for
+flag of the final header that it sent, and STATUS.ABORTED of a snapshot follows that flag. The SNAP_BEATS and
+SNAP_CYCLES figures are taken when the beat of the final header transfers. SNAP_CYCLES counts from the cycle in which frz_trig is high at the pin, two cycles before the arbiter accepts the start (for
 CMD.SNAPSHOT, from two cycles before the accept).
 
 Rotation
@@ -243,8 +243,9 @@ Clamps and lane strip
 Each sre_iso holds five copies of clamp_open, loaded every cycle from the sequencer's next clamp bit
 (clamp_open_next), so they switch at the same edge as its state register. The four
 bits of open_q drive the clamps of four lanes each on the outer edge (rb_wdata, rb_shift and rb_load, and
-scan_out with the first group), 40 or 48 clamps a copy, and open_spine_q drives the 139 clamps of the spine
-outputs on the inner edge. One register could not reach the 2,456 clamps across the die in a cycle. No partition
+scan_out with the first group), 40 or 48 clamps a copy, and open_spine_q drives the 138 clamps of the spine
+outputs on the inner edge. One register could not reach the 2,448 clamps across the die in a cycle. Nothing in the
+top reads sp_busy, so synthesis removes its clamp. No partition
 output passes in the cycle after SNAP leaves ON. The top's UPF names these copies as the isolation signals of its
 clamp strategies, five for each partition. Like the sequencer's registers they stay out of the scan chains.
 
