@@ -163,9 +163,10 @@ set ::eco(routed_trims) 2
 # FF than the hold margin, in ps.
 set ::eco(vt_setup_margin) 5
 set ::eco(vt_hold_guard) 8
-# Cells mirrored in their row, so that the router reaches their pins on other tracks. None is needed on the
-# current netlist.
-set ::eco(mirrored_cells) {}
+# Cells mirrored in their row, so that the router reaches their pins on other tracks. On run T26's routes the
+# sign-off's drc found two markers of V0.M1.AUX.3, each at the first pin of an OR2x2 laid in orientation MX
+# (remap50026 and remap50651), the rule that the mirror of the OR2x4 _066368_ had cleared on run T18's.
+set ::eco(mirrored_cells) {remap50026 remap50651}
 # Delay buffers taken out ahead of clock taps, by tap: the lane finish registers of lanes 1 and 2 stand on the
 # north taps 1 and 2, whose trees came out 30 to 40 ps later than the other port registers' after routing, and
 # the sign-off's port skew read finish_q[1] at 39.7 ps (TT) and 43.8 ps (FF) from the port registers' mean
