@@ -156,8 +156,9 @@ set ::eco(port_buffer_reach) 50
 # margin and this guard.
 set ::eco(trim_setup_margin) 5
 set ::eco(trim_guard) 3
-# rounds of that trim on the extraction of the routed ECO
-set ::eco(routed_trims) 2
+# Rounds of that trim on the extraction of the routed ECO. A second round took out one hold buffer in the south
+# lane strip whose net the router then left open at its M1 pin, and the extraction refused the layout (run T27).
+set ::eco(routed_trims) 1
 # Cells on ends that still miss this setup slack at SS after the repair take the LVT twin of their flavour (the
 # same footprint and pins, so their wires stay), where every pin of the cell keeps this much more hold slack at
 # FF than the hold margin, in ps.
