@@ -7,17 +7,23 @@ edges, where the readback lanes cross, and meets the memory controller, APB and 
 from above through 81 bumps. Ports and registers are specified in the interface specification, and the
 floorplan, clocking and power in the plan.
 
-Every measured figure in this document comes from the hand-off build of the layouts of runs T22 (top, GDS sha256
-5996d3a6...) and 17 (partition), unless it names another run, and stays so until the next layout. The sign-off
-figures are those of the whole sign-off T22 of the same top layout (SIGNOFF PASS) and of the partition's runs 18
-and 19 (SIGNOFF PASS, run 19 on the same commit as T22), and they are the judged ones.
+Every measured figure in this document comes from the hand-off build of the layouts of runs T26 (top, GDS sha256
+0eba6578...) and 20 (partition, GDS sha256 3b3013d8...), unless it names another run, and stays so until the next
+layout. The sign-off figures are those of the whole sign-off T26 of the same top layout, which failed on drc and
+levels (see Open items), and of the partition's run 21 (SIGNOFF PASS), both on commit 6e2662d, and they are the
+judged ones.
 
-Since the layouts of runs T15 and 16 the design has changed in three ways that matter here. Each partition clock
-gate takes its enable from a copy register of its own, so no register is clocked early (see Clock). The memory
-port's write side ends in a two-entry output buffer, and mem_wr_data is the entry at its registered read pointer
-(see Port timing). sp_key, a partition output that nothing in the top read, is no longer a partition output. It
-went with its register and the spine register that carried it, so the partition's views have no sp_key pin and
-each partition holds 8,727 registers.
+Since the layouts of runs T22 and 17 the design has changed in ways that a chip integrator sees. A start waits for
+frz_ack low, so after rst_n the engine raises no frz_req while the fabric still holds frz_ack from a handshake that
+the reset cut. SNAP leaves ON in the cycle after a power-off is granted. The status registers read their reset
+values while rst_n is held. A snapshot reports STATUS.ABORTED exactly when its stream ends with the aborted final
+header. The UPF names the clamps' real enables (section Hand-off views). sp_busy is no longer read in the top. Since
+the layouts of runs T15 and 16 the design has also changed in three ways that matter here. Each partition clock gate
+takes its enable from a copy register of its own, so no register is clocked early (see Clock). The memory port's
+write side ends in a two-entry output buffer, and mem_wr_data is the entry at its registered read pointer (see Port
+timing). sp_key, a partition output that nothing in the top read, is no longer a partition output. It went with its
+register and the spine register that carried it, so the partition's views have no sp_key pin and each partition
+holds 8,727 registers.
 
 Hand-off views
 --------------
@@ -101,19 +107,20 @@ each path group.
 =========  =======  ===========  ===========  ===========  ===========  ===========  ===========  =========
 Level      Mode     Setup SS     Setup TT     Setup FF     Hold SS      Hold TT      Hold FF      Endpoints
 =========  =======  ===========  ===========  ===========  ===========  ===========  ===========  =========
-sre_part   func     +9.6         +64.1        +87.6        +34.7        +22.8        +12.6        18,288
-sre_part   shift    +1,315.7     +1,364.3     +1,387.8     +34.7        +22.8        +12.6        18,288
-sre_top    func     +4.9         +93.4        +138.8       +36.7        +21.7        +12.4        33,538
-sre_top    snapoff  +4.9         +93.4        +138.8       +36.7        +21.7        +12.4        31,844
-sre_top    shift    +234.5       +351.2       +415.2       +36.7        +21.7        +12.4        33,592
+sre_part   func     +17.3        +68.8        +91.9        +11.6        +11.8        +11.9        18,287
+sre_part   shift    +1,322.5     +1,369.0     +1,392.1     +11.6        +11.8        +11.9        18,287
+sre_top    func     +3.6         +93.0        +139.5       +35.8        +21.6        +11.3        33,597
+sre_top    snapoff  +3.6         +93.0        +139.5       +35.8        +21.6        +11.3        31,568
+sre_top    shift    +301.2       +392.8       +444.2       +35.8        +21.6        +11.3        33,660
 =========  =======  ===========  ===========  ===========  ===========  ===========  ===========  =========
 
-Slacks are in ps; the top's rows are those of its final layout (flow of 629524e). The flow's own timing of the
-final stages reads the same setup at SS and hold at FF, that is +9.6 and +12.6 ps in the partition (run 17) and
-+4.9 and +12.4 ps in the top (run T22). The sign-off's slack check of the same top reads +3.2 ps setup at SS
-(rb_rdata[952] into u_part7) and +11.5 ps hold at FF in every mode (run T22), because it counts the port budgets
-from a register of the flat layout about 4 ps later at SS than the flow's; the flat timing of both levels reads
-+15.8 ps at SS (run C10). The sign-off's figures are the judged ones.
+Slacks are in ps; the top's rows are those of its final layout (flow of 50fb227). The flow's own timing of the
+final stages reads the same setup at SS and hold at FF, that is +17.7 and +11.9 ps in the partition (run 20) and
++3.6 and +11.3 ps in the top (run T26). The sign-off's slack check of the same top reads +7.2 ps setup at SS
+(u_part7/sp_out_valid into the merger's mirrors) and +9.8 ps hold at FF (mem_rd_data into the splitter) in every
+mode (run T26), because it
+counts the port budgets from a register of the flat layout, whose mean takes in the partitions' registers; the
+flat timing of both levels reads +17.8 ps at SS (run C11). The sign-off's figures are the judged ones.
 
 Clock
 -----
@@ -130,40 +137,41 @@ early and late, without CRPR, in ps.
 ==================================================  ===============  ===============  ===============
 Segment                                             SS               TT               FF
 ==================================================  ===============  ===============  ===============
-clk pin to the partition clock pins                 265.7 to 270.4   209.8 to 213.6   177.8 to 181.1
-partition clock pin to its 8,727 registers          191.7 to 215.5   143.4 to 165.9   115.7 to 138.8
-SRAM clock pins ahead of the partition's mean       32.2 to 41.1     20.6 to 30.6     9.5 to 24.5
+clk pin to the partition clock pins                 290.5 to 312.3   232.9 to 248.1   199.8 to 211.3
+partition clock pin to its 8,727 registers          192.5 to 210.5   143.8 to 161.8   116.1 to 135.2
+SRAM clock pins ahead of the partition's mean       34.0 to 42.7     22.9 to 30.1     13.0 to 26.7
 register arrival
-clk pin to the top's 14,478 registers               449.2 to 517.2   353.6 to 396.7   295.5 to 331.2
-pclk pin to the 298 pclk registers                  140.7 to 144.1   104.7 to 107.7   84.3 to 87.1
+clk pin to the top's 14,496 registers               481.2 to 520.9   375.3 to 407.6   313.6 to 347.6
+pclk pin to the 298 pclk registers                  119.4 to 128.9   88.6 to 97.6     71.0 to 80.2
 ==================================================  ===============  ===============  ===============
 
-The largest insertion from the clk pin is that of the top's latest register, 517.2 ps at SS, 396.7 ps at TT and
-331.2 ps at FF. The registers of both levels span 68.0 ps at SS, 43.1 ps at TT and 35.8 ps at FF in this reading;
-the SRAM clock pins, which the partition clocks early on purpose (see the plan, section Clocking), widen that
-span. The latest registers at FF are the lane finish registers of lane 1 on clock tap north_1 (318.2 to 331.2
-ps), whose chain of delay buffers the ECO shortens by one buffer, as it does that of north_2; on the layout of run
-T19, with no cut, the sign-off's port skew read them 43.8 ps after the port registers' mean at FF against 33.3 ps
-(run T20). In the sign-off T22 the port skew is 31.8 ps at SS (the lane 3 finish registers on north_3, before
-the mean), 21.8 ps at TT and 29.7 ps at FF (lane 1's, after it), within 33.3 ps at every corner.
+The largest insertion from the clk pin is that of the partitions' latest registers at SS and TT, 522.8 and 409.9
+ps, and of the top's latest register at FF, 347.6 ps. The registers of both levels span 41.6 ps at SS, 34.6 ps at
+TT and 34.0 ps at FF in this reading; the SRAM clock pins, which the partition clocks early on purpose (see the
+plan, section Clocking), widen that span. The ECO shortens the chains of delay buffers ahead of clock taps north_1
+and north_2 by one buffer each: on the layout of run T19, with no cut, the sign-off's port skew read the lane 1
+finish registers 43.8 ps after the port registers' mean at FF against 33.3 ps (run T20). In this layout the lane
+registers on north taps 1 to 3 and south tap 3 stand at 481 to 486 ps at SS, the earliest of the port registers.
+In the sign-off T26 the port skew is 16.8 ps at SS, 24.6 ps at TT and 28.1 ps at FF (the lane 5 finish registers, after
+the mean), within 33.3 ps at every corner.
 
 No register is clocked early in these layouts, and the top's clock report lists none off the tree's taps. Each
 partition clock gate takes its enable from its own copy register (part_clken_q[p]) on the top's balanced tree,
 where the earlier layouts clocked the sequencer's state register about 250 ps early. The spans with the SRAM
 clock pins are therefore the skew over every flop and SRAM, within the 120 ps limit at every corner. The gates
 themselves stand at the partitions' clock pins, ahead of each partition's whole tree (plan, section Clock
-gates), so the timer's skew report pairs part_clken_q[4] with the clock pin of u_clock_gate4 and gives 288.8 ps
-at SS, 219.5 ps at TT and 178.8 ps at FF. That pair is the gate's enable check and no pair of registers. The
-flat check of both levels on the layouts of runs T22 and 17 reads 103.5 ps at SS and 58.7 ps at FF over every flop
-and SRAM, and an insertion of 517.7 ps at SS (run C10).
+gates), so the timer's skew report pairs part_clken_q[7] with the clock pin of u_clock_gate7 and gives 279.1 ps
+at SS, 211.8 ps at TT and 172.7 ps at FF. That pair is the gate's enable check and no pair of registers. The
+flat check of both levels on the layouts of runs T26 and 20 reads 78.1 ps at SS and 56.5 ps at FF over every flop and SRAM, and an
+insertion of 518.1 ps at SS (run C11).
 
 Port timing
 -----------
 
 The budgets, drivers and loads below are those of constraints/sre_top_ports.sdc and sre_top_clocks.sdc. Each
 input is driven by a BUFx2_ASAP7_75t_R. Every budget counts from the arrival of its clock at the top's register
-nearest the mean arrival (for clk about 483.6 ps after the pin at SS, 371.6 ps at TT and 307.3 ps at FF, for pclk
-about 142 ps at SS), and every minimum delay outside is 0, so the hold margin lies inside the block.
+nearest the mean arrival (for clk about 498 ps after the pin at SS, 387 ps at TT and 323 ps at FF, for pclk
+about 124 ps at SS), and every minimum delay outside is 0, so the hold margin lies inside the block.
 
 =========================  =====  =============  ========  ========  ===========
 Interface                  Clock  Outside share  Outside   Inside    Output load
@@ -191,9 +199,10 @@ pwr_snap_en                  at most 600 ps from the sequencer's state register 
 clk to pclk and back         at most 600 ps on every crossing path, no hold check
 ===========================  ==============================================================================
 
-The memory port's write side ends in a buffer of two entries (top level, section Merger). mem_wr_data is the
-entry at the buffer's registered read pointer, so it passes a 2:1 select behind the entry and pointer flops, and
-mem_wr_ready reaches only the read pointer and the valid flops. mem_wr_valid has a flop of its own.
+The memory port's write side ends in a buffer of two entries (top level, section Merger). mem_wr_data is the entry
+at the buffer's registered read pointer, which has a copy for each 32 bits, so it passes a 2:1 select behind the
+entry and pointer flops, and mem_wr_ready reaches only the read pointer and the valid flops. mem_wr_valid has a flop
+of its own.
 
 Because the budgets count from the clock at the engine's registers, the chip's clock tree must bring clk to the
 registers outside that talk to the engine at the same time as to the engine's own, about 484 ps after the clk
@@ -347,27 +356,28 @@ bump's pad, which the grid's script writes when the floorplan is built: 24 on VD
 VSS. The analysis gives one voltage for each partition's supply pin, so the top's VDD_SNAP figure ends at the
 partition's pins. The partition has no VDD, because all its cells and SRAMs are on VDD_SNAP.
 
-The figures below are those of the hand-off build of the layouts of runs T22 and 17, the top fed at these
+The figures below are those of the hand-off build of the layouts of runs T26 and 20, the top fed at these
 points. An earlier hand-off build of the layout of run T17 fed each bump over its whole pad and read 0.95%,
 0.71% and 0.84% on VDD, VDD_SNAP and VSS at the workload.
 
 =========  ========  ==============  ==============  =====================
 Level      Rail      Workload        1.25 times      Share at the workload
 =========  ========  ==============  ==============  =====================
-sre_part   VDD_SNAP  0.22%           0.28%           0.4%
-sre_part   VSS       0.23%           0.28%           0.4%
+sre_part   VDD_SNAP  0.22%           0.27%           0.4%
+sre_part   VSS       0.21%           0.26%           0.4%
 sre_top    VDD       1.07%           1.33%           2.0%
 sre_top    VDD_SNAP  0.82%           1.03%           2.0%
-sre_top    VSS       0.93%           1.16%           2.0%
+sre_top    VSS       0.95%           1.19%           2.0%
 =========  ========  ==============  ==============  =====================
 
-The drops of the two levels add on VDD_SNAP and VSS, to 1.04% and 1.16% at the workload and 1.31% and 1.44% at
+The drops of the two levels add on VDD_SNAP and VSS, to 1.04% and 1.16% at the workload and 1.30% and 1.45% at
 1.25 times it. The limit is 3% on each rail at 1.25 times the workload, or 2.4% at the workload itself.
 
 The sign-off's drop is the one that is judged, and on VDD_SNAP it is about twice the hand-off's. The table gives
 both at the workload's power on the layouts of runs T15, T17 and T22, the hand-off's from its script on copies of
 these layouts. The sign-off's figures on the final layout of run T17 are those of its whole run T18, whose ir
-check passed.
+check passed. The sign-off T26 counted no power of the partitions (see Open items), so its drop is not in the
+table.
 
 =======================================  ======  =====  ========  ===========
 Analysis                                 Layout  VDD    VDD_SNAP  VSS
@@ -375,6 +385,7 @@ Analysis                                 Layout  VDD    VDD_SNAP  VSS
 sign-off, run T16                        T15     0.83%  1.64%     0.98%
 sign-off, run T18                        T17     0.94%  1.64%     0.98%
 sign-off, run T22                        T22     0.93%  1.64%     0.98%
+hand-off, at the sign-off's points       T26     1.07%  0.82%     0.95%
 hand-off, at the sign-off's points       T22     1.07%  0.82%     0.93%
 hand-off, at the sign-off's points       T21     1.07%  0.82%     0.93%
 hand-off, at the sign-off's points       T15     1.07%  0.82%     0.90%
@@ -430,15 +441,17 @@ Open items
 ===========================================  ======================================================================
 Item                                         State
 ===========================================  ======================================================================
-clock skew over every flop and SRAM          met: 103.5 ps at SS and 58.7 ps at FF against 120 ps in the flat
-                                             check of both levels on the layouts of runs T22 and 17 (run C10)
-flat port hold                               met: +4.5 ps at FF (run C10)
-flat shift timing                            met: every register constrained in shift (run C10)
-top setup at SS                              met at sign-off: +3.2 ps at SS in every mode (run T22)
-sign-off of the top                          SIGNOFF PASS, 30 checks, on the layout of run T22 (run T22)
-port skew at the top                         met with little margin: 31.8 ps at SS and 29.7 ps at FF against
-                                             33.3 ps (run T22)
-release 1.0                                  not made; the release-only faults of both levels have not passed in
-                                             a release run yet (release trial R01)
+clock skew over every flop and SRAM          met: 78.1 ps at SS and 56.5 ps at FF against 120 ps in the flat check
+                                             of both levels on the layouts of runs T26 and 20 (run C11)
+flat port hold                               met: +10.7 ps at FF (run C11)
+flat shift timing                            met: every register constrained in shift (run C11)
+top setup at SS                              met in the sign-off's slack check: +7.2 ps at SS (run T26)
+port skew at the top                         met: 28.1 ps at FF and 16.8 ps at SS against 33.3 ps (run T26)
+sign-off of the top                          open: the whole run T26 failed drc, with two markers of V0.M1.AUX.3
+                                             at two OR2x2 cells that the ECO of run T27 mirrors, and levels,
+                                             because the partition's run 21 had emptied its folder when the
+                                             top's run began; its power and ir checks then counted no partition
+                                             power. The whole sign-off of T27 has not run
+release 1.0                                  not made
 SRAM model                                   typical view only and no layout (see SRAM model)
 ===========================================  ======================================================================

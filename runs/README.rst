@@ -46,6 +46,9 @@ Run     RTL       Stage reached     WNS       TNS        Hold     Overflow  DRC 
 17      b8d7b7d   whole sign-off    +9.9      0          +12.5    0         0      10,759  part_17_signoff.rst
 18      8f4f12d   whole sign-off    +9.9      0          +12.5    0         0      10,759  part_18_signoff.rst
 19      8f4f12d   whole sign-off    +9.9      0          +12.5    0         0      10,759  part_19_signoff.rst
+20      532a71b   route repair      +17.7     0          +11.9    0         0      10,771  part_20_signoff.rst
+20      ed94c93   whole sign-off    +18.5     0          +11.4    0         0      10,771  part_20_signoff.rst (12)
+21      6e2662d   whole sign-off    +18.5     0          +11.4    0         0      10,771  part_20_signoff.rst
 T01     39c2750   top floorplan     none      none       none     none      none   none    top_01_early_ir.rst
 T02     1c000c8   top placed        -2258.0   -2468909   -8.1     none      none   11,370  top_02_placement.rst
 T02     7b4e5aa   top placed        -312.9    -172,460   -15.7    none      none   6,944   top_02_placement.rst
@@ -109,10 +112,17 @@ T21     trial     top final (11)    -17.1     -351.0     +27.3    none      0   
 T21     trial     top final (11)    -8.6      -17.5      +35.3    none      0      none    top_21_taps.rst
 T22     8f4f12d   top final, VT     +4.9      0          +12.4    none      0      12,463  top_22_vt.rst
 T22     8f4f12d   whole sign-off    +3.2      none       +11.5    none      0      12,463  top_22_vt.rst
+T23     7b69f85   top final, VT     -46.3     -585.1     +12.1    none      0      12,491  top_23_mend.rst
+T24     ac33cc8   top final, VT     -28.9     -6,546.3   +11.7    none      0      12,611  top_23_mend.rst
+T25     317f0e8   top final, VT     -20.4     -755.4     +2.2     none      0      none    top_23_mend.rst (13)
+T26     f4ffdea   top final, VT     +3.6      0          +11.3    none      0      12,480  top_23_mend.rst
+T26     6e2662d   whole sign-off    +7.2      none       +9.8     none      0      12,480  top_23_mend.rst (14)
 R01     8f4f12d   release trial     +9.9      none       +12.5    none      0      10,759  release_01_trial.rst
 R02     8f4f12d   release, part     +9.9      none       +12.5    none      0      10,759  release_01_trial.rst
 L01     233a381   part equivalence  none      none       none     none      none   none    lec_01_partition.rst
 L01     0ea08c5   top equivalence   none      none       none     none      none   none    lec_01_partition.rst
+L02     532a71b   part equivalence  none      none       none     none      none   none    part_20_signoff.rst
+L02     f4ffdea   top equivalence   none      none       none     none      none   none    top_23_mend.rst
 S01     0ea08c5   gate-level sim    none      none       none     none      none   none    scan_01_gate_tests.rst
 S02     23016e1   gate-level sim    none      none       none     none      none   none    scan_02_clamp_trace.rst
 S03     23016e1   flow gate         none      none       none     none      0      none    scan_03_flow_gate.rst
@@ -122,6 +132,7 @@ S06     6b24a9d   gate-level sim    none      none       none     none      none
 S07     8f4f12d   gate-level sim    none      none       none     none      none   none    checks_06.rst
 S08     8f4f12d   gate-level sim    none      none       none     none      none   none    checks_06.rst
 S09     8f4f12d   gate-level sim    none      none       none     none      none   none    top_22_vt.rst
+S10     f4ffdea   gate-level sim    none      none       none     none      none   none    top_23_mend.rst
 C01     23016e1   own checks        +8.1      0          -0.4     none      none   none    checks_01.rst
 C02     793af8b   own checks        +8.7      0          -4.0     none      none   none    checks_02.rst
 C03     793af8b   own checks, T12   +8.7      0          -4.0     none      none   none    checks_02.rst
@@ -132,6 +143,7 @@ C07     6b24a9d   own checks, T17   +14.0     0          +4.8     none      none
 C08     8f4f12d   own checks, T19   +15.8     0          +4.4     none      none   none    checks_06.rst
 C09     8f4f12d   own checks, T21   +15.8     0          +4.5     none      none   none    checks_06.rst
 C10     8f4f12d   own checks, T22   +15.8     0          +4.5     none      none   none    top_22_vt.rst
+C11     f4ffdea   own checks, T26   +17.8     0          +10.7    none      none   none    top_23_mend.rst
 ======  ========  ================  ========  =========  =======  ========  =====  ======  ===================================
 
 (1) The synthesis estimate of the layout, not a timing of a placement; the area is synthesis's, with the SRAMs'
@@ -164,3 +176,12 @@ read.
 (11) A trial of the top's ECO on run T21's routes in a scratch copy of the build, with LVT hold buffers on
 input paths, one delay buffer less ahead of the memory port's clock tap or less extra hold on mem_rd_data, not
 kept.
+
+(12) SIGNOFF FAIL on its rtl check alone: it paired none of the four equal copies of bit 3 of the encoder's
+coded_low_count on this layout. Run 21, with the registers listed as retimed, passed.
+
+(13) The route stopped twice on one short before the cells next to it were mirrored; the area of the final layout
+was not read.
+
+(14) SIGNOFF FAIL: drc (two markers of V0.M1.AUX.3) and levels (no partition run, since run 21 had emptied its
+folder when this run began) failed, and its power and ir checks counted no partition power.

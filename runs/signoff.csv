@@ -4,18 +4,18 @@ sre_part,bench_snap_cycles_dense_one,546
 sre_part,bench_snap_cycles_dense_two,552
 sre_part,bench_snap_cycles_late,740
 sre_part,bench_snap_cycles_raw,2340
-sre_part,cell_area_um2,6489.43
+sre_part,cell_area_um2,6500.81
 sre_part,core_area_um2,16282.3
 sre_part,die_area_um2,17436.3
 sre_part,excepted_endpoints,0
 sre_part,exceptions,4
-sre_part,hold_slack_ns,0.012522
+sre_part,hold_slack_ns,0.011363
 sre_part,period_ns,0.666
-sre_part,power_mw,47.1129
-sre_part,setup_slack_ns,0.009936
-sre_part,synth_cells,36554
+sre_part,power_mw,47.2326
+sre_part,setup_slack_ns,0.018469
+sre_part,synth_cells,36403
 sre_part,timed_endpoints,36408
-sre_part,wire_length_um,274613
+sre_part,wire_length_um,280046
 sre_top,bench_snap_cycles_4to1,569
 sre_top,bench_snap_cycles_dense_one,546
 sre_top,bench_snap_cycles_dense_two,552
