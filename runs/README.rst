@@ -117,6 +117,7 @@ T24     ac33cc8   top final, VT     -28.9     -6,546.3   +11.7    none      0   
 T25     317f0e8   top final, VT     -20.4     -755.4     +2.2     none      0      none    top_23_mend.rst (13)
 T26     f4ffdea   top final, VT     +3.6      0          +11.3    none      0      12,480  top_23_mend.rst
 T26     6e2662d   whole sign-off    +7.2      none       +9.8     none      0      12,480  top_23_mend.rst (14)
+T27     b3000b6   top final, VT     +7.5      0          +11.3    none      0      12,480  top_23_mend.rst
 R01     8f4f12d   release trial     +9.9      none       +12.5    none      0      10,759  release_01_trial.rst
 R02     8f4f12d   release, part     +9.9      none       +12.5    none      0      10,759  release_01_trial.rst
 L01     233a381   part equivalence  none      none       none     none      none   none    lec_01_partition.rst

@@ -164,3 +164,17 @@ Run T27 is T26's flow with the two OR2x2 cells mirrored by the ECO (5d784e8). It
 1 hold buffer on its extraction; the router left the net of that one buffer open at an M1 pin in the south lane
 strip through three calls, and the extraction refused the layout. The ECO now keeps one round of that trim
 (b3000b6).
+
+With that setting the whole top was laid out again (the settings enter every stage's stamp), with the stages
+before the ECO equal to T26's:
+
+=============  ========  ========  =====================================================================
+Stage          WNS, SS   Hold, FF  Note
+=============  ========  ========  =====================================================================
+6_eco          +0.6      +11.1     47 hold buffers taken out on 92 ends on the extraction, routed clean
+6_vt           +10.0     +11.1
+final          +7.5      +11.3     worst end rb_rdata[40] into u_part0; final.gds sha256 3cd0405c1e9ce08c...
+=============  ========  ========  =====================================================================
+
+The sign-off command's drc and its slack and electrical groups were started on this layout, each in its own
+folder, outside a whole run.
