@@ -451,7 +451,8 @@ sign-off of the top                          open: the whole run T26 failed drc,
                                              at two OR2x2 cells that the ECO of run T27 mirrors, and levels,
                                              because the partition's run 21 had emptied its folder when the
                                              top's run began; its power and ir checks then counted no partition
-                                             power. The whole sign-off of T27 has not run
+                                             power. On the layout of run T27 the drc on the same windows and the
+                                             slack and electrical groups pass; its whole sign-off has not run
 release 1.0                                  not made
 SRAM model                                   typical view only and no layout (see SRAM model)
 ===========================================  ======================================================================

@@ -118,6 +118,7 @@ T25     317f0e8   top final, VT     -20.4     -755.4     +2.2     none      0   
 T26     f4ffdea   top final, VT     +3.6      0          +11.3    none      0      12,480  top_23_mend.rst
 T26     6e2662d   whole sign-off    +7.2      none       +9.8     none      0      12,480  top_23_mend.rst (14)
 T27     b3000b6   top final, VT     +7.5      0          +11.3    none      0      12,480  top_23_mend.rst
+T27     b3000b6   drc, slack (15)   +8.4      none       +8.6     none      0      12,480  top_23_mend.rst
 R01     8f4f12d   release trial     +9.9      none       +12.5    none      0      10,759  release_01_trial.rst
 R02     8f4f12d   release, part     +9.9      none       +12.5    none      0      10,759  release_01_trial.rst
 L01     233a381   part equivalence  none      none       none     none      none   none    lec_01_partition.rst
@@ -186,3 +187,5 @@ was not read.
 
 (14) SIGNOFF FAIL: drc (two markers of V0.M1.AUX.3) and levels (no partition run, since run 21 had emptied its
 folder when this run began) failed, and its power and ir checks counted no partition power.
+
+(15) The sign-off command's drc, slack and electrical groups alone (SIGNOFF PARTIAL), each passed.

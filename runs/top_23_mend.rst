@@ -176,5 +176,17 @@ Stage          WNS, SS   Hold, FF  Note
 final          +7.5      +11.3     worst end rb_rdata[40] into u_part0; final.gds sha256 3cd0405c1e9ce08c...
 =============  ========  ========  =====================================================================
 
-The sign-off command's drc and its slack and electrical groups were started on this layout, each in its own
-folder, outside a whole run.
+The sign-off command's drc and its slack and electrical groups ran on this layout, each in its own folder,
+outside a whole run, so their verdict is SIGNOFF PARTIAL:
+
+::
+
+  PASS  drc          3 of 3 items passed, 2803 s
+        note: the deck ran on 423 of the die's 2112 windows; --seed draws others
+  PASS  electrical   19 of 19 items passed, 887 s
+  PASS  slack        54 of 54 items passed, 890 s
+  figures: period_ns=0.666 setup_slack_ns=0.008394 hold_slack_ns=0.008566
+
+The drc read the same 423 windows as in T26 and found no marker of V0.M1.AUX.3. Setup is +8.4 ps at SS (u_part7's
+sp_out_valid into the merger's mirrors), +10.2 ps in snapoff, and hold +8.6 ps at FF (mem_rd_data[103] into the
+splitter). The whole sign-off of this layout has not run.
