@@ -95,4 +95,4 @@ needs = ["build/sre_part/3_place.def", "build/sre_part/3_place.odb", "build/sre_
 
 [[retimed]]
 registers = ["u_encoder.coded_low_count"]
-reason = "the registers keep their names and pins from synthesis to the final netlist, and the layout flow keeps the logic of their cones from the repairs from the clock tree on, yet on the layout of run 20 the check pairs none of the four equal copies of bit 3 while it pairs every other register (rtl 5 of 6 items, every difference through those four); eqcheck proves the final netlist of run 20 equal to the RTL (lec-part on final.v, exit 0)"
+reason = "the registers keep their names and pins from synthesis to the final netlist, and the layout flow keeps the logic of their cones from the repairs from the clock tree on, yet on the layout of run 20 the check pairs none of the four equal copies of bit 3 while it pairs every other register (rtl 5 of 6 items, every difference through those four); the equivalence run proves the final netlist of run 20 equal to the RTL (lec-part on final.v, exit 0)"
