@@ -360,6 +360,13 @@ read 0 instead of 2,048 after 2,048 snapshots, at cycle 1,131,295. Four pass eve
   when rst_n arrives reaches its partition in the cycle in which the partition's own reset arrives, and the reset
   takes precedence.
 
+The top's whole sign-off T27, on the RTL of commit bc26549, left the same four survivors, now at
+rtl/sre_merge.sv:592 (bit 7 of avail_taken), rtl/sre_merge.sv:275 (parity_q), rtl/sre_merge.sv:512 (second_q)
+and rtl/sre_spine.sv:56 (part_cmd_valid). Against that RTL the flush still sets the next parity to zero, second_q
+is still cleared in the block that clears plan_valid_q, and the staged command register still shares its reset
+condition with the staged partition reset. The bound on the count of waiting words was not derived again on that
+RTL.
+
 The restore bound is judged only where the Interface document gives it. A partition that receives a word in
 every cycle while its queue is full writes every arrival to its FIFO's SRAM, whose reads wait for a cycle without
 an arrival, so its shifts can stop for a whole segment. In +test=errors partition 6, incompressible and alone in

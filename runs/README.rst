@@ -49,6 +49,7 @@ Run     RTL       Stage reached     WNS       TNS        Hold     Overflow  DRC 
 20      532a71b   route repair      +17.7     0          +11.9    0         0      10,771  part_20_signoff.rst
 20      ed94c93   whole sign-off    +18.5     0          +11.4    0         0      10,771  part_20_signoff.rst (12)
 21      6e2662d   whole sign-off    +18.5     0          +11.4    0         0      10,771  part_20_signoff.rst
+22      bc26549   whole sign-off    +18.5     0          +11.4    0         0      10,771  part_20_signoff.rst
 T01     39c2750   top floorplan     none      none       none     none      none   none    top_01_early_ir.rst
 T02     1c000c8   top placed        -2258.0   -2468909   -8.1     none      none   11,370  top_02_placement.rst
 T02     7b4e5aa   top placed        -312.9    -172,460   -15.7    none      none   6,944   top_02_placement.rst
@@ -119,6 +120,7 @@ T26     f4ffdea   top final, VT     +3.6      0          +11.3    none      0   
 T26     6e2662d   whole sign-off    +7.2      none       +9.8     none      0      12,480  top_23_mend.rst (14)
 T27     b3000b6   top final, VT     +7.5      0          +11.3    none      0      12,480  top_23_mend.rst
 T27     b3000b6   drc, slack (15)   +8.4      none       +8.6     none      0      12,480  top_23_mend.rst
+T27     bc26549   whole sign-off    +8.4      none       +8.6     none      0      12,480  top_23_mend.rst
 R01     8f4f12d   release trial     +9.9      none       +12.5    none      0      10,759  release_01_trial.rst
 R02     8f4f12d   release, part     +9.9      none       +12.5    none      0      10,759  release_01_trial.rst
 L01     233a381   part equivalence  none      none       none     none      none   none    lec_01_partition.rst
@@ -146,6 +148,7 @@ C08     8f4f12d   own checks, T19   +15.8     0          +4.4     none      none
 C09     8f4f12d   own checks, T21   +15.8     0          +4.5     none      none   none    checks_06.rst
 C10     8f4f12d   own checks, T22   +15.8     0          +4.5     none      none   none    top_22_vt.rst
 C11     f4ffdea   own checks, T26   +17.8     0          +10.7    none      none   none    top_23_mend.rst
+C12     f4ffdea   own checks, T27   +17.8     0          +10.6    none      none   none    top_23_mend.rst
 ======  ========  ================  ========  =========  =======  ========  =====  ======  ===================================
 
 (1) The synthesis estimate of the layout, not a timing of a placement; the area is synthesis's, with the SRAMs'

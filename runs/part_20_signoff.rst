@@ -47,3 +47,29 @@ layout of run 17, built again from its commit, with the same sign-off command, s
 layout. The equivalence run on the final netlist of run 20 (lec-part with LEC_PART_STAGE=final) ended EQUIVALENT,
 exit 0, in 9 s. The configuration lists u_encoder.coded_low_count under [[retimed]] again (6e2662d), with that
 proof as its reason.
+
+Sign-off runs 21 and 22
+-----------------------
+
+Run 21, the whole recorded sign-off on commit 6e2662d with five jobs beside a run of the top, ended SIGNOFF PASS
+with 29 checks after 52 minutes. Run 22 is the same layout's whole recorded sign-off on commit bc26549, started by
+``make signoff`` from the build that held run 20's layout, with seven jobs on CPUs 0 to 6 beside the top's layout of
+run T27. It ended after 30 min 23 s:
+
+::
+
+  PASS  slack        36 of 36 items passed, 448 s
+  PASS  coverage     3 of 3 items passed, 1012 s
+        note: lines: 99.6% by the design's own bench alone, which is what binds at a release
+        note: branches: 99.2% by the design's own bench alone, which is what binds at a release
+  PASS  drc          3 of 3 items passed, 1242 s
+        note: the deck ran on 38 of the die's 187 windows; --seed draws others
+  PASS  ir           2 of 2 items passed, 1366 s
+  PASS  rtl          7 of 7 items passed, 1564 s
+  PASS  faults       3 of 3 items passed, 248 s
+  figures: ... power_mw=47.233 period_ns=0.666 setup_slack_ns=0.018469 hold_slack_ns=0.011363 ...
+  SIGNOFF PASS sre_part: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+
+Both runs read setup +18.5 ps at SS, hold +11.4 ps, a static drop of 0.21% on VDD_SNAP and 0.22% on VSS, line and
+branch coverage of 99.6% and 99.2%, and mutants 2 of 2 (93.3% of all mutants killed by the design's own bench,
+control 100%). Run 22 wrote the same 17 figures to signoff.csv as run 21, so the file did not change.

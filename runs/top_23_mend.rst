@@ -189,4 +189,75 @@ outside a whole run, so their verdict is SIGNOFF PARTIAL:
 
 The drc read the same 423 windows as in T26 and found no marker of V0.M1.AUX.3. Setup is +8.4 ps at SS (u_part7's
 sp_out_valid into the merger's mirrors), +10.2 ps in snapoff, and hold +8.6 ps at FF (mem_rd_data[103] into the
-splitter). The whole sign-off of this layout has not run.
+splitter).
+
+Sign-off T27
+------------
+
+``make signoff`` on commit bc26549, from the build that held the layouts of T26 and partition run 20, laid the top
+out again from its floorplan (the ECO's settings enter every stage's stamp) and left partition run 20 as it was.
+The top's final.gds came out byte for byte as in T27 (sha256 3cd0405c...), with the flow's final timing at +7.5 ps
+at SS and +11.3 ps at FF. The partition's whole recorded sign-off (run 22, SIGNOFF PASS, 29 checks, 30 min 23 s
+with seven jobs) ran beside that layout, and the top's whole recorded sign-off began after it, with twelve jobs on
+CPUs 0 to 11 beside the own checks (C12), and ended after 1 h 17 min:
+
+::
+
+  PASS  gatesim      24 of 24 items passed, 682 s
+  PASS  electrical   19 of 19 items passed, 743 s
+  PASS  slack        54 of 54 items passed, 752 s
+  PASS  power        4 of 4 items passed, 862 s
+        note: each sre_part counts with the 47.23 mW of its own run
+  PASS  mutants      3 of 3 items passed, 889 s
+  PASS  lvs          7 of 7 items passed, 1290 s
+  PASS  ir           3 of 3 items passed, 1387 s
+  PASS  routing      6 of 6 items passed, 2403 s
+  PASS  drc          3 of 3 items passed, 3965 s
+        note: the deck ran on 423 of the die's 2112 windows; --seed draws others
+  PASS  clocks       24 of 24 items passed, 4411 s
+  PASS  levels       1 of 1 items passed, 0 s
+  PASS  faults       3 of 3 items passed, 216 s
+  figures: ... power_mw=402.34 period_ns=0.666 setup_slack_ns=0.008394 hold_slack_ns=0.008566 ...
+  SIGNOFF PASS sre_top: 30 passed; not applicable: frozen, antenna, rebuilt, record
+
+=========================  ==========================================================================
+Check                      Reading
+=========================  ==========================================================================
+setup                      +8.4 ps at SS, func (u_part7/sp_out_valid into the merger's mirrors); +10.2
+                           ps in snapoff (rb_rdata[55] into u_part0); output setup +54.0 ps
+hold                       +8.6 ps at FF (mem_rd_data[103] into the splitter), every mode
+port skew                  16.8 ps at SS, 24.6 ps at TT, 28.1 ps at FF against 33.3, the lane 5 finish
+                           registers after the mean
+electrical                 worst slew 270.2 ps at a clamp input at SS against 320, no pin over
+static drop                1.64% on VDD_SNAP (at u_part0), 0.86% on VDD, 0.98% on VSS, against 2%
+power                      402.3 mW on test=workload at TT, each partition at its run's 47.23 mW
+coverage                   lines 99.1% (2,081 of 2,099), branches 98.6% (923 of 936)
+mutants                    all 93.3% (28 of 30 caught, 2 proved equivalent), control 90% (18 of 20, 1
+                           proved equivalent; 85.0% by the design's own bench alone)
+gatesim, faults            24 of 24, 3 of 3
+levels                     the partition's run 22 in build/signoff/sre_part
+lvs, rtl, equiv, routing   pass; 0 of 81,279 signal nets open, 0 router violations
+=========================  ==========================================================================
+
+The drc read the same 423 windows as T26 and found no marker of V0.M1.AUX.3. The run wrote the top's row of
+signoff.csv anew (setup 0.008394 ns, hold 0.008566 ns, 43,415 synthesized cells, 402.345 mW). The four mutants
+that survive are the four described in the Verification document, section Weaknesses, at the lines of this RTL.
+
+Own checks C12 on the layouts of T27 and 20
+-------------------------------------------
+
+``make signoff`` ran the own checks (``make own-checks``) on CPUs 12 to 14 once the top's layout was done, beside
+the partition's and then the top's sign-off. Each passed:
+
+========================  ==================================================================================
+Check                     Reading
+========================  ==================================================================================
+flat-timing-top           func and snapoff at SS: setup +17.8 ps, port setup +12.6 ps, hold +34.8 ps; at FF:
+                          hold +11.8 ps, port hold +10.6 ps; shift: every register constrained (84,658
+                          registers, none unclocked or unconstrained in any mode)
+clock-tree-check          insertion 518.0 ps at SS and 347.7 ps at FF, skew 77.9 ps at SS and 56.5 ps at FF
+                          over 84,360 flop and SRAM clock pins
+vt-share                  no SLVT cell at either level (406,208 cells in the design, 22.9% LVT)
+utilization               partition 63.4% at the floorplan, 66.1% final
+clamp-check               305 of 306 outputs of each partition clamped, sp_busy with no load
+========================  ==================================================================================
