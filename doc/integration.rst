@@ -7,11 +7,10 @@ edges, where the readback lanes cross, and meets the memory controller, APB and 
 from above through 81 bumps. Ports and registers are specified in the interface specification, and the
 floorplan, clocking and power in the plan.
 
-Every measured figure in this document comes from the hand-off build of the layouts of runs T26 (top, GDS sha256
-0eba6578...) and 20 (partition, GDS sha256 3b3013d8...), unless it names another run, and stays so until the next
-layout. The sign-off figures are those of the whole sign-off T26 of the same top layout, which failed on drc and
-levels (see Open items), and of the partition's run 21 (SIGNOFF PASS), both on commit 6e2662d, and they are the
-judged ones.
+Every measured figure in this document comes from the hand-off build of the layouts of runs T27 (top, GDS sha256
+3cd0405c...) and 20 (partition, GDS sha256 3b3013d8...) on commit bc26549, unless it names another run, and stays
+so until the next layout. The sign-off figures are those of the whole sign-off T27 of the same top layout and of
+the partition's run 22, both SIGNOFF PASS on commit bc26549, and they are the judged ones.
 
 Since the layouts of runs T22 and 17 the design has changed in ways that a chip integrator sees. A start waits for
 frz_ack low, so after rst_n the engine raises no frz_req while the fabric still holds frz_ack from a handshake that
@@ -109,18 +108,17 @@ Level      Mode     Setup SS     Setup TT     Setup FF     Hold SS      Hold TT 
 =========  =======  ===========  ===========  ===========  ===========  ===========  ===========  =========
 sre_part   func     +17.3        +68.8        +91.9        +11.6        +11.8        +11.9        18,287
 sre_part   shift    +1,322.5     +1,369.0     +1,392.1     +11.6        +11.8        +11.9        18,287
-sre_top    func     +3.6         +93.0        +139.5       +35.8        +21.6        +11.3        33,597
-sre_top    snapoff  +3.6         +93.0        +139.5       +35.8        +21.6        +11.3        31,568
-sre_top    shift    +301.2       +392.8       +444.2       +35.8        +21.6        +11.3        33,660
+sre_top    func     +7.5         +93.0        +139.5       +35.8        +21.6        +11.3        33,597
+sre_top    snapoff  +7.5         +93.0        +139.5       +35.8        +21.6        +11.3        31,568
+sre_top    shift    +301.2       +392.7       +444.2       +35.8        +21.6        +11.3        33,660
 =========  =======  ===========  ===========  ===========  ===========  ===========  ===========  =========
 
-Slacks are in ps; the top's rows are those of its final layout (flow of 50fb227). The flow's own timing of the
+Slacks are in ps; the top's rows are those of its final layout (flow of b3000b6). The flow's own timing of the
 final stages reads the same setup at SS and hold at FF, that is +17.7 and +11.9 ps in the partition (run 20) and
-+3.6 and +11.3 ps in the top (run T26). The sign-off's slack check of the same top reads +7.2 ps setup at SS
-(u_part7/sp_out_valid into the merger's mirrors) and +9.8 ps hold at FF (mem_rd_data into the splitter) in every
-mode (run T26), because it
-counts the port budgets from a register of the flat layout, whose mean takes in the partitions' registers; the
-flat timing of both levels reads +17.8 ps at SS (run C11). The sign-off's figures are the judged ones.
++7.5 and +11.3 ps in the top (run T27). The sign-off's slack check of the same top reads +8.4 ps setup at SS
+(u_part7/sp_out_valid into the merger's mirrors) and +8.6 ps hold at FF (mem_rd_data into the splitter) in every
+mode (run T27), because it counts the port budgets from a register of the flat layout, whose mean takes in the
+partitions' registers; the flat timing of both levels reads +17.8 ps at SS (run C12). The sign-off's figures are the judged ones.
 
 Clock
 -----
@@ -137,22 +135,22 @@ early and late, without CRPR, in ps.
 ==================================================  ===============  ===============  ===============
 Segment                                             SS               TT               FF
 ==================================================  ===============  ===============  ===============
-clk pin to the partition clock pins                 290.5 to 312.3   232.9 to 248.1   199.8 to 211.3
+clk pin to the partition clock pins                 290.7 to 312.3   233.0 to 248.1   199.9 to 211.3
 partition clock pin to its 8,727 registers          192.5 to 210.5   143.8 to 161.8   116.1 to 135.2
 SRAM clock pins ahead of the partition's mean       34.0 to 42.7     22.9 to 30.1     13.0 to 26.7
 register arrival
-clk pin to the top's 14,496 registers               481.2 to 520.9   375.3 to 407.6   313.6 to 347.6
-pclk pin to the 298 pclk registers                  119.4 to 128.9   88.6 to 97.6     71.0 to 80.2
+clk pin to the top's 14,496 registers               481.3 to 520.9   375.3 to 407.6   313.6 to 347.6
+pclk pin to the 298 pclk registers                  119.3 to 128.9   88.5 to 97.6     71.0 to 80.2
 ==================================================  ===============  ===============  ===============
 
 The largest insertion from the clk pin is that of the partitions' latest registers at SS and TT, 522.8 and 409.9
-ps, and of the top's latest register at FF, 347.6 ps. The registers of both levels span 41.6 ps at SS, 34.6 ps at
+ps, and of the top's latest register at FF, 347.6 ps. The registers of both levels span 41.5 ps at SS, 34.6 ps at
 TT and 34.0 ps at FF in this reading; the SRAM clock pins, which the partition clocks early on purpose (see the
 plan, section Clocking), widen that span. The ECO shortens the chains of delay buffers ahead of clock taps north_1
 and north_2 by one buffer each: on the layout of run T19, with no cut, the sign-off's port skew read the lane 1
 finish registers 43.8 ps after the port registers' mean at FF against 33.3 ps (run T20). In this layout the lane
 registers on north taps 1 to 3 and south tap 3 stand at 481 to 486 ps at SS, the earliest of the port registers.
-In the sign-off T26 the port skew is 16.8 ps at SS, 24.6 ps at TT and 28.1 ps at FF (the lane 5 finish registers, after
+In the sign-off T27 the port skew is 16.8 ps at SS, 24.6 ps at TT and 28.1 ps at FF (the lane 5 finish registers, after
 the mean), within 33.3 ps at every corner.
 
 No register is clocked early in these layouts, and the top's clock report lists none off the tree's taps. Each
@@ -162,8 +160,8 @@ clock pins are therefore the skew over every flop and SRAM, within the 120 ps li
 themselves stand at the partitions' clock pins, ahead of each partition's whole tree (plan, section Clock
 gates), so the timer's skew report pairs part_clken_q[7] with the clock pin of u_clock_gate7 and gives 279.1 ps
 at SS, 211.8 ps at TT and 172.7 ps at FF. That pair is the gate's enable check and no pair of registers. The
-flat check of both levels on the layouts of runs T26 and 20 reads 78.1 ps at SS and 56.5 ps at FF over every flop and SRAM, and an
-insertion of 518.1 ps at SS (run C11).
+flat check of both levels on the layouts of runs T27 and 20 reads 77.9 ps at SS and 56.5 ps at FF over every flop
+and SRAM, and an insertion of 518.0 ps at SS (run C12).
 
 Port timing
 -----------
@@ -356,7 +354,7 @@ bump's pad, which the grid's script writes when the floorplan is built: 24 on VD
 VSS. The analysis gives one voltage for each partition's supply pin, so the top's VDD_SNAP figure ends at the
 partition's pins. The partition has no VDD, because all its cells and SRAMs are on VDD_SNAP.
 
-The figures below are those of the hand-off build of the layouts of runs T26 and 20, the top fed at these
+The figures below are those of the hand-off build of the layouts of runs T27 and 20, the top fed at these
 points. An earlier hand-off build of the layout of run T17 fed each bump over its whole pad and read 0.95%,
 0.71% and 0.84% on VDD, VDD_SNAP and VSS at the workload.
 
@@ -376,8 +374,8 @@ The drops of the two levels add on VDD_SNAP and VSS, to 1.04% and 1.16% at the w
 The sign-off's drop is the one that is judged, and on VDD_SNAP it is about twice the hand-off's. The table gives
 both at the workload's power on the layouts of runs T15, T17 and T22, the hand-off's from its script on copies of
 these layouts. The sign-off's figures on the final layout of run T17 are those of its whole run T18, whose ir
-check passed. The sign-off T26 counted no power of the partitions (see Open items), so its drop is not in the
-table.
+check passed. The sign-off T27 read 1.64% on VDD_SNAP, 0.86% on VDD and 0.98% on VSS with 402.3 mW in all, each
+partition at the 47.23 mW of its own run 22.
 
 =======================================  ======  =====  ========  ===========
 Analysis                                 Layout  VDD    VDD_SNAP  VSS
@@ -385,6 +383,8 @@ Analysis                                 Layout  VDD    VDD_SNAP  VSS
 sign-off, run T16                        T15     0.83%  1.64%     0.98%
 sign-off, run T18                        T17     0.94%  1.64%     0.98%
 sign-off, run T22                        T22     0.93%  1.64%     0.98%
+sign-off, run T27                        T27     0.86%  1.64%     0.98%
+hand-off, at the sign-off's points       T27     1.07%  0.82%     0.95%
 hand-off, at the sign-off's points       T26     1.07%  0.82%     0.95%
 hand-off, at the sign-off's points       T22     1.07%  0.82%     0.93%
 hand-off, at the sign-off's points       T21     1.07%  0.82%     0.93%
@@ -441,18 +441,14 @@ Open items
 ===========================================  ======================================================================
 Item                                         State
 ===========================================  ======================================================================
-clock skew over every flop and SRAM          met: 78.1 ps at SS and 56.5 ps at FF against 120 ps in the flat check
-                                             of both levels on the layouts of runs T26 and 20 (run C11)
-flat port hold                               met: +10.7 ps at FF (run C11)
-flat shift timing                            met: every register constrained in shift (run C11)
-top setup at SS                              met in the sign-off's slack check: +7.2 ps at SS (run T26)
-port skew at the top                         met: 28.1 ps at FF and 16.8 ps at SS against 33.3 ps (run T26)
-sign-off of the top                          open: the whole run T26 failed drc, with two markers of V0.M1.AUX.3
-                                             at two OR2x2 cells that the ECO of run T27 mirrors, and levels,
-                                             because the partition's run 21 had emptied its folder when the
-                                             top's run began; its power and ir checks then counted no partition
-                                             power. On the layout of run T27 the drc on the same windows and the
-                                             slack and electrical groups pass; its whole sign-off has not run
+clock skew over every flop and SRAM          met: 77.9 ps at SS and 56.5 ps at FF against 120 ps in the flat check
+                                             of both levels on the layouts of runs T27 and 20 (run C12)
+flat port hold                               met: +10.6 ps at FF (run C12)
+flat shift timing                            met: every register constrained in shift (run C12)
+top setup at SS                              met: +8.4 ps at SS in the sign-off T27
+port skew at the top                         met: 28.1 ps at FF and 16.8 ps at SS against 33.3 ps (run T27)
+sign-off of both levels                      met: SIGNOFF PASS of the top (T27, 30 checks) and of the partition
+                                             (run 22, 29 checks), both on commit bc26549
 release 1.0                                  not made
 SRAM model                                   typical view only and no layout (see SRAM model)
 ===========================================  ======================================================================

@@ -127,6 +127,8 @@ L01     233a381   part equivalence  none      none       none     none      none
 L01     0ea08c5   top equivalence   none      none       none     none      none   none    lec_01_partition.rst
 L02     532a71b   part equivalence  none      none       none     none      none   none    part_20_signoff.rst
 L02     f4ffdea   top equivalence   none      none       none     none      none   none    top_23_mend.rst
+L03     bc26549   part equivalence  none      none       none     none      none   none    top_23_mend.rst
+L03     bc26549   top equivalence   none      none       none     none      none   none    top_23_mend.rst
 S01     0ea08c5   gate-level sim    none      none       none     none      none   none    scan_01_gate_tests.rst
 S02     23016e1   gate-level sim    none      none       none     none      none   none    scan_02_clamp_trace.rst
 S03     23016e1   flow gate         none      none       none     none      0      none    scan_03_flow_gate.rst
@@ -137,6 +139,7 @@ S07     8f4f12d   gate-level sim    none      none       none     none      none
 S08     8f4f12d   gate-level sim    none      none       none     none      none   none    checks_06.rst
 S09     8f4f12d   gate-level sim    none      none       none     none      none   none    top_22_vt.rst
 S10     f4ffdea   gate-level sim    none      none       none     none      none   none    top_23_mend.rst
+S11     bc26549   gate-level sim    none      none       none     none      none   none    top_23_mend.rst
 C01     23016e1   own checks        +8.1      0          -0.4     none      none   none    checks_01.rst
 C02     793af8b   own checks        +8.7      0          -4.0     none      none   none    checks_02.rst
 C03     793af8b   own checks, T12   +8.7      0          -4.0     none      none   none    checks_02.rst

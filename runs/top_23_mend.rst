@@ -261,3 +261,27 @@ vt-share                  no SLVT cell at either level (406,208 cells in the des
 utilization               partition 63.4% at the floorplan, 66.1% final
 clamp-check               305 of 306 outputs of each partition clamped, sp_busy with no load
 ========================  ==================================================================================
+
+Checks on the layouts of T27 and 20
+-----------------------------------
+
+``make ci`` ran on the same build and commit after the sign-offs (each layout's stages were current, so no stage
+was redone), and ended "ci: 6 passed, 0 failed":
+
+===========================================  ============================================================
+Check                                        Result
+===========================================  ============================================================
+bench, coverage, mutants of each level       pass (sign-off command, SIGNOFF PARTIAL, 5 of 5 checks each)
+unit tests                                   8 passed, 0 failed
+floorplan checks                             pass at both levels (floorplan and placement)
+early sign-off of each level                 5 of 5 checks on the placed DEF at both levels
+partition 6_eco netlist, equivalence         EQUIVALENT, exit 0 (run L03)
+top 6_eco netlist, equivalence               EQUIVALENT, exit 0 (run L03, partitions as boxes)
+flow gate of each level                      0 findings at both levels
+scan shift and four-state runs, placed       scan-part 8 of 8 chains, scan-top 80 of 80, xoff-top and
+                                             xreset-top pass (run S11)
+four-state reset runs on the final netlists  xreset-top and xoff-top pass on build/sre_top/final.v (run S11)
+asynchronous resets in the final netlists    none in 8,727 (partition) and 14,872 (top) sequential cells
+SLVT share, utilization, clamps              pass, with the figures of C12
+bad inputs of the project's checks           each fails as it must
+===========================================  ============================================================
