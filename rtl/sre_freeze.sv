@@ -164,6 +164,8 @@ module sre_freeze
 
   // completion
   logic run_complete;
+  logic abort_complete;
+  logic finish_op;
   logic any_error;
   logic all_done;
 
@@ -171,10 +173,14 @@ module sre_freeze
   assign all_done = &done_seen_q;
   assign any_error = stream_fmt_q || timeout_q || (|part_err_crc) || (|part_err_fmt) || (|part_err_refused);
 
+  // under an abort the top's finishing shifts (lane_finish) end before frz_req falls: an operation that issued
+  // its command leaves RUN or INVALIDATE only once every partition has made 512 shifts
+  assign abort_complete = lanes_complete || !issued_q;
+
   always_comb begin
     run_complete = 1'b0;
     if (abort_q) begin
-      run_complete = lanes_complete || !issued_q;
+      run_complete = abort_complete;
       if (op_q == OP_SNAPSHOT) begin
         run_complete = run_complete && merge_done_q;
       end
@@ -220,8 +226,9 @@ module sre_freeze
       if (split_timeout) begin
         timeout_q <= 1'b1;
       end
-      // in RELEASE the operation has ended and nothing is left to cut
-      if (!idle && phase_q != RELEASE && !snap_on) begin
+      // an operation that ends in this cycle, or has ended (RELEASE), is not cut: a loss then makes no shift, since
+      // frz_req falls at this edge
+      if (!idle && phase_q != RELEASE && !finish_op && !snap_on) begin
         abort_q <= 1'b1;
       end
 
@@ -288,7 +295,7 @@ module sre_freeze
         end
 
         INVALIDATE: begin
-          if (all_done || abort_q) begin
+          if (abort_q ? abort_complete : all_done) begin
             phase_q <= RELEASE;
             req_q <= 1'b0;
           end
@@ -304,13 +311,12 @@ module sre_freeze
   end
 
   // status flags 15:8
-  logic finish_op;
   logic op_crc;
   logic op_fmt;
   logic op_refused;
 
   assign finish_op = (phase_q == RUN && run_complete && !(op_q == OP_RESTORE && !abort_q && any_error))
-                     || (phase_q == INVALIDATE && (all_done || abort_q));
+                     || (phase_q == INVALIDATE && (abort_q ? abort_complete : all_done));
   assign op_crc = (op_q == OP_RESTORE) && (|err_part_q[7:0]);
   assign op_fmt = (op_q == OP_RESTORE) && (stream_fmt_q || (|err_part_q[15:8]));
   assign op_refused = (op_q != OP_SNAPSHOT) && (|err_part_q[23:16]);
