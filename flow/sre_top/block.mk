@@ -109,7 +109,7 @@ $(TOP_BUILD)/5_grt.def: $(TOP_BUILD)/stamps/grt
 	@$(call timed,$(TOP_BUILD)/logs/5_grt.log,$(TOP_ENV) $(call place_and_route,flow/lib/grt.tcl,$(TOP_CPUS)))
 	@head -4 $(TOP_BUILD)/reports/5_grt.rpt
 
-$(eval $(call stamp,$(TOP_BUILD)/stamps/route,$(TOP_BUILD)/5_grt.def $(TOP_SDC) $(TOP_TREE_FLOW) flow/sre_top/route.tcl flow/sre_top/droute.tcl flow/sre_top/fast.tcl,$(TOOL_VERSIONS) $(TOP_VTS)))
+$(eval $(call stamp,$(TOP_BUILD)/stamps/route,$(TOP_BUILD)/5_grt.def $(TOP_SDC) $(TOP_TREE_FLOW) flow/sre_top/route.tcl flow/sre_top/route_cells.tcl flow/sre_top/droute.tcl flow/sre_top/fast.tcl,$(TOOL_VERSIONS) $(TOP_VTS)))
 $(TOP_BUILD)/6_route.def: $(TOP_BUILD)/stamps/route
 	@$(call timed,$(TOP_BUILD)/logs/6_route.log,$(TOP_ENV) $(call place_and_route,flow/sre_top/route.tcl,$(TOP_CPUS)))
 	@$(call timed,$(TOP_BUILD)/logs/6_route_fast.log,$(TOP_ENV) FLOW_STAGE=6_route $(call place_and_route,flow/sre_top/fast.tcl,$(TOP_CPUS)))
@@ -123,7 +123,7 @@ vt-top: $(TOP_BUILD)/6_vt.def
 final-top: $(TOP_BUILD)/final.def
 gds-top: $(TOP_BUILD)/final.gds
 
-$(eval $(call stamp,$(TOP_BUILD)/stamps/eco,$(TOP_BUILD)/6_route.def $(TOP_SDC) $(TOP_TREE_FLOW) flow/sre_top/eco.tcl flow/sre_top/swap.tcl flow/sre_top/droute.tcl,$(TOOL_VERSIONS) $(TOP_VTS) $$(TOP_FAST_VIEWS_HASH)))
+$(eval $(call stamp,$(TOP_BUILD)/stamps/eco,$(TOP_BUILD)/6_route.def $(TOP_SDC) $(TOP_TREE_FLOW) flow/sre_top/eco.tcl flow/sre_top/eco_cells.tcl flow/sre_top/swap.tcl flow/sre_top/droute.tcl,$(TOOL_VERSIONS) $(TOP_VTS) $$(TOP_FAST_VIEWS_HASH)))
 $(TOP_BUILD)/6_eco.def: $(TOP_BUILD)/stamps/eco
 	@$(call timed,$(TOP_BUILD)/logs/6_eco.log,$(TOP_ENV) $(call place_and_route,flow/sre_top/eco.tcl,$(TOP_CPUS)))
 	@grep -h '^eco:' $(TOP_BUILD)/logs/6_eco.log; head -8 $(TOP_BUILD)/reports/6_eco.rpt

@@ -1,4 +1,5 @@
 source $::env(FLOW_SETUP)
+source $::flow(dir)/eco_cells.tcl
 
 # Setup and then hold are repaired on the extracted routes, with the slow and the fast corner loaded together so
 # that no hold buffer costs the slow corner its setup. The kit has one set of extraction rules, so one

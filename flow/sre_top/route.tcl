@@ -1,4 +1,5 @@
 source $::env(FLOW_SETUP)
+source $::flow(dir)/route_cells.tcl
 
 set ::clock_tree_built 1
 open_block 5_grt

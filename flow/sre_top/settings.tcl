@@ -135,11 +135,6 @@ set ::pdn(ground) VSS
 # Signals stay on M7 and below, because M8 and M9 carry only the grid.
 set ::route(top_layer) M7
 set ::route(time_limit) 3600
-# Cells mirrored in their row before the detailed route, by their names in the synthesized netlist. On the
-# netlist of run T25 the router left a short on M6 between the nets into the B pin of the OR2x2 _047293_ and the A2
-# pin of the OA211x2 _047991_ through three calls, and with the two nets taken up it could not reach those pins
-# again; mirrored, they routed. None is needed on the current netlist.
-set ::route(mirrored_cells) {}
 # further calls of the detailed router while violations are left, each after the nets of those are taken up
 set ::route(extra_calls) 2
 set ::route(fillers) {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L}
@@ -164,10 +159,6 @@ set ::eco(routed_trims) 1
 # FF than the hold margin, in ps.
 set ::eco(vt_setup_margin) 5
 set ::eco(vt_hold_guard) 8
-# Cells mirrored in their row, so that the router reaches their pins on other tracks. On run T26's routes the
-# sign-off's drc found two markers of V0.M1.AUX.3, each at the first pin of an OR2x2 laid in orientation MX
-# (remap50026 and remap50651), the rule that the mirror of the OR2x4 _066368_ had cleared on run T18's.
-set ::eco(mirrored_cells) {remap50026 remap50651}
 # Delay buffers taken out ahead of clock taps, by tap: the lane finish registers of lanes 1 and 2 stand on the
 # north taps 1 and 2, whose trees came out 30 to 40 ps later than the other port registers' after routing, and
 # the sign-off's port skew read finish_q[1] at 39.7 ps (TT) and 43.8 ps (FF) from the port registers' mean
