@@ -1315,6 +1315,89 @@ module sre_tb;
     for (int p = 0; p < PARTITIONS; p++) checkpoint_valid[p] = 1'b0;
   endtask
 
+  // a refused rollback or restore, with power-good falling at the pin fall cycles after frz_req rose, or not at
+  // all, while the fabric holds frz_ack until 8 cycles after frz_req fell
+  task automatic loss_before_release(string what, bit by_restore, beat_queue_t beats, bit loss, int fall,
+                                     output int request_cycles, output int ack_cycles);
+    logic [31:0] status;
+    logic [31:0] expected;
+    logic [31:0] mask;
+    int starts;
+    int ends;
+    longint start;
+    longint hold_start;
+    bit shifted;
+    power_up_fast(what);
+    clear_traces();
+    if (by_restore) serve_beats(beats);
+    starts = freeze_starts;
+    ends = freeze_ends;
+    ack_hold = 1'b1;
+    fork
+      apb_write(ADDR_CMD, by_restore ? CMD_BIT_RESTORE : CMD_BIT_ROLLBACK);
+      begin
+        start = cycle;
+        while (freeze_starts == starts) begin
+          @(posedge clk);
+          if (cycle - start > 400) fail($sformatf("%s: frz_req did not rise", what));
+        end
+        while (!frz_ack) @(posedge clk);
+        ack_cycles = cycle - freeze_start_cycle;
+        if (loss) begin
+          while (cycle < freeze_start_cycle + fall - 2) @(posedge clk);
+          @(negedge clk);
+          regulator_mode = REGULATOR_LOW;
+        end
+      end
+      begin
+        hold_start = cycle;
+        while (freeze_ends == ends) begin
+          @(posedge clk);
+          if (cycle - hold_start > RELEASE_BOUND) fail($sformatf("%s: frz_req did not fall", what));
+        end
+        clk_cycles(8);
+        ack_hold = 1'b0;
+      end
+    join
+    wait_freeze_over(RELEASE_BOUND, what);
+    request_cycles = freeze_end_cycle - freeze_start_cycle;
+    if ($test$plusargs("trace"))
+      $display("trace %s: frz_req high %0d cycles, power-good fell %0d cycles before frz_req", what, request_cycles,
+               freeze_end_cycle - good_fall_cycle);
+
+    // shifts
+    shifted = loss && shift_count[0] != 0;
+    for (int p = 0; p < PARTITIONS; p++)
+      if (shift_count[p] != (shifted ? CHAIN_LENGTH : 0) || load_count[p] != 0)
+        fail($sformatf("%s: partition %0d shifted %0d and loaded %0d", what, p, shift_count[p], load_count[p]));
+    if (by_restore && served_count != beats.size())
+      fail($sformatf("%s: %0d of %0d beats taken", what, served_count, beats.size()));
+
+    // outcome
+    mask = 32'h0000FF11;
+    if (!loss) expected = 32'h00000900;
+    else if (!shifted) expected = 32'h00004900;
+    else expected = 32'h00006100;
+    // REFUSED is left open for a restore cut while it clears the checkpoints
+    if (by_restore && shifted) mask[STATUS_REFUSED] = 1'b0;
+    wait_done(200, what, status);
+    if ((status & mask) !== expected)
+      fail($sformatf("%s: STATUS %h after %0d shifts a partition, expected %h under %h", what, status, shift_count[0],
+                     expected, mask));
+
+    if (loss) begin
+      start = cycle;
+      while (pwr_snap_en !== 1'b0) begin
+        @(posedge clk);
+        if (cycle - start > 100) fail($sformatf("%s: pwr_snap_en still high", what));
+      end
+      regulator_mode = REGULATOR_FOLLOW;
+    end else begin
+      power_off(what);
+    end
+    for (int p = 0; p < PARTITIONS; p++) checkpoint_valid[p] = 1'b0;
+  endtask
+
   // a snapshot, possibly cut by loss of SNAP: every counted word is the model's word or, once the loss has
   // reached the stream, a filler, and the header after a segment with fillers is the aborted final header
   task automatic check_cut_snapshot(string what, output bit aborted);
@@ -1637,6 +1720,24 @@ module sre_tb;
       for (int delay = 0; delay < 30; delay++)
         loss_after_refusal($sformatf("refused %s, power-good low %0d cycles after frz_req fell",
                                      delay % 2 == 1 ? "restore" : "rollback", delay), delay % 2 == 1, refused_beats, delay);
+
+      // power-good falls up to 16 cycles before frz_req falls
+      // The first loss comes two cycles after frz_ack rose. An earlier one reaches the engine before the freeze and
+      // cuts the operation before any partition has it, which this sweep does not judge.
+      for (int by_restore = 0; by_restore < 2; by_restore++) begin
+        string operation;
+        int request_cycles;
+        int ack_cycles;
+        int measured;
+        int first_lead;
+        operation = by_restore ? "restore" : "rollback";
+        loss_before_release({"refused ", operation, " without a loss"}, by_restore, refused_beats, 1'b0, 0,
+                            request_cycles, ack_cycles);
+        first_lead = request_cycles - ack_cycles - 2 < 16 ? request_cycles - ack_cycles - 2 : 16;
+        for (int lead = first_lead; lead >= 0; lead--)
+          loss_before_release($sformatf("refused %s, power-good low %0d cycles before frz_req falls", operation, lead),
+                              by_restore, refused_beats, 1'b1, request_cycles - lead, measured, ack_cycles);
+      end
     end
 
     // power-good falls in a delta snapshot of short segments
