@@ -203,8 +203,9 @@ RELEASE     lowers frz_req, sets STATUS.DONE and the error flags, and waits for 
 A snapshot ends when the beat of the final header has transferred and every partition has pulsed sp_done. A
 restore ends when every partition has pulsed sp_done and the splitter has ended its parse. A rollback ends when
 every partition has pulsed sp_done. After loss of SNAP the operation ends when every lane has made its 512 shifts
-and, for a snapshot, the final header has transferred. A loss in RELEASE aborts nothing, because the operation has
-ended there. The view of sp_done is one or two cycles old, so an ABORT can reach a partition that has just ended,
+and, for a snapshot, the final header has transferred, in RUN and in INVALIDATE alike, so frz_req falls only after
+the last finishing shift. A loss that reaches the freeze controller in the cycle in which the operation ends, or in
+RELEASE, aborts nothing, because the operation has ended there. The view of sp_done is one or two cycles old, so an ABORT can reach a partition that has just ended,
 which ignores it. sp_busy is not read in the top. SEQUENCE counts up at each accepted snapshot, and the
 snapshot header carries the value before the count.
 

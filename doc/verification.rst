@@ -152,10 +152,14 @@ Run                         Sequence and checks                                 
                             aborted final header); power-good lost 0 to 29 cycles after a refused
                             rollback (even delays) or a refused delta restore (odd) lowered frz_req,
                             with frz_ack held a few cycles longer (no shift at all, DONE, REFUSED and
-                            PGOOD_ERR without ABORTED); power-good lost after 154 to 306 shifts of a
-                            delta snapshot with 30% of the words changed in 1 to 3 bytes (fillers, then
-                            the aborted final header next). While these steps run, rb_shift must be low
-                            whenever frz_req is low
+                            PGOOD_ERR without ABORTED); power-good lost 0 to 16 cycles before frz_req
+                            falls in a refused delta restore and 0 to 7 cycles before it in a refused
+                            rollback, with frz_ack held 8 cycles after frz_req fell (512 shifts in
+                            every partition before frz_req falls with DONE, ABORTED and PGOOD_ERR, or
+                            no shift with DONE, REFUSED and PGOOD_ERR); power-good lost after 154 to
+                            306 shifts of a delta snapshot with 30% of the words changed in 1 to 3
+                            bytes (fillers, then the aborted final header next). While these steps run,
+                            rb_shift must be low whenever frz_req is low
 +test=resets +seed=1,2      both resets at their minimum lengths from the start of the run, whose        R7
                             register values are random; rst_n at 32 cycles at a random word of a
                             snapshot, with frz_trig in the first cycle after it (REJECTED reads 1, read
@@ -294,7 +298,12 @@ Not checked
   counts only words already complete is not checked.
 - The races of the table Requests that meet that depend on one exact cycle (a W1C in the cycle a flag is set, a
   REJECTED write in the cycle of a rejection, a CTRL write against frz_trig) are not forced.
-- A rollback cut by loss of SNAP is not run, nor a restore in which a refused partition meets a stream error.
+- A rollback cut by loss of SNAP is run only with every partition refusing it, and no restore is run in which a
+  refused partition meets a stream error.
+- The sweep of losses before frz_req falls starts two cycles after frz_ack rose, so a loss that reaches the engine
+  between the accept and frz_ack is not judged there. It uses the 10-beat refused stream of the sweep after the
+  refusal, and it does not judge REFUSED after a cut restore, since the Interface document does not say whether a
+  restore cut while it invalidates the checkpoints sets it.
 - Latencies inside the engine are bounded only as in the table Bounds.
 - The packer and unpacker unit tests (R2) are not part of this bench.
 - Of the delays of a nonzero filler's beat, +test=errors runs 0, 3, 6, 9, 12, 40 and 120. On the RTL before
