@@ -159,12 +159,6 @@ set ::eco(routed_trims) 1
 # FF than the hold margin, in ps.
 set ::eco(vt_setup_margin) 5
 set ::eco(vt_hold_guard) 8
-# Delay buffers taken out ahead of clock taps, by tap: the lane finish registers of lanes 1 and 2 stand on the
-# north taps 1 and 2, whose trees came out 30 to 40 ps later than the other port registers' after routing, and
-# the sign-off's port skew read finish_q[1] at 39.7 ps (TT) and 43.8 ps (FF) from the port registers' mean
-# against 33.3 ps (run T20). One buffer of such a chain is about 20 ps at SS and 15 ps at FF: two cuts ahead of
-# north_1 left its registers 33.8 ps before the port registers' mean at SS (run T21), so it has one.
-set ::eco(tap_delay_cuts) {clock_tap_north_1 1 clock_tap_north_2 1}
 
 # threshold flavour on the extracted routes of the ECO
 # Ends under this setup slack at SS, in ps: the 5 ps of the ECO's own margin, and the 4 ps by which the
