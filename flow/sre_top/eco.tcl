@@ -62,6 +62,57 @@ proc trim_hold_buffers {setup_margin hold_margin guard} {
   if {[dict size $taken]} { remove_buffers {*}[dict keys $taken] }
 }
 
+# Buffers in series on paths that miss setup
+# Repair can leave two buffers in a row a few um apart, the net between them with no other load, after the loads
+# that they once split have moved: three BUFx6f within 3 um cost the merger's grant1_q[3] about 40 ps on its way
+# to the mirrors of gen_buffer[4] (run T28). On every end that misses the given setup slack, the first buffer of
+# each such pair within reach (10 um) on its path comes out, so that the second, sized for its loads, hangs on the
+# net before, where the first's delay at FF leaves every path through it above the hold margin and a guard. The
+# nets that the buffers joined are routed again.
+proc trim_series_buffers {setup_margin hold_margin guard reach} {
+  set taken [dict create]
+  set ends [find_timing_paths -path_delay max -corner ss -group_path_count 100000 -endpoint_path_count 1 \
+    -slack_max $setup_margin]
+  set block [ord::get_db_block]
+  set reach [expr {$reach * [$block getDbUnitsPerMicron]}]
+  foreach end $ends {
+    foreach pin [[$end path] pins] {
+      if {[get_property $pin direction] ne "output" || [$pin instance] eq "NULL"} continue
+      set name [get_full_name [$pin instance]]
+      set cell [$block findInst $name]
+      if {$cell eq "NULL" || ![is_series_buffer $cell]} continue
+      set joined [[$cell findITerm A] getNet]
+      if {[llength [$joined getITerms]] != 2} continue
+      set driver ""
+      foreach iterm [$joined getITerms] {
+        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+      }
+      if {$driver eq "" || [dict exists $taken [$driver getName]] || ![is_series_buffer $driver]} continue
+      lassign [$driver getLocation] x0 y0
+      lassign [$cell getLocation] x1 y1
+      if {abs($x1 - $x0) + abs($y1 - $y0) > $reach} continue
+      set first [$driver getName]
+      set fast [expr {[get_property [get_pins $first/Y] arrival_min] - [get_property [get_pins $first/A] arrival_min]}]
+      set hold [get_property [get_pins $first/Y] slack_min]
+      if {![string is double -strict $hold] || $fast > $hold - $hold_margin - $guard} continue
+      dict set taken $first 1
+      puts "eco: $first taken out ahead of $name"
+      lappend ::eco_trimmed_nets [$joined getName] [[[$driver findITerm A] getNet] getName]
+    }
+  }
+  puts "eco: [dict size $taken] buffers in series taken out on [llength $ends] ends under $setup_margin ps of setup slack"
+  if {[dict size $taken]} { remove_buffers {*}[dict keys $taken] }
+}
+
+# a data buffer that repair may take out: not a hold buffer, not kept, not on a clock net
+proc is_series_buffer {cell} {
+  if {![regexp {^BUF} [[$cell getMaster] getName]] || [regexp {^hold\d+$} [$cell getName]] || [$cell isDoNotTouch]} {
+    return 0
+  }
+  set net [[$cell findITerm A] getNet]
+  expr {$net ne "NULL" && [$net getSigType] ne "CLOCK"}
+}
+
 set block [ord::get_db_block]
 remove_fillers
 set before [dict create]
@@ -192,6 +243,11 @@ foreach cell $port_cells {
   if {$cell in $far_cells} { $cell swapMaster $far_buffer }
   $cell setDoNotTouch 1
 }
+# The scan flops keep the size of the scan swap through the earlier stages, whose dont-use list names SDF* for
+# synthesis. On run T28's routes the repair stopped at -11.6 ps against its margin with the merger's launching
+# flops at those sizes (out_read_select_q[5] into mem_wr_data, grant1_q[3] and second_q into the mirrors of
+# gen_buffer[4]), and reached +3.6 ps with their sizes free.
+unset_dont_use [get_lib_cells */SDFH*]
 repair_timing -setup -setup_margin $::eco(setup_margin)
 repair_timing -hold -hold_margin $::eco(hold_margin)
 
@@ -201,6 +257,7 @@ set_input_delay {*}[at_mean_arrival clk] -min [expr {-$::eco(port_hold_margin)}]
 repair_timing -hold -hold_margin $::eco(hold_margin)
 read_sdc $::flow(sdc)
 trim_hold_buffers $::eco(trim_setup_margin) $::eco(hold_margin) $::eco(trim_guard)
+trim_series_buffers $::eco(trim_setup_margin) $::eco(hold_margin) $::eco(trim_guard) 10
 set vt_swaps [llength [swap_to_lvt $::eco(vt_setup_margin) $::eco(hold_margin) $::eco(vt_hold_guard)]]
 
 # Cells that kept their master are locked while the new and resized ones are legalized, so that no routed
