@@ -11,6 +11,12 @@ repairs setup and hold on the extracted routes, ``final.tcl`` fills and writes t
 ``fast.tcl`` times a routed stage at the fast corner (``make eco-top``, ``final-top``, ``gds-top``). These last
 stages are described in the flow reference.
 
+Cells that the route and the ECO change by name hold for one netlist and its clock tree, so they are listed in
+files of their own, which only that stage reads: ``route_cells.tcl`` (cells mirrored before the detailed route)
+and ``eco_cells.tcl`` (cells mirrored by the ECO, and the delay buffers taken out ahead of clock taps). A change
+there redoes that stage and the ones after it. ``cells_t27.tcl`` keeps the lists of layout T27, which no stage
+reads. Both routing stages also mirror, between further calls of the router, a cell whose pin is left open.
+
 Die
 ---
 

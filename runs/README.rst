@@ -50,6 +50,7 @@ Run     RTL       Stage reached     WNS       TNS        Hold     Overflow  DRC 
 20      ed94c93   whole sign-off    +18.5     0          +11.4    0         0      10,771  part_20_signoff.rst (12)
 21      6e2662d   whole sign-off    +18.5     0          +11.4    0         0      10,771  part_20_signoff.rst
 22      bc26549   whole sign-off    +18.5     0          +11.4    0         0      10,771  part_20_signoff.rst
+23      5e48cc5   whole sign-off    +18.5     0          +11.4    0         0      10,771  part_20_signoff.rst
 T01     39c2750   top floorplan     none      none       none     none      none   none    top_01_early_ir.rst
 T02     1c000c8   top placed        -2258.0   -2468909   -8.1     none      none   11,370  top_02_placement.rst
 T02     7b4e5aa   top placed        -312.9    -172,460   -15.7    none      none   6,944   top_02_placement.rst
@@ -121,6 +122,10 @@ T26     6e2662d   whole sign-off    +7.2      none       +9.8     none      0   
 T27     b3000b6   top final, VT     +7.5      0          +11.3    none      0      12,480  top_23_mend.rst
 T27     b3000b6   drc, slack (15)   +8.4      none       +8.6     none      0      12,480  top_23_mend.rst
 T27     bc26549   whole sign-off    +8.4      none       +8.6     none      0      12,480  top_23_mend.rst
+T28     8178e3a   top final, VT     -4.3      -11.3      +12.4    none      0      12,463  top_28_freeze.rst
+T29     trial     top final, VT     -4.7      -47.6      +12.5    none      0      none    top_28_freeze.rst (16)
+T29     trial     slack (15)        -0.3      none       +10.3    none      0      none    top_28_freeze.rst (16)
+T30     a9d898e   top final, VT     +3.2      0          +10.8    none      0      12,468  top_28_freeze.rst
 R01     8f4f12d   release trial     +9.9      none       +12.5    none      0      10,759  release_01_trial.rst
 R02     8f4f12d   release, part     +9.9      none       +12.5    none      0      10,759  release_01_trial.rst
 L01     233a381   part equivalence  none      none       none     none      none   none    lec_01_partition.rst
@@ -194,4 +199,8 @@ was not read.
 (14) SIGNOFF FAIL: drc (two markers of V0.M1.AUX.3) and levels (no partition run, since run 21 had emptied its
 folder when this run began) failed, and its power and ir checks counted no partition power.
 
-(15) The sign-off command's drc, slack and electrical groups alone (SIGNOFF PARTIAL), each passed.
+(15) The sign-off command's drc, slack and electrical groups alone (SIGNOFF PARTIAL), each passed. On T29 the
+slack check failed (SIGNOFF FAIL on the two checks that ran).
+
+(16) A flow between ec1c9de and a9d898e, run from the working tree: the tap cut of 041acf1, the router's mirror
+of a cell at an open and the ECO's trim of buffers in series, with the scan flops still held at their sizes.

@@ -73,3 +73,28 @@ run T27. It ended after 30 min 23 s:
 Both runs read setup +18.5 ps at SS, hold +11.4 ps, a static drop of 0.21% on VDD_SNAP and 0.22% on VSS, line and
 branch coverage of 99.6% and 99.2%, and mutants 2 of 2 (93.3% of all mutants killed by the design's own bench,
 control 100%). Run 22 wrote the same 17 figures to signoff.csv as run 21, so the file did not change.
+
+Sign-off run 23
+---------------
+
+The freeze controller of the top changed (8178e3a) and the power run of the top's bench gained a sweep (b0d33a7).
+The partition's sign-off runs that bench and reads every RTL file, so the same layout was signed off again: run 23,
+``make signoff-part`` on commit 5e48cc5 with four jobs on CPUs 8 to 11, beside the top's layout trials. It ended
+SIGNOFF PASS with 29 checks after 46 min 42 s:
+
+::
+
+  PASS  slack        36 of 36 items passed, 1012 s
+  PASS  coverage     3 of 3 items passed, 1289 s
+        note: lines: 99.6% by the design's own bench alone, which is what binds at a release
+        note: branches: 99.2% by the design's own bench alone, which is what binds at a release
+  PASS  ir           2 of 2 items passed, 1641 s
+  PASS  drc          3 of 3 items passed, 2300 s
+        note: the deck ran on 38 of the die's 187 windows; --seed draws others
+  PASS  rtl          7 of 7 items passed, 2515 s
+  PASS  faults       3 of 3 items passed, 277 s
+  SIGNOFF PASS sre_part: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+
+Its figures are those of runs 21 and 22: setup +18.5 ps at SS, hold +11.4 ps, 0.21% on VDD_SNAP and 0.22% on VSS,
+line and branch coverage of 99.6% and 99.2%, and mutants 2 of 2 (96.7% of all, 93.3% by the design's own bench
+alone, control 100%). signoff.csv did not change.

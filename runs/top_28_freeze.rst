@@ -63,3 +63,36 @@ the repair (``set_opt_config -disable_buffer_pruning 1``) gave the same repair r
 The worst ends of T30 after fill are the merger's grant1_q[0] into out_valid_q (+3.2 ps) and port_valid_q
 (+4.4 ps), then mem_wr_data[187] (+4.5 ps). On T29 the sign-off's slack check read -0.3 ps at SS and +10.3 ps at
 FF, against -4.7 and +12.5 ps in the flow (SIGNOFF FAIL on that check alone, ``--only slack,electrical``).
+
+Sign-off T30
+------------
+
+The whole recorded sign-off of T30 (``make signoff-top`` on 29671e4, twelve jobs on CPUs 0 to 11, after the
+partition's run 23) ended SIGNOFF FAIL after 1 h 22 min, with 28 checks passed and two failed:
+
+::
+
+  PASS  slack        54 of 54 items passed, 730 s
+  PASS  gatesim      24 of 24 items passed, 772 s
+  PASS  ir           3 of 3 items passed, 1810 s
+  FAIL  drc          3 of 4 items passed, 4104 s
+        fail rule/V0.M1.AUX.3: 1 of 'V0 must exactly be the same width as M1 along the direction perpendicular
+        to the M1 length' at (255.66, 209.38) in sre_top; stock blocks have none
+        note: the deck ran on 423 of the die's 2112 windows; --seed draws others
+  FAIL  clocks       23 of 24 items passed, 4933 s
+        fail port_skew/func/FF/clk: 0.03516 ns (at most 0.0333), u_iso7.open_q[3]$_DFF_P_/CLK at 0.3496, mean
+        0.3144; 1 of 1118 port registers over
+  figures: ... power_mw=402.92 period_ns=0.666 setup_slack_ns=0.005861 hold_slack_ns=0.007249 ...
+
+Setup was +5.9 ps at SS (u_merge.entry_valid_q[1] into the mirrors of gen_buffer[4]) and hold +7.2 ps at FF
+(mem_wr_ready into u_merge.entry_valid_q[1]). The static drop was 1.64% on VDD_SNAP, 0.90% on VDD and 0.98% on VSS.
+Port skew was 25.1 ps at SS (u_lane_finish.finish_q[5], early) and 28.1 ps at TT. The run wrote its 18 figures to
+runs/signoff.csv.
+
+- drc: the marker lies at the first pin of the OAI22x1 _057357_ (255.366, 209.25, orientation MX), the class that
+  the ECO's mirrors cleared on runs T18 and T26. The ECO now mirrors it (flow/sre_top/eco_cells.tcl). A trial of
+  that ECO alone on T30's routes routed without a violation.
+- clocks: u_iso7.open_q[3] is the latest register of tap south_3. In the flow's reading, south_3 spans 321.6 to
+  333.5 ps at FF, against a mean of 307.8 ps. The ECO now also takes one delay buffer out ahead of south_3. That
+  moves the tap about 15 ps earlier at FF and about 20 ps earlier at SS, where its earliest register stood about
+  8 ps before the mean.
