@@ -7,16 +7,18 @@ edges, where the readback lanes cross, and meets the memory controller, APB and 
 from above through 81 bumps. Ports and registers are specified in the interface specification, and the
 floorplan, clocking and power in the plan.
 
-Every measured figure in this document comes from the hand-off build of the layouts of runs T27 (top, GDS sha256
-3cd0405c...) and 20 (partition, GDS sha256 3b3013d8...) on commit bc26549, unless it names another run, and stays
-so until the next layout. The sign-off figures are those of the whole sign-off T27 of the same top layout and of
-the partition's run 22, both SIGNOFF PASS on commit bc26549, and they are the judged ones.
+Every measured figure in this document comes from the hand-off build of the layouts of runs T31 (top, GDS sha256
+36cc4b39...) and 20 (partition, GDS sha256 3b3013d8...) on commit 54392c2, unless it names another run, and stays
+so until the next layout. The sign-off figures are those of the whole sign-off T31 of the same top layout and of
+the partition's run 23, and they are the judged ones.
 
 Since the layouts of runs T22 and 17 the design has changed in ways that a chip integrator sees. A start waits for
 frz_ack low, so after rst_n the engine raises no frz_req while the fabric still holds frz_ack from a handshake that
 the reset cut. SNAP leaves ON in the cycle after a power-off is granted. The status registers read their reset
 values while rst_n is held. A snapshot reports STATUS.ABORTED exactly when its stream ends with the aborted final
-header. The UPF names the clamps' real enables (section Hand-off views). sp_busy is no longer read in the top. Since
+header. The UPF names the clamps' real enables (section Hand-off views). sp_busy is no longer read in the top. A
+loss of SNAP at the end of a refused rollback or restore no longer leaves the top shifting after frz_req has fallen,
+so the fabric may lower frz_ack as soon as frz_req is low. Since
 the layouts of runs T15 and 16 the design has also changed in three ways that matter here. Each partition clock gate
 takes its enable from a copy register of its own, so no register is clocked early (see Clock). The memory port's
 write side ends in a two-entry output buffer, and mem_wr_data is the entry at its registered read pointer (see Port
@@ -108,17 +110,18 @@ Level      Mode     Setup SS     Setup TT     Setup FF     Hold SS      Hold TT 
 =========  =======  ===========  ===========  ===========  ===========  ===========  ===========  =========
 sre_part   func     +17.3        +68.8        +91.9        +11.6        +11.8        +11.9        18,287
 sre_part   shift    +1,322.5     +1,369.0     +1,392.1     +11.6        +11.8        +11.9        18,287
-sre_top    func     +7.5         +93.0        +139.5       +35.8        +21.6        +11.3        33,597
-sre_top    snapoff  +7.5         +93.0        +139.5       +35.8        +21.6        +11.3        31,568
-sre_top    shift    +301.2       +392.7       +444.2       +35.8        +21.6        +11.3        33,660
+sre_top    func     +3.3         +95.5        +140.7       +36.2        +21.6        +12.3        33,627
+sre_top    snapoff  +3.3         +95.5        +140.7       +36.2        +21.6        +12.3        31,958
+sre_top    shift    +261.8       +373.4       +436.5       +36.2        +21.6        +12.3        33,682
 =========  =======  ===========  ===========  ===========  ===========  ===========  ===========  =========
 
-Slacks are in ps; the top's rows are those of its final layout (flow of b3000b6). The flow's own timing of the
+Slacks are in ps; the top's rows are those of its final layout (flow of 7062453). The flow's own timing of the
 final stages reads the same setup at SS and hold at FF, that is +17.7 and +11.9 ps in the partition (run 20) and
-+7.5 and +11.3 ps in the top (run T27). The sign-off's slack check of the same top reads +8.4 ps setup at SS
-(u_part7/sp_out_valid into the merger's mirrors) and +8.6 ps hold at FF (mem_rd_data into the splitter) in every
-mode (run T27), because it counts the port budgets from a register of the flat layout, whose mean takes in the
-partitions' registers; the flat timing of both levels reads +17.8 ps at SS (run C12). The sign-off's figures are the judged ones.
++3.3 and +12.3 ps in the top (run T31). The sign-off's slack check of the same top reads +2.3 ps setup at SS
+(u_merge.entry_valid_q[1] into the mirrors of gen_buffer[4]) and +8.2 ps hold at FF (mem_wr_ready into
+u_merge.entry_valid_q[1]) in every mode (run T31), because it counts the port budgets from a register of the flat
+layout, whose mean takes in the partitions' registers. The flat timing of both levels reads +12.2 ps at SS (run
+C14). The sign-off's figures are the judged ones.
 
 Clock
 -----
@@ -135,33 +138,35 @@ early and late, without CRPR, in ps.
 ==================================================  ===============  ===============  ===============
 Segment                                             SS               TT               FF
 ==================================================  ===============  ===============  ===============
-clk pin to the partition clock pins                 290.7 to 312.3   233.0 to 248.1   199.9 to 211.3
+clk pin to the partition clock pins                 262.7 to 275.9   206.9 to 218.5   175.1 to 185.6
 partition clock pin to its 8,727 registers          192.5 to 210.5   143.8 to 161.8   116.1 to 135.2
 SRAM clock pins ahead of the partition's mean       34.0 to 42.7     22.9 to 30.1     13.0 to 26.7
 register arrival
-clk pin to the top's 14,496 registers               481.3 to 520.9   375.3 to 407.6   313.6 to 347.6
-pclk pin to the 298 pclk registers                  119.3 to 128.9   88.5 to 97.6     71.0 to 80.2
+clk pin to the top's 14,496 registers               454.1 to 507.6   356.4 to 388.6   293.7 to 323.6
+pclk pin to the 298 pclk registers                  147.5 to 160.1   110.0 to 119.2   88.6 to 95.9
 ==================================================  ===============  ===============  ===============
 
-The largest insertion from the clk pin is that of the partitions' latest registers at SS and TT, 522.8 and 409.9
-ps, and of the top's latest register at FF, 347.6 ps. The registers of both levels span 41.5 ps at SS, 34.6 ps at
-TT and 34.0 ps at FF in this reading; the SRAM clock pins, which the partition clocks early on purpose (see the
-plan, section Clocking), widen that span. The ECO shortens the chains of delay buffers ahead of clock taps north_1
-and north_2 by one buffer each: on the layout of run T19, with no cut, the sign-off's port skew read the lane 1
-finish registers 43.8 ps after the port registers' mean at FF against 33.3 ps (run T20). In this layout the lane
-registers on north taps 1 to 3 and south tap 3 stand at 481 to 486 ps at SS, the earliest of the port registers.
-In the sign-off T27 the port skew is 16.8 ps at SS, 24.6 ps at TT and 28.1 ps at FF (the lane 5 finish registers, after
-the mean), within 33.3 ps at every corner.
+The largest insertion from the clk pin is that of the top's latest register at every corner, 507.6 ps at SS,
+388.6 ps at TT and 323.6 ps at FF. The registers of both levels span 53.5 ps at SS, 32.2 ps at TT and 30.0 ps at
+FF in this reading. The SRAM clock pins, which the partition clocks early on purpose (see the plan, section
+Clocking), widen that span. The ECO shortens the chains of delay buffers ahead of clock taps north_2 and south_3
+by one buffer each. In the sign-off of run T30, with the cut ahead of north_2 alone, u_iso7.open_q[3] on south_3
+stood 35.2 ps after the port registers' mean at FF against 33.3 ps. In this layout the registers of south_3 stand
+at 454.1 to 464.7 ps at SS, the earliest of the port registers. In the sign-off T31 the port skew is 30.1 ps at
+SS (u_lane_finish.finish_q[7], before the mean), 19.5 ps at TT and 24.3 ps at FF (u_iso3.open_q[2], after it),
+within 33.3 ps at every corner.
 
 No register is clocked early in these layouts, and the top's clock report lists none off the tree's taps. Each
 partition clock gate takes its enable from its own copy register (part_clken_q[p]) on the top's balanced tree,
 where the earlier layouts clocked the sequencer's state register about 250 ps early. The spans with the SRAM
 clock pins are therefore the skew over every flop and SRAM, within the 120 ps limit at every corner. The gates
 themselves stand at the partitions' clock pins, ahead of each partition's whole tree (plan, section Clock
-gates), so the timer's skew report pairs part_clken_q[7] with the clock pin of u_clock_gate7 and gives 279.1 ps
-at SS, 211.8 ps at TT and 172.7 ps at FF. That pair is the gate's enable check and no pair of registers. The
-flat check of both levels on the layouts of runs T27 and 20 reads 77.9 ps at SS and 56.5 ps at FF over every flop
-and SRAM, and an insertion of 518.0 ps at SS (run C12).
+gates), so the timer's skew report pairs part_clken_q[1] with the clock pin of u_clock_gate1 at SS and gives
+290.1 ps. At TT and FF it pairs u_spine.part_in_last[4] with the clock pin of u_part4, at 219.3 and 180.9 ps,
+ahead of the partition's own tree. These pairs are a gate's enable check and a spine register's path into a
+partition, and no pair of registers. The flat check of both
+levels on the layouts of runs T31 and 20 reads 100.1 ps at SS and 65.3 ps at FF over every flop and SRAM, and an
+insertion of 511.2 ps at SS (run C14).
 
 Port timing
 -----------
@@ -354,7 +359,7 @@ bump's pad, which the grid's script writes when the floorplan is built: 24 on VD
 VSS. The analysis gives one voltage for each partition's supply pin, so the top's VDD_SNAP figure ends at the
 partition's pins. The partition has no VDD, because all its cells and SRAMs are on VDD_SNAP.
 
-The figures below are those of the hand-off build of the layouts of runs T27 and 20, the top fed at these
+The figures below are those of the hand-off build of the layouts of runs T31 and 20, the top fed at these
 points. An earlier hand-off build of the layout of run T17 fed each bump over its whole pad and read 0.95%,
 0.71% and 0.84% on VDD, VDD_SNAP and VSS at the workload.
 
@@ -363,19 +368,19 @@ Level      Rail      Workload        1.25 times      Share at the workload
 =========  ========  ==============  ==============  =====================
 sre_part   VDD_SNAP  0.22%           0.27%           0.4%
 sre_part   VSS       0.21%           0.26%           0.4%
-sre_top    VDD       1.07%           1.33%           2.0%
+sre_top    VDD       1.06%           1.33%           2.0%
 sre_top    VDD_SNAP  0.82%           1.03%           2.0%
-sre_top    VSS       0.95%           1.19%           2.0%
+sre_top    VSS       0.94%           1.17%           2.0%
 =========  ========  ==============  ==============  =====================
 
-The drops of the two levels add on VDD_SNAP and VSS, to 1.04% and 1.16% at the workload and 1.30% and 1.45% at
+The drops of the two levels add on VDD_SNAP and VSS, to 1.04% and 1.15% at the workload and 1.30% and 1.43% at
 1.25 times it. The limit is 3% on each rail at 1.25 times the workload, or 2.4% at the workload itself.
 
 The sign-off's drop is the one that is judged, and on VDD_SNAP it is about twice the hand-off's. The table gives
 both at the workload's power on the layouts of runs T15, T17 and T22, the hand-off's from its script on copies of
 these layouts. The sign-off's figures on the final layout of run T17 are those of its whole run T18, whose ir
-check passed. The sign-off T27 read 1.64% on VDD_SNAP, 0.86% on VDD and 0.98% on VSS with 402.3 mW in all, each
-partition at the 47.23 mW of its own run 22.
+check passed. The sign-off T31 read 1.64% on VDD_SNAP, 0.90% on VDD and 0.98% on VSS with 402.9 mW in all,
+each partition at the 47.23 mW of its own run 23.
 
 =======================================  ======  =====  ========  ===========
 Analysis                                 Layout  VDD    VDD_SNAP  VSS
@@ -384,6 +389,8 @@ sign-off, run T16                        T15     0.83%  1.64%     0.98%
 sign-off, run T18                        T17     0.94%  1.64%     0.98%
 sign-off, run T22                        T22     0.93%  1.64%     0.98%
 sign-off, run T27                        T27     0.86%  1.64%     0.98%
+sign-off, run T31                        T31     0.90%  1.64%     0.98%
+hand-off, at the sign-off's points       T31     1.06%  0.82%     0.94%
 hand-off, at the sign-off's points       T27     1.07%  0.82%     0.95%
 hand-off, at the sign-off's points       T26     1.07%  0.82%     0.95%
 hand-off, at the sign-off's points       T22     1.07%  0.82%     0.93%
@@ -441,14 +448,15 @@ Open items
 ===========================================  ======================================================================
 Item                                         State
 ===========================================  ======================================================================
-clock skew over every flop and SRAM          met: 77.9 ps at SS and 56.5 ps at FF against 120 ps in the flat check
-                                             of both levels on the layouts of runs T27 and 20 (run C12)
-flat port hold                               met: +10.6 ps at FF (run C12)
-flat shift timing                            met: every register constrained in shift (run C12)
-top setup at SS                              met: +8.4 ps at SS in the sign-off T27
-port skew at the top                         met: 28.1 ps at FF and 16.8 ps at SS against 33.3 ps (run T27)
-sign-off of both levels                      met: SIGNOFF PASS of the top (T27, 30 checks) and of the partition
-                                             (run 22, 29 checks), both on commit bc26549
+clock skew over every flop and SRAM          met: 100.1 ps at SS and 65.3 ps at FF against 120 ps in the flat
+                                             check of both levels on the layouts of runs T31 and 20 (run C14)
+flat port hold                               met: +2.4 ps at FF (run C14)
+flat shift timing                            met: every register constrained in shift (run C14)
+top setup at SS                              met: +2.3 ps at SS in the sign-off T31
+port skew at the top                         met: 30.1 ps at SS, 19.5 ps at TT and 24.3 ps at FF against 33.3 ps
+                                             (run T31)
+sign-off of both levels                      met: SIGNOFF PASS of the top (T31, 30 checks, commit 54392c2) and of
+                                             the partition (run 23, 29 checks, commit 5e48cc5)
 release 1.0                                  not made
 SRAM model                                   typical view only and no layout (see SRAM model)
 ===========================================  ======================================================================

@@ -369,7 +369,8 @@ read 0 instead of 2,048 after 2,048 snapshots, at cycle 1,131,295. Four pass eve
   when rst_n arrives reaches its partition in the cycle in which the partition's own reset arrives, and the reset
   takes precedence.
 
-The top's whole sign-off T27, on the RTL of commit bc26549, left the same four survivors, now at
+The top's whole sign-offs T27 (RTL of commit bc26549) and T31 (RTL of 8178e3a, with the freeze controller's mend)
+left the same four survivors, now at
 rtl/sre_merge.sv:592 (bit 7 of avail_taken), rtl/sre_merge.sv:275 (parity_q), rtl/sre_merge.sv:512 (second_q)
 and rtl/sre_spine.sv:56 (part_cmd_valid). Against that RTL the flush still sets the next parity to zero, second_q
 is still cleared in the block that clears plan_valid_q, and the staged command register still shares its reset

@@ -126,6 +126,9 @@ T28     8178e3a   top final, VT     -4.3      -11.3      +12.4    none      0   
 T29     trial     top final, VT     -4.7      -47.6      +12.5    none      0      none    top_28_freeze.rst (16)
 T29     trial     slack (15)        -0.3      none       +10.3    none      0      none    top_28_freeze.rst (16)
 T30     a9d898e   top final, VT     +3.2      0          +10.8    none      0      12,468  top_28_freeze.rst
+T30     29671e4   whole sign-off    +5.9      none       +7.2     none      0      12,468  top_28_freeze.rst (17)
+T31     7062453   top final, VT     +3.3      0          +12.3    none      0      12,468  top_28_freeze.rst
+T31     54392c2   whole sign-off    +2.3      none       +8.2     none      0      12,468  top_28_freeze.rst
 R01     8f4f12d   release trial     +9.9      none       +12.5    none      0      10,759  release_01_trial.rst
 R02     8f4f12d   release, part     +9.9      none       +12.5    none      0      10,759  release_01_trial.rst
 L01     233a381   part equivalence  none      none       none     none      none   none    lec_01_partition.rst
@@ -134,6 +137,7 @@ L02     532a71b   part equivalence  none      none       none     none      none
 L02     f4ffdea   top equivalence   none      none       none     none      none   none    top_23_mend.rst
 L03     bc26549   part equivalence  none      none       none     none      none   none    top_23_mend.rst
 L03     bc26549   top equivalence   none      none       none     none      none   none    top_23_mend.rst
+L04     54392c2   top equivalence   none      none       none     none      none   none    top_28_freeze.rst
 S01     0ea08c5   gate-level sim    none      none       none     none      none   none    scan_01_gate_tests.rst
 S02     23016e1   gate-level sim    none      none       none     none      none   none    scan_02_clamp_trace.rst
 S03     23016e1   flow gate         none      none       none     none      0      none    scan_03_flow_gate.rst
@@ -145,6 +149,7 @@ S08     8f4f12d   gate-level sim    none      none       none     none      none
 S09     8f4f12d   gate-level sim    none      none       none     none      none   none    top_22_vt.rst
 S10     f4ffdea   gate-level sim    none      none       none     none      none   none    top_23_mend.rst
 S11     bc26549   gate-level sim    none      none       none     none      none   none    top_23_mend.rst
+S12     54392c2   gate-level sim    none      none       none     none      none   none    top_28_freeze.rst
 C01     23016e1   own checks        +8.1      0          -0.4     none      none   none    checks_01.rst
 C02     793af8b   own checks        +8.7      0          -4.0     none      none   none    checks_02.rst
 C03     793af8b   own checks, T12   +8.7      0          -4.0     none      none   none    checks_02.rst
@@ -157,6 +162,8 @@ C09     8f4f12d   own checks, T21   +15.8     0          +4.5     none      none
 C10     8f4f12d   own checks, T22   +15.8     0          +4.5     none      none   none    top_22_vt.rst
 C11     f4ffdea   own checks, T26   +17.8     0          +10.7    none      none   none    top_23_mend.rst
 C12     f4ffdea   own checks, T27   +17.8     0          +10.6    none      none   none    top_23_mend.rst
+C13     8178e3a   own checks, T30   +16.3     0          +2.5     none      none   none    top_28_freeze.rst
+C14     8178e3a   own checks, T31   +12.2     0          +2.4     none      none   none    top_28_freeze.rst
 ======  ========  ================  ========  =========  =======  ========  =====  ======  ===================================
 
 (1) The synthesis estimate of the layout, not a timing of a placement; the area is synthesis's, with the SRAMs'
@@ -204,3 +211,6 @@ slack check failed (SIGNOFF FAIL on the two checks that ran).
 
 (16) A flow between ec1c9de and a9d898e, run from the working tree: the tap cut of 041acf1, the router's mirror
 of a cell at an open and the ECO's trim of buffers in series, with the scan flops still held at their sizes.
+
+(17) SIGNOFF FAIL: drc (one marker of V0.M1.AUX.3 at _057357_) and clocks (port skew 35.2 ps at FF against 33.3)
+failed.

@@ -21,16 +21,16 @@ sre_top,bench_snap_cycles_dense_one,546
 sre_top,bench_snap_cycles_dense_two,552
 sre_top,bench_snap_cycles_late,740
 sre_top,bench_snap_cycles_raw,2340
-sre_top,cell_area_um2,11990.4
+sre_top,cell_area_um2,11990.3
 sre_top,core_area_um2,202659
 sre_top,die_area_um2,203633
 sre_top,excepted_endpoints,1444
 sre_top,exceptions,24
-sre_top,hold_slack_ns,0.007249
+sre_top,hold_slack_ns,0.008247
 sre_top,max_delays_ns,2.6
 sre_top,period_ns,0.666
-sre_top,power_mw,402.924
-sre_top,setup_slack_ns,0.005861
+sre_top,power_mw,402.92
+sre_top,setup_slack_ns,0.002341
 sre_top,synth_cells,42188
 sre_top,timed_endpoints,94086
-sre_top,wire_length_um,904025
+sre_top,wire_length_um,904023

@@ -1,7 +1,7 @@
-Top runs 28 to 30: layouts of the freeze controller's mend
+Top runs 28 to 31: layouts of the freeze controller's mend
 ============================================================
 
-Runs T28 to T30 lay out the top on the RTL of 8178e3a, in which the freeze controller no longer lets the top's
+Runs T28 to T31 lay out the top on the RTL of 8178e3a, in which the freeze controller no longer lets the top's
 finishing shifts run after frz_req has fallen (a loss of SNAP that reaches it in the cycle in which an operation
 ends cuts nothing, and INVALIDATE under an abort waits for the lanes' 512 shifts). Only sre_freeze changed, so the
 partition's layout (run 20) stands. The top was synthesized again, and the new netlist has 42,196 cells against
@@ -12,7 +12,7 @@ Stages
 ------
 
 WNS and TNS at SS, hold at FF, in ps, as each stage reports them. T29 and T30 have the same netlist, placement,
-tree and routes as T28, byte for byte up to 6_route.
+tree and routes as T28, byte for byte up to 6_route, and T31 has them too.
 
 =====  ==================  ========  ========  ========  ========  ========  ==========
 Run    Commit (RTL, flow)  5_grt     6_route   6_eco     6_vt      final     final hold
@@ -21,6 +21,7 @@ T27    f4ffdea, b3000b6    -1.6      -7.1      +0.6      +10.0     +7.5      +11
 T28    8178e3a, ec1c9de    -35.4     -30.2     -4.7      -4.7      -4.3      +12.4
 T29    8178e3a, trial      -35.4     -30.2     -4.7      -4.7      -4.7      +12.5
 T30    8178e3a, a9d898e    -35.4     -30.2     +0.7      +3.3      +3.2      +10.8
+T31    8178e3a, 7062453    -35.4     -30.2     +1.1      +3.4      +3.3      +12.3
 =====  ==================  ========  ========  ========  ========  ========  ==========
 
 TNS at global route was -6,369 ps in T28 against -5.1 in T27, and after fill -11.3 ps in T28, -47.6 in T29 and 0
@@ -96,3 +97,73 @@ runs/signoff.csv.
   333.5 ps at FF, against a mean of 307.8 ps. The ECO now also takes one delay buffer out ahead of south_3. That
   moves the tap about 15 ps earlier at FF and about 20 ps earlier at SS, where its earliest register stood about
   8 ps before the mean.
+
+Run T31 and its sign-off
+------------------------
+
+T31 is T30's routes with the ECO of 7062453: the mirror of _057357_ and the cut ahead of south_3 besides the one
+ahead of north_2. The ECO's repair rows match T30's, and the router mirrored rebuffer13377 after its second call
+and left no violation. After fill the flow reads +3.3 ps at SS and +12.3 ps at FF, with south_3 at 454.1 to
+464.7 ps at SS and 307.8 to 319.8 ps at FF (means 485.5 and 307.8). GDS sha256 36cc4b39....
+
+The whole recorded sign-off T31 (``make signoff-top`` on 54392c2, twelve jobs on CPUs 0 to 11, after the
+partition's run 23 and beside the own checks C14) ended SIGNOFF PASS with 30 checks after 1 h 24 min 37 s:
+
+::
+
+  PASS  coverage     3 of 3 items passed, 305 s
+        note: lines: 99.1% by the design's own bench alone, which is what binds at a release
+        note: branches: 98.6% by the design's own bench alone, which is what binds at a release
+  PASS  gatesim      24 of 24 items passed, 723 s
+  PASS  slack        54 of 54 items passed, 801 s
+  PASS  ir           3 of 3 items passed, 1546 s
+  PASS  drc          3 of 3 items passed, 3948 s
+        note: the deck ran on 423 of the die's 2112 windows; --seed draws others
+  PASS  clocks       24 of 24 items passed, 4816 s
+  PASS  faults       3 of 3 items passed, 242 s
+  figures: ... power_mw=402.92 period_ns=0.666 setup_slack_ns=0.002341 hold_slack_ns=0.008247 ...
+  SIGNOFF PASS sre_top: 30 passed; not applicable: frozen, antenna, rebuilt, record
+
+=========================  ===============================================  ===============================================
+Figure                     T30 (SIGNOFF FAIL)                               T31 (SIGNOFF PASS)
+=========================  ===============================================  ===============================================
+setup at SS                +5.9 ps, entry_valid_q[1] into next_mirror_q     +2.3 ps, entry_valid_q[1] into head_mirror_q
+hold at FF                 +7.2 ps, mem_wr_ready into entry_valid_q[1]      +8.2 ps, mem_wr_ready into entry_valid_q[1]
+port skew SS, TT, FF       25.1, 28.1, 35.2 ps                              30.1, 19.5, 24.3 ps
+drc                        1 marker of V0.M1.AUX.3                          none on the same 423 windows
+static drop                1.64% VDD_SNAP, 0.90% VDD, 0.98% VSS             1.64% VDD_SNAP, 0.90% VDD, 0.98% VSS
+=========================  ===============================================  ===============================================
+
+The worst port registers of T31 are u_lane_finish.finish_q[7] on south_3 at SS, 30.1 ps before the mean of 491.1
+ps, and u_iso3.open_q[2] at TT and FF, 24.3 ps after the mean of 314.4 ps at FF. The cut ahead of
+south_3 leaves 3.2 ps of the limit at SS. The run wrote its 18 figures to runs/signoff.csv over those of T30. Its
+mutants check left the four survivors that T27's left (verification document, section Weaknesses).
+
+Own checks C13 and C14
+----------------------
+
+``make signoff-own-checks`` ran beside each sign-off on CPUs 12 to 14: C13 on the layouts of T30 and 20, C14 on
+T31 and 20. Both passed.
+
+==================================  ===================  ===================
+Figure                              C13 (T30)            C14 (T31)
+==================================  ===================  ===================
+flat setup, port setup at SS        +16.3, +29.6 ps      +12.2, +29.8 ps
+flat hold, port hold at FF          +12.5, +2.5 ps       +12.5, +2.4 ps
+skew at SS and FF                   100.2, 76.4 ps       100.1, 65.3 ps
+insertion at SS and FF              511.2, 341.8 ps      511.2, 330.7 ps
+SLVT, clamps                        none, 305 of 306     none, 305 of 306
+==================================  ===================  ===================
+
+The flat port hold at FF is 2.4 ps, against 10.6 ps in C12. The flat check times the port budgets from a register
+of either level. The sign-off's hold on the same layout is 8.2 ps.
+
+Checks on the layout of T31
+---------------------------
+
+On the same build and commit 54392c2: the flow gate (``make flow-check-top``) found nothing, the equivalence of the
+top's 6_eco netlist with its RTL (``make lec-top``, L04) was proved in 91 s, and the four-state reset runs on the
+final netlists (``make reset-gate-final``, S12) passed, xreset-top in 10 s and xoff-top in 72 s. The hand-off was
+built again (``make handoff``). The top reads +3.3 ps at SS and +12.3 ps at FF in every functional mode. Its
+static drop at the workload is 1.06% on VDD, 0.82% on VDD_SNAP and 0.94% on VSS, and 14,703 scan flops stand on 80
+chains. ``make ci`` did not run on this build.
