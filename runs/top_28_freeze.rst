@@ -166,4 +166,8 @@ top's 6_eco netlist with its RTL (``make lec-top``, L04) was proved in 91 s, and
 final netlists (``make reset-gate-final``, S12) passed, xreset-top in 10 s and xoff-top in 72 s. The hand-off was
 built again (``make handoff``). The top reads +3.3 ps at SS and +12.3 ps at FF in every functional mode. Its
 static drop at the workload is 1.06% on VDD, 0.82% on VDD_SNAP and 0.94% on VSS, and 14,703 scan flops stand on 80
-chains. ``make ci`` did not run on this build.
+chains. On commit 8e35c7a the top's other steps of ``make ci`` passed on the same build: ``make floorplan-check-top``
+(spine utilization 0.252, 119 cells in channels and margins), ``make early-top`` (SIGNOFF PARTIAL, 5 checks
+passed), and ``make gate-tests async-reset-query async-reset-demo flow-check-demos`` (scan 8 of 8 and 80 of 80,
+xoff-top and xreset-top on the placed netlist, no asynchronous clear or preset in either final netlist, every bad
+input failing as it must). ``make ci`` itself did not run on this build.
