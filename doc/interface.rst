@@ -363,7 +363,9 @@ Address  Name            Access  Fields
 0x028    SNAP_BEATS      RO      bits 15:0 beats of the last snapshot
 0x02C    SEQUENCE        RO      bits 15:0 number of the next snapshot (0 after rst_n)
 0x030    ERR_PART        RO      bits 7:0 CRC, 15:8 FMT (frame), 23:16 REFUSED, one bit a partition, of the
-                                 last restore or rollback; one cut by loss of SNAP leaves it unchanged
+                                 last restore or rollback; one cut by loss of SNAP leaves it unchanged,
+                                 unless the cut comes while a restore clears the checkpoint-valid flags
+                                 after an error, whose errors then show here and in STATUS beside ABORTED
 0x034    CKPT_VALID      RO      bits 7:0 checkpoint-valid flag of each partition
 =======  ==============  ======  ===========================================================================
 
